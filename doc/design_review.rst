@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6). The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Context reads and policer updates shared one request path and one response path. At full rate a later packet's inner context read and an earlier packet's policer update leave one lane in the same cycle, and a context row and a verdict return to one lane together, so one is lost.
+     - serious
+     - Two request planes and two response planes with their own registers and multiplexers, and the same register count on all 16 lane-to-bank paths of each plane.
+     - ``workload`` (both handles in one bank with rate limits), ``policer``, the bank-latency report of the 16 pairs
+   * - R2
+     - A legal program with three rate-limit words has only two update offsets, so the third update is lost or collides with the next packet's.
+     - serious
+     - At most one rate-limit word per context takes effect, at its context's offset. Further ones are ignored and counted.
+     - ``policer`` (extra rate-limit words, counter and bucket state read back)
+   * - R3
+     - A core reset while ``out_ready`` is low never reaches registers behind closed clock gates. After reset a stale second beat leaves with ``out_sop`` low, stale bucket writes follow, and at power-on the valid bits stay unknown.
+     - serious
+     - Clock gates are enabled during their partition's reset, SRAM enables are low during reset, and the minimum reset length covers synchronizer, tree and two cycles.
+     - ``freeze`` (core reset during a freeze), four-state simulation after reset with ``out_ready`` low
+   * - R4
+     - A reset withdraws an APB request while the core is busy. The next transfer takes the old acknowledge, so a write is lost and a read returns old data.
+     - serious
+     - The core acknowledges only if the synchronized request stayed high until the access finished, and the APB side raises a request only while the synchronized acknowledge is low.
+     - ``resets`` (each reset alone in each cycle of the handshake, next transfer checked)
+   * - R5
+     - The traffic manager holds ``out_ready`` low at bring-up, the whole pipeline freezes, and the first SRAM write waits for ever.
+     - serious
+     - The pipeline freezes only when a valid beat is near the output, so an empty pipeline keeps moving and configuration slots are issued.
+     - ``apb`` (contexts and templates loaded with ``out_ready`` low from reset)
+   * - R6
+     - A 4-byte insert pushes window bytes 124 to 127 out, and the traffic manager resumes the payload at byte 128, so four bytes are lost. A 64-byte template then needs 196 bytes of output.
+     - serious
+     - The rewrite register holds 192 bytes, ``out_desc`` carries the original bytes that the header replaces, and encapsulation plus net insertion are at most 64 bytes, with an error beyond.
+     - ``rewrite`` (net insertion near and over the limit)
+   * - R7
+     - The single-port staging ring is written when a packet arrives and read for a copy just before output, so a packet ten slots after a copy writes in the cycle of the copy's read.
+     - serious
+     - The ring is written at the same offset from the slot at which copies read it, from an unchanged copy of the window carried beside the rewrite register.
+     - ``copies`` (copies on every lane, back to back)
+   * - R8
+     - A gap between a window's two beats dispatches a slot with half a window, and the second beat lands in the next slot.
+     - serious
+     - The ingress station collects both beats before dispatch.
+     - ``framing`` (gaps inside windows)
+   * - R9
+     - A 14 um ingress strip has too few vertical tracks for the ingress bus plus straps, and its rows are too short for taps.
+     - serious
+     - The strip is 28 um wide.
+     - top placement and global route, congestion map in the run record
+   * - R10
+     - The planned widths add to 498 um on a 480 um die, which squeezes the egress partition to 86% utilization.
+     - serious
+     - The die is 503 by 380 um, derived again from the first synthesis.
+     - floorplan check on the placed design (utilization, channels)
+   * - R11
+     - M6 and M8 are both horizontal, so an M8 strap reaches a mirrored lane's M6 pin only by chance and a partition can be left unconnected.
+     - serious
+     - Vertical M7 straps over every partition, joined to its M6 pins, with M8 and M9 above.
+     - grid check of the top, IR run
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A traffic manager may raise ``out_ready`` only after it sees ``out_valid``. With admission tied to ``out_ready`` no packet enters, so the port hangs.
+     - serious
+     - Admission does not depend on ``out_ready``. The freeze and the skid buffer give the backpressure, and a waiting beat always shows ``out_valid``.
+     - ``freeze`` (traffic manager that waits for ``out_valid``)
+   * - S2
+     - An overwrite near the window's end followed by an insert pushes rewritten bytes out of a 128-byte register, so the packet leaves with the old field and the new checksum.
+     - serious
+     - The rewrite register holds 192 bytes and the output carries all rewritten bytes.
+     - ``rewrite`` (overwrite at bytes 126 and 127, then an insert at byte 12)
+   * - S3
+     - With packets near the output and ``out_ready`` low for long, the pipeline freezes, and a configuration access waits for the traffic manager.
+     - serious
+     - None yet. Memory accesses wait for the freeze to end. Register accesses that do not need a slot still complete. Listed as open.
+     - open item in the pending list
+   * - S4
+     - Outer Ethernet, IPv6, UDP and VXLAN need 70 bytes, more than the 64-byte encapsulation limit of the requirements.
+     - serious
+     - None: the requirements give both the header list and the 64-byte limit. IPv6 tunnels of up to 64 bytes are built. Listed as open with the customer.
+     - open item in the pending list
+   * - S5
+     - A mirror copy leaves several packets after its original, and without the packet's identity the traffic manager can attach the wrong payload.
+     - serious
+     - ``out_desc`` carries the ingress sequence number on every output, and copies leave within a stated time.
+     - ``copies`` (seq checked on every output)
+   * - S6
+     - When the outer and the inner context both mirror, one session silently loses its copy.
+     - serious
+     - Each context's first mirror word gives a copy, so a packet has up to two mirror copies and one reset. Further mirror words are counted.
+     - ``copies`` (outer and inner both mirroring)

@@ -1,0 +1,503 @@
+ESQ interface
+=============
+
+This manual gives what is seen at the ports and registers of the enforcement sequencer, fully enough to write a testbench and a reference model from. Cycle figures count rising edges of ``clk``. A beat transfers on a rising edge at which both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 741 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - ingress beat accepted
+   * - ``in_sop``
+     - in
+     - 1
+     - clk
+     - first beat of a header window
+   * - ``in_data``
+     - in
+     - 512
+     - clk
+     - header bytes, byte *i* of the beat in bits [8i+7:8i]
+   * - ``in_desc``
+     - in
+     - 128
+     - clk
+     - packet descriptor, sampled with the first beat
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - egress beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - traffic manager takes the beat
+   * - ``out_sop``
+     - out
+     - 1
+     - clk
+     - first beat of an output
+   * - ``out_data``
+     - out
+     - 768
+     - clk
+     - output header bytes, byte *i* of the beat in bits [8i+7:8i]
+   * - ``out_desc``
+     - out
+     - 64
+     - clk
+     - action descriptor, valid with the first beat, zero on the second
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 20
+     - apb_clk
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_clk
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - transfer error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - clk
+     - scan chains, driven low in functional mode
+
+Ingress
+-------
+
+A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The first beat has ``in_sop`` high and carries ``in_desc``. The second has ``in_sop`` low. Beats of a window may be separated by idle cycles. The window is dispatched once both beats are in. A first beat where a second is expected starts a new window and the pending first beat is discarded. A second beat with no first beat pending is dropped. Both events increment the framing error counter.
+
+``in_ready`` is low while the core is in reset, while the pipeline is frozen, while copy tokens are waiting, and in the cycles that a configuration slot takes. It does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
+
+.. list-table:: ``in_desc``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - seq
+     - ingress sequence number, returned in ``out_desc`` of every output that the packet causes
+   * - [26:16]
+     - outer
+     - outer enforcement handle: bank [26:25], context index [24:16]
+   * - [37:27]
+     - inner
+     - inner enforcement handle: bank [37:36], context index [35:27]
+   * - [53:38]
+     - length
+     - packet length in bytes
+   * - [61:54]
+     - l3_offset
+     - first byte of the network header in the window
+   * - [69:62]
+     - l4_offset
+     - first byte of the transport header in the window
+   * - [71:70]
+     - l3_type
+     - 1 IPv4, 2 IPv6, otherwise none
+   * - [73:72]
+     - l4_type
+     - 1 TCP, 2 UDP, otherwise none
+   * - [127:74]
+     -
+     - ignored
+
+A packet shorter than 128 bytes still sends two beats. Window bytes at and above ``length`` are ignored.
+
+Contexts
+--------
+
+Each bank holds 512 contexts of 256 bits. Bank *k* is inside lane *k*. A context holds its fields and four action words.
+
+.. list-table:: context
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - valid
+     - an invalid context gives no action words and no fields
+   * - [8:1]
+     - queue
+     - egress queue
+   * - [9]
+     - queue_set
+     - this context sets the queue
+   * - [10]
+     - encap_enable
+     - this context asks for tunnel encapsulation
+   * - [17:11]
+     - template
+     - encapsulation template, 0 to 127
+   * - [63:18]
+     -
+     - reserved, ignored
+   * - [111:64], [159:112], [207:160], [255:208]
+     - word 0 to 3
+     - action words
+
+The queue is the inner context's if it is valid with ``queue_set``, else the outer context's if that holds, else 0. The encapsulation is the outer context's if it is valid with ``encap_enable``, else the inner context's, else none.
+
+Action words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode [3:0]
+     - Action
+     - Fields
+   * - 0
+     - none
+     -
+   * - 1
+     - drop
+     -
+   * - 2
+     - TCP reset to the sender
+     -
+   * - 3
+     - rate limit
+     - bucket index [12:4], bucket bank [14:13], profile [18:15]
+   * - 4
+     - overwrite
+     - offset [11:4], size minus one [13:12], data [47:16]
+   * - 5
+     - insert
+     - offset [11:4], size minus one [13:12], data [47:16]
+   * - 6
+     - delete
+     - offset [11:4], count [18:12] (0 means 64)
+   * - 7
+     - mirror
+     - session [9:4]
+   * - 8 to 15
+     - none
+     - counted as bad opcodes
+
+Byte *k* of an overwrite or insert is ``data[8k+23:8k+16]``. Offsets count bytes of the window as it stands when the word takes effect.
+
+The outer and inner contexts' words are merged into one list in the class order drop, reset, rate limit, rewrite (overwrite, insert and delete together), mirror. Within a class the outer context's words come first, each context in word order. Words of opcode 0 and bad opcodes are left out. The list is issued one word per cycle over eight cycles.
+
+Each context contributes at most one rate-limit word and at most one mirror word: the first of each in its word order. A further one is ignored and increments its counter. Reset words ask for one reset copy however many there are.
+
+Rewrite
+-------
+
+The window register holds 192 bytes. It starts with the ``n = min(length, 128)`` window bytes and zeros above. Each rewrite word takes effect in the order of the merged list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Applies when
+     - Effect
+   * - overwrite (o, s, d)
+     - o + s <= n
+     - bytes o to o+s-1 take d
+   * - insert (o, s, d)
+     - o <= n and n + s <= 192
+     - bytes o to n-1 move up by s, bytes o to o+s-1 take d, n grows by s
+   * - delete (o, c)
+     - o < n
+     - c' = min(c, n - o) bytes at o are removed, later bytes move down, n shrinks by c'
+
+A word that does not apply is ignored and increments the rewrite error counter, and the output carries the error flag.
+
+The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
+
+Checksums
+---------
+
+Each overwrite updates the checksums that cover the bytes it changes, incrementally as in RFC 1624, over the 16-bit words that the overwrite touches. Word alignment counts from the header's first byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checksum
+     - Location
+     - Covers
+   * - IPv4 header
+     - l3 + 10
+     - bytes l3 to l3+19 (IPv4 only)
+   * - TCP
+     - l4 + 16
+     - bytes l4 to l4+19, and the IPv4 addresses (l3+12 to l3+19) or IPv6 addresses (l3+8 to l3+39)
+   * - UDP
+     - l4 + 6
+     - bytes l4 to l4+7, and the addresses as for TCP; a zero UDP checksum stays zero
+
+An overwrite that covers a checksum field itself does not update that checksum. Inserts and deletes change no checksum and no length field. Software does that with overwrites.
+
+Token buckets
+-------------
+
+Each bank holds 512 token buckets of 64 bits (tokens [31:0], last time [63:32]) and 16 policer profiles (rate, burst, drop on exceed). A rate-limit word sends an update to the bucket it names, in any bank, with the packet's length and time.
+
+The policer time is a 32-bit count of ``clk`` cycles that runs in reset-free operation even while the pipeline is frozen. A packet is stamped with it in the cycle in which its first beat is accepted.
+
+An update computes, with e = min(time - last modulo 2^32, 65535):
+
+- refill = min(burst, tokens + rate x e),
+- conform when refill >= length,
+- tokens become refill - length when conforming, else refill,
+- last becomes time.
+
+A packet that exceeds a profile with drop on exceed set is dropped (``out_desc`` drop). Every update to one bucket is applied in the arrival order of the packets, whichever lanes carry them and whichever of a packet's contexts asks for it. The outer context's update comes before the inner's.
+
+Outputs
+-------
+
+Every packet gives exactly one output of kind packet, dropped or not, in arrival order. Copies are extra outputs that take slots of their own.
+
+.. list-table:: ``out_desc``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [1:0]
+     - kind
+     - 0 packet, 1 mirror copy, 2 TCP reset
+   * - [2]
+     - drop
+     - the traffic manager discards this output
+   * - [3]
+     - error
+     - a program error was counted for this output
+   * - [11:4]
+     - queue
+     - egress queue
+   * - [17:12]
+     - session
+     - mirror session (mirror copies)
+   * - [25:18]
+     - header_length
+     - valid header bytes in the two beats, 0 to 192
+   * - [33:26]
+     - replaced
+     - original packet bytes that the header replaces
+   * - [34]
+     - payload
+     - 1: the traffic manager appends the original packet from byte ``replaced`` on
+   * - [50:35]
+     - seq
+     - ``seq`` of the packet that caused the output
+   * - [58:51]
+     - length_change
+     - output length minus original length, two's complement
+   * - [63:59]
+     -
+     - zero
+
+An output is two beats of 96 bytes. Bytes at and above ``header_length`` are zero.
+
+A packet output is the encapsulation template (E bytes, 0 when none) followed by the n rewritten window bytes. ``replaced`` is min(length, 128), ``payload`` is 1 and ``length_change`` is E + n - min(length, 128). When E + n - min(length, 128) > 64 the packet leaves unencapsulated with drop and error set, and the encapsulation overflow counter increments.
+
+The encapsulation fills, from the template's byte 14 (IP version): for IPv4 the total length at bytes 16 to 17 (E - 14 + output packet length) and the header checksum at bytes 24 to 25 over bytes 14 to 33; for IPv6 the payload length at bytes 18 to 19 (E - 54 + output packet length). The UDP length that follows the IP header is E - 14 - IP header length + output packet length, and the UDP checksum is written as 0. The output packet length is length plus the rewrite's net change.
+
+A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128).
+
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset word on any other packet gives no copy and increments the reset counter.
+
+Copies
+------
+
+A packet asks for up to three copies: a mirror copy for the outer context's mirror word, one for the inner's, and one TCP reset. They leave in that order, after their packet, and are independent of drop and of the policer verdict. Later packets can leave between a packet and its copies. The traffic manager must keep a packet's payload until its copies have left. A copy leaves at most 160 cycles after its packet while ``out_ready`` stays high.
+
+Register map
+------------
+
+APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address completes with ``apb_pslverr`` and read data 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x00000
+     - ID
+     - RO
+     - 0x0E5A0001
+   * - 0x00004
+     - STATUS
+     - RO
+     - [0] core out of reset, [1] memory command busy
+   * - 0x00010
+     - MEM_SELECT
+     - RW
+     - [1:0] memory (0 context, 1 bucket, 2 template), [3:2] bank, [16:8] index
+   * - 0x00014
+     - MEM_COMMAND
+     - WO
+     - 1 writes the assembly register into the selected row, 2 reads the row into it
+   * - 0x00100 + 4k
+     - MEM_DATA k
+     - RW
+     - word k of the selected memory's assembly register (context 0 to 7, bucket 0 to 1, template 0 to 15)
+   * - 0x00180
+     - TEMPLATE_LENGTH
+     - RW
+     - length in bytes, 0 to 64, of the template that MEM_SELECT names
+   * - 0x01000 + 0x100 b + 8 p
+     - PROFILE_RATE
+     - RW
+     - bank b, profile p: rate [15:0], drop on exceed [16]
+   * - 0x01004 + 0x100 b + 8 p
+     - PROFILE_BURST
+     - RW
+     - bank b, profile p: burst
+   * - 0x00400
+     - PACKETS_IN
+     - RO
+     - packets accepted
+   * - 0x00404
+     - OUTPUTS
+     - RO
+     - outputs of every kind
+   * - 0x00408
+     - MIRROR_COPIES
+     - RO
+     - mirror copies
+   * - 0x0040C
+     - RESET_COPIES
+     - RO
+     - TCP resets
+   * - 0x00410
+     - DROPPED
+     - RO
+     - packet outputs with drop set
+   * - 0x00414
+     - RATE_EXTRA
+     - RO
+     - ignored rate-limit words
+   * - 0x00418
+     - MIRROR_EXTRA
+     - RO
+     - ignored mirror words
+   * - 0x0041C
+     - REWRITE_ERRORS
+     - RO
+     - rewrite words that did not apply
+   * - 0x00420
+     - ENCAP_OVERFLOW
+     - RO
+     - packets whose encapsulation and growth exceeded 64 bytes
+   * - 0x00424
+     - RESET_BAD
+     - RO
+     - reset words on packets that are not IPv4 TCP
+   * - 0x00428
+     - BAD_OPCODE
+     - RO
+     - action words with opcodes 8 to 15
+   * - 0x0042C
+     - FRAMING
+     - RO
+     - framing errors at the ingress
+   * - 0x00430
+     - EXCEED
+     - RO
+     - policer updates that exceeded
+
+Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
+
+A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two policer updates to one bucket, from any lanes, in any cycles
+     - applied in the packets' arrival order, each seeing the result of the one before
+   * - a configuration write of a context against a packet's read of it
+     - the write takes a slot of its own: packets dispatched before that slot read the old context, later ones the new
+   * - a configuration write of a bucket against packets' updates
+     - as for contexts: updates of packets before the slot apply first and are overwritten, later updates start from the written state
+   * - a configuration write of a template against a packet or copy that reads it
+     - as for contexts, by slot order
+   * - a configuration read of any memory
+     - returns the state after every update of packets dispatched before its slot
+   * - a profile write against a packet's update
+     - order free: the update uses the old or the new profile
+   * - a template length write against a packet
+     - order free
+   * - copy tokens against the staging ring
+     - never meet: a packet's window is written into the ring, and a copy reads it, at the same offset from their own slots, and slots do not overlap
+   * - an APB access during a core reset
+     - held with ``apb_pready`` low until the core is out of reset, then performed
+   * - an APB access whose core side was cut by a core reset
+     - completes with ``apb_pslverr``, with no effect or its full effect
+   * - an APB access during an APB reset
+     - abandoned; an access already taken by the core may or may not take effect, and never completes a later transfer

@@ -1,0 +1,292 @@
+ESQ enforcement sequencer
+=========================
+
+The enforcement sequencer (ESQ) serves one 400GbE port of an IPS line card. For every packet it takes a 128-byte header window and a descriptor from the classifier, reads the packet's outer and inner enforcement contexts from banked context memory, runs the merged action program on the window, updates the token buckets that the program names, and hands the rewritten header with an action descriptor to the traffic manager. Mirror copies and TCP resets leave as outputs of their own. The ports and registers are specified in the interface manual (ESQ interface). This manual fixes the structure, the cycle schedule, the floorplan, the clocks and the budgets.
+
+The block is built in ASAP7 for 1.35 GHz (741 ps) at the slow corner (SS, 0.63 V, 100 C). It takes one packet every two cycles, 675 Mpps, which is 400GbE at minimum packet size with margin for copies.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros in each instance
+   * - top
+     - ``esq``
+     - 1
+     - 34,000 of its own
+     - none
+   * - lane partition
+     - ``esq_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 55,000
+     - 4 ``fakeram_256x128`` (contexts), 4 ``fakeregfile_128x64`` (token buckets), 2 ``fakeram7_64x256`` (header staging)
+   * - egress partition
+     - ``esq_egress``
+     - 1 (``u_egress``)
+     - 60,000
+     - 4 ``fakeram7_64x256`` (templates)
+
+Lane 0 is north-west, lane 1 north-east, lane 2 south-west and lane 3 south-east. Bank *k* is the context and token-bucket memory inside lane *k*. There are 44 macros. Every macro, clock gate and synchronizer is instantiated through a wrapper module (``esq_mem_context``, ``esq_mem_bucket``, ``esq_mem_stage``, ``esq_clock_gate``, ``esq_sync``).
+
+The top holds the ingress station, the dispatcher with the copy-token queue, the crossbar, the configuration controller with the APB crossing, the advance tree, the reset tree and the pipeline stations. A lane holds the microsequencer, the rewrite datapath, one bank and the header staging ring. The egress partition holds the four-to-one merge, the tunnel encapsulation builder, the mirror-copy encapsulation, the TCP reset builder, the templates and the skid buffer.
+
+Sizing parameter
+----------------
+
+``WINDOW_BYTES`` is the header window, 128 in this design, at the top of the accepted range of 64 to 128. A packet is ``WINDOW_BYTES / 64`` beats and takes one slot of that many cycles. A smaller window makes the slot one cycle, which changes the bank schedule and the microsequencer's issue rate, so only 128 is built. The rewrite register is ``WINDOW_BYTES + 64`` bytes, so that an insert never pushes rewritten bytes out of it, and the output is two beats of 96 bytes.
+
+Slot schedule
+-------------
+
+The dispatcher gives every cycle pair to one job: a packet, a copy token, a configuration access, or nothing. Slots never overlap. Every step of a job happens at a fixed offset from its slot, so the latency of a packet is fixed, two requests never meet at a bank or at a lane's response multiplexer, and every policer update reaches its bank in the arrival order of the packets.
+
+The offsets below count from T0, the cycle in which the dispatch register shows the first beat of a job. Cycle A is the cycle in which the packet's first beat is accepted at the ingress, and T0 = A + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - A + 1
+     - ingress port registers hold beat 0
+   * - A + 2
+     - beat register holds beat 0, port registers beat 1
+   * - T0, T0 + 1
+     - dispatch register broadcasts beat 0 and beat 1 to the four lanes
+   * - T1, T2
+     - lane input registers hold beat 0 and beat 1 (lanes 1 and 3 through the west neighbour's feedthrough)
+   * - T2, T3
+     - context request register, outer then inner
+   * - T10, T11
+     - context response register, outer then inner (8 registers on the context plane)
+   * - T12, T13
+     - merge and sort of the action words, policer request register (outer at T12, inner at T13)
+   * - T14 to T21
+     - issue of the merged list, one word per cycle, copy report to the dispatcher at T14
+   * - T15 to T22
+     - window register changes, checksums one stage behind
+   * - T22, T23
+     - verdicts arrive (10 registers on the policer plane)
+   * - T24, T25
+     - staging ring write of a packet, or read for a copy
+   * - T25, T26
+     - lane output register, beat 0 and beat 1
+   * - T27 to T32
+     - egress merge, template read, encapsulation and checksums
+   * - T33
+     - egress output register (head of the skid buffer) shows beat 0
+
+.. list-table:: latency budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ingress registers, beat collection and dispatch
+     - 3
+   * - descriptor decode and request registers
+     - 2
+   * - crossbar, request register to response register
+     - 8
+   * - merge and sort of the action words
+     - 2
+   * - action issue, rewrite and policer verdicts
+     - 10
+   * - lane output and feedthrough to the egress
+     - 2
+   * - merge, template read, encapsulation and checksums
+     - 6
+   * - output register
+     - 1
+   * - first beat in to first beat out
+     - 34 (limit 40)
+
+The latency is the same for every packet while the egress is ready. A gap between a window's two beats delays only that packet's dispatch, because the ingress station collects both beats first.
+
+Crossbar
+--------
+
+The crossbar is a 4x4 switch of two request planes and two response planes at the centre of the spine. The context plane carries a lane's context reads to the bank that its handle names and returns 256-bit rows. The policer plane carries bucket updates (index, profile, length, time) and returns one-bit verdicts with a drop flag. Each bank's request multiplexer has a fifth input for the configuration controller.
+
+Every path from a lane's request register to its response register passes the same registers, whatever the bank, the lane's own bank included. The context plane has 8: the lane's request register feeds a spine station, the bank multiplexer register, the bank's input register, the SRAM's output, the bank's output register, a spine station and the lane's response multiplexer register before the response register. The policer plane has 10, because the bank's read-modify-write takes five registers (B0 to B4). No arbiter is needed. A packet issues its two context reads in consecutive cycles of its own slot, and its two policer updates at the two fixed offsets after them, so at most one request per plane is issued in any cycle.
+
+Token-bucket update
+-------------------
+
+A bank updates a bucket in a pipeline of five stages. B0 is the input register. The SRAM is read with B0's index, and its data is seen in B1 together with the profile registers. B2 computes the elapsed time and the product of rate and elapsed time. B3 computes the refill, the verdict and the new state. B4 writes the new state and sends the verdict.
+
+Updates to one bucket may arrive in every cycle. The SRAM read of an update cannot see the writes of the up to four updates ahead of it, and a read of the address that is written in the same cycle returns the old value. Each update therefore takes the newest state of its bucket from the updates still in flight. A configuration write of a bucket passes the same pipeline and is forwarded in the same way, and a configuration read returns the forwarded state.
+
+The ordering of updates was model-checked before the bank was written (see Verification). Because every packet's updates are issued at fixed offsets of its slot and the slots follow arrival order, two updates to one bucket reach B0 in arrival order, and the forwarding makes each one see the result of the one before. This is the block's per-flow ordering limit: one update per bucket per cycle.
+
+Microsequencer and rewrite
+--------------------------
+
+Each lane takes every fourth packet, so it has eight cycles per packet. The microsequencer merges the eight action words of the outer and inner contexts into one list in class order (drop, reset, rate limit, rewrite, mirror) and issues it one word per cycle for eight cycles. The rate-limit word of each context goes to the policer plane at its context's offset, whatever its place in the list.
+
+The rewrite datapath holds a 192-byte window register. Each overwrite, insert or delete takes one cycle. The network and transport header offsets are kept beside the register and follow inserts and deletes. The IPv4, TCP and UDP checksums are updated incrementally one stage behind the window.
+
+Copies and the staging ring
+---------------------------
+
+A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most eight packets can be between dispatch and report, so the queue of 32 tokens never fills.
+
+Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T24 and T25 of the packet's slot. A copy token reads the ring at T24 and T25 of its own slot, so writes and reads never meet at the single port. A lane receives at most one job per four slots, so a ring entry lives for at least 32 of the lane's packets, which is far longer than any copy waits.
+
+Backpressure and freeze
+-----------------------
+
+The egress partition decides whether the pipeline advances. The advance signal reaches every pipeline clock gate, every SRAM clock gate and the ingress station through three registers, so the whole pipeline stops and resumes in one cycle. The policer time, the APB side, the configuration registers and the skid buffer keep running.
+
+The egress drops the advance signal only when ``out_ready`` is low and the skid buffer holds a beat or a valid beat is within the freeze delay of the output. Beats that leave the pipeline before the freeze takes effect go into the skid buffer of six beats. The pipeline resumes only when the skid buffer is empty again, so a packet that enters while the buffer is empty leaves exactly the fixed latency later. An empty pipeline keeps moving, so configuration slots are never blocked by a traffic manager that holds ``out_ready`` low at bring-up, and packets are admitted whatever ``out_ready`` is, so a traffic manager that waits for ``out_valid`` cannot hang the port.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - core
+     - ``clk``
+     - 741 ps
+     - 10 ns
+   * - APB
+     - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Uncertainty is 22 ps for setup and 8 ps for hold in every mode. OCV derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Every figure that rests on the SRAM models is an estimate.
+
+Each partition's clock tree is built to one insertion-delay target, and the top's tree is balanced to the partitions' clock pins from their timing views. SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain, both active low and asynchronous at the pins. Each passes a two-stage synchronizer in its own domain. The core reset then passes a registered tree of three stages into every partition, where it resets registers synchronously, because no ASAP7 scan flop has an asynchronous reset. Valid bits, counters, pointers and state machines are reset. Datapath registers are not. Every clock gate is enabled while its partition's reset is asserted, so that a reset reaches registers that a freeze has stopped, and SRAM chip and write enables are held low during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - the longer of 8 ``clk`` cycles and 4 ``apb_clk`` cycles
+     - every packet in flight is lost, counters, profiles and template lengths are cleared, SRAM contents are kept, ``in_ready`` is low, an APB transfer is held with ``apb_pready`` low and a transfer that the reset cut ends with ``apb_pslverr``
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB side returns to idle, the core finishes an access that it has taken but acknowledges nothing, and packet traffic is not affected
+
+The core's minimum covers its synchronizer (2 cycles), the tree (3) and two cycles of reset in the partitions, and the time that the APB side needs to see a withdrawn request through its own synchronizer.
+
+Configuration and APB crossing
+------------------------------
+
+APB transfers cross into the core by a four-phase handshake. The APB side captures address, direction and write data, and raises its request only while its synchronized acknowledge is low. The core synchronizes the request, latches the held address and data when it takes the request, performs the access, and raises its acknowledge only if the synchronized request stayed high until the access finished. The APB side completes the transfer on the synchronized acknowledge and drops its request, and the core drops its acknowledge when it sees the request low. A request withdrawn by either reset therefore never completes a later transfer.
+
+The core side performs register accesses on a 32-bit configuration bus to the partitions, which answer reads two cycles later. Memory writes are assembled in a register beside each memory and written in a configuration slot of their own. Memory reads load the same register, which is then read over the bus.
+
+Floorplan
+---------
+
+The die is 503 by 380 um (1.32:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 45 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 68 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
+
+.. list-table:: widths, west to east and south to north
+   :header-rows: 1
+
+   * - Direction
+     - Terms
+     - Sum
+   * - west to east
+     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 68 egress + 4 pins
+     - 504.5 um
+   * - south to north
+     - 2.5 + 165 lane + 45 spine + 165 lane + 2.5
+     - 380 um
+
+A lane is 189 by 165 um. Its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), which leaves 9,480 um2 of standard cells at 62% of the 31,185 um2 core. The egress partition is 68 by 380 um. Its four template memories take 6,224 um2, which leaves 10,314 um2 of standard cells at 64%. These sizes are checked against the first synthesis (see Cell counts).
+
+A lane's west edge takes the ingress broadcast and the pass-through bus (the west neighbour's output). Its east edge gives the forwarded ingress, its own output and the pass-through, each bit at the height of its west pin, so that the buses cross the 12 um channels straight between facing pins and never run along a channel. The pass-through inputs of lanes 0 and 2 are tied off and the forwarded ingress of lanes 1 and 3 is left open. The crossbar, configuration, advance, reset, clock and scan ports sit in a band at the middle of the spine-facing edge. The staging memories sit at the east end beside the lane output. The context and token-bucket memories sit as close to the spine-facing band as it allows. SRAM pins face the logic and stay off the edges that carry pins.
+
+Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1 to M7 and carries power on M8 and M9. M6 and M8 are both horizontal and the south row is mirrored, so the top crosses every partition with vertical M7 straps joined to the partition's M6 pins, and M8 and M9 feed those straps.
+
+Port budgets
+------------
+
+Partition port delays count from the mean clock arrival at the partition's registers. A bus between a partition and the top is registered on both sides, except the ingress broadcast and the lane output, which feed through the east lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Budget (func)
+   * - lane
+     - inputs from top stations (``cxb_in``, ``cxr_in``, ``pqb_in``, ``pv_in``, ``cfg_in``, ``advance``, ``rst``)
+     - input delay 400 ps
+   * - lane
+     - outputs to top stations (``cxq_out``, ``cxb_out``, ``pq_out``, ``pvb_out``, ``cfg_rdata``, ``cp_out``, ``ev_out``)
+     - output delay 400 ps
+   * - lane
+     - ``bc_in``
+     - input delay 400 ps
+   * - lane
+     - ``bc_in`` to ``bc_out`` feedthrough
+     - 200 ps
+   * - lane
+     - ``lo_out``
+     - output delay 520 ps
+   * - lane
+     - ``pt_in`` to ``pt_out`` feedthrough
+     - 200 ps, with ``pt_in`` arriving at 230 ps
+   * - egress
+     - ``lane0_in`` to ``lane3_in``
+     - input delay 460 ps
+   * - egress
+     - ``out_valid``, ``out_sop``, ``out_data``, ``out_desc``
+     - output delay 320 ps
+   * - egress
+     - ``out_ready``
+     - input delay 350 ps
+   * - egress
+     - ``adv_req``, ``cfg_rdata``, ``ev_out``
+     - output delay 400 ps
+   * - top
+     - ``in_*``, ``out_*``
+     - inputs 330 ps, outputs 300 ps
+   * - top
+     - ``apb_*``
+     - 4 ns in and out on ``apb_clk``
+
+The ingress broadcast reaches lane 0 from the dispatch register in the strip within 150 ps, passes lane 0 in at most 200 ps and the channel in about 20 ps, so it reaches lane 1 within its 400 ps budget. The lane output leaves lane 0 by 200 ps after the clock, crosses lane 1 in 200 ps, and reaches the egress partition within its 460 ps budget.
+
+Scan
+----
+
+Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` through the top's own flops and the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress`` to ``scan_out[i]``. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
+
+Power
+-----
+
+The static IR limit of 2.5% per rail is shared as 1.0% inside each partition and 1.5% at the top, because the drops add. The top is fed at the chip's bump positions on a 50 um pitch per rail, an assumption that chip integration must confirm. The SRAMs are taken at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
+
+Cell counts
+-----------
+
+The first synthesis counts cells at ``WINDOW_BYTES`` = 128 against about 310,000 in all (four lanes, the egress partition and the top). The counts and the resulting choice of ``WINDOW_BYTES`` are recorded in the runs table.
+
+Verification
+------------
+
+The reference model in the testbench implements the interface manual. The self-checking top-level testbench is written from this specification and the interface manual by an engineer who does not write the RTL. Its ``workload`` run keeps ``in_valid`` and ``out_ready`` high with a realistic share of mirror, reset and rate-limit actions and prints ``FIGURE egress_mpps`` (1350 x (P - 1) over the cycles from the first to the last of P outputs), ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The other runs cover resets alone and together in mid-traffic and during a freeze, freezes at every point of a packet and a copy, a traffic manager that waits for ``out_valid``, APB traffic during packets and while ``out_ready`` is low, gaps inside windows, net insertion near the 64-byte limit, more than one rate-limit word in a context, and one flow's policer updated back to back from two lanes.
+
+The token-bucket ordering is model-checked in Murphi (``make model``, outside CI).
