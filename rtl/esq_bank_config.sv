@@ -1,0 +1,152 @@
+module esq_bank_config
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [1:0] lane_id,
+  input  logic [CFG_W-1:0] cfg_in,
+  output logic [31:0] cfg_rdata,
+  output logic [CONTEXT_BITS-1:0] context_assembly,
+  input  logic context_read_toggle,
+  input  logic [CONTEXT_BITS-1:0] context_read_data,
+  output logic [63:0] bucket_assembly,
+  input  logic bucket_read_toggle,
+  input  logic [63:0] bucket_read_state,
+  input  logic [3:0] profile_select,
+  output logic [15:0] profile_rate,
+  output logic [31:0] profile_burst,
+  output logic profile_drop
+);
+
+  // request register
+  config_bus_t bus;
+  logic request_valid;
+  logic request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+
+  assign bus = config_bus_t'(cfg_in);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= bus.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= bus.write;
+    request_address <= bus.address;
+    request_data <= bus.write_data;
+  end
+
+  // address decode
+  logic selected;
+  logic [11:0] offset;
+  logic context_hit;
+  logic bucket_hit;
+  logic profile_hit;
+  logic [2:0] context_word;
+  logic bucket_word;
+  logic [3:0] profile;
+  logic burst_word;
+
+  assign selected = request_valid & (request_address[15:12] == {2'b00, lane_id});
+  assign offset = request_address[11:0];
+  assign context_hit = selected & (offset[11:5] == 7'h00) & (offset[1:0] == 2'd0);
+  assign bucket_hit = selected & (offset[11:3] == 9'h008) & (offset[1:0] == 2'd0);
+  assign profile_hit = selected & (offset[11:7] == 5'h02) & (offset[1:0] == 2'd0);
+  assign context_word = offset[4:2];
+  assign bucket_word = offset[2];
+  assign profile = offset[6:3];
+  assign burst_word = offset[2];
+
+  // loads from memory reads
+  // A read in the pipeline flips a toggle on clk_pipe, and the load fires once when the
+  // toggle differs from its copy here, so a frozen pipeline never loads the register twice.
+  logic context_read_seen;
+  logic bucket_read_seen;
+  logic context_load;
+  logic bucket_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_read_seen <= 1'b0;
+      bucket_read_seen <= 1'b0;
+    end else begin
+      context_read_seen <= context_read_toggle;
+      bucket_read_seen <= bucket_read_toggle;
+    end
+  end
+
+  assign context_load = context_read_toggle ^ context_read_seen;
+  assign bucket_load = bucket_read_toggle ^ bucket_read_seen;
+
+  // assembly registers
+  always_ff @(posedge clk) begin
+    if (context_load) begin
+      context_assembly <= context_read_data;
+    end else if (context_hit & request_write) begin
+      context_assembly[32*context_word +: 32] <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bucket_load) begin
+      bucket_assembly <= bucket_read_state;
+    end else if (bucket_hit & request_write) begin
+      bucket_assembly[32*bucket_word +: 32] <= request_data;
+    end
+  end
+
+  // profiles
+  logic [15:0] rate [16];
+  logic [31:0] burst [16];
+  logic drop_on_exceed [16];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 16; p++) begin
+        rate[p] <= 16'd0;
+        burst[p] <= 32'd0;
+        drop_on_exceed[p] <= 1'b0;
+      end
+    end else if (profile_hit & request_write) begin
+      if (burst_word) begin
+        burst[profile] <= request_data;
+      end else begin
+        rate[profile] <= request_data[15:0];
+        drop_on_exceed[profile] <= request_data[16];
+      end
+    end
+  end
+
+  assign profile_rate = rate[profile_select];
+  assign profile_burst = burst[profile_select];
+  assign profile_drop = drop_on_exceed[profile_select];
+
+  // read data
+  logic [31:0] read_data;
+
+  always_comb begin
+    if (request_write) begin
+      read_data = 32'd0;
+    end else if (context_hit) begin
+      read_data = context_assembly[32*context_word +: 32];
+    end else if (bucket_hit) begin
+      read_data = bucket_assembly[32*bucket_word +: 32];
+    end else if (profile_hit & burst_word) begin
+      read_data = burst[profile];
+    end else if (profile_hit) begin
+      read_data = {15'd0, drop_on_exceed[profile], rate[profile]};
+    end else begin
+      read_data = 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_data;
+  end
+
+endmodule

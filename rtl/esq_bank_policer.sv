@@ -1,0 +1,319 @@
+module esq_bank_policer
+  import esq_pkg::*;
+(
+  input  logic clk_pipe,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [PQB_W-1:0] request,
+  output logic [PV_W-1:0] verdict,
+  output logic ev_exceed,
+  input  logic [63:0] write_state,
+  output logic read_toggle,
+  output logic [63:0] read_state,
+  output logic [3:0] profile_select,
+  input  logic [15:0] profile_rate,
+  input  logic [31:0] profile_burst,
+  input  logic profile_drop
+);
+
+  // Bucket state is {last time, tokens}. A write leaves B4 at the edge where a request
+  // three or four cycles behind it already sampled its read address (the macro returns
+  // the old row on a same-edge collision), so every request takes the newest state from
+  // the writes still in flight. The last time is settled in B1, from B2, B3, B4 and the
+  // B0 capture of B4, so that B2 holds only the multiply. Tokens follow one stage per
+  // cycle, from B4 into B1, B2 and B3. A nearer writer overrides a farther one.
+
+  bank_policer_request_t incoming;
+
+  assign incoming = bank_policer_request_t'(request);
+
+  // stage registers
+  logic b0_valid;
+  logic b0_config;
+  logic b0_write;
+  logic [8:0] b0_index;
+  logic [3:0] b0_profile;
+  logic [15:0] b0_length;
+  logic [31:0] b0_time;
+
+  logic b1_valid;
+  logic b1_config;
+  logic b1_write;
+  logic [8:0] b1_index;
+  logic [3:0] b1_profile;
+  logic [15:0] b1_length;
+  logic [31:0] b1_time;
+  logic b1_hit_b2;
+  logic b1_hit_b3;
+  logic b1_hit_b4;
+  logic b1_forward_valid;
+  logic [63:0] b1_forward;
+
+  logic b2_valid;
+  logic b2_config;
+  logic b2_write;
+  logic [8:0] b2_index;
+  logic [15:0] b2_length;
+  logic [31:0] b2_last;
+  logic [31:0] b2_tokens;
+  logic [15:0] b2_elapsed;
+  logic [15:0] b2_rate;
+  logic [31:0] b2_burst;
+  logic b2_drop;
+  logic b2_hit_b3;
+  logic b2_hit_b4;
+
+  logic b3_valid;
+  logic b3_config;
+  logic b3_write;
+  logic [8:0] b3_index;
+  logic [15:0] b3_length;
+  logic [31:0] b3_last;
+  logic [31:0] b3_tokens;
+  logic [31:0] b3_product;
+  logic [31:0] b3_burst;
+  logic [31:0] b3_burst_spent;
+  logic b3_burst_conform;
+  logic b3_drop;
+  logic b3_hit_b4;
+
+  logic b4_writes;
+  logic b4_update;
+  logic [8:0] b4_index;
+  logic [31:0] b4_last;
+  logic [31:0] b4_tokens;
+  logic b4_exceed;
+  logic b4_drop;
+
+  // writers per stage
+  logic b0_config_write;
+  logic b1_config_write;
+  logic b1_changes;
+  logic b2_changes;
+  logic b3_changes;
+
+  assign b0_config_write = b0_config & b0_write;
+  assign b1_config_write = b1_config & b1_write;
+  assign b1_changes = b1_valid & (!b1_config | b1_write);
+  assign b2_changes = b2_valid & (!b2_config | b2_write);
+  assign b3_changes = b3_valid & (!b3_config | b3_write);
+
+  // b0 input register
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      b0_valid <= 1'b0;
+    end else begin
+      b0_valid <= incoming.valid;
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b0_config <= incoming.config_access;
+    b0_write <= incoming.write;
+    b0_index <= incoming.index;
+    b0_profile <= incoming.profile;
+    b0_length <= incoming.length;
+    b0_time <= incoming.time_stamp;
+  end
+
+  // bucket memories
+  // Enables stay low during reset and scan shift so that no bucket is overwritten.
+  logic memory_off;
+  logic [63:0] memory_data [4];
+
+  assign memory_off = rst | scan_en;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_memory
+    esq_mem_bucket u_bucket (
+      .clk          (clk_pipe),
+      .read_enable  (b0_valid & (b0_index[8:7] == bank) & !memory_off),
+      .read_address (b0_index[6:0]),
+      .read_data    (memory_data[bank]),
+      .write_enable (b4_writes & (b4_index[8:7] == bank) & !memory_off),
+      .write_address(b4_index[6:0]),
+      .write_data   ({b4_last, b4_tokens})
+    );
+  end
+
+  // b0 to b1
+  // Index matches are taken at B0 and carried, so that the later stages only select.
+  // A configuration write takes no bypass.
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      b1_valid <= 1'b0;
+    end else begin
+      b1_valid <= b0_valid;
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b1_config <= b0_config;
+    b1_write <= b0_write;
+    b1_index <= b0_index;
+    b1_profile <= b0_profile;
+    b1_length <= b0_length;
+    b1_time <= b0_time;
+    b1_hit_b2 <= b1_changes & (b1_index == b0_index) & !b0_config_write;
+    b1_hit_b3 <= b2_changes & (b2_index == b0_index) & !b0_config_write;
+    b1_hit_b4 <= b3_changes & (b3_index == b0_index);
+    b1_forward_valid <= b4_writes & (b4_index == b0_index);
+    b1_forward <= {b4_last, b4_tokens};
+  end
+
+  // b1 state selection and elapsed time
+  logic [63:0] memory_state;
+  logic [31:0] last;
+  logic [31:0] tokens;
+  logic [31:0] difference;
+  logic [15:0] elapsed;
+  logic [31:0] new_last;
+
+  assign memory_state = memory_data[b1_index[8:7]];
+  assign profile_select = b1_profile;
+
+  always_comb begin
+    if (b1_config_write) begin
+      last = write_state[63:32];
+    end else if (b1_hit_b2) begin
+      last = b2_last;
+    end else if (b1_hit_b3) begin
+      last = b3_last;
+    end else if (b1_hit_b4) begin
+      last = b4_last;
+    end else if (b1_forward_valid) begin
+      last = b1_forward[63:32];
+    end else begin
+      last = memory_state[63:32];
+    end
+  end
+
+  always_comb begin
+    if (b1_config_write) begin
+      tokens = write_state[31:0];
+    end else if (b1_hit_b4) begin
+      tokens = b4_tokens;
+    end else if (b1_forward_valid) begin
+      tokens = b1_forward[31:0];
+    end else begin
+      tokens = memory_state[31:0];
+    end
+  end
+
+  assign difference = b1_time - last;
+  assign elapsed = (difference[31:16] != 16'd0) ? 16'hffff : difference[15:0];
+  assign new_last = b1_config ? last : b1_time;
+
+  // b1 to b2
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      b2_valid <= 1'b0;
+    end else begin
+      b2_valid <= b1_valid;
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b2_config <= b1_config;
+    b2_write <= b1_write;
+    b2_index <= b1_index;
+    b2_length <= b1_length;
+    b2_last <= new_last;
+    b2_tokens <= tokens;
+    b2_elapsed <= elapsed;
+    b2_rate <= profile_rate;
+    b2_burst <= profile_burst;
+    b2_drop <= profile_drop;
+    b2_hit_b3 <= b1_hit_b2;
+    b2_hit_b4 <= b1_hit_b3;
+  end
+
+  // b2 refill product
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      b3_valid <= 1'b0;
+    end else begin
+      b3_valid <= b2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b3_config <= b2_config;
+    b3_write <= b2_write;
+    b3_index <= b2_index;
+    b3_length <= b2_length;
+    b3_last <= b2_last;
+    b3_tokens <= b2_hit_b4 ? b4_tokens : b2_tokens;
+    b3_product <= b2_rate * b2_elapsed;
+    b3_burst <= b2_burst;
+    b3_burst_spent <= b2_burst - {16'd0, b2_length};
+    b3_burst_conform <= b2_burst >= {16'd0, b2_length};
+    b3_drop <= b2_drop;
+    b3_hit_b4 <= b2_hit_b3;
+  end
+
+  // b3 refill and verdict
+  // The sum and both comparisons are formed side by side rather than in a chain, so
+  // that B3 fits the clock. A refill above burst spends from burst.
+  logic [31:0] current;
+  logic [31:0] total;
+  logic [31:0] remain;
+  logic over;
+  logic sum_conform;
+  logic conform;
+  logic [31:0] spent;
+  logic [31:0] new_tokens;
+  logic exceed;
+
+  assign current = b3_hit_b4 ? b4_tokens : b3_tokens;
+  assign total = current + b3_product;
+  assign remain = current + b3_product - {16'd0, b3_length};
+  assign over = {1'b0, current} + {1'b0, b3_product} > {1'b0, b3_burst};
+  assign sum_conform = {1'b0, current} + {1'b0, b3_product} >= {17'd0, b3_length};
+  assign conform = over ? b3_burst_conform : sum_conform;
+
+  always_comb begin
+    if (over & b3_burst_conform) begin
+      spent = b3_burst_spent;
+    end else if (over) begin
+      spent = b3_burst;
+    end else if (sum_conform) begin
+      spent = remain;
+    end else begin
+      spent = total;
+    end
+  end
+
+  assign new_tokens = b3_config ? current : spent;
+  assign exceed = b3_valid & !b3_config & !conform;
+
+  // b4 write and verdict register
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      b4_writes <= 1'b0;
+      b4_update <= 1'b0;
+      read_toggle <= 1'b0;
+    end else begin
+      b4_writes <= b3_changes;
+      b4_update <= b3_valid & !b3_config;
+      read_toggle <= read_toggle ^ (b3_valid & b3_config & !b3_write);
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b4_index <= b3_index;
+    b4_last <= b3_last;
+    b4_tokens <= new_tokens;
+    b4_exceed <= exceed;
+    b4_drop <= exceed & b3_drop;
+  end
+
+  verdict_t outgoing;
+
+  assign outgoing.valid = b4_update;
+  assign outgoing.exceed = b4_exceed;
+  assign outgoing.drop = b4_drop;
+  assign verdict = outgoing;
+  assign ev_exceed = b4_exceed;
+  assign read_state = {b4_last, b4_tokens};
+
+endmodule
