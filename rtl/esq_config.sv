@@ -1,0 +1,364 @@
+module esq_config
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic advance,
+  input  logic scan_en,
+  input  logic access_start,
+  input  logic access_write,
+  input  logic [19:0] access_address,
+  input  logic [31:0] access_data,
+  output logic access_done,
+  output logic [31:0] access_read_data,
+  output logic access_error,
+  output logic [CFG_W-1:0] config_bus,
+  input  logic [LANES:0][31:0] config_read_data,
+  output logic config_request,
+  input  logic config_start,
+  output logic config_context,
+  output logic config_bucket,
+  output logic config_write,
+  output logic [1:0] config_bank,
+  output logic [8:0] config_index,
+  output logic [TA_W-1:0] template_access,
+  input  logic [LANES-1:0][LANE_EVENTS-1:0] lane_events,
+  input  logic [EGRESS_EVENTS-1:0] egress_events,
+  input  logic framing_error
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h0E5A_0001;
+  localparam int COUNTERS = 13;
+  localparam logic [3:0] EGRESS_TARGET = 4'd4;
+
+  // Stages of a configuration slot, counted like the packet schedule from the
+  // cycle in which the dispatch register shows the slot. The template access
+  // meets the egress template read, two cycles after lane beat 0 reaches the
+  // egress inputs at the lane output stage.
+  localparam int CONTEXT_STAGE = 4;
+  localparam int BUCKET_STAGE = 14;
+  localparam int LANE_OUTPUT_STAGE = 25;
+  localparam int TEMPLATE_STAGE = LANE_OUTPUT_STAGE + 2;
+  localparam int LAST_STAGE = 31;
+
+  // address decode
+  logic [17:0] word;
+  logic aligned;
+  logic hit_id;
+  logic hit_status;
+  logic hit_select;
+  logic hit_command;
+  logic hit_data;
+  logic hit_length;
+  logic hit_profile;
+  logic hit_counter;
+  logic [3:0] data_word;
+  logic data_word_exists;
+  logic command_valid;
+  logic local_read;
+  logic local_write;
+  logic bus_access;
+  logic command_access;
+
+  // memory selection
+  logic [1:0] select_memory;
+  logic [1:0] select_bank;
+  logic [8:0] select_index;
+
+  assign word = access_address[19:2];
+  assign aligned = access_address[1:0] == 2'd0;
+  assign hit_id = word == 18'h00000;
+  assign hit_status = word == 18'h00001;
+  assign hit_select = word == 18'h00004;
+  assign hit_command = word == 18'h00005;
+  assign hit_data = word[17:4] == 14'h0004;
+  assign hit_length = word == 18'h00060;
+  assign hit_profile = (word[17:8] == 10'h004) & !word[5];
+  assign hit_counter = (word[17:4] == 14'h0010) & (word[3:0] < 4'(COUNTERS));
+  assign data_word = word[3:0];
+
+  always_comb begin
+    case (select_memory)
+      2'd0: data_word_exists = data_word < 4'd8;
+      2'd1: data_word_exists = data_word < 4'd2;
+      2'd2: data_word_exists = 1'b1;
+      default: data_word_exists = 1'b0;
+    endcase
+  end
+
+  assign command_valid = ((access_data == 32'd1) | (access_data == 32'd2)) & (select_memory != 2'd3);
+  assign local_read = aligned & !access_write & (hit_id | hit_status | hit_select | hit_counter);
+  assign local_write = aligned & access_write & hit_select;
+  assign bus_access = aligned & ((hit_data & data_word_exists) | hit_length | hit_profile);
+  assign command_access = aligned & access_write & hit_command & command_valid;
+
+  // access sequence
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_BUS,
+    ACCESS_COMMAND
+  } access_state_t;
+
+  access_state_t access_state;
+  logic [1:0] bus_wait;
+  logic command_write;
+  logic slot_active;
+  logic [4:0] slot_stage;
+  logic slot_done;
+
+  assign slot_done = slot_active & (slot_stage == 5'(LAST_STAGE)) & advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_state <= ACCESS_IDLE;
+    end else begin
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (access_start & bus_access) begin
+            access_state <= ACCESS_BUS;
+          end else if (access_start & command_access) begin
+            access_state <= ACCESS_COMMAND;
+          end
+        end
+        ACCESS_BUS: begin
+          if (bus_wait == 2'd2) begin
+            access_state <= ACCESS_IDLE;
+          end
+        end
+        default: begin
+          if (slot_done) begin
+            access_state <= ACCESS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_IDLE) begin
+      bus_wait <= 2'd0;
+    end else begin
+      bus_wait <= bus_wait + 2'd1;
+    end
+    if (access_start) begin
+      command_write <= access_data == 32'd1;
+    end
+  end
+
+  // local registers
+  logic [31:0] counters [COUNTERS];
+  logic [31:0] local_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_memory <= 2'd0;
+      select_bank <= 2'd0;
+      select_index <= 9'd0;
+    end else if (access_start & local_write) begin
+      select_memory <= access_data[1:0];
+      select_bank <= access_data[3:2];
+      select_index <= access_data[16:8];
+    end
+  end
+
+  always_comb begin
+    if (hit_id) begin
+      local_data = ID_VALUE;
+    end else if (hit_status) begin
+      local_data = {30'd0, access_state == ACCESS_COMMAND, 1'b1};
+    end else if (hit_select) begin
+      local_data = {15'd0, select_index, 4'd0, select_bank, select_memory};
+    end else begin
+      local_data = counters[word[3:0]];
+    end
+  end
+
+  // response
+  logic [31:0] bus_read_data;
+
+  always_comb begin
+    bus_read_data = 32'd0;
+    for (int target = 0; target <= LANES; target++) begin
+      bus_read_data = bus_read_data | config_read_data[target];
+    end
+  end
+
+  always_comb begin
+    access_done = 1'b0;
+    access_read_data = 32'd0;
+    access_error = 1'b0;
+    case (access_state)
+      ACCESS_IDLE: begin
+        if (access_start & !bus_access & !command_access) begin
+          access_done = 1'b1;
+          access_error = !(local_read | local_write);
+          access_read_data = local_read ? local_data : 32'd0;
+        end
+      end
+      ACCESS_BUS: begin
+        access_done = bus_wait == 2'd2;
+        access_read_data = bus_read_data;
+      end
+      default: begin
+        access_done = slot_done;
+      end
+    endcase
+  end
+
+  // configuration bus register
+  logic bus_valid;
+  logic bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_data;
+  logic [3:0] bus_target;
+  logic [11:0] bus_offset;
+
+  always_comb begin
+    if (hit_profile) begin
+      bus_target = {2'd0, word[7:6]};
+      bus_offset = {5'h02, access_address[6:0]};
+    end else if (hit_length) begin
+      bus_target = EGRESS_TARGET;
+      bus_offset = {3'd1, select_index[6:0], 2'd0};
+    end else if (select_memory == 2'd2) begin
+      bus_target = EGRESS_TARGET;
+      bus_offset = {6'd0, data_word, 2'd0};
+    end else if (select_memory == 2'd1) begin
+      bus_target = {2'd0, select_bank};
+      bus_offset = {6'h01, data_word, 2'd0};
+    end else begin
+      bus_target = {2'd0, select_bank};
+      bus_offset = {6'h00, data_word, 2'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= access_start & bus_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      bus_write <= access_write;
+      bus_address <= {bus_target, bus_offset};
+      bus_data <= access_data;
+    end
+  end
+
+  config_bus_t bus;
+
+  always_comb begin
+    bus.valid = bus_valid;
+    bus.write = bus_write;
+    bus.address = bus_address;
+    bus.write_data = bus_data;
+  end
+
+  assign config_bus = bus;
+
+  // configuration slot, stepped with the pipeline
+  logic gate_enable;
+  logic pipe_clk;
+
+  assign gate_enable = advance | rst;
+
+  esq_clock_gate u_gate (
+    .clk_in     (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .clk_out    (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      slot_active <= 1'b0;
+      slot_stage <= 5'd0;
+    end else if (config_start) begin
+      slot_active <= 1'b1;
+      slot_stage <= 5'd0;
+    end else if (slot_active) begin
+      slot_active <= slot_stage != 5'(LAST_STAGE);
+      slot_stage <= slot_stage + 5'd1;
+    end
+  end
+
+  assign config_request = (access_state == ACCESS_COMMAND) & !slot_active;
+
+  // fifth inputs of the crossbar, loaded one stage ahead of their registers
+  assign config_context = slot_active & (slot_stage == 5'(CONTEXT_STAGE - 1)) & (select_memory == 2'd0);
+  assign config_bucket = slot_active & (slot_stage == 5'(BUCKET_STAGE - 1)) & (select_memory == 2'd1);
+  assign config_write = command_write;
+  assign config_bank = select_bank;
+  assign config_index = select_index;
+
+  // template access register
+  template_access_t template_register;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      template_register.valid <= 1'b0;
+    end else begin
+      template_register.valid <= slot_active & (slot_stage == 5'(TEMPLATE_STAGE - 1)) & (select_memory == 2'd2);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    template_register.write <= command_write;
+    template_register.index <= select_index[6:0];
+  end
+
+  assign template_access = template_register;
+
+  // counters
+  // Event pulses come from registers on the pipeline clock and hold while the
+  // pipeline is frozen, so each counts only in a cycle that advances.
+  function automatic logic [2:0] ones(input logic [LANES-1:0] pulses);
+    logic [2:0] total;
+    total = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total = total + {2'd0, pulses[lane]};
+    end
+    return total;
+  endfunction
+
+  logic [LANE_EVENTS-1:0][LANES-1:0] lane_pulses;
+  logic [2:0] increment [COUNTERS];
+
+  always_comb begin
+    for (int kind = 0; kind < LANE_EVENTS; kind++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_pulses[kind][lane] = lane_events[lane][kind];
+      end
+    end
+  end
+
+  always_comb begin
+    increment[0] = ones(lane_pulses[EV_PACKET]);
+    increment[1] = {2'd0, egress_events[EV_OUTPUT]};
+    increment[2] = {2'd0, egress_events[EV_MIRROR_OUT]};
+    increment[3] = {2'd0, egress_events[EV_RESET_OUT]};
+    increment[4] = ones(lane_pulses[EV_DROPPED]);
+    increment[5] = ones(lane_pulses[EV_RATE_EXTRA]);
+    increment[6] = ones(lane_pulses[EV_MIRROR_EXTRA]);
+    increment[7] = ones(lane_pulses[EV_REWRITE_ERROR]);
+    increment[8] = {2'd0, egress_events[EV_ENCAP_OVERFLOW]};
+    increment[9] = ones(lane_pulses[EV_RESET_BAD]);
+    increment[10] = ones(lane_pulses[EV_BAD_OPCODE]);
+    increment[11] = {2'd0, framing_error};
+    increment[12] = ones(lane_pulses[EV_EXCEED]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (rst) begin
+        counters[counter] <= 32'd0;
+      end else if (advance) begin
+        counters[counter] <= counters[counter] + {29'd0, increment[counter]};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+module esq_ingress
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic advance,
+  input  logic scan_en,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic in_sop,
+  input  logic [IN_BEAT_BITS-1:0] in_data,
+  input  logic [127:0] in_desc,
+  input  logic block_first,
+  input  logic start_window,
+  output logic window_ready,
+  output logic first_waiting,
+  output logic [IN_BEAT_BITS-1:0] hold_data,
+  output logic [127:0] hold_desc,
+  output logic [31:0] hold_stamp,
+  output logic framing_error
+);
+
+  logic gate_enable;
+  logic pipe_clk;
+
+  assign gate_enable = advance | rst;
+
+  esq_clock_gate u_gate (
+    .clk_in     (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .clk_out    (pipe_clk)
+  );
+
+  // policer time, never frozen
+  logic [31:0] policer_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      policer_time <= 32'd0;
+    end else begin
+      policer_time <= policer_time + 32'd1;
+    end
+  end
+
+  // port registers
+  logic port_valid;
+  logic port_sop;
+  logic [IN_BEAT_BITS-1:0] port_data;
+  logic [127:0] port_desc;
+  logic [31:0] port_stamp;
+  logic expect_second;
+  logic port_move;
+  logic port_open;
+  logic accept;
+
+  // beat register state
+  logic hold_first;
+  logic load_first;
+  logic load_second;
+
+  assign port_move = port_valid & (!hold_first | port_sop | start_window);
+  assign port_open = !rst & (!port_valid | port_move);
+
+  // While copies or a configuration slot wait, only the second beat of a window
+  // already begun is taken, so no accepted packet is delayed by them.
+  assign in_ready = advance & port_open & (!block_first | expect_second);
+  assign accept = in_valid & port_open & (!block_first | expect_second);
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      expect_second <= 1'b0;
+    end else begin
+      if (port_open) begin
+        port_valid <= accept;
+      end
+      if (accept) begin
+        expect_second <= in_sop;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (port_open) begin
+      port_sop <= in_sop;
+      port_data <= in_data;
+      port_desc <= in_desc;
+      port_stamp <= policer_time;
+    end
+  end
+
+  // beat register
+  assign load_first = port_valid & port_sop;
+  assign load_second = port_valid & !port_sop & hold_first & start_window;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      hold_first <= 1'b0;
+    end else begin
+      hold_first <= load_first | (hold_first & !load_second);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (load_first | load_second) begin
+      hold_data <= port_data;
+    end
+    if (load_first) begin
+      hold_desc <= port_desc;
+      hold_stamp <= port_stamp;
+    end
+  end
+
+  // window status for the dispatcher
+  assign window_ready = hold_first & port_valid & !port_sop;
+  assign first_waiting = port_valid & port_sop;
+
+  // a first beat over a pending one, or a second beat with none pending
+  assign framing_error = port_valid & (port_sop ? hold_first : !hold_first);
+
+endmodule

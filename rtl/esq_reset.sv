@@ -1,0 +1,59 @@
+module esq_reset
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic apb_clk,
+  input  logic apb_rst_n,
+  output logic [LANES-1:0] lane_rst,
+  output logic egress_rst,
+  output logic top_rst,
+  output logic apb_rst
+);
+
+  // core reset synchronizer
+  logic core_rst_n_sync;
+
+  esq_sync u_core_sync (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (core_rst_n_sync)
+  );
+
+  // registered tree, three stages to every partition
+  logic rst_stage1;
+  logic rst_north;
+  logic rst_south;
+  logic rst_spine;
+
+  always_ff @(posedge clk) begin
+    rst_stage1 <= !core_rst_n_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_north <= rst_stage1;
+    rst_south <= rst_stage1;
+    rst_spine <= rst_stage1;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_rst[0] <= rst_north;
+    lane_rst[1] <= rst_north;
+    lane_rst[2] <= rst_south;
+    lane_rst[3] <= rst_south;
+    egress_rst <= rst_spine;
+    top_rst <= rst_spine;
+  end
+
+  // apb reset synchronizer
+  logic apb_rst_n_sync;
+
+  esq_sync u_apb_sync (
+    .clk(apb_clk),
+    .d  (apb_rst_n),
+    .q  (apb_rst_n_sync)
+  );
+
+  assign apb_rst = !apb_rst_n_sync;
+
+endmodule
