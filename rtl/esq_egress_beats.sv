@@ -1,0 +1,149 @@
+module esq_egress_beats
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic packet_valid,
+  input  logic [1:0] packet_kind,
+  input  logic packet_overflow,
+  input  logic [63:0] packet_out_desc,
+  input  logic [6:0] packet_encap_length,
+  input  logic [OUT_BEAT_BITS-1:0] packet_low,
+  input  logic [OUT_BEAT_BITS-1:0] packet_high,
+  input  logic [511:0] packet_template,
+
+  output logic beat_first,
+  input  logic [63:0] fill_enable,
+  input  logic [511:0] fill_bytes,
+
+  output logic fill_first,
+  input  logic [OUT_BEAT_BITS-1:0] reset_beat,
+
+  output logic approaching,
+  output logic final_valid,
+  output logic final_sop,
+  output logic [OUT_BEAT_BITS-1:0] final_data,
+  output logic [63:0] final_desc,
+  output logic [1:0] final_kind,
+  output logic final_overflow
+);
+
+  // packet stage: template bytes in front of the shifted window
+  logic packet_second;
+  logic [511:0] template_kept;
+  logic [OUT_BEAT_BITS-1:0] first_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_second <= 1'b0;
+    end else begin
+      packet_second <= packet_valid;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      template_kept[8*index +: 8] = (index < packet_encap_length) ? packet_template[8*index +: 8] : 8'd0;
+    end
+  end
+
+  assign first_beat = packet_low | {{(OUT_BEAT_BITS-512){1'b0}}, template_kept};
+
+  // beat stage
+  logic beat_valid;
+  logic beat_sop;
+  logic [OUT_BEAT_BITS-1:0] beat_data;
+  logic [63:0] beat_desc;
+  logic [1:0] beat_kind;
+  logic beat_overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= packet_valid | packet_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sop <= packet_valid;
+    beat_data <= packet_valid ? first_beat : packet_high;
+    beat_desc <= packet_valid ? packet_out_desc : 64'd0;
+  end
+
+  // the second beat keeps the kind of its first
+  always_ff @(posedge clk) begin
+    if (packet_valid) begin
+      beat_kind <= packet_kind;
+      beat_overflow <= packet_overflow;
+    end
+  end
+
+  assign beat_first = beat_valid & beat_sop;
+
+  // template fields go into the first beat
+  logic [OUT_BEAT_BITS-1:0] filled;
+
+  always_comb begin
+    filled = beat_data;
+    for (int index = 0; index < 64; index++) begin
+      if (beat_sop & fill_enable[index]) begin
+        filled[8*index +: 8] = fill_bytes[8*index +: 8];
+      end
+    end
+  end
+
+  // fill stage
+  logic fill_valid;
+  logic fill_sop;
+  logic [OUT_BEAT_BITS-1:0] fill_data;
+  logic [63:0] fill_desc;
+  logic [1:0] fill_kind;
+  logic fill_overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_sop <= beat_sop;
+    fill_data <= filled;
+    fill_desc <= beat_desc;
+    fill_kind <= beat_kind;
+    fill_overflow <= beat_overflow;
+  end
+
+  assign fill_first = fill_sop;
+
+  // final stage, with the reset headers laid over the kept l2 bytes
+  logic [OUT_BEAT_BITS-1:0] reset_overlay;
+
+  assign reset_overlay = (fill_kind == KIND_RESET) ? reset_beat : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_sop <= fill_sop;
+    final_data <= fill_data | reset_overlay;
+    final_desc <= fill_desc;
+    final_kind <= fill_kind;
+    final_overflow <= fill_overflow;
+  end
+
+  // beats that can still reach the skid buffer before a freeze takes hold
+  assign approaching = beat_valid | fill_valid | final_valid;
+
+  first_and_second_apart: assert property (@(posedge clk) disable iff (rst) !(packet_valid & packet_second));
+
+endmodule

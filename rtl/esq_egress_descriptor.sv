@@ -1,0 +1,156 @@
+module esq_egress_descriptor
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic merge_valid,
+  input  logic merge_sop,
+  input  lane_desc_t merge_desc,
+  output logic template_read,
+  output logic [6:0] template_index,
+  input  logic [6:0] template_length,
+
+  output logic window_valid,
+  output logic window_reset,
+  output logic [6:0] window_encap_length,
+  output logic [7:0] window_keep_length,
+  output logic [7:0] window_l3_offset,
+  output logic [7:0] window_l4_offset,
+
+  output logic packet_valid,
+  output logic [1:0] packet_kind,
+  output logic packet_overflow,
+  output logic [63:0] packet_out_desc,
+  output logic [6:0] packet_encap_length,
+  output logic [7:0] packet_l3_offset,
+  output logic [15:0] packet_ipv4_total,
+  output logic [15:0] packet_ipv4_udp_length,
+  output logic [15:0] packet_ipv6_payload
+);
+
+  // merge stage: template choice and the encapsulation limit
+  logic is_mirror;
+  logic is_reset;
+  logic template_wanted;
+  logic [7:0] original_bytes;
+  logic [6:0] requested_length;
+  logic [9:0] insertion;
+  logic overflow;
+
+  assign is_mirror = merge_desc.kind == KIND_MIRROR;
+  assign is_reset = merge_desc.kind == KIND_RESET;
+  assign template_wanted = is_mirror | (merge_desc.kind == KIND_PACKET & merge_desc.encap_enable);
+  assign template_index = is_mirror ? {1'b1, merge_desc.session} : merge_desc.template_index;
+  assign template_read = merge_valid & merge_sop & template_wanted;
+
+  assign original_bytes = (merge_desc.length > 16'd128) ? 8'd128 : merge_desc.length[7:0];
+  assign requested_length = template_wanted ? template_length : 7'd0;
+  assign insertion = {3'b0, requested_length} + {2'b0, merge_desc.window_length} - {2'b0, original_bytes};
+  assign overflow = !is_reset & (requested_length > 7'd64 | (!insertion[9] & insertion[8:0] > 9'd64));
+
+  // window stage
+  logic [1:0] window_kind;
+  logic window_overflow;
+  logic window_drop;
+  logic window_error;
+  logic [7:0] window_queue;
+  logic [5:0] window_session;
+  logic [15:0] window_seq;
+  logic [15:0] window_packet_length;
+  logic [7:0] window_original_bytes;
+  logic [15:0] window_out_total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= merge_valid & merge_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_kind <= merge_desc.kind;
+    window_reset <= is_reset;
+    window_overflow <= overflow;
+    window_encap_length <= overflow ? 7'd0 : requested_length;
+    window_keep_length <= is_reset ? merge_desc.l3_offset : merge_desc.window_length;
+    window_l3_offset <= merge_desc.l3_offset;
+    window_l4_offset <= merge_desc.l4_offset;
+    window_drop <= merge_desc.drop;
+    window_error <= merge_desc.error;
+    window_queue <= merge_desc.queue;
+    window_session <= merge_desc.session;
+    window_seq <= merge_desc.seq;
+    window_packet_length <= merge_desc.length;
+    window_original_bytes <= original_bytes;
+    window_out_total <= merge_desc.length + {8'd0, merge_desc.window_length} - {8'd0, original_bytes};
+  end
+
+  // header length and length change
+  logic [8:0] reset_end;
+  logic [7:0] header_length;
+  logic [15:0] reference_length;
+  logic [16:0] change;
+  logic [7:0] change_saturated;
+  logic [63:0] out_desc;
+
+  assign reset_end = {1'b0, window_l3_offset} + 9'd40;
+  assign header_length = window_reset ? ((reset_end > 9'd192) ? 8'd192 : reset_end[7:0]) : ({1'b0, window_encap_length} + window_keep_length);
+  assign reference_length = window_reset ? window_packet_length : {8'd0, window_original_bytes};
+  assign change = {9'd0, header_length} - {1'b0, reference_length};
+
+  always_comb begin
+    if (change[16] & ~&change[15:7]) begin
+      change_saturated = 8'h80;
+    end else if (!change[16] & |change[15:7]) begin
+      change_saturated = 8'h7f;
+    end else begin
+      change_saturated = change[7:0];
+    end
+  end
+
+  always_comb begin
+    out_desc = '0;
+    out_desc[OD_KIND +: 2] = window_kind;
+    out_desc[OD_DROP] = window_drop | window_overflow;
+    out_desc[OD_ERROR] = window_error | window_overflow;
+    out_desc[OD_QUEUE +: 8] = window_queue;
+    out_desc[OD_SESSION +: 6] = window_session;
+    out_desc[OD_HEADER_LENGTH +: 8] = header_length;
+    out_desc[OD_REPLACED +: 8] = window_original_bytes;
+    out_desc[OD_PAYLOAD] = !window_reset;
+    out_desc[OD_SEQ +: 16] = window_seq;
+    out_desc[OD_LENGTH_CHANGE +: 8] = change_saturated;
+  end
+
+  // packet stage
+  logic [15:0] encap_total;
+
+  assign encap_total = {9'd0, window_encap_length} + window_out_total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_kind <= window_kind;
+    packet_overflow <= window_overflow;
+    packet_out_desc <= out_desc;
+    packet_encap_length <= window_encap_length;
+    packet_l3_offset <= window_l3_offset;
+    packet_ipv4_total <= encap_total - 16'd14;
+    packet_ipv4_udp_length <= encap_total - 16'd34;
+    packet_ipv6_payload <= encap_total - 16'd54;
+  end
+
+  // the egress takes replaced and payload from the length and kind
+  logic unused_fields;
+
+  assign unused_fields = ^{merge_desc.zero, merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
+
+endmodule

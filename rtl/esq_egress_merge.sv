@@ -1,0 +1,50 @@
+module esq_egress_merge
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [LO_W-1:0] lane0_in,
+  input  logic [LO_W-1:0] lane1_in,
+  input  logic [LO_W-1:0] lane2_in,
+  input  logic [LO_W-1:0] lane3_in,
+  output logic merge_valid,
+  output logic merge_sop,
+  output logic [OUT_BEAT_BITS-1:0] merge_data,
+  output lane_desc_t merge_desc
+);
+
+  lane_out_t lanes [LANES];
+  lane_out_t selected;
+  logic [LANES-1:0] lane_valid;
+
+  assign lanes[0] = lane_out_t'(lane0_in);
+  assign lanes[1] = lane_out_t'(lane1_in);
+  assign lanes[2] = lane_out_t'(lane2_in);
+  assign lanes[3] = lane_out_t'(lane3_in);
+
+  // the lanes never drive a beat in the same cycle, so an or of the valid lanes is enough
+  always_comb begin
+    selected = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane] = lanes[lane].valid;
+      selected = selected | (lanes[lane] & {LO_W{lanes[lane].valid}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= selected.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_sop <= selected.sop;
+    merge_data <= selected.data;
+    merge_desc <= selected.desc;
+  end
+
+  one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_valid));
+
+endmodule

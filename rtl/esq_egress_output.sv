@@ -1,0 +1,147 @@
+module esq_egress_output
+  import esq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic advance,
+
+  input  logic approaching,
+  input  logic final_valid,
+  input  logic final_sop,
+  input  logic [OUT_BEAT_BITS-1:0] final_data,
+  input  logic [63:0] final_desc,
+  input  logic [1:0] final_kind,
+  input  logic final_overflow,
+
+  output logic out_valid,
+  output logic out_sop,
+  output logic [OUT_BEAT_BITS-1:0] out_data,
+  output logic [63:0] out_desc,
+  input  logic out_ready,
+
+  output logic adv_req,
+  output logic [EGRESS_EVENTS-1:0] ev_out
+);
+
+  localparam logic [2:0] QUEUE_DEPTH = 3'd5;
+
+  typedef struct packed {
+    logic sop;
+    logic [OUT_BEAT_BITS-1:0] data;
+    logic [63:0] desc;
+  } beat_t;
+
+  // a beat leaves the pipeline at every edge of the pipeline clock
+  logic push;
+  beat_t incoming;
+
+  assign push = advance & final_valid;
+  assign incoming = '{sop: final_sop, data: final_data, desc: final_desc};
+
+  // skid buffer: the output register and five beats behind it
+  beat_t queue [QUEUE_DEPTH];
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
+  logic [2:0] queue_count;
+  logic pop;
+  logic head_free;
+  logic take_queue;
+  logic take_incoming;
+  logic enqueue;
+  beat_t queue_head;
+
+  assign pop = out_valid & out_ready;
+  assign head_free = !out_valid | pop;
+  assign take_queue = head_free & queue_count != 3'd0;
+  assign take_incoming = head_free & queue_count == 3'd0 & push;
+  assign enqueue = push & !take_incoming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_sop <= 1'b0;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (head_free) begin
+        out_valid <= take_queue | take_incoming;
+      end
+      if (take_queue) begin
+        out_sop <= queue_head.sop;
+      end else if (take_incoming) begin
+        out_sop <= incoming.sop;
+      end
+      if (take_queue) begin
+        read_pointer <= (read_pointer == QUEUE_DEPTH - 3'd1) ? 3'd0 : read_pointer + 3'd1;
+      end
+      if (enqueue) begin
+        write_pointer <= (write_pointer == QUEUE_DEPTH - 3'd1) ? 3'd0 : write_pointer + 3'd1;
+      end
+      queue_count <= queue_count + {2'd0, enqueue} - {2'd0, take_queue};
+    end
+  end
+
+  always_comb begin
+    queue_head = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (read_pointer == index[2:0]) begin
+        queue_head = queue[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_queue) begin
+      out_data <= queue_head.data;
+      out_desc <= queue_head.desc;
+    end else if (take_incoming) begin
+      out_data <= incoming.data;
+      out_desc <= incoming.desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (enqueue & write_pointer == index[2:0]) begin
+        queue[index] <= incoming;
+      end
+    end
+  end
+
+  // freeze decision
+  logic occupied;
+  logic freeze;
+
+  assign occupied = out_valid | queue_count != 3'd0;
+  assign freeze = !out_ready & (occupied | approaching);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adv_req <= 1'b1;
+    end else if (adv_req) begin
+      adv_req <= !freeze;
+    end else begin
+      adv_req <= !occupied;
+    end
+  end
+
+  // output events, one per leaving first beat
+  logic leaving;
+
+  assign leaving = push & final_sop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_out <= '0;
+    end else begin
+      ev_out[EV_OUTPUT] <= leaving;
+      ev_out[EV_MIRROR_OUT] <= leaving & final_kind == KIND_MIRROR;
+      ev_out[EV_RESET_OUT] <= leaving & final_kind == KIND_RESET;
+      ev_out[EV_ENCAP_OVERFLOW] <= leaving & final_overflow;
+    end
+  end
+
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst) !(enqueue & queue_count == QUEUE_DEPTH));
+
+endmodule

@@ -1,0 +1,178 @@
+module esq_egress_reset
+  import esq_pkg::*;
+(
+  input  logic clk,
+
+  input  logic [159:0] packet_ip_header,
+  input  logic [111:0] packet_tcp_header,
+  input  logic [7:0] packet_l3_offset,
+
+  input  logic beat_first,
+
+  input  logic fill_first,
+  output logic [OUT_BEAT_BITS-1:0] reset_beat
+);
+
+  localparam int BYTES = 2 * OUT_BEAT_BITS / 8;
+  localparam logic [19:0] IP_CONSTANT = 20'h0c52e;
+  localparam logic [19:0] TCP_CONSTANT = 20'h0502e;
+
+  function automatic logic [15:0] fold(input logic [19:0] sum);
+    logic [16:0] partial;
+    logic [15:0] folded;
+    partial = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+    folded = partial[15:0] + {15'd0, partial[16]};
+    return folded;
+  endfunction
+
+  // received fields
+  logic [7:0] ip_byte [20];
+  logic [7:0] tcp_byte [14];
+
+  always_comb begin
+    for (int index = 0; index < 20; index++) begin
+      ip_byte[index] = packet_ip_header[8*index +: 8];
+    end
+    for (int index = 0; index < 14; index++) begin
+      tcp_byte[index] = packet_tcp_header[8*index +: 8];
+    end
+  end
+
+  logic [3:0] ip_words;
+  logic [7:0] type_of_service;
+  logic [15:0] total_length;
+  logic [31:0] source_address;
+  logic [31:0] destination_address;
+  logic [15:0] source_port;
+  logic [15:0] destination_port;
+  logic [31:0] sequence_number;
+  logic [31:0] acknowledgment_number;
+  logic [3:0] tcp_words;
+  logic syn;
+  logic fin;
+
+  assign ip_words = ip_byte[0][3:0];
+  assign type_of_service = ip_byte[1];
+  assign total_length = {ip_byte[2], ip_byte[3]};
+  assign source_address = {ip_byte[12], ip_byte[13], ip_byte[14], ip_byte[15]};
+  assign destination_address = {ip_byte[16], ip_byte[17], ip_byte[18], ip_byte[19]};
+  assign source_port = {tcp_byte[0], tcp_byte[1]};
+  assign destination_port = {tcp_byte[2], tcp_byte[3]};
+  assign sequence_number = {tcp_byte[4], tcp_byte[5], tcp_byte[6], tcp_byte[7]};
+  assign acknowledgment_number = {tcp_byte[8], tcp_byte[9], tcp_byte[10], tcp_byte[11]};
+  assign tcp_words = tcp_byte[12][7:4];
+  assign syn = tcp_byte[13][1];
+  assign fin = tcp_byte[13][0];
+
+  // new acknowledgment and partial checksums
+  logic [31:0] acknowledgment_new;
+  logic [19:0] address_sum;
+  logic [19:0] ip_sum;
+  logic [19:0] tcp_partial_sum;
+
+  assign acknowledgment_new = sequence_number + {16'd0, total_length} - {26'd0, ip_words, 2'd0} - {26'd0, tcp_words, 2'd0} + {31'd0, syn} + {31'd0, fin};
+  assign address_sum = {4'd0, source_address[31:16]} + {4'd0, source_address[15:0]} + {4'd0, destination_address[31:16]} + {4'd0, destination_address[15:0]};
+  assign ip_sum = IP_CONSTANT + {12'd0, type_of_service} + address_sum;
+  assign tcp_partial_sum = TCP_CONSTANT + address_sum + {4'd0, source_port} + {4'd0, destination_port} + {4'd0, acknowledgment_number[31:16]} + {4'd0, acknowledgment_number[15:0]};
+
+  // beat stage
+  logic [7:0] beat_type_of_service;
+  logic [31:0] beat_source_address;
+  logic [31:0] beat_destination_address;
+  logic [15:0] beat_source_port;
+  logic [15:0] beat_destination_port;
+  logic [31:0] beat_acknowledgment_number;
+  logic [31:0] beat_acknowledgment_new;
+  logic [19:0] beat_ip_sum;
+  logic [19:0] beat_tcp_partial_sum;
+  logic [7:0] beat_l3_offset;
+
+  always_ff @(posedge clk) begin
+    beat_type_of_service <= type_of_service;
+    beat_source_address <= source_address;
+    beat_destination_address <= destination_address;
+    beat_source_port <= source_port;
+    beat_destination_port <= destination_port;
+    beat_acknowledgment_number <= acknowledgment_number;
+    beat_acknowledgment_new <= acknowledgment_new;
+    beat_ip_sum <= ip_sum;
+    beat_tcp_partial_sum <= tcp_partial_sum;
+    beat_l3_offset <= packet_l3_offset;
+  end
+
+  logic [15:0] ip_checksum;
+  logic [19:0] tcp_sum;
+  logic [15:0] tcp_checksum;
+  logic [7:0] header [40];
+
+  assign ip_checksum = ~fold(beat_ip_sum);
+  assign tcp_sum = beat_tcp_partial_sum + {4'd0, beat_acknowledgment_new[31:16]} + {4'd0, beat_acknowledgment_new[15:0]};
+  assign tcp_checksum = ~fold(tcp_sum);
+
+  // reply headers: ipv4 without options, then tcp with rst and ack
+  always_comb begin
+    header[0] = 8'h45;
+    header[1] = beat_type_of_service;
+    header[2] = 8'h00;
+    header[3] = 8'd40;
+    header[4] = 8'h00;
+    header[5] = 8'h00;
+    header[6] = 8'h40;
+    header[7] = 8'h00;
+    header[8] = 8'd64;
+    header[9] = 8'd6;
+    header[10] = ip_checksum[15:8];
+    header[11] = ip_checksum[7:0];
+    for (int index = 0; index < 4; index++) begin
+      header[12 + index] = beat_destination_address[31 - 8*index -: 8];
+      header[16 + index] = beat_source_address[31 - 8*index -: 8];
+      header[24 + index] = beat_acknowledgment_number[31 - 8*index -: 8];
+      header[28 + index] = beat_acknowledgment_new[31 - 8*index -: 8];
+    end
+    header[20] = beat_destination_port[15:8];
+    header[21] = beat_destination_port[7:0];
+    header[22] = beat_source_port[15:8];
+    header[23] = beat_source_port[7:0];
+    header[32] = 8'h50;
+    header[33] = 8'h14;
+    header[34] = 8'h00;
+    header[35] = 8'h00;
+    header[36] = tcp_checksum[15:8];
+    header[37] = tcp_checksum[7:0];
+    header[38] = 8'h00;
+    header[39] = 8'h00;
+  end
+
+  // fill stage, held for both beats
+  logic [319:0] fill_header;
+  logic [7:0] fill_l3_offset;
+
+  always_ff @(posedge clk) begin
+    if (beat_first) begin
+      for (int index = 0; index < 40; index++) begin
+        fill_header[8*index +: 8] <= header[index];
+      end
+      fill_l3_offset <= beat_l3_offset;
+    end
+  end
+
+  logic [8*BYTES-1:0] placed;
+
+  esq_egress_shifter #(
+    .IN_BYTES  (40),
+    .OUT_BYTES (BYTES),
+    .SHIFT_BITS(8),
+    .RIGHT     (1'b1)
+  ) u_place (
+    .data_in (fill_header),
+    .shift   (fill_l3_offset),
+    .data_out(placed)
+  );
+
+  assign reset_beat = fill_first ? placed[OUT_BEAT_BITS-1:0] : placed[2*OUT_BEAT_BITS-1:OUT_BEAT_BITS];
+
+  logic unused_fields;
+
+  assign unused_fields = ^{ip_byte[0][7:4], ip_byte[4], ip_byte[5], ip_byte[6], ip_byte[7], ip_byte[8], ip_byte[9], ip_byte[10], ip_byte[11], tcp_byte[12][3:0], tcp_byte[13][7:2]};
+
+endmodule

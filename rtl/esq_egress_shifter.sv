@@ -1,0 +1,45 @@
+module esq_egress_shifter #(
+  parameter int IN_BYTES = 192,
+  parameter int OUT_BYTES = 192,
+  parameter int SHIFT_BITS = 7,
+  parameter bit RIGHT = 1'b1
+) (
+  input  logic [8*IN_BYTES-1:0] data_in,
+  input  logic [SHIFT_BITS-1:0] shift,
+  output logic [8*OUT_BYTES-1:0] data_out
+);
+
+  localparam int WIDTH = RIGHT ? OUT_BYTES : IN_BYTES;
+
+  logic [8*WIDTH-1:0] level [SHIFT_BITS+1];
+
+  generate
+    if (RIGHT) begin : g_right
+      // byte i of the output is byte i - shift of the input; the low steps go first
+      // so that a narrow input stays narrow through most of the steps
+      if (IN_BYTES >= OUT_BYTES) begin : g_cut
+        assign level[0] = data_in[8*OUT_BYTES-1:0];
+      end else begin : g_extend
+        assign level[0] = {{8*(OUT_BYTES-IN_BYTES){1'b0}}, data_in};
+      end
+
+      for (genvar step = 0; step < SHIFT_BITS; step++) begin : g_step
+        assign level[step+1] = shift[step] ? (level[step] << (8 << step)) : level[step];
+      end
+
+      assign data_out = level[SHIFT_BITS];
+    end else begin : g_left
+      // byte i of the output is byte i + shift of the input; the high steps go first
+      // so that only the bytes that reach the output keep their multiplexers
+      assign level[0] = data_in;
+
+      for (genvar step = 0; step < SHIFT_BITS; step++) begin : g_step
+        localparam int BIT = SHIFT_BITS - 1 - step;
+        assign level[step+1] = shift[BIT] ? (level[step] >> (8 << BIT)) : level[step];
+      end
+
+      assign data_out = level[SHIFT_BITS][8*OUT_BYTES-1:0];
+    end
+  endgenerate
+
+endmodule

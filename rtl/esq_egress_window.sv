@@ -1,0 +1,110 @@
+module esq_egress_window
+  import esq_pkg::*;
+(
+  input  logic clk,
+
+  input  logic [OUT_BEAT_BITS-1:0] merge_data,
+
+  input  logic window_valid,
+  input  logic window_reset,
+  input  logic [6:0] window_encap_length,
+  input  logic [7:0] window_keep_length,
+  input  logic [7:0] window_l3_offset,
+  input  logic [7:0] window_l4_offset,
+  input  logic [511:0] template_row,
+
+  output logic [OUT_BEAT_BITS-1:0] packet_low,
+  output logic [OUT_BEAT_BITS-1:0] packet_high,
+  output logic [511:0] packet_template,
+  output logic [159:0] packet_ip_header,
+  output logic [111:0] packet_tcp_header
+);
+
+  localparam int BYTES = 2 * OUT_BEAT_BITS / 8;
+
+  // beat 0 waits here for beat 1, which is then in the merge register
+  logic [OUT_BEAT_BITS-1:0] window_low;
+
+  always_ff @(posedge clk) begin
+    window_low <= merge_data;
+  end
+
+  logic [8*BYTES-1:0] window;
+
+  assign window = {merge_data, window_low};
+
+  // a reset copy goes back to the sender, so its mac addresses trade places
+  logic [8*BYTES-1:0] swapped;
+
+  always_comb begin
+    swapped = window;
+    if (window_reset) begin
+      swapped[47:0] = window[95:48];
+      swapped[95:48] = window[47:0];
+    end
+  end
+
+  // bytes beyond the kept length are cleared
+  logic [8*BYTES-1:0] kept;
+
+  always_comb begin
+    for (int index = 0; index < BYTES; index++) begin
+      kept[8*index +: 8] = (index < window_keep_length) ? swapped[8*index +: 8] : 8'd0;
+    end
+  end
+
+  // window moved behind the encapsulation
+  logic [8*BYTES-1:0] shifted;
+
+  esq_egress_shifter #(
+    .IN_BYTES  (BYTES),
+    .OUT_BYTES (BYTES),
+    .SHIFT_BITS(7),
+    .RIGHT     (1'b1)
+  ) u_encap_shift (
+    .data_in (kept),
+    .shift   (window_encap_length),
+    .data_out(shifted)
+  );
+
+  // received ip and tcp headers for the reset builder
+  logic [159:0] ip_header;
+  logic [111:0] tcp_header;
+
+  esq_egress_shifter #(
+    .IN_BYTES  (BYTES),
+    .OUT_BYTES (20),
+    .SHIFT_BITS(8),
+    .RIGHT     (1'b0)
+  ) u_ip_extract (
+    .data_in (window),
+    .shift   (window_l3_offset),
+    .data_out(ip_header)
+  );
+
+  esq_egress_shifter #(
+    .IN_BYTES  (BYTES),
+    .OUT_BYTES (14),
+    .SHIFT_BITS(8),
+    .RIGHT     (1'b0)
+  ) u_tcp_extract (
+    .data_in (window),
+    .shift   (window_l4_offset),
+    .data_out(tcp_header)
+  );
+
+  // packet stage; the high half is held for the second beat
+  always_ff @(posedge clk) begin
+    packet_low <= shifted[OUT_BEAT_BITS-1:0];
+    packet_template <= template_row;
+    packet_ip_header <= ip_header;
+    packet_tcp_header <= tcp_header;
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid) begin
+      packet_high <= shifted[2*OUT_BEAT_BITS-1:OUT_BEAT_BITS];
+    end
+  end
+
+endmodule
