@@ -16,12 +16,10 @@ module esq_bank_policer
   input  logic profile_drop
 );
 
-  // Bucket state is {last time, tokens}. A write leaves B4 at the edge where a request
-  // three or four cycles behind it already sampled its read address (the macro returns
-  // the old row on a same-edge collision), so every request takes the newest state from
-  // the writes still in flight. The last time is settled in B1, from B2, B3, B4 and the
-  // B0 capture of B4, so that B2 holds only the multiply. Tokens follow one stage per
-  // cycle, from B4 into B1, B2 and B3. A nearer writer overrides a farther one.
+  // The memory write at the end of B4 is missed by the reads of the four requests behind
+  // it (a read at the same edge returns the old row), so each request takes the newest
+  // state from the writes in flight, the nearest one winning. The last time is settled in
+  // B1 so that B2 holds only the multiply, and the tokens follow from B4 into B1, B2 and B3.
 
   bank_policer_request_t incoming;
 
