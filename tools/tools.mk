@@ -1,0 +1,51 @@
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis of one level: $(1) level, $(2) output folder
+define synth_command
+SYNTH_TOP=$(1) \
+SYNTH_OUT=$(2) \
+SYNTH_THREADS=$(THREADS) \
+SYNTH_FILE_LISTS='$($(1)_FILES)' \
+SYNTH_SDC=constraints/$(1).func.sdc \
+SYNTH_LIBS='$(SYNTH_LIBS)' \
+SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+$(GATESYN) --run-record $(2)/$(1).run.json tools/synth.tcl
+endef
+
+# constraint check against a netlist: $(1) top, $(2) netlists, $(3) sdc
+define sdc_check_command
+CHECK_LIBS='$(SYNTH_LIBS) $(MACRO_LIBS)' \
+CHECK_NETLISTS='$(2)' \
+CHECK_TOP=$(1) \
+CHECK_SDC=$(3) \
+$(LAYPNR) -threads $(THREADS) -exit constraints/check_sdc.tcl
+endef
+
+# the layout flow of one level: $(1) level, then make targets
+define flow_command
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) \
+  WORK_HOME=$(abspath $(FLOW_DIR)/$(1)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(1)/$(1).v) \
+  SDC_FILE=$(abspath $(FLOW_DIR)/$(1)/$(1).flow.sdc) \
+  FLOW_SDC_FILE=$(abspath $(FLOW_DIR)/$(1)/$(1).flow.sdc) \
+  NUM_CORES=$(THREADS) \
+  CORNERS='slow fast' \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(SLOW_BLOCK_LIBS)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(FAST_BLOCK_LIBS)' \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(TYPICAL_BLOCK_LIBS)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  -o $(abspath $(call flow_results,$(1)))/1_2_yosys.v \
+  -o $(abspath $(call flow_results,$(1)))/1_2_yosys.sdc
+endef
+
+# simulation of the testbench
+define poppy_command
+$(POPPY) sim --threads $(THREADS) --seed $(SEED) --top $(BENCH_TOP) $(BENCH_FILES) $(BENCH_ARGS)
+endef
