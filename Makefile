@@ -1,0 +1,204 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 8
+SEED ?= 1
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+BENCH_DIR := $(BUILD)/bench
+VIEWS_DIR := $(BUILD)/views
+
+PARTITIONS := esq_lane esq_egress
+LEVELS := $(PARTITIONS) esq
+MODES := func shift flow
+STAGES := floorplan place cts route final
+VIEW_CORNERS := slow typical fast
+
+# sources
+esq_lane_FILES ?= rtl/esq_lane.f
+esq_egress_FILES ?= rtl/esq_egress.f
+esq_FILES ?= rtl/esq.f $(esq_lane_FILES) $(esq_egress_FILES)
+esq_BLACKBOXES := $(PARTITIONS)
+$(foreach level,$(LEVELS),$(eval $(level)_CONFIG ?= flow/$(level)/config.mk))
+esq_NETLISTS = $(foreach level,esq $(PARTITIONS),$(SYNTH_DIR)/$(level)/$(level).v)
+esq_lane_NETLISTS = $(SYNTH_DIR)/esq_lane/esq_lane.v
+esq_egress_NETLISTS = $(SYNTH_DIR)/esq_egress/esq_egress.v
+
+# testbench
+BENCH_TOP ?= esq_tb
+BENCH_ARGS ?=
+BENCH_MODELS = $(sort $(wildcard tb/models/*.v tb/models/*.sv))
+BENCH_FILES = -f $(BUILD)/esq.f $(BENCH_MODELS) tb/esq_model.sv tb/esq_tb.sv
+
+# libraries
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT := LVT RVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib fakeram7_64x256.lib)
+
+# DFFHQx4 is the only flop with a true output and it has no scan twin, so it is barred
+# to keep every flop a DFFHQN that the scan step can swap for an SDFH.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4_ASAP7_75t_*
+FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
+
+flow_results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
+
+include tools/tools.mk
+
+.PHONY: all synth check-sdc early flow views lint bench model ci clean FORCE
+all: synth
+
+synth: $(addprefix synth-,$(LEVELS))
+check-sdc: $(addprefix check-sdc-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+flow: $(addprefix final-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
+ci: lint check-sdc early bench $(addprefix route-,$(LEVELS))
+
+# A stamp is rewritten only when its content changes, so that its date follows the content.
+define write_stamp
+mkdir -p $(dir $(1)); { $(2); } > $(1).new; \
+if cmp -s $(1).new $(1); then rm -f $(1).new; else $(3) mv -f $(1).new $(1); fi
+endef
+
+list_sources = grep -h -v -e '^\s*\#' -e '^\s*$$' $(1)
+
+# synthesis
+define synth_level
+.PHONY: synth-$(1)
+synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
+
+$(SYNTH_DIR)/$(1)/inputs.sha: FORCE
+	@$$(call write_stamp,$$@,sha256sum $($(1)_FILES) $$$$($$(call list_sources,$($(1)_FILES))) \
+	  constraints/$(1).func.sdc tools/synth.tcl /opt/signoff/sdc.tcl; \
+	  echo $(SYNTH_LIBS) $(MACRO_LIBS) '$(SYNTH_DONT_USE)' $($(1)_BLACKBOXES); $(GATESYN) --version)
+
+$(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha
+	$$(call synth_command,$(1),$(SYNTH_DIR)/$(1)) > $(SYNTH_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/$(1)/$(1).log; exit 1; }
+	grep -h -e FLOW-040 $(SYNTH_DIR)/$(1)/$(1).log
+	cat $(SYNTH_DIR)/$(1)/$(1).counts.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# constraints against the synthesized netlist
+define sdc_check
+.PHONY: check-sdc-$(1)-$(2)
+check-sdc-$(1)-$(2): $($(1)_NETLISTS) $(if $(filter flow,$(2)),$(FLOW_DIR)/$(1)/$(1).flow.sdc)
+	$$(call sdc_check_command,$(1),$$(filter %.v,$$^),$(if $(filter flow,$(2)),$(FLOW_DIR)/$(1)/$(1).flow.sdc,constraints/$(1).$(2).sdc)) \
+	  > $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log 2>&1 || { cat $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log; exit 1; }
+	tail -n 1 $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call sdc_check,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(eval .PHONY: check-sdc-$(level))\
+  $(eval check-sdc-$(level): $(addprefix check-sdc-$(level)-,$(MODES))))
+
+# sign-off of the constraints before layout
+define early_level
+.PHONY: early-$(1)
+early-$(1): $(SYNTH_DIR)/$(1)/$(1).v
+	signoff run signoff/$(1).toml --early $(SYNTH_DIR)/$(1)/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+# layout, one stamp for each stage
+define flow_level
+# The flow leaves scan_en free so that shift paths get hold repair, and sign-off's modes fix it.
+$(FLOW_DIR)/$(1)/$(1).flow.sdc: constraints/$(1).func.sdc
+	mkdir -p $$(@D)
+	{ echo 'set scan_en_free 1'; cat $$<; } > $$@
+
+$(FLOW_DIR)/$(1)/inputs.sha: $(SYNTH_DIR)/$(1)/$(1).v $(FLOW_DIR)/$(1)/$(1).flow.sdc $(2) FORCE
+	@$$(call write_stamp,$$@,sha256sum $(SYNTH_DIR)/$(1)/$(1).v $(FLOW_DIR)/$(1)/$(1).flow.sdc $($(1)_CONFIG) $(3) \
+	  $$$$(find flow -type f $(foreach other,$(filter-out $(1),$(LEVELS)),-not -path 'flow/$(other)/*') | sort); \
+	  echo '$(FLOW_DONT_USE)'; $(LAYPNR) -version,rm -rf $(FLOW_DIR)/$(1)/results $(FLOW_DIR)/$(1)/logs \
+	  $(FLOW_DIR)/$(1)/reports $(FLOW_DIR)/$(1)/objects $(FLOW_DIR)/$(1)/stamps;)
+
+$(FLOW_DIR)/$(1)/stamps/floorplan: $(FLOW_DIR)/$(1)/inputs.sha
+	mkdir -p $$(@D) $(call flow_results,$(1))
+	cp $(SYNTH_DIR)/$(1)/$(1).v $(call flow_results,$(1))/1_2_yosys.v
+	cp $(FLOW_DIR)/$(1)/$(1).flow.sdc $(call flow_results,$(1))/1_2_yosys.sdc
+	$$(call flow_command,$(1)) do-1_synth do-floorplan
+	touch $$@
+
+$(FLOW_DIR)/$(1)/stamps/place: $(FLOW_DIR)/$(1)/stamps/floorplan
+	$$(call flow_command,$(1)) do-place
+	touch $$@
+
+$(FLOW_DIR)/$(1)/stamps/cts: $(FLOW_DIR)/$(1)/stamps/place
+	$$(call flow_command,$(1)) do-cts
+	touch $$@
+
+$(FLOW_DIR)/$(1)/stamps/route: $(FLOW_DIR)/$(1)/stamps/cts
+	$$(call flow_command,$(1)) do-route
+	touch $$@
+
+$(FLOW_DIR)/$(1)/stamps/final: $(FLOW_DIR)/$(1)/stamps/route
+	$$(call flow_command,$(1)) do-finish do-gds
+	touch $$@
+
+# Each corner's view is written in a session of its own, from an SDC without the driving cells,
+# because a session with several corners gives the fast view slow clock-to-output times.
+$(FLOW_DIR)/$(1)/stamps/views: $(FLOW_DIR)/$(1)/stamps/final
+	cp $(call flow_results,$(1))/6_final.odb $(call flow_results,$(1))/6_views.odb
+	cp $(call flow_results,$(1))/6_final.spef $(call flow_results,$(1))/6_views.spef
+	grep -v '^set_driving_cell' $(call flow_results,$(1))/6_final.sdc > $(call flow_results,$(1))/6_views.sdc
+	mkdir -p $(VIEWS_DIR)/$(1)
+	$$(foreach corner,$(VIEW_CORNERS),$$(call flow_command,$(1)) CORNERS=$$(corner) ABSTRACT_SOURCE=6_views \
+	  do-generate_abstract && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(VIEWS_DIR)/$(1)/ && ) true
+	cp $(call flow_results,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
+	cp $(call flow_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(call flow_results,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp $(call flow_results,$(1))/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
+	cp $(call flow_results,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
+	touch $$@
+
+$(foreach stage,$(STAGES) views,$(eval .PHONY: $(stage)-$(1))\
+  $(eval $(stage)-$(1): $(FLOW_DIR)/$(1)/stamps/$(stage)))
+
+.PHONY: clean-flow-$(1)
+clean-flow-$(1):
+	rm -rf $(FLOW_DIR)/$(1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
+block_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+$(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/views),\
+  $(foreach level,$(PARTITIONS),$(call block_views,$(level)))))
+
+# lint and testbench
+$(BUILD)/esq.f: $(esq_FILES)
+	$(call list_sources,$^) | awk '!seen[$$0]++' > $@
+
+lint: $(BUILD)/esq.f
+	verilator --lint-only -Wall --top-module esq -f $(BUILD)/esq.f $(BENCH_MODELS)
+
+bench: bench-verilator bench-poppy
+
+.PHONY: bench-verilator bench-poppy
+bench-verilator: $(BUILD)/esq.f
+	mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	  -o $(BENCH_TOP) $(BENCH_FILES)
+	$(BENCH_DIR)/verilator/$(BENCH_TOP) +seed=$(SEED) $(BENCH_ARGS)
+
+bench-poppy: $(BUILD)/esq.f
+	$(call poppy_command)
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"
+	@exit 1
+endif
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(VIEWS_DIR) $(BUILD)/esq.f
+
+FORCE:
