@@ -79,9 +79,7 @@ module esq_egress
   logic [6:0] template_index;
   logic [6:0] template_length;
   logic window_valid;
-  logic window_reset;
   logic [6:0] window_encap_length;
-  logic [7:0] window_keep_length;
   logic [7:0] window_l3_offset;
   logic [7:0] window_l4_offset;
   logic packet_valid;
@@ -89,6 +87,7 @@ module esq_egress
   logic packet_overflow;
   logic [63:0] packet_out_desc;
   logic [6:0] packet_encap_length;
+  logic [7:0] packet_keep_end;
   logic [7:0] packet_l3_offset;
   logic [15:0] packet_ipv4_total;
   logic [15:0] packet_ipv4_udp_length;
@@ -104,9 +103,7 @@ module esq_egress
     .template_index        (template_index),
     .template_length       (template_length),
     .window_valid          (window_valid),
-    .window_reset          (window_reset),
     .window_encap_length   (window_encap_length),
-    .window_keep_length    (window_keep_length),
     .window_l3_offset      (window_l3_offset),
     .window_l4_offset      (window_l4_offset),
     .packet_valid          (packet_valid),
@@ -114,6 +111,7 @@ module esq_egress
     .packet_overflow       (packet_overflow),
     .packet_out_desc       (packet_out_desc),
     .packet_encap_length   (packet_encap_length),
+    .packet_keep_end       (packet_keep_end),
     .packet_l3_offset      (packet_l3_offset),
     .packet_ipv4_total     (packet_ipv4_total),
     .packet_ipv4_udp_length(packet_ipv4_udp_length),
@@ -160,9 +158,7 @@ module esq_egress
     .clk                (pipeline_clk),
     .merge_data         (merge_data),
     .window_valid       (window_valid),
-    .window_reset       (window_reset),
     .window_encap_length(window_encap_length),
-    .window_keep_length (window_keep_length),
     .window_l3_offset   (window_l3_offset),
     .window_l4_offset   (window_l4_offset),
     .template_row       (template_row),
@@ -220,6 +216,7 @@ module esq_egress
     .packet_overflow    (packet_overflow),
     .packet_out_desc    (packet_out_desc),
     .packet_encap_length(packet_encap_length),
+    .packet_keep_end    (packet_keep_end),
     .packet_low         (packet_low),
     .packet_high        (packet_high),
     .packet_template    (packet_template),

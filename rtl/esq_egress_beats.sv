@@ -9,6 +9,7 @@ module esq_egress_beats
   input  logic packet_overflow,
   input  logic [63:0] packet_out_desc,
   input  logic [6:0] packet_encap_length,
+  input  logic [7:0] packet_keep_end,
   input  logic [OUT_BEAT_BITS-1:0] packet_low,
   input  logic [OUT_BEAT_BITS-1:0] packet_high,
   input  logic [511:0] packet_template,
@@ -29,10 +30,9 @@ module esq_egress_beats
   output logic final_overflow
 );
 
-  // packet stage: template bytes in front of the shifted window
+  // packet stage
   logic packet_second;
-  logic [511:0] template_kept;
-  logic [OUT_BEAT_BITS-1:0] first_beat;
+  logic [7:0] second_keep_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,13 +42,40 @@ module esq_egress_beats
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (packet_valid) begin
+      second_keep_end <= packet_keep_end;
+    end
+  end
+
+  // a reset copy goes back to the sender, so its mac addresses trade places
+  logic [OUT_BEAT_BITS-1:0] swapped;
+
   always_comb begin
+    swapped = packet_low;
+    if (packet_kind == KIND_RESET) begin
+      swapped[47:0] = packet_low[95:48];
+      swapped[95:48] = packet_low[47:0];
+    end
+  end
+
+  // window bytes end at the kept length, template bytes go in front
+  logic [OUT_BEAT_BITS-1:0] low_kept;
+  logic [OUT_BEAT_BITS-1:0] high_kept;
+  logic [511:0] template_kept;
+  logic [OUT_BEAT_BITS-1:0] first_beat;
+
+  always_comb begin
+    for (int index = 0; index < OUT_BEAT_BITS / 8; index++) begin
+      low_kept[8*index +: 8] = (index < packet_keep_end) ? swapped[8*index +: 8] : 8'd0;
+      high_kept[8*index +: 8] = (index + OUT_BEAT_BITS / 8 < second_keep_end) ? packet_high[8*index +: 8] : 8'd0;
+    end
     for (int index = 0; index < 64; index++) begin
       template_kept[8*index +: 8] = (index < packet_encap_length) ? packet_template[8*index +: 8] : 8'd0;
     end
   end
 
-  assign first_beat = packet_low | {{(OUT_BEAT_BITS-512){1'b0}}, template_kept};
+  assign first_beat = low_kept | {{(OUT_BEAT_BITS-512){1'b0}}, template_kept};
 
   // beat stage
   logic beat_valid;
@@ -68,7 +95,7 @@ module esq_egress_beats
 
   always_ff @(posedge clk) begin
     beat_sop <= packet_valid;
-    beat_data <= packet_valid ? first_beat : packet_high;
+    beat_data <= packet_valid ? first_beat : high_kept;
     beat_desc <= packet_valid ? packet_out_desc : 64'd0;
   end
 

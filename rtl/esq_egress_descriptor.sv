@@ -12,9 +12,7 @@ module esq_egress_descriptor
   input  logic [6:0] template_length,
 
   output logic window_valid,
-  output logic window_reset,
   output logic [6:0] window_encap_length,
-  output logic [7:0] window_keep_length,
   output logic [7:0] window_l3_offset,
   output logic [7:0] window_l4_offset,
 
@@ -23,6 +21,7 @@ module esq_egress_descriptor
   output logic packet_overflow,
   output logic [63:0] packet_out_desc,
   output logic [6:0] packet_encap_length,
+  output logic [7:0] packet_keep_end,
   output logic [7:0] packet_l3_offset,
   output logic [15:0] packet_ipv4_total,
   output logic [15:0] packet_ipv4_udp_length,
@@ -51,6 +50,8 @@ module esq_egress_descriptor
 
   // window stage
   logic [1:0] window_kind;
+  logic window_reset;
+  logic [7:0] window_keep_length;
   logic window_overflow;
   logic window_drop;
   logic window_error;
@@ -94,9 +95,11 @@ module esq_egress_descriptor
   logic [16:0] change;
   logic [7:0] change_saturated;
   logic [63:0] out_desc;
+  logic [7:0] keep_end;
 
+  assign keep_end = {1'b0, window_encap_length} + window_keep_length;
   assign reset_end = {1'b0, window_l3_offset} + 9'd40;
-  assign header_length = window_reset ? ((reset_end > 9'd192) ? 8'd192 : reset_end[7:0]) : ({1'b0, window_encap_length} + window_keep_length);
+  assign header_length = window_reset ? ((reset_end > 9'd192) ? 8'd192 : reset_end[7:0]) : keep_end;
   assign reference_length = window_reset ? window_packet_length : {8'd0, window_original_bytes};
   assign change = {9'd0, header_length} - {1'b0, reference_length};
 
@@ -142,6 +145,7 @@ module esq_egress_descriptor
     packet_overflow <= window_overflow;
     packet_out_desc <= out_desc;
     packet_encap_length <= window_encap_length;
+    packet_keep_end <= keep_end;
     packet_l3_offset <= window_l3_offset;
     packet_ipv4_total <= encap_total - 16'd14;
     packet_ipv4_udp_length <= encap_total - 16'd34;

@@ -6,9 +6,7 @@ module esq_egress_window
   input  logic [OUT_BEAT_BITS-1:0] merge_data,
 
   input  logic window_valid,
-  input  logic window_reset,
   input  logic [6:0] window_encap_length,
-  input  logic [7:0] window_keep_length,
   input  logic [7:0] window_l3_offset,
   input  logic [7:0] window_l4_offset,
   input  logic [511:0] template_row,
@@ -33,26 +31,6 @@ module esq_egress_window
 
   assign window = {merge_data, window_low};
 
-  // a reset copy goes back to the sender, so its mac addresses trade places
-  logic [8*BYTES-1:0] swapped;
-
-  always_comb begin
-    swapped = window;
-    if (window_reset) begin
-      swapped[47:0] = window[95:48];
-      swapped[95:48] = window[47:0];
-    end
-  end
-
-  // bytes beyond the kept length are cleared
-  logic [8*BYTES-1:0] kept;
-
-  always_comb begin
-    for (int index = 0; index < BYTES; index++) begin
-      kept[8*index +: 8] = (index < window_keep_length) ? swapped[8*index +: 8] : 8'd0;
-    end
-  end
-
   // window moved behind the encapsulation
   logic [8*BYTES-1:0] shifted;
 
@@ -62,7 +40,7 @@ module esq_egress_window
     .SHIFT_BITS(7),
     .RIGHT     (1'b1)
   ) u_encap_shift (
-    .data_in (kept),
+    .data_in (window),
     .shift   (window_encap_length),
     .data_out(shifted)
   );
