@@ -62,6 +62,7 @@ module esq
   // ingress station
   logic block_first;
   logic start_window;
+  logic dispatch_busy;
   logic window_ready;
   logic first_waiting;
   logic [IN_BEAT_BITS-1:0] hold_data;
@@ -81,6 +82,7 @@ module esq
     .in_desc      (in_desc),
     .block_first  (block_first),
     .start_window (start_window),
+    .dispatch_busy(dispatch_busy),
     .window_ready (window_ready),
     .first_waiting(first_waiting),
     .hold_data    (hold_data),
@@ -106,6 +108,7 @@ module esq
     .hold_desc     (hold_desc),
     .hold_stamp    (hold_stamp),
     .start_window  (start_window),
+    .dispatch_busy (dispatch_busy),
     .block_first   (block_first),
     .config_request(config_request),
     .config_start  (config_start),

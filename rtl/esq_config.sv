@@ -92,6 +92,33 @@ module esq_config
   assign bus_access = aligned & ((hit_data & data_word_exists) | hit_length | hit_profile);
   assign command_access = aligned & access_write & hit_command & command_valid;
 
+  // decode registers
+  // The decode is registered in the cycle after the address is captured, so an
+  // access acts one cycle after access_start.
+  logic access_go;
+  logic decoded_local_read;
+  logic decoded_local_write;
+  logic decoded_bus;
+  logic decoded_command;
+  logic [31:0] decoded_data;
+  logic [31:0] local_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_go <= 1'b0;
+    end else begin
+      access_go <= access_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_local_read <= local_read;
+    decoded_local_write <= local_write;
+    decoded_bus <= bus_access;
+    decoded_command <= command_access;
+    decoded_data <= local_read ? local_data : 32'd0;
+  end
+
   // access sequence
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -114,9 +141,9 @@ module esq_config
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
-          if (access_start & bus_access) begin
+          if (access_go & decoded_bus) begin
             access_state <= ACCESS_BUS;
-          end else if (access_start & command_access) begin
+          end else if (access_go & decoded_command) begin
             access_state <= ACCESS_COMMAND;
           end
         end
@@ -140,21 +167,20 @@ module esq_config
     end else begin
       bus_wait <= bus_wait + 2'd1;
     end
-    if (access_start) begin
+    if (access_go) begin
       command_write <= access_data == 32'd1;
     end
   end
 
   // local registers
   logic [31:0] counters [COUNTERS];
-  logic [31:0] local_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       select_memory <= 2'd0;
       select_bank <= 2'd0;
       select_index <= 9'd0;
-    end else if (access_start & local_write) begin
+    end else if (access_go & decoded_local_write) begin
       select_memory <= access_data[1:0];
       select_bank <= access_data[3:2];
       select_index <= access_data[16:8];
@@ -169,7 +195,12 @@ module esq_config
     end else if (hit_select) begin
       local_data = {15'd0, select_index, 4'd0, select_bank, select_memory};
     end else begin
-      local_data = counters[word[3:0]];
+      local_data = 32'd0;
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        if (word[3:0] == 4'(counter)) begin
+          local_data = counters[counter];
+        end
+      end
     end
   end
 
@@ -189,10 +220,10 @@ module esq_config
     access_error = 1'b0;
     case (access_state)
       ACCESS_IDLE: begin
-        if (access_start & !bus_access & !command_access) begin
+        if (access_go & !decoded_bus & !decoded_command) begin
           access_done = 1'b1;
-          access_error = !(local_read | local_write);
-          access_read_data = local_read ? local_data : 32'd0;
+          access_error = !(decoded_local_read | decoded_local_write);
+          access_read_data = decoded_data;
         end
       end
       ACCESS_BUS: begin
@@ -208,27 +239,28 @@ module esq_config
   // configuration bus register
   logic bus_valid;
   logic bus_write;
-  logic [15:0] bus_address;
+  logic [13:0] bus_word;
   logic [31:0] bus_data;
   logic [3:0] bus_target;
-  logic [11:0] bus_offset;
+  logic [9:0] bus_offset;
 
+  // partition offsets in words
   always_comb begin
     if (hit_profile) begin
       bus_target = {2'd0, word[7:6]};
-      bus_offset = {5'h02, access_address[6:0]};
+      bus_offset = {5'h02, word[4:0]};
     end else if (hit_length) begin
       bus_target = EGRESS_TARGET;
-      bus_offset = {3'd1, select_index[6:0], 2'd0};
+      bus_offset = {3'd1, select_index[6:0]};
     end else if (select_memory == 2'd2) begin
       bus_target = EGRESS_TARGET;
-      bus_offset = {6'd0, data_word, 2'd0};
+      bus_offset = {6'd0, data_word};
     end else if (select_memory == 2'd1) begin
       bus_target = {2'd0, select_bank};
-      bus_offset = {6'h01, data_word, 2'd0};
+      bus_offset = {6'h01, data_word};
     end else begin
       bus_target = {2'd0, select_bank};
-      bus_offset = {6'h00, data_word, 2'd0};
+      bus_offset = {6'h00, data_word};
     end
   end
 
@@ -236,14 +268,14 @@ module esq_config
     if (rst) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= access_start & bus_access;
+      bus_valid <= access_go & decoded_bus;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_start) begin
+    if (access_go) begin
       bus_write <= access_write;
-      bus_address <= {bus_target, bus_offset};
+      bus_word <= {bus_target, bus_offset};
       bus_data <= access_data;
     end
   end
@@ -253,7 +285,7 @@ module esq_config
   always_comb begin
     bus.valid = bus_valid;
     bus.write = bus_write;
-    bus.address = bus_address;
+    bus.address = {bus_word, 2'd0};
     bus.write_data = bus_data;
   end
 
@@ -285,7 +317,17 @@ module esq_config
     end
   end
 
-  assign config_request = (access_state == ACCESS_COMMAND) & !slot_active;
+  // The slot request is a register of its own because it sets in_ready. It falls
+  // in the cycle that the dispatcher takes the slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_request <= 1'b0;
+    end else if (access_go & decoded_command & (access_state == ACCESS_IDLE)) begin
+      config_request <= 1'b1;
+    end else if (config_start & advance) begin
+      config_request <= 1'b0;
+    end
+  end
 
   // fifth inputs of the crossbar, loaded one stage ahead of their registers
   assign config_context = slot_active & (slot_stage == 5'(CONTEXT_STAGE - 1)) & (select_memory == 2'd0);
@@ -312,9 +354,26 @@ module esq_config
 
   assign template_access = template_register;
 
-  // counters
+  // event registers
   // Event pulses come from registers on the pipeline clock and hold while the
-  // pipeline is frozen, so each counts only in a cycle that advances.
+  // pipeline is frozen, so each is taken only in a cycle that advances.
+  logic [LANES-1:0][LANE_EVENTS-1:0] lane_events_seen;
+  logic [EGRESS_EVENTS-1:0] egress_events_seen;
+  logic framing_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_events_seen <= '0;
+      egress_events_seen <= '0;
+      framing_error_seen <= 1'b0;
+    end else begin
+      lane_events_seen <= lane_events & {(LANES * LANE_EVENTS){advance}};
+      egress_events_seen <= egress_events & {EGRESS_EVENTS{advance}};
+      framing_error_seen <= framing_error & advance;
+    end
+  end
+
+  // counters
   function automatic logic [2:0] ones(input logic [LANES-1:0] pulses);
     logic [2:0] total;
     total = 3'd0;
@@ -330,33 +389,39 @@ module esq_config
   always_comb begin
     for (int kind = 0; kind < LANE_EVENTS; kind++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_pulses[kind][lane] = lane_events[lane][kind];
+        lane_pulses[kind][lane] = lane_events_seen[lane][kind];
       end
     end
   end
 
   always_comb begin
     increment[0] = ones(lane_pulses[EV_PACKET]);
-    increment[1] = {2'd0, egress_events[EV_OUTPUT]};
-    increment[2] = {2'd0, egress_events[EV_MIRROR_OUT]};
-    increment[3] = {2'd0, egress_events[EV_RESET_OUT]};
+    increment[1] = {2'd0, egress_events_seen[EV_OUTPUT]};
+    increment[2] = {2'd0, egress_events_seen[EV_MIRROR_OUT]};
+    increment[3] = {2'd0, egress_events_seen[EV_RESET_OUT]};
     increment[4] = ones(lane_pulses[EV_DROPPED]);
     increment[5] = ones(lane_pulses[EV_RATE_EXTRA]);
     increment[6] = ones(lane_pulses[EV_MIRROR_EXTRA]);
     increment[7] = ones(lane_pulses[EV_REWRITE_ERROR]);
-    increment[8] = {2'd0, egress_events[EV_ENCAP_OVERFLOW]};
+    increment[8] = {2'd0, egress_events_seen[EV_ENCAP_OVERFLOW]};
     increment[9] = ones(lane_pulses[EV_RESET_BAD]);
     increment[10] = ones(lane_pulses[EV_BAD_OPCODE]);
-    increment[11] = {2'd0, framing_error};
+    increment[11] = {2'd0, framing_error_seen};
     increment[12] = ones(lane_pulses[EV_EXCEED]);
   end
 
+  // The upper half steps on the carry of the lower half, to keep the carry chain short.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
+      logic [16:0] low_sum;
+      low_sum = {1'b0, counters[counter][15:0]} + {14'd0, increment[counter]};
       if (rst) begin
         counters[counter] <= 32'd0;
-      end else if (advance) begin
-        counters[counter] <= counters[counter] + {29'd0, increment[counter]};
+      end else begin
+        counters[counter][15:0] <= low_sum[15:0];
+        if (low_sum[16]) begin
+          counters[counter][31:16] <= counters[counter][31:16] + 16'd1;
+        end
       end
     end
   end

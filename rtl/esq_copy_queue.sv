@@ -30,25 +30,27 @@ module esq_copy_queue
   entry_t entries [DEPTH];
   logic [5:0] write_pointer;
   logic [5:0] read_pointer;
+  logic [5:0] next_write_pointer;
+  logic [5:0] next_read_pointer;
 
   assign incoming = copy_report_t'(report);
 
   // pointers, one wrap bit each
+  // The empty flag is a register of its own because it sets in_ready.
+  assign next_write_pointer = incoming.valid ? write_pointer + {4'd0, incoming.count} : write_pointer;
+  assign next_read_pointer = pop ? read_pointer + 6'd1 : read_pointer;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
+      not_empty <= 1'b0;
     end else begin
-      if (incoming.valid) begin
-        write_pointer <= write_pointer + {4'd0, incoming.count};
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 6'd1;
-      end
+      write_pointer <= next_write_pointer;
+      read_pointer <= next_read_pointer;
+      not_empty <= next_write_pointer != next_read_pointer;
     end
   end
-
-  assign not_empty = write_pointer != read_pointer;
 
   // A report writes its copies into consecutive entries. The queue cannot fill:
   // in_ready falls with the first report, so at most nine packets report

@@ -11,6 +11,7 @@ module esq_dispatch
   input  logic [127:0] hold_desc,
   input  logic [31:0] hold_stamp,
   output logic start_window,
+  output logic dispatch_busy,
   output logic block_first,
   input  logic config_request,
   output logic config_start,
@@ -102,6 +103,7 @@ module esq_dispatch
   logic start_other;
 
   assign slot_free = !second_beat;
+  assign dispatch_busy = second_beat;
   assign start_window = slot_free & window_ready;
   assign start_other = slot_free & !window_ready & !first_waiting;
   assign config_start = start_other & config_request;

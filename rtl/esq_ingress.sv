@@ -12,6 +12,7 @@ module esq_ingress
   input  logic [127:0] in_desc,
   input  logic block_first,
   input  logic start_window,
+  input  logic dispatch_busy,
   output logic window_ready,
   output logic first_waiting,
   output logic [IN_BEAT_BITS-1:0] hold_data,
@@ -33,15 +34,24 @@ module esq_ingress
   );
 
   // policer time, never frozen
+  // The upper half steps on the wrap of the lower half, to keep the carry chain short.
+  logic [15:0] time_low;
+  logic [15:0] time_high;
   logic [31:0] policer_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      policer_time <= 32'd0;
+      time_low <= 16'd0;
+      time_high <= 16'd0;
     end else begin
-      policer_time <= policer_time + 32'd1;
+      time_low <= time_low + 16'd1;
+      if (&time_low) begin
+        time_high <= time_high + 16'd1;
+      end
     end
   end
+
+  assign policer_time = {time_high, time_low};
 
   // port registers
   logic port_valid;
@@ -50,7 +60,6 @@ module esq_ingress
   logic [127:0] port_desc;
   logic [31:0] port_stamp;
   logic expect_second;
-  logic port_move;
   logic port_open;
   logic accept;
 
@@ -59,8 +68,9 @@ module esq_ingress
   logic load_first;
   logic load_second;
 
-  assign port_move = port_valid & (!hold_first | port_sop | start_window);
-  assign port_open = !rst & (!port_valid | port_move);
+  // The port registers stay full only while a complete window waits for a busy
+  // dispatch register. This is start_window folded in, to keep in_ready short.
+  assign port_open = !rst & !(port_valid & hold_first & !port_sop & dispatch_busy);
 
   // While copies or a configuration slot wait, only the second beat of a window
   // already begun is taken, so no accepted packet is delayed by them.
