@@ -33,12 +33,12 @@ module esq_config
 
   // Stages of a configuration slot, counted like the packet schedule from the
   // cycle in which the dispatch register shows the slot. The template access
-  // meets the egress template read, two cycles after lane beat 0 reaches the
-  // egress inputs at the lane output stage.
+  // takes the cycle of the egress template read, which is addressed from the
+  // egress merge register, one cycle after lane beat 0 reaches the egress.
   localparam int CONTEXT_STAGE = 4;
   localparam int BUCKET_STAGE = 14;
   localparam int LANE_OUTPUT_STAGE = 25;
-  localparam int TEMPLATE_STAGE = LANE_OUTPUT_STAGE + 2;
+  localparam int TEMPLATE_STAGE = LANE_OUTPUT_STAGE + 1;
   localparam int LAST_STAGE = 31;
 
   // address decode
