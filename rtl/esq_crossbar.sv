@@ -20,10 +20,6 @@ module esq_crossbar
   input  logic [8:0] config_index
 );
 
-  // The schedule issues at most one request per plane in any cycle, so each
-  // plane steers by a single tag of lane and bank, and the multiplexers are
-  // AND-OR of the valid inputs.
-
   logic gate_enable;
   logic pipe_clk;
 
@@ -56,6 +52,9 @@ module esq_crossbar
   end
 
   // context plane: selection of the requesting lane
+  // The schedule issues at most one request per plane in any cycle, so each
+  // plane steers by a single tag of lane and bank, and every multiplexer is an
+  // AND-OR of the valid inputs.
   logic context_any;
   logic [1:0] context_lane;
   logic [1:0] context_bank;
@@ -176,58 +175,90 @@ module esq_crossbar
 
   // policer plane: request stations (t13)
   logic [LANES-1:0] policer_station_valid;
-  policer_request_t policer_station [LANES];
+  logic [1:0] policer_station_bank [LANES];
+  logic [8:0] policer_station_index [LANES];
+  logic [3:0] policer_station_profile [LANES];
+  logic [15:0] policer_station_length [LANES];
+  logic [31:0] policer_station_time [LANES];
 
   always_ff @(posedge pipe_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      policer_request_t request;
+      request = policer_request_t'(lane_policer_request[lane]);
       if (rst) begin
         policer_station_valid[lane] <= 1'b0;
       end else begin
-        policer_station_valid[lane] <= lane_policer_request[lane][PQ_W-1];
+        policer_station_valid[lane] <= request.valid;
       end
-      policer_station[lane] <= policer_request_t'(lane_policer_request[lane]);
+      policer_station_bank[lane] <= request.bank;
+      policer_station_index[lane] <= request.index;
+      policer_station_profile[lane] <= request.profile;
+      policer_station_length[lane] <= request.length;
+      policer_station_time[lane] <= request.time_stamp;
     end
   end
 
   // policer plane: selection of the requesting lane
   logic policer_any;
   logic [1:0] policer_lane;
-  policer_request_t policer_selected;
+  logic [1:0] policer_bank;
+  logic [8:0] policer_index;
+  logic [3:0] policer_profile;
+  logic [15:0] policer_length;
+  logic [31:0] policer_time;
 
   always_comb begin
     policer_any = |policer_station_valid;
     policer_lane = {policer_station_valid[3] | policer_station_valid[2], policer_station_valid[3] | policer_station_valid[1]};
-    policer_selected = '0;
+    policer_bank = 2'd0;
+    policer_index = 9'd0;
+    policer_profile = 4'd0;
+    policer_length = 16'd0;
+    policer_time = 32'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      policer_selected = policer_selected | (policer_station[lane] & {PQ_W{policer_station_valid[lane]}});
+      policer_bank = policer_bank | (policer_station_bank[lane] & {2{policer_station_valid[lane]}});
+      policer_index = policer_index | (policer_station_index[lane] & {9{policer_station_valid[lane]}});
+      policer_profile = policer_profile | (policer_station_profile[lane] & {4{policer_station_valid[lane]}});
+      policer_length = policer_length | (policer_station_length[lane] & {16{policer_station_valid[lane]}});
+      policer_time = policer_time | (policer_station_time[lane] & {32{policer_station_valid[lane]}});
     end
   end
 
   // policer plane: bank multiplexer registers (t14), fifth input for configuration
   logic [LANES-1:0] policer_bank_valid;
-  bank_policer_request_t policer_bank [LANES];
+  logic [LANES-1:0] policer_bank_config;
+  logic [LANES-1:0] policer_bank_write;
+  logic [8:0] policer_bank_index [LANES];
+  logic [3:0] policer_bank_profile [LANES];
+  logic [15:0] policer_bank_length [LANES];
+  logic [31:0] policer_bank_time [LANES];
 
   always_ff @(posedge pipe_clk) begin
     for (int bank = 0; bank < LANES; bank++) begin
       if (rst) begin
         policer_bank_valid[bank] <= 1'b0;
       end else begin
-        policer_bank_valid[bank] <= (policer_any & (policer_selected.bank == 2'(bank))) | (config_bucket & (config_bank == 2'(bank)));
+        policer_bank_valid[bank] <= (policer_any & (policer_bank == 2'(bank))) | (config_bucket & (config_bank == 2'(bank)));
       end
-      policer_bank[bank].config_access <= config_bucket;
-      policer_bank[bank].write <= config_write;
-      policer_bank[bank].index <= config_bucket ? config_index : policer_selected.index;
-      policer_bank[bank].profile <= policer_selected.profile;
-      policer_bank[bank].length <= policer_selected.length;
-      policer_bank[bank].time_stamp <= policer_selected.time_stamp;
+      policer_bank_config[bank] <= config_bucket;
+      policer_bank_write[bank] <= config_write;
+      policer_bank_index[bank] <= config_bucket ? config_index : policer_index;
+      policer_bank_profile[bank] <= policer_profile;
+      policer_bank_length[bank] <= policer_length;
+      policer_bank_time[bank] <= policer_time;
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       bank_policer_request_t request;
-      request = policer_bank[bank];
       request.valid = policer_bank_valid[bank];
+      request.config_access = policer_bank_config[bank];
+      request.write = policer_bank_write[bank];
+      request.index = policer_bank_index[bank];
+      request.profile = policer_bank_profile[bank];
+      request.length = policer_bank_length[bank];
+      request.time_stamp = policer_bank_time[bank];
       bank_policer_request[bank] = request;
     end
   end
@@ -249,7 +280,7 @@ module esq_crossbar
 
   always_ff @(posedge pipe_clk) begin
     policer_tag_lane[0] <= policer_lane;
-    policer_tag_bank[0] <= policer_selected.bank;
+    policer_tag_bank[0] <= policer_bank;
     for (int stage = 1; stage < POLICER_TAG_STAGES; stage++) begin
       policer_tag_lane[stage] <= policer_tag_lane[stage-1];
       policer_tag_bank[stage] <= policer_tag_bank[stage-1];
@@ -261,13 +292,15 @@ module esq_crossbar
 
   always_ff @(posedge pipe_clk) begin
     for (int bank = 0; bank < LANES; bank++) begin
+      verdict_t verdict;
+      verdict = verdict_t'(bank_verdict[bank]);
       if (rst) begin
         verdict_station[bank].valid <= 1'b0;
       end else begin
-        verdict_station[bank].valid <= bank_verdict[bank][PV_W-1];
+        verdict_station[bank].valid <= verdict.valid;
       end
-      verdict_station[bank].exceed <= bank_verdict[bank][1];
-      verdict_station[bank].drop <= bank_verdict[bank][0];
+      verdict_station[bank].exceed <= verdict.exceed;
+      verdict_station[bank].drop <= verdict.drop;
     end
   end
 
