@@ -83,9 +83,8 @@ module esq_egress
   logic [7:0] window_l3_offset;
   logic [7:0] window_l4_offset;
   logic packet_valid;
-  logic [1:0] packet_kind;
   logic packet_overflow;
-  logic [63:0] packet_out_desc;
+  logic [OD_LENGTH_CHANGE+7:0] packet_out_desc;
   logic [6:0] packet_encap_length;
   logic [7:0] packet_keep_end;
   logic [7:0] packet_l3_offset;
@@ -107,7 +106,6 @@ module esq_egress
     .window_l3_offset      (window_l3_offset),
     .window_l4_offset      (window_l4_offset),
     .packet_valid          (packet_valid),
-    .packet_kind           (packet_kind),
     .packet_overflow       (packet_overflow),
     .packet_out_desc       (packet_out_desc),
     .packet_encap_length   (packet_encap_length),
@@ -151,8 +149,8 @@ module esq_egress
   logic [OUT_BEAT_BITS-1:0] packet_low;
   logic [OUT_BEAT_BITS-1:0] packet_high;
   logic [511:0] packet_template;
-  logic [159:0] packet_ip_header;
-  logic [111:0] packet_tcp_header;
+  logic [159:0] window_ip_header;
+  logic [111:0] window_tcp_header;
 
   esq_egress_window u_window (
     .clk                (pipeline_clk),
@@ -165,8 +163,8 @@ module esq_egress
     .packet_low         (packet_low),
     .packet_high        (packet_high),
     .packet_template    (packet_template),
-    .packet_ip_header   (packet_ip_header),
-    .packet_tcp_header  (packet_tcp_header)
+    .window_ip_header   (window_ip_header),
+    .window_tcp_header  (window_tcp_header)
   );
 
   // encapsulation fields
@@ -191,8 +189,8 @@ module esq_egress
 
   esq_egress_reset u_reset (
     .clk              (pipeline_clk),
-    .packet_ip_header (packet_ip_header),
-    .packet_tcp_header(packet_tcp_header),
+    .window_ip_header (window_ip_header),
+    .window_tcp_header(window_tcp_header),
     .packet_l3_offset (packet_l3_offset),
     .beat_first       (beat_first),
     .fill_first       (fill_first),
@@ -204,7 +202,7 @@ module esq_egress
   logic final_valid;
   logic final_sop;
   logic [OUT_BEAT_BITS-1:0] final_data;
-  logic [63:0] final_desc;
+  logic [OD_LENGTH_CHANGE+7:0] final_desc;
   logic [1:0] final_kind;
   logic final_overflow;
 
@@ -212,7 +210,6 @@ module esq_egress
     .clk                (pipeline_clk),
     .rst                (rst),
     .packet_valid       (packet_valid),
-    .packet_kind        (packet_kind),
     .packet_overflow    (packet_overflow),
     .packet_out_desc    (packet_out_desc),
     .packet_encap_length(packet_encap_length),

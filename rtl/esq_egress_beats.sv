@@ -1,13 +1,14 @@
 module esq_egress_beats
   import esq_pkg::*;
-(
+#(
+  parameter int DESC_BITS = OD_LENGTH_CHANGE + 8
+) (
   input  logic clk,
   input  logic rst,
 
   input  logic packet_valid,
-  input  logic [1:0] packet_kind,
   input  logic packet_overflow,
-  input  logic [63:0] packet_out_desc,
+  input  logic [DESC_BITS-1:0] packet_out_desc,
   input  logic [6:0] packet_encap_length,
   input  logic [7:0] packet_keep_end,
   input  logic [OUT_BEAT_BITS-1:0] packet_low,
@@ -25,14 +26,17 @@ module esq_egress_beats
   output logic final_valid,
   output logic final_sop,
   output logic [OUT_BEAT_BITS-1:0] final_data,
-  output logic [63:0] final_desc,
+  output logic [DESC_BITS-1:0] final_desc,
   output logic [1:0] final_kind,
   output logic final_overflow
 );
 
   // packet stage
+  logic [1:0] packet_kind;
   logic packet_second;
   logic [7:0] second_keep_end;
+
+  assign packet_kind = packet_out_desc[OD_KIND +: 2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +85,7 @@ module esq_egress_beats
   logic beat_valid;
   logic beat_sop;
   logic [OUT_BEAT_BITS-1:0] beat_data;
-  logic [63:0] beat_desc;
+  logic [DESC_BITS-1:0] beat_desc;
   logic [1:0] beat_kind;
   logic beat_overflow;
 
@@ -96,7 +100,7 @@ module esq_egress_beats
   always_ff @(posedge clk) begin
     beat_sop <= packet_valid;
     beat_data <= packet_valid ? first_beat : high_kept;
-    beat_desc <= packet_valid ? packet_out_desc : 64'd0;
+    beat_desc <= packet_valid ? packet_out_desc : '0;
   end
 
   // the second beat keeps the kind of its first
@@ -125,7 +129,7 @@ module esq_egress_beats
   logic fill_valid;
   logic fill_sop;
   logic [OUT_BEAT_BITS-1:0] fill_data;
-  logic [63:0] fill_desc;
+  logic [DESC_BITS-1:0] fill_desc;
   logic [1:0] fill_kind;
   logic fill_overflow;
 

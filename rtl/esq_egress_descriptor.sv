@@ -1,6 +1,8 @@
 module esq_egress_descriptor
   import esq_pkg::*;
-(
+#(
+  parameter int DESC_BITS = OD_LENGTH_CHANGE + 8
+) (
   input  logic clk,
   input  logic rst,
 
@@ -17,9 +19,8 @@ module esq_egress_descriptor
   output logic [7:0] window_l4_offset,
 
   output logic packet_valid,
-  output logic [1:0] packet_kind,
   output logic packet_overflow,
-  output logic [63:0] packet_out_desc,
+  output logic [DESC_BITS-1:0] packet_out_desc,
   output logic [6:0] packet_encap_length,
   output logic [7:0] packet_keep_end,
   output logic [7:0] packet_l3_offset,
@@ -94,7 +95,7 @@ module esq_egress_descriptor
   logic [15:0] reference_length;
   logic [16:0] change;
   logic [7:0] change_saturated;
-  logic [63:0] out_desc;
+  logic [DESC_BITS-1:0] out_desc;
   logic [7:0] keep_end;
 
   assign keep_end = {1'b0, window_encap_length} + window_keep_length;
@@ -141,7 +142,6 @@ module esq_egress_descriptor
   end
 
   always_ff @(posedge clk) begin
-    packet_kind <= window_kind;
     packet_overflow <= window_overflow;
     packet_out_desc <= out_desc;
     packet_encap_length <= window_encap_length;

@@ -50,45 +50,52 @@ module esq_egress_encap (
 
   assign ipv4_sum = {4'd0, word_at(packet_template_ip, 0)} + {4'd0, packet_ipv4_total} + {4'd0, word_at(packet_template_ip, 4)} + {4'd0, word_at(packet_template_ip, 6)} + {4'd0, word_at(packet_template_ip, 8)} + {4'd0, word_at(packet_template_ip, 12)} + {4'd0, word_at(packet_template_ip, 14)} + {4'd0, word_at(packet_template_ip, 16)} + {4'd0, word_at(packet_template_ip, 18)};
 
-  // fields that are filled, inside the template length only
-  logic [63:0] enable;
-
-  always_comb begin
-    enable = '0;
-    if (ipv4) begin
-      enable[IPV4_TOTAL +: 2] = 2'b11;
-      enable[IPV4_CHECKSUM +: 2] = 2'b11;
-    end
-    if (ipv4_udp) begin
-      enable[IPV4_UDP_LENGTH +: 2] = 2'b11;
-      enable[IPV4_UDP_CHECKSUM +: 2] = 2'b11;
-    end
-    if (ipv6) begin
-      enable[IPV6_PAYLOAD +: 2] = 2'b11;
-    end
-    if (ipv6_udp) begin
-      enable[IPV6_UDP_LENGTH +: 2] = 2'b11;
-      enable[IPV6_UDP_CHECKSUM +: 2] = 2'b11;
-    end
-    for (int index = 0; index < 64; index++) begin
-      if (index >= packet_encap_length) begin
-        enable[index] = 1'b0;
-      end
-    end
-  end
-
   // beat stage
+  logic beat_ipv4;
+  logic beat_ipv6;
+  logic beat_ipv4_udp;
+  logic beat_ipv6_udp;
+  logic [6:0] beat_encap_length;
   logic [19:0] beat_ipv4_sum;
   logic [15:0] beat_ipv4_total;
   logic [15:0] beat_ipv4_udp_length;
   logic [15:0] beat_ipv6_payload;
 
   always_ff @(posedge clk) begin
-    fill_enable <= enable;
+    beat_ipv4 <= ipv4;
+    beat_ipv6 <= ipv6;
+    beat_ipv4_udp <= ipv4_udp;
+    beat_ipv6_udp <= ipv6_udp;
+    beat_encap_length <= packet_encap_length;
     beat_ipv4_sum <= ipv4_sum;
     beat_ipv4_total <= packet_ipv4_total;
     beat_ipv4_udp_length <= packet_ipv4_udp_length;
     beat_ipv6_payload <= packet_ipv6_payload;
+  end
+
+  // fields that are filled, inside the template length only
+  always_comb begin
+    fill_enable = '0;
+    if (beat_ipv4) begin
+      fill_enable[IPV4_TOTAL +: 2] = 2'b11;
+      fill_enable[IPV4_CHECKSUM +: 2] = 2'b11;
+    end
+    if (beat_ipv4_udp) begin
+      fill_enable[IPV4_UDP_LENGTH +: 2] = 2'b11;
+      fill_enable[IPV4_UDP_CHECKSUM +: 2] = 2'b11;
+    end
+    if (beat_ipv6) begin
+      fill_enable[IPV6_PAYLOAD +: 2] = 2'b11;
+    end
+    if (beat_ipv6_udp) begin
+      fill_enable[IPV6_UDP_LENGTH +: 2] = 2'b11;
+      fill_enable[IPV6_UDP_CHECKSUM +: 2] = 2'b11;
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (index >= beat_encap_length) begin
+        fill_enable[index] = 1'b0;
+      end
+    end
   end
 
   logic [15:0] ipv4_checksum;

@@ -1,6 +1,8 @@
 module esq_egress_output
   import esq_pkg::*;
-(
+#(
+  parameter int DESC_BITS = OD_LENGTH_CHANGE + 8
+) (
   input  logic clk,
   input  logic rst,
   input  logic advance,
@@ -9,7 +11,7 @@ module esq_egress_output
   input  logic final_valid,
   input  logic final_sop,
   input  logic [OUT_BEAT_BITS-1:0] final_data,
-  input  logic [63:0] final_desc,
+  input  logic [DESC_BITS-1:0] final_desc,
   input  logic [1:0] final_kind,
   input  logic final_overflow,
 
@@ -28,7 +30,7 @@ module esq_egress_output
   typedef struct packed {
     logic sop;
     logic [OUT_BEAT_BITS-1:0] data;
-    logic [63:0] desc;
+    logic [DESC_BITS-1:0] desc;
   } beat_t;
 
   // a beat leaves the pipeline at every edge of the pipeline clock
@@ -50,14 +52,18 @@ module esq_egress_output
   logic enqueue;
   beat_t queue_head;
 
-  assign pop = out_valid & out_ready;
-  assign head_free = !out_valid | pop;
+  // out_valid has a twin for the logic here, so that the pin's flop drives the pin alone
+  logic head_valid;
+
+  assign pop = head_valid & out_ready;
+  assign head_free = !head_valid | pop;
   assign take_queue = head_free & queue_count != 3'd0;
   assign take_incoming = head_free & queue_count == 3'd0 & push;
   assign enqueue = push & !take_incoming;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_valid <= 1'b0;
       out_valid <= 1'b0;
       out_sop <= 1'b0;
       read_pointer <= 3'd0;
@@ -65,6 +71,7 @@ module esq_egress_output
       queue_count <= 3'd0;
     end else begin
       if (head_free) begin
+        head_valid <= take_queue | take_incoming;
         out_valid <= take_queue | take_incoming;
       end
       if (take_queue) begin
@@ -91,15 +98,19 @@ module esq_egress_output
     end
   end
 
+  logic [DESC_BITS-1:0] head_desc;
+
   always_ff @(posedge clk) begin
     if (take_queue) begin
       out_data <= queue_head.data;
-      out_desc <= queue_head.desc;
+      head_desc <= queue_head.desc;
     end else if (take_incoming) begin
       out_data <= incoming.data;
-      out_desc <= incoming.desc;
+      head_desc <= incoming.desc;
     end
   end
+
+  assign out_desc = {{(64-DESC_BITS){1'b0}}, head_desc};
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
@@ -113,7 +124,7 @@ module esq_egress_output
   logic occupied;
   logic freeze;
 
-  assign occupied = out_valid | queue_count != 3'd0;
+  assign occupied = head_valid | queue_count != 3'd0;
   assign freeze = !out_ready & (occupied | approaching);
 
   always_ff @(posedge clk) begin

@@ -3,8 +3,8 @@ module esq_egress_reset
 (
   input  logic clk,
 
-  input  logic [159:0] packet_ip_header,
-  input  logic [111:0] packet_tcp_header,
+  input  logic [159:0] window_ip_header,
+  input  logic [111:0] window_tcp_header,
   input  logic [7:0] packet_l3_offset,
 
   input  logic beat_first,
@@ -14,7 +14,7 @@ module esq_egress_reset
 );
 
   localparam int BYTES = 2 * OUT_BEAT_BITS / 8;
-  localparam logic [19:0] IP_CONSTANT = 20'h0c52e;
+  localparam logic [18:0] IP_CONSTANT = 19'h0c52e;
   localparam logic [19:0] TCP_CONSTANT = 20'h0502e;
 
   function automatic logic [15:0] fold(input logic [19:0] sum);
@@ -25,7 +25,15 @@ module esq_egress_reset
     return folded;
   endfunction
 
-  // received fields
+  // received headers, packet stage
+  logic [159:0] packet_ip_header;
+  logic [111:0] packet_tcp_header;
+
+  always_ff @(posedge clk) begin
+    packet_ip_header <= window_ip_header;
+    packet_tcp_header <= window_tcp_header;
+  end
+
   logic [7:0] ip_byte [20];
   logic [7:0] tcp_byte [14];
 
@@ -67,12 +75,12 @@ module esq_egress_reset
   // new acknowledgment and partial checksums
   logic [31:0] acknowledgment_new;
   logic [19:0] address_sum;
-  logic [19:0] ip_sum;
+  logic [18:0] ip_sum;
   logic [19:0] tcp_partial_sum;
 
   assign acknowledgment_new = sequence_number + {16'd0, total_length} - {26'd0, ip_words, 2'd0} - {26'd0, tcp_words, 2'd0} + {31'd0, syn} + {31'd0, fin};
   assign address_sum = {4'd0, source_address[31:16]} + {4'd0, source_address[15:0]} + {4'd0, destination_address[31:16]} + {4'd0, destination_address[15:0]};
-  assign ip_sum = IP_CONSTANT + {12'd0, type_of_service} + address_sum;
+  assign ip_sum = IP_CONSTANT + {11'd0, type_of_service} + address_sum[18:0];
   assign tcp_partial_sum = TCP_CONSTANT + address_sum + {4'd0, source_port} + {4'd0, destination_port} + {4'd0, acknowledgment_number[31:16]} + {4'd0, acknowledgment_number[15:0]};
 
   // beat stage
@@ -83,7 +91,7 @@ module esq_egress_reset
   logic [15:0] beat_destination_port;
   logic [31:0] beat_acknowledgment_number;
   logic [31:0] beat_acknowledgment_new;
-  logic [19:0] beat_ip_sum;
+  logic [18:0] beat_ip_sum;
   logic [19:0] beat_tcp_partial_sum;
   logic [7:0] beat_l3_offset;
 
@@ -103,16 +111,45 @@ module esq_egress_reset
   logic [15:0] ip_checksum;
   logic [19:0] tcp_sum;
   logic [15:0] tcp_checksum;
-  logic [7:0] header [40];
 
-  assign ip_checksum = ~fold(beat_ip_sum);
+  assign ip_checksum = ~fold({1'b0, beat_ip_sum});
   assign tcp_sum = beat_tcp_partial_sum + {4'd0, beat_acknowledgment_new[31:16]} + {4'd0, beat_acknowledgment_new[15:0]};
   assign tcp_checksum = ~fold(tcp_sum);
 
+  // fill stage, held for both beats
+  logic [7:0] fill_type_of_service;
+  logic [15:0] fill_ip_checksum;
+  logic [31:0] fill_source_address;
+  logic [31:0] fill_destination_address;
+  logic [15:0] fill_source_port;
+  logic [15:0] fill_destination_port;
+  logic [31:0] fill_acknowledgment_number;
+  logic [31:0] fill_acknowledgment_new;
+  logic [15:0] fill_tcp_checksum;
+  logic [7:0] fill_l3_offset;
+
+  always_ff @(posedge clk) begin
+    if (beat_first) begin
+      fill_type_of_service <= beat_type_of_service;
+      fill_ip_checksum <= ip_checksum;
+      fill_source_address <= beat_source_address;
+      fill_destination_address <= beat_destination_address;
+      fill_source_port <= beat_source_port;
+      fill_destination_port <= beat_destination_port;
+      fill_acknowledgment_number <= beat_acknowledgment_number;
+      fill_acknowledgment_new <= beat_acknowledgment_new;
+      fill_tcp_checksum <= tcp_checksum;
+      fill_l3_offset <= beat_l3_offset;
+    end
+  end
+
   // reply headers: ipv4 without options, then tcp with rst and ack
+  logic [7:0] header [40];
+  logic [319:0] header_bytes;
+
   always_comb begin
     header[0] = 8'h45;
-    header[1] = beat_type_of_service;
+    header[1] = fill_type_of_service;
     header[2] = 8'h00;
     header[3] = 8'd40;
     header[4] = 8'h00;
@@ -121,38 +158,28 @@ module esq_egress_reset
     header[7] = 8'h00;
     header[8] = 8'd64;
     header[9] = 8'd6;
-    header[10] = ip_checksum[15:8];
-    header[11] = ip_checksum[7:0];
+    header[10] = fill_ip_checksum[15:8];
+    header[11] = fill_ip_checksum[7:0];
     for (int index = 0; index < 4; index++) begin
-      header[12 + index] = beat_destination_address[31 - 8*index -: 8];
-      header[16 + index] = beat_source_address[31 - 8*index -: 8];
-      header[24 + index] = beat_acknowledgment_number[31 - 8*index -: 8];
-      header[28 + index] = beat_acknowledgment_new[31 - 8*index -: 8];
+      header[12 + index] = fill_destination_address[31 - 8*index -: 8];
+      header[16 + index] = fill_source_address[31 - 8*index -: 8];
+      header[24 + index] = fill_acknowledgment_number[31 - 8*index -: 8];
+      header[28 + index] = fill_acknowledgment_new[31 - 8*index -: 8];
     end
-    header[20] = beat_destination_port[15:8];
-    header[21] = beat_destination_port[7:0];
-    header[22] = beat_source_port[15:8];
-    header[23] = beat_source_port[7:0];
+    header[20] = fill_destination_port[15:8];
+    header[21] = fill_destination_port[7:0];
+    header[22] = fill_source_port[15:8];
+    header[23] = fill_source_port[7:0];
     header[32] = 8'h50;
     header[33] = 8'h14;
     header[34] = 8'h00;
     header[35] = 8'h00;
-    header[36] = tcp_checksum[15:8];
-    header[37] = tcp_checksum[7:0];
+    header[36] = fill_tcp_checksum[15:8];
+    header[37] = fill_tcp_checksum[7:0];
     header[38] = 8'h00;
     header[39] = 8'h00;
-  end
-
-  // fill stage, held for both beats
-  logic [319:0] fill_header;
-  logic [7:0] fill_l3_offset;
-
-  always_ff @(posedge clk) begin
-    if (beat_first) begin
-      for (int index = 0; index < 40; index++) begin
-        fill_header[8*index +: 8] <= header[index];
-      end
-      fill_l3_offset <= beat_l3_offset;
+    for (int index = 0; index < 40; index++) begin
+      header_bytes[8*index +: 8] = header[index];
     end
   end
 
@@ -164,7 +191,7 @@ module esq_egress_reset
     .SHIFT_BITS(8),
     .RIGHT     (1'b1)
   ) u_place (
-    .data_in (fill_header),
+    .data_in (header_bytes),
     .shift   (fill_l3_offset),
     .data_out(placed)
   );

@@ -14,8 +14,8 @@ module esq_egress_window
   output logic [OUT_BEAT_BITS-1:0] packet_low,
   output logic [OUT_BEAT_BITS-1:0] packet_high,
   output logic [511:0] packet_template,
-  output logic [159:0] packet_ip_header,
-  output logic [111:0] packet_tcp_header
+  output logic [159:0] window_ip_header,
+  output logic [111:0] window_tcp_header
 );
 
   localparam int BYTES = 2 * OUT_BEAT_BITS / 8;
@@ -46,9 +46,6 @@ module esq_egress_window
   );
 
   // received ip and tcp headers for the reset builder
-  logic [159:0] ip_header;
-  logic [111:0] tcp_header;
-
   esq_egress_shifter #(
     .IN_BYTES  (BYTES),
     .OUT_BYTES (20),
@@ -57,7 +54,7 @@ module esq_egress_window
   ) u_ip_extract (
     .data_in (window),
     .shift   (window_l3_offset),
-    .data_out(ip_header)
+    .data_out(window_ip_header)
   );
 
   esq_egress_shifter #(
@@ -68,15 +65,13 @@ module esq_egress_window
   ) u_tcp_extract (
     .data_in (window),
     .shift   (window_l4_offset),
-    .data_out(tcp_header)
+    .data_out(window_tcp_header)
   );
 
   // packet stage; the high half is held for the second beat
   always_ff @(posedge clk) begin
     packet_low <= shifted[OUT_BEAT_BITS-1:0];
     packet_template <= template_row;
-    packet_ip_header <= ip_header;
-    packet_tcp_header <= tcp_header;
   end
 
   always_ff @(posedge clk) begin
