@@ -89,7 +89,7 @@ package esq_pkg;
 
   // info on beat 0 of a copy job (a copy token)
   typedef struct packed {
-    logic [66:0] unused;
+    logic [62:0] unused;
     logic [1:0] kind;
     logic [5:0] session;
     logic [4:0] slot;
