@@ -130,7 +130,7 @@ Ingress
 
 A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The first beat has ``in_sop`` high and carries ``in_desc``. The second has ``in_sop`` low. Beats of a window may be separated by idle cycles. The window is dispatched once both beats are in. A first beat where a second is expected starts a new window and the pending first beat is discarded. A second beat with no first beat pending is dropped. Both events increment the framing error counter.
 
-``in_ready`` is low while the core is in reset, while the pipeline is frozen, while copy tokens are waiting, and in the cycles that a configuration slot takes. It does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
+``in_ready`` is low while the core is in reset and while the pipeline is frozen. A first beat is also refused while a configuration access, copy tokens or a copy report are waiting, because those take the next slots. ``in_ready`` does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
 
 .. list-table:: ``in_desc``
    :header-rows: 1
@@ -389,7 +389,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00004
      - STATUS
      - RO
-     - [0] core out of reset, [1] memory command busy
+     - [0] core out of reset, [1] reads 0
    * - 0x00010
      - MEM_SELECT
      - RW
@@ -433,7 +433,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00410
      - DROPPED
      - RO
-     - packet outputs with drop set
+     - packets dropped by a drop word or by the policer (encapsulation overflows count in ENCAP_OVERFLOW)
    * - 0x00414
      - RATE_EXTRA
      - RO

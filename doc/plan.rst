@@ -44,7 +44,7 @@ Sizing parameter
 Slot schedule
 -------------
 
-The dispatcher gives every cycle pair to one job: a packet, a copy token, a configuration access, or nothing. Slots never overlap. Every step of a job happens at a fixed offset from its slot, so the latency of a packet is fixed, two requests never meet at a bank or at a lane's response multiplexer, and every policer update reaches its bank in the arrival order of the packets.
+The dispatcher gives every cycle pair to one job: a packet, a copy token, a configuration access, or nothing. A window already collected in the ingress station goes first, then a configuration access, then copy tokens, then the next window. Slots never overlap. Every step of a job happens at a fixed offset from its slot, so the latency of a packet is fixed, two requests never meet at a bank or at a lane's response multiplexer, and every policer update reaches its bank in the arrival order of the packets.
 
 The offsets below count from T0, the cycle in which the dispatch register shows the first beat of a job. Cycle A is the cycle in which the packet's first beat is accepted at the ingress, and T0 = A + 3.
 
@@ -134,7 +134,7 @@ The rewrite datapath holds a 192-byte window register. Each overwrite, insert or
 Copies and the staging ring
 ---------------------------
 
-A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most eight packets can be between dispatch and report, so the queue of 32 tokens never fills.
+A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
 
 Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T24 and T25 of the packet's slot. A copy token reads the ring at T24 and T25 of its own slot, so writes and reads never meet at the single port. A lane receives at most one job per four slots, so a ring entry lives for at least 32 of the lane's packets, which is far longer than any copy waits.
 
