@@ -1,0 +1,276 @@
+module esq_lane
+  import esq_pkg::*;
+  import esq_lane_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic advance,
+  input  logic scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic [1:0] lane_id,
+  input  logic [BC_W-1:0] bc_in,
+  input  logic [LO_W-1:0] pt_in,
+  output logic [BC_W-1:0] bc_out,
+  output logic [LO_W-1:0] pt_out,
+  output logic [LO_W-1:0] lo_out,
+  output logic [CXQ_W-1:0] cxq_out,
+  input  logic [CXB_W-1:0] cxb_in,
+  output logic [CXR_W-1:0] cxb_out,
+  input  logic [CXR_W-1:0] cxr_in,
+  output logic [PQ_W-1:0] pq_out,
+  input  logic [PQB_W-1:0] pqb_in,
+  output logic [PV_W-1:0] pvb_out,
+  input  logic [PV_W-1:0] pv_in,
+  input  logic [CFG_W-1:0] cfg_in,
+  output logic [31:0] cfg_rdata,
+  output logic [CP_W-1:0] cp_out,
+  output logic [LANE_EVENTS-1:0] ev_out
+);
+
+  // feedthroughs east
+  assign bc_out = bc_in;
+  assign pt_out = pt_in;
+
+  // scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // pipeline clock
+  logic pipe_enable;
+  logic clk_pipe;
+
+  assign pipe_enable = advance | rst;
+
+  esq_clock_gate u_pipe_gate (
+    .clk_in     (clk),
+    .enable     (pipe_enable),
+    .test_enable(scan_en),
+    .clk_out    (clk_pipe)
+  );
+
+  // slot clock: once per slot, at the end of its second cycle
+  logic slot_phase;
+  logic slot_enable;
+  logic clk_slot;
+
+  assign slot_enable = (advance & slot_phase) | rst;
+
+  esq_clock_gate u_slot_gate (
+    .clk_in     (clk),
+    .enable     (slot_enable),
+    .test_enable(scan_en),
+    .clk_out    (clk_slot)
+  );
+
+  // input register, slot line and window buffer
+  logic [11:1] line_packet;
+  logic [11:1] line_copy;
+  job_t job_s5;
+  job_t job_s6;
+  job_t job_s12;
+  logic ip_tracked_s6;
+  logic l4_tracked_s6;
+  logic [31:0] time_stamp;
+  logic [15:0] ip_checksum_init;
+  logic [15:0] l4_checksum_init;
+  logic window_load;
+  logic [8*WINDOW_BYTES-1:0] window_source;
+  logic ring_packet;
+  logic ring_copy;
+  logic [5:0] ring_address;
+  logic [255:0] ring_write_a;
+  logic [255:0] ring_write_b;
+
+  esq_lane_input u_input (
+    .clk             (clk),
+    .clk_pipe        (clk_pipe),
+    .clk_slot        (clk_slot),
+    .rst             (rst),
+    .advance         (advance),
+    .scan_en         (scan_en),
+    .lane_id         (lane_id),
+    .bc_in           (bc_in),
+    .slot_phase      (slot_phase),
+    .cxq_out         (cxq_out),
+    .line_packet     (line_packet),
+    .line_copy       (line_copy),
+    .job_s5          (job_s5),
+    .job_s6          (job_s6),
+    .job_s12         (job_s12),
+    .ip_tracked_s6   (ip_tracked_s6),
+    .l4_tracked_s6   (l4_tracked_s6),
+    .time_stamp      (time_stamp),
+    .ip_checksum_init(ip_checksum_init),
+    .l4_checksum_init(l4_checksum_init),
+    .window_load     (window_load),
+    .window_source   (window_source),
+    .ring_packet     (ring_packet),
+    .ring_copy       (ring_copy),
+    .ring_address    (ring_address),
+    .ring_write_a    (ring_write_a),
+    .ring_write_b    (ring_write_b)
+  );
+
+  // microsequencer
+  rewrite_word_t issue;
+  summary_t summary_s12;
+  logic event_rate_extra;
+  logic event_mirror_extra;
+  logic event_reset_bad;
+  logic event_bad_opcode;
+
+  esq_lane_sequencer u_sequencer (
+    .clk_pipe          (clk_pipe),
+    .clk_slot          (clk_slot),
+    .rst               (rst),
+    .slot_phase        (slot_phase),
+    .cxr_in            (cxr_in),
+    .packet_s5         (line_packet[5]),
+    .packet_s6         (line_packet[6]),
+    .job_s5            (job_s5),
+    .job_s6            (job_s6),
+    .time_stamp        (time_stamp),
+    .pq_out            (pq_out),
+    .cp_out            (cp_out),
+    .issue             (issue),
+    .summary_s12       (summary_s12),
+    .event_rate_extra  (event_rate_extra),
+    .event_mirror_extra(event_mirror_extra),
+    .event_reset_bad   (event_reset_bad),
+    .event_bad_opcode  (event_bad_opcode)
+  );
+
+  // rewrite datapath
+  logic hold;
+  logic word_first;
+  logic overwrite_applied;
+  logic [47:0] old_bytes;
+  window_state_t state;
+  logic [8*REWRITE_BYTES-1:0] hold_window;
+  logic [7:0] hold_length;
+  logic hold_error;
+  logic [3:0] hold_present;
+  logic [7:0] hold_position [4];
+  logic event_rewrite_error;
+
+  assign hold = line_packet[10] & slot_phase;
+
+  esq_lane_rewrite u_rewrite (
+    .clk                (clk),
+    .clk_pipe           (clk_pipe),
+    .rst                (rst),
+    .advance            (advance),
+    .scan_en            (scan_en),
+    .issue              (issue),
+    .window_load        (window_load),
+    .window_source      (window_source),
+    .job_s6             (job_s6),
+    .ip_tracked_s6      (ip_tracked_s6),
+    .l4_tracked_s6      (l4_tracked_s6),
+    .hold               (hold),
+    .word_first         (word_first),
+    .overwrite_applied  (overwrite_applied),
+    .old_bytes          (old_bytes),
+    .state              (state),
+    .hold_window        (hold_window),
+    .hold_length        (hold_length),
+    .hold_error         (hold_error),
+    .hold_present       (hold_present),
+    .hold_position      (hold_position),
+    .event_rewrite_error(event_rewrite_error)
+  );
+
+  logic [15:0] ip_checksum;
+  logic [15:0] l4_checksum;
+
+  esq_lane_checksum u_checksum (
+    .clk_pipe         (clk_pipe),
+    .word_first       (word_first),
+    .overwrite_applied(overwrite_applied),
+    .issue            (issue),
+    .old_bytes        (old_bytes),
+    .state            (state),
+    .ip_checksum_init (ip_checksum_init),
+    .l4_checksum_init (l4_checksum_init),
+    .ip_checksum      (ip_checksum),
+    .l4_checksum      (l4_checksum)
+  );
+
+  // header staging ring
+  logic [255:0] ring_read_a;
+  logic [255:0] ring_read_b;
+
+  esq_lane_staging u_staging (
+    .clk_pipe    (clk_pipe),
+    .rst         (rst),
+    .ring_packet (ring_packet),
+    .ring_copy   (ring_copy),
+    .ring_address(ring_address),
+    .ring_write_a(ring_write_a),
+    .ring_write_b(ring_write_b),
+    .ring_read_a (ring_read_a),
+    .ring_read_b (ring_read_b)
+  );
+
+  // lane output
+  logic event_packet;
+  logic event_dropped;
+
+  esq_lane_output u_output (
+    .clk          (clk),
+    .clk_pipe     (clk_pipe),
+    .rst          (rst),
+    .advance      (advance),
+    .scan_en      (scan_en),
+    .slot_phase   (slot_phase),
+    .packet_s11   (line_packet[11]),
+    .copy_s11     (line_copy[11]),
+    .job_s12      (job_s12),
+    .summary_s12  (summary_s12),
+    .hold_window  (hold_window),
+    .hold_length  (hold_length),
+    .hold_error   (hold_error),
+    .hold_present (hold_present),
+    .hold_position(hold_position),
+    .ip_checksum  (ip_checksum),
+    .l4_checksum  (l4_checksum),
+    .ring_read_a  (ring_read_a),
+    .ring_read_b  (ring_read_b),
+    .pv_in        (pv_in),
+    .lo_out       (lo_out),
+    .event_packet (event_packet),
+    .event_dropped(event_dropped)
+  );
+
+  // bank
+  logic bank_exceed;
+
+  esq_bank u_bank (
+    .clk      (clk),
+    .rst      (rst),
+    .clk_pipe (clk_pipe),
+    .scan_en  (scan_en),
+    .lane_id  (lane_id),
+    .cxb_in   (cxb_in),
+    .cxb_out  (cxb_out),
+    .pqb_in   (pqb_in),
+    .pvb_out  (pvb_out),
+    .cfg_in   (cfg_in),
+    .cfg_rdata(cfg_rdata),
+    .ev_exceed(bank_exceed)
+  );
+
+  // events, each from a register of its unit
+  always_comb begin
+    ev_out = '0;
+    ev_out[EV_RATE_EXTRA] = event_rate_extra;
+    ev_out[EV_MIRROR_EXTRA] = event_mirror_extra;
+    ev_out[EV_REWRITE_ERROR] = event_rewrite_error;
+    ev_out[EV_RESET_BAD] = event_reset_bad;
+    ev_out[EV_BAD_OPCODE] = event_bad_opcode;
+    ev_out[EV_EXCEED] = bank_exceed;
+    ev_out[EV_DROPPED] = event_dropped;
+    ev_out[EV_PACKET] = event_packet;
+  end
+
+endmodule

@@ -1,0 +1,276 @@
+module esq_lane_checksum
+  import esq_pkg::*;
+  import esq_lane_pkg::*;
+(
+  input  logic clk_pipe,
+  input  logic word_first,
+  input  logic overwrite_applied,
+  input  rewrite_word_t issue,
+  input  logic [47:0] old_bytes,
+  input  window_state_t state,
+  input  logic [15:0] ip_checksum_init,
+  input  logic [15:0] l4_checksum_init,
+  output logic [15:0] ip_checksum,
+  output logic [15:0] l4_checksum
+);
+
+  typedef struct packed {
+    logic valid;
+    logic [2:0] index;
+  } touch_t;
+
+  // words of the overwrite that each checksum covers
+  // Old bytes run from offset-1 to offset+4. Word w starts at offset-1+2w when
+  // the offset is odd from the header's first byte, else at offset+2w.
+  logic [8:0] from_l3;
+  logic [8:0] from_l4;
+  logic ip_odd;
+  logic l4_odd;
+  logic in_l4_header;
+  logic [7:0] l4_span;
+  logic ip_on;
+  logic l4_on;
+  logic address_on;
+  logic [2:0] ip_words;
+  logic [2:0] l4_words;
+  touch_t [1:0] ip_touch;
+  touch_t [1:0] l4_touch;
+
+  assign from_l3 = {1'b0, issue.offset} - {1'b0, state.l3_offset};
+  assign from_l4 = {1'b0, issue.offset} - {1'b0, state.l4_offset};
+  assign l4_span = (state.l4_type == L4_TCP) ? 8'd20 : 8'd8;
+  assign in_l4_header = ~from_l4[8] & (from_l4[7:0] < l4_span);
+  assign ip_odd = from_l3[0];
+  assign l4_odd = in_l4_header ? from_l4[0] : from_l3[0];
+  assign ip_on = (state.l3_type == L3_IPV4) & state.l3_live;
+  assign l4_on = ((state.l4_type == L4_TCP) | (state.l4_type == L4_UDP)) & state.l4_live;
+  assign address_on = ((state.l3_type == L3_IPV4) | (state.l3_type == L3_IPV6)) & state.l3_live;
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      logic ip_touched;
+      logic l4_touched;
+      logic signed [9:0] ip_start;
+      logic signed [9:0] l4_start;
+      logic signed [9:0] address_start;
+      logic address_hit;
+
+      if (ip_odd) begin
+        ip_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd2)) | ((word == 2) & (issue.size == 3'd4));
+      end else begin
+        ip_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd3));
+      end
+      if (l4_odd) begin
+        l4_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd2)) | ((word == 2) & (issue.size == 3'd4));
+      end else begin
+        l4_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd3));
+      end
+
+      ip_start = $signed({from_l3[8], from_l3}) - 10'(ip_odd) + 10'(2 * word);
+      l4_start = $signed({from_l4[8], from_l4}) - 10'(l4_odd) + 10'(2 * word);
+      address_start = $signed({from_l3[8], from_l3}) - 10'(l4_odd) + 10'(2 * word);
+
+      if (state.l3_type == L3_IPV4) begin
+        address_hit = (address_start >= 10'sd12) & (address_start <= 10'sd18);
+      end else begin
+        address_hit = (address_start >= 10'sd8) & (address_start <= 10'sd38);
+      end
+
+      ip_words[word] = ip_on & ip_touched & (ip_start >= 10'sd0) & (ip_start <= 10'sd18);
+      l4_words[word] = l4_on & l4_touched
+                     & (((l4_start >= 10'sd0) & (l4_start <= $signed({2'b00, l4_span}) - 10'sd2)) | (address_on & address_hit));
+    end
+  end
+
+  // overwritten bytes of the checksum fields, by data byte
+  function automatic touch_t touched(input logic present, input logic [7:0] position, input logic [7:0] offset,
+                                     input logic [2:0] size);
+    touch_t result;
+    logic [7:0] distance;
+    distance = position - offset;
+    result.valid = present & (distance < {5'd0, size});
+    result.index = distance[2:0];
+    return result;
+  endfunction
+
+  assign ip_touch[1] = touched(state.ip_field.high_present, state.ip_field.high_position, issue.offset, issue.size);
+  assign ip_touch[0] = touched(state.ip_field.low_present, state.ip_field.low_position, issue.offset, issue.size);
+  assign l4_touch[1] = touched(state.l4_field.high_present, state.l4_field.high_position, issue.offset, issue.size);
+  assign l4_touch[0] = touched(state.l4_field.low_present, state.l4_field.low_position, issue.offset, issue.size);
+
+  // word stage at T15+k
+  logic stage_first;
+  logic stage_valid;
+  logic [47:0] stage_old;
+  logic [31:0] stage_data;
+  logic [2:0] stage_size;
+  logic stage_ip_odd;
+  logic stage_l4_odd;
+  logic [2:0] stage_ip_words;
+  logic [2:0] stage_l4_words;
+  touch_t [1:0] stage_ip_touch;
+  touch_t [1:0] stage_l4_touch;
+  logic stage_udp;
+
+  always_ff @(posedge clk_pipe) begin
+    stage_first <= word_first;
+    stage_valid <= overwrite_applied;
+    stage_old <= old_bytes;
+    stage_data <= issue.data;
+    stage_size <= issue.size;
+    stage_ip_odd <= ip_odd;
+    stage_l4_odd <= l4_odd;
+    stage_ip_words <= ip_words;
+    stage_l4_words <= l4_words;
+    stage_ip_touch <= ip_touch;
+    stage_l4_touch <= l4_touch;
+    stage_udp <= state.l4_type == L4_UDP;
+  end
+
+  // new bytes beside the old ones
+  logic [47:0] stage_new;
+
+  always_comb begin
+    stage_new = stage_old;
+    for (int index = 1; index <= 4; index++) begin
+      if (3'(index) <= stage_size) begin
+        stage_new[8*index +: 8] = stage_data[8*(index-1) +: 8];
+      end
+    end
+  end
+
+  // one's complement sums
+  // Carries out of bit 15 come back in at bit 0, so that no sum needs a
+  // second fold, and zero comes out only when every term is zero, as in a
+  // chain of RFC 1071 additions.
+  function automatic logic [31:0] carry_save(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    return {carry[14:0], carry[15], sum};
+  endfunction
+
+  function automatic logic [15:0] ones_add(input logic [15:0] first, input logic [15:0] second);
+    logic [16:0] plain;
+    logic [16:0] plus_one;
+    plain = {1'b0, first} + {1'b0, second};
+    plus_one = {1'b0, first} + {1'b0, second} + 17'd1;
+    return plain[16] ? plus_one[15:0] : plain[15:0];
+  endfunction
+
+  // RFC 1624 terms ~m + m' of the covered words, as two vectors
+  function automatic logic [31:0] word_terms(input logic [47:0] old_window, input logic [47:0] new_window, input logic odd,
+                                             input logic [2:0] words);
+    logic [15:0] terms [6];
+    logic [31:0] level1;
+    logic [31:0] level2;
+    logic [31:0] level3;
+    for (int word = 0; word < 3; word++) begin
+      logic [15:0] old_word;
+      logic [15:0] new_word;
+      if (odd) begin
+        old_word = {old_window[16*word +: 8], old_window[16*word+8 +: 8]};
+        new_word = {new_window[16*word +: 8], new_window[16*word+8 +: 8]};
+      end else if (word < 2) begin
+        old_word = {old_window[16*word+8 +: 8], old_window[16*word+16 +: 8]};
+        new_word = {new_window[16*word+8 +: 8], new_window[16*word+16 +: 8]};
+      end else begin
+        old_word = 16'd0;
+        new_word = 16'd0;
+      end
+      terms[2*word] = words[word] ? ~old_word : 16'd0;
+      terms[2*word+1] = words[word] ? new_word : 16'd0;
+    end
+    level1 = carry_save(terms[0], terms[1], terms[2]);
+    level2 = carry_save(terms[3], terms[4], terms[5]);
+    level3 = carry_save(level1[15:0], level1[31:16], level2[15:0]);
+    return carry_save(level3[15:0], level3[31:16], level2[31:16]);
+  endfunction
+
+  // update stage at T16+k
+  logic update_first;
+  logic update_valid;
+  logic [31:0] update_ip_terms;
+  logic [31:0] update_l4_terms;
+  logic [15:0] update_ip_init;
+  logic [15:0] update_l4_init;
+  touch_t [1:0] update_ip_touch;
+  touch_t [1:0] update_l4_touch;
+  logic [31:0] update_data;
+  logic update_udp;
+
+  always_ff @(posedge clk_pipe) begin
+    update_first <= stage_first;
+    update_valid <= stage_valid;
+    update_ip_terms <= word_terms(stage_old, stage_new, stage_ip_odd, stage_ip_words);
+    update_l4_terms <= word_terms(stage_old, stage_new, stage_l4_odd, stage_l4_words);
+    update_ip_touch <= stage_ip_touch;
+    update_l4_touch <= stage_l4_touch;
+    update_data <= stage_data;
+    update_udp <= stage_udp;
+    update_ip_init <= ip_checksum_init;
+    update_l4_init <= l4_checksum_init;
+  end
+
+  function automatic logic [15:0] merged(input logic [15:0] checksum, input logic [31:0] data, input touch_t [1:0] touch);
+    logic [15:0] result;
+    result = checksum;
+    if (touch[1].valid) begin
+      result[15:8] = data[8*touch[1].index[1:0] +: 8];
+    end
+    if (touch[0].valid) begin
+      result[7:0] = data[8*touch[0].index[1:0] +: 8];
+    end
+    return result;
+  endfunction
+
+  // RFC 1624: HC' = ~(~HC + ~m + m')
+  logic [15:0] ip_base;
+  logic [15:0] l4_base;
+  logic [15:0] ip_sum;
+  logic [15:0] l4_sum;
+  logic [15:0] ip_next;
+  logic [15:0] l4_next;
+
+  logic [31:0] ip_total;
+  logic [31:0] l4_total;
+
+  assign ip_base = update_first ? update_ip_init : ip_checksum;
+  assign l4_base = update_first ? update_l4_init : l4_checksum;
+  assign ip_total = carry_save(~ip_base, update_ip_terms[15:0], update_ip_terms[31:16]);
+  assign l4_total = carry_save(~l4_base, update_l4_terms[15:0], update_l4_terms[31:16]);
+  assign ip_sum = ~ones_add(ip_total[15:0], ip_total[31:16]);
+  assign l4_sum = ~ones_add(l4_total[15:0], l4_total[31:16]);
+
+  always_comb begin
+    if (~update_valid) begin
+      ip_next = ip_base;
+    end else if (update_ip_touch[1].valid | update_ip_touch[0].valid) begin
+      ip_next = merged(ip_base, update_data, update_ip_touch);
+    end else begin
+      ip_next = ip_sum;
+    end
+  end
+
+  // A UDP checksum of zero means none and stays so, and a computed zero is sent as all ones.
+  always_comb begin
+    if (~update_valid) begin
+      l4_next = l4_base;
+    end else if (update_l4_touch[1].valid | update_l4_touch[0].valid) begin
+      l4_next = merged(l4_base, update_data, update_l4_touch);
+    end else if (update_udp & (l4_base == 16'd0)) begin
+      l4_next = 16'd0;
+    end else if (update_udp & (l4_sum == 16'd0)) begin
+      l4_next = 16'hffff;
+    end else begin
+      l4_next = l4_sum;
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    ip_checksum <= ip_next;
+    l4_checksum <= l4_next;
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+module esq_lane_rewrite
+  import esq_pkg::*;
+  import esq_lane_pkg::*;
+(
+  input  logic clk,
+  input  logic clk_pipe,
+  input  logic rst,
+  input  logic advance,
+  input  logic scan_en,
+  input  rewrite_word_t issue,
+  input  logic window_load,
+  input  logic [8*WINDOW_BYTES-1:0] window_source,
+  input  job_t job_s6,
+  input  logic ip_tracked_s6,
+  input  logic l4_tracked_s6,
+  input  logic hold,
+  output logic word_first,
+  output logic overwrite_applied,
+  output logic [47:0] old_bytes,
+  output window_state_t state,
+  output logic [8*REWRITE_BYTES-1:0] hold_window,
+  output logic [7:0] hold_length,
+  output logic hold_error,
+  output logic [3:0] hold_present,
+  output logic [7:0] hold_position [4],
+  output logic event_rewrite_error
+);
+
+  localparam int BYTES = REWRITE_BYTES;
+
+  // does the word apply
+  // A delete that runs past the end is cut short, its end offset is o+count.
+  logic [7:0] length;
+  logic overwrite_fits;
+  logic insert_fits;
+  logic delete_fits;
+  logic applies;
+  logic cut_short;
+
+  assign length = state.length;
+  assign overwrite_fits = issue.end_offset <= {1'b0, length};
+  assign insert_fits = (issue.offset <= length) & (length <= issue.insert_limit);
+  assign delete_fits = issue.offset < length;
+  assign applies = issue.valid & ((issue.is_overwrite & overwrite_fits) | (issue.is_insert & insert_fits) | (issue.is_delete & delete_fits));
+  assign overwrite_applied = applies & issue.is_overwrite;
+  assign cut_short = issue.end_offset > {1'b0, length};
+
+  // a byte position after an insert or delete, with its present bit
+  // A delete cut short removes every position from its offset on. A header
+  // that started beyond the length is never reached by a word, so it may go too.
+  function automatic logic [8:0] moved(input logic present, input logic [7:0] position);
+    logic [8:0] result;
+    result = {present, position};
+    if (issue.is_insert) begin
+      if (position >= issue.offset) begin
+        result[7:0] = position + {5'd0, issue.size};
+      end
+    end else if (~cut_short & ({1'b0, position} >= issue.end_offset)) begin
+      result[7:0] = position - {1'b0, issue.count};
+    end else if (position >= issue.offset) begin
+      result[8] = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // lengths and offsets after the word
+  window_state_t state_applied;
+
+  always_comb begin
+    state_applied = state;
+    state_applied.error = state.error | (issue.valid & ~applies);
+    if (applies & issue.is_insert) begin
+      state_applied.length = length + {5'd0, issue.size};
+    end else if (applies & issue.is_delete) begin
+      state_applied.length = cut_short ? issue.offset : length - {1'b0, issue.count};
+    end
+    if (applies & ~issue.is_overwrite) begin
+      {state_applied.l3_live, state_applied.l3_offset} = moved(state.l3_live, state.l3_offset);
+      {state_applied.l4_live, state_applied.l4_offset} = moved(state.l4_live, state.l4_offset);
+      {state_applied.ip_field.high_present, state_applied.ip_field.high_position} = moved(state.ip_field.high_present, state.ip_field.high_position);
+      {state_applied.ip_field.low_present, state_applied.ip_field.low_position} = moved(state.ip_field.low_present, state.ip_field.low_position);
+      {state_applied.l4_field.high_present, state_applied.l4_field.high_position} = moved(state.l4_field.high_present, state.l4_field.high_position);
+      {state_applied.l4_field.low_present, state_applied.l4_field.low_position} = moved(state.l4_field.low_present, state.l4_field.low_position);
+    end
+  end
+
+  // state of a new packet, loaded at T13
+  window_state_t state_start;
+  logic [7:0] l4_field;
+
+  assign l4_field = (job_s6.l4_type == L4_TCP) ? 8'd16 : 8'd6;
+
+  always_comb begin
+    state_start.length = (job_s6.length > 16'd128) ? 8'd128 : job_s6.length[7:0];
+    state_start.l3_offset = job_s6.l3_offset;
+    state_start.l4_offset = job_s6.l4_offset;
+    state_start.l3_live = 1'b1;
+    state_start.l4_live = 1'b1;
+    state_start.l3_type = job_s6.l3_type;
+    state_start.l4_type = job_s6.l4_type;
+    state_start.ip_field.high_present = ip_tracked_s6;
+    state_start.ip_field.low_present = ip_tracked_s6;
+    state_start.ip_field.high_position = job_s6.l3_offset + 8'd10;
+    state_start.ip_field.low_position = job_s6.l3_offset + 8'd11;
+    state_start.l4_field.high_present = l4_tracked_s6;
+    state_start.l4_field.low_present = l4_tracked_s6;
+    state_start.l4_field.high_position = job_s6.l4_offset + l4_field;
+    state_start.l4_field.low_position = job_s6.l4_offset + l4_field + 8'd1;
+    state_start.error = 1'b0;
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    state <= window_load ? state_start : state_applied;
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      word_first <= 1'b0;
+      event_rewrite_error <= 1'b0;
+    end else begin
+      word_first <= window_load;
+      event_rewrite_error <= issue.valid & ~applies;
+    end
+  end
+
+  // window register
+  // One shifter serves all three words: an insert reads byte j-size, a delete
+  // byte j+count and an overwrite takes its old bytes from o-1 on, all from
+  // the window moved up by four bytes so that every shift is to the right.
+  logic [8*BYTES-1:0] window;
+  logic [8*BYTES+31:0] extended;
+  logic [8*BYTES-1:0] shifted;
+  logic [8*BYTES-1:0] applied;
+
+  assign extended = {window, 32'd0};
+  assign shifted = (8*BYTES)'(extended >> {issue.shift[6:0], 3'b000});
+  assign old_bytes = issue.shift[7] ? shifted[8*128 +: 48] : shifted[47:0];
+
+  // The word's fit comes last, so that its fan-out runs beside the shifter.
+  logic [8*BYTES-1:0] changed;
+
+  always_comb begin
+    for (int index = 0; index < BYTES; index++) begin
+      logic below_offset;
+      logic below_end;
+      below_offset = 8'(index) < issue.offset;
+      below_end = 9'(index) < issue.end_offset;
+      if (below_offset | (issue.is_overwrite & ~below_end)) begin
+        changed[8*index +: 8] = window[8*index +: 8];
+      end else if (~issue.is_delete & below_end) begin
+        changed[8*index +: 8] = issue.data_rotated[8*(index % 4) +: 8];
+      end else begin
+        changed[8*index +: 8] = shifted[8*index +: 8];
+      end
+    end
+  end
+
+  assign applied = applies ? changed : window;
+
+  always_ff @(posedge clk_pipe) begin
+    window <= window_load ? {{8*(BYTES-WINDOW_BYTES){1'b0}}, window_source} : applied;
+  end
+
+  // result of the last word, held from T22 for the lane output
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = (advance & hold) | rst;
+
+  esq_clock_gate u_hold_gate (
+    .clk_in     (clk),
+    .enable     (hold_enable),
+    .test_enable(scan_en),
+    .clk_out    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_window <= applied;
+    hold_length <= state_applied.length;
+    hold_error <= state_applied.error;
+    hold_present <= {state_applied.l4_field.low_present, state_applied.l4_field.high_present,
+                     state_applied.ip_field.low_present, state_applied.ip_field.high_present};
+    hold_position[0] <= state_applied.ip_field.high_position;
+    hold_position[1] <= state_applied.ip_field.low_position;
+    hold_position[2] <= state_applied.l4_field.high_position;
+    hold_position[3] <= state_applied.l4_field.low_position;
+  end
+
+endmodule

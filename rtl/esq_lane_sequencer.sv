@@ -1,0 +1,372 @@
+module esq_lane_sequencer
+  import esq_pkg::*;
+  import esq_lane_pkg::*;
+(
+  input  logic clk_pipe,
+  input  logic clk_slot,
+  input  logic rst,
+  input  logic slot_phase,
+  input  logic [CXR_W-1:0] cxr_in,
+  input  logic packet_s5,
+  input  logic packet_s6,
+  input  job_t job_s5,
+  input  job_t job_s6,
+  input  logic [31:0] time_stamp,
+  output logic [PQ_W-1:0] pq_out,
+  output logic [CP_W-1:0] cp_out,
+  output rewrite_word_t issue,
+  output summary_t summary_s12,
+  output logic event_rate_extra,
+  output logic event_mirror_extra,
+  output logic event_reset_bad,
+  output logic event_bad_opcode
+);
+
+  localparam logic [1:0] KIND_OVERWRITE = 2'd0;
+  localparam logic [1:0] KIND_INSERT = 2'd1;
+  localparam logic [1:0] KIND_DELETE = 2'd2;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [7:0] shift;
+    logic [8:0] end_offset;
+    logic [43:0] fields;
+  } list_word_t;
+
+  typedef struct packed {
+    logic queue_set;
+    logic [7:0] queue;
+    logic encap_enable;
+    logic [6:0] template_index;
+    logic drop;
+    logic rate;
+    logic [1:0] rate_bank;
+    logic [8:0] rate_index;
+    logic [3:0] rate_profile;
+    logic mirror;
+    logic [5:0] session;
+    logic [3:0] rewrite;
+    logic [3:0] reset_word;
+    logic [3:0] bad_opcode;
+    logic [3:0] rate_extra;
+    logic [3:0] mirror_extra;
+    list_word_t [3:0] words;
+  } context_summary_t;
+
+  typedef struct packed {
+    logic [1:0] count;
+    logic [1:0] kind0;
+    logic [5:0] session0;
+    logic [1:0] kind1;
+    logic [5:0] session1;
+    logic [1:0] kind2;
+    logic [5:0] session2;
+  } copies_t;
+
+  // lane response register: outer at T10, inner at T11
+  logic response_valid;
+  logic [CONTEXT_BITS-1:0] response_data;
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= cxr_in[CXR_W-1];
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    response_data <= cxr_in[CONTEXT_BITS-1:0];
+  end
+
+  // context decode
+  context_summary_t current;
+  logic context_valid;
+  logic [ACTION_BITS-1:0] action;
+  logic [3:0] opcode;
+  logic [7:0] offset;
+  logic [2:0] size;
+  logic [6:0] count;
+
+  always_comb begin
+    context_valid = response_valid & response_data[CTX_VALID];
+    current = '0;
+    current.queue_set = context_valid & response_data[CTX_QUEUE_SET];
+    current.queue = response_data[CTX_QUEUE +: 8];
+    current.encap_enable = context_valid & response_data[CTX_ENCAP_ENABLE];
+    current.template_index = response_data[CTX_ENCAP_TEMPLATE +: 7];
+    action = '0;
+    opcode = '0;
+    offset = '0;
+    size = '0;
+    count = '0;
+    for (int word = 0; word < 4; word++) begin
+      action = response_data[CTX_ACTION0 + ACTION_BITS*word +: ACTION_BITS];
+      opcode = action[3:0];
+      offset = action[11:4];
+      size = {1'b0, action[13:12]} + 3'd1;
+      count = (action[18:12] == 7'd0) ? 7'd64 : action[18:12];
+      current.words[word].fields = action[ACTION_BITS-1:4];
+      current.words[word].end_offset = {1'b0, offset} + {6'd0, size};
+      if (opcode == OP_OVERWRITE) begin
+        current.words[word].kind = KIND_OVERWRITE;
+        current.words[word].shift = offset + 8'd3;
+      end else if (opcode == OP_INSERT) begin
+        current.words[word].kind = KIND_INSERT;
+        current.words[word].shift = 8'd4 - {5'd0, size};
+      end else begin
+        current.words[word].kind = KIND_DELETE;
+        current.words[word].shift = {1'b0, count} + 8'd4;
+        current.words[word].end_offset = {1'b0, offset} + {2'd0, count};
+      end
+      current.rewrite[word] = context_valid & ((opcode == OP_OVERWRITE) | (opcode == OP_INSERT) | (opcode == OP_DELETE));
+      current.reset_word[word] = context_valid & (opcode == OP_RESET);
+      current.bad_opcode[word] = context_valid & opcode[3];
+      if (context_valid & (opcode == OP_DROP)) begin
+        current.drop = 1'b1;
+      end
+      if (context_valid & (opcode == OP_RATE)) begin
+        if (current.rate) begin
+          current.rate_extra[word] = 1'b1;
+        end else begin
+          current.rate = 1'b1;
+          current.rate_index = action[12:4];
+          current.rate_bank = action[14:13];
+          current.rate_profile = action[18:15];
+        end
+      end
+      if (context_valid & (opcode == OP_MIRROR)) begin
+        if (current.mirror) begin
+          current.mirror_extra[word] = 1'b1;
+        end else begin
+          current.mirror = 1'b1;
+          current.session = action[9:4];
+        end
+      end
+    end
+  end
+
+  // At T11 this holds the outer context and current the inner one, at T12
+  // it holds the inner one.
+  context_summary_t previous;
+
+  always_ff @(posedge clk_pipe) begin
+    previous <= current;
+  end
+
+  // merge of both contexts at T11
+  logic outer_time;
+  logic reset_wanted;
+  logic reset_allowed;
+  logic reset_copy;
+  summary_t summary_new;
+  copies_t copies_new;
+
+  assign outer_time = packet_s5 & slot_phase;
+  assign reset_wanted = |{previous.reset_word, current.reset_word};
+  assign reset_allowed = (job_s5.l3_type == L3_IPV4) & (job_s5.l4_type == L4_TCP);
+  assign reset_copy = reset_wanted & reset_allowed;
+
+  always_comb begin
+    summary_new.queue = current.queue_set ? current.queue : (previous.queue_set ? previous.queue : 8'd0);
+    summary_new.encap_enable = previous.encap_enable | current.encap_enable;
+    summary_new.template_index = previous.encap_enable ? previous.template_index : current.template_index;
+    summary_new.drop = previous.drop | current.drop;
+    summary_new.error = |{previous.bad_opcode, previous.rate_extra, previous.mirror_extra,
+                          current.bad_opcode, current.rate_extra, current.mirror_extra, reset_wanted & ~reset_allowed};
+  end
+
+  // copies in the order outer mirror, inner mirror, reset
+  always_comb begin
+    copies_new = '0;
+    copies_new.count = 2'(previous.mirror) + 2'(current.mirror) + 2'(reset_copy);
+    if (previous.mirror) begin
+      copies_new.kind0 = KIND_MIRROR;
+      copies_new.session0 = previous.session;
+      if (current.mirror) begin
+        copies_new.kind1 = KIND_MIRROR;
+        copies_new.session1 = current.session;
+        copies_new.kind2 = reset_copy ? KIND_RESET : KIND_PACKET;
+      end else begin
+        copies_new.kind1 = reset_copy ? KIND_RESET : KIND_PACKET;
+      end
+    end else if (current.mirror) begin
+      copies_new.kind0 = KIND_MIRROR;
+      copies_new.session0 = current.session;
+      copies_new.kind1 = reset_copy ? KIND_RESET : KIND_PACKET;
+    end else begin
+      copies_new.kind0 = reset_copy ? KIND_RESET : KIND_PACKET;
+    end
+  end
+
+  // slot line from S6 to S12
+  summary_t summary_line [12:6];
+  copies_t copies_s6;
+
+  always_ff @(posedge clk_slot) begin
+    summary_line[6] <= summary_new;
+    for (int stage = 7; stage <= 12; stage++) begin
+      summary_line[stage] <= summary_line[stage-1];
+    end
+    copies_s6 <= copies_new;
+  end
+
+  assign summary_s12 = summary_line[12];
+
+  // copy report at T14
+  copy_report_t report;
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      report.valid <= 1'b0;
+    end else begin
+      report.valid <= packet_s6 & slot_phase & (copies_s6.count != 2'd0);
+    end
+    report.count <= copies_s6.count;
+    report.kind0 <= copies_s6.kind0;
+    report.session0 <= copies_s6.session0;
+    report.kind1 <= copies_s6.kind1;
+    report.session1 <= copies_s6.session1;
+    report.kind2 <= copies_s6.kind2;
+    report.session2 <= copies_s6.session2;
+    report.slot <= job_s6.slot;
+    report.seq <= job_s6.seq;
+    report.length <= job_s6.length;
+    report.l3_offset <= job_s6.l3_offset;
+    report.l4_offset <= job_s6.l4_offset;
+    report.l3_type <= job_s6.l3_type;
+    report.l4_type <= job_s6.l4_type;
+  end
+
+  assign cp_out = report;
+
+  // policer requests: outer at T12, inner at T13
+  policer_request_t request;
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      request.valid <= 1'b0;
+    end else begin
+      request.valid <= (outer_time | (packet_s6 & ~slot_phase)) & previous.rate;
+    end
+    request.bank <= previous.rate_bank;
+    request.index <= previous.rate_index;
+    request.profile <= previous.rate_profile;
+    request.length <= slot_phase ? job_s5.length : job_s6.length;
+    request.time_stamp <= time_stamp;
+  end
+
+  assign pq_out = request;
+
+  // events of word k of the merged contexts at T13+k
+  logic [31:0] word_events;
+  logic [31:0] word_events_new;
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      word_events_new[4*word +: 4] = {previous.bad_opcode[word], previous.reset_word[word] & ~reset_allowed,
+                                      previous.mirror_extra[word], previous.rate_extra[word]};
+      word_events_new[16 + 4*word +: 4] = {current.bad_opcode[word], current.reset_word[word] & ~reset_allowed,
+                                           current.mirror_extra[word], current.rate_extra[word]};
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      word_events <= '0;
+      event_rate_extra <= 1'b0;
+      event_mirror_extra <= 1'b0;
+      event_reset_bad <= 1'b0;
+      event_bad_opcode <= 1'b0;
+    end else begin
+      word_events <= outer_time ? word_events_new : {4'd0, word_events[31:4]};
+      event_rate_extra <= word_events[0];
+      event_mirror_extra <= word_events[1];
+      event_reset_bad <= word_events[2];
+      event_bad_opcode <= word_events[3];
+    end
+  end
+
+  // rewrite list
+  // The outer half is loaded at T11, when the packet four slots earlier issues
+  // only inner words, and the pending bits at T12, after its last choice.
+  list_word_t list [8];
+  logic [3:0] outer_rewrite;
+  logic [7:0] pending;
+  logic [7:0] chosen;
+  list_word_t word;
+
+  always_ff @(posedge clk_pipe) begin
+    if (outer_time) begin
+      for (int index = 0; index < 4; index++) begin
+        list[index] <= previous.words[index];
+      end
+      outer_rewrite <= previous.rewrite;
+    end
+    if (packet_s6 & ~slot_phase) begin
+      for (int index = 0; index < 4; index++) begin
+        list[4 + index] <= previous.words[index];
+      end
+    end
+  end
+
+  assign chosen = pending & (~pending + 8'd1);
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      pending <= '0;
+    end else if (packet_s6 & ~slot_phase) begin
+      pending <= {previous.rewrite, outer_rewrite};
+    end else begin
+      pending <= pending & ~chosen;
+    end
+  end
+
+  always_comb begin
+    word = '0;
+    for (int index = 0; index < 8; index++) begin
+      word = word | (list[index] & {$bits(list_word_t){chosen[index]}});
+    end
+  end
+
+  // issue register, word k at T14+k
+  logic [7:0] word_offset;
+  logic [2:0] word_size;
+  logic [6:0] word_count;
+  logic [31:0] word_data;
+  logic [31:0] data_rotated;
+
+  assign word_offset = word.fields[7:0];
+  assign word_size = {1'b0, word.fields[9:8]} + 3'd1;
+  assign word_count = (word.fields[14:8] == 7'd0) ? 7'd64 : word.fields[14:8];
+  assign word_data = word.fields[43:12];
+
+  // byte j of the rotated data belongs at window bytes j, j+4, j+8 and so on
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      logic [1:0] source;
+      source = 2'(index) - word_offset[1:0];
+      data_rotated[8*index +: 8] = word_data[8*source +: 8];
+    end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      issue.valid <= 1'b0;
+    end else begin
+      issue.valid <= |pending;
+    end
+    issue.is_overwrite <= word.kind == KIND_OVERWRITE;
+    issue.is_insert <= word.kind == KIND_INSERT;
+    issue.is_delete <= word.kind == KIND_DELETE;
+    issue.offset <= word_offset;
+    issue.end_offset <= word.end_offset;
+    issue.insert_limit <= 8'(REWRITE_BYTES) - {5'd0, word_size};
+    issue.size <= word_size;
+    issue.count <= word_count;
+    issue.data <= word_data;
+    issue.data_rotated <= data_rotated;
+    issue.shift <= word.shift;
+  end
+
+endmodule
