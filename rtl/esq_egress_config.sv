@@ -105,9 +105,7 @@ module esq_egress_config
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_rdata <= 32'd0;
-    end else if (hit & !request_write) begin
+    if (hit & !request_write) begin
       cfg_rdata <= read_data;
     end else begin
       cfg_rdata <= 32'd0;

@@ -29,7 +29,7 @@ module esq_egress_descriptor
   output logic [15:0] packet_ipv6_payload
 );
 
-  // merge stage: template choice and the encapsulation limit
+  // template choice and encapsulation limit
   logic is_mirror;
   logic is_reset;
   logic template_wanted;

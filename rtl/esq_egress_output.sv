@@ -40,7 +40,7 @@ module esq_egress_output
   assign push = advance & final_valid;
   assign incoming = '{sop: final_sop, data: final_data, desc: final_desc};
 
-  // skid buffer: the output register and five beats behind it
+  // skid buffer, the output register and five beats behind it
   beat_t queue [QUEUE_DEPTH];
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;

@@ -143,7 +143,7 @@ module esq_egress_reset
     end
   end
 
-  // reply headers: ipv4 without options, then tcp with rst and ack
+  // reply headers, ipv4 without options and tcp with rst and ack
   logic [7:0] header [40];
   logic [319:0] header_bytes;
 

@@ -15,8 +15,7 @@ module esq_egress_shifter #(
 
   generate
     if (RIGHT) begin : g_right
-      // byte i of the output is byte i - shift of the input; the low steps go first
-      // so that a narrow input stays narrow through most of the steps
+      // the low steps go first, so that a narrow input stays narrow through most of them
       if (IN_BYTES >= OUT_BYTES) begin : g_cut
         assign level[0] = data_in[8*OUT_BYTES-1:0];
       end else begin : g_extend
@@ -29,8 +28,7 @@ module esq_egress_shifter #(
 
       assign data_out = level[SHIFT_BITS];
     end else begin : g_left
-      // byte i of the output is byte i + shift of the input; the high steps go first
-      // so that only the bytes that reach the output keep their multiplexers
+      // the high steps go first, so that only the bytes that reach the output keep their multiplexers
       assign level[0] = data_in;
 
       for (genvar step = 0; step < SHIFT_BITS; step++) begin : g_step

@@ -68,7 +68,7 @@ module esq_egress_window
     .data_out(window_tcp_header)
   );
 
-  // packet stage; the high half is held for the second beat
+  // packet stage, the high half held for the second beat
   always_ff @(posedge clk) begin
     packet_low <= shifted[OUT_BEAT_BITS-1:0];
     packet_template <= template_row;
