@@ -20,30 +20,28 @@ module esq_bank_config
 
   // request register
   config_bus_t bus;
-  logic request_valid;
+  logic selected;
   logic request_write;
-  logic [15:0] request_address;
+  logic [11:0] offset;
   logic [31:0] request_data;
 
   assign bus = config_bus_t'(cfg_in);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
+      selected <= 1'b0;
     end else begin
-      request_valid <= bus.valid;
+      selected <= bus.valid & (bus.address[15:12] == {2'b00, lane_id});
     end
   end
 
   always_ff @(posedge clk) begin
     request_write <= bus.write;
-    request_address <= bus.address;
+    offset <= bus.address[11:0];
     request_data <= bus.write_data;
   end
 
   // address decode
-  logic selected;
-  logic [11:0] offset;
   logic context_hit;
   logic bucket_hit;
   logic profile_hit;
@@ -52,8 +50,6 @@ module esq_bank_config
   logic [3:0] profile;
   logic burst_word;
 
-  assign selected = request_valid & (request_address[15:12] == {2'b00, lane_id});
-  assign offset = request_address[11:0];
   assign context_hit = selected & (offset[11:5] == 7'h00) & (offset[1:0] == 2'd0);
   assign bucket_hit = selected & (offset[11:3] == 9'h008) & (offset[1:0] == 2'd0);
   assign profile_hit = selected & (offset[11:7] == 5'h02) & (offset[1:0] == 2'd0);
@@ -101,12 +97,19 @@ module esq_bank_config
   end
 
   // profiles
+  // The profiles clear from a registered copy of rst, which keeps the large fan-out off the
+  // reset port. A write can't be lost, because the request register itself resets from rst.
+  logic profile_clear;
   logic [15:0] rate [16];
   logic [31:0] burst [16];
   logic drop_on_exceed [16];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    profile_clear <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (profile_clear) begin
       for (int p = 0; p < 16; p++) begin
         rate[p] <= 16'd0;
         burst[p] <= 32'd0;

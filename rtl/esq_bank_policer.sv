@@ -19,7 +19,8 @@ module esq_bank_policer
   // The memory write at the end of B4 is missed by the reads of the four requests behind
   // it (a read at the same edge returns the old row), so each request takes the newest
   // state from the writes in flight, the nearest one winning. The last time is settled in
-  // B1 so that B2 holds only the multiply, and the tokens follow from B4 into B1, B2 and B3.
+  // B1 so that B2 holds only the multiply. The tokens come from B4 into B1 and B2, and from
+  // the B3 result into B3.
 
   bank_policer_request_t incoming;
 
@@ -68,12 +69,12 @@ module esq_bank_policer
   logic [15:0] b3_length;
   logic [31:0] b3_last;
   logic [31:0] b3_tokens;
-  logic [31:0] b3_product;
+  logic [23:0] b3_product_low;
+  logic [23:0] b3_product_high;
   logic [31:0] b3_burst;
   logic [31:0] b3_burst_spent;
   logic b3_burst_conform;
   logic b3_drop;
-  logic b3_hit_b4;
 
   logic b4_writes;
   logic b4_update;
@@ -82,6 +83,7 @@ module esq_bank_policer
   logic [31:0] b4_tokens;
   logic b4_exceed;
   logic b4_drop;
+  logic [31:0] new_tokens;
 
   // writers per stage
   logic b0_config_write;
@@ -170,9 +172,7 @@ module esq_bank_policer
   assign profile_select = b1_profile;
 
   always_comb begin
-    if (b1_config_write) begin
-      last = write_state[63:32];
-    end else if (b1_hit_b2) begin
+    if (b1_hit_b2) begin
       last = b2_last;
     end else if (b1_hit_b3) begin
       last = b3_last;
@@ -199,7 +199,15 @@ module esq_bank_policer
 
   assign difference = b1_time - last;
   assign elapsed = (difference[31:16] != 16'd0) ? 16'hffff : difference[15:0];
-  assign new_last = b1_config ? last : b1_time;
+  always_comb begin
+    if (b1_config_write) begin
+      new_last = write_state[63:32];
+    end else if (b1_config) begin
+      new_last = last;
+    end else begin
+      new_last = b1_time;
+    end
+  end
 
   // b1 to b2
   always_ff @(posedge clk_pipe) begin
@@ -225,7 +233,21 @@ module esq_bank_policer
     b2_hit_b4 <= b1_hit_b3;
   end
 
-  // b2 refill product
+  // b2 to b3
+  // The bypass from B4 into B3 is taken one edge early, from the B3 result, so that the
+  // loop through B3 starts and ends at its own register.
+  logic [31:0] next_tokens;
+
+  always_comb begin
+    if (b2_hit_b3) begin
+      next_tokens = new_tokens;
+    end else if (b2_hit_b4) begin
+      next_tokens = b4_tokens;
+    end else begin
+      next_tokens = b2_tokens;
+    end
+  end
+
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       b3_valid <= 1'b0;
@@ -240,33 +262,43 @@ module esq_bank_policer
     b3_index <= b2_index;
     b3_length <= b2_length;
     b3_last <= b2_last;
-    b3_tokens <= b2_hit_b4 ? b4_tokens : b2_tokens;
-    b3_product <= b2_rate * b2_elapsed;
+    b3_tokens <= next_tokens;
+    // The whole multiply does not fit B2 with margin, so B2 gives two partial products,
+    // one for each byte of elapsed, and B3 adds them in.
+    b3_product_low <= b2_rate * b2_elapsed[7:0];
+    b3_product_high <= b2_rate * b2_elapsed[15:8];
     b3_burst <= b2_burst;
     b3_burst_spent <= b2_burst - {16'd0, b2_length};
     b3_burst_conform <= b2_burst >= {16'd0, b2_length};
     b3_drop <= b2_drop;
-    b3_hit_b4 <= b2_hit_b3;
   end
 
   // b3 refill and verdict
-  // The sum and both comparisons are formed side by side rather than in a chain, so
-  // that B3 fits the clock. A refill above burst spends from burst.
-  logic [31:0] current;
+  // Tokens and the two partial products are first reduced to two rows by one carry-save
+  // stage. The sum and both comparisons then run side by side rather than in a chain,
+  // which is what lets the loop through B3 fit the clock.
+  logic [32:0] tokens_row;
+  logic [32:0] low_row;
+  logic [32:0] high_row;
+  logic [32:0] save;
+  logic [32:0] carry;
   logic [31:0] total;
   logic [31:0] remain;
   logic over;
   logic sum_conform;
   logic conform;
   logic [31:0] spent;
-  logic [31:0] new_tokens;
   logic exceed;
 
-  assign current = b3_hit_b4 ? b4_tokens : b3_tokens;
-  assign total = current + b3_product;
-  assign remain = current + b3_product - {16'd0, b3_length};
-  assign over = {1'b0, current} + {1'b0, b3_product} > {1'b0, b3_burst};
-  assign sum_conform = {1'b0, current} + {1'b0, b3_product} >= {17'd0, b3_length};
+  assign tokens_row = {1'b0, b3_tokens};
+  assign low_row = {9'd0, b3_product_low};
+  assign high_row = {1'b0, b3_product_high, 8'd0};
+  assign save = tokens_row ^ low_row ^ high_row;
+  assign carry = {(tokens_row[31:0] & low_row[31:0]) | (tokens_row[31:0] & high_row[31:0]) | (low_row[31:0] & high_row[31:0]), 1'b0};
+  assign total = save[31:0] + carry[31:0];
+  assign remain = save[31:0] + carry[31:0] - {16'd0, b3_length};
+  assign over = {1'b0, save} + {1'b0, carry} > {2'b00, b3_burst};
+  assign sum_conform = {1'b0, save} + {1'b0, carry} >= {18'd0, b3_length};
   assign conform = over ? b3_burst_conform : sum_conform;
 
   always_comb begin
@@ -281,7 +313,7 @@ module esq_bank_policer
     end
   end
 
-  assign new_tokens = b3_config ? current : spent;
+  assign new_tokens = b3_config ? b3_tokens : spent;
   assign exceed = b3_valid & !b3_config & !conform;
 
   // b4 write and verdict register
