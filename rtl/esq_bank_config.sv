@@ -59,7 +59,7 @@ module esq_bank_config
   assign burst_word = offset[2];
 
   // loads from memory reads
-  // A read in the pipeline flips a toggle on clk_pipe, and the load fires once when the
+  // a read in the pipeline flips a toggle on clk_pipe, and the load fires once when the
   // toggle differs from its copy here, so a frozen pipeline never loads the register twice.
   logic context_read_seen;
   logic bucket_read_seen;
@@ -97,8 +97,8 @@ module esq_bank_config
   end
 
   // profiles
-  // The profiles clear from a registered copy of rst, which keeps the large fan-out off the
-  // reset port. A write can't be lost, because the request register itself resets from rst.
+  // the profiles clear from a registered copy of rst, which keeps the large fan-out off the
+  // reset port. a write can't be lost, because the request register itself resets from rst.
   logic profile_clear;
   logic [15:0] rate [16];
   logic [31:0] burst [16];

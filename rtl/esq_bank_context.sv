@@ -35,7 +35,7 @@ module esq_bank_context
   end
 
   // context memories
-  // Enables stay low during reset and scan shift so that no row is overwritten.
+  // enables stay low during reset and scan shift so that no row is overwritten.
   logic access;
   logic [1:0] chip_enable;
   logic write_enable;

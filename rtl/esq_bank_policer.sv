@@ -16,10 +16,10 @@ module esq_bank_policer
   input  logic profile_drop
 );
 
-  // The memory write at the end of B4 is missed by the reads of the four requests behind
+  // the memory write at the end of B4 is missed by the reads of the four requests behind
   // it (a read at the same edge returns the old row), so each request takes the newest
-  // state from the writes in flight, the nearest one winning. The last time is settled in
-  // B1 so that B2 holds only the multiply. The tokens come from B4 into B1 and B2, and from
+  // state from the writes in flight, the nearest one winning. the last time is settled in
+  // B1 so that B2 holds only the multiply. the tokens come from B4 into B1 and B2, and from
   // the B3 result into B3.
 
   bank_policer_request_t incoming;
@@ -117,7 +117,7 @@ module esq_bank_policer
   end
 
   // bucket memories
-  // Enables stay low during reset and scan shift so that no bucket is overwritten.
+  // enables stay low during reset and scan shift so that no bucket is overwritten.
   logic memory_off;
   logic [63:0] memory_data [4];
 
@@ -136,8 +136,8 @@ module esq_bank_policer
   end
 
   // b0 to b1
-  // Index matches are taken at B0 and carried, so that the later stages only select.
-  // A configuration write takes no bypass.
+  // index matches are taken at B0 and carried, so that the later stages only select.
+  // a configuration write takes no bypass.
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       b1_valid <= 1'b0;
@@ -234,7 +234,7 @@ module esq_bank_policer
   end
 
   // b2 to b3
-  // The bypass from B4 into B3 is taken one edge early, from the B3 result, so that the
+  // the bypass from B4 into B3 is taken one edge early, from the B3 result, so that the
   // loop through B3 starts and ends at its own register.
   logic [31:0] next_tokens;
 
@@ -263,7 +263,7 @@ module esq_bank_policer
     b3_length <= b2_length;
     b3_last <= b2_last;
     b3_tokens <= next_tokens;
-    // The whole multiply does not fit B2 with margin, so B2 gives two partial products,
+    // the whole multiply does not fit B2 with margin, so B2 gives two partial products,
     // one for each byte of elapsed, and B3 adds them in.
     b3_product_low <= b2_rate * b2_elapsed[7:0];
     b3_product_high <= b2_rate * b2_elapsed[15:8];
@@ -274,8 +274,8 @@ module esq_bank_policer
   end
 
   // b3 refill and verdict
-  // Tokens and the two partial products are first reduced to two rows by one carry-save
-  // stage. The sum and both comparisons then run side by side rather than in a chain,
+  // tokens and the two partial products are first reduced to two rows by one carry-save
+  // stage. the sum and both comparisons then run side by side rather than in a chain,
   // which is what lets the loop through B3 fit the clock.
   logic [32:0] tokens_row;
   logic [32:0] low_row;
