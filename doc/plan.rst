@@ -118,7 +118,29 @@ Every path from a lane's request register to its response register passes the sa
 Token-bucket update
 -------------------
 
-A bank updates a bucket in a pipeline of five stages. B0 is the input register. The SRAM is read with B0's index, and its data is seen in B1 together with the profile registers. B2 computes the elapsed time and the product of rate and elapsed time. B3 computes the refill, the verdict and the new state. B4 writes the new state and sends the verdict.
+A bank updates a bucket in a pipeline of five stages. B0 is the input register, which addresses the SRAM. B1 sees the SRAM data, takes the newest state of the bucket, computes the elapsed time and looks up the profile. B2 forms the product of rate and elapsed time as two 16 x 8 partial products, because a whole 16 x 16 multiply does not fit one cycle at the slow corner. B3 computes the refill, the verdict and the new tokens. B4 writes the new state and sends the verdict.
+
+.. list-table:: bypasses (k: how many cycles the earlier update is ahead; the nearest one wins)
+   :header-rows: 1
+
+   * - k
+     - last time
+     - tokens
+   * - 1
+     - at B1, from B2
+     - into B3, from the B3 result
+   * - 2
+     - at B1, from B3
+     - into B3, from B4
+   * - 3
+     - at B1, from B4
+     - at B1, from B4
+   * - 4
+     - B4 captured at B0, used in B1
+     - same
+   * - 5 or more
+     - SRAM
+     - SRAM
 
 Updates to one bucket may arrive in every cycle. The SRAM read of an update cannot see the writes of the up to four updates ahead of it, and a read of the address that is written in the same cycle returns the old value. Each update therefore takes the newest state of its bucket from the updates still in flight. A configuration write of a bucket passes the same pipeline and is forwarded in the same way, and a configuration read returns the forwarded state.
 
