@@ -175,8 +175,13 @@ $(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/
 $(BUILD)/esq.f: $(esq_FILES)
 	$(call list_sources,$^) | awk '!seen[$$0]++' > $@
 
-lint: $(BUILD)/esq.f
-	verilator --lint-only -Wall --top-module esq -f $(BUILD)/esq.f $(BENCH_MODELS)
+# The cell and macro models only stand in for the library, so lint skips them.
+$(BUILD)/lint.vlt: Makefile
+	mkdir -p $(@D)
+	printf '%s\n' '`verilator_config' 'lint_off -file "tb/models/*"' 'lint_off -rule COMBDLY -file "tb/models/*"' > $@
+
+lint: $(BUILD)/esq.f $(BUILD)/lint.vlt
+	verilator --lint-only -Wall --top-module esq $(BUILD)/lint.vlt -f $(BUILD)/esq.f $(BENCH_MODELS)
 
 bench: bench-verilator bench-poppy
 
