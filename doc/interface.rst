@@ -168,6 +168,8 @@ A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The fi
 
 A packet shorter than 128 bytes still sends two beats. Window bytes at and above ``length`` are ignored.
 
+A core reset reaches the ports through the reset synchronizer and the reset tree, so ``in_ready`` falls up to seven cycles after ``rst_n`` falls, and beats accepted in those cycles are lost with the rest of the pipeline. An output whose first beat has left when the reset arrives loses its second beat, and the traffic manager must discard it.
+
 Contexts
 --------
 
@@ -232,7 +234,7 @@ Action words
      - offset [11:4], size minus one [13:12], data [47:16]
    * - 6
      - delete
-     - offset [11:4], count [18:12] (0 means 64)
+     - offset [11:4], count [17:12] (0 means 64), bit 18 ignored
    * - 7
      - mirror
      - session [9:4]
@@ -267,6 +269,8 @@ The window register holds 192 bytes. It starts with the ``n = min(length, 128)``
      - o < n
      - c' = min(c, n - o) bytes at o are removed, later bytes move down, n shrinks by c'
 
+An insert or delete at an offset above l3 is not allowed when the packet has a network header (l3_type 1 or 2), because it would leave length fields and checksums wrong. Such a word is ignored like any word that does not apply. Inserts and deletes are meant for tags and headers in front of the network header. Eight inserts add at most 32 bytes, so the register's last 32 bytes are never reached.
+
 A word that does not apply is ignored and increments the rewrite error counter, and the output carries the error flag.
 
 The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
@@ -284,31 +288,31 @@ Each overwrite updates the checksums that cover the bytes it changes, incrementa
      - Covers
    * - IPv4 header
      - l3 + 10
-     - bytes l3 to l3+19 (IPv4 only)
+     - bytes l3 to l3 + 4 x IHL - 1 (IPv4 only, IHL from byte l3)
    * - TCP
      - l4 + 16
-     - bytes l4 to l4+19, and the IPv4 addresses (l3+12 to l3+19) or IPv6 addresses (l3+8 to l3+39)
+     - bytes l4 to the end of the window, and the IPv4 addresses (l3+12 to l3+19) or IPv6 addresses (l3+8 to l3+39)
    * - UDP
      - l4 + 6
-     - bytes l4 to l4+7, and the addresses as for TCP; a zero UDP checksum stays zero
+     - bytes l4 to the end of the window, and the addresses as for TCP
 
-An overwrite that covers a checksum field itself does not update that checksum. Inserts and deletes change no checksum and no length field. Software does that with overwrites.
+An overwrite that covers any byte of a checksum field does not update that checksum. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
 
 Token buckets
 -------------
 
-Each bank holds 512 token buckets of 64 bits (tokens [31:0], last time [63:32]) and 16 policer profiles (rate, burst, drop on exceed). A rate-limit word sends an update to the bucket it names, in any bank, with the packet's length and time.
+Each bank holds 512 token buckets of 64 bits (tokens [31:0], last time [63:32]) and 16 policer profiles (rate, shift, burst, drop on exceed). A rate-limit word sends an update to the bucket it names, in any bank, with the packet's length and time. Every valid rate-limit word updates its bucket, whether the packet is dropped or not.
 
-The policer time is a 32-bit count of ``clk`` cycles that runs in reset-free operation even while the pipeline is frozen. A packet is stamped with it in the cycle in which its first beat is accepted.
+The policer time is a 32-bit count of ``clk`` cycles. It keeps counting while the pipeline is frozen and restarts from zero after a core reset. A packet is stamped with it in the cycle in which its first beat is accepted.
 
-An update computes, with e = min(time - last modulo 2^32, 65535):
+An update computes, with e = min((time - last modulo 2^32) >> shift, 65535):
 
 - refill = min(burst, tokens + rate x e),
 - conform when refill >= length,
 - tokens become refill - length when conforming, else refill,
 - last becomes time.
 
-A packet that exceeds a profile with drop on exceed set is dropped (``out_desc`` drop). Every update to one bucket is applied in the arrival order of the packets, whichever lanes carry them and whichever of a packet's contexts asks for it. The outer context's update comes before the inner's.
+The rate is in bytes per 2^shift cycles, so that shift 0 polices from 10.8 Gb/s up and shift 15 from about 330 kb/s up. A packet that exceeds a profile with drop on exceed set is dropped (``out_desc`` drop). Every update to one bucket is applied in the arrival order of the packets, whichever lanes carry them and whichever of a packet's contexts asks for it. The outer context's update comes before the inner's.
 
 Outputs
 -------
@@ -350,8 +354,11 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
      - ``seq`` of the packet that caused the output
    * - [58:51]
      - length_change
-     - output length minus original length, two's complement
-   * - [63:59]
+     - output length minus original length, two's complement, saturated
+   * - [60:59]
+     - copies
+     - on a packet output, the number of copies that will follow it (0 to 3); zero on copies
+   * - [63:61]
      -
      - zero
 
@@ -361,14 +368,14 @@ A packet output is the encapsulation template (E bytes, 0 when none) followed by
 
 The encapsulation fills, from the template's byte 14 (IP version): for IPv4 the total length at bytes 16 to 17 (E - 14 + output packet length) and the header checksum at bytes 24 to 25 over bytes 14 to 33; for IPv6 the payload length at bytes 18 to 19 (E - 54 + output packet length). The UDP length that follows the IP header is E - 14 - IP header length + output packet length, and the UDP checksum is written as 0. The output packet length is length plus the rewrite's net change.
 
-A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128).
+A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128). Its template is filled in the same way, with the original length.
 
-A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset word on any other packet gives no copy and increments the reset counter.
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
 
 Copies
 ------
 
-A packet asks for up to three copies: a mirror copy for the outer context's mirror word, one for the inner's, and one TCP reset. They leave in that order, after their packet, and are independent of drop and of the policer verdict. Later packets can leave between a packet and its copies. The traffic manager must keep a packet's payload until its copies have left. A copy leaves at most 160 cycles after its packet while ``out_ready`` stays high.
+A packet asks for up to three copies: a mirror copy for the outer context's mirror word, one for the inner's, and one TCP reset. They leave in that order, after their packet, and are independent of drop and of the policer verdict. Later packets can leave between a packet and its copies. The packet's output gives the number of copies that follow it, and each copy carries the packet's ``seq``, so the traffic manager can free a payload once its copies have left. Copies that are queued when a core reset starts are lost.
 
 Register map
 ------------
@@ -409,7 +416,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x01000 + 0x100 b + 8 p
      - PROFILE_RATE
      - RW
-     - bank b, profile p: rate [15:0], drop on exceed [16]
+     - bank b, profile p: rate [15:0], drop on exceed [16], shift [20:17]
    * - 0x01004 + 0x100 b + 8 p
      - PROFILE_BURST
      - RW
@@ -495,6 +502,10 @@ Meeting requests
      - order free
    * - copy tokens against the staging ring
      - never meet: a packet's window is written into the ring, and a copy reads it, at the same offset from their own slots, and slots do not overlap
+   * - a register access while the pipeline is frozen
+     - performed at once
+   * - a memory command while the pipeline is frozen
+     - waits until the pipeline advances and a configuration slot is given
    * - an APB access during a core reset
      - held with ``apb_pready`` low until the core is out of reset, then performed
    * - an APB access whose core side was cut by a core reset

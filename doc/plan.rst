@@ -158,7 +158,7 @@ Copies and the staging ring
 
 A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
 
-Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T24 and T25 of the packet's slot. A copy token reads the ring at T24 and T25 of its own slot, so writes and reads never meet at the single port. A lane receives at most one job per four slots, so a ring entry lives for at least 32 of the lane's packets, which is far longer than any copy waits.
+Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T24 and T25 of the packet's slot. A copy token reads the ring at T24 and T25 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot.
 
 Backpressure and freeze
 -----------------------
