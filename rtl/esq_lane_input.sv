@@ -244,8 +244,8 @@ module esq_lane_input
   end
 
   // checksum fields as received
-  // The beat is rotated by the header offset, so that the field sits at a fixed
-  // byte and no adder stands before the rotation.
+  // The offsets are taken from the broadcast with beat 0 and kept for beat 1,
+  // and each beat is rotated by them, so that a field sits at a fixed byte.
   logic [7:0] field_l3_offset;
   logic [7:0] field_l4_offset;
   logic field_tcp;
@@ -259,9 +259,14 @@ module esq_lane_input
   logic [15:0] ip_field_buffer [ENTRIES];
   logic [15:0] l4_field_buffer [ENTRIES];
 
-  assign field_l3_offset = in_beat ? line_job[1].l3_offset : desc_l3_offset;
-  assign field_l4_offset = in_beat ? line_job[1].l4_offset : desc_l4_offset;
-  assign field_tcp = in_beat ? (line_job[1].l4_type == L4_TCP) : (desc_l4_type == L4_TCP);
+  always_ff @(posedge clk_pipe) begin
+    if (~bc.beat) begin
+      field_l3_offset <= bc.info[DESC_L3_OFFSET +: 8];
+      field_l4_offset <= bc.info[DESC_L4_OFFSET +: 8];
+      field_tcp <= bc.info[DESC_L4_TYPE +: 2] == L4_TCP;
+    end
+  end
+
   assign ip_position = field_l3_offset + 8'd10;
   assign l4_position = field_l4_offset + (field_tcp ? 8'd16 : 8'd6);
 
@@ -271,27 +276,48 @@ module esq_lane_input
   assign ip_pair = l3_rotated[80 +: 16];
   assign l4_pair = field_tcp ? l4_rotated[128 +: 16] : l4_rotated[48 +: 16];
 
+  // bytes of the fields found in this beat, written a cycle later
+  logic [7:0] ip_next;
+  logic [7:0] l4_next;
+  logic [3:0] field_take;
+  logic [1:0] field_entry;
+  logic [15:0] ip_found;
+  logic [15:0] l4_found;
+
+  assign ip_next = ip_position + 8'd1;
+  assign l4_next = l4_position + 8'd1;
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      field_take <= '0;
+    end else begin
+      field_take[3] <= in_packet & (ip_position[7:6] == {1'b0, in_beat});
+      field_take[2] <= in_packet & (ip_next[7:6] == {1'b0, in_beat});
+      field_take[1] <= in_packet & (l4_position[7:6] == {1'b0, in_beat});
+      field_take[0] <= in_packet & (l4_next[7:6] == {1'b0, in_beat});
+    end
+    field_entry <= beat_entry;
+    ip_found <= ip_pair;
+    l4_found <= l4_pair;
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_field
     logic here;
-    logic [7:0] ip_next;
-    logic [7:0] l4_next;
 
-    assign here = in_packet & (beat_entry == 2'(entry));
-    assign ip_next = ip_position + 8'd1;
-    assign l4_next = l4_position + 8'd1;
+    assign here = field_entry == 2'(entry);
 
     always_ff @(posedge clk_pipe) begin
-      if (here & (ip_position[7:6] == {1'b0, in_beat})) begin
-        ip_field_buffer[entry][15:8] <= ip_pair[7:0];
+      if (here & field_take[3]) begin
+        ip_field_buffer[entry][15:8] <= ip_found[7:0];
       end
-      if (here & (ip_next[7:6] == {1'b0, in_beat})) begin
-        ip_field_buffer[entry][7:0] <= ip_pair[15:8];
+      if (here & field_take[2]) begin
+        ip_field_buffer[entry][7:0] <= ip_found[15:8];
       end
-      if (here & (l4_position[7:6] == {1'b0, in_beat})) begin
-        l4_field_buffer[entry][15:8] <= l4_pair[7:0];
+      if (here & field_take[1]) begin
+        l4_field_buffer[entry][15:8] <= l4_found[7:0];
       end
-      if (here & (l4_next[7:6] == {1'b0, in_beat})) begin
-        l4_field_buffer[entry][7:0] <= l4_pair[15:8];
+      if (here & field_take[0]) begin
+        l4_field_buffer[entry][7:0] <= l4_found[15:8];
       end
     end
   end

@@ -50,7 +50,6 @@ module esq_lane_sequencer
     logic [3:0] bad_opcode;
     logic [3:0] rate_extra;
     logic [3:0] mirror_extra;
-    list_word_t [3:0] words;
   } context_summary_t;
 
   typedef struct packed {
@@ -81,6 +80,7 @@ module esq_lane_sequencer
 
   // context decode
   context_summary_t current;
+  list_word_t [3:0] current_words;
   logic context_valid;
   logic [ACTION_BITS-1:0] action;
   logic [3:0] opcode;
@@ -91,6 +91,7 @@ module esq_lane_sequencer
   always_comb begin
     context_valid = response_valid & response_data[CTX_VALID];
     current = '0;
+    current_words = '0;
     current.queue_set = context_valid & response_data[CTX_QUEUE_SET];
     current.queue = response_data[CTX_QUEUE +: 8];
     current.encap_enable = context_valid & response_data[CTX_ENCAP_ENABLE];
@@ -106,18 +107,18 @@ module esq_lane_sequencer
       offset = action[11:4];
       size = {1'b0, action[13:12]} + 3'd1;
       count = (action[18:12] == 7'd0) ? 7'd64 : action[18:12];
-      current.words[word].fields = action[ACTION_BITS-1:4];
-      current.words[word].end_offset = {1'b0, offset} + {6'd0, size};
+      current_words[word].fields = action[ACTION_BITS-1:4];
+      current_words[word].end_offset = {1'b0, offset} + {6'd0, size};
       if (opcode == OP_OVERWRITE) begin
-        current.words[word].kind = KIND_OVERWRITE;
-        current.words[word].shift = offset + 8'd3;
+        current_words[word].kind = KIND_OVERWRITE;
+        current_words[word].shift = offset + 8'd3;
       end else if (opcode == OP_INSERT) begin
-        current.words[word].kind = KIND_INSERT;
-        current.words[word].shift = 8'd4 - {5'd0, size};
+        current_words[word].kind = KIND_INSERT;
+        current_words[word].shift = 8'd4 - {5'd0, size};
       end else begin
-        current.words[word].kind = KIND_DELETE;
-        current.words[word].shift = {1'b0, count} + 8'd4;
-        current.words[word].end_offset = {1'b0, offset} + {2'd0, count};
+        current_words[word].kind = KIND_DELETE;
+        current_words[word].shift = {1'b0, count} + 8'd4;
+        current_words[word].end_offset = {1'b0, offset} + {2'd0, count};
       end
       current.rewrite[word] = context_valid & ((opcode == OP_OVERWRITE) | (opcode == OP_INSERT) | (opcode == OP_DELETE));
       current.reset_word[word] = context_valid & (opcode == OP_RESET);
@@ -288,25 +289,32 @@ module esq_lane_sequencer
   end
 
   // rewrite list
-  // The outer half is loaded at T11, when the packet four slots earlier issues
-  // only inner words, and the pending bits at T12, after its last choice.
+  // A lane's packets are at least four slots apart, and word k of the packet
+  // before is chosen at T13+k from entries k and above, so the outer words
+  // load at T10, inner words 0 to 2 at T11, and word 3 and the pending bits
+  // at T12.
   list_word_t list [8];
+  list_word_t last_word;
   logic [3:0] outer_rewrite;
   logic [7:0] pending;
   logic [7:0] chosen;
   list_word_t word;
 
   always_ff @(posedge clk_pipe) begin
-    if (outer_time) begin
+    if (packet_s5 & ~slot_phase) begin
       for (int index = 0; index < 4; index++) begin
-        list[index] <= previous.words[index];
+        list[index] <= current_words[index];
       end
+    end
+    if (outer_time) begin
+      for (int index = 0; index < 3; index++) begin
+        list[4 + index] <= current_words[index];
+      end
+      last_word <= current_words[3];
       outer_rewrite <= previous.rewrite;
     end
     if (packet_s6 & ~slot_phase) begin
-      for (int index = 0; index < 4; index++) begin
-        list[4 + index] <= previous.words[index];
-      end
+      list[7] <= last_word;
     end
   end
 
