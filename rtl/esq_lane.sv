@@ -71,6 +71,8 @@ module esq_lane
   logic ip_tracked_s6;
   logic l4_tracked_s6;
   logic [31:0] time_stamp;
+  logic tcp_reset_s5;
+  logic [3:0] ihl_s6;
   logic [15:0] ip_checksum_init;
   logic [15:0] l4_checksum_init;
   logic window_load;
@@ -100,6 +102,8 @@ module esq_lane
     .ip_tracked_s6   (ip_tracked_s6),
     .l4_tracked_s6   (l4_tracked_s6),
     .time_stamp      (time_stamp),
+    .tcp_reset_s5    (tcp_reset_s5),
+    .ihl_s6          (ihl_s6),
     .ip_checksum_init(ip_checksum_init),
     .l4_checksum_init(l4_checksum_init),
     .window_load     (window_load),
@@ -130,6 +134,7 @@ module esq_lane
     .job_s5            (job_s5),
     .job_s6            (job_s6),
     .time_stamp        (time_stamp),
+    .tcp_reset_s5      (tcp_reset_s5),
     .pq_out            (pq_out),
     .cp_out            (cp_out),
     .issue             (issue),
@@ -146,7 +151,7 @@ module esq_lane
   logic overwrite_applied;
   logic [47:0] old_bytes;
   window_state_t state;
-  logic [8*REWRITE_BYTES-1:0] hold_window;
+  logic [8*WORKING_BYTES-1:0] hold_window;
   logic [7:0] hold_length;
   logic hold_error;
   logic [3:0] hold_present;
@@ -165,6 +170,7 @@ module esq_lane
     .window_load        (window_load),
     .window_source      (window_source),
     .job_s6             (job_s6),
+    .ihl_s6             (ihl_s6),
     .ip_tracked_s6      (ip_tracked_s6),
     .l4_tracked_s6      (l4_tracked_s6),
     .hold               (hold),

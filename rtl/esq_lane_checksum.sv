@@ -27,7 +27,6 @@ module esq_lane_checksum
   logic ip_odd;
   logic l4_odd;
   logic in_l4_header;
-  logic [7:0] l4_span;
   logic ip_on;
   logic l4_on;
   logic address_on;
@@ -38,8 +37,7 @@ module esq_lane_checksum
 
   assign from_l3 = {1'b0, issue.offset} - {1'b0, state.l3_offset};
   assign from_l4 = {1'b0, issue.offset} - {1'b0, state.l4_offset};
-  assign l4_span = (state.l4_type == L4_TCP) ? 8'd20 : 8'd8;
-  assign in_l4_header = ~from_l4[8] & (from_l4[7:0] < l4_span);
+  assign in_l4_header = ~from_l4[8];
   assign ip_odd = from_l3[0];
   assign l4_odd = in_l4_header ? from_l4[0] : from_l3[0];
   assign ip_on = (state.l3_type == L3_IPV4) & state.l3_live;
@@ -76,9 +74,8 @@ module esq_lane_checksum
         address_hit = (address_start >= 10'sd8) & (address_start <= 10'sd38);
       end
 
-      ip_words[word] = ip_on & ip_touched & (ip_start >= 10'sd0) & (ip_start <= 10'sd18);
-      l4_words[word] = l4_on & l4_touched
-                     & (((l4_start >= 10'sd0) & (l4_start <= $signed({2'b00, l4_span}) - 10'sd2)) | (address_on & address_hit));
+      ip_words[word] = ip_on & ip_touched & (ip_start >= 10'sd0) & (ip_start < $signed({4'd0, state.ihl, 2'b00}));
+      l4_words[word] = l4_on & l4_touched & ((l4_start >= 10'sd0) | (address_on & address_hit));
     end
   end
 

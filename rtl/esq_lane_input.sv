@@ -20,6 +20,8 @@ module esq_lane_input
   output logic ip_tracked_s6,
   output logic l4_tracked_s6,
   output logic [31:0] time_stamp,
+  output logic tcp_reset_s5,
+  output logic [3:0] ihl_s6,
   output logic [15:0] ip_checksum_init,
   output logic [15:0] l4_checksum_init,
   output logic window_load,
@@ -258,6 +260,8 @@ module esq_lane_input
   logic [15:0] l4_pair;
   logic [15:0] ip_field_buffer [ENTRIES];
   logic [15:0] l4_field_buffer [ENTRIES];
+  logic [3:0] ihl_buffer [ENTRIES];
+  logic [ENTRIES-1:0] tcp_reset_buffer;
 
   always_ff @(posedge clk_pipe) begin
     if (~bc.beat) begin
@@ -277,20 +281,28 @@ module esq_lane_input
   assign l4_pair = field_tcp ? l4_rotated[128 +: 16] : l4_rotated[48 +: 16];
 
   // bytes of the fields found in this beat, written a cycle later
+  // Beside the checksums, the IPv4 header length (byte l3) and the TCP flags
+  // (byte l4+13) of the received window are kept.
   logic [7:0] ip_next;
   logic [7:0] l4_next;
-  logic [3:0] field_take;
+  logic [7:0] flags_position;
+  logic [5:0] field_take;
   logic [1:0] field_entry;
   logic [15:0] ip_found;
   logic [15:0] l4_found;
+  logic [3:0] ihl_found;
+  logic tcp_reset_found;
 
   assign ip_next = ip_position + 8'd1;
   assign l4_next = l4_position + 8'd1;
+  assign flags_position = field_l4_offset + 8'd13;
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       field_take <= '0;
     end else begin
+      field_take[5] <= in_packet & (field_l3_offset[7:6] == {1'b0, in_beat});
+      field_take[4] <= in_packet & (flags_position[7:6] == {1'b0, in_beat});
       field_take[3] <= in_packet & (ip_position[7:6] == {1'b0, in_beat});
       field_take[2] <= in_packet & (ip_next[7:6] == {1'b0, in_beat});
       field_take[1] <= in_packet & (l4_position[7:6] == {1'b0, in_beat});
@@ -299,6 +311,8 @@ module esq_lane_input
     field_entry <= beat_entry;
     ip_found <= ip_pair;
     l4_found <= l4_pair;
+    ihl_found <= l3_rotated[3:0];
+    tcp_reset_found <= l4_rotated[8*13+2];
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_field
@@ -307,6 +321,12 @@ module esq_lane_input
     assign here = field_entry == 2'(entry);
 
     always_ff @(posedge clk_pipe) begin
+      if (here & field_take[5]) begin
+        ihl_buffer[entry] <= ihl_found;
+      end
+      if (here & field_take[4]) begin
+        tcp_reset_buffer[entry] <= tcp_reset_found;
+      end
       if (here & field_take[3]) begin
         ip_field_buffer[entry][15:8] <= ip_found[7:0];
       end
@@ -330,11 +350,19 @@ module esq_lane_input
 
   always_comb begin
     time_stamp = '0;
+    tcp_reset_s5 = 1'b0;
+    ihl_s6 = '0;
     ip_checksum_init = '0;
     l4_checksum_init = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (time_entry == 2'(entry)) begin
         time_stamp = time_buffer[entry];
+      end
+      if (line_job[5].entry == 2'(entry)) begin
+        tcp_reset_s5 = tcp_reset_buffer[entry];
+      end
+      if (line_job[6].entry == 2'(entry)) begin
+        ihl_s6 = ihl_buffer[entry];
       end
       if (line_job[7].entry == 2'(entry)) begin
         ip_checksum_init = ip_field_buffer[entry];

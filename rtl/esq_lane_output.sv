@@ -12,7 +12,7 @@ module esq_lane_output
   input  logic copy_s11,
   input  job_t job_s12,
   input  summary_t summary_s12,
-  input  logic [8*REWRITE_BYTES-1:0] hold_window,
+  input  logic [8*WORKING_BYTES-1:0] hold_window,
   input  logic [7:0] hold_length,
   input  logic hold_error,
   input  logic [3:0] hold_present,
@@ -116,7 +116,7 @@ module esq_lane_output
   logic [7:0] patch_byte [4];
   logic [OUT_BEAT_BITS-1:0] packet_data;
 
-  assign window_half = packet_second ? hold_window[OUT_BEAT_BITS +: OUT_BEAT_BITS] : hold_window[0 +: OUT_BEAT_BITS];
+  assign window_half = packet_second ? OUT_BEAT_BITS'(hold_window[8*WORKING_BYTES-1:OUT_BEAT_BITS]) : hold_window[0 +: OUT_BEAT_BITS];
   assign ip_value = packet_second ? ip_checksum_held : ip_checksum;
   assign l4_value = packet_second ? l4_checksum_held : l4_checksum;
   assign patch_byte[0] = ip_value[15:8];
@@ -159,6 +159,7 @@ module esq_lane_output
     desc.replaced = window_length;
     if (packet_first) begin
       desc.kind = KIND_PACKET;
+      desc.zero = summary_s12.copies;
       desc.drop = drop;
       desc.error = summary_s12.error | hold_error;
       desc.queue = summary_s12.queue;

@@ -1,5 +1,9 @@
 package esq_lane_pkg;
 
+  // eight inserts of four bytes at most, so the window never grows past 160 bytes
+  localparam int LIST_WORDS = 8;
+  localparam int WORKING_BYTES = esq_pkg::WINDOW_BYTES + 4 * LIST_WORDS;
+
   // job record on the slot line
   typedef struct packed {
     logic [1:0] entry;
@@ -16,6 +20,7 @@ package esq_lane_pkg;
 
   // context results of a packet
   typedef struct packed {
+    logic [1:0] copies;
     logic [7:0] queue;
     logic encap_enable;
     logic [6:0] template_index;
@@ -31,7 +36,6 @@ package esq_lane_pkg;
     logic is_delete;
     logic [7:0] offset;
     logic [8:0] end_offset;
-    logic [7:0] insert_limit;
     logic [2:0] size;
     logic [6:0] count;
     logic [7:0] shift;
@@ -56,6 +60,7 @@ package esq_lane_pkg;
     logic l4_live;
     logic [1:0] l3_type;
     logic [1:0] l4_type;
+    logic [3:0] ihl;
     field_t ip_field;
     field_t l4_field;
     logic error;

@@ -11,6 +11,7 @@ module esq_lane_rewrite
   input  logic window_load,
   input  logic [8*WINDOW_BYTES-1:0] window_source,
   input  job_t job_s6,
+  input  logic [3:0] ihl_s6,
   input  logic ip_tracked_s6,
   input  logic l4_tracked_s6,
   input  logic hold,
@@ -18,7 +19,7 @@ module esq_lane_rewrite
   output logic overwrite_applied,
   output logic [47:0] old_bytes,
   output window_state_t state,
-  output logic [8*REWRITE_BYTES-1:0] hold_window,
+  output logic [8*WORKING_BYTES-1:0] hold_window,
   output logic [7:0] hold_length,
   output logic hold_error,
   output logic [3:0] hold_present,
@@ -26,11 +27,13 @@ module esq_lane_rewrite
   output logic event_rewrite_error
 );
 
-  localparam int BYTES = REWRITE_BYTES;
+  localparam int BYTES = WORKING_BYTES;
 
   // does the word apply
   // A delete that runs past the end is cut short, its end offset is o+count.
+  // Inserts and deletes stay in front of a network header.
   logic [7:0] length;
+  logic front;
   logic overwrite_fits;
   logic insert_fits;
   logic delete_fits;
@@ -38,9 +41,10 @@ module esq_lane_rewrite
   logic cut_short;
 
   assign length = state.length;
+  assign front = ((state.l3_type != L3_IPV4) & (state.l3_type != L3_IPV6)) | (issue.offset <= state.l3_offset);
   assign overwrite_fits = issue.end_offset <= {1'b0, length};
-  assign insert_fits = (issue.offset <= length) & (length <= issue.insert_limit);
-  assign delete_fits = issue.offset < length;
+  assign insert_fits = (issue.offset <= length) & front;
+  assign delete_fits = (issue.offset < length) & front;
   assign applies = issue.valid & ((issue.is_overwrite & overwrite_fits) | (issue.is_insert & insert_fits) | (issue.is_delete & delete_fits));
   assign overwrite_applied = applies & issue.is_overwrite;
   assign cut_short = issue.end_offset > {1'b0, length};
@@ -64,11 +68,18 @@ module esq_lane_rewrite
   endfunction
 
   // lengths and offsets after the word
+  // an overwrite of byte l3 sets the IPv4 header length that the checksum covers
   window_state_t state_applied;
+  logic [7:0] ihl_distance;
+
+  assign ihl_distance = state.l3_offset - issue.offset;
 
   always_comb begin
     state_applied = state;
     state_applied.error = state.error | (issue.valid & ~applies);
+    if (overwrite_applied & (ihl_distance < {5'd0, issue.size})) begin
+      state_applied.ihl = issue.data[8*ihl_distance[1:0] +: 4];
+    end
     if (applies & issue.is_insert) begin
       state_applied.length = length + {5'd0, issue.size};
     end else if (applies & issue.is_delete) begin
@@ -98,6 +109,7 @@ module esq_lane_rewrite
     state_start.l4_live = 1'b1;
     state_start.l3_type = job_s6.l3_type;
     state_start.l4_type = job_s6.l4_type;
+    state_start.ihl = ihl_s6;
     state_start.ip_field.high_present = ip_tracked_s6;
     state_start.ip_field.low_present = ip_tracked_s6;
     state_start.ip_field.high_position = job_s6.l3_offset + 8'd10;

@@ -12,6 +12,7 @@ module esq_lane_sequencer
   input  job_t job_s5,
   input  job_t job_s6,
   input  logic [31:0] time_stamp,
+  input  logic tcp_reset_s5,
   output logic [PQ_W-1:0] pq_out,
   output logic [CP_W-1:0] cp_out,
   output rewrite_word_t issue,
@@ -106,7 +107,7 @@ module esq_lane_sequencer
       opcode = action[3:0];
       offset = action[11:4];
       size = {1'b0, action[13:12]} + 3'd1;
-      count = (action[18:12] == 7'd0) ? 7'd64 : action[18:12];
+      count = (action[17:12] == 6'd0) ? 7'd64 : {1'b0, action[17:12]};
       current_words[word].fields = action[ACTION_BITS-1:4];
       current_words[word].end_offset = {1'b0, offset} + {6'd0, size};
       if (opcode == OP_OVERWRITE) begin
@@ -165,10 +166,11 @@ module esq_lane_sequencer
 
   assign outer_time = packet_s5 & slot_phase;
   assign reset_wanted = |{previous.reset_word, current.reset_word};
-  assign reset_allowed = (job_s5.l3_type == L3_IPV4) & (job_s5.l4_type == L4_TCP);
+  assign reset_allowed = (job_s5.l3_type == L3_IPV4) & (job_s5.l4_type == L4_TCP) & (job_s5.l4_offset <= 8'd108) & ~tcp_reset_s5;
   assign reset_copy = reset_wanted & reset_allowed;
 
   always_comb begin
+    summary_new.copies = copies_new.count;
     summary_new.queue = current.queue_set ? current.queue : (previous.queue_set ? previous.queue : 8'd0);
     summary_new.encap_enable = previous.encap_enable | current.encap_enable;
     summary_new.template_index = previous.encap_enable ? previous.template_index : current.template_index;
@@ -346,7 +348,7 @@ module esq_lane_sequencer
 
   assign word_offset = word.fields[7:0];
   assign word_size = {1'b0, word.fields[9:8]} + 3'd1;
-  assign word_count = (word.fields[14:8] == 7'd0) ? 7'd64 : word.fields[14:8];
+  assign word_count = (word.fields[13:8] == 6'd0) ? 7'd64 : {1'b0, word.fields[13:8]};
   assign word_data = word.fields[43:12];
 
   // byte j of the rotated data belongs at window bytes j, j+4, j+8 and so on
@@ -369,7 +371,6 @@ module esq_lane_sequencer
     issue.is_delete <= word.kind == KIND_DELETE;
     issue.offset <= word_offset;
     issue.end_offset <= word.end_offset;
-    issue.insert_limit <= 8'(REWRITE_BYTES) - {5'd0, word_size};
     issue.size <= word_size;
     issue.count <= word_count;
     issue.data <= word_data;
