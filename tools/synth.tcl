@@ -42,7 +42,7 @@ if {[llength $gates] > 0} {
 }
 puts "clock gates kept: [llength $gates]"
 
-synthesize
+synthesize -effort $::env(SYNTH_EFFORT)
 
 # reports
 report_results > $out/$top.results.txt

@@ -2,12 +2,14 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+SYNTH_EFFORT ?= high
 
 # synthesis of one level: $(1) level, $(2) output folder
 define synth_command
 SYNTH_TOP=$(1) \
 SYNTH_OUT=$(2) \
 SYNTH_THREADS=$(THREADS) \
+SYNTH_EFFORT=$(SYNTH_EFFORT) \
 SYNTH_FILE_LISTS='$($(1)_FILES)' \
 SYNTH_SDC=constraints/$(1).func.sdc \
 SYNTH_LIBS='$(SYNTH_LIBS)' \
