@@ -77,13 +77,14 @@ synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
 $(SYNTH_DIR)/$(1)/inputs.sha: FORCE
 	@$$(call write_stamp,$$@,sha256sum $($(1)_FILES) $$$$($$(call list_sources,$($(1)_FILES))) \
 	  constraints/$(1).func.sdc tools/synth.tcl /opt/signoff/sdc.tcl; \
-	  echo $(SYNTH_LIBS) $(MACRO_LIBS) '$(SYNTH_DONT_USE)' $($(1)_BLACKBOXES); $(GATESYN) --version)
+	  echo $(SYNTH_LIBS) $(MACRO_LIBS) '$(SYNTH_DONT_USE)' $($(1)_BLACKBOXES) $(SYNTH_EFFORT); $(GATESYN) --version)
 
 $(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha
-	$$(call synth_command,$(1),$(SYNTH_DIR)/$(1)) > $(SYNTH_DIR)/$(1)/$(1).log 2>&1 \
+	@echo "synthesis of $(1), log in $(SYNTH_DIR)/$(1)/$(1).log"
+	@$$(call synth_command,$(1),$(SYNTH_DIR)/$(1)) > $(SYNTH_DIR)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/$(1)/$(1).log; exit 1; }
-	grep -h -e FLOW-040 $(SYNTH_DIR)/$(1)/$(1).log
-	cat $(SYNTH_DIR)/$(1)/$(1).counts.txt
+	@grep -h -e FLOW-040 $(SYNTH_DIR)/$(1)/$(1).log
+	@cat $(SYNTH_DIR)/$(1)/$(1).counts.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
@@ -91,9 +92,9 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 define sdc_check
 .PHONY: check-sdc-$(1)-$(2)
 check-sdc-$(1)-$(2): $($(1)_NETLISTS) $(if $(filter flow,$(2)),$(FLOW_DIR)/$(1)/$(1).flow.sdc)
-	$$(call sdc_check_command,$(1),$$(filter %.v,$$^),$(if $(filter flow,$(2)),$(FLOW_DIR)/$(1)/$(1).flow.sdc,constraints/$(1).$(2).sdc)) \
+	@$$(call sdc_check_command,$(1),$$(filter %.v,$$^),$(if $(filter flow,$(2)),$(FLOW_DIR)/$(1)/$(1).flow.sdc,constraints/$(1).$(2).sdc)) \
 	  > $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log 2>&1 || { cat $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log; exit 1; }
-	tail -n 1 $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log
+	@tail -n 1 $(SYNTH_DIR)/$(1)/$(1).$(2).sdc.log
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call sdc_check,$(level),$(mode)))))
 $(foreach level,$(LEVELS),$(eval .PHONY: check-sdc-$(level))\
