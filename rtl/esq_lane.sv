@@ -33,7 +33,10 @@ module esq_lane
   assign pt_out = pt_in;
 
   // scan chains are stitched after synthesis
+  logic unused_scan;
+
   assign scan_out = '0;
+  assign unused_scan = ^scan_in;
 
   // pipeline clock
   logic pipe_enable;
@@ -63,8 +66,11 @@ module esq_lane
   );
 
   // input register, slot line and window buffer
-  logic [11:1] line_packet;
-  logic [11:1] line_copy;
+  logic packet_s5;
+  logic packet_s6;
+  logic packet_s10;
+  logic packet_s11;
+  logic copy_s11;
   job_t job_s5;
   job_t job_s6;
   job_t job_s12;
@@ -94,8 +100,11 @@ module esq_lane
     .bc_in           (bc_in),
     .slot_phase      (slot_phase),
     .cxq_out         (cxq_out),
-    .line_packet     (line_packet),
-    .line_copy       (line_copy),
+    .packet_s5       (packet_s5),
+    .packet_s6       (packet_s6),
+    .packet_s10      (packet_s10),
+    .packet_s11      (packet_s11),
+    .copy_s11        (copy_s11),
     .job_s5          (job_s5),
     .job_s6          (job_s6),
     .job_s12         (job_s12),
@@ -129,8 +138,8 @@ module esq_lane
     .rst               (rst),
     .slot_phase        (slot_phase),
     .cxr_in            (cxr_in),
-    .packet_s5         (line_packet[5]),
-    .packet_s6         (line_packet[6]),
+    .packet_s5         (packet_s5),
+    .packet_s6         (packet_s6),
     .job_s5            (job_s5),
     .job_s6            (job_s6),
     .time_stamp        (time_stamp),
@@ -158,7 +167,7 @@ module esq_lane
   logic [7:0] hold_position [4];
   logic event_rewrite_error;
 
-  assign hold = line_packet[10] & slot_phase;
+  assign hold = packet_s10 & slot_phase;
 
   esq_lane_rewrite u_rewrite (
     .clk                (clk),
@@ -229,8 +238,8 @@ module esq_lane
     .advance      (advance),
     .scan_en      (scan_en),
     .slot_phase   (slot_phase),
-    .packet_s11   (line_packet[11]),
-    .copy_s11     (line_copy[11]),
+    .packet_s11   (packet_s11),
+    .copy_s11     (copy_s11),
     .job_s12      (job_s12),
     .summary_s12  (summary_s12),
     .hold_window  (hold_window),

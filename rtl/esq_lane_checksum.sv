@@ -19,6 +19,11 @@ module esq_lane_checksum
     logic [2:0] index;
   } touch_t;
 
+  logic unused_fields;
+
+  assign unused_fields = ^{issue.valid, issue.is_overwrite, issue.is_insert, issue.is_delete, issue.end_offset, issue.count,
+                           issue.shift, issue.data_rotated, state.length, state.error};
+
   // words of the overwrite that each checksum covers
   // Old bytes run from offset-1 to offset+4. Word w starts at offset-1+2w when
   // the offset is odd from the header's first byte, else at offset+2w.
@@ -150,10 +155,10 @@ module esq_lane_checksum
 
   function automatic logic [15:0] ones_add(input logic [15:0] first, input logic [15:0] second);
     logic [16:0] plain;
-    logic [16:0] plus_one;
+    logic [15:0] plus_one;
     plain = {1'b0, first} + {1'b0, second};
-    plus_one = {1'b0, first} + {1'b0, second} + 17'd1;
-    return plain[16] ? plus_one[15:0] : plain[15:0];
+    plus_one = first + second + 16'd1;
+    return plain[16] ? plus_one : plain[15:0];
   endfunction
 
   // RFC 1624 terms ~m + m' of the covered words, as two vectors

@@ -12,8 +12,11 @@ module esq_lane_input
   input  logic [BC_W-1:0] bc_in,
   output logic slot_phase,
   output logic [CXQ_W-1:0] cxq_out,
-  output logic [11:1] line_packet,
-  output logic [11:1] line_copy,
+  output logic packet_s5,
+  output logic packet_s6,
+  output logic packet_s10,
+  output logic packet_s11,
+  output logic copy_s11,
   output job_t job_s5,
   output job_t job_s6,
   output job_t job_s12,
@@ -76,6 +79,7 @@ module esq_lane_input
   logic [1:0] desc_l3_type;
   logic [1:0] desc_l4_type;
   copy_token_t token;
+  logic unused_token;
 
   assign desc_seq = in_info[DESC_SEQ +: 16];
   assign desc_outer = in_info[DESC_OUTER +: 11];
@@ -86,6 +90,7 @@ module esq_lane_input
   assign desc_l3_type = in_info[DESC_L3_TYPE +: 2];
   assign desc_l4_type = in_info[DESC_L4_TYPE +: 2];
   assign token = copy_token_t'({54'd0, in_info});
+  assign unused_token = ^token.unused;
 
   // entry and ring slot of a new packet
   logic packet_start;
@@ -135,6 +140,8 @@ module esq_lane_input
   logic [6:1] line_ip_tracked;
   logic [6:1] line_l4_tracked;
   logic [10:0] inner_handle;
+  logic [11:1] line_packet;
+  logic [11:1] line_copy;
 
   always_ff @(posedge clk_slot) begin
     if (rst) begin
@@ -156,6 +163,11 @@ module esq_lane_input
     inner_handle <= desc_inner;
   end
 
+  assign packet_s5 = line_packet[5];
+  assign packet_s6 = line_packet[6];
+  assign packet_s10 = line_packet[10];
+  assign packet_s11 = line_packet[11];
+  assign copy_s11 = line_copy[11];
   assign job_s5 = line_job[5];
   assign job_s6 = line_job[6];
   assign job_s12 = line_job[12];
@@ -251,11 +263,10 @@ module esq_lane_input
   logic [7:0] field_l3_offset;
   logic [7:0] field_l4_offset;
   logic field_tcp;
-  logic [7:0] ip_position;
-  logic [7:0] l4_position;
   logic [2*IN_BEAT_BITS-1:0] beat_twice;
-  logic [IN_BEAT_BITS-1:0] l3_rotated;
-  logic [IN_BEAT_BITS-1:0] l4_rotated;
+  logic [95:0] l3_rotated;
+  logic [143:0] l4_rotated;
+  logic unused_rotation;
   logic [15:0] ip_pair;
   logic [15:0] l4_pair;
   logic [15:0] ip_field_buffer [ENTRIES];
@@ -271,21 +282,21 @@ module esq_lane_input
     end
   end
 
-  assign ip_position = field_l3_offset + 8'd10;
-  assign l4_position = field_l4_offset + (field_tcp ? 8'd16 : 8'd6);
-
   assign beat_twice = {in_data, in_data};
-  assign l3_rotated = IN_BEAT_BITS'(beat_twice >> {field_l3_offset[5:0], 3'b000});
-  assign l4_rotated = IN_BEAT_BITS'(beat_twice >> {field_l4_offset[5:0], 3'b000});
+  assign l3_rotated = 96'(beat_twice >> {field_l3_offset[5:0], 3'b000});
+  assign l4_rotated = 144'(beat_twice >> {field_l4_offset[5:0], 3'b000});
   assign ip_pair = l3_rotated[80 +: 16];
   assign l4_pair = field_tcp ? l4_rotated[128 +: 16] : l4_rotated[48 +: 16];
+  assign unused_rotation = ^{l3_rotated[79:4], l4_rotated[127:107], l4_rotated[105:64], l4_rotated[47:0]};
 
   // bytes of the fields found in this beat, written a cycle later
   // Beside the checksums, the IPv4 header length (byte l3) and the TCP flags
   // (byte l4+13) of the received window are kept.
-  logic [7:0] ip_next;
-  logic [7:0] l4_next;
-  logic [7:0] flags_position;
+  logic [1:0] ip_high_beat;
+  logic [1:0] ip_low_beat;
+  logic [1:0] l4_high_beat;
+  logic [1:0] l4_low_beat;
+  logic [1:0] flags_beat;
   logic [5:0] field_take;
   logic [1:0] field_entry;
   logic [15:0] ip_found;
@@ -293,20 +304,22 @@ module esq_lane_input
   logic [3:0] ihl_found;
   logic tcp_reset_found;
 
-  assign ip_next = ip_position + 8'd1;
-  assign l4_next = l4_position + 8'd1;
-  assign flags_position = field_l4_offset + 8'd13;
+  assign ip_high_beat = 2'((field_l3_offset + 8'd10) >> 6);
+  assign ip_low_beat = 2'((field_l3_offset + 8'd11) >> 6);
+  assign l4_high_beat = 2'((field_l4_offset + (field_tcp ? 8'd16 : 8'd6)) >> 6);
+  assign l4_low_beat = 2'((field_l4_offset + (field_tcp ? 8'd17 : 8'd7)) >> 6);
+  assign flags_beat = 2'((field_l4_offset + 8'd13) >> 6);
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       field_take <= '0;
     end else begin
       field_take[5] <= in_packet & (field_l3_offset[7:6] == {1'b0, in_beat});
-      field_take[4] <= in_packet & (flags_position[7:6] == {1'b0, in_beat});
-      field_take[3] <= in_packet & (ip_position[7:6] == {1'b0, in_beat});
-      field_take[2] <= in_packet & (ip_next[7:6] == {1'b0, in_beat});
-      field_take[1] <= in_packet & (l4_position[7:6] == {1'b0, in_beat});
-      field_take[0] <= in_packet & (l4_next[7:6] == {1'b0, in_beat});
+      field_take[4] <= in_packet & (flags_beat == {1'b0, in_beat});
+      field_take[3] <= in_packet & (ip_high_beat == {1'b0, in_beat});
+      field_take[2] <= in_packet & (ip_low_beat == {1'b0, in_beat});
+      field_take[1] <= in_packet & (l4_high_beat == {1'b0, in_beat});
+      field_take[0] <= in_packet & (l4_low_beat == {1'b0, in_beat});
     end
     field_entry <= beat_entry;
     ip_found <= ip_pair;
@@ -397,20 +410,18 @@ module esq_lane_input
   // Memory a holds bytes 96 to 127 in row 0 and 32 to 63 in row 1, memory b
   // bytes 0 to 31 and 64 to 95, so that a copy's first output beat needs only
   // one 32-byte chunk from the first read.
-  job_t ring_job;
   logic ring_row;
 
-  assign ring_job = line_job[11];
   assign ring_row = slot_phase;
   assign ring_packet = line_packet[11];
   assign ring_copy = line_copy[11];
-  assign ring_address = {ring_job.slot, ring_row};
+  assign ring_address = {line_job[11].slot, ring_row};
 
   always_comb begin
     ring_write_a = '0;
     ring_write_b = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (ring_job.entry == 2'(entry)) begin
+      if (line_job[11].entry == 2'(entry)) begin
         ring_write_a = ring_row ? window_buffer[entry][0][511:256] : window_buffer[entry][1][511:256];
         ring_write_b = ring_row ? window_buffer[entry][1][255:0] : window_buffer[entry][0][255:0];
       end

@@ -29,6 +29,8 @@ module esq_lane_output
 
   localparam int BEAT_BYTES = OUT_BEAT_BITS / 8;
 
+  logic unused_fields;
+
   // lane verdict register: outer at T22, inner at T23, both kept to T24
   verdict_t verdict_in;
   logic verdict_valid;
@@ -36,6 +38,7 @@ module esq_lane_output
   logic [1:0] drop_delay;
 
   assign verdict_in = verdict_t'(pv_in);
+  assign unused_fields = ^{verdict_in.exceed, job_s12.entry, job_s12.slot};
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
@@ -162,7 +165,7 @@ module esq_lane_output
       desc.zero = summary_s12.copies;
       desc.drop = drop;
       desc.error = summary_s12.error | hold_error;
-      desc.queue = summary_s12.queue;
+      desc.queue = summary_s12.egress_queue;
       desc.encap_enable = summary_s12.encap_enable;
       desc.template_index = summary_s12.template_index;
       desc.window_length = hold_length;

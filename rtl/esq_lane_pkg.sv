@@ -21,7 +21,7 @@ package esq_lane_pkg;
   // context results of a packet
   typedef struct packed {
     logic [1:0] copies;
-    logic [7:0] queue;
+    logic [7:0] egress_queue;
     logic encap_enable;
     logic [6:0] template_index;
     logic drop;

@@ -29,6 +29,10 @@ module esq_lane_rewrite
 
   localparam int BYTES = WORKING_BYTES;
 
+  logic unused_job;
+
+  assign unused_job = ^{job_s6.entry, job_s6.slot, job_s6.seq, job_s6.copy_kind, job_s6.session};
+
   // does the word apply
   // A delete that runs past the end is cut short, its end offset is o+count.
   // Inserts and deletes stay in front of a network header.
@@ -68,7 +72,7 @@ module esq_lane_rewrite
   endfunction
 
   // lengths and offsets after the word
-  // an overwrite of byte l3 sets the IPv4 header length that the checksum covers
+  // An overwrite of byte l3 sets the header length that the IPv4 checksum covers.
   window_state_t state_applied;
   logic [7:0] ihl_distance;
 

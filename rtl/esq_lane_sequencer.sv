@@ -36,7 +36,7 @@ module esq_lane_sequencer
 
   typedef struct packed {
     logic queue_set;
-    logic [7:0] queue;
+    logic [7:0] egress_queue;
     logic encap_enable;
     logic [6:0] template_index;
     logic drop;
@@ -62,6 +62,11 @@ module esq_lane_sequencer
     logic [1:0] kind2;
     logic [5:0] session2;
   } copies_t;
+
+  logic unused_job;
+
+  assign unused_job = ^{job_s5.entry, job_s5.slot, job_s5.seq, job_s5.l3_offset, job_s5.copy_kind, job_s5.session,
+                        job_s6.entry, job_s6.copy_kind, job_s6.session};
 
   // lane response register: outer at T10, inner at T11
   logic response_valid;
@@ -94,7 +99,7 @@ module esq_lane_sequencer
     current = '0;
     current_words = '0;
     current.queue_set = context_valid & response_data[CTX_QUEUE_SET];
-    current.queue = response_data[CTX_QUEUE +: 8];
+    current.egress_queue = response_data[CTX_QUEUE +: 8];
     current.encap_enable = context_valid & response_data[CTX_ENCAP_ENABLE];
     current.template_index = response_data[CTX_ENCAP_TEMPLATE +: 7];
     action = '0;
@@ -171,7 +176,7 @@ module esq_lane_sequencer
 
   always_comb begin
     summary_new.copies = copies_new.count;
-    summary_new.queue = current.queue_set ? current.queue : (previous.queue_set ? previous.queue : 8'd0);
+    summary_new.egress_queue = current.queue_set ? current.egress_queue : (previous.queue_set ? previous.egress_queue : 8'd0);
     summary_new.encap_enable = previous.encap_enable | current.encap_enable;
     summary_new.template_index = previous.encap_enable ? previous.template_index : current.template_index;
     summary_new.drop = previous.drop | current.drop;
