@@ -251,7 +251,7 @@ Each context contributes at most one rate-limit word and at most one mirror word
 Rewrite
 -------
 
-The window register holds 192 bytes. It starts with the ``n = min(length, 128)`` window bytes and zeros above. Each rewrite word takes effect in the order of the merged list.
+The window register holds 160 bytes, the 128-byte window and the 32 bytes that eight 4-byte inserts can add. It starts with the ``n = min(length, 128)`` window bytes and zeros above. Each rewrite word takes effect in the order of the merged list.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +263,13 @@ The window register holds 192 bytes. It starts with the ``n = min(length, 128)``
      - o + s <= n
      - bytes o to o+s-1 take d
    * - insert (o, s, d)
-     - o <= n and n + s <= 192
+     - o <= n and n + s <= 160
      - bytes o to n-1 move up by s, bytes o to o+s-1 take d, n grows by s
    * - delete (o, c)
      - o < n
      - c' = min(c, n - o) bytes at o are removed, later bytes move down, n shrinks by c'
 
-An insert or delete at an offset above l3 is not allowed when the packet has a network header (l3_type 1 or 2), because it would leave length fields and checksums wrong. Such a word is ignored like any word that does not apply. Inserts and deletes are meant for tags and headers in front of the network header. Eight inserts add at most 32 bytes, so the register's last 32 bytes are never reached.
+An insert or delete at an offset above l3 is not allowed when the packet has a network header (l3_type 1 or 2), because it would leave length fields and checksums wrong. Such a word is ignored like any word that does not apply. Inserts and deletes are meant for tags and headers in front of the network header.
 
 A word that does not apply is ignored and increments the rewrite error counter, and the output carries the error flag.
 

@@ -39,7 +39,7 @@ The top holds the ingress station, the dispatcher with the copy-token queue, the
 Sizing parameter
 ----------------
 
-``WINDOW_BYTES`` is the header window, 128 in this design, at the top of the accepted range of 64 to 128. A packet is ``WINDOW_BYTES / 64`` beats and takes one slot of that many cycles. A smaller window makes the slot one cycle, which changes the bank schedule and the microsequencer's issue rate, so only 128 is built. The rewrite register is ``WINDOW_BYTES + 64`` bytes, so that an insert never pushes rewritten bytes out of it, and the output is two beats of 96 bytes.
+``WINDOW_BYTES`` is the header window, 128 in this design, at the top of the accepted range of 64 to 128. A packet is ``WINDOW_BYTES / 64`` beats and takes one slot of that many cycles. A smaller window makes the slot one cycle, which changes the bank schedule and the microsequencer's issue rate, so only 128 is built. The rewrite register is ``WINDOW_BYTES + 32`` bytes, so that the eight 4-byte inserts that a program can hold never push rewritten bytes out of it. The output is two beats of 96 bytes, which hold up to 64 bytes of encapsulation and growth in front of the window.
 
 Slot schedule
 -------------
@@ -67,44 +67,46 @@ The offsets below count from T0, the cycle in which the dispatch register shows 
      - context response register, outer then inner (8 registers on the context plane)
    * - T12, T13
      - merge and sort of the action words, policer request register (outer at T12, inner at T13)
+   * - T13
+     - window loaded into the rewrite register
+   * - T14
+     - copy report to the dispatcher
    * - T14 to T21
-     - issue of the merged list, one word per cycle, copy report to the dispatcher at T14
-   * - T15 to T22
-     - window register changes, checksums one stage behind
+     - issue of the rewrite words in merged order, one per cycle, the window changing one cycle later
+   * - T16 to T24
+     - checksum updates, two stages behind the window
    * - T22, T23
-     - verdicts arrive (10 registers on the policer plane)
-   * - T24, T25
-     - staging ring write of a packet, or read for a copy
+     - verdicts arrive (10 registers on the policer plane), staging ring row 0 and row 1 written for a packet or read for a copy
    * - T25, T26
-     - lane output register, beat 0 and beat 1
-   * - T27 to T32
+     - lane output register, beat 0 and beat 1, for packets and copies alike
+   * - T26 to T31
      - egress merge, template read, encapsulation and checksums
-   * - T33
-     - egress output register (head of the skid buffer) shows beat 0
+   * - T32
+     - egress output register (head of the skid buffer) shows beat 0, which is A + 35
 
 .. list-table:: latency budget
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - ingress registers, beat collection and dispatch
+   * - ingress registers, beat collection and dispatch (A to T0)
      - 3
-   * - descriptor decode and request registers
+   * - lane input register and context request registers (T0 to T2)
      - 2
-   * - crossbar, request register to response register
+   * - crossbar, request register to response register (T2 to T10)
      - 8
-   * - merge and sort of the action words
-     - 2
-   * - action issue, rewrite and policer verdicts
-     - 10
-   * - lane output and feedthrough to the egress
-     - 2
-   * - merge, template read, encapsulation and checksums
+   * - second context, merge and sort (T10 to T13)
+     - 3
+   * - rewrite, checksums, verdicts and staging ring (T13 to T24)
+     - 11
+   * - lane output (T24 to T25)
+     - 1
+   * - egress merge, template read, encapsulation and checksums (T25 to T31)
      - 6
-   * - output register
+   * - egress output register (T31 to T32)
      - 1
    * - first beat in to first beat out
-     - 34 (limit 40)
+     - 35 (limit 40)
 
 The latency is the same for every packet while the egress is ready. A gap between a window's two beats delays only that packet's dispatch, because the ingress station collects both beats first.
 
@@ -151,14 +153,14 @@ Microsequencer and rewrite
 
 Each lane takes every fourth packet, so it has eight cycles per packet. The microsequencer merges the eight action words of the outer and inner contexts into one list in class order (drop, reset, rate limit, rewrite, mirror) and issues it one word per cycle for eight cycles. The rate-limit word of each context goes to the policer plane at its context's offset, whatever its place in the list.
 
-The rewrite datapath holds a 192-byte window register. Each overwrite, insert or delete takes one cycle. The network and transport header offsets are kept beside the register and follow inserts and deletes. The IPv4, TCP and UDP checksums are updated incrementally one stage behind the window.
+The rewrite datapath holds a 160-byte window register. Each overwrite, insert or delete takes one cycle. The network and transport header offsets and the checksum fields' positions are kept beside the register and follow inserts and deletes. The IPv4, TCP and UDP checksums are updated incrementally two stages behind the window. Only rewrite words change the window. The other classes act through the drop flag, the copy report and the policer requests, at fixed offsets.
 
 Copies and the staging ring
 ---------------------------
 
-A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
+A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). Each lane gets a packet at most once every four slots, which the round robin ensures. The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
 
-Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T24 and T25 of the packet's slot. A copy token reads the ring at T24 and T25 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot.
+Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T22 and T23 of the packet's slot. A copy token reads the ring at T22 and T23 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot.
 
 Backpressure and freeze
 -----------------------
