@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6). The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6), and the changes it brought were reviewed again in the same way (C1 to C15). The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
 
 First round
 -----------
@@ -63,7 +63,7 @@ First round
    * - R10
      - The planned widths add to 498 um on a 480 um die, which squeezes the egress partition to 86% utilization.
      - serious
-     - The die is 503 by 380 um, derived again from the first synthesis.
+     - The die is 503 by 400 um, derived again from the first synthesis (the spine grew in the third round).
      - floorplan check on the placed design (utilization, channels)
    * - R11
      - M6 and M8 are both horizontal, so an M8 strap reaches a mirrored lane's M6 pin only by chance and a partition can be left unconnected.
@@ -113,3 +113,91 @@ Second round
      - serious
      - Each context's first mirror word gives a copy, so a packet has up to two mirror copies and one reset. Further mirror words are counted.
      - ``copies`` (outer and inner both mirroring)
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A traffic manager that takes a beat and then lowers ``out_ready`` because ``out_valid`` fell can make the freeze rule stop the pipeline with the skid buffer empty.
+     - serious
+     - Already handled: the pipeline resumes whenever the skid buffer is empty, so a waiting beat always reaches the output. Throughput with such a traffic manager falls while it holds ``out_ready`` low.
+     - ``freeze`` (traffic manager that waits for ``out_valid``)
+   * - C2
+     - Copy tokens or a configuration slot taking the slot of a window already accepted, or a gap between beats, would make the latency vary.
+     - serious
+     - Already handled: a window in the ingress station goes before configuration and copies, and ``in_ready`` is refused only to a first beat. A gap that the sender leaves delays only that packet.
+     - ``framing``, latency figures of ``workload``
+   * - C3
+     - The crossbar buses of two lanes cross a vertical cut of the 45 um spine on about 1,700 nets, more than its M4 and M6 tracks.
+     - serious
+     - The spine is 65 um high and the die 503 by 400 um.
+     - top placement and global route, congestion map in the run record
+   * - C4
+     - A rate in whole bytes per cycle cannot police below 10.8 Gb/s, and the elapsed-time cap under-refills slow flows.
+     - serious
+     - Each profile has a time shift, so the rate is in bytes per 2^shift cycles.
+     - ``policer``
+   * - C5
+     - The traffic manager cannot tell whether copies will follow a packet, so it cannot free the payload.
+     - serious
+     - ``out_desc`` gives the number of copies that follow a packet.
+     - ``copies``
+   * - C6
+     - Checksums covered only the first 20 or 8 bytes of a header, so an overwrite of a TCP option, a VXLAN field or an IPv4 option left a wrong checksum.
+     - serious
+     - Coverage runs to the IPv4 header length and to the end of the window, and inserts and deletes are allowed only in front of the network header.
+     - ``rewrite``
+   * - C7
+     - The latency table added to 34 while the schedule gave 36.
+     - minor
+     - The table follows the built schedule (35).
+     - latency figures of ``workload``
+   * - C8
+     - The copy-token bound counted eight packets where nine can be unreported.
+     - minor
+     - Nine packets, 27 tokens, against 32 entries.
+     - ``copies``
+   * - C9
+     - The throughput figure counts copies as outputs, so it does not show the ingress rate.
+     - minor
+     - The workload states its copy share and prints the ingress rate beside the output rate.
+     - ``workload``
+   * - C10
+     - Eight 4-byte inserts grow a window by 32 bytes at most, so a 192-byte register holds 32 bytes that are never used.
+     - minor
+     - The rewrite register holds 160 bytes.
+     - ``rewrite``
+   * - C11
+     - A lane's east edge needs about 2,380 pins, and M4 and M6 tracks never share a height, so every output cannot sit level with its input.
+     - minor
+     - The pin plan puts each feedthrough on one layer and places the lane output on the other.
+     - floorplan check on the placed lane
+   * - C12
+     - The floorplan widths did not add up to the die, and the egress partition had no margin at the die edge.
+     - minor
+     - Sizes derived again from the first synthesis, with 2.5 um margins.
+     - floorplan check on the placed design
+   * - C13
+     - A delete inside the transport header moves the checksum field, and a later overwrite updates the wrong bytes.
+     - minor
+     - Inserts and deletes are allowed only in front of the network header, and the checksum fields' positions follow the window.
+     - ``rewrite``
+   * - C14
+     - A reset can answer a RST, the TCP header may lie outside the window, and a reset's length change does not fit 8 bits.
+     - minor
+     - No reset answers a RST or a packet whose TCP header leaves the window. The length change saturates.
+     - ``copies``
+   * - C15
+     - A memory command holds the bus until it finishes, so a busy bit can never read 1.
+     - minor
+     - STATUS bit 1 reads 0.
+     - ``apb``
