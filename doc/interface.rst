@@ -149,7 +149,7 @@ A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The fi
      - inner enforcement handle: bank [37:36], context index [35:27]
    * - [53:38]
      - length
-     - packet length in bytes
+     - packet length in bytes, without the FCS
    * - [61:54]
      - l3_offset
      - first byte of the network header in the window
