@@ -81,7 +81,7 @@ module esq_egress_descriptor
     window_l4_offset <= merge_desc.l4_offset;
     window_drop <= merge_desc.drop;
     window_error <= merge_desc.error;
-    window_queue <= merge_desc.queue;
+    window_queue <= merge_desc.egress_queue;
     window_session <= merge_desc.session;
     window_seq <= merge_desc.seq;
     window_packet_length <= merge_desc.length;

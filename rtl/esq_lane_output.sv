@@ -165,7 +165,7 @@ module esq_lane_output
       desc.zero = summary_s12.copies;
       desc.drop = drop;
       desc.error = summary_s12.error | hold_error;
-      desc.queue = summary_s12.egress_queue;
+      desc.egress_queue = summary_s12.egress_queue;
       desc.encap_enable = summary_s12.encap_enable;
       desc.template_index = summary_s12.template_index;
       desc.window_length = hold_length;

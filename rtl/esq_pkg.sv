@@ -2,9 +2,6 @@ package esq_pkg;
 
   // sizing
   localparam int WINDOW_BYTES = 128;
-  localparam int BEATS = WINDOW_BYTES / 64;
-  localparam int GROWTH_BYTES = 64;
-  localparam int REWRITE_BYTES = WINDOW_BYTES + GROWTH_BYTES;
   localparam int IN_BEAT_BITS = 512;
   localparam int OUT_BEAT_BITS = 768;
   localparam int LANES = 4;
@@ -36,7 +33,6 @@ package esq_pkg;
   localparam int CTX_ACTION0 = 64;
 
   // action opcodes
-  localparam logic [3:0] OP_NOP = 4'd0;
   localparam logic [3:0] OP_DROP = 4'd1;
   localparam logic [3:0] OP_RESET = 4'd2;
   localparam logic [3:0] OP_RATE = 4'd3;
@@ -116,7 +112,7 @@ package esq_pkg;
     logic [6:0] template_index;
     logic encap_enable;
     logic [5:0] session;
-    logic [7:0] queue;
+    logic [7:0] egress_queue;
     logic error;
     logic drop;
     logic [1:0] kind;
