@@ -155,6 +155,6 @@ module esq_egress_descriptor
   // the egress takes replaced and payload from the length and kind
   logic unused_fields;
 
-  assign unused_fields = ^{merge_desc.zero, merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
+  assign unused_fields = ^{merge_desc.copies, merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
 
 endmodule

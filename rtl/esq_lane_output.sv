@@ -162,7 +162,7 @@ module esq_lane_output
     desc.replaced = window_length;
     if (packet_first) begin
       desc.kind = KIND_PACKET;
-      desc.zero = summary_s12.copies;
+      desc.copies = summary_s12.copies;
       desc.drop = drop;
       desc.error = summary_s12.error | hold_error;
       desc.egress_queue = summary_s12.egress_queue;

@@ -99,7 +99,7 @@ package esq_pkg;
 
   // lane output and pass-through bus
   typedef struct packed {
-    logic [1:0] zero;
+    logic [1:0] copies;
     logic [1:0] l4_type;
     logic [1:0] l3_type;
     logic [7:0] l4_offset;
