@@ -84,7 +84,7 @@ module esq_egress
   logic [7:0] window_l4_offset;
   logic packet_valid;
   logic packet_overflow;
-  logic [OD_LENGTH_CHANGE+7:0] packet_out_desc;
+  logic [OD_COPIES+1:0] packet_out_desc;
   logic [6:0] packet_encap_length;
   logic [7:0] packet_keep_end;
   logic [7:0] packet_l3_offset;
@@ -202,7 +202,7 @@ module esq_egress
   logic final_valid;
   logic final_sop;
   logic [OUT_BEAT_BITS-1:0] final_data;
-  logic [OD_LENGTH_CHANGE+7:0] final_desc;
+  logic [OD_COPIES+1:0] final_desc;
   logic [1:0] final_kind;
   logic final_overflow;
 

@@ -1,7 +1,7 @@
 module esq_egress_descriptor
   import esq_pkg::*;
 #(
-  parameter int DESC_BITS = OD_LENGTH_CHANGE + 8
+  parameter int DESC_BITS = OD_COPIES + 2
 ) (
   input  logic clk,
   input  logic rst,
@@ -62,6 +62,7 @@ module esq_egress_descriptor
   logic [15:0] window_packet_length;
   logic [7:0] window_original_bytes;
   logic [15:0] window_out_total;
+  logic [1:0] window_copies;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,6 +88,7 @@ module esq_egress_descriptor
     window_packet_length <= merge_desc.length;
     window_original_bytes <= original_bytes;
     window_out_total <= merge_desc.length + {8'd0, merge_desc.window_length} - {8'd0, original_bytes};
+    window_copies <= (merge_desc.kind == KIND_PACKET) ? merge_desc.copies : 2'd0;
   end
 
   // header length and length change
@@ -126,6 +128,7 @@ module esq_egress_descriptor
     out_desc[OD_PAYLOAD] = !window_reset;
     out_desc[OD_SEQ +: 16] = window_seq;
     out_desc[OD_LENGTH_CHANGE +: 8] = change_saturated;
+    out_desc[OD_COPIES +: 2] = window_copies;
   end
 
   // packet stage
@@ -155,6 +158,6 @@ module esq_egress_descriptor
   // the egress takes replaced and payload from the length and kind
   logic unused_fields;
 
-  assign unused_fields = ^{merge_desc.copies, merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
+  assign unused_fields = ^{merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
 
 endmodule

@@ -1,7 +1,7 @@
 module esq_egress_output
   import esq_pkg::*;
 #(
-  parameter int DESC_BITS = OD_LENGTH_CHANGE + 8
+  parameter int DESC_BITS = OD_COPIES + 2
 ) (
   input  logic clk,
   input  logic rst,

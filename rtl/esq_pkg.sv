@@ -57,6 +57,7 @@ package esq_pkg;
   localparam int OD_PAYLOAD = 34;
   localparam int OD_SEQ = 35;
   localparam int OD_LENGTH_CHANGE = 51;
+  localparam int OD_COPIES = 59;
 
   // ingress broadcast: dispatcher to every lane
   typedef enum logic [1:0] {
