@@ -1,0 +1,70 @@
+# partition outlines, in um
+# heights are multiples of 0.192 and widths of 0.432, the joint periods of the
+# rows and the M4, M5 and M6 tracks
+set ::lane_width 188.784
+set ::lane_height 165.12
+set ::egress_width 67.392
+set ::egress_height 394.944
+set ::core_margin 1.08
+
+# the egress pins follow the lane's plan, which interleaves bc and pt, so the
+# egress flow needs the width of bc as well; the lane's pin script checks it
+set ::lane_bc_width 646
+
+# places in the top
+# a lane in the south row (MX) sits 0.120 past a multiple of 0.192, which puts
+# its mirrored M4 and M6 pins on the top's tracks
+set ::top_width 503.5
+set ::top_height 400.0
+set ::partition_places {
+  u_lane0 {30.528 232.32 R0}
+  u_lane1 {231.312 232.32 R0}
+  u_lane2 {30.528 2.424 MX}
+  u_lane3 {231.312 2.424 MX}
+  u_egress {432.096 2.496 R0}
+}
+
+# supply straps, one VDD and VSS pair per pitch
+set ::m6_strap_width 0.288
+set ::m6_strap_spacing 0.096
+set ::m6_strap_pitch 10.8
+
+set ::m5_strap_width 0.12
+set ::m5_strap_spacing 0.072
+set ::m5_strap_pitch 5.4
+set ::m5_strap_offset 0.3
+
+proc partition_place { name } {
+  return [dict get $::partition_places $name]
+}
+
+# centre of the first M6 pair above the die's lower edge
+# the lanes' pairs lie symmetric about the spine's centre line, so that one
+# pattern in the egress partition stays clear of the pins facing both rows
+proc m6_pair_centre { level } {
+  lassign [partition_place u_lane3] x south_y
+  lassign [partition_place u_lane1] x north_y
+  lassign [partition_place u_egress] x egress_y
+  set spine_centre [expr { ($south_y + $::lane_height + $north_y) / 2.0 }]
+  set half_pitch [expr { $::m6_strap_pitch / 2.0 }]
+  set centre [expr { fmod($spine_centre - $north_y, $half_pitch) }]
+  while { $centre < $::core_margin + $::m6_strap_width + $::m6_strap_spacing } {
+    set centre [expr { $centre + $half_pitch }]
+  }
+  if { $level == "esq_egress" } {
+    set centre [expr { fmod($north_y - $egress_y + $centre, $::m6_strap_pitch) }]
+  }
+  return $centre
+}
+
+# y ranges on M6 that a pin of the given height must keep clear of
+proc m6_strap_clear { y pin_width level } {
+  set half_pair [expr { $::m6_strap_width + $::m6_strap_spacing / 2.0 }]
+  set clearance [expr { $half_pair + $pin_width / 2.0 + 0.032 }]
+  set centre [m6_pair_centre $level]
+  set offset [expr { fmod($y - $centre, $::m6_strap_pitch) }]
+  if { $offset < 0 } {
+    set offset [expr { $offset + $::m6_strap_pitch }]
+  }
+  return [expr { $offset >= $clearance && $::m6_strap_pitch - $offset >= $clearance }]
+}

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] ../common/pins.tcl]
+source [file join [file dirname [info script]] ../common/lane_pins.tcl]
+source [file join [file dirname [info script]] ../common/tracks.tcl]
+source [file join [file dirname [info script]] plan.tcl]
+
+# lane streams, west
+# each bit faces the lane 1 or lane 3 pin that drives it, and lane 3 is
+# mirrored, so its heights count down from its upper edge
+lassign [partition_place u_lane1] x north_y
+lassign [partition_place u_lane3] x south_y
+lassign [partition_place u_egress] x egress_y
+set north [expr { $north_y - $egress_y }]
+set south_top [expr { $south_y + $::lane_height - $egress_y }]
+
+lassign [lane_edge_plan $::lane_bc_width [bus_width lane0_in]] m4 m6
+foreach {bit y} $m4 {
+  if { [regexp {^pt\[(\d+)\]$} $bit -> index] } {
+    edge_pin "lane0_in\[$index\]" M4 west [format %.3f [expr { $north + $y }]]
+    edge_pin "lane2_in\[$index\]" M4 west [format %.3f [expr { $south_top - $y }]]
+  }
+}
+foreach {bit y} $m6 {
+  regexp {^lo\[(\d+)\]$} $bit -> index
+  foreach port {lane1_in lane3_in} height [list [expr { $north + $y }] [expr { $south_top - $y }]] {
+    if { ![m6_strap_clear $height 0.032 esq_egress] } {
+      error "$port\[$index\] at $height lies on an M6 strap"
+    }
+    edge_pin "$port\[$index\]" M6 west [format %.3f $height]
+  }
+}
+
+# spine ports, west
+set control {}
+foreach port {
+  cfg_in cfg_rdata template_access ev_out adv_req advance rst clk scan_en scan_in scan_out
+} {
+  lappend control {*}[port_bits $port]
+}
+pin_band $control M4 west [spine_centre]
+
+# output port, east, clear of the template column
+lassign [template_column] column_bottom column_top
+set halo $::env(MACRO_ROWS_HALO_Y)
+set south_group [concat [lrange [port_bits out_data] 0 383] [port_bits out_desc]]
+set north_group [concat [lrange [port_bits out_data] 384 end] out_valid out_sop]
+pin_band $south_group M4 east [expr { ($::core_margin + $column_bottom - $halo) / 2.0 }]
+pin_band $north_group M4 east [expr { ($column_top + $halo + $::egress_height - $::core_margin) / 2.0 }]
+
+# out_ready enables the output registers of both groups, so it enters
+# midway between them and crosses the column on M6
+pin_band out_ready M6 east [spine_centre]
+
+check_all_pins_placed

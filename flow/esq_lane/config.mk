@@ -1,0 +1,21 @@
+LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = esq_lane
+export DESIGN_NICKNAME = esq_lane
+
+include $(LANE_DIR)/../common/partition.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# 189 by 165 um at 62 %, on the grids of the rows and of the M4 and M6 tracks
+export DIE_AREA = 0 0 188.784 165.12
+export CORE_AREA = 1.08 1.08 187.704 163.89
+
+export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export PLACE_DENSITY ?= 0.60
