@@ -1,0 +1,1032 @@
+package esq_model;
+
+  // sizes
+  localparam int WINDOW_BYTES = 128;
+  localparam int REGISTER_BYTES = 160;
+  localparam int OUTPUT_BYTES = 192;
+  localparam int GROWTH_BYTES = 64;
+  localparam int BANKS = 4;
+  localparam int ROWS = 512;
+  localparam int TEMPLATES = 128;
+  localparam int MIRROR_TEMPLATE_BASE = 64;
+  localparam int PROFILES = 16;
+  localparam int ELAPSED_LIMIT = 65535;
+
+  // opcodes
+  localparam bit [3:0] OP_NOP = 4'd0;
+  localparam bit [3:0] OP_DROP = 4'd1;
+  localparam bit [3:0] OP_RESET = 4'd2;
+  localparam bit [3:0] OP_RATE = 4'd3;
+  localparam bit [3:0] OP_OVERWRITE = 4'd4;
+  localparam bit [3:0] OP_INSERT = 4'd5;
+  localparam bit [3:0] OP_DELETE = 4'd6;
+  localparam bit [3:0] OP_MIRROR = 4'd7;
+
+  // header types
+  localparam bit [1:0] L3_IPV4 = 2'd1;
+  localparam bit [1:0] L3_IPV6 = 2'd2;
+  localparam bit [1:0] L4_TCP = 2'd1;
+  localparam bit [1:0] L4_UDP = 2'd2;
+
+  // output kinds
+  localparam bit [1:0] KIND_PACKET = 2'd0;
+  localparam bit [1:0] KIND_MIRROR = 2'd1;
+  localparam bit [1:0] KIND_RESET = 2'd2;
+
+  // counters, in register order from 0x400
+  localparam int COUNT_PACKETS = 0;
+  localparam int COUNT_OUTPUTS = 1;
+  localparam int COUNT_MIRRORS = 2;
+  localparam int COUNT_RESETS = 3;
+  localparam int COUNT_DROPPED = 4;
+  localparam int COUNT_RATE_EXTRA = 5;
+  localparam int COUNT_MIRROR_EXTRA = 6;
+  localparam int COUNT_REWRITE_ERRORS = 7;
+  localparam int COUNT_ENCAP_OVERFLOW = 8;
+  localparam int COUNT_RESET_BAD = 9;
+  localparam int COUNT_BAD_OPCODE = 10;
+  localparam int COUNT_FRAMING = 11;
+  localparam int COUNT_EXCEED = 12;
+  localparam int COUNTERS = 13;
+
+  function automatic string counter_name(int index);
+    case (index)
+      COUNT_PACKETS: return "packets in";
+      COUNT_OUTPUTS: return "outputs";
+      COUNT_MIRRORS: return "mirror copies";
+      COUNT_RESETS: return "reset copies";
+      COUNT_DROPPED: return "dropped packets";
+      COUNT_RATE_EXTRA: return "rate_extra";
+      COUNT_MIRROR_EXTRA: return "mirror_extra";
+      COUNT_REWRITE_ERRORS: return "rewrite errors";
+      COUNT_ENCAP_OVERFLOW: return "encap_overflow";
+      COUNT_RESET_BAD: return "reset_bad";
+      COUNT_BAD_OPCODE: return "bad opcode";
+      COUNT_FRAMING: return "framing errors";
+      COUNT_EXCEED: return "policer exceed";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  // action word encoders
+  function automatic bit [47:0] word_nop();
+    return 48'd0;
+  endfunction
+
+  function automatic bit [47:0] word_drop();
+    return {44'd0, OP_DROP};
+  endfunction
+
+  function automatic bit [47:0] word_reset();
+    return {44'd0, OP_RESET};
+  endfunction
+
+  function automatic bit [47:0] word_rate(int bank, int index, int profile);
+    bit [47:0] word = 48'd0;
+    word[3:0] = OP_RATE;
+    word[12:4] = 9'(index);
+    word[14:13] = 2'(bank);
+    word[18:15] = 4'(profile);
+    return word;
+  endfunction
+
+  function automatic bit [47:0] word_field(bit [3:0] opcode, int offset, int size, bit [31:0] field);
+    bit [47:0] word = 48'd0;
+    word[3:0] = opcode;
+    word[11:4] = 8'(offset);
+    word[13:12] = 2'(size - 1);
+    word[47:16] = field;
+    return word;
+  endfunction
+
+  function automatic bit [47:0] word_overwrite(int offset, int size, bit [31:0] field);
+    return word_field(OP_OVERWRITE, offset, size, field);
+  endfunction
+
+  function automatic bit [47:0] word_insert(int offset, int size, bit [31:0] field);
+    return word_field(OP_INSERT, offset, size, field);
+  endfunction
+
+  function automatic bit [47:0] word_delete(int offset, int count);
+    bit [47:0] word = 48'd0;
+    word[3:0] = OP_DELETE;
+    word[11:4] = 8'(offset);
+    word[17:12] = 6'(count);
+    return word;
+  endfunction
+
+  function automatic bit [47:0] word_mirror(int session);
+    bit [47:0] word = 48'd0;
+    word[3:0] = OP_MIRROR;
+    word[9:4] = 6'(session);
+    return word;
+  endfunction
+
+  // a big-endian value as overwrite data, first byte on the wire in the low bits
+  function automatic bit [31:0] field_value(bit [31:0] value, int size);
+    bit [31:0] field = 32'd0;
+    for (int k = 0; k < size; k++) begin
+      field[8*k +: 8] = value[8*(size-1-k) +: 8];
+    end
+    return field;
+  endfunction
+
+  function automatic bit [255:0] context_row(bit valid, bit [7:0] queue, bit queue_set, bit encap_enable,
+                                             bit [6:0] encap_template, bit [47:0] word0, bit [47:0] word1,
+                                             bit [47:0] word2, bit [47:0] word3);
+    bit [255:0] row = 256'd0;
+    row[0] = valid;
+    row[8:1] = queue;
+    row[9] = queue_set;
+    row[10] = encap_enable;
+    row[17:11] = encap_template;
+    row[111:64] = word0;
+    row[159:112] = word1;
+    row[207:160] = word2;
+    row[255:208] = word3;
+    return row;
+  endfunction
+
+  typedef bit [15:0] word_list_t[$];
+  typedef bit [7:0] byte_list_t[$];
+
+  // one's complement arithmetic
+  function automatic bit [15:0] ones_add(bit [15:0] a, bit [15:0] b);
+    bit [16:0] sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + 16'(sum[16]);
+  endfunction
+
+  function automatic bit [15:0] ones_sum(byte_list_t bytes);
+    bit [15:0] sum = 16'd0;
+    for (int k = 0; k < bytes.size(); k += 2) begin
+      bit [7:0] low = (k + 1 < bytes.size()) ? bytes[k+1] : 8'd0;
+      sum = ones_add(sum, {bytes[k], low});
+    end
+    return sum;
+  endfunction
+
+  class esq_packet;
+    bit [15:0] seq;
+    bit [10:0] outer;
+    bit [10:0] inner;
+    bit [15:0] length;
+    bit [7:0] l3_offset;
+    bit [7:0] l4_offset;
+    bit [1:0] l3_type;
+    bit [1:0] l4_type;
+    bit [7:0] data[WINDOW_BYTES];
+    longint stamp;
+    int epoch;
+
+    function bit [127:0] descriptor();
+      bit [127:0] value = 128'd0;
+      value[15:0] = seq;
+      value[26:16] = outer;
+      value[37:27] = inner;
+      value[53:38] = length;
+      value[61:54] = l3_offset;
+      value[69:62] = l4_offset;
+      value[71:70] = l3_type;
+      value[73:72] = l4_type;
+      return value;
+    endfunction
+
+    function bit [511:0] beat(int index);
+      bit [511:0] value;
+      for (int k = 0; k < 64; k++) begin
+        value[8*k +: 8] = data[64*index + k];
+      end
+      return value;
+    endfunction
+
+    function void from_beats(bit [511:0] beat0, bit [511:0] beat1, bit [127:0] desc);
+      for (int k = 0; k < 64; k++) begin
+        data[k] = beat0[8*k +: 8];
+        data[64 + k] = beat1[8*k +: 8];
+      end
+      seq = desc[15:0];
+      outer = desc[26:16];
+      inner = desc[37:27];
+      length = desc[53:38];
+      l3_offset = desc[61:54];
+      l4_offset = desc[69:62];
+      l3_type = desc[71:70];
+      l4_type = desc[73:72];
+    endfunction
+  endclass
+
+  class esq_output;
+    bit [1:0] kind;
+    bit drop;
+    bit error;
+    bit [7:0] queue;
+    bit [5:0] session;
+    bit [7:0] header_length;
+    bit [7:0] replaced;
+    bit payload;
+    bit [15:0] seq;
+    bit [7:0] length_change;
+    bit [1:0] copies;
+    bit [7:0] data[OUTPUT_BYTES];
+
+    // fields left open for this kind of output are not compared
+    bit check_queue = 1;
+    bit check_session = 1;
+    bit check_error = 1;
+    bit check_length_change = 1;
+    bit check_replaced = 1;
+
+    longint accept_cycle;
+    longint output_edge;
+    bit latency_valid;
+    bit released;
+
+    function void from_beats(bit [767:0] beat0, bit [767:0] beat1, bit [63:0] desc);
+      copies = desc[60:59];
+      for (int k = 0; k < 96; k++) begin
+        data[k] = beat0[8*k +: 8];
+        data[96 + k] = beat1[8*k +: 8];
+      end
+      kind = desc[1:0];
+      drop = desc[2];
+      error = desc[3];
+      queue = desc[11:4];
+      session = desc[17:12];
+      header_length = desc[25:18];
+      replaced = desc[33:26];
+      payload = desc[34];
+      seq = desc[50:35];
+      length_change = desc[58:51];
+    endfunction
+
+    function string describe();
+      return $sformatf("kind %0d seq %0d drop %0d error %0d queue %0d session %0d header %0d replaced %0d payload %0d change %0d copies %0d",
+                       kind, seq, drop, error, queue, session, header_length, replaced, payload,
+                       $signed(length_change), copies);
+    endfunction
+
+    // empty string when the observed output matches this expected one
+    function string compare(esq_output seen);
+      if (seen.kind != kind) return $sformatf("kind expected %0d seen %0d", kind, seen.kind);
+      if (seen.seq != seq) return $sformatf("seq expected %0d seen %0d", seq, seen.seq);
+      if (seen.drop != drop) return $sformatf("drop expected %0d seen %0d", drop, seen.drop);
+      if (check_error && seen.error != error) return $sformatf("error expected %0d seen %0d", error, seen.error);
+      if (check_queue && seen.queue != queue) return $sformatf("queue expected %0d seen %0d", queue, seen.queue);
+      if (check_session && seen.session != session)
+        return $sformatf("session expected %0d seen %0d", session, seen.session);
+      if (seen.header_length != header_length)
+        return $sformatf("header length expected %0d seen %0d", header_length, seen.header_length);
+      if (check_replaced && seen.replaced != replaced)
+        return $sformatf("replaced expected %0d seen %0d", replaced, seen.replaced);
+      if (seen.payload != payload)
+        return $sformatf("payload expected %0d seen %0d", payload, seen.payload);
+      if (check_length_change && seen.length_change != length_change)
+        return $sformatf("length change expected %0d seen %0d", $signed(length_change), $signed(seen.length_change));
+      if (seen.copies != copies) return $sformatf("copies expected %0d seen %0d", copies, seen.copies);
+      for (int k = 0; k < OUTPUT_BYTES; k++) begin
+        if (k < header_length && seen.data[k] != data[k])
+          return $sformatf("header byte %0d expected %02x seen %02x", k, data[k], seen.data[k]);
+        if (k >= header_length && seen.data[k] != 8'd0)
+          return $sformatf("byte %0d past the header length is %02x, not zero", k, seen.data[k]);
+      end
+      return "";
+    endfunction
+  endclass
+
+  // rewrite register with the header positions that follow it
+  class esq_window;
+    bit [7:0] bytes[REGISTER_BYTES];
+    int length;
+    int l3;
+    int l4;
+    bit l3_live;
+    bit l4_live;
+    bit [1:0] l3_type;
+    bit [1:0] l4_type;
+    int errors;
+    bit open_case;
+    string reason;
+
+    function void load(esq_packet packet);
+      length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
+      foreach (bytes[k]) bytes[k] = (k < length) ? packet.data[k] : 8'd0;
+      l3 = packet.l3_offset;
+      l4 = packet.l4_offset;
+      l3_live = 1;
+      l4_live = 1;
+      l3_type = packet.l3_type;
+      l4_type = packet.l4_type;
+      errors = 0;
+      open_case = 0;
+      reason = "";
+    endfunction
+
+    function void mark_open(string text);
+      if (!open_case) reason = text;
+      open_case = 1;
+    endfunction
+
+    function bit [15:0] word_at(int position);
+      return {bytes[position], bytes[position+1]};
+    endfunction
+
+    // 1 inside, 0 outside, -1 straddling
+    function int placement(int offset, int size, int first, int last);
+      if (offset >= first && offset + size <= last) return 1;
+      if (offset + size <= first || offset >= last) return 0;
+      return -1;
+    endfunction
+
+    // 1 both bytes, -1 one of them, 0 none
+    function int covers(int offset, int size, int position);
+      bit first = offset <= position && position < offset + size;
+      bit second = offset <= position + 1 && position + 1 < offset + size;
+      if (first && second) return 1;
+      if (first || second) return -1;
+      return 0;
+    endfunction
+
+    function word_list_t collect(int offset, int size, int base);
+      word_list_t words;
+      int start = base + (((offset - base) >> 1) << 1);
+      for (int position = start; position < offset + size; position += 2) begin
+        words.push_back(word_at(position));
+      end
+      return words;
+    endfunction
+
+    function void apply_update(int position, word_list_t old_words, word_list_t new_words, bit udp);
+      bit [15:0] sum;
+      bit [15:0] checksum = word_at(position);
+      if (position + 2 > length) begin
+        mark_open("checksum beyond the rewritten length");
+        return;
+      end
+      if (udp && checksum == 16'd0) return;
+      sum = ~checksum;
+      foreach (old_words[k]) begin
+        sum = ones_add(sum, ~old_words[k]);
+        sum = ones_add(sum, new_words[k]);
+      end
+      checksum = ~sum;
+      if (udp && checksum == 16'd0) checksum = 16'hffff;
+      bytes[position] = checksum[15:8];
+      bytes[position+1] = checksum[7:0];
+    endfunction
+
+    function void overwrite(int offset, int size, bit [31:0] field);
+      int in_ipv4 = 0;
+      int in_l4 = 0;
+      int in_address = 0;
+      int l4_checksum = (l4_type == L4_TCP) ? 16 : 6;
+      bit l4_update;
+      word_list_t ipv4_old;
+      word_list_t ipv4_new;
+      word_list_t l4_old;
+      word_list_t l4_new;
+      word_list_t address_old;
+      word_list_t address_new;
+      bit ipv4_update;
+
+      if (offset + size > length) begin
+        errors++;
+        return;
+      end
+
+      // regions hit
+      if (l3_type == L3_IPV4) begin
+        if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
+        if (offset <= l3 && l3 < offset + size) mark_open("overwrite of the ipv4 version and header length");
+        in_ipv4 = placement(offset, size, l3, l3 + 4 * int'(bytes[l3][3:0]));
+        in_address = placement(offset, size, l3 + 12, l3 + 20);
+      end else if (l3_type == L3_IPV6) begin
+        if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
+        in_address = placement(offset, size, l3 + 8, l3 + 40);
+      end
+      if (l4_type == L4_TCP || l4_type == L4_UDP) begin
+        if (!l4_live) mark_open("overwrite after the l4 header start was deleted");
+        in_l4 = placement(offset, size, l4, REGISTER_BYTES);
+      end else begin
+        in_address = 0;
+      end
+      if (in_ipv4 < 0 || in_l4 < 0 || in_address < 0) mark_open("overwrite straddles a header region");
+      if (in_l4 == 1 && in_address == 1) mark_open("overwrite in two l4 regions");
+
+      // an overwrite that covers any byte of a checksum field leaves that checksum alone
+      ipv4_update = in_ipv4 == 1 && placement(offset, size, l3 + 10, l3 + 12) == 0;
+      l4_update = (in_l4 == 1 || in_address == 1) && placement(offset, size, l4 + l4_checksum, l4 + l4_checksum + 2) == 0;
+
+      if (ipv4_update) ipv4_old = collect(offset, size, l3);
+      if (l4_update && in_l4 == 1) l4_old = collect(offset, size, l4);
+      if (l4_update && in_address == 1) address_old = collect(offset, size, l3);
+
+      for (int k = 0; k < size; k++) begin
+        bytes[offset + k] = field[8*k +: 8];
+      end
+
+      if (ipv4_update) begin
+        ipv4_new = collect(offset, size, l3);
+        apply_update(l3 + 10, ipv4_old, ipv4_new, 0);
+      end
+      if (l4_update && in_l4 == 1) begin
+        l4_new = collect(offset, size, l4);
+        apply_update(l4 + l4_checksum, l4_old, l4_new, l4_type == L4_UDP);
+      end
+      if (l4_update && in_address == 1) begin
+        address_new = collect(offset, size, l3);
+        apply_update(l4 + l4_checksum, address_old, address_new, l4_type == L4_UDP);
+      end
+    endfunction
+
+    // inserts and deletes behind the network header are refused
+    function bit behind_l3(int offset);
+      if (l3_type != L3_IPV4 && l3_type != L3_IPV6) return 0;
+      if (!l3_live) mark_open("insert or delete after the l3 header start was deleted");
+      return offset > l3;
+    endfunction
+
+    function void insert(int offset, int size, bit [31:0] field);
+      if (offset > length || length + size > REGISTER_BYTES || behind_l3(offset)) begin
+        errors++;
+        return;
+      end
+      for (int k = length - 1; k >= offset; k--) begin
+        bytes[k + size] = bytes[k];
+      end
+      for (int k = 0; k < size; k++) begin
+        bytes[offset + k] = field[8*k +: 8];
+      end
+      length += size;
+      if (offset <= l3) l3 += size;
+      if (offset <= l4) l4 += size;
+    endfunction
+
+    function void delete_bytes(int offset, int count);
+      int removed;
+      if (count == 0) count = 64;
+      if (offset >= length || behind_l3(offset)) begin
+        errors++;
+        return;
+      end
+      removed = (count < length - offset) ? count : length - offset;
+      for (int k = offset; k < length - removed; k++) begin
+        bytes[k] = bytes[k + removed];
+      end
+      for (int k = length - removed; k < length; k++) begin
+        bytes[k] = 8'd0;
+      end
+      length -= removed;
+      if (l3 >= offset + removed) l3 -= removed;
+      else if (l3 >= offset) l3_live = 0;
+      if (l4 >= offset + removed) l4 -= removed;
+      else if (l4 >= offset) l4_live = 0;
+    endfunction
+
+    function void apply(bit [47:0] word);
+      case (word[3:0])
+        OP_OVERWRITE: overwrite(word[11:4], int'(word[13:12]) + 1, word[47:16]);
+        OP_INSERT: insert(word[11:4], int'(word[13:12]) + 1, word[47:16]);
+        OP_DELETE: delete_bytes(word[11:4], word[17:12]);
+        default: ;
+      endcase
+    endfunction
+  endclass
+
+  // a policer request of one context
+  class esq_rate_request;
+    int bank;
+    int index;
+    int profile;
+    bit exceed;
+    bit drop;
+  endclass
+
+  // everything that one packet produces
+  class esq_result;
+    esq_output outputs[$];
+    esq_rate_request rates[$];
+    int events[COUNTERS];
+    int reset_words;
+    bit lane_drop;
+    bit encap_overflow;
+    bit open_case;
+    string reason;
+  endclass
+
+  class esq_bucket;
+    bit [31:0] tokens;
+    bit tokens_known;
+    // last update time kind (0 unknown, 1 bench cycle of an epoch, 2 absolute policer time)
+    int last_kind;
+    longint last_stamp;
+    int last_epoch;
+    bit [31:0] last_absolute;
+    bit touched;
+  endclass
+
+  class esq_state;
+    bit [255:0] contexts[BANKS][ROWS];
+    bit context_known[BANKS][ROWS];
+    bit [511:0] templates[TEMPLATES];
+    bit template_known[TEMPLATES];
+    int template_length[TEMPLATES];
+    bit [15:0] rate[BANKS][PROFILES];
+    bit [3:0] shift[BANKS][PROFILES];
+    bit [31:0] burst[BANKS][PROFILES];
+    bit drop_on_exceed[BANKS][PROFILES];
+    esq_bucket buckets[BANKS][ROWS];
+    int unsigned counters[COUNTERS];
+    int epoch;
+    bit offset_known;
+    bit [31:0] time_offset;
+    string note;
+
+    function new();
+      foreach (buckets[bank, index]) begin
+        buckets[bank][index] = new();
+        buckets[bank][index].last_kind = 0;
+        buckets[bank][index].tokens_known = 0;
+      end
+      foreach (context_known[bank, index]) context_known[bank][index] = 0;
+      foreach (template_known[index]) begin
+        template_known[index] = 0;
+        template_length[index] = 0;
+      end
+      epoch = 0;
+      core_reset();
+    endfunction
+
+    // a core reset clears registers and counters and starts a new policer time base
+    function void core_reset();
+      foreach (rate[bank, profile]) begin
+        rate[bank][profile] = 16'd0;
+        shift[bank][profile] = 4'd0;
+        burst[bank][profile] = 32'd0;
+        drop_on_exceed[bank][profile] = 0;
+      end
+      foreach (template_length[index]) template_length[index] = 0;
+      foreach (counters[index]) counters[index] = 0;
+      foreach (buckets[bank, index]) begin
+        esq_bucket bucket = buckets[bank][index];
+        if (bucket.last_kind == 1) begin
+          if (offset_known && bucket.last_epoch == epoch) begin
+            bucket.last_kind = 2;
+            bucket.last_absolute = 32'(bucket.last_stamp) + time_offset;
+          end else begin
+            bucket.last_kind = 0;
+          end
+        end
+      end
+      epoch++;
+      offset_known = 0;
+    endfunction
+
+    // configuration
+    function void write_context(int bank, int index, bit [255:0] row);
+      contexts[bank][index] = row;
+      context_known[bank][index] = 1;
+    endfunction
+
+    function void write_template(int index, bit [511:0] row);
+      templates[index] = row;
+      template_known[index] = 1;
+    endfunction
+
+    function void write_profile(int bank, int profile, bit [15:0] profile_rate, bit drop, bit [3:0] profile_shift,
+                                bit [31:0] profile_burst);
+      rate[bank][profile] = profile_rate;
+      shift[bank][profile] = profile_shift;
+      drop_on_exceed[bank][profile] = drop;
+      burst[bank][profile] = profile_burst;
+    endfunction
+
+    function void write_bucket(int bank, int index, bit [31:0] tokens, bit [31:0] last);
+      esq_bucket bucket = buckets[bank][index];
+      bucket.tokens = tokens;
+      bucket.tokens_known = 1;
+      bucket.last_kind = 2;
+      bucket.last_absolute = last;
+      bucket.touched = 0;
+    endfunction
+
+    function void forget_bucket(int bank, int index);
+      buckets[bank][index].tokens_known = 0;
+      buckets[bank][index].last_kind = 0;
+    endfunction
+
+    // empty string when a bucket read over the bus agrees with the model
+    function string check_bucket(int bank, int index, bit [31:0] tokens, bit [31:0] last);
+      esq_bucket bucket = buckets[bank][index];
+      string message = "";
+      if (bucket.tokens_known && tokens != bucket.tokens)
+        message = $sformatf("bucket %0d.%0d tokens expected %0d seen %0d", bank, index, bucket.tokens, tokens);
+      else if (bucket.last_kind == 2 && last != bucket.last_absolute)
+        message = $sformatf("bucket %0d.%0d last expected %0d seen %0d", bank, index, bucket.last_absolute, last);
+      else if (bucket.last_kind == 1 && bucket.last_epoch == epoch) begin
+        if (!offset_known) begin
+          time_offset = last - 32'(bucket.last_stamp);
+          offset_known = 1;
+        end else if (last != 32'(bucket.last_stamp) + time_offset) begin
+          message = $sformatf("bucket %0d.%0d last expected %0d seen %0d", bank, index,
+                              32'(bucket.last_stamp) + time_offset, last);
+        end
+      end
+      // the bus value is the truth from here on
+      bucket.tokens = tokens;
+      bucket.tokens_known = 1;
+      if (!(bucket.last_kind == 1 && bucket.last_epoch == epoch)) begin
+        bucket.last_kind = 2;
+        bucket.last_absolute = last;
+      end
+      return message;
+    endfunction
+
+    function bit [31:0] policer_time(longint stamp);
+      return 32'(stamp) + time_offset;
+    endfunction
+
+    // token bucket update in arrival order
+    function bit police(esq_rate_request request, longint stamp, bit [15:0] length);
+      esq_bucket bucket = buckets[request.bank][request.index];
+      bit [15:0] profile_rate = rate[request.bank][request.profile];
+      bit [31:0] profile_burst = burst[request.bank][request.profile];
+      bit elapsed_known = 0;
+      bit [31:0] elapsed = 32'd0;
+      bit [47:0] refill;
+      bit conform;
+
+      if (bucket.last_kind == 1 && bucket.last_epoch == epoch) begin
+        elapsed = 32'(stamp - bucket.last_stamp);
+        elapsed_known = 1;
+      end else if (bucket.last_kind == 2 && offset_known) begin
+        elapsed = policer_time(stamp) - bucket.last_absolute;
+        elapsed_known = 1;
+      end
+      elapsed = elapsed >> shift[request.bank][request.profile];
+      if (elapsed > ELAPSED_LIMIT) elapsed = ELAPSED_LIMIT;
+
+      if (bucket.tokens_known && elapsed_known) begin
+        refill = 48'(bucket.tokens) + 48'(profile_rate) * 48'(elapsed);
+        if (refill > 48'(profile_burst)) refill = 48'(profile_burst);
+      end else if (bucket.tokens_known && bucket.tokens >= profile_burst) begin
+        refill = 48'(profile_burst);
+      end else if (profile_burst == 32'd0) begin
+        refill = 48'd0;
+      end else if (bucket.tokens_known && profile_rate == 16'd0) begin
+        refill = 48'(bucket.tokens);
+      end else begin
+        note = $sformatf("bucket %0d.%0d has no known state at its update", request.bank, request.index);
+        refill = 48'd0;
+      end
+
+      conform = refill >= 48'(length);
+      bucket.tokens = conform ? 32'(refill - 48'(length)) : 32'(refill);
+      bucket.tokens_known = 1;
+      bucket.last_kind = 1;
+      bucket.last_stamp = stamp;
+      bucket.last_epoch = epoch;
+      bucket.touched = 1;
+      request.exceed = !conform;
+      request.drop = !conform && drop_on_exceed[request.bank][request.profile];
+      return request.drop;
+    endfunction
+
+    function bit [7:0] template_byte(int index, int position);
+      return templates[index][8*position +: 8];
+    endfunction
+
+    // template bytes and the length fields that the builder fills in
+    function void encapsulate(esq_output out, int index, int size, bit [15:0] total, esq_result result);
+      bit [3:0] version = template_byte(index, 14) >> 4;
+      byte_list_t header;
+      bit [15:0] value;
+      if (!template_known[index]) begin
+        result.open_case = 1;
+        result.reason = $sformatf("template %0d not loaded", index);
+      end
+      for (int k = 0; k < size; k++) out.data[k] = template_byte(index, k);
+      if (size == 0) begin
+        if (version == 4'd4 || version == 4'd6) begin
+          result.open_case = 1;
+          result.reason = "an ip template with a zero length";
+        end
+        return;
+      end
+      if (version == 4'd4) begin
+        if (size < 42) begin
+          result.open_case = 1;
+          result.reason = "ipv4 template shorter than its udp header";
+        end
+        value = 16'(size - 14) + total;
+        out.data[16] = value[15:8];
+        out.data[17] = value[7:0];
+        out.data[24] = 8'd0;
+        out.data[25] = 8'd0;
+        for (int k = 14; k < 34; k++) header.push_back(out.data[k]);
+        value = ~ones_sum(header);
+        out.data[24] = value[15:8];
+        out.data[25] = value[7:0];
+        value = 16'(size - 34) + total;
+        out.data[38] = value[15:8];
+        out.data[39] = value[7:0];
+        out.data[40] = 8'd0;
+        out.data[41] = 8'd0;
+      end else if (version == 4'd6) begin
+        if (size < 62) begin
+          result.open_case = 1;
+          result.reason = "ipv6 template shorter than its udp header";
+        end
+        value = 16'(size - 54) + total;
+        out.data[18] = value[15:8];
+        out.data[19] = value[7:0];
+        out.data[58] = value[15:8];
+        out.data[59] = value[7:0];
+        out.data[60] = 8'd0;
+        out.data[61] = 8'd0;
+      end
+    endfunction
+
+    function esq_output mirror_copy(esq_packet packet, int session, esq_result result);
+      esq_output out = new();
+      int index = MIRROR_TEMPLATE_BASE + session;
+      int size = template_length[index];
+      int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
+      foreach (out.data[k]) out.data[k] = 8'd0;
+      encapsulate(out, index, size, packet.length, result);
+      for (int k = 0; k < window_length; k++) out.data[size + k] = packet.data[k];
+      out.kind = KIND_MIRROR;
+      out.drop = 0;
+      out.session = 6'(session);
+      out.header_length = 8'(size + window_length);
+      out.replaced = 8'(window_length);
+      out.payload = 1;
+      out.seq = packet.seq;
+      out.length_change = 8'(size);
+      out.copies = 2'd0;
+      out.check_queue = 0;
+      out.check_error = 0;
+      out.check_length_change = 0;
+      return out;
+    endfunction
+
+    function esq_output reset_copy(esq_packet packet, esq_result result);
+      esq_output out = new();
+      int l3 = packet.l3_offset;
+      int l4 = packet.l4_offset;
+      bit [15:0] total = {packet.data[l3+2], packet.data[l3+3]};
+      bit [31:0] sequence_number;
+      bit [31:0] acknowledge;
+      bit [31:0] payload_length;
+      bit [7:0] flags = packet.data[l4+13];
+      byte_list_t header;
+      bit [15:0] checksum;
+      if (l3 < 12 || l4 + 20 > int'(packet.length) || l3 + 40 > OUTPUT_BYTES || l3 + 20 > l4) begin
+        result.open_case = 1;
+        result.reason = "tcp reset from headers outside the window";
+        return out;
+      end
+      if (packet.data[l3+1] != 8'd0) begin
+        result.open_case = 1;
+        result.reason = "tcp reset from a packet with a nonzero type of service";
+      end
+      foreach (out.data[k]) out.data[k] = 8'd0;
+
+      // link header with the addresses swapped
+      for (int k = 0; k < l3; k++) out.data[k] = packet.data[k];
+      for (int k = 0; k < 6; k++) begin
+        out.data[k] = packet.data[6 + k];
+        out.data[6 + k] = packet.data[k];
+      end
+
+      // ipv4
+      out.data[l3] = 8'h45;
+      out.data[l3+1] = packet.data[l3+1];
+      out.data[l3+2] = 8'd0;
+      out.data[l3+3] = 8'd40;
+      out.data[l3+4] = 8'd0;
+      out.data[l3+5] = 8'd0;
+      out.data[l3+6] = 8'h40;
+      out.data[l3+7] = 8'd0;
+      out.data[l3+8] = 8'd64;
+      out.data[l3+9] = 8'd6;
+      for (int k = 0; k < 4; k++) begin
+        out.data[l3+12+k] = packet.data[l3+16+k];
+        out.data[l3+16+k] = packet.data[l3+12+k];
+      end
+      for (int k = 0; k < 20; k++) header.push_back(out.data[l3+k]);
+      checksum = ~ones_sum(header);
+      out.data[l3+10] = checksum[15:8];
+      out.data[l3+11] = checksum[7:0];
+
+      // tcp
+      sequence_number = {packet.data[l4+4], packet.data[l4+5], packet.data[l4+6], packet.data[l4+7]};
+      acknowledge = {packet.data[l4+8], packet.data[l4+9], packet.data[l4+10], packet.data[l4+11]};
+      payload_length = 32'(total) - 32'(4 * packet.data[l3][3:0]) - 32'(4 * packet.data[l4+12][7:4]);
+      out.data[l3+20] = packet.data[l4+2];
+      out.data[l3+21] = packet.data[l4+3];
+      out.data[l3+22] = packet.data[l4];
+      out.data[l3+23] = packet.data[l4+1];
+      for (int k = 0; k < 4; k++) out.data[l3+24+k] = acknowledge[8*(3-k) +: 8];
+      acknowledge = sequence_number + payload_length + 32'(flags[1]) + 32'(flags[0]);
+      for (int k = 0; k < 4; k++) out.data[l3+28+k] = acknowledge[8*(3-k) +: 8];
+      out.data[l3+32] = 8'h50;
+      out.data[l3+33] = 8'h14;
+      for (int k = 34; k < 40; k++) out.data[l3+k] = 8'd0;
+      header.delete();
+      for (int k = 12; k < 20; k++) header.push_back(out.data[l3+k]);
+      header.push_back(8'd0);
+      header.push_back(8'd6);
+      header.push_back(8'd0);
+      header.push_back(8'd20);
+      for (int k = 20; k < 40; k++) header.push_back(out.data[l3+k]);
+      checksum = ~ones_sum(header);
+      out.data[l3+36] = checksum[15:8];
+      out.data[l3+37] = checksum[7:0];
+
+      out.kind = KIND_RESET;
+      out.drop = 0;
+      out.session = 6'd0;
+      out.header_length = 8'(l3 + 40);
+      out.payload = 0;
+      out.seq = packet.seq;
+      out.copies = 2'd0;
+      out.check_queue = 0;
+      out.check_session = 0;
+      out.check_error = 0;
+      out.check_length_change = 0;
+      out.check_replaced = 0;
+      return out;
+    endfunction
+
+    // everything that does not depend on the policer
+    function esq_result evaluate(esq_packet packet);
+      esq_result result = new();
+      esq_window window = new();
+      esq_output primary = new();
+      bit [255:0] rows[2];
+      bit valid[2];
+      bit [47:0] rewrites[$];
+      int mirrors[$];
+      bit drop_word = 0;
+      int reset_words = 0;
+      bit program_error = 0;
+      int template_index = -1;
+      int size = 0;
+      int net;
+      int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
+      bit [15:0] total;
+
+      foreach (result.events[k]) result.events[k] = 0;
+      result.events[COUNT_PACKETS] = 1;
+
+      // contexts
+      for (int side = 0; side < 2; side++) begin
+        bit [10:0] handle = (side == 0) ? packet.outer : packet.inner;
+        int bank = handle[10:9];
+        int index = handle[8:0];
+        if (!context_known[bank][index]) begin
+          result.open_case = 1;
+          result.reason = $sformatf("context %0d.%0d not loaded", bank, index);
+        end
+        rows[side] = contexts[bank][index];
+        valid[side] = rows[side][0];
+      end
+
+      // merge: per context the first rate and mirror words count
+      for (int side = 0; side < 2; side++) begin
+        bit rate_seen = 0;
+        bit mirror_seen = 0;
+        if (!valid[side]) continue;
+        for (int slot = 0; slot < 4; slot++) begin
+          bit [47:0] word = rows[side][64 + 48*slot +: 48];
+          case (word[3:0])
+            OP_NOP: ;
+            OP_DROP: drop_word = 1;
+            OP_RESET: reset_words++;
+            OP_RATE: begin
+              if (rate_seen) begin
+                result.events[COUNT_RATE_EXTRA]++;
+              end else begin
+                esq_rate_request request = new();
+                request.bank = word[14:13];
+                request.index = word[12:4];
+                request.profile = word[18:15];
+                result.rates.push_back(request);
+                rate_seen = 1;
+              end
+            end
+            OP_OVERWRITE, OP_INSERT, OP_DELETE: rewrites.push_back(word);
+            OP_MIRROR: begin
+              if (mirror_seen) begin
+                result.events[COUNT_MIRROR_EXTRA]++;
+              end else begin
+                mirrors.push_back(int'(word[9:4]));
+                mirror_seen = 1;
+              end
+            end
+            default: result.events[COUNT_BAD_OPCODE]++;
+          endcase
+        end
+      end
+
+      // rewrite
+      window.load(packet);
+      foreach (rewrites[k]) window.apply(rewrites[k]);
+      if (window.open_case) begin
+        result.open_case = 1;
+        result.reason = window.reason;
+      end
+      result.events[COUNT_REWRITE_ERRORS] = window.errors;
+
+      // copies
+      foreach (mirrors[k]) result.outputs.push_back(mirror_copy(packet, mirrors[k], result));
+      result.reset_words = reset_words;
+      if (reset_words > 0) begin
+        if (packet.l3_type == L3_IPV4 && packet.l4_type == L4_TCP && packet.l4_offset + 20 <= WINDOW_BYTES &&
+            !packet.data[packet.l4_offset + 13][2]) begin
+          result.outputs.push_back(reset_copy(packet, result));
+        end else begin
+          result.events[COUNT_RESET_BAD] = reset_words;
+        end
+      end
+
+      // queue and encapsulation
+      primary.queue = 8'd0;
+      if (valid[1] && rows[1][9]) primary.queue = rows[1][8:1];
+      else if (valid[0] && rows[0][9]) primary.queue = rows[0][8:1];
+      if (valid[0] && rows[0][10]) template_index = rows[0][17:11];
+      else if (valid[1] && rows[1][10]) template_index = rows[1][17:11];
+      if (template_index >= 0) size = template_length[template_index];
+      if (size > 64) begin
+        result.open_case = 1;
+        result.reason = "template length above 64";
+      end
+      net = window.length - window_length;
+      if (size + net > GROWTH_BYTES) begin
+        result.encap_overflow = 1;
+        result.events[COUNT_ENCAP_OVERFLOW] = 1;
+        size = 0;
+        template_index = -1;
+      end
+
+      // primary output
+      total = packet.length + 16'(net);
+      foreach (primary.data[k]) primary.data[k] = 8'd0;
+      if (template_index >= 0) encapsulate(primary, template_index, size, total, result);
+      for (int k = 0; k < window.length; k++) primary.data[size + k] = window.bytes[k];
+      program_error = result.events[COUNT_RATE_EXTRA] > 0 || result.events[COUNT_MIRROR_EXTRA] > 0 ||
+                      result.events[COUNT_REWRITE_ERRORS] > 0 || result.events[COUNT_BAD_OPCODE] > 0 ||
+                      result.events[COUNT_RESET_BAD] > 0 || result.encap_overflow;
+      primary.kind = KIND_PACKET;
+      primary.drop = drop_word || result.encap_overflow;
+      primary.error = program_error;
+      primary.session = 6'd0;
+      primary.check_session = 0;
+      primary.header_length = 8'(size + window.length);
+      primary.replaced = 8'(window_length);
+      primary.payload = 1;
+      primary.seq = packet.seq;
+      primary.length_change = (size + net > 127) ? 8'd127 : (size + net < -128) ? 8'h80 : 8'(size + net);
+      primary.copies = 2'(result.outputs.size());
+      result.lane_drop = drop_word;
+      result.outputs.push_front(primary);
+
+      result.events[COUNT_OUTPUTS] = result.outputs.size();
+      result.events[COUNT_MIRRORS] = mirrors.size();
+      result.events[COUNT_RESETS] = result.outputs.size() - 1 - mirrors.size();
+      return result;
+    endfunction
+
+    // the whole packet in arrival order, policer and counters too
+    function esq_result process(esq_packet packet);
+      esq_result result = evaluate(packet);
+      bit policer_drop = 0;
+      int exceeded = 0;
+      note = "";
+      foreach (result.rates[k]) begin
+        policer_drop |= police(result.rates[k], packet.stamp, packet.length);
+        if (result.rates[k].exceed) exceeded++;
+      end
+      if (note != "") begin
+        result.open_case = 1;
+        result.reason = note;
+      end
+      result.outputs[0].drop |= policer_drop;
+      result.lane_drop |= policer_drop;
+      result.events[COUNT_DROPPED] = result.lane_drop;
+      result.events[COUNT_EXCEED] = exceeded;
+      foreach (result.events[k]) counters[k] += result.events[k];
+      return result;
+    endfunction
+
+    // a packet lost to a core reset may or may not have updated its buckets
+    function void lose(esq_result result);
+      foreach (result.rates[k]) forget_bucket(result.rates[k].bank, result.rates[k].index);
+    endfunction
+
+    function void count_framing_error();
+      counters[COUNT_FRAMING]++;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1818 @@
+`timescale 1ns/1ps
+
+module esq_tb;
+  import esq_model::*;
+  import esq_stimulus::*;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic in_sop = 1'b0;
+  logic [511:0] in_data = '0;
+  logic [127:0] in_desc = '0;
+
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic out_sop;
+  logic [767:0] out_data;
+  logic [63:0] out_desc;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [19:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  esq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_sop(in_sop),
+    .in_data(in_data),
+    .in_desc(in_desc),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_sop(out_sop),
+    .out_data(out_data),
+    .out_desc(out_desc),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // register map
+  localparam bit [19:0] REG_ID = 20'h00000;
+  localparam bit [19:0] REG_STATUS = 20'h00004;
+  localparam bit [19:0] REG_MEM_SELECT = 20'h00010;
+  localparam bit [19:0] REG_MEM_COMMAND = 20'h00014;
+  localparam bit [19:0] REG_MEM_DATA = 20'h00100;
+  localparam bit [19:0] REG_TEMPLATE_LENGTH = 20'h00180;
+  localparam bit [19:0] REG_PROFILE = 20'h01000;
+  localparam bit [19:0] REG_COUNTERS = 20'h00400;
+  localparam bit [31:0] ID_VALUE = 32'h0e5a0001;
+
+  localparam int MEMORY_CONTEXT = 0;
+  localparam int MEMORY_BUCKET = 1;
+  localparam int MEMORY_TEMPLATE = 2;
+  localparam int COMMAND_WRITE = 1;
+  localparam int COMMAND_READ = 2;
+
+  localparam int APB_LIMIT_CYCLES = 600;
+  localparam int MAX_ERRORS = 12;
+
+  // run settings
+  real clk_period = 0.741;
+  real apb_period = 10.0;
+  real apb_phase = 3.0;
+  longint cycle = 0;
+  longint apb_cycle = 0;
+
+  // clocks, the apb phase taken from the seed
+  initial begin
+    int unsigned phase_seed = 1;
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      if (clk_period < 0.1) clk_period = 0.741;
+    end
+    void'($value$plusargs("seed=%d", phase_seed));
+    apb_phase = 0.5 + real'((phase_seed * 7919) % 900) / 100.0;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(apb_phase);
+        forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+
+  // the bench is a class because a simulator may copy a module task into every caller
+  class esq_bench;
+    string test_name = "workload";
+    int unsigned seed = 1;
+    int core_reset_cycles;
+    int apb_reset_cycles = 4;
+
+    esq_state model;
+    esq_random random;
+
+    int errors = 0;
+    string first_error = "";
+    bit checks_armed = 0;
+    bit finished = 0;
+    bit trace = 0;
+    bit trace_ports = 0;
+
+    function new();
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("test=%s", test_name));
+      trace = $test$plusargs("trace");
+      trace_ports = $test$plusargs("ports");
+      random = new(seed);
+      model = new();
+      core_reset_cycles = $rtoi(40.0 / clk_period);
+      if (core_reset_cycles * clk_period < 40.0) core_reset_cycles++;
+      if (core_reset_cycles < 8) core_reset_cycles = 8;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors == 1) first_error = text;
+      if (errors <= MAX_ERRORS) $display("MISMATCH cycle %0d: %s", cycle, text);
+    endfunction
+
+    // ingress driver and window tracker
+
+    typedef struct {
+      bit sop;
+      bit [511:0] data;
+      bit [127:0] desc;
+      int gap;
+      bit second;
+    } ingress_item_t;
+
+    ingress_item_t ingress_queue[$];
+    bit presenting = 0;
+    int gap_left = -1;
+    int accepted_beats = 0;
+
+    bit pending_beat0 = 0;
+    bit [511:0] pending_data;
+    bit [127:0] pending_desc;
+    longint pending_stamp;
+    longint last_accept_edge = -1;
+    longint last_sop_edge = -1;
+    int windows_accepted = 0;
+
+    // scoreboard
+    esq_output expected_packets[$];
+    esq_result expected_results[$];
+    esq_output expected_copies[$];
+    esq_output expected_origins[$];
+    int outputs_seen = 0;
+    int packets_seen = 0;
+    int copies_seen = 0;
+    longint first_output_edge = -1;
+    longint last_output_edge = -1;
+    int latency_reference = -1;
+    int latency_min = 1 << 30;
+    int latency_max = -1;
+    int latency_samples = 0;
+    bit latency_figures = 0;
+
+    // egress monitor
+    bit have_beat0 = 0;
+    bit [767:0] beat0_data;
+    bit [63:0] beat0_desc;
+    longint beat0_edge;
+    bit held_valid = 0;
+    bit held_sop;
+    logic [767:0] held_data;
+    logic [63:0] held_desc;
+    longint ready_low_edge = -1000;
+    longint output_edges[$];
+
+    // out_ready policy
+    localparam int READY_HIGH = 0;
+    localparam int READY_LOW = 1;
+    localparam int READY_RANDOM = 2;
+    localparam int READY_FOLLOW = 3;
+    int ready_policy = READY_HIGH;
+    int ready_percent = 60;
+    longint ready_window_start = -1;
+    longint ready_window_end = -1;
+    bit seen_valid = 0;
+
+    // core reset tracking
+    bit core_reset_on = 0;
+    longint reset_assert_edge = -1000;
+    longint reset_release_edge = -1000;
+
+    function void push_packet(esq_packet packet, int gap_before, int gap_inside);
+      ingress_item_t item;
+      item.sop = 1;
+      item.data = packet.beat(0);
+      item.desc = packet.descriptor();
+      item.gap = gap_before;
+      item.second = 0;
+      ingress_queue.push_back(item);
+      item.sop = 0;
+      item.data = packet.beat(1);
+      item.desc = {random.next(), random.next(), random.next(), random.next()};
+      item.gap = gap_inside;
+      item.second = 1;
+      ingress_queue.push_back(item);
+    endfunction
+
+    function void push_stray(bit sop, int gap_before);
+      ingress_item_t item;
+      item.sop = sop;
+      for (int k = 0; k < 16; k++) item.data[32*k +: 32] = random.next();
+      item.desc = {random.next(), random.next(), random.next(), random.next()};
+      item.gap = gap_before;
+      item.second = 0;
+      ingress_queue.push_back(item);
+    endfunction
+
+    function void complete_window(bit [511:0] beat1, longint clock_edge);
+      esq_packet packet = new();
+      esq_result result;
+      packet.from_beats(pending_data, beat1, pending_desc);
+      packet.stamp = pending_stamp;
+      packet.epoch = model.epoch;
+      result = model.process(packet);
+      if (trace) $display("cycle %0d window seq %0d outer %0d.%0d inner %0d.%0d length %0d stamp %0d rates %0d outputs %0d",
+                          cycle, packet.seq, packet.outer[10:9], packet.outer[8:0], packet.inner[10:9], packet.inner[8:0],
+                          packet.length, packet.stamp, result.rates.size(), result.outputs.size());
+      if (result.open_case) fail($sformatf("bench fault: seq %0d reached a case the bench must not send (%s)",
+                                           packet.seq, result.reason));
+      windows_accepted++;
+      result.outputs[0].accept_cycle = pending_stamp;
+      result.outputs[0].latency_valid = (clock_edge == pending_stamp + 1);
+      result.outputs[0].released = 0;
+      expected_packets.push_back(result.outputs[0]);
+      expected_results.push_back(result);
+      for (int k = 1; k < result.outputs.size(); k++) begin
+        expected_copies.push_back(result.outputs[k]);
+        expected_origins.push_back(result.outputs[0]);
+      end
+    endfunction
+
+    function void accept_beat(ingress_item_t item, longint clock_edge);
+      accepted_beats++;
+      last_accept_edge = clock_edge;
+      if (item.sop) begin
+        last_sop_edge = clock_edge;
+        if (pending_beat0) model.count_framing_error();
+        pending_beat0 = 1;
+        pending_data = item.data;
+        pending_desc = item.desc;
+        pending_stamp = clock_edge;
+      end else if (pending_beat0) begin
+        pending_beat0 = 0;
+        complete_window(item.data, clock_edge);
+      end else begin
+        model.count_framing_error();
+      end
+    endfunction
+
+    function void match_output(esq_output seen, longint clock_edge);
+      string message;
+      if (trace) $display("cycle %0d output %s", cycle, seen.describe());
+      outputs_seen++;
+      output_edges.push_back(clock_edge);
+      if (first_output_edge < 0) first_output_edge = clock_edge;
+      last_output_edge = clock_edge;
+      if (seen.kind == KIND_PACKET) begin
+        esq_output expected;
+        packets_seen++;
+        if (expected_packets.size() == 0) begin
+          fail($sformatf("unexpected packet output: %s", seen.describe()));
+          return;
+        end
+        expected = expected_packets.pop_front();
+        void'(expected_results.pop_front());
+        expected.released = 1;
+        expected.output_edge = clock_edge;
+        message = expected.compare(seen);
+        if (message != "") fail($sformatf("packet seq %0d: %s", expected.seq, message));
+        if (expected.latency_valid && ready_low_edge < expected.accept_cycle - 16) begin
+          int latency = int'(clock_edge - expected.accept_cycle);
+          latency_samples++;
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+          if (latency_reference < 0) latency_reference = latency;
+          else if (latency != latency_reference)
+            fail($sformatf("packet seq %0d latency %0d cycles, earlier packets %0d", expected.seq, latency,
+                           latency_reference));
+        end
+      end else begin
+        int found = -1;
+        copies_seen++;
+        foreach (expected_copies[k]) begin
+          if (found < 0 && expected_copies[k].seq == seen.seq && expected_copies[k].kind == seen.kind &&
+              (seen.kind == KIND_RESET || expected_copies[k].session == seen.session)) found = k;
+        end
+        if (found < 0) begin
+          fail($sformatf("unexpected copy: %s", seen.describe()));
+          return;
+        end
+        if (!expected_origins[found].released) begin
+          fail($sformatf("copy kind %0d seq %0d left before its original", seen.kind, seen.seq));
+        end else if (ready_low_edge < expected_origins[found].output_edge &&
+                     clock_edge - expected_origins[found].output_edge > 160) begin
+          fail($sformatf("copy kind %0d seq %0d left %0d cycles after its packet", seen.kind, seen.seq,
+                         clock_edge - expected_origins[found].output_edge));
+        end
+        for (int k = 0; k < found; k++) begin
+          if (expected_origins[k] == expected_origins[found]) begin
+            fail($sformatf("copy kind %0d seq %0d left ahead of the packet's kind %0d copy", seen.kind, seen.seq,
+                           expected_copies[k].kind));
+            break;
+          end
+        end
+        message = expected_copies[found].compare(seen);
+        if (message != "") fail($sformatf("copy kind %0d seq %0d: %s", seen.kind, seen.seq, message));
+        expected_copies.delete(found);
+        expected_origins.delete(found);
+      end
+    endfunction
+
+    function void take_beat(longint clock_edge);
+      if (!have_beat0) begin
+        if (out_sop !== 1'b1) begin
+          fail($sformatf("output beat without out_sop where beat 0 was due (out_desc %h)", out_desc));
+          return;
+        end
+        if ($isunknown(out_desc)) fail("unknown bits in out_desc");
+        for (int k = 0; k < int'(out_desc[25:18]) && k < 96; k++) begin
+          if ($isunknown(out_data[8*k +: 8])) begin
+            fail($sformatf("unknown header byte %0d", k));
+            break;
+          end
+        end
+        have_beat0 = 1;
+        beat0_data = out_data;
+        beat0_desc = out_desc;
+        beat0_edge = clock_edge;
+      end else begin
+        esq_output seen = new();
+        have_beat0 = 0;
+        if (out_sop !== 1'b0) fail("out_sop on beat 1 of an output");
+        if (out_desc !== 64'd0) fail($sformatf("out_desc %h on beat 1 of an output", out_desc));
+        if (beat0_desc[63:59] != 5'd0) fail($sformatf("out_desc bits 63:59 set: %h", beat0_desc));
+        seen.from_beats(beat0_data, out_data, beat0_desc);
+        for (int k = 96; k < seen.header_length && k < 192; k++) begin
+          if ($isunknown(out_data[8*(k-96) +: 8])) begin
+            fail($sformatf("unknown header byte %0d", k));
+            break;
+          end
+        end
+        match_output(seen, beat0_edge);
+      end
+    endfunction
+
+    // one core cycle: drive after the falling edge, sample well before the rising edge
+    task core_loop();
+      forever begin
+        longint clock_edge;
+        @(negedge clk);
+
+        // ingress
+        if (!presenting && ingress_queue.size() > 0) begin
+          if (gap_left < 0) gap_left = ingress_queue[0].gap;
+          if (gap_left > 0) gap_left--;
+          else presenting = 1;
+        end
+        in_valid = presenting;
+        if (presenting) begin
+          in_sop = ingress_queue[0].sop;
+          in_data = ingress_queue[0].data;
+          in_desc = ingress_queue[0].desc;
+        end else begin
+          in_sop = 1'b0;
+        end
+
+        // egress
+        case (ready_policy)
+          READY_HIGH: out_ready = 1'b1;
+          READY_LOW: out_ready = 1'b0;
+          READY_RANDOM: out_ready = random.chance(ready_percent);
+          default: out_ready = seen_valid;
+        endcase
+        if (cycle + 1 >= ready_window_start && cycle + 1 < ready_window_end) out_ready = 1'b0;
+
+        #(clk_period / 4.0);
+        clock_edge = cycle + 1;
+
+        if (trace_ports) $display("cycle %0d in_valid %b in_ready %b in_sop %b seq %0d out_valid %b out_ready %b out_sop %b",
+                                  clock_edge, in_valid, in_ready, in_sop, in_desc[15:0], out_valid, out_ready, out_sop);
+
+        // control outputs are never unknown once reset has acted
+        if (checks_armed && ($isunknown(in_ready) || $isunknown(out_valid) || (out_valid && $isunknown(out_sop))))
+          fail($sformatf("unknown control output: in_ready %b out_valid %b out_sop %b", in_ready, out_valid, out_sop));
+
+        // a port behind a reset takes nothing
+        if ((core_reset_on && clock_edge >= reset_assert_edge + 10) || (!core_reset_on && clock_edge <= reset_release_edge + 2)) begin
+          if (in_ready !== 1'b0) fail("in_ready high while the core is in reset");
+          if (out_valid !== 1'b0) fail("out_valid high while the core is in reset");
+        end
+
+        // a held beat stays as it was
+        if (held_valid && !core_reset_on && clock_edge > reset_release_edge + 6) begin
+          if (out_valid !== 1'b1) fail("out_valid dropped before its beat was taken");
+          else if (out_sop !== held_sop || out_data !== held_data || out_desc !== held_desc)
+            fail("output beat changed while out_ready was low");
+        end
+        held_valid = (out_valid === 1'b1) && !out_ready;
+        held_sop = out_sop;
+        held_data = out_data;
+        held_desc = out_desc;
+        seen_valid = (out_valid === 1'b1);
+        if (!out_ready) ready_low_edge = clock_edge;
+
+        if (presenting && in_ready === 1'b1) begin
+          accept_beat(ingress_queue.pop_front(), clock_edge);
+          presenting = 0;
+          gap_left = -1;
+        end
+        if (out_valid === 1'b1 && out_ready) take_beat(clock_edge);
+
+        @(posedge clk);
+        cycle++;
+        if (errors > MAX_ERRORS && !finished) stop_run();
+      end
+    endtask
+
+    // waits
+
+    task next_cycle(int count = 1);
+      repeat (count) @(posedge clk);
+      #(clk_period * 0.1);
+    endtask
+
+    task next_apb_cycle(int count = 1);
+      repeat (count) @(posedge apb_clk);
+      #1.0;
+    endtask
+
+    function bit traffic_idle();
+      return ingress_queue.size() == 0 && !presenting && expected_packets.size() == 0 && expected_copies.size() == 0;
+    endfunction
+
+    task drain(int limit = 4000);
+      int waited = 0;
+      while (!traffic_idle() && waited < limit) begin
+        next_cycle();
+        waited++;
+      end
+      if (!traffic_idle()) begin
+        if (ingress_queue.size() > 0) fail($sformatf("%0d ingress beats never accepted", ingress_queue.size()));
+        foreach (expected_packets[k]) begin
+          if (k < 4) fail($sformatf("expected packet seq %0d never left", expected_packets[k].seq));
+        end
+        foreach (expected_copies[k]) begin
+          if (k < 4) fail($sformatf("expected copy kind %0d seq %0d never left", expected_copies[k].kind,
+                                    expected_copies[k].seq));
+        end
+        stop_run();
+      end
+      next_cycle(12);
+    endtask
+
+    task wait_accepted(int beats);
+      int waited = 0;
+      while (accepted_beats < beats && waited < 4000) begin
+        next_cycle();
+        waited++;
+      end
+      if (accepted_beats < beats) begin
+        fail("in_ready never let the bench's beats in");
+        stop_run();
+      end
+    endtask
+
+    // apb master
+
+    int apb_transfers = 0;
+    int apb_transfer_cycles = 0;
+    bit [31:0] apb_last_data;
+    bit apb_last_error;
+    bit apb_last_done;
+    int apb_last_cycles;
+
+    task apb_access(bit write, bit [19:0] address, bit [31:0] data);
+      int waited = 0;
+      longint start;
+      apb_last_done = 0;
+      apb_last_error = 0;
+      apb_last_data = 32'd0;
+      @(negedge apb_clk);
+      if (!apb_rst_n) return;
+      start = apb_cycle;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = write ? data : random.next();
+      @(negedge apb_clk);
+      if (!apb_rst_n) return;
+      apb_penable = 1'b1;
+      forever begin
+        #(apb_period / 4.0);
+        if (!apb_rst_n) return;
+        if (checks_armed && $isunknown(apb_pready)) fail("unknown apb_pready");
+        if (apb_pready === 1'b1) begin
+          if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+            fail($sformatf("unknown apb response at %h", address));
+          apb_last_data = apb_prdata;
+          apb_last_error = apb_pslverr;
+          apb_last_done = 1;
+          apb_last_cycles = int'(apb_cycle - start) + 1;
+          apb_transfers++;
+          apb_transfer_cycles += apb_last_cycles;
+          @(negedge apb_clk);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          return;
+        end
+        waited++;
+        if (waited > APB_LIMIT_CYCLES) begin
+          fail($sformatf("apb %s at %h never completed", write ? "write" : "read", address));
+          stop_run();
+        end
+        @(negedge apb_clk);
+        if (!apb_rst_n) return;
+      end
+    endtask
+
+    task apb_write(bit [19:0] address, bit [31:0] data);
+      apb_access(1, address, data);
+      if (apb_last_done && apb_last_error) fail($sformatf("apb write at %h ended with pslverr", address));
+    endtask
+
+    task apb_read(bit [19:0] address, output bit [31:0] data);
+      apb_access(0, address, 32'd0);
+      if (apb_last_done && apb_last_error) fail($sformatf("apb read at %h ended with pslverr", address));
+      data = apb_last_data;
+    endtask
+
+    task apb_expect(bit [19:0] address, bit [31:0] value, string what);
+      bit [31:0] data;
+      apb_read(address, data);
+      if (data != value) fail($sformatf("%s at %h: expected %h read %h", what, address, value, data));
+    endtask
+
+    // configuration through the assembly registers
+
+    bit [31:0] assembly[3][4][16];
+    bit assembly_known[3][4][16];
+    bit [31:0] selection;
+    bit selection_known = 0;
+
+    function void forget_assembly();
+      foreach (assembly_known[memory, bank, word]) assembly_known[memory][bank][word] = 0;
+      selection_known = 0;
+    endfunction
+
+    task select_row(int memory, int bank, int index);
+      bit [31:0] value = (32'(index) << 8) | (32'(bank) << 2) | 32'(memory);
+      if (selection_known && selection == value) return;
+      apb_write(REG_MEM_SELECT, value);
+      selection = value;
+      selection_known = 1;
+    endtask
+
+    task fill_words(int memory, int bank, bit [31:0] words[16], int count);
+      int slot = (memory == MEMORY_TEMPLATE) ? 0 : bank;
+      for (int k = 0; k < count; k++) begin
+        if (!assembly_known[memory][slot][k] || assembly[memory][slot][k] != words[k]) begin
+          apb_write(REG_MEM_DATA + 20'(4 * k), words[k]);
+          assembly[memory][slot][k] = words[k];
+          assembly_known[memory][slot][k] = 1;
+        end
+      end
+    endtask
+
+    task write_context(int bank, int index, bit [255:0] row);
+      bit [31:0] words[16];
+      for (int k = 0; k < 8; k++) words[k] = row[32*k +: 32];
+      select_row(MEMORY_CONTEXT, bank, index);
+      fill_words(MEMORY_CONTEXT, bank, words, 8);
+      apb_write(REG_MEM_COMMAND, COMMAND_WRITE);
+      model.write_context(bank, index, row);
+    endtask
+
+    task write_bucket(int bank, int index, bit [31:0] tokens, bit [31:0] last);
+      bit [31:0] words[16];
+      words[0] = tokens;
+      words[1] = last;
+      select_row(MEMORY_BUCKET, bank, index);
+      fill_words(MEMORY_BUCKET, bank, words, 2);
+      apb_write(REG_MEM_COMMAND, COMMAND_WRITE);
+      model.write_bucket(bank, index, tokens, last);
+    endtask
+
+    // words past the template's length keep what the assembly register holds
+    task write_template(int index, bit [511:0] row, int length);
+      bit [31:0] words[16];
+      bit [511:0] written;
+      int needed = (length > 16) ? (length + 3) / 4 : 4;
+      for (int k = 0; k < 16; k++) begin
+        words[k] = row[32*k +: 32];
+        if (k >= needed && assembly_known[MEMORY_TEMPLATE][0][k]) words[k] = assembly[MEMORY_TEMPLATE][0][k];
+      end
+      select_row(MEMORY_TEMPLATE, 0, index);
+      fill_words(MEMORY_TEMPLATE, 0, words, 16);
+      apb_write(REG_MEM_COMMAND, COMMAND_WRITE);
+      apb_write(REG_TEMPLATE_LENGTH, 32'(length));
+      for (int k = 0; k < 16; k++) written[32*k +: 32] = words[k];
+      model.write_template(index, written);
+      model.template_length[index] = length;
+    endtask
+
+    task write_profile(int bank, int profile, int rate, bit drop, int shift, bit [31:0] burst);
+      bit [19:0] address = REG_PROFILE + 20'(256 * bank + 8 * profile);
+      apb_write(address, {11'd0, 4'(shift), drop, 16'(rate)});
+      apb_write(address + 20'd4, burst);
+      model.write_profile(bank, profile, 16'(rate), drop, 4'(shift), burst);
+    endtask
+
+    task check_context(int bank, int index);
+      bit [31:0] data;
+      bit [255:0] row;
+      select_row(MEMORY_CONTEXT, bank, index);
+      apb_write(REG_MEM_COMMAND, COMMAND_READ);
+      for (int k = 0; k < 8; k++) begin
+        apb_read(REG_MEM_DATA + 20'(4 * k), data);
+        row[32*k +: 32] = data;
+        assembly[MEMORY_CONTEXT][bank][k] = data;
+        assembly_known[MEMORY_CONTEXT][bank][k] = 1;
+      end
+      if (model.context_known[bank][index] && row != model.contexts[bank][index])
+        fail($sformatf("context %0d.%0d read back %h, written %h", bank, index, row, model.contexts[bank][index]));
+    endtask
+
+    task check_bucket(int bank, int index);
+      bit [31:0] tokens;
+      bit [31:0] last;
+      string message;
+      select_row(MEMORY_BUCKET, bank, index);
+      apb_write(REG_MEM_COMMAND, COMMAND_READ);
+      apb_read(REG_MEM_DATA, tokens);
+      apb_read(REG_MEM_DATA + 20'd4, last);
+      assembly[MEMORY_BUCKET][bank][0] = tokens;
+      assembly[MEMORY_BUCKET][bank][1] = last;
+      assembly_known[MEMORY_BUCKET][bank][0] = 1;
+      assembly_known[MEMORY_BUCKET][bank][1] = 1;
+      message = model.check_bucket(bank, index, tokens, last);
+      if (message != "") fail(message);
+    endtask
+
+    task check_template(int index);
+      bit [31:0] data;
+      bit [511:0] row;
+      select_row(MEMORY_TEMPLATE, 0, index);
+      apb_write(REG_MEM_COMMAND, COMMAND_READ);
+      for (int k = 0; k < 16; k++) begin
+        apb_read(REG_MEM_DATA + 20'(4 * k), data);
+        row[32*k +: 32] = data;
+        assembly[MEMORY_TEMPLATE][0][k] = data;
+        assembly_known[MEMORY_TEMPLATE][0][k] = 1;
+      end
+      if (model.template_known[index] && row != model.templates[index])
+        fail($sformatf("template %0d read back differs from the one written", index));
+      apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length", index));
+    endtask
+
+    task check_counters();
+      bit [31:0] data;
+      for (int k = 0; k < COUNTERS; k++) begin
+        apb_read(REG_COUNTERS + 20'(4 * k), data);
+        if (data != model.counters[k])
+          fail($sformatf("counter %s: expected %0d read %0d", counter_name(k), model.counters[k], data));
+      end
+    endtask
+
+    // resets
+
+    task flush_after_reset();
+      foreach (expected_results[k]) model.lose(expected_results[k]);
+      expected_packets.delete();
+      expected_results.delete();
+      expected_copies.delete();
+      expected_origins.delete();
+      have_beat0 = 0;
+      pending_beat0 = 0;
+      held_valid = 0;
+      model.core_reset();
+      forget_assembly();
+    endtask
+
+    // while the core is in reset the bench offers the given packet, which must be taken in the first free cycle
+    task core_reset(esq_packet waiting = null);
+      next_cycle();
+      rst_n = 1'b0;
+      core_reset_on = 1;
+      reset_assert_edge = cycle + 1;
+      next_cycle(10);
+      ingress_queue.delete();
+      presenting = 0;
+      gap_left = -1;
+      if (waiting != null) push_packet(waiting, 0, 0);
+      next_cycle(core_reset_cycles - 10);
+      rst_n = 1'b1;
+      core_reset_on = 0;
+      reset_release_edge = cycle + 1;
+      flush_after_reset();
+    endtask
+
+    task apb_reset();
+      @(posedge apb_clk);
+      #1.0;
+      apb_rst_n = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      next_apb_cycle(apb_reset_cycles);
+      apb_rst_n = 1'b1;
+    endtask
+
+    task both_resets(esq_packet waiting = null);
+      fork
+        apb_reset();
+        core_reset(waiting);
+      join
+    endtask
+
+    task power_on();
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      core_reset_on = 1;
+      reset_assert_edge = 0;
+      next_apb_cycle(apb_reset_cycles + 2);
+      next_cycle(2);
+      apb_rst_n = 1'b1;
+      rst_n = 1'b1;
+      core_reset_on = 0;
+      reset_release_edge = cycle + 1;
+      next_cycle(8);
+      checks_armed = 1;
+      forget_assembly();
+      apb_expect(REG_ID, ID_VALUE, "ID");
+      apb_expect(REG_STATUS, 32'd1, "STATUS after reset");
+    endtask
+
+    // traffic setup shared by the runs
+
+    localparam int TEMPLATE_VXLAN = 0;
+    localparam int TEMPLATE_IPV6 = 1;
+    localparam int TEMPLATE_GENEVE = 2;
+    localparam int TEMPLATE_VLAN = 3;
+
+    esq_flow flows[$];
+    esq_flow safe_flow;
+    esq_bucket_use bucket_uses[$];
+    int tunnel_templates[$];
+    int sessions = 4;
+    bit [15:0] next_seq = 16'd1;
+    int profile_rates[4][16];
+    int profile_shifts[4][16];
+    bit profile_drops[4][16];
+    bit [31:0] profile_bursts[4][16];
+    bit profile_loaded[4][16];
+    int used_rows[4][$];
+    int template_lengths[TEMPLATES];
+    bit [10:0] invalid_handle;
+
+    typedef struct {
+      int bank;
+      int index;
+      int layout;
+    } placed_t;
+
+    int used_buckets[4][$];
+
+    function bit listed(int list[$], int value);
+      for (int k = 0; k < list.size(); k++) if (list[k] == value) return 1;
+      return 0;
+    endfunction
+
+    // row 0 stays out of use: a command held over a core reset may land there if the selection is cleared
+    function int free_row(int bank);
+      int index = random.range(1, 511);
+      while (listed(used_rows[bank], index)) index = random.range(1, 511);
+      used_rows[bank].push_back(index);
+      return index;
+    endfunction
+
+    function int free_bucket(int bank);
+      int index = random.range(0, 511);
+      while (listed(used_buckets[bank], index)) index = random.range(0, 511);
+      used_buckets[bank].push_back(index);
+      return index;
+    endfunction
+
+    function bit [511:0] tunnel_template(int kind, int length);
+      bit [511:0] row;
+      for (int k = 0; k < 16; k++) row[32*k +: 32] = random.next();
+      row[8*0 +: 8] = row[8*0 +: 8] & 8'hfe;
+      if (kind == TEMPLATE_IPV6) begin
+        row[8*12 +: 8] = 8'h86;
+        row[8*13 +: 8] = 8'hdd;
+        row[8*14 +: 8] = 8'h60;
+        row[8*20 +: 8] = 8'd17;
+      end else if (kind == TEMPLATE_VLAN) begin
+        row[8*12 +: 8] = 8'h81;
+        row[8*13 +: 8] = 8'h00;
+        row[8*14 +: 8] = row[8*14 +: 8] & 8'h0f;
+      end else begin
+        row[8*12 +: 8] = 8'h08;
+        row[8*13 +: 8] = 8'h00;
+        row[8*14 +: 8] = 8'h45;
+        row[8*23 +: 8] = 8'd17;
+      end
+      return row;
+    endfunction
+
+    // mirror templates carry a link header only
+    function bit [511:0] mirror_template();
+      bit [511:0] row;
+      for (int k = 0; k < 16; k++) row[32*k +: 32] = random.next();
+      row[8*12 +: 8] = 8'h81;
+      row[8*13 +: 8] = 8'h00;
+      row[8*14 +: 8] = row[8*14 +: 8] & 8'h3f;
+      return row;
+    endfunction
+
+    task load_profile(int bank, int profile, int rate, bit drop, int shift, bit [31:0] burst);
+      profile_rates[bank][profile] = rate;
+      profile_shifts[bank][profile] = shift;
+      profile_drops[bank][profile] = drop;
+      profile_bursts[bank][profile] = burst;
+      profile_loaded[bank][profile] = 1;
+      write_profile(bank, profile, rate, drop, shift, burst);
+    endtask
+
+    task load_templates(int mirror_sessions);
+      write_template(TEMPLATE_VXLAN, tunnel_template(TEMPLATE_VXLAN, 50), 50);
+      write_template(TEMPLATE_IPV6, tunnel_template(TEMPLATE_IPV6, 62), 62);
+      write_template(TEMPLATE_VLAN, tunnel_template(TEMPLATE_VLAN, 18), 18);
+      tunnel_templates = '{TEMPLATE_VXLAN, TEMPLATE_IPV6, TEMPLATE_VLAN};
+      sessions = mirror_sessions;
+      for (int session = 0; session < mirror_sessions; session++) begin
+        int length = (session % 4 == 0) ? 14 : (session % 4 == 1) ? 18 : (session % 4 == 2) ? 22 : 50;
+        if (session % 4 == 3) write_template(MIRROR_TEMPLATE_BASE + session, tunnel_template(TEMPLATE_VXLAN, 50), 50);
+        else write_template(MIRROR_TEMPLATE_BASE + session, mirror_template(), length);
+      end
+    endtask
+
+    // two profiles and two buckets in every bank, buckets full
+    task load_buckets(int per_bank);
+      for (int bank = 0; bank < 4; bank++) begin
+        load_profile(bank, 0, 6, 0, 0, 32'd20000);
+        load_profile(bank, 1, 5, 1, 2, 32'd4000);
+        for (int k = 0; k < per_bank; k++) begin
+          esq_bucket_use bucket = new();
+          bucket.bank = bank;
+          bucket.index = free_bucket(bank);
+          bucket.profile = k % 2;
+          bucket_uses.push_back(bucket);
+          write_bucket(bank, bucket.index, profile_bursts[bank][bucket.profile], random.next());
+        end
+      end
+    endtask
+
+    // registers again after a core reset, and buckets full
+    task reload_after_reset();
+      foreach (profile_loaded[bank, profile]) begin
+        if (profile_loaded[bank][profile])
+          write_profile(bank, profile, profile_rates[bank][profile], profile_drops[bank][profile],
+                        profile_shifts[bank][profile], profile_bursts[bank][profile]);
+      end
+      for (int index = 0; index < TEMPLATES; index++) begin
+        if (model.template_known[index] && template_lengths[index] > 0) begin
+          select_row(MEMORY_TEMPLATE, 0, index);
+          apb_write(REG_TEMPLATE_LENGTH, 32'(template_lengths[index]));
+          model.template_length[index] = template_lengths[index];
+        end
+      end
+      foreach (bucket_uses[k]) begin
+        write_bucket(bucket_uses[k].bank, bucket_uses[k].index, profile_bursts[bucket_uses[k].bank][bucket_uses[k].profile],
+                     random.next());
+      end
+    endtask
+
+    task remember_template_lengths();
+      foreach (template_lengths[index]) template_lengths[index] = model.template_length[index];
+    endtask
+
+    // a flow is kept only when the model can give every outcome for packets of it
+    function bit flow_usable(esq_flow flow);
+      int lengths[3] = '{flow.layout.header_end() + 2, 128, 1500};
+      if (lengths[0] < 60) lengths[0] = 60;
+      foreach (lengths[k]) begin
+        esq_packet packet = make_packet(random, flow.layout, lengths[k], 16'd0, flow.outer, flow.inner);
+        esq_result result = model.evaluate(packet);
+        if (result.open_case) return 0;
+      end
+      return 1;
+    endfunction
+
+    // contexts in every bank, and flows that pair contexts of one layout
+    task load_flows(esq_mix mix, int contexts_per_bank, int flow_count, int layouts[$]);
+      placed_t placed[$];
+      int invalid_bank = random.range(0, 3);
+      int invalid_index = free_row(invalid_bank);
+      esq_bucket_use buckets[$];
+      foreach (bucket_uses[k]) buckets.push_back(bucket_uses[k]);
+      invalid_handle = handle(invalid_bank, invalid_index);
+
+      // an invalid context with live words in it
+      write_context(invalid_bank, invalid_index,
+                    context_row(0, 8'hff, 1, 1, 7'd0, word_drop(), word_mirror(1), word_overwrite(0, 4, 32'hffffffff),
+                                word_reset()));
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int k = 0; k < contexts_per_bank; k++) begin
+          placed_t entry;
+          esq_layout layout;
+          entry.bank = bank;
+          entry.index = free_row(bank);
+          entry.layout = layouts[random.range(0, layouts.size() - 1)];
+          layout = new(entry.layout);
+          write_context(bank, entry.index, random_context(random, layout, mix, buckets, sessions, tunnel_templates));
+          placed.push_back(entry);
+        end
+      end
+
+      for (int attempt = 0; attempt < 40 * flow_count && flows.size() < flow_count; attempt++) begin
+        esq_flow flow = new();
+        placed_t outer = placed[random.range(0, placed.size() - 1)];
+        placed_t inner = placed[random.range(0, placed.size() - 1)];
+        flow.layout = new(outer.layout);
+        flow.outer = handle(outer.bank, outer.index);
+        if (random.chance(mix.invalid_inner) || inner.layout != outer.layout) flow.inner = invalid_handle;
+        else flow.inner = handle(inner.bank, inner.index);
+        if (flow_usable(flow)) flows.push_back(flow);
+      end
+      if (flows.size() == 0) begin
+        fail("bench fault: no usable flow");
+        stop_run();
+      end
+    endtask
+
+    // a packet of the flow that the model can predict
+    function esq_packet flow_packet(esq_flow flow, int length = -1);
+      for (int attempt = 0; attempt < 30; attempt++) begin
+        int size = (length > 0) ? length : pick_length(random, flow.layout, flow.short_percent);
+        esq_packet packet = make_packet(random, flow.layout, size, next_seq, flow.outer, flow.inner);
+        esq_result result = model.evaluate(packet);
+        if (!result.open_case) begin
+          next_seq++;
+          return packet;
+        end
+      end
+      fail("bench fault: no predictable packet for a flow");
+      return null;
+    endfunction
+
+    function void send(esq_flow flow, int gap_before = 0, int gap_inside = 0, int length = -1);
+      esq_packet packet = flow_packet(flow, length);
+      if (packet != null) push_packet(packet, gap_before, gap_inside);
+    endfunction
+
+    function void send_random(int count, int gap_percent = 0);
+      for (int k = 0; k < count; k++) begin
+        send(flows[random.range(0, flows.size() - 1)], random.chance(gap_percent) ? random.range(1, 3) : 0, 0);
+      end
+    endfunction
+
+    // no encapsulation and no mirror, so that it is predictable before registers are loaded again
+    task make_safe_flow();
+      int bank = 0;
+      int index = free_row(bank);
+      esq_bucket_use bucket = bucket_uses[0];
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      write_context(bank, index, context_row(1, 8'd77, 1, 0, 7'd0, word_rate(bucket.bank, bucket.index, bucket.profile),
+                                             word_overwrite(layout.l3 + 8, 1, 32'h3f), word_reset(), word_nop()));
+      safe_flow = new();
+      safe_flow.layout = layout;
+      safe_flow.outer = handle(bank, index);
+      safe_flow.inner = invalid_handle;
+    endtask
+
+    task standard_setup(esq_mix mix, int contexts_per_bank, int flow_count, int mirror_sessions = 4);
+      int layouts[$] = '{LAYOUT_IPV4_TCP, LAYOUT_VLAN_IPV4_TCP, LAYOUT_IPV4_UDP, LAYOUT_IPV6_TCP, LAYOUT_IPV6_UDP,
+                         LAYOUT_MPLS, LAYOUT_IPV4_OPTIONS_TCP, LAYOUT_IPV4_ICMP};
+      load_templates(mirror_sessions);
+      load_buckets(2);
+      load_flows(mix, contexts_per_bank, flow_count, layouts);
+      make_safe_flow();
+      remember_template_lengths();
+    endtask
+
+    // end of a run
+
+    task stop_run();
+      if (finished) return;
+      finished = 1;
+      $display("outputs %0d (packets %0d, copies %0d), windows %0d, latency %0d..%0d over %0d packets",
+               outputs_seen, packets_seen, copies_seen, windows_accepted, latency_min, latency_max, latency_samples);
+      $display("apb: %0d transfers, %0d apb cycles", apb_transfers, apb_transfer_cycles);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors > 0) $display("BENCH FAIL %s: %0d mismatches, first: %s", test_name, errors, first_error);
+      else $display("BENCH PASS");
+      $finish;
+    endtask
+
+    task finish_run();
+      drain();
+      next_cycle(40);
+      if (have_beat0) fail("half an output at the end of the run");
+      check_counters();
+      stop_run();
+    endtask
+
+    // runs
+
+    // a flow on contexts written for it; the inner handle is the invalid context unless given
+    task add_flow(output esq_flow flow, input int layout, input int outer_bank, input bit [255:0] outer_row,
+                            input int inner_bank = -1, input bit [255:0] inner_row = 256'd0);
+      int outer_index = free_row(outer_bank);
+      flow = new();
+      flow.layout = new(layout);
+      write_context(outer_bank, outer_index, outer_row);
+      flow.outer = handle(outer_bank, outer_index);
+      flow.inner = invalid_handle;
+      if (inner_bank >= 0) begin
+        int inner_index = free_row(inner_bank);
+        write_context(inner_bank, inner_index, inner_row);
+        flow.inner = handle(inner_bank, inner_index);
+      end
+      if (!flow_usable(flow)) fail($sformatf("bench fault: directed flow on %0d.%0d has open outcomes", outer_bank,
+                                             outer_index));
+    endtask
+
+    task send_flow(esq_flow flow, int count, int gap_percent = 0, int length = -1);
+      for (int k = 0; k < count; k++) send(flow, random.chance(gap_percent) ? random.range(1, 6) : 0, 0, length);
+    endtask
+
+    task expect_in_ready_after_reset();
+      int waited = 0;
+      while (in_ready !== 1'b1 && waited < 24) begin
+        next_cycle();
+        waited++;
+      end
+      if (in_ready !== 1'b1) fail("in_ready still low 24 cycles after the core reset ended");
+    endtask
+
+
+    task run_workload();
+      esq_mix mix = new();
+      int outputs_before;
+      int copies_before;
+      longint first_edge;
+      real rate;
+      mix.reset = 3;
+      mix.mirror = 4;
+      mix.rate = 30;
+      mix.drop = 1;
+      mix.bad = 0;
+      mix.insert = 6;
+      mix.delete = 4;
+      standard_setup(mix, 4, 32);
+      drain();
+
+      // measurement over the sustained part only
+      outputs_before = outputs_seen;
+      copies_before = copies_seen;
+      first_output_edge = -1;
+      send_random(520);
+      drain();
+      rate = 1350.0 * (outputs_seen - outputs_before - 1) / real'(last_output_edge - first_output_edge);
+      // every output counts, copies included, because each takes a slot of its own
+      $display("FIGURE egress_mpps %0.1f", rate);
+      $display("FIGURE latency_min_cycles %0d", latency_min);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+      $display("workload: %0d outputs, %0d of them copies", outputs_seen - outputs_before, copies_seen - copies_before);
+      if (rate < 675.0) fail($sformatf("egress rate %0.1f Mpps below 675", rate));
+      if (latency_samples == 0) fail("no packet latency measured");
+      if (latency_max > 40) fail($sformatf("latency %0d cycles above 40", latency_max));
+      if (latency_min != latency_max) fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+    endtask
+
+    // apb transfers of one kind, for the reset sweeps
+
+    localparam int PROBE_READ_ID = 0;
+    localparam int PROBE_PROFILE = 1;
+    localparam int PROBE_COMMAND = 2;
+    localparam int PROBE_DATA = 3;
+
+    int probe_bank;
+    int probe_index;
+    bit [255:0] probe_old;
+    bit [255:0] probe_new;
+    bit [31:0] probe_value;
+    bit probe_done;
+    bit probe_error;
+    bit [31:0] probe_data;
+
+    // everything but the transfer under test
+    task probe_prepare(int kind);
+      probe_value = random.next();
+      if (kind == PROBE_COMMAND) begin
+        bit [31:0] words[16];
+        probe_old = model.contexts[probe_bank][probe_index];
+        probe_new = context_row(random.chance(50), 8'(random.next()), 1, 0, 7'd0, word_mirror(1), word_drop(),
+                                word_nop(), word_nop());
+        for (int k = 0; k < 8; k++) words[k] = probe_new[32*k +: 32];
+        select_row(MEMORY_CONTEXT, probe_bank, probe_index);
+        fill_words(MEMORY_CONTEXT, probe_bank, words, 8);
+      end else if (kind == PROBE_DATA) begin
+        select_row(MEMORY_CONTEXT, probe_bank, probe_index);
+      end
+    endtask
+
+    task probe_transfer(int kind);
+      case (kind)
+        PROBE_READ_ID: apb_access(0, REG_ID, 32'd0);
+        PROBE_PROFILE: apb_access(1, REG_PROFILE + 20'(256 * 3 + 8 * 9), probe_value);
+        PROBE_COMMAND: apb_access(1, REG_MEM_COMMAND, COMMAND_WRITE);
+        default: apb_access(1, REG_MEM_DATA + 20'd20, probe_value);
+      endcase
+      probe_done = apb_last_done;
+      probe_error = apb_last_error;
+      probe_data = apb_last_data;
+    endtask
+
+    // the outcome of a transfer that a reset (0 none, 1 apb, 2 core) may have cut
+    task probe_check(int kind, int reset_kind);
+      bit [31:0] data;
+      bit [31:0] old_value;
+      if (kind == PROBE_READ_ID) begin
+        if (probe_done && !probe_error && probe_data != ID_VALUE)
+          fail($sformatf("ID read across a reset completed with %h", probe_data));
+        if (reset_kind == 0 && (!probe_done || probe_error)) fail("ID read failed without a reset");
+      end else if (kind == PROBE_PROFILE) begin
+        old_value = {11'd0, model.shift[3][9], model.drop_on_exceed[3][9], model.rate[3][9]};
+        apb_read(REG_PROFILE + 20'(256 * 3 + 8 * 9), data);
+        if (reset_kind == 0 && data != {11'd0, probe_value[20:0]})
+          fail($sformatf("profile write of %h reads back %h", probe_value[16:0], data));
+        if (reset_kind == 1 && data != {11'd0, probe_value[20:0]} && data != old_value)
+          fail($sformatf("profile after a write cut by the apb reset reads %h, written %h, before %h", data,
+                         probe_value[16:0], old_value));
+        if (reset_kind == 2 && data != {11'd0, probe_value[20:0]} && data != 32'd0)
+          fail($sformatf("profile after a write cut by a core reset reads %h, written %h", data, probe_value[16:0]));
+        if (reset_kind == 2 && probe_done && probe_error && data != 32'd0)
+          fail($sformatf("profile write ended with pslverr over a core reset but reads %h", data));
+        model.write_profile(3, 9, data[15:0], data[16], data[20:17], model.burst[3][9]);
+      end else if (kind == PROBE_COMMAND) begin
+        bit [255:0] row;
+        selection_known = 0;
+        select_row(MEMORY_CONTEXT, probe_bank, probe_index);
+        apb_write(REG_MEM_COMMAND, COMMAND_READ);
+        for (int k = 0; k < 8; k++) begin
+          apb_read(REG_MEM_DATA + 20'(4 * k), data);
+          row[32*k +: 32] = data;
+          assembly[MEMORY_CONTEXT][probe_bank][k] = data;
+          assembly_known[MEMORY_CONTEXT][probe_bank][k] = 1;
+        end
+        if (reset_kind == 0 && row != probe_new)
+          fail($sformatf("context %0d.%0d reads back other than written", probe_bank, probe_index));
+        // a command held over a core reset may write a cleared assembly register
+        if (reset_kind != 0 && row != probe_old && row != probe_new && !(reset_kind == 2 && row == 256'd0))
+          fail($sformatf("context %0d.%0d after a cut write is neither the old nor the new row", probe_bank, probe_index));
+        model.write_context(probe_bank, probe_index, row);
+      end else begin
+        old_value = assembly[MEMORY_CONTEXT][probe_bank][5];
+        apb_read(REG_MEM_DATA + 20'd20, data);
+        if (reset_kind == 0 && data != probe_value)
+          fail($sformatf("assembly word write of %h reads back %h", probe_value, data));
+        if (reset_kind != 0 && data != probe_value && data != old_value)
+          fail($sformatf("assembly word after a cut write reads %h, written %h, before %h", data, probe_value, old_value));
+        assembly[MEMORY_CONTEXT][probe_bank][5] = data;
+        assembly_known[MEMORY_CONTEXT][probe_bank][5] = 1;
+      end
+    endtask
+
+    task probe_length(int kind, output int cycles);
+      probe_prepare(kind);
+      probe_transfer(kind);
+      cycles = apb_last_cycles;
+      probe_check(kind, 0);
+    endtask
+
+    // a reset (0 core, 1 apb, 2 both) starts in every apb cycle of the transfer and one past it
+    task sweep(int kind, int which);
+      int cycles;
+      probe_length(kind, cycles);
+      for (int offset = 0; offset <= cycles + 1; offset++) begin
+        probe_prepare(kind);
+        fork
+          probe_transfer(kind);
+          begin
+            next_apb_cycle(offset);
+            if (which == 1) begin
+              apb_reset();
+            end else begin
+              next_cycle(random.range(0, 12));
+              if (which == 0) core_reset(flow_packet(safe_flow));
+              else both_resets(flow_packet(safe_flow));
+            end
+          end
+        join
+
+        // the first transfer after the reset
+        apb_expect(REG_ID, ID_VALUE, $sformatf("ID right after a reset at apb cycle %0d", offset));
+        if (which != 1) begin
+          expect_in_ready_after_reset();
+          apb_expect(REG_STATUS, 32'd1, "STATUS after a core reset");
+        end
+        probe_check(kind, (which == 1) ? 1 : 2);
+      end
+    endtask
+
+    // buckets and rows that nothing touches after they are written
+    int sentinel_bank;
+    int sentinel_index;
+    int sentinel_bucket;
+
+    task write_sentinels();
+      sentinel_bank = random.range(0, 3);
+      sentinel_index = free_row(sentinel_bank);
+      sentinel_bucket = free_bucket(sentinel_bank);
+      write_context(sentinel_bank, sentinel_index, {random.next(), random.next(), random.next(), random.next(),
+                                                    random.next(), random.next(), random.next(), random.next()});
+      write_bucket(sentinel_bank, sentinel_bucket, random.next(), random.next());
+      probe_bank = (sentinel_bank + 1) % 4;
+      probe_index = free_row(probe_bank);
+      write_context(probe_bank, probe_index, 256'd0);
+    endtask
+
+    task check_sentinels();
+      check_context(sentinel_bank, sentinel_index);
+      check_bucket(sentinel_bank, sentinel_bucket);
+      check_template(TEMPLATE_VXLAN);
+      check_template(MIRROR_TEMPLATE_BASE + 1);
+    endtask
+
+
+    task run_reset_core();
+      esq_mix mix = new();
+      standard_setup(mix, 2, 12);
+      write_sentinels();
+
+      // in mid-traffic, with a packet and a held apb read waiting for the end of the reset
+      for (int round = 0; round < 2; round++) begin
+        send_random(50);
+        next_cycle(random.range(20, 80));
+        fork
+          core_reset(flow_packet(safe_flow));
+          begin
+            next_cycle(12);
+            apb_expect(REG_ID, ID_VALUE, "ID read held over a core reset");
+          end
+        join
+        expect_in_ready_after_reset();
+        drain();
+        check_counters();
+        reload_after_reset();
+        send_random(30);
+        drain();
+      end
+
+      // in every apb cycle of a transfer
+      sweep(PROBE_READ_ID, 0);
+      sweep(PROBE_PROFILE, 0);
+      sweep(PROBE_COMMAND, 0);
+
+      // memories keep their contents
+      check_sentinels();
+      reload_after_reset();
+      send_random(40);
+    endtask
+
+    task run_reset_apb();
+      esq_mix mix = new();
+      bit traffic_on = 1;
+      standard_setup(mix, 2, 12);
+      write_sentinels();
+      fork
+        begin
+          while (traffic_on) begin
+            if (ingress_queue.size() < 16) send_random(8);
+            next_cycle(4);
+          end
+        end
+        begin
+          sweep(PROBE_DATA, 1);
+          sweep(PROBE_READ_ID, 1);
+          sweep(PROBE_PROFILE, 1);
+          sweep(PROBE_COMMAND, 1);
+          traffic_on = 0;
+        end
+      join
+      drain();
+      check_sentinels();
+    endtask
+
+    task run_reset_both();
+      esq_mix mix = new();
+      standard_setup(mix, 2, 10);
+      write_sentinels();
+      sweep(PROBE_READ_ID, 2);
+      sweep(PROBE_COMMAND, 2);
+
+      // in mid-traffic
+      reload_after_reset();
+      send_random(40);
+      next_cycle(random.range(20, 60));
+      both_resets(flow_packet(safe_flow));
+      apb_expect(REG_ID, ID_VALUE, "ID right after both resets");
+      expect_in_ready_after_reset();
+      drain();
+      check_counters();
+      check_sentinels();
+      reload_after_reset();
+      send_random(30);
+    endtask
+
+
+    task run_freeze();
+      esq_mix mix = new();
+      esq_flow copy_flow;
+      esq_flow plain_flow;
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      int latency;
+      int span;
+      int start;
+      mix.mirror = 10;
+      mix.reset = 8;
+      standard_setup(mix, 2, 12);
+      add_flow(copy_flow, LAYOUT_IPV4_TCP, 1,
+               context_row(1, 8'd3, 1, 1, 7'(TEMPLATE_VXLAN), word_mirror(2), word_reset(),
+                           word_overwrite(layout.l3 + 8, 1, 32'h11), word_nop()));
+      add_flow(plain_flow, LAYOUT_IPV4_TCP, 2,
+               context_row(1, 8'd4, 1, 0, 7'd0, word_overwrite(layout.l3 + 16, 4, 32'h0a0b0c0d), word_nop(),
+                           word_nop(), word_nop()));
+
+      // where the outputs of one packet and its copies leave
+      drain();
+      output_edges.delete();
+      send(copy_flow);
+      drain();
+      if (output_edges.size() != 3 || latency_reference < 0) begin
+        fail("the packet with two copies did not give three outputs");
+        return;
+      end
+      latency = latency_reference;
+      span = int'(output_edges[2] - output_edges[0]) + latency + 2;
+
+      // out_ready low at every point of the packet and its copies
+      start = latency - 6;
+      for (int offset = start; offset <= span; offset++) begin
+        for (int width = 1; width <= 3; width += 2) begin
+          int beats_before = accepted_beats;
+          send(copy_flow);
+          send(plain_flow);
+          wait_accepted(beats_before + 1);
+          ready_window_start = last_sop_edge + offset;
+          ready_window_end = last_sop_edge + offset + width;
+          drain();
+        end
+      end
+      ready_window_start = -1;
+      ready_window_end = -1;
+
+      // random backpressure, then a traffic manager that waits for out_valid
+      ready_policy = READY_RANDOM;
+      ready_percent = 45;
+      send_random(150);
+      drain(8000);
+      ready_policy = READY_FOLLOW;
+      send_random(150);
+      drain(8000);
+
+      // a core reset while frozen
+      ready_policy = READY_LOW;
+      send_random(24);
+      next_cycle(90);
+      if (out_valid !== 1'b1) fail("no beat waiting at the output while out_ready is low");
+      core_reset(flow_packet(safe_flow));
+      next_cycle(20);
+      ready_policy = READY_HIGH;
+      expect_in_ready_after_reset();
+      drain();
+      check_counters();
+      reload_after_reset();
+      send_random(40);
+    endtask
+
+
+    task run_apb();
+      esq_mix mix = new();
+      esq_flow spare_flow;
+      bit [31:0] data;
+      int spare_bank;
+      int spare_index;
+      int spare_bucket;
+      bit [255:0] spare_row;
+      bit [19:0] unmapped[$] = '{20'h00008, 20'h0000c, 20'h00018, 20'h00184, 20'h00200, 20'h00434, 20'h00800,
+                                 20'h02000, 20'h10000, 20'hffffc, 20'h00001, 20'h00102, 20'h00403};
+
+      // everything loads with out_ready low from reset
+      standard_setup(mix, 2, 12);
+      check_context(flows[0].outer[10:9], flows[0].outer[8:0]);
+      check_context(flows[1].outer[10:9], flows[1].outer[8:0]);
+      check_template(TEMPLATE_IPV6);
+      check_template(MIRROR_TEMPLATE_BASE);
+      check_bucket(bucket_uses[1].bank, bucket_uses[1].index);
+      check_bucket(bucket_uses[6].bank, bucket_uses[6].index);
+
+      // register map
+      apb_expect(REG_ID, ID_VALUE, "ID");
+      apb_expect(REG_STATUS, 32'd1, "STATUS");
+      foreach (unmapped[k]) begin
+        apb_access(0, unmapped[k], 32'd0);
+        if (!apb_last_error || apb_last_data != 32'd0)
+          fail($sformatf("read at %h: pslverr %0d data %h, expected pslverr and zero", unmapped[k], apb_last_error,
+                         apb_last_data));
+        if (k % 4 == 0) begin
+          apb_access(1, unmapped[k], random.next());
+          if (!apb_last_error) fail($sformatf("write at %h without pslverr", unmapped[k]));
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        int profile = (bank == 2) ? 7 : 15;
+        bit [31:0] value = random.next();
+        bit [31:0] burst = random.next();
+        write_profile(bank, profile, value[15:0], value[16], value[20:17], burst);
+        apb_expect(REG_PROFILE + 20'(256 * bank + 8 * profile), {11'd0, value[20:0]}, "profile rate");
+        apb_expect(REG_PROFILE + 20'(256 * bank + 8 * profile + 4), burst, "profile burst");
+      end
+      select_row(MEMORY_TEMPLATE, 0, 100);
+      apb_write(REG_TEMPLATE_LENGTH, 32'd33);
+      apb_expect(REG_TEMPLATE_LENGTH, 32'd33, "template length");
+      model.template_length[100] = 33;
+
+      // packets with out_ready still low wait in the output buffer
+      send_random(4);
+      next_cycle(120);
+      if (out_valid !== 1'b1) fail("out_valid low with packets waiting");
+      ready_policy = READY_HIGH;
+      drain();
+
+      // apb traffic during packets
+      spare_bank = random.range(0, 3);
+      spare_index = free_row(spare_bank);
+      spare_bucket = free_bucket(spare_bank);
+      spare_row = context_row(1, 8'd200, 1, 1, 7'd100, word_mirror(3), word_rate(spare_bank, spare_bucket, 1),
+                              word_overwrite(22, 1, 32'h20), word_nop());
+      send_random(300);
+      fork
+        begin
+          write_template(100, tunnel_template(TEMPLATE_VLAN, 26), 26);
+          write_context(spare_bank, spare_index, spare_row);
+          write_bucket(spare_bank, spare_bucket, profile_bursts[spare_bank][1], 32'd5);
+          for (int k = 0; k < 6; k++) begin
+            int low = packets_seen;
+            apb_read(REG_COUNTERS, data);
+            if (data < low || data > windows_accepted)
+              fail($sformatf("packets counter %0d outside %0d..%0d during traffic", data, low, windows_accepted));
+            apb_expect(REG_ID, ID_VALUE, "ID during traffic");
+          end
+          check_context(spare_bank, spare_index);
+          check_template(100);
+        end
+      join
+      drain();
+      check_bucket(spare_bank, spare_bucket);
+
+      // the rows written during traffic carry packets
+      spare_flow = new();
+      spare_flow.layout = new(LAYOUT_IPV4_TCP);
+      spare_flow.outer = handle(spare_bank, spare_index);
+      spare_flow.inner = invalid_handle;
+      if (!flow_usable(spare_flow)) fail("bench fault: spare flow has open outcomes");
+      send_flow(spare_flow, 6);
+      drain();
+    endtask
+
+
+    task run_framing();
+      esq_mix mix = new();
+      standard_setup(mix, 2, 12);
+      for (int k = 0; k < 160; k++) begin
+        int choice = random.range(0, 99);
+        esq_flow flow = flows[random.range(0, flows.size() - 1)];
+        if (choice < 12) begin
+          push_stray(0, random.range(0, 3));
+        end else if (choice < 24) begin
+          push_stray(1, random.range(0, 3));
+          send(flow, random.range(0, 2), 0);
+        end else if (choice < 60) begin
+          send(flow, random.range(0, 2), random.range(1, 5));
+        end else begin
+          send(flow, 0, 0);
+        end
+      end
+      drain();
+    endtask
+
+
+    task run_rewrite();
+      esq_mix mix = new();
+      esq_flow directed[$];
+      esq_flow flow;
+      esq_layout ipv4 = new(LAYOUT_IPV4_TCP);
+      esq_layout vlan = new(LAYOUT_VLAN_IPV4_TCP);
+      esq_layout ipv6 = new(LAYOUT_IPV6_UDP);
+      int layouts[$] = '{LAYOUT_IPV4_TCP, LAYOUT_VLAN_IPV4_TCP, LAYOUT_IPV4_UDP, LAYOUT_IPV6_TCP, LAYOUT_IPV6_UDP,
+                         LAYOUT_IPV4_OPTIONS_TCP, LAYOUT_SHIM_IPV4_UDP};
+      mix.overwrite = 70;
+      mix.insert = 12;
+      mix.delete = 10;
+      mix.rate = 5;
+      mix.mirror = 2;
+      mix.reset = 2;
+      mix.bad = 2;
+      load_templates(2);
+      write_template(TEMPLATE_GENEVE, tunnel_template(TEMPLATE_GENEVE, 64), 64);
+      tunnel_templates.push_back(TEMPLATE_GENEVE);
+      load_buckets(1);
+      load_flows(mix, 4, 28, layouts);
+      make_safe_flow();
+
+      // encapsulation plus net insertion up to 64 bytes and one over
+      add_flow(flow, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd1, 1, 1, 7'(TEMPLATE_VXLAN), word_insert(12, 4, 32'h01020381),
+               word_insert(12, 4, 32'h05060781), word_insert(12, 4, 32'h090a0b81), word_insert(12, 2, 32'h0d81)));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd2, 1, 1, 7'(TEMPLATE_VXLAN), word_insert(12, 4, 32'h01020381),
+               word_insert(12, 4, 32'h05060781), word_insert(12, 4, 32'h090a0b81), word_insert(12, 3, 32'h0d0e81)));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV6_UDP, 2, context_row(1, 8'd3, 1, 1, 7'(TEMPLATE_IPV6), word_insert(12, 2, 32'hbeef),
+               word_nop(), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV6_UDP, 3, context_row(1, 8'd4, 1, 1, 7'(TEMPLATE_IPV6), word_insert(12, 3, 32'hbeef),
+               word_nop(), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd5, 1, 1, 7'(TEMPLATE_GENEVE),
+               word_insert(12, 4, field_value(32'h81000123, 4)), word_overwrite(ipv4.l3 + 4 + 12, 1, 32'h40),
+               word_delete(12, 4), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd6, 1, 1, 7'(TEMPLATE_GENEVE), word_insert(ipv4.l3, 1, 32'h55),
+               word_nop(), word_nop(), word_nop()));
+      directed.push_back(flow);
+
+      // an overwrite at the last two window bytes, then an insert ahead of them
+      add_flow(flow, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd7, 1, 0, 7'd0, word_overwrite(126, 2, 32'h0000a5c3),
+               word_insert(12, 4, field_value(32'h81000064, 4)), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd8, 1, 1, 7'(TEMPLATE_VXLAN), word_overwrite(126, 2, 32'h00003c5a),
+               word_insert(12, 4, field_value(32'h81000065, 4)), word_nop(), word_nop()));
+      directed.push_back(flow);
+
+      // eight inserts, 32 bytes, from both contexts
+      add_flow(flow, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd9, 1, 0, 7'd0, word_insert(12, 4, 32'h11111181),
+               word_insert(12, 4, 32'h22222281), word_insert(0, 4, 32'h33333333), word_insert(12, 4, 32'h44444481)),
+               1, context_row(1, 8'd10, 1, 0, 7'd0, word_insert(12, 4, 32'h55555581), word_insert(6, 4, 32'h66666666),
+               word_insert(12, 4, 32'h77777781), word_insert(30, 4, 32'h88888881)));
+      directed.push_back(flow);
+
+      // checksums: the ipv4 checksum written, then fields after it
+      add_flow(flow, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd11, 1, 0, 7'd0, word_overwrite(ipv4.l3 + 10, 2, 32'h3412),
+               word_overwrite(ipv4.l3 + 8, 1, 32'h21), word_overwrite(ipv4.l3 + 12, 4, 32'h0100000a), word_nop()),
+               3, context_row(1, 8'd12, 0, 0, 7'd0, word_overwrite(ipv4.l3 + 16, 4, 32'h0200000a),
+               word_overwrite(ipv4.l4, 2, 32'h5000), word_overwrite(ipv4.l4 + 5, 3, 32'habcdef),
+               word_overwrite(ipv4.l3 + 11, 1, 32'h77)));
+      directed.push_back(flow);
+
+      // payload bytes under the transport checksum, and a half-covered checksum
+      add_flow(flow, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd19, 1, 0, 7'd0, word_overwrite(100, 4, 32'h01234567),
+               word_overwrite(ipv4.l4 + 17, 1, 32'h99), word_overwrite(127, 1, 32'h5a), word_overwrite(ipv4.l4 + 21, 3, 32'h0)));
+      directed.push_back(flow);
+
+      // a vlan pop, then the moved headers
+      add_flow(flow, LAYOUT_VLAN_IPV4_TCP, 1, context_row(1, 8'd13, 1, 0, 7'd0, word_delete(12, 4),
+               word_overwrite(14 + 12, 4, 32'h0101a8c0), word_overwrite(34 + 2, 2, 32'h5000), word_overwrite(14 + 8, 1, 32'h7)));
+      directed.push_back(flow);
+
+      // ipv6 addresses with udp, zero udp checksums among them
+      add_flow(flow, LAYOUT_IPV6_UDP, 0, context_row(1, 8'd14, 1, 0, 7'd0, word_overwrite(ipv6.l3 + 8, 4, 32'h01b80d20),
+               word_overwrite(ipv6.l3 + 37, 3, 32'h445566), word_overwrite(ipv6.l4 + 2, 2, 32'hb512), word_overwrite(ipv6.l3 + 7, 1, 32'h3)));
+      directed.push_back(flow);
+
+      // range errors, inserts and deletes behind the network header, bad opcodes
+      add_flow(flow, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd15, 1, 0, 7'd0, word_overwrite(158, 2, 32'h1),
+               word_insert(40, 1, 32'h2), word_delete(ipv4.l3 + 1, 4), {44'h123456789ab, 4'd9}));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_MPLS, 0, context_row(1, 8'd16, 1, 0, 7'd0, word_delete(60, 0), word_nop(),
+               {44'h0, 4'd15}, word_insert(64, 4, 32'h99999999)));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_MPLS, 2, context_row(1, 8'd20, 1, 0, 7'd0, word_insert(100, 4, 32'h12345678),
+               word_delete(50, 3), word_insert(127, 2, 32'hffee), word_delete(0, 64)));
+      directed.push_back(flow);
+
+      // a delete that takes the network header's first byte
+      add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd17, 1, 0, 7'd0, word_overwrite(ipv4.l3 + 8, 1, 32'h2),
+               word_delete(10, 8), word_nop(), word_nop()));
+      directed.push_back(flow);
+
+      // a header at an odd offset, and ipv4 options
+      add_flow(flow, LAYOUT_SHIM_IPV4_UDP, 2, context_row(1, 8'd18, 1, 0, 7'd0, word_overwrite(15 + 12, 4, 32'h12345678),
+               word_overwrite(15 + 8, 1, 32'h40), word_overwrite(35, 2, 32'h3500), word_overwrite(15 + 19, 1, 32'h9)));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_OPTIONS_TCP, 3, context_row(1, 8'd21, 1, 0, 7'd0, word_overwrite(14 + 21, 2, 32'h0101),
+               word_overwrite(14 + 8, 1, 32'h11), word_overwrite(38 + 4, 4, 32'h12345678), word_nop()));
+      directed.push_back(flow);
+      remember_template_lengths();
+
+      // every directed flow at short, exact and long lengths
+      foreach (directed[k]) begin
+        directed[k].short_percent = 30;
+        send_flow(directed[k], 2, 0, 128);
+        send_flow(directed[k], 4);
+      end
+      for (int k = 0; k < 4; k++) send(directed[k], 0, 0, 60 + 4 * k);
+      send_random(220, 10);
+      drain();
+    endtask
+
+
+    task run_policer();
+      esq_mix mix = new();
+      esq_flow same_bank;
+      esq_flow across;
+      esq_flow extra;
+      esq_flow clamp;
+      esq_flow future;
+      esq_flow exact;
+      esq_flow wide;
+      esq_flow still;
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      int shared_bucket;
+      int cross_bucket;
+      int extra_buckets[5];
+      int time_buckets[5];
+      bit [31:0] now;
+
+      mix.rate = 40;
+      standard_setup(mix, 2, 8);
+      shared_bucket = free_bucket(2);
+      cross_bucket = free_bucket(3);
+      load_profile(2, 3, 3, 1, 0, 32'd6000);
+      load_profile(3, 5, 9, 0, 1, 32'd9000);
+      load_profile(0, 4, 0, 0, 0, 32'd3000);
+      load_profile(1, 6, 65535, 1, 0, 32'hffff0000);
+      load_profile(0, 7, 7, 1, 3, 32'd30000);
+      write_bucket(2, shared_bucket, 32'd6000, 32'd0);
+      write_bucket(3, cross_bucket, 32'd9000, 32'd0);
+      foreach (extra_buckets[k]) begin
+        extra_buckets[k] = free_bucket(k % 4);
+        write_bucket(k % 4, extra_buckets[k], 32'd4000, random.next());
+      end
+
+      // one flow's bucket from outer and inner handles in one bank, packets on successive lanes
+      add_flow(same_bank, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd1, 1, 0, 7'd0, word_overwrite(layout.l3 + 8, 1, 32'h40),
+               word_rate(2, shared_bucket, 3), word_nop(), word_nop()),
+               2, context_row(1, 8'd2, 1, 0, 7'd0, word_rate(2, shared_bucket, 3), word_nop(), word_nop(), word_nop()));
+      add_flow(across, LAYOUT_IPV4_UDP, 0, context_row(1, 8'd3, 1, 0, 7'd0, word_rate(3, cross_bucket, 5), word_nop(),
+               word_nop(), word_nop()),
+               1, context_row(1, 8'd4, 1, 0, 7'd0, word_mirror(0), word_rate(3, cross_bucket, 5), word_nop(), word_nop()));
+
+      // more than one rate word in a context
+      add_flow(extra, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd5, 1, 0, 7'd0, word_rate(0, extra_buckets[0], 1),
+               word_rate(1, extra_buckets[1], 1), word_overwrite(layout.l3 + 8, 1, 32'h20), word_rate(2, extra_buckets[2], 1)),
+               1, context_row(1, 8'd6, 1, 0, 7'd0, word_rate(3, extra_buckets[3], 1), word_drop(),
+               word_rate(0, extra_buckets[4], 1), word_nop()));
+
+      remember_template_lengths();
+      send_flow(same_bank, 60);
+      send_flow(across, 30, 40);
+      for (int k = 0; k < 40; k++) send(random.chance(50) ? same_bank : across, random.chance(50) ? random.range(1, 40) : 0);
+      send_flow(extra, 12);
+      drain();
+      check_bucket(2, shared_bucket);
+      check_bucket(3, cross_bucket);
+      foreach (extra_buckets[k]) check_bucket(k % 4, extra_buckets[k]);
+
+      // buckets with a known last time, once the time base is known
+      if (!model.offset_known) fail("bench fault: the policer time base is not known");
+      foreach (time_buckets[k]) time_buckets[k] = free_bucket(k == 3 ? 1 : 0);
+      add_flow(clamp, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd7, 1, 0, 7'd0, word_rate(0, time_buckets[0], 7), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(future, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd8, 1, 0, 7'd0, word_rate(0, time_buckets[1], 7), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(exact, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd9, 1, 0, 7'd0, word_rate(0, time_buckets[2], 7), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(wide, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd10, 1, 0, 7'd0, word_rate(1, time_buckets[3], 6), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(still, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd11, 1, 0, 7'd0, word_rate(0, time_buckets[4], 4), word_nop(), word_nop(),
+               word_nop()));
+      now = model.policer_time(cycle);
+      write_bucket(0, time_buckets[0], 32'd0, now - 32'd100000);
+      write_bucket(0, time_buckets[1], 32'd100, now + 32'd5000);
+      write_bucket(0, time_buckets[2], 32'd0, model.policer_time(cycle) - 32'd300);
+      write_bucket(1, time_buckets[3], 32'hfffe0000, model.policer_time(cycle) - 32'd70000);
+      write_bucket(0, time_buckets[4], 32'd2500, model.policer_time(cycle) - 32'd9000);
+      send_flow(clamp, 3);
+      send_flow(future, 3);
+      send_flow(exact, 6, 50);
+      send_flow(wide, 2);
+      send_flow(still, 4, 50);
+      drain();
+      check_bucket(0, time_buckets[0]);
+      check_bucket(0, time_buckets[1]);
+      check_bucket(0, time_buckets[2]);
+      check_bucket(1, time_buckets[3]);
+      check_bucket(0, time_buckets[4]);
+      foreach (bucket_uses[k]) check_bucket(bucket_uses[k].bank, bucket_uses[k].index);
+    endtask
+
+
+    task run_copies();
+      esq_mix mix = new();
+      esq_flow all_copies;
+      esq_flow double_mirror;
+      esq_flow reset_udp;
+      esq_flow reset_ipv6;
+      esq_flow dropped;
+      esq_flow encapsulated;
+      esq_flow directed[$];
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      mix.mirror = 20;
+      mix.reset = 15;
+      standard_setup(mix, 3, 16, 8);
+
+      add_flow(all_copies, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd1, 1, 0, 7'd0, word_mirror(2), word_reset(),
+               word_overwrite(layout.l3 + 8, 1, 32'h1), word_nop()),
+               1, context_row(1, 8'd2, 0, 0, 7'd0, word_mirror(5), word_reset(), word_nop(), word_nop()));
+      add_flow(double_mirror, LAYOUT_VLAN_IPV4_TCP, 2, context_row(1, 8'd3, 1, 0, 7'd0, word_mirror(1), word_mirror(3),
+               word_nop(), word_nop()));
+      add_flow(reset_udp, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd4, 1, 0, 7'd0, word_reset(), word_mirror(7), word_nop(),
+               word_nop()));
+      add_flow(reset_ipv6, LAYOUT_IPV6_TCP, 0, context_row(1, 8'd5, 1, 0, 7'd0, word_reset(), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(dropped, LAYOUT_IPV4_OPTIONS_TCP, 1, context_row(1, 8'd6, 1, 0, 7'd0, word_drop(), word_mirror(4),
+               word_reset(), word_nop()));
+      add_flow(encapsulated, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd7, 1, 1, 7'(TEMPLATE_VXLAN), word_mirror(6),
+               word_insert(12, 4, field_value(32'h81000042, 4)), word_nop(), word_nop()));
+      directed.push_back(all_copies);
+      directed.push_back(double_mirror);
+      directed.push_back(reset_udp);
+      directed.push_back(reset_ipv6);
+      directed.push_back(dropped);
+      directed.push_back(encapsulated);
+      remember_template_lengths();
+
+      // back-to-back packets with three copies each, then a mix
+      send_flow(all_copies, 24);
+      for (int k = 0; k < 60; k++) send(directed[random.range(0, directed.size() - 1)], 0, 0);
+      for (int k = 0; k < 8; k++) send(all_copies, 0, 0, 60 + k);
+      send_random(160);
+      drain();
+    endtask
+
+    task watchdog();
+      #2000000;
+      fail("watchdog: the run did not finish");
+      stop_run();
+    endtask
+
+    task main();
+      #1.0;
+      if (test_name == "apb") ready_policy = READY_LOW;
+      fork
+        core_loop();
+        watchdog();
+      join_none
+      power_on();
+      case (test_name)
+        "workload": run_workload();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_both": run_reset_both();
+        "freeze": run_freeze();
+        "apb": run_apb();
+        "framing": run_framing();
+        "rewrite": run_rewrite();
+        "policer": run_policer();
+        "copies": run_copies();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  esq_bench bench;
+
+  initial begin
+    bench = new();
+    bench.main();
+  end
+
+endmodule
