@@ -75,7 +75,9 @@ proc read_settings { file settings_name } {
     foreach { name value } $local {
       set line [string map [list "\$($name)" $value] $line]
     }
-    if { [regexp {^include\s+(\S+)$} $line -> path] } {
+    if { [regexp {^(\w+)\s*:=\s*\$\(abspath ([^()]*)\)$} $line -> name path] } {
+      dict set local $name [file normalize $path]
+    } elseif { [regexp {^include\s+(\S+)$} $line -> path] } {
       read_settings $path settings
     } elseif { [regexp {^(?:export\s+)?(\w+)\s*(\?=|=|:=)\s*(.*)$} $line -> name operator value] } {
       if { $operator != "?=" || ![dict exists $settings $name] } {
@@ -463,8 +465,15 @@ proc reach { net } {
         if { $next != {} } {
           lappend todo $next
         }
+      } elseif { [string match DLL* $master] && $pin == "D" } {
+        set next [net_of $instance Q]
+        if { $next != {} } {
+          lappend todo $next
+        }
       } elseif { $pin == "SI" } {
         lappend found "$instance/SI"
+      } elseif { $master in $::blocks && [string match scan_in* $pin] } {
+        lappend found "BLOCK/[string map {scan_in scan_out} $pin]"
       }
     }
   }
@@ -487,8 +496,8 @@ for { set chain 0 } { $chain < $ports } { incr chain } {
     foreach target [reach $net] {
       if { [string match */SI $target] } {
         set next [lindex [split $target /] 0]
-      } elseif { [string match PIN/scan_out* $target] } {
-        set end [string range $target 4 end]
+      } elseif { [string match PIN/scan_out* $target] || [string match BLOCK/scan_out* $target] } {
+        set end [lindex [split $target /] 1]
       }
     }
     if { $next == {} } {
@@ -505,7 +514,7 @@ for { set chain 0 } { $chain < $ports } { incr chain } {
 }
 result [expr { $ports == $chain_count }] "scan ports" "$ports scan_in ports, target $chain_count"
 result [expr { $broken == {} && $ports > 0 }] "scan chains" \
-  "[expr { $ports - [llength $broken] }] of $ports reach their scan_out[expr { $broken == {} ? {} : {; } }][join [lrange $broken 0 2] {; }]"
+  "[expr { $ports - [llength $broken] }] of $ports reach scan_out, or scan_in of the next partition,[expr { $broken == {} ? {} : {; } }][join [lrange $broken 0 2] {; }]"
 set covered [dict size $on_chain]
 result [expr { $covered == [llength $scan_flops] && $plain_flops == {} }] "scan coverage" \
   "$covered of [llength $scan_flops] scan flops on a chain, [llength $plain_flops] flops without scan"

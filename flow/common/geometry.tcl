@@ -51,8 +51,9 @@ proc m6_pair_centre { level } {
   while { $centre < $::core_margin + $::m6_strap_width + $::m6_strap_spacing } {
     set centre [expr { $centre + $half_pitch }]
   }
-  if { $level == "esq_egress" } {
-    set centre [expr { fmod($north_y - $egress_y + $centre, $::m6_strap_pitch) }]
+  switch $level {
+    esq_egress { set centre [expr { fmod($north_y - $egress_y + $centre, $::m6_strap_pitch) }] }
+    esq { set centre [expr { fmod($north_y + $centre, $::m6_strap_pitch) }] }
   }
   return $centre
 }

@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M5 -width $::m5_strap_width -spacing $::m5_stra
 # M6 pins for the top's M7 straps
 # an offset counts to the centre line of the first strap
 set pair_centre [m6_pair_centre $::env(DESIGN_NAME)]
-set m6_offset [expr { $pair_centre - $::core_margin - ($::m6_strap_width + $::m6_strap_spacing) / 2.0 }]
+set core_y [expr { [[[ord::get_db_block] getCoreArea] yMin] / 1000.0 }]
+set m6_offset [expr { $pair_centre - $core_y - ($::m6_strap_width + $::m6_strap_spacing) / 2.0 }]
 while { $m6_offset < 0 } {
   set m6_offset [expr { $m6_offset + $::m6_strap_pitch }]
 }

@@ -45,7 +45,8 @@ proc edge_pin { bit layer edge position } {
 }
 
 proc m5_strap_clear { x pin_width } {
-  set centre [expr { $::core_margin + $::m5_strap_offset + ($::m5_strap_width + $::m5_strap_spacing) / 2.0 }]
+  set core_x [expr { [[[ord::get_db_block] getCoreArea] xMin] / 1000.0 }]
+  set centre [expr { $core_x + $::m5_strap_offset + ($::m5_strap_width + $::m5_strap_spacing) / 2.0 }]
   set half_pair [expr { $::m5_strap_width + $::m5_strap_spacing / 2.0 }]
   set clearance [expr { $half_pair + $pin_width / 2.0 + 0.024 }]
   set offset [expr { fmod($x - $centre, $::m5_strap_pitch) }]

@@ -1,8 +1,7 @@
-# timing repair
-
-# hold into the memories needs about 50 ps at every corner
-export HOLD_SLACK_MARGIN ?= 0.010
-export SETUP_SLACK_MARGIN ?= 0.0
+# timing repair, in ps
+# flat timing across the hierarchy reads hold inside a partition 4 to 6 ps
+# worse than the partition alone
+export HOLD_SLACK_MARGIN ?= 6
+export SETUP_SLACK_MARGIN ?= 0
 export TNS_END_PERCENT ?= 100
-export SKIP_INCREMENTAL_REPAIR ?= 0
 export SKIP_REPORT_METRICS ?= 1

@@ -1,3 +1,5 @@
+# scan chains stitched by location
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -20,8 +22,37 @@ set distances [list \
   [expr { [$die xMax] - $port_x }] east]
 set edge [lindex [lsort -stride 2 -index 0 -integer $distances] 1]
 
-# flops by position along that edge
+# clock port behind a net, through buffers, inverters and clock gates
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    set ports [$net getBTerms]
+    if { $ports != {} } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} } {
+      return {}
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      set input [$driver findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# flops by position along that edge, and by clock
 set flops {}
+set domains [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
     continue
@@ -35,10 +66,15 @@ foreach inst [$block getInsts] {
     west { set along $y; set away $x }
     east { set along $y; set away [expr { -$x }] }
   }
-  lappend flops [list $inst $along $away]
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  lappend flops [list $inst $along $away $clock]
+  dict incr domains $clock
 }
 set flops [lsort -integer -index 1 $flops]
 set flop_count [llength $flops]
+
+# the clock with most flops comes last in every chain, behind a lockup latch
+set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
 
 # a chain must not end on a synchronizer's first stage
 set sync_pattern {*sync*stage1*}
@@ -46,7 +82,7 @@ if { [info exists ::env(SCAN_SYNC_FIRST_STAGE)] } {
   set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
 }
 
-proc scan_net { block bterm_name } {
+proc port_net { block bterm_name } {
   set bterm [$block findBTerm $bterm_name]
   set net [$bterm getNet]
   if { $net == "NULL" } {
@@ -60,32 +96,49 @@ proc scan_net { block bterm_name } {
 proc scan_output_net { block bterm_name } {
   set bterm [$block findBTerm $bterm_name]
   set net [$bterm getNet]
-  if { $net != "NULL" } {
-    if { [llength [$net getBTerms]] > 1 } {
-      $bterm disconnect
-      set net [odb::dbNet_create $block "${bterm_name}_chain"]
-      $bterm connect $net
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      $iterm disconnect
-      if { [string match TIE* [[$inst getMaster] getName]] } {
-        set used 0
-        foreach other [$inst getITerms] {
-          if { [$other getNet] != "NULL" && [$other isOutputSignal] } {
-            set used 1
-          }
-        }
-        if { !$used } {
-          odb::dbInst_destroy $inst
-        }
-      }
-    }
-  } else {
+  if { $net == "NULL" } {
     set net [odb::dbNet_create $block "${bterm_name}_chain"]
     $bterm connect $net
+    return $net
+  }
+  if { [llength [$net getBTerms]] > 1 } {
+    $bterm disconnect
+    set net [odb::dbNet_create $block "${bterm_name}_chain"]
+    $bterm connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if { [string match TIE* [[$inst getMaster] getName]] } {
+      set used 0
+      foreach other [$inst getITerms] {
+        if { [$other getNet] != "NULL" && [$other isOutputSignal] } {
+          set used 1
+        }
+      }
+      if { !$used } {
+        odb::dbInst_destroy $inst
+      }
+    }
   }
   return $net
+}
+
+# out from the ports in the near half of a slice, back in the far half
+proc out_and_back { items } {
+  set middle [expr { [llength $items] / 2 }]
+  set outward [lsort -integer -index 2 [lrange $items 0 [expr { $middle - 1 }]]]
+  set inward [lsort -integer -decreasing -index 2 [lrange $items $middle end]]
+  return [lmap item [concat $outward $inward] { lindex $item 0 }]
+}
+
+proc new_cell { block master_prefix vt name near } {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master_prefix}_ASAP7_75t_$vt] $name]
+  set box [$near getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 set lengths {}
@@ -94,38 +147,68 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
   set slice [lrange $flops $first $last]
 
-  # each slice is one chain, out from the ports in its near half and back in
-  # its far half, so that it starts and ends beside them
-  set middle [expr { [llength $slice] / 2 }]
-  set outward [lsort -integer -index 2 [lrange $slice 0 [expr { $middle - 1 }]]]
-  set inward [lsort -integer -decreasing -index 2 [lrange $slice $middle end]]
-  set order [lmap item [concat $outward $inward] { lindex $item 0 }]
-
-  if { [string match $sync_pattern [[lindex $order end] getName]] } {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  set order {}
+  set other [out_and_back [lsearch -all -inline -not -exact -index 3 $slice $main_clock]]
+  set main [out_and_back [lsearch -all -inline -exact -index 3 $slice $main_clock]]
+  if { [llength $main] > 1 && [string match $sync_pattern [[lindex $main end] getName]] } {
+    set main [concat [lrange $main 0 end-2] [lindex $main end] [lindex $main end-1]]
   }
 
-  set previous [scan_net $block "scan_in\[$chain\]"]
-  foreach inst $order {
+  # a partition's chain ends at its scan_out; at the top, the chain goes on
+  # into the partition that scan_in fed in the RTL, behind any port buffers
+  set previous [port_net $block "scan_in\[$chain\]"]
+  set downstream {}
+  set todo [list $previous]
+  while { $todo != {} } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        lappend downstream $iterm
+        set previous $net
+        $iterm disconnect
+      } elseif { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+
+  set count 0
+  foreach inst [concat $other $main] {
+    if { $inst == [lindex $main 0] && $other != {} } {
+      set launch [lindex $other end]
+      regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
+      set lockup [new_cell $block DLLx1 $vt "scan_lockup_$chain" $launch]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$lockup findITerm Q] connect $previous
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if { $previous == "NULL" } {
       set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
       [$inst findITerm QN] connect $previous
     }
+    incr count
   }
-  set output [scan_output_net $block "scan_out\[$chain\]"]
 
-  # buffer to the port, off the last flop's functional net
-  set last_inst [lindex $order end]
+  # buffer to the chain's end, off the last flop's functional net
+  set last_inst [lindex [concat $other $main] end]
   regexp {_ASAP7_75t_(\w+)$} [[$last_inst getMaster] getName] -> vt
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] "scan_out_buffer_$chain"]
+  set buffer [new_cell $block BUFx2 $vt "scan_out_buffer_$chain" $last_inst]
   [$buffer findITerm A] connect $previous
+  if { $downstream != {} } {
+    set output [odb::dbNet_create $block "scan_chain_${chain}_out"]
+    foreach iterm $downstream {
+      $iterm connect $output
+    }
+  } else {
+    set output [scan_output_net $block "scan_out\[$chain\]"]
+  }
   [$buffer findITerm Y] connect $output
-  set box [$last_inst getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  lappend lengths [llength $order]
+  lappend lengths $count
 }
 
-puts "scan stitch: $chain_count chains on the $edge edge, lengths $lengths"
+puts "scan stitch: $chain_count chains on the $edge edge, clocks $domains, lengths $lengths"

@@ -1,0 +1,49 @@
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(abspath $(TOP_DIR)/../common)
+
+export DESIGN_NAME = esq
+export DESIGN_NICKNAME = esq
+export PLATFORM = asap7
+export ASAP7_USE_VT ?= LVT RVT
+
+# partitions as blocks, from their own flows' views
+PARTITION_VIEWS ?= $(abspath $(TOP_DIR)/../../build/views)
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/esq_lane/esq_lane.lef $(PARTITION_VIEWS)/esq_egress/esq_egress.lef
+export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_slow.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_slow.lib
+export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_fast.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_fast.lib
+export TYPICAL_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_typical.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_typical.lib
+
+# corners
+export CORNER = WC
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(FAST_BLOCK_LIBS)
+
+# floorplan: 503.5 by 400 um
+export DIE_AREA = 0 0 503.5 400
+export CORE_AREA = 2.16 2.16 501.336 397.71
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/channels.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1.0 1.0
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# routing layers: signals to M7, supply on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
+
+export GDS_ALLOW_EMPTY = fake.*
+
+include $(COMMON_DIR)/repair.mk
+include $(COMMON_DIR)/cts.mk
