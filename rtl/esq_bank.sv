@@ -23,6 +23,7 @@ module esq_bank
   logic [63:0] bucket_read_state;
   logic [3:0] profile_select;
   logic [15:0] profile_rate;
+  logic [3:0] profile_shift;
   logic [31:0] profile_burst;
   logic profile_drop;
 
@@ -40,6 +41,7 @@ module esq_bank
     .bucket_read_state  (bucket_read_state),
     .profile_select     (profile_select),
     .profile_rate       (profile_rate),
+    .profile_shift      (profile_shift),
     .profile_burst      (profile_burst),
     .profile_drop       (profile_drop)
   );
@@ -67,6 +69,7 @@ module esq_bank
     .read_state    (bucket_read_state),
     .profile_select(profile_select),
     .profile_rate  (profile_rate),
+    .profile_shift (profile_shift),
     .profile_burst (profile_burst),
     .profile_drop  (profile_drop)
   );

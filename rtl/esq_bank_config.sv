@@ -14,6 +14,7 @@ module esq_bank_config
   input  logic [63:0] bucket_read_state,
   input  logic [3:0] profile_select,
   output logic [15:0] profile_rate,
+  output logic [3:0] profile_shift,
   output logic [31:0] profile_burst,
   output logic profile_drop
 );
@@ -101,6 +102,7 @@ module esq_bank_config
   // reset port. a write can't be lost, because the request register itself resets from rst.
   logic profile_clear;
   logic [15:0] rate [16];
+  logic [3:0] shift [16];
   logic [31:0] burst [16];
   logic drop_on_exceed [16];
 
@@ -112,6 +114,7 @@ module esq_bank_config
     if (profile_clear) begin
       for (int p = 0; p < 16; p++) begin
         rate[p] <= 16'd0;
+        shift[p] <= 4'd0;
         burst[p] <= 32'd0;
         drop_on_exceed[p] <= 1'b0;
       end
@@ -121,11 +124,13 @@ module esq_bank_config
       end else begin
         rate[profile] <= request_data[15:0];
         drop_on_exceed[profile] <= request_data[16];
+        shift[profile] <= request_data[20:17];
       end
     end
   end
 
   assign profile_rate = rate[profile_select];
+  assign profile_shift = shift[profile_select];
   assign profile_burst = burst[profile_select];
   assign profile_drop = drop_on_exceed[profile_select];
 
@@ -142,7 +147,7 @@ module esq_bank_config
     end else if (profile_hit & burst_word) begin
       read_data = burst[profile];
     end else if (profile_hit) begin
-      read_data = {15'd0, drop_on_exceed[profile], rate[profile]};
+      read_data = {11'd0, shift[profile], drop_on_exceed[profile], rate[profile]};
     end else begin
       read_data = 32'd0;
     end

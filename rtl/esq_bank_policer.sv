@@ -12,6 +12,7 @@ module esq_bank_policer
   output logic [63:0] read_state,
   output logic [3:0] profile_select,
   input  logic [15:0] profile_rate,
+  input  logic [3:0] profile_shift,
   input  logic [31:0] profile_burst,
   input  logic profile_drop
 );
@@ -165,6 +166,8 @@ module esq_bank_policer
   logic [31:0] last;
   logic [31:0] tokens;
   logic [31:0] difference;
+  logic [15:0] scaled;
+  logic saturated;
   logic [15:0] elapsed;
   logic [31:0] new_last;
 
@@ -198,7 +201,11 @@ module esq_bank_policer
   end
 
   assign difference = b1_time - last;
-  assign elapsed = (difference[31:16] != 16'd0) ? 16'hffff : difference[15:0];
+  // the saturation test reads the unshifted difference against a mask of the shift, so
+  // that it runs beside the shifter rather than behind it.
+  assign scaled = 16'(difference >> profile_shift);
+  assign saturated = |(difference[31:16] & (16'hffff << profile_shift));
+  assign elapsed = saturated ? 16'hffff : scaled;
   always_comb begin
     if (b1_config_write) begin
       new_last = write_state[63:32];
