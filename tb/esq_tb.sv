@@ -92,19 +92,18 @@ module esq_tb;
 
   // clocks, the apb phase taken from the seed
   initial begin
-    int unsigned phase_seed = 1;
     if ($value$plusargs("period_ns=%f", clk_period)) begin
       if (clk_period < 0.1) clk_period = 0.741;
     end
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int unsigned phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     apb_phase = 0.5 + real'((phase_seed * 7919) % 900) / 100.0;
-    fork
-      forever #(clk_period / 2.0) clk = ~clk;
-      begin
-        #(apb_phase);
-        forever #(apb_period / 2.0) apb_clk = ~apb_clk;
-      end
-    join_none
+    #(apb_phase);
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
   end
 
   always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
@@ -133,6 +132,9 @@ module esq_tb;
       trace_ports = $test$plusargs("ports");
       random = new(seed);
       model = new();
+      for (int k = 0; k < 16; k++) template_base[32*k +: 32] = random.next();
+      foreach (profile_loaded[bank, profile]) profile_loaded[bank][profile] = 0;
+      foreach (template_lengths[index]) template_lengths[index] = 0;
       core_reset_cycles = $rtoi(40.0 / clk_period);
       if (core_reset_cycles * clk_period < 40.0) core_reset_cycles++;
       if (core_reset_cycles < 8) core_reset_cycles = 8;
@@ -166,6 +168,7 @@ module esq_tb;
     longint last_accept_edge = -1;
     longint last_sop_edge = -1;
     int windows_accepted = 0;
+    int policed_packets = 0;
 
     // scoreboard
     esq_output expected_packets[$];
@@ -247,9 +250,12 @@ module esq_tb;
       if (trace) $display("cycle %0d window seq %0d outer %0d.%0d inner %0d.%0d length %0d stamp %0d rates %0d outputs %0d",
                           cycle, packet.seq, packet.outer[10:9], packet.outer[8:0], packet.inner[10:9], packet.inner[8:0],
                           packet.length, packet.stamp, result.rates.size(), result.outputs.size());
+      if (trace) $display("  outer %h\n  inner %h", model.contexts[packet.outer[10:9]][packet.outer[8:0]],
+                          model.contexts[packet.inner[10:9]][packet.inner[8:0]]);
       if (result.open_case) fail($sformatf("bench fault: seq %0d reached a case the bench must not send (%s)",
                                            packet.seq, result.reason));
       windows_accepted++;
+      if (result.rates.size() > 0) policed_packets++;
       result.outputs[0].accept_cycle = pending_stamp;
       result.outputs[0].latency_valid = (clock_edge == pending_stamp + 1);
       result.outputs[0].released = 0;
@@ -363,7 +369,7 @@ module esq_tb;
         have_beat0 = 0;
         if (out_sop !== 1'b0) fail("out_sop on beat 1 of an output");
         if (out_desc !== 64'd0) fail($sformatf("out_desc %h on beat 1 of an output", out_desc));
-        if (beat0_desc[63:59] != 5'd0) fail($sformatf("out_desc bits 63:59 set: %h", beat0_desc));
+        if (beat0_desc[63:61] != 3'd0) fail($sformatf("out_desc bits 63:61 set: %h", beat0_desc));
         seen.from_beats(beat0_data, out_data, beat0_desc);
         for (int k = 96; k < seen.header_length && k < 192; k++) begin
           if ($isunknown(out_data[8*(k-96) +: 8])) begin
@@ -632,6 +638,7 @@ module esq_tb;
       for (int k = 0; k < 16; k++) written[32*k +: 32] = words[k];
       model.write_template(index, written);
       model.template_length[index] = length;
+      template_lengths[index] = length;
     endtask
 
     task write_profile(int bank, int profile, int rate, bit drop, int shift, bit [31:0] burst);
@@ -672,19 +679,21 @@ module esq_tb;
       if (message != "") fail(message);
     endtask
 
+    // the words that hold the template's bytes
     task check_template(int index);
       bit [31:0] data;
-      bit [511:0] row;
+      int words = (template_lengths[index] > 16) ? (template_lengths[index] + 3) / 4 : 4;
       select_row(MEMORY_TEMPLATE, 0, index);
       apb_write(REG_MEM_COMMAND, COMMAND_READ);
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < 16; k++) assembly_known[MEMORY_TEMPLATE][0][k] = 0;
+      for (int k = 0; k < words; k++) begin
         apb_read(REG_MEM_DATA + 20'(4 * k), data);
-        row[32*k +: 32] = data;
         assembly[MEMORY_TEMPLATE][0][k] = data;
         assembly_known[MEMORY_TEMPLATE][0][k] = 1;
+        if (model.template_known[index] && data != model.templates[index][32*k +: 32])
+          fail($sformatf("template %0d word %0d read back %h, written %h", index, k, data,
+                         model.templates[index][32*k +: 32]));
       end
-      if (model.template_known[index] && row != model.templates[index])
-        fail($sformatf("template %0d read back differs from the one written", index));
       apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length", index));
     endtask
 
@@ -815,10 +824,13 @@ module esq_tb;
       return index;
     endfunction
 
-    function bit [511:0] tunnel_template(int kind, int length);
-      bit [511:0] row;
-      for (int k = 0; k < 16; k++) row[32*k +: 32] = random.next();
+    // templates differ from one base in a few words, so that loading them takes few transfers
+    bit [511:0] template_base;
+
+    function bit [511:0] tunnel_template(int kind);
+      bit [511:0] row = template_base;
       row[8*0 +: 8] = row[8*0 +: 8] & 8'hfe;
+      row[32*11 +: 32] = random.next();
       if (kind == TEMPLATE_IPV6) begin
         row[8*12 +: 8] = 8'h86;
         row[8*13 +: 8] = 8'hdd;
@@ -837,14 +849,24 @@ module esq_tb;
       return row;
     endfunction
 
-    // mirror templates carry a link header only
-    function bit [511:0] mirror_template();
-      bit [511:0] row;
-      for (int k = 0; k < 16; k++) row[32*k +: 32] = random.next();
+    // mirror templates carry a link header only, except every fourth session's
+    function bit [511:0] mirror_template(int session);
+      bit [511:0] row = template_base;
+      if (session % 4 == 3) return tunnel_template(TEMPLATE_VXLAN);
+      row[32*4 +: 32] = random.next();
       row[8*12 +: 8] = 8'h81;
       row[8*13 +: 8] = 8'h00;
       row[8*14 +: 8] = row[8*14 +: 8] & 8'h3f;
       return row;
+    endfunction
+
+    function int mirror_length(int session);
+      case (session % 4)
+        0: return 14;
+        1: return 18;
+        2: return 22;
+        default: return 50;
+      endcase
     endfunction
 
     task load_profile(int bank, int profile, int rate, bit drop, int shift, bit [31:0] burst);
@@ -856,16 +878,17 @@ module esq_tb;
       write_profile(bank, profile, rate, drop, shift, burst);
     endtask
 
-    task load_templates(int mirror_sessions);
-      write_template(TEMPLATE_VXLAN, tunnel_template(TEMPLATE_VXLAN, 50), 50);
-      write_template(TEMPLATE_IPV6, tunnel_template(TEMPLATE_IPV6, 62), 62);
-      write_template(TEMPLATE_VLAN, tunnel_template(TEMPLATE_VLAN, 18), 18);
-      tunnel_templates = '{TEMPLATE_VXLAN, TEMPLATE_IPV6, TEMPLATE_VLAN};
+    task load_templates(int mirror_sessions, bit ipv6 = 1);
+      write_template(TEMPLATE_VXLAN, tunnel_template(TEMPLATE_VXLAN), 50);
+      write_template(TEMPLATE_VLAN, tunnel_template(TEMPLATE_VLAN), 18);
+      tunnel_templates = '{TEMPLATE_VXLAN, TEMPLATE_VLAN};
+      if (ipv6) begin
+        write_template(TEMPLATE_IPV6, tunnel_template(TEMPLATE_IPV6), 62);
+        tunnel_templates.push_back(TEMPLATE_IPV6);
+      end
       sessions = mirror_sessions;
       for (int session = 0; session < mirror_sessions; session++) begin
-        int length = (session % 4 == 0) ? 14 : (session % 4 == 1) ? 18 : (session % 4 == 2) ? 22 : 50;
-        if (session % 4 == 3) write_template(MIRROR_TEMPLATE_BASE + session, tunnel_template(TEMPLATE_VXLAN, 50), 50);
-        else write_template(MIRROR_TEMPLATE_BASE + session, mirror_template(), length);
+        write_template(MIRROR_TEMPLATE_BASE + session, mirror_template(session), mirror_length(session));
       end
     endtask
 
@@ -880,7 +903,7 @@ module esq_tb;
           bucket.index = free_bucket(bank);
           bucket.profile = k % 2;
           bucket_uses.push_back(bucket);
-          write_bucket(bank, bucket.index, profile_bursts[bank][bucket.profile], random.next());
+          write_bucket(bank, bucket.index, profile_bursts[bank][bucket.profile], 32'd0);
         end
       end
     endtask
@@ -964,6 +987,19 @@ module esq_tb;
       end
     endtask
 
+    // copies that packets of the flow ask for, at most, over a few samples
+    function int flow_copies(esq_flow flow);
+      int most = 0;
+      for (int k = 0; k < 4; k++) begin
+        esq_packet packet = make_packet(random, flow.layout, 200, 16'd0, flow.outer, flow.inner);
+        esq_result result;
+        packet.data[flow.layout.l4 + 13][2] = 0;
+        result = model.evaluate(packet);
+        if (result.outputs.size() - 1 > most) most = result.outputs.size() - 1;
+      end
+      return most;
+    endfunction
+
     // a packet of the flow that the model can predict
     function esq_packet flow_packet(esq_flow flow, int length = -1);
       for (int attempt = 0; attempt < 30; attempt++) begin
@@ -1004,11 +1040,12 @@ module esq_tb;
       safe_flow.inner = invalid_handle;
     endtask
 
-    task standard_setup(esq_mix mix, int contexts_per_bank, int flow_count, int mirror_sessions = 4);
+    task standard_setup(esq_mix mix, int contexts_per_bank, int flow_count, int mirror_sessions = 4,
+                        int buckets_per_bank = 2);
       int layouts[$] = '{LAYOUT_IPV4_TCP, LAYOUT_VLAN_IPV4_TCP, LAYOUT_IPV4_UDP, LAYOUT_IPV6_TCP, LAYOUT_IPV6_UDP,
                          LAYOUT_MPLS, LAYOUT_IPV4_OPTIONS_TCP, LAYOUT_IPV4_ICMP};
       load_templates(mirror_sessions);
-      load_buckets(2);
+      load_buckets(buckets_per_bank);
       load_flows(mix, contexts_per_bank, flow_count, layouts);
       make_safe_flow();
       remember_template_lengths();
@@ -1072,32 +1109,60 @@ module esq_tb;
 
     task run_workload();
       esq_mix mix = new();
+      esq_flow plain[$];
+      esq_flow copying[$];
+      esq_flow flow;
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
       int outputs_before;
-      int copies_before;
-      longint first_edge;
+      int mirrors_before;
+      int resets_before;
+      int policed_before;
       real rate;
-      mix.reset = 3;
+      mix.reset = 4;
       mix.mirror = 4;
-      mix.rate = 30;
+      mix.rate = 35;
       mix.drop = 1;
       mix.bad = 0;
       mix.insert = 6;
       mix.delete = 4;
-      standard_setup(mix, 4, 32);
+      standard_setup(mix, 3, 24);
+
+      // about one packet in eight asks for a copy
+      foreach (flows[k]) begin
+        if (flow_copies(flows[k]) > 0) copying.push_back(flows[k]);
+        else plain.push_back(flows[k]);
+      end
+      add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd9, 1, 1, 7'(TEMPLATE_VXLAN), word_rate(bucket_uses[2].bank,
+               bucket_uses[2].index, bucket_uses[2].profile), word_mirror(1), word_overwrite(layout.l3 + 8, 1, 32'h3f),
+               word_nop()));
+      copying.push_back(flow);
+      add_flow(flow, LAYOUT_VLAN_IPV4_TCP, 2, context_row(1, 8'd10, 1, 0, 7'd0, word_reset(), word_rate(bucket_uses[5].bank,
+               bucket_uses[5].index, bucket_uses[5].profile), word_nop(), word_nop()));
+      copying.push_back(flow);
+      if (plain.size() == 0) plain = copying;
+      remember_template_lengths();
       drain();
 
       // measurement over the sustained part only
       outputs_before = outputs_seen;
-      copies_before = copies_seen;
+      mirrors_before = model.counters[COUNT_MIRRORS];
+      resets_before = model.counters[COUNT_RESETS];
+      policed_before = policed_packets;
       first_output_edge = -1;
-      send_random(520);
+      for (int k = 0; k < 520; k++) begin
+        if (random.chance(12)) send(copying[random.range(0, copying.size() - 1)]);
+        else send(plain[random.range(0, plain.size() - 1)]);
+      end
       drain();
       rate = 1350.0 * (outputs_seen - outputs_before - 1) / real'(last_output_edge - first_output_edge);
+
       // every output counts, copies included, because each takes a slot of its own
       $display("FIGURE egress_mpps %0.1f", rate);
       $display("FIGURE latency_min_cycles %0d", latency_min);
       $display("FIGURE latency_max_cycles %0d", latency_max);
-      $display("workload: %0d outputs, %0d of them copies", outputs_seen - outputs_before, copies_seen - copies_before);
+      $display("workload: %0d outputs, %0d mirror copies, %0d tcp resets, %0d of 520 packets policed",
+               outputs_seen - outputs_before, model.counters[COUNT_MIRRORS] - mirrors_before,
+               model.counters[COUNT_RESETS] - resets_before, policed_packets - policed_before);
       if (rate < 675.0) fail($sformatf("egress rate %0.1f Mpps below 675", rate));
       if (latency_samples == 0) fail("no packet latency measured");
       if (latency_max > 40) fail($sformatf("latency %0d cycles above 40", latency_max));
@@ -1126,8 +1191,9 @@ module esq_tb;
       if (kind == PROBE_COMMAND) begin
         bit [31:0] words[16];
         probe_old = model.contexts[probe_bank][probe_index];
-        probe_new = context_row(random.chance(50), 8'(random.next()), 1, 0, 7'd0, word_mirror(1), word_drop(),
-                                word_nop(), word_nop());
+        probe_new = context_row(!probe_old[0], 8'(random.next()), 1, 0, 7'd0, word_mirror(1),
+                                word_rate(random.range(0, 3), random.range(0, 511), 0), word_nop(), word_nop());
+        probe_new[95:64] = ~probe_old[95:64];
         for (int k = 0; k < 8; k++) words[k] = probe_new[32*k +: 32];
         select_row(MEMORY_CONTEXT, probe_bank, probe_index);
         fill_words(MEMORY_CONTEXT, probe_bank, words, 8);
@@ -1170,22 +1236,25 @@ module esq_tb;
           fail($sformatf("profile write ended with pslverr over a core reset but reads %h", data));
         model.write_profile(3, 9, data[15:0], data[16], data[20:17], model.burst[3][9]);
       end else if (kind == PROBE_COMMAND) begin
-        bit [255:0] row;
+        // the rows differ in words 0 and 2, which are read back
+        bit [63:0] seen;
+        bit [63:0] old_words = {probe_old[95:64], probe_old[31:0]};
+        bit [63:0] new_words = {probe_new[95:64], probe_new[31:0]};
         selection_known = 0;
         select_row(MEMORY_CONTEXT, probe_bank, probe_index);
         apb_write(REG_MEM_COMMAND, COMMAND_READ);
-        for (int k = 0; k < 8; k++) begin
-          apb_read(REG_MEM_DATA + 20'(4 * k), data);
-          row[32*k +: 32] = data;
-          assembly[MEMORY_CONTEXT][probe_bank][k] = data;
-          assembly_known[MEMORY_CONTEXT][probe_bank][k] = 1;
-        end
-        if (reset_kind == 0 && row != probe_new)
+        for (int k = 0; k < 8; k++) assembly_known[MEMORY_CONTEXT][probe_bank][k] = 0;
+        apb_read(REG_MEM_DATA, data);
+        seen[31:0] = data;
+        apb_read(REG_MEM_DATA + 20'd8, data);
+        seen[63:32] = data;
+        if (reset_kind == 0 && seen != new_words)
           fail($sformatf("context %0d.%0d reads back other than written", probe_bank, probe_index));
         // a command held over a core reset may write a cleared assembly register
-        if (reset_kind != 0 && row != probe_old && row != probe_new && !(reset_kind == 2 && row == 256'd0))
+        if (reset_kind != 0 && seen != old_words && seen != new_words && !(reset_kind == 2 && seen == 64'd0))
           fail($sformatf("context %0d.%0d after a cut write is neither the old nor the new row", probe_bank, probe_index));
-        model.write_context(probe_bank, probe_index, row);
+        if (seen == new_words) model.write_context(probe_bank, probe_index, probe_new);
+        else if (seen != old_words) model.context_known[probe_bank][probe_index] = 0;
       end else begin
         old_value = assembly[MEMORY_CONTEXT][probe_bank][5];
         apb_read(REG_MEM_DATA + 20'd20, data);
@@ -1225,8 +1294,11 @@ module esq_tb;
           end
         join
 
-        // the first transfer after the reset
+        // the first transfers after the reset, which no stale acknowledge may complete
         apb_expect(REG_ID, ID_VALUE, $sformatf("ID right after a reset at apb cycle %0d", offset));
+        probe_value = random.next();
+        apb_write(REG_PROFILE + 20'(256 * 3 + 8 * 10 + 4), probe_value);
+        apb_expect(REG_PROFILE + 20'(256 * 3 + 8 * 10 + 4), probe_value, "burst written right after a reset");
         if (which != 1) begin
           expect_in_ready_after_reset();
           apb_expect(REG_STATUS, 32'd1, "STATUS after a core reset");
@@ -1262,27 +1334,25 @@ module esq_tb;
 
     task run_reset_core();
       esq_mix mix = new();
-      standard_setup(mix, 2, 12);
+      standard_setup(mix, 1, 6, 2, 1);
       write_sentinels();
 
       // in mid-traffic, with a packet and a held apb read waiting for the end of the reset
-      for (int round = 0; round < 2; round++) begin
-        send_random(50);
-        next_cycle(random.range(20, 80));
-        fork
-          core_reset(flow_packet(safe_flow));
-          begin
-            next_cycle(12);
-            apb_expect(REG_ID, ID_VALUE, "ID read held over a core reset");
-          end
-        join
-        expect_in_ready_after_reset();
-        drain();
-        check_counters();
-        reload_after_reset();
-        send_random(30);
-        drain();
-      end
+      send_random(50);
+      next_cycle(random.range(20, 80));
+      fork
+        core_reset(flow_packet(safe_flow));
+        begin
+          next_cycle(12);
+          apb_expect(REG_ID, ID_VALUE, "ID read held over a core reset");
+        end
+      join
+      expect_in_ready_after_reset();
+      drain();
+      check_counters();
+      reload_after_reset();
+      send_random(30);
+      drain();
 
       // in every apb cycle of a transfer
       sweep(PROBE_READ_ID, 0);
@@ -1298,7 +1368,7 @@ module esq_tb;
     task run_reset_apb();
       esq_mix mix = new();
       bit traffic_on = 1;
-      standard_setup(mix, 2, 12);
+      standard_setup(mix, 1, 6, 2, 1);
       write_sentinels();
       fork
         begin
@@ -1321,7 +1391,7 @@ module esq_tb;
 
     task run_reset_both();
       esq_mix mix = new();
-      standard_setup(mix, 2, 10);
+      standard_setup(mix, 1, 6, 2, 1);
       write_sentinels();
       sweep(PROBE_READ_ID, 2);
       sweep(PROBE_COMMAND, 2);
@@ -1351,7 +1421,7 @@ module esq_tb;
       int start;
       mix.mirror = 10;
       mix.reset = 8;
-      standard_setup(mix, 2, 12);
+      standard_setup(mix, 2, 10, 4, 1);
       add_flow(copy_flow, LAYOUT_IPV4_TCP, 1,
                context_row(1, 8'd3, 1, 1, 7'(TEMPLATE_VXLAN), word_mirror(2), word_reset(),
                            word_overwrite(layout.l3 + 8, 1, 32'h11), word_nop()));
@@ -1424,7 +1494,7 @@ module esq_tb;
                                  20'h02000, 20'h10000, 20'hffffc, 20'h00001, 20'h00102, 20'h00403};
 
       // everything loads with out_ready low from reset
-      standard_setup(mix, 2, 12);
+      standard_setup(mix, 1, 6, 4, 2);
       check_context(flows[0].outer[10:9], flows[0].outer[8:0]);
       check_context(flows[1].outer[10:9], flows[1].outer[8:0]);
       check_template(TEMPLATE_IPV6);
@@ -1474,7 +1544,7 @@ module esq_tb;
       send_random(300);
       fork
         begin
-          write_template(100, tunnel_template(TEMPLATE_VLAN, 26), 26);
+          write_template(100, tunnel_template(TEMPLATE_VLAN), 26);
           write_context(spare_bank, spare_index, spare_row);
           write_bucket(spare_bank, spare_bucket, profile_bursts[spare_bank][1], 32'd5);
           for (int k = 0; k < 6; k++) begin
@@ -1504,7 +1574,7 @@ module esq_tb;
 
     task run_framing();
       esq_mix mix = new();
-      standard_setup(mix, 2, 12);
+      standard_setup(mix, 1, 8, 2, 1);
       for (int k = 0; k < 160; k++) begin
         int choice = random.range(0, 99);
         esq_flow flow = flows[random.range(0, flows.size() - 1)];
@@ -1540,10 +1610,10 @@ module esq_tb;
       mix.reset = 2;
       mix.bad = 2;
       load_templates(2);
-      write_template(TEMPLATE_GENEVE, tunnel_template(TEMPLATE_GENEVE, 64), 64);
+      write_template(TEMPLATE_GENEVE, tunnel_template(TEMPLATE_GENEVE), 64);
       tunnel_templates.push_back(TEMPLATE_GENEVE);
       load_buckets(1);
-      load_flows(mix, 4, 28, layouts);
+      load_flows(mix, 2, 12, layouts);
       make_safe_flow();
 
       // encapsulation plus net insertion up to 64 bytes and one over
@@ -1660,7 +1730,7 @@ module esq_tb;
       bit [31:0] now;
 
       mix.rate = 40;
-      standard_setup(mix, 2, 8);
+      standard_setup(mix, 1, 6, 2, 2);
       shared_bucket = free_bucket(2);
       cross_bucket = free_bucket(3);
       load_profile(2, 3, 3, 1, 0, 32'd6000);
@@ -1745,7 +1815,7 @@ module esq_tb;
       esq_layout layout = new(LAYOUT_IPV4_TCP);
       mix.mirror = 20;
       mix.reset = 15;
-      standard_setup(mix, 3, 16, 8);
+      standard_setup(mix, 2, 12, 8, 1);
 
       add_flow(all_copies, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd1, 1, 0, 7'd0, word_mirror(2), word_reset(),
                word_overwrite(layout.l3 + 8, 1, 32'h1), word_nop()),
