@@ -40,7 +40,8 @@ package esq_stimulus;
   localparam int LAYOUT_IPV4_OPTIONS_TCP = 6;
   localparam int LAYOUT_IPV4_ICMP = 7;
   localparam int LAYOUT_SHIM_IPV4_UDP = 8;
-  localparam int LAYOUTS = 9;
+  localparam int LAYOUT_DEEP_IPV4_TCP = 9;
+  localparam int LAYOUTS = 10;
 
   class esq_layout;
     int kind;
@@ -62,6 +63,7 @@ package esq_stimulus;
         LAYOUT_MPLS: begin l3 = 18; l4 = 38; l3_type = 2'd3; l4_type = 2'd0; end
         LAYOUT_IPV4_OPTIONS_TCP: begin l3 = 14; l4 = 38; l3_type = L3_IPV4; l4_type = L4_TCP; ipv4_words = 6; end
         LAYOUT_IPV4_ICMP: begin l3 = 14; l4 = 34; l3_type = L3_IPV4; l4_type = 2'd0; end
+        LAYOUT_DEEP_IPV4_TCP: begin l3 = 92; l4 = 112; l3_type = L3_IPV4; l4_type = L4_TCP; end
         default: begin l3 = 15; l4 = 35; l3_type = L3_IPV4; l4_type = L4_UDP; end
       endcase
     endfunction
@@ -138,9 +140,9 @@ package esq_stimulus;
 
     // transport header
     if (layout.l4_type == L4_TCP) begin
-      int flags = random.range(0, 3);
+      int flags = random.range(0, 9);
       packet.data[l4+12] = random.chance(80) ? 8'h50 : 8'h80;
-      packet.data[l4+13] = (flags == 0) ? 8'h10 : (flags == 1) ? 8'h02 : (flags == 2) ? 8'h11 : 8'h18;
+      packet.data[l4+13] = (flags < 3) ? 8'h10 : (flags < 5) ? 8'h02 : (flags < 7) ? 8'h11 : (flags < 9) ? 8'h18 : 8'h14;
       put16(packet, l4 + 18, 16'd0);
     end else if (layout.l4_type == L4_UDP) begin
       put16(packet, l4 + 4, 16'(length - l4));
