@@ -212,3 +212,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 puts "scan stitch: $chain_count chains on the $edge edge, clocks $domains, lengths $lengths"
+
+# supplies of the new buffers and latches
+global_connect

@@ -47,3 +47,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(COMMON_DIR)/repair.mk
 include $(COMMON_DIR)/cts.mk
+
+# M8 and M9 have no resistance in the kit's layer table, which stops the
+# final report's drop analysis; the extraction rules' values stand in
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
