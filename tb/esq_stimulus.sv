@@ -205,7 +205,11 @@ package esq_stimulus;
         default: return word_overwrite(l4 + 4, 2, value);
       endcase
     end
-    return word_overwrite(random.range(0, 8), random.range(1, 4), value);
+    begin
+      int offset = random.range(0, 8);
+      int size = random.range(1, 4);
+      return word_overwrite(offset, size, value);
+    end
   endfunction
 
   // shares of each action class, in percent of the words of a context
@@ -250,29 +254,45 @@ package esq_stimulus;
     if (choice < mix.mirror) return word_mirror(random.range(0, sessions - 1));
     choice -= mix.mirror;
     if (choice < mix.overwrite) begin
-      if (random.chance(20)) return word_overwrite(random.range(layout.header_end(), 127), random.range(1, 4),
-                                                   random.next());
-      if (random.chance(10)) return word_overwrite(random.range(0, 11), random.range(1, 4), random.next());
-      return field_overwrite(random, layout);
+      int where = random.range(0, 99);
+      int offset;
+      int size;
+      if (where >= 30) return field_overwrite(random, layout);
+      offset = (where < 20) ? random.range(layout.header_end(), 127) : random.range(0, 11);
+      size = random.range(1, 4);
+      return word_overwrite(offset, size, random.next());
     end
     choice -= mix.overwrite;
     if (choice < mix.insert) begin
       bit network = layout.l3_type == L3_IPV4 || layout.l3_type == L3_IPV6;
+      int offset;
+      int size;
       if (random.chance(50)) return word_insert(12, 4, field_value(32'h81000000 | 32'(random.range(1, 4094)), 4));
-      if (!network || random.chance(15)) return word_insert(random.range(layout.header_end(), 130),
-                                                            random.range(1, 4), random.next());
-      return word_insert(random.range(0, layout.l3), random.range(1, 4), random.next());
+      if (!network || random.chance(15)) offset = random.range(layout.header_end(), 130);
+      else offset = random.range(0, layout.l3);
+      size = random.range(1, 4);
+      return word_insert(offset, size, random.next());
     end
     choice -= mix.insert;
     if (choice < mix.delete) begin
       bit network = layout.l3_type == L3_IPV4 || layout.l3_type == L3_IPV6;
+      int offset;
+      int count;
       if (layout.kind == LAYOUT_VLAN_IPV4_TCP && random.chance(60)) return word_delete(12, 4);
-      if (!network || random.chance(15)) return word_delete(random.range(layout.header_end(), 140), random.range(0, 63));
-      return word_delete(random.range(0, 11), random.range(1, 2));
+      if (!network || random.chance(15)) begin
+        offset = random.range(layout.header_end(), 140);
+        count = random.range(0, 63);
+      end else begin
+        offset = random.range(0, 11);
+        count = random.range(1, 2);
+      end
+      return word_delete(offset, count);
     end
     choice -= mix.delete;
     if (choice < mix.bad) begin
-      bit [47:0] word = {random.next(), random.next()};
+      bit [47:0] word;
+      word[31:0] = random.next();
+      word[47:32] = 16'(random.next());
       word[3:0] = 4'(random.range(8, 15));
       return word;
     end
@@ -285,10 +305,11 @@ package esq_stimulus;
     bit [47:0] words[4];
     int count = random.range(mix.words_low, mix.words_high);
     bit encap = templates.size() > 0 && random.chance(mix.encap);
+    int template_index = encap ? templates[random.range(0, templates.size() - 1)] : 0;
+    int queue = random.range(0, 255);
+    bit queue_set = random.chance(mix.queue);
     foreach (words[k]) words[k] = (k < count) ? random_word(random, layout, mix, buckets, sessions) : word_nop();
-    return context_row(1, 8'(random.next()), random.chance(mix.queue), encap,
-                       encap ? 7'(templates[random.range(0, templates.size() - 1)]) : 7'd0,
-                       words[0], words[1], words[2], words[3]);
+    return context_row(1, 8'(queue), queue_set, encap, 7'(template_index), words[0], words[1], words[2], words[3]);
   endfunction
 
   // a flow: its two handles and the layout of its packets
