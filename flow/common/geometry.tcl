@@ -29,10 +29,12 @@ set ::m6_strap_width 0.288
 set ::m6_strap_spacing 0.096
 set ::m6_strap_pitch 10.8
 
+# the egress partition draws about twice the lane's power per area, so its
+# M5 straps are twice as dense, which halves the current of each via stack
+# from the rails
 set ::m5_strap_width 0.12
 set ::m5_strap_spacing 0.072
-set ::m5_strap_pitch 5.4
-set ::m5_strap_offset 0.3
+set ::m5_strap_pitches {esq_lane 5.4 esq_egress 2.7}
 
 proc partition_place { name } {
   return [dict get $::partition_places $name]
@@ -56,6 +58,21 @@ proc m6_pair_centre { level } {
     esq { set centre [expr { fmod($north_y + $centre, $::m6_strap_pitch) }] }
   }
   return $centre
+}
+
+# offset of the first M5 strap's centre line from the core's west edge
+# the pairs are centred in the core, so that both nets have a strap near each
+# edge of it
+proc m5_strap_pitch { level } {
+  return [dict get $::m5_strap_pitches $level]
+}
+
+proc m5_strap_offset { level core_width } {
+  set pitch [m5_strap_pitch $level]
+  set pair [expr { 2 * $::m5_strap_width + $::m5_strap_spacing }]
+  set count [expr { int(($core_width - $pair) / $pitch) + 1 }]
+  set margin [expr { ($core_width - ($count - 1) * $pitch - $pair) / 2.0 }]
+  return [expr { round(($margin + $::m5_strap_width / 2.0) * 1000) / 1000.0 }]
 }
 
 # y ranges on M6 that a pin of the given height must keep clear of

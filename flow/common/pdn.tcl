@@ -10,13 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+set level $::env(DESIGN_NAME)
+set core [[ord::get_db_block] getCoreArea]
 add_pdn_stripe -grid core -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing \
-  -pitch $::m5_strap_pitch -offset $::m5_strap_offset
+  -pitch [m5_strap_pitch $level] -offset [m5_strap_offset $level [expr { [$core dx] / 1000.0 }]]
 
 # M6 pins for the top's M7 straps
 # an offset counts to the centre line of the first strap
-set pair_centre [m6_pair_centre $::env(DESIGN_NAME)]
-set core_y [expr { [[[ord::get_db_block] getCoreArea] yMin] / 1000.0 }]
+set pair_centre [m6_pair_centre $level]
+set core_y [expr { [$core yMin] / 1000.0 }]
 set m6_offset [expr { $pair_centre - $core_y - ($::m6_strap_width + $::m6_strap_spacing) / 2.0 }]
 while { $m6_offset < 0 } {
   set m6_offset [expr { $m6_offset + $::m6_strap_pitch }]

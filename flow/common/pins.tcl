@@ -45,15 +45,21 @@ proc edge_pin { bit layer edge position } {
 }
 
 proc m5_strap_clear { x pin_width } {
-  set core_x [expr { [[[ord::get_db_block] getCoreArea] xMin] / 1000.0 }]
-  set centre [expr { $core_x + $::m5_strap_offset + ($::m5_strap_width + $::m5_strap_spacing) / 2.0 }]
+  set level $::env(DESIGN_NAME)
+  if { ![dict exists $::m5_strap_pitches $level] } {
+    return 1
+  }
+  set pitch [m5_strap_pitch $level]
+  set core [[ord::get_db_block] getCoreArea]
+  set offset [m5_strap_offset $level [expr { [$core dx] / 1000.0 }]]
+  set centre [expr { [$core xMin] / 1000.0 + $offset + ($::m5_strap_width + $::m5_strap_spacing) / 2.0 }]
   set half_pair [expr { $::m5_strap_width + $::m5_strap_spacing / 2.0 }]
   set clearance [expr { $half_pair + $pin_width / 2.0 + 0.024 }]
-  set offset [expr { fmod($x - $centre, $::m5_strap_pitch) }]
+  set offset [expr { fmod($x - $centre, $pitch) }]
   if { $offset < 0 } {
-    set offset [expr { $offset + $::m5_strap_pitch }]
+    set offset [expr { $offset + $pitch }]
   }
-  return [expr { $offset >= $clearance && $::m5_strap_pitch - $offset >= $clearance }]
+  return [expr { $offset >= $clearance && $pitch - $offset >= $clearance }]
 }
 
 # a band of pins on every other track of one layer, centred at a position,
