@@ -81,7 +81,6 @@ module esq_tb;
   localparam int COMMAND_READ = 2;
 
   localparam int APB_LIMIT_CYCLES = 600;
-  localparam int MAX_ERRORS = 12;
 
   // run settings
   real clk_period = 0.741;
@@ -119,6 +118,7 @@ module esq_tb;
     esq_random random;
 
     int errors = 0;
+    int max_errors = 12;
     string first_error = "";
     bit checks_armed = 0;
     bit finished = 0;
@@ -143,6 +143,7 @@ module esq_tb;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("test=%s", test_name));
       trace = $test$plusargs("trace");
+      void'($value$plusargs("max_errors=%d", max_errors));
       trace_ports = $test$plusargs("ports");
       random = new(seed);
       model = new();
@@ -157,7 +158,7 @@ module esq_tb;
     function void fail(string text);
       errors++;
       if (errors == 1) first_error = text;
-      if (errors <= MAX_ERRORS) $display("MISMATCH cycle %0d: %s", cycle, text);
+      if (errors <= max_errors) $display("MISMATCH cycle %0d: %s", cycle, text);
     endfunction
 
     // ingress driver and window tracker
@@ -261,9 +262,10 @@ module esq_tb;
       packet.stamp = pending_stamp;
       packet.epoch = model.epoch;
       result = model.process(packet);
-      if (trace) $display("cycle %0d window seq %0d outer %0d.%0d inner %0d.%0d length %0d stamp %0d rates %0d outputs %0d",
+      if (trace) $display("cycle %0d window seq %0d outer %0d.%0d inner %0d.%0d length %0d l3 %0d/%0d l4 %0d/%0d stamp %0d rates %0d outputs %0d",
                           cycle, packet.seq, packet.outer[10:9], packet.outer[8:0], packet.inner[10:9], packet.inner[8:0],
-                          packet.length, packet.stamp, result.rates.size(), result.outputs.size());
+                          packet.length, packet.l3_offset, packet.l3_type, packet.l4_offset, packet.l4_type, packet.stamp,
+                          result.rates.size(), result.outputs.size());
       if (trace) $display("  outer %h\n  inner %h", model.contexts[packet.outer[10:9]][packet.outer[8:0]],
                           model.contexts[packet.inner[10:9]][packet.inner[8:0]]);
       if (result.open_case) fail($sformatf("bench fault: seq %0d reached a case the bench must not send (%s)",
@@ -458,7 +460,7 @@ module esq_tb;
 
         @(posedge clk);
         cycle++;
-        if (errors > MAX_ERRORS && !finished) stop_run();
+        if (errors > max_errors && !finished) stop_run();
       end
     endtask
 
