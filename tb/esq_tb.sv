@@ -315,6 +315,18 @@ module esq_tb;
           fail($sformatf("unexpected packet output: %s", seen.describe()));
           return;
         end
+        // a missing packet is reported once, and the queue moves on to the one that left
+        for (int k = 1; k < expected_packets.size() && expected_packets[0].seq != seen.seq; k++) begin
+          if (expected_packets[k].seq == seen.seq) begin
+            for (int skip = 0; skip < k; skip++) begin
+              fail($sformatf("packet seq %0d never left, seq %0d left in its place", expected_packets[0].seq, seen.seq));
+              expected_packets[0].released = 1;
+              void'(expected_packets.pop_front());
+              void'(expected_results.pop_front());
+            end
+            break;
+          end
+        end
         expected = expected_packets.pop_front();
         void'(expected_results.pop_front());
         expected.released = 1;
@@ -359,6 +371,11 @@ module esq_tb;
     endfunction
 
     function void take_beat(longint clock_edge);
+      // an output cut short is reported, and the beat that cut it taken as the next beat 0
+      if (have_beat0 && out_sop === 1'b1) begin
+        fail($sformatf("output with out_desc %h has no second beat", beat0_desc));
+        have_beat0 = 0;
+      end
       if (!have_beat0) begin
         if (out_sop !== 1'b1) begin
           fail($sformatf("output beat without out_sop where beat 0 was due (out_desc %h)", out_desc));
@@ -378,7 +395,6 @@ module esq_tb;
       end else begin
         esq_output seen = new();
         have_beat0 = 0;
-        if (out_sop !== 1'b0) fail("out_sop on beat 1 of an output");
         if (out_desc !== 64'd0) fail($sformatf("out_desc %h on beat 1 of an output", out_desc));
         if (beat0_desc[63:61] != 3'd0) fail($sformatf("out_desc bits 63:61 set: %h", beat0_desc));
         seen.from_beats(beat0_data, out_data, beat0_desc);
