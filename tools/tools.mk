@@ -47,7 +47,5 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(call flow_results,$(1)))/1_2_yosys.sdc
 endef
 
-# simulation of the testbench
-define poppy_command
-$(POPPY) sim --threads $(THREADS) --seed $(SEED) --top $(BENCH_TOP) $(BENCH_FILES) $(BENCH_ARGS)
-endef
+# simulation of the testbench, one run for each set of plusargs that follows
+poppy_command = $(POPPY) sim --threads $(THREADS) --seed $(SEED) --cache $(BENCH_DIR)/poppy/cache --top $(BENCH_TOP) $(BENCH_FILES)
