@@ -1904,7 +1904,7 @@ module esq_tb;
     endtask
 
     task watchdog();
-      #2000000;
+      #150000;
       fail("watchdog: the run did not finish");
       stop_run();
     endtask
