@@ -455,7 +455,7 @@ module esq_tb;
         end
 
         // a held beat stays as it was
-        if (held_valid && !core_reset_on && clock_edge > reset_release_edge + 6) begin
+        if (checks_armed && held_valid && !core_reset_on && clock_edge > reset_release_edge + 6) begin
           if (out_valid !== 1'b1) fail("out_valid dropped before its beat was taken");
           else if (out_sop !== held_sop || out_data !== held_data || out_desc !== held_desc)
             fail("output beat changed while out_ready was low");
@@ -472,7 +472,8 @@ module esq_tb;
           presenting = 0;
           gap_left = -1;
         end
-        if (out_valid === 1'b1 && drive_out_ready) take_beat(clock_edge);
+        // nothing before the power-on reset has acted is judged
+        if (checks_armed && out_valid === 1'b1 && drive_out_ready) take_beat(clock_edge);
 
         @(posedge clk);
         cycle++;
