@@ -168,7 +168,7 @@ A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The fi
 
 A packet shorter than 128 bytes still sends two beats. Window bytes at and above ``length`` are ignored.
 
-A core reset reaches the ports through the reset synchronizer and the reset tree, so ``in_ready`` falls up to seven cycles after ``rst_n`` falls, and beats accepted in those cycles are lost with the rest of the pipeline. An output whose first beat has left when the reset arrives loses its second beat, and the traffic manager must discard it.
+A core reset reaches the ports through the reset synchronizer and the reset tree, so ``in_ready`` falls up to seven cycles after ``rst_n`` falls, and beats accepted in those cycles are lost with the rest of the pipeline. After ``rst_n`` rises, ``in_ready`` rises within twelve cycles. An output whose first beat has left when the reset arrives loses its second beat, and the traffic manager must discard it.
 
 Contexts
 --------
@@ -296,7 +296,7 @@ Each overwrite updates the checksums that cover the bytes it changes, incrementa
      - l4 + 6
      - bytes l4 to the end of the window, and the addresses as for TCP
 
-An overwrite that covers any byte of a checksum field does not update that checksum. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
+An overwrite that straddles the edge of a covered range updates the checksum for the 16-bit words inside the range only. An overwrite of byte l3 changes the IPv4 header length that later words use, and the word itself is covered by the header length in force before it. An overwrite that covers any byte of a checksum field does not update that checksum. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
 
 Token buckets
 -------------
@@ -364,13 +364,15 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
 
 An output is two beats of 96 bytes. Bytes at and above ``header_length`` are zero.
 
+The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is the packet's queue, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, ``session`` is the mirror session (zero on a TCP reset), ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus min(length, 128) for a mirror copy and ``header_length`` minus length for a TCP reset, saturated at -128 and 127. ``session`` is zero on packet outputs.
+
 A packet output is the encapsulation template (E bytes, 0 when none) followed by the n rewritten window bytes. ``replaced`` is min(length, 128), ``payload`` is 1 and ``length_change`` is E + n - min(length, 128). When E + n - min(length, 128) > 64 the packet leaves unencapsulated with drop and error set, and the encapsulation overflow counter increments.
 
 The encapsulation fills, from the template's byte 14 (IP version): for IPv4 the total length at bytes 16 to 17 (E - 14 + output packet length) and the header checksum at bytes 24 to 25 over bytes 14 to 33; for IPv6 the payload length at bytes 18 to 19 (E - 54 + output packet length). The UDP length that follows the IP header is E - 14 - IP header length + output packet length, and the UDP checksum is written as 0. The output packet length is length plus the rewrite's net change.
 
 A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128). Its template is filled in the same way, with the original length.
 
-A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
 
 Copies
 ------
@@ -476,7 +478,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
 
 Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
 
-A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH.
+A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH. A length above 64 is stored as written, and every output that uses the template then overflows. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
 
 Meeting requests
 ----------------
