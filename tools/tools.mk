@@ -49,3 +49,13 @@ endef
 
 # simulation of the testbench, one run for each set of plusargs that follows
 poppy_command = $(POPPY) sim --threads $(THREADS) --seed $(SEED) --cache $(BENCH_DIR)/poppy/cache --top $(BENCH_TOP) $(BENCH_FILES)
+
+# every tool that the build names, and its version
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@test -n "$(LAYPNR)" || { echo "missing tool: laypnr"; exit 1; }
+	@$(GATESYN) --version 2>&1 | head -n 1
+	@$(LAYPNR) -version 2>&1 | head -n 1
+	@$(POPPY) --version 2>&1 | head -n 1
+	@$(EQCHECK) --version 2>&1 | head -n 1
