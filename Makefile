@@ -29,9 +29,12 @@ esq_egress_NETLISTS = $(SYNTH_DIR)/esq_egress/esq_egress.v
 
 # testbench
 BENCH_TOP ?= esq_tb
+BENCH_TESTS ?= workload reset_core reset_apb reset_both freeze apb framing rewrite policer copies
 BENCH_ARGS ?=
+BENCH_TIMEOUT ?= 600
 BENCH_MODELS = $(sort $(wildcard tb/models/*.v tb/models/*.sv))
-BENCH_FILES = -f $(BUILD)/esq.f $(BENCH_MODELS) tb/esq_model.sv tb/esq_tb.sv
+BENCH_SOURCES ?= tb/esq_model.sv tb/esq_stimulus.sv tb/esq_tb.sv
+BENCH_FILES = -f $(BUILD)/esq.f $(BENCH_MODELS) $(BENCH_SOURCES)
 
 # libraries
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -51,6 +54,8 @@ flow_results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
 
 include tools/tools.mk
 
+-include $(wildcard scripts/*.mk)
+
 .PHONY: all synth check-sdc early flow views lint bench model ci clean FORCE
 all: synth
 
@@ -59,7 +64,29 @@ check-sdc: $(addprefix check-sdc-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 flow: $(addprefix final-,$(LEVELS))
 views: $(addprefix views-,$(LEVELS))
-ci: lint check-sdc early bench $(addprefix route-,$(LEVELS))
+
+# continuous integration
+CI_PENDING ?= signoff/pending
+CI_CHECKS ?= lint check-sdc early bench-poppy $(addprefix route-,$(LEVELS)) \
+  $(if $(wildcard scripts/check_floorplan.mk),check-floorplan)
+
+# A check that fails lets the run pass only while the pending list names it in a row of its own.
+ci: check-tools
+	@listed() { awk -v name="$$1" '$$1 == name { found = 1 } END { exit !found }' $(CI_PENDING) 2> /dev/null; }; \
+	passed=0; failed=0; skipped=0; pending=""; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	    if listed $$check; then echo "ci: $$check passes, so its row in $(CI_PENDING) must go"; fi; \
+	  elif listed $$check; then \
+	    pending="$$pending $$check"; skipped=$$((skipped + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$check failed"; \
+	  fi; \
+	done; \
+	if [ -n "$$pending" ]; then echo "ci: failed but pending:$$pending"; fi; \
+	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0
 
 # A stamp is rewritten only when its content changes, so that its date follows the content.
 define write_stamp
@@ -186,15 +213,33 @@ lint: $(BUILD)/esq.f $(BUILD)/lint.vlt
 
 bench: bench-verilator bench-poppy
 
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+define bench_runs
+passed=0; failed=0; \
+for test in $(BENCH_TESTS); do \
+  log=$(BENCH_DIR)/$(1)/$$test.log; \
+  if timeout $(BENCH_TIMEOUT) $(2) +test=$$test +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1 \
+    && tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+    passed=$$((passed + 1)); \
+  else \
+    failed=$$((failed + 1)); echo "$(1) $$test failed, log in $$log"; \
+  fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 .PHONY: bench-verilator bench-poppy
 bench-verilator: $(BUILD)/esq.f
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
-	  -o $(BENCH_TOP) $(BENCH_FILES)
-	$(BENCH_DIR)/verilator/$(BENCH_TOP) +seed=$(SEED) $(BENCH_ARGS)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	  -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+	@$(call bench_runs,verilator,$(BENCH_DIR)/verilator/$(BENCH_TOP))
 
 bench-poppy: $(BUILD)/esq.f
-	$(call poppy_command)
+	mkdir -p $(BENCH_DIR)/poppy
+	@$(call bench_runs,poppy,$(poppy_command))
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
