@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] ../common/macros.tcl]
 source [file join [file dirname [info script]] ../common/geometry.tcl]
 
 # plain channels between the partitions
-# the buses cross them straight, so only a fifth of their rows may take cells,
-# mostly the repeaters of the spine ports that rise along the channel
+# the buses cross them straight, so only a fifth of their rows may take cells
 foreach { west east } {u_lane0 u_lane1 u_lane2 u_lane3 u_lane1 u_egress u_lane3 u_egress} {
   lassign [partition_place $west] west_x y
   lassign [partition_place $east] east_x
