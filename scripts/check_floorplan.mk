@@ -7,7 +7,7 @@ placed_def = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base/3_place.def
 kit_lefs = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: check-floorplan-esq_lane check-floorplan-esq_egress
+check-floorplan: check-floorplan-esq_lane check-floorplan-esq_egress check-floorplan-bad
 
 define check_floorplan_level
 .PHONY: check-floorplan-$(1)
