@@ -96,8 +96,8 @@ module esq_dispatch
 
   // slot decision
   // A complete window goes first, and no other job starts while a first beat
-  // sits in the port registers, so a packet whose beats arrive back to back
-  // always reaches the dispatch register three cycles after its first beat.
+  // sits in the port registers. An empty slot takes its two cycles like any
+  // other, because the lanes move their slot line once per cycle pair.
   logic second_beat;
   logic slot_free;
   logic start_other;
@@ -131,7 +131,7 @@ module esq_dispatch
     end else begin
       job_valid <= start_window | config_start | start_copy;
       job_beat <= 1'b0;
-      second_beat <= start_window | config_start | start_copy;
+      second_beat <= 1'b1;
       if (start_window) begin
         job_kind <= JOB_PACKET;
         next_lane <= next_lane + 2'd1;
