@@ -72,10 +72,19 @@ module esq_ingress
   // dispatch register. This is start_window folded in, to keep in_ready short.
   assign port_open = !rst & !(port_valid & hold_first & !port_sop & dispatch_busy);
 
-  // While copies or a configuration slot wait, only the second beat of a window
-  // already begun is taken, so no accepted packet is delayed by them.
-  assign in_ready = advance & port_open & (!block_first | expect_second);
-  assign accept = in_valid & port_open & (!block_first | expect_second);
+  // A first beat is taken only in the cycle that brings its window to the
+  // dispatch register three cycles later, at the start of a slot, and never
+  // while copies or a configuration slot wait. While a second beat is expected
+  // any beat is taken, because a path from in_sop to in_ready does not fit the
+  // port budgets. A first beat that comes in its place in the other cycle of a
+  // slot is therefore dispatched a cycle late.
+  logic first_open;
+  logic beat_open;
+
+  assign first_open = !block_first & !dispatch_busy;
+  assign beat_open = port_open & (first_open | expect_second);
+  assign in_ready = advance & beat_open;
+  assign accept = in_valid & beat_open;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
