@@ -7,6 +7,7 @@ module esq_copy_queue
   input  logic [CP_W-1:0] report,
   input  logic pop,
   output logic not_empty,
+  output logic last_token,
   output logic [1:0] head_lane,
   output logic [127:0] head_token
 );
@@ -36,7 +37,7 @@ module esq_copy_queue
   assign incoming = copy_report_t'(report);
 
   // pointers, one wrap bit each
-  // The empty flag is a register of its own because it sets in_ready.
+  // The empty and last-token flags are registers of their own because they set in_ready.
   assign next_write_pointer = incoming.valid ? write_pointer + {4'd0, incoming.count} : write_pointer;
   assign next_read_pointer = pop ? read_pointer + 6'd1 : read_pointer;
 
@@ -45,10 +46,12 @@ module esq_copy_queue
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       not_empty <= 1'b0;
+      last_token <= 1'b0;
     end else begin
       write_pointer <= next_write_pointer;
       read_pointer <= next_read_pointer;
       not_empty <= next_write_pointer != next_read_pointer;
+      last_token <= next_write_pointer - next_read_pointer == 6'd1;
     end
   end
 

@@ -77,6 +77,7 @@ module esq_dispatch
 
   // copy-token queue
   logic copies_waiting;
+  logic last_token;
   logic [1:0] token_lane;
   logic [127:0] token;
   logic start_copy;
@@ -88,11 +89,10 @@ module esq_dispatch
     .report    (report),
     .pop       (start_copy),
     .not_empty (copies_waiting),
+    .last_token(last_token),
     .head_lane (token_lane),
     .head_token(token)
   );
-
-  assign block_first = config_request | copies_waiting | report.valid;
 
   // slot decision
   // A complete window goes first, and no other job starts while a first beat
@@ -108,6 +108,11 @@ module esq_dispatch
   assign start_other = slot_free & !window_ready & !first_waiting;
   assign config_start = start_other & config_request;
   assign start_copy = start_other & !config_request & copies_waiting;
+
+  // A first beat may enter in the decision of the last waiting job's slot,
+  // because its window is due at the next decision. Otherwise the slot after
+  // every copy burst and configuration access would stay empty.
+  assign block_first = report.valid | (config_request & !config_start) | (copies_waiting & !(last_token & start_copy));
 
   // dispatch register
   logic job_valid;
