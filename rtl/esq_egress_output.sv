@@ -138,6 +138,8 @@ module esq_egress_output
   end
 
   // output events, one per leaving first beat
+  // They hold while the pipeline is frozen, like the lanes' event registers,
+  // because the counters take an event only in a cycle that advances.
   logic leaving;
 
   assign leaving = push & final_sop;
@@ -145,7 +147,7 @@ module esq_egress_output
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_out <= '0;
-    end else begin
+    end else if (advance) begin
       ev_out[EV_OUTPUT] <= leaving;
       ev_out[EV_MIRROR_OUT] <= leaving & final_kind == KIND_MIRROR;
       ev_out[EV_RESET_OUT] <= leaving & final_kind == KIND_RESET;
