@@ -175,6 +175,6 @@ module esq_egress_beats
   // beats that can still reach the skid buffer before a freeze takes hold
   assign approaching = beat_valid | fill_valid | final_valid;
 
-  first_and_second_apart: assert property (@(posedge clk) disable iff (rst) !(packet_valid & packet_second));
+  first_and_second_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(packet_valid & packet_second));
 
 endmodule

@@ -45,6 +45,6 @@ module esq_egress_merge
     merge_desc <= selected.desc;
   end
 
-  one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_valid));
+  one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_valid));
 
 endmodule

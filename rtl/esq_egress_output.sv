@@ -155,6 +155,6 @@ module esq_egress_output
     end
   end
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst) !(enqueue & queue_count == QUEUE_DEPTH));
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue & queue_count == QUEUE_DEPTH));
 
 endmodule

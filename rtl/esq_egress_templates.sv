@@ -64,6 +64,6 @@ module esq_egress_templates
 
   assign row = row_pair ? pair_row[1] : pair_row[0];
 
-  one_request_per_cycle: assert property (@(posedge clk) disable iff (rst) !(access.valid & read_valid));
+  one_request_per_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(access.valid & read_valid));
 
 endmodule
