@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with the constraints of the run's commit, and estimate figures rest on the SRAMs' typical-only models. Overflow is the global router's share of the die above what detailed routing can fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first-synthesis
+     - lane
+     - synthesis
+     - -132 (before buffering)
+     -
+     -
+     -
+     -
+     - 7,831 (51,942 cells)
+   * - first-synthesis
+     - egress
+     - synthesis
+     - -132 (before buffering)
+     -
+     -
+     -
+     -
+     - 8,895 (59,808 cells)
+   * - first-synthesis
+     - top
+     - synthesis
+     - -47 (before buffering)
+     -
+     -
+     -
+     -
+     - 3,490 (21,168 cells)
+   * - partition-placement
+     - lane
+     - placement, tree, global route failed
+     - -765 placed, -174 after tree
+     - -965 placed
+     - -0.1 after tree
+     - 64% of the die
+     - not run
+     - 30,384 core, 63.8%
+   * - partition-placement
+     - egress
+     - placement, tree, global route failed
+     - -475 placed, -227 after tree
+     - -1,978 placed
+     - +0.8 after tree
+     - 78% of the die
+     - not run
+     - 25,609 core, 68.8%
+   * - top-floorplan
+     - top
+     - placement
+     - not meaningful (views of unclosed partitions)
+     -
+     -
+     - not run
+     - not run
+     - 201,400 die
