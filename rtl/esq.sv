@@ -32,6 +32,7 @@ module esq
   logic [LANES-1:0] lane_rst;
   logic egress_rst;
   logic top_rst;
+  logic core_alive;
   logic apb_rst;
 
   esq_reset u_reset (
@@ -42,6 +43,7 @@ module esq
     .lane_rst  (lane_rst),
     .egress_rst(egress_rst),
     .top_rst   (top_rst),
+    .core_alive(core_alive),
     .apb_rst   (apb_rst)
   );
 
@@ -173,6 +175,7 @@ module esq
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst             (top_rst),
+    .core_alive      (core_alive),
     .access_start    (access_start),
     .access_write    (access_write),
     .access_address  (access_address),

@@ -11,6 +11,7 @@ module esq_apb (
   output logic apb_pslverr,
   input  logic clk,
   input  logic rst,
+  input  logic core_alive,
   output logic access_start,
   output logic access_write,
   output logic [19:0] access_address,
@@ -73,7 +74,6 @@ module esq_apb (
   // synchronizers
   logic request_sync;
   logic acknowledge;
-  logic core_alive;
 
   esq_sync u_request_sync (
     .clk(clk),
@@ -92,10 +92,6 @@ module esq_apb (
     .d  (core_alive),
     .q  (core_alive_sync)
   );
-
-  always_ff @(posedge clk) begin
-    core_alive <= !rst;
-  end
 
   // core side: handshake
   // After a reset the core waits for the request to fall, so that a request

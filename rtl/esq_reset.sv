@@ -8,6 +8,7 @@ module esq_reset
   output logic [LANES-1:0] lane_rst,
   output logic egress_rst,
   output logic top_rst,
+  output logic core_alive,
   output logic apb_rst
 );
 
@@ -19,6 +20,10 @@ module esq_reset
     .d  (rst_n),
     .q  (core_rst_n_sync)
   );
+
+  // The APB side takes the core reset from here, ahead of the tree, so that it
+  // holds a transfer that starts once rst_n has fallen rather than cutting it.
+  assign core_alive = core_rst_n_sync;
 
   // registered tree, three stages to every partition
   logic rst_stage1;
