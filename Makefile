@@ -213,13 +213,14 @@ lint: $(BUILD)/esq.f $(BUILD)/lint.vlt
 
 bench: bench-verilator bench-poppy
 
-# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL. Lines that
+# begin with a dash are the simulator's own report after $$finish.
 define bench_runs
 passed=0; failed=0; \
 for test in $(BENCH_TESTS); do \
   log=$(BENCH_DIR)/$(1)/$$test.log; \
   if timeout $(BENCH_TIMEOUT) $(2) +test=$$test +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1 \
-    && tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+    && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
     passed=$$((passed + 1)); \
   else \
     failed=$$((failed + 1)); echo "$(1) $$test failed, log in $$log"; \
@@ -230,9 +231,12 @@ test $$failed -eq 0
 endef
 
 .PHONY: bench-verilator bench-poppy
+# The testbench's initial block becomes one C++ function of some 300,000 lines, which took
+# over an hour to compile at the default -Os and under five minutes at -O0.
 bench-verilator: $(BUILD)/esq.f
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -MAKEFLAGS OPT_FAST=-O0 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 	  -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1; }
 	@$(call bench_runs,verilator,$(BENCH_DIR)/verilator/$(BENCH_TOP))
