@@ -97,7 +97,9 @@ module esq_dispatch
   // slot decision
   // A complete window goes first, and no other job starts while a first beat
   // sits in the port registers. An empty slot takes its two cycles like any
-  // other, because the lanes move their slot line once per cycle pair.
+  // other, because the lanes move their slot line once per cycle pair. The
+  // dispatcher leaves reset in the first cycle of an empty slot, which is where
+  // the lanes' slot phase leaves it.
   logic second_beat;
   logic slot_free;
   logic start_other;
@@ -128,7 +130,7 @@ module esq_dispatch
       job_valid <= 1'b0;
       job_kind <= JOB_NONE;
       job_beat <= 1'b0;
-      second_beat <= 1'b0;
+      second_beat <= 1'b1;
       next_lane <= 2'd0;
     end else if (second_beat) begin
       job_beat <= 1'b1;

@@ -45,8 +45,6 @@ module esq_lane_input
   // input register
   // The slot phase is 1 while beat 0 of a slot is here. Every valid beat sets
   // it and empty slots keep it turning, so the slot line moves once per slot.
-  // It leaves reset at 1, because the dispatcher leaves reset in the second
-  // cycle of an empty slot.
   logic in_beat;
   logic in_packet;
   logic in_copy;
@@ -55,7 +53,7 @@ module esq_lane_input
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
-      slot_phase <= 1'b1;
+      slot_phase <= 1'b0;
       in_packet <= 1'b0;
       in_copy <= 1'b0;
     end else begin
