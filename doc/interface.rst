@@ -128,9 +128,9 @@ Ports
 Ingress
 -------
 
-A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The first beat has ``in_sop`` high and carries ``in_desc``. The second has ``in_sop`` low. Beats of a window may be separated by idle cycles. The window is dispatched once both beats are in. A first beat where a second is expected starts a new window and the pending first beat is discarded. A second beat with no first beat pending is dropped. Both events increment the framing error counter.
+A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The first beat has ``in_sop`` high and carries ``in_desc``. The second has ``in_sop`` low. Beats of a window may be separated by idle cycles. The window is dispatched once both beats are in. A first beat where a second is expected starts a new window and the pending first beat is discarded. A second beat with no first beat pending is dropped. Both events increment the framing error counter. A window that starts where a second beat was expected can take one cycle more than the fixed latency, because its first beat may arrive in the second cycle of a slot.
 
-``in_ready`` is low while the core is in reset and while the pipeline is frozen. A first beat is also refused while a configuration access, copy tokens or a copy report are waiting, because those take the next slots. ``in_ready`` does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
+Slots are two cycles long and start on alternate cycles, so a first beat is accepted only in the first cycle of a slot: ``in_ready`` is low for a first beat in the other cycle, and a window whose first beat arrives then waits one cycle. A second beat is accepted in any cycle. ``in_ready`` is also low while the core is in reset and while the pipeline is frozen. A first beat is also refused while a configuration access, copy tokens or a copy report are waiting, because those take the next slots. ``in_ready`` does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
 
 .. list-table:: ``in_desc``
    :header-rows: 1
