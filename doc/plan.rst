@@ -108,7 +108,7 @@ The offsets below count from T0, the cycle in which the dispatch register shows 
    * - first beat in to first beat out
      - 35 (limit 40)
 
-The latency is the same for every packet while the egress is ready. A gap between a window's two beats delays only that packet's dispatch, because the ingress station collects both beats first.
+The latency is the same for every packet while the egress is ready, counted from the cycle in which the first beat is accepted. Slots start on alternate cycles, and a first beat is accepted only in the first cycle of a slot, so a window offered in the other cycle waits one cycle before it is accepted. A gap between a window's two beats delays only that packet's dispatch, because the ingress station collects both beats first. A window that starts where a second beat was expected (a framing error) can take one cycle more.
 
 Crossbar
 --------
@@ -315,6 +315,6 @@ The first synthesis counts cells at ``WINDOW_BYTES`` = 128 against about 310,000
 Verification
 ------------
 
-The reference model in the testbench implements the interface manual. The self-checking top-level testbench is written from this specification and the interface manual by an engineer who does not write the RTL. Its ``workload`` run keeps ``in_valid`` and ``out_ready`` high with a realistic share of mirror, reset and rate-limit actions and prints ``FIGURE egress_mpps`` (1350 x (P - 1) over the cycles from the first to the last of P outputs), ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The other runs cover resets alone and together in mid-traffic and during a freeze, freezes at every point of a packet and a copy, a traffic manager that waits for ``out_valid``, APB traffic during packets and while ``out_ready`` is low, gaps inside windows, net insertion near the 64-byte limit, more than one rate-limit word in a context, and one flow's policer updated back to back from two lanes.
+The reference model in the testbench implements the interface manual. The self-checking top-level testbench is written from this specification and the interface manual by an engineer who does not write the RTL. Its ``workload`` run keeps ``in_valid`` and ``out_ready`` high with a realistic share of mirror, reset and rate-limit actions and prints ``FIGURE egress_mpps`` (1350 x (P - 1) over the cycles from the first to the last of P outputs, copies included, where the last is the last packet output, so that the copies of the last packets, which follow once the source has stopped, are not counted), ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The other runs cover resets alone and together in mid-traffic and during a freeze, freezes at every point of a packet and a copy, a traffic manager that waits for ``out_valid``, APB traffic during packets and while ``out_ready`` is low, gaps inside windows, net insertion near the 64-byte limit, more than one rate-limit word in a context, and one flow's policer updated back to back from two lanes.
 
 The token-bucket ordering is model-checked in Murphi (``make model``, outside CI).
