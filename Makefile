@@ -67,8 +67,9 @@ views: $(addprefix views-,$(LEVELS))
 
 # continuous integration
 CI_PENDING ?= signoff/pending
-CI_CHECKS ?= lint check-sdc early bench-poppy $(addprefix route-,$(LEVELS)) \
-  $(if $(wildcard scripts/check_floorplan.mk),check-floorplan)
+CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
+  $(addprefix place-,$(LEVELS)) $(addprefix early-,$(LEVELS)) check-floorplan \
+  $(addprefix route-,$(LEVELS))
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
@@ -127,13 +128,22 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call sdc_check,$(leve
 $(foreach level,$(LEVELS),$(eval .PHONY: check-sdc-$(level))\
   $(eval check-sdc-$(level): $(addprefix check-sdc-$(level)-,$(MODES))))
 
-# sign-off of the constraints before layout
+# sign-off of the constraints and taps on the placed design
 define early_level
 .PHONY: early-$(1)
-early-$(1): $(SYNTH_DIR)/$(1)/$(1).v
-	signoff run signoff/$(1).toml --early $(SYNTH_DIR)/$(1)/$(1).v
+early-$(1): $(FLOW_DIR)/$(1)/stamps/place
+	signoff run signoff/$(1).toml --early $(call flow_results,$(1))/3_place.def $(if $(filter esq,$(1)),-D views=$$(notdir $$(top_views_dir)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+# sign-off of the sources, the testbench and the lock, each level in a folder of its own
+SIGNOFF_FAST ?= lock,design,bench
+define signoff_fast
+.PHONY: signoff-fast-$(1)
+signoff-fast-$(1):
+	signoff run signoff/$(1).toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/$(1).fast
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_fast,$(level))))
 
 # layout, one stamp for each stage
 define flow_level
@@ -195,8 +205,27 @@ clean-flow-$(1):
 	rm -rf $(FLOW_DIR)/$(1)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
-block_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
-$(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/views),\
+
+# Views of the placed partitions let the top be placed before the partitions route.
+# TOP_VIEWS = final takes the routed partitions' views instead.
+TOP_VIEWS ?= place
+PLACE_VIEWS_DIR := $(BUILD)/views-place
+define place_views
+$(FLOW_DIR)/$(1)/stamps/placeviews: $(FLOW_DIR)/$(1)/stamps/place
+	mkdir -p $(PLACE_VIEWS_DIR)/$(1)
+	grep -v '^set_driving_cell' $(call flow_results,$(1))/3_place.sdc > $(call flow_results,$(1))/3_views.sdc
+	cp $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_views.odb
+	$$(foreach corner,$(VIEW_CORNERS),$$(call flow_command,$(1)) CORNERS=$$(corner) ABSTRACT_SOURCE=3_views \
+	  do-generate_abstract && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(PLACE_VIEWS_DIR)/$(1)/ && ) true
+	cp $(call flow_results,$(1))/$(1).lef $(PLACE_VIEWS_DIR)/$(1)/$(1).lef
+	touch $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call place_views,$(level))))
+top_views_dir = $(if $(filter final,$(TOP_VIEWS)),$(VIEWS_DIR),$(PLACE_VIEWS_DIR))
+top_views_stamp = $(if $(filter final,$(TOP_VIEWS)),views,placeviews)
+export PARTITION_VIEWS := $(abspath $(top_views_dir))
+block_views = $(addprefix $(top_views_dir)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+$(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/$(top_views_stamp)),\
   $(foreach level,$(PARTITIONS),$(call block_views,$(level)))))
 
 # lint and testbench

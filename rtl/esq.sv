@@ -233,6 +233,7 @@ module esq
   logic [LO_W-1:0] lane0_pt_unused;
   logic [LO_W-1:0] lane2_pt_unused;
   logic [LANES:0][SCAN_CHAINS-1:0] scan_chain;
+  logic [2:0] egress_desc_unused;
 
   // scan: lanes 0 to 3, then the egress partition
   assign scan_chain[0] = scan_in;
@@ -345,6 +346,9 @@ module esq
     .ev_out   (lane_events[3])
   );
 
+  // reserved descriptor bits
+  assign out_desc[63:61] = 3'b000;
+
   // egress partition: lanes 0 and 2 arrive through the pass-through of lanes 1 and 3
   esq_egress u_egress (
     .clk            (clk),
@@ -360,7 +364,7 @@ module esq
     .out_valid      (out_valid),
     .out_sop        (out_sop),
     .out_data       (out_data),
-    .out_desc       (out_desc),
+    .out_desc       ({egress_desc_unused, out_desc[60:0]}),
     .out_ready      (out_ready),
     .adv_req        (adv_req),
     .cfg_in         (config_bus),

@@ -2,6 +2,9 @@ include = "signoff/esq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+views = "views"
+
 [files]
 synth = "build/synth/esq/esq.v"
 def = "build/flow/esq/results/asap7/esq/base/6_final.def"
@@ -17,15 +20,15 @@ sdc = ["constraints/esq.shift.sdc"]
 
 [[macro]]
 name = "esq_lane"
-lef = "build/views/esq_lane/esq_lane.lef"
-gds = "build/views/esq_lane/esq_lane.gds"
-lib = { slow = "build/views/esq_lane/esq_lane_slow.lib", typical = "build/views/esq_lane/esq_lane_typical.lib", fast = "build/views/esq_lane/esq_lane_fast.lib" }
+lef = "build/$views/esq_lane/esq_lane.lef"
+gds = "build/$views/esq_lane/esq_lane.gds"
+lib = { slow = "build/$views/esq_lane/esq_lane_slow.lib", typical = "build/$views/esq_lane/esq_lane_typical.lib", fast = "build/$views/esq_lane/esq_lane_fast.lib" }
 
 [[macro]]
 name = "esq_egress"
-lef = "build/views/esq_egress/esq_egress.lef"
-gds = "build/views/esq_egress/esq_egress.gds"
-lib = { slow = "build/views/esq_egress/esq_egress_slow.lib", typical = "build/views/esq_egress/esq_egress_typical.lib", fast = "build/views/esq_egress/esq_egress_fast.lib" }
+lef = "build/$views/esq_egress/esq_egress.lef"
+gds = "build/$views/esq_egress/esq_egress.gds"
+lib = { slow = "build/$views/esq_egress/esq_egress_slow.lib", typical = "build/$views/esq_egress/esq_egress_typical.lib", fast = "build/$views/esq_egress/esq_egress_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -43,3 +46,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3705]
+output_ns = [0.0, 0.3705]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[allow]]
+what = "constant_output"
+names = ["out_desc[61]", "out_desc[62]", "out_desc[63]"]
+reason = "out_desc bits 63 to 61 are reserved and zero by the interface manual"

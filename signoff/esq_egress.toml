@@ -23,3 +23,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = ["rst", "advance", "cfg_in*", "template_access*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["lane0_in*", "lane1_in*", "lane2_in*", "lane3_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["adv_req", "cfg_rdata*", "ev_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_valid", "out_sop", "out_data*", "out_desc*"]
+modes = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3705]
+output_ns = [0.0, 0.3705]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[allow]]
+what = "constant_output"
+names = ["out_desc[61]", "out_desc[62]", "out_desc[63]"]
+reason = "out_desc bits 63 to 61 are reserved and zero by the interface manual"
