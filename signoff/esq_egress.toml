@@ -15,6 +15,13 @@ name = "shift"
 sdc = ["constraints/esq_egress.shift.sdc"]
 
 [[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 

@@ -32,7 +32,16 @@ foreach iterm [$egress getITerms] {
   if { ![string match out_* [$mterm getName]] } {
     continue
   }
-  set bterms [[$iterm getNet] getBTerms]
+  set net [$iterm getNet]
+  set bterms {}
+  if { $net ne "NULL" } {
+    set bterms [$net getBTerms]
+  }
+
+  # reserved descriptor bits are tied at the top, so their ports sit level with the open partition pins
+  if { [llength $bterms] == 0 && [$block findBTerm [$mterm getName]] ne "NULL" } {
+    set bterms [list [$block findBTerm [$mterm getName]]]
+  }
   if { [llength $bterms] != 1 } {
     error "u_egress/[$mterm getName] does not reach exactly one port"
   }
