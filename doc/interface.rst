@@ -364,7 +364,7 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
 
 An output is two beats of 96 bytes. Bytes at and above ``header_length`` are zero.
 
-The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is the packet's queue, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, ``session`` is the mirror session (zero on a TCP reset), ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus min(length, 128) for a mirror copy and ``header_length`` minus length for a TCP reset, saturated at -128 and 127. ``session`` is zero on packet outputs.
+The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is zero, because the traffic manager steers a mirror copy by its session and a reset by its kind, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, ``session`` is the mirror session (zero on a TCP reset), ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus min(length, 128) for a mirror copy and ``header_length`` minus length for a TCP reset, saturated at -128 and 127. ``session`` is zero on packet outputs.
 
 A packet output is the encapsulation template (E bytes, 0 when none) followed by the n rewritten window bytes. ``replaced`` is min(length, 128), ``payload`` is 1 and ``length_change`` is E + n - min(length, 128). When E + n - min(length, 128) > 64 the packet leaves unencapsulated with drop and error set, and the encapsulation overflow counter increments.
 
