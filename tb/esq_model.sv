@@ -165,6 +165,12 @@ package esq_model;
     return sum;
   endfunction
 
+  function automatic bit [7:0] saturate(int value);
+    if (value > 127) return 8'd127;
+    if (value < -128) return 8'h80;
+    return 8'(value);
+  endfunction
+
   class esq_packet;
     bit [15:0] seq;
     bit [10:0] outer;
@@ -229,16 +235,10 @@ package esq_model;
     bit [1:0] copies;
     bit [7:0] data[OUTPUT_BYTES];
 
-    // fields left open for this kind of output are not compared
-    bit check_queue = 1;
-    bit check_session = 1;
-    bit check_error = 1;
-    bit check_length_change = 1;
-    bit check_replaced = 1;
-
     longint accept_cycle;
     longint output_edge;
     bit latency_valid;
+    bit restarted;
     bit released;
 
     function void from_beats(bit [767:0] beat0, bit [767:0] beat1, bit [63:0] desc);
@@ -270,17 +270,17 @@ package esq_model;
       if (seen.kind != kind) return $sformatf("kind expected %0d seen %0d", kind, seen.kind);
       if (seen.seq != seq) return $sformatf("seq expected %0d seen %0d", seq, seen.seq);
       if (seen.drop != drop) return $sformatf("drop expected %0d seen %0d", drop, seen.drop);
-      if (check_error && seen.error != error) return $sformatf("error expected %0d seen %0d", error, seen.error);
-      if (check_queue && seen.queue != queue) return $sformatf("queue expected %0d seen %0d", queue, seen.queue);
-      if (check_session && seen.session != session)
+      if (seen.error != error) return $sformatf("error expected %0d seen %0d", error, seen.error);
+      if (seen.queue != queue) return $sformatf("queue expected %0d seen %0d", queue, seen.queue);
+      if (seen.session != session)
         return $sformatf("session expected %0d seen %0d", session, seen.session);
       if (seen.header_length != header_length)
         return $sformatf("header length expected %0d seen %0d", header_length, seen.header_length);
-      if (check_replaced && seen.replaced != replaced)
+      if (seen.replaced != replaced)
         return $sformatf("replaced expected %0d seen %0d", replaced, seen.replaced);
       if (seen.payload != payload)
         return $sformatf("payload expected %0d seen %0d", payload, seen.payload);
-      if (check_length_change && seen.length_change != length_change)
+      if (seen.length_change != length_change)
         return $sformatf("length change expected %0d seen %0d", $signed(length_change), $signed(seen.length_change));
       if (seen.copies != copies) return $sformatf("copies expected %0d seen %0d", copies, seen.copies);
       for (int k = 0; k < OUTPUT_BYTES; k++) begin
@@ -346,11 +346,12 @@ package esq_model;
       return 0;
     endfunction
 
-    function word_list_t collect(int offset, int size, int base);
+    // words of the overwrite that lie inside [first, last), aligned from the header's first byte
+    function word_list_t collect(int offset, int size, int base, int first, int last);
       word_list_t words;
       int start = base + (((offset - base) >> 1) << 1);
       for (int position = start; position < offset + size; position += 2) begin
-        words.push_back(word_at(position));
+        if (position >= first && position < last) words.push_back(word_at(position));
       end
       return words;
     endfunction
@@ -374,67 +375,68 @@ package esq_model;
       bytes[position+1] = checksum[7:0];
     endfunction
 
+    // An overwrite that straddles a covered range updates the checksum for the words inside it only.
+    // The IPv4 range takes the header length in force before the word, so a write of byte l3 is
+    // covered by the old length and moves the range for later words.
     function void overwrite(int offset, int size, bit [31:0] field);
-      int in_ipv4 = 0;
-      int in_l4 = 0;
-      int in_address = 0;
       int l4_checksum = (l4_type == L4_TCP) ? 16 : 6;
+      bit transport = l4_type == L4_TCP || l4_type == L4_UDP;
+      int ipv4_end = 0;
+      int address_first = 0;
+      int address_last = 0;
+      bit ipv4_update;
       bit l4_update;
       word_list_t ipv4_old;
-      word_list_t ipv4_new;
       word_list_t l4_old;
-      word_list_t l4_new;
       word_list_t address_old;
-      word_list_t address_new;
-      bit ipv4_update;
 
       if (offset + size > length) begin
         errors++;
         return;
       end
 
-      // regions hit
+      // covered ranges
       if (l3_type == L3_IPV4) begin
         if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
-        if (offset <= l3 && l3 < offset + size) mark_open("overwrite of the ipv4 version and header length");
-        in_ipv4 = placement(offset, size, l3, l3 + 4 * int'(bytes[l3][3:0]));
-        in_address = placement(offset, size, l3 + 12, l3 + 20);
+        ipv4_end = l3 + 4 * int'(bytes[l3][3:0]);
+        if (ipv4_end < l3 + 20 && placement(offset, size, l3, ipv4_end) != 0)
+          mark_open("overwrite of an ipv4 header shorter than 20 bytes");
+        address_first = l3 + 12;
+        address_last = l3 + 20;
       end else if (l3_type == L3_IPV6) begin
         if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
-        in_address = placement(offset, size, l3 + 8, l3 + 40);
+        address_first = l3 + 8;
+        address_last = l3 + 40;
       end
-      if (l4_type == L4_TCP || l4_type == L4_UDP) begin
-        if (!l4_live) mark_open("overwrite after the l4 header start was deleted");
-        in_l4 = placement(offset, size, l4, REGISTER_BYTES);
-      end else begin
-        in_address = 0;
-      end
-      if (in_ipv4 < 0 || in_l4 < 0 || in_address < 0) mark_open("overwrite straddles a header region");
-      if (in_l4 == 1 && in_address == 1) mark_open("overwrite in two l4 regions");
+      if (transport && !l4_live) mark_open("overwrite after the l4 header start was deleted");
+      if (transport && l4 < address_last) mark_open("transport header inside the address range");
 
       // an overwrite that covers any byte of a checksum field leaves that checksum alone
-      ipv4_update = in_ipv4 == 1 && placement(offset, size, l3 + 10, l3 + 12) == 0;
-      l4_update = (in_l4 == 1 || in_address == 1) && placement(offset, size, l4 + l4_checksum, l4 + l4_checksum + 2) == 0;
+      ipv4_update = l3_type == L3_IPV4 && placement(offset, size, l3, ipv4_end) != 0 &&
+                    placement(offset, size, l3 + 10, l3 + 12) == 0;
+      l4_update = transport && placement(offset, size, l4 + l4_checksum, l4 + l4_checksum + 2) == 0 &&
+                  (placement(offset, size, l4, REGISTER_BYTES) != 0 ||
+                   (address_last > 0 && placement(offset, size, address_first, address_last) != 0));
 
-      if (ipv4_update) ipv4_old = collect(offset, size, l3);
-      if (l4_update && in_l4 == 1) l4_old = collect(offset, size, l4);
-      if (l4_update && in_address == 1) address_old = collect(offset, size, l3);
+      if (ipv4_update) ipv4_old = collect(offset, size, l3, l3, ipv4_end);
+      if (l4_update) begin
+        l4_old = collect(offset, size, l4, l4, REGISTER_BYTES);
+        if (address_last > 0) address_old = collect(offset, size, l3, address_first, address_last);
+      end
 
       for (int k = 0; k < size; k++) begin
         bytes[offset + k] = field[8*k +: 8];
       end
 
-      if (ipv4_update) begin
-        ipv4_new = collect(offset, size, l3);
-        apply_update(l3 + 10, ipv4_old, ipv4_new, 0);
-      end
-      if (l4_update && in_l4 == 1) begin
-        l4_new = collect(offset, size, l4);
-        apply_update(l4 + l4_checksum, l4_old, l4_new, l4_type == L4_UDP);
-      end
-      if (l4_update && in_address == 1) begin
-        address_new = collect(offset, size, l3);
-        apply_update(l4 + l4_checksum, address_old, address_new, l4_type == L4_UDP);
+      if (ipv4_update) apply_update(l3 + 10, ipv4_old, collect(offset, size, l3, l3, ipv4_end), 0);
+      if (l4_update) begin
+        word_list_t old_words = l4_old;
+        word_list_t new_words = collect(offset, size, l4, l4, REGISTER_BYTES);
+        word_list_t address_new;
+        if (address_last > 0) address_new = collect(offset, size, l3, address_first, address_last);
+        foreach (address_old[k]) old_words.push_back(address_old[k]);
+        foreach (address_new[k]) new_words.push_back(address_new[k]);
+        apply_update(l4 + l4_checksum, old_words, new_words, l4_type == L4_UDP);
       end
     endfunction
 
@@ -752,6 +754,10 @@ package esq_model;
       int size = template_length[index];
       int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
       foreach (out.data[k]) out.data[k] = 8'd0;
+      if (size > GROWTH_BYTES) begin
+        result.open_case = 1;
+        result.reason = "mirror template longer than 64 bytes";
+      end
       encapsulate(out, index, size, packet.length, result);
       for (int k = 0; k < window_length; k++) out.data[size + k] = packet.data[k];
       out.kind = KIND_MIRROR;
@@ -761,11 +767,9 @@ package esq_model;
       out.replaced = 8'(window_length);
       out.payload = 1;
       out.seq = packet.seq;
+      out.error = 0;
       out.length_change = 8'(size);
       out.copies = 2'd0;
-      out.check_queue = 0;
-      out.check_error = 0;
-      out.check_length_change = 0;
       return out;
     endfunction
 
@@ -784,10 +788,6 @@ package esq_model;
         result.open_case = 1;
         result.reason = "tcp reset from headers outside the window";
         return out;
-      end
-      if (packet.data[l3+1] != 8'd0) begin
-        result.open_case = 1;
-        result.reason = "tcp reset from a packet with a nonzero type of service";
       end
       foreach (out.data[k]) out.data[k] = 8'd0;
 
@@ -845,16 +845,14 @@ package esq_model;
 
       out.kind = KIND_RESET;
       out.drop = 0;
+      out.error = 0;
       out.session = 6'd0;
       out.header_length = 8'(l3 + 40);
+      out.replaced = (packet.length < WINDOW_BYTES) ? 8'(packet.length) : 8'(WINDOW_BYTES);
       out.payload = 0;
       out.seq = packet.seq;
+      out.length_change = saturate(l3 + 40 - int'(packet.length));
       out.copies = 2'd0;
-      out.check_queue = 0;
-      out.check_session = 0;
-      out.check_error = 0;
-      out.check_length_change = 0;
-      out.check_replaced = 0;
       return out;
     endfunction
 
@@ -957,11 +955,11 @@ package esq_model;
       if (valid[0] && rows[0][10]) template_index = rows[0][17:11];
       else if (valid[1] && rows[1][10]) template_index = rows[1][17:11];
       if (template_index >= 0) size = template_length[template_index];
-      if (size > 64) begin
-        result.open_case = 1;
-        result.reason = "template length above 64";
-      end
       net = window.length - window_length;
+      if (size > GROWTH_BYTES && size + net <= GROWTH_BYTES) begin
+        result.open_case = 1;
+        result.reason = "template above 64 bytes with deletes that bring the growth under 64";
+      end
       if (size + net > GROWTH_BYTES) begin
         result.encap_overflow = 1;
         result.events[COUNT_ENCAP_OVERFLOW] = 1;
@@ -981,13 +979,13 @@ package esq_model;
       primary.drop = drop_word || result.encap_overflow;
       primary.error = program_error;
       primary.session = 6'd0;
-      primary.check_session = 0;
       primary.header_length = 8'(size + window.length);
       primary.replaced = 8'(window_length);
       primary.payload = 1;
       primary.seq = packet.seq;
-      primary.length_change = (size + net > 127) ? 8'd127 : (size + net < -128) ? 8'h80 : 8'(size + net);
+      primary.length_change = saturate(size + net);
       primary.copies = 2'(result.outputs.size());
+      foreach (result.outputs[k]) result.outputs[k].queue = primary.queue;
       result.lane_drop = drop_word;
       result.outputs.push_front(primary);
 

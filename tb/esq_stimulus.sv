@@ -122,7 +122,7 @@ package esq_stimulus;
     // network header
     if (layout.l3_type == L3_IPV4) begin
       packet.data[l3] = {4'd4, 4'(layout.ipv4_words)};
-      packet.data[l3+1] = 8'd0;
+      packet.data[l3+1] = random.chance(25) ? 8'(random.next()) : 8'd0;
       put16(packet, l3 + 2, 16'(length - l3));
       put16(packet, l3 + 6, random.chance(50) ? 16'h4000 : 16'h0000);
       packet.data[l3+8] = 8'(random.range(2, 255));

@@ -82,6 +82,12 @@ module esq_tb;
 
   localparam int APB_LIMIT_CYCLES = 600;
 
+  // timing at the ports
+  localparam int LATENCY_CYCLES = 35;
+  localparam int IN_READY_FALL_CYCLES = 7;
+  localparam int IN_READY_RISE_CYCLES = 12;
+  localparam int PHASE_SETTLE_CYCLES = 16;
+
   // run settings
   real clk_period = 0.741;
   real apb_period = 10.0;
@@ -119,6 +125,7 @@ module esq_tb;
 
     int errors = 0;
     int max_errors = 12;
+    int stop_errors = 400;
     string first_error = "";
     bit checks_armed = 0;
     bit finished = 0;
@@ -144,6 +151,7 @@ module esq_tb;
       void'($value$plusargs("test=%s", test_name));
       trace = $test$plusargs("trace");
       void'($value$plusargs("max_errors=%d", max_errors));
+      void'($value$plusargs("stop_errors=%d", stop_errors));
       trace_ports = $test$plusargs("ports");
       random = new(seed);
       model = new();
@@ -177,9 +185,11 @@ module esq_tb;
     int accepted_beats = 0;
 
     bit pending_beat0 = 0;
+    bit pending_restart = 0;
     bit [511:0] pending_data;
     bit [127:0] pending_desc;
     longint pending_stamp;
+    int slot_phase = -1;
     longint last_accept_edge = -1;
     longint last_sop_edge = -1;
     int windows_accepted = 0;
@@ -194,7 +204,8 @@ module esq_tb;
     int packets_seen = 0;
     int copies_seen = 0;
     longint first_output_edge = -1;
-    longint last_output_edge = -1;
+    longint last_packet_edge = -1;
+    int outputs_to_last_packet = 0;
     int latency_reference = -1;
     int latency_min = 1 << 30;
     int latency_max = -1;
@@ -226,6 +237,7 @@ module esq_tb;
 
     // core reset tracking
     bit core_reset_on = 0;
+    bit awaiting_in_ready = 0;
     longint reset_assert_edge = -1000;
     longint reset_release_edge = -1000;
 
@@ -274,6 +286,7 @@ module esq_tb;
       if (result.rates.size() > 0) policed_packets++;
       result.outputs[0].accept_cycle = pending_stamp;
       result.outputs[0].latency_valid = (clock_edge == pending_stamp + 1);
+      result.outputs[0].restarted = pending_restart;
       result.outputs[0].released = 0;
       expected_packets.push_back(result.outputs[0]);
       expected_results.push_back(result);
@@ -283,12 +296,23 @@ module esq_tb;
       end
     endfunction
 
+    // Slots keep their phase while the pipeline runs, and a freeze can shift it, so the phase
+    // is learnt again once out_ready has been high for a while.
+    function void check_slot_phase(longint clock_edge, bit [15:0] seq);
+      if (clock_edge < ready_low_edge + PHASE_SETTLE_CYCLES) return;
+      if (slot_phase < 0) slot_phase = int'(clock_edge % 2);
+      else if (int'(clock_edge % 2) != slot_phase)
+        fail($sformatf("first beat of seq %0d accepted in the second cycle of a slot", seq));
+    endfunction
+
     function void accept_beat(ingress_item_t item, longint clock_edge);
       accepted_beats++;
       last_accept_edge = clock_edge;
       if (item.sop) begin
         last_sop_edge = clock_edge;
         if (pending_beat0) model.count_framing_error();
+        else check_slot_phase(clock_edge, item.desc[15:0]);
+        pending_restart = pending_beat0;
         pending_beat0 = 1;
         pending_data = item.data;
         pending_desc = item.desc;
@@ -307,10 +331,11 @@ module esq_tb;
       outputs_seen++;
       output_edges.push_back(clock_edge);
       if (first_output_edge < 0) first_output_edge = clock_edge;
-      last_output_edge = clock_edge;
       if (seen.kind == KIND_PACKET) begin
         esq_output expected;
         packets_seen++;
+        last_packet_edge = clock_edge;
+        outputs_to_last_packet = outputs_seen;
         if (expected_packets.size() == 0) begin
           fail($sformatf("unexpected packet output: %s", seen.describe()));
           return;
@@ -333,15 +358,16 @@ module esq_tb;
         expected.output_edge = clock_edge;
         message = expected.compare(seen);
         if (message != "") fail($sformatf("packet seq %0d: %s", expected.seq, message));
+        // a window whose first beat came where a second was expected may have waited for its slot
         if (expected.latency_valid && ready_low_edge < expected.accept_cycle - 16) begin
           int latency = int'(clock_edge - expected.accept_cycle);
           latency_samples++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
           if (latency_reference < 0) latency_reference = latency;
-          else if (latency != latency_reference)
-            fail($sformatf("packet seq %0d latency %0d cycles, earlier packets %0d", expected.seq, latency,
-                           latency_reference));
+          if (latency != LATENCY_CYCLES && !(expected.restarted && latency == LATENCY_CYCLES + 1))
+            fail($sformatf("packet seq %0d latency %0d cycles, expected %0d%s", expected.seq, latency, LATENCY_CYCLES,
+                           expected.restarted ? " or one more after a framing error" : ""));
         end
       end else begin
         int found = -1;
@@ -449,9 +475,23 @@ module esq_tb;
           fail($sformatf("unknown control output: in_ready %b out_valid %b out_sop %b", in_ready, out_valid, out_sop));
 
         // a port behind a reset takes nothing
+        if (core_reset_on && clock_edge >= reset_assert_edge + IN_READY_FALL_CYCLES && in_ready !== 1'b0)
+          fail($sformatf("in_ready high %0d cycles after rst_n fell", clock_edge - reset_assert_edge + 1));
+        if (!core_reset_on && clock_edge <= reset_release_edge + 2 && in_ready !== 1'b0)
+          fail("in_ready high before the reset synchronizer could let go");
         if ((core_reset_on && clock_edge >= reset_assert_edge + 10) || (!core_reset_on && clock_edge <= reset_release_edge + 2)) begin
-          if (in_ready !== 1'b0) fail("in_ready high while the core is in reset");
           if (out_valid !== 1'b0) fail("out_valid high while the core is in reset");
+        end
+
+        // in_ready back after a reset
+        if (awaiting_in_ready && !core_reset_on) begin
+          if (in_ready === 1'b1) begin
+            awaiting_in_ready = 0;
+            if (trace) $display("cycle %0d in_ready rose %0d cycles after rst_n", cycle, clock_edge - reset_release_edge + 1);
+          end else if (clock_edge >= reset_release_edge + IN_READY_RISE_CYCLES) begin
+            awaiting_in_ready = 0;
+            fail($sformatf("in_ready still low %0d cycles after rst_n rose", IN_READY_RISE_CYCLES + 1));
+          end
         end
 
         // a held beat stays as it was
@@ -465,7 +505,10 @@ module esq_tb;
         held_data = out_data;
         held_desc = out_desc;
         seen_valid = (out_valid === 1'b1);
-        if (!drive_out_ready) ready_low_edge = clock_edge;
+        if (!drive_out_ready) begin
+          ready_low_edge = clock_edge;
+          slot_phase = -1;
+        end
 
         if (presenting && in_ready === 1'b1) begin
           accept_beat(ingress_queue.pop_front(), clock_edge);
@@ -477,7 +520,8 @@ module esq_tb;
 
         @(posedge clk);
         cycle++;
-        if (errors > max_errors && !finished) stop_run();
+        // the run goes on past the printed mismatches, so that later checks and the figures are still seen
+        if (errors > stop_errors && !finished) stop_run();
       end
     endtask
 
@@ -746,6 +790,7 @@ module esq_tb;
       have_beat0 = 0;
       pending_beat0 = 0;
       held_valid = 0;
+      slot_phase = -1;
       model.core_reset();
       forget_assembly();
     endtask
@@ -765,6 +810,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      awaiting_in_ready = 1;
       flush_after_reset();
     endtask
 
@@ -796,6 +842,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      awaiting_in_ready = 1;
       next_cycle(8);
       checks_armed = 1;
       forget_assembly();
@@ -1151,10 +1198,15 @@ module esq_tb;
       esq_flow flow;
       esq_layout layout = new(LAYOUT_IPV4_TCP);
       int outputs_before;
+      int packets_before;
       int mirrors_before;
       int resets_before;
       int policed_before;
-      real rate;
+      int outputs;
+      int packets;
+      real span;
+      real egress_rate;
+      real ingress_rate;
       mix.reset = 4;
       mix.mirror = 4;
       mix.rate = 35;
@@ -1182,6 +1234,7 @@ module esq_tb;
 
       // measurement over the sustained part only
       outputs_before = outputs_seen;
+      packets_before = windows_accepted;
       mirrors_before = model.counters[COUNT_MIRRORS];
       resets_before = model.counters[COUNT_RESETS];
       policed_before = policed_packets;
@@ -1191,16 +1244,24 @@ module esq_tb;
         else send(plain[random.range(0, plain.size() - 1)]);
       end
       drain();
-      rate = 1350.0 * (outputs_seen - outputs_before - 1) / real'(last_output_edge - first_output_edge);
 
-      // every output counts, copies included, because each takes a slot of its own
-      $display("FIGURE egress_mpps %0.1f", rate);
+      // Every output up to the last packet output counts, copies included, because each takes a slot
+      // of its own. The copies of the last packets leave after the source has stopped, behind idle
+      // slots, so they are left out. Copies are about a tenth of the outputs in this mix, and the
+      // ingress rate stays that much below the egress rate.
+      outputs = outputs_to_last_packet - outputs_before;
+      packets = windows_accepted - packets_before;
+      span = real'(last_packet_edge - first_output_edge);
+      egress_rate = 1350.0 * (outputs - 1) / span;
+      ingress_rate = 1350.0 * (packets - 1) / span;
+      $display("FIGURE egress_mpps %0.1f", egress_rate);
+      $display("FIGURE ingress_mpps %0.1f", ingress_rate);
       $display("FIGURE latency_min_cycles %0d", latency_min);
       $display("FIGURE latency_max_cycles %0d", latency_max);
-      $display("workload: %0d outputs, %0d mirror copies, %0d tcp resets, %0d of 520 packets policed",
-               outputs_seen - outputs_before, model.counters[COUNT_MIRRORS] - mirrors_before,
-               model.counters[COUNT_RESETS] - resets_before, policed_packets - policed_before);
-      if (rate < 675.0) fail($sformatf("egress rate %0.1f Mpps below 675", rate));
+      $display("workload: %0d outputs over %0d cycles, %0d of them copies, %0d mirror copies and %0d tcp resets in all, %0d of %0d packets policed",
+               outputs, int'(span), outputs - packets, model.counters[COUNT_MIRRORS] - mirrors_before,
+               model.counters[COUNT_RESETS] - resets_before, policed_packets - policed_before, packets);
+      if (egress_rate < 675.0) fail($sformatf("egress rate %0.1f Mpps below 675", egress_rate));
       if (latency_samples == 0) fail("no packet latency measured");
       if (latency_max > 40) fail($sformatf("latency %0d cycles above 40", latency_max));
       if (latency_min != latency_max) fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
@@ -1375,12 +1436,25 @@ module esq_tb;
 
     task run_reset_core();
       esq_mix mix = new();
+      bit [31:0] kept[8];
+      bit kept_known[8];
+      bit [31:0] data;
       standard_setup(mix, 1, 4, 2, 1, 0);
       write_sentinels();
 
       // in mid-traffic, with a packet and a held apb read waiting for the end of the reset
+      select_row(MEMORY_CONTEXT, 0, free_row(0));
+      for (int k = 1; k < 8; k += 5) begin
+        assembly[MEMORY_CONTEXT][0][k] = random.next();
+        assembly_known[MEMORY_CONTEXT][0][k] = 1;
+        apb_write(REG_MEM_DATA + 20'(4 * k), assembly[MEMORY_CONTEXT][0][k]);
+      end
       send_random(50);
       next_cycle(random.range(20, 80));
+      foreach (kept[k]) begin
+        kept[k] = assembly[MEMORY_CONTEXT][0][k];
+        kept_known[k] = assembly_known[MEMORY_CONTEXT][0][k];
+      end
       fork
         core_reset(flow_packet(safe_flow));
         begin
@@ -1391,6 +1465,19 @@ module esq_tb;
       expect_in_ready_after_reset();
       drain();
       check_counters();
+
+      // the reset cleared the selection, profiles and template lengths, and kept the assembly registers
+      apb_expect(REG_MEM_SELECT, 32'd0, "MEM_SELECT after a core reset");
+      foreach (kept[k]) begin
+        if (kept_known[k]) begin
+          apb_read(REG_MEM_DATA + 20'(4 * k), data);
+          if (data != kept[k]) fail($sformatf("context assembly word %0d after a core reset reads %h, held %h", k, data, kept[k]));
+        end
+      end
+      apb_expect(REG_PROFILE + 20'(256 * 2), 32'd0, "profile rate after a core reset");
+      apb_expect(REG_PROFILE + 20'(256 * 2 + 4), 32'd0, "profile burst after a core reset");
+      select_row(MEMORY_TEMPLATE, 0, TEMPLATE_VXLAN);
+      apb_expect(REG_TEMPLATE_LENGTH, 32'd0, "template length after a core reset");
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
       sweep(PROBE_PROFILE, 0);
@@ -1526,6 +1613,8 @@ module esq_tb;
       bit [255:0] spare_row;
       bit [19:0] unmapped[$] = '{20'h00008, 20'h00018, 20'h00184, 20'h00434, 20'h01080, 20'h02000, 20'hffffc,
                                  20'h00102, 20'h00403};
+      bit [19:0] read_only[$] = '{REG_ID, REG_STATUS, REG_COUNTERS, REG_COUNTERS + 20'h2c, REG_COUNTERS + 20'h30};
+      bit [31:0] commands[$] = '{32'd0, 32'd3, 32'h8000_0001};
 
       // everything loads with out_ready low from reset
       standard_setup(mix, 1, 6, 4, 2);
@@ -1549,6 +1638,28 @@ module esq_tb;
           if (!apb_last_error) fail($sformatf("write at %h without pslverr", unmapped[k]));
         end
       end
+
+      // read-only registers, MEM_COMMAND reads and unknown commands end with pslverr and change nothing
+      foreach (read_only[k]) begin
+        apb_access(1, read_only[k], random.next());
+        if (!apb_last_done || !apb_last_error) fail($sformatf("write to read-only %h without pslverr", read_only[k]));
+      end
+      apb_expect(REG_ID, ID_VALUE, "ID after a write to it");
+      apb_expect(REG_STATUS, 32'd1, "STATUS after a write to it");
+      check_counters();
+      apb_access(0, REG_MEM_COMMAND, 32'd0);
+      if (!apb_last_done || !apb_last_error) fail("MEM_COMMAND read without pslverr");
+      foreach (commands[k]) begin
+        apb_access(1, REG_MEM_COMMAND, commands[k]);
+        if (!apb_last_done || !apb_last_error) fail($sformatf("MEM_COMMAND %0d without pslverr", commands[k]));
+      end
+
+      // the selection reads back field by field
+      selection_known = 0;
+      apb_write(REG_MEM_SELECT, 32'h0001_a50e);
+      apb_expect(REG_MEM_SELECT, 32'h0001_a50e, "MEM_SELECT");
+      apb_write(REG_MEM_SELECT, 32'h0000_5a01);
+      apb_expect(REG_MEM_SELECT, 32'h0000_5a01, "MEM_SELECT");
       for (int bank = 0; bank < 4; bank++) begin
         int profile = (bank == 2) ? 7 : 15;
         bit [31:0] value = random.next();
@@ -1602,6 +1713,15 @@ module esq_tb;
       spare_flow.inner = invalid_handle;
       if (!flow_usable(spare_flow)) fail("bench fault: spare flow has open outcomes");
       send_flow(spare_flow, 6);
+      drain();
+
+      // a template length above 64 is kept as written, and every packet that uses it overflows
+      select_row(MEMORY_TEMPLATE, 0, 100);
+      apb_write(REG_TEMPLATE_LENGTH, 32'd97);
+      apb_expect(REG_TEMPLATE_LENGTH, 32'd97, "template length above 64");
+      model.template_length[100] = 97;
+      template_lengths[100] = 97;
+      send_flow(spare_flow, 4);
       drain();
     endtask
 
@@ -1735,6 +1855,19 @@ module esq_tb;
       add_flow(flow, LAYOUT_IPV4_OPTIONS_TCP, 3, context_row(1, 8'd21, 1, 0, 7'd0, word_overwrite(14 + 21, 2, 32'h0101),
                word_overwrite(14 + 8, 1, 32'h11), word_overwrite(38 + 4, 4, 32'h12345678), word_nop()));
       directed.push_back(flow);
+
+      // overwrites across the edges of covered ranges, and a new header length for later words
+      add_flow(flow, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd23, 1, 0, 7'd0, word_overwrite(ipv4.l3 + 18, 4, 32'h9a8b7c6d),
+               word_overwrite(ipv4.l3 + 10, 4, 32'h1234abcd), word_overwrite(ipv4.l3, 1, 32'h46),
+               word_overwrite(ipv4.l3 + 21, 2, 32'h5aa5)));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV6_UDP, 1, context_row(1, 8'd24, 1, 0, 7'd0, word_overwrite(ipv6.l3 + 6, 4, 32'h0fedcba9),
+               word_overwrite(ipv6.l3 + 38, 4, 32'h13572468), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_OPTIONS_TCP, 2, context_row(1, 8'd25, 1, 0, 7'd0, word_overwrite(14 + 22, 4, 32'h11223344),
+               word_nop(), word_nop(), word_nop()));
+      directed.push_back(flow);
+
       // an updated udp checksum that comes out as zero
       add_flow(udp_zero, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd22, 1, 0, 7'd0,
                word_overwrite(ipv4.l4 + 2, 2, field_value(32'h1234, 2)), word_nop(), word_nop(), word_nop()));
@@ -1771,11 +1904,13 @@ module esq_tb;
       esq_flow exact;
       esq_flow wide;
       esq_flow still;
+      esq_flow coarse;
+      esq_flow moderate;
       esq_layout layout = new(LAYOUT_IPV4_TCP);
       int shared_bucket;
       int cross_bucket;
       int extra_buckets[5];
-      int time_buckets[5];
+      int time_buckets[7];
       bit [31:0] now;
 
       mix.rate = 40;
@@ -1787,6 +1922,8 @@ module esq_tb;
       load_profile(0, 4, 0, 0, 0, 32'd3000);
       load_profile(1, 6, 65535, 1, 0, 32'hffff0000);
       load_profile(0, 7, 7, 1, 3, 32'd30000);
+      load_profile(1, 8, 1000, 1, 15, 32'd50000);
+      load_profile(1, 9, 3, 0, 9, 32'd40000);
       write_bucket(2, shared_bucket, 32'd6000, 32'd0);
       write_bucket(3, cross_bucket, 32'd9000, 32'd0);
       foreach (extra_buckets[k]) begin
@@ -1824,7 +1961,7 @@ module esq_tb;
 
       // buckets with a known last time, once the time base is known
       if (!model.offset_known) fail("bench fault: the policer time base is not known");
-      foreach (time_buckets[k]) time_buckets[k] = free_bucket(k == 3 ? 1 : 0);
+      foreach (time_buckets[k]) time_buckets[k] = free_bucket(k == 3 || k > 4 ? 1 : 0);
       add_flow(clamp, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd7, 1, 0, 7'd0, word_rate(0, time_buckets[0], 7), word_nop(), word_nop(),
                word_nop()));
       add_flow(future, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd8, 1, 0, 7'd0, word_rate(0, time_buckets[1], 7), word_nop(), word_nop(),
@@ -1835,23 +1972,35 @@ module esq_tb;
                word_nop()));
       add_flow(still, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd11, 1, 0, 7'd0, word_rate(0, time_buckets[4], 4), word_nop(), word_nop(),
                word_nop()));
+      add_flow(coarse, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd12, 1, 0, 7'd0, word_rate(1, time_buckets[5], 8), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(moderate, LAYOUT_IPV4_UDP, 2, context_row(1, 8'd13, 1, 0, 7'd0, word_rate(1, time_buckets[6], 9), word_nop(), word_nop(),
+               word_nop()));
       now = model.policer_time(cycle);
       write_bucket(0, time_buckets[0], 32'd0, now - 32'd100000);
       write_bucket(0, time_buckets[1], 32'd100, now + 32'd5000);
       write_bucket(0, time_buckets[2], 32'd0, model.policer_time(cycle) - 32'd300);
       write_bucket(1, time_buckets[3], 32'hfffe0000, model.policer_time(cycle) - 32'd70000);
       write_bucket(0, time_buckets[4], 32'd2500, model.policer_time(cycle) - 32'd9000);
+
+      // coarse shifts: five and 390 units have passed
+      write_bucket(1, time_buckets[5], 32'd0, model.policer_time(cycle) - 32'd180000);
+      write_bucket(1, time_buckets[6], 32'd100, model.policer_time(cycle) - 32'd200000);
       send_flow(clamp, 3);
       send_flow(future, 3);
       send_flow(exact, 6, 50);
       send_flow(wide, 2);
       send_flow(still, 4, 50);
+      send_flow(coarse, 4, 50);
+      send_flow(moderate, 4, 50);
       drain();
       check_bucket(0, time_buckets[0]);
       check_bucket(0, time_buckets[1]);
       check_bucket(0, time_buckets[2]);
       check_bucket(1, time_buckets[3]);
       check_bucket(0, time_buckets[4]);
+      check_bucket(1, time_buckets[5]);
+      check_bucket(1, time_buckets[6]);
       check_bucket(bucket_uses[0].bank, bucket_uses[0].index);
       check_bucket(bucket_uses[3].bank, bucket_uses[3].index);
     endtask
