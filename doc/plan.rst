@@ -146,7 +146,18 @@ A bank updates a bucket in a pipeline of five stages. B0 is the input register, 
 
 Updates to one bucket may arrive in every cycle. The SRAM read of an update cannot see the writes of the up to four updates ahead of it, and a read of the address that is written in the same cycle returns the old value. Each update therefore takes the newest state of its bucket from the updates still in flight. A configuration write of a bucket passes the same pipeline and is forwarded in the same way, and a configuration read returns the forwarded state.
 
-The ordering of updates was model-checked before the bank was written (see Verification). Because every packet's updates are issued at fixed offsets of its slot and the slots follow arrival order, two updates to one bucket reach B0 in arrival order, and the forwarding makes each one see the result of the one before. This is the block's per-flow ordering limit: one update per bucket per cycle.
+The ordering of updates is model-checked (see Verification). The models settled these rules, which the bank follows:
+
+- A configuration write or read of a bucket enters B0 through the fifth input of the policer multiplexer, at the outer policer offset of its configuration slot, and is never written into the memory directly.
+- When several older requests match, the nearest one wins.
+- A configuration write is forwarded like an update. A configuration read is never a source.
+- A configuration read returns the state after every request that reached B0 before it, and none after it.
+- The time bypasses carry the older update's request time, because the new last time is the update's own time whatever its verdict.
+- The bucket memory stops on a freeze in the same cycle as B0 to B4, for reads and writes alike, and the bank's registers take the advance in the same cycle as the plane registers around them.
+- A lane matches a verdict to its request by arrival cycle alone, which holds because every policer path has the same register count.
+- The configuration controller keeps at most one bucket access in flight, and the assembly register holds the write data until the write has passed B1.
+
+ Because every packet's updates are issued at fixed offsets of its slot and the slots follow arrival order, two updates to one bucket reach B0 in arrival order, and the forwarding makes each one see the result of the one before. This is the block's per-flow ordering limit: one update per bucket per cycle.
 
 Microsequencer and rewrite
 --------------------------
@@ -317,4 +328,4 @@ Verification
 
 The reference model in the testbench implements the interface manual. The self-checking top-level testbench is written from this specification and the interface manual by an engineer who does not write the RTL. Its ``workload`` run keeps ``in_valid`` and ``out_ready`` high with a realistic share of mirror, reset and rate-limit actions and prints ``FIGURE egress_mpps`` (1350 x (P - 1) over the cycles from the first to the last of P outputs, copies included, where the last is the last packet output, so that the copies of the last packets, which follow once the source has stopped, are not counted), ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The other runs cover resets alone and together in mid-traffic and during a freeze, freezes at every point of a packet and a copy, a traffic manager that waits for ``out_valid``, APB traffic during packets and while ``out_ready`` is low, gaps inside windows, net insertion near the 64-byte limit, more than one rate-limit word in a context, and one flow's policer updated back to back from two lanes.
 
-The token-bucket ordering is model-checked in Murphi (``make model``, outside CI).
+The token-bucket ordering is model-checked in Murphi (``make model``, outside CI, about 16 minutes for the two models and the 18 variants that each switch one rule off). The models were written beside the bank's RTL rather than before it, and they confirm its bypasses. The message model has 2 lanes and 2 banks with one bucket each, the slot schedule, a plane station, the bank multiplexer with its configuration input and the verdict return, and freezes in any cycle. It checks that at most one request is on the plane and at each multiplexer, that each bank applies updates in issue order, that every verdict and configuration read equals a sequential reference, and that nothing deadlocks. The pipeline model has one bank with 2 buckets, B0 to B4, the memory with old-value reads, every bypass, configuration accesses and freezes, and checks every verdict, state and read against the reference. They leave out the other two lanes and banks, profile writes while updates are in flight, the full width of time (one bit stands for it, so the saturation, the shift and the split multiply are reduced), resets, APB and scan. Each variant with a rule switched off fails with a counterexample, and each counterexample is a directed case of the testbench's ``policer`` run.
