@@ -762,6 +762,7 @@ package esq_model;
       for (int k = 0; k < window_length; k++) out.data[size + k] = packet.data[k];
       out.kind = KIND_MIRROR;
       out.drop = 0;
+      out.queue = 8'd0;
       out.session = 6'(session);
       out.header_length = 8'(size + window_length);
       out.replaced = 8'(window_length);
@@ -845,6 +846,7 @@ package esq_model;
 
       out.kind = KIND_RESET;
       out.drop = 0;
+      out.queue = 8'd0;
       out.error = 0;
       out.session = 6'd0;
       out.header_length = 8'(l3 + 40);
@@ -985,7 +987,6 @@ package esq_model;
       primary.seq = packet.seq;
       primary.length_change = saturate(size + net);
       primary.copies = 2'(result.outputs.size());
-      foreach (result.outputs[k]) result.outputs[k].queue = primary.queue;
       result.lane_drop = drop_word;
       result.outputs.push_front(primary);
 
