@@ -7,10 +7,6 @@ set ::egress_width 67.392
 set ::egress_height 394.944
 set ::core_margin 1.08
 
-# the egress pins follow the lane's plan, which interleaves bc and pt, so the
-# egress flow needs the width of bc as well; the lane's pin script checks it
-set ::lane_bc_width 646
-
 # places in the top
 # a lane in the south row (MX) sits 0.120 past a multiple of 0.192, which puts
 # its mirrored M4 and M6 pins on the top's tracks

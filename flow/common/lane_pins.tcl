@@ -1,56 +1,35 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-proc bus_bits { name width } {
-  set bits {}
-  for { set i 0 } { $i < $width } { incr i } {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
+# heights of pt and lo_out, in bit order, on pairs of neighbouring M6 tracks
+# pt takes the lower track of a pair and lo_out the upper one, so that both
+# run straight over the memories, which block M1 to M4, and each lo_out bit
+# meets the next lane's pt_in, or the egress input, one track from its height
+proc lane_pairs { width } {
+  set pitch 0.064
+  set offset 0.028
 
-# two buses merged by position, so that the shorter one spreads evenly
-proc interleave { first second } {
-  set keyed {}
-  set count [llength $first]
-  for { set i 0 } { $i < $count } { incr i } {
-    lappend keyed [list [expr { ($i + 0.5) / $count }] 0 [lindex $first $i]]
-  }
-  set count [llength $second]
-  for { set i 0 } { $i < $count } { incr i } {
-    lappend keyed [list [expr { ($i + 0.5) / $count }] 1 [lindex $second $i]]
-  }
-  return [lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-}
-
-# heights of bc and pt on M4, the same on both edges, and of lo_out on M6
-# each lo_out bit takes the free M6 track nearest to its pt bit, so that it
-# meets the next lane's pt_in, or the egress input, at the same height
-proc lane_edge_plan { bc_width lo_width } {
-  set m4_pitch 0.048
-  set m4_offset 0.012
-  set m6_pitch 0.064
-  set m6_offset 0.028
-
-  # M4 slots, clear of the M6 strap heights
-  set order [interleave [bus_bits pt $lo_width] [bus_bits bc $bc_width]]
-  set slots {}
+  # pairs clear of the straps
+  set pairs {}
   set track 0
-  while { [llength $slots] < [llength $order] + 400 } {
-    set y [expr { $m4_offset + $track * $m4_pitch }]
-    if { [m6_strap_clear $y 0.032 esq_lane] } {
-      lappend slots $y
+  while { $offset + ($track + 1) * $pitch < $::lane_height - 1.0 } {
+    set low [expr { $offset + $track * $pitch }]
+    set high [expr { $low + $pitch }]
+    if { $low > 1.0 && [m6_strap_clear $low 0.032 esq_lane] && [m6_strap_clear $high 0.032 esq_lane] } {
+      lappend pairs [list $low $high]
       incr track 2
     } else {
       incr track
     }
   }
+  if { [llength $pairs] < $width } {
+    error "the lane's edge has [llength $pairs] M6 pairs for $width bits"
+  }
 
-  # band centred on the edge
-  set used [llength $order]
+  # centred on the edge
   set best 0
   set best_error $::lane_height
-  for { set start 0 } { $start + $used <= [llength $slots] } { incr start } {
-    set middle [expr { ([lindex $slots $start] + [lindex $slots [expr { $start + $used - 1 }]]) / 2.0 }]
+  for { set start 0 } { $start + $width <= [llength $pairs] } { incr start } {
+    set middle [expr { ([lindex $pairs $start 0] + [lindex $pairs [expr { $start + $width - 1 }] 1]) / 2.0 }]
     set error [expr { abs($middle - $::lane_height / 2.0) }]
     if { $error < $best_error } {
       set best $start
@@ -58,33 +37,33 @@ proc lane_edge_plan { bc_width lo_width } {
     }
   }
 
-  set m4 {}
-  set pt_heights {}
-  foreach bit $order y [lrange $slots $best [expr { $best + $used - 1 }]] {
-    lappend m4 $bit [format %.3f $y]
-    if { [string match pt* $bit] } {
-      lappend pt_heights $y
+  set pt {}
+  set lo {}
+  foreach pair [lrange $pairs $best [expr { $best + $width - 1 }]] {
+    lappend pt [format %.3f [lindex $pair 0]]
+    lappend lo [format %.3f [lindex $pair 1]]
+  }
+  return [dict create pt $pt lo $lo]
+}
+
+# heights of bc, in bit order, on every other M4 track below the north edge,
+# above the memories and clear of the M6 strap heights
+proc lane_bc_heights { width } {
+  set pitch 0.048
+  set offset 0.012
+  set heights {}
+  set track [expr { int(($::lane_height - 1.2 - $offset) / $pitch) }]
+  while { [llength $heights] < $width } {
+    set y [expr { $offset + $track * $pitch }]
+    if { $y < 1.0 } {
+      error "the lane's edge has room for [llength $heights] of $width bc bits"
+    }
+    if { [m6_strap_clear $y 0.032 esq_lane] } {
+      lappend heights [format %.3f $y]
+      incr track -2
+    } else {
+      incr track -1
     }
   }
-
-  # lo_out on M6
-  set m6 {}
-  set last -1
-  set i 0
-  foreach y $pt_heights {
-    set nearest [expr { round(($y - $m6_offset) / $m6_pitch) }]
-    set best {}
-    for { set track [expr { max($last + 1, $nearest - 3) }] } { $best == {} || $track <= $nearest + 3 } { incr track } {
-      set candidate [expr { $m6_offset + $track * $m6_pitch }]
-      if { [m6_strap_clear $candidate 0.032 esq_lane] &&
-           ($best == {} || abs($candidate - $y) < abs([lindex $best 1] - $y)) } {
-        set best [list $track $candidate]
-      }
-    }
-    lassign $best last height
-    lappend m6 "lo\[$i\]" [format %.3f $height]
-    incr i
-  }
-
-  return [list $m4 $m6]
+  return [lreverse $heights]
 }

@@ -12,20 +12,16 @@ lassign [partition_place u_egress] x egress_y
 set north [expr { $north_y - $egress_y }]
 set south_top [expr { $south_y + $::lane_height - $egress_y }]
 
-lassign [lane_edge_plan $::lane_bc_width [bus_width lane0_in]] m4 m6
-foreach {bit y} $m4 {
-  if { [regexp {^pt\[(\d+)\]$} $bit -> index] } {
-    edge_pin "lane0_in\[$index\]" M4 west [format %.3f [expr { $north + $y }]]
-    edge_pin "lane2_in\[$index\]" M4 west [format %.3f [expr { $south_top - $y }]]
-  }
-}
-foreach {bit y} $m6 {
-  regexp {^lo\[(\d+)\]$} $bit -> index
-  foreach port {lane1_in lane3_in} height [list [expr { $north + $y }] [expr { $south_top - $y }]] {
-    if { ![m6_strap_clear $height 0.032 esq_egress] } {
-      error "$port\[$index\] at $height lies on an M6 strap"
+set pairs [lane_pairs [bus_width lane0_in]]
+foreach { north_port south_port half } {lane0_in lane2_in pt lane1_in lane3_in lo} {
+  foreach bit [port_bits $north_port] y [dict get $pairs $half] {
+    regexp {\[(\d+)\]$} $bit -> index
+    foreach port [list $north_port $south_port] height [list [expr { $north + $y }] [expr { $south_top - $y }]] {
+      if { ![m6_strap_clear $height 0.032 esq_egress] } {
+        error "$port\[$index\] at $height lies on an M6 strap"
+      }
+      edge_pin "$port\[$index\]" M6 west [format %.3f $height]
     }
-    edge_pin "$port\[$index\]" M6 west [format %.3f $height]
   }
 }
 

@@ -3,18 +3,19 @@ source [file join [file dirname [info script]] ../common/lane_pins.tcl]
 source [file join [file dirname [info script]] ../common/tracks.tcl]
 
 # west and east edges
-if { [bus_width bc_in] != $::lane_bc_width } {
-  error "bc_in is [bus_width bc_in] bits, the egress pins expect $::lane_bc_width"
+foreach bit [port_bits bc_in] y [lane_bc_heights [bus_width bc_in]] {
+  regexp {\[(\d+)\]$} $bit -> index
+  edge_pin $bit M4 west $y
+  edge_pin "bc_out\[$index\]" M4 east $y
 }
-lassign [lane_edge_plan [bus_width bc_in] [bus_width pt_in]] m4 m6
-foreach {bit y} $m4 {
-  regexp {^(bc|pt)\[(\d+)\]$} $bit -> bus index
-  edge_pin "${bus}_in\[$index\]" M4 west $y
-  edge_pin "${bus}_out\[$index\]" M4 east $y
+set pairs [lane_pairs [bus_width pt_in]]
+foreach bit [port_bits pt_in] y [dict get $pairs pt] {
+  regexp {\[(\d+)\]$} $bit -> index
+  edge_pin $bit M6 west $y
+  edge_pin "pt_out\[$index\]" M6 east $y
 }
-foreach {bit y} $m6 {
-  regexp {^lo\[(\d+)\]$} $bit -> index
-  edge_pin "lo_out\[$index\]" M6 east $y
+foreach bit [port_bits lo_out] y [dict get $pairs lo] {
+  edge_pin $bit M6 east $y
 }
 
 # south edge, facing the spine
