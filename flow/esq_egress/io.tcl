@@ -34,16 +34,16 @@ foreach port {
 }
 pin_band $control M4 west [spine_centre]
 
-# output port, east, clear of the template column
-lassign [template_column] column_bottom column_top
+# output port, east, between the template stacks
+lassign [template_stacks] south_stack north_stack
 set halo $::env(MACRO_ROWS_HALO_Y)
 set south_group [concat [lrange [port_bits out_data] 0 383] [port_bits out_desc]]
 set north_group [concat [lrange [port_bits out_data] 384 end] out_valid out_sop]
-pin_band $south_group M4 east [expr { ($::core_margin + $column_bottom - $halo) / 2.0 }]
-pin_band $north_group M4 east [expr { ($column_top + $halo + $::egress_height - $::core_margin) / 2.0 }]
+pin_band $south_group M4 east [expr { [lindex $south_stack 1] + $halo + 1.0 + 0.048 * [llength $south_group] }]
+pin_band $north_group M4 east [expr { [lindex $north_stack 0] - $halo - 1.0 - 0.048 * [llength $north_group] }]
 
 # out_ready enables the output registers of both groups, so it enters
-# midway between them and crosses the column on M6
+# midway between them
 pin_band out_ready M6 east [spine_centre]
 
 check_all_pins_placed

@@ -1,4 +1,4 @@
-# template column: four memories stacked on the east side, centred on the spine
+# template stacks: two memories at each end of the east side
 
 source [file join [file dirname [info script]] ../common/geometry.tcl]
 
@@ -12,11 +12,13 @@ proc spine_centre { } {
   return [expr { ($south_y + $::lane_height + $north_y) / 2.0 - $egress_y }]
 }
 
-# lower and upper edge of the column
-proc template_column { } {
+# lower and upper edge of each stack
+proc template_stacks { } {
   set master [[ord::get_db] findMaster fakeram7_64x256]
   set height [expr { [$master getHeight] / 1000.0 }]
-  set span [expr { 4 * $height + 3 * $::template_gap }]
-  set bottom [expr { [spine_centre] - $span / 2.0 }]
-  return [list $bottom [expr { $bottom + $span }]]
+  set span [expr { 2 * $height + $::template_gap }]
+  set halo $::env(MACRO_ROWS_HALO_Y)
+  set south_bottom [expr { $::core_margin + $halo }]
+  set north_top [expr { $::egress_height - $::core_margin - $halo }]
+  return [list [list $south_bottom [expr { $south_bottom + $span }]] [list [expr { $north_top - $span }] $north_top]]
 }
