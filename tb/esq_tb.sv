@@ -756,6 +756,7 @@ module esq_tb;
     task check_template(int index);
       bit [31:0] data;
       int words = (template_lengths[index] > 16) ? (template_lengths[index] + 3) / 4 : 4;
+      if (words > 16) words = 16;
       select_row(MEMORY_TEMPLATE, 0, index);
       apb_write(REG_MEM_COMMAND, COMMAND_READ);
       for (int k = 0; k < 16; k++) assembly_known[MEMORY_TEMPLATE][0][k] = 0;
@@ -1436,11 +1437,34 @@ module esq_tb;
 
     task run_reset_core();
       esq_mix mix = new();
+      esq_flow counted;
+      esq_flow overflowing;
       bit [31:0] kept[8];
       bit kept_known[8];
       bit [31:0] data;
+      int empty_profile = 9;
       standard_setup(mix, 1, 4, 2, 1, 0);
       write_sentinels();
+
+      // Every counter must count before the reset, so that the reset is seen to clear each one. The
+      // rate word that exceeds names a profile that was never loaded, whose burst is zero.
+      add_flow(counted, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd31, 1, 0, 7'd0, word_drop(),
+               word_rate(1, free_bucket(1), empty_profile), word_rate(bucket_uses[2].bank, bucket_uses[2].index,
+               bucket_uses[2].profile), word_mirror(0)),
+               2, context_row(1, 8'd32, 0, 0, 7'd0, word_mirror(1), word_mirror(0), word_overwrite(158, 2, 32'h1),
+               {44'h5a5, 4'd9}));
+      add_flow(overflowing, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd33, 1, 1, 7'(TEMPLATE_VXLAN), word_reset(),
+               word_insert(12, 4, 32'h01000081), word_insert(12, 4, 32'h02000081), word_insert(12, 4, 32'h03000081)),
+               0, context_row(1, 8'd34, 0, 0, 7'd0, word_insert(12, 4, 32'h04000081), word_nop(), word_nop(), word_nop()));
+      send_flow(counted, 3);
+      send_flow(overflowing, 2);
+      send_flow(safe_flow, 3);
+      push_stray(0, 2);
+      drain();
+      check_counters();
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (model.counters[k] == 0) fail($sformatf("bench fault: counter %s still zero before the reset", counter_name(k)));
+      end
 
       // in mid-traffic, with a packet and a held apb read waiting for the end of the reset
       select_row(MEMORY_CONTEXT, 0, free_row(0));
@@ -1476,8 +1500,24 @@ module esq_tb;
       end
       apb_expect(REG_PROFILE + 20'(256 * 2), 32'd0, "profile rate after a core reset");
       apb_expect(REG_PROFILE + 20'(256 * 2 + 4), 32'd0, "profile burst after a core reset");
-      select_row(MEMORY_TEMPLATE, 0, TEMPLATE_VXLAN);
-      apb_expect(REG_TEMPLATE_LENGTH, 32'd0, "template length after a core reset");
+      foreach (template_lengths[index]) begin
+        if (template_lengths[index] > 0) begin
+          select_row(MEMORY_TEMPLATE, 0, index);
+          apb_expect(REG_TEMPLATE_LENGTH, 32'd0, $sformatf("template %0d length after a core reset", index));
+        end
+      end
+
+      // a core reset at every third cycle of a packet's way through the pipeline and of its copy
+      for (int offset = 0; offset < 48; offset += 3) begin
+        int beats_before = accepted_beats;
+        send_flow(safe_flow, 4);
+        wait_accepted(beats_before + 1);
+        next_cycle(offset);
+        core_reset(flow_packet(safe_flow));
+        send_flow(safe_flow, 4);
+        drain();
+      end
+      check_counters();
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
       sweep(PROBE_PROFILE, 0);
@@ -1615,6 +1655,15 @@ module esq_tb;
                                  20'h00102, 20'h00403};
       bit [19:0] read_only[$] = '{REG_ID, REG_STATUS, REG_COUNTERS, REG_COUNTERS + 20'h2c, REG_COUNTERS + 20'h30};
       bit [31:0] commands[$] = '{32'd0, 32'd3, 32'h8000_0001};
+
+      // every template length reads 0 from reset and holds a value of its own
+      for (int index = 0; index < TEMPLATES; index++) begin
+        select_row(MEMORY_TEMPLATE, 0, index);
+        apb_expect(REG_TEMPLATE_LENGTH, 32'd0, $sformatf("template %0d length from reset", index));
+        model.template_length[index] = (37 * index + 11) % 128;
+        apb_write(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]));
+        apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length", index));
+      end
 
       // everything loads with out_ready low from reset
       standard_setup(mix, 1, 6, 4, 2);
