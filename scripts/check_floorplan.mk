@@ -7,7 +7,7 @@ placed_def = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base/3_place.def
 kit_lefs = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: check-floorplan-esq_lane check-floorplan-esq_egress check-floorplan-bad
+check-floorplan: check-floorplan-esq_lane check-floorplan-esq_egress check-floorplan-esq check-floorplan-bad
 
 define check_floorplan_level
 .PHONY: check-floorplan-$(1)
@@ -16,7 +16,7 @@ check-floorplan-$(1): $(FLOW_DIR)/$(1)/stamps/place
 endef
 $(eval $(call check_floorplan_level,esq_lane))
 $(eval $(call check_floorplan_level,esq_egress))
-$(eval $(call check_floorplan_level,esq,$(VIEWS_DIR)/esq_lane/esq_lane.lef $(VIEWS_DIR)/esq_egress/esq_egress.lef))
+$(eval $(call check_floorplan_level,esq,$(BUILD)/views-place/esq_lane/esq_lane.lef $(BUILD)/views-place/esq_egress/esq_egress.lef))
 
 # the check must fail on a lane whose bc_in[0] pin was moved to the east edge
 check-floorplan-bad: $(FLOW_DIR)/esq_lane/stamps/place
