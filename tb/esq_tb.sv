@@ -1443,13 +1443,18 @@ module esq_tb;
       bit kept_known[8];
       bit [31:0] data;
       int empty_profile = 9;
+      int empty_bucket;
       standard_setup(mix, 1, 4, 2, 1, 0);
       write_sentinels();
 
       // Every counter must count before the reset, so that the reset is seen to clear each one. The
-      // rate word that exceeds names a profile that was never loaded, whose burst is zero.
+      // rate word that exceeds names a profile that was never loaded, whose burst is zero. Its bucket
+      // is written all the same, because a four-state simulator carries the unknown tokens of an
+      // unwritten row into the verdict.
+      empty_bucket = free_bucket(1);
+      write_bucket(1, empty_bucket, 32'd0, 32'd0);
       add_flow(counted, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd31, 1, 0, 7'd0, word_drop(),
-               word_rate(1, free_bucket(1), empty_profile), word_rate(bucket_uses[2].bank, bucket_uses[2].index,
+               word_rate(1, empty_bucket, empty_profile), word_rate(bucket_uses[2].bank, bucket_uses[2].index,
                bucket_uses[2].profile), word_mirror(0)),
                2, context_row(1, 8'd32, 0, 0, 7'd0, word_mirror(1), word_mirror(0), word_overwrite(158, 2, 32'h1),
                {44'h5a5, 4'd9}));
