@@ -375,9 +375,8 @@ package esq_model;
       bytes[position+1] = checksum[7:0];
     endfunction
 
-    // An overwrite that straddles a covered range updates the checksum for the words inside it only.
-    // The IPv4 range takes the header length in force before the word, so a write of byte l3 is
-    // covered by the old length and moves the range for later words.
+    // a straddling overwrite updates a checksum for its words inside the range only, and the ipv4
+    // range takes the header length in force before the word, so a write of byte l3 moves it for later words
     function void overwrite(int offset, int size, bit [31:0] field);
       int l4_checksum = (l4_type == L4_TCP) ? 16 : 6;
       bit transport = l4_type == L4_TCP || l4_type == L4_UDP;

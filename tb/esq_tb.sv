@@ -296,8 +296,7 @@ module esq_tb;
       end
     endfunction
 
-    // Slots keep their phase while the pipeline runs, and a freeze can shift it, so the phase
-    // is learnt again once out_ready has been high for a while.
+    // a freeze can shift the slot phase, so it is learnt again once out_ready has been high for a while
     function void check_slot_phase(longint clock_edge, bit [15:0] seq);
       if (clock_edge < ready_low_edge + PHASE_SETTLE_CYCLES) return;
       if (slot_phase < 0) slot_phase = int'(clock_edge % 2);
@@ -1246,10 +1245,9 @@ module esq_tb;
       end
       drain();
 
-      // Every output up to the last packet output counts, copies included, because each takes a slot
-      // of its own. The copies of the last packets leave after the source has stopped, behind idle
-      // slots, so they are left out. Copies are about a tenth of the outputs in this mix, and the
-      // ingress rate stays that much below the egress rate.
+      // every output up to the last packet output counts, copies included, because each takes a slot;
+      // the copies of the last packets follow idle slots once the source stops, so they are left out.
+      // copies are about a tenth of the outputs in this mix, so the ingress rate stays that much lower
       outputs = outputs_to_last_packet - outputs_before;
       packets = windows_accepted - packets_before;
       span = real'(last_packet_edge - first_output_edge);
@@ -1447,10 +1445,9 @@ module esq_tb;
       standard_setup(mix, 1, 4, 2, 1, 0);
       write_sentinels();
 
-      // Every counter must count before the reset, so that the reset is seen to clear each one. The
-      // rate word that exceeds names a profile that was never loaded, whose burst is zero. Its bucket
-      // is written all the same, because a four-state simulator carries the unknown tokens of an
-      // unwritten row into the verdict.
+      // every counter counts before the reset, so that the reset is seen to clear each one; the rate
+      // word that exceeds names a profile never loaded, whose burst is zero, and its bucket is written
+      // anyway because a four-state simulator carries an unwritten row's unknown tokens into the verdict
       empty_bucket = free_bucket(1);
       write_bucket(1, empty_bucket, 32'd0, 32'd0);
       add_flow(counted, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd31, 1, 0, 7'd0, word_drop(),
