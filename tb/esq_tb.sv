@@ -1550,6 +1550,29 @@ module esq_tb;
         end
       join
       drain();
+
+      // a memory command held by a frozen pipeline, cut by an apb reset while the core holds it
+      ready_policy = READY_LOW;
+      send_random(24);
+      next_cycle(90);
+      if (out_valid !== 1'b1) fail("no beat waiting at the output while out_ready is low");
+      probe_prepare(PROBE_COMMAND);
+      fork
+        probe_transfer(PROBE_COMMAND);
+        begin
+          next_apb_cycle(8);
+          apb_reset();
+        end
+      join
+      fork
+        apb_expect(REG_ID, ID_VALUE, "ID read behind a cut memory command");
+        begin
+          next_apb_cycle(12);
+          ready_policy = READY_HIGH;
+        end
+      join
+      drain();
+      probe_check(PROBE_COMMAND, 1);
       check_sentinels();
     endtask
 
