@@ -14,10 +14,13 @@ lassign [macro_size [lindex $contexts 0]] context_width context_height
 lassign [macro_size [lindex $buckets 0]] bucket_width bucket_height
 lassign [macro_size [lindex $staging 0]] staging_width staging_height
 
+# narrow channels leave more than 16 um between the last bucket and the
+# staging ring, whose pins face that gap, so it needs no density cap; as a
+# capped 9 um channel it cost a tenth more overflow
 set halo $::env(MACRO_ROWS_HALO_X)
 set bank_y 12.0
-set channel 10.0
-set bucket_channel 8.0
+set channel 8.0
+set bucket_channel 6.0
 set gap 2.0
 
 # contexts
