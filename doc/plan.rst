@@ -233,7 +233,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 Floorplan
 ---------
 
-The die is 503 by 400 um (1.26:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 65 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 67 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
+The die is 508.25 by 400 um (1.27:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 65 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 72 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
 
 .. list-table:: widths, west to east and south to north
    :header-rows: 1
@@ -242,17 +242,17 @@ The die is 503 by 400 um (1.26:1). The lanes sit in two rows of two, the north r
      - Terms
      - Sum
    * - west to east
-     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 67 egress + 4 pins
-     - 503.5 um
+     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 72 egress + 4 pins
+     - 508.5 um
    * - south to north
      - 2.5 + 165 lane + 65 spine + 165 lane + 2.5
      - 400 um
 
 The spine's height is set by the crossbar wiring. A lane's crossbar band sits at the middle of its spine-facing edge, about 95 um from the crossbar, so a vertical cut through the west half of the spine crosses the ports of lanes 0 and 2: two 257-bit responses into each lane, two 257-bit bank responses out, the narrow request planes, the configuration bus and the copy reports, about 1,700 nets. A 65 um spine gives 1,354 M4 and 1,015 M6 tracks, so these nets take about 72% of the horizontal tracks before M2 is counted. At 45 um they would need more tracks than M4 and M6 hold.
 
-The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area on ASAP7, so the final standard-cell areas are about 9,580 um2 and 10,850 um2.
+The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2.
 
-A lane is 189 by 165 um (31,185 um2). Its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so the lane ends near (9,580 + 9,854) / 31,185 = 62%. The egress partition is 67 by 395 um (26,465 um2). Its four template memories take 6,224 um2, so it ends near (10,850 + 6,224) / 26,465 = 64.5%.
+A lane is 189 by 165 um (31,185 um2). Its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so the lane ends near (9,580 + 9,854) / 31,185 = 62%. The egress partition is 72 by 395 um (28,490 um2). Its four template memories take 6,224 um2, so it ends near (11,300 + 6,224) / 28,490 = 61.5%, and placed at 62.5% (ci-placement run).
 
 A lane's west edge takes the ingress broadcast and the pass-through bus (the west neighbour's output). Its east edge gives the forwarded ingress, its own output and the pass-through, each bit at the height of its west pin, so that the buses cross the 12 um channels straight between facing pins and never run along a channel. The pass-through inputs of lanes 0 and 2 are tied off and the forwarded ingress of lanes 1 and 3 is left open. The crossbar, configuration, advance, reset, clock and scan ports sit in a band at the middle of the spine-facing edge. The staging memories sit at the east end beside the lane output. The context and token-bucket memories sit as close to the spine-facing band as it allows. SRAM pins face the logic and stay off the edges that carry pins.
 

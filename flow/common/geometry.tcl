@@ -3,14 +3,14 @@
 # rows and the M4, M5 and M6 tracks
 set ::lane_width 188.784
 set ::lane_height 165.12
-set ::egress_width 67.392
+set ::egress_width 72.144
 set ::egress_height 394.944
 set ::core_margin 1.08
 
 # places in the top
 # a lane in the south row (MX) sits 0.120 past a multiple of 0.192, which puts
 # its mirrored M4 and M6 pins on the top's tracks
-set ::top_width 503.5
+set ::top_width 508.25
 set ::top_height 400.0
 set ::partition_places {
   u_lane0 {30.528 232.32 R0}

@@ -19,9 +19,9 @@ export CORNERS ?= slow fast
 export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(FAST_BLOCK_LIBS)
 
-# floorplan: 503.5 by 400 um
-export DIE_AREA = 0 0 503.5 400
-export CORE_AREA = 2.16 2.16 501.336 397.71
+# floorplan: 508.25 by 400 um
+export DIE_AREA = 0 0 508.25 400
+export CORE_AREA = 2.16 2.16 506.086 397.71
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/channels.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
