@@ -82,6 +82,7 @@ module esq_lane
   logic [15:0] ip_checksum_init;
   logic [15:0] l4_checksum_init;
   logic window_load;
+  logic [SLICES-1:0] window_load_slices;
   logic [8*WINDOW_BYTES-1:0] window_source;
   logic ring_packet;
   logic ring_copy;
@@ -90,42 +91,44 @@ module esq_lane
   logic [255:0] ring_write_b;
 
   esq_lane_input u_input (
-    .clk             (clk),
-    .clk_pipe        (clk_pipe),
-    .clk_slot        (clk_slot),
-    .rst             (rst),
-    .advance         (advance),
-    .scan_en         (scan_en),
-    .lane_id         (lane_id),
-    .bc_in           (bc_in),
-    .slot_phase      (slot_phase),
-    .cxq_out         (cxq_out),
-    .packet_s5       (packet_s5),
-    .packet_s6       (packet_s6),
-    .packet_s10      (packet_s10),
-    .packet_s11      (packet_s11),
-    .copy_s11        (copy_s11),
-    .job_s5          (job_s5),
-    .job_s6          (job_s6),
-    .job_s12         (job_s12),
-    .ip_tracked_s6   (ip_tracked_s6),
-    .l4_tracked_s6   (l4_tracked_s6),
-    .time_stamp      (time_stamp),
-    .tcp_reset_s5    (tcp_reset_s5),
-    .ihl_s6          (ihl_s6),
-    .ip_checksum_init(ip_checksum_init),
-    .l4_checksum_init(l4_checksum_init),
-    .window_load     (window_load),
-    .window_source   (window_source),
-    .ring_packet     (ring_packet),
-    .ring_copy       (ring_copy),
-    .ring_address    (ring_address),
-    .ring_write_a    (ring_write_a),
-    .ring_write_b    (ring_write_b)
+    .clk               (clk),
+    .clk_pipe          (clk_pipe),
+    .clk_slot          (clk_slot),
+    .rst               (rst),
+    .advance           (advance),
+    .scan_en           (scan_en),
+    .lane_id           (lane_id),
+    .bc_in             (bc_in),
+    .slot_phase        (slot_phase),
+    .cxq_out           (cxq_out),
+    .packet_s5         (packet_s5),
+    .packet_s6         (packet_s6),
+    .packet_s10        (packet_s10),
+    .packet_s11        (packet_s11),
+    .copy_s11          (copy_s11),
+    .job_s5            (job_s5),
+    .job_s6            (job_s6),
+    .job_s12           (job_s12),
+    .ip_tracked_s6     (ip_tracked_s6),
+    .l4_tracked_s6     (l4_tracked_s6),
+    .time_stamp        (time_stamp),
+    .tcp_reset_s5      (tcp_reset_s5),
+    .ihl_s6            (ihl_s6),
+    .ip_checksum_init  (ip_checksum_init),
+    .l4_checksum_init  (l4_checksum_init),
+    .window_load       (window_load),
+    .window_load_slices(window_load_slices),
+    .window_source     (window_source),
+    .ring_packet       (ring_packet),
+    .ring_copy         (ring_copy),
+    .ring_address      (ring_address),
+    .ring_write_a      (ring_write_a),
+    .ring_write_b      (ring_write_b)
   );
 
   // microsequencer
   rewrite_word_t issue;
+  issue_slice_t [SLICES-1:0] issue_slices;
   summary_t summary_s12;
   logic event_rate_extra;
   logic event_mirror_extra;
@@ -147,6 +150,7 @@ module esq_lane
     .pq_out            (pq_out),
     .cp_out            (cp_out),
     .issue             (issue),
+    .issue_slices      (issue_slices),
     .summary_s12       (summary_s12),
     .event_rate_extra  (event_rate_extra),
     .event_mirror_extra(event_mirror_extra),
@@ -176,7 +180,9 @@ module esq_lane
     .advance            (advance),
     .scan_en            (scan_en),
     .issue              (issue),
+    .issue_slices       (issue_slices),
     .window_load        (window_load),
+    .window_load_slices (window_load_slices),
     .window_source      (window_source),
     .job_s6             (job_s6),
     .ihl_s6             (ihl_s6),

@@ -28,6 +28,7 @@ module esq_lane_input
   output logic [15:0] ip_checksum_init,
   output logic [15:0] l4_checksum_init,
   output logic window_load,
+  output logic [SLICES-1:0] window_load_slices,
   output logic [8*WINDOW_BYTES-1:0] window_source,
   output logic ring_packet,
   output logic ring_copy,
@@ -385,14 +386,27 @@ module esq_lane_input
   end
 
   // window to the rewrite register at T13
+  // The entry select is copied for every slice of the window register.
   logic [ENTRIES-1:0] source_select;
+  logic [ENTRIES-1:0] slice_select [SLICES];
+  logic [ENTRIES-1:0] select_next;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      select_next[entry] = line_packet[6] & ~slot_phase & (line_job[6].entry == 2'(entry));
+    end
+  end
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       source_select <= '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_select[slice] <= '0;
+      end
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        source_select[entry] <= line_packet[6] & ~slot_phase & (line_job[6].entry == 2'(entry));
+      source_select <= select_next;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_select[slice] <= select_next;
       end
     end
   end
@@ -400,9 +414,18 @@ module esq_lane_input
   assign window_load = |source_select;
 
   always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      window_load_slices[slice] = |slice_select[slice];
+    end
+  end
+
+  always_comb begin
     window_source = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      window_source = window_source | ({window_buffer[entry][1], window_buffer[entry][0]} & {8*WINDOW_BYTES{source_select[entry]}});
+      for (int index = 0; index < WINDOW_BYTES; index++) begin
+        window_source[8*index +: 8] = window_source[8*index +: 8]
+                                    | (window_buffer[entry][index / 64][8*(index % 64) +: 8] & {8{slice_select[index / SLICE_BYTES][entry]}});
+      end
     end
   end
 

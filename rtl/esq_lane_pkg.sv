@@ -43,6 +43,21 @@ package esq_lane_pkg;
     logic [31:0] data_rotated;
   } rewrite_word_t;
 
+  // Controls of the window register are copied for each slice of 16 bytes,
+  // so that no single flop drives the whole 160-byte datapath.
+  localparam int SLICE_BYTES = 16;
+  localparam int SLICES = WORKING_BYTES / SLICE_BYTES;
+
+  typedef struct packed {
+    logic valid;
+    logic is_overwrite;
+    logic is_insert;
+    logic is_delete;
+    logic [7:0] offset;
+    logic [8:0] end_offset;
+    logic [6:0] shift;
+  } issue_slice_t;
+
   // the two bytes of a checksum field
   typedef struct packed {
     logic high_present;

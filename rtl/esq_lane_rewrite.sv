@@ -8,7 +8,9 @@ module esq_lane_rewrite
   input  logic advance,
   input  logic scan_en,
   input  rewrite_word_t issue,
+  input  issue_slice_t [SLICES-1:0] issue_slices,
   input  logic window_load,
+  input  logic [SLICES-1:0] window_load_slices,
   input  logic [8*WINDOW_BYTES-1:0] window_source,
   input  job_t job_s6,
   input  logic [3:0] ihl_s6,
@@ -34,22 +36,35 @@ module esq_lane_rewrite
   assign unused_job = ^{job_s6.entry, job_s6.slot, job_s6.seq, job_s6.copy_kind, job_s6.session};
 
   // does the word apply
-  // A delete that runs past the end is cut short, its end offset is o+count.
   // Inserts and deletes stay in front of a network header.
+  typedef struct packed {
+    logic [7:0] length;
+    logic [7:0] l3_offset;
+    logic [1:0] l3_type;
+  } fit_state_t;
+
+  function automatic logic word_applies(input fit_state_t fit, input logic valid, input logic is_overwrite,
+                                        input logic is_insert, input logic is_delete, input logic [7:0] offset,
+                                        input logic [8:0] end_offset);
+    logic front;
+    logic overwrite_fits;
+    logic insert_fits;
+    logic delete_fits;
+    front = ((fit.l3_type != L3_IPV4) & (fit.l3_type != L3_IPV6)) | (offset <= fit.l3_offset);
+    overwrite_fits = end_offset <= {1'b0, fit.length};
+    insert_fits = (offset <= fit.length) & front;
+    delete_fits = (offset < fit.length) & front;
+    return valid & ((is_overwrite & overwrite_fits) | (is_insert & insert_fits) | (is_delete & delete_fits));
+  endfunction
+
+  // A delete that runs past the end is cut short, its end offset is o+count.
   logic [7:0] length;
-  logic front;
-  logic overwrite_fits;
-  logic insert_fits;
-  logic delete_fits;
   logic applies;
   logic cut_short;
 
   assign length = state.length;
-  assign front = ((state.l3_type != L3_IPV4) & (state.l3_type != L3_IPV6)) | (issue.offset <= state.l3_offset);
-  assign overwrite_fits = issue.end_offset <= {1'b0, length};
-  assign insert_fits = (issue.offset <= length) & front;
-  assign delete_fits = (issue.offset < length) & front;
-  assign applies = issue.valid & ((issue.is_overwrite & overwrite_fits) | (issue.is_insert & insert_fits) | (issue.is_delete & delete_fits));
+  assign applies = word_applies({state.length, state.l3_offset, state.l3_type}, issue.valid, issue.is_overwrite,
+                                issue.is_insert, issue.is_delete, issue.offset, issue.end_offset);
   assign overwrite_applied = applies & issue.is_overwrite;
   assign cut_short = issue.end_offset > {1'b0, length};
 
@@ -129,6 +144,29 @@ module esq_lane_rewrite
     state <= window_load ? state_start : state_applied;
   end
 
+  // copies of the fit state, one per slice
+  fit_state_t fit_start;
+  fit_state_t fit_applied;
+  fit_state_t slice_fit [SLICES];
+  logic [SLICES-1:0] slice_applies;
+
+  assign fit_start = {state_start.length, state_start.l3_offset, state_start.l3_type};
+  assign fit_applied = {state_applied.length, state_applied.l3_offset, state_applied.l3_type};
+
+  always_ff @(posedge clk_pipe) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_fit[slice] <= window_load_slices[slice] ? fit_start : fit_applied;
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_applies[slice] = word_applies(slice_fit[slice], issue_slices[slice].valid, issue_slices[slice].is_overwrite,
+                                          issue_slices[slice].is_insert, issue_slices[slice].is_delete,
+                                          issue_slices[slice].offset, issue_slices[slice].end_offset);
+    end
+  end
+
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       word_first <= 1'b0;
@@ -143,38 +181,63 @@ module esq_lane_rewrite
   // One shifter serves all three words: an insert reads byte j-size, a delete
   // byte j+count and an overwrite takes its old bytes from o-1 on, all from
   // the window moved up by four bytes so that every shift is to the right.
+  // Each level of the shifter takes its select from the copy of its slice.
+  localparam int EXTENDED_BYTES = BYTES + 4;
+
   logic [8*BYTES-1:0] window;
-  logic [8*BYTES+31:0] extended;
+  logic [7:0] level [8][EXTENDED_BYTES];
   logic [8*BYTES-1:0] shifted;
   logic [8*BYTES-1:0] applied;
 
-  assign extended = {window, 32'd0};
-  assign shifted = (8*BYTES)'(extended >> {issue.shift[6:0], 3'b000});
+  always_comb begin
+    for (int index = 0; index < EXTENDED_BYTES; index++) begin
+      level[0][index] = (index < 4) ? 8'd0 : window[8*(index-4) +: 8];
+    end
+    for (int step = 0; step < 7; step++) begin
+      for (int index = 0; index < EXTENDED_BYTES; index++) begin
+        logic select;
+        select = issue_slices[(index / SLICE_BYTES < SLICES) ? index / SLICE_BYTES : SLICES - 1].shift[step];
+        if (select) begin
+          level[step+1][index] = (index + (1 << step) < EXTENDED_BYTES) ? level[step][index + (1 << step)] : 8'd0;
+        end else begin
+          level[step+1][index] = level[step][index];
+        end
+      end
+    end
+    for (int index = 0; index < BYTES; index++) begin
+      shifted[8*index +: 8] = level[7][index];
+    end
+  end
+
   assign old_bytes = issue.shift[7] ? shifted[8*128 +: 48] : shifted[47:0];
 
   // The word's fit comes last, so that its fan-out runs beside the shifter.
-  logic [8*BYTES-1:0] changed;
-
   always_comb begin
     for (int index = 0; index < BYTES; index++) begin
+      int slice;
       logic below_offset;
       logic below_end;
-      below_offset = 8'(index) < issue.offset;
-      below_end = 9'(index) < issue.end_offset;
-      if (below_offset | (issue.is_overwrite & ~below_end)) begin
-        changed[8*index +: 8] = window[8*index +: 8];
-      end else if (~issue.is_delete & below_end) begin
-        changed[8*index +: 8] = issue.data_rotated[8*(index % 4) +: 8];
+      slice = index / SLICE_BYTES;
+      below_offset = 8'(index) < issue_slices[slice].offset;
+      below_end = 9'(index) < issue_slices[slice].end_offset;
+      if (~slice_applies[slice] | below_offset | (issue_slices[slice].is_overwrite & ~below_end)) begin
+        applied[8*index +: 8] = window[8*index +: 8];
+      end else if (~issue_slices[slice].is_delete & below_end) begin
+        applied[8*index +: 8] = issue.data_rotated[8*(index % 4) +: 8];
       end else begin
-        changed[8*index +: 8] = shifted[8*index +: 8];
+        applied[8*index +: 8] = shifted[8*index +: 8];
       end
     end
   end
 
-  assign applied = applies ? changed : window;
-
   always_ff @(posedge clk_pipe) begin
-    window <= window_load ? {{8*(BYTES-WINDOW_BYTES){1'b0}}, window_source} : applied;
+    for (int index = 0; index < BYTES; index++) begin
+      if (window_load_slices[index / SLICE_BYTES]) begin
+        window[8*index +: 8] <= (index < WINDOW_BYTES) ? window_source[8*index +: 8] : 8'd0;
+      end else begin
+        window[8*index +: 8] <= applied[8*index +: 8];
+      end
+    end
   end
 
   // result of the last word, held from T22 for the lane output

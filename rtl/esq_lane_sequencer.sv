@@ -16,6 +16,7 @@ module esq_lane_sequencer
   output logic [PQ_W-1:0] pq_out,
   output logic [CP_W-1:0] cp_out,
   output rewrite_word_t issue,
+  output issue_slice_t [SLICES-1:0] issue_slices,
   output summary_t summary_s12,
   output logic event_rate_extra,
   output logic event_mirror_extra,
@@ -23,16 +24,20 @@ module esq_lane_sequencer
   output logic event_bad_opcode
 );
 
-  localparam logic [1:0] KIND_OVERWRITE = 2'd0;
-  localparam logic [1:0] KIND_INSERT = 2'd1;
-  localparam logic [1:0] KIND_DELETE = 2'd2;
-
   typedef struct packed {
-    logic [1:0] kind;
+    logic is_overwrite;
+    logic is_insert;
+    logic is_delete;
     logic [7:0] shift;
     logic [8:0] end_offset;
-    logic [43:0] fields;
-  } list_word_t;
+  } word_decode_t;
+
+  // list entry: the action word with the carry terms of its delete end
+  typedef struct packed {
+    logic [ACTION_BITS-1:0] action;
+    logic [6:0] end_generate;
+    logic [6:0] end_propagate;
+  } list_entry_t;
 
   typedef struct packed {
     logic queue_set;
@@ -86,46 +91,22 @@ module esq_lane_sequencer
 
   // context decode
   context_summary_t current;
-  list_word_t [3:0] current_words;
   logic context_valid;
-  logic [ACTION_BITS-1:0] action;
+  logic [18:0] action;
   logic [3:0] opcode;
-  logic [7:0] offset;
-  logic [2:0] size;
-  logic [6:0] count;
 
   always_comb begin
     context_valid = response_valid & response_data[CTX_VALID];
     current = '0;
-    current_words = '0;
     current.queue_set = context_valid & response_data[CTX_QUEUE_SET];
     current.egress_queue = response_data[CTX_QUEUE +: 8];
     current.encap_enable = context_valid & response_data[CTX_ENCAP_ENABLE];
     current.template_index = response_data[CTX_ENCAP_TEMPLATE +: 7];
     action = '0;
     opcode = '0;
-    offset = '0;
-    size = '0;
-    count = '0;
     for (int word = 0; word < 4; word++) begin
-      action = response_data[CTX_ACTION0 + ACTION_BITS*word +: ACTION_BITS];
+      action = response_data[CTX_ACTION0 + ACTION_BITS*word +: 19];
       opcode = action[3:0];
-      offset = action[11:4];
-      size = {1'b0, action[13:12]} + 3'd1;
-      count = (action[17:12] == 6'd0) ? 7'd64 : {1'b0, action[17:12]};
-      current_words[word].fields = action[ACTION_BITS-1:4];
-      current_words[word].end_offset = {1'b0, offset} + {6'd0, size};
-      if (opcode == OP_OVERWRITE) begin
-        current_words[word].kind = KIND_OVERWRITE;
-        current_words[word].shift = offset + 8'd3;
-      end else if (opcode == OP_INSERT) begin
-        current_words[word].kind = KIND_INSERT;
-        current_words[word].shift = 8'd4 - {5'd0, size};
-      end else begin
-        current_words[word].kind = KIND_DELETE;
-        current_words[word].shift = {1'b0, count} + 8'd4;
-        current_words[word].end_offset = {1'b0, offset} + {2'd0, count};
-      end
       current.rewrite[word] = context_valid & ((opcode == OP_OVERWRITE) | (opcode == OP_INSERT) | (opcode == OP_DELETE));
       current.reset_word[word] = context_valid & (opcode == OP_RESET);
       current.bad_opcode[word] = context_valid & opcode[3];
@@ -299,48 +280,116 @@ module esq_lane_sequencer
   // A lane's packets are at least four slots apart, and word k of the packet
   // before is chosen at T13+k from entries k and above, so the outer words
   // load at T10, inner words 0 to 2 at T11, and word 3 and the pending bits
-  // at T12.
-  list_word_t list [8];
-  list_word_t last_word;
+  // at T12. The list holds the words as read, and their kind, shift and end
+  // offset are decoded from it at T12. The delete end o+count is the only sum
+  // of two variable words, so its generate and propagate bits are taken as the
+  // list loads, which leaves one carry tree for T12.
+  function automatic list_entry_t entry_of(input logic [ACTION_BITS-1:0] word);
+    list_entry_t result;
+    logic [6:0] count;
+    count = {word[17:12] == 6'd0, word[17:12]};
+    result.action = word;
+    result.end_generate = word[10:4] & count;
+    result.end_propagate = word[10:4] ^ count;
+    return result;
+  endfunction
+
+  function automatic word_decode_t decode(input list_entry_t entry);
+    word_decode_t result;
+    logic [7:0] offset;
+    logic [6:0] count;
+    logic [6:0] group_generate;
+    logic [6:0] group_propagate;
+    logic [7:0] carry;
+    logic [8:0] delete_end;
+    offset = entry.action[11:4];
+    count = {entry.action[17:12] == 6'd0, entry.action[17:12]};
+    group_generate = entry.end_generate;
+    group_propagate = entry.end_propagate;
+    for (int distance = 1; distance < 7; distance = distance * 2) begin
+      for (int position = 6; position >= distance; position--) begin
+        group_generate[position] = group_generate[position] | (group_propagate[position] & group_generate[position - distance]);
+        group_propagate[position] = group_propagate[position] & group_propagate[position - distance];
+      end
+    end
+    carry = {group_generate, 1'b0};
+    delete_end[6:0] = entry.end_propagate ^ carry[6:0];
+    delete_end[7] = offset[7] ^ carry[7];
+    delete_end[8] = offset[7] & carry[7];
+    result.is_overwrite = entry.action[3:0] == OP_OVERWRITE;
+    result.is_insert = entry.action[3:0] == OP_INSERT;
+    result.is_delete = ~result.is_overwrite & ~result.is_insert;
+    if (result.is_overwrite) begin
+      result.shift = offset + 8'd3;
+    end else if (result.is_insert) begin
+      result.shift = {6'd0, ~entry.action[13:12]};
+    end else begin
+      result.shift = {1'b0, count} + 8'd4;
+    end
+    result.end_offset = result.is_delete ? delete_end : {1'b0, offset} + {7'd0, entry.action[13:12]} + 9'd1;
+    return result;
+  endfunction
+
+  list_entry_t list [8];
+  list_entry_t last_word;
   logic [3:0] outer_rewrite;
+  logic list_decode;
+  word_decode_t decoded [8];
   logic [7:0] pending;
+  logic [7:0] pending_next;
   logic [7:0] chosen;
-  list_word_t word;
+  word_decode_t chosen_decode;
+  logic [43:0] chosen_fields;
+
+  assign list_decode = packet_s6 & ~slot_phase;
 
   always_ff @(posedge clk_pipe) begin
     if (packet_s5 & ~slot_phase) begin
       for (int index = 0; index < 4; index++) begin
-        list[index] <= current_words[index];
+        list[index] <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS]);
       end
     end
     if (outer_time) begin
       for (int index = 0; index < 3; index++) begin
-        list[4 + index] <= current_words[index];
+        list[4 + index] <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS]);
       end
-      last_word <= current_words[3];
+      last_word <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*3 +: ACTION_BITS]);
       outer_rewrite <= previous.rewrite;
     end
-    if (packet_s6 & ~slot_phase) begin
+    if (list_decode) begin
       list[7] <= last_word;
     end
   end
 
-  assign chosen = pending & (~pending + 8'd1);
+  always_ff @(posedge clk_pipe) begin
+    if (list_decode) begin
+      for (int index = 0; index < 7; index++) begin
+        decoded[index] <= decode(list[index]);
+      end
+      decoded[7] <= decode(last_word);
+    end
+  end
+
+  // The chosen entry is registered beside the pending bits, so that the
+  // lowest-bit search stays off the path into the issue register.
+  assign pending_next = list_decode ? {previous.rewrite, outer_rewrite} : pending & ~chosen;
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       pending <= '0;
-    end else if (packet_s6 & ~slot_phase) begin
-      pending <= {previous.rewrite, outer_rewrite};
+      chosen <= '0;
     end else begin
-      pending <= pending & ~chosen;
+      pending <= pending_next;
+      chosen <= pending_next & (~pending_next + 8'd1);
     end
   end
 
   always_comb begin
-    word = '0;
+    chosen_decode = '0;
+    chosen_fields = '0;
     for (int index = 0; index < 8; index++) begin
-      word = word | (list[index] & {$bits(list_word_t){chosen[index]}});
+      chosen_decode = chosen_decode | (decoded[index] & {$bits(word_decode_t){chosen[index]}});
+      chosen_fields = chosen_fields | (list[index].action[ACTION_BITS-1:4] & {44{chosen[index]}});
     end
   end
 
@@ -351,10 +400,10 @@ module esq_lane_sequencer
   logic [31:0] word_data;
   logic [31:0] data_rotated;
 
-  assign word_offset = word.fields[7:0];
-  assign word_size = {1'b0, word.fields[9:8]} + 3'd1;
-  assign word_count = (word.fields[13:8] == 6'd0) ? 7'd64 : {1'b0, word.fields[13:8]};
-  assign word_data = word.fields[43:12];
+  assign word_offset = chosen_fields[7:0];
+  assign word_size = {1'b0, chosen_fields[9:8]} + 3'd1;
+  assign word_count = (chosen_fields[13:8] == 6'd0) ? 7'd64 : {1'b0, chosen_fields[13:8]};
+  assign word_data = chosen_fields[43:12];
 
   // byte j of the rotated data belongs at window bytes j, j+4, j+8 and so on
   always_comb begin
@@ -371,16 +420,32 @@ module esq_lane_sequencer
     end else begin
       issue.valid <= |pending;
     end
-    issue.is_overwrite <= word.kind == KIND_OVERWRITE;
-    issue.is_insert <= word.kind == KIND_INSERT;
-    issue.is_delete <= word.kind == KIND_DELETE;
+    issue.is_overwrite <= chosen_decode.is_overwrite;
+    issue.is_insert <= chosen_decode.is_insert;
+    issue.is_delete <= chosen_decode.is_delete;
     issue.offset <= word_offset;
-    issue.end_offset <= word.end_offset;
+    issue.end_offset <= chosen_decode.end_offset;
     issue.size <= word_size;
     issue.count <= word_count;
     issue.data <= word_data;
     issue.data_rotated <= data_rotated;
-    issue.shift <= word.shift;
+    issue.shift <= chosen_decode.shift;
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (rst) begin
+        issue_slices[slice].valid <= 1'b0;
+      end else begin
+        issue_slices[slice].valid <= |pending;
+      end
+      issue_slices[slice].is_overwrite <= chosen_decode.is_overwrite;
+      issue_slices[slice].is_insert <= chosen_decode.is_insert;
+      issue_slices[slice].is_delete <= chosen_decode.is_delete;
+      issue_slices[slice].offset <= word_offset;
+      issue_slices[slice].end_offset <= chosen_decode.end_offset;
+      issue_slices[slice].shift <= chosen_decode.shift[6:0];
+    end
   end
 
 endmodule
