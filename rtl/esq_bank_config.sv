@@ -62,30 +62,34 @@ module esq_bank_config
   // loads from memory reads
   // a read in the pipeline flips a toggle on clk_pipe, and the load fires once when the
   // toggle differs from its copy here, so a frozen pipeline never loads the register twice.
-  logic context_read_seen;
+  // The copy of the context toggle is kept once for each word of the row,
+  // so that each load enable drives 32 bits.
+  logic [7:0] context_read_seen;
   logic bucket_read_seen;
-  logic context_load;
+  logic [7:0] context_load;
   logic bucket_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      context_read_seen <= 1'b0;
+      context_read_seen <= '0;
       bucket_read_seen <= 1'b0;
     end else begin
-      context_read_seen <= context_read_toggle;
+      context_read_seen <= {8{context_read_toggle}};
       bucket_read_seen <= bucket_read_toggle;
     end
   end
 
-  assign context_load = context_read_toggle ^ context_read_seen;
+  assign context_load = {8{context_read_toggle}} ^ context_read_seen;
   assign bucket_load = bucket_read_toggle ^ bucket_read_seen;
 
   // assembly registers
   always_ff @(posedge clk) begin
-    if (context_load) begin
-      context_assembly <= context_read_data;
-    end else if (context_hit & request_write) begin
-      context_assembly[32*context_word +: 32] <= request_data;
+    for (int index = 0; index < 8; index++) begin
+      if (context_load[index]) begin
+        context_assembly[32*index +: 32] <= context_read_data[32*index +: 32];
+      end else if (context_hit & request_write & (context_word == 3'(index))) begin
+        context_assembly[32*index +: 32] <= request_data;
+      end
     end
   end
 

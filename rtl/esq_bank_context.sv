@@ -69,23 +69,36 @@ module esq_bank_context
 
   // t6 memory data
   logic t6_read;
-  logic t6_pair;
+  logic t6_config_read;
+  logic [7:0] t6_pair;
+  logic [CONTEXT_BITS-1:0] memory_data;
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       t6_read <= 1'b0;
-      read_toggle <= 1'b0;
+      t6_config_read <= 1'b0;
     end else begin
       t6_read <= t5_valid & !t5_config;
-      read_toggle <= read_toggle ^ (t5_valid & t5_config & !t5_write);
+      t6_config_read <= t5_valid & t5_config & !t5_write;
     end
   end
 
+  // the pair select is copied, one for each 32 bits of the row
   always_ff @(posedge clk_pipe) begin
-    t6_pair <= t5_index[8];
+    for (int copy = 0; copy < 8; copy++) begin
+      t6_pair[copy] <= t5_index[8];
+    end
   end
 
-  assign read_data = t6_pair ? {high_data[1], low_data[1]} : {high_data[0], low_data[0]};
+  always_comb begin
+    for (int copy = 0; copy < 8; copy++) begin
+      if (copy < 4) begin
+        memory_data[32*copy +: 32] = t6_pair[copy] ? low_data[1][32*copy +: 32] : low_data[0][32*copy +: 32];
+      end else begin
+        memory_data[32*copy +: 32] = t6_pair[copy] ? high_data[1][32*(copy-4) +: 32] : high_data[0][32*(copy-4) +: 32];
+      end
+    end
+  end
 
   // t7 response register
   context_response_t outgoing;
@@ -99,9 +112,21 @@ module esq_bank_context
   end
 
   always_ff @(posedge clk_pipe) begin
-    outgoing.data <= read_data;
+    outgoing.data <= memory_data;
   end
 
   assign response = outgoing;
+
+  // A configuration read is handed over from the t7 register, not from the
+  // memory, so that the assembly register loads from a flop.
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      read_toggle <= 1'b0;
+    end else begin
+      read_toggle <= read_toggle ^ t6_config_read;
+    end
+  end
+
+  assign read_data = outgoing.data;
 
 endmodule
