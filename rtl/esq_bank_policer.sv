@@ -58,6 +58,7 @@ module esq_bank_policer
   logic [31:0] b2_tokens;
   logic [15:0] b2_elapsed;
   logic [15:0] b2_rate;
+  logic [17:0] b2_rate_triple;
   logic [31:0] b2_burst;
   logic b2_drop;
   logic b2_hit_b3;
@@ -234,6 +235,7 @@ module esq_bank_policer
     b2_tokens <= tokens;
     b2_elapsed <= elapsed;
     b2_rate <= profile_rate;
+    b2_rate_triple <= {1'b0, profile_rate, 1'b0} + {2'd0, profile_rate};
     b2_burst <= profile_burst;
     b2_drop <= profile_drop;
     b2_hit_b3 <= b1_hit_b2;
@@ -243,6 +245,25 @@ module esq_bank_policer
   // b2 to b3
   // the bypass from B4 into B3 is taken one edge early, from the B3 result, so that the
   // loop through B3 starts and ends at its own register.
+  // each partial product adds four rows, one for each two bits of elapsed, picked from
+  // the rate, twice the rate and the triple that B1 computed, so that B2 needs no booth
+  // recoding and one row fewer.
+  function automatic logic [23:0] product(input logic [15:0] rate, input logic [17:0] rate_triple,
+                                          input logic [7:0] factor);
+    logic [23:0] rows [4];
+    for (int digit = 0; digit < 4; digit++) begin
+      logic [17:0] multiple;
+      case (factor[2*digit +: 2])
+        2'd0: multiple = 18'd0;
+        2'd1: multiple = {2'd0, rate};
+        2'd2: multiple = {1'b0, rate, 1'b0};
+        default: multiple = rate_triple;
+      endcase
+      rows[digit] = 24'(multiple) << (2 * digit);
+    end
+    return rows[0] + rows[1] + rows[2] + rows[3];
+  endfunction
+
   logic [31:0] next_tokens;
 
   always_comb begin
@@ -272,8 +293,8 @@ module esq_bank_policer
     b3_tokens <= next_tokens;
     // the whole multiply does not fit B2 with margin, so B2 gives two partial products,
     // one for each byte of elapsed, and B3 adds them in.
-    b3_product_low <= b2_rate * b2_elapsed[7:0];
-    b3_product_high <= b2_rate * b2_elapsed[15:8];
+    b3_product_low <= product(b2_rate, b2_rate_triple, b2_elapsed[7:0]);
+    b3_product_high <= product(b2_rate, b2_rate_triple, b2_elapsed[15:8]);
     b3_burst <= b2_burst;
     b3_burst_spent <= b2_burst - {16'd0, b2_length};
     b3_burst_conform <= b2_burst >= {16'd0, b2_length};
