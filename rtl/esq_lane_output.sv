@@ -112,6 +112,27 @@ module esq_lane_output
     end
   end
 
+  // The beat markers are copied for every 64 bits of the beat, so that no
+  // single flop steers the whole output register.
+  localparam int SHARES = 12;
+  localparam int SHARE_BYTES = BEAT_BYTES / SHARES;
+
+  logic [SHARES-1:0] share_first;
+  logic [SHARES-1:0] share_second;
+  logic [SHARES-1:0] share_copy;
+
+  always_ff @(posedge clk_pipe) begin
+    if (rst) begin
+      share_first <= '0;
+      share_second <= '0;
+      share_copy <= '0;
+    end else begin
+      share_first <= {SHARES{packet_s11 & slot_phase}};
+      share_second <= share_first;
+      share_copy <= {SHARES{(copy_s11 & slot_phase) | copy_first}};
+    end
+  end
+
   // window half with the checksum fields written in
   logic [OUT_BEAT_BITS-1:0] window_half;
   logic [15:0] ip_value;
@@ -119,7 +140,6 @@ module esq_lane_output
   logic [7:0] patch_byte [4];
   logic [OUT_BEAT_BITS-1:0] packet_data;
 
-  assign window_half = packet_second ? OUT_BEAT_BITS'(hold_window[8*WORKING_BYTES-1:OUT_BEAT_BITS]) : hold_window[0 +: OUT_BEAT_BITS];
   assign ip_value = packet_second ? ip_checksum_held : ip_checksum;
   assign l4_value = packet_second ? l4_checksum_held : l4_checksum;
   assign patch_byte[0] = ip_value[15:8];
@@ -128,10 +148,17 @@ module esq_lane_output
   assign patch_byte[3] = l4_value[7:0];
 
   always_comb begin
-    packet_data = window_half;
     for (int index = 0; index < BEAT_BYTES; index++) begin
+      logic second;
+      second = share_second[index / SHARE_BYTES];
+      if (second) begin
+        window_half[8*index +: 8] = (index + BEAT_BYTES < WORKING_BYTES) ? hold_window[8*(index + BEAT_BYTES) +: 8] : 8'd0;
+      end else begin
+        window_half[8*index +: 8] = hold_window[8*index +: 8];
+      end
+      packet_data[8*index +: 8] = window_half[8*index +: 8];
       for (int field = 0; field < 4; field++) begin
-        if (patch[field].enable & (patch[field].beat == packet_second) & (patch[field].index == 7'(index))) begin
+        if (patch[field].enable & (patch[field].beat == second) & (patch[field].index == 7'(index))) begin
           packet_data[8*index +: 8] = patch_byte[field];
         end
       end
@@ -198,7 +225,11 @@ module esq_lane_output
       event_packet <= packet_first;
       event_dropped <= packet_first & drop;
     end
-    lane_out.data <= (packet_data & {OUT_BEAT_BITS{packet_beat}}) | (copy_data & {OUT_BEAT_BITS{copy_beat}});
+    for (int share = 0; share < SHARES; share++) begin
+      lane_out.data[8*SHARE_BYTES*share +: 8*SHARE_BYTES] <=
+        (packet_data[8*SHARE_BYTES*share +: 8*SHARE_BYTES] & {8*SHARE_BYTES{share_first[share] | share_second[share]}})
+        | (copy_data[8*SHARE_BYTES*share +: 8*SHARE_BYTES] & {8*SHARE_BYTES{share_copy[share]}});
+    end
     lane_out.desc <= (packet_first | copy_first) ? desc : '0;
   end
 
