@@ -9,20 +9,20 @@ module esq_advance
 );
 
   // Every clock gate sees adv_req through exactly three registers: the egress
-  // output register and the two here. The second stage is copied per partition
-  // for distance, and the copies must stay equal in depth.
-  logic advance_stage1;
-
-  always_ff @(posedge clk) begin
-    advance_stage1 <= adv_req;
-  end
+  // output register, the copy here for its partition, and the register beside
+  // the gates in each partition. The top's own third register is the last here.
+  logic top_stage;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_advance[lane] <= advance_stage1;
+      lane_advance[lane] <= adv_req;
     end
-    egress_advance <= advance_stage1;
-    top_advance <= advance_stage1;
+    egress_advance <= adv_req;
+    top_stage <= adv_req;
+  end
+
+  always_ff @(posedge clk) begin
+    top_advance <= top_stage;
   end
 
 endmodule

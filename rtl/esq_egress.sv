@@ -34,12 +34,22 @@ module esq_egress
   assign scan_out = '0;
   assign unused_scan = ^scan_in;
 
+  // The reset and advance trees end with a register here, beside the clock
+  // gates, so that every gate enable comes from a flop of this partition.
+  logic rst_local;
+  logic advance_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    advance_local <= advance;
+  end
+
   // pipeline clocks
   logic gate_enable;
   logic pipeline_clk;
   logic memory_clk;
 
-  assign gate_enable = advance | rst;
+  assign gate_enable = advance_local | rst_local;
 
   esq_clock_gate u_gate_pipeline (
     .clk_in     (clk),
@@ -63,7 +73,7 @@ module esq_egress
 
   esq_egress_merge u_merge (
     .clk        (pipeline_clk),
-    .rst        (rst),
+    .rst        (rst_local),
     .lane0_in   (lane0_in),
     .lane1_in   (lane1_in),
     .lane2_in   (lane2_in),
@@ -94,7 +104,7 @@ module esq_egress
 
   esq_egress_descriptor u_descriptor (
     .clk                   (pipeline_clk),
-    .rst                   (rst),
+    .rst                   (rst_local),
     .merge_valid           (merge_valid),
     .merge_sop             (merge_sop),
     .merge_desc            (merge_desc),
@@ -123,8 +133,8 @@ module esq_egress
 
   esq_egress_config u_config (
     .clk          (clk),
-    .rst          (rst),
-    .advance      (advance),
+    .rst          (rst_local),
+    .advance      (advance_local),
     .cfg_in       (cfg_in),
     .cfg_rdata    (cfg_rdata),
     .lookup_index (template_index),
@@ -136,7 +146,7 @@ module esq_egress
 
   esq_egress_templates u_templates (
     .clk            (memory_clk),
-    .rst            (rst),
+    .rst            (rst_local),
     .read_valid     (template_read),
     .read_index     (template_index),
     .template_access(template_access),
@@ -208,7 +218,7 @@ module esq_egress
 
   esq_egress_beats u_beats (
     .clk                (pipeline_clk),
-    .rst                (rst),
+    .rst                (rst_local),
     .packet_valid       (packet_valid),
     .packet_overflow    (packet_overflow),
     .packet_out_desc    (packet_out_desc),
@@ -234,8 +244,8 @@ module esq_egress
   // skid buffer, output registers and freeze decision
   esq_egress_output u_output (
     .clk           (clk),
-    .rst           (rst),
-    .advance       (advance),
+    .rst           (rst_local),
+    .advance       (advance_local),
     .approaching   (approaching),
     .final_valid   (final_valid),
     .final_sop     (final_sop),

@@ -28,6 +28,16 @@ module esq_lane
   output logic [LANE_EVENTS-1:0] ev_out
 );
 
+  // The reset and advance trees end with a register here, beside the clock
+  // gates, so that every gate enable comes from a flop of this partition.
+  logic rst_local;
+  logic advance_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    advance_local <= advance;
+  end
+
   // feedthroughs east
   assign bc_out = bc_in;
   assign pt_out = pt_in;
@@ -42,7 +52,7 @@ module esq_lane
   logic pipe_enable;
   logic clk_pipe;
 
-  assign pipe_enable = advance | rst;
+  assign pipe_enable = advance_local | rst_local;
 
   esq_clock_gate u_pipe_gate (
     .clk_in     (clk),
@@ -56,7 +66,7 @@ module esq_lane
   logic slot_enable;
   logic clk_slot;
 
-  assign slot_enable = (advance & slot_phase) | rst;
+  assign slot_enable = (advance_local & slot_phase) | rst_local;
 
   esq_clock_gate u_slot_gate (
     .clk_in     (clk),
@@ -94,8 +104,8 @@ module esq_lane
     .clk               (clk),
     .clk_pipe          (clk_pipe),
     .clk_slot          (clk_slot),
-    .rst               (rst),
-    .advance           (advance),
+    .rst               (rst_local),
+    .advance           (advance_local),
     .scan_en           (scan_en),
     .lane_id           (lane_id),
     .bc_in             (bc_in),
@@ -138,7 +148,7 @@ module esq_lane
   esq_lane_sequencer u_sequencer (
     .clk_pipe          (clk_pipe),
     .clk_slot          (clk_slot),
-    .rst               (rst),
+    .rst               (rst_local),
     .slot_phase        (slot_phase),
     .cxr_in            (cxr_in),
     .packet_s5         (packet_s5),
@@ -176,8 +186,8 @@ module esq_lane
   esq_lane_rewrite u_rewrite (
     .clk                (clk),
     .clk_pipe           (clk_pipe),
-    .rst                (rst),
-    .advance            (advance),
+    .rst                (rst_local),
+    .advance            (advance_local),
     .scan_en            (scan_en),
     .issue              (issue),
     .issue_slices       (issue_slices),
@@ -223,7 +233,7 @@ module esq_lane
 
   esq_lane_staging u_staging (
     .clk_pipe    (clk_pipe),
-    .rst         (rst),
+    .rst         (rst_local),
     .ring_packet (ring_packet),
     .ring_copy   (ring_copy),
     .ring_address(ring_address),
@@ -240,8 +250,8 @@ module esq_lane
   esq_lane_output u_output (
     .clk          (clk),
     .clk_pipe     (clk_pipe),
-    .rst          (rst),
-    .advance      (advance),
+    .rst          (rst_local),
+    .advance      (advance_local),
     .scan_en      (scan_en),
     .slot_phase   (slot_phase),
     .packet_s11   (packet_s11),
@@ -268,7 +278,7 @@ module esq_lane
 
   esq_bank u_bank (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_local),
     .clk_pipe (clk_pipe),
     .scan_en  (scan_en),
     .lane_id  (lane_id),

@@ -26,9 +26,8 @@ module esq_reset
   assign core_alive = core_rst_n_sync;
 
   // registered tree, three stages to every partition
+  // The partitions hold the third stage beside their clock gates.
   logic rst_stage1;
-  logic rst_north;
-  logic rst_south;
   logic rst_spine;
 
   always_ff @(posedge clk) begin
@@ -36,17 +35,15 @@ module esq_reset
   end
 
   always_ff @(posedge clk) begin
-    rst_north <= rst_stage1;
-    rst_south <= rst_stage1;
+    lane_rst[0] <= rst_stage1;
+    lane_rst[1] <= rst_stage1;
+    lane_rst[2] <= rst_stage1;
+    lane_rst[3] <= rst_stage1;
+    egress_rst <= rst_stage1;
     rst_spine <= rst_stage1;
   end
 
   always_ff @(posedge clk) begin
-    lane_rst[0] <= rst_north;
-    lane_rst[1] <= rst_north;
-    lane_rst[2] <= rst_south;
-    lane_rst[3] <= rst_south;
-    egress_rst <= rst_spine;
     top_rst <= rst_spine;
   end
 
