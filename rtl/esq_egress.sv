@@ -89,9 +89,9 @@ module esq_egress
   logic [6:0] template_index;
   logic [6:0] template_length;
   logic window_valid;
-  logic [6:0] window_encap_length;
-  logic [7:0] window_l3_offset;
-  logic [7:0] window_l4_offset;
+  logic [SHIFT_COPIES-1:0][6:0] window_encap_copies;
+  logic [SHIFT_COPIES-1:0][7:0] window_l3_copies;
+  logic [SHIFT_COPIES-1:0][7:0] window_l4_copies;
   logic packet_valid;
   logic packet_overflow;
   logic [OD_COPIES+1:0] packet_out_desc;
@@ -112,9 +112,9 @@ module esq_egress
     .template_index        (template_index),
     .template_length       (template_length),
     .window_valid          (window_valid),
-    .window_encap_length   (window_encap_length),
-    .window_l3_offset      (window_l3_offset),
-    .window_l4_offset      (window_l4_offset),
+    .window_encap_copies   (window_encap_copies),
+    .window_l3_copies      (window_l3_copies),
+    .window_l4_copies      (window_l4_copies),
     .packet_valid          (packet_valid),
     .packet_overflow       (packet_overflow),
     .packet_out_desc       (packet_out_desc),
@@ -166,9 +166,9 @@ module esq_egress
     .clk                (pipeline_clk),
     .merge_data         (merge_data),
     .window_valid       (window_valid),
-    .window_encap_length(window_encap_length),
-    .window_l3_offset   (window_l3_offset),
-    .window_l4_offset   (window_l4_offset),
+    .window_encap_copies(window_encap_copies),
+    .window_l3_copies   (window_l3_copies),
+    .window_l4_copies   (window_l4_copies),
     .template_row       (template_row),
     .packet_low         (packet_low),
     .packet_high        (packet_high),
@@ -194,7 +194,7 @@ module esq_egress
 
   // tcp reset builder
   logic beat_first;
-  logic fill_first;
+  logic [SHIFT_COPIES-1:0] fill_first;
   logic [OUT_BEAT_BITS-1:0] reset_beat;
 
   esq_egress_reset u_reset (

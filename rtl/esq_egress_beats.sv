@@ -19,7 +19,7 @@ module esq_egress_beats
   input  logic [63:0] fill_enable,
   input  logic [511:0] fill_bytes,
 
-  output logic fill_first,
+  output logic [SHIFT_COPIES-1:0] fill_first,
   input  logic [OUT_BEAT_BITS-1:0] reset_beat,
 
   output logic approaching,
@@ -141,20 +141,29 @@ module esq_egress_beats
     end
   end
 
+  // The first-beat and reset flags are copied for every eighth of the beat.
+  logic [SHIFT_COPIES-1:0] fill_reset;
+
   always_ff @(posedge clk) begin
     fill_sop <= beat_sop;
     fill_data <= filled;
     fill_desc <= beat_desc;
     fill_kind <= beat_kind;
     fill_overflow <= beat_overflow;
+    for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+      fill_first[copy] <= beat_sop;
+      fill_reset[copy] <= beat_kind == KIND_RESET;
+    end
   end
-
-  assign fill_first = fill_sop;
 
   // final stage, with the reset headers laid over the kept l2 bytes
   logic [OUT_BEAT_BITS-1:0] reset_overlay;
 
-  assign reset_overlay = (fill_kind == KIND_RESET) ? reset_beat : '0;
+  always_comb begin
+    for (int index = 0; index < OUT_BEAT_BITS / 8; index++) begin
+      reset_overlay[8*index +: 8] = reset_beat[8*index +: 8] & {8{fill_reset[index * SHIFT_COPIES / (OUT_BEAT_BITS / 8)]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

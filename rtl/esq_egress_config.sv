@@ -34,10 +34,17 @@ module esq_egress_config
     end
   end
 
+  // The length entry is decoded as the request registers, so that reads and
+  // writes of the table select with one flop each.
+  logic [127:0] entry_select;
+
   always_ff @(posedge clk) begin
     request_write <= incoming.write;
     request_address <= incoming.address;
     request_data <= incoming.write_data;
+    for (int index = 0; index < 128; index++) begin
+      entry_select[index] <= incoming.address[8:2] == index[6:0];
+    end
   end
 
   // address decode
@@ -45,13 +52,11 @@ module esq_egress_config
   logic assembly_hit;
   logic length_hit;
   logic [3:0] word;
-  logic [6:0] entry;
 
   assign hit = request_valid & request_address[15:12] == TARGET_EGRESS & request_address[1:0] == 2'd0;
   assign assembly_hit = hit & request_address[11:6] == 6'd0;
   assign length_hit = hit & request_address[11:9] == 3'b001;
   assign word = request_address[5:2];
-  assign entry = request_address[8:2];
 
   // template assembly register
   logic [31:0] assembly_words [16];
@@ -84,7 +89,7 @@ module esq_egress_config
     for (int index = 0; index < 128; index++) begin
       if (rst) begin
         lengths[index] <= 7'd0;
-      end else if (length_hit & request_write & entry == index[6:0]) begin
+      end else if (length_hit & request_write & entry_select[index]) begin
         lengths[index] <= request_data[6:0];
       end
     end
@@ -93,14 +98,22 @@ module esq_egress_config
   assign lookup_length = lengths[lookup_index];
 
   // read answer, two cycles after cfg_in
+  logic [6:0] length_read;
   logic [31:0] read_data;
+
+  always_comb begin
+    length_read = 7'd0;
+    for (int index = 0; index < 128; index++) begin
+      length_read = length_read | (lengths[index] & {7{entry_select[index]}});
+    end
+  end
 
   always_comb begin
     read_data = 32'd0;
     if (assembly_hit) begin
       read_data = assembly_words[word];
     end else if (length_hit) begin
-      read_data = {25'd0, lengths[entry]};
+      read_data = {25'd0, length_read};
     end
   end
 

@@ -14,9 +14,9 @@ module esq_egress_descriptor
   input  logic [6:0] template_length,
 
   output logic window_valid,
-  output logic [6:0] window_encap_length,
-  output logic [7:0] window_l3_offset,
-  output logic [7:0] window_l4_offset,
+  output logic [SHIFT_COPIES-1:0][6:0] window_encap_copies,
+  output logic [SHIFT_COPIES-1:0][7:0] window_l3_copies,
+  output logic [SHIFT_COPIES-1:0][7:0] window_l4_copies,
 
   output logic packet_valid,
   output logic packet_overflow,
@@ -50,6 +50,8 @@ module esq_egress_descriptor
   assign overflow = !is_reset & (requested_length > 7'd64 | (!insertion[9] & insertion[8:0] > 9'd64));
 
   // window stage
+  logic [6:0] window_encap_length;
+  logic [7:0] window_l3_offset;
   logic [1:0] window_kind;
   logic window_reset;
   logic [7:0] window_keep_length;
@@ -79,7 +81,6 @@ module esq_egress_descriptor
     window_encap_length <= overflow ? 7'd0 : requested_length;
     window_keep_length <= is_reset ? merge_desc.l3_offset : merge_desc.window_length;
     window_l3_offset <= merge_desc.l3_offset;
-    window_l4_offset <= merge_desc.l4_offset;
     window_drop <= merge_desc.drop;
     window_error <= merge_desc.error;
     window_queue <= merge_desc.egress_queue;
@@ -89,6 +90,11 @@ module esq_egress_descriptor
     window_original_bytes <= original_bytes;
     window_out_total <= merge_desc.length + {8'd0, merge_desc.window_length} - {8'd0, original_bytes};
     window_copies <= (merge_desc.kind == KIND_PACKET) ? merge_desc.copies : 2'd0;
+    for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+      window_encap_copies[copy] <= overflow ? 7'd0 : requested_length;
+      window_l3_copies[copy] <= merge_desc.l3_offset;
+      window_l4_copies[copy] <= merge_desc.l4_offset;
+    end
   end
 
   // header length and length change

@@ -22,12 +22,15 @@ module esq_egress_merge
   assign lanes[2] = lane_out_t'(lane2_in);
   assign lanes[3] = lane_out_t'(lane3_in);
 
-  // the lanes never drive a beat in the same cycle, so an or of the valid lanes is enough
+  // The lanes never drive a beat in the same cycle, and a lane's output
+  // register holds zeros outside its own beats, so the streams are merged by a
+  // plain or. Qualifying them with their valid bits here would fan each valid
+  // port out across the whole stream.
   always_comb begin
     selected = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = lanes[lane].valid;
-      selected = selected | (lanes[lane] & {LO_W{lanes[lane].valid}});
+      selected = selected | lanes[lane];
     end
   end
 

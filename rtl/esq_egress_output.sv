@@ -42,15 +42,14 @@ module esq_egress_output
 
   // skid buffer, the output register and five beats behind it
   beat_t queue [QUEUE_DEPTH];
-  logic [2:0] read_pointer;
   logic [2:0] write_pointer;
   logic [2:0] queue_count;
+  logic [2:0] count_next;
   logic pop;
   logic head_free;
   logic take_queue;
   logic take_incoming;
   logic enqueue;
-  beat_t queue_head;
 
   // out_valid has a twin for the logic here, so that the pin's flop drives the pin alone
   logic head_valid;
@@ -60,13 +59,12 @@ module esq_egress_output
   assign take_queue = head_free & queue_count != 3'd0;
   assign take_incoming = head_free & queue_count == 3'd0 & push;
   assign enqueue = push & !take_incoming;
+  assign count_next = queue_count + {2'd0, enqueue} - {2'd0, take_queue};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       out_valid <= 1'b0;
-      out_sop <= 1'b0;
-      read_pointer <= 3'd0;
       write_pointer <= 3'd0;
       queue_count <= 3'd0;
     end else begin
@@ -74,47 +72,94 @@ module esq_egress_output
         head_valid <= take_queue | take_incoming;
         out_valid <= take_queue | take_incoming;
       end
-      if (take_queue) begin
-        out_sop <= queue_head.sop;
-      end else if (take_incoming) begin
-        out_sop <= incoming.sop;
-      end
-      if (take_queue) begin
-        read_pointer <= (read_pointer == QUEUE_DEPTH - 3'd1) ? 3'd0 : read_pointer + 3'd1;
-      end
       if (enqueue) begin
         write_pointer <= (write_pointer == QUEUE_DEPTH - 3'd1) ? 3'd0 : write_pointer + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, enqueue} - {2'd0, take_queue};
+      queue_count <= count_next;
     end
   end
 
-  always_comb begin
-    queue_head = '0;
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (read_pointer == index[2:0]) begin
-        queue_head = queue[index];
+  // The output register loads in shares, 64 bits of data each and one for the
+  // descriptor, each with its own copies of the head and queue state, so that
+  // out_ready passes one gate to reach a share, and the data choice does not
+  // wait for it.
+  localparam int SHARE_BITS = OUT_BEAT_BITS / SHIFT_COPIES;
+  localparam int SHARES = SHIFT_COPIES + 1;
+
+  logic [SHARES-1:0] head_valid_copy;
+  logic [SHARES-1:0] queue_used_copy;
+  logic [SHARES-1:0] share_load;
+  logic waiting;
+  logic [DESC_BITS-1:0] head_desc;
+
+  logic [QUEUE_DEPTH-1:0] read_select [SHARES];
+  beat_t share_head [SHARES];
+
+  always_ff @(posedge clk) begin
+    for (int share = 0; share < SHARES; share++) begin
+      if (rst) begin
+        head_valid_copy[share] <= 1'b0;
+        queue_used_copy[share] <= 1'b0;
+        read_select[share] <= QUEUE_DEPTH'(1);
+      end else begin
+        if (head_free) begin
+          head_valid_copy[share] <= take_queue | take_incoming;
+        end
+        queue_used_copy[share] <= count_next != 3'd0;
+        if (take_queue) begin
+          read_select[share] <= {read_select[share][QUEUE_DEPTH-2:0], read_select[share][QUEUE_DEPTH-1]};
+        end
       end
     end
   end
 
-  logic [DESC_BITS-1:0] head_desc;
+  // each share reads the head through its own one-hot copy of the read pointer
+  always_comb begin
+    for (int share = 0; share < SHARES; share++) begin
+      share_head[share] = '0;
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        share_head[share] = share_head[share] | (queue[index] & {$bits(beat_t){read_select[share][index]}});
+      end
+    end
+  end
+
+  assign waiting = queue_count != 3'd0 | push;
+
+  always_comb begin
+    for (int share = 0; share < SHARES; share++) begin
+      share_load[share] = (out_ready | !head_valid_copy[share]) & waiting;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (take_queue) begin
-      out_data <= queue_head.data;
-      head_desc <= queue_head.desc;
-    end else if (take_incoming) begin
-      out_data <= incoming.data;
-      head_desc <= incoming.desc;
+    for (int share = 0; share < SHIFT_COPIES; share++) begin
+      if (share_load[share]) begin
+        out_data[SHARE_BITS*share +: SHARE_BITS] <= queue_used_copy[share] ? share_head[share].data[SHARE_BITS*share +: SHARE_BITS]
+                                                                            : incoming.data[SHARE_BITS*share +: SHARE_BITS];
+      end
+    end
+    if (share_load[SHIFT_COPIES]) begin
+      head_desc <= queue_used_copy[SHIFT_COPIES] ? share_head[SHIFT_COPIES].desc : incoming.desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_sop <= 1'b0;
+    end else if (share_load[SHIFT_COPIES]) begin
+      out_sop <= queue_used_copy[SHIFT_COPIES] ? share_head[SHIFT_COPIES].sop : incoming.sop;
     end
   end
 
   assign out_desc = {{(64-DESC_BITS){1'b0}}, head_desc};
 
+  // A beat from the pipeline is written at the write pointer whenever it
+  // comes, even when it goes straight to the output register, because then
+  // the queue is empty and the pointer stays. The write enables so need not
+  // wait for out_ready.
   always_ff @(posedge clk) begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (enqueue & write_pointer == index[2:0]) begin
+      if (push & write_pointer == index[2:0]) begin
         queue[index] <= incoming;
       end
     end

@@ -9,7 +9,7 @@ module esq_egress_reset
 
   input  logic beat_first,
 
-  input  logic fill_first,
+  input  logic [SHIFT_COPIES-1:0] fill_first,
   output logic [OUT_BEAT_BITS-1:0] reset_beat
 );
 
@@ -126,7 +126,7 @@ module esq_egress_reset
   logic [31:0] fill_acknowledgment_number;
   logic [31:0] fill_acknowledgment_new;
   logic [15:0] fill_tcp_checksum;
-  logic [7:0] fill_l3_offset;
+  logic [SHIFT_COPIES-1:0][7:0] fill_l3_offset;
 
   always_ff @(posedge clk) begin
     if (beat_first) begin
@@ -139,7 +139,9 @@ module esq_egress_reset
       fill_acknowledgment_number <= beat_acknowledgment_number;
       fill_acknowledgment_new <= beat_acknowledgment_new;
       fill_tcp_checksum <= tcp_checksum;
-      fill_l3_offset <= beat_l3_offset;
+      for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+        fill_l3_offset[copy] <= beat_l3_offset;
+      end
     end
   end
 
@@ -189,14 +191,23 @@ module esq_egress_reset
     .IN_BYTES  (40),
     .OUT_BYTES (BYTES),
     .SHIFT_BITS(8),
-    .RIGHT     (1'b1)
+    .RIGHT     (1'b1),
+    .COPIES    (SHIFT_COPIES)
   ) u_place (
     .data_in (header_bytes),
     .shift   (fill_l3_offset),
     .data_out(placed)
   );
 
-  assign reset_beat = fill_first ? placed[OUT_BEAT_BITS-1:0] : placed[2*OUT_BEAT_BITS-1:OUT_BEAT_BITS];
+  always_comb begin
+    for (int index = 0; index < OUT_BEAT_BITS / 8; index++) begin
+      if (fill_first[index * SHIFT_COPIES / (OUT_BEAT_BITS / 8)]) begin
+        reset_beat[8*index +: 8] = placed[8*index +: 8];
+      end else begin
+        reset_beat[8*index +: 8] = placed[OUT_BEAT_BITS + 8*index +: 8];
+      end
+    end
+  end
 
   logic unused_fields;
 

@@ -2,15 +2,18 @@ module esq_egress_shifter #(
   parameter int IN_BYTES = 192,
   parameter int OUT_BYTES = 192,
   parameter int SHIFT_BITS = 7,
-  parameter bit RIGHT = 1'b1
+  parameter bit RIGHT = 1'b1,
+  parameter int COPIES = 1
 ) (
   input  logic [8*IN_BYTES-1:0] data_in,
-  input  logic [SHIFT_BITS-1:0] shift,
+  input  logic [COPIES-1:0][SHIFT_BITS-1:0] shift,
   output logic [8*OUT_BYTES-1:0] data_out
 );
 
   localparam int WIDTH = RIGHT ? OUT_BYTES : IN_BYTES;
 
+  // The caller may give the shift as equal copies, each for an even share of
+  // the bytes, so that no single flop drives a whole level.
   logic [8*WIDTH-1:0] level [SHIFT_BITS+1];
 
   generate
@@ -23,7 +26,16 @@ module esq_egress_shifter #(
       end
 
       for (genvar step = 0; step < SHIFT_BITS; step++) begin : g_step
-        assign level[step+1] = shift[step] ? (level[step] << (8 << step)) : level[step];
+        for (genvar index = 0; index < WIDTH; index++) begin : g_byte
+          localparam int COPY = index * COPIES / WIDTH;
+          localparam int SOURCE = index - (1 << step);
+
+          if (SOURCE >= 0) begin : g_move
+            assign level[step+1][8*index +: 8] = shift[COPY][step] ? level[step][8*SOURCE +: 8] : level[step][8*index +: 8];
+          end else begin : g_clear
+            assign level[step+1][8*index +: 8] = shift[COPY][step] ? 8'd0 : level[step][8*index +: 8];
+          end
+        end
       end
 
       assign data_out = level[SHIFT_BITS];
@@ -33,7 +45,17 @@ module esq_egress_shifter #(
 
       for (genvar step = 0; step < SHIFT_BITS; step++) begin : g_step
         localparam int BIT = SHIFT_BITS - 1 - step;
-        assign level[step+1] = shift[BIT] ? (level[step] >> (8 << BIT)) : level[step];
+
+        for (genvar index = 0; index < WIDTH; index++) begin : g_byte
+          localparam int COPY = index * COPIES / WIDTH;
+          localparam int SOURCE = index + (1 << BIT);
+
+          if (SOURCE < WIDTH) begin : g_move
+            assign level[step+1][8*index +: 8] = shift[COPY][BIT] ? level[step][8*SOURCE +: 8] : level[step][8*index +: 8];
+          end else begin : g_clear
+            assign level[step+1][8*index +: 8] = shift[COPY][BIT] ? 8'd0 : level[step][8*index +: 8];
+          end
+        end
       end
 
       assign data_out = level[SHIFT_BITS][8*OUT_BYTES-1:0];

@@ -6,9 +6,9 @@ module esq_egress_window
   input  logic [OUT_BEAT_BITS-1:0] merge_data,
 
   input  logic window_valid,
-  input  logic [6:0] window_encap_length,
-  input  logic [7:0] window_l3_offset,
-  input  logic [7:0] window_l4_offset,
+  input  logic [SHIFT_COPIES-1:0][6:0] window_encap_copies,
+  input  logic [SHIFT_COPIES-1:0][7:0] window_l3_copies,
+  input  logic [SHIFT_COPIES-1:0][7:0] window_l4_copies,
   input  logic [511:0] template_row,
 
   output logic [OUT_BEAT_BITS-1:0] packet_low,
@@ -38,10 +38,11 @@ module esq_egress_window
     .IN_BYTES  (BYTES),
     .OUT_BYTES (BYTES),
     .SHIFT_BITS(7),
-    .RIGHT     (1'b1)
+    .RIGHT     (1'b1),
+    .COPIES    (SHIFT_COPIES)
   ) u_encap_shift (
     .data_in (window),
-    .shift   (window_encap_length),
+    .shift   (window_encap_copies),
     .data_out(shifted)
   );
 
@@ -50,10 +51,11 @@ module esq_egress_window
     .IN_BYTES  (BYTES),
     .OUT_BYTES (20),
     .SHIFT_BITS(8),
-    .RIGHT     (1'b0)
+    .RIGHT     (1'b0),
+    .COPIES    (SHIFT_COPIES)
   ) u_ip_extract (
     .data_in (window),
-    .shift   (window_l3_offset),
+    .shift   (window_l3_copies),
     .data_out(window_ip_header)
   );
 
@@ -61,10 +63,11 @@ module esq_egress_window
     .IN_BYTES  (BYTES),
     .OUT_BYTES (14),
     .SHIFT_BITS(8),
-    .RIGHT     (1'b0)
+    .RIGHT     (1'b0),
+    .COPIES    (SHIFT_COPIES)
   ) u_tcp_extract (
     .data_in (window),
-    .shift   (window_l4_offset),
+    .shift   (window_l4_copies),
     .data_out(window_tcp_header)
   );
 

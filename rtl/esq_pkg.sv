@@ -7,6 +7,10 @@ package esq_pkg;
   localparam int LANES = 4;
   localparam int SCAN_CHAINS = 8;
 
+  // egress shift controls are copied, one for each sixteenth of a 192-byte
+  // window or each eighth of an output beat
+  localparam int SHIFT_COPIES = 12;
+
   // ingress descriptor fields
   localparam int DESC_SEQ = 0;
   localparam int DESC_OUTER = 16;
