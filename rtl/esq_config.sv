@@ -337,13 +337,15 @@ module esq_config
   assign config_index = select_index;
 
   // template access register
+  // The egress registers the access once more beside its memories, so it
+  // leaves here a cycle ahead of the template read that it takes.
   template_access_t template_register;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
       template_register.valid <= 1'b0;
     end else begin
-      template_register.valid <= slot_active & (slot_stage == 5'(TEMPLATE_STAGE - 1)) & (select_memory == 2'd2);
+      template_register.valid <= slot_active & (slot_stage == 5'(TEMPLATE_STAGE - 2)) & (select_memory == 2'd2);
     end
   end
 

@@ -18,7 +18,20 @@ module esq_egress_templates
   logic row_pair;
   logic [511:0] pair_row [2];
 
-  assign access = template_access_t'(template_access);
+  // the access from the top is registered here, beside the memories
+  template_access_t incoming;
+
+  assign incoming = template_access_t'(template_access);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access.valid <= 1'b0;
+    end else begin
+      access.valid <= incoming.valid;
+    end
+    access.write <= incoming.write;
+    access.index <= incoming.index;
+  end
 
   // a configuration slot has no lane beat, so the two requests never meet
   assign index = access.valid ? access.index : read_index;
