@@ -412,16 +412,21 @@ module esq_config
     increment[12] = ones(lane_pulses[EV_EXCEED]);
   end
 
-  // The upper half steps on the carry of the lower half, to keep the carry chain short.
+  // The increment is added to the low three bits alone. Their carry steps bits
+  // 15 to 3, and the upper half steps when bits 15 to 3 are all ones as well,
+  // so that no carry runs through the whole lower half.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      logic [16:0] low_sum;
-      low_sum = {1'b0, counters[counter][15:0]} + {14'd0, increment[counter]};
+      logic [3:0] bottom;
+      bottom = {1'b0, counters[counter][2:0]} + {1'b0, increment[counter]};
       if (rst) begin
         counters[counter] <= 32'd0;
       end else begin
-        counters[counter][15:0] <= low_sum[15:0];
-        if (low_sum[16]) begin
+        counters[counter][2:0] <= bottom[2:0];
+        if (bottom[3]) begin
+          counters[counter][15:3] <= counters[counter][15:3] + 13'd1;
+        end
+        if (bottom[3] & (&counters[counter][15:3])) begin
           counters[counter][31:16] <= counters[counter][31:16] + 16'd1;
         end
       end

@@ -34,18 +34,22 @@ module esq_ingress
   );
 
   // policer time, never frozen
-  // The upper half steps on the wrap of the lower half, to keep the carry chain short.
+  // The upper half steps on the wrap of the lower half, which a register
+  // marks one cycle ahead, to keep the carry chain short.
   logic [15:0] time_low;
   logic [15:0] time_high;
+  logic time_wrap;
   logic [31:0] policer_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       time_low <= 16'd0;
       time_high <= 16'd0;
+      time_wrap <= 1'b0;
     end else begin
       time_low <= time_low + 16'd1;
-      if (&time_low) begin
+      time_wrap <= time_low == 16'hfffe;
+      if (time_wrap) begin
         time_high <= time_high + 16'd1;
       end
     end
