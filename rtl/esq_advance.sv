@@ -8,9 +8,9 @@ module esq_advance
   output logic top_advance
 );
 
-  // Every clock gate sees adv_req through exactly three registers: the egress
-  // output register, the copy here for its partition, and the register beside
-  // the gates in each partition. The top's own third register is the last here.
+  // every clock gate sees adv_req through exactly three registers: the egress
+  // output register, the copy here for its partition and the register beside
+  // the gates in that partition. the top's own gates take the last one here.
   logic top_stage;
 
   always_ff @(posedge clk) begin

@@ -62,8 +62,8 @@ module esq_bank_config
   // loads from memory reads
   // a read in the pipeline flips a toggle on clk_pipe, and the load fires once when the
   // toggle differs from its copy here, so a frozen pipeline never loads the register twice.
-  // The copy of the context toggle is kept once for each word of the row,
-  // so that each load enable drives 32 bits.
+  // the toggle's copy is kept once for each word of the row, so that a load
+  // enable drives 32 bits
   logic [7:0] context_read_seen;
   logic bucket_read_seen;
   logic [7:0] context_load;

@@ -117,8 +117,8 @@ module esq_bank_context
 
   assign response = outgoing;
 
-  // A configuration read is handed over from the t7 register, not from the
-  // memory, so that the assembly register loads from a flop.
+  // a configuration read is handed over from the t7 register rather than the
+  // memory, so that the assembly register loads from a flop
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       read_toggle <= 1'b0;

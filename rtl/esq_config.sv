@@ -337,8 +337,8 @@ module esq_config
   assign config_index = select_index;
 
   // template access register
-  // The egress registers the access once more beside its memories, so it
-  // leaves here a cycle ahead of the template read that it takes.
+  // the egress registers the access again beside its memories, so it leaves
+  // here a cycle ahead of the template read whose cycle it takes
   template_access_t template_register;
 
   always_ff @(posedge pipe_clk) begin
@@ -412,7 +412,7 @@ module esq_config
     increment[12] = ones(lane_pulses[EV_EXCEED]);
   end
 
-  // The increment is added to the low three bits alone. Their carry steps bits
+  // the increment is added to the low three bits alone. their carry steps bits
   // 15 to 3, and the upper half steps when bits 15 to 3 are all ones as well,
   // so that no carry runs through the whole lower half.
   always_ff @(posedge clk) begin

@@ -34,8 +34,8 @@ module esq_egress
   assign scan_out = '0;
   assign unused_scan = ^scan_in;
 
-  // The reset and advance trees end with a register here, beside the clock
-  // gates, so that every gate enable comes from a flop of this partition.
+  // the reset and advance trees end with a register here, beside the clock
+  // gates, so that every gate enable comes from a flop of this partition
   logic rst_local;
   logic advance_local;
 

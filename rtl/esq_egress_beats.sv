@@ -141,7 +141,7 @@ module esq_egress_beats
     end
   end
 
-  // The first-beat and reset flags are copied for every eighth of the beat.
+  // first-beat and reset flags, one copy for every 8 bytes
   logic [SHIFT_COPIES-1:0] fill_reset;
 
   always_ff @(posedge clk) begin

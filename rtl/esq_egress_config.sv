@@ -34,8 +34,8 @@ module esq_egress_config
     end
   end
 
-  // The length entry is decoded as the request registers, so that reads and
-  // writes of the table select with one flop each.
+  // the length entry is decoded into the request register, so that reads and
+  // writes of the table select with one flop each
   logic [127:0] entry_select;
 
   always_ff @(posedge clk) begin

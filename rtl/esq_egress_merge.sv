@@ -22,10 +22,9 @@ module esq_egress_merge
   assign lanes[2] = lane_out_t'(lane2_in);
   assign lanes[3] = lane_out_t'(lane3_in);
 
-  // The lanes never drive a beat in the same cycle, and a lane's output
-  // register holds zeros outside its own beats, so the streams are merged by a
-  // plain or. Qualifying them with their valid bits here would fan each valid
-  // port out across the whole stream.
+  // the lanes never drive a beat in the same cycle, and a lane's output
+  // register holds zeros outside its own beats, so a plain or merges them.
+  // qualifying each stream here would fan its valid port out over 867 bits.
   always_comb begin
     selected = '0;
     for (int lane = 0; lane < LANES; lane++) begin

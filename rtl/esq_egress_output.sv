@@ -79,10 +79,10 @@ module esq_egress_output
     end
   end
 
-  // The output register loads in shares, 64 bits of data each and one for the
+  // the output register loads in shares, 64 bits of data each and one for the
   // descriptor, each with its own copies of the head and queue state, so that
-  // out_ready passes one gate to reach a share, and the data choice does not
-  // wait for it.
+  // out_ready passes one gate to reach a share and the data choice does not
+  // wait for it
   localparam int SHARE_BITS = OUT_BEAT_BITS / SHIFT_COPIES;
   localparam int SHARES = SHIFT_COPIES + 1;
 
@@ -153,10 +153,9 @@ module esq_egress_output
 
   assign out_desc = {{(64-DESC_BITS){1'b0}}, head_desc};
 
-  // A beat from the pipeline is written at the write pointer whenever it
-  // comes, even when it goes straight to the output register, because then
-  // the queue is empty and the pointer stays. The write enables so need not
-  // wait for out_ready.
+  // a beat from the pipeline is written at the write pointer even when it goes
+  // straight to the output register, where the queue is empty and the pointer
+  // stays, so that the write enables do not wait for out_ready
   always_ff @(posedge clk) begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
       if (push & write_pointer == index[2:0]) begin

@@ -12,8 +12,8 @@ module esq_egress_shifter #(
 
   localparam int WIDTH = RIGHT ? OUT_BYTES : IN_BYTES;
 
-  // The caller may give the shift as equal copies, each for an even share of
-  // the bytes, so that no single flop drives a whole level.
+  // the shift may come as equal copies, each for an even share of the bytes,
+  // so that no single flop drives a whole level
   logic [8*WIDTH-1:0] level [SHIFT_BITS+1];
 
   generate

@@ -28,8 +28,8 @@ module esq_lane
   output logic [LANE_EVENTS-1:0] ev_out
 );
 
-  // The reset and advance trees end with a register here, beside the clock
-  // gates, so that every gate enable comes from a flop of this partition.
+  // the reset and advance trees end with a register here, beside the clock
+  // gates, so that every gate enable comes from a flop of this partition
   logic rst_local;
   logic advance_local;
 

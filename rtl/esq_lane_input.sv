@@ -386,7 +386,7 @@ module esq_lane_input
   end
 
   // window to the rewrite register at T13
-  // The entry select is copied for every slice of the window register.
+  // the entry select has a copy for every slice of the window register
   logic [ENTRIES-1:0] source_select;
   logic [ENTRIES-1:0] slice_select [SLICES];
   logic [ENTRIES-1:0] select_next;

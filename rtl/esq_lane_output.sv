@@ -112,8 +112,7 @@ module esq_lane_output
     end
   end
 
-  // The beat markers are copied for every 64 bits of the beat, so that no
-  // single flop steers the whole output register.
+  // beat markers, one copy for every 64 bits of the beat
   localparam int SHARES = 12;
   localparam int SHARE_BYTES = BEAT_BYTES / SHARES;
 

@@ -43,8 +43,8 @@ package esq_lane_pkg;
     logic [31:0] data_rotated;
   } rewrite_word_t;
 
-  // Controls of the window register are copied for each slice of 16 bytes,
-  // so that no single flop drives the whole 160-byte datapath.
+  // controls of the window register have a copy for each slice of 16 bytes,
+  // so that no single flop drives the whole 160-byte datapath
   localparam int SLICE_BYTES = 16;
   localparam int SLICES = WORKING_BYTES / SLICE_BYTES;
 

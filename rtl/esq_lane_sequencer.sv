@@ -370,8 +370,8 @@ module esq_lane_sequencer
     end
   end
 
-  // The chosen entry is registered beside the pending bits, so that the
-  // lowest-bit search stays off the path into the issue register.
+  // the chosen entry is registered beside the pending bits, which keeps the
+  // lowest-bit search off the path into the issue register
   assign pending_next = list_decode ? {previous.rewrite, outer_rewrite} : pending & ~chosen;
 
   always_ff @(posedge clk_pipe) begin

@@ -7,8 +7,8 @@ package esq_pkg;
   localparam int LANES = 4;
   localparam int SCAN_CHAINS = 8;
 
-  // egress shift controls are copied, one for each sixteenth of a 192-byte
-  // window or each eighth of an output beat
+  // copies of an egress shift control, one for every 16 bytes of a 192-byte
+  // window or every 8 bytes of an output beat
   localparam int SHIFT_COPIES = 12;
 
   // ingress descriptor fields

@@ -26,7 +26,7 @@ module esq_reset
   assign core_alive = core_rst_n_sync;
 
   // registered tree, three stages to every partition
-  // The partitions hold the third stage beside their clock gates.
+  // the partitions hold the third stage beside their clock gates
   logic rst_stage1;
   logic rst_spine;
 
