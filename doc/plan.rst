@@ -171,12 +171,12 @@ Copies and the staging ring
 
 A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). Each lane gets a packet at most once every four slots, which the round robin ensures. The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
 
-Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T22 and T23 of the packet's slot. A copy token reads the ring at T22 and T23 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot.
+Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T22 and T23 of the packet's slot. A copy token reads the ring at T22 and T23 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot. Each lane drives zeros on its output outside its own beats, and the lanes' beats never overlap, so the egress partition merges the four streams with a plain OR.
 
 Backpressure and freeze
 -----------------------
 
-The egress partition decides whether the pipeline advances. The advance signal reaches every pipeline clock gate, every SRAM clock gate and the ingress station through three registers, so the whole pipeline stops and resumes in one cycle. The policer time, the APB side, the configuration registers and the skid buffer keep running.
+The egress partition decides whether the pipeline advances. The advance signal reaches every pipeline clock gate, every SRAM clock gate and the ingress station through three registers, the last of them inside each partition beside its clock gates, so the whole pipeline stops and resumes in one cycle. The reset tree likewise ends with a register inside each partition. The policer time, the APB side, the configuration registers and the skid buffer keep running.
 
 The egress drops the advance signal only when ``out_ready`` is low and the skid buffer holds a beat or a valid beat is within the freeze delay of the output. Beats that leave the pipeline before the freeze takes effect go into the skid buffer of six beats. The pipeline resumes only when the skid buffer is empty again, so a packet that enters while the buffer is empty leaves exactly the fixed latency later. An empty pipeline keeps moving, so configuration slots are never blocked by a traffic manager that holds ``out_ready`` low at bring-up, and packets are admitted whatever ``out_ready`` is, so a traffic manager that waits for ``out_valid`` cannot hang the port.
 
