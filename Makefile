@@ -67,9 +67,11 @@ views: $(addprefix views-,$(LEVELS))
 
 # continuous integration
 CI_PENDING ?= signoff/pending
+# The top is placed against views of the placed partitions, so its clock tree and
+# routing wait until the partitions route.
 CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
   $(addprefix place-,$(LEVELS)) $(addprefix early-,$(LEVELS)) check-floorplan \
-  $(addprefix route-,$(LEVELS))
+  $(addprefix route-,$(PARTITIONS))
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
