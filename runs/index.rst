@@ -69,3 +69,57 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - not run
      - not run
      - 201,400 die
+   * - partition-congestion
+     - lane
+     - placement, tree, global route failed
+     - -346 placed
+     - -383 placed
+     -
+     - 100,015 tracks
+     - not run
+     - 30,384 core, 64.0%
+   * - partition-congestion
+     - egress
+     - placement, tree, global route failed
+     - -218 placed
+     - -396 placed
+     -
+     - 362,911 tracks
+     - not run
+     - 25,609 core, 67.1%
+   * - mutants-part-select
+     - top, lane
+     - mutants check stopped before drawing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-placement
+     - lane
+     - placement, tree, global route failed
+     - -310 placed, -78 after tree
+     - -132 placed
+     - +0.8 after tree
+     - 104,768 tracks
+     - not run
+     - 30,384 core, 65.3%
+   * - ci-placement
+     - egress
+     - placement, tree, global route failed
+     - -125 placed, -128 after tree
+     - -28 placed
+     - +2.2 after tree
+     - 720,510 tracks
+     - not run
+     - 27,474 core, 62.5%
+   * - ci-placement
+     - top
+     - placement
+     - -1,269 (views of unclosed partitions)
+     - -1,898
+     - +12.7 placed
+     - not run
+     - not run
+     - 203,300 die
