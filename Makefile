@@ -46,8 +46,10 @@ MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib
 
 # DFFHQx4 is the only flop with a true output and it has no scan twin, so it is barred
 # to keep every flop a DFFHQN that the scan step can swap for an SDFH.
+# FAx1 is barred because synthesis strings it into ripple chains with slews above 200 ps,
+# which cost the lane 17 ps and the egress 43 ps of estimated slack at synthesis.
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
-SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_*
 FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
 
 flow_results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
