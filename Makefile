@@ -16,6 +16,7 @@ LEVELS := $(PARTITIONS) esq
 MODES := func shift flow
 STAGES := floorplan place cts route final
 VIEW_CORNERS := slow typical fast
+TOP_VIEWS ?= final
 
 # sources
 esq_lane_FILES ?= rtl/esq_lane.f
@@ -69,11 +70,10 @@ views: $(addprefix views-,$(LEVELS))
 
 # continuous integration
 CI_PENDING ?= signoff/pending
-# The top is placed against views of the placed partitions, so its clock tree and
-# routing wait until the partitions route.
+# The partitions route first, because the top is placed against their routed views.
 CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
-  $(addprefix place-,$(LEVELS)) $(addprefix early-,$(LEVELS)) check-floorplan \
-  $(addprefix route-,$(PARTITIONS))
+  $(addprefix place-,$(PARTITIONS)) $(addprefix early-,$(PARTITIONS)) $(addprefix routed-,$(PARTITIONS)) \
+  place-esq early-esq check-floorplan routed-xfail routed-esq
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
@@ -92,6 +92,24 @@ ci: check-tools
 	if [ -n "$$pending" ]; then echo "ci: failed but pending:$$pending"; fi; \
 	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
 	test $$failed -eq 0
+
+# Sign-off: every level to GDS and its views, one whole run of the command at a time,
+# then the project's own scripts. Every step runs, and a failure of any fails the target.
+SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail
+.PHONY: signoff
+signoff: check-tools
+	@status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory final-$$level views-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory final-esq || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff: $$script failed"; }; \
+	done; \
+	exit $$status
 
 # A stamp is rewritten only when its content changes, so that its date follows the content.
 define write_stamp
@@ -181,8 +199,9 @@ $(FLOW_DIR)/$(1)/stamps/route: $(FLOW_DIR)/$(1)/stamps/cts
 	$$(call flow_command,$(1)) do-route
 	touch $$@
 
+# the final report's metrics give the routed slack that CI reads
 $(FLOW_DIR)/$(1)/stamps/final: $(FLOW_DIR)/$(1)/stamps/route
-	$$(call flow_command,$(1)) do-finish do-gds
+	$$(call flow_command,$(1)) SKIP_REPORT_METRICS=0 do-finish do-gds
 	touch $$@
 
 # Each corner's view is written in a session of its own, from an SDC without the driving cells,
@@ -210,9 +229,8 @@ clean-flow-$(1):
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
 
-# Views of the placed partitions let the top be placed before the partitions route.
-# TOP_VIEWS = final takes the routed partitions' views instead.
-TOP_VIEWS ?= place
+# The top takes the routed partitions' views. TOP_VIEWS = place takes views of the
+# placed partitions instead, which lets the top be placed before the partitions route.
 PLACE_VIEWS_DIR := $(BUILD)/views-place
 define place_views
 $(FLOW_DIR)/$(1)/stamps/placeviews: $(FLOW_DIR)/$(1)/stamps/place

@@ -16,7 +16,8 @@ check-floorplan-$(1): $(FLOW_DIR)/$(1)/stamps/place
 endef
 $(eval $(call check_floorplan_level,esq_lane))
 $(eval $(call check_floorplan_level,esq_egress))
-$(eval $(call check_floorplan_level,esq,$(BUILD)/views-place/esq_lane/esq_lane.lef $(BUILD)/views-place/esq_egress/esq_egress.lef))
+top_lefs = $(foreach level,esq_lane esq_egress,$(BUILD)/$(if $(filter place,$(TOP_VIEWS)),views-place,views)/$(level)/$(level).lef)
+$(eval $(call check_floorplan_level,esq,$(top_lefs)))
 
 # the check must fail on a lane whose bc_in[0] pin was moved to the east edge
 check-floorplan-bad: $(FLOW_DIR)/esq_lane/stamps/place

@@ -2,19 +2,19 @@
 # heights are multiples of 0.192 and widths of 0.432, the joint periods of the
 # rows and the M4, M5 and M6 tracks
 set ::lane_width 188.784
-set ::lane_height 165.12
-set ::egress_width 72.144
-set ::egress_height 394.944
+set ::lane_height 199.68
+set ::egress_width 121.392
+set ::egress_height 464.064
 set ::core_margin 1.08
 
 # places in the top
 # a lane in the south row (MX) sits 0.120 past a multiple of 0.192, which puts
 # its mirrored M4 and M6 pins on the top's tracks
-set ::top_width 508.25
-set ::top_height 400.0
+set ::top_width 557.50
+set ::top_height 469.12
 set ::partition_places {
-  u_lane0 {30.528 232.32 R0}
-  u_lane1 {231.312 232.32 R0}
+  u_lane0 {30.528 266.880 R0}
+  u_lane1 {231.312 266.880 R0}
   u_lane2 {30.528 2.424 MX}
   u_lane3 {231.312 2.424 MX}
   u_egress {432.096 2.496 R0}

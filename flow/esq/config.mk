@@ -20,8 +20,8 @@ export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(FAST_BLOCK_LIBS)
 
 # floorplan: 508.25 by 400 um
-export DIE_AREA = 0 0 508.25 400
-export CORE_AREA = 2.16 2.16 506.086 397.71
+export DIE_AREA = 0 0 557.50 469.12
+export CORE_AREA = 2.16 2.16 555.336 466.83
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/channels.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -35,6 +35,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# as in the partitions, the detailed router judges the hot spots that global
+# routing leaves
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # placement
 export PLACE_DENSITY ?= 0.55

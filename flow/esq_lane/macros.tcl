@@ -37,22 +37,27 @@ foreach { west east } $order {
   set x [expr { $x + $channel }]
   put_macro $east $x $bank_y R0
   set x [expr { $x + $context_width }]
-  keep_out $x $bank_y [expr { $x + $gap }] [expr { $east == [lindex $order end] ? $bucket_top : $context_top }]
-  set x [expr { $x + $gap }]
-}
-
-# token buckets, in pairs facing a channel
-foreach { west east } $buckets {
-  put_macro $west $x $bank_y MY
-  set x [expr { $x + $bucket_width }]
-  channel_keep_out $x $bank_y [expr { $x + $bucket_channel }] $bucket_top 50
-  set x [expr { $x + $bucket_channel }]
-  put_macro $east $x $bank_y R0
-  set x [expr { $x + $bucket_width }]
-  if { $east != [lindex $buckets end] } {
-    keep_out $x $bank_y [expr { $x + $gap }] $bucket_top
+  if { $east != [lindex $order end] } {
+    keep_out $x $bank_y [expr { $x + $gap }] $context_top
     set x [expr { $x + $gap }]
   }
+}
+
+# token buckets, each with its pins west into a channel of its own
+# where an M5 track crosses a bucket's pins, the router drops its vias onto
+# them and the M4 ends meet the bucket's own supply stripes, about 300
+# violations a bucket; with the pin edge a quarter pitch east of a track, no
+# track crosses the pins and the buckets route clean
+set m5_pitch 0.048
+set pin_phase 0.024
+foreach bucket $buckets {
+  set channel_x $x
+  set x [expr { $x + $bucket_channel }]
+  set x [expr { ceil(($x - $pin_phase) / $m5_pitch) * $m5_pitch + $pin_phase }]
+  set x [expr { round($x * 1000) / 1000.0 }]
+  channel_keep_out $channel_x $bank_y $x $bucket_top 50
+  put_macro $bucket $x $bank_y R0
+  set x [expr { $x + $bucket_width }]
 }
 
 # staging ring, pins west towards the output logic
