@@ -59,3 +59,9 @@ check-tools:
 	@$(LAYPNR) -version 2>&1 | head -n 1
 	@$(POPPY) --version 2>&1 | head -n 1
 	@$(EQCHECK) --version 2>&1 | head -n 1
+
+# the project's own OpenROAD scripts, flat timing and netlists among them
+openroad_script = $(LAYPNR) -threads $(THREADS) -exit
+
+# scan shift simulation of the file list in a work folder: $(1) folder
+scan_shift_simulator = $(POPPY) sim --threads $(THREADS) --seed $(SEED) --cache $(1)/cache --top scan_shift_tb -nospecify -f $(1)/files.f
