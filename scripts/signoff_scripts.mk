@@ -10,12 +10,21 @@ ifndef openroad_script
 include tools/tools.mk
 endif
 
-.PHONY: signoff-scripts signoff-scripts-xfail scan-shift scan-shift-xfail
-signoff-scripts: scan-shift
-signoff-scripts-xfail: scan-shift-xfail
+.PHONY: signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
+signoff-scripts: flat-timing scan-shift
+signoff-scripts-xfail: flat-timing-xfail scan-shift-xfail
 
 level_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 level_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
+
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_VT := LVT RVT
+MEMORY_LIBS := $(addprefix $(CELL_LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib fakeram7_64x256.lib)
+
+# liberty of a corner, $(1) SS or FF; the memories have a typical view only, which the SDC derates
+corner_libs = $(foreach vt,$(CELL_VT),$(addprefix $(CELL_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(MEMORY_LIBS)
 
 # a run that must fail: $(1) command, $(2) log, $(3) exit status, $(4) quoted patterns that must all appear
 define expect_script_failure
@@ -29,6 +38,82 @@ endef
 
 # netlist of a database: $(1) database, $(2) netlist, $(3) edit script or nothing
 write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) NETLIST_EDIT=$(3) $(openroad_script) scripts/write_netlist.tcl
+
+# flat timing
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_PARTITIONS := u_lane0=esq_lane u_lane1=esq_lane u_lane2=esq_lane u_lane3=esq_lane u_egress=esq_egress
+
+# The routed top and the partitions' views are timed by default. FLAT_STAGE = place times
+# netlists and estimated parasitics of the placed databases, with ideal clocks, ahead of routing.
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),place)
+FLAT_CLOCKS ?= ideal
+flat_netlist = $(FLAT_DIR)/place/$(1).v
+flat_spef = $(FLAT_DIR)/place/$(1).spef
+flat_inputs = $(foreach level,esq esq_lane esq_egress,$(call flat_netlist,$(level)) $(call flat_spef,$(level)))
+else
+FLAT_CLOCKS ?= propagated
+flat_netlist = $(if $(filter esq,$(1)),$(call level_results,esq)/6_final.v,$(BUILD)/views/$(1)/$(1).v)
+flat_spef = $(if $(filter esq,$(1)),$(call level_results,esq)/6_final.spef,$(BUILD)/views/$(1)/$(1).spef)
+flat_inputs = $(call level_stamp,esq,final) $(call level_stamp,esq_lane,views) $(call level_stamp,esq_egress,views)
+endif
+
+# instance and file pairs of the partitions, with one instance's file replaced: $(1) instance, $(2) file
+flat_spefs_but = $(foreach pair,$(FLAT_PARTITIONS),$(word 1,$(subst =, ,$(pair))) \
+  $(if $(filter $(1)=%,$(pair)),$(2),$(call flat_spef,$(word 2,$(subst =, ,$(pair))))))
+flat_block_spefs = $(call flat_spefs_but,,)
+
+# one session for each mode and corner: $(1) mode, $(2) corner, $(3) report, $(4) partition SPEFs
+flat_timing = FLAT_TOP=esq FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_LIBS='$(call corner_libs,$(if $(filter slow,$(2)),SS,FF))' \
+  FLAT_NETLISTS='$(foreach level,esq esq_lane esq_egress,$(call flat_netlist,$(level)))' \
+  FLAT_TOP_SPEF=$(call flat_spef,esq) FLAT_BLOCK_SPEFS='$(4)' FLAT_SDC=constraints/esq.$(1).sdc \
+  $(openroad_script) scripts/flat_timing.tcl
+
+define flat_run
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): $$(flat_inputs)
+	mkdir -p $(FLAT_DIR)/$(1)_$(2)
+	$$(call flat_timing,$(1),$(2),$(FLAT_DIR)/$(1)_$(2)/report.txt,$$(flat_block_spefs)) \
+	  > $(FLAT_DIR)/$(1)_$(2)/timing.log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(1)_$(2)/timing.log; exit 1; }
+	@sed -n '/^## summary/,/^$$$$/p' $(FLAT_DIR)/$(1)_$(2)/report.txt
+	@tail -n 1 $(FLAT_DIR)/$(1)_$(2)/report.txt | grep '^FLAT TIMING MET' \
+	  || { tail -n 1 $(FLAT_DIR)/$(1)_$(2)/report.txt; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+# placed netlists and their estimated parasitics; the top's need the partitions' placed views
+define flat_placed
+$(FLAT_DIR)/place/$(1).v: $(call level_stamp,$(1),place) scripts/write_netlist.tcl
+	mkdir -p $$(@D)
+	$$(call write_netlist,$(call level_results,$(1))/3_place.odb,$$@,) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+
+$(FLAT_DIR)/place/$(1).spef: $(call level_stamp,$(1),place) scripts/estimate_spef.tcl
+	mkdir -p $$(@D)
+	SPEF_DB=$(call level_results,$(1))/3_place.odb SPEF_OUT=$$@ SPEF_LIBS='$(call corner_libs,SS) $(2)' \
+	  $(openroad_script) scripts/estimate_spef.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+endef
+$(eval $(call flat_placed,esq_lane))
+$(eval $(call flat_placed,esq_egress))
+$(eval $(call flat_placed,esq,$(foreach level,esq_lane esq_egress,$(BUILD)/views-place/$(level)/$(level)_slow.lib)))
+
+# The flat run must fail on a partition SPEF whose first net is renamed, on a path to no
+# instance and on a missing file. Each case reads the slow corner's functional mode.
+FLAT_CASE_DIR := $(FLAT_DIR)/cases
+flat_case = $(call flat_timing,func,slow,$(FLAT_CASE_DIR)/$(1).txt,$(2))
+
+flat-timing-xfail: $(flat_inputs) tests/cases/flat_spef_net_renamed.sed
+	mkdir -p $(FLAT_CASE_DIR)
+	sed -f tests/cases/flat_spef_net_renamed.sed $(call flat_spef,esq_lane) > $(FLAT_CASE_DIR)/lane_renamed.spef
+	@$(call expect_script_failure,$(call flat_case,renamed,$(call flat_spefs_but,u_lane2,$(FLAT_CASE_DIR)/lane_renamed.spef)),\
+	  $(FLAT_CASE_DIR)/renamed.log,2,'FLAT TIMING ERROR: [0-9]* driven nets\? without parasitics')
+	@$(call expect_script_failure,$(call flat_case,wrong_path,$(subst u_lane3 ,u_lane9 ,$(flat_block_spefs))),\
+	  $(FLAT_CASE_DIR)/wrong_path.log,2,'FLAT TIMING ERROR: u_lane9 is not a partition instance of esq')
+	@$(call expect_script_failure,$(call flat_case,missing,$(call flat_spefs_but,u_egress,$(FLAT_CASE_DIR)/missing.spef)),\
+	  $(FLAT_CASE_DIR)/missing.log,2,'FLAT TIMING ERROR: cannot read .*missing.spef')
 
 # scan shift
 SCAN_DIR := $(BUILD)/scan_shift
