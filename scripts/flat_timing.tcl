@@ -125,9 +125,9 @@ set hold_tns [total_negative_slack -min]
 set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 with_output_to_variable setup_paths [list report_checks -path_delay max -group_path_count $path_count \
-  -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1]
+  -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 1]
 with_output_to_variable hold_paths [list report_checks -path_delay min -group_path_count $path_count \
-  -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1]
+  -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 1]
 
 set lines {}
 lappend lines "flat timing of $top, mode $mode, corner $corner, clocks $clocks"

@@ -10,12 +10,15 @@ ifndef openroad_script
 include tools/tools.mk
 endif
 
-.PHONY: signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
+# make signoff runs these beside the sign-off command
+.PHONY: signoff signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
+signoff: signoff-scripts signoff-scripts-xfail
 signoff-scripts: flat-timing scan-shift
 signoff-scripts-xfail: flat-timing-xfail scan-shift-xfail
 
 level_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 level_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
+stage_database = $(call level_results,$(1))/$(if $(filter place,$(2)),3_place,$(if $(filter cts,$(2)),4_cts,6_final)).odb
 
 CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_VT := LVT RVT
@@ -45,19 +48,20 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_PARTITIONS := u_lane0=esq_lane u_lane1=esq_lane u_lane2=esq_lane u_lane3=esq_lane u_egress=esq_egress
 
-# The routed top and the partitions' views are timed by default. FLAT_STAGE = place times
-# netlists and estimated parasitics of the placed databases, with ideal clocks, ahead of routing.
+# The routed top and the partitions' views are timed by default. FLAT_STAGE = place or cts
+# times netlists of those stages' databases with parasitics estimated from the placement,
+# ahead of routing, and with ideal clocks before the tree.
 FLAT_STAGE ?= final
-ifeq ($(FLAT_STAGE),place)
-FLAT_CLOCKS ?= ideal
-flat_netlist = $(FLAT_DIR)/place/$(1).v
-flat_spef = $(FLAT_DIR)/place/$(1).spef
-flat_inputs = $(foreach level,esq esq_lane esq_egress,$(call flat_netlist,$(level)) $(call flat_spef,$(level)))
-else
+ifeq ($(FLAT_STAGE),final)
 FLAT_CLOCKS ?= propagated
 flat_netlist = $(if $(filter esq,$(1)),$(call level_results,esq)/6_final.v,$(BUILD)/views/$(1)/$(1).v)
 flat_spef = $(if $(filter esq,$(1)),$(call level_results,esq)/6_final.spef,$(BUILD)/views/$(1)/$(1).spef)
 flat_inputs = $(call level_stamp,esq,final) $(call level_stamp,esq_lane,views) $(call level_stamp,esq_egress,views)
+else
+FLAT_CLOCKS ?= $(if $(filter place,$(FLAT_STAGE)),ideal,propagated)
+flat_netlist = $(FLAT_DIR)/$(FLAT_STAGE)/$(1).v
+flat_spef = $(FLAT_DIR)/$(FLAT_STAGE)/$(1).spef
+flat_inputs = $(foreach level,esq esq_lane esq_egress,$(call flat_netlist,$(level)) $(call flat_spef,$(level)))
 endif
 
 # instance and file pairs of the partitions, with one instance's file replaced: $(1) instance, $(2) file
@@ -76,33 +80,35 @@ define flat_run
 .PHONY: flat-timing-$(1)-$(2)
 flat-timing: flat-timing-$(1)-$(2)
 flat-timing-$(1)-$(2): $$(flat_inputs)
-	mkdir -p $(FLAT_DIR)/$(1)_$(2)
-	$$(call flat_timing,$(1),$(2),$(FLAT_DIR)/$(1)_$(2)/report.txt,$$(flat_block_spefs)) \
-	  > $(FLAT_DIR)/$(1)_$(2)/timing.log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(1)_$(2)/timing.log; exit 1; }
-	@sed -n '/^## summary/,/^$$$$/p' $(FLAT_DIR)/$(1)_$(2)/report.txt
-	@tail -n 1 $(FLAT_DIR)/$(1)_$(2)/report.txt | grep '^FLAT TIMING MET' \
-	  || { tail -n 1 $(FLAT_DIR)/$(1)_$(2)/report.txt; exit 1; }
+	mkdir -p $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)
+	$$(call flat_timing,$(1),$(2),$(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/report.txt,$$(flat_block_spefs)) \
+	  > $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/timing.log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/timing.log; exit 1; }
+	@sed -n '/^## summary/,/^$$$$/p' $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/report.txt
+	@tail -n 1 $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/report.txt | grep '^FLAT TIMING MET' \
+	  || { tail -n 1 $(FLAT_DIR)/$(FLAT_STAGE)/$(1)_$(2)/report.txt; exit 1; }
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-# placed netlists and their estimated parasitics; the top's need the partitions' placed views
-define flat_placed
-$(FLAT_DIR)/place/$(1).v: $(call level_stamp,$(1),place) scripts/write_netlist.tcl
+# netlists and estimated parasitics ahead of routing; the top's need the partitions' placed views
+define flat_estimated
+$(FLAT_DIR)/$(FLAT_STAGE)/$(1).v: $(call level_stamp,$(1),$(FLAT_STAGE)) scripts/write_netlist.tcl
 	mkdir -p $$(@D)
-	$$(call write_netlist,$(call level_results,$(1))/3_place.odb,$$@,) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	$$(call write_netlist,$(call stage_database,$(1),$(FLAT_STAGE)),$$@,) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 
-$(FLAT_DIR)/place/$(1).spef: $(call level_stamp,$(1),place) scripts/estimate_spef.tcl
+$(FLAT_DIR)/$(FLAT_STAGE)/$(1).spef: $(call level_stamp,$(1),$(FLAT_STAGE)) scripts/estimate_spef.tcl
 	mkdir -p $$(@D)
-	SPEF_DB=$(call level_results,$(1))/3_place.odb SPEF_OUT=$$@ SPEF_LIBS='$(call corner_libs,SS) $(2)' \
+	SPEF_DB=$(call stage_database,$(1),$(FLAT_STAGE)) SPEF_OUT=$$@ SPEF_LIBS='$(call corner_libs,SS) $(2)' \
 	  $(openroad_script) scripts/estimate_spef.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 endef
-$(eval $(call flat_placed,esq_lane))
-$(eval $(call flat_placed,esq_egress))
-$(eval $(call flat_placed,esq,$(foreach level,esq_lane esq_egress,$(BUILD)/views-place/$(level)/$(level)_slow.lib)))
+ifneq ($(FLAT_STAGE),final)
+$(eval $(call flat_estimated,esq_lane))
+$(eval $(call flat_estimated,esq_egress))
+$(eval $(call flat_estimated,esq,$(foreach level,esq_lane esq_egress,$(BUILD)/views-place/$(level)/$(level)_slow.lib)))
+endif
 
 # The flat run must fail on a partition SPEF whose first net is renamed, on a path to no
 # instance and on a missing file. Each case reads the slow corner's functional mode.
-FLAT_CASE_DIR := $(FLAT_DIR)/cases
+FLAT_CASE_DIR := $(FLAT_DIR)/$(FLAT_STAGE)/cases
 flat_case = $(call flat_timing,func,slow,$(FLAT_CASE_DIR)/$(1).txt,$(2))
 
 flat-timing-xfail: $(flat_inputs) tests/cases/flat_spef_net_renamed.sed
@@ -117,11 +123,12 @@ flat-timing-xfail: $(flat_inputs) tests/cases/flat_spef_net_renamed.sed
 
 # scan shift
 SCAN_DIR := $(BUILD)/scan_shift
+# the database that the netlists come from: final, or cts or place ahead of routing
 SCAN_STAGE ?= final
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS = $(sort $(wildcard tb/models/*.v))
 SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
-scan_database = $(call level_results,$(1))/$(if $(filter place,$(SCAN_STAGE)),3_place,6_final).odb
+scan_database = $(call stage_database,$(1),$(SCAN_STAGE))
 
 define scan_netlist
 $(SCAN_DIR)/$(SCAN_STAGE)/$(1).v: $(call level_stamp,$(1),$(SCAN_STAGE)) scripts/write_netlist.tcl
@@ -147,7 +154,7 @@ $(eval $(call scan_level,esq,esq esq_lane esq_egress,clk apb_clk))
 
 # The check must fail on a lane whose chains 2 and 5 trade a link, and on one whose chains
 # are whole but one flop has no scan enable.
-SCAN_CASE_DIR := $(SCAN_DIR)/cases
+SCAN_CASE_DIR := $(SCAN_DIR)/$(SCAN_STAGE)/cases
 SCAN_CASES := scan_links_swapped scan_enable_open
 
 define scan_case_netlist

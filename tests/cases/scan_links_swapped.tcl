@@ -3,29 +3,32 @@
 
 set block [ord::get_db_block]
 
-# the flop at a position along a chain, past any buffers that repair put on it
+# The flop at a position along a chain. Repair can put buffers and inverters on a link,
+# so the next scan input is sought breadth first through them.
 proc chain_flop { block chain position } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set count 0
-  while { $count < $position } {
+  for { set count 0 } { $count < $position } { incr count } {
     set flop NULL
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" } {
-        set flop [$iterm getInst]
-      } elseif { $pin == "A" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-        set buffer [$iterm getInst]
+    set nets [list $net]
+    for { set depth 0 } { $depth < 6 && $flop == "NULL" } { incr depth } {
+      set next_nets {}
+      foreach current $nets {
+        foreach iterm [$current getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set master [[[$iterm getInst] getMaster] getName]
+          if { $pin == "SI" } {
+            set flop [$iterm getInst]
+          } elseif { $pin == "A" && [regexp {^(BUF|HB|INV)} $master] } {
+            lappend next_nets [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
       }
+      set nets $next_nets
     }
-    if { $flop != "NULL" } {
-      incr count
-      set net [[$flop findITerm QN] getNet]
-    } elseif { $buffer != "NULL" } {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
+    if { $flop == "NULL" } {
       error "case: chain $chain ends before flop $position"
     }
+    set net [[$flop findITerm QN] getNet]
   }
   return $flop
 }
