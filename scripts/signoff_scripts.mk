@@ -10,7 +10,7 @@ ifndef openroad_script
 include tools/tools.mk
 endif
 
-# make signoff runs these beside the sign-off command
+# make signoff runs the project's own sign-off scripts and their bad cases
 .PHONY: signoff signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
 signoff: signoff-scripts signoff-scripts-xfail
 signoff-scripts: flat-timing scan-shift
