@@ -95,7 +95,7 @@ ci: check-tools
 
 # Sign-off: every level to GDS and its views, one whole run of the command at a time,
 # then the project's own scripts. Every step runs, and a failure of any fails the target.
-SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail
+SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail
 .PHONY: signoff
 signoff: check-tools
 	@status=0; \

@@ -10,9 +10,8 @@ ifndef openroad_script
 include tools/tools.mk
 endif
 
-# make signoff runs the project's own sign-off scripts and their bad cases
-.PHONY: signoff signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
-signoff: signoff-scripts signoff-scripts-xfail
+# make signoff runs these scripts and their bad cases after the sign-off command
+.PHONY: signoff-scripts signoff-scripts-xfail flat-timing flat-timing-xfail scan-shift scan-shift-xfail
 signoff-scripts: flat-timing scan-shift
 signoff-scripts-xfail: flat-timing-xfail scan-shift-xfail
 
