@@ -51,6 +51,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(COMMON_DIR)/repair.mk
 include $(COMMON_DIR)/cts.mk
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 
 # M8 and M9 have no resistance in the kit's layer table, which stops the
 # final report's drop analysis; the extraction rules' values stand in
