@@ -113,8 +113,8 @@ signoff: check-tools
 
 # A stamp is rewritten only when its content changes, so that its date follows the content.
 define write_stamp
-mkdir -p $(dir $(1)); { $(2); } > $(1).new; \
-if cmp -s $(1).new $(1); then rm -f $(1).new; else $(3) mv -f $(1).new $(1); fi
+mkdir -p $(dir $(1)); { $(2); } > $(1).new.$$$$; \
+if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else $(3) mv -f $(1).new.$$$$ $(1); fi
 endef
 
 list_sources = grep -h -v -e '^\s*\#' -e '^\s*$$' $(1)
