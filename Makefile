@@ -159,7 +159,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # sign-off of the sources, the testbench and the lock, each level in a folder of its own
-SIGNOFF_FAST ?= lock,design,bench,mutants
+SIGNOFF_FAST ?= lock,design,bench,mutants,coverage
 define signoff_fast
 .PHONY: signoff-fast-$(1)
 signoff-fast-$(1):
