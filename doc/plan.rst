@@ -233,7 +233,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 Floorplan
 ---------
 
-The die is 508.25 by 400 um (1.27:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 65 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 72 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
+The die is 557.5 by 469.1 um (1.19:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 65 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 121 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
 
 .. list-table:: widths, west to east and south to north
    :header-rows: 1
@@ -242,21 +242,36 @@ The die is 508.25 by 400 um (1.27:1). The lanes sit in two rows of two, the nort
      - Terms
      - Sum
    * - west to east
-     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 72 egress + 4 pins
-     - 508.5 um
+     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 121 egress + 4 pins
+     - 557.5 um
    * - south to north
-     - 2.5 + 165 lane + 65 spine + 165 lane + 2.5
-     - 400 um
+     - 2.4 + 200 lane + 65 spine + 200 lane + 2.6
+     - 469.1 um
+
+These sizes miss two targets of the requirements: the die is 1.19:1 against about 1.3:1, and the partitions are larger than their utilization targets allow (below). At 189 by 165 um the lane's horizontal layers were full (M6 at 98% of its tracks, M4 at 87%), and the router stopped with 35,610 violations and unrouted nets. The egress partition at 72 um overflowed on its vertical layers. Both partitions carry buses that cross them: the ingress broadcast and the west lane's output feed through the lanes, and the egress partition takes four lane streams on its west edge. The partitions were therefore grown until they routed (partition-routing run), and the fix that meets the targets is a change of the architecture that takes the feedthroughs out of the lanes and merges the lane streams before the egress partition. That change needs its own review and is not made yet.
 
 The spine's height is set by the crossbar wiring. A lane's crossbar band sits at the middle of its spine-facing edge, about 95 um from the crossbar, so a vertical cut through the west half of the spine crosses the ports of lanes 0 and 2: two 257-bit responses into each lane, two 257-bit bank responses out, the narrow request planes, the configuration bus and the copy reports, about 1,700 nets. A 65 um spine gives 1,354 M4 and 1,015 M6 tracks, so these nets take about 72% of the horizontal tracks before M2 is counted. At 45 um they would need more tracks than M4 and M6 hold.
 
 The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2.
 
-A lane is 189 by 165 um (31,185 um2). Its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so the lane ends near (9,580 + 9,854) / 31,185 = 62%. The egress partition is 72 by 395 um (28,490 um2). Its four template memories take 6,224 um2, so it ends near (11,300 + 6,224) / 28,490 = 61.5%, and placed at 62.5% (ci-placement run).
+At the target of 62%, a lane would be 189 by 165 um (31,185 um2), because its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8) and (9,580 + 9,854) / 31,185 = 62%. It is 189 by 200 um (37,696 um2), which gives about 52%. At 64%, the egress partition would be 72 by 395 um (28,490 um2), since its four template memories take 6,224 um2. It is 121 by 464 um (56,330 um2), which gives about 31%. The placed figures are in the runs table.
 
 A lane's west edge takes the ingress broadcast and the pass-through bus (the west neighbour's output). Its east edge gives the forwarded ingress, its own output and the pass-through, each bit at the height of its west pin, so that the buses cross the 12 um channels straight between facing pins and never run along a channel. The pass-through inputs of lanes 0 and 2 are tied off and the forwarded ingress of lanes 1 and 3 is left open. The crossbar, configuration, advance, reset, clock and scan ports sit in a band at the middle of the spine-facing edge. The staging memories sit at the east end beside the lane output. The context and token-bucket memories sit as close to the spine-facing band as it allows. SRAM pins face the logic and stay off the edges that carry pins.
 
 Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1 to M7 and carries power on M8 and M9. M6 and M8 are both horizontal and the south row is mirrored, so the top crosses every partition with vertical M7 straps joined to the partition's M6 pins, and M8 and M9 feed those straps.
+
+Planned change of the buses
+---------------------------
+
+The change below is proposed to bring the partitions back to their utilization targets and the die to about 1.3:1. It is under review and not built, and the rest of this manual describes the design as built.
+
+- The ingress broadcast runs along the spine from the dispatch register in the strip, and every lane takes it on its spine-facing edge. No lane forwards it.
+- Every lane drives its output on its spine-facing edge. The top merges the four lane outputs with a plain OR in the spine beside the egress partition, which holds because every lane drives zeros outside its own beats and the beats of different lanes never overlap. The egress partition takes one stream on its west edge at the height of the spine, and its four-to-one merge becomes a register.
+- No lane carries a pass-through bus, so bc_out, pt_in and pt_out go.
+- The spine grows to about 100 um, because a vertical cut through its west half then crosses the crossbar's 1,700 nets, the 640-bit broadcast and the 870-bit merged output of lanes 0 and 2. The lanes become about 210 by 150 um at 62%, and the die about 550 by 415 um (1.33:1).
+- The cycle schedule and the latency stay as they are. The broadcast reaches the farthest lane (lane 1 or 3) over about 300 um of spine, and a lane output reaches the egress partition over about 350 um with one OR gate, each within the present budgets of its ports.
+
+The pass-through alone takes 22% of the lane's horizontal wire (partition-congestion run), and the broadcast, 640 bits against the pass-through's 870, about three quarters as much again. In the egress partition at 121 um, the tightest area was at the four streams' pins on its west edge.
 
 Port budgets
 ------------
