@@ -1,4 +1,5 @@
 # pictures of the routed layouts for the run records, drawn by OpenROAD
+# the signal wires are left out, since they hide the floorplan
 
 PICTURE_DIR := $(BUILD)/pictures
 picture_kit_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -11,8 +12,10 @@ define layout_picture
 .PHONY: picture-$(1)
 picture-$(1): $(FLOW_DIR)/$(1)/stamps/final
 	mkdir -p $(PICTURE_DIR)
+	awk '/^NETS /{ skip = 1 } !skip { print } /^END NETS/{ skip = 0 }' \
+	  $(FLOW_DIR)/$(1)/results/asap7/$(1)/base/6_final.def > $(PICTURE_DIR)/$(1).def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(picture_kit_lefs) $(call picture_block_lefs,$(1))' \
-	  PICTURE_DEF=$(FLOW_DIR)/$(1)/results/asap7/$(1)/base/6_final.def \
+	  PICTURE_DEF=$(PICTURE_DIR)/$(1).def \
 	  PICTURE_PNG=$(PICTURE_DIR)/$(1).png PICTURE_RESOLUTION=$(2) \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(PICTURE_DIR)/$(1).log 2>&1
 endef
