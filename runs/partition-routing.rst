@@ -1,0 +1,81 @@
+Partition routing
+=================
+
+Neither partition had been taken past global routing, because the flow stopped on the global router's overflow. This series let global routing go on with its overflow and judged each floorplan by the detailed router, from commit 354e0d8 (FAx1 barred in synthesis) onwards. The RTL is the same in every run.
+
+The lane at its planned 189 by 165 um was tried first. Its horizontal layers were full, and the detailed router gave up after five rounds:
+
+.. code-block:: text
+
+   M4   549772   476504   86.67%
+   M6   531230   521930   98.25%
+   [WARNING DRT-9910] 35610 violations are left after 5 rounds; this layout does not close.
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+Both partitions were then grown, the lane to 200 um of height and the egress partition to 121 um of width and the lanes' new height, and the top's die with them (557.5 by 469.1 um). The lane then routed apart from 1,057 violations, all at the pins of two token-bucket memories (x = 97.3 and 122.0 um): metal spacing, end-of-line and corner spacing between the router's M4 ends and the memory's own M4 supply stripes, 48 nm inside its edge. Two more runs showed that it depends on where the M5 tracks fall. A bucket whose pin column an M5 track crosses gets its vias on the pins, and their M4 enclosure meets the stripes; a bucket whose pin edge sits a quarter of an M5 pitch east of a track is clean. The buckets now face west, each with a channel of its own, and their x is snapped to that phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, size
+     - Global route usage (worst layer)
+     - Global overflow
+     - Router violations
+   * - planned
+     - lane, 189 x 165 um
+     - 77.8% (M6 98.3%)
+     - 117,875
+     - 35,610 and unrouted nets
+   * - grown
+     - lane, 189 x 200 um, buckets in facing pairs
+     - 56.5% (M6 79.1%)
+     - 5,294
+     - 1,057, at two buckets' pins
+   * - grown, buckets on phase
+     - lane, 189 x 200 um
+     - 56.8% (M6 78.7%)
+     - 6,439
+     - 0
+   * - grown
+     - egress, 121 x 464 um
+     - 44.0% (M3 63.4%)
+     - 70,020
+     - 0
+
+The egress partition's global overflow sits at the four lane streams' 3,480 pins on its west edge (tightest area at x = 6.8 um), which the detailed router cleared in three rounds.
+
+.. image:: images/routed_esq_lane.png
+   :width: 300
+
+.. image:: images/routed_esq_egress.png
+   :width: 120
+
+Both partitions then ran through the final stage, GDS and their views (one session a corner) on commit e6154a8. The final reports give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Egress
+   * - utilization after routing (target)
+     - 56% (62%)
+     - 33% (64%)
+   * - router violations
+     - 0
+     - 0
+   * - worst setup slack, TNS
+     - -120.1 ps, -627.8 ns
+     - -348.0 ps, -362.5 ns
+   * - worst hold slack
+     - -12.5 ps
+     - +2.7 ps
+   * - worst setup path
+     - ``u_rewrite.window`` to ``u_rewrite.hold_window``
+     - ``lane2_in`` to ``u_merge.merge_data``
+   * - worst hold path
+     - ``bc_in`` to ``u_input.in_data``
+     - inside ``u_reset``
+
+The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: sign-off of the routed partitions, the top's routing.
