@@ -29,8 +29,10 @@ $(LAYPNR) -threads $(THREADS) -exit constraints/check_sdc.tcl
 endef
 
 # the layout flow of one level: $(1) level, then make targets
+# -j1 keeps the stages of one level in order when the levels run side by side
+# under make -j, which had started a floorplan before its synthesis database existed
 define flow_command
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_DIR)/$(1)) \
   OPENROAD_EXE=$(LAYPNR) \
