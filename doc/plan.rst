@@ -263,15 +263,17 @@ Partitions route on M1 to M6 and take power on M6 pins. The top routes signals o
 Planned change of the buses
 ---------------------------
 
-The change below is proposed to bring the partitions back to their utilization targets and the die to about 1.3:1. It is under review and not built, and the rest of this manual describes the design as built.
+The change below is proposed to bring the partitions back to their utilization targets and the die to about 1.3:1. It has been through one review (design review, fourth round, P1 to P4, whose fixes are written in here) and is not built. The rest of this manual describes the design as built.
 
 - The ingress broadcast runs along the spine from the dispatch register in the strip, and every lane takes it on its spine-facing edge. No lane forwards it.
-- Every lane drives its output on its spine-facing edge. The top merges the four lane outputs with a plain OR in the spine beside the egress partition, which holds because every lane drives zeros outside its own beats and the beats of different lanes never overlap. The egress partition takes one stream on its west edge at the height of the spine, and its four-to-one merge becomes a register.
+- Every lane drives its output on its spine-facing edge, where its output register sits. Lanes 0 and 2 face each other across the spine at the same x, because the south row is mirrored, and so do lanes 1 and 3. The top merges each facing pair with an OR where their pins meet, and the two merged streams with a second OR beside the egress partition. This holds because every lane drives zeros outside its own beats, set by its valid bit in reset too, and the beats of different lanes never overlap. The egress partition takes one stream on its west edge at the height of the spine, and its four-to-one merge becomes a register.
 - No lane carries a pass-through bus, so bc_out, pt_in and pt_out go.
-- The spine grows to about 100 um, because a vertical cut through its west half then crosses the crossbar's 1,700 nets, the 640-bit broadcast and the 870-bit merged output of lanes 0 and 2. The lanes become about 210 by 150 um at 62%, and the die about 550 by 415 um (1.33:1).
-- The cycle schedule and the latency stay as they are. The broadcast reaches the farthest lane (lane 1 or 3) over about 300 um of spine, and a lane output reaches the egress partition over about 350 um with one OR gate, each within the present budgets of its ports.
+- A vertical cut through the spine then crosses at most the crossbar's 1,700 nets, the 640-bit broadcast and one 870-bit merged stream, 3,210 nets. At the 72% of the M4 and M6 tracks that the built spine takes, the spine must be about 122 um high.
+- The lanes become about 210 by 150 um at 62% (31,500 um2 with 9,854 um2 of macros). The egress partition is 67 um wide for 64%. The die is about 546 um wide (2.5 + 28 + 210 + 12 + 210 + 12 + 67 + 4) and 427 um high (2.4 + 150 + 122 + 150 + 2.6), 1.28:1.
+- The cycle schedule and the latency stay as they are. The port budgets move so that the top's wire gets its share: the lane output leaves by 139 ps (output delay 580 ps) and the egress partition's stream input has 179 ps (input delay 540 ps), which leaves the top about 400 ps for about 300 um of spine and two OR gates. The broadcast keeps its 400 ps input budget and reaches the farthest lane's pins in about 265 ps.
+- A lane's spine-facing edge then carries about 2,380 pins, which need both M3 and M5.
 
-The pass-through alone takes 22% of the lane's horizontal wire (partition-congestion run), and the broadcast, 640 bits against the pass-through's 870, about three quarters as much again. In the egress partition at 121 um, the tightest area was at the four streams' pins on its west edge.
+The pass-through alone takes 22% of the lane's horizontal wire (partition-congestion run), and the broadcast, 640 bits against the pass-through's 870, about three quarters as much again. In the egress partition at 121 um, the tightest area was at the four streams' pins on its west edge. A trial route of the new spine and of the one-stream egress partition at 67 um must come before the change is adopted.
 
 Port budgets
 ------------
