@@ -36,10 +36,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# as in the partitions, the detailed router judges the hot spots that global
-# routing leaves
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-
 # placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
