@@ -123,3 +123,30 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - not run
      - not run
      - 203,300 die
+   * - partition-routing
+     - lane
+     - routed, GDS, views
+     - -120.1
+     - -627.8
+     - -12.5
+     - 6,439 tracks, cleared
+     - 0
+     - 37,696 core, 56%
+   * - partition-routing
+     - egress
+     - routed, GDS, views
+     - -348.0
+     - -362.5
+     - +2.7
+     - 70,020 tracks, cleared
+     - 0
+     - 56,330 core, 33%
+   * - partition-routing
+     - top
+     - tree; global route failed
+     - -1,037 after tree
+     - -2,991
+     - +0.9
+     - 591,319 tracks
+     - not run
+     - 261,530 die

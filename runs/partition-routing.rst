@@ -78,4 +78,13 @@ Both partitions then ran through the final stage, GDS and their views (one sessi
      - ``bc_in`` to ``u_input.in_data``
      - inside ``u_reset``
 
-The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: sign-off of the routed partitions, the top's routing.
+The top was then placed against the routed partitions' views, and its clock tree kept the partitions' clock pins on the tree, which the tree builder balanced by the views' insertion delay (top registers from 238 to 575 ps, the lanes' clock pins at about 237 ps ahead of their own 365 ps trees). After the tree and repair the worst setup slack was -1,037 ps (TNS -2,991 ns), from lane 0's clock through lane 1's pass-through to ``u_egress/lane0_in``, and hold was +0.9 ps. Global routing of the top overflowed badly:
+
+.. code-block:: text
+
+   Total   11020915   4398291   39.91%   18 / 28 / 591319
+   [INFO GRT-9011] Tightest area (432.1, 264.5) (434.3, 266.8) um: 1072% of what detailed routing can fill; 26.4% of the die is above 100%.
+
+The overflow sits in the 12 um channels beside the lanes (x from 220 to 240 um and from 420 to 440 um), which the feedthrough and stream buses cross. The run was stopped there, and the top's flow now stops at global routing, which it does not pass.
+
+The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: detailed routing of the top.
