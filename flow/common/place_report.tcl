@@ -1,3 +1,14 @@
+# setup repair before the clock tree
+# placement ends with repair_design alone, which leaves the placer's own
+# buffering of wide selects and enables as it is, so a level that sets
+# PLACE_REPAIR_TIMING gets a setup repair here. hold waits for the tree.
+if { [env_var_equals PLACE_REPAIR_TIMING 1] } {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # placed timing at the slow corner, hold at the fast one, and utilization
 set report $::env(REPORTS_DIR)/3_place_summary.rpt
 set block [ord::get_db_block]

@@ -19,3 +19,4 @@ export CORE_AREA = 1.08 1.08 187.704 163.89
 export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.60
+export PLACE_REPAIR_TIMING = 1
