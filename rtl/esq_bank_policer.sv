@@ -40,14 +40,21 @@ module esq_bank_policer
   logic b1_config;
   logic b1_write;
   logic [8:0] b1_index;
-  logic [3:0] b1_profile;
   logic [15:0] b1_length;
   logic [31:0] b1_time;
   logic b1_hit_b2;
   logic b1_hit_b3;
   logic b1_hit_b4;
   logic b1_forward_valid;
+  logic b1_take_b3;
+  logic b1_take_b4;
+  logic b1_take_forward;
+  logic [3:0] b1_take_memory;
   logic [63:0] b1_forward;
+  logic [15:0] b1_rate;
+  logic [3:0] b1_shift;
+  logic [31:0] b1_burst;
+  logic b1_drop;
 
   logic b2_valid;
   logic b2_config;
@@ -56,7 +63,7 @@ module esq_bank_policer
   logic [15:0] b2_length;
   logic [31:0] b2_last;
   logic [31:0] b2_tokens;
-  logic [15:0] b2_elapsed;
+  logic [23:0] b2_digits;
   logic [15:0] b2_rate;
   logic [17:0] b2_rate_triple;
   logic [31:0] b2_burst;
@@ -139,7 +146,20 @@ module esq_bank_policer
 
   // b0 to b1
   // index matches are taken at B0 and carried, so that the later stages only select.
-  // a configuration write takes no bypass.
+  // a configuration write takes no bypass. the last time's source is also settled
+  // here, one-hot with the memory bank, so that B1 has a single and-or behind the
+  // memory. the profile is read with B0 as well, which a profile write may meet
+  // in either order.
+  logic hit_b2;
+  logic hit_b3;
+  logic hit_b4;
+  logic forward_valid;
+
+  assign hit_b2 = b1_changes & (b1_index == b0_index) & !b0_config_write;
+  assign hit_b3 = b2_changes & (b2_index == b0_index) & !b0_config_write;
+  assign hit_b4 = b3_changes & (b3_index == b0_index);
+  assign forward_valid = b4_writes & (b4_index == b0_index);
+
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       b1_valid <= 1'b0;
@@ -152,40 +172,58 @@ module esq_bank_policer
     b1_config <= b0_config;
     b1_write <= b0_write;
     b1_index <= b0_index;
-    b1_profile <= b0_profile;
     b1_length <= b0_length;
     b1_time <= b0_time;
-    b1_hit_b2 <= b1_changes & (b1_index == b0_index) & !b0_config_write;
-    b1_hit_b3 <= b2_changes & (b2_index == b0_index) & !b0_config_write;
-    b1_hit_b4 <= b3_changes & (b3_index == b0_index);
-    b1_forward_valid <= b4_writes & (b4_index == b0_index);
+    b1_hit_b2 <= hit_b2;
+    b1_hit_b3 <= hit_b3;
+    b1_hit_b4 <= hit_b4;
+    b1_forward_valid <= forward_valid;
+    b1_take_b3 <= !hit_b2 & hit_b3;
+    b1_take_b4 <= !hit_b2 & !hit_b3 & hit_b4;
+    b1_take_forward <= !hit_b2 & !hit_b3 & !hit_b4 & forward_valid;
+    for (int bank = 0; bank < 4; bank++) begin
+      b1_take_memory[bank] <= !hit_b2 & !hit_b3 & !hit_b4 & !forward_valid & (b0_index[8:7] == 2'(bank));
+    end
     b1_forward <= {b4_last, b4_tokens};
+    b1_rate <= profile_rate;
+    b1_shift <= profile_shift;
+    b1_burst <= profile_burst;
+    b1_drop <= profile_drop;
   end
 
   // b1 state selection and elapsed time
-  logic [63:0] memory_state;
+  // elapsed leaves B1 as one-hot digits of two bits, a digit of 0 setting none, so
+  // that B2 picks its multiples without a decode.
+  function automatic logic [23:0] digits_of(input logic [31:0] difference, input logic [3:0] shift);
+    logic [23:0] result;
+    logic [15:0] scaled;
+    logic saturated;
+    // the saturation test reads the unshifted difference against a mask of the shift, so
+    // that it runs beside the shifter rather than behind it.
+    scaled = 16'(difference >> shift);
+    saturated = |(difference[31:16] & (16'hffff << shift));
+    for (int digit = 0; digit < 8; digit++) begin
+      result[3*digit] = ~saturated & (scaled[2*digit +: 2] == 2'd1);
+      result[3*digit+1] = ~saturated & (scaled[2*digit +: 2] == 2'd2);
+      result[3*digit+2] = saturated | (scaled[2*digit +: 2] == 2'd3);
+    end
+    return result;
+  endfunction
+
+  logic [31:0] memory_tokens;
   logic [31:0] last;
   logic [31:0] tokens;
-  logic [31:0] difference;
-  logic [15:0] scaled;
-  logic saturated;
-  logic [15:0] elapsed;
+  logic [23:0] elapsed_digits;
   logic [31:0] new_last;
 
-  assign memory_state = memory_data[b1_index[8:7]];
-  assign profile_select = b1_profile;
+  assign memory_tokens = memory_data[b1_index[8:7]][31:0];
+  assign profile_select = b0_profile;
 
   always_comb begin
-    if (b1_hit_b2) begin
-      last = b2_last;
-    end else if (b1_hit_b3) begin
-      last = b3_last;
-    end else if (b1_hit_b4) begin
-      last = b4_last;
-    end else if (b1_forward_valid) begin
-      last = b1_forward[63:32];
-    end else begin
-      last = memory_state[63:32];
+    last = ({32{b1_hit_b2}} & b2_last) | ({32{b1_take_b3}} & b3_last) | ({32{b1_take_b4}} & b4_last)
+         | ({32{b1_take_forward}} & b1_forward[63:32]);
+    for (int bank = 0; bank < 4; bank++) begin
+      last = last | ({32{b1_take_memory[bank]}} & memory_data[bank][63:32]);
     end
   end
 
@@ -197,16 +235,12 @@ module esq_bank_policer
     end else if (b1_forward_valid) begin
       tokens = b1_forward[31:0];
     end else begin
-      tokens = memory_state[31:0];
+      tokens = memory_tokens;
     end
   end
 
-  assign difference = b1_time - last;
-  // the saturation test reads the unshifted difference against a mask of the shift, so
-  // that it runs beside the shifter rather than behind it.
-  assign scaled = 16'(difference >> profile_shift);
-  assign saturated = |(difference[31:16] & (16'hffff << profile_shift));
-  assign elapsed = saturated ? 16'hffff : scaled;
+  assign elapsed_digits = digits_of(b1_time - last, b1_shift);
+
   always_comb begin
     if (b1_config_write) begin
       new_last = write_state[63:32];
@@ -233,11 +267,11 @@ module esq_bank_policer
     b2_length <= b1_length;
     b2_last <= new_last;
     b2_tokens <= tokens;
-    b2_elapsed <= elapsed;
-    b2_rate <= profile_rate;
-    b2_rate_triple <= {1'b0, profile_rate, 1'b0} + {2'd0, profile_rate};
-    b2_burst <= profile_burst;
-    b2_drop <= profile_drop;
+    b2_digits <= elapsed_digits;
+    b2_rate <= b1_rate;
+    b2_rate_triple <= {1'b0, b1_rate, 1'b0} + {2'd0, b1_rate};
+    b2_burst <= b1_burst;
+    b2_drop <= b1_drop;
     b2_hit_b3 <= b1_hit_b2;
     b2_hit_b4 <= b1_hit_b3;
   end
@@ -249,16 +283,13 @@ module esq_bank_policer
   // the rate, twice the rate and the triple that B1 computed, so that B2 needs no booth
   // recoding and one row fewer.
   function automatic logic [23:0] product(input logic [15:0] rate, input logic [17:0] rate_triple,
-                                          input logic [7:0] factor);
+                                          input logic [11:0] digits);
     logic [23:0] rows [4];
     for (int digit = 0; digit < 4; digit++) begin
       logic [17:0] multiple;
-      case (factor[2*digit +: 2])
-        2'd0: multiple = 18'd0;
-        2'd1: multiple = {2'd0, rate};
-        2'd2: multiple = {1'b0, rate, 1'b0};
-        default: multiple = rate_triple;
-      endcase
+      multiple = ({18{digits[3*digit]}} & {2'd0, rate})
+               | ({18{digits[3*digit+1]}} & {1'b0, rate, 1'b0})
+               | ({18{digits[3*digit+2]}} & rate_triple);
       rows[digit] = 24'(multiple) << (2 * digit);
     end
     return rows[0] + rows[1] + rows[2] + rows[3];
@@ -293,8 +324,8 @@ module esq_bank_policer
     b3_tokens <= next_tokens;
     // the whole multiply does not fit B2 with margin, so B2 gives two partial products,
     // one for each byte of elapsed, and B3 adds them in.
-    b3_product_low <= product(b2_rate, b2_rate_triple, b2_elapsed[7:0]);
-    b3_product_high <= product(b2_rate, b2_rate_triple, b2_elapsed[15:8]);
+    b3_product_low <= product(b2_rate, b2_rate_triple, b2_digits[11:0]);
+    b3_product_high <= product(b2_rate, b2_rate_triple, b2_digits[23:12]);
     b3_burst <= b2_burst;
     b3_burst_spent <= b2_burst - {16'd0, b2_length};
     b3_burst_conform <= b2_burst >= {16'd0, b2_length};
