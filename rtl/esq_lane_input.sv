@@ -43,6 +43,14 @@ module esq_lane_input
 
   assign bc = broadcast_t'(bc_in);
 
+  // lane_id is tied at the top and only compared here, so a copy is taken in
+  // this partition and the compare sees a flop instead of a far port.
+  logic [1:0] lane_id_held;
+
+  always_ff @(posedge clk_pipe) begin
+    lane_id_held <= lane_id;
+  end
+
   // input register
   // The slot phase is 1 while beat 0 of a slot is here. Every valid beat sets
   // it and empty slots keep it turning, so the slot line moves once per slot.
@@ -59,8 +67,8 @@ module esq_lane_input
       in_copy <= 1'b0;
     end else begin
       slot_phase <= bc.valid ? ~bc.beat : ~slot_phase;
-      in_packet <= bc.valid & (bc.kind == JOB_PACKET) & (bc.lane == lane_id);
-      in_copy <= bc.valid & (bc.kind == JOB_COPY) & (bc.lane == lane_id) & ~bc.beat;
+      in_packet <= bc.valid & (bc.kind == JOB_PACKET) & (bc.lane == lane_id_held);
+      in_copy <= bc.valid & (bc.kind == JOB_COPY) & (bc.lane == lane_id_held) & ~bc.beat;
     end
   end
 
