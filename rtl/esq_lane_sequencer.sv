@@ -32,13 +32,6 @@ module esq_lane_sequencer
     logic [8:0] end_offset;
   } word_decode_t;
 
-  // list entry: the action word with the carry terms of its delete end
-  typedef struct packed {
-    logic [ACTION_BITS-1:0] action;
-    logic [6:0] end_generate;
-    logic [6:0] end_propagate;
-  } list_entry_t;
-
   typedef struct packed {
     logic queue_set;
     logic [7:0] egress_queue;
@@ -281,31 +274,21 @@ module esq_lane_sequencer
   // before is chosen at T13+k from entries k and above, so the outer words
   // load at T10, inner words 0 to 2 at T11, and word 3 and the pending bits
   // at T12. The list holds the words as read, and their kind, shift and end
-  // offset are decoded from it at T12. The delete end o+count is the only sum
-  // of two variable words, so its generate and propagate bits are taken as the
-  // list loads, which leaves one carry tree for T12.
-  function automatic list_entry_t entry_of(input logic [ACTION_BITS-1:0] word);
-    list_entry_t result;
-    logic [6:0] count;
-    count = {word[17:12] == 6'd0, word[17:12]};
-    result.action = word;
-    result.end_generate = word[10:4] & count;
-    result.end_propagate = word[10:4] ^ count;
-    return result;
-  endfunction
-
-  function automatic word_decode_t decode(input list_entry_t entry);
+  // offset are decoded from it at T12.
+  function automatic word_decode_t decode(input logic [17:0] word);
     word_decode_t result;
     logic [7:0] offset;
     logic [6:0] count;
+    logic [6:0] end_propagate;
     logic [6:0] group_generate;
     logic [6:0] group_propagate;
     logic [7:0] carry;
     logic [8:0] delete_end;
-    offset = entry.action[11:4];
-    count = {entry.action[17:12] == 6'd0, entry.action[17:12]};
-    group_generate = entry.end_generate;
-    group_propagate = entry.end_propagate;
+    offset = word[11:4];
+    count = {word[17:12] == 6'd0, word[17:12]};
+    end_propagate = offset[6:0] ^ count;
+    group_generate = offset[6:0] & count;
+    group_propagate = end_propagate;
     for (int distance = 1; distance < 7; distance = distance * 2) begin
       for (int position = 6; position >= distance; position--) begin
         group_generate[position] = group_generate[position] | (group_propagate[position] & group_generate[position - distance]);
@@ -313,25 +296,25 @@ module esq_lane_sequencer
       end
     end
     carry = {group_generate, 1'b0};
-    delete_end[6:0] = entry.end_propagate ^ carry[6:0];
+    delete_end[6:0] = end_propagate ^ carry[6:0];
     delete_end[7] = offset[7] ^ carry[7];
     delete_end[8] = offset[7] & carry[7];
-    result.is_overwrite = entry.action[3:0] == OP_OVERWRITE;
-    result.is_insert = entry.action[3:0] == OP_INSERT;
+    result.is_overwrite = word[3:0] == OP_OVERWRITE;
+    result.is_insert = word[3:0] == OP_INSERT;
     result.is_delete = ~result.is_overwrite & ~result.is_insert;
     if (result.is_overwrite) begin
       result.shift = offset + 8'd3;
     end else if (result.is_insert) begin
-      result.shift = {6'd0, ~entry.action[13:12]};
+      result.shift = {6'd0, ~word[13:12]};
     end else begin
       result.shift = {1'b0, count} + 8'd4;
     end
-    result.end_offset = result.is_delete ? delete_end : {1'b0, offset} + {7'd0, entry.action[13:12]} + 9'd1;
+    result.end_offset = result.is_delete ? delete_end : {1'b0, offset} + {7'd0, word[13:12]} + 9'd1;
     return result;
   endfunction
 
-  list_entry_t list [8];
-  list_entry_t last_word;
+  logic [ACTION_BITS-1:0] list [8];
+  logic [ACTION_BITS-1:0] last_word;
   logic [3:0] outer_rewrite;
   logic list_decode;
   word_decode_t decoded [8];
@@ -346,14 +329,14 @@ module esq_lane_sequencer
   always_ff @(posedge clk_pipe) begin
     if (packet_s5 & ~slot_phase) begin
       for (int index = 0; index < 4; index++) begin
-        list[index] <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS]);
+        list[index] <= response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS];
       end
     end
     if (outer_time) begin
       for (int index = 0; index < 3; index++) begin
-        list[4 + index] <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS]);
+        list[4 + index] <= response_data[CTX_ACTION0 + ACTION_BITS*index +: ACTION_BITS];
       end
-      last_word <= entry_of(response_data[CTX_ACTION0 + ACTION_BITS*3 +: ACTION_BITS]);
+      last_word <= response_data[CTX_ACTION0 + ACTION_BITS*3 +: ACTION_BITS];
       outer_rewrite <= previous.rewrite;
     end
     if (list_decode) begin
@@ -364,9 +347,9 @@ module esq_lane_sequencer
   always_ff @(posedge clk_pipe) begin
     if (list_decode) begin
       for (int index = 0; index < 7; index++) begin
-        decoded[index] <= decode(list[index]);
+        decoded[index] <= decode(list[index][17:0]);
       end
-      decoded[7] <= decode(last_word);
+      decoded[7] <= decode(last_word[17:0]);
     end
   end
 
@@ -389,7 +372,7 @@ module esq_lane_sequencer
     chosen_fields = '0;
     for (int index = 0; index < 8; index++) begin
       chosen_decode = chosen_decode | (decoded[index] & {$bits(word_decode_t){chosen[index]}});
-      chosen_fields = chosen_fields | (list[index].action[ACTION_BITS-1:4] & {44{chosen[index]}});
+      chosen_fields = chosen_fields | (list[index][ACTION_BITS-1:4] & {44{chosen[index]}});
     end
   end
 
