@@ -237,6 +237,7 @@ module esq_lane_checksum
 
   logic [31:0] ip_total;
   logic [31:0] l4_total;
+  logic l4_sum_zero;
 
   assign ip_base = update_first ? update_ip_init : ip_checksum;
   assign l4_base = update_first ? update_l4_init : l4_checksum;
@@ -244,6 +245,10 @@ module esq_lane_checksum
   assign l4_total = carry_save(~l4_base, update_l4_terms[15:0], update_l4_terms[31:16]);
   assign ip_sum = ~ones_add(ip_total[15:0], ip_total[31:16]);
   assign l4_sum = ~ones_add(l4_total[15:0], l4_total[31:16]);
+
+  // the sum is zero exactly when its two terms are complements or both all ones,
+  // which is known beside the adder rather than behind it
+  assign l4_sum_zero = ((l4_total[15:0] ^ l4_total[31:16]) == 16'hffff) | (&l4_total);
 
   always_comb begin
     if (~update_valid) begin
@@ -263,7 +268,7 @@ module esq_lane_checksum
       l4_next = merged(l4_base, update_data, update_l4_touch);
     end else if (update_udp & (l4_base == 16'd0)) begin
       l4_next = 16'd0;
-    end else if (update_udp & (l4_sum == 16'd0)) begin
+    end else if (update_udp & l4_sum_zero) begin
       l4_next = 16'hffff;
     end else begin
       l4_next = l4_sum;
