@@ -20,3 +20,6 @@ export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.60
 export PLACE_REPAIR_TIMING = 1
+
+# clock tree
+export CTS_EARLY_MEMORIES = fakeregfile_128x64
