@@ -3,6 +3,10 @@ LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_NAME = esq_lane
 export DESIGN_NICKNAME = esq_lane
 
+# repairs may swap to SLVT, which is held to a quarter of the cells, and LVT
+# stays first for the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
 include $(LANE_DIR)/../common/partition.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
