@@ -3,6 +3,7 @@
 # buffering of wide selects and enables as it is, so a level that sets
 # PLACE_REPAIR_TIMING gets a setup repair here. hold waits for the tree.
 if { [env_var_equals PLACE_REPAIR_TIMING 1] } {
+  set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
   repair_timing_helper -setup
   detailed_placement
