@@ -1,23 +1,41 @@
 # memory clock pins onto the leaves
-# a memory whose master is in CTS_EARLY_MEMORIES takes the net ahead of the leaf
-# buffer instead, because its read paths are late and its write paths are not.
-# the clock then skips one buffer and the leaf's extra load.
+# a memory whose master is in CTS_EARLY_MEMORIES gets a clock buffer of its own
+# on the net ahead of the leaf buffer, because its read paths are late and its
+# write paths are not. its clock then skips the leaf's long wire and extra load.
 set early_memories {}
 if { [env_var_exists_and_non_empty CTS_EARLY_MEMORIES] } {
   set early_memories $::env(CTS_EARLY_MEMORIES)
 }
-set early_pins 0
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set memory_buffers {}
 foreach { iterm register } $::memory_clocks {
   set net [[$register findITerm CLK] getNet]
   set driver [$net getFirstOutput]
-  if { [[[$iterm getInst] getMaster] getName] in $early_memories && $driver != "NULL"
+  set memory [$iterm getInst]
+  if { [[$memory getMaster] getName] in $early_memories && $driver != "NULL"
        && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    set net [[[$driver getInst] findITerm A] getNet]
-    incr early_pins
+    if { ![dict exists $memory_buffers [$memory getName]] } {
+      set index [dict size $memory_buffers]
+      set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+      set memory_net [odb::dbNet_create $block memory_clock_net_$index]
+      $memory_net setSigType CLOCK
+      [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+      [$buffer findITerm Y] connect $memory_net
+      set pin_box [$iterm getBBox]
+      $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+      $buffer setPlacementStatus PLACED
+      dict set memory_buffers [$memory getName] $memory_net
+    }
+    set net [dict get $memory_buffers [$memory getName]]
   }
   $iterm connect $net
 }
-puts "memory clock pins ahead of their leaf buffer: $early_pins"
+if { [dict size $memory_buffers] > 0 } {
+  global_connect
+  detailed_placement
+}
+puts "memory clock buffers ahead of the leaves: [dict size $memory_buffers]"
 
 # port budgets against the built tree
 # the constraints place the port delays at the registers' mean clock arrival
