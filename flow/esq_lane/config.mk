@@ -3,6 +3,10 @@ LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_NAME = esq_lane
 export DESIGN_NICKNAME = esq_lane
 
+# repairs may swap to SLVT, which is held to a quarter of the cells, and LVT
+# stays first for the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
 include $(LANE_DIR)/../common/partition.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -19,3 +23,7 @@ export CORE_AREA = 1.08 1.08 187.704 198.45
 export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.60
+export PLACE_REPAIR_TIMING = 1
+
+# clock tree
+export CTS_EARLY_MEMORIES = fakeregfile_128x64
