@@ -14,15 +14,25 @@ module esq_egress_reset
 );
 
   localparam int BYTES = 2 * OUT_BEAT_BITS / 8;
-  localparam logic [18:0] IP_CONSTANT = 19'h0c52e;
-  localparam logic [19:0] TCP_CONSTANT = 20'h0502e;
+  localparam logic [15:0] IP_CONSTANT = 16'hc52e;
+  localparam logic [15:0] TCP_CONSTANT = 16'h502e;
 
-  function automatic logic [15:0] fold(input logic [19:0] sum);
-    logic [16:0] partial;
-    logic [15:0] folded;
-    partial = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-    folded = partial[15:0] + {15'd0, partial[16]};
-    return folded;
+  // ones' complement sums are kept as two words, the carries of bit 15 going
+  // round to bit 0, and resolved by one end-around-carry add
+  function automatic logic [31:0] compress(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
+    logic [15:0] sum;
+    logic [15:0] majority;
+    sum = first ^ second ^ third;
+    majority = (first & second) | (first & third) | (second & third);
+    return {majority[14:0], majority[15], sum};
+  endfunction
+
+  function automatic logic [15:0] add_around(input logic [15:0] first, input logic [15:0] second);
+    logic [16:0] plain;
+    logic [15:0] incremented;
+    plain = {1'b0, first} + {1'b0, second};
+    incremented = first + second + 16'd1;
+    return plain[16] ? incremented : plain[15:0];
   endfunction
 
   // received headers, packet stage
@@ -74,14 +84,32 @@ module esq_egress_reset
 
   // new acknowledgment and partial checksums
   logic [31:0] acknowledgment_new;
-  logic [19:0] address_sum;
-  logic [18:0] ip_sum;
-  logic [19:0] tcp_partial_sum;
+  logic [31:0] ip_level1_first;
+  logic [31:0] ip_level1_second;
+  logic [31:0] ip_level2;
+  logic [31:0] ip_pair;
+  logic [31:0] tcp_level1_first;
+  logic [31:0] tcp_level1_second;
+  logic [31:0] tcp_level1_third;
+  logic [31:0] tcp_level2_first;
+  logic [31:0] tcp_level2_second;
+  logic [31:0] tcp_level3;
+  logic [31:0] tcp_pair;
 
   assign acknowledgment_new = sequence_number + {16'd0, total_length} - {26'd0, ip_words, 2'd0} - {26'd0, tcp_words, 2'd0} + {31'd0, syn} + {31'd0, fin};
-  assign address_sum = {4'd0, source_address[31:16]} + {4'd0, source_address[15:0]} + {4'd0, destination_address[31:16]} + {4'd0, destination_address[15:0]};
-  assign ip_sum = IP_CONSTANT + {11'd0, type_of_service} + address_sum[18:0];
-  assign tcp_partial_sum = TCP_CONSTANT + address_sum + {4'd0, source_port} + {4'd0, destination_port} + {4'd0, acknowledgment_number[31:16]} + {4'd0, acknowledgment_number[15:0]};
+
+  assign ip_level1_first = compress(IP_CONSTANT, {8'd0, type_of_service}, source_address[31:16]);
+  assign ip_level1_second = compress(source_address[15:0], destination_address[31:16], destination_address[15:0]);
+  assign ip_level2 = compress(ip_level1_first[15:0], ip_level1_first[31:16], ip_level1_second[15:0]);
+  assign ip_pair = compress(ip_level2[15:0], ip_level2[31:16], ip_level1_second[31:16]);
+
+  assign tcp_level1_first = compress(TCP_CONSTANT, source_address[31:16], source_address[15:0]);
+  assign tcp_level1_second = compress(destination_address[31:16], destination_address[15:0], source_port);
+  assign tcp_level1_third = compress(destination_port, acknowledgment_number[31:16], acknowledgment_number[15:0]);
+  assign tcp_level2_first = compress(tcp_level1_first[15:0], tcp_level1_first[31:16], tcp_level1_second[15:0]);
+  assign tcp_level2_second = compress(tcp_level1_second[31:16], tcp_level1_third[15:0], tcp_level1_third[31:16]);
+  assign tcp_level3 = compress(tcp_level2_first[15:0], tcp_level2_first[31:16], tcp_level2_second[15:0]);
+  assign tcp_pair = compress(tcp_level3[15:0], tcp_level3[31:16], tcp_level2_second[31:16]);
 
   // beat stage
   logic [7:0] beat_type_of_service;
@@ -91,8 +119,8 @@ module esq_egress_reset
   logic [15:0] beat_destination_port;
   logic [31:0] beat_acknowledgment_number;
   logic [31:0] beat_acknowledgment_new;
-  logic [18:0] beat_ip_sum;
-  logic [19:0] beat_tcp_partial_sum;
+  logic [31:0] beat_ip_pair;
+  logic [31:0] beat_tcp_pair;
   logic [7:0] beat_l3_offset;
 
   always_ff @(posedge clk) begin
@@ -103,18 +131,20 @@ module esq_egress_reset
     beat_destination_port <= destination_port;
     beat_acknowledgment_number <= acknowledgment_number;
     beat_acknowledgment_new <= acknowledgment_new;
-    beat_ip_sum <= ip_sum;
-    beat_tcp_partial_sum <= tcp_partial_sum;
+    beat_ip_pair <= ip_pair;
+    beat_tcp_pair <= tcp_pair;
     beat_l3_offset <= packet_l3_offset;
   end
 
   logic [15:0] ip_checksum;
-  logic [19:0] tcp_sum;
+  logic [31:0] tcp_with_high;
+  logic [31:0] tcp_with_low;
   logic [15:0] tcp_checksum;
 
-  assign ip_checksum = ~fold({1'b0, beat_ip_sum});
-  assign tcp_sum = beat_tcp_partial_sum + {4'd0, beat_acknowledgment_new[31:16]} + {4'd0, beat_acknowledgment_new[15:0]};
-  assign tcp_checksum = ~fold(tcp_sum);
+  assign ip_checksum = ~add_around(beat_ip_pair[15:0], beat_ip_pair[31:16]);
+  assign tcp_with_high = compress(beat_tcp_pair[15:0], beat_tcp_pair[31:16], beat_acknowledgment_new[31:16]);
+  assign tcp_with_low = compress(tcp_with_high[15:0], tcp_with_high[31:16], beat_acknowledgment_new[15:0]);
+  assign tcp_checksum = ~add_around(tcp_with_low[15:0], tcp_with_low[31:16]);
 
   // fill stage, held for both beats
   logic [7:0] fill_type_of_service;
