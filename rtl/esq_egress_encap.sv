@@ -20,12 +20,16 @@ module esq_egress_encap (
   localparam int IPV6_UDP_CHECKSUM = 60;
   localparam logic [7:0] PROTOCOL_UDP = 8'd17;
 
-  function automatic logic [15:0] fold(input logic [19:0] sum);
-    logic [16:0] partial;
-    logic [15:0] folded;
-    partial = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-    folded = partial[15:0] + {15'd0, partial[16]};
-    return folded;
+  // the header sum is kept as two words, the carries of bit 15 going round to
+  // bit 0. the two words are added in nibbles with and without a carry in here,
+  // and the next stage picks each nibble once the carries are known, the carry
+  // out of bit 15 going round to bit 0 again.
+  function automatic logic [31:0] compress(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
+    logic [15:0] sum;
+    logic [15:0] majority;
+    sum = first ^ second ^ third;
+    majority = (first & second) | (first & third) | (second & third);
+    return {majority[14:0], majority[15], sum};
   endfunction
 
   function automatic logic [15:0] word_at(input logic [159:0] data, input int position);
@@ -46,9 +50,33 @@ module esq_egress_encap (
   assign ipv6_udp = ipv6 & packet_template_ip[8*6 +: 8] == PROTOCOL_UDP;
 
   // ipv4 header sum with the new total length and a zero checksum field
-  logic [19:0] ipv4_sum;
+  // Bytes 32 and 33 of the template come from the north memories, the other
+  // header bytes from the south ones, so that word joins the sum last.
+  logic [31:0] level1_first;
+  logic [31:0] level1_second;
+  logic [31:0] level2_first;
+  logic [31:0] level2_second;
+  logic [31:0] level3;
+  logic [31:0] level4;
+  logic [31:0] ipv4_pair;
 
-  assign ipv4_sum = {4'd0, word_at(packet_template_ip, 0)} + {4'd0, packet_ipv4_total} + {4'd0, word_at(packet_template_ip, 4)} + {4'd0, word_at(packet_template_ip, 6)} + {4'd0, word_at(packet_template_ip, 8)} + {4'd0, word_at(packet_template_ip, 12)} + {4'd0, word_at(packet_template_ip, 14)} + {4'd0, word_at(packet_template_ip, 16)} + {4'd0, word_at(packet_template_ip, 18)};
+  assign level1_first = compress(word_at(packet_template_ip, 0), word_at(packet_template_ip, 4), word_at(packet_template_ip, 6));
+  assign level1_second = compress(word_at(packet_template_ip, 8), word_at(packet_template_ip, 12), word_at(packet_template_ip, 14));
+  assign level2_first = compress(level1_first[15:0], level1_first[31:16], level1_second[15:0]);
+  assign level2_second = compress(level1_second[31:16], word_at(packet_template_ip, 16), packet_ipv4_total);
+  assign level3 = compress(level2_first[15:0], level2_first[31:16], level2_second[15:0]);
+  assign level4 = compress(level3[15:0], level3[31:16], level2_second[31:16]);
+  assign ipv4_pair = compress(level4[15:0], level4[31:16], word_at(packet_template_ip, 18));
+
+  logic [3:0][4:0] nibble_plain;
+  logic [3:0][4:0] nibble_carried;
+
+  always_comb begin
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      nibble_plain[nibble] = {1'b0, ipv4_pair[4*nibble +: 4]} + {1'b0, ipv4_pair[16 + 4*nibble +: 4]};
+      nibble_carried[nibble] = {1'b0, ipv4_pair[4*nibble +: 4]} + {1'b0, ipv4_pair[16 + 4*nibble +: 4]} + 5'd1;
+    end
+  end
 
   // beat stage
   logic beat_ipv4;
@@ -56,7 +84,8 @@ module esq_egress_encap (
   logic beat_ipv4_udp;
   logic beat_ipv6_udp;
   logic [6:0] beat_encap_length;
-  logic [19:0] beat_ipv4_sum;
+  logic [3:0][4:0] beat_nibble_plain;
+  logic [3:0][4:0] beat_nibble_carried;
   logic [15:0] beat_ipv4_total;
   logic [15:0] beat_ipv4_udp_length;
   logic [15:0] beat_ipv6_payload;
@@ -67,7 +96,8 @@ module esq_egress_encap (
     beat_ipv4_udp <= ipv4_udp;
     beat_ipv6_udp <= ipv6_udp;
     beat_encap_length <= packet_encap_length;
-    beat_ipv4_sum <= ipv4_sum;
+    beat_nibble_plain <= nibble_plain;
+    beat_nibble_carried <= nibble_carried;
     beat_ipv4_total <= packet_ipv4_total;
     beat_ipv4_udp_length <= packet_ipv4_udp_length;
     beat_ipv6_payload <= packet_ipv6_payload;
@@ -98,9 +128,25 @@ module esq_egress_encap (
     end
   end
 
+  // carry into each nibble, the first taking the carry out of the whole sum
+  logic carry_out;
+  logic carry;
+  logic [15:0] ipv4_sum;
   logic [15:0] ipv4_checksum;
 
-  assign ipv4_checksum = ~fold(beat_ipv4_sum);
+  always_comb begin
+    carry_out = 1'b0;
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      carry_out = carry_out ? beat_nibble_carried[nibble][4] : beat_nibble_plain[nibble][4];
+    end
+    carry = carry_out;
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      ipv4_sum[4*nibble +: 4] = carry ? beat_nibble_carried[nibble][3:0] : beat_nibble_plain[nibble][3:0];
+      carry = carry ? beat_nibble_carried[nibble][4] : beat_nibble_plain[nibble][4];
+    end
+  end
+
+  assign ipv4_checksum = ~ipv4_sum;
 
   always_comb begin
     fill_bytes = '0;
