@@ -29,13 +29,23 @@ module esq_egress_descriptor
   output logic [15:0] packet_ipv6_payload
 );
 
+  // The output lengths take the template length one stage after the lookup,
+  // so their high bytes are ready with and without the carry from the low byte.
+  function automatic logic [15:0] add_encap(input logic [6:0] length, input logic [15:0] total, input logic [7:0] high_next);
+    logic [8:0] low;
+    low = {2'd0, length} + {1'b0, total[7:0]};
+    return {low[8] ? high_next : total[15:8], low[7:0]};
+  endfunction
+
   // template choice and encapsulation limit
   logic is_mirror;
   logic is_reset;
   logic template_wanted;
   logic [7:0] original_bytes;
   logic [6:0] requested_length;
-  logic [9:0] insertion;
+  logic [9:0] growth;
+  logic growth_over;
+  logic [6:0] length_limit;
   logic overflow;
 
   assign is_mirror = merge_desc.kind == KIND_MIRROR;
@@ -46,8 +56,45 @@ module esq_egress_descriptor
 
   assign original_bytes = (merge_desc.length > 16'd128) ? 8'd128 : merge_desc.length[7:0];
   assign requested_length = template_wanted ? template_length : 7'd0;
-  assign insertion = {3'b0, requested_length} + {2'b0, merge_desc.window_length} - {2'b0, original_bytes};
-  assign overflow = !is_reset & (requested_length > 7'd64 | (!insertion[9] & insertion[8:0] > 9'd64));
+
+  // The limit on E + n - min(length, 128) becomes a limit on the template
+  // length alone, worked out beside the table lookup, so that only a compare
+  // follows the lookup.
+  assign growth = {2'b0, merge_desc.window_length} - {2'b0, original_bytes};
+  assign growth_over = !growth[9] & growth[8:0] > 9'd64;
+  assign length_limit = (!growth[9] & growth != 10'd0) ? 7'd64 - growth[6:0] : 7'd64;
+  assign overflow = !is_reset & (growth_over | (template_wanted & template_length > length_limit));
+
+  // the reset copy's header length and length change need no template, so
+  // they are settled here
+  logic [8:0] reset_end;
+  logic [7:0] reset_header_length;
+  logic [16:0] reset_change;
+  logic [7:0] reset_change_saturated;
+  logic [15:0] out_total;
+
+  assign reset_end = {1'b0, merge_desc.l3_offset} + 9'd40;
+  assign reset_header_length = (reset_end > 9'd192) ? 8'd192 : reset_end[7:0];
+  assign reset_change = {9'd0, reset_header_length} - {1'b0, merge_desc.length};
+
+  always_comb begin
+    if (reset_change[16] & ~&reset_change[15:7]) begin
+      reset_change_saturated = 8'h80;
+    end else if (!reset_change[16] & |reset_change[15:7]) begin
+      reset_change_saturated = 8'h7f;
+    end else begin
+      reset_change_saturated = reset_change[7:0];
+    end
+  end
+
+  logic [15:0] ipv4_total;
+  logic [15:0] ipv4_udp_length;
+  logic [15:0] ipv6_payload;
+
+  assign out_total = merge_desc.length + {{6{growth[9]}}, growth};
+  assign ipv4_total = out_total - 16'd14;
+  assign ipv4_udp_length = out_total - 16'd34;
+  assign ipv6_payload = out_total - 16'd54;
 
   // window stage
   logic [6:0] window_encap_length;
@@ -61,9 +108,16 @@ module esq_egress_descriptor
   logic [7:0] window_queue;
   logic [5:0] window_session;
   logic [15:0] window_seq;
-  logic [15:0] window_packet_length;
   logic [7:0] window_original_bytes;
-  logic [15:0] window_out_total;
+  logic [9:0] window_growth;
+  logic [7:0] window_reset_header_length;
+  logic [7:0] window_reset_change;
+  logic [15:0] window_ipv4_total;
+  logic [15:0] window_ipv4_udp_length;
+  logic [15:0] window_ipv6_payload;
+  logic [7:0] window_ipv4_total_next;
+  logic [7:0] window_ipv4_udp_length_next;
+  logic [7:0] window_ipv6_payload_next;
   logic [1:0] window_copies;
 
   always_ff @(posedge clk) begin
@@ -86,9 +140,16 @@ module esq_egress_descriptor
     window_queue <= merge_desc.egress_queue;
     window_session <= merge_desc.session;
     window_seq <= merge_desc.seq;
-    window_packet_length <= merge_desc.length;
     window_original_bytes <= original_bytes;
-    window_out_total <= merge_desc.length + {8'd0, merge_desc.window_length} - {8'd0, original_bytes};
+    window_growth <= growth;
+    window_reset_header_length <= reset_header_length;
+    window_reset_change <= reset_change_saturated;
+    window_ipv4_total <= ipv4_total;
+    window_ipv4_udp_length <= ipv4_udp_length;
+    window_ipv6_payload <= ipv6_payload;
+    window_ipv4_total_next <= ipv4_total[15:8] + 8'd1;
+    window_ipv4_udp_length_next <= ipv4_udp_length[15:8] + 8'd1;
+    window_ipv6_payload_next <= ipv6_payload[15:8] + 8'd1;
     window_copies <= (merge_desc.kind == KIND_PACKET) ? merge_desc.copies : 2'd0;
     for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
       window_encap_copies[copy] <= overflow ? 7'd0 : requested_length;
@@ -98,29 +159,19 @@ module esq_egress_descriptor
   end
 
   // header length and length change
-  logic [8:0] reset_end;
+  logic [7:0] keep_end;
   logic [7:0] header_length;
-  logic [15:0] reference_length;
-  logic [16:0] change;
+  logic [9:0] growth_total;
   logic [7:0] change_saturated;
   logic [DESC_BITS-1:0] out_desc;
-  logic [7:0] keep_end;
 
   assign keep_end = {1'b0, window_encap_length} + window_keep_length;
-  assign reset_end = {1'b0, window_l3_offset} + 9'd40;
-  assign header_length = window_reset ? ((reset_end > 9'd192) ? 8'd192 : reset_end[7:0]) : keep_end;
-  assign reference_length = window_reset ? window_packet_length : {8'd0, window_original_bytes};
-  assign change = {9'd0, header_length} - {1'b0, reference_length};
+  assign header_length = window_reset ? window_reset_header_length : keep_end;
 
-  always_comb begin
-    if (change[16] & ~&change[15:7]) begin
-      change_saturated = 8'h80;
-    end else if (!change[16] & |change[15:7]) begin
-      change_saturated = 8'h7f;
-    end else begin
-      change_saturated = change[7:0];
-    end
-  end
+  // E + n - min(length, 128) is never below -128, so it saturates upwards only
+  assign growth_total = {3'd0, window_encap_length} + window_growth;
+  assign change_saturated = window_reset ? window_reset_change
+                          : (!growth_total[9] & |growth_total[8:7]) ? 8'h7f : growth_total[7:0];
 
   always_comb begin
     out_desc = '0;
@@ -138,10 +189,6 @@ module esq_egress_descriptor
   end
 
   // packet stage
-  logic [15:0] encap_total;
-
-  assign encap_total = {9'd0, window_encap_length} + window_out_total;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_valid <= 1'b0;
@@ -156,9 +203,9 @@ module esq_egress_descriptor
     packet_encap_length <= window_encap_length;
     packet_keep_end <= keep_end;
     packet_l3_offset <= window_l3_offset;
-    packet_ipv4_total <= encap_total - 16'd14;
-    packet_ipv4_udp_length <= encap_total - 16'd34;
-    packet_ipv6_payload <= encap_total - 16'd54;
+    packet_ipv4_total <= add_encap(window_encap_length, window_ipv4_total, window_ipv4_total_next);
+    packet_ipv4_udp_length <= add_encap(window_encap_length, window_ipv4_udp_length, window_ipv4_udp_length_next);
+    packet_ipv6_payload <= add_encap(window_encap_length, window_ipv6_payload, window_ipv6_payload_next);
   end
 
   // the egress takes replaced and payload from the length and kind
