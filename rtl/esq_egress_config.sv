@@ -19,44 +19,66 @@ module esq_egress_config
 
   // request register
   config_bus_t incoming;
-  logic request_valid;
-  logic request_write;
-  logic [15:0] request_address;
   logic [31:0] request_data;
 
   assign incoming = config_bus_t'(cfg_in);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= incoming.valid;
-    end
-  end
 
   // the length entry is decoded into the request register, so that reads and
   // writes of the table select with one flop each
   logic [127:0] entry_select;
 
   always_ff @(posedge clk) begin
-    request_write <= incoming.write;
-    request_address <= incoming.address;
     request_data <= incoming.write_data;
     for (int index = 0; index < 128; index++) begin
       entry_select[index] <= incoming.address[8:2] == index[6:0];
     end
   end
 
-  // address decode
-  logic hit;
-  logic assembly_hit;
-  logic length_hit;
-  logic [3:0] word;
+  // The hit is decoded here and qualifies the read answer at its end, because
+  // the answer gathers words from both ends of the partition. The word address
+  // is held once for each end, the low words sitting by the south memories and
+  // the high words by the north ones.
+  logic incoming_hit;
+  logic incoming_assembly;
+  logic incoming_length;
+  logic [3:0] word_low;
+  logic [3:0] word_high;
+  logic read_assembly;
+  logic write_assembly;
+  logic read_length;
+  logic write_length;
 
-  assign hit = request_valid & request_address[15:12] == TARGET_EGRESS & request_address[1:0] == 2'd0;
-  assign assembly_hit = hit & request_address[11:6] == 6'd0;
-  assign length_hit = hit & request_address[11:9] == 3'b001;
-  assign word = request_address[5:2];
+  assign incoming_hit = incoming.valid & incoming.address[15:12] == TARGET_EGRESS & incoming.address[1:0] == 2'd0;
+  assign incoming_assembly = incoming_hit & incoming.address[11:6] == 6'd0;
+  assign incoming_length = incoming_hit & incoming.address[11:9] == 3'b001;
+
+  always_ff @(posedge clk) begin
+    word_low <= incoming.address[5:2];
+    word_high <= incoming.address[5:2];
+  end
+
+  logic [15:0] word_select;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      word_select[index] = word_low == index[3:0];
+      word_select[8 + index] = word_high == 4'(8 + index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_assembly <= 1'b0;
+      write_assembly <= 1'b0;
+      read_length <= 1'b0;
+      write_length <= 1'b0;
+    end else begin
+      read_assembly <= incoming_assembly & !incoming.write;
+      write_assembly <= incoming_assembly & incoming.write;
+      read_length <= incoming_length & !incoming.write;
+      write_length <= incoming_length & incoming.write;
+    end
+  end
 
   // template assembly register
   logic [31:0] assembly_words [16];
@@ -70,7 +92,7 @@ module esq_egress_config
     for (int index = 0; index < 16; index++) begin
       if (row_load) begin
         assembly_words[index] <= row[32*index +: 32];
-      end else if (assembly_hit & request_write & word == index[3:0]) begin
+      end else if (write_assembly & word_select[index]) begin
         assembly_words[index] <= request_data;
       end
     end
@@ -89,7 +111,7 @@ module esq_egress_config
     for (int index = 0; index < 128; index++) begin
       if (rst) begin
         lengths[index] <= 7'd0;
-      end else if (length_hit & request_write & entry_select[index]) begin
+      end else if (write_length & entry_select[index]) begin
         lengths[index] <= request_data[6:0];
       end
     end
@@ -108,21 +130,19 @@ module esq_egress_config
     end
   end
 
+  logic [31:0] word_read;
+
   always_comb begin
-    read_data = 32'd0;
-    if (assembly_hit) begin
-      read_data = assembly_words[word];
-    end else if (length_hit) begin
-      read_data = {25'd0, length_read};
+    word_read = 32'd0;
+    for (int index = 0; index < 16; index++) begin
+      word_read = word_read | (assembly_words[index] & {32{word_select[index]}});
     end
   end
 
+  assign read_data = (word_read & {32{read_assembly}}) | {25'd0, length_read & {7{read_length}}};
+
   always_ff @(posedge clk) begin
-    if (hit & !request_write) begin
-      cfg_rdata <= read_data;
-    end else begin
-      cfg_rdata <= 32'd0;
-    end
+    cfg_rdata <= read_data;
   end
 
 endmodule
