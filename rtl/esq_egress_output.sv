@@ -79,21 +79,47 @@ module esq_egress_output
     end
   end
 
-  // the output register loads in shares, 64 bits of data each and one for the
-  // descriptor, each with its own copies of the head and queue state, so that
-  // out_ready passes one gate to reach a share and the data choice does not
-  // wait for it
-  localparam int SHARE_BITS = OUT_BEAT_BITS / SHIFT_COPIES;
-  localparam int SHARES = SHIFT_COPIES + 1;
+  // The output register loads in shares, 32 bits of data or half the
+  // descriptor each, with their own copies of the head and queue state. Each
+  // bit has its value for a ready and for a stalled cycle before out_ready
+  // comes, so that out_ready only picks one of the two at the flop.
+  localparam int BEAT_BITS = $bits(beat_t);
+  localparam int SHARE_BITS = 32;
+  localparam int DATA_SHARES = OUT_BEAT_BITS / SHARE_BITS;
+  localparam int SHARES = DATA_SHARES + 2;
+
+  // descriptor bits go to the first two shares and sop to the last, since
+  // its pin sits with the high data bits
+  function automatic int share_of(input int position);
+    if (position < DESC_BITS) begin
+      return position * 2 / DESC_BITS;
+    end else if (position < DESC_BITS + OUT_BEAT_BITS) begin
+      return 2 + (position - DESC_BITS) / SHARE_BITS;
+    end else begin
+      return SHARES - 1;
+    end
+  endfunction
 
   logic [SHARES-1:0] head_valid_copy;
   logic [SHARES-1:0] queue_used_copy;
-  logic [SHARES-1:0] share_load;
-  logic waiting;
+  logic [QUEUE_DEPTH-1:0] read_select [SHARES];
+  logic [SHARES-1:0] waiting;
   logic [DESC_BITS-1:0] head_desc;
 
-  logic [QUEUE_DEPTH-1:0] read_select [SHARES];
-  beat_t share_head [SHARES];
+  // each share works out its own head_free, take_queue and queue state from
+  // its copies, so that out_ready enters each share at its last gates
+  logic count_several;
+  logic count_one;
+  logic [SHARES-1:0] share_free;
+
+  assign count_several = queue_count > 3'd1;
+  assign count_one = queue_count == 3'd1;
+
+  always_comb begin
+    for (int share = 0; share < SHARES; share++) begin
+      share_free[share] = !head_valid_copy[share] | out_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int share = 0; share < SHARES; share++) begin
@@ -102,52 +128,52 @@ module esq_egress_output
         queue_used_copy[share] <= 1'b0;
         read_select[share] <= QUEUE_DEPTH'(1);
       end else begin
-        if (head_free) begin
-          head_valid_copy[share] <= take_queue | take_incoming;
-        end
-        queue_used_copy[share] <= count_next != 3'd0;
-        if (take_queue) begin
+        head_valid_copy[share] <= !share_free[share] | queue_used_copy[share] | push;
+        queue_used_copy[share] <= count_several | (count_one & !(share_free[share] & !push)) | (!queue_used_copy[share] & push & !share_free[share]);
+        if (share_free[share] & queue_used_copy[share]) begin
           read_select[share] <= {read_select[share][QUEUE_DEPTH-2:0], read_select[share][QUEUE_DEPTH-1]};
         end
       end
     end
   end
 
-  // each share reads the head through its own one-hot copy of the read pointer
+  assign waiting = queue_used_copy | {SHARES{push}};
+
+  // next value of every bit for a ready cycle and for a stalled one, the head
+  // read through the share's own one-hot copy of the read pointer
+  beat_t held;
+  beat_t ready_next;
+  beat_t stalled_next;
+  beat_t head_next;
+
+  assign held = '{sop: out_sop, data: out_data, desc: head_desc};
+
   always_comb begin
-    for (int share = 0; share < SHARES; share++) begin
-      share_head[share] = '0;
+    for (int position = 0; position < BEAT_BITS; position++) begin
+      logic queue_bit;
+      logic next_bit;
+      queue_bit = 1'b0;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        share_head[share] = share_head[share] | (queue[index] & {$bits(beat_t){read_select[share][index]}});
+        queue_bit = queue_bit | (queue[index][position] & read_select[share_of(position)][index]);
       end
+      next_bit = queue_used_copy[share_of(position)] ? queue_bit : incoming[position];
+      ready_next[position] = waiting[share_of(position)] ? next_bit : held[position];
+      stalled_next[position] = (waiting[share_of(position)] & !head_valid_copy[share_of(position)]) ? next_bit : held[position];
     end
   end
 
-  assign waiting = queue_count != 3'd0 | push;
-
-  always_comb begin
-    for (int share = 0; share < SHARES; share++) begin
-      share_load[share] = (out_ready | !head_valid_copy[share]) & waiting;
-    end
-  end
+  assign head_next = out_ready ? ready_next : stalled_next;
 
   always_ff @(posedge clk) begin
-    for (int share = 0; share < SHIFT_COPIES; share++) begin
-      if (share_load[share]) begin
-        out_data[SHARE_BITS*share +: SHARE_BITS] <= queue_used_copy[share] ? share_head[share].data[SHARE_BITS*share +: SHARE_BITS]
-                                                                            : incoming.data[SHARE_BITS*share +: SHARE_BITS];
-      end
-    end
-    if (share_load[SHIFT_COPIES]) begin
-      head_desc <= queue_used_copy[SHIFT_COPIES] ? share_head[SHIFT_COPIES].desc : incoming.desc;
-    end
+    out_data <= head_next.data;
+    head_desc <= head_next.desc;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_sop <= 1'b0;
-    end else if (share_load[SHIFT_COPIES]) begin
-      out_sop <= queue_used_copy[SHIFT_COPIES] ? share_head[SHIFT_COPIES].sop : incoming.sop;
+    end else begin
+      out_sop <= head_next.sop;
     end
   end
 
@@ -198,6 +224,8 @@ module esq_egress_output
       ev_out[EV_ENCAP_OVERFLOW] <= leaving & final_overflow;
     end
   end
+
+  share_copies_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_valid_copy == {SHARES{head_valid}} && queue_used_copy == {SHARES{queue_count != 3'd0}});
 
   skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue & queue_count == QUEUE_DEPTH));
 
