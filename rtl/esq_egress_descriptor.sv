@@ -58,11 +58,21 @@ module esq_egress_descriptor
   assign requested_length = template_wanted ? template_length : 7'd0;
 
   // The limit on E + n - min(length, 128) becomes a limit on the template
-  // length alone, worked out beside the table lookup, so that only a compare
-  // follows the lookup.
+  // length alone, 64 + min(length, 128) - n capped at 64, worked out for both
+  // sides of the 128-byte clamp beside the table lookup, so that only a
+  // compare follows the lookup. A negative limit overflows whatever the template.
+  logic length_clamped;
+  logic [9:0] limit_clamped;
+  logic [9:0] limit_short;
+  logic [9:0] limit_full;
+
   assign growth = {2'b0, merge_desc.window_length} - {2'b0, original_bytes};
-  assign growth_over = !growth[9] & growth[8:0] > 9'd64;
-  assign length_limit = (!growth[9] & growth != 10'd0) ? 7'd64 - growth[6:0] : 7'd64;
+  assign length_clamped = merge_desc.length > 16'd128;
+  assign limit_clamped = 10'd192 - {2'b0, merge_desc.window_length};
+  assign limit_short = 10'd64 + {2'b0, merge_desc.length[7:0]} - {2'b0, merge_desc.window_length};
+  assign limit_full = length_clamped ? limit_clamped : limit_short;
+  assign growth_over = limit_full[9];
+  assign length_limit = (limit_full[8:6] != 3'd0) ? 7'd64 : limit_full[6:0];
   assign overflow = !is_reset & (growth_over | (template_wanted & template_length > length_limit));
 
   // the reset copy's header length and length change need no template, so
