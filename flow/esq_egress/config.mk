@@ -3,6 +3,10 @@ EGRESS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_NAME = esq_egress
 export DESIGN_NICKNAME = esq_egress
 
+# Repair may take SLVT cells for the long wires of the strip. LVT stays first,
+# so that flops and clock buffers remain LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
 include $(EGRESS_DIR)/../common/partition.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -15,3 +19,5 @@ export CORE_AREA = 1.08 1.08 71.064 393.66
 export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.62
+# placement weights late nets more, since most late paths here are wires along the strip
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 30
