@@ -97,7 +97,11 @@ module esq_bank_config
     if (bucket_load) begin
       bucket_assembly <= bucket_read_state;
     end else if (bucket_hit & request_write) begin
-      bucket_assembly[32*bucket_word +: 32] <= request_data;
+      for (int word = 0; word < 2; word++) begin
+        if (bucket_word == 1'(word)) begin
+          bucket_assembly[32*word +: 32] <= request_data;
+        end
+      end
     end
   end
 
