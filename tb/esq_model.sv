@@ -642,6 +642,19 @@ package esq_model;
       return message;
     endfunction
 
+    // what a read of the bucket returns now, with flags for the parts that are known
+    function void expected_bucket(int bank, int index, output bit [31:0] tokens, output bit tokens_known,
+                                  output bit [31:0] last, output bit last_known);
+      esq_bucket bucket = buckets[bank][index];
+      tokens = bucket.tokens;
+      tokens_known = bucket.tokens_known;
+      last = 32'd0;
+      last_known = 1;
+      if (bucket.last_kind == 2) last = bucket.last_absolute;
+      else if (bucket.last_kind == 1 && bucket.last_epoch == epoch && offset_known) last = policer_time(bucket.last_stamp);
+      else last_known = 0;
+    endfunction
+
     function bit [31:0] policer_time(longint stamp);
       return 32'(stamp) + time_offset;
     endfunction

@@ -433,6 +433,39 @@ module esq_tb;
       end
     endfunction
 
+    // memory command among back-to-back packets
+    bit command_watch = 0;
+    bit command_write;
+    int command_bank;
+    int command_index;
+    bit [31:0] command_tokens;
+    bit [31:0] command_last;
+    bit command_tokens_known;
+    bit command_last_known;
+    int command_slot_windows;
+    longint command_slot_edge;
+    int command_refusals;
+
+    function void take_command();
+      if (command_write) model.write_bucket(command_bank, command_index, command_tokens, command_last);
+      else model.expected_bucket(command_bank, command_index, command_tokens, command_tokens_known, command_last,
+                                 command_last_known);
+    endfunction
+
+    // while a memory command waits, the first beat offered in the first cycle of a slot is refused and the
+    // command takes that slot, so every window accepted before the refusal is ahead of the command
+    function void refused_first_beat(longint clock_edge);
+      if (command_slot_windows < 0) begin
+        if (pending_beat0) fail("bench fault: a window was half accepted when the memory command took its slot");
+        command_slot_windows = windows_accepted;
+        command_slot_edge = clock_edge;
+        command_refusals = 1;
+        take_command();
+      end else if (clock_edge == command_slot_edge + 2 * command_refusals) begin
+        command_refusals++;
+      end
+    endfunction
+
     // one core cycle: drive after the falling edge, sample well before the rising edge
     task core_loop();
       forever begin
@@ -513,6 +546,9 @@ module esq_tb;
           accept_beat(ingress_queue.pop_front(), clock_edge);
           presenting = 0;
           gap_left = -1;
+        end else if (presenting && command_watch && ingress_queue[0].sop && slot_phase >= 0 &&
+                     int'(clock_edge % 2) == slot_phase) begin
+          refused_first_beat(clock_edge);
         end
         // nothing before the power-on reset has acted is judged
         if (checks_armed && out_valid === 1'b1 && drive_out_ready) take_beat(clock_edge);
@@ -1437,6 +1473,7 @@ module esq_tb;
       esq_mix mix = new();
       esq_flow counted;
       esq_flow overflowing;
+      esq_flow idle_pair[2];
       bit [31:0] kept[8];
       bit kept_known[8];
       bit [31:0] data;
@@ -1445,7 +1482,7 @@ module esq_tb;
       standard_setup(mix, 1, 4, 2, 1, 0);
       write_sentinels();
 
-      // every counter counts before the reset, so that the reset is seen to clear each one; the rate
+      // every counter reaches 8 before the reset, so that the reset is seen to clear each one; the rate
       // word that exceeds names a profile never loaded, whose burst is zero, and its bucket is written
       // anyway because a four-state simulator carries an unwritten row's unknown tokens into the verdict
       empty_bucket = free_bucket(1);
@@ -1458,14 +1495,20 @@ module esq_tb;
       add_flow(overflowing, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd33, 1, 1, 7'(TEMPLATE_VXLAN), word_reset(),
                word_insert(12, 4, 32'h01000081), word_insert(12, 4, 32'h02000081), word_insert(12, 4, 32'h03000081)),
                0, context_row(1, 8'd34, 0, 0, 7'd0, word_insert(12, 4, 32'h04000081), word_nop(), word_nop(), word_nop()));
-      send_flow(counted, 3);
-      send_flow(overflowing, 2);
-      send_flow(safe_flow, 3);
-      push_stray(0, 2);
+      send_flow(counted, 8);
+      send_flow(overflowing, 8);
+      send_flow(safe_flow, 8);
+      for (int k = 0; k < 8; k++) push_stray(0, 2);
       drain();
+
+      // a packet with RST set gives no reset copy
+      for (int k = 0; k < 24 && model.counters[COUNT_RESETS] < 8; k++) begin
+        send(safe_flow);
+        drain();
+      end
       check_counters();
       for (int k = 0; k < COUNTERS; k++) begin
-        if (model.counters[k] == 0) fail($sformatf("bench fault: counter %s still zero before the reset", counter_name(k)));
+        if (model.counters[k] < 8) fail($sformatf("bench fault: counter %s below 8 before the reset", counter_name(k)));
       end
 
       // in mid-traffic, with a packet and a held apb read waiting for the end of the reset
@@ -1520,6 +1563,31 @@ module esq_tb;
         drain();
       end
       check_counters();
+
+      // an idle core reset leaves every bucket as it was, the last one updated in each bank included
+      add_flow(idle_pair[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd35, 1, 0, 7'd0, word_rate(0, bucket_uses[0].index, 0),
+               word_nop(), word_nop(), word_nop()),
+               1, context_row(1, 8'd36, 0, 0, 7'd0, word_rate(1, bucket_uses[1].index, 0), word_nop(), word_nop(), word_nop()));
+      add_flow(idle_pair[1], LAYOUT_IPV4_TCP, 2, context_row(1, 8'd37, 1, 0, 7'd0, word_rate(2, bucket_uses[2].index, 0),
+               word_nop(), word_nop(), word_nop()),
+               3, context_row(1, 8'd38, 0, 0, 7'd0, word_rate(3, bucket_uses[3].index, 0), word_nop(), word_nop(), word_nop()));
+      send(idle_pair[0]);
+      send(idle_pair[1]);
+      drain();
+      foreach (bucket_uses[k]) check_bucket(bucket_uses[k].bank, bucket_uses[k].index);
+
+      // and clears every profile of a bank in which each holds a value of its own
+      for (int profile = 0; profile < 16; profile++) begin
+        bit [31:0] value = random.next();
+        write_profile(1, profile, value[15:0] | 16'd1, 1, value[20:17] | 4'd1, random.next() | 32'd1);
+      end
+      core_reset();
+      expect_in_ready_after_reset();
+      foreach (bucket_uses[k]) check_bucket(bucket_uses[k].bank, bucket_uses[k].index);
+      for (int profile = 0; profile < 16; profile++) begin
+        apb_expect(REG_PROFILE + 20'(256 + 8 * profile), 32'd0, $sformatf("bank 1 profile %0d rate after a core reset", profile));
+        apb_expect(REG_PROFILE + 20'(256 + 8 * profile + 4), 32'd0, $sformatf("bank 1 profile %0d burst after a core reset", profile));
+      end
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
       sweep(PROBE_PROFILE, 0);
@@ -1597,6 +1665,64 @@ module esq_tb;
     endtask
 
 
+    // The ordering models' counterexamples with a freeze: out_ready falls for one cycle at every offset
+    // over the updates of a short sequence, behind packets whose outputs are then near the egress, so that
+    // some offset stops the pipeline in each cycle of each update from B0 to B4.
+    task replay_freezes();
+      esq_flow outer_only;
+      esq_flow neighbour_then_target;
+      esq_flow both_words;
+      esq_flow filler;
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      int bank = 1;
+      int profile = 11;
+      int target = free_bucket(bank);
+      int other = free_bucket(bank);
+
+      ready_policy = READY_HIGH;
+      load_profile(bank, profile, 2, 1, 0, 32'hffff0000);
+      write_bucket(bank, target, 32'hffff0000, 32'd0);
+      write_bucket(bank, other, 32'hffff0000, 32'd0);
+      add_flow(outer_only, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd50, 1, 0, 7'd0, word_rate(bank, target, profile),
+               word_nop(), word_nop(), word_nop()));
+      add_flow(neighbour_then_target, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd51, 1, 0, 7'd0,
+               word_rate(bank, other, profile), word_nop(), word_nop(), word_nop()),
+               2, context_row(1, 8'd52, 0, 0, 7'd0, word_rate(bank, target, profile), word_nop(), word_nop(), word_nop()));
+      add_flow(both_words, LAYOUT_IPV4_UDP, 1, context_row(1, 8'd53, 1, 0, 7'd0, word_rate(bank, target, profile),
+               word_nop(), word_nop(), word_nop()),
+               1, context_row(1, 8'd54, 0, 0, 7'd0, word_rate(bank, target, profile), word_nop(), word_nop(), word_nop()));
+      add_flow(filler, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd55, 1, 0, 7'd0, word_overwrite(layout.l3 + 8, 1, 32'h12),
+               word_nop(), word_nop(), word_nop()));
+      remember_template_lengths();
+
+      // a full bucket needs no time base, and its first update gives one
+      send(outer_only);
+      send(neighbour_then_target);
+      drain();
+      check_bucket(bank, target);
+      check_bucket(bank, other);
+      write_bucket(bank, target, 32'd1000000, model.policer_time(cycle));
+      write_bucket(bank, other, 32'd1000000, model.policer_time(cycle));
+
+      for (int offset = 4; offset <= 36; offset++) begin
+        int beats_before = accepted_beats;
+        for (int k = 0; k < 12; k++) send(filler);
+        send(outer_only);
+        send(neighbour_then_target, 2);
+        send(both_words);
+        send(filler);
+        wait_accepted(beats_before + 25);
+        ready_window_start = last_sop_edge + offset;
+        ready_window_end = last_sop_edge + offset + 1;
+        drain();
+        if (offset % 11 == 3) check_bucket(bank, target);
+      end
+      ready_window_start = -1;
+      ready_window_end = -1;
+      check_bucket(bank, target);
+      check_bucket(bank, other);
+    endtask
+
     task run_freeze();
       esq_mix mix = new();
       esq_flow copy_flow;
@@ -1643,6 +1769,27 @@ module esq_tb;
       ready_window_start = -1;
       ready_window_end = -1;
 
+      // out_valid rises at the fixed latency for a packet that enters an empty pipeline while out_ready is low
+      ready_policy = READY_FOLLOW;
+      for (int k = 0; k < 4; k++) begin
+        int beats_before = accepted_beats;
+        int waited = 0;
+        longint accepted;
+        send(k % 2 == 0 ? plain_flow : copy_flow);
+        wait_accepted(beats_before + 1);
+        accepted = last_sop_edge;
+        while (out_valid !== 1'b1 && waited < 100) begin
+          next_cycle();
+          waited++;
+        end
+        if (out_valid !== 1'b1) fail("no output for a packet while the traffic manager waits for out_valid");
+        else if (cycle + 1 - accepted != LATENCY_CYCLES)
+          fail($sformatf("out_valid rose %0d cycles after the first beat while out_ready was low, expected %0d",
+                         cycle + 1 - accepted, LATENCY_CYCLES));
+        drain();
+      end
+      ready_policy = READY_HIGH;
+
       // random backpressure, then a traffic manager that waits for out_valid
       ready_policy = READY_RANDOM;
       ready_percent = 45;
@@ -1651,6 +1798,8 @@ module esq_tb;
       ready_policy = READY_FOLLOW;
       send_random(150);
       drain(8000);
+
+      replay_freezes();
 
       // a core reset while frozen
       ready_policy = READY_LOW;
@@ -1668,6 +1817,52 @@ module esq_tb;
     endtask
 
 
+    function int free_row_between(int bank, int first, int last);
+      int index = random.range(first, last);
+      while (listed(used_rows[bank], index)) index = random.range(first, last);
+      used_rows[bank].push_back(index);
+      return index;
+    endfunction
+
+    // Every bit of the action words reaches the output through overwrites of four bytes, from rows in the
+    // lower and the upper memories of each bank, once with each value. A flow pairs rows that write apart.
+    task check_context_bits();
+      esq_flow flow;
+      for (int bank = 0; bank < 4; bank++) begin
+        bit [31:0] data[4];
+        int rows[2][2];
+        bit [7:0] queue = 8'(random.next());
+        foreach (data[k]) data[k] = random.next();
+        for (int value = 0; value < 2; value++) begin
+          int base = 96 + 16 * value;
+          bit [255:0] row = context_row(1, queue, 1, 0, 7'd0, word_overwrite(base, 4, data[0]),
+                                        word_overwrite(base + 4, 4, data[1]), word_overwrite(base + 8, 4, data[2]),
+                                        word_overwrite(base + 12, 4, data[3]));
+          rows[value][0] = free_row_between(bank, 1, 255);
+          rows[value][1] = free_row_between(bank, 256, 511);
+          write_context(bank, rows[value][0], row);
+          write_context(bank, rows[value][1], row);
+          queue = ~queue;
+          foreach (data[k]) data[k] = ~data[k];
+        end
+        for (int half = 0; half < 2; half++) begin
+          flow = new();
+          flow.layout = new(LAYOUT_MPLS);
+          flow.outer = handle(bank, rows[0][half]);
+          flow.inner = handle(bank, rows[1][1 - half]);
+          if (!flow_usable(flow)) fail("bench fault: context bit flow has open outcomes");
+          send_flow(flow, 2, 0, 128);
+          flow = new();
+          flow.layout = new(LAYOUT_MPLS);
+          flow.outer = handle(bank, rows[1][half]);
+          flow.inner = handle(bank, rows[0][1 - half]);
+          if (!flow_usable(flow)) fail("bench fault: context bit flow has open outcomes");
+          send_flow(flow, 2, 0, 128);
+        end
+      end
+      drain();
+    endtask
+
     task run_apb();
       esq_mix mix = new();
       esq_flow spare_flow;
@@ -1681,13 +1876,14 @@ module esq_tb;
       bit [19:0] read_only[$] = '{REG_ID, REG_STATUS, REG_COUNTERS, REG_COUNTERS + 20'h2c, REG_COUNTERS + 20'h30};
       bit [31:0] commands[$] = '{32'd0, 32'd3, 32'h8000_0001};
 
-      // every template length reads 0 from reset and holds a value of its own
+      // every template length reads 0 from reset and holds a value of its own, which a read leaves alone
       for (int index = 0; index < TEMPLATES; index++) begin
         select_row(MEMORY_TEMPLATE, 0, index);
         apb_expect(REG_TEMPLATE_LENGTH, 32'd0, $sformatf("template %0d length from reset", index));
         model.template_length[index] = (37 * index + 11) % 128;
         apb_write(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]));
         apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length", index));
+        apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length read again", index));
       end
 
       // everything loads with out_ready low from reset
@@ -1780,6 +1976,8 @@ module esq_tb;
       drain();
       check_bucket(spare_bank, spare_bucket);
 
+      check_context_bits();
+
       // the rows written during traffic carry packets
       spare_flow = new();
       spare_flow.layout = new(LAYOUT_IPV4_TCP);
@@ -1822,6 +2020,122 @@ module esq_tb;
       drain();
     endtask
 
+
+    // a packet of the flow with its headers at the given offsets
+    function bit send_placed(esq_flow flow, int kind, int l3, int l4, int length);
+      esq_layout layout = new(kind);
+      esq_packet packet;
+      layout.l3 = l3;
+      layout.l4 = l4;
+      packet = make_packet(random, layout, length, next_seq, flow.outer, flow.inner);
+      if (model.evaluate(packet).open_case) return 0;
+      next_seq++;
+      push_packet(packet, 0, 0);
+      return 1;
+    endfunction
+
+    // The checksum fields are written into the lane output at their final positions. IPv4 headers at every
+    // offset, with 1-byte overwrites 9 bytes apart so that each header has one, and an overwrite near the
+    // end of the window for the transport checksums, take each field to every position of both beats that
+    // a header inside the window allows. A flow skips the offsets where one of its overwrites would land on
+    // the version byte, since a longer IPv4 header over the transport checksum is the checksum_overlap run.
+    task sweep_checksum_positions();
+      esq_flow spread[3];
+      bit [31:0] data = random.next();
+      int offered = 0;
+      int sent = 0;
+      int version_bytes[3][$] = '{'{3, 21, 39, 57, 75, 93, 111}, '{12, 30, 48, 66, 84, 102, 120}, '{80, 98}};
+      add_flow(spread[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd60, 1, 0, 7'd0, word_overwrite(3, 1, data),
+               word_overwrite(21, 1, data >> 8), word_overwrite(39, 1, data >> 16), word_overwrite(57, 1, data >> 24)),
+               1, context_row(1, 8'd61, 0, 0, 7'd0, word_overwrite(75, 1, ~data), word_overwrite(93, 1, ~data >> 8),
+               word_overwrite(111, 1, ~data >> 16), word_overwrite(124, 4, data)));
+      add_flow(spread[1], LAYOUT_IPV4_TCP, 2, context_row(1, 8'd62, 1, 0, 7'd0, word_overwrite(12, 1, data),
+               word_overwrite(30, 1, data >> 8), word_overwrite(48, 1, data >> 16), word_overwrite(66, 1, data >> 24)),
+               3, context_row(1, 8'd63, 0, 0, 7'd0, word_overwrite(84, 1, ~data), word_overwrite(102, 1, ~data >> 8),
+               word_overwrite(120, 1, ~data >> 16), word_overwrite(125, 2, ~data)));
+
+      // twenty bytes inserted in front take the fields into the second beat and past byte 128
+      add_flow(spread[2], LAYOUT_IPV4_TCP, 1, context_row(1, 8'd64, 1, 0, 7'd0, word_insert(0, 4, data),
+               word_insert(0, 4, ~data), word_insert(0, 4, data), word_insert(0, 4, ~data)),
+               0, context_row(1, 8'd65, 0, 0, 7'd0, word_insert(0, 4, data), word_overwrite(100, 1, data),
+               word_overwrite(118, 1, data >> 8), word_overwrite(144, 4, ~data)));
+      remember_template_lengths();
+
+      for (int l3 = 0; l3 <= 100; l3++) begin
+        for (int flow = 0; flow < 3; flow++) begin
+          if (flow == 2 && l3 < 56) continue;
+          if (listed(version_bytes[flow], l3)) continue;
+          if (l3 <= 90) begin
+            offered++;
+            sent += send_placed(spread[flow], LAYOUT_IPV4_TCP, l3, l3 + 20, random.range(128, 200));
+          end
+          offered++;
+          sent += send_placed(spread[flow], LAYOUT_IPV4_UDP, l3, l3 + 20, random.range(128, 200));
+        end
+        if (l3 % 20 == 19) drain();
+      end
+      drain();
+      if (10 * sent < 9 * offered) fail($sformatf("bench fault: the model leaves %0d of %0d placed packets open",
+                                                 offered - sent, offered));
+    endtask
+
+    // A delete is cut short where its end o + c passes the end of the window, and the end also decides which
+    // offsets move. Each context is both handles of its flow, so that its deletes fill all eight words of the
+    // list, and the lengths take every delete's end across the window's end.
+    task sweep_delete_ends();
+      bit [255:0] rows[2];
+      rows[0] = context_row(1, 8'd70, 1, 0, 7'd0, word_delete(118, 10), word_delete(107, 13), word_delete(90, 23),
+                            word_delete(60, 6));
+      rows[1] = context_row(1, 8'd71, 1, 0, 7'd0, word_delete(60, 6), word_delete(45, 27), word_delete(96, 7),
+                            word_delete(107, 13));
+      foreach (rows[k]) begin
+        esq_flow cut = new();
+        int bank = 2 * k + 1;
+        int index = free_row(bank);
+        write_context(bank, index, rows[k]);
+        cut.layout = new(LAYOUT_MPLS);
+        cut.outer = handle(bank, index);
+        cut.inner = handle(bank, index);
+        if (!flow_usable(cut)) fail("bench fault: delete flow has open outcomes");
+        remember_template_lengths();
+        for (int length = 60; length <= 128; length++) send(cut, 0, 0, length);
+        drain();
+      end
+    endtask
+
+    // Deletes at the front take the window to every length from 1 to 98 bytes.
+    task sweep_header_lengths();
+      esq_flow shorter[2];
+      add_flow(shorter[0], LAYOUT_MPLS, 2, context_row(1, 8'd76, 1, 0, 7'd0, word_delete(0, 59), word_nop(), word_nop(),
+               word_nop()));
+      add_flow(shorter[1], LAYOUT_MPLS, 3, context_row(1, 8'd77, 1, 0, 7'd0, word_delete(0, 30), word_nop(), word_nop(),
+               word_nop()));
+      remember_template_lengths();
+      foreach (shorter[k]) begin
+        for (int length = 60; length <= 128; length++) send(shorter[k], 0, 0, length);
+        drain();
+      end
+    endtask
+
+    // Inserts and deletes of every size and count move bytes by every power of two up to 64, including bytes
+    // past 128 that inserts have pushed up.
+    task sweep_shifts();
+      esq_flow moves[2];
+      add_flow(moves[0], LAYOUT_MPLS, 0, context_row(1, 8'd72, 1, 0, 7'd0, word_insert(0, 3, 32'h332211),
+               word_insert(0, 1, 32'h44), word_insert(0, 3, 32'h776655), word_insert(0, 1, 32'h88)),
+               3, context_row(1, 8'd73, 1, 0, 7'd0, word_insert(0, 2, 32'haa99), word_delete(0, 1), word_delete(0, 3),
+               word_delete(0, 4)));
+      add_flow(moves[1], LAYOUT_MPLS, 1, context_row(1, 8'd74, 1, 0, 7'd0, word_insert(0, 4, 32'h04030201),
+               word_insert(0, 4, 32'h08070605), word_insert(0, 4, 32'h0c0b0a09), word_insert(0, 4, 32'h100f0e0d)),
+               2, context_row(1, 8'd75, 1, 0, 7'd0, word_delete(0, 12), word_insert(5, 4, 32'h14131211),
+               word_delete(3, 28), word_delete(1, 0)));
+      remember_template_lengths();
+      foreach (moves[k]) begin
+        send_flow(moves[k], 4, 0, 128);
+        send_flow(moves[k], 4);
+      end
+      drain();
+    endtask
 
     task run_rewrite();
       esq_mix mix = new();
@@ -1917,6 +2231,17 @@ module esq_tb;
                word_delete(50, 3), word_insert(127, 2, 32'hffee), word_delete(0, 64)));
       directed.push_back(flow);
 
+      // deletes that end at l3 or just before it move the header, which an overwrite then changes
+      add_flow(flow, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd26, 1, 0, 7'd0, word_delete(6, 6),
+               word_overwrite(ipv4.l3 - 6 + 8, 1, 32'h5c), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd27, 1, 0, 7'd0, word_delete(2, 12),
+               word_overwrite(2 + 12, 4, 32'h0a0b0c0d), word_nop(), word_nop()));
+      directed.push_back(flow);
+      add_flow(flow, LAYOUT_VLAN_IPV4_TCP, 0, context_row(1, 8'd28, 1, 0, 7'd0, word_delete(12, 5),
+               word_overwrite(vlan.l3 - 5 + 12, 1, 32'h21), word_nop(), word_nop()));
+      directed.push_back(flow);
+
       // a delete that takes the network header's first byte
       add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd17, 1, 0, 7'd0, word_overwrite(ipv4.l3 + 8, 1, 32'h2),
                word_delete(10, 8), word_nop(), word_nop()));
@@ -1963,10 +2288,226 @@ module esq_tb;
         send_flow(directed[k], 4);
       end
       for (int k = 0; k < 4; k++) send(directed[k], 0, 0, 60 + 4 * k);
+      sweep_checksum_positions();
+      sweep_delete_ends();
+      sweep_shifts();
+      sweep_header_lengths();
       send_random(220, 10);
       drain();
     endtask
 
+
+    function bit all_set(bit flags[4]);
+      foreach (flags[k]) if (!flags[k]) return 0;
+      return 1;
+    endfunction
+
+    // Token counts up to 2^31 with products of a full rate and up to 30,000 cycles, which take the refill's
+    // adders through their high bits without reaching the burst, then a few that reach it.
+    task police_large_values();
+      esq_flow large_tokens;
+      int bank = 2;
+      int profile = 12;
+      int bucket = free_bucket(bank);
+      load_profile(bank, profile, 65535, 1, 0, 32'hffffffff);
+      write_bucket(bank, bucket, 32'd0, model.policer_time(cycle));
+      add_flow(large_tokens, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd56, 1, 0, 7'd0, word_rate(bank, bucket, profile), word_nop(),
+               word_nop(), word_nop()));
+      remember_template_lengths();
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] tokens = (k < 6) ? 32'(random.range(32'h08000000, 32'h7fffffff)) : 32'hfff00000 + 32'(random.range(0, 4095));
+        int elapsed = random.range(4000, 30000);
+        write_bucket(bank, bucket, tokens, model.policer_time(cycle) - 32'(elapsed));
+        send(large_tokens);
+        drain();
+        check_bucket(bank, bucket);
+      end
+    endtask
+
+    // a bucket command whose slot falls among a stream of back-to-back packets; the stream starts the given
+    // number of cycles after an apb edge, which moves the command's slot along the stream
+    task bucket_command_in_stream(input bit write, input int bank, input int index, input bit [31:0] tokens,
+                                  input bit [31:0] last, input esq_flow pattern[$], input int lead,
+                                  output int position, output int refusals);
+      bit [31:0] words[16];
+      bit [31:0] data;
+      int start;
+      int waited = 0;
+      select_row(MEMORY_BUCKET, bank, index);
+      if (write) begin
+        words[0] = tokens;
+        words[1] = last;
+        fill_words(MEMORY_BUCKET, bank, words, 2);
+      end
+      while ((ingress_queue.size() > 0 || presenting || pending_beat0) && waited < 1000) begin
+        next_cycle();
+        waited++;
+      end
+
+      @(negedge apb_clk);
+      next_cycle(lead);
+      start = windows_accepted;
+      for (int k = 0; k < 40; k++) send(pattern[k % pattern.size()]);
+      command_write = write;
+      command_bank = bank;
+      command_index = index;
+      command_tokens = tokens;
+      command_last = last;
+      command_slot_windows = -1;
+      command_refusals = 0;
+      command_watch = 1;
+      apb_access(1, REG_MEM_COMMAND, write ? COMMAND_WRITE : COMMAND_READ);
+      if (!apb_last_done || apb_last_error) fail($sformatf("bucket command %0d in a packet stream did not complete",
+                                                           write ? COMMAND_WRITE : COMMAND_READ));
+
+      // a stream that ran out first leaves the command behind every packet
+      if (command_slot_windows < 0) begin
+        if (ingress_queue.size() == 0 && !presenting) begin
+          command_slot_windows = windows_accepted;
+          take_command();
+        end else begin
+          fail("bucket command completed while every slot took a first beat");
+        end
+      end
+      command_watch = 0;
+      position = command_slot_windows - start;
+      refusals = command_refusals;
+
+      if (!write) begin
+        for (int k = 0; k < 2; k++) begin
+          apb_read(REG_MEM_DATA + 20'(4 * k), data);
+          assembly[MEMORY_BUCKET][bank][k] = data;
+          assembly_known[MEMORY_BUCKET][bank][k] = 1;
+        end
+        if (command_tokens_known && assembly[MEMORY_BUCKET][bank][0] != command_tokens)
+          fail($sformatf("bucket %0d.%0d read among updates (packet %0d of the stream): tokens expected %0d seen %0d",
+                         bank, index, position, command_tokens, assembly[MEMORY_BUCKET][bank][0]));
+        if (command_last_known && assembly[MEMORY_BUCKET][bank][1] != command_last)
+          fail($sformatf("bucket %0d.%0d read among updates (packet %0d of the stream): last expected %0d seen %0d",
+                         bank, index, position, command_last, assembly[MEMORY_BUCKET][bank][1]));
+      end
+    endtask
+
+    // The ordering models' counterexamples, replayed on one bucket (target) with a second bucket of the same
+    // bank (neighbour). An outer update of slot s reaches B0 in cycle 2s and an inner one in 2s + 1, and a
+    // bucket command in cycle 2s of its own slot.
+    task replay_ordering();
+      esq_flow outer_only;
+      esq_flow inner_only;
+      esq_flow both_words;
+      esq_flow neighbour;
+      esq_flow neighbour_then_target;
+      esq_flow unpoliced;
+      esq_flow pattern[$];
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      int bank = 1;
+      int profile = 10;
+      int target = free_bucket(bank);
+      int other = free_bucket(bank);
+      bit write_phase[4];
+      bit read_phase[4];
+      int position;
+      int refusals;
+      string distances;
+
+      load_profile(bank, profile, 2, 1, 0, 32'hffff0000);
+      write_bucket(bank, target, 32'd1000000, model.policer_time(cycle));
+      write_bucket(bank, other, 32'd1000000, model.policer_time(cycle));
+      add_flow(outer_only, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd40, 1, 0, 7'd0, word_rate(bank, target, profile),
+               word_nop(), word_nop(), word_nop()));
+      add_flow(inner_only, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd41, 1, 0, 7'd0, word_overwrite(layout.l3 + 8, 1, 32'h30),
+               word_nop(), word_nop(), word_nop()),
+               3, context_row(1, 8'd42, 0, 0, 7'd0, word_rate(bank, target, profile), word_nop(), word_nop(), word_nop()));
+      add_flow(both_words, LAYOUT_IPV4_TCP, 3, context_row(1, 8'd43, 1, 0, 7'd0, word_nop(), word_rate(bank, target, profile),
+               word_nop(), word_nop()),
+               0, context_row(1, 8'd44, 0, 0, 7'd0, word_rate(bank, target, profile), word_nop(), word_nop(), word_nop()));
+      add_flow(neighbour, LAYOUT_IPV4_UDP, 1, context_row(1, 8'd45, 1, 0, 7'd0, word_rate(bank, other, profile), word_nop(),
+               word_nop(), word_nop()));
+      add_flow(neighbour_then_target, LAYOUT_IPV4_TCP, 2, context_row(1, 8'd46, 1, 0, 7'd0, word_rate(bank, other, profile),
+               word_nop(), word_nop(), word_nop()),
+               1, context_row(1, 8'd47, 0, 0, 7'd0, word_rate(bank, target, profile), word_nop(), word_nop(), word_nop()));
+      add_flow(unpoliced, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd48, 1, 0, 7'd0, word_overwrite(layout.l3 + 8, 1, 32'h31),
+               word_nop(), word_nop(), word_nop()));
+      remember_template_lengths();
+
+      // packet sequences, each group far enough from the last for its bucket to have left the pipeline;
+      // a gap of two cycles before a first beat leaves one slot empty
+      for (int round = 0; round < 2; round++) begin
+        send(both_words, 12);
+        drain();
+        check_bucket(bank, target);
+        send(outer_only, 12);
+        send(outer_only);
+        send(outer_only, 12);
+        send(inner_only);
+        send(outer_only, 12);
+        send(outer_only, 2);
+        send(inner_only, 12);
+        send(both_words);
+        drain();
+        check_bucket(bank, target);
+        send(outer_only, 12);
+        send(neighbour_then_target, 2);
+        send(unpoliced, 12);
+        send(both_words);
+        send(both_words);
+        drain();
+        check_bucket(bank, target);
+        check_bucket(bank, other);
+      end
+
+      // bucket commands against single updates at each distance; with the pattern below the command
+      // after stream packet p (p mod 4 = 1, 2, 3, 0) reads with the nearest update k = 2, 4, 1, 3 cycles
+      // ahead, or writes with the next update k = 5, 3, 4, 2 cycles behind
+      pattern = '{outer_only, neighbour, inner_only, neighbour};
+      foreach (write_phase[k]) write_phase[k] = 0;
+      foreach (read_phase[k]) read_phase[k] = 0;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        bit write;
+        bit [31:0] tokens;
+        int lead;
+        write = attempt % 2 == 0;
+        tokens = (attempt % 4 == 0) ? 32'(random.range(0, 400)) : 32'd1000000;
+        lead = 2 * ((attempt / 2) % 4) + (attempt / 8);
+        if (write && all_set(write_phase) || !write && all_set(read_phase)) continue;
+        bucket_command_in_stream(write, bank, target, tokens, model.policer_time(cycle) - 32'(random.range(0, 64)),
+                                 pattern, lead, position, refusals);
+        if (trace) $display("cycle %0d bucket %s after stream packet %0d, %0d slots refused", cycle,
+                            write ? "write" : "read", position, refusals);
+        if (position > 0 && refusals == 1) begin
+          if (write) write_phase[position % 4] = 1;
+          else read_phase[position % 4] = 1;
+        end
+      end
+      distances = "";
+      foreach (write_phase[k]) begin
+        if (!write_phase[k]) distances = {distances, $sformatf(" write after stream packet %0d mod 4", k)};
+        if (!read_phase[k]) distances = {distances, $sformatf(" read after stream packet %0d mod 4", k)};
+      end
+      if (distances != "") fail({"bucket commands not placed at every distance:", distances});
+
+      // every update at k = 1 to 4 ahead of a read, and a write right behind a packet with both words
+      pattern = '{both_words};
+      bucket_command_in_stream(0, bank, target, 0, 0, pattern, 1, position, refusals);
+      bucket_command_in_stream(1, bank, target, 32'd1000000, model.policer_time(cycle), pattern, 4, position, refusals);
+      drain();
+      check_bucket(bank, target);
+      check_bucket(bank, other);
+    endtask
+
+    // An overwrite of the version byte lengthens the IPv4 header over the TCP checksum field, an address
+    // overwrite then updates both checksums, and an overwrite of the TCP checksum's first byte updates the
+    // IPv4 checksum over that field as it stands after the TCP update.
+    task run_checksum_overlap();
+      esq_flow flow;
+      esq_layout ipv4 = new(LAYOUT_IPV4_TCP);
+      add_flow(flow, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd1, 1, 0, 7'd0, word_overwrite(ipv4.l3, 1, 32'h4f),
+               word_overwrite(ipv4.l3 + 12, 1, 32'h0a), word_overwrite(ipv4.l4 + 16, 1, 32'h5a), word_nop()),
+               1, context_row(1, 8'd2, 0, 0, 7'd0, word_nop(), word_nop(), word_nop(), word_nop()));
+      remember_template_lengths();
+      send_flow(flow, 8, 0, 128);
+      drain();
+    endtask
 
     task run_policer();
       esq_mix mix = new();
@@ -2077,6 +2618,9 @@ module esq_tb;
       check_bucket(1, time_buckets[6]);
       check_bucket(bucket_uses[0].bank, bucket_uses[0].index);
       check_bucket(bucket_uses[3].bank, bucket_uses[3].index);
+
+      police_large_values();
+      replay_ordering();
     endtask
 
 
@@ -2125,6 +2669,14 @@ module esq_tb;
       for (int k = 0; k < 8; k++) send(all_copies, 0, 0, 60 + k);
       send_random(160);
       drain();
+
+      // resets for network headers at every offset behind the mac addresses that keeps the transport header
+      // in the window
+      for (int l3 = 12; l3 <= 88; l3++) begin
+        for (int k = 0; k < 2; k++) void'(send_placed(all_copies, LAYOUT_IPV4_TCP, l3, l3 + 20, random.range(60, 1500)));
+        if (l3 % 16 == 15) drain();
+      end
+      drain();
     endtask
 
     task watchdog();
@@ -2152,6 +2704,7 @@ module esq_tb;
         "rewrite": run_rewrite();
         "policer": run_policer();
         "copies": run_copies();
+        "checksum_overlap": run_checksum_overlap();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
