@@ -1814,6 +1814,27 @@ module esq_tb;
       check_counters();
       reload_after_reset();
       send_random(40);
+      drain();
+
+      // a core reset while the skid buffer drains, then traffic through the skid buffer; the flow needs
+      // no register that the reset clears
+      for (int offset = 0; offset <= 8; offset++) begin
+        ready_policy = READY_LOW;
+        send_flow(safe_flow, 16);
+        next_cycle(60);
+        fork
+          begin
+            next_cycle(offset);
+            ready_policy = READY_HIGH;
+          end
+          core_reset();
+        join
+        expect_in_ready_after_reset();
+        ready_policy = READY_RANDOM;
+        send_flow(safe_flow, 16);
+        drain();
+        ready_policy = READY_HIGH;
+      end
     endtask
 
 
@@ -2035,7 +2056,7 @@ module esq_tb;
     endfunction
 
     // The checksum fields are written into the lane output at their final positions. IPv4 headers at every
-    // offset, with 1-byte overwrites 9 bytes apart so that each header has one, and an overwrite near the
+    // offset, with 2-byte overwrites 9 bytes apart so that each header has one across a word, and one near the
     // end of the window for the transport checksums, take each field to every position of both beats that
     // a header inside the window allows. A flow skips the offsets where one of its overwrites would land on
     // the version byte, since a longer IPv4 header over the transport checksum is the checksum_overlap run.
@@ -2044,15 +2065,16 @@ module esq_tb;
       bit [31:0] data = random.next();
       int offered = 0;
       int sent = 0;
-      int version_bytes[3][$] = '{'{3, 21, 39, 57, 75, 93, 111}, '{12, 30, 48, 66, 84, 102, 120}, '{80, 98}};
-      add_flow(spread[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd60, 1, 0, 7'd0, word_overwrite(3, 1, data),
-               word_overwrite(21, 1, data >> 8), word_overwrite(39, 1, data >> 16), word_overwrite(57, 1, data >> 24)),
-               1, context_row(1, 8'd61, 0, 0, 7'd0, word_overwrite(75, 1, ~data), word_overwrite(93, 1, ~data >> 8),
-               word_overwrite(111, 1, ~data >> 16), word_overwrite(124, 4, data)));
-      add_flow(spread[1], LAYOUT_IPV4_TCP, 2, context_row(1, 8'd62, 1, 0, 7'd0, word_overwrite(12, 1, data),
-               word_overwrite(30, 1, data >> 8), word_overwrite(48, 1, data >> 16), word_overwrite(66, 1, data >> 24)),
-               3, context_row(1, 8'd63, 0, 0, 7'd0, word_overwrite(84, 1, ~data), word_overwrite(102, 1, ~data >> 8),
-               word_overwrite(120, 1, ~data >> 16), word_overwrite(125, 2, ~data)));
+      int version_bytes[3][$] = '{'{3, 4, 21, 22, 39, 40, 57, 58, 75, 76, 93, 94, 111, 112},
+                                   '{12, 13, 30, 31, 48, 49, 66, 67, 84, 85, 102, 103, 120, 121}, '{80, 98}};
+      add_flow(spread[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd60, 1, 0, 7'd0, word_overwrite(3, 2, data),
+               word_overwrite(21, 2, data >> 8), word_overwrite(39, 2, data >> 16), word_overwrite(57, 2, data >> 12)),
+               1, context_row(1, 8'd61, 0, 0, 7'd0, word_overwrite(75, 2, ~data), word_overwrite(93, 2, ~data >> 8),
+               word_overwrite(111, 2, ~data >> 16), word_overwrite(124, 4, data)));
+      add_flow(spread[1], LAYOUT_IPV4_TCP, 2, context_row(1, 8'd62, 1, 0, 7'd0, word_overwrite(12, 2, data),
+               word_overwrite(30, 2, data >> 8), word_overwrite(48, 2, data >> 16), word_overwrite(66, 2, data >> 12)),
+               3, context_row(1, 8'd63, 0, 0, 7'd0, word_overwrite(84, 2, ~data), word_overwrite(102, 2, ~data >> 8),
+               word_overwrite(120, 2, ~data >> 16), word_overwrite(125, 2, ~data)));
 
       // twenty bytes inserted in front take the fields into the second beat and past byte 128
       add_flow(spread[2], LAYOUT_IPV4_TCP, 1, context_row(1, 8'd64, 1, 0, 7'd0, word_insert(0, 4, data),
@@ -2086,7 +2108,7 @@ module esq_tb;
       bit [255:0] rows[2];
       rows[0] = context_row(1, 8'd70, 1, 0, 7'd0, word_delete(118, 10), word_delete(107, 13), word_delete(90, 23),
                             word_delete(60, 6));
-      rows[1] = context_row(1, 8'd71, 1, 0, 7'd0, word_delete(60, 6), word_delete(45, 27), word_delete(96, 7),
+      rows[1] = context_row(1, 8'd71, 1, 0, 7'd0, word_delete(120, 5), word_nop(), word_delete(96, 7),
                             word_delete(107, 13));
       foreach (rows[k]) begin
         esq_flow cut = new();
@@ -2671,9 +2693,10 @@ module esq_tb;
       drain();
 
       // resets for network headers at every offset behind the mac addresses that keeps the transport header
-      // in the window
+      // in the window, and more where the reset's TCP checksum lies past byte 120
       for (int l3 = 12; l3 <= 88; l3++) begin
-        for (int k = 0; k < 2; k++) void'(send_placed(all_copies, LAYOUT_IPV4_TCP, l3, l3 + 20, random.range(60, 1500)));
+        for (int k = 0; k < (l3 > 84 ? 6 : 2); k++)
+          void'(send_placed(all_copies, LAYOUT_IPV4_TCP, l3, l3 + 20, random.range(60, 1500)));
         if (l3 % 16 == 15) drain();
       end
       drain();
