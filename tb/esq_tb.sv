@@ -1564,7 +1564,7 @@ module esq_tb;
       end
       check_counters();
 
-      // an idle core reset leaves every bucket as it was, the last one updated in each bank included
+      // an idle core reset leaves every bucket as it was, the last one updated and row 0 of each bank included
       add_flow(idle_pair[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd35, 1, 0, 7'd0, word_rate(0, bucket_uses[0].index, 0),
                word_nop(), word_nop(), word_nop()),
                1, context_row(1, 8'd36, 0, 0, 7'd0, word_rate(1, bucket_uses[1].index, 0), word_nop(), word_nop(), word_nop()));
@@ -1575,6 +1575,12 @@ module esq_tb;
       send(idle_pair[1]);
       drain();
       foreach (bucket_uses[k]) check_bucket(bucket_uses[k].bank, bucket_uses[k].index);
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!listed(used_buckets[bank], 0)) begin
+          used_buckets[bank].push_back(0);
+          write_bucket(bank, 0, random.next(), random.next());
+        end
+      end
 
       // and clears every profile of a bank in which each holds a value of its own
       for (int profile = 0; profile < 16; profile++) begin
@@ -1584,9 +1590,20 @@ module esq_tb;
       core_reset();
       expect_in_ready_after_reset();
       foreach (bucket_uses[k]) check_bucket(bucket_uses[k].bank, bucket_uses[k].index);
+      for (int bank = 0; bank < 4; bank++) check_bucket(bank, 0);
       for (int profile = 0; profile < 16; profile++) begin
         apb_expect(REG_PROFILE + 20'(256 + 8 * profile), 32'd0, $sformatf("bank 1 profile %0d rate after a core reset", profile));
         apb_expect(REG_PROFILE + 20'(256 + 8 * profile + 4), 32'd0, $sformatf("bank 1 profile %0d burst after a core reset", profile));
+      end
+
+      // a stray second beat in every cycle counts a framing error in every cycle, so that for one of
+      // eight reset starts the counter's low bits carry in the reset's first cycle
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int k = 0; k < 40 + offset; k++) push_stray(0, 0);
+        next_cycle(20 + offset);
+        core_reset();
+        expect_in_ready_after_reset();
+        apb_expect(REG_COUNTERS + 20'(4 * COUNT_FRAMING), 32'd0, "framing errors after a core reset in a run of them");
       end
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
@@ -2142,7 +2159,7 @@ module esq_tb;
     // Inserts and deletes of every size and count move bytes by every power of two up to 64, including bytes
     // past 128 that inserts have pushed up.
     task sweep_shifts();
-      esq_flow moves[2];
+      esq_flow moves[3];
       add_flow(moves[0], LAYOUT_MPLS, 0, context_row(1, 8'd72, 1, 0, 7'd0, word_insert(0, 3, 32'h332211),
                word_insert(0, 1, 32'h44), word_insert(0, 3, 32'h776655), word_insert(0, 1, 32'h88)),
                3, context_row(1, 8'd73, 1, 0, 7'd0, word_insert(0, 2, 32'haa99), word_delete(0, 1), word_delete(0, 3),
@@ -2151,9 +2168,13 @@ module esq_tb;
                word_insert(0, 4, 32'h08070605), word_insert(0, 4, 32'h0c0b0a09), word_insert(0, 4, 32'h100f0e0d)),
                2, context_row(1, 8'd75, 1, 0, 7'd0, word_delete(0, 12), word_insert(5, 4, 32'h14131211),
                word_delete(3, 28), word_delete(1, 0)));
+      add_flow(moves[2], LAYOUT_MPLS, 0, context_row(1, 8'd78, 1, 0, 7'd0, word_insert(0, 4, 32'h24232221),
+               word_insert(0, 4, 32'h28272625), word_insert(0, 4, 32'h2c2b2a29), word_insert(0, 4, 32'h302f2e2d)),
+               1, context_row(1, 8'd79, 1, 0, 7'd0, word_insert(0, 3, 32'h333231), word_insert(0, 1, 32'h34),
+               word_delete(0, 1), word_delete(0, 3)));
       remember_template_lengths();
       foreach (moves[k]) begin
-        send_flow(moves[k], 4, 0, 128);
+        send_flow(moves[k], 8, 0, 128);
         send_flow(moves[k], 4);
       end
       drain();
