@@ -97,3 +97,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# Sign-off times no path from scan_en, because each of its modes holds it by case
+# analysis. The flow gives it the whole cycle rather than the half of a scan port,
+# so that its buffer tree is still timed but the repairs do not chase a budget
+# that no mode asks for.
+if {[info exists scan_en_free]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+}

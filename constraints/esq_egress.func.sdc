@@ -69,3 +69,11 @@ set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min $port_min_delay [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
+
+# Sign-off times no path from scan_en, because each of its modes holds it by case
+# analysis. The flow gives it the whole cycle rather than the half of a scan port,
+# so that its buffer tree is still timed but the repairs do not chase a budget
+# that no mode asks for.
+if {[info exists scan_en_free]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
