@@ -123,3 +123,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - not run
      - not run
      - 203,300 die
+   * - lane-timing
+     - lane
+     - placement, tree
+     - +8.1 placed, -33.6 after tree (bc_out)
+     - 0 placed, -13.6 after tree
+     - +0.8 after tree
+     - not run
+     - not run
+     - 30,384 core, 64.8%
