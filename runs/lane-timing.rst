@@ -1,12 +1,12 @@
 Lane setup timing at placement
 ==============================
 
-This series closed the lane partition's setup timing at placement and, apart from the partition ports that are being changed separately, after the clock tree and its repair. Every figure below is at the slow corner from ``make place-esq_lane`` and ``make cts-esq_lane`` with ``THREADS=4``, on an empty build of each commit. The starting point is commit 354e0d8, which already bars FAx1 from synthesis, so its placement is worse than the ci-placement run (WNS -398.6 ps against -310 ps).
+This series closed the lane partition's setup timing at placement and, apart from the partition ports that are being changed separately, after the clock tree and its repair. Every figure below is at the slow corner from ``make place-esq_lane`` and ``make cts-esq_lane`` with ``THREADS=4``, each from a fresh layout of the state that it names. The starting point is commit 354e0d8, which already bars FAx1 from synthesis, so its placement is worse than the ci-placement run (WNS -398.6 ps against -310 ps).
 
 Causes
 ------
 
-Three causes made up the placed miss.
+Two causes made up the placed miss, and logic and clock skew the miss after the tree.
 
 The flow leaves ``scan_en`` free so that shift paths get hold repair, and it timed ``scan_en`` against the half cycle of a scan port (input delay 370.5 ps). Its buffer tree of some 13,000 loads, into every scan flop and clock gate, could not meet that, and after the tree it held 9,667 of the failing ends (-309.8 ns of -386.0 ns). Sign-off times no path from ``scan_en``, because the functional mode holds it at 0 and the shift mode at 1.
 
@@ -14,7 +14,7 @@ Placement ended with the buffering and sizing of the timing-driven placer, which
 
     u_bank.u_config.context_assembly[64]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  687.16 1085.80 -398.64 (VIOLATED)
 
-After the tree the internal misses were logic and clock skew. B1 of the policer ran from the bucket memory through the bank select and a four-way bypass chain into the subtraction and the shift, and its memories were clocked from the leaf of their nearest register, about 50 ps after the registers with a 98 ps slew at ``rclk``. B2's rate triple waited for the profile multiplexer. The input register compared the broadcast lane with ``lane_id``, which enters about 230 um away, and the UDP checksum tested its finished sum for zero before its last selection.
+After the tree B1 of the policer ran from the bucket memory through the bank select and a four-way bypass chain into the subtraction and the shift, and its memories were clocked from the leaf of their nearest register, about 50 ps after the registers with a 98 ps slew at ``rclk``. B2's rate triple waited for the profile multiplexer. The input register compared the broadcast lane with ``lane_id``, which enters about 230 um away, and the UDP checksum tested its finished sum for zero before its last selection.
 
 Fixes
 -----
