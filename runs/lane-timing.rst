@@ -26,7 +26,7 @@ Fixes
 - The microsequencer decodes the delete end from the list words alone, which removed 126 flops.
 - The UDP checksum is zero exactly when its two carry-save terms are complements or both all ones, which is now tested beside the adder.
 - Each bucket memory gets a clock buffer of its own (the largest of ``CTS_BUF_LIST``), fed from the net ahead of its nearest leaf buffer. The lane names ``fakeregfile_128x64`` in ``CTS_EARLY_MEMORIES``, and no other level names any.
-- The lane's repairs may use SLVT, with LVT still first for the flops and clock buffers.
+- The lane's repairs may use SLVT. LVT stays first for the ties, taps and hold buffers, and the clock buffers come from ``CTS_BUF_LIST`` as before. The repairs still swap some flops, 245 of them SLVT after the tree.
 
 Results
 -------

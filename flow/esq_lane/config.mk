@@ -4,7 +4,7 @@ export DESIGN_NAME = esq_lane
 export DESIGN_NICKNAME = esq_lane
 
 # repairs may swap to SLVT, which is held to a quarter of the cells, and LVT
-# stays first for the flops and clock buffers
+# stays first for the ties, taps and hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
 include $(LANE_DIR)/../common/partition.mk
