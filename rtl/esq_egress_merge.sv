@@ -47,6 +47,22 @@ module esq_egress_merge
     merge_desc <= selected.desc;
   end
 
-  one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_valid));
+  // the check waits for the first reset, because a gate-level run starts its
+  // registers at random values, and so does the reset register itself
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(lane_valid));
+`endif
 
 endmodule
