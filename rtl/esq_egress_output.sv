@@ -102,7 +102,7 @@ module esq_egress_output
 
   logic [SHARES-1:0] head_valid_copy;
   logic [SHARES-1:0] queue_used_copy;
-  logic [QUEUE_DEPTH-1:0] read_select [SHARES];
+  logic [SHARES-1:0][QUEUE_DEPTH-1:0] read_select;
   logic [SHARES-1:0] waiting;
   logic [DESC_BITS-1:0] head_desc;
 
@@ -141,6 +141,7 @@ module esq_egress_output
 
   // next value of every bit for a ready cycle and for a stalled one, the head
   // read through the share's own one-hot copy of the read pointer
+  beat_t [QUEUE_DEPTH-1:0] entry;
   beat_t held;
   beat_t ready_next;
   beat_t stalled_next;
@@ -148,13 +149,20 @@ module esq_egress_output
 
   assign held = '{sop: out_sop, data: out_data, desc: head_desc};
 
+  // the queue is read once per entry, and the bits are picked from these words
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      entry[index] = queue[index];
+    end
+  end
+
   always_comb begin
     for (int position = 0; position < BEAT_BITS; position++) begin
       logic queue_bit;
       logic next_bit;
       queue_bit = 1'b0;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        queue_bit = queue_bit | (queue[index][position] & read_select[share_of(position)][index]);
+        queue_bit = queue_bit | (entry[index][position] & read_select[share_of(position)][index]);
       end
       next_bit = queue_used_copy[share_of(position)] ? queue_bit : incoming[position];
       ready_next[position] = waiting[share_of(position)] ? next_bit : held[position];
