@@ -1597,8 +1597,8 @@ module esq_tb;
       end
 
       // a stray second beat in every cycle counts a framing error in every cycle, so that for one of
-      // eight reset starts the counter's low bits carry in the reset's first cycle
-      for (int offset = 0; offset < 8; offset++) begin
+      // sixteen reset starts the counter's low bits carry in the reset's first cycle
+      for (int offset = 0; offset < 16; offset++) begin
         for (int k = 0; k < 40 + offset; k++) push_stray(0, 0);
         next_cycle(20 + offset);
         core_reset();
