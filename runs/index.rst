@@ -123,3 +123,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - not run
      - not run
      - 203,300 die
+   * - egress-timing
+     - egress
+     - placement, tree
+     - -68 placed, +0.8 after tree
+     - -3.2 placed
+     - +6.3 after tree
+     - not run
+     - not run
+     - 27,474 core, 62.4%
