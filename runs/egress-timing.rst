@@ -79,7 +79,7 @@ Results
      - +7.7
      - +6.3
 
-Before the changes, the worst path after the tree is scan_en into the clock gates, with the worst functional path at -29.5 ps on the lane inputs. The RTL changes alone left the IPv4 template sum at -53.8 ps after the tree. With the placement weights the worst functional path was out_ready at -30.7 ps, and with SLVT every path met. The SLVT share is counted by ``scripts/slvt_share.py`` on DEFs written from ``3_place.odb`` and ``4_cts.odb``. Utilization after the repair is 64.3%. The testbench passes all ten runs in Verilator, and ``make latency-report`` gives 35 cycles at 675 Mpps.
+Before the changes, the worst path after the tree is scan_en into the clock gates, with the worst functional path at -29.5 ps on the lane inputs. The RTL changes alone left the IPv4 template sum at -53.8 ps after the tree. With the placement weights the worst functional path was out_ready at -30.7 ps, and with SLVT every path met. The SLVT share is counted by ``scripts/slvt_share.py`` on DEFs written from ``3_place.odb`` and ``4_cts.odb``. Utilization after the repair is 64.3%. The testbench passes all ten runs in Verilator and in the four-state simulator, and ``make latency-report`` gives 35 cycles at 675 Mpps. The new assertion that each share's copies follow the head and queue state failed in the four-state simulator on a copy of the RTL with one copy's update broken.
 
 The committed placement still misses the -37 ps target on the egress's own paths:
 
@@ -137,4 +137,4 @@ The placer's estimate of routing demand moved from 1,394,358 um of wire with its
 
 The mutants check (``--only lock,design,bench,mutants``) caught 27 of 30 over all modules and 17 of 20 in control logic. Its survivors are the reset overlay of bytes 56 to 63, one bit of the reset header placement, bit 0 of the kept length, one share's waiting flag stuck at 1 (it only changes out_data while out_valid is low, which no test checks), the clear of the template lengths on reset and the freeze look-ahead. The check passes both bars and now fails only because ``signoff/pending`` still lists it.
 
-The rewritten sums and the length limit were compared with their former forms by scripts outside the repository, the limit over all inputs and the sums on random words, and by the ten testbench runs. No formal equivalence check of the RTL changes was run. Routing, sign-off timing, the four-state testbench and eqcheck were not run.
+The rewritten sums and the length limit were compared with their former forms by scripts outside the repository, the limit over all inputs and the sums on random words, and by the ten testbench runs. No formal equivalence check of the RTL changes was run. Routing, sign-off timing and eqcheck were not run.
