@@ -8,7 +8,7 @@ Cause
 
 Most of the miss was wire. The partition is a strip, and its registers spread over 300 um of its height. The configuration read gathers the 16 assembly words from both template stacks, the template length table lands beside one stack, and output register flops were found 300 um from their pins. At placement only the design-rule repair runs, and a long net keeps whatever buffer the placer's own repair left on it.
 
-The rest was serial logic that synthesis had built slowly because its wire estimate found it in time. The TCP and IP checksums of the reset builder and the IPv4 sum of the template added nine words and then folded the carries in two more adds. The encapsulation limit clamped the length, subtracted twice and compared after the template length lookup, and the output lengths added the template length over 16 bits. The configuration hit and word decode sat in front of the read multiplexer, and out_ready reached the 830 output register bits through 13 shared enables.
+The rest was serial logic that synthesis had built slowly because its wire estimate found it in time. The reset builder's TCP sum and the template's IPv4 sum each added nine words in one stage, and every checksum then folded its carries in two more adds. The encapsulation limit clamped the length, subtracted twice and compared after the template length lookup, and the output lengths added the template length over 16 bits. The configuration hit and word decode sat in front of the read multiplexer, and out_ready reached the 830 output register bits through 13 shared enables.
 
 Fix
 ---
@@ -131,7 +131,7 @@ Gaps
 
 The placed target is not met. The three worst groups are placement effects on the output register and the nibble adds, which the repair after the tree closes. Between neighbouring runs of this series the out_ready paths moved between -33 ps and -196 ps with the placement alone.
 
-The setup slack after the tree is only +0.8 ps, on scan_en into the two clock gates. Its input delay of half the period counts from the registers' mean clock arrival, while the gates sit at the root of the tree about 230 ps earlier. In this series it moved between -41 ps and +2 ps from run to run. Sign-off's functional mode holds scan_en at 0.
+The setup slack after the tree is only +0.8 ps, on scan_en into the two clock gates, and the next path (a lane input) has +2.7 ps. Its input delay of half the period counts from the registers' mean clock arrival, while the gates sit at the root of the tree about 230 ps earlier. In this series it moved between -41 ps and +2 ps from run to run. Sign-off's functional mode holds scan_en at 0.
 
 The placer's estimate of routing demand moved from 1,394,358 um of wire with its top 5% of vertical bins at 4.64 times their capacity to 1,347,339 um at 4.91 times. Global routing was not run, and the effect of the changes on the overflow is not known.
 
