@@ -159,3 +159,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 591,319 tracks
      - not run
      - 261,530 die
+   * - egress-timing
+     - egress
+     - placement, tree
+     - -68 placed, +0.8 after tree
+     - -3.2 placed
+     - +6.3 after tree
+     - not run
+     - not run
+     - 27,474 core, 62.4%
