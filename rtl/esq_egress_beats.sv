@@ -184,6 +184,22 @@ module esq_egress_beats
   // beats that can still reach the skid buffer before a freeze takes hold
   assign approaching = beat_valid | fill_valid | final_valid;
 
-  first_and_second_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(packet_valid & packet_second));
+  // the checks wait for the first reset, because a gate-level run starts its
+  // registers at random values, and so does the reset register itself
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  first_and_second_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(packet_valid & packet_second));
+`endif
 
 endmodule

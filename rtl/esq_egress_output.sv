@@ -233,8 +233,24 @@ module esq_egress_output
     end
   end
 
-  share_copies_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_valid_copy == {SHARES{head_valid}} && queue_used_copy == {SHARES{queue_count != 3'd0}});
+  // the checks wait for the first reset, because a gate-level run starts its
+  // registers at random values, and so does the reset register itself
+`ifndef SYNTHESIS
+  logic reset_seen;
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue & queue_count == QUEUE_DEPTH));
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  share_copies_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) head_valid_copy == {SHARES{head_valid}} && queue_used_copy == {SHARES{queue_count != 3'd0}});
+
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(enqueue & queue_count == QUEUE_DEPTH));
+`endif
 
 endmodule

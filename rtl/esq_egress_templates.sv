@@ -77,6 +77,22 @@ module esq_egress_templates
 
   assign row = row_pair ? pair_row[1] : pair_row[0];
 
-  one_request_per_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(access.valid & read_valid));
+  // the checks wait for the first reset, because a gate-level run starts its
+  // registers at random values, and so does the reset register itself
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_request_per_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(access.valid & read_valid));
+`endif
 
 endmodule
