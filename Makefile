@@ -74,7 +74,7 @@ CI_PENDING ?= signoff/pending
 # global routing overflows until the bus change, so its check stops there.
 CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
   $(addprefix place-,$(PARTITIONS)) $(addprefix early-,$(PARTITIONS)) $(addprefix routed-,$(PARTITIONS)) \
-  place-esq early-esq check-floorplan routed-xfail route-esq
+  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail route-esq
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
