@@ -14,3 +14,5 @@ Swapping Yosys's reading of one unit at a time into a Verilator build of the tes
     icarus: data[-32 +: 64] = cafef00dxxxxxxxx
 
 The fault lies in the check's chain of tools, not in the RTL, so the item stands in the pending list with a reason that starts with 'tool:', and the testbench on the source RTL stands in for it. A recoding of the two writes with constant slices (a loop over the words) was proved equal to the original by a Yosys induction proof and passes every run in that chain, but it was not committed in this run. Not run: the mutants themselves, and coverage.
+
+The recoding of the write was committed later (a loop over the two words with a constant slice, proved equal by a Yosys induction proof of all 1,412 cells), and the check then drew its mutants at every level. After the testbench gained cases for the survivors, it caught 29 of 30 at the lane and at the top and 28 of 30 at the egress partition (signoff's mutants check, ``--only lock,design,bench,mutants``), and the rows of the pending list went.
