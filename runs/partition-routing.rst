@@ -87,4 +87,20 @@ The top was then placed against the routed partitions' views, and its clock tree
 
 The overflow sits in the 12 um channels beside the lanes (x from 220 to 240 um and from 420 to 440 um), which the feedthrough and stream buses cross. The run was stopped there, and the top's flow now stops at global routing, which it does not pass.
 
+The routed lane of this series then went through a whole sign-off run (``signoff run signoff/esq_lane.toml``, 59 minutes, most of it in the clock checks). It failed, which is the first such report of a routed level:
+
+.. code-block:: text
+
+   FAIL  structure    47 unread inputs not listed under [[allow]]: cxr_in[18] ... (the reserved context bits and pv_in[1])
+   FAIL  electrical   1842 ports meet logic with no buffer or pad between: bc_in[100] ...
+   FAIL  slack        setup/func/SS: -0.099768 ns, u_bank.u_policer.g_memory[0].u_bucket.u_macro/rdata_out[35] to u_bank.u_policer.b2_elapsed[7]
+                      output_setup/func/SS: -0.065823 ns, u_bank.u_context.outgoing[121] to cxb_out[121]
+                      hold/func/FF: -0.010998 ns, bc_in[594] to u_input.in_data[466]
+   FAIL  clocks       port_skew/func/SS/clk: 0.043739 ns (at most 0.03705); slew/func/TT: 81.809 ps (at most 60), 209 of 13426 pins
+   FAIL  gatesim      10 of 20: the egress merge's assertion fired at time 0 in every run of the synthesized lane
+   FAIL  ir           drop/VDD: 1.8951 % (at most 1), at u_bank.u_policer.g_memory[1].u_bucket.u_macro
+   PASS  drc, lvs, routing, equiv, rtl, crossings, coverage, bench, power, sdc, constrained, grid, macros, placement
+
+The unread inputs are the reserved context bits and the verdict's exceed flag, now listed with their reasons. The gate-level runs start every register at a random value, so the assertion saw random lane outputs before the first reset; the egress partition's assertions now wait for it (not run again). The others stand in the pending list. The egress partition's whole run followed on the same commit; the top was not run, because it has no routed layout.
+
 The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: detailed routing of the top.
