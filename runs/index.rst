@@ -168,3 +168,31 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - not run
      - not run
      - 27,474 core, 62.4%
+   * - partition-routing, merged RTL
+     - lane
+     - routed, GDS, views
+     - -34.2
+     - -4.4
+     - -6.2
+     - 9,832 tracks, cleared
+     - 0
+     - 36,834 core, 53.4% placed
+   * - partition-routing, merged RTL
+     - egress
+     - routed, GDS, views
+     - -383.8
+     - -155.5
+     - +2.5
+     - 61,596 tracks, cleared
+     - 0
+     - 56,330 core, 31.2% placed
+   * - partition-routing, merged RTL
+     - top
+     - tree; global route failed
+     - -1,203 after tree
+     -
+     - +0.4
+     - 563,807 tracks
+     - not run
+     - 261,530 die
+

@@ -103,4 +103,36 @@ The routed lane of this series then went through a whole sign-off run (``signoff
 
 The unread inputs are the reserved context bits and the verdict's exceed flag, now listed with their reasons. The gate-level runs start every register at a random value, so the assertion saw random lane outputs before the first reset; the egress partition's assertions now wait for it (not run again). The others stand in the pending list. The egress partition's whole run followed on the same commit; the top was not run, because it has no routed layout.
 
+With the RTL and flow changes of the lane-timing and egress-timing runs merged, the CI flow from an empty build (35 minutes in all) gave these figures, which the pending list quotes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Egress
+     - Top
+   * - placed utilization
+     - 53.4%
+     - 31.2%
+     -
+   * - router violations
+     - 0
+     - 0
+     - not routed
+   * - worst setup slack, TNS (final report)
+     - -34.2 ps, -4.4 ns (``bc_in`` to ``bc_out``)
+     - -383.8 ps, -155.5 ns (``lane0_in`` to ``u_merge``)
+     - -1,203 ps after the tree
+   * - worst hold slack
+     - -6.2 ps (``bc_in``)
+     - +2.5 ps
+     - +0.4 ps after the tree
+   * - global routing overflow
+     - 9,832, cleared
+     - 61,596, cleared
+     - 563,807
+
+The lane's remaining misses are all on its feedthrough and output ports. The egress partition's worst path grew from -348 ps, because its four lane streams now enter along 464 um of edge and meet at one merge register, 570 ps of wire and buffers away from the farthest pins.
+
 The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: detailed routing of the top.
