@@ -63,8 +63,8 @@ First round
    * - R10
      - The planned widths add to 498 um on a 480 um die, which squeezes the egress partition to 86% utilization.
      - serious
-     - The die is 503 by 400 um, derived again from the first synthesis (the spine grew in the third round).
-     - floorplan check on the placed design (utilization, channels)
+     - The die is 503 by 400 um, derived again from the first synthesis (the spine grew in the third round). The partitions were grown later until they routed, to a die of 557.5 by 469.1 um (partition-routing run).
+     - floorplan check on the placed design (utilization, channels), which now fails on utilization and is listed
    * - R11
      - M6 and M8 are both horizontal, so an M8 strap reaches a mirrored lane's M6 pin only by chance and a partition can be left unconnected.
      - serious
