@@ -115,7 +115,11 @@ With the RTL and flow changes of the lane-timing and egress-timing runs merged, 
    * - placed utilization
      - 53.4%
      - 31.2%
-     -
+     - 82.9%
+   * - placed worst setup slack
+     - +7.9 ps
+     - -119.4 ps
+     - -1,883 ps
    * - router violations
      - 0
      - 0
