@@ -139,4 +139,6 @@ With the RTL and flow changes of the lane-timing and egress-timing runs merged, 
 
 The lane's remaining misses are all on its feedthrough and output ports. The egress partition's worst path grew from -348 ps, because its four lane streams now enter along 464 um of edge and meet at one merge register, 570 ps of wire and buffers away from the farthest pins.
 
+The lane's IR drop was 1.90% against its 1.0% share, worst at the token-bucket memories, whose M4 supply stripes met the core's M5 straps only once or twice each at the 5.4 um pitch. The buckets now have a supply grid of their own with M5 pairs at a quarter of that pitch, kept 1.5 um clear of the pin edge. With it, on the merged RTL, ``signoff run --only ir`` gave 0.92% on VDD and 0.89% on VSS, worst now among the cells at (134.6, 46.2) um, and the routed lane's final report moved to -37.0 ps setup and -6.6 ps hold. The egress partition's memories keep the grid they had.
+
 The grown floorplan misses the utilization targets and the die's 1.3:1, so it stands only until the bus change that the specification proposes (section Planned change of the buses) takes the feedthroughs out of the lanes. The timing misses are the partitions' own, and the RTL changes for them are under way. Not run in this series: detailed routing of the top.

@@ -32,5 +32,23 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memories: their M4 stripes meet the M5 straps above them
-define_pdn_grid -name memories -macro -cells {fake.*} -voltage_domains CORE -halo 1.0
+define_pdn_grid -name memories -macro -cells {fakeram.*} -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The token buckets are 8.4 um wide, so the core's M5 pitch crosses each with
+# one or two pairs, and the lane dropped 1.9% there against its 1.0% share.
+# Their own grid adds pairs at a quarter of that pitch, kept 1.5 um clear of
+# the pin edge, where the router needs the M5 tracks for its pin vias.
+set buckets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    incr buckets
+  }
+}
+if { $buckets > 0 } {
+  define_pdn_grid -name buckets -macro -cells {fakeregfile_128x64} -voltage_domains CORE -halo 1.0
+  add_pdn_stripe -grid buckets -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing \
+    -pitch [expr { [m5_strap_pitch esq_lane] / 4.0 }] -offset 1.5
+  add_pdn_connect -grid buckets -layers {M4 M5}
+  add_pdn_connect -grid buckets -layers {M5 M6}
+}
