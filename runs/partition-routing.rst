@@ -101,6 +101,8 @@ The routed lane of this series then went through a whole sign-off run (``signoff
    FAIL  ir           drop/VDD: 1.8951 % (at most 1), at u_bank.u_policer.g_memory[1].u_bucket.u_macro
    PASS  drc, lvs, routing, equiv, rtl, crossings, coverage, bench, power, sdc, constrained, grid, macros, placement
 
+The unread inputs are the reserved context bits and the verdict's exceed flag, now listed with their reasons. The gate-level runs start every register at a random value, so the assertion saw random lane outputs before the first reset; the egress partition's assertions now wait for it (not run again). The others stand in the pending list. The top was not run, because it has no routed layout.
+
 The egress partition's whole run on the same commit (``--record``, 54 minutes) passed 24 checks, clocks, IR drop and gate-level simulation among them, and failed two:
 
 .. code-block:: text
@@ -110,8 +112,6 @@ The egress partition's whole run on the same commit (``--record``, 54 minutes) p
                       output_setup/func/SS: -0.042517 ns, u_config.cfg_rdata[15] to cfg_rdata[15]
 
 Its figures are the first rows of ``runs/signoff.csv``, which the command wrote. They come from the RTL before the merged timing changes, so the next whole run will differ from them by more than the record check's 2% and must be recorded again.
-
-The unread inputs are the reserved context bits and the verdict's exceed flag, now listed with their reasons. The gate-level runs start every register at a random value, so the assertion saw random lane outputs before the first reset; the egress partition's assertions now wait for it (not run again). The others stand in the pending list. The top was not run, because it has no routed layout.
 
 With the RTL and flow changes of the lane-timing and egress-timing runs merged, the CI flow from an empty build (35 minutes in all) gave these figures, which the pending list quotes:
 
