@@ -5,7 +5,7 @@ set setup_uncertainty 22
 set hold_uncertainty 8
 set station_input 400
 set station_output 400
-set lane_input 460
+set lane_input 540
 set egress_output 320
 set ready_input 350
 set advance_output 400
@@ -48,10 +48,9 @@ set station_outputs [get_ports {cfg_rdata ev_out}]
 set_output_delay {*}$outside -max $station_output $station_outputs
 set_output_delay {*}$outside -min $port_min_delay $station_outputs
 
-# lane streams
-set lane_inputs [get_ports {lane0_in lane1_in lane2_in lane3_in}]
-set_input_delay {*}$outside -max $lane_input $lane_inputs
-set_input_delay {*}$outside -min $port_min_delay $lane_inputs
+# merged lane stream, which goes straight into the input register
+set_input_delay {*}$outside -max $lane_input [get_ports lane_in]
+set_input_delay {*}$outside -min $port_min_delay [get_ports lane_in]
 
 # egress port
 set egress_outputs [get_ports {out_valid out_sop out_data out_desc}]

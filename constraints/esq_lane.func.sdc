@@ -6,15 +6,10 @@ set hold_uncertainty 8
 set station_input 400
 set station_output 400
 set broadcast_input 400
-set broadcast_feedthrough 200
-set pass_input 230
-set pass_feedthrough 200
-set lane_output 520
+set lane_output 580
 set scan_share 0.5
 set port_min_delay 0
 
-set broadcast_output [expr {$clock_period - $setup_uncertainty - $broadcast_input - $broadcast_feedthrough}]
-set pass_output [expr {$clock_period - $setup_uncertainty - $pass_input - $pass_feedthrough}]
 set scan_delay [expr {$scan_share * $clock_period}]
 
 # clocks
@@ -54,16 +49,11 @@ set_output_delay {*}$outside -min $port_min_delay $station_outputs
 # ingress broadcast
 set_input_delay {*}$outside -max $broadcast_input [get_ports bc_in]
 set_input_delay {*}$outside -min $port_min_delay [get_ports bc_in]
-set_output_delay {*}$outside -max $broadcast_output [get_ports bc_out]
-set_output_delay {*}$outside -min $port_min_delay [get_ports bc_out]
 
-# lane output and pass-through
+# lane output, from the output register at the spine-facing pins, which leaves
+# the top about 400 ps for the spine and the two or gates of the merge
 set_output_delay {*}$outside -max $lane_output [get_ports lo_out]
 set_output_delay {*}$outside -min $port_min_delay [get_ports lo_out]
-set_input_delay {*}$outside -max $pass_input [get_ports pt_in]
-set_input_delay {*}$outside -min $port_min_delay [get_ports pt_in]
-set_output_delay {*}$outside -max $pass_output [get_ports pt_out]
-set_output_delay {*}$outside -min $port_min_delay [get_ports pt_out]
 
 # scan
 set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]

@@ -219,19 +219,12 @@ module esq
     .framing_error   (framing_error)
   );
 
-  // lanes: the broadcast enters lanes 0 and 2 and passes east through them
-  logic [BC_W-1:0] lane0_bc_out;
-  logic [BC_W-1:0] lane2_bc_out;
+  // lanes: every lane takes the broadcast on its spine-facing edge and drives
+  // its output there
   logic [LO_W-1:0] lane0_lo_out;
   logic [LO_W-1:0] lane1_lo_out;
   logic [LO_W-1:0] lane2_lo_out;
   logic [LO_W-1:0] lane3_lo_out;
-  logic [LO_W-1:0] lane1_pt_out;
-  logic [LO_W-1:0] lane3_pt_out;
-  logic [BC_W-1:0] lane1_bc_unused;
-  logic [BC_W-1:0] lane3_bc_unused;
-  logic [LO_W-1:0] lane0_pt_unused;
-  logic [LO_W-1:0] lane2_pt_unused;
   logic [LANES:0][SCAN_CHAINS-1:0] scan_chain;
   logic [2:0] egress_desc_unused;
 
@@ -247,9 +240,6 @@ module esq
     .scan_out (scan_chain[1]),
     .lane_id  (2'd0),
     .bc_in    (broadcast),
-    .pt_in    ('0),
-    .bc_out   (lane0_bc_out),
-    .pt_out   (lane0_pt_unused),
     .lo_out   (lane0_lo_out),
     .cxq_out  (lane_context_request[0]),
     .cxb_in   (bank_context_request[0]),
@@ -273,10 +263,7 @@ module esq
     .scan_in  (scan_chain[1]),
     .scan_out (scan_chain[2]),
     .lane_id  (2'd1),
-    .bc_in    (lane0_bc_out),
-    .pt_in    (lane0_lo_out),
-    .bc_out   (lane1_bc_unused),
-    .pt_out   (lane1_pt_out),
+    .bc_in    (broadcast),
     .lo_out   (lane1_lo_out),
     .cxq_out  (lane_context_request[1]),
     .cxb_in   (bank_context_request[1]),
@@ -301,9 +288,6 @@ module esq
     .scan_out (scan_chain[3]),
     .lane_id  (2'd2),
     .bc_in    (broadcast),
-    .pt_in    ('0),
-    .bc_out   (lane2_bc_out),
-    .pt_out   (lane2_pt_unused),
     .lo_out   (lane2_lo_out),
     .cxq_out  (lane_context_request[2]),
     .cxb_in   (bank_context_request[2]),
@@ -327,10 +311,7 @@ module esq
     .scan_in  (scan_chain[3]),
     .scan_out (scan_chain[4]),
     .lane_id  (2'd3),
-    .bc_in    (lane2_bc_out),
-    .pt_in    (lane2_lo_out),
-    .bc_out   (lane3_bc_unused),
-    .pt_out   (lane3_pt_out),
+    .bc_in    (broadcast),
     .lo_out   (lane3_lo_out),
     .cxq_out  (lane_context_request[3]),
     .cxb_in   (bank_context_request[3]),
@@ -349,7 +330,20 @@ module esq
   // reserved descriptor bits
   assign out_desc[63:61] = 3'b000;
 
-  // egress partition: lanes 0 and 2 arrive through the pass-through of lanes 1 and 3
+  // lane streams
+  // every lane's output register holds zeros outside its own beats, and no two
+  // lanes drive a beat in the same cycle, so an or merges them: each facing
+  // pair where its pins meet across the spine, and the two pairs beside the
+  // egress partition
+  logic [LO_W-1:0] west_stream;
+  logic [LO_W-1:0] east_stream;
+  logic [LO_W-1:0] lane_stream;
+
+  assign west_stream = lane0_lo_out | lane2_lo_out;
+  assign east_stream = lane1_lo_out | lane3_lo_out;
+  assign lane_stream = west_stream | east_stream;
+
+  // egress partition
   esq_egress u_egress (
     .clk            (clk),
     .rst            (egress_rst),
@@ -357,10 +351,7 @@ module esq
     .scan_en        (scan_en),
     .scan_in        (scan_chain[4]),
     .scan_out       (scan_out),
-    .lane0_in       (lane1_pt_out),
-    .lane1_in       (lane1_lo_out),
-    .lane2_in       (lane3_pt_out),
-    .lane3_in       (lane3_lo_out),
+    .lane_in        (lane_stream),
     .out_valid      (out_valid),
     .out_sop        (out_sop),
     .out_data       (out_data),
@@ -372,5 +363,27 @@ module esq
     .template_access(template_access),
     .ev_out         (egress_events)
   );
+
+  // the merge holds only while at most one lane drives a beat; the check
+  // waits for the first reset, because a gate-level run starts its registers
+  // at random values
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic [LANES-1:0] lane_valid;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if ((&lane_rst) === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign lane_valid = {lane3_lo_out[LO_W-1], lane2_lo_out[LO_W-1], lane1_lo_out[LO_W-1], lane0_lo_out[LO_W-1]};
+
+  one_lane_at_a_time: assert property (@(posedge clk) disable iff ((|lane_rst) !== 1'b0 || !reset_seen) $onehot0(lane_valid));
+`endif
 
 endmodule

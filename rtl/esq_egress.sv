@@ -8,10 +8,7 @@ module esq_egress
   input  logic [SCAN_CHAINS-1:0] scan_in,
   output logic [SCAN_CHAINS-1:0] scan_out,
 
-  input  logic [LO_W-1:0] lane0_in,
-  input  logic [LO_W-1:0] lane1_in,
-  input  logic [LO_W-1:0] lane2_in,
-  input  logic [LO_W-1:0] lane3_in,
+  input  logic [LO_W-1:0] lane_in,
 
   output logic out_valid,
   output logic out_sop,
@@ -65,7 +62,7 @@ module esq_egress
     .clk_out    (memory_clk)
   );
 
-  // merge stage
+  // input register of the merged lane stream
   logic merge_valid;
   logic merge_sop;
   logic [OUT_BEAT_BITS-1:0] merge_data;
@@ -74,10 +71,7 @@ module esq_egress
   esq_egress_merge u_merge (
     .clk        (pipeline_clk),
     .rst        (rst_local),
-    .lane0_in   (lane0_in),
-    .lane1_in   (lane1_in),
-    .lane2_in   (lane2_in),
-    .lane3_in   (lane3_in),
+    .lane_in    (lane_in),
     .merge_valid(merge_valid),
     .merge_sop  (merge_sop),
     .merge_data (merge_data),

@@ -218,9 +218,4 @@ module esq_egress_descriptor
     packet_ipv6_payload <= add_encap(window_encap_length, window_ipv6_payload, window_ipv6_payload_next);
   end
 
-  // the egress takes replaced and payload from the length and kind
-  logic unused_fields;
-
-  assign unused_fields = ^{merge_desc.l4_type, merge_desc.l3_type, merge_desc.payload, merge_desc.replaced};
-
 endmodule

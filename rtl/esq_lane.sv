@@ -10,9 +10,6 @@ module esq_lane
   output logic [SCAN_CHAINS-1:0] scan_out,
   input  logic [1:0] lane_id,
   input  logic [BC_W-1:0] bc_in,
-  input  logic [LO_W-1:0] pt_in,
-  output logic [BC_W-1:0] bc_out,
-  output logic [LO_W-1:0] pt_out,
   output logic [LO_W-1:0] lo_out,
   output logic [CXQ_W-1:0] cxq_out,
   input  logic [CXB_W-1:0] cxb_in,
@@ -37,10 +34,6 @@ module esq_lane
     rst_local <= rst;
     advance_local <= advance;
   end
-
-  // feedthroughs east
-  assign bc_out = bc_in;
-  assign pt_out = pt_in;
 
   // scan chains are stitched after synthesis
   logic unused_scan;

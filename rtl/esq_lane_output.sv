@@ -38,7 +38,7 @@ module esq_lane_output
   logic [1:0] drop_delay;
 
   assign verdict_in = verdict_t'(pv_in);
-  assign unused_fields = ^{verdict_in.exceed, job_s12.entry, job_s12.slot};
+  assign unused_fields = ^{verdict_in.exceed, job_s12.entry, job_s12.slot, job_s12.l3_type, job_s12.l4_type};
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
@@ -179,13 +179,10 @@ module esq_lane_output
 
   always_comb begin
     desc = '0;
-    desc.l4_type = job_s12.l4_type;
-    desc.l3_type = job_s12.l3_type;
     desc.l4_offset = job_s12.l4_offset;
     desc.l3_offset = job_s12.l3_offset;
     desc.length = job_s12.length;
     desc.seq = job_s12.seq;
-    desc.replaced = window_length;
     if (packet_first) begin
       desc.kind = KIND_PACKET;
       desc.copies = summary_s12.copies;
@@ -195,12 +192,10 @@ module esq_lane_output
       desc.encap_enable = summary_s12.encap_enable;
       desc.template_index = summary_s12.template_index;
       desc.window_length = hold_length;
-      desc.payload = 1'b1;
     end else if (copy_first) begin
       desc.kind = job_s12.copy_kind;
       desc.session = job_s12.session;
       desc.window_length = window_length;
-      desc.payload = job_s12.copy_kind == KIND_MIRROR;
     end
   end
 

@@ -102,17 +102,13 @@ package esq_pkg;
     logic [1:0] l4_type;
   } copy_token_t;
 
-  // lane output and pass-through bus
+  // lane output
   typedef struct packed {
     logic [1:0] copies;
-    logic [1:0] l4_type;
-    logic [1:0] l3_type;
     logic [7:0] l4_offset;
     logic [7:0] l3_offset;
     logic [15:0] length;
     logic [15:0] seq;
-    logic payload;
-    logic [7:0] replaced;
     logic [7:0] window_length;
     logic [6:0] template_index;
     logic encap_enable;

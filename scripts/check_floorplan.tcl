@@ -23,13 +23,11 @@ set supply_top_layer [dict create esq_lane M6 esq_egress M6 esq M9]
 # ports on each edge; a name stands for the port or every bit of it
 set pin_sides [dict create \
   esq_lane {
-    west {bc_in pt_in}
-    east {bc_out pt_out lo_out}
-    south {cxq_out cxb_in cxb_out cxr_in pq_out pqb_in pvb_out pv_in cfg_in cfg_rdata cp_out ev_out
-           advance rst clk scan_en scan_in scan_out lane_id}
+    south {bc_in lo_out cxq_out cxb_in cxb_out cxr_in pq_out pqb_in pvb_out pv_in cfg_in cfg_rdata cp_out
+           ev_out advance rst clk scan_en scan_in scan_out lane_id}
   } \
   esq_egress {
-    west {lane0_in lane1_in lane2_in lane3_in advance cfg_in cfg_rdata rst clk scan_en scan_in scan_out
+    west {lane_in advance cfg_in cfg_rdata rst clk scan_en scan_in scan_out
           adv_req template_access ev_out}
     east {out_valid out_sop out_data out_desc out_ready}
   } \

@@ -37,9 +37,9 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = ["lane0_in*", "lane1_in*", "lane2_in*", "lane3_in*"]
+name = "lane_in*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "out_ready"

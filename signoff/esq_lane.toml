@@ -42,24 +42,9 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = "bc_out*"
-modes = ["func"]
-output_ns = [0.0, 0.119]
-
-[[timing.port]]
-name = "pt_in*"
-modes = ["func"]
-input_ns = [0.0, 0.23]
-
-[[timing.port]]
-name = "pt_out*"
-modes = ["func"]
-output_ns = [0.0, 0.289]
-
-[[timing.port]]
 name = "lo_out*"
 modes = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]

@@ -1,23 +1,25 @@
 # partition outlines, in um
 # heights are multiples of 0.192 and widths of 0.432, the joint periods of the
 # rows and the M4, M5 and M6 tracks
-set ::lane_width 188.784
-set ::lane_height 199.68
-set ::egress_width 121.392
-set ::egress_height 464.064
+set ::lane_width 209.952
+set ::lane_height 149.952
+set ::egress_width 66.96
+set ::egress_height 421.824
 set ::core_margin 1.08
 
 # places in the top
-# a lane in the south row (MX) sits 0.120 past a multiple of 0.192, which puts
-# its mirrored M4 and M6 pins on the top's tracks
-set ::top_width 557.50
-set ::top_height 469.12
+# lanes sit at multiples of 0.144 in x, so that their M3 and M5 pins on the
+# spine-facing edge lie on the top's tracks; a lane in the south row (MX) sits
+# 0.120 past a multiple of 0.192 in y, which puts its mirrored M4 and M6 pins
+# on the top's tracks; the spine between the rows is 121.992 um high
+set ::top_width 545.40
+set ::top_height 426.88
 set ::partition_places {
-  u_lane0 {30.528 266.880 R0}
-  u_lane1 {231.312 266.880 R0}
+  u_lane0 {30.528 274.368 R0}
+  u_lane1 {252.432 274.368 R0}
   u_lane2 {30.528 2.424 MX}
-  u_lane3 {231.312 2.424 MX}
-  u_egress {432.096 2.496 R0}
+  u_lane3 {252.432 2.424 MX}
+  u_egress {474.384 2.496 R0}
 }
 
 # supply straps, one VDD and VSS pair per pitch

@@ -65,8 +65,8 @@ proc m5_strap_clear { x pin_width } {
 # a band of pins on every other track of one layer, centred at a position,
 # clear of the supply straps on M5 and M6
 proc pin_band { bits layer edge centre } {
-  set pitch [dict get {M4 0.048 M5 0.048 M6 0.064} $layer]
-  set offset [dict get {M4 0.012 M5 0.012 M6 0.028} $layer]
+  set pitch [dict get {M3 0.036 M4 0.048 M5 0.048 M6 0.064} $layer]
+  set offset [dict get {M3 0.009 M4 0.012 M5 0.012 M6 0.028} $layer]
   set count [llength $bits]
   set slots {}
   set track [expr { int(($centre - $offset) / $pitch) - $count * 2 - 200 }]

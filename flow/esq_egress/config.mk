@@ -12,9 +12,9 @@ include $(EGRESS_DIR)/../common/partition.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# 72 by 395 um at 64 %, full height beside the lanes
-export DIE_AREA = 0 0 121.392 464.064
-export CORE_AREA = 1.08 1.08 120.312 462.780
+# 67 by 422 um at 64 %, full height beside the lanes
+export DIE_AREA = 0 0 66.96 421.824
+export CORE_AREA = 1.08 1.08 65.88 420.66
 
 export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl

@@ -1,29 +1,9 @@
 source [file join [file dirname [info script]] ../common/pins.tcl]
-source [file join [file dirname [info script]] ../common/lane_pins.tcl]
 source [file join [file dirname [info script]] ../common/tracks.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 
-# lane streams, west
-# each bit faces the lane 1 or lane 3 pin that drives it, and lane 3 is
-# mirrored, so its heights count down from its upper edge
-lassign [partition_place u_lane1] x north_y
-lassign [partition_place u_lane3] x south_y
-lassign [partition_place u_egress] x egress_y
-set north [expr { $north_y - $egress_y }]
-set south_top [expr { $south_y + $::lane_height - $egress_y }]
-
-set pairs [lane_pairs [bus_width lane0_in]]
-foreach { north_port south_port half } {lane0_in lane2_in pt lane1_in lane3_in lo} {
-  foreach bit [port_bits $north_port] y [dict get $pairs $half] {
-    regexp {\[(\d+)\]$} $bit -> index
-    foreach port [list $north_port $south_port] height [list [expr { $north + $y }] [expr { $south_top - $y }]] {
-      if { ![m6_strap_clear $height 0.032 esq_egress] } {
-        error "$port\[$index\] at $height lies on an M6 strap"
-      }
-      edge_pin "$port\[$index\]" M6 west [format %.3f $height]
-    }
-  }
-}
+# merged lane stream, west, at the height of the spine, which carries it
+pin_band [port_bits lane_in] M4 west [spine_centre]
 
 # spine ports, west
 set control {}
@@ -32,7 +12,7 @@ foreach port {
 } {
   lappend control {*}[port_bits $port]
 }
-pin_band $control M4 west [spine_centre]
+pin_band $control M6 west [spine_centre]
 
 # output port, east, between the template stacks
 lassign [template_stacks] south_stack north_stack

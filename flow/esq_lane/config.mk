@@ -16,9 +16,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# 189 by 165 um at 62 %, on the grids of the rows and of the M4 and M6 tracks
-export DIE_AREA = 0 0 188.784 199.68
-export CORE_AREA = 1.08 1.08 187.704 198.45
+# 210 by 150 um at 62 %, on the grids of the rows and of the M4 and M6 tracks
+export DIE_AREA = 0 0 209.952 149.952
+export CORE_AREA = 1.08 1.08 208.872 148.77
 
 export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
