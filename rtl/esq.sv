@@ -332,11 +332,11 @@ module esq
 
   // lane streams
   // every lane's output register holds zeros outside its own beats, and no two
-  // lanes drive a beat in the same cycle, so an or merges them: each facing
-  // pair where its pins meet across the spine, and the two pairs beside the
-  // egress partition
-  logic [LO_W-1:0] west_stream;
-  logic [LO_W-1:0] east_stream;
+  // lanes drive a beat in the same cycle, so ors merge them. The pair streams
+  // are kept, so that each facing pair merges where its pins meet across the
+  // spine and synthesis cannot fold the merge into one four-input gate.
+  (* keep *) logic [LO_W-1:0] west_stream;
+  (* keep *) logic [LO_W-1:0] east_stream;
   logic [LO_W-1:0] lane_stream;
 
   assign west_stream = lane0_lo_out | lane2_lo_out;
