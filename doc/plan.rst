@@ -278,7 +278,7 @@ The pass-through alone takes 22% of the lane's horizontal wire (partition-conges
 Port budgets
 ------------
 
-Partition port delays count from the mean clock arrival at the partition's registers. A bus between a partition and the top is registered on both sides, except the ingress broadcast and the lane output, which feed through the east lanes.
+Partition port delays count from the mean clock arrival at the partition's registers. A bus between a partition and the top is registered on both sides. The broadcast is registered in the strip and in each lane. The lane output is registered in the lane beside its pins and in the egress partition, and the top's two rows of OR gates lie between.
 
 .. list-table::
    :header-rows: 1
@@ -296,17 +296,11 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - ``bc_in``
      - input delay 400 ps
    * - lane
-     - ``bc_in`` to ``bc_out`` feedthrough
-     - 200 ps
-   * - lane
      - ``lo_out``
-     - output delay 520 ps
-   * - lane
-     - ``pt_in`` to ``pt_out`` feedthrough
-     - 200 ps, with ``pt_in`` arriving at 230 ps
+     - output delay 580 ps
    * - egress
-     - ``lane0_in`` to ``lane3_in``
-     - input delay 460 ps
+     - ``lane_in``
+     - input delay 540 ps
    * - egress
      - ``out_valid``, ``out_sop``, ``out_data``, ``out_desc``
      - output delay 320 ps
@@ -323,7 +317,7 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - ``apb_*``
      - 4 ns in and out on ``apb_clk``
 
-The ingress broadcast reaches lane 0 from the dispatch register in the strip within 150 ps, passes lane 0 in at most 200 ps and the channel in about 20 ps, so it reaches lane 1 within its 400 ps budget. The lane output leaves lane 0 by 200 ps after the clock, crosses lane 1 in 200 ps, and reaches the egress partition within its 460 ps budget.
+The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates. The broadcast must reach every lane's pins by 400 ps, and reaches the farthest in about 265 ps.
 
 Scan
 ----
