@@ -7,6 +7,12 @@ export DESIGN_NICKNAME = esq_lane
 # stays first for the ties, taps and hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# The setup repair drove the context write data with CKINVDCx20, and the
+# floorplan check follows a scan chain only through plain buffers and
+# inverters, so it lost two chains there. Clock inverters stay off data nets.
+override DONT_USE_CELLS += CKINVDC*_ASAP7_75t_*
+export DONT_USE_CELLS
+
 include $(LANE_DIR)/../common/partition.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
