@@ -34,7 +34,7 @@ Levels
 
 Lane 0 is north-west, lane 1 north-east, lane 2 south-west and lane 3 south-east. Bank *k* is the context and token-bucket memory inside lane *k*. There are 44 macros. Every macro, clock gate and synchronizer is instantiated through a wrapper module (``esq_mem_context``, ``esq_mem_bucket``, ``esq_mem_stage``, ``esq_clock_gate``, ``esq_sync``).
 
-The top holds the ingress station, the dispatcher with the copy-token queue, the crossbar, the configuration controller with the APB crossing, the advance tree, the reset tree and the pipeline stations. A lane holds the microsequencer, the rewrite datapath, one bank and the header staging ring. The egress partition holds the four-to-one merge, the tunnel encapsulation builder, the mirror-copy encapsulation, the TCP reset builder, the templates and the skid buffer.
+The top holds the ingress station, the dispatcher with the copy-token queue, the crossbar, the configuration controller with the APB crossing, the advance tree, the reset tree and the pipeline stations. A lane holds the microsequencer, the rewrite datapath, one bank and the header staging ring. The top also merges the four lane outputs with OR gates in the spine. The egress partition holds the stream's input register, the tunnel encapsulation builder, the mirror-copy encapsulation, the TCP reset builder, the templates and the skid buffer.
 
 Sizing parameter
 ----------------
@@ -60,7 +60,7 @@ The offsets below count from T0, the cycle in which the dispatch register shows 
    * - T0, T0 + 1
      - dispatch register broadcasts beat 0 and beat 1 to the four lanes
    * - T1, T2
-     - lane input registers hold beat 0 and beat 1 (lanes 1 and 3 through the west neighbour's feedthrough)
+     - lane input registers hold beat 0 and beat 1
    * - T2, T3
      - context request register, outer then inner
    * - T10, T11
@@ -80,7 +80,7 @@ The offsets below count from T0, the cycle in which the dispatch register shows 
    * - T25, T26
      - lane output register, beat 0 and beat 1, for packets and copies alike
    * - T26 to T31
-     - egress merge, template read, encapsulation and checksums
+     - egress input register, template read, encapsulation and checksums
    * - T32
      - egress output register (head of the skid buffer) shows beat 0, which is A + 35
 
@@ -101,7 +101,7 @@ The offsets below count from T0, the cycle in which the dispatch register shows 
      - 11
    * - lane output (T24 to T25)
      - 1
-   * - egress merge, template read, encapsulation and checksums (T25 to T31)
+   * - egress input register, template read, encapsulation and checksums (T25 to T31)
      - 6
    * - egress output register (T31 to T32)
      - 1
@@ -171,7 +171,7 @@ Copies and the staging ring
 
 A lane reports the copies of a packet, up to two mirror copies and one TCP reset, when its merged list is known (T14). Each lane gets a packet at most once every four slots, which the round robin ensures. The dispatcher queues one copy token for each, gives the next free slots to the tokens ahead of new packets, and holds ``in_ready`` low meanwhile. At most nine packets can be between dispatch and report, which ask for at most 27 tokens, so the queue of 32 never fills.
 
-Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T22 and T23 of the packet's slot. A copy token reads the ring at T22 and T23 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot. Each lane drives zeros on its output outside its own beats, and the lanes' beats never overlap, so the egress partition merges the four streams with a plain OR.
+Header staging is a ring of the last 32 packets of the lane in 2 x ``fakeram7_64x256`` (64 rows of 512 bits, one row per beat). An unchanged copy of the received window travels beside the rewrite register and is written into the ring at T22 and T23 of the packet's slot. A copy token reads the ring at T22 and T23 of its own slot, so writes and reads never meet at the single port. A ring entry lives until 32 more packets have reached its lane, at least 128 slots, which is far longer than any copy waits. Copy tokens for one lane may take consecutive slots, because a copy uses only the ring and the lane output, each for the two cycles of its own slot. Each lane drives zeros on its output outside its own beats, and the lanes' beats never overlap, so the top merges the four streams with plain OR gates.
 
 Backpressure and freeze
 -----------------------
@@ -233,7 +233,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 Floorplan
 ---------
 
-The die is 557.5 by 469.1 um (1.19:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. A horizontal spine 65 um high runs between the rows from a west ingress strip to the egress partition, and holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 121 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine.
+The die is 545.4 by 426.9 um (1.28:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. Every lane port is on that edge. A horizontal spine 122 um high runs between the rows from a west ingress strip to the egress partition. It holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree, and it carries the ingress broadcast and the merged lane stream. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 67 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine. No bus crosses a lane or runs along a channel.
 
 .. list-table:: widths, west to east and south to north
    :header-rows: 1
@@ -242,38 +242,21 @@ The die is 557.5 by 469.1 um (1.19:1). The lanes sit in two rows of two, the nor
      - Terms
      - Sum
    * - west to east
-     - 2.5 margin + 28 strip + 189 lane + 12 channel + 189 lane + 12 channel + 121 egress + 4 pins
-     - 557.5 um
+     - 2.5 margin + 28 strip + 210 lane + 12 channel + 210 lane + 12 channel + 67 egress + 4 pins
+     - 545.4 um
    * - south to north
-     - 2.4 + 200 lane + 65 spine + 200 lane + 2.6
-     - 469.1 um
+     - 2.4 + 150 lane + 122 spine + 150 lane + 2.6
+     - 426.9 um
 
-These sizes miss two targets of the requirements: the die is 1.19:1 against about 1.3:1, and the partitions are larger than their utilization targets allow (below). At 189 by 165 um the lane's horizontal layers were full (M6 at 98% of its tracks, M4 at 87%), and the router stopped with 35,610 violations and unrouted nets. The egress partition at 72 um overflowed on its vertical layers. Both partitions carry buses that cross them: the ingress broadcast and the west lane's output feed through the lanes, and the egress partition takes four lane streams on its west edge. The partitions were therefore grown until they routed (partition-routing run), and the fix that meets the targets is a change of the architecture that takes the feedthroughs out of the lanes and merges the lane streams before the egress partition. That change needs its own review and is not made yet.
+The spine's height is set by its wiring. A vertical cut through the spine beside lanes 0 and 2 crosses their crossbar, configuration and copy ports (about 1,700 nets), the 646-bit broadcast on its way to lanes 1 and 3, and the 854-bit stream of lanes 0 and 2 on its way to the egress partition, about 3,200 nets in all. A 122 um spine has 2,541 M4 and 1,906 M6 tracks, so these nets take about 72% of them before M2 is counted.
 
-The spine's height is set by the crossbar wiring. A lane's crossbar band sits at the middle of its spine-facing edge, about 95 um from the crossbar, so a vertical cut through the west half of the spine crosses the ports of lanes 0 and 2: two 257-bit responses into each lane, two 257-bit bank responses out, the narrow request planes, the configuration bus and the copy reports, about 1,700 nets. A 65 um spine gives 1,354 M4 and 1,015 M6 tracks, so these nets take about 72% of the horizontal tracks before M2 is counted. At 45 um they would need more tracks than M4 and M6 hold.
+The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2. A lane's macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so at 210 by 150 um (31,485 um2) it is at about 62%. The egress partition's four template memories take 6,224 um2, so at 67 by 422 um (28,257 um2) it is at about 62%. The placed figures are in the runs table.
 
-The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2.
+Along a lane's spine-facing edge lie, from west to east, the broadcast on M3, the crossbar, configuration, advance, reset, clock and scan ports on M5, and the lane output on M3, each on every other track. The lane's output register sits beside its pins. Lanes 0 and 2 face each other across the spine at the same x, as do lanes 1 and 3, so the top merges each facing pair with a row of OR gates in the spine between their pins, and the two pair streams with a second row beside the egress partition, which takes the merged stream on its west edge at the height of the spine. This holds because every lane drives zeros outside its own beats, from reset on, and the beats of different lanes never overlap. The broadcast runs along the spine from the dispatch register in the strip to all four lanes.
 
-At the target of 62%, a lane would be 189 by 165 um (31,185 um2), because its macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8) and (9,580 + 9,854) / 31,185 = 62%. It is 189 by 200 um (37,696 um2), which gives about 52%. At 64%, the egress partition would be 72 by 395 um (28,490 um2), since its four template memories take 6,224 um2. It is 121 by 464 um (56,330 um2), which gives about 31%. The placed figures are in the runs table.
-
-A lane's west edge takes the ingress broadcast and the pass-through bus (the west neighbour's output). Its east edge gives the forwarded ingress, its own output and the pass-through, each bit at the height of its west pin, so that the buses cross the 12 um channels straight between facing pins and never run along a channel. The pass-through inputs of lanes 0 and 2 are tied off and the forwarded ingress of lanes 1 and 3 is left open. The crossbar, configuration, advance, reset, clock and scan ports sit in a band at the middle of the spine-facing edge. The staging memories sit at the east end beside the lane output. The context and token-bucket memories sit as close to the spine-facing band as it allows. SRAM pins face the logic and stay off the edges that carry pins.
+The memories hang from a lane's north edge, away from the pins, with their pins towards the logic. The bank sits over the west half of the station band, the token buckets west of the contexts, and the staging ring stands at the east end above the lane output, which it is written from and read into.
 
 Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1 to M7 and carries power on M8 and M9. M6 and M8 are both horizontal and the south row is mirrored, so the top crosses every partition with vertical M7 straps joined to the partition's M6 pins, and M8 and M9 feed those straps.
-
-Planned change of the buses
----------------------------
-
-The change below is proposed to bring the partitions back to their utilization targets and the die to about 1.3:1. It has been through one review (design review, fourth round, P1 to P4, whose fixes are written in here) and is not built. The rest of this manual describes the design as built.
-
-- The ingress broadcast runs along the spine from the dispatch register in the strip, and every lane takes it on its spine-facing edge. No lane forwards it.
-- Every lane drives its output on its spine-facing edge, where its output register sits. Lanes 0 and 2 face each other across the spine at the same x, because the south row is mirrored, and so do lanes 1 and 3. The top merges each facing pair with an OR where their pins meet, and the two merged streams with a second OR beside the egress partition. This holds because every lane drives zeros outside its own beats, set by its valid bit in reset too, and the beats of different lanes never overlap. The egress partition takes one stream on its west edge at the height of the spine, and its four-to-one merge becomes a register.
-- No lane carries a pass-through bus, so bc_out, pt_in and pt_out go.
-- A vertical cut through the spine then crosses at most the crossbar's 1,700 nets, the 640-bit broadcast and one 870-bit merged stream, 3,210 nets. At the 72% of the M4 and M6 tracks that the built spine takes, the spine must be about 122 um high.
-- The lanes become about 210 by 150 um at 62% (31,500 um2 with 9,854 um2 of macros). The egress partition is 67 um wide for 64%. The die is about 546 um wide (2.5 + 28 + 210 + 12 + 210 + 12 + 67 + 4) and 427 um high (2.4 + 150 + 122 + 150 + 2.6), 1.28:1.
-- The cycle schedule and the latency stay as they are. The port budgets move so that the top's wire gets its share: the lane output leaves by 139 ps (output delay 580 ps) and the egress partition's stream input has 179 ps (input delay 540 ps), which leaves the top about 400 ps for about 300 um of spine and two OR gates. The broadcast keeps its 400 ps input budget and reaches the farthest lane's pins in about 265 ps.
-- A lane's spine-facing edge then carries about 2,380 pins, which need both M3 and M5.
-
-The pass-through alone takes 22% of the lane's horizontal wire (partition-congestion run), and the broadcast, 640 bits against the pass-through's 870, about three quarters as much again. In the egress partition at 121 um, the tightest area was at the four streams' pins on its west edge. A trial route of the new spine and of the one-stream egress partition at 67 um must come before the change is adopted.
 
 Port budgets
 ------------
