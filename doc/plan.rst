@@ -233,7 +233,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 Floorplan
 ---------
 
-The die is 545.4 by 426.9 um (1.28:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. Every lane port is on that edge. A horizontal spine 122 um high runs between the rows from a west ingress strip to the egress partition. It holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree, and it carries the ingress broadcast and the merged lane stream. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 67 um wide, with 4 um outside it for the output pins. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine. No bus crosses a lane or runs along a channel.
+The die is 549.4 by 426.9 um (1.29:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. Every lane port is on that edge. A horizontal spine 122 um high runs between the rows from a west ingress strip to the egress partition. It holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree, and it carries the ingress broadcast and the merged lane stream. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 67 um wide, with 8 um outside it for the output pins and their port buffers. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine. No bus crosses a lane or runs along a channel.
 
 .. list-table:: widths, west to east and south to north
    :header-rows: 1
@@ -242,8 +242,8 @@ The die is 545.4 by 426.9 um (1.28:1). The lanes sit in two rows of two, the nor
      - Terms
      - Sum
    * - west to east
-     - 2.5 margin + 28 strip + 210 lane + 12 channel + 210 lane + 12 channel + 67 egress + 4 pins
-     - 545.4 um
+     - 2.5 margin + 28 strip + 210 lane + 12 channel + 210 lane + 12 channel + 67 egress + 8 pins
+     - 549.4 um
    * - south to north
      - 2.4 + 150 lane + 122 spine + 150 lane + 2.6
      - 426.9 um

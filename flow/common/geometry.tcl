@@ -12,7 +12,7 @@ set ::core_margin 1.08
 # spine-facing edge lie on the top's tracks; a lane in the south row (MX) sits
 # 0.120 past a multiple of 0.192 in y, which puts its mirrored M4 and M6 pins
 # on the top's tracks; the spine between the rows is 121.992 um high
-set ::top_width 545.40
+set ::top_width 549.40
 set ::top_height 426.88
 set ::partition_places {
   u_lane0 {30.528 274.368 R0}
