@@ -52,6 +52,7 @@ proc clock_port { net } {
 
 # flops by position along that edge, and by clock
 set flops {}
+set flop_clocks [dict create]
 set domains [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
@@ -68,6 +69,7 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   lappend flops [list $inst $along $away $clock]
+  dict set flop_clocks $inst $clock
   dict incr domains $clock
 }
 set flops [lsort -integer -index 1 $flops]
@@ -147,42 +149,53 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
   set slice [lrange $flops $first $last]
 
-  set order {}
   set other [out_and_back [lsearch -all -inline -not -exact -index 3 $slice $main_clock]]
   set main [out_and_back [lsearch -all -inline -exact -index 3 $slice $main_clock]]
-  if { [llength $main] > 1 && [string match $sync_pattern [[lindex $main end] getName]] } {
-    set main [concat [lrange $main 0 end-2] [lindex $main end] [lindex $main end-1]]
-  }
 
-  # a partition's chain ends at its scan_out; at the top, the chain goes on
-  # into the partition that scan_in fed in the RTL, behind any port buffers
+  # a partition's chain ends at its scan_out; at the top, scan_in feeds the
+  # partitions' chains as the RTL joins them, and the top's own flops follow
+  # the last partition into scan_out, so that the chain leaves the die from a
+  # register beside its port rather than from across the die
   set previous [port_net $block "scan_in\[$chain\]"]
-  set downstream {}
-  set todo [list $previous]
-  while { $todo != {} } {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
-        lappend downstream $iterm
-        set previous $net
-        $iterm disconnect
-      } elseif { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
-        lappend todo [[$inst findITerm Y] getNet]
+  set source {}
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if { $out_net != "NULL" } {
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+        set source $iterm
       }
     }
   }
+  if { $source != {} } {
+    if { [llength [$out_net getITerms]] != 1 } {
+      error "scan stitch: scan_out\[$chain\] has more than its partition's pin on its net"
+    }
+    $source disconnect
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
+    $source connect $previous
+    set sequence [concat $main $other]
+  } else {
+    set sequence [concat $other $main]
+  }
 
+  # a chain must not end on a synchronizer's first stage
+  if { [llength $sequence] > 1 && [string match $sync_pattern [[lindex $sequence end] getName]] } {
+    set sequence [concat [lrange $sequence 0 end-2] [lindex $sequence end] [lindex $sequence end-1]]
+  }
+
+  # a lockup latch wherever the chain changes clock, on the launching flop's clock
   set count 0
-  foreach inst [concat $other $main] {
-    if { $inst == [lindex $main 0] && $other != {} } {
-      set launch [lindex $other end]
+  set lockups 0
+  set launch {}
+  foreach inst $sequence {
+    if { $launch != {} && [dict get $flop_clocks $launch] != [dict get $flop_clocks $inst] } {
       regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
-      set lockup [new_cell $block DLLx1 $vt "scan_lockup_$chain" $launch]
+      set name [expr { $lockups == 0 ? "scan_lockup_$chain" : "scan_lockup_${chain}_$lockups" }]
+      set lockup [new_cell $block DLLx1 $vt $name $launch]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set previous [odb::dbNet_create $block "${name}_q"]
+      incr lockups
       [$lockup findITerm Q] connect $previous
     }
     [$inst findITerm SI] connect $previous
@@ -191,23 +204,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
       [$inst findITerm QN] connect $previous
     }
+    set launch $inst
     incr count
   }
 
   # buffer to the chain's end, off the last flop's functional net
-  set last_inst [lindex [concat $other $main] end]
-  regexp {_ASAP7_75t_(\w+)$} [[$last_inst getMaster] getName] -> vt
-  set buffer [new_cell $block BUFx2 $vt "scan_out_buffer_$chain" $last_inst]
+  regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
+  set buffer [new_cell $block BUFx2 $vt "scan_out_buffer_$chain" $launch]
   [$buffer findITerm A] connect $previous
-  if { $downstream != {} } {
-    set output [odb::dbNet_create $block "scan_chain_${chain}_out"]
-    foreach iterm $downstream {
-      $iterm connect $output
-    }
-  } else {
-    set output [scan_output_net $block "scan_out\[$chain\]"]
-  }
-  [$buffer findITerm Y] connect $output
+  [$buffer findITerm Y] connect [scan_output_net $block "scan_out\[$chain\]"]
   lappend lengths $count
 }
 
