@@ -141,6 +141,38 @@ module esq_lane_checksum
     end
   end
 
+  // transport checksum bytes under an ipv4 update
+  // The window keeps these bytes as loaded, and the checksum that the word
+  // before writes is known only at the update stage. The ipv4 terms therefore
+  // take such an old byte as all ones, and the update adds the complement of
+  // the present checksum byte in its place. All ones rather than zero keeps the
+  // zero rule of the sums below. A first word sees the loaded bytes and needs
+  // neither.
+  logic [5:0] stage_field_old;
+  logic [1:0] stage_fix_high;
+  logic [1:0] stage_fix_low;
+  logic [47:0] stage_ip_old;
+
+  always_comb begin
+    stage_field_old = '0;
+    stage_fix_high = '0;
+    stage_fix_low = '0;
+    for (int field = 0; field < 2; field++) begin
+      logic [2:0] old_index;
+      logic [1:0] word;
+      old_index = {1'b0, stage_l4_touch[field].index[1:0]} + 3'd1;
+      word = stage_ip_odd ? old_index[2:1] : 2'((old_index - 3'd1) >> 1);
+      if (stage_l4_touch[field].valid & ~stage_first) begin
+        stage_field_old[old_index] = 1'b1;
+        stage_fix_high[field] = stage_ip_words[word] & (old_index[0] ^ stage_ip_odd);
+        stage_fix_low[field] = stage_ip_words[word] & ~(old_index[0] ^ stage_ip_odd);
+      end
+    end
+    for (int index = 0; index < 6; index++) begin
+      stage_ip_old[8*index +: 8] = stage_old[8*index +: 8] | {8{stage_field_old[index]}};
+    end
+  end
+
   // one's complement sums
   // Carries out of bit 15 come back in at bit 0, so that no sum needs a
   // second fold, and zero comes out only when every term is zero, as in a
@@ -199,16 +231,20 @@ module esq_lane_checksum
   logic [15:0] update_l4_init;
   touch_t [1:0] update_ip_touch;
   touch_t [1:0] update_l4_touch;
+  logic [1:0] update_fix_high;
+  logic [1:0] update_fix_low;
   logic [31:0] update_data;
   logic update_udp;
 
   always_ff @(posedge clk_pipe) begin
     update_first <= stage_first;
     update_valid <= stage_valid;
-    update_ip_terms <= word_terms(stage_old, stage_new, stage_ip_odd, stage_ip_words);
+    update_ip_terms <= word_terms(stage_ip_old, stage_new, stage_ip_odd, stage_ip_words);
     update_l4_terms <= word_terms(stage_old, stage_new, stage_l4_odd, stage_l4_words);
     update_ip_touch <= stage_ip_touch;
     update_l4_touch <= stage_l4_touch;
+    update_fix_high <= stage_fix_high;
+    update_fix_low <= stage_fix_low;
     update_data <= stage_data;
     update_udp <= stage_udp;
     update_ip_init <= ip_checksum_init;
@@ -241,7 +277,18 @@ module esq_lane_checksum
 
   assign ip_base = update_first ? update_ip_init : ip_checksum;
   assign l4_base = update_first ? update_l4_init : l4_checksum;
-  assign ip_total = carry_save(~ip_base, update_ip_terms[15:0], update_ip_terms[31:16]);
+
+  // A first word gets no fix, so the fix reads the checksum register without
+  // the first-word select and joins the terms before the base arrives.
+  logic [15:0] l4_inverse;
+  logic [15:0] ip_fix;
+  logic [31:0] ip_terms;
+
+  assign l4_inverse = ~l4_checksum;
+  assign ip_fix = {(l4_inverse[15:8] & {8{update_fix_high[1]}}) | (l4_inverse[7:0] & {8{update_fix_high[0]}}),
+                   (l4_inverse[15:8] & {8{update_fix_low[1]}}) | (l4_inverse[7:0] & {8{update_fix_low[0]}})};
+  assign ip_terms = carry_save(update_ip_terms[15:0], update_ip_terms[31:16], ip_fix);
+  assign ip_total = carry_save(~ip_base, ip_terms[15:0], ip_terms[31:16]);
   assign l4_total = carry_save(~l4_base, update_l4_terms[15:0], update_l4_terms[31:16]);
   assign ip_sum = ~ones_add(ip_total[15:0], ip_total[31:16]);
   assign l4_sum = ~ones_add(l4_total[15:0], l4_total[31:16]);
