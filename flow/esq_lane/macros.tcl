@@ -2,10 +2,13 @@ source [file join [file dirname [info script]] ../common/macros.tcl]
 source [file join [file dirname [info script]] ../common/geometry.tcl]
 
 # every port is on the south edge, so the memories hang from the north edge
-# and the logic takes the strip along the pins; the bank sits over the west
-# half of the station band, where its policer and context ports lie, with the
-# token buckets west of the contexts in that order, and the staging ring
-# stands at the east end above the lane output
+# and the logic takes the strip along the pins. the contexts stand at the
+# west end, the token buckets in a row east of them, and the staging ring at
+# the east end above the lane output. the 84 um contexts leave only 63 um
+# below them, and with them over the station band the rewrite window and every
+# bus to the east end crowded that strip (49,000 tracks of global overflow),
+# so the bank gives the station band its east part and the rewrite a region
+# of full height beside the staging ring
 set contexts [macros_of fakeram_256x128]
 set buckets [macros_of fakeregfile_128x64]
 set staging [macros_of fakeram7_64x256]
@@ -17,7 +20,6 @@ set halo $::env(MACRO_ROWS_HALO_X)
 set channel 8.0
 set bucket_channel 6.0
 set gap 2.0
-set bank_x 34.0
 
 # macro edges sit on the M4 grid, as in the layouts that routed clean
 set m4_pitch 0.048
@@ -26,36 +28,12 @@ proc snap_down { value pitch } {
 }
 set top [expr { $::lane_height - $::core_margin - $halo }]
 
-# token buckets, two columns of two, each column with its pins west into a
-# channel of its own
-# where an M5 track crosses a bucket's pins, the router drops its vias onto
-# them and the M4 ends meet the bucket's own supply stripes, about 300
-# violations a bucket; with the pin edge a quarter pitch east of a track, no
-# track crosses the pins and the buckets route clean
-set m5_pitch 0.048
-set pin_phase 0.024
-set upper_y [snap_down [expr { $top - $bucket_height }] $m4_pitch]
-set lower_y [snap_down [expr { $upper_y - $gap - $bucket_height }] $m4_pitch]
-set x $bank_x
-foreach { upper lower } $buckets {
-  set channel_x $x
-  set x [expr { $x + $bucket_channel }]
-  set x [expr { ceil(($x - $pin_phase) / $m5_pitch) * $m5_pitch + $pin_phase }]
-  set x [expr { round($x * 1000) / 1000.0 }]
-  channel_keep_out $channel_x $lower_y $x [expr { $upper_y + $bucket_height }] 50
-  put_macro $upper $x $upper_y R0
-  put_macro $lower $x $lower_y R0
-  keep_out $x [expr { $lower_y + $bucket_height }] [expr { $x + $bucket_width }] $upper_y
-  set x [expr { $x + $bucket_width }]
-}
-keep_out $x $lower_y [expr { $x + $gap }] [expr { $upper_y + $bucket_height }]
-set x [expr { $x + $gap }]
-
 # contexts
 # a channel holds one half of the row for both pairs, which keeps the read
 # multiplexer and the write data of that half inside it
 set context_y [snap_down [expr { $top - $context_height }] $m4_pitch]
 set context_top [expr { $context_y + $context_height }]
+set x [expr { $::core_margin + $halo }]
 set order [concat {*}[macro_halves $contexts]]
 foreach { west east } $order {
   put_macro $west $x $context_y MY
@@ -68,6 +46,24 @@ foreach { west east } $order {
     keep_out $x $context_y [expr { $x + $gap }] $context_top
     set x [expr { $x + $gap }]
   }
+}
+
+# token buckets, each with its pins west into a channel of its own
+# where an M5 track crosses a bucket's pins, the router drops its vias onto
+# them and the M4 ends meet the bucket's own supply stripes, about 300
+# violations a bucket; with the pin edge a quarter pitch east of a track, no
+# track crosses the pins and the buckets route clean
+set m5_pitch 0.048
+set pin_phase 0.024
+set bucket_y [snap_down [expr { $top - $bucket_height }] $m4_pitch]
+foreach bucket $buckets {
+  set channel_x $x
+  set x [expr { $x + $bucket_channel }]
+  set x [expr { ceil(($x - $pin_phase) / $m5_pitch) * $m5_pitch + $pin_phase }]
+  set x [expr { round($x * 1000) / 1000.0 }]
+  channel_keep_out $channel_x $bucket_y $x [expr { $bucket_y + $bucket_height }] 50
+  put_macro $bucket $x $bucket_y R0
+  set x [expr { $x + $bucket_width }]
 }
 
 # staging ring, pins west towards the output logic
