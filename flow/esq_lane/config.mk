@@ -31,5 +31,13 @@ export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.60
 export PLACE_REPAIR_TIMING = 1
 
+# The repair at global routing ended 9.7 ps positive and the routed layout,
+# timed on its extracted wires, 6.7 ps negative on a rewrite path with a long
+# wire into its register, so the lane's repairs keep 15 ps in hand.
+export SETUP_SLACK_MARGIN = 15
+
 # clock tree
-export CTS_EARLY_MEMORIES = fakeregfile_128x64
+# The contexts' clock pins hung on a leaf of 42 registers at the end of 57 ps
+# of wire, and their write data missed hold by 1.4 ps in the routed layout
+# with 140 ps of setup slack, so they get clock buffers of their own too.
+export CTS_EARLY_MEMORIES = fakeregfile_128x64 fakeram_256x128

@@ -21,10 +21,14 @@ set channel 8.0
 set bucket_channel 6.0
 set gap 2.0
 
-# macro edges sit on the M4 grid, as in the layouts that routed clean
+# every memory has its clock and enables at the top of its pin column, which
+# hanging from the north edge put 85 um from the logic, so the memories are
+# mirrored about x and those pins sit at the lower end, nearest the registers.
+# their pins land on M4 tracks when the lower edge is half a pitch off the grid.
 set m4_pitch 0.048
 proc snap_down { value pitch } {
-  return [expr { round(floor($value / $pitch + 1e-6) * $pitch * 1000) / 1000.0 }]
+  set phase [expr { $pitch / 2.0 }]
+  return [expr { round((floor(($value - $phase) / $pitch + 1e-6) * $pitch + $phase) * 1000) / 1000.0 }]
 }
 set top [expr { $::lane_height - $::core_margin - $halo }]
 
@@ -36,11 +40,11 @@ set context_top [expr { $context_y + $context_height }]
 set x [expr { $::core_margin + $halo }]
 set order [concat {*}[macro_halves $contexts]]
 foreach { west east } $order {
-  put_macro $west $x $context_y MY
+  put_macro $west $x $context_y R180
   set x [expr { $x + $context_width }]
   channel_keep_out $x $context_y [expr { $x + $channel }] $context_top 50
   set x [expr { $x + $channel }]
-  put_macro $east $x $context_y R0
+  put_macro $east $x $context_y MX
   set x [expr { $x + $context_width }]
   if { $east != [lindex $order end] } {
     keep_out $x $context_y [expr { $x + $gap }] $context_top
@@ -62,7 +66,7 @@ foreach bucket $buckets {
   set x [expr { ceil(($x - $pin_phase) / $m5_pitch) * $m5_pitch + $pin_phase }]
   set x [expr { round($x * 1000) / 1000.0 }]
   channel_keep_out $channel_x $bucket_y $x [expr { $bucket_y + $bucket_height }] 50
-  put_macro $bucket $x $bucket_y R0
+  put_macro $bucket $x $bucket_y MX
   set x [expr { $x + $bucket_width }]
 }
 
@@ -70,6 +74,6 @@ foreach bucket $buckets {
 set x [expr { $::lane_width - $::core_margin - $halo - $staging_width }]
 set upper_y [snap_down [expr { $top - $staging_height }] $m4_pitch]
 set lower_y [snap_down [expr { $upper_y - $gap - $staging_height }] $m4_pitch]
-put_macro [lindex $staging 0] $x $lower_y R0
+put_macro [lindex $staging 0] $x $lower_y MX
 keep_out $x [expr { $lower_y + $staging_height }] [expr { $x + $staging_width }] $upper_y
-put_macro [lindex $staging 1] $x $upper_y R0
+put_macro [lindex $staging 1] $x $upper_y MX
