@@ -73,7 +73,8 @@
       "+test=framing +seed=7",
       "+test=rewrite +seed=8",
       "+test=policer +seed=9",
-      "+test=copies +seed=10"
+      "+test=copies +seed=10",
+      "+test=checksum_overlap +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_egress"
