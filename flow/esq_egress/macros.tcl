@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] plan.tcl]
 
 # templates in two stacks on the east side, pins west, the low halves of the
 # rows at the south end and the high halves at the north end
-# the middle of the partition carries the four lane streams into the merge,
-# and a column of templates there took half of its M3 tracks
+# the middle of the partition carries the datapath from the stream input to
+# the output pins, and a column of templates there took half of its M3 tracks
 set templates [macros_of fakeram7_64x256]
 lassign [macro_size [lindex $templates 0]] width height
 set x [expr { $::egress_width - $::core_margin - $::env(MACRO_ROWS_HALO_X) - $width }]
