@@ -19,5 +19,6 @@ export CORE_AREA = 1.08 1.08 65.88 420.66
 export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.62
+export PLACE_REPAIR_TIMING = 1
 # placement weights late nets more, since most late paths here are wires along the strip
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 30
