@@ -173,7 +173,7 @@ Four changes aimed at shorter vertical wires were each run through placement, tr
 Trials outside the plan
 -----------------------
 
-Three trials on a copy of the flow settings show how far the partition is from routing. None is committed, because each departs from the specification's floorplan or from the router's calibration. The first two used the placement settings of 4c61fdb, the third the committed placement.
+Four trials on a copy of the flow settings show how far the partition is from routing. None is committed, because each departs from the specification's floorplan or from the router's calibration. The M7 and 86.4 um trials used the placement settings of 4c61fdb, the others the committed ones. The M7 trial has none of the top's M7 straps, which take 12% of M7 over the die.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,12 @@ Three trials on a copy of the flow settings show how far the partition is from r
      - 7,185
      - 112%, 15.4%
      - +3.7
-   * - 86.4 um wide instead of 66.96 um
+   * - 77.76 um wide instead of 66.96 um
+     - +40.1, 53.1%
+     - 36,172
+     - 134%, 36.4%
+     - -35.8
+   * - 86.4 um wide
      - +23.5, 47.4%
      - 5,239
      - 113%, 19.2%
@@ -199,7 +204,7 @@ Three trials on a copy of the flow settings show how far the partition is from r
      - 150%, 48.1%
      - -52.2
 
-A vertical layer more, or 29% more width, takes the overflow down by a factor of about twenty, and the timing meets with it. A looser adjustment alone does not, and the router's own estimate still finds 48% of the die above what detailed routing can fill.
+A vertical layer more, or 29% more width, takes the overflow down by a factor of about twenty, and the timing meets with it. At 86.4 um the die would be 564.8 um wide, still about 1.3:1, but the partition would be at 47% utilization against its 64%. Half that widening leaves 36,172 tracks over. A looser adjustment alone does not help, and the router's own estimate still finds 48% of the die above what detailed routing can fill.
 
 Gaps
 ----
