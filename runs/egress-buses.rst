@@ -96,7 +96,7 @@ Four changes aimed at shorter vertical wires were each run through placement, tr
 - ``PLACE_DENSITY`` 0.55 instead of 0.62, so that the empty rows beside the stacks (y below 36 um and above 368 um) would take cells. The wire demand rose by 13%.
 - The placer's default net weights instead of ``GLOBAL_PLACEMENT_ARGS``, since the weighted control nets could pull the stages together. The overflow fell by 3% and the placed slack by 16 ps.
 
-.. list-table:: esq_egress, slow corner, hold at the fast corner; the first four columns without the placement repair
+.. list-table:: esq_egress, slow corner, hold at the fast corner; all columns but the last without the placement repair
    :header-rows: 1
 
    * - Figure
