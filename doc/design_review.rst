@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6), and the changes it brought were reviewed again in the same way (C1 to C15). A fourth round reviewed the proposed change of the buses (P1 to P4), which is not built yet. The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6), and the changes it brought were reviewed again in the same way (C1 to C15). A fourth round reviewed the change of the buses (P1 to P4) before it was built. The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
 
 First round
 -----------
@@ -220,17 +220,17 @@ The proposed change of the buses (specification, section Planned change of the b
      - With one OR beside the egress partition, the outputs of lanes 0 and 2 run east as two 870-bit buses, so a cut beside the crossbar carries 4,080 nets against 3,645 M4 and M6 tracks in a 100 um spine (112%).
      - serious
      - Each facing pair of lanes is merged where its pins meet across the spine, and the two streams beside the egress partition. The spine is about 122 um, which holds the worst cut of 3,210 nets at 72% of its tracks.
-     - open: a trial route of the spine
+     - top global and detailed routing in the buses run
    * - P2
      - The lane output keeps 520 ps of output delay and the egress input 460 ps, which leaves 261 ps for 350 um of spine and an OR4 that take about 265 ps derated.
      - minor
      - The lane output register sits at the spine-facing pins and leaves by 139 ps (580 ps), and the egress input gets 540 ps, so the top has about 400 ps.
-     - open: early sign-off of the changed constraints
+     - early sign-off of every level and the placed top's stream paths in the buses run
    * - P3
      - The die width leaves the egress partition 71.5 um, which gives 61% against 64%, and the built 72 by 395 um already gives 61.6%, not 64%.
      - minor
      - The egress partition is 67 um wide in the proposal.
-     - open: a trial route of the one-stream egress partition
+     - egress placement and routing at 67 um in the buses run
    * - P4
      - The proposal's die height of 415 um did not add up (2.4 + 150 + 100 + 150 + 2.6 = 405).
      - minor

@@ -3,7 +3,7 @@
 # rows and the M4, M5 and M6 tracks
 set ::lane_width 209.952
 set ::lane_height 149.952
-set ::egress_width 66.96
+set ::egress_width 86.4
 set ::egress_height 421.824
 set ::core_margin 1.08
 
@@ -12,7 +12,7 @@ set ::core_margin 1.08
 # spine-facing edge lie on the top's tracks; a lane in the south row (MX) sits
 # 0.120 past a multiple of 0.192 in y, which puts its mirrored M4 and M6 pins
 # on the top's tracks; the spine between the rows is 121.992 um high
-set ::top_width 549.40
+set ::top_width 568.84
 set ::top_height 426.88
 set ::partition_places {
   u_lane0 {30.528 274.368 R0}

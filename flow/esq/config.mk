@@ -19,9 +19,9 @@ export CORNERS ?= slow fast
 export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(FAST_BLOCK_LIBS)
 
-# floorplan: 549 by 427 um
-export DIE_AREA = 0 0 549.40 426.88
-export CORE_AREA = 2.16 2.16 547.236 424.71
+# floorplan: 569 by 427 um
+export DIE_AREA = 0 0 568.84 426.88
+export CORE_AREA = 2.16 2.16 566.676 424.71
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/channels.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

@@ -12,9 +12,10 @@ include $(EGRESS_DIR)/../common/partition.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# 67 by 422 um at 64 %, full height beside the lanes
-export DIE_AREA = 0 0 66.96 421.824
-export CORE_AREA = 1.08 1.08 65.88 420.66
+# 86 by 422 um, full height beside the lanes; at 67 um for 64 % its vertical
+# layers overflowed at global routing
+export DIE_AREA = 0 0 86.4 421.824
+export CORE_AREA = 1.08 1.08 85.32 420.66
 
 export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
