@@ -37,7 +37,8 @@ export PLACE_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 15
 
 # clock tree
-# The contexts' clock pins hung on a leaf of 42 registers at the end of 57 ps
-# of wire, and their write data missed hold by 1.4 ps in the routed layout
-# with 140 ps of setup slack, so they get clock buffers of their own too.
-export CTS_EARLY_MEMORIES = fakeregfile_128x64 fakeram_256x128
+# The contexts' and the staging ring's clock pins hung on leaves of some 40
+# registers, so their write data needed hold buffers, which the repair left at
+# the drivers of 70 um wires (slews up to 480 ps at the ring), while setup into
+# them had 60 to 140 ps to spare. They get clock buffers of their own too.
+export CTS_EARLY_MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
