@@ -52,9 +52,9 @@ set_input_delay {*}$outside -min $port_min_delay [get_ports bc_in]
 
 # lane output, from the output register at the spine-facing pins, which leaves
 # the top about 400 ps for the spine and the two or gates of the merge
-# Placement with ideal clocks had left the output register beside the staging
-# ring, 100 um from its pin, and the tree and its derates then took 30 ps from
-# the path. The flow times the port that much tighter until the tree is built.
+# The flow times the port 30 ps tighter until the clock tree is built, which
+# keeps the output register at its pin; the tree's skew and derates take that
+# share afterwards.
 if {[info exists scan_en_free] && (![info exists ::clock_tree_built] || !$::clock_tree_built)} {
     set lane_output [expr {$lane_output + 30}]
 }

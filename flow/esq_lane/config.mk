@@ -7,9 +7,8 @@ export DESIGN_NICKNAME = esq_lane
 # stays first for the ties, taps and hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# The setup repair drove the context write data with CKINVDCx20, and the
-# floorplan check follows a scan chain only through plain buffers and
-# inverters, so it lost two chains there. Clock inverters stay off data nets.
+# clock inverters stay off data nets, because the floorplan check follows a
+# scan chain only through plain buffers and inverters
 override DONT_USE_CELLS += CKINVDC*_ASAP7_75t_*
 export DONT_USE_CELLS
 
@@ -31,14 +30,12 @@ export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.60
 export PLACE_REPAIR_TIMING = 1
 
-# The repair at global routing ended 9.7 ps positive and the routed layout,
-# timed on its extracted wires, 6.7 ps negative on a rewrite path with a long
-# wire into its register, so the lane's repairs keep 15 ps in hand.
+# the repairs keep 15 ps of setup in hand, because extraction of the routed
+# lane found long wires up to 16 ps slower than the estimate at global routing
 export SETUP_SLACK_MARGIN = 15
 
 # clock tree
-# The contexts' and the staging ring's clock pins hung on leaves of some 40
-# registers, so their write data needed hold buffers, which the repair left at
-# the drivers of 70 um wires (slews up to 480 ps at the ring), while setup into
-# them had 60 to 140 ps to spare. They get clock buffers of their own too.
+# every memory gets a clock buffer of its own ahead of the leaf; on a leaf of
+# some 40 registers the memories' clocks came late, and the hold buffers on
+# their write data were left driving 70 um wires
 export CTS_EARLY_MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram7_64x256

@@ -2,13 +2,11 @@ source [file join [file dirname [info script]] ../common/macros.tcl]
 source [file join [file dirname [info script]] ../common/geometry.tcl]
 
 # every port is on the south edge, so the memories hang from the north edge
-# and the logic takes the strip along the pins. the contexts stand at the
-# west end, the token buckets in a row east of them, and the staging ring at
-# the east end above the lane output. the 84 um contexts leave only 63 um
-# below them, and with them over the station band the rewrite window and every
-# bus to the east end crowded that strip (49,000 tracks of global overflow),
-# so the bank gives the station band its east part and the rewrite a region
-# of full height beside the staging ring
+# and the logic takes the strip along the pins and a region of full height
+# between the token buckets and the staging ring
+# The contexts stand at the west end rather than over the station band,
+# because at 84 um they leave only 63 um below them, too little for the
+# rewrite window and the buses to the east end.
 set contexts [macros_of fakeram_256x128]
 set buckets [macros_of fakeregfile_128x64]
 set staging [macros_of fakeram7_64x256]
