@@ -68,7 +68,7 @@ module esq
   logic window_ready;
   logic first_waiting;
   logic [IN_BEAT_BITS-1:0] hold_data;
-  logic [127:0] hold_desc;
+  logic [INFO_BITS-1:0] hold_desc;
   logic [31:0] hold_stamp;
   logic framing_error;
 

@@ -9,7 +9,7 @@ module esq_copy_queue
   output logic not_empty,
   output logic last_token,
   output logic [1:0] head_lane,
-  output logic [127:0] head_token
+  output logic [INFO_BITS-1:0] head_token
 );
 
   localparam int DEPTH = 32;
@@ -90,12 +90,12 @@ module esq_copy_queue
   end
 
   // head of the queue as a copy token
-  // This is copy_token_t cut to the 128 bits of the broadcast info field. The
-  // struct is 132 bits wide, and the cut bits are unused.
+  // This is copy_token_t cut to the broadcast's info field, which holds all of
+  // its fields.
   entry_t head;
 
   assign head = entries[read_pointer[4:0]];
   assign head_lane = head.lane;
-  assign head_token = {63'd0, head.kind, head.session, head.slot, head.seq, head.length, head.l3_offset, head.l4_offset, head.l3_type, head.l4_type};
+  assign head_token = INFO_BITS'({head.kind, head.session, head.slot, head.seq, head.length, head.l3_offset, head.l4_offset, head.l3_type, head.l4_type});
 
 endmodule

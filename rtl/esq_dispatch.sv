@@ -8,7 +8,7 @@ module esq_dispatch
   input  logic window_ready,
   input  logic first_waiting,
   input  logic [IN_BEAT_BITS-1:0] hold_data,
-  input  logic [127:0] hold_desc,
+  input  logic [INFO_BITS-1:0] hold_desc,
   input  logic [31:0] hold_stamp,
   output logic start_window,
   output logic dispatch_busy,
@@ -79,7 +79,7 @@ module esq_dispatch
   logic copies_waiting;
   logic last_token;
   logic [1:0] token_lane;
-  logic [127:0] token;
+  logic [INFO_BITS-1:0] token;
   logic start_copy;
 
   esq_copy_queue u_queue (
@@ -122,7 +122,7 @@ module esq_dispatch
   logic [1:0] job_lane;
   logic job_beat;
   logic [IN_BEAT_BITS-1:0] job_data;
-  logic [127:0] job_info;
+  logic [INFO_BITS-1:0] job_info;
   logic [1:0] next_lane;
 
   always_ff @(posedge pipe_clk) begin
@@ -157,7 +157,7 @@ module esq_dispatch
   always_ff @(posedge pipe_clk) begin
     job_data <= hold_data;
     if (second_beat) begin
-      job_info <= {96'd0, hold_stamp};
+      job_info <= INFO_BITS'(hold_stamp);
     end else if (start_copy) begin
       job_info <= token;
     end else begin

@@ -16,7 +16,7 @@ module esq_ingress
   output logic window_ready,
   output logic first_waiting,
   output logic [IN_BEAT_BITS-1:0] hold_data,
-  output logic [127:0] hold_desc,
+  output logic [INFO_BITS-1:0] hold_desc,
   output logic [31:0] hold_stamp,
   output logic framing_error
 );
@@ -61,11 +61,15 @@ module esq_ingress
   logic port_valid;
   logic port_sop;
   logic [IN_BEAT_BITS-1:0] port_data;
-  logic [127:0] port_desc;
+  logic [INFO_BITS-1:0] port_desc;
   logic [31:0] port_stamp;
   logic expect_second;
   logic port_open;
   logic accept;
+  logic unused_desc;
+
+  // in_desc bits above its last field are ignored
+  assign unused_desc = ^in_desc[127:INFO_BITS];
 
   // beat register state
   logic hold_first;
@@ -108,7 +112,7 @@ module esq_ingress
     if (port_open) begin
       port_sop <= in_sop;
       port_data <= in_data;
-      port_desc <= in_desc;
+      port_desc <= in_desc[INFO_BITS-1:0];
       port_stamp <= policer_time;
     end
   end

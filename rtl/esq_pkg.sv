@@ -71,13 +71,17 @@ package esq_pkg;
     JOB_CONFIG = 2'd3
   } job_kind_t;
 
+  // info carries in_desc up to its last field that a lane reads, or a copy
+  // token, or the policer time
+  localparam int INFO_BITS = 74;
+
   typedef struct packed {
     logic valid;
     job_kind_t kind;
     logic [1:0] lane;
     logic beat;
     logic [IN_BEAT_BITS-1:0] data;
-    logic [127:0] info;
+    logic [INFO_BITS-1:0] info;
   } broadcast_t;
 
   localparam int BC_W = $bits(broadcast_t);

@@ -69,3 +69,8 @@ output_ns = [0.0, 3.0]
 what = "constant_output"
 names = ["out_desc[61]", "out_desc[62]", "out_desc[63]"]
 reason = "out_desc bits 63 to 61 are reserved and zero by the interface manual"
+
+[[allow]]
+what = "unread_input"
+names = ["in_desc[74]", "in_desc[75]", "in_desc[76]", "in_desc[77]", "in_desc[78]", "in_desc[79]", "in_desc[80]", "in_desc[81]", "in_desc[82]", "in_desc[83]", "in_desc[84]", "in_desc[85]", "in_desc[86]", "in_desc[87]", "in_desc[88]", "in_desc[89]", "in_desc[90]", "in_desc[91]", "in_desc[92]", "in_desc[93]", "in_desc[94]", "in_desc[95]", "in_desc[96]", "in_desc[97]", "in_desc[98]", "in_desc[99]", "in_desc[100]", "in_desc[101]", "in_desc[102]", "in_desc[103]", "in_desc[104]", "in_desc[105]", "in_desc[106]", "in_desc[107]", "in_desc[108]", "in_desc[109]", "in_desc[110]", "in_desc[111]", "in_desc[112]", "in_desc[113]", "in_desc[114]", "in_desc[115]", "in_desc[116]", "in_desc[117]", "in_desc[118]", "in_desc[119]", "in_desc[120]", "in_desc[121]", "in_desc[122]", "in_desc[123]", "in_desc[124]", "in_desc[125]", "in_desc[126]", "in_desc[127]"]
+reason = "in_desc bits 127 to 74 are ignored by the interface manual"
