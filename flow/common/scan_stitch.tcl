@@ -158,18 +158,30 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   # register beside its port rather than from across the die
   set previous [port_net $block "scan_in\[$chain\]"]
   set source {}
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  if { $out_net != "NULL" } {
-    foreach iterm [$out_net getITerms] {
-      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
-        set source $iterm
+  set end_net {}
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
       }
     }
+    if { $driver == {} } {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if { [$master isBlock] } {
+      set source $driver
+      set end_net $net
+      break
+    }
+    if { ![regexp {^(BUF|HB)} [$master getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if { $source != {} } {
-    if { [llength [$out_net getITerms]] != 1 } {
-      error "scan stitch: scan_out\[$chain\] has more than its partition's pin on its net"
-    }
     $source disconnect
     set previous [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
     $source connect $previous
@@ -212,7 +224,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
   set buffer [new_cell $block BUFx2 $vt "scan_out_buffer_$chain" $launch]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect [scan_output_net $block "scan_out\[$chain\]"]
+  if { $end_net != {} } {
+    [$buffer findITerm Y] connect $end_net
+  } else {
+    [$buffer findITerm Y] connect [scan_output_net $block "scan_out\[$chain\]"]
+  }
   lappend lengths $count
 }
 
