@@ -37,7 +37,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY ?= 0.55
+# The configuration controller, the APB side and the crossbar met the clock,
+# APB and scan wires at the mouth of the channel between lanes 2 and 3 at 68%
+# cell density at 0.55, and the detailed router stalled there near 200
+# violations. A density cap over the spot would cover fixed taps, which the
+# detailed placer rejects, so the whole top places sparser.
+export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
