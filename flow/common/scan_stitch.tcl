@@ -152,11 +152,31 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set other [out_and_back [lsearch -all -inline -not -exact -index 3 $slice $main_clock]]
   set main [out_and_back [lsearch -all -inline -exact -index 3 $slice $main_clock]]
 
-  # a partition's chain ends at its scan_out; at the top, scan_in feeds the
-  # partitions' chains as the RTL joins them, and the top's own flops follow
-  # the last partition into scan_out, so that the chain leaves the die from a
-  # register beside its port rather than from across the die
+  # a partition's chain ends at its scan_out. At the top, the chain leaves
+  # scan_in and returns to scan_out through the top's own flops beside the
+  # ports, and the partitions' chains, joined as in the RTL, sit at its
+  # farthest point, so that no scan port reaches across the die.
   set previous [port_net $block "scan_in\[$chain\]"]
+
+  # partition pins behind scan_in, past its port buffer
+  set entry {}
+  set entry_net {}
+  set todo [list $previous]
+  while { $todo != {} } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        lappend entry $iterm
+        set entry_net $net
+      } elseif { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+
+  # partition pin before scan_out, behind its port buffer
   set source {}
   set end_net {}
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -181,13 +201,20 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if { $source != {} } {
+
+  set sequence [concat $other $main]
+  set turn -1
+  if { $entry != {} && $source != {} } {
+    foreach iterm $entry {
+      $iterm disconnect
+    }
+    set previous $entry_net
     $source disconnect
-    set previous [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
-    $source connect $previous
-    set sequence [concat $main $other]
-  } else {
-    set sequence [concat $other $main]
+    set partitions_out [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
+    $source connect $partitions_out
+    set turn [expr { [llength $other] + [llength $main] / 2 }]
+  } elseif { $entry != {} || $source != {} } {
+    error "scan stitch: chain $chain reaches a partition at one end only"
   }
 
   # a chain must not end on a synchronizer's first stage
@@ -200,6 +227,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set lockups 0
   set launch {}
   foreach inst $sequence {
+    if { $count == $turn } {
+      foreach iterm $entry {
+        $iterm connect $previous
+      }
+      set previous $partitions_out
+    }
     if { $launch != {} && [dict get $flop_clocks $launch] != [dict get $flop_clocks $inst] } {
       regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
       set name [expr { $lockups == 0 ? "scan_lockup_$chain" : "scan_lockup_${chain}_$lockups" }]
