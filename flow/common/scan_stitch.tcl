@@ -170,7 +170,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       if { [[$inst getMaster] isBlock] } {
         lappend entry $iterm
         set entry_net $net
-      } elseif { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
+      } elseif { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
         lappend todo [[$inst findITerm Y] getNet]
       }
     }
@@ -196,7 +196,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set end_net $net
       break
     }
-    if { ![regexp {^(BUF|HB)} [$master getName]] } {
+    if { ![regexp {^(BUF|HB|INV)} [$master getName]] } {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -214,7 +214,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $source connect $partitions_out
     set turn [expr { [llength $other] + [llength $main] / 2 }]
   } elseif { $entry != {} || $source != {} } {
-    error "scan stitch: chain $chain reaches a partition at one end only"
+    error "scan stitch: chain $chain reaches [llength $entry] partition pins from scan_in and [llength $source] before scan_out"
   }
 
   # a chain must not end on a synchronizer's first stage
