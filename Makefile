@@ -14,7 +14,7 @@ VIEWS_DIR := $(BUILD)/views
 PARTITIONS := esq_lane esq_egress
 LEVELS := $(PARTITIONS) esq
 MODES := func shift flow
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 VIEW_CORNERS := slow typical fast
 TOP_VIEWS ?= final
 
@@ -200,8 +200,16 @@ $(FLOW_DIR)/$(1)/stamps/route: $(FLOW_DIR)/$(1)/stamps/cts
 	$$(call flow_command,$(1)) do-route
 	touch $$@
 
+# The last timing misses of the routed layout are mended in place, and the ECO's
+# database replaces 5_route.odb, which the final stage reads.
+$(FLOW_DIR)/$(1)/stamps/eco: $(FLOW_DIR)/$(1)/stamps/route
+	rm -f $(call flow_results,$(1))/5_4_eco.odb
+	$$(call flow_command,$(1)) RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(call flow_results,$(1))/5_4_eco.odb $(call flow_results,$(1))/5_route.odb
+	touch $$@
+
 # the final report's metrics give the routed slack that CI reads
-$(FLOW_DIR)/$(1)/stamps/final: $(FLOW_DIR)/$(1)/stamps/route
+$(FLOW_DIR)/$(1)/stamps/final: $(FLOW_DIR)/$(1)/stamps/eco
 	$$(call flow_command,$(1)) SKIP_REPORT_METRICS=0 do-finish do-gds
 	touch $$@
 

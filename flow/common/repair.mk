@@ -5,3 +5,8 @@ export HOLD_SLACK_MARGIN ?= 6
 export SETUP_SLACK_MARGIN ?= 0
 export TNS_END_PERCENT ?= 100
 export SKIP_REPORT_METRICS ?= 1
+
+# ECO on the routed database, in ps
+export ECO_SETUP_MARGIN ?= 2
+export ECO_HOLD_MARGIN ?= 2
+export ECO_SETUP_REACH ?= 30
