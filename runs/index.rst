@@ -195,4 +195,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 563,807 tracks
      - not run
      - 261,530 die
-
+   * - routed-eco
+     - lane
+     - routed, ECO, GDS
+     - +7.2
+     - 0
+     - -1.0 before the ECO, +6.9 after
+     - 4,431 tracks, cleared
+     - 0
+     - 30,689 core, 64.5% placed

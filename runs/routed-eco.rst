@@ -1,0 +1,58 @@
+Routed ECO
+==========
+
+The lane partition routed without a router violation and with +7.2 ps of setup slack, but its final report held it to -1.0 ps of hold at the fast corner, so ``make routed-esq_lane`` failed. The miss was a scan path from ``u_bank.u_context.outgoing[243]`` (QN) to ``u_bank.u_config.context_assembly[236]`` (SI), whose capture clock arrives 14.8 ps after its launch clock. Misses of this size are mended on the routed layout by a stage of its own, instead of a new run of the flow with other settings.
+
+Stage
+-----
+
+The ECO stage (``make eco-LEVEL``, ``flow/common/eco.tcl``) runs at every level between the route and final stages. It reads the router's database with the slow and fast libraries, the routed SDC and parasitics extracted from the routed wires, read once for each corner. Its figures for the routed lane equalled the final report's (+7.2 ps setup, -1.0 ps hold).
+
+Where either slack is negative, the stage removes the fillers, repairs hold (and setup, for a miss of at most ``ECO_SETUP_REACH``, 30 ps) with a margin of 2 ps, and puts a delay cell ahead of every endpoint that the hold repair leaves. Only new, resized and moved cells are legalized, with the others locked. Every net whose pins changed or whose cells moved loses its wires, and the incremental global route and the detailed router wire them again. Fillers and supply connections follow, and the result is timed again. Its database replaces ``5_route.odb``, so the final report, GDS, views and sign-off's ``6_final`` files come from it. A level with nothing to mend passes the router's database through byte for byte and says so in its log (``logs/.../5_4_eco.log``). A failed step fails the make target.
+
+Result
+------
+
+From an empty flow folder at ``THREADS=4``, the lane took 205 s to the final stage, 16 s of it in the ECO. The stage's report (``reports/.../5_4_eco.rpt``) reads:
+
+.. code-block:: text
+
+   routed   slow   setup      7.2 ps  hold      6.0 ps
+   routed   fast   setup     72.5 ps  hold     -1.0 ps
+   cells added 559, resized or moved 4, nets rerouted 1123
+   eco      slow   setup      7.2 ps  hold     19.4 ps
+   eco      fast   setup     72.5 ps  hold      6.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - router violations
+     - 0
+     - 0
+   * - final report setup, TNS
+     - +7.2 ps, 0
+     - +7.2 ps, 0
+   * - final report hold
+     - -1.0 ps
+     - +6.9 ps
+   * - ``make routed-esq_lane``
+     - FAIL
+     - PASS
+   * - sign-off slack (``--only slack``)
+     - not run
+     - pass: setup +14.9 ps (func, SS), hold +6.6 ps (func, FF)
+   * - cells
+     - 71,498
+     - 72,057
+
+The repair added far more buffers than the one miss needs, because it also pads ends that meet hold narrowly. Its count at other margins is in ``tools/README.rst``. The margin stays at 2 ps, and the 0.2% of area that it cost routed clean in the router's first four passes.
+
+The sign-off slack run passed every item, so the pending rows ``routed-esq_lane`` and ``esq_lane:slack`` are removed.
+
+Not checked
+-----------
+
+The retry after a pin without an access point (DRT-1231) and the setup repair did not occur on the lane and have not run. The top was not run, since its global routing still overflows.
