@@ -86,6 +86,19 @@ proc destroy_wire { net } {
   return 0
 }
 
+# router violations left by the route stage
+# extraction refuses a layout with many faults, so the count goes into the
+# log ahead of it
+set violations 0
+set channel [open $reports/5_route_drc.rpt r]
+foreach line [split [read $channel] "\n"] {
+  if { [string match "violation type:*" $line] } {
+    incr violations
+  }
+}
+close $channel
+puts "eco: the route left $violations router violations"
+
 # timing of the routed database
 set report [open $reports/5_4_eco.rpt w]
 define_process_corner -ext_model_index 0 X
@@ -209,6 +222,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   set blocked {}
   foreach word [regexp -all -inline {[^\s'\"(),:;]+} $message] {
+    set word [string map {\\ {}} $word]
     set net [$block findNet $word]
     if { $net == "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name] } {
       set inst [$block findInst $inst_name]
