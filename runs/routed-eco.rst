@@ -52,7 +52,12 @@ The repair added far more buffers than the one miss needs, because it also pads 
 
 The sign-off slack run passed every item, so the pending rows ``routed-esq_lane`` and ``esq_lane:slack`` are removed.
 
+Egress partition
+----------------
+
+The egress partition was taken through the same stages from an empty flow folder (861 s). Its route left 126,460 router violations after nine rounds, and extraction refused the layout with 17,236 faults, so the ECO stage failed, as it must. The final report fails on the same extraction when it reads the router's database directly, so the egress partition had no final stage in this state before the ECO either. The ECO's log now gives the route's violation count ahead of the extraction.
+
 Not checked
 -----------
 
-The retry after a pin without an access point (DRT-1231) and the setup repair did not occur on the lane and have not run. The top was not run, since its global routing still overflows.
+The retry after a pin without an access point (DRT-1231) did not occur on the lane. It was forced once in a scratch folder, by a router call that raised that error after routing. The stage took the wires off the two nets at the named SI pin, routed them again without a violation, and ended with the same figures. The setup repair has not run, because no level reached it: the lane met setup, and the egress partition did not get past extraction. The top was not run, since its global routing still overflows. Sign-off's slack check was run after the ECO only.
