@@ -180,7 +180,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set source {}
   set end_net {}
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 256 && $net != "NULL" } { incr depth } {
     set driver {}
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
