@@ -202,7 +202,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 
-  set sequence [concat $other $main]
+  # the other clock's flops sit between two of the main clock's, so that
+  # each crossing in the chain runs from flop to flop; from scan_in, whose
+  # delay counts from the core clock's mean arrival, the crossing's bound
+  # read the arrival 533 ps late
+  if { [llength $main] > 1 && $other != {} } {
+    set sequence [concat [lrange $main 0 0] $other [lrange $main 1 end]]
+  } else {
+    set sequence [concat $other $main]
+  }
   set turn -1
   if { $entry != {} && $source != {} } {
     foreach iterm $entry {
