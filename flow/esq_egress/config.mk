@@ -23,3 +23,9 @@ export PLACE_DENSITY ?= 0.62
 export PLACE_REPAIR_TIMING = 1
 # placement weights late nets more, since most late paths here are wires along the strip
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 30
+
+# The routed layout came out 19.8 ps short of setup on the template words into
+# the IPv4 nibble sums, which the repair at global routing had met, and the ECO
+# on the routed layout won back only 14 ps, so the repairs keep 15 ps in hand
+# as the lane's do.
+export SETUP_SLACK_MARGIN = 15
