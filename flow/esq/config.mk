@@ -12,6 +12,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/esq_lane/esq_lane.lef $(PARTITION_VI
 export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_slow.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_slow.lib
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_fast.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_fast.lib
 export TYPICAL_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_typical.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_typical.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/esq_lane/esq_lane.gds $(PARTITION_VIEWS)/esq_egress/esq_egress.gds
 
 # corners
 export CORNER = WC
