@@ -143,6 +143,48 @@ proc new_cell { block master_prefix vt name near } {
   return $inst
 }
 
+# At the top, each chain starts and ends on a core-clock flop beside the scan
+# ports, since the ports' budget leaves no time to cross the spine.
+set top_level 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set top_level 1
+    break
+  }
+}
+set port_flops {}
+if { $top_level } {
+  set near {}
+  foreach flop $flops {
+    lassign $flop inst along away clock
+    if { $clock != $main_clock || [string match $sync_pattern [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y) }]
+    lappend near [list $flop $distance $along]
+  }
+  set near [lrange [lsort -integer -index 1 $near] 0 [expr { 2 * $chain_count - 1 }]]
+  set port_entries [lmap item [lsort -integer -index 2 $near] { lindex $item 0 }]
+  set port_flops [lmap entry $port_entries { lindex $entry 0 }]
+  set kept {}
+  foreach flop $flops {
+    if { [lsearch -exact $port_entries $flop] < 0 } {
+      lappend kept $flop
+    }
+  }
+  set flops $kept
+  set flop_count [llength $flops]
+}
+
+proc port_location { block bterm_name } {
+  set box [[lindex [[$block findBTerm $bterm_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000) }]
+  return [list $x $y]
+}
+
 set lengths {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set first [expr { $chain * $flop_count / $chain_count }]
@@ -161,6 +203,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   # partition pins behind scan_in, past its port buffer
   set entry {}
   set entry_net {}
+  set in_buffers {}
   set todo [list $previous]
   while { $todo != {} } {
     set net [lindex $todo 0]
@@ -171,6 +214,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
         lappend entry $iterm
         set entry_net $net
       } elseif { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
+        lappend in_buffers $inst
         lappend todo [[$inst findITerm Y] getNet]
       }
     }
@@ -178,7 +222,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
   # partition pin before scan_out, behind its port buffer
   set source {}
-  set end_net {}
+  set out_buffers {}
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   for { set depth 0 } { $depth < 256 && $net != "NULL" } { incr depth } {
     set driver {}
@@ -193,12 +237,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set master [[$driver getInst] getMaster]
     if { [$master isBlock] } {
       set source $driver
-      set end_net $net
       break
     }
     if { ![regexp {^(BUF|HB|INV)} [$master getName]] } {
       break
     }
+    lappend out_buffers [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
 
@@ -213,14 +257,37 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set turn -1
   if { $entry != {} && $source != {} } {
+    # the buffers that placement strung from the ports towards the partitions
+    # go, and each port gets one buffer of its own beside it
     foreach iterm $entry {
       $iterm disconnect
     }
-    set previous $entry_net
     $source disconnect
+    foreach inst [concat $in_buffers $out_buffers] {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    $port_buffer setLocation {*}[port_location $block "scan_in\[$chain\]"]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_chain"]
+    [$port_buffer findITerm Y] connect $previous
     set partitions_out [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
     $source connect $partitions_out
-    set turn [expr { [llength $other] + [llength $main] / 2 }]
+    set sequence [concat [lrange $port_flops [expr { 2 * $chain }] [expr { 2 * $chain }]] $sequence \
+      [lrange $port_flops [expr { 2 * $chain + 1 }] [expr { 2 * $chain + 1 }]]]
+    set turn [expr { 1 + [llength $other] + [llength $main] / 2 }]
   } elseif { $entry != {} || $source != {} } {
     error "scan stitch: chain $chain reaches [llength $entry] partition pins from scan_in and [llength $source] before scan_out"
   }
@@ -265,11 +332,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
   set buffer [new_cell $block BUFx2 $vt "scan_out_buffer_$chain" $launch]
   [$buffer findITerm A] connect $previous
-  if { $end_net != {} } {
-    [$buffer findITerm Y] connect $end_net
-  } else {
-    [$buffer findITerm Y] connect [scan_output_net $block "scan_out\[$chain\]"]
-  }
+  [$buffer findITerm Y] connect [scan_output_net $block "scan_out\[$chain\]"]
   lappend lengths $count
 }
 
