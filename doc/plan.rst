@@ -305,7 +305,7 @@ The lane output leaves its lane by 139 ps after the clock and must reach the egr
 Scan
 ----
 
-Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` out through half of the top's own flops of its slice, then through the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress``, and back through the other half to ``scan_out[i]``, so that both scan ports meet a register beside them. A lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
+Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* starts and ends on a core-clock flop beside the scan ports, runs out through half of the top's own flops of its slice, through the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress`` at its far end, and back through the other half. The APB-clock flops of a chain sit between two core-clock flops, and a lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
 
 Power
 -----
