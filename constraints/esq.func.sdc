@@ -105,9 +105,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 if {[info exists scan_en_free]} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
     # No mode times scan_en at the core period: func holds it at 0, and shift
-    # runs both clocks at 10 ns, 13 core periods. The partitions' views already
-    # spend a whole core period on their own scan_en trees, so the flow times
-    # the top's share against the shift period.
-    set_multicycle_path -setup 13 -from [get_ports scan_en]
-    set_multicycle_path -hold 12 -from [get_ports scan_en]
+    # runs both clocks at 10 ns. The partitions' views already spend a whole
+    # core period on their own scan_en trees, so the flow bounds the top's share
+    # by the shift period, into the registers of either clock.
+    set_max_delay 10000 -from [get_ports scan_en]
 }

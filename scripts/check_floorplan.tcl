@@ -471,7 +471,7 @@ proc reach { net } {
       } elseif { $pin == "SI" } {
         lappend found "$instance/SI"
       } elseif { $master in $::blocks && [string match scan_in* $pin] } {
-        lappend found "BLOCK/[string map {scan_in scan_out} $pin]"
+        lappend found "BLOCK/$instance/[string map {scan_in scan_out} $pin]"
       }
     }
   }
@@ -488,19 +488,32 @@ set broken {}
 for { set chain 0 } { $chain < $ports } { incr chain } {
   set net [net_of PIN "scan_in\[$chain\]"]
   set length 0
+  set hops 0
   set end {}
   while { $net != {} && $length <= [llength $scan_flops] } {
     set next {}
+    set exit {}
     foreach target [reach $net] {
       if { [string match */SI $target] } {
         set next [lindex [split $target /] 0]
-      } elseif { [string match PIN/scan_out* $target] || [string match BLOCK/scan_out* $target] } {
+      } elseif { [string match PIN/scan_out* $target] } {
         set end [lindex [split $target /] 1]
+      } elseif { [string match BLOCK/* $target] } {
+        set exit [lrange [split $target /] 1 2]
       }
+    }
+
+    # a partition's chain goes on from its scan_out, which may end the
+    # chain or feed the next partition or the top's own flops
+    if { $next == {} && $exit != {} && $hops < 16 } {
+      incr hops
+      set net [net_of {*}$exit]
+      continue
     }
     if { $next == {} } {
       break
     }
+    set end {}
     dict set on_chain $next $chain
     incr length
     set net [net_of $next QN]
@@ -512,7 +525,7 @@ for { set chain 0 } { $chain < $ports } { incr chain } {
 }
 result [expr { $ports == $chain_count }] "scan ports" "$ports scan_in ports, target $chain_count"
 result [expr { $broken == {} && $ports > 0 }] "scan chains" \
-  "[expr { $ports - [llength $broken] }] of $ports reach scan_out, or scan_in of the next partition,[expr { $broken == {} ? {} : {; } }][join [lrange $broken 0 2] {; }]"
+  "[expr { $ports - [llength $broken] }] of $ports reach scan_out[expr { $broken == {} ? {} : {; } }][join [lrange $broken 0 2] {; }]"
 set covered [dict size $on_chain]
 result [expr { $covered == [llength $scan_flops] && $plain_flops == {} }] "scan coverage" \
   "$covered of [llength $scan_flops] scan flops on a chain, [llength $plain_flops] flops without scan"

@@ -147,7 +147,7 @@ proc new_cell { block master_prefix vt name near } {
 # ports, since the ports' budget leaves no time to cross the spine.
 set top_level 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm {scan_in[0]}] != "NULL" } {
     set top_level 1
     break
   }

@@ -59,3 +59,7 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 # M8 and M9 have no resistance in the kit's layer table, which stops the
 # final report's drop analysis; the extraction rules' values stand in
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
+
+# The top's last misses after routing were 40 ps on the copy reports into the
+# dispatcher, beyond the 30 ps that the routed ECO takes on by default.
+export ECO_SETUP_REACH = 60
