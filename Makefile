@@ -70,11 +70,10 @@ views: $(addprefix views-,$(LEVELS))
 
 # continuous integration
 CI_PENDING ?= signoff/pending
-# The partitions route first, because the top is placed against their routed views. The top's
-# global routing overflows until the bus change, so its check stops there.
+# The partitions route first, because the top is placed against their routed views.
 CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
   $(addprefix place-,$(PARTITIONS)) $(addprefix early-,$(PARTITIONS)) $(addprefix routed-,$(PARTITIONS)) \
-  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail route-esq
+  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail routed-esq
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
