@@ -33,19 +33,25 @@ The egress partition
 
 At 66.96 um the egress partition placed at 62.3% with +25.1 ps, but its global routing overflowed by 126,538 tracks on M3 and M5: about 2,900 nets cross the middle of its strip, against about 2,360 vertical tracks (egress-buses run). At 86.4 um it routes with no router violation:
 
-.. list-table:: egress partition, commit 0f49572 (86.4 um)
+.. list-table:: egress partition at 86.4 um
    :header-rows: 1
 
-   * - Stage
-     - Figure
-   * - placement
-     - 47.5% utilization, worst setup +52.0 ps
-   * - global routing
-     - 4,792 tracks over, no edge short of tracks
-   * - detailed routing
-     - no violation
-   * - final report
-     - setup -19.9 ps (TNS -0.1 ns, template word into the IPv4 nibble sums), hold +4.4 ps
+   * - Commit
+     - Placed
+     - Router violations
+     - Final report, setup and hold (ps)
+   * - 0f49572
+     - 47.5%, +52.0 ps
+     - 0
+     - -19.9, +4.4
+   * - 0f49572 with the ECO stage
+     - 47.5%
+     - 0
+     - -5.5, +5.4
+   * - 43b08a3, repairs keep 15 ps in hand
+     - 47.5%
+     - 0
+     - +4.1, +2.0
 
 The 86.4 um width misses the utilization target of 64% (listed).
 
@@ -68,6 +74,25 @@ The lane's whole sign-off run (``signoff run signoff/esq_lane.toml --record``, 3
    SIGNOFF FAIL esq_lane (not signed off): 23 passed; failed: structure, clocks, record; open: slack, electrical
 
 Clocks and record failed only because their pending rows named nothing that failed, and those rows are gone. The unread broadcast bits are cut from the RTL since. The slew misses were on hold buffers of an earlier lane floorplan, which the lane-buses run replaced (its own ``--only slack,electrical`` run passed every item). Its figures are in ``runs/signoff.csv``.
+
+The top
+-------
+
+Against the routed partitions' views, the top's first routed layout missed by 206 ps on ``scan_in`` into lane 0 and by up to 76 ps on the lane stream, the copy reports and the broadcast, and its detailed router stalled near 200 violations at the mouth of the channel between lanes 2 and 3. The scan chain order, the flow's bound on ``scan_en`` and the lower placement density (above) followed from those paths, one at a time. At commit 43b08a3 every level routes with no router violation, and the ECO stage mends the top's last 18.9 ps:
+
+.. code-block:: text
+
+   routed   slow   setup    -18.9 ps  hold     23.6 ps
+   routed   fast   setup    154.3 ps  hold      5.5 ps
+   cells added 34, resized or moved 36, nets rerouted 143
+   eco      slow   setup      2.5 ps  hold     25.4 ps
+   eco      fast   setup    154.2 ps  hold      7.3 ps
+   PASS   violations     none
+   PASS   setup          worst 2.5 ps, TNS 0.0 ns
+   PASS   hold           worst 17.7 ps
+   ROUTE CHECK PASS esq
+
+Timed with the functional constraints (``scan_en`` held at 0) and the routed wires at the slow corner, the top has no failing endpoint. The picture (``runs/images/esq_routed.png``) shows the routed top without its signal wires.
 
 Not run
 -------

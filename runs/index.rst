@@ -204,3 +204,48 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 4,431 tracks, cleared
      - 0
      - 30,689 core, 64.5% placed
+   * - lane-buses
+     - lane
+     - routed, GDS, views
+     - +17.6
+     - 0
+     - +2.1
+     - 1,606 tracks, cleared
+     - 0
+     - 30,689 core, 63.9% placed
+   * - egress-buses
+     - egress at 67 um
+     - global route failed
+     - +25.1 placed, -28.5 at global route
+     - 0 placed
+     - +7.6 after tree
+     - 126,538 tracks
+     - not run
+     - 28,258 die, 62.3% placed
+   * - buses
+     - lane
+     - routed, ECO, GDS, views
+     - +23.2
+     - 0
+     - +4.3
+     - 2,143 tracks, cleared
+     - 0
+     - 30,689 core, 63.9% placed
+   * - buses
+     - egress at 86.4 um
+     - routed, ECO, GDS, views
+     - +4.1
+     - 0
+     - +2.0
+     - 3,023 tracks, cleared
+     - 0
+     - 35,345 core, 47.5% placed
+   * - buses
+     - top
+     - routed, ECO, GDS
+     - +2.5 (flow), -9.5 in sign-off
+     - 0 (flow)
+     - +17.7 (flow)
+     - 340 tracks, cleared
+     - 0
+     - 242,827 die
