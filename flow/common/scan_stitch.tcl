@@ -84,6 +84,46 @@ if { [info exists ::env(SCAN_SYNC_FIRST_STAGE)] } {
   set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
 }
 
+# A synchronizer's first stage may feed its second stage and nothing else, so
+# the second stage takes the first's place in the order and follows it in the
+# chain. Sorting is stable, so the two stay in this order.
+set second_stages [dict create]
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if { [string match $sync_pattern $name] } {
+    dict set second_stages [string map {stage1 stage2} $name] $flop
+  }
+}
+set ordered {}
+set moved [dict create]
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if { [dict exists $second_stages $name] } {
+    continue
+  }
+  lappend ordered $flop
+  if { [string match $sync_pattern $name] } {
+    set second [string map {stage1 stage2} $name]
+    foreach candidate $flops {
+      if { [[lindex $candidate 0] getName] == $second } {
+        lassign $flop inst along away clock
+        lappend ordered [list [lindex $candidate 0] $along $away [lindex $candidate 3]]
+        dict set moved $second 1
+      }
+    }
+  }
+}
+foreach name [dict keys $second_stages] {
+  if { ![dict exists $moved $name] } {
+    foreach flop $flops {
+      if { [[lindex $flop 0] getName] == $name } {
+        lappend ordered $flop
+      }
+    }
+  }
+}
+set flops $ordered
+
 proc port_net { block bterm_name } {
   set bterm [$block findBTerm $bterm_name]
   set net [$bterm getNet]
@@ -157,7 +197,7 @@ if { $top_level } {
   set near {}
   foreach flop $flops {
     lassign $flop inst along away clock
-    if { $clock != $main_clock || [string match $sync_pattern [$inst getName]] } {
+    if { $clock != $main_clock || [string match $sync_pattern [$inst getName]] || [dict exists $second_stages [$inst getName]] } {
       continue
     }
     set box [$inst getBBox]
