@@ -43,9 +43,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and at the top each chain enters lane 0 from its own flops instead of from scan_in"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
