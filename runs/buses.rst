@@ -94,7 +94,36 @@ Against the routed partitions' views, the top's first routed layout missed by 20
 
 Timed with the functional constraints (``scan_en`` held at 0) and the routed wires at the slow corner, the top has no failing endpoint. The picture (``runs/images/esq_routed.png``) shows the routed top without its signal wires.
 
+The top's whole sign-off run
+----------------------------
+
+``signoff run signoff/esq.toml --record`` on the top of commit 43b08a3 (67 minutes, most of it in DRC and LVS) passed 22 checks, among them bench, gate-level simulation, coverage, mutants, electrical, clocks, the timing constraints, routing, IR drop, power and LVS. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  structure    fail latch: 4 latches not listed under [[allow]] what = "latch": scan_lockup_5, scan_lockup_5_1, scan_lockup_6, scan_lockup_6_1
+   FAIL  crossings    fail unlisted/func: 91 crossings with no [[crossing]] entry: apb_rst_n (asynchronous) to u_reset.u_apb_sync.stage1 (apb_clk), ...
+   FAIL  slack        fail setup/func/SS: -0.009498 ns (at least 0), scan_in[4] to u_apb.access_address[17]$_DFFE_PP_/SI; 3 of 19958 endpoints miss
+                      fail hold/shift/SS: -0.29999 ns (at least 0), u_apb.held_address[1]$_DFFE_PP_/QN to u_apb.access_address[1]$_DFFE_PP_/D; 51 of 19958 endpoints miss
+   FAIL  equiv        fail macros: 8 of 4894 macro inputs differ from the synthesised netlist: u_lane0/scan_in[0], ...
+   FAIL  rtl          fail macros: 8 of 4894 macro inputs differ from the RTL: u_lane0/scan_in[0], ...
+   PASS  clocks       16 of 16 items passed, 950 s
+   PASS  ir           2 of 2 items passed, 1193 s
+   PASS  lvs          7 of 7 items passed, 2813 s
+   FAIL  drc          fail rule/V6.S.1-2-3: 82985 of 'Min. spacing between V6 : 45nm' at (241.89, 163.89) in esq, ... (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   FAIL  levels       fail esq_lane: no run of its own has judged this GDS
+   SIGNOFF FAIL esq (not signed off): 22 passed; failed: equiv, rtl, structure, crossings, drc, slack, levels
+
+What was done about each, and what stays open:
+
+- structure: the lockup latches are listed since, and ``--only structure`` then passed on the same layout.
+- crossings: every crossing is listed since with its scheme and reason. One more item then failed, because the chain ran from the first stage of the APB reset synchronizer into a lockup latch. The stitch now keeps each synchronizer's second stage right after its first in the chain (seen in the placed layout of the next run), which no whole run has judged yet.
+- slack: the three scan paths missed by 9.5 ps where the final report had read +2.5 ps, so the top's repairs keep 15 ps in hand since (final report +25.7 ps). The shift-mode hold misses are on the functional paths from the APB side's held registers to the core's, which shift mode times between its two 10 ns clocks as if they were one domain. They stay open.
+- equiv and rtl: the stitch feeds lane 0's scan inputs from the top's own flops, while the RTL feeds them from ``scan_in``. The command's inserted ports take ports only, so this stays open until the chain keeps the RTL's entry into the partitions.
+- drc: the V6 spacing markers lie in the top's supply grid. The grid is not changed in this run.
+- levels: the partitions' own sign-off runs must judge the same GDS that the top merges.
+
 Not run
 -------
 
-The egress partition's and the top's whole sign-off runs, and the lane's again on the final RTL, are not part of this record.
+The lane's whole sign-off run again on the final RTL and layout, and the top's again after the changes above, are not part of this record.
