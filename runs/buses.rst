@@ -123,6 +123,21 @@ What was done about each, and what stays open:
 - drc: the V6 spacing markers lie in the top's supply grid. The grid is not changed in this run.
 - levels: the partitions' own sign-off runs must judge the same GDS that the top merges.
 
+The egress partition's whole sign-off run
+-----------------------------------------
+
+``signoff run signoff/esq_egress.toml --record`` on the egress partition at 86.4 um (layout of commit d43f037, 20 minutes) passed 24 checks, among them clocks, DRC, LVS, IR drop, equivalence and gate-level simulation, and setup with +12.2 ps:
+
+.. code-block:: text
+
+   FAIL  structure    fail pending/*: nothing fails under the pending row esq_egress:structure: remove the row
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: lane_in[237]
+   OPEN  slack        fail hold/func/SS: -0.004075 ns (at least 0), lane_in[111] to u_merge.merge_data[27]$_DFF_P_/D; 3 of 29514 endpoints miss
+                      fail hold/func/FF: -0.000952 ns (at least 0), lane_in[741] to u_merge.merge_data[657]$_DFF_P_/D; 20 of 29514 endpoints miss
+   SIGNOFF FAIL esq_egress (not signed off): 24 passed; failed: structure, electrical; open: slack
+
+The 52 unread descriptor inputs of its earlier run are gone with the merged stream, so that row is removed. The hold misses are on the stream input register, whose input delay is 0, and stay open with the port without a buffer.
+
 Not run
 -------
 
