@@ -126,7 +126,7 @@ What was done about each, and what stays open:
 The egress partition's whole sign-off run
 -----------------------------------------
 
-``signoff run signoff/esq_egress.toml --record`` on the egress partition at 86.4 um (layout of commit d43f037, 20 minutes) passed 24 checks, among them clocks, DRC, LVS, IR drop, equivalence and gate-level simulation, and setup with +12.2 ps:
+``signoff run signoff/esq_egress.toml --record`` on the egress partition at 86.4 um (layout of commit c2b439e, 20 minutes) passed 24 checks, among them clocks, DRC, LVS, IR drop, equivalence and gate-level simulation, and setup with +12.2 ps:
 
 .. code-block:: text
 
