@@ -138,6 +138,32 @@ The egress partition's whole sign-off run
 
 The 52 unread descriptor inputs of its earlier run are gone with the merged stream, so that row is removed. The hold misses are on the stream input register, whose input delay is 0, and stay open with the port without a buffer.
 
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) timed the whole design flat, the top's routed netlist with the partitions' routed netlists and each level's extracted parasitics, with propagated clocks (layouts of commit c2b439e, the top placed against the partitions' views of its own build). It first stopped because the partitions' SLVT cells had no library in its list, which now holds all three thresholds.
+
+.. list-table:: flat timing, worst slack (ps) and failing endpoints
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +19.8
+     - +17.7
+   * - func, fast
+     - +160.1
+     - +5.5
+   * - shift, slow
+     - +4,478.1
+     - -260.0 (48 endpoints)
+   * - shift, fast
+     - +4,701.8
+     - -169.3
+
+The shift-mode hold misses are the same functional paths from the APB side's registers into the core's as in the top's sign-off run, which shift mode times between its two clocks as one domain.
+
 Not run
 -------
 

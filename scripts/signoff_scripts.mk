@@ -20,7 +20,7 @@ level_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
 stage_database = $(call level_results,$(1))/$(if $(filter place,$(2)),3_place,$(if $(filter cts,$(2)),4_cts,6_final)).odb
 
 CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CELL_VT := LVT RVT
+CELL_VT := LVT RVT SLVT
 MEMORY_LIBS := $(addprefix $(CELL_LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib fakeram7_64x256.lib)
 
 # liberty of a corner, $(1) SS or FF; the memories have a typical view only, which the SDC derates
