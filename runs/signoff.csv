@@ -40,15 +40,15 @@ esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10490.5
+esq_lane,cell_area_um2,10243.4
 esq_lane,core_area_um2,30688.8
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,-0.00102
+esq_lane,hold_slack_ns,0.00506
 esq_lane,period_ns,0.741
-esq_lane,power_mw,89.721
-esq_lane,setup_slack_ns,0.014845
-esq_lane,synth_cells,53609
+esq_lane,power_mw,89.734
+esq_lane,setup_slack_ns,0.031881
+esq_lane,synth_cells,53385
 esq_lane,timed_endpoints,58818
-esq_lane,wire_length_um,979947
+esq_lane,wire_length_um,976142
