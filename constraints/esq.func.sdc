@@ -62,9 +62,15 @@ set_input_delay {*}$core -max $port_input [get_ports out_ready]
 set_input_delay {*}$core -min $port_min_delay [get_ports out_ready]
 
 # scan
-set_input_delay {*}$core -max $scan_delay [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min $port_min_delay [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max $scan_delay [get_ports scan_out]
+# The scan ports are budgeted for the 10 ns shift clock, in shift mode. Here
+# scan_en is 0, so no register takes scan_in and nothing reads scan_out: they
+# take no share of the core period, and the chains enter and leave the
+# partitions as the RTL joins them.
+set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$core -min $port_min_delay [get_ports scan_en]
+set_input_delay {*}$core -max 0 [get_ports scan_in]
+set_input_delay {*}$core -min $port_min_delay [get_ports scan_in]
+set_output_delay {*}$core -max 0 [get_ports scan_out]
 set_output_delay {*}$core -min $port_min_delay [get_ports scan_out]
 
 # apb
@@ -91,12 +97,20 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # The clocks are asynchronous. A request or acknowledge crosses through a two-stage synchronizer, and the held
 # address, data and read data are stable until it arrives, so one core period bounds every crossing path.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# no hold check between asynchronous clocks
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+# No hold check between asynchronous clocks. The layout flow keeps hold timed
+# between them, because shift mode runs both from the tester at 10 ns as one
+# synchronous pair, and the repairs must leave the crossing paths the hold that
+# shift mode needs: the core clock reaches its registers later than the APB clock
+# by the partitions' insertion delay.
+if {![info exists scan_en_free]} {
+    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+}
 # The acknowledge and the read data back to the APB side have the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-# no hold check between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+# no hold check between asynchronous clocks, but in the layout flow, as above
+if {![info exists scan_en_free]} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+}
 
 # Sign-off times no path from scan_en, because each of its modes holds it by case
 # analysis. The flow gives it the whole cycle rather than the half of a scan port,
@@ -109,4 +123,15 @@ if {[info exists scan_en_free]} {
     # core period on their own scan_en trees, so the flow bounds the top's share
     # by the shift period, into the registers of either clock.
     set_max_delay 10000 -from [get_ports scan_en]
+}
+
+# Before the tree, the layout flow gives the core clock the partitions' insertion
+# delay at the top's registers and ports, and none at the partitions' clock pins,
+# whose timing views hold their own trees, so that placement times the paths
+# between the levels as the tree will balance them. The views give the lanes
+# about 210 ps and the egress partition about 245 ps at the slow corner.
+if {[info exists scan_en_free] && (![info exists ::clock_tree_built] || !$::clock_tree_built)} {
+    set partition_insertion 225
+    set_clock_latency $partition_insertion [get_clocks clk]
+    set_clock_latency 0 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_egress/clk}]
 }

@@ -6,6 +6,7 @@ set hold_uncertainty 8
 set station_input 400
 set station_output 400
 set lane_input 540
+set lane_input_min 30
 set egress_output 320
 set ready_input 350
 set advance_output 400
@@ -50,7 +51,12 @@ set_output_delay {*}$outside -min $port_min_delay $station_outputs
 
 # merged lane stream, which goes straight into the input register
 set_input_delay {*}$outside -max $lane_input [get_ports lane_in]
-set_input_delay {*}$outside -min $port_min_delay [get_ports lane_in]
+# The stream leaves a lane's output register beside the lane's pins and passes
+# the top's two rows of OR gates, so it changes no earlier than 30 ps after the
+# clock even at the fast corner (the lane's view gives 161 ps from its clock
+# pin, of which its tree takes under 135 ps). Between 0 and 540 ps the input
+# register's skew left no delay that met both setup and hold on every bit.
+set_input_delay {*}$outside -min $lane_input_min [get_ports lane_in]
 
 # egress port
 set egress_outputs [get_ports {out_valid out_sop out_data out_desc}]

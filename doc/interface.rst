@@ -123,7 +123,7 @@ Ports
      - in, out
      - 8
      - clk
-     - scan chains, driven low in functional mode
+     - scan chains, used in shift mode only: in functional mode no register takes ``scan_in``, and ``scan_out`` follows the last flop of its chain and is not to be read
 
 Ingress
 -------

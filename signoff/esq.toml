@@ -48,10 +48,15 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.3705]
-output_ns = [0.0, 0.3705]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

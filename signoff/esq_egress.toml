@@ -39,7 +39,7 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = "lane_in*"
 modes = ["func"]
-input_ns = [0.0, 0.54]
+input_ns = [0.03, 0.54]
 
 [[timing.port]]
 name = "out_ready"

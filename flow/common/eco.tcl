@@ -105,7 +105,17 @@ define_process_corner -ext_model_index 0 X
 extract_for_timing $results/5_4_eco_routed.spef
 set before [slack_summary routed $report]
 set repair_setup [expr { [dict get $before max] < 0 }]
-set repair_hold [expr { [dict get $before min] < 0 }]
+# Hold is repaired up to the margin, since sign-off read hold on the egress
+# partition's stream inputs 6 ps below this stage's figure (buses run).
+set repair_hold [expr { [dict get $before min] < $hold_margin }]
+# slew and capacitance over the libraries' limits, which extraction can show
+# on a long wire that a small hold buffer drives (buses run, lane)
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set repair_electrical [expr { $slew_misses + $capacitance_misses > 0 }]
+set line "routed   $slew_misses slew and $capacitance_misses capacitance misses"
+puts "eco: $line"
+puts $report $line
 
 # Setup is repaired only for small misses. A larger one goes back to the flow,
 # since the routed rows leave room for a few new and larger cells only.
@@ -116,7 +126,7 @@ if { $repair_setup && [dict get $before max] < -$::env(ECO_SETUP_REACH) } {
   set repair_setup 0
 }
 
-if { !$repair_setup && !$repair_hold } {
+if { !$repair_setup && !$repair_hold && !$repair_electrical } {
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   file copy -force $reports/5_route_drc.rpt $reports/5_4_eco_drc.rpt
   puts "eco: nothing to fix, the routed database passes through unchanged\
@@ -132,6 +142,9 @@ set cells_before [cell_places $block]
 set nets_before [net_pins $block]
 global_route -start_incremental
 
+if { $repair_electrical } {
+  repair_design -verbose
+}
 if { $repair_setup } {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 }
@@ -252,6 +265,9 @@ global_connect
 # timing of the result
 extract_for_timing $results/5_4_eco.spef
 slack_summary eco $report
+set line "eco      [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+puts "eco: $line"
+puts $report $line
 close $report
 write_db $results/5_4_eco.odb
 puts "eco: done in [expr { [clock seconds] - $start }] s"

@@ -183,46 +183,13 @@ proc new_cell { block master_prefix vt name near } {
   return $inst
 }
 
-# At the top, each chain starts and ends on a core-clock flop beside the scan
-# ports, since the ports' budget leaves no time to cross the spine.
+# the top holds the partitions, whose chains it joins as the RTL does
 set top_level 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm {scan_in[0]}] != "NULL" } {
     set top_level 1
     break
   }
-}
-set port_flops {}
-if { $top_level } {
-  set near {}
-  foreach flop $flops {
-    lassign $flop inst along away clock
-    if { $clock != $main_clock || [string match $sync_pattern [$inst getName]] || [dict exists $second_stages [$inst getName]] } {
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y) }]
-    lappend near [list $flop $distance $along]
-  }
-  set near [lrange [lsort -integer -index 1 $near] 0 [expr { 2 * $chain_count - 1 }]]
-  set port_entries [lmap item [lsort -integer -index 2 $near] { lindex $item 0 }]
-  set port_flops [lmap entry $port_entries { lindex $entry 0 }]
-  set kept {}
-  foreach flop $flops {
-    if { [lsearch -exact $port_entries $flop] < 0 } {
-      lappend kept $flop
-    }
-  }
-  set flops $kept
-  set flop_count [llength $flops]
-}
-
-proc port_location { block bterm_name } {
-  set box [[lindex [[$block findBTerm $bterm_name] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
-  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000) }]
-  return [list $x $y]
 }
 
 set lengths {}
@@ -234,15 +201,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set other [out_and_back [lsearch -all -inline -not -exact -index 3 $slice $main_clock]]
   set main [out_and_back [lsearch -all -inline -exact -index 3 $slice $main_clock]]
 
-  # a partition's chain ends at its scan_out. At the top, the chain leaves
-  # scan_in and returns to scan_out through the top's own flops beside the
-  # ports, and the partitions' chains, joined as in the RTL, sit at its
-  # farthest point, so that no scan port reaches across the die.
+  # A partition's chain runs from scan_in to scan_out. At the top, each
+  # chain enters the partitions' chains from scan_in as the RTL joins them
+  # (lanes 0 to 3, then the egress partition), and the top's own flops follow
+  # the egress partition's scan_out and end at the top's scan_out.
   set previous [port_net $block "scan_in\[$chain\]"]
 
-  # partition pins behind scan_in, past its port buffer
+  # partition pins behind scan_in, past the buffers of placement
   set entry {}
-  set entry_net {}
   set in_buffers {}
   set todo [list $previous]
   while { $todo != {} } {
@@ -252,7 +218,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set inst [$iterm getInst]
       if { [[$inst getMaster] isBlock] } {
         lappend entry $iterm
-        set entry_net $net
       } elseif { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
         lappend in_buffers $inst
         lappend todo [[$inst findITerm Y] getNet]
@@ -295,15 +260,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   } else {
     set sequence [concat $other $main]
   }
-  set turn -1
   if { $entry != {} && $source != {} } {
-    # the buffers that placement strung from the ports towards the partitions
-    # go, and each port gets one buffer of its own beside it
-    foreach iterm $entry {
-      $iterm disconnect
-    }
+    # the buffers that placement strung from the egress partition's scan_out
+    # to the port go, since the top's own flops come between
     $source disconnect
-    foreach inst [concat $in_buffers $out_buffers] {
+    foreach inst $out_buffers {
       set nets {}
       foreach iterm [$inst getITerms] {
         if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
@@ -317,17 +278,36 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
         }
       }
     }
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$chain"]
-    $port_buffer setLocation {*}[port_location $block "scan_in\[$chain\]"]
-    $port_buffer setPlacementStatus PLACED
-    [$port_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous [odb::dbNet_create $block "scan_in_${chain}_chain"]
-    [$port_buffer findITerm Y] connect $previous
-    set partitions_out [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
-    $source connect $partitions_out
-    set sequence [concat [lrange $port_flops [expr { 2 * $chain }] [expr { 2 * $chain }]] $sequence \
-      [lrange $port_flops [expr { 2 * $chain + 1 }] [expr { 2 * $chain + 1 }]]]
-    set turn [expr { 1 + [llength $other] + [llength $main] / 2 }]
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
+    $source connect $previous
+    # The top's flops run as a loop out from the ports and back. The chain
+    # enters that loop at the core-clock flop nearest to the egress
+    # partition's scan_out, goes round it and leaves it for scan_out where
+    # it entered, so that the one long hop is the last, to the port, to
+    # which the functional mode gives the whole cycle.
+    set source_box [$source getBBox]
+    set source_x [expr { ([$source_box xMin] + [$source_box xMax]) / 2 }]
+    set source_y [expr { ([$source_box yMin] + [$source_box yMax]) / 2 }]
+    set start -1
+    set nearest 0
+    for { set index 0 } { $index < [llength $sequence] } { incr index } {
+      set inst [lindex $sequence $index]
+      set name [$inst getName]
+      set before [lindex $sequence [expr { $index - 1 }]]
+      if { [dict get $flop_clocks $inst] != $main_clock || [dict exists $second_stages $name]
+           || ($index > 0 && [string match $sync_pattern [$before getName]]) } {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $source_x) + abs(([$box yMin] + [$box yMax]) / 2 - $source_y) }]
+      if { $start < 0 || $distance < $nearest } {
+        set start $index
+        set nearest $distance
+      }
+    }
+    if { $start > 0 } {
+      set sequence [concat [lrange $sequence $start end] [lrange $sequence 0 [expr { $start - 1 }]]]
+    }
   } elseif { $entry != {} || $source != {} } {
     error "scan stitch: chain $chain reaches [llength $entry] partition pins from scan_in and [llength $source] before scan_out"
   }
@@ -342,12 +322,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set lockups 0
   set launch {}
   foreach inst $sequence {
-    if { $count == $turn } {
-      foreach iterm $entry {
-        $iterm connect $previous
-      }
-      set previous $partitions_out
-    }
     if { $launch != {} && [dict get $flop_clocks $launch] != [dict get $flop_clocks $inst] } {
       regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> vt
       set name [expr { $lockups == 0 ? "scan_lockup_$chain" : "scan_lockup_${chain}_$lockups" }]

@@ -46,6 +46,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# setup repair after placement, against the partitions' insertion delay that the
+# constraints give the top's registers until the tree is built
+export PLACE_REPAIR_TIMING = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 

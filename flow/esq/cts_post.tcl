@@ -1,4 +1,7 @@
 # port budgets against the built tree
+# the ideal latencies that placement used go with the tree
+unset_clock_latency [get_clocks clk]
+unset_clock_latency [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_egress/clk}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
