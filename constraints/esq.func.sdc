@@ -102,13 +102,16 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -
 # synchronous pair, and the repairs must leave the crossing paths the hold that
 # shift mode needs: the core clock reaches its registers later than the APB clock
 # by the partitions' insertion delay.
-if {![info exists scan_en_free]} {
+# Before the tree, the ideal latency below is the slow corner's at every corner,
+# so the flow leaves that hold to the repairs after the tree.
+set tree_pending [expr {![info exists ::clock_tree_built] || !$::clock_tree_built}]
+if {![info exists scan_en_free] || $tree_pending} {
     set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 }
 # The acknowledge and the read data back to the APB side have the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # no hold check between asynchronous clocks, but in the layout flow, as above
-if {![info exists scan_en_free]} {
+if {![info exists scan_en_free] || $tree_pending} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 }
 
@@ -125,13 +128,12 @@ if {[info exists scan_en_free]} {
     set_max_delay 10000 -from [get_ports scan_en]
 }
 
-# Before the tree, the layout flow gives the core clock the partitions' insertion
-# delay at the top's registers and ports, and none at the partitions' clock pins,
-# whose timing views hold their own trees, so that placement times the paths
-# between the levels as the tree will balance them. The views give the lanes
-# about 210 ps and the egress partition about 245 ps at the slow corner.
-if {[info exists scan_en_free] && (![info exists ::clock_tree_built] || !$::clock_tree_built)} {
-    set partition_insertion 225
-    set_clock_latency $partition_insertion [get_clocks clk]
-    set_clock_latency 0 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_egress/clk}]
+# Before the tree, the layout flow gives the core clock an ideal latency equal to
+# the partitions' insertion delay. It then reaches the top's registers and ports
+# at the same time as the partitions' registers, whose clock pins it reaches that
+# much earlier by the clock tree paths of their timing views, as the tree will
+# balance them. The views give the lanes about 210 ps and the egress partition
+# about 245 ps at the slow corner.
+if {[info exists scan_en_free] && $tree_pending} {
+    set_clock_latency 225 [get_clocks clk]
 }

@@ -54,6 +54,11 @@ set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max $port_delay $apb_outputs
 set_output_delay {*}$apb -min $port_min_delay $apb_outputs
 
+# resets
+# rst_n and apb_rst_n are asynchronous at the pins and enter only their two-stage
+# synchronizers, so they have no hold check here either, as in func
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
 # other functional ports
 set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk apb_clk scan_en scan_in}] $apb_inputs]]
 set_input_delay {*}$core -max $port_delay $core_inputs

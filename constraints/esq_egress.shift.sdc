@@ -43,6 +43,9 @@ set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en scan_in}]]
 set_input_delay {*}$outside -max $port_delay $inputs
 set_input_delay {*}$outside -min $port_min_delay $inputs
+# The merged lane stream changes no earlier than 30 ps after the clock, for the
+# reason that the functional constraints give.
+set_input_delay {*}$outside -min 30 [get_ports lane_in]
 set outputs [delete_from_list [all_outputs] [get_ports scan_out]]
 set_output_delay {*}$outside -max $port_delay $outputs
 set_output_delay {*}$outside -min $port_min_delay $outputs

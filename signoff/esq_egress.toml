@@ -69,6 +69,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "lane_in*"
+modes = ["shift"]
+input_ns = [0.03, 3.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
