@@ -201,7 +201,7 @@ Clocks and modes
 
 The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Uncertainty is 22 ps for setup and 8 ps for hold in every mode. OCV derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Every figure that rests on the SRAM models is an estimate.
 
-Each partition's clock tree is built to one insertion-delay target, and the top's tree is balanced to the partitions' clock pins from their timing views. SRAM clock pins hang on the register tree, not on a separate macro tree.
+Each partition's clock tree is built to one insertion-delay target at the slow corner, from its clock pin to its registers: 210 ps in a lane and 245 ps in the egress partition. The tree builder is not steered to these figures. They are what it reaches with BUFx12, BUFx8 and BUFx4 buffers and wires estimated on M5, as the partitions' timing views give them, and a partition whose views differ from them by more than about 20 ps changes the top's balance. Sign-off, which also counts the clock port's driving cell, reads 231 ps and 242 ps (closure run). The top's tree is balanced to the partitions' clock pins from their timing views, and until that tree is built, the layout flow gives the top's registers an ideal latency of 225 ps, between the two targets. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Resets
 ------
@@ -326,3 +326,8 @@ Verification
 The reference model in the testbench implements the interface manual. The self-checking top-level testbench is written from this specification and the interface manual by an engineer who does not write the RTL. Its ``workload`` run keeps ``in_valid`` and ``out_ready`` high with a realistic share of mirror, reset and rate-limit actions and prints ``FIGURE egress_mpps`` (1350 x (P - 1) over the cycles from the first to the last of P outputs, copies included, where the last is the last packet output, so that the copies of the last packets, which follow once the source has stopped, are not counted), ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The other runs cover resets alone and together in mid-traffic and during a freeze, freezes at every point of a packet and a copy, a traffic manager that waits for ``out_valid``, APB traffic during packets and while ``out_ready`` is low, gaps inside windows, net insertion near the 64-byte limit, more than one rate-limit word in a context, and one flow's policer updated back to back from two lanes.
 
 The token-bucket ordering is model-checked in Murphi (``make model``, outside CI, about 16 minutes for the two models and the 18 variants that each switch one rule off). The models were written beside the bank's RTL rather than before it, and they confirm its bypasses. The message model has 2 lanes and 2 banks with one bucket each, the slot schedule, a plane station, the bank multiplexer with its configuration input and the verdict return, and freezes in any cycle. It checks that at most one request is on the plane and at each multiplexer, that each bank applies updates in issue order, that every verdict and configuration read equals a sequential reference, and that nothing deadlocks. The pipeline model has one bank with 2 buckets, B0 to B4, the memory with old-value reads, every bypass, configuration accesses and freezes, and checks every verdict, state and read against the reference. They leave out the other two lanes and banks, profile writes while updates are in flight, the full width of time (one bit stands for it, so the saturation, the shift and the split multiply are reduced), resets, APB and scan. Each variant with a rule switched off fails with a counterexample, listed in ``model/README.rst``. The testbench's ``policer`` run updates one bucket back to back from both contexts of a packet and from packets on successive lanes, and replays the counterexamples as directed cases: bucket writes and reads among back-to-back packets at each distance that the ports allow, and the ``freeze`` run sweeps a one-cycle freeze over the offsets of the freeze traces. ``model/README.rst`` names the run that replays each.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6fa56fa, the last commit that changes ``rtl/``. The layout and sign-off runs that followed it at every level (closure run) called for constraint and layout changes only. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. Review case S3 (a memory access waits for a frozen pipeline) is still open and would be such a reason.

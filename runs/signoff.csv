@@ -23,32 +23,32 @@ esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
 esq_egress,bench_latency_max_cycles,35
 esq_egress,bench_latency_min_cycles,35
-esq_egress,cell_area_um2,11011.6
+esq_egress,cell_area_um2,10869.5
 esq_egress,core_area_um2,35345.4
 esq_egress,die_area_um2,36445.6
 esq_egress,excepted_endpoints,0
 esq_egress,exceptions,2
-esq_egress,hold_slack_ns,-0.004075
+esq_egress,hold_slack_ns,0.010543
 esq_egress,period_ns,0.741
-esq_egress,power_mw,55.1251
-esq_egress,setup_slack_ns,0.012203
+esq_egress,power_mw,55.0849
+esq_egress,setup_slack_ns,0.024033
 esq_egress,synth_cells,54552
 esq_egress,timed_endpoints,60780
-esq_egress,wire_length_um,934364
+esq_egress,wire_length_um,928871
 esq_lane,bench_cycles,23809
 esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10243.4
+esq_lane,cell_area_um2,10370.9
 esq_lane,core_area_um2,30688.8
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,0.00506
+esq_lane,hold_slack_ns,0.008751
 esq_lane,period_ns,0.741
-esq_lane,power_mw,89.734
-esq_lane,setup_slack_ns,0.031881
+esq_lane,power_mw,89.7458
+esq_lane,setup_slack_ns,0.024623
 esq_lane,synth_cells,53385
 esq_lane,timed_endpoints,58818
-esq_lane,wire_length_um,976142
+esq_lane,wire_length_um,977419

@@ -1,0 +1,103 @@
+Closure of the first pass
+=========================
+
+The whole sign-off runs of the buses run left items open at every level: the top's scan chains fed lane 0 from the top's own flops where the RTL feeds it from ``scan_in`` (equiv, rtl), shift mode missed hold by 300 ps on the APB-to-core paths, the top's supply grid broke the V6 spacing rule, the egress partition missed hold on its stream input and had one stream input without a port buffer, and the lane had one hold buffer over the slew limit. The top's placed timing read -199 ps, since its placement timed the partitions' registers a whole insertion delay after its own. Every level was rebuilt from an empty build folder at commit 5b8bc00 (partitions at ``THREADS=7``, top at ``THREADS=6``) with the changes below. The RTL did not change.
+
+Changes
+-------
+
+- Scan at the top: each chain now runs from ``scan_in`` straight into lane 0 and through the partitions as the RTL joins them, then through the top's own flops to ``scan_out``. Those flops still form a loop out from the ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out``. The top's scan ports take no share of the core period in func, because in func no register takes ``scan_in`` and nothing reads ``scan_out`` (the architecture sets the scan budgets for the 10 ns shift clock), and in shift they keep 5 ns.
+- Shift mode runs both clocks from the tester at 10 ns as one pair, so the layout flow now times hold between ``clk`` and ``apb_clk`` once the tree is built. The hold repair after the tree then gives the APB-to-core paths the core tree's insertion delay. Func keeps both directions free of hold checks, as the clocks are asynchronous there.
+- ``rst_n`` and ``apb_rst_n`` have no hold check in shift mode either. Flat timing had read -6.8 ps in shift mode at the slow corner from ``rst_n`` into the first stage of its synchronizer.
+- The top's grid connects M2 and M6 to its M7 straps with a cut pitch of 0.34 by 0.08 um.
+- The ECO stage repairs hold up to 8 ps instead of only below 0, and runs ``repair_design`` where extraction shows a slew or capacitance miss.
+- The egress partition's stream input takes at least 30 ps. With 0, its routed hold was -15.9 ps at the slow corner, and the ECO at 8 ps of margin left hold at +0.9 ps and setup at -0.2 ps, because the input register's clock skew left no delay that met both on every bit. A lane's view gives 161 ps or more from its clock pin to ``lo_out`` at the fast corner, of which its tree takes about 125 ps, and the top adds two OR gates.
+- Before its tree, the top's flow gives ``clk`` an ideal latency of 225 ps, the partitions' insertion delay. The timing views' clock tree paths put the partitions' registers at that time too, so placement times the paths between the levels as the tree will balance them. The first attempt also set the latency of the partitions' clock pins to 0, which the views then took as their registers' time, and timed hold between the clocks before the tree, where the ideal latency is the slow corner's at both corners. Setup repair after placement then added 410 hold buffers on the APB-to-core paths and read -145 ps. Both were removed.
+
+Layout
+------
+
+.. list-table:: flow reports at the slow corner (hold at the worse corner)
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Egress
+     - Top
+   * - placed setup slack, buses run
+     - +11.3 ps
+     - +52.0 ps
+     - -199 ps (no repair)
+   * - placed setup slack, this run
+     - +11.3 ps
+     - +52.0 ps
+     - +37.8 ps
+   * - routed setup and hold, before the ECO
+     - +23.3 ps, +4.3 ps
+     - +18.3 ps, +7.5 ps
+     - +17.4 ps, +6.1 ps
+   * - after the ECO
+     - +23.2 ps, +9.0 ps
+     - +18.3 ps, +10.7 ps
+     - +17.1 ps, +11.4 ps
+   * - cells the ECO added
+     - 1,748
+     - 709
+     - 324
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The ECO's report for the lane shows the slew miss that it mended::
+
+   routed   slow   setup     23.3 ps  hold     10.9 ps
+   routed   fast   setup     68.9 ps  hold      4.3 ps
+   routed   1 slew and 0 capacitance misses
+   cells added 1748, resized or moved 2, nets rerouted 3499
+   eco      slow   setup     23.2 ps  hold     24.6 ps
+   eco      fast   setup     69.0 ps  hold      9.0 ps
+   eco      0 slew and 0 capacitance misses
+
+The floorplan check passes at the top and the lane and shows the new chains (``scan chains: 8 of 8 reach scan_out``, lengths 954 and 955 of the top's own flops). The egress partition's check still fails on its utilization (pending). The scan shift simulation of the routed netlists passes on all three levels, the top's chains being 9,404 to 9,410 stages long. ``make checks`` passes: bank-access latency, four-state reset, end-to-end latency and an SLVT share of 18.40% in the lane, 5.88% in the egress partition and 0% at the top.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the routed netlists and extracted parasitics of all three levels, with propagated clocks:
+
+.. list-table:: worst slack (ps), no failing endpoint
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +17.1
+     - +23.2
+   * - func, fast
+     - +177.6
+     - +9.0
+   * - shift, slow
+     - +4,402.6
+     - +23.2
+   * - shift, fast
+     - +4,680.7
+     - +9.0
+
+The worst func setup path runs from ``u_apb.held_address[4]`` to ``u_apb.access_address[4]``, under the crossing's 741 ps bound with the hold buffers of the shift mode in it.
+
+Sign-off
+--------
+
+The lane's whole run passed every check but electrical, which failed only because its pending row named a slew miss that is gone (setup +24.6 ps, hold +8.8 ps, IR drop 0.77% and 0.71%, clock latency 231 ps with 22 ps of skew). The row was removed and the run repeated on the same layout.
+
+The egress partition's whole run signs it off::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   14 of 14 items passed
+   SIGNOFF PASS esq_egress: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its setup slack is +24.0 ps, hold +10.5 ps, IR drop 0.25% and 0.42%, clock latency 242 ps with 29 ps of skew. Mutants 100% (control 90%), coverage 99.6% of lines and 97.9% of branches.
+
+On the top, ``--only structure,crossings,equiv,rtl,slack,electrical`` passed every item (setup +25.7 ps, hold +9.4 ps) but for the pending rows of slack, equiv, rtl and crossings, which named misses that are gone and were removed.
