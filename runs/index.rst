@@ -249,3 +249,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 340 tracks, cleared
      - 0
      - 242,827 die
+   * - mutant-survivors
+     - lane
+     - mutants check, five survivors with no effect at the ports
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,94 @@
+Mutant survivors at the lane
+============================
+
+The lane's mutants check (``signoff run signoff/esq_lane.toml --only mutants``) passes with 29 of 30 mutants caught over all modules and 16 of 20 in control logic, and lists five survivors. Each survivor was read against the RTL and against what the plan and the interface manual define at the ports, to decide whether a testbench check can catch it. None of the five changes an output of ``esq``, so the testbench is unchanged and the survivors stand as findings. The check's own notes read::
+
+    survivor 28 (all): rtl/esq_bank_policer.sv:138: '!memory_off' stuck at 1, in the logic of u_bank.u_policer.g_memory[3].u_bucket.read_enable
+    survivor 91 (control): rtl/esq_lane_rewrite.sv:171: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_rewrite.word_first
+    survivor 95 (control): rtl/esq_lane_input.sv:112: bit 3 of the value after 'end else if (packet_start) begin' inverted in 'if (rst) begin', in the logic of u_input.ring_slot (Yosys's $mux, pin A, bit 3 of 5)
+    survivor 100 (control): rtl/esq_lane_rewrite.sv:56: 'offset < fit.length' stuck at 1, in the logic of u_rewrite.slice_applies
+    survivor 108 (control): rtl/esq_lane_sequencer.sv:421: the value after 'issue_slices[slice].valid <= 1'b0;' stuck at 1, in the logic of u_rewrite.issue_slices
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no port shows it
+   * - 28
+     - bucket memory 3 of the bank is read while ``rst`` or ``scan_en`` is high
+     - A read changes only the macro's read register. B1 takes that register only while ``b1_valid`` is set, which the same reset clears, and every valid B1 follows a read of its own at B0. The bucket contents are not touched, so the change costs power only.
+   * - 91
+     - ``word_first`` is 1 during reset and in the cycle after it
+     - The checksum stages load the received checksums once after the reset. Every packet loads them again with its own first word (``window_load`` at T13), so the extra load never reaches an output.
+   * - 95
+     - bit 3 of ``ring_slot`` inverts in every pipeline cycle outside reset
+     - A lane's first beats are always an even number of pipeline cycles apart, so each packet's slot follows from the previous one by one fixed step, which passes through all 32 rows before it repeats. 32 successive packets of a lane therefore still get 32 different rows. The copy token carries the slot back, so a copy reads the row its packet wrote. Only the slot number in the lane's copy report (``cp_out``) changes, and it stays inside the top.
+   * - 100
+     - a delete at or beyond the window length applies in the slice copies of the fit
+     - The main copy still judges the word, so the error flag, length and offsets are right. The slices move only bytes at and above the delete's offset, which is at or above the length. The lane input clears the bytes at and above the length, and inserts, deletes and overwrites never bring a nonzero byte there, so zeros are written over zeros.
+   * - 108
+     - the valid bit of one issue slice is 1 in every cycle, reset included
+     - Outside reset the slice applies a word only with its overwrite, insert or delete bit set, and these are zero whenever no rewrite word is pending. In the first cycle of a reset the word that the reset cut can still change the window and hold registers, but the next packet loads both before they are used, and the lane output takes the hold register only under a packet's beat markers, which the reset clears.
+
+Survivor 95 is the only one that changes a lane port. The copy report stays inside the top and the interface manual does not define slot numbers, so a testbench of ``esq`` cannot see it.
+
+Note that survivor 28 breaks the plan's rule that SRAM enables are held low during reset, for the read enable of one bucket memory. The rule cannot be observed at the ports, and the testbench does not check it for read enables.
+
+Cross-check by simulation
+-------------------------
+
+A scratch copy of the lane's RTL outside the repository was given all five mutants at once (95 and 108 as the check's netlist applies them, 108 in every slice) and renamed, and a copy of the testbench instantiated it as a second ``esq`` beside the unchanged design, with the same inputs. Every top output and every lane port of both designs was compared in every cycle, in the eleven runs at the sign-off seeds (seed 1 to 11, registers starting at zero). Every run passed, and the comparison gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Cycles that differ, eleven runs, four lanes
+   * - top outputs (``in_ready``, ``out_*``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_out``)
+     - 0
+   * - lane ports ``lo_out``, ``cxq_out``, ``cxb_out``, ``pq_out``, ``pvb_out``, ``cfg_rdata``, ``ev_out``
+     - 0
+   * - lane port ``cp_out`` (survivor 95's slot numbers)
+     - 69,023
+   * - read enable of bucket memory 3 (survivor 28)
+     - 0
+   * - ``word_first`` (survivor 91)
+     - 17,460
+   * - ``ring_slot`` (survivor 95)
+     - 983,892
+   * - fit of a slice (survivors 100 and 108)
+     - 926
+   * - window register, checksum registers
+     - 14,664 and 115,870
+
+The slices' fit differed 921 times in the ``rewrite`` and ``reset_apb`` runs, which have no core reset, with no difference in the window register, as expected for survivor 100. The window register differed only after core resets (survivor 108). The testbench never reached survivor 28, whose change needs a valid B0 stage with a bucket index of 384 or more in the first cycle of a reset.
+
+Results
+-------
+
+The testbench was not changed, so the figures below hold before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lane mutants check
+     - pass, 29 of 30 over all modules (2 more proved equivalent), 16 of 20 in control logic, 852 s at ``-j 2``
+   * - ``make bench-verilator``
+     - 11 of 11 runs pass, 18 min 55 s in all, runs from 8 s (``checksum_overlap``) to 265 s (``apb``)
+   * - the sign-off build of the testbench
+     - 11 of 11 runs pass, 38.8 s in all, runs from 0.4 s to 7.8 s
+   * - ``make bench-poppy``
+     - 11 of 11 runs pass, 22 s in all
+
+The testbench's Makefile build runs at ``-O0`` and took about 19 minutes on a machine shared with layout jobs. The sign-off build, against which the 40 s limit is set, took 38.8 s on the same machine, so a new run or a long stimulus must be weighed against that limit.
+
+Not checked
+-----------
+
+No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The cross-check applied all five mutants at once, so a change of one that another masks would not show, and survivor 28 was argued from the RTL alone because no run reached it.
