@@ -65,7 +65,7 @@ A scratch copy of the lane's RTL outside the repository was given all five mutan
    * - window register, checksum registers
      - 14,664 and 115,870
 
-The slices' fit differed 921 times in the ``rewrite`` and ``reset_apb`` runs, which have no core reset, with no difference in the window register, as expected for survivor 100. The window register differed only after core resets (survivor 108). The testbench never reached survivor 28, whose change needs a valid B0 stage with a bucket index of 384 or more in the first cycle of a reset.
+The slices' fit differed 921 times in the ``rewrite`` and ``reset_apb`` runs, which have no core reset, with no difference in the window register, as expected for survivor 100. The window register differed only after core resets (survivor 108). The testbench never reached survivor 28, whose change needs a valid B0 stage with a bucket index of 384 or more in the first cycle of a reset. A second copy of the testbench therefore forced lane 0's local reset high for three cycles, in both designs, whenever that stage held such a read. This happened three times in the ``policer`` run and twice in the ``rewrite`` run. The mutated bank's read register then differed for 24,449 cycles, and still no top output and no lane port but ``cp_out`` differed. Those two runs fail their own checks, because a reset of one lane alone loses its packets.
 
 Results
 -------
@@ -91,4 +91,4 @@ The testbench's Makefile build runs at ``-O0`` and took about 19 minutes on a ma
 Not checked
 -----------
 
-No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The cross-check applied all five mutants at once, so a change of one that another masks would not show, and survivor 28 was argued from the RTL alone because no run reached it.
+No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The cross-check applied all five mutants at once, so a change of one that another masks would not show. Survivor 28 was reached only through a reset forced onto one lane at a chosen cycle, and not through ``rst_n``.
