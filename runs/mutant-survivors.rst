@@ -67,6 +67,8 @@ A scratch copy of the lane's RTL outside the repository was given all five mutan
 
 The slices' fit differed 921 times in the ``rewrite`` and ``reset_apb`` runs, which have no core reset, with no difference in the window register, as expected for survivor 100. The window register differed only after core resets (survivor 108). The testbench never reached survivor 28, whose change needs a valid B0 stage with a bucket index of 384 or more in the first cycle of a reset. A second copy of the testbench therefore forced lane 0's local reset high for three cycles, in both designs, whenever that stage held such a read. This happened three times in the ``policer`` run and twice in the ``rewrite`` run. The mutated bank's read register then differed for 24,449 cycles, and still no top output and no lane port but ``cp_out`` differed. Those two runs fail their own checks, because a reset of one lane alone loses its packets.
 
+Each mutant was then applied alone, in lane 0 only as the check places it, in a third scratch build that wrote the top outputs and lane 0's ports in every cycle, and each trace was compared with the unchanged design's over the same eleven runs. Survivor 95 was run both as the check's netlist applies it and as a reset value of 8 instead of 0, and survivor 108 in three readings: a reset value of 1, a next value of 1 outside reset, and a next value of 1 in every cycle. All 88 mutated runs passed, and no top output differed in any cycle. The lane ports differed only in ``cp_out``, in every run, for the two readings of survivor 95. In the ``freeze`` run lane 0 took 316 packets across 11 core resets, and each came an even number of pipeline cycles after the one before it since the last reset, freezes included, which is what survivor 95's argument needs.
+
 Results
 -------
 
@@ -91,4 +93,4 @@ The testbench's Makefile build runs at ``-O0`` and took about 19 minutes on a ma
 Not checked
 -----------
 
-No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The cross-check applied all five mutants at once, so a change of one that another masks would not show. Survivor 28 was reached only through a reset forced onto one lane at a chosen cycle, and not through ``rst_n``.
+No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The mutants applied one at a time covered the case of one change masking another. Survivor 28 was reached only through a reset forced onto one lane at a chosen cycle, and not through ``rst_n``.
