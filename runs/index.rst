@@ -250,8 +250,8 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 0
      - 242,827 die
    * - mutant-survivors
-     - lane
-     - mutants check, five survivors with no effect at the ports
+     - lane, top, egress
+     - mutants check, five lane survivors with no effect at the ports
      -
      -
      -

@@ -90,6 +90,56 @@ The testbench was not changed, so the figures below hold before and after.
 
 The testbench's Makefile build runs at ``-O0`` and took about 19 minutes on a machine shared with layout jobs. The sign-off build, against which the 40 s limit is set, took 38.8 s on the same machine, so a new run or a long stimulus must be weighed against that limit.
 
+Top and egress partition
+------------------------
+
+The same check was then run at the top (``signoff/esq.toml``) and at the egress partition (``signoff/esq_egress.toml``) with the testbench unchanged. Both pass. Their survivors were read against the RTL, with the mutated netlist of the check showing which cell each one changes, and are left for later work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, survivor
+     - Change
+     - Reading
+   * - top, 2
+     - lane 0's output never writes the IPv4 checksum's high byte into byte 65 of the first beat
+     - changes ``out_data`` for an IPv4 packet on lane 0 with l3 at 55 whose header checksum changes. The ``rewrite`` run sweeps l3 over 0 to 100, but not on every lane, so a stimulus can catch this one
+   * - top, 93
+     - bucket memory 1 of lane 2's bank is read during reset
+     - as survivor 28 of the lane, power only
+   * - top, 100
+     - bits 15 to 3 of the framing counter step instead of clearing in a reset cycle in which its low bits carry
+     - only the first reset cycle can carry, and every later one clears the counter again, so a reset of the specified length leaves it at zero
+   * - top, 106
+     - lane 3's hold registers are not clocked during reset
+     - they have no reset and every packet loads them at T22 before the lane output reads them
+   * - egress, 91
+     - one bit of the output head takes the incoming bit instead of holding when nothing waits and ``out_ready`` is high
+     - shows only in ``out_data`` while ``out_valid`` is low, which the interface manual leaves undefined
+   * - egress, 101
+     - a template length write to entry 83 in the first cycle of a reset is kept instead of cleared
+     - the write must be one that the reset cut, and the interface manual gives such an access no effect or its full effect, so both outcomes are allowed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Time at ``-j 2``
+   * - lane
+     - 29 of 30 (2 more proved equivalent)
+     - 16 of 20
+     - 852 s
+   * - top
+     - 29 of 30 (1 more proved equivalent)
+     - 17 of 20
+     - 1,596 s
+   * - egress
+     - 30 of 30 (1 more proved equivalent, 2 set aside by rule)
+     - 18 of 20
+     - 671 s
+
 Not checked
 -----------
 
