@@ -9,6 +9,7 @@ set port_output 300
 set apb_input 4000
 set apb_output 4000
 set scan_share 0.5
+set scan_in_share 0.25
 set crossing_bound 741
 set reset_bound 741
 set port_min_delay 0
@@ -62,15 +63,14 @@ set_input_delay {*}$core -max $port_input [get_ports out_ready]
 set_input_delay {*}$core -min $port_min_delay [get_ports out_ready]
 
 # scan
-# The scan ports are budgeted for the 10 ns shift clock, in shift mode. Here
-# scan_en is 0, so no register takes scan_in and nothing reads scan_out: they
-# take no share of the core period, and the chains enter and leave the
-# partitions as the RTL joins them.
+# Here scan_en is 0, so no register takes scan_in. It goes straight into lane 0
+# across the spine, as the RTL joins the chains, and takes a quarter of the core
+# period outside the block, where the other scan ports take half.
 set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min $port_min_delay [get_ports scan_en]
-set_input_delay {*}$core -max 0 [get_ports scan_in]
+set_input_delay {*}$core -max [expr {$scan_in_share * $clock_period}] [get_ports scan_in]
 set_input_delay {*}$core -min $port_min_delay [get_ports scan_in]
-set_output_delay {*}$core -max 0 [get_ports scan_out]
+set_output_delay {*}$core -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$core -min $port_min_delay [get_ports scan_out]
 
 # apb

@@ -60,7 +60,7 @@ Ports and pin sides
      - 4 ns in and out on ``apb_clk``
    * - scan, clocks and resets
      - south, at the mouth of the channel between the south lanes
-     - scan at 10 ns in shift mode
+     - scan 5 ns in and out of the 10 ns shift clock; in functional mode, where ``scan_in`` is not read and ``scan_out`` is not to be read, 185 ps in on ``scan_in`` and 370 ps out on ``scan_out``
 
 The pin order of each edge is written by the floorplan scripts (``flow/esq/``) and can be read from the LEF. Every input is expected to be driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and every output to see 10 fF.
 
@@ -72,4 +72,4 @@ The block takes VDD and VSS on M9 straps. The static IR drop limit of 2.5% per r
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through the top's flops and each partition in turn, shifting at 10 ns with ``scan_en`` high. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
+Eight scan chains run from ``scan_in[i]`` through each partition in turn (lanes 0 to 3, then the egress partition) and then through the top's own flops to ``scan_out[i]``, shifting at 10 ns with ``scan_en`` high. Both clocks shift together from the tester, and the block meets hold between them in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.

@@ -301,14 +301,14 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - 4 ns in and out on ``apb_clk``
    * - every level
      - ``scan_in``, ``scan_out``
-     - 5 ns in and out on the 10 ns shift clock; the partitions' ports also half the core period in func, the top's ports none, since in func no register takes ``scan_in`` and nothing reads ``scan_out``
+     - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs straight into lane 0 across the spine
 
 The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates. The broadcast must reach every lane's pins by 400 ps, and reaches the farthest in about 265 ps.
 
 Scan
 ----
 
-Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` through the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress``, joined as the RTL joins them, and then through the top's own flops of its slice to ``scan_out[i]``. Those flops form a loop out from the scan ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out[i]``. The APB-clock flops of a chain sit between two core-clock flops, and a lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
+Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` through the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress``, joined as the RTL joins them, and then through the top's own flops of its slice to ``scan_out[i]``. Those flops form a loop out from the scan ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out[i]``, and the chain ends on a core-clock flop beside the scan ports. The APB-clock flops of a chain sit between two core-clock flops, and a lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
 
 Power
 -----

@@ -258,3 +258,30 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      -
      -
      -
+   * - closure
+     - lane
+     - routed, ECO, GDS, views, sign-off PASS
+     - +24.6 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 2,143 tracks, cleared
+     - 0
+     - 30,689 core, 63.9% placed
+   * - closure
+     - egress at 86.4 um
+     - routed, ECO, GDS, views, sign-off PASS
+     - +24.0 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 3,941 tracks, cleared
+     - 0
+     - 35,345 core, 47.5% placed
+   * - closure
+     - top
+     - routed, ECO, GDS, TOP_STAGE
+     - +37.8 placed, TOP_SETUP_ROW
+     - 0
+     - TOP_HOLD_ROW
+     - 1,214 tracks, cleared
+     - 0
+     - 242,827 die

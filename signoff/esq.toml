@@ -53,10 +53,14 @@ modes = ["func"]
 input_ns = [0.0, 0.3705]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.18525]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3705]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

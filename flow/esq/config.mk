@@ -49,7 +49,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # setup repair after placement, against the partitions' insertion delay that the
 # constraints give the top's registers until the tree is built
 export PLACE_REPAIR_TIMING = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 
 export GDS_ALLOW_EMPTY = fake.*
