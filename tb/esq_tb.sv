@@ -2059,17 +2059,37 @@ module esq_tb;
     endtask
 
 
-    // a packet of the flow with its headers at the given offsets
-    function bit send_placed(esq_flow flow, int kind, int l3, int l4, int length);
+    // a packet of the flow with its headers at the given offsets, or null where the model leaves it open
+    function esq_packet placed_packet(esq_flow flow, int kind, int l3, int l4, int length);
       esq_layout layout = new(kind);
       esq_packet packet;
       layout.l3 = l3;
       layout.l4 = l4;
-      packet = make_packet(random, layout, length, next_seq, flow.outer, flow.inner);
-      if (model.evaluate(packet).open_case) return 0;
+      packet = make_packet(random, layout, length, 16'd0, flow.outer, flow.inner);
+      if (model.evaluate(packet).open_case) return null;
+      return packet;
+    endfunction
+
+    function void push_placed(esq_packet packet);
+      packet.seq = next_seq;
       next_seq++;
       push_packet(packet, 0, 0);
+    endfunction
+
+    function bit send_placed(esq_flow flow, int kind, int l3, int l4, int length);
+      esq_packet packet = placed_packet(flow, kind, l3, l4, length);
+      if (packet == null) return 0;
+      push_placed(packet);
       return 1;
+    endfunction
+
+    // both bytes of the ipv4 header checksum differ between the window and the model's output
+    function bit ipv4_checksum_changes(esq_packet packet);
+      esq_output result = model.evaluate(packet).outputs[0];
+      int field = packet.l3_offset + 10;
+      int moved = field + $signed(result.length_change);
+      if (packet.l3_type != L3_IPV4 || result.drop) return 0;
+      return result.data[moved] != packet.data[field] && result.data[moved + 1] != packet.data[field + 1];
     endfunction
 
     // The checksum fields are written into the lane output at their final positions. IPv4 headers at every
@@ -2078,12 +2098,16 @@ module esq_tb;
     // a header inside the window allows. A flow skips the offsets where one of its overwrites would land on
     // the version byte, since a longer IPv4 header over the transport checksum is the checksum_overlap run.
     task sweep_checksum_positions();
-      esq_flow spread[3];
+      esq_flow spread[4];
       bit [31:0] data = random.next();
       int offered = 0;
       int sent = 0;
-      int version_bytes[3][$] = '{'{3, 4, 21, 22, 39, 40, 57, 58, 75, 76, 93, 94, 111, 112},
-                                   '{12, 13, 30, 31, 48, 49, 66, 67, 84, 85, 102, 103, 120, 121}, '{80, 98}};
+      int added = 0;
+      int short_offsets = 0;
+      int kinds[2] = '{LAYOUT_IPV4_TCP, LAYOUT_IPV4_UDP};
+      int version_bytes[4][$] = '{'{3, 4, 21, 22, 39, 40, 57, 58, 75, 76, 93, 94, 111, 112},
+                                   '{12, 13, 30, 31, 48, 49, 66, 67, 84, 85, 102, 103, 120, 121}, '{80, 98},
+                                   '{9, 10, 27, 28, 45, 46, 63, 64, 81, 82, 99, 100}};
       add_flow(spread[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd60, 1, 0, 7'd0, word_overwrite(3, 2, data),
                word_overwrite(21, 2, data >> 8), word_overwrite(39, 2, data >> 16), word_overwrite(57, 2, data >> 12)),
                1, context_row(1, 8'd61, 0, 0, 7'd0, word_overwrite(75, 2, ~data), word_overwrite(93, 2, ~data >> 8),
@@ -2098,24 +2122,64 @@ module esq_tb;
                word_insert(0, 4, ~data), word_insert(0, 4, data), word_insert(0, 4, ~data)),
                0, context_row(1, 8'd65, 0, 0, 7'd0, word_insert(0, 4, data), word_overwrite(100, 1, data),
                word_overwrite(118, 1, data >> 8), word_overwrite(144, 4, ~data)));
+
+      // the header's fields beside the checksum where the flows above cover it or skip the offset
+      add_flow(spread[3], LAYOUT_IPV4_TCP, 3, context_row(1, 8'd66, 1, 0, 7'd0, word_overwrite(9, 2, data >> 4),
+               word_overwrite(27, 2, data >> 20), word_overwrite(45, 2, ~data >> 4), word_overwrite(63, 2, ~data >> 20)),
+               2, context_row(1, 8'd67, 0, 0, 7'd0, word_overwrite(81, 2, data >> 8), word_overwrite(99, 2, ~data >> 8),
+               word_nop(), word_nop()));
       remember_template_lengths();
 
       for (int l3 = 0; l3 <= 100; l3++) begin
-        for (int flow = 0; flow < 3; flow++) begin
+        esq_packet changing[$];
+        int changing_flows[$];
+        int changing_kinds[$];
+        int extra = 0;
+        int attempts = 0;
+        for (int flow = 0; flow < 4; flow++) begin
           if (flow == 2 && l3 < 56) continue;
+          if (flow == 3 && changing.size() > 0) continue;
           if (listed(version_bytes[flow], l3)) continue;
-          if (l3 <= 90) begin
+          foreach (kinds[index]) begin
+            int kind = kinds[index];
+            esq_packet packet;
+            if (kind == LAYOUT_IPV4_TCP && l3 > 90) continue;
             offered++;
-            sent += send_placed(spread[flow], LAYOUT_IPV4_TCP, l3, l3 + 20, random.range(128, 200));
+            packet = placed_packet(spread[flow], kind, l3, l3 + 20, random.range(128, 200));
+            if (packet == null) continue;
+            sent++;
+            if (ipv4_checksum_changes(packet)) begin
+              changing.push_back(packet);
+              changing_flows.push_back(flow);
+              changing_kinds.push_back(kind);
+            end else begin
+              push_placed(packet);
+            end
           end
-          offered++;
-          sent += send_placed(spread[flow], LAYOUT_IPV4_UDP, l3, l3 + 20, random.range(128, 200));
         end
+
+        // The dispatcher deals windows to the lanes in turn, so the packets that change the IPv4 checksum
+        // go last and back to back, and more of them follow until four in a row have reached every lane.
+        foreach (changing[k]) push_placed(changing[k]);
+        while (changing.size() > 0 && changing.size() + extra < 4 && attempts < 16) begin
+          int pick = extra % changing.size();
+          esq_packet packet = placed_packet(spread[changing_flows[pick]], changing_kinds[pick], l3, l3 + 20,
+                                            random.range(128, 200));
+          attempts++;
+          if (packet == null || !ipv4_checksum_changes(packet)) continue;
+          push_placed(packet);
+          extra++;
+        end
+        added += extra;
+        if (changing.size() + extra < 4) short_offsets++;
         if (l3 % 20 == 19) drain();
       end
       drain();
       if (10 * sent < 9 * offered) fail($sformatf("bench fault: the model leaves %0d of %0d placed packets open",
                                                  offered - sent, offered));
+      if (short_offsets > 0) fail($sformatf("bench fault: %0d l3 offsets change the ipv4 checksum on fewer than four lanes",
+                                            short_offsets));
+      $display("checksum sweep: %0d placed packets and %0d more for the lanes", sent, added);
     endtask
 
     // A delete is cut short where its end o + c passes the end of the window, and the end also decides which
