@@ -72,7 +72,7 @@ Each mutant was then applied alone, in lane 0 only as the check places it, in a 
 Results
 -------
 
-The testbench was not changed, so the figures below hold before and after.
+The testbench was not changed for the lane's survivors. The figures below were taken before the change of the ``rewrite`` run that closes the top's survivor 2 (next section).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ The testbench was not changed, so the figures below hold before and after.
    * - ``make bench-verilator``
      - 11 of 11 runs pass, 18 min 55 s in all, runs from 8 s (``checksum_overlap``) to 265 s (``apb``)
    * - the sign-off build of the testbench
-     - 11 of 11 runs pass, 38.8 s in all, runs from 0.4 s to 7.8 s
+     - 11 of 11 runs pass, 38.8 s in all, runs from 0.4 s to 7.8 s (57 s after the change of the ``rewrite`` run, on a loaded machine where the unchanged testbench took 61 s)
    * - ``make bench-poppy``
      - 11 of 11 runs pass, 22 s in all
 
@@ -93,7 +93,7 @@ The testbench's Makefile build runs at ``-O0`` and took about 19 minutes on a ma
 Top and egress partition
 ------------------------
 
-The same check was then run at the top (``signoff/esq.toml``) and at the egress partition (``signoff/esq_egress.toml``) with the testbench unchanged. Both pass. Their survivors were read against the RTL, with the mutated netlist of the check showing which cell each one changes, and are left for later work.
+The same check was then run at the top (``signoff/esq.toml``) and at the egress partition (``signoff/esq_egress.toml``) with the testbench unchanged. Both pass. Their survivors were read against the RTL, with the mutated netlist of the check showing which cell each one changes. Survivor 2 of the top was a gap in the stimulus and is closed below, and the others are left for later work.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ The same check was then run at the top (``signoff/esq.toml``) and at the egress 
      - Reading
    * - top, 2
      - lane 0's output never writes the IPv4 checksum's high byte into byte 65 of the first beat
-     - changes ``out_data`` for an IPv4 packet on lane 0 with l3 at 55 whose header checksum changes. The ``rewrite`` run sweeps l3 over 0 to 100, but not on every lane, so a stimulus can catch this one
+     - changes ``out_data`` for an IPv4 packet on lane 0 with l3 at 55 whose header checksum changes. The ``rewrite`` run's checksum sweep now reaches every lane at every l3 offset, and the run catches it (below)
    * - top, 93
      - bucket memory 1 of lane 2's bank is read during reset
      - as survivor 28 of the lane, power only
@@ -132,13 +132,51 @@ The same check was then run at the top (``signoff/esq.toml``) and at the egress 
      - 16 of 20
      - 852 s
    * - top
-     - 29 of 30 (1 more proved equivalent)
+     - 30 of 30 (1 more proved equivalent), 29 of 30 before the change of the ``rewrite`` run
      - 17 of 20
-     - 1,596 s
+     - 1,443 s (1,596 s before)
    * - egress
      - 30 of 30 (1 more proved equivalent, 2 set aside by rule)
      - 18 of 20
      - 671 s
+
+Stimulus for the top's survivor 2
+---------------------------------
+
+The ``rewrite`` run's checksum sweep places IPv4 headers at every l3 offset from 0 to 100 and sends, at each offset, a TCP and a UDP packet of each of its flows in a fixed order. The dispatcher deals windows to the lanes in turn, and below offset 56 the sweep mostly sent four packets per offset, so a flow kept to one lane over long runs of offsets. At l3 = 55 lane 0 took the flow whose overwrite at byte 66 covers the checksum field, and by the interface manual such an overwrite leaves the checksum as it is. Lane 0 therefore never wrote a changed checksum into byte 65.
+
+The sweep now asks the reference model which of an offset's packets change both bytes of the IPv4 header checksum, sends those last and back to back, and adds packets of the same flows until four in a row have done so. Four consecutive windows go to four different lanes whatever lane the round robin has reached, so every offset changes the checksum on every lane. A fourth flow, with 2-byte overwrites at 9 + 18k, changes the header at the nine offsets (seed 8) where the other flows cover the checksum field or skip the offset. The run fails as a bench fault if any offset has fewer than four such packets in a row.
+
+The top's mutants check, run again with the new stimulus, no longer lists survivor 2. Its run of the ``rewrite`` test stops at the mutant with::
+
+    BENCH FAIL rewrite: 1 mismatches, first: packet seq 409: header byte 65 expected 06 seen ff
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - windows in the ``rewrite`` run (seed 8)
+     - 1,109
+     - 1,209
+   * - cycles of the ``rewrite`` run
+     - 52,483
+     - 54,330
+   * - ``rewrite`` run in the sign-off build
+     - 8.7 s
+     - 8.5 s
+   * - sign-off's bench check, all runs
+     - 61 s
+     - 57 s
+   * - top mutants check
+     - 29 of 30, survivor 2 listed
+     - 30 of 30, survivors 93, 100 and 106 listed
+   * - ``make bench-poppy``
+     - 11 of 11 runs pass
+     - 11 of 11 runs pass
+
+Both bench checks ran beside a sign-off job that kept the machine's 15 cores loaded (load average 13 to 16), so they took about half as long again as the 38.8 s measured earlier, and the 40 s limit could not be confirmed. The cycle counts come from the simulator. The run's 100 extra windows add 3.5% to its cycles, which would add about 0.2 s to 38.8 s if the run kept its share of the total. ``make bench-verilator`` was not run.
 
 Not checked
 -----------
