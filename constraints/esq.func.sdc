@@ -89,7 +89,8 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n
 set_false_path -hold -from [get_ports rst_n]
 # apb_rst_n is asynchronous and feeds only its two-stage synchronizer, so its wire is bounded rather than timed to a clock.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports apb_rst_n]
+# That synchronizer is clocked by apb_clk, so the bound is one APB period.
+set_max_delay $apb_clock_period -ignore_clock_latency -from [get_ports apb_rst_n]
 # no hold check on the asynchronous apb_rst_n
 set_false_path -hold -from [get_ports apb_rst_n]
 
