@@ -6,7 +6,6 @@ set hold_uncertainty 8
 set scan_share 0.5
 set port_share 0.3
 set port_min_delay 0
-set reset_bound 741
 
 set scan_delay [expr {$scan_share * $clock_period}]
 set port_delay [expr {$port_share * $clock_period}]
@@ -57,9 +56,9 @@ set_output_delay {*}$apb -min $port_min_delay $apb_outputs
 
 # resets
 # rst_n and apb_rst_n are asynchronous at the pins and enter only their two-stage
-# synchronizers, so their wires are bounded as in func, rather than timed to a clock
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay $clock_period -ignore_clock_latency -from [get_ports apb_rst_n]
+# synchronizers, so their wires are bounded by the shift period rather than
+# timed to a clock
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
