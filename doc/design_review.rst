@@ -69,7 +69,7 @@ First round
      - M6 and M8 are both horizontal, so an M8 strap reaches a mirrored lane's M6 pin only by chance and a partition can be left unconnected.
      - serious
      - Vertical M7 straps over every partition, joined to its M6 pins, with M8 and M9 above.
-     - grid check of the top, IR run
+     - grid check of the top, which passes (closure run); the top's IR run misses its 1.5% share with the partitions' power (pending)
 
 Second round
 ------------

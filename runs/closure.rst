@@ -1,7 +1,7 @@
 Closure of the first pass
 =========================
 
-The whole sign-off runs of the buses run left items open at every level: the top's scan chains fed lane 0 from the top's own flops where the RTL feeds it from ``scan_in`` (equiv, rtl), shift mode missed hold by 300 ps on the APB-to-core paths, the top's supply grid broke the V6 spacing rule, the egress partition missed hold on its stream input and had one stream input without a port buffer, and the lane had one hold buffer over the slew limit. The top's placed timing read -199 ps, since its placement timed the partitions' registers a whole insertion delay after its own. Every level was rebuilt from an empty build folder at commit 5b8bc00 (partitions at ``THREADS=7``, top at ``THREADS=6``) with the changes below. The RTL did not change.
+The whole sign-off runs of the buses run left items open at every level: the top's scan chains fed lane 0 from the top's own flops where the RTL feeds it from ``scan_in`` (equiv, rtl), shift mode missed hold by 300 ps on the APB-to-core paths, the top's supply grid broke the V6 spacing rule, the egress partition missed hold on its stream input and had one stream input without a port buffer, and the lane had one hold buffer over the slew limit. The top's placed timing read -199 ps, since its placement timed the partitions' registers a whole insertion delay after its own. Every level was rebuilt from an empty build folder with the changes below: the partitions at commit 5b8bc00 (``THREADS=7``), whose layouts are unchanged since, and the top last at commit 23a6680 (``THREADS=8``). The RTL did not change.
 
 Changes
 -------
@@ -31,19 +31,19 @@ Layout
    * - placed setup slack, this run
      - +11.3 ps
      - +52.0 ps
-     - +37.8 ps
+     - +37.6 ps
    * - routed setup and hold, before the ECO
      - +23.3 ps, +4.3 ps
      - +18.3 ps, +7.5 ps
-     - +17.4 ps, +6.1 ps
+     - +24.7 ps, +1.2 ps
    * - after the ECO
      - +23.2 ps, +9.0 ps
      - +18.3 ps, +10.7 ps
-     - +17.1 ps, +11.4 ps
+     - +24.7 ps, +10.4 ps
    * - cells the ECO added
      - 1,748
      - 709
-     - 324
+     - 1,090
    * - router violations
      - 0
      - 0
@@ -59,7 +59,7 @@ The ECO's report for the lane shows the slew miss that it mended::
    eco      fast   setup     69.0 ps  hold      9.0 ps
    eco      0 slew and 0 capacitance misses
 
-The floorplan check passes at the top and the lane and shows the new chains (``scan chains: 8 of 8 reach scan_out``, lengths 954 and 955 of the top's own flops). The egress partition's check still fails on its utilization (pending). The scan shift simulation of the routed netlists passes on all three levels, the top's chains being 9,404 to 9,410 stages long. ``make checks`` passes: bank-access latency, four-state reset, end-to-end latency and an SLVT share of 18.40% in the lane, 5.88% in the egress partition and 0% at the top.
+The top's flow reports ``apb clock: 13 delay buffers at its root, 9.6 ps behind the core clock at the slow corner``. The floorplan check passes at the top and the lane and shows the new chains (``scan chains: 8 of 8 reach scan_out``, 948 to 956 of the top's own flops a chain). The egress partition's check still fails on its utilization (pending). The scan shift simulation of the routed netlists passes on all three levels, the top's chains being 9,403 to 9,411 stages long. ``make checks`` passes: bank-access latency, four-state reset, end-to-end latency and an SLVT share of 18.40% in the lane, 5.88% in the egress partition and 0% at the top.
 
 Flat timing
 -----------
@@ -73,24 +73,30 @@ Flat timing
      - Setup
      - Hold
    * - func, slow
-     - +17.1
+     - +18.3
      - +23.2
    * - func, fast
-     - +177.6
+     - +158.9
      - +9.0
    * - shift, slow
-     - +4,402.6
+     - +4,470.9
      - +23.2
    * - shift, fast
-     - +4,680.7
+     - +4,684.5
      - +9.0
 
-The worst func setup path runs from ``u_apb.held_address[4]`` to ``u_apb.access_address[4]``, under the crossing's 741 ps bound with the hold buffers of the shift mode in it.
+The worst func setup path runs inside the egress partition, from ``u_config.word_high[0]`` to ``u_config.cfg_rdata[4]``. Before the APB clock was lengthened, it was the APB-to-core crossing at +17.1 ps, with the hold buffers of the shift mode in it. Shift mode first failed by 2,959 ps on ``rst_n``, whose 3 ns input delay of that mode counted against a 741 ps bound, so the resets are bounded there by the shift period.
 
 Sign-off
 --------
 
-The lane's whole run passed every check but electrical, which failed only because its pending row named a slew miss that is gone (setup +24.6 ps, hold +8.8 ps, IR drop 0.77% and 0.71%, clock latency 231 ps with 22 ps of skew). The row was removed and the run repeated on the same layout.
+The lane's first whole run passed every check but electrical, which failed only because its pending row named a slew miss that is gone. The row was removed and the run repeated on the same layout, which signs the lane off::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   14 of 14 items passed
+   SIGNOFF PASS esq_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its setup slack is +24.6 ps, hold +8.8 ps, IR drop 0.77% and 0.71%, clock latency 231 ps with 22 ps of skew, SLVT 18.4% of its cells.
 
 The egress partition's whole run signs it off::
 
@@ -100,4 +106,25 @@ The egress partition's whole run signs it off::
 
 Its setup slack is +24.0 ps, hold +10.5 ps, IR drop 0.25% and 0.42%, clock latency 242 ps with 29 ps of skew. Mutants 100% (control 90%), coverage 99.6% of lines and 97.9% of branches.
 
-On the top, ``--only structure,crossings,equiv,rtl,slack,electrical`` passed every item (setup +25.7 ps, hold +9.4 ps) but for the pending rows of slack, equiv, rtl and crossings, which named misses that are gone and were removed.
+On the top, ``--only structure,crossings,equiv,rtl,slack,electrical`` on its first layout passed every item (setup +25.7 ps, hold +9.4 ps) but for the pending rows of slack, equiv, rtl and crossings, which named misses that are gone and were removed. Its first whole run, on the layout with the 0.34 um cut pitch, failed on IR drop, on the scan ports' zero budgets (sdc) and on the resets' missing bound in shift mode (constrained), and was stopped for the fixes above. The whole run on the final layout (commit 23a6680, with the shift constraints of d747ac7, ``-j 8``) reads::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 8.81 % (at most 1.5), 61.7 mV at u_lane0 (135.504, 348.18)
+           fail drop/VSS: 9.7676 % (at most 1.5), 68.4 mV at u_lane3 (357.408, 78.18)
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+           note: 463308 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL esq (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +10.2 ps (func, slow, from ``scan_in[1]`` into lane 0), hold +9.8 ps (func and shift, fast). No V6 spacing marker is left. The check levels found the partitions' own runs on the GDS that the top merges. The run took 88 minutes, most of them in DRC.
+
+The top's static drop is the one miss. With the partitions' own runs in place, the check counts each partition with its run's power (a lane 89.7 mW, the egress partition 55.1 mW), and the solver loads that current at the middle of each of the partition's M6 pins. The M7 straps of the top, 0.544 um wide and fed by M8 straps every 25 um, carry it there: the largest currents in the report run on those straps and on the M8 straps beside the M9 sources. The earlier top runs read 0.79% and 0.85% without the partitions' power. The grid over the partitions needs wider or denser M7 and M8 straps, which this run did not try. The miss is listed in ``signoff/pending``.
+
+Not checked
+-----------
+
+- The testbench's runs took 38.5 s in the top's whole run, under the 40 s aim, but 43 to 61 s in other runs on this machine while layout jobs ran beside them.
+- The top's ideal latency before its tree (225 ps) is set by hand from the partitions' views and not derived by the flow.
+- No own check holds the top to the 30 ps minimum that the egress partition's ``lane_in`` assumes. Flat timing met hold at the fast corner with +9.0 ps.

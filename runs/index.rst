@@ -278,10 +278,10 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 35,345 core, 47.5% placed
    * - closure
      - top
-     - routed, ECO, GDS, TOP_STAGE
-     - +37.8 placed, TOP_SETUP_ROW
+     - routed, ECO, GDS, sign-off (IR drop missed)
+     - +37.6 placed, +10.2 (sign-off)
      - 0
-     - TOP_HOLD_ROW
+     - +9.8 (sign-off)
      - 1,214 tracks, cleared
      - 0
      - 242,827 die

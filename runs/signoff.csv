@@ -4,20 +4,20 @@ esq,bench_egress_mpps,675
 esq,bench_ingress_mpps,606.1
 esq,bench_latency_max_cycles,35
 esq,bench_latency_min_cycles,35
-esq,cell_area_um2,6559.29
+esq,cell_area_um2,6777.19
 esq,core_area_um2,238536
 esq,die_area_um2,242826
-esq,excepted_endpoints,190
-esq,exceptions,10
-esq,hold_slack_ns,-0.29999
+esq,excepted_endpoints,194
+esq,exceptions,12
+esq,hold_slack_ns,0.009775
 esq,latency_spread_cycles,0
-esq,max_delays_ns,0.741
+esq,max_delays_ns,10.741
 esq,period_ns,0.741
-esq,power_mw,20.2859
-esq,setup_slack_ns,-0.009498
-esq,synth_cells,23578
+esq,power_mw,434.834
+esq,setup_slack_ns,0.010221
+esq,synth_cells,23593
 esq,timed_endpoints,41664
-esq,wire_length_um,1.52418e+06
+esq,wire_length_um,1.50285e+06
 esq_egress,bench_cycles,23809
 esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
