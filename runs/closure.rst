@@ -9,7 +9,7 @@ Changes
 - Scan at the top: each chain now runs from ``scan_in`` straight into lane 0 and through the partitions as the RTL joins them, then through the top's own flops to ``scan_out``. Those flops still form a loop out from the ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out``, and each chain then ends on a core-clock flop beside the scan ports (123 to 135 um from them), moved there from its place in a chain by the top's own stitch step (``flow/esq/scan_stitch.tcl``), so that the long hop runs between two flops. In func, ``scan_in`` takes a quarter of the core period outside the block and ``scan_out`` half. A first try gave both no share, which sign-off's sdc check refuses (a port's maximum delay must be above 0).
 - Shift mode runs both clocks from the tester at 10 ns as one pair, so the layout flow now times hold between ``clk`` and ``apb_clk`` once the tree is built, and the APB clock's tree is lengthened at its root by a chain of BUFx4 buffers until it reaches the top's registers within 15 ps of the core clock at the slow corner. A first try left the difference to hold repair: it padded the crossing paths until one of them, ``u_apb.request`` into the first stage of its synchronizer, took 751 ps against the crossing's 741 ps bound at the slow corner (-24.0 ps), and the ECO that mended it moved 4,000 cells and did not route clean within 25 minutes. Func keeps both directions free of hold checks, as the clocks are asynchronous there.
 - ``rst_n`` and ``apb_rst_n`` have no hold check in shift mode either, and keep a bound on their wires as in func (sign-off's constrained check wants a bound on an asynchronous input whose hold is cut). The bound of ``apb_rst_n`` is now one APB period, since its synchronizer runs on ``apb_clk``. Its delay counts from the mean clock arrival at the APB registers, and with the APB tree lengthened, the core period that bounded it before was 57 ps short. Flat timing had read -6.8 ps in shift mode at the slow corner from ``rst_n`` into the first stage of its synchronizer.
-- The top's grid connects M2 and the partitions' M6 pins to its M7 straps with a cut pitch of 0.078 um, which keeps V6 cuts 46 nm apart against the rule's 45 nm. A first try at 0.34 by 0.08 um left so few cuts that the top's static drop rose to 9.27% (VDD) and 10.14% (VSS) against 1.5%.
+- The top's grid connects M2 and the partitions' M6 pins to its M7 straps with a cut pitch of 0.078 um, which keeps V6 cuts 46 nm apart against the rule's 45 nm. A first try at 0.34 by 0.08 um cleared V6 too, and its whole run read a static drop of 9.27% (VDD) and 10.14% (VSS) against 1.5%. That was first taken for the sparser cuts, but the drop stayed at 8.81% and 9.77% with 0.078 um, and its cause is the partitions' power (sign-off, below).
 - The ECO stage repairs hold up to 8 ps instead of only below 0, and runs ``repair_design`` where extraction shows a slew or capacitance miss.
 - The egress partition's stream input takes at least 30 ps. With 0, its routed hold was -15.9 ps at the slow corner, and the ECO at 8 ps of margin left hold at +0.9 ps and setup at -0.2 ps, because the input register's clock skew left no delay that met both on every bit. A lane's view gives 161 ps or more from its clock pin to ``lo_out`` at the fast corner, of which its tree takes about 125 ps, and the top adds two OR gates.
 - Before its tree, the top's flow gives ``clk`` an ideal latency of 225 ps, the partitions' insertion delay. The timing views' clock tree paths put the partitions' registers at that time too, so placement times the paths between the levels as the tree will balance them. The first attempt also set the latency of the partitions' clock pins to 0, which the views then took as their registers' time, and timed hold between the clocks before the tree, where the ideal latency is the slow corner's at both corners. Setup repair after placement then added 410 hold buffers on the APB-to-core paths and read -145 ps. Both were removed.

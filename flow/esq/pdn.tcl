@@ -23,8 +23,7 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset 10.5
 # vias
 # V6 and V8 arrays need a cut pitch of their own to keep the deck's spacing:
 # with the defaults, V6 cuts stood 34 nm apart against the 45 nm of rule
-# V6.S.1-2-3 (buses run). A pitch of 0.34 um left so few cuts that the static
-# drop rose from 0.8% to 9.3% (closure run).
+# V6.S.1-2-3 (buses run); at 0.078 um they stand 46 nm apart.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
