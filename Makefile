@@ -73,7 +73,7 @@ CI_PENDING ?= signoff/pending
 # The partitions route first, because the top is placed against their routed views.
 CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
   $(addprefix place-,$(PARTITIONS)) $(addprefix early-,$(PARTITIONS)) $(addprefix routed-,$(PARTITIONS)) \
-  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail routed-esq
+  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail check-budgets-xfail routed-esq
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
@@ -95,7 +95,7 @@ ci: check-tools
 
 # Sign-off: every level to GDS and its views, one whole run of the command at a time,
 # then the project's own scripts. Every step runs, and a failure of any fails the target.
-SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail
+SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail check-budgets check-budgets-xfail
 .PHONY: signoff
 signoff: check-tools
 	@status=0; \

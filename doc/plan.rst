@@ -303,6 +303,8 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - ``scan_in``, ``scan_out``
      - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs straight into lane 0 across the spine
 
+The figures that the routed top gives every partition port, and the rule by which a partition's constraint must agree with them, are in the generated document Partition port budgets.
+
 The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates. The broadcast must reach every lane's pins by 400 ps, and reaches the farthest in about 265 ps.
 
 Scan

@@ -1,0 +1,77 @@
+BUILD ?= build
+PYTHON ?= python3
+
+ifndef openroad_script
+include tools/tools.mk
+endif
+
+BUDGET_DIR := $(BUILD)/budgets
+BUDGET_MODES := func shift
+BUDGET_CORNERS := slow fast
+BUDGET_DOC := doc/port_budgets.rst
+BUDGET_TABLE := doc/port_budgets.csv
+budget_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+budget_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
+budget_cells = $(call corner_libs,$(if $(filter slow,$(1)),SS,FF))
+budget_views = $(foreach level,esq_lane esq_egress,$(BUILD)/views/$(level)/$(level)_$(1).lib)
+
+.PHONY: port-budgets check-budgets check-budgets-xfail
+
+# mean register arrival and the constraints as held, from each partition's own routed database
+define budget_partition
+$(BUDGET_DIR)/$(1).$(2).$(3).txt: $(call budget_stamp,$(1),final) constraints/$(1).$(2).sdc scripts/clock_insertion.tcl
+	mkdir -p $(BUDGET_DIR)
+	grep -v '^set_driving_cell' constraints/$(1).$(2).sdc > $(BUDGET_DIR)/$(1).$(2).$(3).sdc
+	INSERTION_DB=$(call budget_results,$(1))/6_final.odb INSERTION_SPEF=$(call budget_results,$(1))/6_final.spef \
+	  INSERTION_LIBS='$$(call budget_cells,$(3))' INSERTION_SDC=$(BUDGET_DIR)/$(1).$(2).$(3).sdc \
+	  INSERTION_OUT=$$@.new INSERTION_WRITTEN_SDC=$(BUDGET_DIR)/$(1).$(2).$(3).written.sdc \
+	  $$(openroad_script) scripts/clock_insertion.tcl > $(BUDGET_DIR)/$(1).$(2).$(3).log 2>&1 \
+	  || { tail -n 20 $(BUDGET_DIR)/$(1).$(2).$(3).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),\
+  $(eval $(call budget_partition,$(level),$(mode),$(corner))))))
+
+# arrivals and required times at the partitions' pins in the routed top
+define budget_top
+$(BUDGET_DIR)/esq.$(1).$(2).txt: $(call budget_stamp,esq,final) $(call budget_stamp,esq_lane,views) \
+  $(call budget_stamp,esq_egress,views) constraints/esq.$(1).sdc scripts/port_budgets.tcl \
+  $(BUDGET_DIR)/esq_lane.$(1).$(2).txt $(BUDGET_DIR)/esq_egress.$(1).$(2).txt
+	BUDGET_DB=$(call budget_results,esq)/6_final.odb BUDGET_SPEF=$(call budget_results,esq)/6_final.spef \
+	  BUDGET_LIBS='$$(call budget_cells,$(2)) $(call budget_views,$(2))' BUDGET_SDC=constraints/esq.$(1).sdc \
+	  BUDGET_CORNER=$(2) BUDGET_INSERTIONS='$(BUDGET_DIR)/esq_lane.$(1).$(2).txt $(BUDGET_DIR)/esq_egress.$(1).$(2).txt' \
+	  BUDGET_OUT=$$@.new $$(openroad_script) scripts/port_budgets.tcl > $(BUDGET_DIR)/esq.$(1).$(2).log 2>&1 \
+	  || { tail -n 20 $(BUDGET_DIR)/esq.$(1).$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_top,$(mode),$(corner)))))
+
+budget_sessions = $(foreach level,esq esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),\
+  $(foreach corner,$(BUDGET_CORNERS),$(BUDGET_DIR)/$(level).$(mode).$(corner).txt)))
+
+# the table is committed, so this target rewrites files in doc/
+port-budgets: $(budget_sessions) scripts/port_budgets.py
+	$(PYTHON) scripts/port_budgets.py write --dir $(BUDGET_DIR) --build $(BUILD) \
+	  --layout $(call budget_results,esq)/6_final.odb --modes $(BUDGET_MODES) --rst $(BUDGET_DOC) --csv $(BUDGET_TABLE)
+
+budget_cases = $(foreach level,esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),\
+  --case $(level) $(mode) $(BUDGET_DIR)/$(level).$(mode).slow.written.sdc $(BUDGET_DIR)/$(level).$(mode).slow.txt))
+
+check-budgets: $(foreach level,esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),$(BUDGET_DIR)/$(level).$(mode).slow.txt)) \
+  $(BUDGET_TABLE) scripts/port_budgets.py
+	$(PYTHON) scripts/port_budgets.py check --table $(BUDGET_TABLE) $(budget_cases)
+
+# The check must fail on an egress partition whose lane_in[0] takes at least 200 ps, whose
+# out_data[3] keeps 250 ps and whose out_ready keeps 350 ps, and on a line that it cannot read.
+BUDGET_CASE_DIR := $(BUDGET_DIR)/cases
+budget_case = $(PYTHON) scripts/port_budgets.py check --table tests/cases/budget_table.csv \
+  --case esq_egress func tests/cases/$(1).sdc tests/cases/budget_egress_ports.txt
+
+check-budgets-xfail:
+	mkdir -p $(BUDGET_CASE_DIR)
+	$(call budget_case,budget_egress_agrees)
+	@$(call expect_script_failure,$(call budget_case,budget_egress_disagrees),$(BUDGET_CASE_DIR)/disagrees.log,1,\
+	  'lane_in\[0\] minimum input delay 200.0 ps is above the budget.s minimum 40.9 ps' \
+	  'out_data\[3\] output delay 250.0 ps is below the budget.s maximum 407.8 ps' 'BUDGET CHECK FAIL: 3 bits')
+	@$(call expect_script_failure,$(call budget_case,budget_egress_unreadable),$(BUDGET_CASE_DIR)/unreadable.log,2,\
+	  'BUDGET CHECK ERROR: .*cannot read')
