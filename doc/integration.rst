@@ -1,75 +1,162 @@
 Integration notes
 =================
 
-ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition already placed inside it. Four copies sit on the inspection ASIC, one per 400GbE port. This note lists what the chip must provide and what it receives. The design is not signed off yet, so every figure below that comes from a layout is provisional and names its run.
+ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, and those of the closure run will be replaced by the next whole sign-off run of the top.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of every level into ``build/views/``.
+``make handoff`` builds the views of the top and of each partition into ``build/handoff/``, from the final layouts of the flow, and writes a manifest with the commit, whether the work tree was clean, and the size and sha256 of every file. Nothing that it builds is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Notes
+     - Contents
    * - GDS
-     - ``esq``, ``esq_lane``, ``esq_egress``
-     - the top's GDS holds the partitions' GDS
+     - the top's GDS holds the partitions' GDS, merged by the flow
    * - LEF
-     - every level
-     - pins and obstructions, power pins on M9 at the top and M6 in the partitions
+     - pins and obstructions, written by the flow's abstract step
    * - Liberty
-     - every level, slow, typical and fast
-     - each corner written in a session of its own, from constraints without driving cells
+     - slow, typical and fast, each corner written in a session of its own from constraints without driving cells; the top's views are written by the same step as the partitions'
    * - netlist
-     - every level
      - after scan stitching and the last ECO
    * - SPEF
-     - every level
-     - from the final layout
+     - one for each process corner of the platform's extraction rules, extracted from the final database in a session of its own; the ASAP7 rules hold one corner (``rc0``)
    * - SDC
-     - every level, ``func`` and ``shift``
-     - the files in ``constraints/``
+     - ``func`` and ``shift``, written back from the final database with the port budgets resolved against the built clock tree, so that each file stands alone
 
-Clocks and resets
------------------
+Placement and orientation
+-------------------------
 
-``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. Both resets are asynchronous at the pins and are synchronized inside. The chip must hold ``rst_n`` low for at least the longer of 8 ``clk`` cycles and 4 ``apb_clk`` cycles, and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with both clocks running.
+The block is 568.84 by 426.88 um. Its views are drawn in R0, with the ingress on the west edge and the egress on the east edge, so the block is placed with its west edge towards the packet source and its east edge towards the traffic manager. Inside, lanes 0 and 1 form the north row in R0, lanes 2 and 3 the south row mirrored (MX), and the egress partition is full height along the east edge.
 
-The port budgets of the requirements count from the mean arrival of ``clk`` at the block's port registers. The chip's clock tree must deliver ``clk`` to the block's clock pin so that the block's insertion delay is accounted for. The block's own insertion delay is reported with its Liberty view.
-
-Ports and pin sides
--------------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Budget (func)
-   * - ingress (``in_*``)
-     - west
-     - inputs 330 ps, ``in_ready`` 300 ps, on ``clk``
-   * - egress (``out_*``)
-     - east
-     - outputs 300 ps, ``out_ready`` 330 ps, on ``clk``
-   * - APB (``apb_*``)
-     - south
-     - 4 ns in and out on ``apb_clk``
-   * - scan, clocks and resets
-     - south, at the mouth of the channel between the south lanes
-     - scan 5 ns in and out of the 10 ns shift clock; in functional mode, where ``scan_in`` is not read and ``scan_out`` is not to be read, 185 ps in on ``scan_in`` and 370 ps out on ``scan_out``
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ingress (``in_*``), 643 pins
+     - M4
+   * - east
+     - egress (``out_*``), 835 pins
+     - M4, and one on M6
+   * - south, at the mouth of the channel between lanes 2 and 3
+     - APB, scan, clocks and resets, 110 pins
+     - M5
+   * - over the block
+     - ``VDD`` and ``VSS``, 23 straps
+     - M9
 
-The pin order of each edge is written by the floorplan scripts (``flow/esq/``) and can be read from the LEF. Every input is expected to be driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and every output to see 10 fF.
+The position of every pin of the top and of each partition is in the pin-order tables that ``make pin-orders`` writes from the final DEF of each level, one CSV a level beside this manual. Every input is expected to be driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and every output to see 10 fF.
+
+Clocks
+------
+
+``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the partitions' clock pins 236 to 246 ps after ``clk`` at the slow corner, and their registers 448 to 457 ps after it, or 271 to 279 ps at the fast corner (Partition port budgets). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is synchronized inside in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length, with both clocks running
+   * - ``rst_n``
+     - the longer of 8 ``clk`` cycles and 4 ``apb_clk`` cycles
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` through each partition in turn (lanes 0 to 3, then the egress partition) and then through the top's own flops to ``scan_out[i]``. They shift at 10 ns with ``scan_en`` high, and the block meets hold between the two clocks in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - ``in_*`` inputs, ``out_ready``
+     - 330 ps in, on ``clk``
+     - 3 ns
+   * - ``in_ready``, ``out_*`` outputs
+     - 300 ps out, on ``clk``
+     - 3 ns
+   * - ``apb_*``
+     - 4 ns in and out, on ``apb_clk``
+     - 3 ns
+   * - ``scan_in``
+     - 185 ps in (not read)
+     - 5 ns
+   * - ``scan_out``, ``scan_en``
+     - 370 ps (``scan_out`` is not to be read)
+     - 5 ns for ``scan_out``, ``scan_en`` held at 1
+
+The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the present layouts the check of that rule fails on several station buses and on the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed, while flat timing of the whole design meets setup and hold. The partitions' constraints are not yet derived from that table.
 
 Power
 -----
 
-The block takes VDD and VSS on M9 straps. The static IR drop limit of 2.5% per rail is shared as 1.5% for the top level and 1.0% inside each partition. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
+The block takes ``VDD`` and ``VSS`` on M9 straps, and the partitions take them on M6 pins from the top's M7 straps. The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-Test
-----
+.. list-table:: static IR drop, closure run (to be updated from the next whole sign-off run of the top)
+   :header-rows: 1
 
-Eight scan chains run from ``scan_in[i]`` through each partition in turn (lanes 0 to 3, then the egress partition) and then through the top's own flops to ``scan_out[i]``, shifting at 10 ns with ``scan_en`` high. Both clocks shift together from the tester, and the block meets hold between them in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Status
+   * - lane partition
+     - 1.0%
+     - 0.77%
+     - 0.71%
+     - met
+   * - egress partition
+     - 1.0%
+     - 0.25%
+     - 0.42%
+     - met
+   * - top, with the partitions' power
+     - 1.5%
+     - 8.81%
+     - 9.77%
+     - open
+
+The top's grid over the partitions is being redesigned with wider or denser M7 and M8 straps, because the partitions' current reaches their M6 pins through M7 straps of 0.544 um fed from M8 straps 25 um apart.
+
+Sign-off status
+---------------
+
+The lane and the egress partition are signed off by their whole sign-off runs (SIGNOFF PASS, closure run). The top's whole run passes every check but the static IR drop (closure run). The items listed open are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - top static IR drop
+     - 8.81% and 9.77% against 1.5%, grid being redesigned
+   * - review case S3
+     - a memory command waits while the pipeline is frozen by the traffic manager, no fix yet
+   * - review case S4
+     - an outer Ethernet, IPv6, UDP and VXLAN header needs 70 bytes against the 64-byte limit, open with the customer
+   * - egress partition utilization
+     - 47.5% against 64%, since it is 86.4 um wide to route
+   * - die area goals
+     - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000
+   * - partition port budgets
+     - the constraints of both partitions disagree with the routed top's budgets (Partition port budgets)
