@@ -129,6 +129,21 @@ with_output_to_variable setup_paths [list report_checks -path_delay max -group_p
 with_output_to_variable hold_paths [list report_checks -path_delay min -group_path_count $path_count \
   -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 1]
 
+# worst paths through each partition's boundary, which start in one level and end in another
+set crossings {}
+foreach instance [lsort $partitions] {
+  foreach kind {max min} {
+    set paths [find_timing_paths -through [get_pins $instance/*] -path_delay $kind -group_path_count 3 -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      lappend crossings [format "%-8s %s %s" $instance $kind "no constrained path"]
+    }
+    foreach path $paths {
+      lappend crossings [format "%-8s %s %9.1f ps  %s -> %s" $instance $kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 set lines {}
 lappend lines "flat timing of $top, mode $mode, corner $corner, clocks $clocks"
 lappend lines ""
@@ -160,6 +175,9 @@ lappend lines ""
 lappend lines "## worst hold paths"
 lappend lines $hold_paths
 lappend lines ""
+lappend lines "## worst crossing paths"
+lappend lines {*}$crossings
+lappend lines ""
 
 if { [llength $missing] > 0 } {
   set verdict "FLAT TIMING ERROR: [llength $missing] driven [expr { [llength $missing] == 1 ? "net" : "nets" }] without parasitics"
@@ -183,6 +201,7 @@ foreach {section pattern} {
   "## summary" {setup wns -?\d}
   "## worst setup paths" {slack}
   "## worst hold paths" {slack}
+  "## worst crossing paths" {(max|min) +-?\d}
 } {
   set start [string first $section $text]
   if { $start < 0 } {

@@ -88,6 +88,21 @@ flat-timing-$(1)-$(2): $$(flat_inputs)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
+# worst paths across the partitions' boundaries of every mode and corner, for the run record
+FLAT_CROSSINGS := $(FLAT_DIR)/$(FLAT_STAGE)/crossings.txt
+.PHONY: flat-crossings
+flat-crossings: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+	for run in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
+	  report=$(FLAT_DIR)/$(FLAT_STAGE)/$$run/report.txt; \
+	  grep -q '^## worst crossing paths' $$report || { echo "$$report has no crossing paths"; exit 1; }; \
+	  echo "$$run: $$(sed -n '/^## summary/{n;p;n;p}' $$report | tr '\n' ' ')"; \
+	  for kind in max min; do \
+	    sed -n '/^## worst crossing paths/,/^$$/p' $$report | awk -v kind=$$kind '$$2 == kind' | sort -k 3 -g | head -n 3; \
+	  done; \
+	  echo; \
+	done > $(FLAT_CROSSINGS)
+	cat $(FLAT_CROSSINGS)
+
 # netlists and estimated parasitics ahead of routing; the top's need the partitions' placed views
 define flat_estimated
 $(FLAT_DIR)/$(FLAT_STAGE)/$(1).v: $(call level_stamp,$(1),$(FLAT_STAGE)) scripts/write_netlist.tcl
