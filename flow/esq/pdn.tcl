@@ -6,20 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set block [ord::get_db_block]
-set core_x [expr { [[$block getCoreArea] xMin] / 1000.0 }]
-
-# partition centre lines
-# Sign-off's drop analysis loads a partition's current at the middle of each of
-# its M6 pins, so each partition gets a bundle of M7 straps there.
-set centres {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend centres [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
-  }
-}
-set centres [lsort -real -unique $centres]
+set core_x [expr { [[[ord::get_db_block] getCoreArea] xMin] / 1000.0 }]
 
 # rails of the top's own cells
 # the rails meet the M7 straps directly: M5 straps would cover the lanes'
@@ -29,43 +16,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M7 bundles at the centre lines: ground, power, ground, power, with the middle
-# gap on the centre line, so that each net has a strap 0.036 um from the pins'
-# middle on one side and 0.652 um on the other
+# M7 pairs every 10.8 um outside the partitions
 set m7_width 0.544
-set m7_spacing 0.072
-set bundle_half [expr { 2 * $m7_width + 1.5 * $m7_spacing }]
-foreach centre $centres {
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch [expr { 2 * ($m7_width + $m7_spacing) }] -number_of_straps 2 -starts_with GROUND \
-    -offset [expr { $centre - $bundle_half + $m7_width / 2.0 - $core_x }]
-}
-
-# M7 pairs every 10.8 um over the whole die, at the first offset on the M7
-# pitch that keeps them clear of every bundle
 set m7_pitch 10.8
 set pair_spacing 0.256
-set m7_offset ""
-for { set step 0 } { $step * 0.064 < $m7_pitch } { incr step } {
-  set offset [expr { $step * 0.064 }]
-  set low [expr { $core_x + $offset - $m7_width / 2.0 - $m7_spacing }]
-  set high [expr { $low + 2 * $m7_width + $pair_spacing + 2 * $m7_spacing }]
-  set clear 1
-  foreach centre $centres {
-    set near [expr { $centre - floor(($centre - $low) / $m7_pitch) * $m7_pitch }]
-    if { $near - $bundle_half < $high || $near + $bundle_half - $m7_pitch > $low } {
-      set clear 0
-    }
-  }
-  if { $clear } {
-    set m7_offset $offset
-    break
-  }
-}
-if { $m7_offset eq "" } {
-  error "no offset of the M7 pairs clears the bundles at $centres"
-}
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $pair_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $pair_spacing -pitch $m7_pitch -offset 2.0
 
 # M8 over the whole die, alternating straps below the 0.5 um width at which
 # the spacing rule grows, so that both nets lie within 0.5 um of every pin
@@ -99,6 +54,38 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: the M7 straps land on their M6 pins
-define_pdn_grid -name partitions -macro -cells {esq_lane esq_egress} -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+# partitions: M7 straps land on every M6 pin
+# Sign-off's drop analysis loads a partition's current at the middle of each of
+# its M6 pins. So each partition gets a bundle of M7 straps on its centre line,
+# ground, power, ground, power, with the middle gap on the line, so that each
+# net has a strap 0.036 um from the pins' middle on one side and 0.652 um on the
+# other. Pairs every 10.8 um, at the first offset on the M7 pitch that keeps
+# them 1 um clear of the bundle, cover the rest of the partition. At 0.13 um
+# the grid builder dropped the pair's strap beside the bundle.
+set m7_spacing 0.072
+set bundle_half [expr { 2 * $m7_width + 1.5 * $m7_spacing }]
+foreach cell {esq_lane esq_egress} {
+  set centre [expr { [[[ord::get_db] findMaster $cell] getWidth] / 2000.0 }]
+  define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE
+  add_pdn_stripe -grid $cell -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch [expr { 2 * ($m7_width + $m7_spacing) }] -number_of_straps 2 -starts_with GROUND \
+    -offset [expr { $centre - $bundle_half + $m7_width / 2.0 }]
+
+  set pair_offset ""
+  for { set step 0 } { $step * 0.064 < $m7_pitch } { incr step } {
+    set low [expr { $step * 0.064 - $m7_width / 2.0 - 1.0 }]
+    set high [expr { $low + 2 * $m7_width + $pair_spacing + 2.0 }]
+    set near [expr { $centre - floor(($centre - $low) / $m7_pitch) * $m7_pitch }]
+    if { $near - $bundle_half >= $high && $near + $bundle_half - $m7_pitch <= $low } {
+      set pair_offset [expr { $step * 0.064 }]
+      break
+    }
+  }
+  if { $pair_offset eq "" } {
+    error "no offset of the M7 pairs clears the bundle of $cell"
+  }
+  add_pdn_stripe -grid $cell -layer M7 -width $m7_width -spacing $pair_spacing -pitch $m7_pitch -offset $pair_offset
+
+  add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $cell -layers {M7 M8}
+}
