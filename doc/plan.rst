@@ -317,6 +317,26 @@ Power
 
 The static IR limit of 2.5% per rail is shared as 1.0% inside each partition and 1.5% at the top, because the drops add. The top is fed at the chip's bump positions on a 50 um pitch per rail, an assumption that chip integration must confirm. The SRAMs are taken at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
+The top's grid is sized for the partitions' current. At the drop analysis' typical supply of 0.7 V a lane draws 128 mA per rail (89.7 mW), the egress partition 79 mA (55.1 mW) and the top's own cells about 30 mA (closure run). The top's 1.5% is 9.45 mV at the slow corner's 0.63 V, which is the budget used here. Sign-off loads a partition's current at the middle of each of its M6 pins. A lane has 14 pairs of pins 10.8 um apart, so each pin takes 9.2 mA, and the egress partition's 39 pairs take 2.0 mA each. The grid therefore feeds the middle of every pin, and a lane pin may see about 1 ohm to the bumps.
+
+.. list-table:: top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M9
+     - columns 22 um wide at the bump pitch of 50 um for each net, 25 um between the nets, as bundles of 0.48 um straps 0.56 um apart
+     - M8 and M9 take at most 2 um a strap, and below 0.5 um their spacing stays 0.04 um. The columns' offset puts the lanes' centre lines 3.0 and 3.1 um from a VDD column and inside a VSS column.
+   * - M8
+     - 0.48 um straps over the whole die, the nets alternating 0.52 um apart
+     - Each net has 46% of the layer, 0.08 ohm per um across a 10.8 um row of pins, and a strap of each net lies within 0.5 um of every pin.
+   * - M7
+     - over each partition a bundle of four 0.544 um straps on its centre line (ground, power, ground, power, 0.072 um apart), and pairs every 10.8 um 1 um clear of it; pairs every 10.8 um outside the partitions
+     - 0.544 um is the widest M7 strap of the kit. Each net has a strap 0.036 um from the pins' middle on one side and 0.652 um on the other.
+
+From the middle of a lane pin, the V6 cuts (four in a column of the 0.288 um pin, 0.078 um apart) and the pin's own M6 take about 0.4 ohm, which is 3.7 mV. M7 and V7 to the nearest M8 strap add about 0.1 ohm, and M8 to the VDD column about 0.2 ohm, so VDD drops about 7 mV and VSS, whose column covers the centre line, about 5 mV. The grid on the top's floorplan with the partitions' power read 7.6 mV (VDD) and 4.4 mV (VSS), against 61.5 and 68.3 mV with the earlier grid of 2 um M8 straps every 25 um. The pins are close enough. At twice their pitch each would take 18.4 mA, and the V6 term alone would be 7.4 mV.
+
 Cell counts
 -----------
 
