@@ -110,9 +110,9 @@ The budgets that the routed top gives each partition port, and the rule by which
 Power
 -----
 
-The block takes ``VDD`` and ``VSS`` on M9 straps, and the partitions take them on M6 pins from the top's M7 straps. The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
+The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, closure run (to be updated from the next whole sign-off run of the top)
+.. list-table:: static IR drop, the partitions from their closure runs, the top from the top-grid run
    :header-rows: 1
 
    * - Level
@@ -132,24 +132,22 @@ The block takes ``VDD`` and ``VSS`` on M9 straps, and the partitions take them o
      - met
    * - top, with the partitions' power
      - 1.5%
-     - 8.81%
-     - 9.77%
-     - open
+     - 1.01%
+     - 0.67%
+     - met
 
-The top's grid over the partitions is being redesigned with wider or denser M7 and M8 straps, because the partitions' current reaches their M6 pins through M7 straps of 0.544 um fed from M8 straps 25 um apart.
+The top's figures come from sign-off's power, IR, grid and routing checks on the top rebuilt with its new grid against the closure run's partitions, and the partitions' from their own whole runs. Both are to be read again from the whole runs on the new RTL.
 
 Sign-off status
 ---------------
 
-The lane and the egress partition are signed off by their whole sign-off runs (SIGNOFF PASS, closure run). The top's whole run passes every check but the static IR drop (closure run). The items listed open are these:
+The lane and the egress partition are signed off by their whole sign-off runs (SIGNOFF PASS, closure run). The top's whole run on the closure layout passed every check but the static IR drop, which the new grid meets (top-grid run). The items listed open are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - top static IR drop
-     - 8.81% and 9.77% against 1.5%, grid being redesigned
    * - review case S3
      - a memory command waits while the pipeline is frozen by the traffic manager, no fix yet
    * - review case S4

@@ -285,3 +285,12 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 1,214 tracks, cleared
      - 0
      - 242,827 die
+   * - top-grid
+     - top
+     - routed, ECO, GDS, sign-off of power, IR, grid and routing
+     - +5.5 (flow)
+     - 0
+     -
+     - cleared
+     - 0
+     - 242,827 die
