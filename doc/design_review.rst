@@ -101,8 +101,8 @@ Second round
    * - S4
      - Outer Ethernet, IPv6, UDP and VXLAN need 70 bytes, more than the 64-byte encapsulation limit of the requirements.
      - serious
-     - None: the requirements give both the header list and the 64-byte limit. IPv6 tunnels of up to 64 bytes are built. Listed as open with the customer.
-     - open item in the pending list
+     - The header list is built and 64 bytes bound the template. The positions of the generated length and checksum fields carry the header's bytes from 64 on, so headers reach 72 bytes over IPv4 and 70 over IPv6. Window bytes beyond the two beats are taken from the original packet when unchanged, and a packet whose changed bytes do not fit is dropped and counted. Being built.
+     - ``encap`` (planned), with the other runs once the change is built
    * - S5
      - A mirror copy leaves several packets after its original, and without the packet's identity the traffic manager can attach the wrong payload.
      - serious

@@ -275,6 +275,22 @@ A word that does not apply is ignored and increments the rewrite error counter, 
 
 The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
 
+The rewrite also keeps the changed end x. Every window byte at or above x is the received byte from x - g on, moved by the net change g = n - min(length, 128), which holds because inserts and deletes stay in front of the network header. The output uses x to leave unchanged bytes to the traffic manager (see Outputs). x starts at 0 and moves with each word that applies.
+
+.. list-table:: changed end
+   :header-rows: 1
+
+   * - Word
+     - x after the word
+   * - overwrite (o, s, d)
+     - max(x, o + s)
+   * - insert (o, s, d)
+     - max(x, o) + s
+   * - delete (o, c)
+     - max(o, x - c')
+
+After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A window that no word changed has x = 0, and x never exceeds n.
+
 Checksums
 ---------
 
@@ -345,7 +361,7 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
      - valid header bytes in the two beats, 0 to 192
    * - [33:26]
      - replaced
-     - original packet bytes that the header replaces
+     - original packet bytes that the output stands for, from byte 0
    * - [34]
      - payload
      - 1: the traffic manager appends the original packet from byte ``replaced`` on
@@ -364,15 +380,123 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
 
 An output is two beats of 96 bytes. Bytes at and above ``header_length`` are zero.
 
-The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is zero, because the traffic manager steers a mirror copy by its session and a reset by its kind, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, ``session`` is the mirror session (zero on a TCP reset), ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus min(length, 128) for a mirror copy and ``header_length`` minus length for a TCP reset, saturated at -128 and 127. ``session`` is zero on packet outputs.
+The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is zero, because the traffic manager steers a mirror copy by its session and a reset by its kind, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, and ``session`` is the mirror session (zero on a TCP reset). ``session`` is zero on packet outputs.
 
-A packet output is the encapsulation template (E bytes, 0 when none) followed by the n rewritten window bytes. ``replaced`` is min(length, 128), ``payload`` is 1 and ``length_change`` is E + n - min(length, 128). When E + n - min(length, 128) > 64 the packet leaves unencapsulated with drop and error set, and the encapsulation overflow counter increments.
+A packet output is the header (H bytes, 0 when the packet is not encapsulated, see Encapsulation) followed by the first K of the n rewritten window bytes, with K = min(n, 192 - H). The window bytes from K on are left to the traffic manager, which takes them from the original packet from byte ``replaced`` on. These bytes are unchanged whenever the changed end x (see Rewrite) is at most K, and a packet whose changed bytes do not fit overflows. A mirror copy is built in the same way from the template of its session (template 64 + session) and the original window, so for it n is min(length, 128), x and g are 0, and its fields are filled with the original length.
 
-The encapsulation fills, from the template's byte 14 (IP version): for IPv4 the total length at bytes 16 to 17 (E - 14 + output packet length) and the header checksum at bytes 24 to 25 over bytes 14 to 33; for IPv6 the payload length at bytes 18 to 19 (E - 54 + output packet length). The UDP length that follows the IP header is E - 14 - IP header length + output packet length, and the UDP checksum is written as 0. The output packet length is length plus the rewrite's net change.
+.. list-table:: ``out_desc`` of packet outputs and mirror copies
+   :header-rows: 1
 
-A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128). Its template is filled in the same way, with the original length.
+   * - Field
+     - Value
+   * - ``header_length``
+     - H + K
+   * - ``replaced``
+     - K - g
+   * - ``payload``
+     - 1
+   * - ``length_change``
+     - H + g, which equals ``header_length`` minus ``replaced``
 
-A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+Without encapsulation K is n, so ``replaced`` is min(length, 128). With a header, a window of more than 192 - H bytes is cut at K, and ``replaced`` is less than min(length, 128) by the bytes that the traffic manager supplies.
+
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40, ``payload`` is 0, ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus length, saturated at -128 and 127. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+
+Encapsulation
+-------------
+
+The egress partition builds the tunnel header of a packet from the template that its contexts name, and the header of a mirror copy from the template of its session. A template is a row of 64 bytes, and TEMPLATE_LENGTH gives the length H of the header that it builds, which can exceed 64. The builder generates the outer length fields, the IPv4 header checksum and the UDP checksum at fixed positions. The template bytes at those positions are not needed for the fields, so they carry the header's bytes from 64 on, in the order of the positions. Template bytes are T[0] to T[63], and output bytes count from 0.
+
+The builder takes the kind of a template from its bytes.
+
+.. list-table:: template kinds
+   :header-rows: 1
+
+   * - Kind
+     - Template bytes
+     - Generated fields (output bytes)
+     - Positions that carry bytes 64 on
+     - Header limit
+   * - IPv4 UDP
+     - T[12], T[13] 0x08, 0x00, T[14] 0x45, T[23] 17
+     - total length (16, 17), header checksum (24, 25), UDP length (38, 39), UDP checksum (40, 41)
+     - 16, 17, 24, 25, 38, 39, 40, 41
+     - 72
+   * - IPv4
+     - as IPv4 UDP, with T[23] not 17
+     - total length, header checksum
+     - 16, 17, 24, 25
+     - 68
+   * - IPv6 UDP
+     - T[12], T[13] 0x86, 0xDD, T[14] bits [7:4] 6, T[20] 17
+     - payload length (18, 19), UDP length (58, 59), UDP checksum (60, 61)
+     - 18, 19, 58, 59, 60, 61
+     - 70
+   * - IPv6
+     - as IPv6 UDP, with T[20] not 17
+     - payload length
+     - 18, 19
+     - 66
+   * - other
+     - any other template, an outer VLAN tag included
+     - none
+     - none
+     - 64
+
+Header byte k, for k below 64, is the generated field where the kind has one and T[k] elsewhere. Header byte k from 64 to H - 1 is the template byte at the carried position numbered k - 64 (counting from 0 in the order of the table), or 0 when the kind carries fewer. A template of an IP kind must reach past its last generated field (42 bytes for IPv4 UDP, 34 for IPv4, 62 for IPv6 UDP and 54 for IPv6), and the header bytes of a shorter one are not specified.
+
+.. list-table:: generated fields (L is the output packet length, length + g for a packet and length for a mirror copy)
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - IPv4 total length
+     - H - 14 + L
+   * - IPv4 header checksum
+     - one's complement of the one's complement sum of output bytes 14 to 33, with the total length generated and the checksum field 0
+   * - UDP length over IPv4
+     - H - 34 + L
+   * - IPv6 payload length
+     - H - 54 + L
+   * - UDP length over IPv6
+     - H - 54 + L
+   * - UDP checksum
+     - 0
+
+The largest tunnel headers that are built follow from the limits.
+
+.. list-table:: largest headers built (bytes)
+   :header-rows: 1
+
+   * - Outer headers
+     - VXLAN
+     - GENEVE
+   * - Ethernet, IPv4, UDP
+     - 50
+     - 70, with up to 20 bytes of options
+   * - Ethernet, IPv6, UDP
+     - 70
+     - 70, without options
+   * - Ethernet with a VLAN tag, IPv4 or IPv6, UDP
+     - not built (54 and 74)
+     - not built
+
+A header overflows when it does not fit its limits or leaves changed window bytes outside the output. An overflowed output is dropped, flagged and counted.
+
+.. list-table:: encapsulation overflow (x is the changed end, see Rewrite)
+   :header-rows: 1
+
+   * - Condition
+     - Output
+     - Descriptor
+   * - H > 72, or H + x > 192
+     - unencapsulated, the n window bytes alone
+     - ``drop`` and ``error`` set, ``header_length`` n, ``replaced`` min(length, 128), ``length_change`` g
+   * - H at most 72 and above the limit of the template's kind
+     - built as any other, with zeros for the bytes that the kind does not carry
+     - ``drop`` and ``error`` set, the other fields as for a header that fits
+
+Each overflowed output increments ENCAP_OVERFLOW, mirror copies included, and DROPPED does not count it. A mirror copy overflows only by its template, because x is 0. A packet that is not encapsulated never overflows, because n is at most 160. Every packet whose changed end is at most 120 fits under any header within its limits, and so does every packet of up to 88 bytes, since n is then at most 120.
 
 Copies
 ------
@@ -414,7 +538,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00180
      - TEMPLATE_LENGTH
      - RW
-     - length in bytes, 0 to 64, of the template that MEM_SELECT names
+     - [6:0] header length H in bytes, 0 to 72, of the template that MEM_SELECT names
    * - 0x01000 + 0x100 b + 8 p
      - PROFILE_RATE
      - RW
@@ -458,7 +582,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00420
      - ENCAP_OVERFLOW
      - RO
-     - packets whose encapsulation and growth exceeded 64 bytes
+     - packets and mirror copies whose encapsulation overflowed (Encapsulation)
    * - 0x00424
      - RESET_BAD
      - RO
@@ -478,7 +602,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
 
 Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
 
-A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH. A length above 64 is stored as written, and every output that uses the template then overflows. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
+A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH. Bits [6:0] are stored as written, and a length above the limit of the template's kind makes every output that uses the template overflow. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
 
 Meeting requests
 ----------------
