@@ -275,7 +275,7 @@ A word that does not apply is ignored and increments the rewrite error counter, 
 
 The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
 
-The rewrite also keeps the changed end x. Every window byte at or above x is the received byte from x - g on, moved by the net change g = n - min(length, 128), which holds because inserts and deletes stay in front of the network header. The output uses x to leave unchanged bytes to the traffic manager (see Outputs). x starts at 0 and moves with each word that applies.
+The rewrite also keeps the changed end x. Every window byte at a position p at or above x is byte p - g of the received packet, where g = n - min(length, 128) is the net change. This holds because inserts and deletes stay in front of the network header. The output uses x to leave unchanged bytes to the traffic manager (see Outputs). x starts at 0 and moves with each word that applies.
 
 .. list-table:: changed end
    :header-rows: 1
