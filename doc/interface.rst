@@ -478,7 +478,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
 
 Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
 
-A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH. A length above 64 is stored as written, and every output that uses the template then overflows. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
+A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made, in a configuration slot while the pipeline advances and directly at the memory while it is frozen (section Configuration during a freeze). A template's length is written separately in TEMPLATE_LENGTH. A length above 64 is stored as written, and every output that uses the template then overflows. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
 
 Meeting requests
 ----------------
@@ -496,7 +496,7 @@ Meeting requests
      - as for contexts: updates of packets before the slot apply first and are overwritten, later updates start from the written state
    * - a configuration write of a template against a packet or copy that reads it
      - as for contexts, by slot order
-   * - a configuration read of any memory
+   * - a configuration read of any memory in a slot
      - returns the state after every update of packets dispatched before its slot
    * - a profile write against a packet's update
      - order free: the update uses the old or the new profile
@@ -507,10 +507,99 @@ Meeting requests
    * - a register access while the pipeline is frozen
      - performed at once
    * - a memory command while the pipeline is frozen
-     - waits until the pipeline advances and a configuration slot is given
+     - made at once without a slot, within the bound and with the visibility of section Configuration during a freeze
    * - an APB access during a core reset
      - held with ``apb_pready`` low until the core is out of reset, then performed
    * - an APB access whose core side was cut by a core reset
      - completes with ``apb_pslverr``, with no effect or its full effect
    * - an APB access during an APB reset
      - abandoned; an access already taken by the core may or may not take effect, and never completes a later transfer
+
+Configuration during a freeze
+-----------------------------
+
+A memory command that finds the pipeline frozen, or whose slot a freeze catches before its access is done, is made directly at the memory during the freeze. The rules below say when that happens and what the jobs in flight see. Every other access (registers, MEM_DATA words, TEMPLATE_LENGTH, profiles and counters) never depends on the pipeline.
+
+A job is a packet or a copy, and each has a slot. T0 is the cycle in which its slot starts, which is A + 3 for a packet whose first beat is accepted in cycle A. In an advancing pipeline the job is at offset Tk in cycle T0 + k, and its beats reach the output register at T32 and T33. The pipeline advances in every cycle in which it is not frozen, and each frozen cycle delays the later offsets of every job in flight by one cycle.
+
+A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle in which ``out_valid`` is low, later by up to 7 cycles while a memory command is being made.
+
+.. list-table:: memory command during a freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+   * - acknowledge in the core, counted from the later of the cycle in which the core takes the request from its synchronizer and the first frozen cycle
+     - at most 12 ``clk`` cycles (8.9 ns)
+   * - end of the APB transfer after the acknowledge
+     - at the fifth rising edge of ``apb_clk`` at the latest
+   * - APB transfer that starts in a frozen pipeline, setup phase included
+     - at most 8 ``apb_clk`` cycles (80 ns)
+
+The last figure allows three ``clk`` cycles for the request's synchronizer and one missed capture in each synchronizer.
+
+A direct access acts on the memory at once. A job that waits at offset Tk sees it in every read and update that it makes after the freeze, and these are the uses whose offset is at least Tk in the table below. Jobs not yet dispatched, and every packet accepted later, see it in every use.
+
+.. list-table:: uses that see a memory command made during a freeze
+   :header-rows: 1
+
+   * - Memory
+     - Use by a job
+     - Seen when the job waits at
+   * - context
+     - outer context
+     - T6 or earlier
+   * - context
+     - inner context
+     - T7 or earlier
+   * - token bucket
+     - update for the outer context's rate-limit word
+     - T16 or earlier
+   * - token bucket
+     - update for the inner context's rate-limit word
+     - T17 or earlier
+   * - template
+     - encapsulation of a packet or a mirror copy
+     - T27 or earlier
+
+For example, a packet accepted in cycle f - 5 waits at T5 and reads both contexts as written during the freeze, one accepted in f - 7 waits at T7 and reads its outer context as it was and its inner context as written, and one accepted in f - 8 reads both as they were.
+
+An update of a bucket that is written during the freeze and whose job waits beyond the offsets above has taken the old state. The write decides what such an update then does.
+
+.. list-table:: bucket write during a freeze, effect on each update of the same bucket
+   :header-rows: 1
+
+   * - Update, by where its job waits
+     - Verdict
+     - Bucket state
+   * - outer update at T16 or earlier, inner at T17 or earlier, and every later update
+     - computed from the written state and the updates of this row before it
+     - written as usual
+   * - outer update at T17 to T19, inner at T18 to T20
+     - computed from the state before the write
+     - discarded when the pipeline resumes, so the written state stays and no later update starts from it
+   * - outer update at T20 or later, inner at T21 or later
+     - applied before the freeze
+     - overwritten by the write
+
+A bucket read during a freeze returns the state written by the last bucket write of the same freeze, if there was one. Otherwise it returns the state after every update of the bucket whose job waits at T19 or later (outer) or T20 or later (inner), and after every earlier update. The updates that wait at earlier offsets are applied when the pipeline resumes, and a later read shows them.
+
+A memory command whose slot started before the freeze is made as a direct access, and its slot does nothing, unless the slot's access is done when the freeze begins. A command that is done completes in the freeze within the same bound and keeps the order of its slot.
+
+.. list-table:: slot access done when the slot waits at
+   :header-rows: 1
+
+   * - Access
+     - Offset of the slot
+   * - context write
+     - T6 or later
+   * - context read
+     - T7 or later
+   * - bucket write or read
+     - T19 or later
+   * - template write
+     - T27 or later
+   * - template read
+     - T28 or later
+
+A bucket write whose slot waits at T19 or later is applied when the pipeline resumes, in its slot's order, and a bucket read during the freeze already returns its state.

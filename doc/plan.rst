@@ -148,16 +148,27 @@ Updates to one bucket may arrive in every cycle. The SRAM read of an update cann
 
 The ordering of updates is model-checked (see Verification). The models settled these rules, which the bank follows:
 
-- A configuration write or read of a bucket enters B0 through the fifth input of the policer multiplexer, at the outer policer offset of its configuration slot, and is never written into the memory directly.
+- While the pipeline advances, a configuration write or read of a bucket enters B0 through the fifth input of the policer multiplexer, at the outer policer offset of its configuration slot, and is never written into the memory directly.
 - When several older requests match, the nearest one wins.
 - A configuration write is forwarded like an update. A configuration read is never a source.
 - A configuration read returns the state after every request that reached B0 before it, and none after it.
 - The time bypasses carry the older update's request time, because the new last time is the update's own time whatever its verdict.
-- The bucket memory stops on a freeze in the same cycle as B0 to B4, for reads and writes alike, and the bank's registers take the advance in the same cycle as the plane registers around them.
+- The bucket memory stops on a freeze in the same cycle as B0 to B4, for reads and writes alike, and the bank's registers take the advance in the same cycle as the plane registers around them. Only the direct accesses of a frozen pipeline (below) clock it during a freeze.
 - A lane matches a verdict to its request by arrival cycle alone, which holds because every policer path has the same register count.
 - The configuration controller keeps at most one bucket access in flight, and the assembly register holds the write data until the write has passed B1.
 
  Because every packet's updates are issued at fixed offsets of its slot and the slots follow arrival order, two updates to one bucket reach B0 in arrival order, and the forwarding makes each one see the result of the one before. This is the block's per-flow ordering limit: one update per bucket per cycle.
+
+A frozen pipeline gives no configuration slots, so a bucket access is then made directly at the bank's memories (see Configuration and APB crossing). In a frozen pipeline B4 writes nothing, because its write waits for the edge that resumes the pipeline, and no request moves, so a direct write cannot meet a pipeline write in one cycle. A direct write is placed in the bucket's order between the requests that have passed B1 and those that have not, because B1 is where a request takes its state. A direct read returns the state after every request that has reached B4. The bank follows these rules during a freeze:
+
+- A direct write goes into the memory through the write port, with the read port idle, so the row held for B1 is kept.
+- Each of B2, B3 and B4 gets a superseded flag, set by a direct write when the stage holds a request that changes the written bucket. A superseded request keeps its verdict, but its state is not written at B4 and is no bypass source for a request that is not superseded. The flags shift with the stages and are cleared by reset.
+- A request of the written bucket in B1 is rebased, so it takes its state from the memory whatever its bypass flags say, and the carried token bypasses into B3 are cleared with it. Requests that reach B0 later start from the written state through the normal bypasses.
+- A direct read takes the memory row, or the state in B4 when B4 holds a request that writes the bucket and is not superseded.
+- Every direct access of a bank ends with a replay of B1's read (address ``b1_index``), so that B1 finds its row, or the row that a direct write has just put in its place, when the pipeline resumes.
+- A configuration request whose slot is caught by a freeze before it reaches B4 is cancelled in every stage (no state change, no bypass, no write, no read data) and the access is made directly. One that has reached B4 stays, writes at B4 on the resume, and a direct read sees it through the B4 rule.
+
+These rules change the bank's order in a frozen pipeline. While the pipeline advances the order is unchanged.
 
 Microsequencer and rewrite
 --------------------------
@@ -178,7 +189,9 @@ Backpressure and freeze
 
 The egress partition decides whether the pipeline advances. The advance signal reaches every pipeline clock gate, every SRAM clock gate and the ingress station through three registers, the last of them inside each partition beside its clock gates, so the whole pipeline stops and resumes in one cycle. The reset tree likewise ends with a register inside each partition. The policer time, the APB side, the configuration registers and the skid buffer keep running.
 
-The egress drops the advance signal only when ``out_ready`` is low and the skid buffer holds a beat or a valid beat is within the freeze delay of the output. Beats that leave the pipeline before the freeze takes effect go into the skid buffer of six beats. The pipeline resumes only when the skid buffer is empty again, so a packet that enters while the buffer is empty leaves exactly the fixed latency later. An empty pipeline keeps moving, so configuration slots are never blocked by a traffic manager that holds ``out_ready`` low at bring-up, and packets are admitted whatever ``out_ready`` is, so a traffic manager that waits for ``out_valid`` cannot hang the port.
+The SRAMs of a lane have a clock gate of their own beside the pipeline gate, as the egress partition's templates already have. Its enable is the partition's advance register, its reset, or the direct-access register of the bank, so that a configuration access can clock the memories while the pipeline registers stay stopped. The configuration controller can also hold the advance tree. The hold clears the tree's first registers, so every partition stays frozen while it is high. It is raised only in a frozen pipeline and only while a memory command is being made, so it never stops an advancing pipeline and it only delays a resume. Fewer advancing cycles never overfill the skid buffer, so the freeze decision is unchanged.
+
+The egress drops the advance signal only when ``out_ready`` is low and the skid buffer holds a beat or a valid beat is within the freeze delay of the output. Beats that leave the pipeline before the freeze takes effect go into the skid buffer of six beats. The pipeline resumes only when the skid buffer is empty again, so a packet that enters while the buffer is empty leaves exactly the fixed latency later. An empty pipeline keeps moving, and packets are admitted whatever ``out_ready`` is, so a traffic manager that waits for ``out_valid`` cannot hang the port. A frozen pipeline gives no slots, so memory commands are then made directly at the memories, and configuration never waits for the traffic manager.
 
 Clocks and modes
 ----------------
@@ -228,7 +241,61 @@ Configuration and APB crossing
 
 APB transfers cross into the core by a four-phase handshake. The APB side captures address, direction and write data, and raises its request only while its synchronized acknowledge is low. The core synchronizes the request, latches the held address and data when it takes the request, performs the access, and raises its acknowledge only if the synchronized request stayed high until the access finished. The APB side completes the transfer on the synchronized acknowledge and drops its request, and the core drops its acknowledge when it sees the request low. A request withdrawn by either reset therefore never completes a later transfer.
 
-The core side performs register accesses on a 32-bit configuration bus to the partitions, which answer reads two cycles later. Memory writes are assembled in a register beside each memory and written in a configuration slot of their own. Memory reads load the same register, which is then read over the bus.
+The core side performs register accesses on a 32-bit configuration bus to the partitions, which answer reads two cycles later. Memory writes are assembled in a register beside each memory and written in a configuration slot of their own. Memory reads load the same register, which is then read over the bus. Every register, profile, template length and assembly word is clocked by ``clk``, so these accesses never wait for the pipeline.
+
+In the RTL of the frozen commit a memory command waits in a frozen pipeline for two reasons. ``esq_config`` raises ``config_request`` and completes the command only at ``slot_done``, when ``slot_stage`` on its gated clock reaches T31, and ``esq_dispatch`` starts a slot only on its own gated clock. The memories are clocked only by the pipeline's gated clocks (``clk_pipe`` in a lane, ``memory_clk`` in the egress partition), so even a request at their pins cannot be performed. While the pipeline advances, a command is still made in its slot and completes at T31. While it is frozen, the command is made directly at the memory instead, under the hold of the advance tree.
+
+The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while ``adv_req`` and its own advance are low. It sends the access over the configuration bus as a write to offset 0x080 of the partition (memory, write, index and cancel in the data word), an offset that no APB address reaches. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
+
+.. list-table:: direct access (D0 is the first cycle with the hold high)
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - D-1
+     - a memory command waits, ``adv_req`` and the controller's advance are low
+   * - D0
+     - hold high, the tree's first registers take 0 at the end of the cycle
+   * - D1
+     - every partition frozen and the controller's slot state final, so the controller cancels a caught slot access that is not done and loads the bus register
+   * - D2
+     - direct access on the configuration bus
+   * - D3
+     - partition's request register, the direct-access register is loaded at the end of the cycle
+   * - D4
+     - memory pins driven by the direct-access register, memory clock gate enabled, access at the end of the cycle
+   * - D5
+     - replay of the frozen read at the end of the cycle, and a read's row loaded into the assembly register at the same edge
+   * - D6
+     - ``access_done``, the acknowledge rises at the end of the cycle
+   * - D7
+     - hold low, so the partitions can advance from D9
+
+The controller sees the command in D-1 one cycle after it takes it from the APB side (``access_go``), or in the first frozen cycle when the freeze comes later. The acknowledge therefore rises 10 cycles after the core takes the request, and the interface manual states 12 to leave room for one more register on the bus into the egress partition. A direct access delays a resume by at most 7 cycles. Packets keep their fixed latency and the throughput is unchanged, because nothing is added to a packet's path and slots are given as before.
+
+.. list-table:: frozen read kept in each memory's output
+   :header-rows: 1
+
+   * - Memory
+     - Row held during a freeze
+     - Replayed address
+     - Row for a direct read
+   * - context pair
+     - row for the job at T6 (outer) or T7 (inner)
+     - ``t6_index``, a new 8-bit register beside ``t6_pair``
+     - pair output, loaded into the assembly register one cycle after the access, like the bank output register
+   * - bucket memory
+     - row for the request in B1
+     - ``b1_index``
+     - memory output selected by the accessed index, or the state in B4 (see Token-bucket update)
+   * - template pair
+     - row for the job at T27
+     - the last pipeline read, a new 7-bit register beside ``row_pair``
+     - the template row, taken as for a slot read
+
+A slot whose access is not done when the freeze begins is cancelled and its access is made directly. The controller masks its own requests and the crossbar's and template registers' outputs, and the cancel bit makes the bank and the egress partition mask a configuration request in their stages until it has left them. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
+
+The change is estimated at about 3,600 cells: about 830 in each lane (the direct-access register and sequencing in ``esq_bank_config``, a third source of 256 bits for the context assembly register and a selected bucket row for the bucket one, address and enable multiplexers at the memories, ``t6_index``, the superseded and rebase flags with their index comparators, and the memory clock gate), about 100 in the egress partition and about 170 in the top.
 
 Floorplan
 ---------
@@ -327,7 +394,9 @@ The reference model in the testbench implements the interface manual. The self-c
 
 The token-bucket ordering is model-checked in Murphi (``make model``, outside CI, about 16 minutes for the two models and the 18 variants that each switch one rule off). The models were written beside the bank's RTL rather than before it, and they confirm its bypasses. The message model has 2 lanes and 2 banks with one bucket each, the slot schedule, a plane station, the bank multiplexer with its configuration input and the verdict return, and freezes in any cycle. It checks that at most one request is on the plane and at each multiplexer, that each bank applies updates in issue order, that every verdict and configuration read equals a sequential reference, and that nothing deadlocks. The pipeline model has one bank with 2 buckets, B0 to B4, the memory with old-value reads, every bypass, configuration accesses and freezes, and checks every verdict, state and read against the reference. They leave out the other two lanes and banks, profile writes while updates are in flight, the full width of time (one bit stands for it, so the saturation, the shift and the split multiply are reduced), resets, APB and scan. Each variant with a rule switched off fails with a counterexample, listed in ``model/README.rst``. The testbench's ``policer`` run updates one bucket back to back from both contexts of a packet and from packets on successive lanes, and replays the counterexamples as directed cases: bucket writes and reads among back-to-back packets at each distance that the ports allow, and the ``freeze`` run sweeps a one-cycle freeze over the offsets of the freeze traces. ``model/README.rst`` names the run that replays each.
 
+Direct accesses in a frozen pipeline change the bank's order, so both models must take them before the RTL change is signed off. The pipeline model needs a direct write and a direct read in any frozen cycle, the superseded flags, the rebase of B1, the replay and the cancel of a caught configuration request, with a reference that places a direct write between B1 and B2 and a direct read after B4. The message model needs direct accesses that bypass the plane and cancelled slots. Each new rule needs a variant that fails without it. The testbench's ``freeze`` and ``apb`` runs need directed cases that hold ``out_ready`` low with a beat at the output, write and read back a context, a bucket and a template within the bound, and check the packets after the freeze against the visibility rules of the interface manual.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6fa56fa, the last commit that changes ``rtl/``. The layout and sign-off runs that followed it at every level (closure run) called for constraint and layout changes only. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. Review case S3 (a memory access waits for a frozen pipeline) is still open and would be such a reason.
+The RTL is frozen at commit 6fa56fa, the last commit that changes ``rtl/``. The layout and sign-off runs that followed it at every level (closure run) called for constraint and layout changes only. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. Review case S3 (a memory access waits for a frozen pipeline) is such a reason. Its fix is specified in the sections Configuration and APB crossing and Token-bucket update and is being built, and the commit of the new RTL freeze is to be declared once that change and its runs have passed.
