@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6), and the changes it brought were reviewed again in the same way (C1 to C15). A fourth round reviewed the change of the buses (P1 to P4) before it was built. The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second round of cases from reading the plan followed (S1 to S6), and the changes it brought were reviewed again in the same way (C1 to C15). A fourth round reviewed the change of the buses (P1 to P4) before it was built, and a fifth the fixes of S3 and S4 (F1 to F6) before their RTL was written. The last column names the testbench run (``+test=NAME``) or the run record that covers each finding.
 
 First round
 -----------
@@ -237,3 +237,48 @@ The proposed change of the buses (specification, section Planned change of the b
      - The sums are given with the 122 um spine: 546 by 427 um.
      - the specification
 
+
+Fifth round
+-----------
+
+The specified fixes of S3 (memory commands in a frozen pipeline) and S4 (tunnel headers beyond 64 bytes) were reviewed by a reviewer who was given only the requirements and the specification, before their RTL was written. Each fix below was written into the specification with the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The staging ring shares the bank memories' clock gate, so the pulses of a direct access in a freeze clock it while a copy token waits at T23 with its next row at the pins. Beat 0 of the copy then takes row 1 and a TCP reset leaves with wrong headers under a valid checksum.
+     - serious
+     - The staging ring keeps the pipeline's clock gate and is never pulsed by a direct access.
+     - ``freeze`` (memory commands during a freeze with copy tokens waiting)
+   * - F2
+     - A freeze that the traffic manager ends at once, or a request taken while a resume is already requested, leaves a command neither made directly nor cancelled, so it completes at T31, far beyond the 12-cycle acknowledge and the 8-cycle APB bound.
+     - serious
+     - A direct access starts whenever the partitions' advance is low, and the hold clears every stage of the advance tree, so that it only delays a resume.
+     - ``freeze`` (commands at every offset of a short freeze)
+   * - F3
+     - The hold ends at D6, so the partitions can advance from D10, not D9, and with the spare register into the egress partition the resume delay is 8 cycles, not 7.
+     - minor
+     - The specification gives D10 and a resume delay of at most 8 cycles.
+     - ``freeze`` (resume requested during a command)
+   * - F4
+     - A packet with a drop word whose encapsulation also overflows is counted in DROPPED by the register map and not counted by the encapsulation rules.
+     - minor
+     - DROPPED counts drop-word and policer drops whether or not the output overflowed, and ENCAP_OVERFLOW counts every overflow.
+     - ``encap`` (drop word with an overflowing header)
+   * - F5
+     - A checksum field that ends beyond the window (IPv6 with extension headers, l4 = 120) raises the changed end beyond the window length, so the two overflow rules disagree and the 8-bit field can wrap.
+     - minor
+     - A checksum whose field ends beyond the window is neither updated nor raises the changed end, which never exceeds the window length.
+     - ``encap`` (transport header near the window's end)
+   * - F6
+     - The zero UDP checksum over IPv6 is accepted only by a tunnel endpoint configured for it, which the documents did not say.
+     - minor
+     - The interface manual states the requirement on the decapsulating endpoint.
+     - the interface manual
