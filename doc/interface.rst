@@ -275,6 +275,22 @@ A word that does not apply is ignored and increments the rewrite error counter, 
 
 The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
 
+The rewrite also keeps the changed end x. Every window byte at a position p at or above x is byte p - g of the received packet, where g = n - min(length, 128) is the net change. This holds because inserts and deletes stay in front of the network header. The output uses x to leave unchanged bytes to the traffic manager (see Outputs). x starts at 0 and moves with each word that applies.
+
+.. list-table:: changed end
+   :header-rows: 1
+
+   * - Word
+     - x after the word
+   * - overwrite (o, s, d)
+     - max(x, o + s)
+   * - insert (o, s, d)
+     - max(x, o) + s
+   * - delete (o, c)
+     - max(o, x - c')
+
+After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A window that no word changed has x = 0, and x never exceeds n.
+
 Checksums
 ---------
 
@@ -345,7 +361,7 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
      - valid header bytes in the two beats, 0 to 192
    * - [33:26]
      - replaced
-     - original packet bytes that the header replaces
+     - original packet bytes that the output stands for, from byte 0
    * - [34]
      - payload
      - 1: the traffic manager appends the original packet from byte ``replaced`` on
@@ -364,15 +380,123 @@ Every packet gives exactly one output of kind packet, dropped or not, in arrival
 
 An output is two beats of 96 bytes. Bytes at and above ``header_length`` are zero.
 
-The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is zero, because the traffic manager steers a mirror copy by its session and a reset by its kind, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, ``session`` is the mirror session (zero on a TCP reset), ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus min(length, 128) for a mirror copy and ``header_length`` minus length for a TCP reset, saturated at -128 and 127. ``session`` is zero on packet outputs.
+The error flag is set on an output whose packet counted a rate-limit or mirror word beyond the first, a rewrite word that did not apply, a bad opcode or a reset word that gave no copy, and on an output whose encapsulation overflowed. A policer exceed and a framing error do not set it. On copies, ``queue`` is zero, because the traffic manager steers a mirror copy by its session and a reset by its kind, ``drop`` and ``error`` are set only by the copy's own encapsulation overflow, and ``session`` is the mirror session (zero on a TCP reset). ``session`` is zero on packet outputs.
 
-A packet output is the encapsulation template (E bytes, 0 when none) followed by the n rewritten window bytes. ``replaced`` is min(length, 128), ``payload`` is 1 and ``length_change`` is E + n - min(length, 128). When E + n - min(length, 128) > 64 the packet leaves unencapsulated with drop and error set, and the encapsulation overflow counter increments.
+A packet output is the header (H bytes, 0 when the packet is not encapsulated, see Encapsulation) followed by the first K of the n rewritten window bytes, with K = min(n, 192 - H). The window bytes from K on are left to the traffic manager, which takes them from the original packet from byte ``replaced`` on. These bytes are unchanged whenever the changed end x (see Rewrite) is at most K, and a packet whose changed bytes do not fit overflows. A mirror copy is built in the same way from the template of its session (template 64 + session) and the original window, so for it n is min(length, 128), x and g are 0, and its fields are filled with the original length.
 
-The encapsulation fills, from the template's byte 14 (IP version): for IPv4 the total length at bytes 16 to 17 (E - 14 + output packet length) and the header checksum at bytes 24 to 25 over bytes 14 to 33; for IPv6 the payload length at bytes 18 to 19 (E - 54 + output packet length). The UDP length that follows the IP header is E - 14 - IP header length + output packet length, and the UDP checksum is written as 0. The output packet length is length plus the rewrite's net change.
+.. list-table:: ``out_desc`` of packet outputs and mirror copies
+   :header-rows: 1
 
-A mirror copy is the template of its session (template 64 + session) followed by the original window bytes, with ``payload`` 1 and ``replaced`` min(length, 128). Its template is filled in the same way, with the original length.
+   * - Field
+     - Value
+   * - ``header_length``
+     - H + K
+   * - ``replaced``
+     - K - g
+   * - ``payload``
+     - 1
+   * - ``length_change``
+     - H + g, which equals ``header_length`` minus ``replaced``
 
-A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40 and ``payload`` is 0. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+Without encapsulation K is n, so ``replaced`` is min(length, 128). With a header, a window of more than 192 - H bytes is cut at K, and ``replaced`` is less than min(length, 128) by the bytes that the traffic manager supplies.
+
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40, ``payload`` is 0, ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus length, saturated at -128 and 127. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+
+Encapsulation
+-------------
+
+The egress partition builds the tunnel header of a packet from the template that its contexts name, and the header of a mirror copy from the template of its session. A template is a row of 64 bytes, and TEMPLATE_LENGTH gives the length H of the header that it builds, which can exceed 64. The builder generates the outer length fields, the IPv4 header checksum and the UDP checksum at fixed positions. The template bytes at those positions are not needed for the fields, so they carry the header's bytes from 64 on, in the order of the positions. Template bytes are T[0] to T[63], and output bytes count from 0.
+
+The builder takes the kind of a template from its bytes.
+
+.. list-table:: template kinds
+   :header-rows: 1
+
+   * - Kind
+     - Template bytes
+     - Generated fields (output bytes)
+     - Positions that carry bytes 64 on
+     - Header limit
+   * - IPv4 UDP
+     - T[12], T[13] 0x08, 0x00, T[14] 0x45, T[23] 17
+     - total length (16, 17), header checksum (24, 25), UDP length (38, 39), UDP checksum (40, 41)
+     - 16, 17, 24, 25, 38, 39, 40, 41
+     - 72
+   * - IPv4
+     - as IPv4 UDP, with T[23] not 17
+     - total length, header checksum
+     - 16, 17, 24, 25
+     - 68
+   * - IPv6 UDP
+     - T[12], T[13] 0x86, 0xDD, T[14] bits [7:4] 6, T[20] 17
+     - payload length (18, 19), UDP length (58, 59), UDP checksum (60, 61)
+     - 18, 19, 58, 59, 60, 61
+     - 70
+   * - IPv6
+     - as IPv6 UDP, with T[20] not 17
+     - payload length
+     - 18, 19
+     - 66
+   * - other
+     - any other template, an outer VLAN tag included
+     - none
+     - none
+     - 64
+
+Header byte k, for k below 64, is the generated field where the kind has one and T[k] elsewhere. Header byte k from 64 to H - 1 is the template byte at the carried position numbered k - 64 (counting from 0 in the order of the table), or 0 when the kind carries fewer. A template of an IP kind must reach past its last generated field (42 bytes for IPv4 UDP, 34 for IPv4, 62 for IPv6 UDP and 54 for IPv6), and the header bytes of a shorter one are not specified.
+
+.. list-table:: generated fields (L is the output packet length, length + g for a packet and length for a mirror copy)
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - IPv4 total length
+     - H - 14 + L
+   * - IPv4 header checksum
+     - one's complement of the one's complement sum of output bytes 14 to 33, with the total length generated and the checksum field 0
+   * - UDP length over IPv4
+     - H - 34 + L
+   * - IPv6 payload length
+     - H - 54 + L
+   * - UDP length over IPv6
+     - H - 54 + L
+   * - UDP checksum
+     - 0
+
+The largest tunnel headers that are built follow from the limits.
+
+.. list-table:: largest headers built (bytes)
+   :header-rows: 1
+
+   * - Outer headers
+     - VXLAN
+     - GENEVE
+   * - Ethernet, IPv4, UDP
+     - 50
+     - 70, with up to 20 bytes of options
+   * - Ethernet, IPv6, UDP
+     - 70
+     - 70, without options
+   * - Ethernet with a VLAN tag, IPv4 or IPv6, UDP
+     - not built (54 and 74)
+     - not built
+
+A header overflows when it does not fit its limits or leaves changed window bytes outside the output. An overflowed output is dropped, flagged and counted.
+
+.. list-table:: encapsulation overflow (x is the changed end, see Rewrite)
+   :header-rows: 1
+
+   * - Condition
+     - Output
+     - Descriptor
+   * - H > 72, or H + x > 192
+     - unencapsulated, the n window bytes alone
+     - ``drop`` and ``error`` set, ``header_length`` n, ``replaced`` min(length, 128), ``length_change`` g
+   * - H at most 72 and above the limit of the template's kind
+     - built as any other, with zeros for the bytes that the kind does not carry
+     - ``drop`` and ``error`` set, the other fields as for a header that fits
+
+Each overflowed output increments ENCAP_OVERFLOW, mirror copies included, and DROPPED does not count it. A mirror copy overflows only by its template, because x is 0. A packet that is not encapsulated never overflows, because n is at most 160. Every packet whose changed end is at most 120 fits under any header within its limits, and so does every packet of up to 88 bytes, since n is then at most 120.
 
 Copies
 ------
@@ -414,7 +538,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00180
      - TEMPLATE_LENGTH
      - RW
-     - length in bytes, 0 to 64, of the template that MEM_SELECT names
+     - [6:0] header length H in bytes, 0 to 72, of the template that MEM_SELECT names
    * - 0x01000 + 0x100 b + 8 p
      - PROFILE_RATE
      - RW
@@ -458,7 +582,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00420
      - ENCAP_OVERFLOW
      - RO
-     - packets whose encapsulation and growth exceeded 64 bytes
+     - packets and mirror copies whose encapsulation overflowed (Encapsulation)
    * - 0x00424
      - RESET_BAD
      - RO
@@ -478,7 +602,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
 
 Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
 
-A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made in a configuration slot. A template's length is written separately in TEMPLATE_LENGTH. A length above 64 is stored as written, and every output that uses the template then overflows. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
+A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made, in a configuration slot while the pipeline advances and directly at the memory while it is frozen (section Configuration during a freeze). A template's length is written separately in TEMPLATE_LENGTH. Bits [6:0] are stored as written, and a length above the limit of the template's kind makes every output that uses the template overflow. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
 
 Meeting requests
 ----------------
@@ -496,7 +620,7 @@ Meeting requests
      - as for contexts: updates of packets before the slot apply first and are overwritten, later updates start from the written state
    * - a configuration write of a template against a packet or copy that reads it
      - as for contexts, by slot order
-   * - a configuration read of any memory
+   * - a configuration read of any memory in a slot
      - returns the state after every update of packets dispatched before its slot
    * - a profile write against a packet's update
      - order free: the update uses the old or the new profile
@@ -507,10 +631,99 @@ Meeting requests
    * - a register access while the pipeline is frozen
      - performed at once
    * - a memory command while the pipeline is frozen
-     - waits until the pipeline advances and a configuration slot is given
+     - made at once without a slot, within the bound and with the visibility of section Configuration during a freeze
    * - an APB access during a core reset
      - held with ``apb_pready`` low until the core is out of reset, then performed
    * - an APB access whose core side was cut by a core reset
      - completes with ``apb_pslverr``, with no effect or its full effect
    * - an APB access during an APB reset
      - abandoned; an access already taken by the core may or may not take effect, and never completes a later transfer
+
+Configuration during a freeze
+-----------------------------
+
+A memory command that finds the pipeline frozen, or whose slot a freeze catches before its access is done, is made directly at the memory during the freeze. The rules below say when that happens and what the jobs in flight see. Every other access (registers, MEM_DATA words, TEMPLATE_LENGTH, profiles and counters) never depends on the pipeline.
+
+A job is a packet or a copy, and each has a slot. T0 is the cycle in which its slot starts, which is A + 3 for a packet whose first beat is accepted in cycle A. In an advancing pipeline the job is at offset Tk in cycle T0 + k, and its beats reach the output register at T32 and T33. The pipeline advances in every cycle in which it is not frozen, and each frozen cycle delays the later offsets of every job in flight by one cycle.
+
+A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle in which ``out_valid`` is low, later by up to 7 cycles while a memory command is being made.
+
+.. list-table:: memory command during a freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+   * - acknowledge in the core, counted from the later of the cycle in which the core takes the request from its synchronizer and the first frozen cycle
+     - at most 12 ``clk`` cycles (8.9 ns)
+   * - end of the APB transfer after the acknowledge
+     - at the fifth rising edge of ``apb_clk`` at the latest
+   * - APB transfer that starts in a frozen pipeline, setup phase included
+     - at most 8 ``apb_clk`` cycles (80 ns)
+
+The last figure allows three ``clk`` cycles for the request's synchronizer and one missed capture in each synchronizer.
+
+A direct access acts on the memory at once. A job that waits at offset Tk sees it in every read and update that it makes after the freeze, and these are the uses whose offset is at least Tk in the table below. Jobs not yet dispatched, and every packet accepted later, see it in every use.
+
+.. list-table:: uses that see a memory command made during a freeze
+   :header-rows: 1
+
+   * - Memory
+     - Use by a job
+     - Seen when the job waits at
+   * - context
+     - outer context
+     - T6 or earlier
+   * - context
+     - inner context
+     - T7 or earlier
+   * - token bucket
+     - update for the outer context's rate-limit word
+     - T16 or earlier
+   * - token bucket
+     - update for the inner context's rate-limit word
+     - T17 or earlier
+   * - template
+     - encapsulation of a packet or a mirror copy
+     - T27 or earlier
+
+For example, a packet accepted in cycle f - 5 waits at T5 and reads both contexts as written during the freeze, one accepted in f - 7 waits at T7 and reads its outer context as it was and its inner context as written, and one accepted in f - 8 reads both as they were.
+
+An update of a bucket that is written during the freeze and whose job waits beyond the offsets above has taken the old state. The write decides what such an update then does.
+
+.. list-table:: bucket write during a freeze, effect on each update of the same bucket
+   :header-rows: 1
+
+   * - Update, by where its job waits
+     - Verdict
+     - Bucket state
+   * - outer update at T16 or earlier, inner at T17 or earlier, and every later update
+     - computed from the written state and the updates of this row before it
+     - written as usual
+   * - outer update at T17 to T19, inner at T18 to T20
+     - computed from the state before the write
+     - discarded when the pipeline resumes, so the written state stays and no later update starts from it
+   * - outer update at T20 or later, inner at T21 or later
+     - applied before the freeze
+     - overwritten by the write
+
+A bucket read during a freeze returns the state written by the last bucket write of the same freeze, if there was one. Otherwise it returns the state after every update of the bucket whose job waits at T19 or later (outer) or T20 or later (inner), and after every earlier update. The updates that wait at earlier offsets are applied when the pipeline resumes, and a later read shows them.
+
+A memory command whose slot started before the freeze is made as a direct access, and its slot does nothing, unless the slot's access is done when the freeze begins. A command that is done completes in the freeze within the same bound and keeps the order of its slot.
+
+.. list-table:: slot access done when the slot waits at
+   :header-rows: 1
+
+   * - Access
+     - Offset of the slot
+   * - context write
+     - T6 or later
+   * - context read
+     - T7 or later
+   * - bucket write or read
+     - T19 or later
+   * - template write
+     - T27 or later
+   * - template read
+     - T28 or later
+
+A bucket write whose slot waits at T19 or later is applied when the pipeline resumes, in its slot's order, and a bucket read during the freeze already returns its state.
