@@ -149,9 +149,11 @@ The lane and the egress partition are signed off by their whole sign-off runs (S
    * - Item
      - State
    * - review case S3
-     - a memory command waits while the pipeline is frozen by the traffic manager, no fix yet
+     - a memory command waits while the pipeline is frozen by the traffic manager; the fix is specified and not yet built
    * - review case S4
-     - an outer Ethernet, IPv6, UDP and VXLAN header needs 70 bytes against the 64-byte limit, open with the customer
+     - IPv6 tunnel headers of 70 bytes; the change is specified and not yet built
+   * - partition port budgets
+     - the partitions' constraints disagree with the budgets that the routed top gives on 3,926 port bits (make check-budgets)
    * - egress partition utilization
      - 47.5% against 64%, since it is 86.4 um wide to route
    * - die area goals
