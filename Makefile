@@ -169,10 +169,10 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_fast,$(level))))
 
 # layout, one stamp for each stage
 define flow_level
-# The flow leaves scan_en free so that shift paths get hold repair, and sign-off's modes fix it.
-$(FLOW_DIR)/$(1)/$(1).flow.sdc: constraints/$(1).func.sdc
+# the functional constraints, then the flow's own changes
+$(FLOW_DIR)/$(1)/$(1).flow.sdc: constraints/$(1).func.sdc flow/$(1)/flow.sdc
 	mkdir -p $$(@D)
-	{ echo 'set scan_en_free 1'; cat $$<; } > $$@
+	{ cat constraints/$(1).func.sdc; echo; cat flow/$(1)/flow.sdc; } > $$@
 
 $(FLOW_DIR)/$(1)/inputs.sha: $(SYNTH_DIR)/$(1)/$(1).v $(FLOW_DIR)/$(1)/$(1).flow.sdc $(2) FORCE
 	@$$(call write_stamp,$$@,sha256sum $(SYNTH_DIR)/$(1)/$(1).v $(FLOW_DIR)/$(1)/$(1).flow.sdc $($(1)_CONFIG) $(3) \

@@ -22,11 +22,8 @@ create_clock -name apb_clk -period $apb_clock_period [get_ports apb_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# The layout flow leaves scan_en free so that shift paths get hold repair.
-if {![info exists scan_en_free]} {
-    # functional mode holds the scan enable low
-    set_case_analysis 0 [get_ports scan_en]
-}
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -98,43 +95,9 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # The clocks are asynchronous. A request or acknowledge crosses through a two-stage synchronizer, and the held
 # address, data and read data are stable until it arrives, so one core period bounds every crossing path.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# No hold check between asynchronous clocks. The layout flow keeps hold timed
-# between them, because shift mode runs both from the tester at 10 ns as one
-# synchronous pair, and the repairs must leave the crossing paths the hold that
-# shift mode needs: the core clock reaches its registers later than the APB clock
-# by the partitions' insertion delay.
-# Before the tree, the ideal latency below is the slow corner's at every corner,
-# so the flow leaves that hold to the repairs after the tree.
-set tree_pending [expr {![info exists ::clock_tree_built] || !$::clock_tree_built}]
-if {![info exists scan_en_free] || $tree_pending} {
-    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-}
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # The acknowledge and the read data back to the APB side have the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-# no hold check between asynchronous clocks, but in the layout flow, as above
-if {![info exists scan_en_free] || $tree_pending} {
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-}
-
-# Sign-off times no path from scan_en, because each of its modes holds it by case
-# analysis. The flow gives it the whole cycle rather than the half of a scan port,
-# so that its buffer tree is still timed but the repairs do not chase a budget
-# that no mode asks for.
-if {[info exists scan_en_free]} {
-    set_input_delay {*}$core -max 0 [get_ports scan_en]
-    # No mode times scan_en at the core period: func holds it at 0, and shift
-    # runs both clocks at 10 ns. The partitions' views already spend a whole
-    # core period on their own scan_en trees, so the flow bounds the top's share
-    # by the shift period, into the registers of either clock.
-    set_max_delay 10000 -from [get_ports scan_en]
-}
-
-# Before the tree, the layout flow gives the core clock an ideal latency equal to
-# the partitions' insertion delay. It then reaches the top's registers and ports
-# at the same time as the partitions' registers, whose clock pins it reaches that
-# much earlier by the clock tree paths of their timing views, as the tree will
-# balance them. The views give the lanes about 210 ps and the egress partition
-# about 245 ps at the slow corner.
-if {[info exists scan_en_free] && $tree_pending} {
-    set_clock_latency 225 [get_clocks clk]
-}
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -20,11 +20,8 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
-# The layout flow leaves scan_en free so that shift paths get hold repair.
-if {![info exists scan_en_free]} {
-    # functional mode holds the scan enable low
-    set_case_analysis 0 [get_ports scan_en]
-}
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -74,11 +71,3 @@ set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min $port_min_delay [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
-
-# Sign-off times no path from scan_en, because each of its modes holds it by case
-# analysis. The flow gives it the whole cycle rather than the half of a scan port,
-# so that its buffer tree is still timed but the repairs do not chase a budget
-# that no mode asks for.
-if {[info exists scan_en_free]} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
-}

@@ -17,11 +17,8 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
-# The layout flow leaves scan_en free so that shift paths get hold repair.
-if {![info exists scan_en_free]} {
-    # functional mode holds the scan enable low
-    set_case_analysis 0 [get_ports scan_en]
-}
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -52,12 +49,6 @@ set_input_delay {*}$outside -min $port_min_delay [get_ports bc_in]
 
 # lane output, from the output register at the spine-facing pins, which leaves
 # the top about 400 ps for the spine and the two or gates of the merge
-# The flow times the port 30 ps tighter until the clock tree is built, which
-# keeps the output register at its pin; the tree's skew and derates take that
-# share afterwards.
-if {[info exists scan_en_free] && (![info exists ::clock_tree_built] || !$::clock_tree_built)} {
-    set lane_output [expr {$lane_output + 30}]
-}
 set_output_delay {*}$outside -max $lane_output [get_ports lo_out]
 set_output_delay {*}$outside -min $port_min_delay [get_ports lo_out]
 
@@ -66,11 +57,3 @@ set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min $port_min_delay [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
-
-# Sign-off times no path from scan_en, because each of its modes holds it by case
-# analysis. The flow gives it the whole cycle rather than the half of a scan port,
-# so that its buffer tree is still timed but the repairs do not chase a budget
-# that no mode asks for.
-if {[info exists scan_en_free]} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
-}

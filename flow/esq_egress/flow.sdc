@@ -1,0 +1,7 @@
+# layout flow
+# The flow leaves scan_en free so that shift paths get hold repair, and
+# sign-off's modes fix it. It gives scan_en the whole cycle rather than half, so
+# that its buffer tree is still timed but the repairs do not chase a budget that
+# no mode asks for.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
