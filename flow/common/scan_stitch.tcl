@@ -282,9 +282,10 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $source connect $previous
     # The top's flops run as a loop out from the ports and back. The chain
     # enters that loop at the core-clock flop nearest to the egress
-    # partition's scan_out, goes round it and leaves it for scan_out where
-    # it entered, so that the one long hop is the last, to the port, to
-    # which the functional mode gives the whole cycle.
+    # partition's scan_out and goes round it, so that it ends beside that
+    # flop. The top's own stitch step then moves each chain's end onto a
+    # core-clock flop beside the scan ports, which keeps the long hop
+    # between two flops and leaves scan_out its budget.
     set source_box [$source getBBox]
     set source_x [expr { ([$source_box xMin] + [$source_box xMax]) / 2 }]
     set source_y [expr { ([$source_box yMin] + [$source_box yMax]) / 2 }]
