@@ -16,8 +16,30 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     # partitions' insertion delay. It then reaches the top's registers and ports
     # at the same time as the partitions' registers, whose clock pins it reaches
     # that much earlier by the clock tree paths of their timing views, as the
-    # tree will balance them.
-    set_clock_latency 225 [get_clocks clk]
+    # tree will balance them. Each partition's delay is read from its slow
+    # view, midway between its shortest and longest clock tree path at zero
+    # input slew, which is the ideal clock's. The constraint check reads the
+    # partitions as netlists, whose registers need no such latency.
+    if {[info exists ::env(SLOW_BLOCK_LIBS)]} {
+        set insertion_delays {}
+        foreach view $::env(SLOW_BLOCK_LIBS) {
+            set channel [open $view]
+            set text [read $channel]
+            close $channel
+            set paths {}
+            foreach kind {min max} {
+                set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+                if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([^,"]+)} $text -> delay]} {
+                    error "$view has no $kind clock tree path"
+                }
+                lappend paths $delay
+            }
+            lappend insertion_delays [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+        }
+        set partition_latency [expr {[tcl::mathop::+ {*}$insertion_delays] / [llength $insertion_delays]}]
+        puts "core clock latency before the tree: [format %.1f $partition_latency] ps, the mean of [join [lmap delay $insertion_delays {format %.1f $delay}] { and }]"
+        set_clock_latency $partition_latency [get_clocks clk]
+    }
 } else {
     # The ideal latency goes with the tree, and so do the hold exceptions between
     # the clocks. Shift mode runs both clocks from the tester at 10 ns as one
