@@ -51,6 +51,12 @@ MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib
 # which cost the lane 17 ps and the egress 43 ps of estimated slack at synthesis.
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_*
+# The layout keeps the platform's bar on *xp* cells, but the floorplan stage's
+# setup repair runs before any stage applies the list, and the lane and the top
+# leave it with *xp* cells. The lane's later repairs then take the HB1xp67 to
+# HB4xp67 delay cells as well, for port buffers and most hold buffers. They are
+# left so, because the closure runs were made with them, and with scattered
+# SRAMs hold repair can run out of buffers without the delay cells.
 FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
 
 flow_results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
