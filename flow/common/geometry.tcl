@@ -3,8 +3,8 @@
 # rows and the M4, M5 and M6 tracks
 set ::lane_width 209.952
 set ::lane_height 149.952
-set ::egress_width 86.4
-set ::egress_height 421.824
+set ::egress_width 116.64
+set ::egress_height 232.512
 set ::core_margin 1.08
 
 # places in the top
@@ -12,14 +12,14 @@ set ::core_margin 1.08
 # spine-facing edge lie on the top's tracks; a lane in the south row (MX) sits
 # 0.120 past a multiple of 0.192 in y, which puts its mirrored M4 and M6 pins
 # on the top's tracks; the spine between the rows is 121.992 um high
-set ::top_width 568.84
+set ::top_width 599.08
 set ::top_height 426.88
 set ::partition_places {
   u_lane0 {30.528 274.368 R0}
   u_lane1 {252.432 274.368 R0}
   u_lane2 {30.528 2.424 MX}
   u_lane3 {252.432 2.424 MX}
-  u_egress {474.384 2.496 R0}
+  u_egress {474.384 97.152 R0}
 }
 
 # supply straps, one VDD and VSS pair per pitch

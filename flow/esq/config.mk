@@ -20,9 +20,9 @@ export CORNERS ?= slow fast
 export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(FAST_BLOCK_LIBS)
 
-# floorplan: 569 by 427 um
-export DIE_AREA = 0 0 568.84 426.88
-export CORE_AREA = 2.16 2.16 566.676 424.71
+# floorplan: 599 by 427 um
+export DIE_AREA = 0 0 599.08 426.88
+export CORE_AREA = 2.16 2.16 596.916 424.71
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/channels.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

@@ -12,10 +12,8 @@ include $(EGRESS_DIR)/../common/partition.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# 86 by 422 um, full height beside the lanes; at 67 um for 64 % its vertical
-# layers overflowed at global routing
-export DIE_AREA = 0 0 86.4 421.824
-export CORE_AREA = 1.08 1.08 85.32 420.66
+export DIE_AREA = 0 0 116.64 232.512
+export CORE_AREA = 1.08 1.08 115.56 231.39
 
 export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl

@@ -14,13 +14,13 @@ foreach port {
 }
 pin_band $control M6 west [spine_centre]
 
-# output port, east, between the template stacks
-lassign [template_stacks] south_stack north_stack
+# output port, east, between the template pairs
+lassign [template_pairs] south_pair north_pair
 set halo $::env(MACRO_ROWS_HALO_Y)
 set south_group [concat [lrange [port_bits out_data] 0 383] [port_bits out_desc]]
 set north_group [concat [lrange [port_bits out_data] 384 end] out_valid out_sop]
-pin_band $south_group M4 east [expr { [lindex $south_stack 1] + $halo + 1.0 + 0.048 * [llength $south_group] }]
-pin_band $north_group M4 east [expr { [lindex $north_stack 0] - $halo - 1.0 - 0.048 * [llength $north_group] }]
+pin_band $south_group M4 east [expr { [lindex $south_pair 1] + $halo + 1.0 + 0.048 * [llength $south_group] }]
+pin_band $north_group M4 east [expr { [lindex $north_pair 0] - $halo - 1.0 - 0.048 * [llength $north_group] }]
 
 # out_ready enables the output registers of both groups, so it enters
 # midway between them

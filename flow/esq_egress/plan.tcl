@@ -1,8 +1,10 @@
-# template stacks: two memories at each end of the east side
+# templates: the low halves back to back at the south edge, the high halves
+# facing each other at the north edge
 
 source [file join [file dirname [info script]] ../common/geometry.tcl]
 
 set ::template_gap 2.0
+set ::template_column 30.0
 
 # spine centre in the egress partition's own frame
 proc spine_centre { } {
@@ -12,13 +14,12 @@ proc spine_centre { } {
   return [expr { ($south_y + $::lane_height + $north_y) / 2.0 - $egress_y }]
 }
 
-# lower and upper edge of each stack
-proc template_stacks { } {
+# lower and upper edge of each pair
+proc template_pairs { } {
   set master [[ord::get_db] findMaster fakeram7_64x256]
   set height [expr { [$master getHeight] / 1000.0 }]
-  set span [expr { 2 * $height + $::template_gap }]
   set halo $::env(MACRO_ROWS_HALO_Y)
   set south_bottom [expr { $::core_margin + $halo }]
   set north_top [expr { $::egress_height - $::core_margin - $halo }]
-  return [list [list $south_bottom [expr { $south_bottom + $span }]] [list [expr { $north_top - $span }] $north_top]]
+  return [list [list $south_bottom [expr { $south_bottom + $height }]] [list [expr { $north_top - $height }] $north_top]]
 }
