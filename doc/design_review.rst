@@ -229,8 +229,8 @@ The proposed change of the buses (specification, section Planned change of the b
    * - P3
      - The die width leaves the egress partition 71.5 um, which gives 61% against 64%, and the built 72 by 395 um already gives 61.6%, not 64%.
      - minor
-     - The egress partition was planned 67 um wide. Its vertical layers overflowed there at global routing, so it is built 86.4 um wide, which misses the utilization target (listed).
-     - egress placement and global routing at 67 um and routing at 86.4 um in the buses run
+     - The egress partition was planned 67 um wide. Its vertical layers overflowed there at global routing, so it is built 116.64 by 232.5 um beside the spine, where it places at 63.0% and routes, and the top's die grows to 1.40:1 (listed).
+     - egress placement and global routing at 67 um in the buses run, placement and routing of the new outline in the egress-area run
    * - P4
      - The proposal's die height of 415 um did not add up (2.4 + 150 + 100 + 150 + 2.6 = 405).
      - minor

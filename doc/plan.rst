@@ -233,7 +233,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 Floorplan
 ---------
 
-The die is 568.8 by 426.9 um (1.33:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. Every lane port is on that edge. A horizontal spine 122 um high runs between the rows from a west ingress strip to the egress partition. It holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree, and it carries the ingress broadcast and the merged lane stream. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition is full height along the east edge, 86.4 um wide, with 8 um outside it for the output pins and their port buffers. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine. No bus crosses a lane or runs along a channel.
+The die is 599.1 by 426.9 um (1.40:1). The lanes sit in two rows of two, the north row in R0 and the south row mirrored (MX), so that the south edge of every lane in its own frame faces the spine. Every lane port is on that edge. A horizontal spine 122 um high runs between the rows from a west ingress strip to the egress partition. It holds the crossbar at its centre with the configuration controller, the copy-token queue and the advance tree, and it carries the ingress broadcast and the merged lane stream. The ingress strip is 28 um wide and holds the ingress pins and station. The egress partition, 116.64 by 232.5 um, sits at the east end of the spine and is centred on it, with 8 um outside it for the output pins and their port buffers. APB, scan, clocks and resets enter at the mouth of the channel between lanes 2 and 3 and rise to the spine. No bus crosses a lane or runs along a channel.
 
 .. list-table:: widths, west to east and south to north
    :header-rows: 1
@@ -242,15 +242,15 @@ The die is 568.8 by 426.9 um (1.33:1). The lanes sit in two rows of two, the nor
      - Terms
      - Sum
    * - west to east
-     - 2.5 margin + 28 strip + 210 lane + 12 channel + 210 lane + 12 channel + 86.4 egress + 8 pins
-     - 568.8 um
+     - 2.5 margin + 28 strip + 210 lane + 12 channel + 210 lane + 12 channel + 116.64 egress + 8 pins
+     - 599.1 um
    * - south to north
      - 2.4 + 150 lane + 122 spine + 150 lane + 2.6
      - 426.9 um
 
 The spine's height is set by its wiring. A vertical cut through the spine beside lanes 0 and 2 crosses their crossbar, configuration and copy ports (about 1,700 nets), the 646-bit broadcast on its way to lanes 1 and 3, and the 854-bit stream of lanes 0 and 2 on its way to the egress partition, about 3,200 nets in all. A 122 um spine has 2,541 M4 and 1,906 M6 tracks, so these nets take about 72% of them before M2 is counted.
 
-The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2. A lane's macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so at 210 by 150 um (31,485 um2) it is at about 62%. The egress partition's four template memories take 6,224 um2, so at 67 by 422 um (28,257 um2) it would be at about 62%. At that width about 2,900 nets cross the middle of its strip, against about 2,360 vertical tracks, and its global routing overflowed by 126,538 tracks (egress-buses run). It is 86.4 um wide, where it routes, and places at 47.5%, which misses the utilization target. The placed figures are in the runs table.
+The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2. A lane's macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so at 210 by 150 um (31,485 um2) it is at about 62%. The egress partition's four template memories take 6,224 um2. As a full-height strip 67 um wide it would be at about 62%, but about 2,900 nets cross the middle of the strip against about 2,360 vertical tracks, and its global routing overflowed by 126,538 tracks (egress-buses run). At 116.64 by 232.5 um (27,121 um2) it places at 63.0% and routes with no violation (egress-area run). The low halves of the templates stand back to back at the middle of its south edge. The high halves face each other across a column of 30 um at the north edge, because a memory whose pins faced the stream's input stage in the west column left every router violation there. The outline makes the top 1.40:1 and 255,735 um2. The placed figures are in the runs table.
 
 Along a lane's spine-facing edge lie, from west to east, the broadcast on M3, the crossbar, configuration, advance, reset, clock and scan ports on M5, and the lane output on M3, each on every other track. The lane's output register sits beside its pins. Lanes 0 and 2 face each other across the spine at the same x, as do lanes 1 and 3, so the top merges each facing pair with a row of OR gates in the spine between their pins, and the two pair streams with a second row beside the egress partition, which takes the merged stream on its west edge at the height of the spine. This holds because every lane drives zeros outside its own beats, from reset on, and the beats of different lanes never overlap. The broadcast runs along the spine from the dispatch register in the strip to all four lanes.
 
