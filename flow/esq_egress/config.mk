@@ -19,6 +19,7 @@ export FOOTPRINT_TCL = $(EGRESS_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
 export PLACE_DENSITY ?= 0.62
 export PLACE_REPAIR_TIMING = 1
+export POST_DETAIL_PLACE_TCL = $(EGRESS_DIR)/place.tcl
 # placement weights late nets more, since most late paths here are wires along the strip
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 30
 
