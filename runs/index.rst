@@ -285,3 +285,48 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 1,214 tracks, cleared
      - 0
      - 242,827 die
+   * - egress-area
+     - egress, stream in output order, 67 um
+     - global route failed
+     - +14.0 placed, -163.2 at global route
+     - 0 placed
+     - +6.2 after tree
+     - 256,579 tracks
+     - not run
+     - 28,245 die, 62.0% placed
+   * - egress-area
+     - egress at 95 by 286 um
+     - global route failed
+     - +41.6 placed, -106.3 at global route
+     - 0 placed
+     - +6.7 after tree
+     - 46,687 tracks
+     - not run
+     - 27,207 die, 63.8% placed
+   * - egress-area
+     - egress at 117 by 233 um, template pairs
+     - global route
+     - +39.5 placed, -54.0 at global route
+     - 0 placed
+     - +6.0 after tree
+     - 9,290 tracks
+     - not run
+     - 27,121 die, 63.1% placed
+   * - egress-area
+     - egress at 117 by 233 um, pairs east of the centre
+     - routed, 5,700 violations left
+     - +42.3 placed, -6.9 at global route
+     - 0 placed
+     - +7.1 after tree
+     - 15,752 tracks
+     - 5,700
+     - 27,121 die, 63.4% placed
+   * - egress-area
+     - egress at 117 by 233 um, template column
+     - routed, ECO, final, sign-off slack and electrical
+     - +17.7 (flow), +15.9 (sign-off)
+     - 0
+     - +10.4 (flow), +10.3 (sign-off)
+     - 129 tracks, cleared
+     - 0
+     - 27,121 die, 63.0% placed
