@@ -162,7 +162,7 @@ The port's input buffer was there after placement and gone after routing, becaus
    eco: eco      fast   setup     90.1 ps  hold     10.4 ps
    eco: eco      0 slew and 0 capacitance misses
 
-The final report gives +17.7 ps of setup and +10.4 ps of hold slack with no negative TNS, 10,882 um2 of standard cells and 6,224 um2 of macros in the 26,366 um2 core (64.9% routed, fill cells aside), and a die of 27,120 um2. The kept port buffers cost 20 ps of setup against the first run, since the repairs can no longer size them. ``make check-floorplan-esq_egress`` passes all 30 items with 63.0%.
+The final report gives +17.7 ps of setup and +10.4 ps of hold slack with no negative TNS, 10,882 um2 of standard cells and 6,224 um2 of macros in the 26,366 um2 core (64.9% routed, fill cells aside), and a die of 27,120 um2. The kept port buffers cost 20 ps of setup against the first run, since the repairs can no longer size them. ``make check-floorplan-esq_egress`` passes all 30 items with 63.0%, and ``make early-esq_egress`` passes lock, placement, exceptions, constrained and sdc.
 
 ``signoff run signoff/esq_egress.toml --only slack,electrical`` on this layout passes both:
 
@@ -292,4 +292,4 @@ The top's die becomes 599.08 by 426.88 um, which ``flow/esq/config.mk`` now give
 Gaps
 ----
 
-The top was not placed or routed on the new outline, and the egress partition's views were not written, so the top's timing across the new pins, its supply grid over the partition and its IR drop are unchecked. Of the first four floorplans only the fourth was routed, and it was not timed after routing. The trial of the stream in output order covered the partition alone, and its figures for the top's channels are estimates. Only the slack and electrical checks of sign-off were run on the routed partition, not a whole sign-off run, so DRC, LVS, IR drop, equivalence and gate-level simulation of the new layout are unchecked. No RTL was changed, so the testbench was not run again.
+The top was not placed or routed on the new outline, and the egress partition's views were not written, so the top's timing across the new pins, its supply grid over the partition and its IR drop are unchecked. Of the first four floorplans only the fourth was routed, and it was not timed after routing. The trial of the stream in output order covered the partition alone, and its figures for the top's channels are estimates. Of sign-off, only the early checks on the placed partition and the slack and electrical checks on the routed one were run, not a whole sign-off run, so DRC, LVS, IR drop, equivalence and gate-level simulation of the new layout are unchecked. No RTL was changed, so the testbench was not run again.
