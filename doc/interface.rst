@@ -289,7 +289,7 @@ The rewrite also keeps the changed end x. Every window byte at a position p at o
    * - delete (o, c)
      - max(o, x - c')
 
-After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A window that no word changed has x = 0, and x never exceeds n.
+After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A checksum whose field ends beyond n is neither updated nor raises x (see Checksums). A window that no word changed has x = 0, and x never exceeds n.
 
 Checksums
 ---------
@@ -312,7 +312,7 @@ Each overwrite updates the checksums that cover the bytes it changes, incrementa
      - l4 + 6
      - bytes l4 to the end of the window, and the addresses as for TCP
 
-An overwrite that straddles the edge of a covered range updates the checksum for the 16-bit words inside the range only. An overwrite of byte l3 changes the IPv4 header length that later words use, and the word itself is covered by the header length in force before it. An overwrite that covers any byte of a checksum field does not update that checksum. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
+An overwrite that straddles the edge of a covered range updates the checksum for the 16-bit words inside the range only. An overwrite of byte l3 changes the IPv4 header length that later words use, and the word itself is covered by the header length in force before it. An overwrite that covers any byte of a checksum field does not update that checksum. A checksum whose field ends beyond the window length n (l3 + 12, l4 + 18 or l4 + 8 above n) is never updated. Such a packet counts in no error counter and its output carries no error flag, but its checksum no longer covers the changed bytes, so a program should not change bytes that such a checksum covers. Inserts and deletes in front of the network header move the field and n together, so the test gives the same answer for every word. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
 
 Token buckets
 -------------
@@ -463,6 +463,8 @@ Header byte k, for k below 64, is the generated field where the kind has one and
    * - UDP checksum
      - 0
 
+A zero UDP checksum over IPv6 is allowed for tunnels by RFC 6935 only where the decapsulating endpoint is configured to accept it, under the conditions of RFC 6936. Every endpoint that terminates IPv6 tunnels built from these templates must therefore be configured to accept UDP datagrams with a zero checksum, or it discards them.
+
 The largest tunnel headers that are built follow from the limits.
 
 .. list-table:: largest headers built (bytes)
@@ -496,7 +498,7 @@ A header overflows when it does not fit its limits or leaves changed window byte
      - built as any other, with zeros for the bytes that the kind does not carry
      - ``drop`` and ``error`` set, the other fields as for a header that fits
 
-Each overflowed output increments ENCAP_OVERFLOW, mirror copies included, and DROPPED does not count it. A mirror copy overflows only by its template, because x is 0. A packet that is not encapsulated never overflows, because n is at most 160. Every packet whose changed end is at most 120 fits under any header within its limits, and so does every packet of up to 88 bytes, since n is then at most 120.
+Each overflowed output increments ENCAP_OVERFLOW, mirror copies included, whether or not a drop word or the policer also drops it. DROPPED counts a packet that a drop word or the policer drops whether or not its output overflowed, and never counts an overflow alone. A mirror copy overflows only by its template, because x is 0. A packet that is not encapsulated never overflows, because n is at most 160. Every packet whose changed end is at most 120 fits under any header within its limits, and so does every packet of up to 88 bytes, since n is then at most 120.
 
 Copies
 ------
@@ -566,7 +568,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00410
      - DROPPED
      - RO
-     - packets dropped by a drop word or by the policer (encapsulation overflows count in ENCAP_OVERFLOW)
+     - packets dropped by a drop word or by the policer, whether or not their encapsulation overflowed
    * - 0x00414
      - RATE_EXTRA
      - RO
@@ -582,7 +584,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00420
      - ENCAP_OVERFLOW
      - RO
-     - packets and mirror copies whose encapsulation overflowed (Encapsulation)
+     - packets and mirror copies whose encapsulation overflowed, dropped otherwise or not (Encapsulation)
    * - 0x00424
      - RESET_BAD
      - RO
