@@ -44,7 +44,6 @@ module esq_egress_descriptor
   logic [7:0] original_bytes;
   logic [6:0] requested_length;
   logic [9:0] growth;
-  logic growth_over;
   logic [6:0] length_limit;
   logic overflow;
 
@@ -57,23 +56,15 @@ module esq_egress_descriptor
   assign original_bytes = (merge_desc.length > 16'd128) ? 8'd128 : merge_desc.length[7:0];
   assign requested_length = template_wanted ? template_length : 7'd0;
 
-  // The limit on E + n - min(length, 128) becomes a limit on the template
-  // length alone, 64 + min(length, 128) - n capped at 64, worked out for both
-  // sides of the 128-byte clamp beside the table lookup, so that only a
-  // compare follows the lookup. A negative limit overflows whatever the template.
-  logic length_clamped;
-  logic [9:0] limit_clamped;
-  logic [9:0] limit_short;
-  logic [9:0] limit_full;
+  // The early limit on the template length, the smaller of 72 and 192 - x,
+  // is worked out beside the table lookup, so that only a compare follows the
+  // lookup. The changed end is at most 160, so 192 - x never wraps.
+  logic [7:0] changed_room;
 
   assign growth = {2'b0, merge_desc.window_length} - {2'b0, original_bytes};
-  assign length_clamped = merge_desc.length > 16'd128;
-  assign limit_clamped = 10'd192 - {2'b0, merge_desc.window_length};
-  assign limit_short = 10'd64 + {2'b0, merge_desc.length[7:0]} - {2'b0, merge_desc.window_length};
-  assign limit_full = length_clamped ? limit_clamped : limit_short;
-  assign growth_over = limit_full[9];
-  assign length_limit = (limit_full[8:6] != 3'd0) ? 7'd64 : limit_full[6:0];
-  assign overflow = !is_reset & (growth_over | (template_wanted & template_length > length_limit));
+  assign changed_room = 8'd192 - merge_desc.changed_end;
+  assign length_limit = (changed_room > 8'd72) ? 7'd72 : changed_room[6:0];
+  assign overflow = template_wanted & (template_length > length_limit);
 
   // the reset copy's header length and length change need no template, so
   // they are settled here
@@ -112,6 +103,8 @@ module esq_egress_descriptor
   logic [1:0] window_kind;
   logic window_reset;
   logic [7:0] window_keep_length;
+  logic [7:0] window_room;
+  logic [7:0] window_replaced_cut;
   logic window_overflow;
   logic window_drop;
   logic window_error;
@@ -144,6 +137,8 @@ module esq_egress_descriptor
     window_overflow <= overflow;
     window_encap_length <= overflow ? 7'd0 : requested_length;
     window_keep_length <= is_reset ? merge_desc.l3_offset : merge_desc.window_length;
+    window_room <= 8'd192 - merge_desc.window_length;
+    window_replaced_cut <= 8'd192 + original_bytes - merge_desc.window_length;
     window_l3_offset <= merge_desc.l3_offset;
     window_drop <= merge_desc.drop;
     window_error <= merge_desc.error;
@@ -168,14 +163,23 @@ module esq_egress_descriptor
     end
   end
 
-  // header length and length change
+  // header length, replaced bytes and length change
+  // A window that does not fit behind the header is cut at 192 bytes, and the
+  // traffic manager takes the rest from the original packet. The replaced
+  // count of a cut window is below 128, so its sum may wrap at 8 bits.
+  logic cut;
   logic [7:0] keep_end;
+  logic [7:0] replaced_cut;
+  logic [7:0] replaced;
   logic [7:0] header_length;
   logic [9:0] growth_total;
   logic [7:0] change_saturated;
   logic [DESC_BITS-1:0] out_desc;
 
-  assign keep_end = {1'b0, window_encap_length} + window_keep_length;
+  assign cut = !window_reset & ({1'b0, window_encap_length} > window_room);
+  assign keep_end = cut ? 8'd192 : {1'b0, window_encap_length} + window_keep_length;
+  assign replaced_cut = window_replaced_cut - {1'b0, window_encap_length};
+  assign replaced = cut ? replaced_cut : window_original_bytes;
   assign header_length = window_reset ? window_reset_header_length : keep_end;
 
   // E + n - min(length, 128) is never below -128, so it saturates upwards only
@@ -191,7 +195,7 @@ module esq_egress_descriptor
     out_desc[OD_QUEUE +: 8] = window_queue;
     out_desc[OD_SESSION +: 6] = window_session;
     out_desc[OD_HEADER_LENGTH +: 8] = header_length;
-    out_desc[OD_REPLACED +: 8] = window_original_bytes;
+    out_desc[OD_REPLACED +: 8] = replaced;
     out_desc[OD_PAYLOAD] = !window_reset;
     out_desc[OD_SEQ +: 16] = window_seq;
     out_desc[OD_LENGTH_CHANGE +: 8] = change_saturated;

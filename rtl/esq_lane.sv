@@ -170,6 +170,7 @@ module esq_lane
   logic [8*WORKING_BYTES-1:0] hold_window;
   logic [7:0] hold_length;
   logic hold_error;
+  logic [7:0] hold_changed_end;
   logic [3:0] hold_present;
   logic [7:0] hold_position [4];
   logic event_rewrite_error;
@@ -199,6 +200,7 @@ module esq_lane
     .hold_window        (hold_window),
     .hold_length        (hold_length),
     .hold_error         (hold_error),
+    .hold_changed_end   (hold_changed_end),
     .hold_present       (hold_present),
     .hold_position      (hold_position),
     .event_rewrite_error(event_rewrite_error)
@@ -206,6 +208,8 @@ module esq_lane
 
   logic [15:0] ip_checksum;
   logic [15:0] l4_checksum;
+  logic ip_updated;
+  logic l4_updated;
 
   esq_lane_checksum u_checksum (
     .clk_pipe         (clk_pipe),
@@ -217,7 +221,9 @@ module esq_lane
     .ip_checksum_init (ip_checksum_init),
     .l4_checksum_init (l4_checksum_init),
     .ip_checksum      (ip_checksum),
-    .l4_checksum      (l4_checksum)
+    .l4_checksum      (l4_checksum),
+    .ip_updated       (ip_updated),
+    .l4_updated       (l4_updated)
   );
 
   // header staging ring
@@ -254,10 +260,13 @@ module esq_lane
     .hold_window  (hold_window),
     .hold_length  (hold_length),
     .hold_error   (hold_error),
+    .hold_changed_end(hold_changed_end),
     .hold_present (hold_present),
     .hold_position(hold_position),
     .ip_checksum  (ip_checksum),
     .l4_checksum  (l4_checksum),
+    .ip_updated   (ip_updated),
+    .l4_updated   (l4_updated),
     .ring_read_a  (ring_read_a),
     .ring_read_b  (ring_read_b),
     .pv_in        (pv_in),

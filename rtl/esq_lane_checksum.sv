@@ -11,7 +11,9 @@ module esq_lane_checksum
   input  logic [15:0] ip_checksum_init,
   input  logic [15:0] l4_checksum_init,
   output logic [15:0] ip_checksum,
-  output logic [15:0] l4_checksum
+  output logic [15:0] l4_checksum,
+  output logic ip_updated,
+  output logic l4_updated
 );
 
   typedef struct packed {
@@ -22,7 +24,7 @@ module esq_lane_checksum
   logic unused_fields;
 
   assign unused_fields = ^{issue.valid, issue.is_overwrite, issue.is_insert, issue.is_delete, issue.end_offset, issue.count,
-                           issue.shift, issue.data_rotated, state.length, state.error};
+                           issue.shift, issue.data_rotated, state.length, state.changed_end, state.error};
 
   // words of the overwrite that each checksum covers
   // Old bytes run from offset-1 to offset+4. Word w starts at offset-1+2w when
@@ -235,6 +237,8 @@ module esq_lane_checksum
   logic [1:0] update_fix_low;
   logic [31:0] update_data;
   logic update_udp;
+  logic update_ip_words;
+  logic update_l4_words;
 
   always_ff @(posedge clk_pipe) begin
     update_first <= stage_first;
@@ -247,6 +251,8 @@ module esq_lane_checksum
     update_fix_low <= stage_fix_low;
     update_data <= stage_data;
     update_udp <= stage_udp;
+    update_ip_words <= |stage_ip_words;
+    update_l4_words <= |stage_l4_words;
     update_ip_init <= ip_checksum_init;
     update_l4_init <= l4_checksum_init;
   end
@@ -322,9 +328,20 @@ module esq_lane_checksum
     end
   end
 
+  // checksums that an overwrite of the packet has updated, for its changed end
+  // A word that writes the field itself is not an update, and it has moved
+  // the changed end over the bytes that it wrote.
+  logic ip_update;
+  logic l4_update;
+
+  assign ip_update = update_valid & update_ip_words & ~update_ip_touch[1].valid & ~update_ip_touch[0].valid;
+  assign l4_update = update_valid & update_l4_words & ~update_l4_touch[1].valid & ~update_l4_touch[0].valid;
+
   always_ff @(posedge clk_pipe) begin
     ip_checksum <= ip_next;
     l4_checksum <= l4_next;
+    ip_updated <= (~update_first & ip_updated) | ip_update;
+    l4_updated <= (~update_first & l4_updated) | l4_update;
   end
 
 endmodule

@@ -15,10 +15,13 @@ module esq_lane_output
   input  logic [8*WORKING_BYTES-1:0] hold_window,
   input  logic [7:0] hold_length,
   input  logic hold_error,
+  input  logic [7:0] hold_changed_end,
   input  logic [3:0] hold_present,
   input  logic [7:0] hold_position [4],
   input  logic [15:0] ip_checksum,
   input  logic [15:0] l4_checksum,
+  input  logic ip_updated,
+  input  logic l4_updated,
   input  logic [255:0] ring_read_a,
   input  logic [255:0] ring_read_b,
   input  logic [PV_W-1:0] pv_in,
@@ -98,6 +101,39 @@ module esq_lane_output
       patch[field].enable <= hold_present[field];
       patch[field].beat <= hold_position[field] >= 8'd96;
       patch[field].index <= (hold_position[field] >= 8'd96) ? 7'(hold_position[field] - 8'd96) : hold_position[field][6:0];
+    end
+  end
+
+  // ends of the checksum fields, from T23
+  logic [7:0] ip_field_end;
+  logic [7:0] l4_field_end;
+
+  always_ff @(posedge clk_pipe) begin
+    ip_field_end <= hold_present[1] ? hold_position[1] + 8'd1 : 8'd0;
+    l4_field_end <= hold_present[3] ? hold_position[3] + 8'd1 : 8'd0;
+  end
+
+  // changed end, raised over every field whose checksum an overwrite updated
+  logic [7:0] ip_end;
+  logic [7:0] l4_end;
+  logic ip_beyond;
+  logic l4_beyond;
+  logic l4_beyond_ip;
+  logic [7:0] changed_end;
+
+  assign ip_end = ip_updated ? ip_field_end : 8'd0;
+  assign l4_end = l4_updated ? l4_field_end : 8'd0;
+  assign ip_beyond = ip_end > hold_changed_end;
+  assign l4_beyond = l4_end > hold_changed_end;
+  assign l4_beyond_ip = l4_end > ip_end;
+
+  always_comb begin
+    if (l4_beyond & (l4_beyond_ip | ~ip_beyond)) begin
+      changed_end = l4_end;
+    end else if (ip_beyond) begin
+      changed_end = ip_end;
+    end else begin
+      changed_end = hold_changed_end;
     end
   end
 
@@ -192,6 +228,7 @@ module esq_lane_output
       desc.encap_enable = summary_s12.encap_enable;
       desc.template_index = summary_s12.template_index;
       desc.window_length = hold_length;
+      desc.changed_end = changed_end;
     end else if (copy_first) begin
       desc.kind = job_s12.copy_kind;
       desc.session = job_s12.session;

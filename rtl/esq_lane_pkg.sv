@@ -78,6 +78,7 @@ package esq_lane_pkg;
     logic [3:0] ihl;
     field_t ip_field;
     field_t l4_field;
+    logic [7:0] changed_end;
     logic error;
   } window_state_t;
 

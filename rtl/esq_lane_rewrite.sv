@@ -24,6 +24,7 @@ module esq_lane_rewrite
   output logic [8*WORKING_BYTES-1:0] hold_window,
   output logic [7:0] hold_length,
   output logic hold_error,
+  output logic [7:0] hold_changed_end,
   output logic [3:0] hold_present,
   output logic [7:0] hold_position [4],
   output logic event_rewrite_error
@@ -86,6 +87,27 @@ module esq_lane_rewrite
     return result;
   endfunction
 
+  // changed end after the word
+  // A delete cut short has an end offset beyond the length, and so beyond the
+  // changed end, which then falls to the offset as max(o, x - c') gives.
+  logic [7:0] changed_end;
+  logic [7:0] changed_end_applied;
+
+  assign changed_end = state.changed_end;
+
+  always_comb begin
+    changed_end_applied = changed_end;
+    if (applies & issue.is_overwrite) begin
+      if ({1'b0, changed_end} < issue.end_offset) begin
+        changed_end_applied = issue.end_offset[7:0];
+      end
+    end else if (applies & issue.is_insert) begin
+      changed_end_applied = (changed_end >= issue.offset) ? changed_end + {5'd0, issue.size} : issue.end_offset[7:0];
+    end else if (applies & issue.is_delete) begin
+      changed_end_applied = ({1'b0, changed_end} <= issue.end_offset) ? issue.offset : changed_end - {1'b0, issue.count};
+    end
+  end
+
   // lengths and offsets after the word
   // An overwrite of byte l3 sets the header length that the IPv4 checksum covers.
   window_state_t state_applied;
@@ -96,6 +118,7 @@ module esq_lane_rewrite
   always_comb begin
     state_applied = state;
     state_applied.error = state.error | (issue.valid & ~applies);
+    state_applied.changed_end = changed_end_applied;
     if (overwrite_applied & (ihl_distance < {5'd0, issue.size})) begin
       state_applied.ihl = issue.data[8*ihl_distance[1:0] +: 4];
     end
@@ -137,6 +160,7 @@ module esq_lane_rewrite
     state_start.l4_field.low_present = l4_tracked_s6;
     state_start.l4_field.high_position = job_s6.l4_offset + l4_field;
     state_start.l4_field.low_position = job_s6.l4_offset + l4_field + 8'd1;
+    state_start.changed_end = 8'd0;
     state_start.error = 1'b0;
   end
 
@@ -257,6 +281,7 @@ module esq_lane_rewrite
     hold_window <= applied;
     hold_length <= state_applied.length;
     hold_error <= state_applied.error;
+    hold_changed_end <= state_applied.changed_end;
     hold_present <= {state_applied.l4_field.low_present, state_applied.l4_field.high_present,
                      state_applied.ip_field.low_present, state_applied.ip_field.high_present};
     hold_position[0] <= state_applied.ip_field.high_position;

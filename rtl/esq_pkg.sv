@@ -114,6 +114,7 @@ package esq_pkg;
     logic [15:0] length;
     logic [15:0] seq;
     logic [7:0] window_length;
+    logic [7:0] changed_end;
     logic [6:0] template_index;
     logic encap_enable;
     logic [5:0] session;
