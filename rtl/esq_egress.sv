@@ -172,18 +172,20 @@ module esq_egress
   );
 
   // encapsulation fields
-  logic [63:0] fill_enable;
-  logic [511:0] fill_bytes;
+  logic [71:0] fill_enable;
+  logic [575:0] fill_bytes;
+  logic late_overflow;
 
   esq_egress_encap u_encap (
     .clk                   (pipeline_clk),
-    .packet_template_ip    (packet_template[8*34-1:8*14]),
+    .packet_template       (packet_template),
     .packet_encap_length   (packet_encap_length),
     .packet_ipv4_total     (packet_ipv4_total),
     .packet_ipv4_udp_length(packet_ipv4_udp_length),
     .packet_ipv6_payload   (packet_ipv6_payload),
     .fill_enable           (fill_enable),
-    .fill_bytes            (fill_bytes)
+    .fill_bytes            (fill_bytes),
+    .late_overflow         (late_overflow)
   );
 
   // tcp reset builder
@@ -224,6 +226,7 @@ module esq_egress
     .beat_first         (beat_first),
     .fill_enable        (fill_enable),
     .fill_bytes         (fill_bytes),
+    .late_overflow      (late_overflow),
     .fill_first         (fill_first),
     .reset_beat         (reset_beat),
     .approaching        (approaching),

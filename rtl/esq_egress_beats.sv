@@ -16,8 +16,9 @@ module esq_egress_beats
   input  logic [511:0] packet_template,
 
   output logic beat_first,
-  input  logic [63:0] fill_enable,
-  input  logic [511:0] fill_bytes,
+  input  logic [71:0] fill_enable,
+  input  logic [575:0] fill_bytes,
+  input  logic late_overflow,
 
   output logic [SHIFT_COPIES-1:0] fill_first,
   input  logic [OUT_BEAT_BITS-1:0] reset_beat,
@@ -113,12 +114,14 @@ module esq_egress_beats
 
   assign beat_first = beat_valid & beat_sop;
 
-  // template fields go into the first beat
+  // generated fields and carried bytes go into the first beat
   logic [OUT_BEAT_BITS-1:0] filled;
+  logic late;
+  logic [DESC_BITS-1:0] late_desc;
 
   always_comb begin
     filled = beat_data;
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < 72; index++) begin
       if (beat_sop & fill_enable[index]) begin
         filled[8*index +: 8] = fill_bytes[8*index +: 8];
       end
@@ -141,15 +144,24 @@ module esq_egress_beats
     end
   end
 
+  // a late overflow drops and flags the output, which is built as any other
+  assign late = beat_sop & late_overflow;
+
+  always_comb begin
+    late_desc = '0;
+    late_desc[OD_DROP] = late;
+    late_desc[OD_ERROR] = late;
+  end
+
   // first-beat and reset flags, one copy for every 8 bytes
   logic [SHIFT_COPIES-1:0] fill_reset;
 
   always_ff @(posedge clk) begin
     fill_sop <= beat_sop;
     fill_data <= filled;
-    fill_desc <= beat_desc;
+    fill_desc <= beat_desc | late_desc;
     fill_kind <= beat_kind;
-    fill_overflow <= beat_overflow;
+    fill_overflow <= beat_overflow | late;
     for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
       fill_first[copy] <= beat_sop;
       fill_reset[copy] <= beat_kind == KIND_RESET;

@@ -1,14 +1,15 @@
 module esq_egress_encap (
   input  logic clk,
 
-  input  logic [159:0] packet_template_ip,
+  input  logic [511:0] packet_template,
   input  logic [6:0] packet_encap_length,
   input  logic [15:0] packet_ipv4_total,
   input  logic [15:0] packet_ipv4_udp_length,
   input  logic [15:0] packet_ipv6_payload,
 
-  output logic [63:0] fill_enable,
-  output logic [511:0] fill_bytes
+  output logic [71:0] fill_enable,
+  output logic [575:0] fill_bytes,
+  output logic late_overflow
 );
 
   localparam int IPV4_TOTAL = 16;
@@ -19,6 +20,7 @@ module esq_egress_encap (
   localparam int IPV6_UDP_LENGTH = 58;
   localparam int IPV6_UDP_CHECKSUM = 60;
   localparam logic [7:0] PROTOCOL_UDP = 8'd17;
+  localparam int CARRIED = 64;
 
   // the header sum is kept as two words, the carries of bit 15 going round to
   // bit 0. the two words are added in nibbles with and without a carry in here,
@@ -36,18 +38,59 @@ module esq_egress_encap (
     return {data[8*position +: 8], data[8*(position + 1) +: 8]};
   endfunction
 
-  // template type, from the header at byte 14
-  logic [3:0] version;
+  function automatic logic [7:0] template_byte(input int position);
+    return packet_template[8*position +: 8];
+  endfunction
+
+  // template kind, from the ethertype, the ip version and the protocol
+  logic [159:0] packet_template_ip;
   logic ipv4;
   logic ipv6;
   logic ipv4_udp;
   logic ipv6_udp;
 
-  assign version = packet_template_ip[7:4];
-  assign ipv4 = version == 4'd4;
-  assign ipv6 = version == 4'd6;
-  assign ipv4_udp = ipv4 & packet_template_ip[8*9 +: 8] == PROTOCOL_UDP;
-  assign ipv6_udp = ipv6 & packet_template_ip[8*6 +: 8] == PROTOCOL_UDP;
+  assign packet_template_ip = packet_template[8*34-1:8*14];
+  assign ipv4 = (template_byte(12) == 8'h08) & (template_byte(13) == 8'h00) & (template_byte(14) == 8'h45);
+  assign ipv6 = (template_byte(12) == 8'h86) & (template_byte(13) == 8'hdd) & (template_byte(14)[7:4] == 4'd6);
+  assign ipv4_udp = ipv4 & (template_byte(23) == PROTOCOL_UDP);
+  assign ipv6_udp = ipv6 & (template_byte(20) == PROTOCOL_UDP);
+
+  // header bytes from 64 on, carried at the positions of the generated fields
+  logic [63:0] carried;
+
+  always_comb begin
+    carried = '0;
+    if (ipv4) begin
+      carried[0 +: 32] = {template_byte(IPV4_CHECKSUM + 1), template_byte(IPV4_CHECKSUM),
+                          template_byte(IPV4_TOTAL + 1), template_byte(IPV4_TOTAL)};
+    end
+    if (ipv4_udp) begin
+      carried[32 +: 32] = packet_template[8*IPV4_UDP_LENGTH +: 32];
+    end
+    if (ipv6) begin
+      carried[0 +: 16] = packet_template[8*IPV6_PAYLOAD +: 16];
+    end
+    if (ipv6_udp) begin
+      carried[16 +: 32] = packet_template[8*IPV6_UDP_LENGTH +: 32];
+    end
+  end
+
+  // a header beyond the limit of its kind overflows late, once the kind is known
+  logic [6:0] kind_limit;
+
+  always_comb begin
+    if (ipv4_udp) begin
+      kind_limit = 7'd72;
+    end else if (ipv6_udp) begin
+      kind_limit = 7'd70;
+    end else if (ipv4) begin
+      kind_limit = 7'd68;
+    end else if (ipv6) begin
+      kind_limit = 7'd66;
+    end else begin
+      kind_limit = 7'd64;
+    end
+  end
 
   // ipv4 header sum with the new total length and a zero checksum field
   // Bytes 32 and 33 of the template come from the north memories, the other
@@ -89,6 +132,7 @@ module esq_egress_encap (
   logic [15:0] beat_ipv4_total;
   logic [15:0] beat_ipv4_udp_length;
   logic [15:0] beat_ipv6_payload;
+  logic [63:0] beat_carried;
 
   always_ff @(posedge clk) begin
     beat_ipv4 <= ipv4;
@@ -101,6 +145,8 @@ module esq_egress_encap (
     beat_ipv4_total <= packet_ipv4_total;
     beat_ipv4_udp_length <= packet_ipv4_udp_length;
     beat_ipv6_payload <= packet_ipv6_payload;
+    beat_carried <= carried;
+    late_overflow <= packet_encap_length > kind_limit;
   end
 
   // fields that are filled, inside the template length only
@@ -121,7 +167,8 @@ module esq_egress_encap (
       fill_enable[IPV6_UDP_LENGTH +: 2] = 2'b11;
       fill_enable[IPV6_UDP_CHECKSUM +: 2] = 2'b11;
     end
-    for (int index = 0; index < 64; index++) begin
+    fill_enable[CARRIED +: 8] = '1;
+    for (int index = 0; index < 72; index++) begin
       if (index >= beat_encap_length) begin
         fill_enable[index] = 1'b0;
       end
@@ -155,10 +202,12 @@ module esq_egress_encap (
     fill_bytes[8*IPV4_UDP_LENGTH +: 16] = {beat_ipv4_udp_length[7:0], beat_ipv4_udp_length[15:8]};
     fill_bytes[8*IPV6_PAYLOAD +: 16] = {beat_ipv6_payload[7:0], beat_ipv6_payload[15:8]};
     fill_bytes[8*IPV6_UDP_LENGTH +: 16] = {beat_ipv6_payload[7:0], beat_ipv6_payload[15:8]};
+    fill_bytes[8*CARRIED +: 64] = beat_carried;
   end
 
   logic unused_fields;
 
-  assign unused_fields = ^{packet_template_ip[8*2 +: 16], packet_template_ip[8*10 +: 16]};
+  assign unused_fields = ^{packet_template[8*0 +: 8*12], packet_template[8*34 +: 8*4], packet_template[8*42 +: 8*16],
+                           packet_template[8*62 +: 8*2], packet_template_ip[8*2 +: 16], packet_template_ip[8*10 +: 16]};
 
 endmodule
