@@ -237,10 +237,10 @@ Dropping keeps the slot schedule, the copy-token bound (27 tokens in a queue of 
      - top's OR rows of the lane streams
    * - window
      - T27
-     - template length lookup, template read, overflow and fit check, kept window bytes, replaced count, output lengths
+     - template length lookup, template read, early overflow (the fit check of H against 72 and 192 - x), output lengths before the header is added
    * - packet
      - T28
-     - beat 0 held for beat 1, window shifted behind the header, IP and TCP headers extracted for the reset builder, template row
+     - beat 0 held for beat 1, window shifted behind the header, IP and TCP headers extracted for the reset builder, template row, window cut at 192 bytes, kept window bytes, replaced count, header added to the output lengths
    * - beat
      - T29
      - kind decode, carried bytes picked by kind, IPv4 header sum, first beat from template and window, MAC swap of a reset
@@ -254,7 +254,33 @@ Dropping keeps the slot schedule, the copy-token bound (27 tokens in a queue of 
      - T32
      - skid buffer
 
-The change adds about 200 cells to each lane (the changed end, two flags and their update beside the rewrite state) and 8 bits to the lane stream, which becomes 862 bits. The egress partition gains about 500 cells. The fit check takes the place of the growth limit beside the length lookup, and the kind decode, a 64-bit register for the carried bytes and generated fields over 72 bytes instead of 64 are added. These figures are estimates from the RTL structure and have not been synthesized.
+The change adds the changed end, two flags and their update beside the rewrite state to each lane, and 8 bits to the lane stream, which becomes 862 bits. In the egress partition the fit check takes the place of the growth limit beside the length lookup, and the kind decode, a 64-bit register for the carried bytes and generated fields over 72 bytes instead of 64 are added. The window shift and the output beats keep their width, so the vertical wiring that sets the partition's width does not grow. The estimates were about 200 cells in each lane and 500 in the egress partition. Synthesis of the built RTL gives the figures below, without layout.
+
+.. list-table:: synthesis before and after the change
+   :header-rows: 1
+
+   * - Level
+     - Cells before
+     - Cells after
+     - Registers added
+     - Estimated slack before and after (ps)
+   * - lane
+     - 53,385
+     - 53,857
+     - 44
+     - +2, +2
+   * - egress partition
+     - 54,552
+     - 54,828
+     - 89
+     - +2, 0
+   * - top
+     - 23,593
+     - 23,795
+     - 0
+     - 0, 0
+
+The lane takes more than its estimate because the changed end is held with the window for the lane output, beside two registered checksum field ends.
 
 Backpressure and freeze
 -----------------------
