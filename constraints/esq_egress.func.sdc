@@ -3,15 +3,9 @@ source /opt/signoff/sdc.tcl
 set clock_period 741
 set setup_uncertainty 22
 set hold_uncertainty 8
-set station_input 400
-set station_output 400
-set lane_input 540
+set lane_input 630
 set lane_input_min 30
-set egress_output 320
-set ready_input 350
-set advance_output 400
 set scan_share 0.5
-set port_min_delay 0
 
 set scan_delay [expr {$scan_share * $clock_period}]
 
@@ -38,36 +32,51 @@ set_timing_derate -late -cell_delay 1.10 $memories
 
 set outside [at_mean_arrival clk]
 
-# top stations
-set station_inputs [get_ports {rst advance cfg_in template_access}]
-set_input_delay {*}$outside -max $station_input $station_inputs
-set_input_delay {*}$outside -min $port_min_delay $station_inputs
-set station_outputs [get_ports {cfg_rdata ev_out}]
-set_output_delay {*}$outside -max $station_output $station_outputs
-set_output_delay {*}$outside -min $port_min_delay $station_outputs
+# Port delays are the figures of the Constraint figures section of Partition
+# port budgets, rounded outward from the routed top's budgets.
+
+# resets and advance
+set_input_delay {*}$outside -max 340 [get_ports rst]
+set_input_delay {*}$outside -min 80 [get_ports rst]
+set_input_delay {*}$outside -max 330 [get_ports advance]
+set_input_delay {*}$outside -min 30 [get_ports advance]
+set_output_delay {*}$outside -max 370 [get_ports adv_req]
+set_output_delay {*}$outside -min 0 [get_ports adv_req]
+
+# configuration bus, templates and events
+set_input_delay {*}$outside -max 500 [get_ports cfg_in]
+set_input_delay {*}$outside -min 100 [get_ports cfg_in]
+set_input_delay {*}$outside -max 450 [get_ports template_access]
+set_input_delay {*}$outside -min 100 [get_ports template_access]
+set_output_delay {*}$outside -max 480 [get_ports cfg_rdata]
+set_output_delay {*}$outside -min 120 [get_ports cfg_rdata]
+set_output_delay {*}$outside -max 400 [get_ports ev_out]
+set_output_delay {*}$outside -min 130 [get_ports ev_out]
 
 # merged lane stream, which goes straight into the input register
 set_input_delay {*}$outside -max $lane_input [get_ports lane_in]
 # The stream leaves a lane's output register beside the lane's pins and passes
 # the top's two rows of OR gates, so it changes no earlier than 30 ps after the
 # clock even at the fast corner (the lane's view gives 161 ps from its clock
-# pin, of which its tree takes under 135 ps). Between 0 and 540 ps the input
+# pin, of which its tree takes under 135 ps). With a minimum of 0 ps the input
 # register's skew left no delay that met both setup and hold on every bit.
 set_input_delay {*}$outside -min $lane_input_min [get_ports lane_in]
 
 # egress port
-set egress_outputs [get_ports {out_valid out_sop out_data out_desc}]
-set_output_delay {*}$outside -max $egress_output $egress_outputs
-set_output_delay {*}$outside -min $port_min_delay $egress_outputs
-set_input_delay {*}$outside -max $ready_input [get_ports out_ready]
-set_input_delay {*}$outside -min $port_min_delay [get_ports out_ready]
-
-# advance request
-set_output_delay {*}$outside -max $advance_output [get_ports adv_req]
-set_output_delay {*}$outside -min $port_min_delay [get_ports adv_req]
+set_output_delay {*}$outside -max 410 [get_ports {out_valid out_data}]
+set_output_delay {*}$outside -min 20 [get_ports out_valid]
+set_output_delay {*}$outside -min 10 [get_ports out_data]
+set_output_delay {*}$outside -max 390 [get_ports out_sop]
+set_output_delay {*}$outside -min 10 [get_ports out_sop]
+set_output_delay {*}$outside -max 400 [get_ports out_desc]
+set_output_delay {*}$outside -min 10 [get_ports out_desc]
+set_input_delay {*}$outside -max 420 [get_ports out_ready]
+set_input_delay {*}$outside -min -30 [get_ports out_ready]
 
 # scan
-set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min $port_min_delay [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
-set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
+set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 480 [get_ports scan_in]
+set_input_delay {*}$outside -min 80 [get_ports scan_in]
+set_output_delay {*}$outside -max 440 [get_ports scan_out]
+set_output_delay {*}$outside -min 20 [get_ports scan_out]

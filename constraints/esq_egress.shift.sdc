@@ -5,7 +5,6 @@ set setup_uncertainty 22
 set hold_uncertainty 8
 set scan_share 0.5
 set port_share 0.3
-set port_min_delay 0
 
 set scan_delay [expr {$scan_share * $clock_period}]
 set port_delay [expr {$port_share * $clock_period}]
@@ -33,19 +32,39 @@ set_timing_derate -late -cell_delay 1.10 $memories
 
 set outside [at_mean_arrival clk]
 
+# Port delays are the figures of the Constraint figures section of Partition
+# port budgets. The maxima are the requirements' share of the shift period
+# wherever the routed top asks for less.
+
 # scan
 set_input_delay {*}$outside -max $scan_delay [get_ports scan_in]
-set_input_delay {*}$outside -min $port_min_delay [get_ports scan_in]
+set_input_delay {*}$outside -min 80 [get_ports scan_in]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
-set_output_delay {*}$outside -min $port_min_delay [get_ports scan_out]
+set_output_delay {*}$outside -min 20 [get_ports scan_out]
 
 # functional ports
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en scan_in}]]
 set_input_delay {*}$outside -max $port_delay $inputs
-set_input_delay {*}$outside -min $port_min_delay $inputs
+set outputs [delete_from_list [all_outputs] [get_ports scan_out]]
+set_output_delay {*}$outside -max $port_delay $outputs
+
+# egress port, whose wires in the top take more than the port share
+set_output_delay {*}$outside -max 3110 [get_ports {out_valid out_data}]
+set_output_delay {*}$outside -max 3090 [get_ports out_sop]
+set_output_delay {*}$outside -max 3100 [get_ports out_desc]
+set_input_delay {*}$outside -max 3090 [get_ports out_ready]
+
+# minima as in func
+set_input_delay {*}$outside -min 80 [get_ports rst]
+set_input_delay {*}$outside -min 30 [get_ports advance]
+set_input_delay {*}$outside -min 100 [get_ports cfg_in]
+set_input_delay {*}$outside -min 100 [get_ports template_access]
 # The merged lane stream changes no earlier than 30 ps after the clock, for the
 # reason that the functional constraints give.
 set_input_delay {*}$outside -min 30 [get_ports lane_in]
-set outputs [delete_from_list [all_outputs] [get_ports scan_out]]
-set_output_delay {*}$outside -max $port_delay $outputs
-set_output_delay {*}$outside -min $port_min_delay $outputs
+set_input_delay {*}$outside -min -30 [get_ports out_ready]
+set_output_delay {*}$outside -min 0 [get_ports adv_req]
+set_output_delay {*}$outside -min 120 [get_ports cfg_rdata]
+set_output_delay {*}$outside -min 130 [get_ports ev_out]
+set_output_delay {*}$outside -min 20 [get_ports out_valid]
+set_output_delay {*}$outside -min 10 [get_ports {out_sop out_data out_desc}]

@@ -60,6 +60,41 @@ def outward(value, kind):
     return f"{(math.ceil(scaled - 1e-6) if kind == 'max' else math.floor(scaled + 1e-6)) / 10:.1f}"
 
 
+# Maxima at least what the requirements give the top's own ports in the mode,
+# and lane_in's minimum never below 30 ps, the lane's clock-to-output floor.
+TOP_PORT_DELAYS = {"func": {"input": 330.0, "output": 300.0, "scan": 370.5},
+                   "shift": {"input": 3000.0, "output": 3000.0, "scan": 5000.0}}
+MINIMUM_FLOORS = {("esq_egress", "lane_in"): 30.0}
+MARGIN = 10.0
+
+
+def figure(value, kind):
+    steps = math.ceil(value / MARGIN - 1e-6) + 1 if kind == "max" else math.floor(value / MARGIN + 1e-6) - 1
+    return steps * MARGIN
+
+
+def derive(rows):
+    """Constraint figures of every bus: the budget rounded outward to 10 ps plus 10 ps."""
+    buses = {}
+    for row in rows:
+        base = re.sub(r"\[.*$", "", row["ports"])
+        entry = buses.setdefault((row["level"], row["mode"], base), dict(direction=row["direction"], max=None, min=None))
+        for kind in ("max", "min"):
+            if row[f"{kind}_ps"]:
+                value = float(row[f"{kind}_ps"])
+                best = entry[kind]
+                entry[kind] = value if best is None else (max if kind == "max" else min)(best, value)
+    derived = []
+    for (level, mode, base), entry in buses.items():
+        floor = TOP_PORT_DELAYS[mode]["scan" if base.startswith("scan_") else entry["direction"]]
+        maximum = floor if entry["max"] is None else max(figure(entry["max"], "max"), floor)
+        minimum = 0.0 if entry["min"] is None else figure(entry["min"], "min")
+        minimum = max(minimum, MINIMUM_FLOORS.get((level, base), minimum))
+        derived.append(dict(level=level, mode=mode, port=base, direction=entry["direction"],
+                            budget_max=entry["max"], budget_min=entry["min"], max=maximum, min=minimum))
+    return derived
+
+
 def read_session(path):
     pins, clocks, far = [], [], {}
     if not os.path.isfile(path):
@@ -365,13 +400,29 @@ def write(args):
                               ["Ports", "Direction", "Clock", "Budget maximum", "Budget minimum",
                                "Constraint maximum / minimum", "Longest", "Shortest"], lines)
 
+    text += ["Constraint figures", "------------------", "",
+             "The partitions' constraints take these figures for every bus. A maximum is the budget rounded up to the "
+             "next 10 ps plus 10 ps, and a minimum is the budget rounded down to 10 ps less 10 ps, so that a top rebuilt "
+             "with slightly different wires still agrees. A maximum is never below the delay that the requirements give "
+             "the top's own ports in the mode (330 ps for inputs and 300 ps for outputs in func, 3 ns in shift, and for "
+             "scan ports half the period). The minimum of ``lane_in`` stays at least 30 ps, for the reason given in the "
+             "egress partition's constraints. A bus without a path in the top takes the floor as its maximum and 0 ps "
+             "as its minimum.", ""]
+    derived = derive(rows)
+    for level in PARTITIONS:
+        lines = []
+        for entry in (entry for entry in derived if entry["level"] == level):
+            budget_max = "no path" if entry["budget_max"] is None else f"{entry['budget_max']:.1f}"
+            budget_min = "no path" if entry["budget_min"] is None else f"{entry['budget_min']:.1f}"
+            lines.append([literal(entry["port"]), entry["mode"], entry["direction"], budget_max,
+                          f"{entry['max']:g}", budget_min, f"{entry['min']:g}"])
+        text += rst_table(f"{level} constraint figures (ps)",
+                          ["Bus", "Mode", "Direction", "Budget maximum", "Constraint maximum",
+                           "Budget minimum", "Constraint minimum"], lines)
+
     text += ["Disagreements", "-------------", "",
-             "The partitions' port delays are still the figures of the specification's Port budgets section, set "
-             "before the top was routed, and none of them is derived from this table yet. The minimum of 30 ps on "
-             "``lane_in`` rests on the lane view's clock-to-output time and the top's OR gates, and the table "
-             "confirms it. Where a constraint disagrees, the routed top spends more of the cycle on that bus than "
-             "the partition was closed against, and the partition's slack on the bus must cover the difference "
-             "until its constraint is raised to the budget and the partition is closed again.", ""]
+             "Where a constraint disagrees, the routed top spends more of the cycle on that bus than the partition's "
+             "constraint allows for, and the bus's figure must be derived again from this table.", ""]
     if failures:
         text += [f"When this table was written, {len(failures)} bits disagreed with the partitions' constraints, "
                  "grouped here by bus:", ""]
