@@ -32,31 +32,199 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[timing.port]]
-name = ["rst", "advance", "lane_id*", "cxb_in*", "cxr_in*", "pqb_in*", "pv_in*", "cfg_in*", "bc_in*"]
+name = "rst"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.02, 0.33]
 
 [[timing.port]]
-name = ["cxq_out*", "cxb_out*", "pq_out*", "pvb_out*", "cfg_rdata*", "cp_out*", "ev_out*"]
+name = "advance"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+input_ns = [0.03, 0.33]
+
+[[timing.port]]
+name = "lane_id*"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "cxb_in*"
+modes = ["func"]
+input_ns = [0.04, 0.36]
+
+[[timing.port]]
+name = "cxr_in*"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+
+[[timing.port]]
+name = "pqb_in*"
+modes = ["func"]
+input_ns = [0.02, 0.43]
+
+[[timing.port]]
+name = "pv_in*"
+modes = ["func"]
+input_ns = [0.02, 0.4]
+
+[[timing.port]]
+name = "cfg_in*"
+modes = ["func"]
+input_ns = [0.05, 0.53]
+
+[[timing.port]]
+name = "bc_in*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cxq_out*"
+modes = ["func"]
+output_ns = [-0.02, 0.34]
+
+[[timing.port]]
+name = "cxb_out*"
+modes = ["func"]
+output_ns = [-0.01, 0.47]
+
+[[timing.port]]
+name = "pq_out*"
+modes = ["func"]
+output_ns = [-0.02, 0.44]
+
+[[timing.port]]
+name = "pvb_out*"
+modes = ["func"]
+output_ns = [0.03, 0.34]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [0.08, 0.5]
+
+[[timing.port]]
+name = "ev_out*"
+modes = ["func"]
+output_ns = [0.05, 0.43]
+
+[[timing.port]]
+name = "cp_out*"
+modes = ["func"]
+output_ns = [-0.01, 0.53]
 
 [[timing.port]]
 name = "lo_out*"
 modes = ["func"]
-output_ns = [0.0, 0.58]
+output_ns = [0.02, 0.61]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.3705]
-output_ns = [0.0, 0.3705]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 0.58]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.1, 0.56]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.1, 5.39]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = "rst"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "advance"
+modes = ["shift"]
+input_ns = [0.03, 3.0]
+
+[[timing.port]]
+name = "lane_id*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cxb_in*"
+modes = ["shift"]
+input_ns = [0.04, 3.0]
+
+[[timing.port]]
+name = "cxr_in*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "pqb_in*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "pv_in*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "cfg_in*"
+modes = ["shift"]
+input_ns = [0.05, 3.0]
+
+[[timing.port]]
+name = "bc_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cxq_out*"
+modes = ["shift"]
+output_ns = [-0.02, 3.0]
+
+[[timing.port]]
+name = "cxb_out*"
+modes = ["shift"]
+output_ns = [-0.01, 3.0]
+
+[[timing.port]]
+name = "pq_out*"
+modes = ["shift"]
+output_ns = [-0.02, 3.0]
+
+[[timing.port]]
+name = "pvb_out*"
+modes = ["shift"]
+output_ns = [0.03, 3.0]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["shift"]
+output_ns = [0.08, 3.0]
+
+[[timing.port]]
+name = "ev_out*"
+modes = ["shift"]
+output_ns = [0.05, 3.0]
+
+[[timing.port]]
+name = "cp_out*"
+modes = ["shift"]
+output_ns = [-0.01, 3.0]
+
+[[timing.port]]
+name = "lo_out*"
+modes = ["shift"]
+output_ns = [0.02, 3.0]
 
 [[timing.port]]
 name = "*"
