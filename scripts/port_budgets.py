@@ -407,7 +407,7 @@ def write(args):
              "the top's own ports in the mode (330 ps for inputs and 300 ps for outputs in func, 3 ns in shift, and for "
              "scan ports half the period). The minimum of ``lane_in`` stays at least 30 ps, for the reason given in the "
              "egress partition's constraints. A bus without a path in the top takes the floor as its maximum and 0 ps "
-             "as its minimum.", ""]
+             "as its minimum, except ``scan_en`` in shift, which is held at 1 and takes no delay.", ""]
     derived = derive(rows)
     for level in PARTITIONS:
         lines = []
