@@ -58,7 +58,7 @@ The position of every pin of the top and of each partition is in the pin-order t
 Clocks
 ------
 
-``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the partitions' clock pins 236 to 246 ps after ``clk`` at the slow corner, and their registers 448 to 457 ps after it, or 271 to 279 ps at the fast corner (Partition port budgets). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
+``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the partitions' clock pins 248 to 257 ps after ``clk`` at the slow corner, and their registers 460 to 469 ps after it, or 276 to 287 ps at the fast corner (Partition port budgets, on the top with the new grid). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
 
 Resets
 ------
@@ -105,7 +105,7 @@ Port budgets
      - 370 ps (``scan_out`` is not to be read)
      - 5 ns for ``scan_out``, ``scan_en`` held at 1
 
-The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the present layouts the check of that rule fails on several station buses and on the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed, while flat timing of the whole design meets setup and hold. The partitions' constraints are not yet derived from that table.
+The partitions' own port delays are derived from the budgets that the routed top gives their pins (specification, section Port budgets). Each maximum is the budget rounded up to the next 10 ps plus 10 ps, and each minimum is rounded down likewise, so that the check of the partitions' constraints against the table (``make check-budgets``) passes on the top with the new grid. The routed partitions were closed against the earlier figures. Under the derived ones their own timing misses setup on the buses that the new top spends more of the cycle on, by up to 126 ps on the lane's ``bc_in`` and 76 ps on the egress partition's ``cfg_in``, and meets hold (port-budgets run). Flat timing of the whole design on the new top was not run.
 
 Power
 -----
@@ -152,11 +152,9 @@ The lane and the egress partition are signed off by their whole sign-off runs (S
      - a memory command waits while the pipeline is frozen by the traffic manager; the fix is specified and not yet built
    * - review case S4
      - IPv6 tunnel headers of 70 bytes; the change is specified and not yet built
-   * - partition port budgets
-     - the partitions' constraints disagree with the budgets that the routed top gives on 3,926 port bits (make check-budgets)
+   * - partition port paths
+     - under the constraints derived from the routed top's budgets, the lane misses setup on ``bc_in``, ``cfg_in``, ``cfg_rdata`` and ``cp_out`` and the egress partition on ``cfg_in``, ``lane_in`` and ``out_ready`` (port-budgets run), so both are to be closed again
    * - egress partition utilization
      - 47.5% against 64%, since it is 86.4 um wide to route
    * - die area goals
      - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000
-   * - partition port budgets
-     - the constraints of both partitions disagree with the routed top's budgets (Partition port budgets)

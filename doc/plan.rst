@@ -402,49 +402,94 @@ Port budgets
 
 Partition port delays count from the mean clock arrival at the partition's registers. A bus between a partition and the top is registered on both sides. The broadcast is registered in the strip and in each lane. The lane output is registered in the lane beside its pins and in the egress partition, and the top's two rows of OR gates lie between.
 
+The top's own ports have these delays from the requirements:
+
 .. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - ``in_*`` inputs, ``out_ready``
+     - input delay 330 ps
+     - 3 ns
+   * - ``in_ready``, ``out_*`` outputs
+     - output delay 300 ps
+     - 3 ns
+   * - ``apb_*``
+     - 4 ns in and out on ``apb_clk``
+     - 3 ns
+   * - ``scan_in``, ``scan_out``
+     - half the core period, but a quarter for ``scan_in``, which runs straight into lane 0 across the spine
+     - 5 ns
+
+A partition's port delays are derived from the budgets that the routed top gives its pins, which the generated document Partition port budgets lists for every bus. For each bus and mode the maximum delay is the budget's maximum rounded up to the next 10 ps, plus 10 ps, and the minimum is the budget's minimum rounded down to 10 ps, less 10 ps. The 10 ps beyond the rounding lets a top that is rebuilt with slightly different wires still agree. A maximum is never below what the requirements give the top's own ports in the mode: 330 ps for inputs and 300 ps for outputs in func, 3 ns in shift, and half the period for scan ports. The minimum of ``lane_in`` is never below 30 ps, because the stream leaves a lane's output register and passes the top's OR gates, so it changes no earlier than 30 ps after the clock even at the fast corner. A bus without a path in the top takes that floor as its maximum and 0 ps as its minimum. The budget script writes the resulting figures in the document's Constraint figures section, and the partitions' mode constraints and sign-off port entries carry them.
+
+A constraint agrees with the budget when its maximum is at least the budget's maximum and its minimum at most the budget's minimum. ``make check-budgets`` compares the constraints as the timer holds them on each partition's routed database and fails on every bit that disagrees. When the top is routed again, ``make port-budgets`` rewrites the table, and every bus whose budget has moved past its margin must be derived again.
+
+.. list-table:: partition port delays from the routed top with the new grid (ps, maximum / minimum)
    :header-rows: 1
 
    * - Level
      - Ports
-     - Budget (func)
+     - func
+     - shift
    * - lane
-     - inputs from top stations (``cxb_in``, ``cxr_in``, ``pqb_in``, ``pv_in``, ``cfg_in``, ``advance``, ``rst``)
-     - input delay 400 ps
+     - ``rst``, ``advance``, ``lane_id``
+     - 330 / 20, 330 / 30, 330 / 0
+     - 3,000 and the func minima
    * - lane
-     - outputs to top stations (``cxq_out``, ``cxb_out``, ``pq_out``, ``pvb_out``, ``cfg_rdata``, ``cp_out``, ``ev_out``)
-     - output delay 400 ps
+     - ``cxb_in``, ``cxr_in``, ``pqb_in``, ``pv_in``
+     - 360 / 40, 420 / 20, 430 / 20, 400 / 20
+     - 3,000 and the func minima
+   * - lane
+     - ``cxq_out``, ``cxb_out``, ``pq_out``, ``pvb_out``
+     - 340 / -20, 470 / -10, 440 / -20, 340 / 30
+     - 3,000 and the func minima
+   * - lane
+     - ``cfg_in``, ``cfg_rdata``, ``ev_out``, ``cp_out``
+     - 530 / 50, 500 / 80, 430 / 50, 530 / -10
+     - 3,000 and the func minima
    * - lane
      - ``bc_in``
-     - input delay 400 ps
+     - 550 / 0
+     - 3,000 / 0
    * - lane
      - ``lo_out``
-     - output delay 580 ps
+     - 610 / 20
+     - 3,000 / 20
+   * - lane
+     - ``scan_in``, ``scan_out``
+     - 580 / 100, 560 / 100
+     - 5,390 / 100, 5,000 / 100
+   * - egress
+     - ``rst``, ``advance``, ``adv_req``
+     - 340 / 80, 330 / 30, 370 / 0
+     - 3,000 and the func minima
+   * - egress
+     - ``cfg_in``, ``template_access``, ``cfg_rdata``, ``ev_out``
+     - 500 / 100, 450 / 100, 480 / 120, 400 / 130
+     - 3,000 and the func minima
    * - egress
      - ``lane_in``
-     - input delay 540 ps, at least 30 ps
+     - 630 / 30
+     - 3,000 / 30
    * - egress
      - ``out_valid``, ``out_sop``, ``out_data``, ``out_desc``
-     - output delay 320 ps
+     - 410 / 20, 390 / 10, 410 / 10, 400 / 10
+     - 3,110, 3,090, 3,110 and 3,100 with the func minima
    * - egress
      - ``out_ready``
-     - input delay 350 ps
+     - 420 / -30
+     - 3,090 / -30
    * - egress
-     - ``adv_req``, ``cfg_rdata``, ``ev_out``
-     - output delay 400 ps
-   * - top
-     - ``in_*``, ``out_*``
-     - inputs 330 ps, outputs 300 ps
-   * - top
-     - ``apb_*``
-     - 4 ns in and out on ``apb_clk``
-   * - every level
      - ``scan_in``, ``scan_out``
-     - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs straight into lane 0 across the spine
+     - 480 / 80, 440 / 20
+     - 5,000 / 80, 5,000 / 20
 
-The figures that the routed top gives every partition port, and the rule by which a partition's constraint must agree with them, are in the generated document Partition port budgets.
+The routed top with the new grid spends more of the cycle than was planned before layout. The lane output reaches the egress partition's pins by 618 ps, against the 540 ps planned, and the broadcast reaches the farthest lane by 535 ps, against 400 ps.
 
-The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates. The broadcast must reach every lane's pins by 400 ps, and reaches the farthest in about 265 ps.
+In func, ``scan_en`` is held at 0, so the scan ports' paths are timed but never used. Their figures follow the same rule, and a shortfall on them does not limit the core clock.
 
 Scan
 ----
