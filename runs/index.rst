@@ -294,6 +294,24 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - cleared
      - 0
      - 242,827 die
+   * - port-budgets
+     - lane, port paths under the derived delays
+     - routed partitions timed again
+     - -125.9 (``bc_in``)
+     -
+     - +20.8
+     -
+     -
+     -
+   * - port-budgets
+     - egress, port paths under the derived delays
+     - routed partitions timed again
+     - -75.8 (``cfg_in``)
+     -
+     - +9.4
+     -
+     -
+     -
    * - egress-area
      - egress, stream in output order, 67 um
      - global route failed
