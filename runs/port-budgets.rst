@@ -127,4 +127,4 @@ A bus's budget is its worst bit over all instances, so a partition's slack again
 Outcome
 -------
 
-The derived delays were not taken into the constraints, because the routed partitions would miss setup on their port paths by up to 126 ps, while flat timing of the whole design with the same wires met setup and hold (closure run). The budgets count from the mean clock arrival at each partition's registers and take each bus's worst bit over all instances, which the actual clock arrivals and the partitions' own paths of other bits do not share. So ``make check-budgets`` still fails and stays listed, and the partitions' constraints keep the figures that the plan set before the top was routed. Neither sign-off of the partitions nor flat timing was run under the derived delays, and setup in shift mode was not timed. The trial's files stand in the history (commit 535f0ba and its successors), not in the committed constraints.
+The derived delays were not taken into the constraints, because the routed partitions would miss setup on their port paths by up to 126 ps, while flat timing of the whole closure layout met setup and hold (closure run; flat timing of the top with the new grid was not run). The budgets count from the mean clock arrival at each partition's registers and take each bus's worst bit over all instances, which the actual clock arrivals and the partitions' own paths of other bits do not share. So ``make check-budgets`` still fails and stays listed, and the partitions' constraints keep the figures that the plan set before the top was routed. Neither sign-off of the partitions nor flat timing was run under the derived delays, and setup in shift mode was not timed. The trial's files stand in the history (commit 535f0ba and its successors), not in the committed constraints.
