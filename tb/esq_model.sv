@@ -4,7 +4,7 @@ package esq_model;
   localparam int WINDOW_BYTES = 128;
   localparam int REGISTER_BYTES = 160;
   localparam int OUTPUT_BYTES = 192;
-  localparam int GROWTH_BYTES = 64;
+  localparam int HEADER_LIMIT = 72;
   localparam int BANKS = 4;
   localparam int ROWS = 512;
   localparam int TEMPLATES = 128;
@@ -32,6 +32,81 @@ package esq_model;
   localparam bit [1:0] KIND_PACKET = 2'd0;
   localparam bit [1:0] KIND_MIRROR = 2'd1;
   localparam bit [1:0] KIND_RESET = 2'd2;
+
+  // template kinds
+  localparam int TUNNEL_OTHER = 0;
+  localparam int TUNNEL_IPV4_UDP = 1;
+  localparam int TUNNEL_IPV4 = 2;
+  localparam int TUNNEL_IPV6_UDP = 3;
+  localparam int TUNNEL_IPV6 = 4;
+
+  typedef int position_list_t[$];
+
+  function automatic int kind_limit(int kind);
+    case (kind)
+      TUNNEL_IPV4_UDP: return 72;
+      TUNNEL_IPV4: return 68;
+      TUNNEL_IPV6_UDP: return 70;
+      TUNNEL_IPV6: return 66;
+      default: return 64;
+    endcase
+  endfunction
+
+  // header bytes that a template of the kind must reach
+  function automatic int generated_reach(int kind);
+    case (kind)
+      TUNNEL_IPV4_UDP: return 42;
+      TUNNEL_IPV4: return 34;
+      TUNNEL_IPV6_UDP: return 62;
+      TUNNEL_IPV6: return 54;
+      default: return 0;
+    endcase
+  endfunction
+
+  // template positions whose bytes become header bytes 64 on
+  function automatic position_list_t carried_positions(int kind);
+    case (kind)
+      TUNNEL_IPV4_UDP: return '{16, 17, 24, 25, 38, 39, 40, 41};
+      TUNNEL_IPV4: return '{16, 17, 24, 25};
+      TUNNEL_IPV6_UDP: return '{18, 19, 58, 59, 60, 61};
+      TUNNEL_IPV6: return '{18, 19};
+      default: return '{};
+    endcase
+  endfunction
+
+  // offsets from which a job that waits in a freeze no longer sees a memory command made then
+  localparam int SEEN_OUTER_CONTEXT = 6;
+  localparam int SEEN_INNER_CONTEXT = 7;
+  localparam int SEEN_OUTER_UPDATE = 16;
+  localparam int SEEN_TEMPLATE = 27;
+  localparam int OUTER_UPDATE_AT_B4 = 19;
+
+  function automatic bit context_seen(int side, int offset);
+    return offset <= SEEN_OUTER_CONTEXT + side;
+  endfunction
+
+  function automatic bit template_seen(int offset);
+    return offset <= SEEN_TEMPLATE;
+  endfunction
+
+  // an update still at B1 or ahead of it takes a bucket written in the freeze
+  function automatic bit update_sees_write(int side, int offset);
+    return offset <= SEEN_OUTER_UPDATE + side;
+  endfunction
+
+  // an update at B4 or beyond is in a read made in the freeze
+  function automatic bit update_at_b4(int side, int offset);
+    return offset >= OUTER_UPDATE_AT_B4 + side;
+  endfunction
+
+  // a slot access that a freeze catches at this offset is done, else it is made directly
+  function automatic bit slot_access_done(int memory, bit write, int offset);
+    case (memory)
+      0: return offset >= (write ? 6 : 7);
+      1: return offset >= 19;
+      default: return offset >= (write ? 27 : 28);
+    endcase
+  endfunction
 
   // counters, in register order from 0x400
   localparam int COUNT_PACKETS = 0;
@@ -259,6 +334,21 @@ package esq_model;
       length_change = desc[58:51];
     endfunction
 
+    function void take_fields(esq_output other);
+      kind = other.kind;
+      drop = other.drop;
+      error = other.error;
+      queue = other.queue;
+      session = other.session;
+      header_length = other.header_length;
+      replaced = other.replaced;
+      payload = other.payload;
+      seq = other.seq;
+      length_change = other.length_change;
+      copies = other.copies;
+      data = other.data;
+    endfunction
+
     function string describe();
       return $sformatf("kind %0d seq %0d drop %0d error %0d queue %0d session %0d header %0d replaced %0d payload %0d change %0d copies %0d",
                        kind, seq, drop, error, queue, session, header_length, replaced, payload,
@@ -306,6 +396,9 @@ package esq_model;
     int errors;
     bit open_case;
     string reason;
+    int changed_end;
+    bit ipv4_updated;
+    bit l4_updated;
 
     function void load(esq_packet packet);
       length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
@@ -319,6 +412,9 @@ package esq_model;
       errors = 0;
       open_case = 0;
       reason = "";
+      changed_end = 0;
+      ipv4_updated = 0;
+      l4_updated = 0;
     endfunction
 
     function void mark_open(string text);
@@ -356,14 +452,13 @@ package esq_model;
       return words;
     endfunction
 
-    function void apply_update(int position, word_list_t old_words, word_list_t new_words, bit udp);
+    // a checksum field that ends beyond the window is left as it is and does not move the changed end
+    function bit apply_update(int position, word_list_t old_words, word_list_t new_words, bit udp);
       bit [15:0] sum;
-      bit [15:0] checksum = word_at(position);
-      if (position + 2 > length) begin
-        mark_open("checksum beyond the rewritten length");
-        return;
-      end
-      if (udp && checksum == 16'd0) return;
+      bit [15:0] checksum;
+      if (position + 2 > length) return 0;
+      checksum = word_at(position);
+      if (udp && checksum == 16'd0) return 1;
       sum = ~checksum;
       foreach (old_words[k]) begin
         sum = ones_add(sum, ~old_words[k]);
@@ -373,6 +468,7 @@ package esq_model;
       if (udp && checksum == 16'd0) checksum = 16'hffff;
       bytes[position] = checksum[15:8];
       bytes[position+1] = checksum[7:0];
+      return 1;
     endfunction
 
     // a straddling overwrite updates a checksum for its words inside the range only, and the ipv4
@@ -426,8 +522,10 @@ package esq_model;
       for (int k = 0; k < size; k++) begin
         bytes[offset + k] = field[8*k +: 8];
       end
+      if (offset + size > changed_end) changed_end = offset + size;
 
-      if (ipv4_update) apply_update(l3 + 10, ipv4_old, collect(offset, size, l3, l3, ipv4_end), 0);
+      if (ipv4_update && apply_update(l3 + 10, ipv4_old, collect(offset, size, l3, l3, ipv4_end), 0))
+        ipv4_updated = 1;
       if (l4_update) begin
         word_list_t old_words = l4_old;
         word_list_t new_words = collect(offset, size, l4, l4, REGISTER_BYTES);
@@ -435,7 +533,7 @@ package esq_model;
         if (address_last > 0) address_new = collect(offset, size, l3, address_first, address_last);
         foreach (address_old[k]) old_words.push_back(address_old[k]);
         foreach (address_new[k]) new_words.push_back(address_new[k]);
-        apply_update(l4 + l4_checksum, old_words, new_words, l4_type == L4_UDP);
+        if (apply_update(l4 + l4_checksum, old_words, new_words, l4_type == L4_UDP)) l4_updated = 1;
       end
     endfunction
 
@@ -460,6 +558,7 @@ package esq_model;
       length += size;
       if (offset <= l3) l3 += size;
       if (offset <= l4) l4 += size;
+      changed_end = ((changed_end > offset) ? changed_end : offset) + size;
     endfunction
 
     function void delete_bytes(int offset, int count);
@@ -477,6 +576,7 @@ package esq_model;
         bytes[k] = 8'd0;
       end
       length -= removed;
+      changed_end = (changed_end - removed > offset) ? changed_end - removed : offset;
       if (l3 >= offset + removed) l3 -= removed;
       else if (l3 >= offset) l3_live = 0;
       if (l4 >= offset + removed) l4 -= removed;
@@ -491,27 +591,21 @@ package esq_model;
         default: ;
       endcase
     endfunction
-  endclass
 
-  // a policer request of one context
-  class esq_rate_request;
-    int bank;
-    int index;
-    int profile;
-    bit exceed;
-    bit drop;
-  endclass
-
-  // everything that one packet produces
-  class esq_result;
-    esq_output outputs[$];
-    esq_rate_request rates[$];
-    int events[COUNTERS];
-    int reset_words;
-    bit lane_drop;
-    bit encap_overflow;
-    bit open_case;
-    string reason;
+    // the changed end covers every checksum field that an overwrite updated, at its final position
+    function void raise_changed_end();
+      int field_end;
+      if (ipv4_updated) begin
+        if (!l3_live) mark_open("ipv4 checksum updated before its header start was deleted");
+        field_end = l3 + 12;
+        if (field_end <= length && field_end > changed_end) changed_end = field_end;
+      end
+      if (l4_updated) begin
+        if (!l4_live) mark_open("transport checksum updated before its header start was deleted");
+        field_end = l4 + ((l4_type == L4_TCP) ? 18 : 8);
+        if (field_end <= length && field_end > changed_end) changed_end = field_end;
+      end
+    endfunction
   endclass
 
   class esq_bucket;
@@ -523,6 +617,44 @@ package esq_model;
     int last_epoch;
     bit [31:0] last_absolute;
     bit touched;
+
+    function esq_bucket copy();
+      esq_bucket other = new();
+      other.tokens = tokens;
+      other.tokens_known = tokens_known;
+      other.last_kind = last_kind;
+      other.last_stamp = last_stamp;
+      other.last_epoch = last_epoch;
+      other.last_absolute = last_absolute;
+      other.touched = touched;
+      return other;
+    endfunction
+  endclass
+
+  // a policer request of one context
+  class esq_rate_request;
+    int bank;
+    int index;
+    int profile;
+    int side;
+    bit exceed;
+    bit drop;
+    esq_bucket state_before;
+    esq_bucket state_after;
+  endclass
+
+  // everything that one packet produces
+  class esq_result;
+    esq_output outputs[$];
+    esq_rate_request rates[$];
+    int events[COUNTERS];
+    int reset_words;
+    bit word_drop;
+    bit lane_drop;
+    bit encap_overflow;
+    bit open_case;
+    string reason;
+    esq_packet packet;
   endclass
 
   class esq_state;
@@ -642,6 +774,19 @@ package esq_model;
       return message;
     endfunction
 
+    // empty string when a read agrees with the given state, which the read does not change
+    function string bucket_message(esq_bucket bucket, int bank, int index, bit [31:0] tokens, bit [31:0] last);
+      if (bucket.tokens_known && tokens != bucket.tokens)
+        return $sformatf("bucket %0d.%0d tokens expected %0d seen %0d", bank, index, bucket.tokens, tokens);
+      if (bucket.last_kind == 2 && last != bucket.last_absolute)
+        return $sformatf("bucket %0d.%0d last expected %0d seen %0d", bank, index, bucket.last_absolute, last);
+      if (bucket.last_kind == 1 && bucket.last_epoch == epoch && offset_known &&
+          last != 32'(bucket.last_stamp) + time_offset)
+        return $sformatf("bucket %0d.%0d last expected %0d seen %0d", bank, index,
+                         32'(bucket.last_stamp) + time_offset, last);
+      return "";
+    endfunction
+
     // what a read of the bucket returns now, with flags for the parts that are known
     function void expected_bucket(int bank, int index, output bit [31:0] tokens, output bit tokens_known,
                                   output bit [31:0] last, output bit last_known);
@@ -669,6 +814,7 @@ package esq_model;
       bit [47:0] refill;
       bit conform;
 
+      request.state_before = bucket.copy();
       if (bucket.last_kind == 1 && bucket.last_epoch == epoch) begin
         elapsed = 32'(stamp - bucket.last_stamp);
         elapsed_known = 1;
@@ -702,6 +848,7 @@ package esq_model;
       bucket.touched = 1;
       request.exceed = !conform;
       request.drop = !conform && drop_on_exceed[request.bank][request.profile];
+      request.state_after = bucket.copy();
       return request.drop;
     endfunction
 
@@ -709,79 +856,100 @@ package esq_model;
       return templates[index][8*position +: 8];
     endfunction
 
-    // template bytes and the length fields that the builder fills in
+    function int template_kind(int index);
+      bit [15:0] ethertype = {template_byte(index, 12), template_byte(index, 13)};
+      bit [7:0] first = template_byte(index, 14);
+      if (ethertype == 16'h0800 && first == 8'h45)
+        return (template_byte(index, 23) == 8'd17) ? TUNNEL_IPV4_UDP : TUNNEL_IPV4;
+      if (ethertype == 16'h86dd && first[7:4] == 4'd6)
+        return (template_byte(index, 20) == 8'd17) ? TUNNEL_IPV6_UDP : TUNNEL_IPV6;
+      return TUNNEL_OTHER;
+    endfunction
+
+    function void put_field(esq_output out, int position, bit [15:0] value);
+      out.data[position] = value[15:8];
+      out.data[position+1] = value[7:0];
+    endfunction
+
+    // template bytes, the generated fields at their own positions, and the carried bytes from 64 on
     function void encapsulate(esq_output out, int index, int size, bit [15:0] total, esq_result result);
-      bit [3:0] version = template_byte(index, 14) >> 4;
+      int kind = template_kind(index);
+      int carried[$] = carried_positions(kind);
       byte_list_t header;
-      bit [15:0] value;
       if (!template_known[index]) begin
         result.open_case = 1;
         result.reason = $sformatf("template %0d not loaded", index);
       end
-      for (int k = 0; k < size; k++) out.data[k] = template_byte(index, k);
-      if (size == 0) begin
-        if (version == 4'd4 || version == 4'd6) begin
-          result.open_case = 1;
-          result.reason = "an ip template with a zero length";
-        end
-        return;
+      if (size == 0 && kind != TUNNEL_OTHER) begin
+        result.open_case = 1;
+        result.reason = "an ip template with a zero length";
       end
-      if (version == 4'd4) begin
-        if (size < 42) begin
-          result.open_case = 1;
-          result.reason = "ipv4 template shorter than its udp header";
-        end
-        value = 16'(size - 14) + total;
-        out.data[16] = value[15:8];
-        out.data[17] = value[7:0];
-        out.data[24] = 8'd0;
-        out.data[25] = 8'd0;
+      if (size > 0 && size < generated_reach(kind)) begin
+        result.open_case = 1;
+        result.reason = "ip template shorter than its generated fields";
+      end
+      for (int k = 0; k < size && k < 64; k++) out.data[k] = template_byte(index, k);
+      for (int k = 64; k < size; k++)
+        out.data[k] = (k - 64 < carried.size()) ? template_byte(index, carried[k-64]) : 8'd0;
+      if (kind == TUNNEL_IPV4 || kind == TUNNEL_IPV4_UDP) begin
+        put_field(out, 16, 16'(size - 14) + total);
+        put_field(out, 24, 16'd0);
         for (int k = 14; k < 34; k++) header.push_back(out.data[k]);
-        value = ~ones_sum(header);
-        out.data[24] = value[15:8];
-        out.data[25] = value[7:0];
-        value = 16'(size - 34) + total;
-        out.data[38] = value[15:8];
-        out.data[39] = value[7:0];
-        out.data[40] = 8'd0;
-        out.data[41] = 8'd0;
-      end else if (version == 4'd6) begin
-        if (size < 62) begin
-          result.open_case = 1;
-          result.reason = "ipv6 template shorter than its udp header";
-        end
-        value = 16'(size - 54) + total;
-        out.data[18] = value[15:8];
-        out.data[19] = value[7:0];
-        out.data[58] = value[15:8];
-        out.data[59] = value[7:0];
-        out.data[60] = 8'd0;
-        out.data[61] = 8'd0;
+        put_field(out, 24, ~ones_sum(header));
       end
+      if (kind == TUNNEL_IPV4_UDP) begin
+        put_field(out, 38, 16'(size - 34) + total);
+        put_field(out, 40, 16'd0);
+      end
+      if (kind == TUNNEL_IPV6 || kind == TUNNEL_IPV6_UDP) put_field(out, 18, 16'(size - 54) + total);
+      if (kind == TUNNEL_IPV6_UDP) begin
+        put_field(out, 58, 16'(size - 54) + total);
+        put_field(out, 60, 16'd0);
+      end
+    endfunction
+
+    // header of H bytes in front of the first K window bytes, or the window alone when the header
+    // cannot be built; the result is 1 for an overflow
+    function bit build_output(esq_output out, int index, int size, byte_list_t window, int received, int changed_end,
+                              bit [15:0] total, esq_result result);
+      int n = window.size();
+      int net = n - received;
+      int kept;
+      bit overflow = 0;
+      foreach (out.data[k]) out.data[k] = 8'd0;
+      if (index >= 0 && (size > HEADER_LIMIT || size + changed_end > OUTPUT_BYTES)) begin
+        overflow = 1;
+        index = -1;
+      end
+      if (index < 0) size = 0;
+      if (index >= 0) begin
+        encapsulate(out, index, size, total, result);
+        if (size > kind_limit(template_kind(index))) overflow = 1;
+      end
+      kept = (n < OUTPUT_BYTES - size) ? n : OUTPUT_BYTES - size;
+      for (int k = 0; k < kept; k++) out.data[size + k] = window[k];
+      out.header_length = 8'(size + kept);
+      out.replaced = 8'(kept - net);
+      out.payload = 1;
+      out.length_change = saturate(size + net);
+      return overflow;
     endfunction
 
     function esq_output mirror_copy(esq_packet packet, int session, esq_result result);
       esq_output out = new();
       int index = MIRROR_TEMPLATE_BASE + session;
-      int size = template_length[index];
       int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
-      foreach (out.data[k]) out.data[k] = 8'd0;
-      if (size > GROWTH_BYTES) begin
-        result.open_case = 1;
-        result.reason = "mirror template longer than 64 bytes";
-      end
-      encapsulate(out, index, size, packet.length, result);
-      for (int k = 0; k < window_length; k++) out.data[size + k] = packet.data[k];
+      byte_list_t window;
+      bit overflow;
+      for (int k = 0; k < window_length; k++) window.push_back(packet.data[k]);
+      overflow = build_output(out, index, template_length[index], window, window_length, 0, packet.length, result);
+      if (overflow) result.events[COUNT_ENCAP_OVERFLOW]++;
       out.kind = KIND_MIRROR;
-      out.drop = 0;
+      out.drop = overflow;
+      out.error = overflow;
       out.queue = 8'd0;
       out.session = 6'(session);
-      out.header_length = 8'(size + window_length);
-      out.replaced = 8'(window_length);
-      out.payload = 1;
       out.seq = packet.seq;
-      out.error = 0;
-      out.length_change = 8'(size);
       out.copies = 2'd0;
       return out;
     endfunction
@@ -870,8 +1038,10 @@ package esq_model;
       return out;
     endfunction
 
-    // everything that does not depend on the policer
-    function esq_result evaluate(esq_packet packet);
+    // everything that does not depend on the policer, from the rows given or the memory's
+    function esq_result evaluate(esq_packet packet, bit given = 0, bit [255:0] outer_row = '0,
+                                 bit [255:0] inner_row = '0, int template_override = -1,
+                                 bit [511:0] template_row = '0);
       esq_result result = new();
       esq_window window = new();
       esq_output primary = new();
@@ -883,13 +1053,13 @@ package esq_model;
       int reset_words = 0;
       bit program_error = 0;
       int template_index = -1;
-      int size = 0;
-      int net;
       int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
-      bit [15:0] total;
+      bit [511:0] kept_template;
+      byte_list_t bytes;
 
       foreach (result.events[k]) result.events[k] = 0;
       result.events[COUNT_PACKETS] = 1;
+      result.packet = packet;
 
       // contexts
       for (int side = 0; side < 2; side++) begin
@@ -902,6 +1072,16 @@ package esq_model;
         end
         rows[side] = contexts[bank][index];
         valid[side] = rows[side][0];
+      end
+      if (given) begin
+        rows[0] = outer_row;
+        rows[1] = inner_row;
+        valid[0] = rows[0][0];
+        valid[1] = rows[1][0];
+      end
+      if (template_override >= 0) begin
+        kept_template = templates[template_override];
+        templates[template_override] = template_row;
       end
 
       // merge: per context the first rate and mirror words count
@@ -923,6 +1103,7 @@ package esq_model;
                 request.bank = word[14:13];
                 request.index = word[12:4];
                 request.profile = word[18:15];
+                request.side = side;
                 result.rates.push_back(request);
                 rate_seen = 1;
               end
@@ -944,6 +1125,7 @@ package esq_model;
       // rewrite
       window.load(packet);
       foreach (rewrites[k]) window.apply(rewrites[k]);
+      window.raise_changed_end();
       if (window.open_case) begin
         result.open_case = 1;
         result.reason = window.reason;
@@ -968,24 +1150,15 @@ package esq_model;
       else if (valid[0] && rows[0][9]) primary.queue = rows[0][8:1];
       if (valid[0] && rows[0][10]) template_index = rows[0][17:11];
       else if (valid[1] && rows[1][10]) template_index = rows[1][17:11];
-      if (template_index >= 0) size = template_length[template_index];
-      net = window.length - window_length;
-      if (size > GROWTH_BYTES && size + net <= GROWTH_BYTES) begin
-        result.open_case = 1;
-        result.reason = "template above 64 bytes with deletes that bring the growth under 64";
-      end
-      if (size + net > GROWTH_BYTES) begin
-        result.encap_overflow = 1;
-        result.events[COUNT_ENCAP_OVERFLOW] = 1;
-        size = 0;
-        template_index = -1;
-      end
 
       // primary output
-      total = packet.length + 16'(net);
-      foreach (primary.data[k]) primary.data[k] = 8'd0;
-      if (template_index >= 0) encapsulate(primary, template_index, size, total, result);
-      for (int k = 0; k < window.length; k++) primary.data[size + k] = window.bytes[k];
+      for (int k = 0; k < window.length; k++) bytes.push_back(window.bytes[k]);
+      result.encap_overflow = build_output(primary, template_index,
+                                           (template_index >= 0) ? template_length[template_index] : 0, bytes,
+                                           window_length, window.changed_end,
+                                           packet.length + 16'(window.length - window_length), result);
+      if (template_override >= 0) templates[template_override] = kept_template;
+      if (result.encap_overflow) result.events[COUNT_ENCAP_OVERFLOW]++;
       program_error = result.events[COUNT_RATE_EXTRA] > 0 || result.events[COUNT_MIRROR_EXTRA] > 0 ||
                       result.events[COUNT_REWRITE_ERRORS] > 0 || result.events[COUNT_BAD_OPCODE] > 0 ||
                       result.events[COUNT_RESET_BAD] > 0 || result.encap_overflow;
@@ -993,12 +1166,9 @@ package esq_model;
       primary.drop = drop_word || result.encap_overflow;
       primary.error = program_error;
       primary.session = 6'd0;
-      primary.header_length = 8'(size + window.length);
-      primary.replaced = 8'(window_length);
-      primary.payload = 1;
       primary.seq = packet.seq;
-      primary.length_change = saturate(size + net);
       primary.copies = 2'(result.outputs.size());
+      result.word_drop = drop_word;
       result.lane_drop = drop_word;
       result.outputs.push_front(primary);
 
@@ -1008,26 +1178,88 @@ package esq_model;
       return result;
     endfunction
 
+    // drop and the policer's counts from the verdicts of the packet's updates
+    function void settle(esq_result result);
+      bit policer_drop = 0;
+      int exceeded = 0;
+      foreach (result.rates[k]) begin
+        policer_drop |= result.rates[k].drop;
+        if (result.rates[k].exceed) exceeded++;
+      end
+      result.lane_drop = result.word_drop || policer_drop;
+      result.outputs[0].drop = result.lane_drop || result.encap_overflow;
+      result.events[COUNT_DROPPED] = result.lane_drop;
+      result.events[COUNT_EXCEED] = exceeded;
+    endfunction
+
     // the whole packet in arrival order, policer and counters too
     function esq_result process(esq_packet packet);
       esq_result result = evaluate(packet);
-      bit policer_drop = 0;
-      int exceeded = 0;
       note = "";
-      foreach (result.rates[k]) begin
-        policer_drop |= police(result.rates[k], packet.stamp, packet.length);
-        if (result.rates[k].exceed) exceeded++;
-      end
+      foreach (result.rates[k]) void'(police(result.rates[k], packet.stamp, packet.length));
       if (note != "") begin
         result.open_case = 1;
         result.reason = note;
       end
-      result.outputs[0].drop |= policer_drop;
-      result.lane_drop |= policer_drop;
-      result.events[COUNT_DROPPED] = result.lane_drop;
-      result.events[COUNT_EXCEED] = exceeded;
+      settle(result);
       foreach (result.events[k]) counters[k] += result.events[k];
       return result;
+    endfunction
+
+    // A memory command made in a freeze changes what a job in flight sees. The outputs are revised in
+    // place, and the counters by the difference, so the bench's queues keep their entries.
+    function void revise(esq_result result, esq_result revised);
+      if (revised.outputs.size() != result.outputs.size() || revised.rates.size() != result.rates.size()) begin
+        note = $sformatf("seq %0d changes its copies or rate words in a freeze", result.packet.seq);
+        return;
+      end
+      foreach (result.rates[k]) begin
+        revised.rates[k].exceed = result.rates[k].exceed;
+        revised.rates[k].drop = result.rates[k].drop;
+        revised.rates[k].state_before = result.rates[k].state_before;
+        revised.rates[k].state_after = result.rates[k].state_after;
+      end
+      settle(revised);
+      foreach (result.events[k]) counters[k] += revised.events[k] - result.events[k];
+      foreach (result.outputs[k]) result.outputs[k].take_fields(revised.outputs[k]);
+      result.events = revised.events;
+      result.word_drop = revised.word_drop;
+      result.lane_drop = revised.lane_drop;
+      result.encap_overflow = revised.encap_overflow;
+    endfunction
+
+    // A bucket written in a freeze: updates still at B1 or ahead start from the written state in their
+    // order, those at B2 to B4 keep their verdicts and lose their state, and those past B4 are overwritten.
+    function void freeze_write_bucket(int bank, int index, bit [31:0] tokens, bit [31:0] last,
+                                      esq_result flight[$], int offsets[$]);
+      write_bucket(bank, index, tokens, last);
+      note = "";
+      foreach (flight[p]) begin
+        bit again = 0;
+        int earlier[COUNTERS] = flight[p].events;
+        foreach (flight[p].rates[r]) begin
+          esq_rate_request request = flight[p].rates[r];
+          if (request.bank != bank || request.index != index) continue;
+          if (!update_sees_write(request.side, offsets[p])) continue;
+          void'(police(request, flight[p].packet.stamp, flight[p].packet.length));
+          again = 1;
+        end
+        if (!again) continue;
+        settle(flight[p]);
+        foreach (counters[k]) counters[k] += flight[p].events[k] - earlier[k];
+      end
+    endfunction
+
+    // what a bucket read in a freeze returns when no write of the same freeze came before it
+    function esq_bucket freeze_bucket_state(int bank, int index, esq_result flight[$], int offsets[$]);
+      foreach (flight[p]) begin
+        foreach (flight[p].rates[r]) begin
+          esq_rate_request request = flight[p].rates[r];
+          if (request.bank == bank && request.index == index && !update_at_b4(request.side, offsets[p]))
+            return request.state_before;
+        end
+      end
+      return buckets[bank][index];
     endfunction
 
     // a packet lost to a core reset may or may not have updated its buckets
