@@ -1228,10 +1228,10 @@ package esq_model;
       result.encap_overflow = revised.encap_overflow;
     endfunction
 
-    // A bucket written in a freeze: updates still at B1 or ahead start from the written state in their
-    // order, those at B2 to B4 keep their verdicts and lose their state, and those past B4 are overwritten.
+    // A bucket written in a freeze: the updates that see the write (flags per packet and side) start from
+    // the written state in their order, the others keep their verdicts, and their state is lost or overwritten.
     function void freeze_write_bucket(int bank, int index, bit [31:0] tokens, bit [31:0] last,
-                                      esq_result flight[$], int offsets[$]);
+                                      esq_result flight[$], bit outer_sees[$], bit inner_sees[$]);
       write_bucket(bank, index, tokens, last);
       note = "";
       foreach (flight[p]) begin
@@ -1240,7 +1240,7 @@ package esq_model;
         foreach (flight[p].rates[r]) begin
           esq_rate_request request = flight[p].rates[r];
           if (request.bank != bank || request.index != index) continue;
-          if (!update_sees_write(request.side, offsets[p])) continue;
+          if (!(request.side == 0 ? outer_sees[p] : inner_sees[p])) continue;
           void'(police(request, flight[p].packet.stamp, flight[p].packet.length));
           again = 1;
         end
@@ -1250,12 +1250,13 @@ package esq_model;
       end
     endfunction
 
-    // what a bucket read in a freeze returns when no write of the same freeze came before it
-    function esq_bucket freeze_bucket_state(int bank, int index, esq_result flight[$], int offsets[$]);
+    // the state before the first update that the flags leave out, or the newest
+    function esq_bucket bucket_state_before(int bank, int index, esq_result flight[$], bit outer_in[$],
+                                            bit inner_in[$]);
       foreach (flight[p]) begin
         foreach (flight[p].rates[r]) begin
           esq_rate_request request = flight[p].rates[r];
-          if (request.bank == bank && request.index == index && !update_at_b4(request.side, offsets[p]))
+          if (request.bank == bank && request.index == index && !(request.side == 0 ? outer_in[p] : inner_in[p]))
             return request.state_before;
         end
       end
