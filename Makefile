@@ -30,7 +30,8 @@ esq_egress_NETLISTS = $(SYNTH_DIR)/esq_egress/esq_egress.v
 
 # testbench
 BENCH_TOP ?= esq_tb
-BENCH_TESTS ?= workload reset_core reset_apb reset_both freeze apb framing rewrite policer copies checksum_overlap
+BENCH_TESTS ?= workload reset_core reset_apb reset_both freeze apb framing rewrite policer copies checksum_overlap \
+  encap freeze_config
 BENCH_ARGS ?=
 BENCH_TIMEOUT ?= 600
 BENCH_MODELS = $(sort $(wildcard tb/models/*.v tb/models/*.sv))

@@ -181,6 +181,7 @@ module esq_tb;
 
     ingress_item_t ingress_queue[$];
     bit presenting = 0;
+    bit ingress_hold = 0;
     int gap_left = -1;
     int accepted_beats = 0;
 
@@ -455,7 +456,12 @@ module esq_tb;
     // while a memory command waits, the first beat offered in the first cycle of a slot is refused and the
     // command takes that slot, so every window accepted before the refusal is ahead of the command
     function void refused_first_beat(longint clock_edge);
-      if (command_slot_windows < 0) begin
+      if (freeze_on_slot && command_slot_windows < 0) begin
+        command_slot_windows = windows_accepted;
+        command_slot_edge = clock_edge;
+        command_refusals = 1;
+        hold_output(clock_edge + freeze_slot_offset);
+      end else if (command_slot_windows < 0) begin
         if (pending_beat0) fail("bench fault: a window was half accepted when the memory command took its slot");
         command_slot_windows = windows_accepted;
         command_slot_edge = clock_edge;
@@ -473,7 +479,7 @@ module esq_tb;
         @(negedge clk);
 
         // ingress
-        if (!presenting && ingress_queue.size() > 0) begin
+        if (!presenting && !ingress_hold && ingress_queue.size() > 0) begin
           if (gap_left < 0) gap_left = ingress_queue[0].gap;
           if (gap_left > 0) gap_left--;
           else presenting = 1;
@@ -2787,6 +2793,625 @@ module esq_tb;
       drain();
     endtask
 
+    // a template of the kind with its link and ip bytes; the protocol byte picks udp or not
+    function bit [511:0] kind_template(int kind, bit [7:0] protocol = 8'd17);
+      bit [511:0] row = tunnel_template((kind == TUNNEL_IPV6_UDP || kind == TUNNEL_IPV6) ? TEMPLATE_IPV6 :
+                                        (kind == TUNNEL_OTHER) ? TEMPLATE_VLAN : TEMPLATE_VXLAN);
+      if (kind == TUNNEL_IPV4 || kind == TUNNEL_IPV4_UDP) row[8*23 +: 8] = protocol;
+      if (kind == TUNNEL_IPV6 || kind == TUNNEL_IPV6_UDP) row[8*20 +: 8] = protocol;
+      return row;
+    endfunction
+
+    function esq_flow paired_flow(int layout, bit [10:0] outer, bit [10:0] inner);
+      esq_flow flow = new();
+      flow.layout = new(layout);
+      flow.outer = outer;
+      flow.inner = inner;
+      if (!flow_usable(flow)) fail($sformatf("bench fault: flow %0d.%0d with %0d.%0d has open outcomes", outer[10:9],
+                                             outer[8:0], inner[10:9], inner[8:0]));
+      return flow;
+    endfunction
+
+    // a placed packet that must be predictable
+    task send_at(esq_flow flow, int kind, int l3, int l4, int length);
+      if (!send_placed(flow, kind, l3, l4, length))
+        fail($sformatf("bench fault: placed packet l3 %0d l4 %0d length %0d has open outcomes", l3, l4, length));
+    endtask
+
+    // Tunnel headers beyond 64 bytes. Outer contexts only pick a template and inner contexts carry the
+    // programs, so that every header meets every program for a few context writes.
+    task run_encap();
+      localparam int V6_VXLAN = 8;
+      localparam int V6_GENEVE = 9;
+      localparam int V4_GENEVE = 10;
+      localparam int V4_PLAIN = 11;
+      localparam int V6_PLAIN = 12;
+      localparam int OTHER_LONG = 13;
+      localparam int V4_LATE = 14;
+      localparam int TOO_LONG = 15;
+      int headers[$] = '{TEMPLATE_VXLAN, V6_VXLAN, V6_GENEVE, V4_GENEVE, V4_PLAIN, V6_PLAIN, TEMPLATE_VLAN, OTHER_LONG,
+                         V4_LATE, TOO_LONG};
+      bit [10:0] picks[$];
+      bit [10:0] programs[8];
+      esq_flow flow;
+      esq_layout ipv4 = new(LAYOUT_IPV4_TCP);
+      esq_layout ipv6 = new(LAYOUT_IPV6_UDP);
+      int lengths[2] = '{60, 1500};
+      int bucket;
+
+      // headers of every kind, at and beyond their limits
+      load_templates(4);
+      write_template(V6_VXLAN, kind_template(TUNNEL_IPV6_UDP), 70);
+      write_template(V6_GENEVE, kind_template(TUNNEL_IPV6_UDP), 70);
+      write_template(V4_GENEVE, kind_template(TUNNEL_IPV4_UDP), 72);
+      write_template(V4_PLAIN, kind_template(TUNNEL_IPV4, 8'd47), 68);
+      write_template(V6_PLAIN, kind_template(TUNNEL_IPV6, 8'd47), 66);
+      write_template(OTHER_LONG, kind_template(TUNNEL_OTHER), 66);
+      write_template(V4_LATE, kind_template(TUNNEL_IPV4, 8'd4), 70);
+      write_template(TOO_LONG, kind_template(TUNNEL_IPV4_UDP), 73);
+
+      // mirror sessions under an ipv6 header, the other kind beyond its limit, and a header too long
+      write_template(MIRROR_TEMPLATE_BASE + 4, kind_template(TUNNEL_IPV6_UDP), 70);
+      write_template(MIRROR_TEMPLATE_BASE + 5, kind_template(TUNNEL_OTHER), 66);
+      write_template(MIRROR_TEMPLATE_BASE + 6, kind_template(TUNNEL_IPV4_UDP), 73);
+      remember_template_lengths();
+
+      // a profile without tokens that drops
+      load_profile(3, 2, 0, 1, 0, 32'd0);
+      bucket = free_bucket(3);
+      write_bucket(3, bucket, 32'd0, 32'd0);
+
+      invalid_handle = handle(2, free_row(2));
+      write_context(invalid_handle[10:9], invalid_handle[8:0], 256'd0);
+      foreach (headers[k]) begin
+        int index = free_row(0);
+        write_context(0, index, context_row(1, 8'(100 + k), 1, 1, 7'(headers[k]), word_nop(), word_nop(), word_nop(),
+                                            word_nop()));
+        picks.push_back(handle(0, index));
+      end
+
+      // programs
+      foreach (programs[k]) programs[k] = handle(1 + k % 3, free_row(1 + k % 3));
+      write_context(programs[0][10:9], programs[0][8:0], context_row(1, 8'd1, 0, 0, 7'd0,
+                    word_overwrite(ipv4.l3 + 8, 1, 32'h21), word_nop(), word_nop(), word_nop()));
+      write_context(programs[1][10:9], programs[1][8:0], context_row(1, 8'd2, 0, 0, 7'd0,
+                    word_overwrite(116, 2, 32'h5aa5), word_insert(12, 4, field_value(32'h81000007, 4)), word_nop(),
+                    word_nop()));
+      write_context(programs[2][10:9], programs[2][8:0], context_row(1, 8'd3, 0, 0, 7'd0,
+                    word_overwrite(126, 2, 32'hc33c), word_insert(12, 4, field_value(32'h81000008, 4)), word_nop(),
+                    word_nop()));
+      write_context(programs[3][10:9], programs[3][8:0], context_row(1, 8'd4, 0, 0, 7'd0,
+                    word_overwrite(96, 4, 32'h0a0b0c0d), word_nop(), word_nop(), word_nop()));
+      write_context(programs[4][10:9], programs[4][8:0], context_row(1, 8'd5, 0, 0, 7'd0,
+                    word_overwrite(124, 4, 32'h01020304), word_delete(20, 8), word_nop(), word_nop()));
+      write_context(programs[5][10:9], programs[5][8:0], context_row(1, 8'd6, 0, 0, 7'd0,
+                    word_overwrite(0, 2, 32'h0202), word_delete(121, 4), word_mirror(4), word_mirror(5)));
+      write_context(programs[6][10:9], programs[6][8:0], context_row(1, 8'd7, 0, 0, 7'd0, word_drop(),
+                    word_rate(3, bucket, 2), word_mirror(6), word_insert(12, 4, field_value(32'h81000009, 4))));
+      write_context(programs[7][10:9], programs[7][8:0], context_row(1, 8'd8, 0, 0, 7'd0,
+                    word_overwrite(88, 4, 32'h11223344), word_nop(), word_nop(), word_nop()));
+
+      // every header on a minimum-size and a long packet, ipv4 and ipv6 inside
+      foreach (picks[k]) begin
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[0]);
+        foreach (lengths[j]) send(flow, 0, 0, lengths[j]);
+        flow = paired_flow(LAYOUT_IPV6_UDP, picks[k], invalid_handle);
+        foreach (lengths[j]) send(flow, 0, 0, lengths[j]);
+      end
+      drain();
+
+      // an overwrite at the window's end before an insert: the changed end 122 fits under 70 bytes, 132 not
+      for (int k = 1; k <= 3; k++) begin
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[1]);
+        send(flow, 0, 0, 128);
+        send(flow, 0, 0, 1500);
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[2]);
+        send(flow, 0, 0, 1500);
+      end
+
+      // the checksum fields raise the changed end: tcp at 104 ends at 122, which fits under 70 and not 72
+      foreach (picks[k]) begin
+        if (k > 4) break;
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[3]);
+        send_at(flow, LAYOUT_IPV4_TCP, 84, 104, 400);
+        send_at(flow, LAYOUT_IPV4_UDP, 84, 104, 128);
+      end
+
+      // a transport checksum field beyond the window neither changes nor raises the changed end, one that
+      // ends at the window's end does
+      for (int k = 0; k <= 3; k++) begin
+        flow = paired_flow(LAYOUT_IPV6_TCP, picks[k], programs[3]);
+        send_at(flow, LAYOUT_IPV6_TCP, 60, 120, 900);
+        send_at(flow, LAYOUT_IPV6_UDP, 60, 122, 900);
+        send_at(flow, LAYOUT_IPV6_UDP, 60, 120, 900);
+        flow = paired_flow(LAYOUT_IPV6_TCP, picks[k], programs[7]);
+        send_at(flow, LAYOUT_IPV6_TCP, 56, 112, 128);
+      end
+
+      // deletes pull the changed end down to their offset
+      for (int k = 1; k <= 3; k++) begin
+        flow = paired_flow(LAYOUT_MPLS, picks[k], programs[4]);
+        send(flow, 0, 0, 1500);
+        flow = paired_flow(LAYOUT_MPLS, picks[k], programs[5]);
+        send(flow, 0, 0, 1500);
+        send(flow, 0, 0, 60);
+      end
+      drain();
+
+      // a drop word and a policer drop with a header that overflows and one that fits
+      for (int k = 0; k < 4; k++) begin
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k == 0 ? 9 : k], programs[6]);
+        send(flow, 0, 0, 200 + k);
+      end
+      drain();
+      min_size_fits(picks);
+    endtask
+
+    // packets of up to 88 bytes fit under every header that is within its kind's limit, with seven
+    // inserts and an overwrite that ends at the last byte of the grown window
+    task min_size_fits(bit [10:0] picks[$]);
+      bit [10:0] front;
+      bit [10:0] ends[2];
+      esq_flow flow;
+      front = handle(3, free_row(3));
+      write_context(front[10:9], front[8:0], context_row(1, 8'd90, 1, 1, 7'(10), word_insert(12, 4,
+                    field_value(32'h81000001, 4)), word_insert(12, 4, field_value(32'h81000002, 4)),
+                    word_insert(12, 4, field_value(32'h81000003, 4)), word_insert(12, 4, field_value(32'h81000004, 4))));
+      for (int k = 0; k < 2; k++) begin
+        ends[k] = handle(2, free_row(2));
+        write_context(ends[k][10:9], ends[k][8:0], context_row(1, 8'd91, 0, 0, 7'd0,
+                      word_insert(12, 4, field_value(32'h81000005, 4)), word_insert(12, 4, field_value(32'h81000006, 4)),
+                      word_insert(12, 4, field_value(32'h81000007, 4)), word_overwrite(k == 0 ? 86 : 114, 2, 32'h7777)));
+      end
+      flow = paired_flow(LAYOUT_IPV4_TCP, front, ends[0]);
+      for (int length = 60; length <= 88; length += 4) send(flow, 0, 0, length);
+      flow = paired_flow(LAYOUT_IPV4_TCP, front, ends[1]);
+      for (int length = 86; length <= 88; length++) send(flow, 0, 0, length);
+      drain();
+      if (model.counters[COUNT_ENCAP_OVERFLOW] == 0) fail("bench fault: no encapsulation overflowed");
+    endtask
+
+    // memory commands in a frozen pipeline
+
+    localparam int FROZEN_APB_CYCLES = 8;
+
+    longint freeze_edge = -1;
+    int command_cycles_most = 0;
+    int frozen_commands = 0;
+    bit command_late;
+    bit freeze_on_slot = 0;
+    int freeze_slot_offset;
+    bit [31:0] written_tokens[$];
+    bit [31:0] written_last[$];
+    int written_bucket[$];
+
+    // out_ready low from the given edge on, so that the pipeline freezes there when a beat is near
+    function void hold_output(longint from_edge);
+      ready_window_start = from_edge;
+      ready_window_end = from_edge + 1000000;
+      freeze_edge = from_edge;
+      written_bucket.delete();
+      written_tokens.delete();
+      written_last.delete();
+    endfunction
+
+    function void release_output();
+      ready_window_start = -1;
+      ready_window_end = -1;
+    endfunction
+
+    // Tk at which a job waits, from the cycle in which its first beat was accepted
+    function int waiting_offset(esq_result result);
+      return int'(freeze_edge - result.outputs[0].accept_cycle);
+    endfunction
+
+    // A command that misses the bound by far lets the pipeline resume, so that the run goes on.
+    // The jobs in flight then take the command in slot order, as if it had waited for the resume.
+    task timed_command(int command, string what);
+      bit waiting = 1;
+      command_late = 0;
+      fork
+        begin
+          apb_access(1, REG_MEM_COMMAND, command);
+          waiting = 0;
+        end
+        begin
+          for (int k = 0; k < 3 * FROZEN_APB_CYCLES && waiting; k++) next_apb_cycle();
+          if (waiting) begin
+            fail($sformatf("%s in a freeze not done in %0d apb cycles, pipeline let go", what, 3 * FROZEN_APB_CYCLES));
+            ingress_hold = 1;
+            release_output();
+            command_late = 1;
+          end
+        end
+      join
+      ingress_hold = 0;
+      frozen_commands++;
+      if (!apb_last_done || apb_last_error) fail($sformatf("%s in a freeze did not complete", what));
+      else if (apb_last_cycles > FROZEN_APB_CYCLES)
+        fail($sformatf("%s in a freeze took %0d apb cycles, more than %0d", what, apb_last_cycles, FROZEN_APB_CYCLES));
+      if (apb_last_cycles > command_cycles_most) command_cycles_most = apb_last_cycles;
+    endtask
+
+    // jobs that see a context write: by their offset in the freeze, or by slot order when slot_edge is given
+    function void revise_contexts(bit [10:0] written, bit [255:0] row, longint slot_edge = -1);
+      foreach (expected_results[p]) begin
+        esq_result result = expected_results[p];
+        esq_packet packet = result.packet;
+        int offset = waiting_offset(result);
+        bit outer_new = packet.outer == written && (slot_edge >= 0 ? result.outputs[0].accept_cycle > slot_edge :
+                                                                     context_seen(0, offset));
+        bit inner_new = packet.inner == written && (slot_edge >= 0 ? result.outputs[0].accept_cycle > slot_edge :
+                                                                     context_seen(1, offset));
+        if (!outer_new && !inner_new) continue;
+        model.note = "";
+        model.revise(result, model.evaluate(packet, 1,
+                     outer_new ? row : model.contexts[packet.outer[10:9]][packet.outer[8:0]],
+                     inner_new ? row : model.contexts[packet.inner[10:9]][packet.inner[8:0]]));
+        if (model.note != "") fail({"bench fault: ", model.note});
+      end
+    endfunction
+
+    function void revise_template(int index, bit [511:0] row, longint slot_edge = -1);
+      foreach (expected_results[p]) begin
+        esq_result result = expected_results[p];
+        if (slot_edge >= 0 ? result.outputs[0].accept_cycle <= slot_edge : !template_seen(waiting_offset(result)))
+          continue;
+        model.note = "";
+        model.revise(result, model.evaluate(result.packet, 0, '0, '0, index, row));
+        if (model.note != "") fail({"bench fault: ", model.note});
+      end
+    endfunction
+
+    // which updates of the jobs in flight a bucket command sees or is placed after
+    function void bucket_flags(longint slot_edge, bit reading, output bit outer_flags[$], output bit inner_flags[$]);
+      outer_flags.delete();
+      inner_flags.delete();
+      foreach (expected_results[p]) begin
+        int offset = waiting_offset(expected_results[p]);
+        bit later = expected_results[p].outputs[0].accept_cycle > slot_edge;
+        if (slot_edge >= 0) begin
+          outer_flags.push_back(reading ? !later : later);
+          inner_flags.push_back(reading ? !later : later);
+        end else begin
+          outer_flags.push_back(reading ? update_at_b4(0, offset) : update_sees_write(0, offset));
+          inner_flags.push_back(reading ? update_at_b4(1, offset) : update_sees_write(1, offset));
+        end
+      end
+    endfunction
+
+    task frozen_context_write(int bank, int index, bit [255:0] row, longint slot_edge = -1);
+      bit [31:0] words[16];
+      for (int k = 0; k < 8; k++) words[k] = row[32*k +: 32];
+      select_row(MEMORY_CONTEXT, bank, index);
+      fill_words(MEMORY_CONTEXT, bank, words, 8);
+      timed_command(COMMAND_WRITE, "context write");
+      if (!command_late) revise_contexts(handle(bank, index), row, slot_edge);
+      model.write_context(bank, index, row);
+    endtask
+
+    task frozen_template_write(int index, bit [511:0] row, longint slot_edge = -1);
+      bit [31:0] words[16];
+      for (int k = 0; k < 16; k++) words[k] = row[32*k +: 32];
+      select_row(MEMORY_TEMPLATE, 0, index);
+      fill_words(MEMORY_TEMPLATE, 0, words, 16);
+      timed_command(COMMAND_WRITE, "template write");
+      if (!command_late) revise_template(index, row, slot_edge);
+      model.write_template(index, row);
+    endtask
+
+    task frozen_bucket_write(int bank, int index, bit [31:0] tokens, bit [31:0] last, longint slot_edge = -1);
+      bit [31:0] words[16];
+      bit outer_flags[$];
+      bit inner_flags[$];
+      words[0] = tokens;
+      words[1] = last;
+      select_row(MEMORY_BUCKET, bank, index);
+      fill_words(MEMORY_BUCKET, bank, words, 2);
+      timed_command(COMMAND_WRITE, "bucket write");
+      if (command_late) slot_edge = cycle;
+      bucket_flags(slot_edge, 0, outer_flags, inner_flags);
+      model.freeze_write_bucket(bank, index, tokens, last, expected_results, outer_flags, inner_flags);
+      if (slot_edge < 0 && !command_late) begin
+        written_bucket.push_back(512 * bank + index);
+        written_tokens.push_back(tokens);
+        written_last.push_back(last);
+      end
+    endtask
+
+    // a read returns the last write of the same freeze, or the updates that have reached B4
+    task frozen_bucket_read(int bank, int index, longint slot_edge = -1);
+      bit [31:0] tokens;
+      bit [31:0] last;
+      bit outer_flags[$];
+      bit inner_flags[$];
+      esq_bucket expected;
+      string message;
+      select_row(MEMORY_BUCKET, bank, index);
+      timed_command(COMMAND_READ, "bucket read");
+      if (command_late) slot_edge = cycle;
+      apb_read(REG_MEM_DATA, tokens);
+      apb_read(REG_MEM_DATA + 20'd4, last);
+      assembly[MEMORY_BUCKET][bank][0] = tokens;
+      assembly[MEMORY_BUCKET][bank][1] = last;
+      assembly_known[MEMORY_BUCKET][bank][0] = 1;
+      assembly_known[MEMORY_BUCKET][bank][1] = 1;
+      bucket_flags(slot_edge, 1, outer_flags, inner_flags);
+      expected = model.bucket_state_before(bank, index, expected_results, outer_flags, inner_flags);
+      foreach (written_bucket[k]) begin
+        if (slot_edge < 0 && written_bucket[k] == 512 * bank + index) begin
+          expected = new();
+          expected.tokens = written_tokens[k];
+          expected.tokens_known = 1;
+          expected.last_kind = 2;
+          expected.last_absolute = written_last[k];
+        end
+      end
+      message = model.bucket_message(expected, bank, index, tokens, last);
+      if (message != "") fail({"bucket read in a freeze: ", message});
+    endtask
+
+    // back-to-back packets of the flow, with out_ready falling so that packet 18 of 22 waits at the given
+    // offset and the others at offsets two apart from it
+    task freeze_stream(esq_flow flow, int offset, int count = 22);
+      int beats_before = accepted_beats;
+      for (int k = 0; k < count; k++) send(flow);
+      wait_accepted(beats_before + 2 * (count - 4) + 1);
+      hold_output(last_sop_edge + offset);
+      while (cycle < freeze_edge + 8) next_cycle();
+      if (out_valid !== 1'b1) fail("no beat waiting at the output for a freeze");
+    endtask
+
+    task thaw();
+      release_output();
+      drain();
+    endtask
+
+    function bit [255:0] flip_row(bit [255:0] row, bit [7:0] queue, bit [31:0] value);
+      row[8:1] = queue;
+      row[159:112] = word_overwrite(14 + 1, 1, value);
+      return row;
+    endfunction
+
+    task run_freeze_config();
+      esq_flow reader;
+      esq_flow policed;
+      esq_flow tunnelled;
+      esq_flow copying;
+      esq_layout layout = new(LAYOUT_IPV4_TCP);
+      bit [255:0] row;
+      bit [511:0] tunnel;
+      int bank = 2;
+      int index;
+      int target;
+      int spare;
+      int tunnel_index = 20;
+      load_templates(4, 1);
+      load_profile(1, 3, 0, 1, 0, 32'hffffffff);
+      target = free_bucket(1);
+      spare = free_bucket(1);
+      write_bucket(1, target, 32'd100000, 32'd0);
+      write_bucket(1, spare, 32'd5000, 32'd0);
+      invalid_handle = handle(3, free_row(3));
+      write_context(3, invalid_handle[8:0], 256'd0);
+      tunnel = tunnel_template(TEMPLATE_IPV6);
+      write_template(tunnel_index, tunnel, 62);
+
+      // one context as both handles: outer and inner words tell which row each side read
+      index = free_row(bank);
+      row = context_row(1, 8'd40, 1, 0, 7'd0, word_overwrite(layout.l3 + 8, 1, 32'h11), word_nop(), word_nop(), word_nop());
+      write_context(bank, index, row);
+      reader = paired_flow(LAYOUT_IPV4_TCP, handle(bank, index), handle(bank, index));
+      add_flow(policed, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd41, 1, 0, 7'd0, word_rate(1, target, 3), word_nop(),
+               word_nop(), word_nop()), 3, context_row(1, 8'd42, 0, 0, 7'd0, word_rate(1, target, 3), word_nop(),
+               word_nop(), word_nop()));
+      add_flow(tunnelled, LAYOUT_IPV4_UDP, 1, context_row(1, 8'd43, 1, 1, 7'(tunnel_index),
+               word_overwrite(layout.l3 + 8, 1, 32'h3), word_nop(), word_nop(), word_nop()));
+      add_flow(copying, LAYOUT_IPV4_TCP, 0, context_row(1, 8'd44, 1, 0, 7'd0, word_mirror(1), word_reset(),
+               word_overwrite(layout.l3 + 8, 1, 32'h9), word_nop()), 1, context_row(1, 8'd45, 0, 0, 7'd0,
+               word_mirror(2), word_nop(), word_nop(), word_nop()));
+      policed_flow = policed;
+      tunnel_flow = tunnelled;
+      remember_template_lengths();
+      send_flow(policed, 2);
+      drain();
+      check_bucket(1, target);
+
+      // a context written with packets waiting at T4 to T8 and at T5 to T9
+      for (int parity = 0; parity < 2; parity++) begin
+        freeze_stream(reader, 6 + parity);
+        row = flip_row(row, 8'(50 + parity), 32'(8'h20 + parity));
+        frozen_context_write(bank, index, row);
+        check_context(bank, index, 3);
+        thaw();
+      end
+
+      // a bucket written while updates wait at each of B0 to B4, and read before and after
+      for (int parity = 0; parity < 2; parity++) begin
+        freeze_stream(policed, 17 + parity);
+        if (parity == 1) frozen_bucket_read(1, target);
+        frozen_bucket_write(1, target, 32'd700, model.policer_time(cycle));
+        frozen_bucket_read(1, target);
+        frozen_bucket_read(1, spare);
+        thaw();
+        check_bucket(1, target);
+      end
+
+      // a template written with jobs waiting at T26 to T28
+      for (int parity = 0; parity < 2; parity++) begin
+        freeze_stream(tunnelled, 26 + parity);
+        tunnel[32*11 +: 32] = random.next();
+        tunnel[32*2 +: 32] = random.next();
+        tunnel[8*20 +: 8] = 8'd17;
+        frozen_template_write(tunnel_index, tunnel);
+        check_template(tunnel_index);
+        thaw();
+      end
+
+      // commands during a freeze with copy tokens waiting at the staging ring
+      for (int offset = 20; offset < 26; offset++) begin
+        freeze_stream(copying, offset, 12);
+        row = flip_row(row, 8'(60 + offset), 32'(offset));
+        frozen_context_write(bank, index, row);
+        frozen_bucket_read(1, spare);
+        tunnel[32*11 +: 32] = random.next();
+        frozen_template_write(tunnel_index, tunnel);
+        thaw();
+      end
+
+      caught_slots(bank, index, row, target, tunnel_index, tunnel);
+      short_freezes(bank, index, target);
+      $display("freeze_config: %0d commands in freezes, longest %0d apb cycles", frozen_commands, command_cycles_most);
+    endtask
+
+    // A command whose slot the freeze catches at T1 to T31: the freeze starts when the command's slot
+    // has taken the place of a first beat, and the slot's access is then done or made directly.
+    task caught_slots(int bank, int index, bit [255:0] row, int target, int tunnel_index, bit [511:0] tunnel);
+      esq_flow mixed;
+      mixed = paired_flow(LAYOUT_IPV4_UDP, handle(bank, index), handle(bank, index));
+      for (int offset = 1; offset <= 31; offset++) begin
+        int memory = (offset <= 10) ? MEMORY_CONTEXT : (offset <= 22) ? MEMORY_BUCKET : MEMORY_TEMPLATE;
+        bit write = offset % 2 == 1 || memory == MEMORY_BUCKET && offset % 4 == 0;
+        bit [31:0] words[16];
+        bit done;
+        esq_flow flow = (memory == MEMORY_BUCKET) ? flows_policed() : (memory == MEMORY_TEMPLATE) ? flows_tunnel() : mixed;
+        if (memory == MEMORY_CONTEXT) begin
+          row = flip_row(row, 8'(offset), 32'(offset));
+          for (int k = 0; k < 8; k++) words[k] = row[32*k +: 32];
+          select_row(MEMORY_CONTEXT, bank, index);
+          if (write) fill_words(MEMORY_CONTEXT, bank, words, 8);
+        end else if (memory == MEMORY_BUCKET) begin
+          words[0] = 32'(1000 + 300 * offset);
+          words[1] = model.policer_time(cycle);
+          select_row(MEMORY_BUCKET, 1, target);
+          if (write) fill_words(MEMORY_BUCKET, 1, words, 2);
+        end else begin
+          tunnel[32*11 +: 32] = random.next();
+          for (int k = 0; k < 16; k++) words[k] = tunnel[32*k +: 32];
+          select_row(MEMORY_TEMPLATE, 0, tunnel_index);
+          if (write) fill_words(MEMORY_TEMPLATE, 0, words, 16);
+        end
+
+        // the slot's place in the stream, then the freeze at the offset
+        freeze_on_slot = 1;
+        freeze_slot_offset = offset;
+        command_slot_windows = -1;
+        command_refusals = 0;
+        command_watch = 1;
+        for (int k = 0; k < 30; k++) send(flow);
+        next_cycle(4);
+        timed_command(write ? COMMAND_WRITE : COMMAND_READ, $sformatf("command caught at T%0d", offset));
+        command_watch = 0;
+        freeze_on_slot = 0;
+        if (command_slot_windows < 0) begin
+          fail($sformatf("bench fault: no slot seen for the command meant for T%0d", offset));
+          thaw();
+          continue;
+        end
+        done = slot_access_done(memory, write, offset) || command_late;
+        if (trace) $display("cycle %0d command caught at T%0d, done %0d", cycle, offset, done);
+        case (memory)
+          MEMORY_CONTEXT: begin
+            if (write) begin
+              revise_contexts(handle(bank, index), row, done ? command_slot_edge : -1);
+              model.write_context(bank, index, row);
+            end
+          end
+          MEMORY_BUCKET: begin
+            bit outer_flags[$];
+            bit inner_flags[$];
+            bit [31:0] data[2];
+            esq_bucket expected;
+            string message;
+            bucket_flags(done ? command_slot_edge : -1, !write, outer_flags, inner_flags);
+            if (write) begin
+              model.freeze_write_bucket(1, target, words[0], words[1], expected_results, outer_flags, inner_flags);
+            end else begin
+              apb_read(REG_MEM_DATA, data[0]);
+              apb_read(REG_MEM_DATA + 20'd4, data[1]);
+              assembly_known[MEMORY_BUCKET][1][0] = 0;
+              assembly_known[MEMORY_BUCKET][1][1] = 0;
+              expected = model.bucket_state_before(1, target, expected_results, outer_flags, inner_flags);
+              message = model.bucket_message(expected, 1, target, data[0], data[1]);
+              if (message != "") fail($sformatf("bucket read caught at T%0d: %s", offset, message));
+            end
+          end
+          default: begin
+            if (write) begin
+              revise_template(tunnel_index, tunnel, done ? command_slot_edge : -1);
+              model.write_template(tunnel_index, tunnel);
+            end
+          end
+        endcase
+        if (!write && memory != MEMORY_BUCKET) begin
+          for (int k = 0; k < 8; k++) assembly_known[memory][memory == MEMORY_TEMPLATE ? 0 : bank][k] = 0;
+          apb_read(REG_MEM_DATA, words[0]);
+          if (memory == MEMORY_CONTEXT && words[0] != model.contexts[bank][index][31:0])
+            fail($sformatf("context read caught at T%0d returned %h, expected %h", offset, words[0],
+                           model.contexts[bank][index][31:0]));
+          if (memory == MEMORY_TEMPLATE && words[0] != model.templates[tunnel_index][31:0])
+            fail($sformatf("template read caught at T%0d returned %h, expected %h", offset, words[0],
+                           model.templates[tunnel_index][31:0]));
+        end
+        thaw();
+      end
+    endtask
+
+    esq_flow policed_flow;
+    esq_flow tunnel_flow;
+
+    function esq_flow flows_policed();
+      return policed_flow;
+    endfunction
+
+    function esq_flow flows_tunnel();
+      return tunnel_flow;
+    endfunction
+
+    // A freeze that the traffic manager ends at once, about when the command arrives, and a resume
+    // requested while a command is being made. The acknowledge comes within 12 cycles of the later of the
+    // core taking the request and the first frozen cycle, and the transfer ends within five apb cycles of it.
+    task short_freezes(int bank, int index, int target);
+      esq_flow mixed = paired_flow(LAYOUT_IPV4_TCP, handle(bank, index), handle(bank, index));
+      for (int lead = 0; lead < 12; lead++) begin
+        int beats_before = accepted_beats;
+        longint start;
+        longint limit;
+        for (int k = 0; k < 24; k++) send(mixed);
+        wait_accepted(beats_before + 40);
+        @(negedge apb_clk);
+        start = cycle;
+        if (lead < 6) begin
+          ready_window_start = start + 24 + 2 * lead;
+          ready_window_end = ready_window_start + 1;
+          freeze_edge = ready_window_start;
+          limit = start + 31;
+          if (freeze_edge + 3 > limit) limit = freeze_edge + 3;
+          limit += 12 + 68;
+        end else begin
+          hold_output(start);
+          limit = start + 31 + 12 + 68;
+          fork
+            begin
+              next_cycle(26 + 2 * (lead - 6));
+              release_output();
+            end
+          join_none
+        end
+        select_row(MEMORY_BUCKET, 1, target);
+        apb_access(1, REG_MEM_COMMAND, COMMAND_READ);
+        if (!apb_last_done || apb_last_error) fail("bucket read around a short freeze did not complete");
+        else if (cycle > limit)
+          fail($sformatf("bucket read with a freeze %s ended %0d cycles after its start, limit %0d",
+                         lead < 6 ? "ended at once" : "released during it", cycle - start, limit - start));
+        else if (lead >= 6 && apb_last_cycles > FROZEN_APB_CYCLES)
+          fail($sformatf("bucket read in a freeze released during it took %0d apb cycles", apb_last_cycles));
+        assembly_known[MEMORY_BUCKET][1][0] = 0;
+        assembly_known[MEMORY_BUCKET][1][1] = 0;
+        thaw();
+      end
+    endtask
+
     task watchdog();
       #150000;
       fail("watchdog: the run did not finish");
@@ -2813,6 +3438,8 @@ module esq_tb;
         "policer": run_policer();
         "copies": run_copies();
         "checksum_overlap": run_checksum_overlap();
+        "encap": run_encap();
+        "freeze_config": run_freeze_config();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
