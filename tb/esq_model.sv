@@ -399,6 +399,10 @@ package esq_model;
     int changed_end;
     bit ipv4_updated;
     bit l4_updated;
+    int ipv4_field;
+    int l4_field;
+    bit ipv4_field_live;
+    bit l4_field_live;
 
     function void load(esq_packet packet);
       length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
@@ -415,6 +419,10 @@ package esq_model;
       changed_end = 0;
       ipv4_updated = 0;
       l4_updated = 0;
+      ipv4_field = l3 + 10;
+      l4_field = l4 + ((l4_type == L4_TCP) ? 16 : 6);
+      ipv4_field_live = 1;
+      l4_field_live = 1;
     endfunction
 
     function void mark_open(string text);
@@ -558,6 +566,8 @@ package esq_model;
       length += size;
       if (offset <= l3) l3 += size;
       if (offset <= l4) l4 += size;
+      if (offset <= ipv4_field) ipv4_field += size;
+      if (offset <= l4_field) l4_field += size;
       changed_end = ((changed_end > offset) ? changed_end : offset) + size;
     endfunction
 
@@ -581,6 +591,10 @@ package esq_model;
       else if (l3 >= offset) l3_live = 0;
       if (l4 >= offset + removed) l4 -= removed;
       else if (l4 >= offset) l4_live = 0;
+      if (ipv4_field >= offset + removed) ipv4_field -= removed;
+      else if (ipv4_field + 2 > offset) ipv4_field_live = 0;
+      if (l4_field >= offset + removed) l4_field -= removed;
+      else if (l4_field + 2 > offset) l4_field_live = 0;
     endfunction
 
     function void apply(bit [47:0] word);
@@ -592,18 +606,16 @@ package esq_model;
       endcase
     endfunction
 
-    // the changed end covers every checksum field that an overwrite updated, at its final position
+    // the changed end covers every checksum field that an overwrite updated, at the field's final
+    // position, which follows inserts and deletes even where its header's first byte was removed
     function void raise_changed_end();
-      int field_end;
       if (ipv4_updated) begin
-        if (!l3_live) mark_open("ipv4 checksum updated before its header start was deleted");
-        field_end = l3 + 12;
-        if (field_end <= length && field_end > changed_end) changed_end = field_end;
+        if (!ipv4_field_live) mark_open("updated ipv4 checksum field deleted");
+        else if (ipv4_field + 2 <= length && ipv4_field + 2 > changed_end) changed_end = ipv4_field + 2;
       end
       if (l4_updated) begin
-        if (!l4_live) mark_open("transport checksum updated before its header start was deleted");
-        field_end = l4 + ((l4_type == L4_TCP) ? 18 : 8);
-        if (field_end <= length && field_end > changed_end) changed_end = field_end;
+        if (!l4_field_live) mark_open("updated transport checksum field deleted");
+        else if (l4_field + 2 <= length && l4_field + 2 > changed_end) changed_end = l4_field + 2;
       end
     endfunction
   endclass
