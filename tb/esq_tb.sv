@@ -622,7 +622,10 @@ module esq_tb;
     bit apb_last_error;
     bit apb_last_done;
     int apb_last_cycles;
+    bit apb_claimed = 0;
 
+    // A transfer that follows at once starts its setup phase in the cycle after the last one completed,
+    // as APB allows, which saves the idle cycle that the bus would otherwise spend between them.
     task apb_access(bit write, bit [19:0] address, bit [31:0] data);
       int waited = 0;
       longint start;
@@ -630,6 +633,7 @@ module esq_tb;
       apb_last_error = 0;
       apb_last_data = 32'd0;
       @(negedge apb_clk);
+      apb_claimed = 1;
       if (!drive_apb_rst_n) return;
       start = apb_cycle;
       drive_apb_psel = 1'b1;
@@ -653,9 +657,16 @@ module esq_tb;
           apb_last_cycles = int'(apb_cycle - start) + 1;
           apb_transfers++;
           apb_transfer_cycles += apb_last_cycles;
-          @(negedge apb_clk);
-          drive_apb_psel = 1'b0;
-          drive_apb_penable = 1'b0;
+          apb_claimed = 0;
+          fork
+            begin
+              @(negedge apb_clk);
+              if (!apb_claimed) begin
+                drive_apb_psel = 1'b0;
+                drive_apb_penable = 1'b0;
+              end
+            end
+          join_none
           return;
         end
         waited++;
@@ -810,6 +821,20 @@ module esq_tb;
                          model.templates[index][32*k +: 32]));
       end
       apb_expect(REG_TEMPLATE_LENGTH, 32'(model.template_length[index]), $sformatf("template %0d length", index));
+    endtask
+
+    // the words that a write changed, read back through a memory command
+    task check_template_words(int index, int words[$]);
+      bit [31:0] data;
+      select_row(MEMORY_TEMPLATE, 0, index);
+      apb_write(REG_MEM_COMMAND, COMMAND_READ);
+      for (int k = 0; k < 16; k++) assembly_known[MEMORY_TEMPLATE][0][k] = 0;
+      foreach (words[k]) begin
+        apb_read(REG_MEM_DATA + 20'(4 * words[k]), data);
+        if (data != model.templates[index][32*words[k] +: 32])
+          fail($sformatf("template %0d word %0d read back %h, written %h", index, words[k], data,
+                         model.templates[index][32*words[k] +: 32]));
+      end
     endtask
 
     task check_counters();
