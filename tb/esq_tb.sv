@@ -1523,11 +1523,13 @@ module esq_tb;
                bucket_uses[2].profile), word_mirror(0)),
                2, context_row(1, 8'd32, 0, 0, 7'd0, word_mirror(1), word_mirror(0), word_overwrite(158, 2, 32'h1),
                {44'h5a5, 4'd9}));
+      // the changed end reaches 144, beyond the 142 window bytes that a 50-byte header leaves
       add_flow(overflowing, LAYOUT_IPV4_UDP, 3, context_row(1, 8'd33, 1, 1, 7'(TEMPLATE_VXLAN), word_reset(),
                word_insert(12, 4, 32'h01000081), word_insert(12, 4, 32'h02000081), word_insert(12, 4, 32'h03000081)),
-               0, context_row(1, 8'd34, 0, 0, 7'd0, word_insert(12, 4, 32'h04000081), word_nop(), word_nop(), word_nop()));
+               0, context_row(1, 8'd34, 0, 0, 7'd0, word_overwrite(138, 2, 32'h5a5a), word_insert(12, 4, 32'h04000081),
+               word_nop(), word_nop()));
       send_flow(counted, 8);
-      send_flow(overflowing, 8);
+      send_flow(overflowing, 8, 0, 1500);
       send_flow(safe_flow, 8);
       for (int k = 0; k < 8; k++) push_stray(0, 2);
       drain();
