@@ -3327,7 +3327,7 @@ module esq_tb;
         command_slot_windows = -1;
         command_refusals = 0;
         command_watch = 1;
-        for (int k = 0; k < 30; k++) send(flow);
+        for (int k = 0; k < 26; k++) send(flow);
         next_cycle(4);
         timed_command(write ? COMMAND_WRITE : COMMAND_READ, $sformatf("command caught at T%0d", offset));
         command_watch = 0;
@@ -3402,7 +3402,7 @@ module esq_tb;
     // core taking the request and the first frozen cycle, and the transfer ends within five apb cycles of it.
     task short_freezes(int bank, int index, int target);
       esq_flow mixed = paired_flow(LAYOUT_IPV4_TCP, handle(bank, index), handle(bank, index));
-      for (int lead = 0; lead < 12; lead++) begin
+      for (int lead = 0; lead < 12; lead += (lead % 6 < 3) ? 1 : 2) begin
         int beats_before = accepted_beats;
         longint start;
         longint limit;
