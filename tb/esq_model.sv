@@ -921,12 +921,10 @@ package esq_model;
     endfunction
 
     // header of H bytes in front of the first K window bytes, or the window alone when the header
-    // cannot be built; the result is 1 for an overflow
-    function bit build_output(esq_output out, int index, int size, byte_list_t window, int received, int changed_end,
-                              bit [15:0] total, esq_result result);
-      int n = window.size();
+    // cannot be built; the caller lays the K bytes from byte H on, and the result is 1 for an overflow
+    function bit build_output(esq_output out, int index, inout int size, input int n, int received,
+                              int changed_end, bit [15:0] total, esq_result result, output int kept);
       int net = n - received;
-      int kept;
       bit overflow = 0;
       foreach (out.data[k]) out.data[k] = 8'd0;
       if (index >= 0 && (size > HEADER_LIMIT || size + changed_end > OUTPUT_BYTES)) begin
@@ -939,7 +937,6 @@ package esq_model;
         if (size > kind_limit(template_kind(index))) overflow = 1;
       end
       kept = (n < OUTPUT_BYTES - size) ? n : OUTPUT_BYTES - size;
-      for (int k = 0; k < kept; k++) out.data[size + k] = window[k];
       out.header_length = 8'(size + kept);
       out.replaced = 8'(kept - net);
       out.payload = 1;
@@ -951,10 +948,11 @@ package esq_model;
       esq_output out = new();
       int index = MIRROR_TEMPLATE_BASE + session;
       int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
-      byte_list_t window;
+      int size = template_length[index];
+      int kept;
       bit overflow;
-      for (int k = 0; k < window_length; k++) window.push_back(packet.data[k]);
-      overflow = build_output(out, index, template_length[index], window, window_length, 0, packet.length, result);
+      overflow = build_output(out, index, size, window_length, window_length, 0, packet.length, result, kept);
+      for (int k = 0; k < kept; k++) out.data[size + k] = packet.data[k];
       if (overflow) result.events[COUNT_ENCAP_OVERFLOW]++;
       out.kind = KIND_MIRROR;
       out.drop = overflow;
@@ -1067,7 +1065,8 @@ package esq_model;
       int template_index = -1;
       int window_length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
       bit [511:0] kept_template;
-      byte_list_t bytes;
+      int size;
+      int kept;
 
       foreach (result.events[k]) result.events[k] = 0;
       result.events[COUNT_PACKETS] = 1;
@@ -1164,11 +1163,11 @@ package esq_model;
       else if (valid[1] && rows[1][10]) template_index = rows[1][17:11];
 
       // primary output
-      for (int k = 0; k < window.length; k++) bytes.push_back(window.bytes[k]);
-      result.encap_overflow = build_output(primary, template_index,
-                                           (template_index >= 0) ? template_length[template_index] : 0, bytes,
-                                           window_length, window.changed_end,
-                                           packet.length + 16'(window.length - window_length), result);
+      size = (template_index >= 0) ? template_length[template_index] : 0;
+      result.encap_overflow = build_output(primary, template_index, size, window.length, window_length,
+                                           window.changed_end, packet.length + 16'(window.length - window_length),
+                                           result, kept);
+      for (int k = 0; k < kept; k++) primary.data[size + k] = window.bytes[k];
       if (template_override >= 0) templates[template_override] = kept_template;
       if (result.encap_overflow) result.events[COUNT_ENCAP_OVERFLOW]++;
       program_error = result.events[COUNT_RATE_EXTRA] > 0 || result.events[COUNT_MIRROR_EXTRA] > 0 ||
