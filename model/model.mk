@@ -4,7 +4,7 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-MODEL_PASSES := model-messages model-rmw model-rmw-last-at-b2
+MODEL_PASSES := model-messages model-rmw model-rmw-last-at-b2 model-rmw-direct model-rmw-direct-last-at-b2
 
 MODEL_VARIANTS := \
   model-variant-rmw-no-time-k1 \
@@ -22,6 +22,14 @@ MODEL_VARIANTS := \
   model-variant-rmw-no-tokens-k2-packets \
   model-variant-rmw-last-at-b2-no-time-k1 \
   model-variant-rmw-last-at-b2-no-time-k2 \
+  model-variant-rmw-direct-as-specified \
+  model-variant-rmw-superseded-written \
+  model-variant-rmw-superseded-source \
+  model-variant-rmw-no-rebase \
+  model-variant-rmw-rebase-keeps-tokens \
+  model-variant-rmw-no-replay \
+  model-variant-rmw-direct-read-memory \
+  model-variant-rmw-no-cancel \
   model-variant-messages-config-at-context-offset \
   model-variant-messages-unequal-paths \
   model-variant-messages-late-bank-advance
@@ -84,57 +92,57 @@ model-messages: model-tool
 	$(call model_pass,messages,model/policer_messages.m,)
 
 model-rmw: model-tool
-	$(call model_pass,rmw,model/policer_rmw.m,)
+	$(call model_pass,rmw,model/policer_rmw.m,DIRECT_ACCESSES)
 
 model-rmw-last-at-b2: model-tool
-	$(call model_pass,rmw-last-at-b2,model/policer_rmw.m,LAST_AT_B1)
+	$(call model_pass,rmw-last-at-b2,model/policer_rmw.m,LAST_AT_B1 DIRECT_ACCESSES)
 
 model-variant-rmw-no-time-k1: model-tool
-	$(call model_counterexample,rmw-no-time-k1,model/policer_rmw.m,BYPASS_TIME_K1,verdict differs from the reference)
+	$(call model_counterexample,rmw-no-time-k1,model/policer_rmw.m,BYPASS_TIME_K1 DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-no-time-k2: model-tool
-	$(call model_counterexample,rmw-no-time-k2,model/policer_rmw.m,BYPASS_TIME_K2,configuration read differs from the reference)
+	$(call model_counterexample,rmw-no-time-k2,model/policer_rmw.m,BYPASS_TIME_K2 DIRECT_ACCESSES,configuration read differs from the reference)
 
 model-variant-rmw-no-state-k3: model-tool
-	$(call model_counterexample,rmw-no-state-k3,model/policer_rmw.m,BYPASS_STATE_K3,verdict differs from the reference)
+	$(call model_counterexample,rmw-no-state-k3,model/policer_rmw.m,BYPASS_STATE_K3 DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-no-state-k4: model-tool
-	$(call model_counterexample,rmw-no-state-k4,model/policer_rmw.m,BYPASS_STATE_K4,configuration read differs from the reference)
+	$(call model_counterexample,rmw-no-state-k4,model/policer_rmw.m,BYPASS_STATE_K4 DIRECT_ACCESSES,configuration read differs from the reference)
 
 model-variant-rmw-no-tokens-k1: model-tool
-	$(call model_counterexample,rmw-no-tokens-k1,model/policer_rmw.m,BYPASS_TOKENS_K1,bucket state differs from the reference)
+	$(call model_counterexample,rmw-no-tokens-k1,model/policer_rmw.m,BYPASS_TOKENS_K1 DIRECT_ACCESSES,bucket state differs from the reference)
 
 model-variant-rmw-no-tokens-k2: model-tool
-	$(call model_counterexample,rmw-no-tokens-k2,model/policer_rmw.m,BYPASS_TOKENS_K2,configuration read differs from the reference)
+	$(call model_counterexample,rmw-no-tokens-k2,model/policer_rmw.m,BYPASS_TOKENS_K2 DIRECT_ACCESSES,configuration read differs from the reference)
 
 model-variant-rmw-oldest-first: model-tool
-	$(call model_counterexample,rmw-oldest-first,model/policer_rmw.m,NEWEST_FIRST,verdict differs from the reference)
+	$(call model_counterexample,rmw-oldest-first,model/policer_rmw.m,NEWEST_FIRST DIRECT_ACCESSES,verdict differs from the reference)
 
 # packets alone, because the search with configuration accesses takes nearly
 # the whole time limit for a trace no shorter
 model-variant-rmw-sram-not-frozen: model-tool
-	$(call model_counterexample,rmw-sram-not-frozen,model/policer_rmw.m,FREEZE_STOPS_SRAM CONFIG_ACCESSES,verdict differs from the reference)
+	$(call model_counterexample,rmw-sram-not-frozen,model/policer_rmw.m,FREEZE_STOPS_SRAM CONFIG_ACCESSES DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-direct-config-write: model-tool
-	$(call model_counterexample,rmw-direct-config-write,model/policer_rmw.m,CONFIG_IN_PIPELINE,two writes to the bucket memory in one cycle)
+	$(call model_counterexample,rmw-direct-config-write,model/policer_rmw.m,CONFIG_IN_PIPELINE DIRECT_ACCESSES,two writes to the bucket memory in one cycle)
 
 model-variant-rmw-no-time-k2-packets: model-tool
-	$(call model_counterexample,rmw-no-time-k2-packets,model/policer_rmw.m,BYPASS_TIME_K2 CONFIG_ACCESSES,verdict differs from the reference)
+	$(call model_counterexample,rmw-no-time-k2-packets,model/policer_rmw.m,BYPASS_TIME_K2 CONFIG_ACCESSES DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-no-state-k3-packets: model-tool
-	$(call model_counterexample,rmw-no-state-k3-packets,model/policer_rmw.m,BYPASS_STATE_K3 CONFIG_ACCESSES,verdict differs from the reference)
+	$(call model_counterexample,rmw-no-state-k3-packets,model/policer_rmw.m,BYPASS_STATE_K3 CONFIG_ACCESSES DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-no-state-k4-packets: model-tool
-	$(call model_counterexample,rmw-no-state-k4-packets,model/policer_rmw.m,BYPASS_STATE_K4 CONFIG_ACCESSES,verdict differs from the reference)
+	$(call model_counterexample,rmw-no-state-k4-packets,model/policer_rmw.m,BYPASS_STATE_K4 CONFIG_ACCESSES DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-no-tokens-k2-packets: model-tool
-	$(call model_counterexample,rmw-no-tokens-k2-packets,model/policer_rmw.m,BYPASS_TOKENS_K2 CONFIG_ACCESSES,bucket state differs from the reference)
+	$(call model_counterexample,rmw-no-tokens-k2-packets,model/policer_rmw.m,BYPASS_TOKENS_K2 CONFIG_ACCESSES DIRECT_ACCESSES,bucket state differs from the reference)
 
 model-variant-rmw-last-at-b2-no-time-k1: model-tool
-	$(call model_counterexample,rmw-last-at-b2-no-time-k1,model/policer_rmw.m,LAST_AT_B1 BYPASS_TIME_K1,verdict differs from the reference)
+	$(call model_counterexample,rmw-last-at-b2-no-time-k1,model/policer_rmw.m,LAST_AT_B1 BYPASS_TIME_K1 DIRECT_ACCESSES,verdict differs from the reference)
 
 model-variant-rmw-last-at-b2-no-time-k2: model-tool
-	$(call model_counterexample,rmw-last-at-b2-no-time-k2,model/policer_rmw.m,LAST_AT_B1 BYPASS_TIME_K2,configuration read differs from the reference)
+	$(call model_counterexample,rmw-last-at-b2-no-time-k2,model/policer_rmw.m,LAST_AT_B1 BYPASS_TIME_K2 DIRECT_ACCESSES,configuration read differs from the reference)
 
 model-variant-messages-config-at-context-offset: model-tool
 	$(call model_counterexample,messages-config-at-context-offset,model/policer_messages.m,CONFIG_AT_POLICER_OFFSET,at most one request on the policer plane)
@@ -144,3 +152,37 @@ model-variant-messages-unequal-paths: model-tool
 
 model-variant-messages-late-bank-advance: model-tool
 	$(call model_counterexample,messages-late-bank-advance,model/policer_messages.m,COMMON_ADVANCE,verdict that the lane does not expect)
+
+# direct accesses in the smaller bank, since the full one takes far longer
+# than the time limit
+model-rmw-direct: model-tool
+	$(call model_pass,rmw-direct,model/policer_rmw.m,FULL_SIZE)
+
+model-rmw-direct-last-at-b2: model-tool
+	$(call model_pass,rmw-direct-last-at-b2,model/policer_rmw.m,FULL_SIZE LAST_AT_B1)
+
+model-variant-rmw-direct-as-specified: model-tool
+	$(call model_counterexample,rmw-direct-as-specified,model/policer_rmw.m,FULL_SIZE MATCH_AT_B2_ENTRY,verdict differs from the reference)
+
+model-variant-rmw-superseded-written: model-tool
+	$(call model_counterexample,rmw-superseded-written,model/policer_rmw.m,FULL_SIZE SUPERSEDED_NOT_WRITTEN,memory equals the reference when the pipeline is empty)
+
+model-variant-rmw-superseded-source: model-tool
+	$(call model_counterexample,rmw-superseded-source,model/policer_rmw.m,FULL_SIZE SUPERSEDED_NOT_SOURCE,verdict differs from the reference)
+
+model-variant-rmw-no-rebase: model-tool
+	$(call model_counterexample,rmw-no-rebase,model/policer_rmw.m,FULL_SIZE REBASE_B1,verdict differs from the reference)
+
+# the clearing matters only where the token matches are taken at their use
+model-variant-rmw-rebase-keeps-tokens: model-tool
+	$(call model_counterexample,rmw-rebase-keeps-tokens,model/policer_rmw.m,FULL_SIZE MATCH_AT_B2_ENTRY REBASE_CLEARS_TOKENS,verdict differs from the reference)
+
+model-variant-rmw-no-replay: model-tool
+	$(call model_counterexample,rmw-no-replay,model/policer_rmw.m,FULL_SIZE REPLAY_B1_READ,verdict differs from the reference)
+
+model-variant-rmw-direct-read-memory: model-tool
+	$(call model_counterexample,rmw-direct-read-memory,model/policer_rmw.m,FULL_SIZE DIRECT_READ_FROM_B4,direct read differs from the reference)
+
+model-variant-rmw-no-cancel: model-tool
+	$(call model_counterexample,rmw-no-cancel,model/policer_rmw.m,FULL_SIZE CANCEL_CAUGHT_CONFIG,read data that the controller does not expect)
+

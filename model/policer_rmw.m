@@ -1,11 +1,14 @@
 const
-  BUCKETS: 2;
-  TOKEN_MAX: 3;
+  -- false gives the smaller bank in which direct accesses are searched
+  FULL_SIZE: true;
+
+  BUCKETS: FULL_SIZE ? 2 : 1;
+  TOKEN_MAX: FULL_SIZE ? 3 : 2;
   TIME_WRAP: 2;
   ELAPSED_MAX: 1;
-  LENGTH_MAX: 2;
+  LENGTH_MAX: FULL_SIZE ? 2 : 1;
   RATE: 1;
-  BURST: 3;
+  BURST: TOKEN_MAX;
 
   -- design switches, every one true in the checked design
   -- k counts the cycles by which the older update is ahead
@@ -18,12 +21,26 @@ const
   NEWEST_FIRST: true;
   FREEZE_STOPS_SRAM: true;
   CONFIG_IN_PIPELINE: true;
+  SUPERSEDED_NOT_WRITTEN: true;
+  SUPERSEDED_NOT_SOURCE: true;
+  REBASE_B1: true;
+  REBASE_CLEARS_TOKENS: true;
+  REPLAY_B1_READ: true;
+  DIRECT_READ_FROM_B4: true;
+  CANCEL_CAUGHT_CONFIG: true;
+
+  -- false takes the superseded flags of b2's token sources when they are used,
+  -- as specified, instead of as b2 is entered
+  MATCH_AT_B2_ENTRY: true;
 
   -- false settles the last time in B2 instead of B1
   LAST_AT_B1: true;
 
   -- false looks for counterexamples made of packets alone
   CONFIG_ACCESSES: true;
+
+  -- false leaves out the direct accesses of a frozen pipeline
+  DIRECT_ACCESSES: true;
 
 type
   bucket_t: scalarset(BUCKETS);
@@ -63,10 +80,24 @@ type
     conform: boolean;
   end;
 
+  -- void marks, for the reference only, a slot request already made directly
   stage_t: record
     valid: boolean;
     request: request_t;
+    superseded: boolean;
+    rebased: boolean;
+    match1: boolean;
+    match2: boolean;
+    void: boolean;
   end;
+
+  pending_t: record
+    valid: boolean;
+    state: bucket_state_t;
+  end;
+
+  -- a direct write waits here until the requests ahead of it have left b4
+  gap_t: 1..3;
 
 var
   b0: stage_t;
@@ -82,6 +113,7 @@ var
 
   memory: array [bucket_t] of bucket_state_t;
   reference: array [bucket_t] of bucket_state_t;
+  pending: array [gap_t] of array [bucket_t] of pending_t;
 
   phase: 0..1;
   slot: slot_t;
@@ -131,6 +163,27 @@ begin
   return stage.valid & other.valid & stage.request.index = other.request.index;
 end;
 
+-- a superseded request forwards only to another superseded one
+function Source(stage: stage_t; user: stage_t): boolean;
+begin
+  return Writes(stage) & SameBucket(stage, user)
+    & (!stage.superseded | user.superseded | !SUPERSEDED_NOT_SOURCE);
+end;
+
+-- b2 carries its token matches from b1, and a rebase clears them
+function TokenSource(source: stage_t; user: stage_t; match: boolean): boolean;
+begin
+  if MATCH_AT_B2_ENTRY then
+    return match & Writes(source);
+  end;
+  return Source(source, user) & !(user.rebased & REBASE_CLEARS_TOKENS);
+end;
+
+function Reads(stage: stage_t): boolean;
+begin
+  return stage.valid & stage.request.op != CONFIG_WRITE;
+end;
+
 -- sequential reference, applied as each request leaves b4
 
 procedure Retire(request: request_t; result: result_t);
@@ -139,7 +192,9 @@ var
   expect: bucket_state_t;
 begin
   expect := reference[request.index];
-  if request.op = UPDATE then
+  if b4.void then
+    assert request.op != CONFIG_READ "read data that the controller does not expect";
+  elsif request.op = UPDATE then
     refill := Refill(expect.tokens, RATE * Elapsed(request.time, expect.time));
     assert result.conform = (refill >= request.length) "verdict differs from the reference";
     expect.time := request.time;
@@ -151,6 +206,17 @@ begin
   else
     reference[request.index] := result.state;
   end;
+end;
+
+procedure Empty(var stage: stage_t);
+begin
+  undefine stage;
+  stage.valid := false;
+  stage.superseded := false;
+  stage.rebased := false;
+  stage.match1 := false;
+  stage.match2 := false;
+  stage.void := false;
 end;
 
 -- one advancing cycle
@@ -184,9 +250,22 @@ begin
   undefine n4_result;
 
   -- b4 verdict and write
-  write4 := Writes(b4);
+  write4 := Writes(b4) & !(b4.superseded & SUPERSEDED_NOT_WRITTEN);
   if b4.valid then
     Retire(b4.request, b4_result);
+  end;
+
+  -- direct writes take their place once the requests ahead have left
+  for b: bucket_t do
+    if pending[1][b].valid then
+      reference[b] := pending[1][b].state;
+    end;
+  end;
+  pending[1] := pending[2];
+  pending[2] := pending[3];
+  for b: bucket_t do
+    undefine pending[3][b];
+    pending[3][b].valid := false;
   end;
 
   -- b3 refill and spend
@@ -208,12 +287,15 @@ begin
 
   -- b2 to b3, tokens of the two updates ahead
   n3 := b2;
+  n3.rebased := false;
+  n3.match1 := false;
+  n3.match2 := false;
   n3_work := b2_work;
-  if b2.valid & b2.request.op != CONFIG_WRITE then
+  if Reads(b2) then
     if !LAST_AT_B1 then
       last := b2_work.last;
-      hit1 := BYPASS_TIME_K1 & Writes(b3) & SameBucket(b2, b3);
-      hit2 := BYPASS_TIME_K2 & write4 & SameBucket(b2, b4);
+      hit1 := BYPASS_TIME_K1 & TokenSource(b3, b2, b2.match1);
+      hit2 := BYPASS_TIME_K2 & TokenSource(b4, b2, b2.match2);
       if hit1 & (NEWEST_FIRST | !hit2) then
         last := b3.request.time;
       elsif hit2 then
@@ -227,8 +309,8 @@ begin
       end;
     end;
     tokens := b2_work.tokens;
-    hit1 := BYPASS_TOKENS_K1 & Writes(b3) & SameBucket(b2, b3);
-    hit2 := BYPASS_TOKENS_K2 & write4 & SameBucket(b2, b4);
+    hit1 := BYPASS_TOKENS_K1 & TokenSource(b3, b2, b2.match1);
+    hit2 := BYPASS_TOKENS_K2 & TokenSource(b4, b2, b2.match2);
     if hit1 & (NEWEST_FIRST | !hit2) then
       tokens := n4_result.state.tokens;
     elsif hit2 then
@@ -237,12 +319,16 @@ begin
     n3_work.tokens := tokens;
   end;
 
-  -- b1 to b2, read data arrives
+  -- b1 to b2, read data arrives, and a rebased request takes it alone
   n2 := b1;
-  if b1.valid & b1.request.op != CONFIG_WRITE then
+  if MATCH_AT_B2_ENTRY & Reads(b1) & !(b1.rebased & REBASE_CLEARS_TOKENS) then
+    n2.match1 := Source(b2, b1);
+    n2.match2 := Source(b3, b1);
+  end;
+  if Reads(b1) then
     data := read_data;
-    hit3 := BYPASS_STATE_K3 & write4 & SameBucket(b1, b4);
-    if b1_forward.valid & (!NEWEST_FIRST | !hit3) then
+    hit3 := BYPASS_STATE_K3 & Source(b4, b1) & !b1.rebased;
+    if b1_forward.valid & !b1.rebased & (!NEWEST_FIRST | !hit3) then
       data := b1_forward.state;
     elsif hit3 then
       data := b4_result.state;
@@ -250,8 +336,8 @@ begin
     n2_work.tokens := data.tokens;
     last := data.time;
     if LAST_AT_B1 then
-      hit1 := BYPASS_TIME_K1 & Writes(b2) & SameBucket(b1, b2);
-      hit2 := BYPASS_TIME_K2 & Writes(b3) & SameBucket(b1, b3);
+      hit1 := BYPASS_TIME_K1 & Source(b2, b1) & !b1.rebased;
+      hit2 := BYPASS_TIME_K2 & Source(b3, b1) & !b1.rebased;
       if hit1 & (NEWEST_FIRST | !hit2) then
         last := b2.request.time;
       elsif hit2 then
@@ -267,9 +353,9 @@ begin
 
   -- b0 to b1, read presented
   n1 := b0;
-  if b0.valid & b0.request.op != CONFIG_WRITE then
+  if Reads(b0) then
     n_read_data := memory[b0.request.index];
-    if BYPASS_STATE_K4 & write4 & SameBucket(b0, b4) then
+    if BYPASS_STATE_K4 & Source(b4, b0) then
       n1_forward.valid := true;
       n1_forward.state := b4_result.state;
     end;
@@ -289,7 +375,7 @@ begin
   assert writes <= 1 "two writes to the bucket memory in one cycle";
 
   -- new request into b0
-  undefine b0;
+  Empty(b0);
   b0.valid := arriving;
   if arriving then
     b0.request := request;
@@ -318,6 +404,111 @@ begin
     if Writes(b4) then
       memory[b4.request.index] := b4_result.state;
     end;
+  end;
+end;
+
+-- direct accesses in a frozen cycle
+
+-- the state that a direct read must return: the newest direct write still
+-- waiting for the requests ahead of it, else the state after b4
+function Committed(b: bucket_t): bucket_state_t;
+var
+  state: bucket_state_t;
+begin
+  for g := 3 to 1 by -1 do
+    if pending[g][b].valid then
+      return pending[g][b].state;
+    end;
+  end;
+  state := reference[b];
+  if b4.valid & !b4.void & b4.request.index = b then
+    if b4.request.op = UPDATE then
+      state.tokens := Spend(Refill(state.tokens, RATE * Elapsed(b4.request.time, state.time)),
+                            b4.request.length);
+      state.time := b4.request.time;
+    elsif b4.request.op = CONFIG_WRITE then
+      state.time := b4.request.time;
+      state.tokens := b4.request.tokens;
+    end;
+  end;
+  return state;
+end;
+
+procedure Supersede(var stage: stage_t; b: bucket_t);
+begin
+  if Writes(stage) & stage.request.index = b then
+    stage.superseded := true;
+  end;
+end;
+
+-- the replay reads b1's row again, or the output keeps the last row read
+procedure ReadPort(b: bucket_t);
+begin
+  if Reads(b1) then
+    if REPLAY_B1_READ then
+      read_data := memory[b1.request.index];
+    else
+      read_data := memory[b];
+    end;
+  end;
+end;
+
+procedure DirectWrite(b: bucket_t; state: bucket_state_t);
+begin
+  memory[b] := state;
+  pending[3][b].valid := true;
+  pending[3][b].state := state;
+  Supersede(b2, b);
+  Supersede(b3, b);
+  Supersede(b4, b);
+  if REBASE_B1 & Reads(b1) & b1.request.index = b then
+    b1.rebased := true;
+  end;
+  if REPLAY_B1_READ & Reads(b1) then
+    read_data := memory[b1.request.index];
+  end;
+end;
+
+procedure DirectRead(b: bucket_t);
+var
+  data: bucket_state_t;
+begin
+  data := memory[b];
+  if DIRECT_READ_FROM_B4 & Writes(b4) & !b4.superseded & b4.request.index = b then
+    data := b4_result.state;
+  end;
+  assert data = Committed(b) "direct read differs from the reference";
+  ReadPort(b);
+end;
+
+function ConfigCaught(stage: stage_t): boolean;
+begin
+  return stage.valid & !stage.void & stage.request.op != UPDATE;
+end;
+
+function NoConfigCaught(): boolean;
+begin
+  return !ConfigCaught(b0) & !ConfigCaught(b1) & !ConfigCaught(b2) & !ConfigCaught(b3);
+end;
+
+-- a caught configuration request is masked and made directly instead
+procedure Cancel(var stage: stage_t);
+var
+  request: request_t;
+  state: bucket_state_t;
+begin
+  request := stage.request;
+  if CANCEL_CAUGHT_CONFIG then
+    Empty(stage);
+  else
+    stage.void := true;
+  end;
+  if request.op = CONFIG_WRITE then
+    state.time := request.time;
+    state.tokens := request.tokens;
+    DirectWrite(request.index, state);
+  else
+    DirectRead(request.index);
   end;
 end;
 
@@ -350,16 +541,11 @@ end;
 
 startstate
 begin
-  undefine b0;
-  undefine b1;
-  undefine b2;
-  undefine b3;
-  undefine b4;
-  b0.valid := false;
-  b1.valid := false;
-  b2.valid := false;
-  b3.valid := false;
-  b4.valid := false;
+  Empty(b0);
+  Empty(b1);
+  Empty(b2);
+  Empty(b3);
+  Empty(b4);
   undefine b1_forward;
   b1_forward.valid := false;
   undefine read_data;
@@ -370,6 +556,10 @@ begin
     memory[b].time := 0;
     memory[b].tokens := 0;
     reference[b] := memory[b];
+    for g: gap_t do
+      undefine pending[g][b];
+      pending[g][b].valid := false;
+    end;
   end;
   phase := 0;
   EndSlot();
@@ -382,6 +572,44 @@ rule "freeze"
 ==>
 begin
   Freeze();
+end;
+
+ruleset b: bucket_t; time: time_t; tokens: token_t do
+  rule "direct write"
+    DIRECT_ACCESSES & NoConfigCaught()
+  ==>
+  var
+    state: bucket_state_t;
+  begin
+    state.time := time;
+    state.tokens := tokens;
+    DirectWrite(b, state);
+  end;
+end;
+
+ruleset b: bucket_t do
+  rule "direct read"
+    DIRECT_ACCESSES & NoConfigCaught()
+  ==>
+  begin
+    DirectRead(b);
+  end;
+end;
+
+-- the oldest caught request first
+rule "cancel a caught configuration request"
+  DIRECT_ACCESSES & !NoConfigCaught()
+==>
+begin
+  if ConfigCaught(b3) then
+    Cancel(b3);
+  elsif ConfigCaught(b2) then
+    Cancel(b2);
+  elsif ConfigCaught(b1) then
+    Cancel(b1);
+  else
+    Cancel(b0);
+  end;
 end;
 
 -- first cycle of a slot: outer update or configuration access
@@ -470,16 +698,24 @@ ruleset b: bucket_t do
   end;
 end;
 
+-- rumur cannot compare a record returned by a function inside forall
+function MemoryCommitted(): boolean;
+var
+  state: bucket_state_t;
+begin
+  for b: bucket_t do
+    state := Committed(b);
+    if memory[b] != state then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 invariant "memory equals the reference when the pipeline is empty"
-  (!b0.valid & !b1.valid & !b2.valid & !b3.valid & !b4.valid)
-  -> forall b: bucket_t do memory[b] = reference[b] end;
+  (!b0.valid & !b1.valid & !b2.valid & !b3.valid & !b4.valid) -> MemoryCommitted();
 
 -- reached at least once, or the run fails
-
-function Reads(stage: stage_t): boolean;
-begin
-  return stage.valid & stage.request.op != CONFIG_WRITE;
-end;
 
 cover "b0 behind a write of its bucket in b4"
   Reads(b0) & Writes(b4) & SameBucket(b0, b4);
@@ -501,7 +737,7 @@ cover "configuration read behind an update of its bucket"
   b3.valid & b3.request.op = CONFIG_READ & b4.valid & b4.request.op = UPDATE & SameBucket(b3, b4);
 
 cover "two buckets in flight"
-  b0.valid & b1.valid & !SameBucket(b0, b1);
+  !FULL_SIZE | (b0.valid & b1.valid & !SameBucket(b0, b1));
 
 cover "conforming verdict"
   b4.valid & b4.request.op = UPDATE & b4_result.conform;
@@ -509,3 +745,11 @@ cover "conforming verdict"
 cover "non-conforming verdict"
   b4.valid & b4.request.op = UPDATE & !b4_result.conform;
 
+cover "direct write with b1 rebased and its bucket superseded in b2, b3 and b4"
+  !DIRECT_ACCESSES | (b1.rebased & b2.superseded & b3.superseded & b4.superseded);
+
+cover "rebased update in b2 superseded by a second direct write"
+  !DIRECT_ACCESSES | (b2.rebased & b2.superseded);
+
+cover "superseded update right ahead of an update that is not"
+  !DIRECT_ACCESSES | (b3.superseded & Reads(b2) & !b2.superseded & SameBucket(b2, b3));
