@@ -4,7 +4,7 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-MODEL_PASSES := model-messages model-rmw model-rmw-last-at-b2 model-rmw-direct model-rmw-direct-last-at-b2
+MODEL_PASSES := model-messages model-messages-direct model-rmw model-rmw-last-at-b2 model-rmw-direct model-rmw-direct-last-at-b2
 
 MODEL_VARIANTS := \
   model-variant-rmw-no-time-k1 \
@@ -32,7 +32,11 @@ MODEL_VARIANTS := \
   model-variant-rmw-no-cancel \
   model-variant-messages-config-at-context-offset \
   model-variant-messages-unequal-paths \
-  model-variant-messages-late-bank-advance
+  model-variant-messages-late-bank-advance \
+  model-variant-messages-start-on-egress-request \
+  model-variant-messages-hold-clears-first-stage \
+  model-variant-messages-no-cancel \
+  model-variant-messages-direct-on-plane
 
 .PHONY: model model-variants model-tool $(MODEL_PASSES) $(MODEL_VARIANTS)
 
@@ -89,7 +93,7 @@ define model_counterexample
 endef
 
 model-messages: model-tool
-	$(call model_pass,messages,model/policer_messages.m,)
+	$(call model_pass,messages,model/policer_messages.m,DIRECT_ACCESSES)
 
 model-rmw: model-tool
 	$(call model_pass,rmw,model/policer_rmw.m,DIRECT_ACCESSES)
@@ -145,13 +149,13 @@ model-variant-rmw-last-at-b2-no-time-k2: model-tool
 	$(call model_counterexample,rmw-last-at-b2-no-time-k2,model/policer_rmw.m,LAST_AT_B1 BYPASS_TIME_K2 DIRECT_ACCESSES,configuration read differs from the reference)
 
 model-variant-messages-config-at-context-offset: model-tool
-	$(call model_counterexample,messages-config-at-context-offset,model/policer_messages.m,CONFIG_AT_POLICER_OFFSET,at most one request on the policer plane)
+	$(call model_counterexample,messages-config-at-context-offset,model/policer_messages.m,CONFIG_AT_POLICER_OFFSET DIRECT_ACCESSES,at most one request on the policer plane)
 
 model-variant-messages-unequal-paths: model-tool
-	$(call model_counterexample,messages-unequal-paths,model/policer_messages.m,EQUAL_PATHS,at most one request on the policer plane)
+	$(call model_counterexample,messages-unequal-paths,model/policer_messages.m,EQUAL_PATHS DIRECT_ACCESSES,at most one request on the policer plane)
 
 model-variant-messages-late-bank-advance: model-tool
-	$(call model_counterexample,messages-late-bank-advance,model/policer_messages.m,COMMON_ADVANCE,verdict that the lane does not expect)
+	$(call model_counterexample,messages-late-bank-advance,model/policer_messages.m,COMMON_ADVANCE DIRECT_ACCESSES,verdict that the lane does not expect)
 
 # direct accesses in the smaller bank, since the full one takes far longer
 # than the time limit
@@ -185,4 +189,20 @@ model-variant-rmw-direct-read-memory: model-tool
 
 model-variant-rmw-no-cancel: model-tool
 	$(call model_counterexample,rmw-no-cancel,model/policer_rmw.m,FULL_SIZE CANCEL_CAUGHT_CONFIG,read data that the controller does not expect)
+
+# one time value, because two take longer than the time limit
+model-messages-direct: model-tool
+	$(call model_pass,messages-direct,model/policer_messages.m,FULL_SIZE)
+
+model-variant-messages-start-on-egress-request: model-tool
+	$(call model_counterexample,messages-start-on-egress-request,model/policer_messages.m,FULL_SIZE START_WHEN_FROZEN,memory command caught by a freeze waits for its slot)
+
+model-variant-messages-hold-clears-first-stage: model-tool
+	$(call model_counterexample,messages-hold-clears-first-stage,model/policer_messages.m,FULL_SIZE HOLD_CLEARS_TREE,the bank advances during a direct access)
+
+model-variant-messages-no-cancel: model-tool
+	$(call model_counterexample,messages-no-cancel,model/policer_messages.m,FULL_SIZE CANCEL_CAUGHT_SLOT,read data that the controller does not expect)
+
+model-variant-messages-direct-on-plane: model-tool
+	$(call model_counterexample,messages-direct-on-plane,model/policer_messages.m,FULL_SIZE DIRECT_BYPASSES_PLANE,at most one request on the policer plane)
 

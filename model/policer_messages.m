@@ -1,9 +1,12 @@
 const
+  -- false gives one time value, for the search with direct accesses
+  FULL_SIZE: true;
+
   LANES: 2;
   BANKS: 2;
   TOKEN_MAX: 1;
   BURST: 1;
-  TIME_WRAP: 2;
+  TIME_WRAP: FULL_SIZE ? 2 : 1;
   SEQUENCE_WRAP: 2;
   CONTEXT_OFFSET: 0;
   POLICER_OFFSET: 2;
@@ -13,6 +16,13 @@ const
   CONFIG_AT_POLICER_OFFSET: true;
   EQUAL_PATHS: true;
   COMMON_ADVANCE: true;
+  START_WHEN_FROZEN: true;
+  HOLD_CLEARS_TREE: true;
+  CANCEL_CAUGHT_SLOT: true;
+  DIRECT_BYPASSES_PLANE: true;
+
+  -- false leaves out the direct accesses of a frozen pipeline
+  DIRECT_ACCESSES: true;
 
 type
   lane_t: 0..LANES-1;
@@ -26,6 +36,10 @@ type
   wait_t: 0..POLICER_OFFSET+1+RETURN_DELAY;
   kind_t: enum { UPDATE, CONFIG_WRITE, CONFIG_READ };
   context_t: enum { OUTER, INNER };
+
+  -- a direct access: found in a frozen cycle, d0, then d1 to d7 taken as one
+  -- frozen step
+  hold_t: enum { HOLD_LOW, HOLD_D0, HOLD_D1 };
 
   bucket_state_t: record
     time: time_t;
@@ -82,6 +96,9 @@ var
   lane_expect: array [lane_t] of array [age_t] of expect_t;
   config_wait: wait_t;
   config_read: boolean;
+  hold: hold_t;
+  new_command: boolean;
+  caught: boolean;
 
   reference: array [bank_t] of bucket_state_t;
   issued: array [bank_t] of sequence_t;
@@ -163,6 +180,7 @@ begin
       assert message.bank = b "request at a bank that does not hold its bucket";
       assert message.sequence = applied[b] "bucket updates out of arrival order";
       applied[b] := (applied[b] + 1) % SEQUENCE_WRAP;
+      assert message.kind = UPDATE | !caught "memory command caught by a freeze waits for its slot";
       if message.kind = CONFIG_READ then
         message.state := bucket[b];
       end;
@@ -304,6 +322,10 @@ end;
 
 procedure Advance();
 begin
+  assert hold != HOLD_D1 "the bank advances during a direct access";
+  if hold = HOLD_D0 then
+    hold := HOLD_D1;
+  end;
   AdvanceReturn();
   if COMMON_ADVANCE | advance_previous then
     AdvanceBanks();
@@ -313,12 +335,30 @@ begin
   phase := 1 - phase;
 end;
 
+-- slot access of the controller's command not yet at the bank
+
+function Caught(register: register_t): boolean;
+begin
+  return register.valid & register.message.kind != UPDATE;
+end;
+
+function Matches(register: register_t; kind: kind_t; b: bank_t; time: time_t; tokens: token_t): boolean;
+begin
+  return register.valid & register.message.kind = kind & register.message.bank = b
+    & (kind = CONFIG_READ | (register.message.time = time & register.message.tokens = tokens));
+end;
+
+function SlotPending(): boolean;
+begin
+  return Caught(config_request) | Caught(config_station)
+    | exists o: ahead_t do Caught(timeline[o].config) end
+    | exists b: bank_t do Caught(bank_input[b]) end;
+end;
+
 -- a frozen cycle holds every register, but with COMMON_ADVANCE false the
 -- banks see the advance one cycle late
 
-rule "freeze"
-  true
-==>
+procedure Freeze();
 begin
   if !COMMON_ADVANCE then
     if advance_previous then
@@ -326,6 +366,41 @@ begin
     end;
     advance_previous := false;
   end;
+  if hold = HOLD_D0 then
+    hold := HOLD_D1;
+  end;
+end;
+
+rule "freeze"
+  hold != HOLD_D1
+==>
+begin
+  Freeze();
+  if DIRECT_ACCESSES & hold = HOLD_LOW & SlotPending() then
+    hold := HOLD_D0;
+    new_command := false;
+  end;
+end;
+
+-- the controller that starts only when the egress request is low as well
+-- can miss a freeze that the traffic manager ends at once
+rule "freeze with the egress request high"
+  DIRECT_ACCESSES & !START_WHEN_FROZEN & hold = HOLD_LOW
+==>
+begin
+  if SlotPending() then
+    caught := true;
+  end;
+  Freeze();
+end;
+
+rule "memory command in a frozen cycle"
+  DIRECT_ACCESSES & hold = HOLD_LOW & config_wait = 0
+==>
+begin
+  Freeze();
+  hold := HOLD_D0;
+  new_command := true;
 end;
 
 function NewMessage(kind: kind_t; b: bank_t): message_t;
@@ -336,6 +411,146 @@ begin
   message.kind := kind;
   message.bank := b;
   return message;
+end;
+
+-- direct write at the bank: the requests that the bank has not applied yet
+-- follow it
+
+procedure Rebase(var register: register_t; b: bank_t; var state: bucket_state_t);
+var
+  conform: boolean;
+begin
+  if register.valid then
+    if register.message.bank = b then
+      if register.message.kind = CONFIG_READ then
+        register.message.expect_state := state;
+      end;
+      Apply(state, register.message, conform);
+      if register.message.kind = UPDATE then
+        register.message.expect_conform := conform;
+      end;
+    end;
+  end;
+end;
+
+procedure Renumber(var register: register_t; b: bank_t);
+begin
+  if register.valid then
+    if register.message.bank = b then
+      register.message.sequence := (register.message.sequence + SEQUENCE_WRAP - 1) % SEQUENCE_WRAP;
+    end;
+  end;
+end;
+
+-- the slot's request leaves the order, and the younger ones move up
+procedure Withdraw(var register: register_t; depth: 1..3);
+var
+  b: bank_t;
+begin
+  if Caught(register) & CANCEL_CAUGHT_SLOT then
+    b := register.message.bank;
+    Vacate(register);
+    issued[b] := (issued[b] + SEQUENCE_WRAP - 1) % SEQUENCE_WRAP;
+    if depth = 3 then
+      for l: lane_t do
+        Renumber(lane_station[l], b);
+      end;
+    end;
+    if depth >= 2 then
+      Renumber(lane_extra, b);
+      for l: lane_t do
+        Renumber(lane_request[l], b);
+      end;
+    end;
+  end;
+end;
+
+procedure Cancel();
+begin
+  for b: bank_t do
+    Withdraw(bank_input[b], 3);
+  end;
+  Withdraw(config_station, 2);
+  Withdraw(config_request, 1);
+  for o: ahead_t do
+    if Caught(timeline[o].config) & CANCEL_CAUGHT_SLOT then
+      Vacate(timeline[o].config);
+    end;
+  end;
+  config_read := false;
+  caught := false;
+end;
+
+procedure DirectWrite(b: bank_t; time: time_t; tokens: token_t);
+var
+  state: bucket_state_t;
+begin
+  bucket[b].time := time;
+  bucket[b].tokens := tokens;
+  state := bucket[b];
+  Rebase(bank_input[b], b, state);
+  Rebase(config_station, b, state);
+  for l: lane_t do
+    Rebase(lane_station[l], b, state);
+  end;
+  Rebase(lane_extra, b, state);
+  Rebase(config_request, b, state);
+  for l: lane_t do
+    Rebase(lane_request[l], b, state);
+  end;
+  reference[b] := state;
+end;
+
+function SlotCommand(kind: kind_t; b: bank_t; time: time_t; tokens: token_t): boolean;
+begin
+  return exists o: ahead_t do Matches(timeline[o].config, kind, b, time, tokens) end
+    | Matches(config_request, kind, b, time, tokens)
+    | Matches(config_station, kind, b, time, tokens)
+    | exists c: bank_t do Matches(bank_input[c], kind, b, time, tokens) end;
+end;
+
+-- d1: every partition frozen, so the caught slot is cancelled and its
+-- command made at the bank
+ruleset b: bank_t; time: time_t; tokens: token_t do
+  rule "direct write"
+    DIRECT_ACCESSES & hold = HOLD_D1
+    & (new_command | SlotCommand(CONFIG_WRITE, b, time, tokens))
+  ==>
+  var
+    message: message_t;
+  begin
+    Cancel();
+    if DIRECT_BYPASSES_PLANE then
+      DirectWrite(b, time, tokens);
+    else
+      message := NewMessage(CONFIG_WRITE, b);
+      message.time := time;
+      message.tokens := tokens;
+      Issue(message);
+    end;
+    hold := HOLD_LOW;
+    Freeze();
+  end;
+end;
+
+ruleset b: bank_t do
+  rule "direct read"
+    DIRECT_ACCESSES & hold = HOLD_D1
+    & (new_command | SlotCommand(CONFIG_READ, b, 0, 0))
+  ==>
+  begin
+    Cancel();
+    hold := HOLD_LOW;
+    Freeze();
+  end;
+end;
+
+rule "slot access done at d1"
+  DIRECT_ACCESSES & hold = HOLD_D1 & !new_command & !SlotPending()
+==>
+begin
+  hold := HOLD_LOW;
+  Freeze();
 end;
 
 procedure Schedule(offset: offset_t; message: message_t);
@@ -392,19 +607,34 @@ begin
   end;
   config_wait := 0;
   config_read := false;
+  hold := HOLD_LOW;
+  new_command := false;
+  caught := false;
 end;
 
 -- the dispatcher chooses the job of a slot in its first cycle
 
+-- the hold clears every stage of the advance tree, so the partitions can
+-- still advance in d0 but not from d1
+function Advancing(): boolean;
+begin
+  return hold != HOLD_D1 | !HOLD_CLEARS_TREE;
+end;
+
+function ConfigSlot(): boolean;
+begin
+  return config_wait = 0 & hold = HOLD_LOW;
+end;
+
 rule "idle slot or second cycle"
-  true
+  Advancing()
 ==>
 begin
   Advance();
 end;
 
 rule "packet without rate-limit words"
-  phase = 0
+  phase = 0 & Advancing()
 ==>
 begin
   Advance();
@@ -414,7 +644,7 @@ end;
 ruleset time: time_t do
   ruleset outer: bank_t; inner: bank_t do
     rule "packet with both rate-limit words"
-      phase = 0
+      phase = 0 & Advancing()
     ==>
     var
       message: message_t;
@@ -436,7 +666,7 @@ ruleset time: time_t do
 
   ruleset b: bank_t; context: context_t do
     rule "packet with one rate-limit word"
-      phase = 0
+      phase = 0 & Advancing()
     ==>
     var
       message: message_t;
@@ -457,7 +687,7 @@ ruleset time: time_t do
 
   ruleset b: bank_t; tokens: token_t do
     rule "configuration write"
-      phase = 0 & config_wait = 0
+      phase = 0 & ConfigSlot() & Advancing()
     ==>
     var
       message: message_t;
@@ -473,7 +703,7 @@ end;
 
 ruleset b: bank_t do
   rule "configuration read"
-    phase = 0 & config_wait = 0
+    phase = 0 & ConfigSlot() & Advancing()
   ==>
   begin
     Advance();
@@ -513,4 +743,16 @@ cover "configuration read in flight"
   exists b: bank_t do
     bank_output[b].valid & bank_output[b].message.kind = CONFIG_READ
   end;
+
+cover "caught slot cancelled at d1"
+  !DIRECT_ACCESSES | (hold = HOLD_D1 & !new_command & SlotPending());
+
+cover "slot access done in d0"
+  !DIRECT_ACCESSES | (hold = HOLD_D1 & !new_command & !SlotPending());
+
+cover "new command at d1 with an update of each bank in flight"
+  !DIRECT_ACCESSES | (hold = HOLD_D1 & new_command
+    & forall b: bank_t do exists l: lane_t do
+        Update(lane_station[l]) & lane_station[l].message.bank = b | Update(bank_input[b])
+      end end);
 
