@@ -261,7 +261,9 @@ Backpressure and freeze
 
 The egress partition decides whether the pipeline advances. The advance signal reaches every pipeline clock gate, every SRAM clock gate and the ingress station through three registers, the last of them inside each partition beside its clock gates, so the whole pipeline stops and resumes in one cycle. The reset tree likewise ends with a register inside each partition. The policer time, the APB side, the configuration registers and the skid buffer keep running.
 
-The SRAMs of a lane have a clock gate of their own beside the pipeline gate, as the egress partition's templates already have. Its enable is the partition's advance register, its reset, or the direct-access register of the bank, so that a configuration access can clock the memories while the pipeline registers stay stopped. The configuration controller can also hold the advance tree. The hold clears the tree's first registers, so every partition stays frozen while it is high. It is raised only in a frozen pipeline and only while a memory command is being made, so it never stops an advancing pipeline and it only delays a resume. Fewer advancing cycles never overfill the skid buffer, so the freeze decision is unchanged.
+The context and bucket memories of a lane have a clock gate of their own beside the pipeline gate, as the egress partition's templates already have. Its enable is the partition's advance register, its reset, or the direct-access register of the bank, so that a configuration access can clock these memories while the pipeline registers stay stopped. The staging ring stays on the pipeline gate and is never clocked by a direct access, because a copy token that waits at T23 holds its second row at the ring's pins, and a pulse there would give beat 0 of the copy that row.
+
+The configuration controller can also hold the advance tree. The hold clears every stage of the tree, the registers in the top and, through a gate at their outputs, the last register in each partition, so every partition stays frozen from the cycle after the hold rises until the tree has refilled after it falls. It is raised only while the partitions' advance is low and a memory command is being made. A resume that is already on its way through the tree is then cleared and comes again after the hold, so the hold only delays a resume. Fewer advancing cycles never overfill the skid buffer, so the freeze decision is unchanged.
 
 The egress drops the advance signal only when ``out_ready`` is low and the skid buffer holds a beat or a valid beat is within the freeze delay of the output. Beats that leave the pipeline before the freeze takes effect go into the skid buffer of six beats. The pipeline resumes only when the skid buffer is empty again, so a packet that enters while the buffer is empty leaves exactly the fixed latency later. An empty pipeline keeps moving, and packets are admitted whatever ``out_ready`` is, so a traffic manager that waits for ``out_valid`` cannot hang the port. A frozen pipeline gives no slots, so memory commands are then made directly at the memories, and configuration never waits for the traffic manager.
 
@@ -317,7 +319,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 
 In the RTL of the frozen commit a memory command waits in a frozen pipeline for two reasons. ``esq_config`` raises ``config_request`` and completes the command only at ``slot_done``, when ``slot_stage`` on its gated clock reaches T31, and ``esq_dispatch`` starts a slot only on its own gated clock. The memories are clocked only by the pipeline's gated clocks (``clk_pipe`` in a lane, ``memory_clk`` in the egress partition), so even a request at their pins cannot be performed. While the pipeline advances, a command is still made in its slot and completes at T31. While it is frozen, the command is made directly at the memory instead, under the hold of the advance tree.
 
-The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while ``adv_req`` and its own advance are low. It sends the access over the configuration bus as a write to offset 0x080 of the partition (memory, write, index and cancel in the data word), an offset that no APB address reaches. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
+The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while its own advance is low. That register is the last of the tree in the top and equals the partitions' advance, so the access starts whatever ``adv_req`` does, also in a freeze of one cycle and when a resume is already on its way. It sends the access over the configuration bus as a write to offset 0x080 of the partition, an offset that no APB address reaches. The data word holds the memory in bits [1:0] (as in MEM_SELECT), the write in bit 4, the cancel in bit 5 and the index in bits [16:8]. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
 
 .. list-table:: direct access (D0 is the first cycle with the hold high)
    :header-rows: 1
@@ -325,9 +327,9 @@ The controller starts a direct access in the cycle after it finds a memory comma
    * - Cycle
      - Step
    * - D-1
-     - a memory command waits, ``adv_req`` and the controller's advance are low
+     - a memory command waits and the controller's advance is low
    * - D0
-     - hold high, the tree's first registers take 0 at the end of the cycle
+     - hold high, every stage of the tree takes 0 at the end of the cycle, and the partitions advance once more at that edge when a resume had reached their advance register
    * - D1
      - every partition frozen and the controller's slot state final, so the controller cancels a caught slot access that is not done and loads the bus register
    * - D2
@@ -341,9 +343,11 @@ The controller starts a direct access in the cycle after it finds a memory comma
    * - D6
      - ``access_done``, the acknowledge rises at the end of the cycle
    * - D7
-     - hold low, so the partitions can advance from D9
+     - hold low, the tree takes ``adv_req`` again at the end of the cycle
+   * - D9
+     - the partitions' advance can be high, so their registers take their next state at the end of the cycle and show it from D10
 
-The controller sees the command in D-1 one cycle after it takes it from the APB side (``access_go``), or in the first frozen cycle when the freeze comes later. The acknowledge therefore rises 10 cycles after the core takes the request, and the interface manual states 12 to leave room for one more register on the bus into the egress partition. A direct access delays a resume by at most 7 cycles. Packets keep their fixed latency and the throughput is unchanged, because nothing is added to a packet's path and slots are given as before.
+The controller sees the command in D-1 one cycle after it takes it from the APB side (``access_go``), or in the first frozen cycle when the freeze comes later. The acknowledge therefore rises 10 cycles after the core takes the request, and the interface manual states 12 to leave room for one more register on the bus into the egress partition. The hold ends with D6, so the pipeline cannot advance in D1 to D8, where without the command it could have advanced from D1. A direct access therefore delays a resume by at most 8 cycles. Packets keep their fixed latency and the throughput is unchanged, because nothing is added to a packet's path and slots are given as before.
 
 .. list-table:: frozen read kept in each memory's output
    :header-rows: 1
@@ -365,7 +369,7 @@ The controller sees the command in D-1 one cycle after it takes it from the APB 
      - the last pipeline read, a new 7-bit register beside ``row_pair``
      - the template row, taken as for a slot read
 
-A slot whose access is not done when the freeze begins is cancelled and its access is made directly. The controller masks its own requests and the crossbar's and template registers' outputs, and the cancel bit makes the bank and the egress partition mask a configuration request in their stages until it has left them. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
+A slot whose access is not done in D1 is cancelled and its access is made directly. The controller masks its own requests for the rest of the slot, and the cancel bit makes the bank and the egress partition mask every configuration request in their stages for the next 7 advancing cycles. A request already in the crossbar or in the template register enters the partition's first stage at the first of them, and the last stage that a caught request can reach (B4) is left at the sixth, so the mask covers it and no other configuration request can arrive in that time. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
 
 The change is estimated at about 3,600 cells: about 830 in each lane (the direct-access register and sequencing in ``esq_bank_config``, a third source of 256 bits for the context assembly register and a selected bucket row for the bucket one, address and enable multiplexers at the memories, ``t6_index``, the superseded and rebase flags with their index comparators, and the memory clock gate), about 100 in the egress partition and about 170 in the top.
 
