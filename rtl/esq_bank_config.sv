@@ -3,15 +3,24 @@ module esq_bank_config
 (
   input  logic clk,
   input  logic rst,
+  input  logic advance,
   input  logic [1:0] lane_id,
   input  logic [CFG_W-1:0] cfg_in,
   output logic [31:0] cfg_rdata,
   output logic [CONTEXT_BITS-1:0] context_assembly,
   input  logic context_read_toggle,
   input  logic [CONTEXT_BITS-1:0] context_read_data,
+  input  logic [CONTEXT_BITS-1:0] context_direct_data,
   output logic [63:0] bucket_assembly,
   input  logic bucket_read_toggle,
   input  logic [63:0] bucket_read_state,
+  input  logic [63:0] bucket_direct_state,
+  output logic direct_access,
+  output logic direct_replay,
+  output logic direct_bucket,
+  output logic direct_write,
+  output logic [8:0] direct_index,
+  output logic cancel,
   input  logic [3:0] profile_select,
   output logic [15:0] profile_rate,
   output logic [3:0] profile_shift,
@@ -45,6 +54,7 @@ module esq_bank_config
   // address decode
   logic context_hit;
   logic bucket_hit;
+  logic direct_hit;
   logic profile_hit;
   logic [2:0] context_word;
   logic bucket_word;
@@ -53,6 +63,7 @@ module esq_bank_config
 
   assign context_hit = selected & (offset[11:5] == 7'h00) & (offset[1:0] == 2'd0);
   assign bucket_hit = selected & (offset[11:3] == 9'h008) & (offset[1:0] == 2'd0);
+  assign direct_hit = selected & (offset == 12'h080) & request_write;
   assign profile_hit = selected & (offset[11:7] == 5'h02) & (offset[1:0] == 2'd0);
   assign context_word = offset[4:2];
   assign bucket_word = offset[2];
@@ -82,10 +93,56 @@ module esq_bank_config
   assign context_load = {8{context_read_toggle}} ^ context_read_seen;
   assign bucket_load = bucket_read_toggle ^ bucket_read_seen;
 
+  // direct access of a frozen pipeline
+  // the access register drives the memories in D4 and the replay of the frozen
+  // read follows in D5, each with one pulse of the memory clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      direct_access <= 1'b0;
+      direct_replay <= 1'b0;
+    end else begin
+      direct_access <= direct_hit;
+      direct_replay <= direct_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_hit) begin
+      direct_bucket <= request_data[0];
+      direct_write <= request_data[4];
+      direct_index <= request_data[16:8];
+    end
+  end
+
+  // A cancelled slot leaves its request in the crossbar or in the bank's
+  // stages, and the pipeline carries it through them in at most six advancing
+  // cycles after the freeze. Every configuration request is masked for seven.
+  logic [2:0] cancel_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_cycles <= 3'd0;
+    end else if (direct_hit & request_data[5]) begin
+      cancel_cycles <= 3'd7;
+    end else if (advance & cancel) begin
+      cancel_cycles <= cancel_cycles - 3'd1;
+    end
+  end
+
+  assign cancel = cancel_cycles != 3'd0;
+
+  logic context_direct_load;
+  logic bucket_direct_load;
+
+  assign context_direct_load = direct_replay & !direct_bucket & !direct_write;
+  assign bucket_direct_load = direct_replay & direct_bucket & !direct_write;
+
   // assembly registers
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
-      if (context_load[index]) begin
+      if (context_direct_load) begin
+        context_assembly[32*index +: 32] <= context_direct_data[32*index +: 32];
+      end else if (context_load[index]) begin
         context_assembly[32*index +: 32] <= context_read_data[32*index +: 32];
       end else if (context_hit & request_write & (context_word == 3'(index))) begin
         context_assembly[32*index +: 32] <= request_data;
@@ -94,7 +151,9 @@ module esq_bank_config
   end
 
   always_ff @(posedge clk) begin
-    if (bucket_load) begin
+    if (bucket_direct_load) begin
+      bucket_assembly <= bucket_direct_state;
+    end else if (bucket_load) begin
       bucket_assembly <= bucket_read_state;
     end else if (bucket_hit & request_write) begin
       for (int word = 0; word < 2; word++) begin

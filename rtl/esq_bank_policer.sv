@@ -1,8 +1,11 @@
 module esq_bank_policer
   import esq_pkg::*;
 (
+  input  logic clk,
   input  logic clk_pipe,
+  input  logic memory_clk,
   input  logic rst,
+  input  logic advance,
   input  logic scan_en,
   input  logic [PQB_W-1:0] request,
   output logic [PV_W-1:0] verdict,
@@ -14,7 +17,14 @@ module esq_bank_policer
   input  logic [15:0] profile_rate,
   input  logic [3:0] profile_shift,
   input  logic [31:0] profile_burst,
-  input  logic profile_drop
+  input  logic profile_drop,
+  input  logic direct_access,
+  input  logic direct_replay,
+  input  logic direct_bucket,
+  input  logic direct_write,
+  input  logic [8:0] direct_index,
+  input  logic cancel,
+  output logic [63:0] direct_state
 );
 
   // the memory write at the end of B4 is missed by the reads of the four requests behind
@@ -95,6 +105,7 @@ module esq_bank_policer
   logic [31:0] new_tokens;
 
   // writers per stage
+  // a cancelled configuration request changes nothing and reads nothing
   logic b0_config_write;
   logic b1_config_write;
   logic b1_changes;
@@ -103,9 +114,46 @@ module esq_bank_policer
 
   assign b0_config_write = b0_config & b0_write;
   assign b1_config_write = b1_config & b1_write;
-  assign b1_changes = b1_valid & (!b1_config | b1_write);
-  assign b2_changes = b2_valid & (!b2_config | b2_write);
-  assign b3_changes = b3_valid & (!b3_config | b3_write);
+  assign b1_changes = b1_valid & (!b1_config | (b1_write & !cancel));
+  assign b2_changes = b2_valid & (!b2_config | (b2_write & !cancel));
+  assign b3_changes = b3_valid & (!b3_config | (b3_write & !cancel));
+
+  // direct writes of a frozen pipeline
+  // A direct write goes between the requests that have taken their state in B1
+  // and those that have not. The ones in B2 to B4 that change the bucket are
+  // superseded: they keep their verdicts, but B4 does not write them and no
+  // later request takes their state. One of the bucket in B1 is rebased onto
+  // the memory, which the replay has just read again.
+  logic direct_bucket_access;
+  logic direct_bucket_replay;
+  logic direct_bucket_write;
+  logic b2_superseded;
+  logic b3_superseded;
+  logic b4_superseded;
+  logic b1_rebased;
+
+  assign direct_bucket_access = direct_access & direct_bucket;
+  assign direct_bucket_replay = direct_replay & direct_bucket;
+  assign direct_bucket_write = direct_bucket_access & direct_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b2_superseded <= 1'b0;
+      b3_superseded <= 1'b0;
+      b4_superseded <= 1'b0;
+      b1_rebased <= 1'b0;
+    end else if (advance) begin
+      b2_superseded <= 1'b0;
+      b3_superseded <= b2_superseded;
+      b4_superseded <= b3_superseded;
+      b1_rebased <= 1'b0;
+    end else if (direct_bucket_write) begin
+      b2_superseded <= b2_superseded | (b2_changes & (b2_index == direct_index));
+      b3_superseded <= b3_superseded | (b3_changes & (b3_index == direct_index));
+      b4_superseded <= b4_superseded | (b4_writes & (b4_index == direct_index));
+      b1_rebased <= b1_rebased | (b1_valid & (b1_index == direct_index));
+    end
+  end
 
   // b0 input register
   always_ff @(posedge clk_pipe) begin
@@ -127,22 +175,68 @@ module esq_bank_policer
 
   // bucket memories
   // enables stay low during reset and scan shift so that no bucket is overwritten.
+  // a direct write leaves the read port idle, so that the row held for B1 stays
+  // until the replay reads it again.
   logic memory_off;
+  logic pipeline_on;
   logic [63:0] memory_data [4];
+  logic [1:0] read_bank;
+  logic [6:0] read_address;
+  logic read_any;
+  logic [1:0] write_bank;
+  logic [6:0] write_address;
+  logic [63:0] write_data;
+  logic write_any;
 
   assign memory_off = rst | scan_en;
+  assign pipeline_on = !direct_access & !direct_replay;
+
+  always_comb begin
+    if (direct_bucket_access) begin
+      read_any = !direct_write;
+      read_bank = direct_index[8:7];
+      read_address = direct_index[6:0];
+      write_any = direct_write;
+      write_bank = direct_index[8:7];
+      write_address = direct_index[6:0];
+      write_data = write_state;
+    end else if (direct_bucket_replay) begin
+      read_any = 1'b1;
+      read_bank = b1_index[8:7];
+      read_address = b1_index[6:0];
+      write_any = 1'b0;
+      write_bank = b4_index[8:7];
+      write_address = b4_index[6:0];
+      write_data = {b4_last, b4_tokens};
+    end else begin
+      read_any = b0_valid & pipeline_on;
+      read_bank = b0_index[8:7];
+      read_address = b0_index[6:0];
+      write_any = b4_writes & !b4_superseded & pipeline_on;
+      write_bank = b4_index[8:7];
+      write_address = b4_index[6:0];
+      write_data = {b4_last, b4_tokens};
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_memory
     esq_mem_bucket u_bucket (
-      .clk          (clk_pipe),
-      .read_enable  (b0_valid & (b0_index[8:7] == bank) & !memory_off),
-      .read_address (b0_index[6:0]),
+      .clk          (memory_clk),
+      .read_enable  (read_any & (read_bank == bank) & !memory_off),
+      .read_address (read_address),
       .read_data    (memory_data[bank]),
-      .write_enable (b4_writes & (b4_index[8:7] == bank) & !memory_off),
-      .write_address(b4_index[6:0]),
-      .write_data   ({b4_last, b4_tokens})
+      .write_enable (write_any & (write_bank == bank) & !memory_off),
+      .write_address(write_address),
+      .write_data   (write_data)
     );
   end
+
+  // a direct read returns the memory row, or the state in B4 when B4 is about
+  // to write the bucket on the resume
+  logic b4_source;
+
+  assign b4_source = b4_writes & !b4_superseded & (b4_index == direct_index);
+  assign direct_state = b4_source ? {b4_last, b4_tokens} : memory_data[direct_index[8:7]];
 
   // b0 to b1
   // index matches are taken at B0 and carried, so that the later stages only select.
@@ -156,9 +250,9 @@ module esq_bank_policer
   logic forward_valid;
 
   assign hit_b2 = b1_changes & (b1_index == b0_index) & !b0_config_write;
-  assign hit_b3 = b2_changes & (b2_index == b0_index) & !b0_config_write;
-  assign hit_b4 = b3_changes & (b3_index == b0_index);
-  assign forward_valid = b4_writes & (b4_index == b0_index);
+  assign hit_b3 = b2_changes & !b2_superseded & (b2_index == b0_index) & !b0_config_write;
+  assign hit_b4 = b3_changes & !b3_superseded & (b3_index == b0_index);
+  assign forward_valid = b4_writes & !b4_superseded & (b4_index == b0_index);
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
@@ -215,24 +309,31 @@ module esq_bank_policer
   logic [31:0] tokens;
   logic [23:0] elapsed_digits;
   logic [31:0] new_last;
+  logic [3:0] take_memory;
 
   assign memory_tokens = memory_data[b1_index[8:7]][31:0];
   assign profile_select = b0_profile;
 
   always_comb begin
-    last = ({32{b1_hit_b2}} & b2_last) | ({32{b1_take_b3}} & b3_last) | ({32{b1_take_b4}} & b4_last)
-         | ({32{b1_take_forward}} & b1_forward[63:32]);
     for (int bank = 0; bank < 4; bank++) begin
-      last = last | ({32{b1_take_memory[bank]}} & memory_data[bank][63:32]);
+      take_memory[bank] = b1_take_memory[bank] | (b1_rebased & (b1_index[8:7] == 2'(bank)));
+    end
+  end
+
+  always_comb begin
+    last = ({32{b1_hit_b2 & !b1_rebased}} & b2_last) | ({32{b1_take_b3 & !b1_rebased}} & b3_last)
+         | ({32{b1_take_b4 & !b1_rebased}} & b4_last) | ({32{b1_take_forward & !b1_rebased}} & b1_forward[63:32]);
+    for (int bank = 0; bank < 4; bank++) begin
+      last = last | ({32{take_memory[bank]}} & memory_data[bank][63:32]);
     end
   end
 
   always_comb begin
     if (b1_config_write) begin
       tokens = write_state[31:0];
-    end else if (b1_hit_b4) begin
+    end else if (b1_hit_b4 & !b1_rebased) begin
       tokens = b4_tokens;
-    end else if (b1_forward_valid) begin
+    end else if (b1_forward_valid & !b1_rebased) begin
       tokens = b1_forward[31:0];
     end else begin
       tokens = memory_tokens;
@@ -272,8 +373,8 @@ module esq_bank_policer
     b2_rate_triple <= {1'b0, b1_rate, 1'b0} + {2'd0, b1_rate};
     b2_burst <= b1_burst;
     b2_drop <= b1_drop;
-    b2_hit_b3 <= b1_hit_b2;
-    b2_hit_b4 <= b1_hit_b3;
+    b2_hit_b3 <= b1_hit_b2 & !b1_rebased;
+    b2_hit_b4 <= b1_hit_b3 & !b1_rebased;
   end
 
   // b2 to b3
@@ -384,7 +485,7 @@ module esq_bank_policer
     end else begin
       b4_writes <= b3_changes;
       b4_update <= b3_valid & !b3_config;
-      read_toggle <= read_toggle ^ (b3_valid & b3_config & !b3_write);
+      read_toggle <= read_toggle ^ (b3_valid & b3_config & !b3_write & !cancel);
     end
   end
 

@@ -272,6 +272,7 @@ module esq_lane
   esq_bank u_bank (
     .clk      (clk),
     .rst      (rst_local),
+    .advance  (advance_local),
     .clk_pipe (clk_pipe),
     .scan_en  (scan_en),
     .lane_id  (lane_id),
