@@ -43,10 +43,17 @@ module esq_egress
 
   // pipeline clocks
   logic gate_enable;
+  logic memory_enable;
   logic pipeline_clk;
   logic memory_clk;
+  logic direct_access;
+  logic direct_replay;
+  logic direct_write;
+  logic [6:0] direct_index;
+  logic cancel;
 
   assign gate_enable = advance_local | rst_local;
+  assign memory_enable = gate_enable | direct_access | direct_replay;
 
   esq_clock_gate u_gate_pipeline (
     .clk_in     (clk),
@@ -57,7 +64,7 @@ module esq_egress
 
   esq_clock_gate u_gate_memory (
     .clk_in     (clk),
-    .enable     (gate_enable),
+    .enable     (memory_enable),
     .test_enable(scan_en),
     .clk_out    (memory_clk)
   );
@@ -135,18 +142,29 @@ module esq_egress
     .lookup_length(template_length),
     .assembly     (assembly),
     .row_valid    (config_read),
-    .row          (template_row)
+    .row          (template_row),
+    .direct_access(direct_access),
+    .direct_replay(direct_replay),
+    .direct_write (direct_write),
+    .direct_index (direct_index),
+    .cancel       (cancel)
   );
 
   esq_egress_templates u_templates (
-    .clk            (memory_clk),
+    .clk            (pipeline_clk),
+    .memory_clk     (memory_clk),
     .rst            (rst_local),
     .read_valid     (template_read),
     .read_index     (template_index),
     .template_access(template_access),
     .assembly       (assembly),
     .row            (template_row),
-    .config_read    (config_read)
+    .config_read    (config_read),
+    .direct_access  (direct_access),
+    .direct_replay  (direct_replay),
+    .direct_write   (direct_write),
+    .direct_index   (direct_index),
+    .cancel         (cancel)
   );
 
   // window shift and header extraction

@@ -12,7 +12,13 @@ module esq_egress_config
 
   output logic [511:0] assembly,
   input  logic row_valid,
-  input  logic [511:0] row
+  input  logic [511:0] row,
+
+  output logic direct_access,
+  output logic direct_replay,
+  output logic direct_write,
+  output logic [6:0] direct_index,
+  output logic cancel
 );
 
   localparam logic [3:0] TARGET_EGRESS = 4'd4;
@@ -41,6 +47,7 @@ module esq_egress_config
   logic incoming_hit;
   logic incoming_assembly;
   logic incoming_length;
+  logic incoming_direct;
   logic [3:0] word_low;
   logic [3:0] word_high;
   logic read_assembly;
@@ -51,6 +58,7 @@ module esq_egress_config
   assign incoming_hit = incoming.valid & incoming.address[15:12] == TARGET_EGRESS & incoming.address[1:0] == 2'd0;
   assign incoming_assembly = incoming_hit & incoming.address[11:6] == 6'd0;
   assign incoming_length = incoming_hit & incoming.address[11:9] == 3'b001;
+  assign incoming_direct = incoming_hit & incoming.address[11:2] == 10'h020 & incoming.write;
 
   always_ff @(posedge clk) begin
     word_low <= incoming.address[5:2];
@@ -80,13 +88,54 @@ module esq_egress_config
     end
   end
 
+  // direct access of a frozen pipeline
+  // the request register holds the access in D3, the access register drives the
+  // memories in D4, and the replay of the last pipeline read follows in D5
+  logic direct_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      direct_request <= 1'b0;
+      direct_access <= 1'b0;
+      direct_replay <= 1'b0;
+    end else begin
+      direct_request <= incoming_direct;
+      direct_access <= direct_request;
+      direct_replay <= direct_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_request) begin
+      direct_write <= request_data[4];
+      direct_index <= request_data[14:8];
+    end
+  end
+
+  // a cancelled template access leaves the pipeline within three advancing
+  // cycles, and the mask is kept for seven as in the banks
+  logic [2:0] cancel_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_cycles <= 3'd0;
+    end else if (direct_request & request_data[5]) begin
+      cancel_cycles <= 3'd7;
+    end else if (advance & cancel) begin
+      cancel_cycles <= cancel_cycles - 3'd1;
+    end
+  end
+
+  assign cancel = cancel_cycles != 3'd0;
+
   // template assembly register
   logic [31:0] assembly_words [16];
   logic row_load;
 
   // the row is taken only at an edge that the pipeline clock also sees, because the
-  // memory output changes at the next enabled memory edge
-  assign row_load = row_valid & advance;
+  // memory output changes at the next enabled memory edge. a direct read's row
+  // is taken in D5, before the replay changes it.
+  assign row_load = (row_valid & advance) | (direct_replay & !direct_write);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
