@@ -49,6 +49,7 @@ module esq
 
   // advance tree
   logic adv_req;
+  logic hold;
   logic [LANES-1:0] lane_advance;
   logic egress_advance;
   logic top_advance;
@@ -56,6 +57,7 @@ module esq
   esq_advance u_advance (
     .clk           (clk),
     .adv_req       (adv_req),
+    .hold          (hold),
     .lane_advance  (lane_advance),
     .egress_advance(egress_advance),
     .top_advance   (top_advance)
@@ -208,6 +210,7 @@ module esq
     .config_read_data(config_read_data),
     .config_request  (config_request),
     .config_start    (config_start),
+    .hold            (hold),
     .config_context  (config_context),
     .config_bucket   (config_bucket),
     .config_write    (config_write),

@@ -16,6 +16,7 @@ module esq_config
   input  logic [LANES:0][31:0] config_read_data,
   output logic config_request,
   input  logic config_start,
+  output logic hold,
   output logic config_context,
   output logic config_bucket,
   output logic config_write,
@@ -40,6 +41,9 @@ module esq_config
   localparam int LANE_OUTPUT_STAGE = 25;
   localparam int TEMPLATE_STAGE = LANE_OUTPUT_STAGE + 1;
   localparam int LAST_STAGE = 31;
+
+  // word offset of a direct access in every partition
+  localparam logic [9:0] DIRECT_OFFSET = 10'h020;
 
   // address decode
   logic [17:0] word;
@@ -123,7 +127,8 @@ module esq_config
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_BUS,
-    ACCESS_COMMAND
+    ACCESS_COMMAND,
+    ACCESS_DIRECT
   } access_state_t;
 
   access_state_t access_state;
@@ -132,8 +137,19 @@ module esq_config
   logic slot_active;
   logic [4:0] slot_stage;
   logic slot_done;
+  logic slot_taken;
+  logic [2:0] direct_step;
+  logic direct_start;
+  logic direct_decide;
+  logic direct_last;
 
   assign slot_done = slot_active & (slot_stage == 5'(LAST_STAGE)) & advance;
+
+  // a command that meets a frozen pipeline is made at the memory, D0 being the
+  // cycle after direct_start
+  assign direct_start = (access_state == ACCESS_COMMAND) & !advance;
+  assign direct_decide = (access_state == ACCESS_DIRECT) & (direct_step == 3'd1);
+  assign direct_last = (access_state == ACCESS_DIRECT) & (direct_step == 3'd6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,12 +168,36 @@ module esq_config
             access_state <= ACCESS_IDLE;
           end
         end
+        ACCESS_COMMAND: begin
+          if (slot_done & slot_taken) begin
+            access_state <= ACCESS_IDLE;
+          end else if (direct_start) begin
+            access_state <= ACCESS_DIRECT;
+          end
+        end
         default: begin
-          if (slot_done) begin
+          if (direct_last) begin
             access_state <= ACCESS_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_DIRECT) begin
+      direct_step <= direct_step + 3'd1;
+    end else begin
+      direct_step <= 3'd0;
+    end
+  end
+
+  // hold of the advance tree, high from D0 to D6
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= direct_start | (hold & !direct_last);
     end
   end
 
@@ -230,10 +270,57 @@ module esq_config
         access_done = bus_wait == 2'd2;
         access_read_data = bus_read_data;
       end
+      ACCESS_COMMAND: begin
+        access_done = slot_done & slot_taken;
+      end
       default: begin
-        access_done = slot_done;
+        access_done = direct_last;
       end
     endcase
+  end
+
+  // slot of the waiting command
+  // A slot still running when its command ends at D6 is released, so that its
+  // own requests are masked until it has passed T31 and no other slot starts.
+  // Its access counts as done once the memory has taken it: a context write at
+  // T6 and a read at T7, a bucket access in B4 (T19), a template write at T27
+  // and a read at T28.
+  logic slot_released;
+  logic [4:0] done_stage;
+  logic slot_access_done;
+  logic direct_skip;
+  logic direct_cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_taken <= 1'b0;
+    end else if (access_state == ACCESS_IDLE) begin
+      slot_taken <= 1'b0;
+    end else if (config_start & advance) begin
+      slot_taken <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    case (select_memory)
+      2'd0: done_stage = command_write ? 5'd6 : 5'd7;
+      2'd1: done_stage = 5'd19;
+      default: done_stage = command_write ? 5'd27 : 5'd28;
+    endcase
+  end
+
+  assign slot_access_done = slot_stage >= done_stage;
+  assign direct_skip = slot_taken & (!slot_active | slot_access_done);
+  assign direct_cancel = slot_taken & slot_active & !slot_access_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_released <= 1'b0;
+    end else if (direct_decide & slot_taken & slot_active) begin
+      slot_released <= 1'b1;
+    end else if (!slot_active) begin
+      slot_released <= 1'b0;
+    end
   end
 
   // configuration bus register
@@ -264,11 +351,20 @@ module esq_config
     end
   end
 
+  // direct access word: memory [1:0], write [4], cancel [5], index [16:8]
+  logic direct_issue;
+  logic [3:0] direct_target;
+  logic [31:0] direct_word;
+
+  assign direct_issue = direct_decide & !direct_skip;
+  assign direct_target = (select_memory == 2'd2) ? EGRESS_TARGET : {2'd0, select_bank};
+  assign direct_word = {15'd0, select_index, 2'd0, direct_cancel, command_write, 2'd0, select_memory};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= access_go & decoded_bus;
+      bus_valid <= (access_go & decoded_bus) | direct_issue;
     end
   end
 
@@ -277,6 +373,10 @@ module esq_config
       bus_write <= access_write;
       bus_word <= {bus_target, bus_offset};
       bus_data <= access_data;
+    end else if (direct_issue) begin
+      bus_write <= 1'b1;
+      bus_word <= {direct_target, DIRECT_OFFSET};
+      bus_data <= direct_word;
     end
   end
 
@@ -318,20 +418,31 @@ module esq_config
   end
 
   // The slot request is a register of its own because it sets in_ready. It falls
-  // in the cycle that the dispatcher takes the slot.
+  // in the cycle that the dispatcher takes the slot, and it is withdrawn when
+  // the command is made directly. A command that comes while a released slot
+  // still runs asks for its slot once that one has ended.
+  logic command_new;
+
+  assign command_new = access_go & decoded_command & (access_state == ACCESS_IDLE);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       config_request <= 1'b0;
-    end else if (access_go & decoded_command & (access_state == ACCESS_IDLE)) begin
-      config_request <= 1'b1;
     end else if (config_start & advance) begin
       config_request <= 1'b0;
+    end else if (direct_start | (access_state == ACCESS_DIRECT)) begin
+      config_request <= 1'b0;
+    end else if ((command_new | ((access_state == ACCESS_COMMAND) & !slot_taken)) & !slot_active) begin
+      config_request <= 1'b1;
     end
   end
 
   // fifth inputs of the crossbar, loaded one stage ahead of their registers
-  assign config_context = slot_active & (slot_stage == 5'(CONTEXT_STAGE - 1)) & (select_memory == 2'd0);
-  assign config_bucket = slot_active & (slot_stage == 5'(BUCKET_STAGE - 1)) & (select_memory == 2'd1);
+  logic slot_issues;
+
+  assign slot_issues = slot_active & !slot_released;
+  assign config_context = slot_issues & (slot_stage == 5'(CONTEXT_STAGE - 1)) & (select_memory == 2'd0);
+  assign config_bucket = slot_issues & (slot_stage == 5'(BUCKET_STAGE - 1)) & (select_memory == 2'd1);
   assign config_write = command_write;
   assign config_bank = select_bank;
   assign config_index = select_index;
@@ -345,7 +456,7 @@ module esq_config
     if (rst) begin
       template_register.valid <= 1'b0;
     end else begin
-      template_register.valid <= slot_active & (slot_stage == 5'(TEMPLATE_STAGE - 2)) & (select_memory == 2'd2);
+      template_register.valid <= slot_issues & (slot_stage == 5'(TEMPLATE_STAGE - 2)) & (select_memory == 2'd2);
     end
   end
 
