@@ -96,7 +96,7 @@ Second round
    * - S3
      - With packets near the output and ``out_ready`` low for long, the pipeline freezes, and a configuration access waits for the traffic manager.
      - serious
-     - Specified, not yet built. A memory command in a frozen pipeline is made directly at the memory while the configuration controller holds the advance tree, the frozen read in the memory's output is replayed, and a caught slot access is cancelled. The interface manual gives the bound and which jobs see the new content.
+     - Specified and built in the RTL with the fifth round's F1 to F3. A memory command in a frozen pipeline is made directly at the memory while the configuration controller holds the advance tree, the frozen read in the memory's output is replayed, and a caught slot access is cancelled. The interface manual gives the bound and which jobs see the new content.
      - directed ``freeze`` and ``apb`` cases, to be added with the RTL change
    * - S4
      - Outer Ethernet, IPv6, UDP and VXLAN need 70 bytes, more than the 64-byte encapsulation limit of the requirements.

@@ -366,7 +366,7 @@ The controller sees the command in D-1 one cycle after it takes it from the APB 
      - memory output selected by the accessed index, or the state in B4 (see Token-bucket update)
    * - template pair
      - row for the job at T27
-     - the last pipeline read, a new 7-bit register beside ``row_pair``
+     - the last pipeline read, ``row_pair`` and a new 6-bit register beside it for the row
      - the template row, taken as for a slot read
 
 A slot whose access is not done in D1 is cancelled and its access is made directly. The controller masks its own requests for the rest of the slot, and the cancel bit makes the bank and the egress partition mask every configuration request in their stages for the next 7 advancing cycles. A request already in the crossbar or in the template register enters the partition's first stage at the first of them, and the last stage that a caught request can reach (B4) is left at the sixth, so the mask covers it and no other configuration request can arrive in that time. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
