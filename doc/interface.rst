@@ -646,7 +646,7 @@ A memory command that finds the pipeline frozen, or whose slot a freeze catches 
 
 A job is a packet or a copy, and each has a slot. T0 is the cycle in which its slot starts, which is A + 3 for a packet whose first beat is accepted in cycle A. In an advancing pipeline the job is at offset Tk in cycle T0 + k, and its beats reach the output register at T32 and T33. The pipeline advances in every cycle in which it is not frozen, and each frozen cycle delays the later offsets of every job in flight by one cycle.
 
-A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle in which ``out_valid`` is low. A memory command made during the freeze takes up to 8 advancing cycles from the pipeline, so it delays the resume by up to 8 cycles. A pipeline that is about to resume when the command is seen can advance for one cycle before it stops for them, and ``in_ready`` is low while it is stopped.
+A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle in which ``out_valid`` is low. A memory command made during the freeze takes up to 8 advancing cycles from the pipeline, so it delays the resume by up to 8 cycles. A pipeline that resumes while the core takes the command can advance for up to four cycles before it stops for them, and ``in_ready`` is low while it is stopped.
 
 .. list-table:: memory command during a freeze
    :header-rows: 1
@@ -662,7 +662,7 @@ A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a 
 
 The last figure allows three ``clk`` cycles for the request's synchronizer and one missed capture in each synchronizer. The bounds hold for a freeze of any length, one of a single cycle included, and for a request that the core takes while the pipeline is about to resume.
 
-A direct access acts on the memory at once. The offset at which a job waits is the one it holds while the command is made, which is one more than at the start of the freeze when the pipeline advances for one cycle before the command, as above. A job that waits at offset Tk sees it in every read and update that it makes after the freeze, and these are the uses whose offset is at least Tk in the table below. Jobs not yet dispatched, and every packet accepted later, see it in every use.
+A direct access acts on the memory at once. The offset at which a job waits is the one it holds while the command is made, which is later than at the start of the freeze when the pipeline advances before the command stops it, as above. A job that waits at offset Tk sees it in every read and update that it makes after the freeze, and these are the uses whose offset is at least Tk in the table below. Jobs not yet dispatched, and every packet accepted later, see it in every use.
 
 .. list-table:: uses that see a memory command made during a freeze
    :header-rows: 1

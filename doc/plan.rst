@@ -319,7 +319,7 @@ The core side performs register accesses on a 32-bit configuration bus to the pa
 
 In the RTL of the frozen commit a memory command waits in a frozen pipeline for two reasons. ``esq_config`` raises ``config_request`` and completes the command only at ``slot_done``, when ``slot_stage`` on its gated clock reaches T31, and ``esq_dispatch`` starts a slot only on its own gated clock. The memories are clocked only by the pipeline's gated clocks (``clk_pipe`` in a lane, ``memory_clk`` in the egress partition), so even a request at their pins cannot be performed. While the pipeline advances, a command is still made in its slot and completes at T31. While it is frozen, the command is made directly at the memory instead, under the hold of the advance tree.
 
-The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while its own advance is low. That register is the last of the tree in the top and equals the partitions' advance, so the access starts whatever ``adv_req`` does, also in a freeze of one cycle and when a resume is already on its way. It sends the access over the configuration bus as a write to offset 0x080 of the partition, an offset that no APB address reaches. The data word holds the memory in bits [1:0] (as in MEM_SELECT), the write in bit 4, the cancel in bit 5 and the index in bits [16:8]. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
+The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while its own advance is low. That register is the last of the tree in the top and equals the partitions' advance, so the access starts whatever ``adv_req`` does, also in a freeze of one cycle and when a resume is already on its way. The command is decoded two cycles after the core takes it from the APB side, so a command taken in a frozen cycle is made directly even when the pipeline has resumed by then, and the hold stops the pipeline again. It sends the access over the configuration bus as a write to offset 0x080 of the partition, an offset that no APB address reaches. The data word holds the memory in bits [1:0] (as in MEM_SELECT), the write in bit 4, the cancel in bit 5 and the index in bits [16:8]. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
 
 .. list-table:: direct access (D0 is the first cycle with the hold high)
    :header-rows: 1
@@ -327,7 +327,7 @@ The controller starts a direct access in the cycle after it finds a memory comma
    * - Cycle
      - Step
    * - D-1
-     - a memory command waits and the controller's advance is low
+     - a memory command waits and the controller's advance is low, or the command is new and was taken in a frozen cycle
    * - D0
      - hold high, every stage of the tree takes 0 at the end of the cycle, and the partitions advance once more at that edge when a resume had reached their advance register
    * - D1

@@ -147,7 +147,32 @@ module esq_config
 
   // a command that meets a frozen pipeline is made at the memory, D0 being the
   // cycle after direct_start
-  assign direct_start = (access_state == ACCESS_COMMAND) & !advance;
+  // The command is decoded two cycles after the core takes it. One taken in a
+  // frozen cycle is made directly even when the pipeline has resumed since,
+  // because the frozen bound counts from the take.
+  logic [1:0] advance_history;
+  logic frozen_window;
+  logic command_frozen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_history <= 2'b11;
+    end else begin
+      advance_history <= {advance_history[0], advance};
+    end
+  end
+
+  assign frozen_window = !advance | !advance_history[0] | !advance_history[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_frozen <= 1'b0;
+    end else begin
+      command_frozen <= access_go & decoded_command & (access_state == ACCESS_IDLE) & frozen_window;
+    end
+  end
+
+  assign direct_start = (access_state == ACCESS_COMMAND) & (!advance | command_frozen);
   assign direct_decide = (access_state == ACCESS_DIRECT) & (direct_step == 3'd1);
   assign direct_last = (access_state == ACCESS_DIRECT) & (direct_step == 3'd6);
 
