@@ -371,7 +371,7 @@ The controller sees the command in D-1 one cycle after it takes it from the APB 
 
 A slot whose access is not done in D1 is cancelled and its access is made directly. The controller masks its own requests for the rest of the slot, and the cancel bit makes the bank and the egress partition mask every configuration request in their stages for the next 7 advancing cycles. A request already in the crossbar or in the template register enters the partition's first stage at the first of them, and the last stage that a caught request can reach (B4) is left at the sixth, so the mask covers it and no other configuration request can arrive in that time. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
 
-The change is estimated at about 3,600 cells: about 830 in each lane (the direct-access register and sequencing in ``esq_bank_config``, a third source of 256 bits for the context assembly register and a selected bucket row for the bucket one, address and enable multiplexers at the memories, ``t6_index``, the superseded and rebase flags with their index comparators, and the memory clock gate), about 100 in the egress partition and about 170 in the top. Synthesis of the built RTL, against the same synthesis of the RTL before it, gives 1,481 more cells in each lane (54,866), 94 more in the egress partition (54,646) and 70 more in the top (23,663), about 6,100 in all, and every level still meets its clock by the synthesis estimate (lane +9 ps, egress 0 ps, top +1 ps, from +2, +2 and 0 ps). The lane's figure is not broken down by unit.
+The change is estimated at about 3,600 cells: about 830 in each lane (the direct-access register and sequencing in ``esq_bank_config``, a third source of 256 bits for the context assembly register and a selected bucket row for the bucket one, address and enable multiplexers at the memories, ``t6_index``, the superseded and rebase flags with their index comparators, and the memory clock gate), about 100 in the egress partition and about 170 in the top. Synthesis of the built RTL, against the same synthesis of the RTL before it, gives 1,481 more cells in each lane (54,866) and 94 more in the egress partition (54,646), about 6,000 in all. The top has 9 more registers but 31 fewer cells (23,562), because its synthesis varies by more than the change. Every level still meets its clock by the synthesis estimate (lane +9 ps, egress 0 ps, top +1 ps, from +2, +2 and 0 ps). The lane's figure is not broken down by unit.
 
 Floorplan
 ---------
