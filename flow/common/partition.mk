@@ -41,3 +41,4 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(COMMON_DIR)/repair.mk
 include $(COMMON_DIR)/cts.mk
+include $(COMMON_DIR)/route.mk

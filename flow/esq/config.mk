@@ -56,6 +56,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(COMMON_DIR)/repair.mk
 include $(COMMON_DIR)/cts.mk
+include $(COMMON_DIR)/route.mk
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 
