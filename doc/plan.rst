@@ -163,6 +163,7 @@ A frozen pipeline gives no configuration slots, so a bucket access is then made 
 
 - A direct write goes into the memory through the write port, with the read port idle, so the row held for B1 is kept.
 - Each of B2, B3 and B4 gets a superseded flag, set by a direct write when the stage holds a request that changes the written bucket. A superseded request keeps its verdict, but its state is not written at B4 and is no bypass source for a request that is not superseded. The flags shift with the stages and are cleared by reset.
+- A request takes its token bypasses into B3 as it enters B2, with the superseded flags of that cycle, and keeps them while it waits in B2. Flags that a later direct write sets on the sources are not read again, because that write supersedes the waiting request as well. Reading them where the bypass is used fails when two direct writes of one bucket come two advancing cycles apart, since a request superseded by the second write would then take the tokens of one superseded by the first.
 - A request of the written bucket in B1 is rebased, so it takes its state from the memory whatever its bypass flags say, and the carried token bypasses into B3 are cleared with it. Requests that reach B0 later start from the written state through the normal bypasses.
 - A direct read takes the memory row, or the state in B4 when B4 holds a request that writes the bucket and is not superseded.
 - Every direct access of a bank ends with a replay of B1's read (address ``b1_index``), so that B1 finds its row, or the row that a direct write has just put in its place, when the pipeline resumes.

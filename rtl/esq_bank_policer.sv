@@ -353,6 +353,10 @@ module esq_bank_policer
   end
 
   // b1 to b2
+  // The token matches for B3 are settled here, with the superseded flags of
+  // the cycle in which the request enters B2. Taking the flags where the match
+  // is used would let a request superseded by a later direct write take the
+  // tokens of one superseded by an earlier write of the same bucket.
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       b2_valid <= 1'b0;
@@ -373,8 +377,8 @@ module esq_bank_policer
     b2_rate_triple <= {1'b0, b1_rate, 1'b0} + {2'd0, b1_rate};
     b2_burst <= b1_burst;
     b2_drop <= b1_drop;
-    b2_hit_b3 <= b1_hit_b2 & !b1_rebased;
-    b2_hit_b4 <= b1_hit_b3 & !b1_rebased;
+    b2_hit_b3 <= b1_hit_b2 & !b1_rebased & b2_changes & !b2_superseded;
+    b2_hit_b4 <= b1_hit_b3 & !b1_rebased & b3_changes & !b3_superseded;
   end
 
   // b2 to b3
