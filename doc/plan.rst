@@ -344,7 +344,7 @@ APB transfers cross into the core by a four-phase handshake. The APB side captur
 
 The core side performs register accesses on a 32-bit configuration bus to the partitions, which answer reads two cycles later. Memory writes are assembled in a register beside each memory and written in a configuration slot of their own. Memory reads load the same register, which is then read over the bus. Every register, profile, template length and assembly word is clocked by ``clk``, so these accesses never wait for the pipeline.
 
-In the RTL of the frozen commit a memory command waits in a frozen pipeline for two reasons. ``esq_config`` raises ``config_request`` and completes the command only at ``slot_done``, when ``slot_stage`` on its gated clock reaches T31, and ``esq_dispatch`` starts a slot only on its own gated clock. The memories are clocked only by the pipeline's gated clocks (``clk_pipe`` in a lane, ``memory_clk`` in the egress partition), so even a request at their pins cannot be performed. While the pipeline advances, a command is still made in its slot and completes at T31. While it is frozen, the command is made directly at the memory instead, under the hold of the advance tree.
+In the RTL of the frozen commit a memory command waits in a frozen pipeline for two reasons. ``esq_config`` raises ``config_request`` and completes the command only at ``slot_done``, when ``slot_stage`` on its gated clock reaches T31, and ``esq_dispatch`` starts a slot only on its own gated clock. The memories are clocked only by the pipeline's gated clocks (``clk_pipe`` in a lane, ``memory_clk`` in the egress partition), so even a request at their pins cannot be performed. While the pipeline advances, a command is still made in its slot. It now completes as soon as its slot access is done (offsets in the interface manual, section Configuration during a freeze), not at T31, so that a command whose slot a freeze catches after its access does not wait for the rest of the slot. The controller then releases the slot, which masks its requests until it has passed T31. While it is frozen, the command is made directly at the memory instead, under the hold of the advance tree.
 
 The controller starts a direct access in the cycle after it finds a memory command waiting (new, waiting for its slot, or in a slot) while its own advance is low. That register is the last of the tree in the top and equals the partitions' advance, so the access starts whatever ``adv_req`` does, also in a freeze of one cycle and when a resume is already on its way. The command is decoded two cycles after the core takes it from the APB side, so a command taken in a frozen cycle is made directly even when the pipeline has resumed by then, and the hold stops the pipeline again. It sends the access over the configuration bus as a write to offset 0x080 of the partition, an offset that no APB address reaches. The data word holds the memory in bits [1:0] (as in MEM_SELECT), the write in bit 4, the cancel in bit 5 and the index in bits [16:8]. The partition's bank or template block then drives its memories' pins from a direct-access register and pulses their clock gate once for the access and once for a replay of the read that the frozen pipeline holds in the memory's output. The replay restores that row, or gives the row that a direct write has put in its place, which is what the visibility rules of the interface manual take. A replay costs one cycle of the access and no register beside the memories' 256-bit and 512-bit outputs.
 
@@ -396,7 +396,7 @@ The controller sees the command in D-1 one cycle after it takes it from the APB 
      - the last pipeline read, ``row_pair`` and a new 6-bit register beside it for the row
      - the template row, taken as for a slot read
 
-A slot whose access is not done in D1 is cancelled and its access is made directly. The controller masks its own requests for the rest of the slot, and the cancel bit makes the bank and the egress partition mask every configuration request in their stages for the next 7 advancing cycles. A request already in the crossbar or in the template register enters the partition's first stage at the first of them, and the last stage that a caught request can reach (B4) is left at the sixth, so the mask covers it and no other configuration request can arrive in that time. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done (the offsets are in the interface manual, section Configuration during a freeze) completes at D6 without a direct access.
+A slot whose access is not done in D1 is cancelled and its access is made directly. The controller masks its own requests for the rest of the slot, and the cancel bit makes the bank and the egress partition mask every configuration request in their stages for the next 7 advancing cycles. A request already in the crossbar or in the template register enters the partition's first stage at the first of them, and the last stage that a caught request can reach (B4) is left at the sixth, so the mask covers it and no other configuration request can arrive in that time. The slot then passes through as an empty one, and the controller asks for no new slot until it has passed T31. A command whose slot access is done has already completed before the freeze. Only one whose slot reaches that offset at the D0 edge completes at D6 without a direct access.
 
 The change is estimated at about 3,600 cells: about 830 in each lane (the direct-access register and sequencing in ``esq_bank_config``, a third source of 256 bits for the context assembly register and a selected bucket row for the bucket one, address and enable multiplexers at the memories, ``t6_index``, the superseded and rebase flags with their index comparators, and the memory clock gate), about 100 in the egress partition and about 170 in the top. Synthesis of the built RTL, against the same synthesis of the RTL before it, gives 1,481 more cells in each lane (54,866) and 94 more in the egress partition (54,646), about 6,000 in all. The top has 9 more registers but 31 fewer cells (23,562), because its synthesis varies by more than the change. Every level still meets its clock by the synthesis estimate (lane +9 ps, egress 0 ps, top +1 ps, from +2, +2 and 0 ps). The lane's figure is not broken down by unit.
 

@@ -136,14 +136,12 @@ module esq_config
   logic command_write;
   logic slot_active;
   logic [4:0] slot_stage;
-  logic slot_done;
   logic slot_taken;
+  logic slot_finished;
   logic [2:0] direct_step;
   logic direct_start;
   logic direct_decide;
   logic direct_last;
-
-  assign slot_done = slot_active & (slot_stage == 5'(LAST_STAGE)) & advance;
 
   // a command that meets a frozen pipeline is made at the memory, D0 being the
   // cycle after direct_start
@@ -172,7 +170,7 @@ module esq_config
     end
   end
 
-  assign direct_start = (access_state == ACCESS_COMMAND) & (!advance | command_frozen);
+  assign direct_start = (access_state == ACCESS_COMMAND) & !slot_finished & (!advance | command_frozen);
   assign direct_decide = (access_state == ACCESS_DIRECT) & (direct_step == 3'd1);
   assign direct_last = (access_state == ACCESS_DIRECT) & (direct_step == 3'd6);
 
@@ -194,7 +192,7 @@ module esq_config
           end
         end
         ACCESS_COMMAND: begin
-          if (slot_done & slot_taken) begin
+          if (slot_finished) begin
             access_state <= ACCESS_IDLE;
           end else if (direct_start) begin
             access_state <= ACCESS_DIRECT;
@@ -296,7 +294,7 @@ module esq_config
         access_read_data = bus_read_data;
       end
       ACCESS_COMMAND: begin
-        access_done = slot_done & slot_taken;
+        access_done = slot_finished;
       end
       default: begin
         access_done = direct_last;
@@ -305,11 +303,13 @@ module esq_config
   end
 
   // slot of the waiting command
-  // A slot still running when its command ends at D6 is released, so that its
-  // own requests are masked until it has passed T31 and no other slot starts.
-  // Its access counts as done once the memory has taken it: a context write at
-  // T6 and a read at T7, a bucket access in B4 (T19), a template write at T27
-  // and a read at T28.
+  // The command completes as soon as the memory has taken its slot access: a
+  // context write at T6 and a read at T7, a bucket access in B4 (T19), a
+  // template write at T27 and a read at T28. Waiting for T31 would keep a
+  // command that a freeze catches after its access waiting for the rest of the
+  // slot as well. A slot still running when its command ends, here or at D6,
+  // is released, so that its own requests are masked until it has passed T31,
+  // a later MEM_SELECT cannot make it issue, and no other slot starts.
   logic slot_released;
   logic [4:0] done_stage;
   logic slot_access_done;
@@ -335,13 +335,14 @@ module esq_config
   end
 
   assign slot_access_done = slot_stage >= done_stage;
+  assign slot_finished = (access_state == ACCESS_COMMAND) & slot_taken & slot_active & slot_access_done;
   assign direct_skip = slot_taken & (!slot_active | slot_access_done);
   assign direct_cancel = slot_taken & slot_active & !slot_access_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_released <= 1'b0;
-    end else if (direct_decide & slot_taken & slot_active) begin
+    end else if (slot_finished | (direct_decide & slot_taken & slot_active)) begin
       slot_released <= 1'b1;
     end else if (!slot_active) begin
       slot_released <= 1'b0;
