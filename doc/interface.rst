@@ -662,7 +662,9 @@ A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a 
    * - APB transfer that starts in a frozen pipeline, setup phase included
      - at most 8 ``apb_clk`` cycles (80 ns)
 
-The last figure allows three ``clk`` cycles for the request's synchronizer and one missed capture in each synchronizer. The bounds hold for a freeze of any length, one of a single cycle included, and for a request that the core takes while the pipeline is about to resume.
+The last figure allows three ``clk`` cycles for the request's synchronizer and one missed capture in each synchronizer. The bounds hold for a freeze of any length, one of a single cycle included, and for a request that the core takes while the pipeline is about to resume. They count from the MEM_COMMAND transfer itself, so the MEM_SELECT and MEM_DATA transfers before it are not included. A command that the core takes after the pipeline has resumed is made in its slot, and none of these bounds applies to it.
+
+A command whose slot a freeze catches (see below) was taken in an advancing pipeline and has waited for its slot and for the offsets that the slot passed before the freeze. Its transfer is bounded by the first two rows alone, with the acknowledge counted from the first frozen cycle, and it can take more than 8 ``apb_clk`` cycles. For example, a template command caught at T25 is acknowledged about 40 ``clk`` cycles after the core takes it (about 7 until its slot starts, 25 in the slot and 8 from the first frozen cycle), against 10 for a command taken in a frozen pipeline, so its transfer takes 9 ``apb_clk`` cycles. A command whose slot access is done completes in its slot at the offset of the table below, so a freeze that catches the slot later does not delay it.
 
 A direct access acts on the memory at once. The offset at which a job waits is the one it holds while the command is made, which is later than at the start of the freeze when the pipeline advances before the command stops it, as above. A job that waits at offset Tk sees it in every read and update that it makes after the freeze, and these are the uses whose offset is at least Tk in the table below. Jobs not yet dispatched, and every packet accepted later, see it in every use.
 
@@ -710,7 +712,7 @@ An update of a bucket that is written during the freeze and whose job waits beyo
 
 A bucket read during a freeze returns the state written by the last bucket write of the same freeze, if there was one. Otherwise it returns the state after every update of the bucket whose job waits at T19 or later (outer) or T20 or later (inner), and after every earlier update. The updates that wait at earlier offsets are applied when the pipeline resumes, and a later read shows them.
 
-A memory command whose slot started before the freeze is made as a direct access, and its slot does nothing, unless the slot's access is done when the freeze begins. A command that is done completes in the freeze within the same bound and keeps the order of its slot.
+A memory command whose slot started before the freeze is made as a direct access, and its slot does nothing, unless the slot's access is done when the freeze begins. A command that is done keeps the order of its slot.
 
 .. list-table:: slot access done when the slot waits at
    :header-rows: 1
