@@ -97,12 +97,12 @@ Second round
      - With packets near the output and ``out_ready`` low for long, the pipeline freezes, and a configuration access waits for the traffic manager.
      - serious
      - Specified and built in the RTL with the fifth round's F1 to F3. A memory command in a frozen pipeline is made directly at the memory while the configuration controller holds the advance tree, the frozen read in the memory's output is replayed, and a caught slot access is cancelled. The interface manual gives the bound and which jobs see the new content.
-     - directed ``freeze`` and ``apb`` cases, to be added with the RTL change
+     - ``freeze_config`` (commands in a long freeze, at every caught offset, short freezes and resumes during a command), Murphi models with direct accesses
    * - S4
      - Outer Ethernet, IPv6, UDP and VXLAN need 70 bytes, more than the 64-byte encapsulation limit of the requirements.
      - serious
-     - The header list is built and 64 bytes bound the template. The positions of the generated length and checksum fields carry the header's bytes from 64 on, so headers reach 72 bytes over IPv4 and 70 over IPv6. Window bytes beyond the two beats are taken from the original packet when unchanged, and a packet whose changed bytes do not fit is dropped and counted. Being built.
-     - ``encap`` (planned), with the other runs once the change is built
+     - The header list is built and 64 bytes bound the template. The positions of the generated length and checksum fields carry the header's bytes from 64 on, so headers reach 72 bytes over IPv4 and 70 over IPv6. Window bytes beyond the two beats are taken from the original packet when unchanged, and a packet whose changed bytes do not fit is dropped and counted. Built.
+     - ``encap`` (IPv6 VXLAN and GENEVE at 70 bytes, IPv4 for comparison, overwrite at the window's end before an insert, overflow), ``rewrite``
    * - S5
      - A mirror copy leaves several packets after its original, and without the packet's identity the traffic manager can attach the wrong payload.
      - serious

@@ -148,10 +148,6 @@ The lane and the egress partition are signed off by their whole sign-off runs (S
 
    * - Item
      - State
-   * - review case S3
-     - a memory command waits while the pipeline is frozen by the traffic manager; the fix is specified and not yet built
-   * - review case S4
-     - IPv6 tunnel headers of 70 bytes; the change is specified and not yet built
    * - partition port budgets
      - the partitions' constraints disagree with the budgets that the routed top gives on 3,926 port bits (make check-budgets)
    * - egress partition utilization

@@ -524,4 +524,4 @@ Direct accesses in a frozen pipeline change the bank's order, so both models mus
 RTL freeze
 ----------
 
-The RTL was frozen at commit 6fa56fa. The layout and sign-off runs that followed it at every level (closure run) called for constraint and layout changes only, and the figures in this manual are those of that commit. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. Review cases S3 and S4 are such reasons and are being built. S3 makes memory commands in a frozen pipeline directly at the memories (sections Configuration and APB crossing and Token-bucket update). S4 builds tunnel headers beyond 64 bytes and leaves window bytes to the traffic manager (section Tunnel encapsulation), which changes the lanes, the lane stream and the egress partition. Each lane and the egress partition will be synthesized, laid out and signed off again on the new RTL, and the top after them, and the commit of the new RTL freeze will be declared once those runs have passed.
+The RTL is frozen at commit 1a48bdd, the last commit that changes ``rtl/``. The RTL was first frozen at commit 6fa56fa, and the layout and sign-off runs that followed it (closure run) called for constraint and layout changes only. Review cases S3 and S4 then called for RTL changes. S3 makes memory commands in a frozen pipeline directly at the memories (sections Configuration and APB crossing and Token-bucket update). S4 builds tunnel headers beyond 64 bytes and leaves window bytes to the traffic manager (section Tunnel encapsulation), which changes the lanes, the lane stream and the egress partition. Both were reviewed before their RTL was written (fifth round of the review table), and the token-bucket models were extended for S3 first. Every level is synthesized, laid out and signed off again on the new RTL in the release run. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason.
