@@ -548,6 +548,11 @@ module esq_tb;
           slot_phase = -1;
         end
 
+        if (resume_watch >= 0 && clock_edge >= resume_watch && out_valid !== 1'b1) begin
+          output_low_edge = clock_edge;
+          resume_watch = -1;
+        end
+
         if (presenting && in_ready === 1'b1) begin
           accept_beat(ingress_queue.pop_front(), clock_edge);
           presenting = 0;
@@ -561,10 +566,32 @@ module esq_tb;
 
         @(posedge clk);
         cycle++;
+        cycle_time = $realtime;
         // the run goes on past the printed mismatches, so that later checks and the figures are still seen
         if (errors > stop_errors && !finished) stop_run();
       end
     endtask
+
+    // edge times, for bounds that mix the two clocks
+    realtime cycle_time = 0;
+
+    function realtime clock_time(longint clock_edge);
+      return cycle_time + real'(clock_edge - cycle) * clk_period;
+    endfunction
+
+    function longint edge_after(realtime moment);
+      longint clock_edge = cycle + 1;
+      while (clock_time(clock_edge - 1) > moment + 1.0e-3) clock_edge--;
+      while (clock_time(clock_edge) <= moment + 1.0e-3) clock_edge++;
+      return clock_edge;
+    endfunction
+
+    // apb rising edges after the moment, up to the one that ended the last transfer
+    function int apb_edges_after(realtime moment);
+      int edges = 0;
+      for (realtime rising = apb_last_end_time; rising > moment + 1.0e-3; rising -= apb_period) edges++;
+      return edges;
+    endfunction
 
     // waits
 
@@ -622,6 +649,8 @@ module esq_tb;
     bit apb_last_error;
     bit apb_last_done;
     int apb_last_cycles;
+    realtime apb_last_setup_time;
+    realtime apb_last_end_time;
     bit apb_claimed = 0;
 
     // A transfer that follows at once starts its setup phase in the cycle after the last one completed,
@@ -636,6 +665,7 @@ module esq_tb;
       apb_claimed = 1;
       if (!drive_apb_rst_n) return;
       start = apb_cycle;
+      apb_last_setup_time = $realtime + apb_period / 2.0;
       drive_apb_psel = 1'b1;
       drive_apb_penable = 1'b0;
       drive_apb_pwrite = write;
@@ -655,6 +685,7 @@ module esq_tb;
           apb_last_error = apb_pslverr;
           apb_last_done = 1;
           apb_last_cycles = int'(apb_cycle - start) + 1;
+          apb_last_end_time = $realtime + apb_period / 4.0;
           apb_transfers++;
           apb_transfer_cycles += apb_last_cycles;
           apb_claimed = 0;
@@ -3003,6 +3034,9 @@ module esq_tb;
     // memory commands in a frozen pipeline
 
     localparam int FROZEN_APB_CYCLES = 8;
+    localparam int ACKNOWLEDGE_CYCLES = 12;
+    localparam int ACKNOWLEDGE_APB_EDGES = 5;
+    localparam int REQUEST_SYNC_CYCLES = 3;
 
     longint freeze_edge = -1;
     int command_cycles_most = 0;
@@ -3010,6 +3044,8 @@ module esq_tb;
     bit command_late;
     bit freeze_on_slot = 0;
     int freeze_slot_offset;
+    longint resume_watch = -1;
+    longint output_low_edge;
     bit [31:0] written_tokens[$];
     bit [31:0] written_last[$];
     int written_bucket[$];
@@ -3034,9 +3070,32 @@ module esq_tb;
       return int'(freeze_edge - result.outputs[0].accept_cycle);
     endfunction
 
+    // The core takes the request from its synchronizer at the latest three clk edges after the first one
+    // that follows the access phase's apb edge, which allows one missed capture.
+    function longint latest_take_edge();
+      return edge_after(apb_last_setup_time + apb_period) + REQUEST_SYNC_CYCLES;
+    endfunction
+
+    function longint earliest_take_edge();
+      return edge_after(apb_last_setup_time);
+    endfunction
+
+    // the acknowledge rows, from the later of the take and the first frozen cycle, or from that cycle alone
+    function void check_acknowledge(string what, longint first_frozen, bit from_take);
+      longint acknowledge = first_frozen;
+      int edges;
+      if (from_take && latest_take_edge() > acknowledge) acknowledge = latest_take_edge();
+      acknowledge += ACKNOWLEDGE_CYCLES;
+      edges = apb_edges_after(clock_time(acknowledge));
+      if (edges > ACKNOWLEDGE_APB_EDGES)
+        fail($sformatf("%s ended at apb edge %0d after its acknowledge bound at cycle %0d, limit %0d", what, edges,
+                       acknowledge, ACKNOWLEDGE_APB_EDGES));
+    endfunction
+
     // A command that misses the bound by far lets the pipeline resume, so that the run goes on.
     // The jobs in flight then take the command in slot order, as if it had waited for the resume.
-    task timed_command(int command, string what);
+    // A command whose slot the freeze caught is held to the acknowledge rows alone.
+    task timed_command(int command, string what, bit caught = 0);
       bit waiting = 1;
       command_late = 0;
       fork
@@ -3056,9 +3115,13 @@ module esq_tb;
       join
       ingress_hold = 0;
       frozen_commands++;
-      if (!apb_last_done || apb_last_error) fail($sformatf("%s in a freeze did not complete", what));
-      else if (apb_last_cycles > FROZEN_APB_CYCLES)
-        fail($sformatf("%s in a freeze took %0d apb cycles, more than %0d", what, apb_last_cycles, FROZEN_APB_CYCLES));
+      if (!apb_last_done || apb_last_error) begin
+        fail($sformatf("%s in a freeze did not complete", what));
+      end else begin
+        check_acknowledge({what, " in a freeze"}, freeze_edge + 3, !caught);
+        if (!caught && apb_last_cycles > FROZEN_APB_CYCLES)
+          fail($sformatf("%s in a freeze took %0d apb cycles, more than %0d", what, apb_last_cycles, FROZEN_APB_CYCLES));
+      end
       if (apb_last_cycles > command_cycles_most) command_cycles_most = apb_last_cycles;
     endtask
 
@@ -3329,7 +3392,7 @@ module esq_tb;
         command_watch = 1;
         for (int k = 0; k < 26; k++) send(flow);
         next_cycle(4);
-        timed_command(write ? COMMAND_WRITE : COMMAND_READ, $sformatf("command caught at T%0d", offset));
+        timed_command(write ? COMMAND_WRITE : COMMAND_READ, $sformatf("command caught at T%0d", offset), 1);
         command_watch = 0;
         freeze_on_slot = 0;
         if (command_slot_windows < 0) begin
@@ -3398,14 +3461,24 @@ module esq_tb;
     endfunction
 
     // A freeze that the traffic manager ends at once, about when the command arrives, and a resume
-    // requested while a command is being made. The acknowledge comes within 12 cycles of the later of the
-    // core taking the request and the first frozen cycle, and the transfer ends within five apb cycles of it.
+    // requested while a command is being made. The resume is taken from out_valid, and a command is held
+    // to the freeze bounds only when the core must have taken it before then. One that the core cannot
+    // have taken before the resume goes by slot, and where the two windows overlap no bound is known.
+    // The flow has no rate words, so the bucket read returns the model's state either way.
     task short_freezes(int bank, int index, int target);
       esq_flow mixed = paired_flow(LAYOUT_IPV4_TCP, handle(bank, index), handle(bank, index));
+      int in_freeze = 0;
+      int after_resume = 0;
+      int unresolved = 0;
       for (int lead = 0; lead < 12; lead += (lead % 6 < 3) ? 1 : 2) begin
         int beats_before = accepted_beats;
         longint start;
-        longint limit;
+        longint resumed;
+        longint setup_edge;
+        bit [31:0] tokens;
+        bit [31:0] last;
+        string what = lead < 6 ? "bucket read with a freeze ended at once" : "bucket read in a freeze released during it";
+        string message;
         for (int k = 0; k < 24; k++) send(mixed);
         wait_accepted(beats_before + 40);
         @(negedge apb_clk);
@@ -3414,12 +3487,8 @@ module esq_tb;
           ready_window_start = start + 24 + 2 * lead;
           ready_window_end = ready_window_start + 1;
           freeze_edge = ready_window_start;
-          limit = start + 31;
-          if (freeze_edge + 3 > limit) limit = freeze_edge + 3;
-          limit += 12 + 68;
         end else begin
           hold_output(start);
-          limit = start + 31 + 12 + 68;
           fork
             begin
               next_cycle(26 + 2 * (lead - 6));
@@ -3427,18 +3496,41 @@ module esq_tb;
             end
           join_none
         end
+        resume_watch = freeze_edge + 3;
         select_row(MEMORY_BUCKET, 1, target);
         apb_access(1, REG_MEM_COMMAND, COMMAND_READ);
-        if (!apb_last_done || apb_last_error) fail("bucket read around a short freeze did not complete");
-        else if (cycle > limit)
-          fail($sformatf("bucket read with a freeze %s ended %0d cycles after its start, limit %0d",
-                         lead < 6 ? "ended at once" : "released during it", cycle - start, limit - start));
-        else if (lead >= 6 && apb_last_cycles > FROZEN_APB_CYCLES)
-          fail($sformatf("bucket read in a freeze released during it took %0d apb cycles", apb_last_cycles));
-        assembly_known[MEMORY_BUCKET][1][0] = 0;
-        assembly_known[MEMORY_BUCKET][1][1] = 0;
+        resumed = (resume_watch >= 0) ? cycle + 1000000 : output_low_edge + 3;
+        resume_watch = -1;
+        setup_edge = edge_after(apb_last_setup_time);
+        if (trace) $display("cycle %0d %s: freeze %0d, resume %0d, take %0d to %0d, %0d apb cycles", cycle, what,
+                            freeze_edge + 3, resumed, earliest_take_edge(), latest_take_edge(), apb_last_cycles);
+
+        // bounds by when the core took the command
+        if (!apb_last_done || apb_last_error) begin
+          fail({what, " did not complete"});
+        end else if (earliest_take_edge() >= resumed) begin
+          after_resume++;
+        end else if (latest_take_edge() < resumed) begin
+          in_freeze++;
+          check_acknowledge(what, freeze_edge + 3, 1);
+          if (setup_edge > freeze_edge + 3 && setup_edge < resumed && apb_last_cycles > FROZEN_APB_CYCLES)
+            fail($sformatf("%s took %0d apb cycles, more than %0d", what, apb_last_cycles, FROZEN_APB_CYCLES));
+        end else begin
+          unresolved++;
+        end
+
+        apb_read(REG_MEM_DATA, tokens);
+        apb_read(REG_MEM_DATA + 20'd4, last);
+        assembly[MEMORY_BUCKET][1][0] = tokens;
+        assembly[MEMORY_BUCKET][1][1] = last;
+        assembly_known[MEMORY_BUCKET][1][0] = 1;
+        assembly_known[MEMORY_BUCKET][1][1] = 1;
+        message = model.check_bucket(1, target, tokens, last);
+        if (message != "") fail({what, ": ", message});
         thaw();
       end
+      $display("freeze_config: short freezes, %0d commands taken in the freeze, %0d after the resume, %0d either",
+               in_freeze, after_resume, unresolved);
     endtask
 
     task watchdog();
