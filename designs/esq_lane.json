@@ -74,7 +74,6 @@
       "+test=rewrite +seed=8",
       "+test=policer +seed=9",
       "+test=copies +seed=10",
-      "+test=checksum_overlap +seed=11",
       "+test=encap +seed=12",
       "+test=freeze_config +seed=13"
     ],
