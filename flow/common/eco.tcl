@@ -104,7 +104,10 @@ set report [open $reports/5_4_eco.rpt w]
 define_process_corner -ext_model_index 0 X
 extract_for_timing $results/5_4_eco_routed.spef
 set before [slack_summary routed $report]
-set repair_setup [expr { [dict get $before max] < 0 }]
+# Setup is repaired up to the margin, as hold is, since sign-off can read a
+# routed top below this stage's figure (12 ps on the paths from scan_in, closure
+# run).
+set repair_setup [expr { [dict get $before max] < $setup_margin }]
 # Hold is repaired up to the margin, since sign-off read hold on the egress
 # partition's stream inputs 6 ps below this stage's figure (buses run).
 set repair_hold [expr { [dict get $before min] < $hold_margin }]
