@@ -330,6 +330,11 @@ An update computes, with e = min((time - last modulo 2^32) >> shift, 65535):
 
 The rate is in bytes per 2^shift cycles, so that shift 0 polices from 10.8 Gb/s up and shift 15 from about 330 kb/s up. A packet that exceeds a profile with drop on exceed set is dropped (``out_desc`` drop). Every update to one bucket is applied in the arrival order of the packets, whichever lanes carry them and whichever of a packet's contexts asks for it. The outer context's update comes before the inner's.
 
+Bank access
+-----------
+
+Every context read and bucket update goes through the crossbar, to the lane's own bank too. From the lane's request register to its response register a context read takes 8 cycles and a bucket update 10, the same for all 16 pairs of lane and bank (bank-latency run). The figures hold while the pipeline advances, and a freeze adds its frozen cycles to both.
+
 Outputs
 -------
 
