@@ -33,7 +33,7 @@ The worst paths across a partition's boundary (``make flat-crossings`` gathers t
    u_egress max     154.5 ps  out_ready -> u_egress/u_output.out_data[187]$_DFF_P_/D
    u_egress min      27.2 ps  out_ready -> u_egress/u_output.head_valid_copy[5]$_DFF_P_/D
 
-Two of the four misses run from ``scan_in`` into the first scan flop of a lane 0 chain and end on its SI pin. In func ``scan_en`` is held at 0, so SE is low and SI is not sampled, but the flop's timing check on SI has no condition on SE, so the path is timed at the core period. The scan ports take a quarter of the period outside the block in func (specification, Port budgets), and the top's wire from the scan ports at the south edge to lane 0's spine-facing pins adds about 400 ps. The closure run met these paths by +18.3 ps. A false path in func into the scan entries, with the equivalence under ``scan_en`` = 0 as its proof, would take them out, and was not made in this run.
+Two of the four misses run from ``scan_in`` into the first scan flop of a lane 0 chain and end on its SI pin. In func ``scan_en`` is held at 0, so SE is low and SI is not sampled, but the flop's timing check on SI has no condition on SE, so the path is timed at the core period. The scan ports take a quarter of the period outside the block in func (specification, Port budgets), and the path then crosses the top from the scan ports at the south edge to lane 0's spine-facing pins before it enters the lane. The closure run met these paths by +18.3 ps. A false path in func into the scan entries, with the equivalence under ``scan_en`` = 0 as its proof, would take them out, and was not made in this run.
 
 The other two run from ``out_ready`` into the egress partition's output registers (-2.0 and -1.2 ps). ``out_ready`` takes 330 ps outside the block, and the top's port buffer and wire to the egress partition's pin leave its input path 2 ps short. The egress partition's own constraint gives the port 350 ps, while the routed top reaches the pin later (Partition port budgets).
 
