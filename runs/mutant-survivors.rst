@@ -182,3 +182,39 @@ Not checked
 -----------
 
 No formal proof of equivalence was run for the five survivors. The cross-check started every register at zero. With random register starts in a two-state build, the top's assertion ``one_lane_at_a_time`` stops a run before the reset has acted. The mutants applied one at a time covered the case of one change masking another. Survivor 28 was reached only through a reset forced onto one lane at a chosen cycle, and not through ``rst_n``.
+
+Survivors of the release run
+----------------------------
+
+The release run (commit 302e291) drew new mutants on the changed RTL. The lane caught 27 of 30 (2 proved equivalent) and 16 of 20 in control logic, the egress partition 30 of 30 and 18 of 20. Both pass the check's bars. The survivors were read against the RTL only, and none was cross-checked by simulation as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Reading
+   * - lane 16
+     - bit 3 of the changed end after an insert stuck at 1 (``esq_lane_rewrite.sv``)
+     - raises the changed end by 8 for some inserts, which flips the fit of the output only where the header and the changed bytes come within 8 bytes of 192; ``encap`` does not place an insert there, so a case that does is the better test, not yet written
+   * - lane 97
+     - the changed end's comparison with the word's end stuck at 1 (``esq_lane_rewrite.sv``)
+     - the same gap as mutant 16
+   * - lane 28
+     - bit 54 of the checksum state stuck at 1
+     - not read further
+   * - lane 30
+     - a bucket memory's read enable held on (``esq_bank_policer.sv``)
+     - an extra read whose data no stage takes, so no port changes
+   * - lane 91, 96
+     - reset values of ``word_first`` and ``ring_slot`` inverted
+     - the first packet after a reset would start from another ring slot, which the copies follow, so no port is expected to change
+   * - lane 102
+     - a slice of a rewrite word applied beyond the window's length
+     - not read further
+   * - egress 91
+     - a condition in the output queue's ready logic stuck at 1
+     - not read further
+   * - egress 102
+     - the template lengths kept through a core reset
+     - the interface manual says a core reset clears the template lengths, so a run that reads a length back after a reset would catch it, not yet written
