@@ -357,3 +357,30 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 129 tracks, cleared
      - 0
      - 27,121 die, 63.0% placed
+   * - release-1.0
+     - lane
+     - routed, ECO, GDS, views, sign-off PASS
+     - +22.2 (flow), +32.2 (sign-off)
+     - 0
+     - +8.6 (flow), +8.4 (sign-off)
+     - 187 tracks, cleared
+     - 0
+     - 31,483 die, 66.7% (sign-off)
+   * - release-1.0
+     - egress at 86.4 um
+     - routed, ECO, GDS, views, sign-off OPEN (die-area goal)
+     - +24.2 (flow), +20.9 (sign-off)
+     - 0
+     - +10.7 (flow), +10.5 (sign-off)
+     - 1,905 tracks, cleared
+     - 0
+     - 36,446 die, 49.1% (sign-off)
+   * - release-1.0
+     - top
+     - routed, ECO, GDS, sign-off TOPSHORT
+     - +3.3 (flow), -6.2 (sign-off)
+     - 0
+     - +8.2 (flow), +7.1 (sign-off)
+     - 260 tracks, cleared
+     - 0
+     - 242,827 die
