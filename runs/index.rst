@@ -377,7 +377,7 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 36,446 die, 49.1% (sign-off)
    * - release-1.0
      - top
-     - routed, ECO, GDS, sign-off TOPSHORT
+     - routed, ECO, GDS, sign-off (slack missed)
      - +3.3 (flow), -6.2 (sign-off)
      - 0
      - +8.2 (flow), +7.1 (sign-off)
