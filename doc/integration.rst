@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, and those of the closure run will be replaced by the next whole sign-off run of the top.
+ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.0.
 
 Hand-off views
 --------------
@@ -112,7 +112,7 @@ Power
 
 The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, the partitions from their closure runs, the top from the top-grid run
+.. list-table:: static IR drop, the partitions from the release run, the top from the top-grid run until its release figures are in
    :header-rows: 1
 
    * - Level
@@ -122,12 +122,12 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
      - Status
    * - lane partition
      - 1.0%
-     - 0.77%
-     - 0.71%
+     - 0.79%
+     - 0.73%
      - met
    * - egress partition
      - 1.0%
-     - 0.25%
+     - 0.24%
      - 0.42%
      - met
    * - top, with the partitions' power
@@ -136,23 +136,27 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
      - 0.67%
      - met
 
-The top's figures come from sign-off's power, IR, grid and routing checks on the top rebuilt with its new grid against the closure run's partitions, and the partitions' from their own whole runs. Both are to be read again from the whole runs on the new RTL.
+Each figure comes from the level's own whole sign-off run, and the top's counts each partition's power from that partition's run. A rail's drops add across the levels, so the worst point of the block stays below the sum of the top's and a partition's figures.
 
 Sign-off status
 ---------------
 
-The lane and the egress partition are signed off by their whole sign-off runs (SIGNOFF PASS, closure run). The top's whole run on the closure layout passed every check but the static IR drop, which the new grid meets (top-grid run). The items listed open are these:
+In the release run the lane is signed off (SIGNOFF PASS), the egress partition passes every check but its die-area goal, and the top misses setup on two scan entries and the minimum period of the egress partition's clock pin (release record). The items listed open are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - partition port budgets
-     - the partitions' constraints disagree with the budgets that the routed top gives on 3,926 port bits (make check-budgets)
+   * - top setup in func
+     - -6.2 ps from ``scan_in`` into lane 0's scan flops, whose SI pins func never samples
+   * - minimum period of the egress partition's clock pin
+     - its view gives 744.7 ps against 741 ps
+   * - flat timing, func, slow corner
+     - -17.0 ps on four endpoints (two scan entries, two from ``out_ready``)
    * - egress partition utilization
      - 47.5% against 64%, since it is 86.4 um wide to route
    * - die area goals
      - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000
    * - partition port budgets
-     - the constraints of both partitions disagree with the routed top's budgets (Partition port budgets)
+     - the constraints of both partitions disagree with the routed top's budgets on 4,486 bits (make check-budgets)
