@@ -519,7 +519,7 @@ The reference model in the testbench implements the interface manual. The self-c
 
 Sign-off's bench check takes at most 12 runs, so the shortest, ``checksum_overlap``, runs only in the project's own bench (``make bench``, both simulators), which holds all 13.
 
-The token-bucket ordering is model-checked in Murphi (``make model``, outside CI, about 16 minutes for the two models and the 18 variants that each switch one rule off). The models were written beside the bank's RTL rather than before it, and they confirm its bypasses. The message model has 2 lanes and 2 banks with one bucket each, the slot schedule, a plane station, the bank multiplexer with its configuration input and the verdict return, and freezes in any cycle. It checks that at most one request is on the plane and at each multiplexer, that each bank applies updates in issue order, that every verdict and configuration read equals a sequential reference, and that nothing deadlocks. The pipeline model has one bank with 2 buckets, B0 to B4, the memory with old-value reads, every bypass, configuration accesses and freezes, and checks every verdict, state and read against the reference. They leave out the other two lanes and banks, profile writes while updates are in flight, the full width of time (one bit stands for it, so the saturation, the shift and the split multiply are reduced), resets, APB and scan. Each variant with a rule switched off fails with a counterexample, listed in ``model/README.rst``. The testbench's ``policer`` run updates one bucket back to back from both contexts of a packet and from packets on successive lanes, and replays the counterexamples as directed cases: bucket writes and reads among back-to-back packets at each distance that the ports allow, and the ``freeze`` run sweeps a one-cycle freeze over the offsets of the freeze traces. ``model/README.rst`` names the run that replays each.
+The token-bucket ordering is model-checked in Murphi (``make model``, outside CI, about 30 minutes for the six runs of the two models and the 30 variants that each switch one rule off). The models were written beside the bank's RTL rather than before it, and they confirm its bypasses. The message model has 2 lanes and 2 banks with one bucket each, the slot schedule, a plane station, the bank multiplexer with its configuration input and the verdict return, and freezes in any cycle. It checks that at most one request is on the plane and at each multiplexer, that each bank applies updates in issue order, that every verdict and configuration read equals a sequential reference, and that nothing deadlocks. The pipeline model has one bank with 2 buckets, B0 to B4, the memory with old-value reads, every bypass, configuration accesses and freezes, and checks every verdict, state and read against the reference. They leave out the other two lanes and banks, profile writes while updates are in flight, the full width of time (one bit stands for it, so the saturation, the shift and the split multiply are reduced), resets, APB and scan. Each variant with a rule switched off fails with a counterexample, listed in ``model/README.rst``. The testbench's ``policer`` run updates one bucket back to back from both contexts of a packet and from packets on successive lanes, and replays the counterexamples as directed cases: bucket writes and reads among back-to-back packets at each distance that the ports allow, and the ``freeze`` run sweeps a one-cycle freeze over the offsets of the freeze traces. ``model/README.rst`` names the run that replays each.
 
 Direct accesses in a frozen pipeline change the bank's order, so both models must take them before the RTL change is signed off. The pipeline model needs a direct write and a direct read in any frozen cycle, the superseded flags, the rebase of B1, the replay and the cancel of a caught configuration request, with a reference that places a direct write between B1 and B2 and a direct read after B4. The message model needs direct accesses that bypass the plane and cancelled slots. Each new rule needs a variant that fails without it. The testbench's ``freeze`` and ``apb`` runs need directed cases that hold ``out_ready`` low with a beat at the output, write and read back a context, a bucket and a template within the bound, and check the packets after the freeze against the visibility rules of the interface manual.
 
