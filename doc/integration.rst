@@ -112,7 +112,7 @@ Power
 
 The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, the partitions from the release run, the top from the top-grid run until its release figures are in
+.. list-table:: static IR drop, release run
    :header-rows: 1
 
    * - Level
@@ -133,7 +133,7 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
    * - top, with the partitions' power
      - 1.5%
      - 1.01%
-     - 0.67%
+     - 0.63%
      - met
 
 Each figure comes from the level's own whole sign-off run, and the top's counts each partition's power from that partition's run. A rail's drops add across the levels, so the worst point of the block stays below the sum of the top's and a partition's figures.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release run took commit 302e291 from a clean clone into an empty build folder and ran the steps of ``make signoff``: both partitions through routing, their ECO, GDS and views (``THREADS=8`` each, side by side), then the top's flow beside the partitions' sign-off runs, then the top's sign-off run with the project's own scripts beside it. Each sign-off run was ``signoff run signoff/NAME.toml --record``, whose figures are in ``runs/signoff.csv``. The run started at 15:45. The top's first sign-off run stopped in its DRC check when the disk filled with the build folders of earlier trials (errno 28 while writing a DRC window), after every other check but LVS had reported, and was lost with the shell that had started it. Those folders were removed, and the top's whole sign-off run was repeated on the same layout from 17:21; its figures follow where it had ended before this record was written. Its first run had given the same slack figures. The clone had no folder of locked limits beside it, so sign-off's lock check had nothing to compare there (N/A). The CI trial of the same commit compared them and passed.
+The release run took commit 302e291 from a clean clone into an empty build folder and ran the steps of ``make signoff``: both partitions through routing, their ECO, GDS and views (``THREADS=8`` each, side by side), then the top's flow beside the partitions' sign-off runs, then the top's sign-off run with the project's own scripts beside it. Each sign-off run was ``signoff run signoff/NAME.toml --record``, whose figures are in ``runs/signoff.csv``. The run started at 15:45. The top's first sign-off run stopped in its DRC check when the disk filled with the build folders of earlier trials (errno 28 while writing a DRC window), after every other check but LVS had reported, and was lost with the shell that had started it. Those folders were removed, and the top's whole sign-off run was repeated on the same layout from 17:21; it ended at 18:52 with the figures below. Its first run had given the same slack figures. The clone had no folder of locked limits beside it, so sign-off's lock check had nothing to compare there (N/A). The CI trial of the same commit compared them and passed.
 
 A first release run of commit e6db0ef was stopped after its partitions' sign-off runs had failed only one item, the bench's count of runs, which sign-off bounds at 12 (13 runs, ``checksum_overlap`` now runs only in the project's own bench). The same run's top had left +3.7 ps of setup after its ECO, and the ECO now repairs setup up to a margin, 15 ps at the top.
 
@@ -33,12 +33,12 @@ Verdicts
      - 100%, 90%
      - 99.6%, 98.3%
    * - top
-     - slack missed (see below)
+     - SIGNOFF FAIL: 25 checks pass, slack fails, levels and goals open
      - -6.2
      - +7.1
-     - passed (limit 1.5%)
-     - passed
-     - passed
+     - 1.01%, 0.63% (limit 1.5%)
+     - 96.7%, 85%
+     - 99.6%, 98.9%
 
 The lane's report ends::
 
@@ -54,6 +54,11 @@ The top's::
    FAIL  slack        34 of 36 items passed, 360 s
            fail setup/func/SS: -0.006195 ns (at least 0), scan_in[0] to u_lane0/scan_in[0]; 2 of 19984 endpoints miss, by 0.01037 ns in all
            fail min_period/func/SS: -0.003661 ns (at least 0), u_egress/clk; 1 of 1 endpoints miss, by 0.003661 ns in all
+   PASS  drc          3 of 3 items passed, 5313 s
+   PASS  lvs          7 of 7 items passed, 3466 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL esq (not signed off): 25 passed; failed: slack; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Layouts
 -------
