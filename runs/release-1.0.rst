@@ -49,7 +49,7 @@ The egress partition's::
    fail die_area_um2: 36446 (at most 28300) [open: ...]
    SIGNOFF OPEN esq_egress (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The top's::
+The top's, whose slack misses were listed in the pending list only after the run (commit 302e291 did not list them)::
 
    FAIL  slack        34 of 36 items passed, 360 s
            fail setup/func/SS: -0.006195 ns (at least 0), scan_in[0] to u_lane0/scan_in[0]; 2 of 19984 endpoints miss, by 0.01037 ns in all
