@@ -231,7 +231,8 @@ module esq
   logic [LANES:0][SCAN_CHAINS-1:0] scan_chain;
   logic [2:0] egress_desc_unused;
 
-  // scan: lanes 0 to 3, then the egress partition
+  // scan: lanes 2, 0, 1 and 3, then the egress partition, so that each hop
+  // runs to a neighbouring partition
   assign scan_chain[0] = scan_in;
 
   esq_lane u_lane0 (
@@ -239,8 +240,8 @@ module esq
     .rst      (lane_rst[0]),
     .advance  (lane_advance[0]),
     .scan_en  (scan_en),
-    .scan_in  (scan_chain[0]),
-    .scan_out (scan_chain[1]),
+    .scan_in  (scan_chain[1]),
+    .scan_out (scan_chain[2]),
     .lane_id  (2'd0),
     .bc_in    (broadcast),
     .lo_out   (lane0_lo_out),
@@ -263,8 +264,8 @@ module esq
     .rst      (lane_rst[1]),
     .advance  (lane_advance[1]),
     .scan_en  (scan_en),
-    .scan_in  (scan_chain[1]),
-    .scan_out (scan_chain[2]),
+    .scan_in  (scan_chain[2]),
+    .scan_out (scan_chain[3]),
     .lane_id  (2'd1),
     .bc_in    (broadcast),
     .lo_out   (lane1_lo_out),
@@ -287,8 +288,8 @@ module esq
     .rst      (lane_rst[2]),
     .advance  (lane_advance[2]),
     .scan_en  (scan_en),
-    .scan_in  (scan_chain[2]),
-    .scan_out (scan_chain[3]),
+    .scan_in  (scan_chain[0]),
+    .scan_out (scan_chain[1]),
     .lane_id  (2'd2),
     .bc_in    (broadcast),
     .lo_out   (lane2_lo_out),
