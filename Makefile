@@ -174,6 +174,10 @@ signoff-fast-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_fast,$(level))))
 
+# a partition's timing view at one corner: $(1) level, $(2) corner, $(3) database stem
+view_command = $(call flow_command,$(1)) CORNERS=$(2) VIEWS_SOURCE=$(3) RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+  RUN_LOG_NAME_STEM=$(3)_$(2) run
+
 # layout, one stamp for each stage
 define flow_level
 # the functional constraints, then the flow's own changes
@@ -226,8 +230,8 @@ $(FLOW_DIR)/$(1)/stamps/views: $(FLOW_DIR)/$(1)/stamps/final
 	cp $(call flow_results,$(1))/6_final.spef $(call flow_results,$(1))/6_views.spef
 	grep -v '^set_driving_cell' $(call flow_results,$(1))/6_final.sdc > $(call flow_results,$(1))/6_views.sdc
 	mkdir -p $(VIEWS_DIR)/$(1)
-	$$(foreach corner,$(VIEW_CORNERS),$$(call flow_command,$(1)) CORNERS=$$(corner) ABSTRACT_SOURCE=6_views \
-	  do-generate_abstract && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(VIEWS_DIR)/$(1)/ && ) true
+	$$(foreach corner,$(VIEW_CORNERS),$$(call view_command,$(1),$$(corner),6_views) \
+	  && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(VIEWS_DIR)/$(1)/ && ) true
 	cp $(call flow_results,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
 	cp $(call flow_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
 	cp $(call flow_results,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
@@ -252,8 +256,8 @@ $(FLOW_DIR)/$(1)/stamps/placeviews: $(FLOW_DIR)/$(1)/stamps/place
 	mkdir -p $(PLACE_VIEWS_DIR)/$(1)
 	grep -v '^set_driving_cell' $(call flow_results,$(1))/3_place.sdc > $(call flow_results,$(1))/3_views.sdc
 	cp $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_views.odb
-	$$(foreach corner,$(VIEW_CORNERS),$$(call flow_command,$(1)) CORNERS=$$(corner) ABSTRACT_SOURCE=3_views \
-	  do-generate_abstract && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(PLACE_VIEWS_DIR)/$(1)/ && ) true
+	$$(foreach corner,$(VIEW_CORNERS),$$(call view_command,$(1),$$(corner),3_views) \
+	  && mv $(call flow_results,$(1))/$(1)_$$(corner).lib $(PLACE_VIEWS_DIR)/$(1)/ && ) true
 	cp $(call flow_results,$(1))/$(1).lef $(PLACE_VIEWS_DIR)/$(1)/$(1).lef
 	touch $$@
 endef

@@ -60,15 +60,27 @@ set_input_delay {*}$core -max $port_input [get_ports out_ready]
 set_input_delay {*}$core -min $port_min_delay [get_ports out_ready]
 
 # scan
-# Here scan_en is 0, so no register takes scan_in. It goes straight into lane 0
-# across the spine, as the RTL joins the chains, and takes a quarter of the core
-# period outside the block, where the other scan ports take half.
+# Here scan_en is 0, so no register takes scan_in. It goes straight into lane 2,
+# as the RTL joins the chains, and takes a quarter of the core period outside
+# the block, where the other scan ports take half.
 set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min $port_min_delay [get_ports scan_en]
 set_input_delay {*}$core -max [expr {$scan_in_share * $clock_period}] [get_ports scan_in]
 set_input_delay {*}$core -min $port_min_delay [get_ports scan_in]
 set_output_delay {*}$core -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$core -min $port_min_delay [get_ports scan_out]
+
+# scan entries
+# With scan_en at 0 every scan flop's SE is low and no SI pin is sampled, but
+# the cells' and the partitions' views' setup checks on SI and scan_in carry no
+# SE condition. Setup into them is therefore false in this mode, and the
+# equivalence of every level's netlist with its RTL under scan_en = 0 shows that
+# no SI value reaches a register. Hold stays timed. At the top the partitions
+# are views, whose scan_in pins are the entries, and in flat timing their flops'
+# SI pins are.
+set scan_entries [concat [get_pins -quiet -hierarchical */SI] \
+  [get_pins -quiet -filter "is_hierarchical == false" {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
+set_false_path -setup -to $scan_entries
 
 # apb
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]

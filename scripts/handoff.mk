@@ -54,15 +54,15 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_COR
 endef
 $(foreach level,esq_lane esq_egress,$(eval $(call handoff_partition,$(level))))
 
-# The top's timing views and LEF come from the flow's abstract step, a corner a session,
+# The top's timing views and LEF are written as the partitions' are, a corner a session,
 # from constraints without the driving cells, as the partitions' do.
 $(HANDOFF_DIR)/esq/stamps/views: $(call handoff_inputs,esq)
 	mkdir -p $(@D)
 	cp $(call handoff_results,esq)/6_final.odb $(call handoff_results,esq)/6_handoff.odb
 	cp $(call handoff_results,esq)/6_final.spef $(call handoff_results,esq)/6_handoff.spef
 	grep -v '^set_driving_cell' $(call handoff_results,esq)/6_final.sdc > $(call handoff_results,esq)/6_handoff.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(call flow_command,esq) CORNERS=$(corner) ABSTRACT_SOURCE=6_handoff \
-	  do-generate_abstract && mv $(call handoff_results,esq)/esq_$(corner).lib $(HANDOFF_DIR)/esq/ && ) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call view_command,esq,$(corner),6_handoff) \
+	  && mv $(call handoff_results,esq)/esq_$(corner).lib $(HANDOFF_DIR)/esq/ && ) true
 	mv $(call handoff_results,esq)/esq.lef $(HANDOFF_DIR)/esq/esq.lef
 	touch $@
 

@@ -14,12 +14,19 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # extracted wires, read for each corner
+# The constraints are read again on the extracted wires, because their port
+# delays count from the register of mean clock arrival, and the one that the
+# tree's estimate gave lay 6.8 ps from sign-off's pick on the top's worst path
+# (routed-eco run).
 proc extract_for_timing { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 proc worst_slack { corner path_delay } {
