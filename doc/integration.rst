@@ -78,7 +78,9 @@ Both resets are active low and asynchronous at the pins, and each is synchronize
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` through each partition in turn (lanes 0 to 3, then the egress partition) and then through the top's own flops to ``scan_out[i]``. They shift at 10 ns with ``scan_en`` high, and the block meets hold between the two clocks in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
+Eight chains run from ``scan_in[i]`` through the partitions in the order lanes 2, 0, 1 and 3, then the egress partition, and then through the top's own flops to ``scan_out[i]``. They shift at 10 ns with ``scan_en`` high, and the block meets hold between the two clocks in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
+
+The order makes each hop join neighbouring partitions: ``scan_in`` enters lane 2, whose scan pins are the nearest to the scan ports, the chain crosses the spine to lane 0, runs along it to lane 1, crosses back to lane 3 and goes on to the egress partition's west edge. The release run (commit 302e291) joined lanes 0 to 3 in turn, and the figures of its paths in this document are of that order.
 
 Port budgets
 ------------

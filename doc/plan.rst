@@ -471,7 +471,7 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - 4 ns in and out on ``apb_clk``
    * - every level
      - ``scan_in``, ``scan_out``
-     - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs straight into lane 0 across the spine
+     - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs with no register of the top straight into lane 2, from the mouth of the channel between lanes 2 and 3 up to the lane's pins on the spine
 
 The figures that the routed top gives every partition port, and the rule by which a partition's constraint must agree with them, are in the generated document Partition port budgets.
 
@@ -480,7 +480,9 @@ The lane output leaves its lane by 139 ps after the clock and must reach the egr
 Scan
 ----
 
-Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` through the matching chains of ``u_lane0`` to ``u_lane3`` and ``u_egress``, joined as the RTL joins them, and then through the top's own flops of its slice to ``scan_out[i]``. Those flops form a loop out from the scan ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out[i]``, and the chain ends on a core-clock flop beside the scan ports. The APB-clock flops of a chain sit between two core-clock flops, and a lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
+Every level has eight scan chains, stitched by location after global placement. At the top, chain *i* runs from ``scan_in[i]`` through the matching chains of ``u_lane2``, ``u_lane0``, ``u_lane1``, ``u_lane3`` and ``u_egress`` in that order, joined as the RTL joins them, and then through the top's own flops of its slice to ``scan_out[i]``. Those flops form a loop out from the scan ports and back, which the chain enters at the core-clock flop nearest to the egress partition's ``scan_out[i]``, and the chain ends on a core-clock flop beside the scan ports. The APB-clock flops of a chain sit between two core-clock flops, and a lockup latch sits wherever a chain changes clock. Scan shifts at 10 ns in both clock domains. ASAP7's scan flop has only an inverted output, so chains invert, and the shift simulation allows for it. No chain ends on a synchronizer's first stage.
+
+The order of the partitions makes each hop join neighbours. A lane's scan pins lie in the station band of its spine-facing edge, east of the band's centre, and the scan ports sit on the south edge at the mouth of the channel between lanes 2 and 3, so ``scan_in`` reaches lane 2 in about 225 um (lane 3 in about 300 um, lane 0 in about 345 um; pin to pin along the axes, from the pin-order tables). Lane 2 to lane 0 and lane 1 to lane 3 cross the spine at the same x (122 um), lane 0 to lane 1 runs along the spine's north side (about 220 um), and lane 3 reaches the egress partition's control band, on its west edge at the spine's centre, in about 140 um. Lanes 0 to 3 in turn, the order of the release run, took ``scan_in`` across the die to lane 0 and lane 1 to lane 2 diagonally across the spine (about 345 um), and flat timing's worst func paths were those into lane 0 (flat-timing record).
 
 Power
 -----
