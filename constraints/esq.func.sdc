@@ -60,9 +60,10 @@ set_input_delay {*}$core -max $port_input [get_ports out_ready]
 set_input_delay {*}$core -min $port_min_delay [get_ports out_ready]
 
 # scan
-# Here scan_en is 0, so no register takes scan_in. It goes straight into lane 0
-# across the spine, as the RTL joins the chains, and takes a quarter of the core
-# period outside the block, where the other scan ports take half.
+# Here scan_en is 0, so no register takes scan_in. It goes straight into lane 2,
+# as the RTL joins the chains, from the mouth of the channel between lanes 2 and
+# 3 up to the lane's pins on the spine, and takes a quarter of the core period
+# outside the block, where the other scan ports take half.
 set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min $port_min_delay [get_ports scan_en]
 set_input_delay {*}$core -max [expr {$scan_in_share * $clock_period}] [get_ports scan_in]
