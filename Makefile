@@ -100,19 +100,26 @@ ci: check-tools
 	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
 	test $$failed -eq 0
 
-# Sign-off: every level to GDS and its views, one whole run of the command at a time,
-# then the project's own scripts. Every step runs, and a failure of any fails the target.
+# Sign-off: every level to GDS and its views, then the command at each level and the
+# project's own scripts. The partitions are laid out side by side, and their sign-off runs go
+# beside the top's layout; the top's run, which needs most of the memory, comes alone after
+# them. Every step runs, and a failure of any fails the target.
 SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail check-budgets check-budgets-xfail
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTITION_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 10
 .PHONY: signoff
 signoff: check-tools
 	@status=0; \
+	$(MAKE) --no-print-directory -j $(words $(PARTITIONS)) $(foreach level,$(PARTITIONS),final-$(level) views-$(level)) \
+	  || status=1; \
+	pids=""; \
+	$(MAKE) --no-print-directory final-esq & pids="$$pids $$!"; \
 	for level in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory final-$$level views-$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_ARGS) & pids="$$pids $$!"; \
 	done; \
-	$(MAKE) --no-print-directory final-esq || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	signoff run signoff/esq.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff: $$script failed"; }; \
 	done; \
