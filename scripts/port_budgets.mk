@@ -8,14 +8,14 @@ endif
 BUDGET_DIR := $(BUILD)/budgets
 BUDGET_MODES := func shift
 BUDGET_CORNERS := slow fast
-BUDGET_DOC := doc/port_budgets.rst
-BUDGET_TABLE := doc/port_budgets.csv
+BUDGET_DOC := $(BUDGET_DIR)/port_budgets.rst
+BUDGET_TABLE := $(BUDGET_DIR)/port_budgets.csv
 budget_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 budget_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
 budget_cells = $(call corner_libs,$(if $(filter slow,$(1)),SS,FF))
 budget_views = $(foreach level,esq_lane esq_egress,$(BUILD)/views/$(level)/$(level)_$(1).lib)
 
-.PHONY: port-budgets check-budgets check-budgets-xfail
+.PHONY: port-budgets check-budgets check-budgets-xfail doc-tables
 
 # mean register arrival and the constraints as held, from each partition's own routed database
 define budget_partition
@@ -49,8 +49,11 @@ $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call 
 budget_sessions = $(foreach level,esq esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),\
   $(foreach corner,$(BUDGET_CORNERS),$(BUDGET_DIR)/$(level).$(mode).$(corner).txt)))
 
-# the table is committed, so this target rewrites files in doc/
-port-budgets: $(budget_sessions) scripts/port_budgets.py
+# The table is written into the build folder, so that a release run leaves the clone as it was.
+# make doc-tables copies it into doc/, where it is committed.
+port-budgets: $(BUDGET_TABLE)
+$(BUDGET_DOC): $(BUDGET_TABLE)
+$(BUDGET_TABLE): $(budget_sessions) scripts/port_budgets.py
 	$(PYTHON) scripts/port_budgets.py write --dir $(BUDGET_DIR) --build $(BUILD) \
 	  --layout $(call budget_results,esq)/6_final.odb --modes $(BUDGET_MODES) --rst $(BUDGET_DOC) --csv $(BUDGET_TABLE)
 
