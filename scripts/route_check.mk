@@ -1,11 +1,11 @@
-# routed layout: router violations after the ECO and slack from the final report
+# routed layout: router violations after the ECO and slack as the final stage reads it again
 
 route_reports = $(FLOW_DIR)/$(1)/reports/asap7/$(1)/base
 
 define route_check_level
 .PHONY: routed-$(1)
 routed-$(1): $(FLOW_DIR)/$(1)/stamps/final
-	tclsh scripts/route_check.tcl $(1) $(call route_reports,$(1))/5_4_eco_drc.rpt $(call route_reports,$(1))/6_finish.rpt
+	tclsh scripts/route_check.tcl $(1) $(call route_reports,$(1))/5_4_eco_drc.rpt $(call route_reports,$(1))/6_final_timing.rpt
 endef
 $(foreach level,esq_lane esq_egress esq,$(eval $(call route_check_level,$(level))))
 

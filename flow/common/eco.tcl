@@ -14,13 +14,18 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # extracted wires, read for each corner
-# The constraints are read again on the extracted wires, because their port
+# OpenROAD extracts the layout as sign-off does, since the router's own
+# extraction read the routed top 9% above sign-off's capacitance (routed-eco
+# run). The constraints are read again on the result, because their port
 # delays count from the register of mean clock arrival, and the one that the
-# tree's estimate gave lay 6.8 ps from sign-off's pick on the top's worst path
-# (routed-eco run).
+# tree's estimate gave lay 6.8 ps from sign-off's pick on the top's worst path.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_for_timing { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_DEF) [file rootname $spef].def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::extract_script \
+    > [file rootname $spef].extract.log 2>@1
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -108,12 +113,10 @@ puts "eco: the route left $violations router violations"
 
 # timing of the routed database
 set report [open $reports/5_4_eco.rpt w]
-define_process_corner -ext_model_index 0 X
 extract_for_timing $results/5_4_eco_routed.spef
 set before [slack_summary routed $report]
-# Setup is repaired up to the margin, as hold is, since sign-off can read a
-# routed top below this stage's figure (12 ps on the paths from scan_in, closure
-# run).
+# Setup is repaired up to a margin, as hold is, for what the extraction and
+# the constraints read again still leave between this stage and sign-off.
 set repair_setup [expr { [dict get $before max] < $setup_margin }]
 # Hold is repaired up to the margin, since sign-off read hold on the egress
 # partition's stream inputs 6 ps below this stage's figure (buses run).

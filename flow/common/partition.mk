@@ -37,7 +37,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 
 # final report
-export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final.tcl
 
 # the fakeregfiles have no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -203,8 +203,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
   # A partition's chain runs from scan_in to scan_out. At the top, each
   # chain enters the partitions' chains from scan_in as the RTL joins them
-  # (lanes 0 to 3, then the egress partition), and the top's own flops follow
-  # the egress partition's scan_out and end at the top's scan_out.
+  # (lanes 2, 0, 1 and 3, then the egress partition), and the top's own flops
+  # follow the egress partition's scan_out and end at the top's scan_out.
   set previous [port_net $block "scan_in\[$chain\]"]
 
   # partition pins behind scan_in, past the buffers of placement

@@ -64,12 +64,16 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 # final report's drop analysis; the extraction rules' values stand in
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 
+# timing as sign-off reads it
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final.tcl
+
 # The top's last misses after routing were 40 ps on the copy reports into the
 # dispatcher, beyond the 30 ps that the routed ECO takes on by default.
 export ECO_SETUP_REACH = 60
-# Sign-off read the routed top's setup 14.5 ps below the final report in the
-# closure run (+10.2 ps against +24.7 ps), so the routed ECO keeps 15 ps.
-export ECO_SETUP_MARGIN = 15
+# The routed ECO now times the layout as sign-off extracts and constrains it,
+# which on the release layout left 0.7 ps between them on the worst path, so it
+# keeps 3 ps where it kept 15 (routed-eco run).
+export ECO_SETUP_MARGIN = 3
 
 # Sign-off's timing of the routed top read 12 ps less than the final report on
 # the paths from scan_in (-9.5 ps against +2.5 ps), so the repairs keep 15 ps

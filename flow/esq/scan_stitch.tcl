@@ -1,9 +1,4 @@
 # scan chains of the top
-# The shared stitch follows each chain from scan_in through the partitions' pins
-# as the synthesized netlist joins them, so the order is the RTL's alone: lanes
-# 2, 0, 1 and 3, then the egress partition, since commit 84682ea. The shared
-# script's comment still names lanes 0 to 3; it is left so, because every
-# level's layout inputs include flow/common, and the partitions need no rerun.
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]
 
 # The shared stitch ends each chain where it entered the top's flops, beside
