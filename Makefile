@@ -77,24 +77,40 @@ views: $(addprefix views-,$(LEVELS))
 
 # continuous integration
 CI_PENDING ?= signoff/pending
-# The partitions route first, because the top is placed against their routed views.
-CI_CHECKS ?= lint check-sdc $(addprefix signoff-fast-,$(LEVELS)) bench-poppy \
-  $(addprefix place-,$(PARTITIONS)) $(addprefix early-,$(PARTITIONS)) $(addprefix routed-,$(PARTITIONS)) \
+CI_LOG_DIR := $(BUILD)/ci
+# The partitions route first, because the top is placed against their routed views. Checks
+# joined by + run side by side, each with its log printed when the group ends: the three fast
+# sign-off runs beside the partitions' placement, and the partitions' routing.
+CI_CHECKS ?= lint check-sdc \
+  $(subst $(space),+,$(addprefix signoff-fast-,$(LEVELS)) $(addprefix place-,$(PARTITIONS))) bench-poppy \
+  $(addprefix early-,$(PARTITIONS)) $(subst $(space),+,$(addprefix routed-,$(PARTITIONS))) \
   place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail check-budgets-xfail routed-esq
+space := $(subst ,, )
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
 ci: check-tools
 	@listed() { awk -v name="$$1" '$$1 == name { found = 1 } END { exit !found }' $(CI_PENDING) 2> /dev/null; }; \
+	mkdir -p $(CI_LOG_DIR); \
 	passed=0; failed=0; skipped=0; pending=""; \
-	for check in $(CI_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    passed=$$((passed + 1)); \
-	    if listed $$check; then echo "ci: $$check passes, so its row in $(CI_PENDING) must go"; fi; \
-	  elif listed $$check; then \
-	    pending="$$pending $$check"; skipped=$$((skipped + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$check failed"; \
-	  fi; \
+	for group in $(CI_CHECKS); do \
+	  start=$$(date +%s); checks=$${group//+/ }; pids=""; \
+	  for check in $$checks; do \
+	    $(MAKE) --no-print-directory $$check > $(CI_LOG_DIR)/$$check.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  set -- $$pids; \
+	  for check in $$checks; do \
+	    if wait $$1; then status=0; else status=1; fi; shift; \
+	    cat $(CI_LOG_DIR)/$$check.log; \
+	    if [ $$status -eq 0 ]; then \
+	      passed=$$((passed + 1)); \
+	      if listed $$check; then echo "ci: $$check passes, so its row in $(CI_PENDING) must go"; fi; \
+	    elif listed $$check; then \
+	      pending="$$pending $$check"; skipped=$$((skipped + 1)); \
+	    else \
+	      failed=$$((failed + 1)); echo "ci: $$check failed"; \
+	    fi; \
+	  done; \
+	  echo "ci: $$checks took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$pending" ]; then echo "ci: failed but pending:$$pending"; fi; \
 	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
