@@ -209,8 +209,8 @@ def short_sum(path):
     return digest.hexdigest()[:12]
 
 
-def group(pins_by_corner, far_by_corner, mode):
-    """Rows of the table: bits of one bus that share a clock and whether they are timed."""
+def group(pins_by_corner, far_by_corner, mode, constraints):
+    """Rows of the table: bits of one bus that share a clock, whether they are timed, and the partition's own delays."""
     bits = defaultdict(dict)
     for corner, kind in (("slow", "max"), ("fast", "min")):
         for pin in pins_by_corner[corner]:
@@ -229,9 +229,11 @@ def group(pins_by_corner, far_by_corner, mode):
     for (level, port), entry in bits.items():
         base, bit = bit_key(port)
         clock = ",".join(sorted(entry["clocks"])) or "none"
-        buses[(level, base, entry["direction"], clock)].append((bit, entry))
+        held = constraints[(level, mode)].get((entry["direction"], port), {})
+        delays = tuple(held[kind][1] if kind in held else None for kind in ("max", "min"))
+        buses[(level, base, entry["direction"], clock, delays)].append((bit, entry))
     rows = []
-    for (level, base, direction, clock), members in buses.items():
+    for (level, base, direction, clock, _), members in buses.items():
         row = dict(level=level, mode=mode, ports=bus_name(base, [bit for bit, _ in members]),
                    direction=direction, clock=clock)
         for kind, corner in (("max", "slow"), ("min", "fast")):
@@ -281,9 +283,9 @@ def write(args):
                 level_means, timed = read_partition(os.path.join(args.dir, f"{level}.{mode}.{corner}.txt"))
                 means.update({(level, mode, corner, clock): value for (_, clock), value in level_means.items()})
                 timed_ports[(level, mode)] = timed
-        rows += group(pins_by_corner, far_by_corner, mode)
         for level in PARTITIONS:
             constraints[(level, mode)] = read_constraints(os.path.join(args.dir, f"{level}.{mode}.slow.written.sdc"))
+        rows += group(pins_by_corner, far_by_corner, mode, constraints)
 
     layout = os.path.relpath(args.layout, args.build)
     origin = f"from the routed top {layout} (sha256 {short_sum(args.layout)}) and the partitions' timing views"
