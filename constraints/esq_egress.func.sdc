@@ -8,7 +8,7 @@ set station_output 400
 set lane_input 540
 set lane_input_min 30
 set egress_output 320
-set ready_input 350
+set ready_input 400
 set advance_output 400
 set scan_share 0.5
 set port_min_delay 0

@@ -6,6 +6,8 @@ set hold_uncertainty 8
 set station_input 400
 set station_output 400
 set broadcast_input 400
+set broadcast_info_input 440
+set broadcast_data_input 480
 set lane_output 580
 set scan_share 0.5
 set port_min_delay 0
@@ -43,8 +45,21 @@ set station_outputs [get_ports {cxq_out cxb_out pq_out pvb_out cfg_rdata cp_out 
 set_output_delay {*}$outside -max $station_output $station_outputs
 set_output_delay {*}$outside -min $port_min_delay $station_outputs
 
-# ingress broadcast
-set_input_delay {*}$outside -max $broadcast_input [get_ports bc_in]
+# ingress broadcast, by field
+# The lane's paths from the valid, kind, lane and beat bits (bc_in[591:586])
+# and from the descriptor (bc_in[73:0]) run 45 to 65 ps longer than those from
+# the header beat (bc_in[585:74]), which goes straight into the input register,
+# so the top takes more of the cycle on the beat.
+proc broadcast_ports { msb lsb } {
+    set names {}
+    for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        lappend names "bc_in\[$bit\]"
+    }
+    return [get_ports $names]
+}
+set_input_delay {*}$outside -max $broadcast_input [broadcast_ports 591 586]
+set_input_delay {*}$outside -max $broadcast_info_input [broadcast_ports 73 0]
+set_input_delay {*}$outside -max $broadcast_data_input [broadcast_ports 585 74]
 set_input_delay {*}$outside -min $port_min_delay [get_ports bc_in]
 
 # lane output, from the output register at the spine-facing pins, which leaves

@@ -44,7 +44,7 @@ input_ns = [0.03, 0.54]
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = ["adv_req", "cfg_rdata*", "ev_out*"]
