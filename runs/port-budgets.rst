@@ -128,3 +128,106 @@ Outcome
 -------
 
 The derived delays were not taken into the constraints, because the routed partitions would miss setup on their port paths by up to 126 ps, while flat timing of the whole closure layout met setup and hold (closure run; flat timing of the top with the new grid was not run). The budgets count from the mean clock arrival at each partition's registers and take each bus's worst bit over all instances, which the actual clock arrivals and the partitions' own paths of other bits do not share. So ``make check-budgets`` still fails and stays listed, and the partitions' constraints keep the figures that the plan set before the top was routed. Neither sign-off of the partitions nor flat timing was run under the derived delays, and setup in shift mode was not timed. The trial's files stand in the history (commit 535f0ba and its successors), not in the committed constraints.
+
+Release layouts
+---------------
+
+The release layouts (commit 302e291) were timed again through the partitions' pins, the top with its own parasitics and the partitions' slow views in func, each partition alone with its own database and constraints. The top reaches the lanes' ``bc_in`` up to 515.8 ps after their registers' mean clock, the egress partition's ``lane_in`` 594.7 ps after its mean and its ``out_ready`` 395.1 ps after it, while its setup against the views still has 13 to 52 ps on these paths. The top's repairs aim at the views' setup arcs, which hold the partition's own slack on each bit, so nothing in the top's flow held its wire to the budget. Before the tree the views' arcs gave the same paths 72 ps in hand.
+
+.. list-table:: worst bit of each bus in the routed top, slow corner (ps)
+   :header-rows: 1
+
+   * - Bus, bit
+     - Launch clock after the partition's mean
+     - Clock to output
+     - Wire and cells of the top
+     - Partition's view arc
+     - Top's share
+   * - ``bc_in[301]`` of ``u_lane1``, from ``u_dispatch.job_data[227]``
+     - +20.4
+     - 81.8
+     - 413.6
+     - setup -97.9
+     - 515.8
+   * - ``lane_in[95]``, from ``u_lane0/lo_out[95]``
+     - +13.7 (lane 0 against the egress partition)
+     - 130.1 (lane 0's view from its mean)
+     - 450.9 (two OR gates and buffers)
+     - setup -135.7
+     - 594.7
+   * - ``out_ready``
+     - +32.7 (the top's mean against the egress partition's)
+     - 330.0 (outside the block)
+     - 30.9 (port buffer)
+     - setup +89.2
+     - 393.6
+
+The broadcast is a distance problem. The 512 ``job_data`` registers stand at x = 36 to 103 um beside ``u_ingress.hold_data``, whose paths into them keep 482 ps, and ``bc_in[384]`` crosses about 370 um of spine from ``job_data[310]`` to lane 1 through ten buffers of about 40 ps each. Lanes 0 and 2, beside the registers, take 389 and 392 ps. The launching registers hang behind the dispatch clock gate and get the clock 11 to 23 ps after the lanes' registers. ``out_ready`` is a clock problem: its outside delay counts from the top's own registers, which the tree reaches 33 ps after the egress partition's.
+
+The partitions' own port paths, timed at their present constraints, give what each side can give up::
+
+   esq_lane   bc_in    control bc_in[586] +26.7  descriptor bc_in[61] +46.2  header beat bc_in[76] +90.9
+   esq_lane   lo_out   lo_out[111] +5.4
+   esq_egress lane_in  lane_in[502] +24.1
+   esq_egress out_ready +42.0
+
+Fix
+---
+
+The top's flow now bounds its share of ``bc_in`` directly. The layout flow's constraints disable the lane view's arcs into ``bc_in`` and set a maximum delay from the launching register's clock pin to each lane pin, the field's input delay less 25 ps for the launching registers' late clock. The lane's ``bc_in`` takes its budget by field, because the lane has 45 to 65 ps more on the header beat than on the control and descriptor bits: 400 ps on ``bc_in[591:586]``, 440 ps on ``bc_in[73:0]`` and 480 ps on ``bc_in[585:74]``. The budget table now gives a bus one row for each group of bits that the partition constrains alike. ``out_ready`` takes 400 ps in the egress partition.
+
+Each idea was run in this build from floorplan to global route, on the release synthesis netlist and the release partitions' views, and judged by the budget figures at global route with the functional constraints (the release run's own global-route database timed the same way for comparison). The placement repair met the bound, from -160.7 ps on ``u_lane1/bc_in[109]`` at its start to no violation at its end. Moving each ``job_data`` register and its inverter to the centroid of its four pins after global placement balanced the lanes, but the spine's middle then held the crossbar and the broadcast together, global routing overflowed on 3,022 tracks and every lane ended near 458 ps, so that step was dropped. A bound of 701 ps on ``lane_in`` gave nothing that the trial could tell from the moves of the egress partition's clock pin, which put its mean 2 to 80 ps away from the lanes' in the different trials.
+
+.. list-table:: top's share at global route, slow corner (ps)
+   :header-rows: 1
+
+   * - Run
+     - ``bc_in[591:586]``
+     - ``bc_in[73:0]``
+     - ``bc_in[585:74]``
+     - ``lane_in``
+     - ``lo_out``
+     - ``out_ready``
+     - Worst slack, overflow
+   * - release
+     - 440.9
+     - 470.7
+     - 537.3
+     - 610.7
+     - 565.8
+     - 388.7
+     - -19.1, 617
+   * - bound of 375 ps on every bit, 701 ps on ``lane_in``
+     - 438.0 on the bus
+     -
+     -
+     - 643.8
+     - 611.5
+     - 432.3
+     - -65.8, 1,127
+   * - bounds by field, 25 ps for the clock (committed)
+     - 348.2
+     - 402.4
+     - 484.2
+     - 590.9
+     - 547.7
+     - 392.3
+     - -25.5, 397
+   * - bounds by field, 35 ps for the clock
+     - 389.6
+     - 431.8
+     - 492.4
+     - 630.1
+     - 611.7
+     - 375.6
+     - -46.7, 408
+
+In the committed trial the bound itself was met at global route (``u_lane1/bc_in[169]``: 454.1 ps against 455.0), and the header beat still read 484.2 ps because the launching register got its clock 30 ps after the lanes' registers. In the first trial, as in the release run, the worst slack at global route is on the scan entries (``u_lane2/scan_in[0]``).
+
+Open and unchecked
+------------------
+
+- The top was not routed with the new constraints, and the table was not written again. The commands of ``make check-budgets``, run on the release partitions' databases with the new constraints and against the release table, fail on 4,485 bits, 592 of them ``bc_in`` against the release top's 515.9 ps. The header beat may need a few picoseconds from routing or the routed ECO to reach 480 ps.
+- The lane stream was not re-allocated. The lane keeps 5.4 ps on ``lo_out`` and the egress partition 24.1 ps on ``lane_in``, and the top's share of 594.7 ps leaves no split in which both sides meet on every bit. Flat timing meets there only because the worst bits differ. The top's part is mostly the spine's weak buffers (BUFx2 on the longest segments) and the spread between the partitions' clock pins.
+- ``out_ready`` at 400 ps leaves the egress partition's present layout 8.0 ps short on that path. It must close again against the new figure.
+- The other buses that disagree (the stations, ``cfg_in``, ``cfg_rdata``, ``out_data`` and the scan ports) were not looked at, nor shift mode, hold at the fast corner in the trials, or flat timing.
