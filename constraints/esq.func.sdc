@@ -83,6 +83,12 @@ set scan_entries [concat [get_pins -quiet -hierarchical */SI] \
   [get_pins -quiet -filter "is_hierarchical == false" {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
 set_false_path -setup -to $scan_entries
 
+# scan exits
+# In this mode scan_out follows the last flop of its chain and is not to be
+# read, as the interface manual defines it, so its setup is false here. Hold
+# stays timed, and shift mode times it in full.
+set_false_path -setup -to [get_ports scan_out]
+
 # apb
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
 set_input_delay {*}$apb -max $apb_input $apb_inputs

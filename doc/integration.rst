@@ -104,7 +104,7 @@ Port budgets
      - 185 ps in (not read)
      - 5 ns
    * - ``scan_out``, ``scan_en``
-     - 370 ps (``scan_out`` is not to be read)
+     - 370 ps for ``scan_en``; ``scan_out`` is not to be read and its setup is not timed
      - 5 ns for ``scan_out``, ``scan_en`` held at 1
 
 The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the release layouts the check of that rule fails on 4,486 bits, mostly station buses, the lane stream and the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed. Flat timing of the whole design meets hold everywhere and setup but for four func paths at the slow corner (flat-timing record). The partitions' constraints are not derived from that table, because a trial that did so left the routed partitions up to 126 ps short on their port paths (port-budgets record).

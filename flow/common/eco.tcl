@@ -265,6 +265,41 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   puts "eco: routing again after DRT-1231, without the wires of [join $blocked {, }]"
 }
+
+# further router calls
+# The top's round once left 553 violations when the router's count stopped
+# falling. A further call goes on from its wires, and the last one also
+# from fresh wires of the nets that the violations name.
+for { set call 1 } { 1 } { incr call } {
+  set violations 0
+  set knotted {}
+  set channel [open $reports/5_4_eco_drc.rpt r]
+  foreach line [split [read $channel] "\n"] {
+    if { [string match "violation type:*" $line] } {
+      incr violations
+    }
+    foreach { match name } [regexp -all -inline {net:(\S+)} $line] {
+      lappend knotted $name
+    }
+  }
+  close $channel
+  if { $violations == 0 } {
+    break
+  }
+  if { $call > 2 } {
+    error "eco: $violations router violations left after [expr { $call - 1 }] further calls"
+  }
+  if { $call == 2 } {
+    foreach name [lsort -unique $knotted] {
+      set net [$block findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        destroy_wire $net
+      }
+    }
+  }
+  puts "eco: $violations router violations left, routing again"
+  detailed_route {*}$route_args
+}
 if { ![design_is_routed] } {
   error "eco: nets are left unrouted"
 }
