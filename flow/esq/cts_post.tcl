@@ -35,6 +35,57 @@ for { set round 0 } { $round < 6 && $added > 0 } { incr round } {
   set added [expr { int(floor($gap / $per_delay)) }]
 }
 puts "apb clock: $delays delay buffers at its root, [format %.1f $gap] ps behind the core clock at the slow corner"
+
+# egress partition's clock delayed at its pin
+# The tree builder hangs every partition's clock pin on one macro tree, so the
+# egress partition's registers, whose insertion delay is shorter than a lane's,
+# took the clock up to 34 ps before the top's mean arrival. out_ready enters at
+# 330 ps from that mean and missed the egress partition's output registers by
+# 6.5 ps. Its pin gets delay buffers until its registers, midway between the
+# shortest and longest clock tree path of its slow view, meet the top's mean.
+proc pin_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin]]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2 } {
+    error "no arrival of clk at $pin"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+set egress_view [lsearch -inline -glob $::env(SLOW_BLOCK_LIBS) */esq_egress_slow.lib]
+set channel [open $egress_view]
+set text [read $channel]
+close $channel
+set tree_paths {}
+foreach kind {min max} {
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+  if { $at < 0 || ![regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([^,"]+)} $text -> delay] } {
+    error "$egress_view has no $kind clock tree path"
+  }
+  lappend tree_paths $delay
+}
+set egress_insertion [expr { ([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0 }]
+set egress_clock [[$block findInst u_egress] findITerm clk]
+set pin_box [$egress_clock getBBox]
+set delays 0
+set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
+set added [expr { $gap > 10 ? 1 : 0 }]
+for { set round 0 } { $round < 6 && $added > 0 } { incr round } {
+  for { set count 0 } { $count < $added } { incr count } {
+    insert_buffer -load_pins [get_pins u_egress/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name egress_clock_delay_$delays -net_name egress_clock_delay_net_$delays
+    set buffer [[[$egress_clock getNet] getFirstOutput] getInst]
+    $buffer setLocation [expr { [$pin_box xMin] - 3000 }] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr delays
+  }
+  estimate_parasitics -placement
+  set last_gap $gap
+  set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
+  set per_delay [expr { max(5.0, ($last_gap - $gap) / $added) }]
+  set added [expr { int(floor(($gap - 5.0) / $per_delay)) }]
+}
+puts "egress clock: $delays delay buffers at its pin, its registers [format %.1f $gap] ps before the top's mean at the slow corner"
 detailed_placement
 estimate_parasitics -placement
 

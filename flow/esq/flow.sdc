@@ -53,28 +53,3 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 }
 
-# broadcast budgets at the lanes' pins
-# The lane's view carries the lane's own slack on each bc_in bit in its setup
-# arcs, and repairs that aim at the arcs let the top's wire grow into it. Here
-# the arcs give way to the lane's input delays by field, less 25 ps for the
-# launching registers behind the dispatch clock gate, which the tree reached
-# up to 32 ps after the lanes' registers. The bound counts clock-to-output and
-# wire from the register's clock pin. The hold arcs go too. At the fast corner
-# the register's clock-to-output alone leaves the lanes' hold 30 ps, and
-# sign-off and flat timing still time the arcs. The constraint check reads the
-# lanes as netlists, which have no such arcs.
-set launch_allowance 25
-set broadcast_fields {591 586 400 585 74 480 73 0 440}
-set lane_views [get_lib_cells -quiet */esq_lane]
-if {[llength $lane_views] > 0} {
-    foreach lib_pin [get_lib_pins -of_objects $lane_views -filter "name =~ bc_in*"] {
-        set_disable_timing -from clk -to [get_name $lib_pin] $lane_views
-    }
-    foreach {msb lsb budget} $broadcast_fields {
-        set pins {}
-        for {set bit $lsb} {$bit <= $msb} {incr bit} {
-            lappend pins "u_lane*/bc_in\[$bit\]"
-        }
-        set_max_delay [expr {$budget - $launch_allowance}] -ignore_clock_latency -to [get_pins $pins]
-    }
-}
