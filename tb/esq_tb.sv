@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// breaches of the SRAM enable rule, which the bench's core loop turns into mismatches
+package esq_sram_rule;
+  string breaches[$];
+endpackage
+
 module esq_tb;
   import esq_model::*;
   import esq_stimulus::*;
@@ -511,6 +516,9 @@ module esq_tb;
         // control outputs are never unknown once reset has acted
         if (checks_armed && ($isunknown(in_ready) || $isunknown(out_valid) || (out_valid && $isunknown(out_sop))))
           fail($sformatf("unknown control output: in_ready %b out_valid %b out_sop %b", in_ready, out_valid, out_sop));
+
+        // SRAM enables in reset
+        while (esq_sram_rule::breaches.size() > 0) fail(esq_sram_rule::breaches.pop_front());
 
         // a port behind a reset takes nothing
         if (core_reset_on && clock_edge >= reset_assert_edge + IN_READY_FALL_CYCLES && in_ready !== 1'b0)
@@ -1536,6 +1544,8 @@ module esq_tb;
       esq_flow counted;
       esq_flow overflowing;
       esq_flow idle_pair[2];
+      esq_flow policed[8];
+      bit [47:0] rates[16];
       bit [31:0] kept[8];
       bit kept_known[8];
       bit [31:0] data;
@@ -1624,6 +1634,31 @@ module esq_tb;
         next_cycle(offset);
         core_reset(flow_packet(safe_flow));
         send_flow(safe_flow, 4);
+        drain();
+      end
+      check_counters();
+
+      // core resets in policer traffic: the bucket reads of eight packets come one a cycle, each in a
+      // quarter of a bank of its own, and a reset starts in each of those cycles
+      for (int combo = 0; combo < 16; combo++) begin
+        int bank = combo % 4;
+        int index = 128 * (combo / 4) + random.range(0, 127);
+        while (listed(used_buckets[bank], index)) index = 128 * (combo / 4) + random.range(0, 127);
+        used_buckets[bank].push_back(index);
+        write_bucket(bank, index, random.next(), random.next());
+        rates[combo] = word_rate(bank, index, 0);
+      end
+      foreach (policed[k]) begin
+        add_flow(policed[k], LAYOUT_IPV4_TCP, k % 4, context_row(1, 8'(40 + k), 1, 0, 7'd0, rates[2 * k], word_nop(),
+                 word_nop(), word_nop()),
+                 (k + 1) % 4, context_row(1, 8'(50 + k), 0, 0, 7'd0, rates[2 * k + 1], word_nop(), word_nop(), word_nop()));
+      end
+      for (int offset = 10; offset < 28; offset++) begin
+        int beats_before = accepted_beats;
+        foreach (policed[k]) send(policed[k]);
+        wait_accepted(beats_before + 1);
+        next_cycle(offset);
+        core_reset(flow_packet(safe_flow));
         drain();
       end
       check_counters();
@@ -3605,3 +3640,71 @@ module esq_tb;
   end
 
 endmodule
+
+// SRAM enables stay low while their partition is in reset. The checks are bound to the macros and
+// to the partitions by module name, so that they hold in the RTL and in every netlist alike.
+
+// the partition's local reset is its rst port one cycle late, sampled in mid-cycle
+module esq_sram_domain (
+  input logic clk,
+  input logic rst,
+  input logic scan_en
+);
+
+  logic in_reset = 1'b0;
+  logic rst_before = 1'b0;
+  logic scan_on = 1'b0;
+
+  always @(negedge clk) begin
+    in_reset = rst_before;
+    rst_before = rst;
+    scan_on = scan_en;
+  end
+
+endmodule
+
+// sram_domain is found upwards, in the partition that holds the macro
+module esq_ram_check #(
+  parameter bit SCAN_OFF = 1'b0
+) (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  logic off;
+
+  always @(posedge clk) begin
+    off = sram_domain.in_reset === 1'b1 || (SCAN_OFF && sram_domain.scan_on === 1'b1);
+    if (off && ce_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM chip enable %b in reset at %m", ce_in));
+    if (off && we_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", we_in));
+  end
+
+endmodule
+
+module esq_regfile_check (
+  input logic rclk,
+  input logic ren_in,
+  input logic wclk,
+  input logic wen_in
+);
+
+  always @(posedge rclk) begin
+    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && ren_in !== 1'b0)
+      esq_sram_rule::breaches.push_back($sformatf("SRAM read enable %b in reset at %m", ren_in));
+  end
+
+  always @(posedge wclk) begin
+    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && wen_in !== 1'b0)
+      esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", wen_in));
+  end
+
+endmodule
+
+bind esq_lane esq_sram_domain sram_domain (.clk(clk), .rst(rst), .scan_en(scan_en));
+bind esq_egress esq_sram_domain sram_domain (.clk(clk), .rst(rst), .scan_en(scan_en));
+
+// the bank's memories are also off in scan shift, the staging ring and the templates only in reset
+bind fakeram_256x128 esq_ram_check #(.SCAN_OFF(1'b1)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeram7_64x256 esq_ram_check #(.SCAN_OFF(1'b0)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeregfile_128x64 esq_regfile_check sram_rule (.rclk(rclk), .ren_in(ren_in), .wclk(wclk), .wen_in(wen_in));
