@@ -2927,7 +2927,7 @@ module esq_tb;
       int headers[$] = '{TEMPLATE_VXLAN, V6_VXLAN, V6_GENEVE, V4_GENEVE, V4_PLAIN, V6_PLAIN, TEMPLATE_VLAN, OTHER_LONG,
                          V4_LATE, TOO_LONG};
       bit [10:0] picks[$];
-      bit [10:0] programs[8];
+      bit [10:0] programs[10];
       esq_flow flow;
       esq_layout ipv4 = new(LAYOUT_IPV4_TCP);
       esq_layout ipv6 = new(LAYOUT_IPV6_UDP);
@@ -2985,6 +2985,12 @@ module esq_tb;
                     word_rate(3, bucket, 2), word_mirror(6), word_insert(12, 4, field_value(32'h81000009, 4))));
       write_context(programs[7][10:9], programs[7][8:0], context_row(1, 8'd8, 0, 0, 7'd0,
                     word_overwrite(88, 4, 32'h11223344), word_nop(), word_nop(), word_nop()));
+      write_context(programs[8][10:9], programs[8][8:0], context_row(1, 8'd9, 0, 0, 7'd0,
+                    word_overwrite(110, 2, 32'h6996), word_insert(12, 4, field_value(32'h8100000a, 4)), word_nop(),
+                    word_nop()));
+      write_context(programs[9][10:9], programs[9][8:0], context_row(1, 8'd10, 0, 0, 7'd0,
+                    word_overwrite(120, 2, 32'h9669), word_insert(12, 4, field_value(32'h8100000b, 4)),
+                    word_overwrite(0, 2, 32'h0404), word_nop()));
 
       // every header on a minimum-size and a long packet, ipv4 and ipv6 inside
       foreach (picks[k]) begin
@@ -3001,6 +3007,15 @@ module esq_tb;
         send(flow, 0, 0, 128);
         send(flow, 0, 0, 1500);
         flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[2]);
+        send(flow, 0, 0, 1500);
+      end
+
+      // inserts that end within 8 bytes of the fit: the changed end 116 fits under 70 and 72 bytes, and
+      // 126 overflows even after a later overwrite lower down
+      for (int k = 1; k <= 3; k++) begin
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[8]);
+        send(flow, 0, 0, 1500);
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[9]);
         send(flow, 0, 0, 1500);
       end
 
