@@ -246,6 +246,7 @@ module esq_tb;
     bit awaiting_in_ready = 0;
     longint reset_assert_edge = -1000;
     longint reset_release_edge = -1000;
+    realtime reset_release_time = 0.0;
 
     function void push_packet(esq_packet packet, int gap_before, int gap_inside);
       ingress_item_t item;
@@ -916,6 +917,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      reset_release_time = $realtime;
       awaiting_in_ready = 1;
       flush_after_reset();
     endtask
@@ -948,6 +950,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      reset_release_time = $realtime;
       awaiting_in_ready = 1;
       next_cycle(8);
       checks_armed = 1;
@@ -1378,6 +1381,8 @@ module esq_tb;
     localparam int PROBE_PROFILE = 1;
     localparam int PROBE_COMMAND = 2;
     localparam int PROBE_DATA = 3;
+    localparam int PROBE_LENGTH = 4;
+    localparam int PROBE_TEMPLATE = 83;
 
     int probe_bank;
     int probe_index;
@@ -1401,6 +1406,10 @@ module esq_tb;
         assembly_known[MEMORY_CONTEXT][probe_bank][2] = 0;
       end else if (kind == PROBE_DATA) begin
         select_row(MEMORY_CONTEXT, probe_bank, probe_index);
+      end else if (kind == PROBE_LENGTH) begin
+        probe_value[31:7] = 25'd0;
+        probe_value[0] = 1'b1;
+        select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
       end
     endtask
 
@@ -1409,6 +1418,7 @@ module esq_tb;
         PROBE_READ_ID: apb_access(0, REG_ID, 32'd0);
         PROBE_PROFILE: apb_access(1, REG_PROFILE + 20'(256 * 3 + 8 * 9), probe_value);
         PROBE_COMMAND: apb_access(1, REG_MEM_COMMAND, COMMAND_WRITE);
+        PROBE_LENGTH: apb_access(1, REG_TEMPLATE_LENGTH, probe_value);
         default: apb_access(1, REG_MEM_DATA + 20'd20, probe_value);
       endcase
       probe_done = apb_last_done;
@@ -1458,6 +1468,19 @@ module esq_tb;
           fail($sformatf("context %0d.%0d after a cut write is neither the old nor the new row", probe_bank, probe_index));
         probe_old[31:0] = seen[31:0];
         probe_old[95:64] = seen[63:32];
+      end else if (kind == PROBE_LENGTH) begin
+        // the reset clears the length, so only a write that completed after the reset may be seen
+        bit after = probe_done && !probe_error && apb_last_end_time > reset_release_time;
+        selection_known = 0;
+        select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
+        apb_read(REG_TEMPLATE_LENGTH, data);
+        if (reset_kind == 0 && data != probe_value)
+          fail($sformatf("template %0d length write of %0d reads back %0d", PROBE_TEMPLATE, probe_value, data));
+        if (reset_kind == 2 && data != 32'd0 && !(after && data == probe_value))
+          fail($sformatf("template %0d length reads %0d after a core reset, written %0d in a transfer that %s",
+                         PROBE_TEMPLATE, data, probe_value, !probe_done ? "never completed" : probe_error ?
+                         "ended with pslverr" : "ended before the reset did"));
+        model.template_length[PROBE_TEMPLATE] = data[6:0];
       end else begin
         old_value = assembly[MEMORY_CONTEXT][probe_bank][5];
         apb_read(REG_MEM_DATA + 20'd20, data);
@@ -1506,6 +1529,26 @@ module esq_tb;
         if (which != 1) expect_in_ready_after_reset();
         if (which != 1 && offset == 0) apb_expect(REG_STATUS, 32'd1, "STATUS after a core reset");
         probe_check(kind, (which == 1) ? 1 : 2);
+      end
+    endtask
+
+    // a core reset in each core cycle of a window of the transfer, for a write that lands in the
+    // partition's first reset cycle
+    task sweep_core(int kind, int first, int last);
+      int cycles;
+      probe_length(kind, cycles);
+      for (int offset = first; offset <= last; offset++) begin
+        probe_prepare(kind);
+        fork
+          probe_transfer(kind);
+          begin
+            @(negedge apb_clk);
+            next_cycle(offset);
+            core_reset(flow_packet(safe_flow));
+          end
+        join
+        expect_in_ready_after_reset();
+        probe_check(kind, 2);
       end
     endtask
 
@@ -1707,6 +1750,7 @@ module esq_tb;
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
       sweep(PROBE_PROFILE, 0);
+      sweep_core(PROBE_LENGTH, 16, 24);
 
       // memories keep their contents
       check_sentinels();
