@@ -3703,26 +3703,29 @@ endmodule
 // SRAM enables stay low while their partition is in reset. The checks are bound to the macros and
 // to the partitions by module name, so that they hold in the RTL and in every netlist alike.
 
-// the partition's local reset is its rst port one cycle late, sampled in mid-cycle
-module esq_sram_domain (
+// a partition's reset register takes its rst port, which the top's tree gives rst_n three cycles
+// and its synchronizer two more, so the reset is sampled in mid-cycle and delayed to match
+module esq_sram_domain #(
+  parameter int DELAY = 1
+) (
   input logic clk,
-  input logic rst,
+  input logic reset,
   input logic scan_en
 );
 
+  logic [DELAY-1:0] history = '0;
   logic in_reset = 1'b0;
-  logic rst_before = 1'b0;
   logic scan_on = 1'b0;
 
   always @(negedge clk) begin
-    in_reset = rst_before;
-    rst_before = rst;
+    in_reset = history[DELAY-1];
+    history = (history << 1) | DELAY'(reset);
     scan_on = scan_en;
   end
 
 endmodule
 
-// sram_domain is found upwards, in the partition that holds the macro
+// sram_domain is found upwards, in the partition that holds the macro or else in the top
 module esq_ram_check #(
   parameter bit SCAN_OFF = 1'b0
 ) (
@@ -3760,8 +3763,11 @@ module esq_regfile_check (
 
 endmodule
 
-bind esq_lane esq_sram_domain sram_domain (.clk(clk), .rst(rst), .scan_en(scan_en));
-bind esq_egress esq_sram_domain sram_domain (.clk(clk), .rst(rst), .scan_en(scan_en));
+bind esq_lane esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
+bind esq_egress esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
+
+// a netlist of the whole top has no partitions left, and its macros find this one instead
+bind esq esq_sram_domain #(.DELAY(4)) sram_domain (.clk(clk), .reset(!rst_n), .scan_en(scan_en));
 
 // the bank's memories are also off in scan shift, the staging ring and the templates only in reset
 bind fakeram_256x128 esq_ram_check #(.SCAN_OFF(1'b1)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
