@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// breaches of the SRAM enable rule, which the bench's core loop turns into mismatches
+package esq_sram_rule;
+  string breaches[$];
+endpackage
+
 module esq_tb;
   import esq_model::*;
   import esq_stimulus::*;
@@ -241,6 +246,7 @@ module esq_tb;
     bit awaiting_in_ready = 0;
     longint reset_assert_edge = -1000;
     longint reset_release_edge = -1000;
+    realtime reset_release_time = 0.0;
 
     function void push_packet(esq_packet packet, int gap_before, int gap_inside);
       ingress_item_t item;
@@ -511,6 +517,9 @@ module esq_tb;
         // control outputs are never unknown once reset has acted
         if (checks_armed && ($isunknown(in_ready) || $isunknown(out_valid) || (out_valid && $isunknown(out_sop))))
           fail($sformatf("unknown control output: in_ready %b out_valid %b out_sop %b", in_ready, out_valid, out_sop));
+
+        // SRAM enables in reset
+        while (esq_sram_rule::breaches.size() > 0) fail(esq_sram_rule::breaches.pop_front());
 
         // a port behind a reset takes nothing
         if (core_reset_on && clock_edge >= reset_assert_edge + IN_READY_FALL_CYCLES && in_ready !== 1'b0)
@@ -908,6 +917,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      reset_release_time = $realtime;
       awaiting_in_ready = 1;
       flush_after_reset();
     endtask
@@ -940,6 +950,7 @@ module esq_tb;
       drive_rst_n = 1'b1;
       core_reset_on = 0;
       reset_release_edge = cycle + 1;
+      reset_release_time = $realtime;
       awaiting_in_ready = 1;
       next_cycle(8);
       checks_armed = 1;
@@ -1370,6 +1381,8 @@ module esq_tb;
     localparam int PROBE_PROFILE = 1;
     localparam int PROBE_COMMAND = 2;
     localparam int PROBE_DATA = 3;
+    localparam int PROBE_LENGTH = 4;
+    localparam int PROBE_TEMPLATE = 83;
 
     int probe_bank;
     int probe_index;
@@ -1393,6 +1406,10 @@ module esq_tb;
         assembly_known[MEMORY_CONTEXT][probe_bank][2] = 0;
       end else if (kind == PROBE_DATA) begin
         select_row(MEMORY_CONTEXT, probe_bank, probe_index);
+      end else if (kind == PROBE_LENGTH) begin
+        probe_value[31:7] = 25'd0;
+        probe_value[0] = 1'b1;
+        select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
       end
     endtask
 
@@ -1401,6 +1418,7 @@ module esq_tb;
         PROBE_READ_ID: apb_access(0, REG_ID, 32'd0);
         PROBE_PROFILE: apb_access(1, REG_PROFILE + 20'(256 * 3 + 8 * 9), probe_value);
         PROBE_COMMAND: apb_access(1, REG_MEM_COMMAND, COMMAND_WRITE);
+        PROBE_LENGTH: apb_access(1, REG_TEMPLATE_LENGTH, probe_value);
         default: apb_access(1, REG_MEM_DATA + 20'd20, probe_value);
       endcase
       probe_done = apb_last_done;
@@ -1450,6 +1468,19 @@ module esq_tb;
           fail($sformatf("context %0d.%0d after a cut write is neither the old nor the new row", probe_bank, probe_index));
         probe_old[31:0] = seen[31:0];
         probe_old[95:64] = seen[63:32];
+      end else if (kind == PROBE_LENGTH) begin
+        // the reset clears the length, so only a write that completed after the reset may be seen
+        bit after = probe_done && !probe_error && apb_last_end_time > reset_release_time;
+        selection_known = 0;
+        select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
+        apb_read(REG_TEMPLATE_LENGTH, data);
+        if (reset_kind == 0 && data != probe_value)
+          fail($sformatf("template %0d length write of %0d reads back %0d", PROBE_TEMPLATE, probe_value, data));
+        if (reset_kind == 2 && data != 32'd0 && !(after && data == probe_value))
+          fail($sformatf("template %0d length reads %0d after a core reset, written %0d in a transfer that %s",
+                         PROBE_TEMPLATE, data, probe_value, !probe_done ? "never completed" : probe_error ?
+                         "ended with pslverr" : "ended before the reset did"));
+        model.template_length[PROBE_TEMPLATE] = data[6:0];
       end else begin
         old_value = assembly[MEMORY_CONTEXT][probe_bank][5];
         apb_read(REG_MEM_DATA + 20'd20, data);
@@ -1501,6 +1532,26 @@ module esq_tb;
       end
     endtask
 
+    // a core reset in each core cycle of a window of the transfer, for a write that lands in the
+    // partition's first reset cycle
+    task sweep_core(int kind, int first, int last);
+      int cycles;
+      probe_length(kind, cycles);
+      for (int offset = first; offset <= last; offset++) begin
+        probe_prepare(kind);
+        fork
+          probe_transfer(kind);
+          begin
+            @(negedge apb_clk);
+            next_cycle(offset);
+            core_reset(flow_packet(safe_flow));
+          end
+        join
+        expect_in_ready_after_reset();
+        probe_check(kind, 2);
+      end
+    endtask
+
     // buckets and rows that nothing touches after they are written
     int sentinel_bank;
     int sentinel_index;
@@ -1536,6 +1587,8 @@ module esq_tb;
       esq_flow counted;
       esq_flow overflowing;
       esq_flow idle_pair[2];
+      esq_flow policed[8];
+      bit [47:0] rates[16];
       bit [31:0] kept[8];
       bit kept_known[8];
       bit [31:0] data;
@@ -1628,6 +1681,31 @@ module esq_tb;
       end
       check_counters();
 
+      // core resets in policer traffic: the bucket reads of eight packets come one a cycle, each in a
+      // quarter of a bank of its own, and a reset starts in each of those cycles
+      for (int combo = 0; combo < 16; combo++) begin
+        int bank = combo % 4;
+        int index = 128 * (combo / 4) + random.range(0, 127);
+        while (listed(used_buckets[bank], index)) index = 128 * (combo / 4) + random.range(0, 127);
+        used_buckets[bank].push_back(index);
+        write_bucket(bank, index, random.next(), random.next());
+        rates[combo] = word_rate(bank, index, 0);
+      end
+      foreach (policed[k]) begin
+        add_flow(policed[k], LAYOUT_IPV4_TCP, k % 4, context_row(1, 8'(40 + k), 1, 0, 7'd0, rates[2 * k], word_nop(),
+                 word_nop(), word_nop()),
+                 (k + 1) % 4, context_row(1, 8'(50 + k), 0, 0, 7'd0, rates[2 * k + 1], word_nop(), word_nop(), word_nop()));
+      end
+      for (int offset = 10; offset < 28; offset++) begin
+        int beats_before = accepted_beats;
+        foreach (policed[k]) send(policed[k]);
+        wait_accepted(beats_before + 1);
+        next_cycle(offset);
+        core_reset(flow_packet(safe_flow));
+        drain();
+      end
+      check_counters();
+
       // an idle core reset leaves every bucket as it was, the last one updated and row 0 of each bank included
       add_flow(idle_pair[0], LAYOUT_IPV4_TCP, 0, context_row(1, 8'd35, 1, 0, 7'd0, word_rate(0, bucket_uses[0].index, 0),
                word_nop(), word_nop(), word_nop()),
@@ -1672,6 +1750,7 @@ module esq_tb;
 
       // in every apb cycle of a register write; a cut memory command is in the run with both resets
       sweep(PROBE_PROFILE, 0);
+      sweep_core(PROBE_LENGTH, 16, 24);
 
       // memories keep their contents
       check_sentinels();
@@ -2892,7 +2971,7 @@ module esq_tb;
       int headers[$] = '{TEMPLATE_VXLAN, V6_VXLAN, V6_GENEVE, V4_GENEVE, V4_PLAIN, V6_PLAIN, TEMPLATE_VLAN, OTHER_LONG,
                          V4_LATE, TOO_LONG};
       bit [10:0] picks[$];
-      bit [10:0] programs[8];
+      bit [10:0] programs[10];
       esq_flow flow;
       esq_layout ipv4 = new(LAYOUT_IPV4_TCP);
       esq_layout ipv6 = new(LAYOUT_IPV6_UDP);
@@ -2950,6 +3029,12 @@ module esq_tb;
                     word_rate(3, bucket, 2), word_mirror(6), word_insert(12, 4, field_value(32'h81000009, 4))));
       write_context(programs[7][10:9], programs[7][8:0], context_row(1, 8'd8, 0, 0, 7'd0,
                     word_overwrite(88, 4, 32'h11223344), word_nop(), word_nop(), word_nop()));
+      write_context(programs[8][10:9], programs[8][8:0], context_row(1, 8'd9, 0, 0, 7'd0,
+                    word_overwrite(110, 2, 32'h6996), word_insert(12, 4, field_value(32'h8100000a, 4)), word_nop(),
+                    word_nop()));
+      write_context(programs[9][10:9], programs[9][8:0], context_row(1, 8'd10, 0, 0, 7'd0,
+                    word_overwrite(120, 2, 32'h9669), word_insert(12, 4, field_value(32'h8100000b, 4)),
+                    word_overwrite(0, 2, 32'h0404), word_nop()));
 
       // every header on a minimum-size and a long packet, ipv4 and ipv6 inside
       foreach (picks[k]) begin
@@ -2966,6 +3051,15 @@ module esq_tb;
         send(flow, 0, 0, 128);
         send(flow, 0, 0, 1500);
         flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[2]);
+        send(flow, 0, 0, 1500);
+      end
+
+      // inserts that end within 8 bytes of the fit: the changed end 116 fits under 70 and 72 bytes, and
+      // 126 overflows even after a later overwrite lower down
+      for (int k = 1; k <= 3; k++) begin
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[8]);
+        send(flow, 0, 0, 1500);
+        flow = paired_flow(LAYOUT_IPV4_TCP, picks[k], programs[9]);
         send(flow, 0, 0, 1500);
       end
 
@@ -3605,3 +3699,77 @@ module esq_tb;
   end
 
 endmodule
+
+// SRAM enables stay low while their partition is in reset. The checks are bound to the macros and
+// to the partitions by module name, so that they hold in the RTL and in every netlist alike.
+
+// a partition's reset register takes its rst port, which the top's tree gives rst_n three cycles
+// and its synchronizer two more, so the reset is sampled in mid-cycle and delayed to match
+module esq_sram_domain #(
+  parameter int DELAY = 1
+) (
+  input logic clk,
+  input logic reset,
+  input logic scan_en
+);
+
+  logic [DELAY-1:0] history = '0;
+  logic in_reset = 1'b0;
+  logic scan_on = 1'b0;
+
+  always @(negedge clk) begin
+    in_reset = history[DELAY-1];
+    history = (history << 1) | DELAY'(reset);
+    scan_on = scan_en;
+  end
+
+endmodule
+
+// sram_domain is found upwards, in the partition that holds the macro or else in the top
+module esq_ram_check #(
+  parameter bit SCAN_OFF = 1'b0
+) (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  logic off;
+
+  always @(posedge clk) begin
+    off = sram_domain.in_reset === 1'b1 || (SCAN_OFF && sram_domain.scan_on === 1'b1);
+    if (off && ce_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM chip enable %b in reset at %m", ce_in));
+    if (off && we_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", we_in));
+  end
+
+endmodule
+
+module esq_regfile_check (
+  input logic rclk,
+  input logic ren_in,
+  input logic wclk,
+  input logic wen_in
+);
+
+  always @(posedge rclk) begin
+    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && ren_in !== 1'b0)
+      esq_sram_rule::breaches.push_back($sformatf("SRAM read enable %b in reset at %m", ren_in));
+  end
+
+  always @(posedge wclk) begin
+    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && wen_in !== 1'b0)
+      esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", wen_in));
+  end
+
+endmodule
+
+bind esq_lane esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
+bind esq_egress esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
+
+// a netlist of the whole top has no partitions left, and its macros find this one instead
+bind esq esq_sram_domain #(.DELAY(4)) sram_domain (.clk(clk), .reset(!rst_n), .scan_en(scan_en));
+
+// the bank's memories are also off in scan shift, the staging ring and the templates only in reset
+bind fakeram_256x128 esq_ram_check #(.SCAN_OFF(1'b1)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeram7_64x256 esq_ram_check #(.SCAN_OFF(1'b0)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeregfile_128x64 esq_regfile_check sram_rule (.rclk(rclk), .ren_in(ren_in), .wclk(wclk), .wen_in(wen_in));
