@@ -485,9 +485,9 @@ The figures that the routed top gives every partition port, and the rule by whic
 
 The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates.
 
-The broadcast's fields take different shares, derived from the release layouts. Timed with 400 ps outside, the lane's own paths from ``bc_in`` keep 26.7 ps on the control bits, 46.2 ps on the descriptor and 90.9 ps on the header beat. The dispatch registers that launch the broadcast stand beside the ingress at the west end of the spine, and the routed top reached the pins of lanes 1 and 3 up to 516 ps after the lanes' mean register clock, 431 ps on a control bit and 470 ps on a descriptor bit. The fields therefore take 400, 440 and 480 ps, which leaves the lane 26.7, 6.2 and 10.9 ps of its present slack. The top's own flow holds its clock-to-output and wire to each field's figure less 25 ps, because the launching registers sit behind the dispatch clock gate and the tree reached them 11 to 32 ps after the lanes' registers.
+The broadcast's fields take different shares, derived from the release layouts. Timed with 400 ps outside, the lane's own paths from ``bc_in`` keep 26.7 ps on the control bits, 46.2 ps on the descriptor and 90.9 ps on the header beat. The dispatch registers that launch the broadcast stand beside the ingress at the west end of the spine, and the routed top reached the pins of lanes 1 and 3 up to 516 ps after the lanes' mean register clock, 431 ps on a control bit and 470 ps on a descriptor bit. The fields therefore take 400, 440 and 480 ps, which leaves the lane 26.7, 6.2 and 10.9 ps of its present slack. The launching registers sit behind the dispatch clock gate, and the tree reaches them 11 to 32 ps after the lanes' registers. The top's layout is not yet held to these figures (port-budgets record).
 
-``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition therefore takes 400 ps, and its paths from ``out_ready``, which keep 42.0 ps at 350 ps, must gain 8 ps.
+``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition therefore takes 400 ps, and its paths from ``out_ready``, which keep 42.0 ps at 350 ps, must gain 8 ps. The tree builder hangs the egress partition's clock pin on the lanes' macro tree, so its registers, whose insertion delay is shorter, can take the clock well before the top's mean. After the tree the top's flow delays the pin by whole buffers until they come within one buffer's delay of that mean.
 
 Scan
 ----
