@@ -79,8 +79,10 @@ set_output_delay {*}$core -min $port_min_delay [get_ports scan_out]
 # no SI value reaches a register. Hold stays timed. At the top the partitions
 # are views, whose scan_in pins are the entries, and in flat timing their flops'
 # SI pins are.
-set scan_entries [concat [get_pins -quiet -hierarchical */SI] \
-  [get_pins -quiet -filter "is_hierarchical == false" {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
+set scan_entries [get_pins -quiet -hierarchical */SI]
+if {[llength [get_lib_cells -quiet {*/esq_lane */esq_egress}]] > 0} {
+    set scan_entries [concat $scan_entries [get_pins {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
+}
 set_false_path -setup -to $scan_entries
 
 # scan exits

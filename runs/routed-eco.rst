@@ -61,3 +61,32 @@ Not checked
 -----------
 
 The retry after a pin without an access point (DRT-1231) did not occur on the lane. It was forced once in a scratch folder, by a router call that raised that error after routing. The stage took the wires off the two nets at the named SI pin, routed them again without a violation, and ended with the same figures. The setup repair has not run, because no level reached it: the lane met setup, and the egress partition did not get past extraction. The top was not run, since its global routing still overflows. Sign-off's slack check was run after the ECO only.
+
+Agreement with sign-off
+-----------------------
+
+In the release run the top's final report gave +3.3 ps of setup, and sign-off read -6.2 ps on a path from ``scan_in[0]`` into lane 0 (14.5 ps apart in the closure run before it). The routed release top was timed again in sessions of its own at the slow corner in func, each changing one input, to find the cause.
+
+.. list-table:: release top, worst setup in the core clock group and on the ``rst_n`` bound (ps)
+   :header-rows: 1
+
+   * - Parasitics, constraints
+     - Worst (``u_lane0/scan_in``)
+     - ``rst_n``
+   * - router's extraction, the SDC that the flow wrote after the tree
+     - +3.30
+     - +22.85
+   * - router's extraction, the SDC read again on the routed layout
+     - -3.54
+     - +16.02
+   * - sign-off's extraction, the SDC read again
+     - -6.88
+     - +5.07
+   * - sign-off's own run
+     - -6.2
+     - +5.8
+
+Two causes account for the difference. First, the port delays count from the register of mean clock arrival (``at_mean_arrival``). The flow fixes that register when it reads the constraints after the tree, and writes it into every later SDC, while sign-off picks it again on the routed layout. The pick moved the worst path by 6.8 ps. Second, the router's own extraction differs from the one that sign-off runs in OpenROAD. On the same layout its SPEF gave 9% more capacitance (median over 57,162 nets) and 1.3% less resistance, and setting the cuts' resistance before it changed nothing. OpenROAD's extraction of the final DEF, with the platform's cut resistances, reproduced sign-off's SPEF on every net.
+
+The ECO stage and the final stage now extract the layout with OpenROAD (``flow/common/extract.tcl``) and read the constraints again on the result, and the final stage writes that timing to ``reports/.../6_final_timing.rpt``, which ``make routed-LEVEL`` reads. Its SPEF replaces the router's as ``6_final.spef``, so the views and hand-off read it too. With both changes the release top read -6.88 ps against sign-off's -6.2 ps and +5.07 against +5.8 ps, about 0.7 ps apart, which was not traced further. The top's ECO therefore repairs setup up to 3 ps where it kept 15 ps. The partitions' ECO margins (2 ps for setup, 8 ps for hold) are unchanged.
+
