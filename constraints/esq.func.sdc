@@ -83,7 +83,10 @@ set scan_entries [get_pins -quiet -hierarchical */SI]
 if {[llength [get_lib_cells -quiet {*/esq_lane */esq_egress}]] > 0} {
     set scan_entries [concat $scan_entries [get_pins {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
 }
-set_false_path -setup -to $scan_entries
+# Synthesis comes before the scan flops and reads the partitions as black boxes, so it has none.
+if {[llength $scan_entries] > 0} {
+    set_false_path -setup -to $scan_entries
+}
 
 # scan exits
 # In this mode scan_out follows the last flop of its chain and is not to be
