@@ -1588,6 +1588,8 @@ module esq_tb;
       esq_flow overflowing;
       esq_flow idle_pair[2];
       esq_flow policed[8];
+      int template_words[2] = '{3, 12};
+      bit [31:0] template_kept[2];
       bit [47:0] rates[16];
       bit [31:0] kept[8];
       bit kept_known[8];
@@ -1635,6 +1637,13 @@ module esq_tb;
         assembly_known[MEMORY_CONTEXT][0][k] = 1;
         apb_write(REG_MEM_DATA + 20'(4 * k), assembly[MEMORY_CONTEXT][0][k]);
       end
+      select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
+      foreach (template_kept[k]) begin
+        template_kept[k] = random.next();
+        assembly[MEMORY_TEMPLATE][0][template_words[k]] = template_kept[k];
+        assembly_known[MEMORY_TEMPLATE][0][template_words[k]] = 1;
+        apb_write(REG_MEM_DATA + 20'(4 * template_words[k]), template_kept[k]);
+      end
       send_random(50);
       next_cycle(random.range(20, 80));
       foreach (kept[k]) begin
@@ -1659,6 +1668,13 @@ module esq_tb;
           apb_read(REG_MEM_DATA + 20'(4 * k), data);
           if (data != kept[k]) fail($sformatf("context assembly word %0d after a core reset reads %h, held %h", k, data, kept[k]));
         end
+      end
+      select_row(MEMORY_TEMPLATE, 0, PROBE_TEMPLATE);
+      foreach (template_kept[k]) begin
+        apb_read(REG_MEM_DATA + 20'(4 * template_words[k]), data);
+        if (data != template_kept[k])
+          fail($sformatf("template assembly word %0d after a core reset reads %h, held %h", template_words[k], data,
+                         template_kept[k]));
       end
       apb_expect(REG_PROFILE + 20'(256 * 2), 32'd0, "profile rate after a core reset");
       apb_expect(REG_PROFILE + 20'(256 * 2 + 4), 32'd0, "profile burst after a core reset");
