@@ -218,3 +218,240 @@ The release run (commit 302e291) drew new mutants on the changed RTL. The lane c
    * - egress 102
      - the template lengths kept through a core reset
      - the interface manual says a core reset clears the template lengths, so a run that reads a length back after a reset would catch it, not yet written
+
+SRAM enables in reset
+---------------------
+
+The plan requires that SRAM chip and write enables are held low while their partition is in reset. The testbench now checks this for every enable of all 44 macros, read enables included, in every run. A small module is bound to ``esq_lane`` and ``esq_egress`` by module name. It samples the partition's ``rst`` port in mid-cycle and delays it by one cycle, which gives the value of the partition's own reset register (``rst_local``) that drives the enable logic. A check bound to each macro module finds that module upwards in its own partition and, at every rising edge of the macro's clock pins, reports any enable that is not 0 while the reset is high. Each report becomes a mismatch of the run, so the run ends with BENCH FAIL.
+
+The top's mutants check simulates a netlist of the whole top, flattened, in which no partition module is left, and its first run failed to build the testbench for that reason. A third copy of the module is therefore bound to ``esq``. It takes ``rst_n`` inverted and delays it by four samples, for the two synchronizer stages, the two stages of the tree in the top and the partition's register. The macros of a flattened top find that copy, and elsewhere the partition's own copy is nearer. In the ``reset_core`` and ``reset_both`` runs of the four-state simulator the top's copy, the copies in lane 0 and the egress partition, and lane 3's ``rst_local`` agreed in every cycle after the first five, in which the registers are still unknown (66,402 and 28,733 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Use
+     - Enables checked
+     - Checked low while
+   * - ``fakeram_256x128``
+     - 16
+     - context memories of the lanes' banks
+     - ``ce_in``, ``we_in``
+     - the lane's reset or ``scan_en`` is high
+   * - ``fakeregfile_128x64``
+     - 16
+     - bucket memories of the lanes' banks
+     - ``ren_in``, ``wen_in``
+     - the lane's reset or ``scan_en`` is high
+   * - ``fakeram7_64x256``
+     - 8
+     - staging rings of the lanes
+     - ``ce_in``, ``we_in``
+     - the lane's reset is high
+   * - ``fakeram7_64x256``
+     - 4
+     - templates of the egress partition
+     - ``ce_in``, ``we_in``
+     - the egress partition's reset is high
+
+The bank also turns its memories off while ``scan_en`` is high, but the staging ring and the templates are gated by the reset alone, as the plan's rule states. The testbench holds ``scan_en`` at 0 in every run, as sign-off does, so the scan condition is written down but never exercised. The binding names only module names and the ports of the partitions and macros. These names survive synthesis, so the same check runs on the RTL, on the flattened netlists that the mutants check builds (where the macros sit directly inside ``esq_lane``, ``esq_egress`` or ``esq``), and in both simulators. The synthesized and final netlists of sign-off's gate-level simulation were not simulated with it (see Not run).
+
+No run of the testbench read a bucket memory in the first cycle of a reset. The ``reset_core`` run therefore gained a sweep of 18 core resets in policer traffic. Eight flows each police one bucket from the first word of their outer context and one from the first word of their inner context, and the 16 buckets cover every quarter (memory) of every bank. The eight packets are sent back to back and the reset starts 10 to 27 cycles after the first beat is taken. At seed 2 the bank reads of these packets come one per cycle, 11 to 26 cycles after that beat, so every bucket memory of every bank is read in the first cycle of one of the resets. This was confirmed in the four-state simulator on a scratch copy in which the read enables of all 16 bucket memories ignore ``memory_off``, where the sweep reported a read in reset for each of the 16.
+
+Survivor 28 of the first round is mutant 30 of the release run. It was applied by hand to a scratch copy outside the repository (``rtl/esq_bank_policer.sv``, read enable of ``g_memory[3]`` without ``!memory_off``) and run with::
+
+    signoff run signoff/esq_lane.toml --only bench -j 4 --out /var/cache/esq-h-tests/scratch/mut28-so
+
+which fails ``reset_core`` alone, with::
+
+    BENCH FAIL reset_core: 4 mismatches, first: SRAM read enable 1 in reset at esq_tb.dut.u_lane0.u_bank.u_policer.g_memory[3].u_bucket.u_macro.sram_rule
+
+``make bench-poppy`` on the same copy fails all 13 runs. The four-state simulator starts ``b0_valid`` unknown, so the mutated enable is unknown in the first cycle of the power-on reset, which the check reports as well.
+
+Stimulus for the release survivors
+----------------------------------
+
+The ``encap`` run now sends two more programs under the 70 and 72-byte headers, on 1,500-byte IPv4 TCP packets. One overwrites bytes 110 and 111 and then inserts 4 bytes at 12, so the changed end is 116 and the output fits (186 and 188 bytes). With lane mutant 16 the insert sets bit 3 of the changed end, which gives 124, and the output overflows. The other overwrites bytes 120 and 121, inserts 4 bytes at 12 and then overwrites bytes 0 and 1. Its changed end stays at 126, so the output overflows, but lane mutant 97 lets the last overwrite lower it to 2. Both mutants were applied by hand to scratch copies. Both simulators fail ``encap`` on them, and the testbench before this change passes them in the four-state simulator:
+
+.. code-block:: text
+
+    mutant 16: BENCH FAIL encap: 4 mismatches, first: packet seq 50: drop expected 0 seen 1
+    mutant 97: BENCH FAIL encap: 4 mismatches, first: packet seq 51: drop expected 1 seen 0
+
+The release record read egress mutant 102 as template lengths kept through a core reset. The mutated netlist shows otherwise. Only the clear of entry 83 is conditioned by the mutant, and it lets a length write in the same cycle win over the clear. ``write_length`` is itself a register that the reset clears, so such a write can only come in the partition's first reset cycle, and the second reset cycle clears the entry again. The plan's minimum ``rst_n`` gives every partition at least two cycles of reset, so the mutant cannot change an output of ``esq``, as the first round found for the same change (its egress 101).
+
+The ``reset_core`` run now writes the length of template 83 and starts a core reset in each of nine core cycles around the write's arrival at the egress partition. One of them lands the write in the partition's first reset cycle. After each reset the length is read back, and it must be 0 unless the transfer completed without ``apb_pslverr`` after the reset ended. A scratch copy with the reading of the release record (entry 83 never cleared by the reset) fails with::
+
+    MISMATCH cycle 59055: template 83 length reads 67 after a core reset, written 39 in a transfer that ended with pslverr
+
+A scratch copy with the mutant as the netlist applies it passes, as expected. The existing read-back of template lengths after a core reset covers only the templates that the run loads, and entry 83 is not one of them.
+
+Survivors after the new checks
+------------------------------
+
+The mutants check was run again at each level with the new testbench, one level at a time, each at ``-j 4`` into a folder of its own (for example ``signoff run signoff/esq_lane.toml --only mutants -j 4 --out /var/cache/esq-h-tests/mut-lane``). No netlist had to be synthesized for it. The lane and the egress partition ran on the testbench before the top's reset domain and the template assembly check were added, which change nothing inside a partition. The top's first run stopped at the testbench's build (see SRAM enables in reset), and the second one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, release run
+     - All modules, now
+     - Control logic, release run
+     - Control logic, now
+     - Time at ``-j 4``
+   * - lane
+     - 27 of 30
+     - 29 of 30 (2 more proved equivalent)
+     - 16 of 20
+     - 17 of 20
+     - 546 s
+   * - egress
+     - 30 of 30
+     - 30 of 30 (1 proved equivalent, 2 set aside by rule)
+     - 18 of 20
+     - 18 of 20 (1 set aside by rule)
+     - 467 s
+   * - top
+     - 29 of 30
+     - 29 of 30 (1 more proved equivalent)
+     - 17 of 20
+     - 18 of 20
+     - 964 s
+
+The lane's mutants 16 and 97 now fail ``encap`` and its mutant 30 fails ``reset_core`` with the SRAM message. The top's mutant 95 (bucket memory 1 of lane 2's bank read in reset) fails ``reset_core`` with::
+
+    MISMATCH cycle 35588: SRAM read enable 1 in reset at esq_tb.dut.u_lane2.u_bank.u_policer.g_memory[1].u_bucket.u_macro.sram_rule
+
+The top's survivor 25 was read as the run ended, and a test for it was added after the run. It sets the egress templates' ``config_row`` during reset, so that the template assembly register takes the row at the memory's output while the reset lasts, where the interface manual keeps the assembly registers. ``reset_core`` now writes two template assembly words before its mid-traffic reset and reads them back after it. On a scratch copy with the mutant both simulators fail ``reset_core`` with::
+
+    BENCH FAIL reset_core: 2 mismatches, first: template assembly word 3 after a core reset reads 93450008, held c1451815
+
+The mutants check was not run again after this change, so the top's figures above still count survivor 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Reading
+   * - lane 28
+     - ``l3_live`` stuck at 1 in the checksum unit's copy of the window state
+     - ``l3_live`` falls only when a delete removes byte l3. The IPv4 checksum and the address terms of the L4 checksum then still follow later overwrites in the former header. A delete from l3 that leaves the checksum field in the window, followed by such an overwrite, would show it in the output's IPv4 checksum. No run makes that delete, and the case is not written
+   * - lane 91
+     - ``word_first`` is 1 during reset and in the cycle after it
+     - as survivor 91 of the first round, every packet loads the checksums again with its own first word
+   * - lane 96
+     - bit 3 of ``ring_slot`` inverts in every pipeline cycle outside reset
+     - as survivor 95 of the first round, only the slot numbers in ``cp_out`` change, which stay inside the top
+   * - lane 102
+     - a delete at or beyond the window length applies in the slice copies of the fit
+     - as survivor 100 of the first round, zeros are written over zeros
+   * - egress 91
+     - bits 31 to 0 of the output head take the pipeline's incoming beat instead of holding, in a ready cycle in which nothing waits
+     - shows only in ``out_data`` while ``out_valid`` is low, which the interface manual leaves undefined
+   * - egress 102
+     - a template length write in the first cycle of a reset wins over the clear of entry 83
+     - cleared again in the second reset cycle, which every reset of the plan's minimum length has (see Stimulus for the release survivors)
+   * - top 25
+     - the template row register is set during reset
+     - caught by ``reset_core`` since the run (above)
+   * - top 101
+     - bits 15 to 3 of the framing counter step instead of clearing in a reset cycle in which its low bits carry
+     - as survivor 100 of the first round, only the first reset cycle can carry, and the next one clears the counter
+   * - top 107
+     - lane 3's hold registers are not clocked during reset
+     - as survivor 106 of the first round, every packet loads them before the lane output reads them
+
+Testbench run times
+-------------------
+
+Sign-off's bench check at the top (``signoff run signoff/esq.toml --only bench -j 4``, with a folder of its own) was run on the testbench of commit 84682ea and on the testbench with all the changes above, with no other job of this work running beside it. The machine was shared with other work, at a load average of 4.0 to 4.4 on its 15 cores for the first check and 7.4 to 11.6 for the second. Both passed all 12 runs. A check in between, before the template assembly words were added, took 56.0 s at a load of 4.7 to 8.9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Seconds before
+     - Seconds after
+   * - ``apb``
+     - 76,454
+     - 76,454
+     - 8.7
+     - 9.2
+   * - ``reset_core``
+     - 47,624
+     - 67,031
+     - 7.0
+     - 10.2
+   * - ``policer``
+     - 43,589
+     - 43,589
+     - 5.0
+     - 6.7
+   * - ``rewrite``
+     - 45,964
+     - 45,964
+     - 6.9
+     - 6.5
+   * - ``reset_apb``
+     - 28,861
+     - 28,861
+     - 3.8
+     - 4.9
+   * - ``freeze_config``
+     - 41,085
+     - 41,085
+     - 3.5
+     - 4.7
+   * - ``freeze``
+     - 36,267
+     - 36,267
+     - 4.8
+     - 4.5
+   * - ``reset_both``
+     - 28,495
+     - 28,495
+     - 3.9
+     - 4.3
+   * - ``encap``
+     - 22,273
+     - 23,661
+     - 3.1
+     - 3.1
+   * - ``workload``
+     - 20,268
+     - 20,268
+     - 2.6
+     - 3.0
+   * - ``copies``
+     - 19,421
+     - 19,421
+     - 2.1
+     - 2.8
+   * - ``framing``
+     - 11,343
+     - 11,343
+     - 1.7
+     - 1.8
+   * - all runs
+     - 421,644
+     - 442,439
+     - 53.2
+     - 61.8
+
+The changes add 4.9% to the cycles, 19,407 of them in ``reset_core`` and 1,388 in ``encap``. Runs with the same cycle counts differ by up to 2 s between the checks, so most of the 8.6 s between the two totals is the machine's load, and the reset cycles are cheap because the pipeline is empty.
+
+The 40 s aim leaves 3.3 s for each of the 12 runs. ``apb`` and ``reset_core`` took more than twice that share in every check, and ``policer`` and ``rewrite`` about half as much again. ``reset_apb``, ``freeze``, ``freeze_config`` and ``reset_both`` exceeded it in some checks and not in others. In every run most of the cycles (62% in ``freeze``, over 85% in the others) pass during APB transfers, because an APB cycle of 10 ns is 13.5 core cycles in which the whole design is simulated, whether or not packets are in flight. ``apb`` makes 932 transfers over 5,636 APB cycles, which are 76,000 core cycles, while ``out_ready`` is held low for most of the run. ``reset_core`` spends 4,412 APB cycles (59,500 core cycles) on register sweeps, read-backs after its resets and the memory checks, and holds ``rst_n`` low for 54 cycles in each of its 69 core resets. ``policer`` and ``rewrite`` spend 3,080 and 3,197 APB cycles writing and reading back buckets and contexts. ``reset_apb`` carries the most traffic of any run (4,744 packets). The last figure from a quiet machine, 38.8 s in the first round of this record, was taken on an older testbench with 11 runs, and no quiet machine was available here, so the 40 s aim could not be confirmed. The runs' total on this machine is 53 to 62 s, which makes every gate-level and mutant run slower by the same factor. No run was dropped.
+
+Not run
+-------
+
+- Sign-off's gate-level simulation was not run. The synthesized and final netlists were not built in this work, so the SRAM check was not seen on them, only on the flattened netlists of the mutants check at all three levels.
+- ``make bench-verilator`` (the ``-O0`` build) was not run, so ``checksum_overlap`` ran only in the four-state simulator (``make bench-poppy``, 13 of 13 runs pass).
+- The mutants check was not run again after the template assembly words were added.
+- No stimulus raises ``scan_en``, so the scan half of the SRAM check was never exercised.
+- Lane survivor 28 has no test yet.
