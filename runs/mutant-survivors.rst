@@ -290,7 +290,7 @@ A scratch copy with the mutant as the netlist applies it passes, as expected. Th
 Survivors after the new checks
 ------------------------------
 
-The mutants check was run again at each level with the new testbench, one level at a time, each at ``-j 4`` into a folder of its own (for example ``signoff run signoff/esq_lane.toml --only mutants -j 4 --out /var/cache/esq-h-tests/mut-lane``). No netlist had to be synthesized for it. The lane and the egress partition ran on the testbench before the top's reset domain and the template assembly check were added, which change nothing inside a partition. The top's first run stopped at the testbench's build (see SRAM enables in reset), and the second one passed.
+The mutants check was run again at each level with the new testbench, one level at a time, each at ``-j 4`` into a folder of its own (for example ``signoff run signoff/esq_lane.toml --only mutants -j 4 --out /var/cache/esq-h-tests/mut-lane``). No netlist had to be synthesized for it. The lane and the egress partition ran on the testbench before the top's reset domain and the template assembly check were added, which change nothing inside a partition, and the lane ran again on the final testbench with the same result (562 s). The top's first run stopped at the testbench's build (see SRAM enables in reset), and the second one passed.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ Not run
 -------
 
 - Sign-off's gate-level simulation was not run. The synthesized and final netlists were not built in this work, so the SRAM check was not seen on them, only on the flattened netlists of the mutants check at all three levels.
-- ``make bench-verilator`` (the ``-O0`` build) was not run, so ``checksum_overlap`` ran only in the four-state simulator (``make bench-poppy``, 13 of 13 runs pass).
-- The mutants check was not run again after the template assembly words were added.
+- ``make bench-verilator`` (the ``-O0`` build) ran only ``checksum_overlap``, which passes, because its other runs took 19 minutes in the first round. They ran in sign-off's build instead, and all 13 runs pass in ``make bench-poppy``.
+- The mutants checks of the egress partition and the top were not run again after the template assembly words were added.
 - No stimulus raises ``scan_en``, so the scan half of the SRAM check was never exercised.
 - Lane survivor 28 has no test yet.
