@@ -103,8 +103,12 @@ set_output_delay {*}$apb -max $apb_output $apb_outputs
 set_output_delay {*}$apb -min $port_min_delay $apb_outputs
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+# Each reset counts from its clock's edge, not from the mean register, so that
+# the bound below holds its wire alone. Counted from the mean, the bound also
+# took the tree's 530 to 600 ps of latency, and flat timing, whose mean counts
+# the lanes' registers, missed it by 6.5 ps on a wire of 114 ps.
+set_input_delay -clock [get_clocks clk] 0 [get_ports rst_n]
+set_input_delay -clock [get_clocks apb_clk] 0 [get_ports apb_rst_n]
 # rst_n is asynchronous and feeds only its two-stage synchronizer, so its wire is bounded rather than timed to a clock.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n

@@ -39,10 +39,12 @@ puts "apb clock: $delays delay buffers at its root, [format %.1f $gap] ps behind
 # egress partition's clock delayed at its pin
 # The tree builder hangs every partition's clock pin on one macro tree, so the
 # egress partition's registers, whose insertion delay is shorter than a lane's,
-# took the clock up to 34 ps before the top's mean arrival. out_ready enters at
-# 330 ps from that mean and missed the egress partition's output registers by
-# 6.5 ps. Its pin gets delay buffers until its registers, midway between the
-# shortest and longest clock tree path of its slow view, meet the top's mean.
+# took the clock up to 34 ps before the top's mean arrival, and out_ready, which
+# enters 330 ps after that mean, missed its output registers by 6.5 ps. Its pin
+# gets delay buffers until its registers, midway between the shortest and
+# longest clock tree path of its slow view, are no longer before the top's
+# mean. With them 6.9 ps before it, flat timing, whose mean also counts the
+# lanes' later registers, still had out_ready 3.8 ps short.
 proc pin_arrival { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin]]
   set head "(clk ^) r "
@@ -69,7 +71,7 @@ set egress_clock [[$block findInst u_egress] findITerm clk]
 set pin_box [$egress_clock getBBox]
 set delays 0
 set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
-set added [expr { $gap > 10 ? 1 : 0 }]
+set added [expr { $gap > 0 ? 1 : 0 }]
 for { set round 0 } { $round < 6 && $added > 0 } { incr round } {
   for { set count 0 } { $count < $added } { incr count } {
     insert_buffer -load_pins [get_pins u_egress/clk] -buffer_cell BUFx4_ASAP7_75t_L \
@@ -83,9 +85,9 @@ for { set round 0 } { $round < 6 && $added > 0 } { incr round } {
   set last_gap $gap
   set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
   set per_delay [expr { max(5.0, ($last_gap - $gap) / $added) }]
-  set added [expr { int(floor(($gap - 5.0) / $per_delay)) }]
+  set added [expr { $gap > 0 ? int(ceil($gap / $per_delay)) : 0 }]
 }
-puts "egress clock: $delays delay buffers at its pin, its registers [format %.1f $gap] ps before the top's mean at the slow corner"
+puts "egress clock: $delays delay buffers at its pin, its registers [format %.1f [expr { -$gap }]] ps after the top's mean at the slow corner"
 detailed_placement
 estimate_parasitics -placement
 
