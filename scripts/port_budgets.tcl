@@ -72,6 +72,7 @@ proc bus { port } {
 
 set channel [open $out w]
 puts $channel "# corner $::env(BUDGET_CORNER) constraints $sdc"
+set false_pins 0
 
 set partitions [get_cells -filter "is_hierarchical == 0" *]
 set partitions [lmap cell $partitions {
@@ -104,7 +105,7 @@ foreach cell $partitions {
   set period [get_property [get_clocks $clock] period]
   puts $channel [format "clock\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f" $module $instance $clock $pin_mean $mean $period]
 
-  set worst {}
+  set figures {}
   foreach pin [get_pins -of_objects $cell] {
     set port [get_property $pin lib_pin_name]
     if { $port == "clk" } continue
@@ -144,17 +145,45 @@ foreach cell $partitions {
         }
       }
     }
+    dict set figures $port [list $direction $clocks $maximum $minimum $pin]
+  }
+
+  # A bus whose worst pin has no path of a kind is false for it in this mode
+  # (setup into the scan entries in func), and then every pin of the bus that
+  # has no such path takes no budget of that kind.
+  proc worst_pins { figures } {
+    set worst {}
+    dict for {port entry} $figures {
+      lassign $entry direction clocks maximum minimum pin
+      set base [bus $port]
+      if { $maximum != "" && (![dict exists $worst $base max] || $maximum > [lindex [dict get $worst $base max] 0]) } {
+        dict set worst $base max [list $maximum $pin]
+      }
+      if { $minimum != "" && (![dict exists $worst $base min] || $minimum < [lindex [dict get $worst $base min] 0]) } {
+        dict set worst $base min [list $minimum $pin]
+      }
+    }
+    return $worst
+  }
+  set worst [worst_pins $figures]
+  dict for {base ends} $worst {
+    dict for {kind entry} $ends {
+      if { [llength [find_timing_paths -through [lindex $entry 1] -path_delay $kind -group_path_count 1]] > 0 } continue
+      dict for {port figure} $figures {
+        if { [bus $port] != $base } continue
+        if { [llength [find_timing_paths -through [lindex $figure 4] -path_delay $kind -group_path_count 1]] == 0 } {
+          dict set figures $port [lreplace $figure [expr { $kind == "max" ? 2 : 3 }] [expr { $kind == "max" ? 2 : 3 }] ""]
+          incr false_pins
+        }
+      }
+    }
+  }
+  set worst [worst_pins $figures]
+  dict for {port entry} $figures {
+    lassign $entry direction clocks maximum minimum pin
     set format_max [expr { $maximum == "" ? "-" : [format %.3f $maximum] }]
     set format_min [expr { $minimum == "" ? "-" : [format %.3f $minimum] }]
     puts $channel [join [list pin $module $instance $port $direction [join $clocks ,] $format_max $format_min] "\t"]
-
-    set base [bus $port]
-    if { $maximum != "" && (![dict exists $worst $base max] || $maximum > [lindex [dict get $worst $base max] 0]) } {
-      dict set worst $base max [list $maximum $pin]
-    }
-    if { $minimum != "" && (![dict exists $worst $base min] || $minimum < [lindex [dict get $worst $base min] 0]) } {
-      dict set worst $base min [list $minimum $pin]
-    }
   }
 
   # far end of the worst path of each bus on the instance
@@ -175,5 +204,6 @@ foreach cell $partitions {
     }
   }
 }
+puts $channel "# pins without a budget of a kind, whose paths are false in this mode: $false_pins"
 puts $channel "# end"
 close $channel
