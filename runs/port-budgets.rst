@@ -231,3 +231,10 @@ Open and unchecked
 - The lane stream was not re-allocated. The lane keeps 5.4 ps on ``lo_out`` and the egress partition 24.1 ps on ``lane_in``, and the top's share of 594.7 ps leaves no split in which both sides meet on every bit. Flat timing meets there only because the worst bits differ. The top's part is mostly the spine's weak buffers (BUFx2 on the longest segments) and the spread between the partitions' clock pins.
 - ``out_ready`` at 400 ps leaves the egress partition's present layout 8.0 ps short on that path. It must close again against the new figure.
 - The other buses that disagree (the stations, ``cfg_in``, ``cfg_rdata``, ``out_data`` and the scan ports) were not looked at, nor shift mode, hold at the fast corner in the trials, or flat timing.
+
+Routed with the new figures
+---------------------------
+
+The closure runs of release 1.1 routed both partitions under the new figures and the top with and without the bounds on its broadcast wire (closure-1.1 record). Both partitions closed to them (the lane at +14.3 ps, the egress partition at +10.8 ps in the final stage, and sign-off's slack check passed both). With the bounds the routed top was 23.5 ps short: the bounds missed by up to 11.9 ps on lane 1's header beat, and the top's tree and placement came out otherwise than without them. Without them it was 6.4 ps short, on ``out_ready`` alone, so the bounds were taken out again, and the top's layout is not held to the broadcast's figures. ``out_ready`` closed once the egress partition's clock pin was delayed toward the top's mean after the tree.
+
+On the layouts of run 6 ``make check-budgets`` fails on 3,724 bits, against 4,486 in release 1.0. Flat timing meets setup and hold in both modes at both corners on the same layouts. The budgets stay listed in ``signoff/pending``.
