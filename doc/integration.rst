@@ -18,7 +18,7 @@ Hand-off views
    * - LEF
      - pins and obstructions, written by the flow's abstract step
    * - Liberty
-     - slow, typical and fast, each corner written in a session of its own from constraints without driving cells; the top's views are written by the same step as the partitions'
+     - slow, typical and fast, each corner written in a session of its own from constraints without driving cells, with each clock's minimum period taken from the level's own least period over its register paths in that session (timing-views record); the top's views are written by the same step as the partitions'
    * - netlist
      - after scan stitching and the last ECO
    * - SPEF
@@ -74,6 +74,8 @@ Both resets are active low and asynchronous at the pins, and each is synchronize
      - the longer of 8 ``clk`` cycles and 4 ``apb_clk`` cycles
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
+
+The constraints bound each reset's wire from its pin to the first stage of its synchronizer by one period of its clock, counted from the clock's edge at the pin, and time no hold on it.
 
 Scan
 ----
