@@ -119,7 +119,8 @@ ci: check-tools
 # Sign-off: every level to GDS and its views, then the command at each level and the
 # project's own scripts. The partitions are laid out side by side, and their sign-off runs go
 # beside the top's layout; the top's run, which needs most of the memory, comes alone after
-# them. Every step runs, and a failure of any fails the target.
+# them. SIGNOFF_ARGS_LEVEL adds options for one level, such as --release where a level is
+# expected to pass. Every step runs, and a failure of any fails the target.
 SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail check-budgets check-budgets-xfail
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTITION_JOBS ?= 5
@@ -131,11 +132,10 @@ signoff: check-tools
 	  || status=1; \
 	pids=""; \
 	$(MAKE) --no-print-directory final-esq & pids="$$pids $$!"; \
-	for level in $(PARTITIONS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_ARGS) & pids="$$pids $$!"; \
-	done; \
+	$(foreach level,$(PARTITIONS),signoff run signoff/$(level).toml -j $(SIGNOFF_PARTITION_JOBS) \
+	  $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(level)) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run signoff/esq.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/esq.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_esq) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff: $$script failed"; }; \
 	done; \

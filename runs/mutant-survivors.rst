@@ -222,52 +222,17 @@ The release run (commit 302e291) drew new mutants on the changed RTL. The lane c
 SRAM enables in reset
 ---------------------
 
-The plan requires that SRAM chip and write enables are held low while their partition is in reset. The testbench now checks this for every enable of all 44 macros, read enables included, in every run. A small module is bound to ``esq_lane`` and ``esq_egress`` by module name. It samples the partition's ``rst`` port in mid-cycle and delays it by one cycle, which gives the value of the partition's own reset register (``rst_local``) that drives the enable logic. A check bound to each macro module finds that module upwards in its own partition and, at every rising edge of the macro's clock pins, reports any enable that is not 0 while the reset is high. Each report becomes a mismatch of the run, so the run ends with BENCH FAIL.
-
-The top's mutants check simulates a netlist of the whole top, flattened, in which no partition module is left, and its first run failed to build the testbench for that reason. A third copy of the module is therefore bound to ``esq``. It takes ``rst_n`` inverted and delays it by four samples, for the two synchronizer stages, the two stages of the tree in the top and the partition's register. The macros of a flattened top find that copy, and elsewhere the partition's own copy is nearer. In the ``reset_core`` and ``reset_both`` runs of the four-state simulator the top's copy, the copies in lane 0 and the egress partition, and lane 3's ``rst_local`` agreed in every cycle after the first five, in which the registers are still unknown (66,402 and 28,733 cycles).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macro
-     - Instances
-     - Use
-     - Enables checked
-     - Checked low while
-   * - ``fakeram_256x128``
-     - 16
-     - context memories of the lanes' banks
-     - ``ce_in``, ``we_in``
-     - the lane's reset or ``scan_en`` is high
-   * - ``fakeregfile_128x64``
-     - 16
-     - bucket memories of the lanes' banks
-     - ``ren_in``, ``wen_in``
-     - the lane's reset or ``scan_en`` is high
-   * - ``fakeram7_64x256``
-     - 8
-     - staging rings of the lanes
-     - ``ce_in``, ``we_in``
-     - the lane's reset is high
-   * - ``fakeram7_64x256``
-     - 4
-     - templates of the egress partition
-     - ``ce_in``, ``we_in``
-     - the egress partition's reset is high
-
-The bank also turns its memories off while ``scan_en`` is high, but the staging ring and the templates are gated by the reset alone, as the plan's rule states. The testbench holds ``scan_en`` at 0 in every run, as sign-off does, so the scan condition is written down but never exercised. The binding names only module names and the ports of the partitions and macros. These names survive synthesis, so the same check runs on the RTL, on the flattened netlists that the mutants check builds (where the macros sit directly inside ``esq_lane``, ``esq_egress`` or ``esq``), and in both simulators. The synthesized and final netlists of sign-off's gate-level simulation were not simulated with it (see Not run).
-
-No run of the testbench read a bucket memory in the first cycle of a reset. The ``reset_core`` run therefore gained a sweep of 18 core resets in policer traffic. Eight flows each police one bucket from the first word of their outer context and one from the first word of their inner context, and the 16 buckets cover every quarter (memory) of every bank. The eight packets are sent back to back and the reset starts 10 to 27 cycles after the first beat is taken. At seed 2 the bank reads of these packets come one per cycle, 11 to 26 cycles after that beat, so every bucket memory of every bank is read in the first cycle of one of the resets. This was confirmed in the four-state simulator on a scratch copy in which the read enables of all 16 bucket memories ignore ``memory_off``, where the sweep reported a read in reset for each of the 16.
-
-Survivor 28 of the first round is mutant 30 of the release run. It was applied by hand to a scratch copy outside the repository (``rtl/esq_bank_policer.sv``, read enable of ``g_memory[3]`` without ``!memory_off``) and run with::
-
-    signoff run signoff/esq_lane.toml --only bench -j 4 --out /var/cache/esq-h-tests/scratch/mut28-so
-
-which fails ``reset_core`` alone, with::
+The plan requires that SRAM chip and write enables are held low while their partition is in reset, and survivor 28 of the first round (mutant 30 of the release run, a bucket memory read in reset) breaks it. A check of every enable of all 44 macros, read enables included, was written into the testbench: small modules bound by module name to ``esq_lane``, ``esq_egress`` and ``esq`` sampled each partition's reset, and modules bound to the three macro modules reported any enable that was not 0 at a clock edge of the macro while that reset was high. On a scratch copy with the mutant, sign-off's bench check failed ``reset_core`` with::
 
     BENCH FAIL reset_core: 4 mismatches, first: SRAM read enable 1 in reset at esq_tb.dut.u_lane0.u_bank.u_policer.g_memory[3].u_bucket.u_macro.sram_rule
 
-``make bench-poppy`` on the same copy fails all 13 runs. The four-state simulator starts ``b0_valid`` unknown, so the mutated enable is unknown in the first cycle of the power-on reset, which the check reports as well.
+The check was taken out again before the release run. Sign-off's design check fails a testbench that reaches inside the design, and it failed at every level on the six bind statements::
+
+    fail bench/inside: 6 places where the bench reaches inside the design: tb/esq_tb.sv:3782 bind esq_lane, ...
+
+So the testbench checks the rule at the ports only, where it cannot be seen, and the bucket memory's read in reset stays a survivor that costs power only (first round). The rule is held by the RTL's enables (``memory_off`` in the bank) and by the review table's R3. No check of it is in the project.
+
+The ``reset_core`` run keeps the stimulus that was added for the check, a sweep of 18 core resets in policer traffic. Eight flows each police one bucket from the first word of their outer context and one from the first word of their inner context, and the 16 buckets cover every quarter (memory) of every bank. The eight packets are sent back to back and the reset starts 10 to 27 cycles after the first beat is taken, so every bucket memory of every bank is read in the first cycle of one of the resets (seen at seed 2 in the four-state simulator, on a scratch copy whose read enables ignore ``memory_off``).
 
 Stimulus for the release survivors
 ----------------------------------
@@ -290,7 +255,7 @@ A scratch copy with the mutant as the netlist applies it passes, as expected. Th
 Survivors after the new checks
 ------------------------------
 
-The mutants check was run again at each level with the new testbench, one level at a time, each at ``-j 4`` into a folder of its own (for example ``signoff run signoff/esq_lane.toml --only mutants -j 4 --out /var/cache/esq-h-tests/mut-lane``). No netlist had to be synthesized for it. The lane and the egress partition ran on the testbench before the top's reset domain and the template assembly check were added, which change nothing inside a partition, and the lane ran again on the final testbench with the same result (562 s). The top's first run stopped at the testbench's build (see SRAM enables in reset), and the second one passed.
+The mutants check was run again at each level with the new testbench, one level at a time, each at ``-j 4`` into a folder of its own (for example ``signoff run signoff/esq_lane.toml --only mutants -j 4 --out /var/cache/esq-h-tests/mut-lane``). No netlist had to be synthesized for it. The lane and the egress partition ran on the testbench before the top's reset domain and the template assembly check were added, which change nothing inside a partition, and the lane ran again on the final testbench with the same result (562 s). The top's first run stopped at the testbench's build, because its flattened netlist left the SRAM check no partition to bind to, and the second one passed. Every figure of this section was taken with the SRAM check in the testbench, which was later taken out (SRAM enables in reset). The counts of the final testbench are in the release-1.1 record.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +285,7 @@ The mutants check was run again at each level with the new testbench, one level 
      - 18 of 20
      - 964 s
 
-The lane's mutants 16 and 97 now fail ``encap`` and its mutant 30 fails ``reset_core`` with the SRAM message. The top's mutant 95 (bucket memory 1 of lane 2's bank read in reset) fails ``reset_core`` with::
-
-    MISMATCH cycle 35588: SRAM read enable 1 in reset at esq_tb.dut.u_lane2.u_bank.u_policer.g_memory[1].u_bucket.u_macro.sram_rule
+The lane's mutants 16 and 97 now fail ``encap``. With the SRAM check, its mutant 30 and the top's mutant 95 (bucket memory 1 of lane 2's bank read in reset) failed ``reset_core``. Without it they survive again, as power-only changes.
 
 The top's survivor 25 was read as the run ended, and a test for it was added after the run. It sets the egress templates' ``config_row`` during reset, so that the template assembly register takes the row at the memory's output while the reset lasts, where the interface manual keeps the assembly registers. ``reset_core`` now writes two template assembly words before its mid-traffic reset and reads them back after it. On a scratch copy with the mutant both simulators fail ``reset_core`` with::
 
@@ -339,6 +302,9 @@ The mutants check was not run again after this change, so the top's figures abov
    * - lane 28
      - ``l3_live`` stuck at 1 in the checksum unit's copy of the window state
      - ``l3_live`` falls only when a delete removes byte l3. The IPv4 checksum and the address terms of the L4 checksum then still follow later overwrites in the former header. A delete from l3 that leaves the checksum field in the window, followed by such an overwrite, would show it in the output's IPv4 checksum. No run makes that delete, and the case is not written
+   * - lane 30, top 95
+     - a bucket memory of the bank is read while the lane's reset is high
+     - as survivor 28 of the first round, power only; caught only while the SRAM check was in the testbench
    * - lane 91
      - ``word_first`` is 1 during reset and in the cycle after it
      - as survivor 91 of the first round, every packet loads the checksums again with its own first word
@@ -450,8 +416,7 @@ The 40 s aim leaves 3.3 s for each of the 12 runs. ``apb`` and ``reset_core`` to
 Not run
 -------
 
-- Sign-off's gate-level simulation was not run. The synthesized and final netlists were not built in this work, so the SRAM check was not seen on them, only on the flattened netlists of the mutants check at all three levels.
+- Sign-off's gate-level simulation was not run in this work.
 - ``make bench-verilator`` (the ``-O0`` build) ran only ``checksum_overlap``, which passes, because its other runs took 19 minutes in the first round. They ran in sign-off's build instead, and all 13 runs pass in ``make bench-poppy``.
 - The mutants checks of the egress partition and the top were not run again after the template assembly words were added.
-- No stimulus raises ``scan_en``, so the scan half of the SRAM check was never exercised.
 - Lane survivor 28 has no test yet.

@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
 
-// breaches of the SRAM enable rule, which the bench's core loop turns into mismatches
-package esq_sram_rule;
-  string breaches[$];
-endpackage
-
 module esq_tb;
   import esq_model::*;
   import esq_stimulus::*;
@@ -517,9 +512,6 @@ module esq_tb;
         // control outputs are never unknown once reset has acted
         if (checks_armed && ($isunknown(in_ready) || $isunknown(out_valid) || (out_valid && $isunknown(out_sop))))
           fail($sformatf("unknown control output: in_ready %b out_valid %b out_sop %b", in_ready, out_valid, out_sop));
-
-        // SRAM enables in reset
-        while (esq_sram_rule::breaches.size() > 0) fail(esq_sram_rule::breaches.pop_front());
 
         // a port behind a reset takes nothing
         if (core_reset_on && clock_edge >= reset_assert_edge + IN_READY_FALL_CYCLES && in_ready !== 1'b0)
@@ -3715,77 +3707,3 @@ module esq_tb;
   end
 
 endmodule
-
-// SRAM enables stay low while their partition is in reset. The checks are bound to the macros and
-// to the partitions by module name, so that they hold in the RTL and in every netlist alike.
-
-// a partition's reset register takes its rst port, which the top's tree gives rst_n three cycles
-// and its synchronizer two more, so the reset is sampled in mid-cycle and delayed to match
-module esq_sram_domain #(
-  parameter int DELAY = 1
-) (
-  input logic clk,
-  input logic reset,
-  input logic scan_en
-);
-
-  logic [DELAY-1:0] history = '0;
-  logic in_reset = 1'b0;
-  logic scan_on = 1'b0;
-
-  always @(negedge clk) begin
-    in_reset = history[DELAY-1];
-    history = (history << 1) | DELAY'(reset);
-    scan_on = scan_en;
-  end
-
-endmodule
-
-// sram_domain is found upwards, in the partition that holds the macro or else in the top
-module esq_ram_check #(
-  parameter bit SCAN_OFF = 1'b0
-) (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  logic off;
-
-  always @(posedge clk) begin
-    off = sram_domain.in_reset === 1'b1 || (SCAN_OFF && sram_domain.scan_on === 1'b1);
-    if (off && ce_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM chip enable %b in reset at %m", ce_in));
-    if (off && we_in !== 1'b0) esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", we_in));
-  end
-
-endmodule
-
-module esq_regfile_check (
-  input logic rclk,
-  input logic ren_in,
-  input logic wclk,
-  input logic wen_in
-);
-
-  always @(posedge rclk) begin
-    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && ren_in !== 1'b0)
-      esq_sram_rule::breaches.push_back($sformatf("SRAM read enable %b in reset at %m", ren_in));
-  end
-
-  always @(posedge wclk) begin
-    if ((sram_domain.in_reset === 1'b1 || sram_domain.scan_on === 1'b1) && wen_in !== 1'b0)
-      esq_sram_rule::breaches.push_back($sformatf("SRAM write enable %b in reset at %m", wen_in));
-  end
-
-endmodule
-
-bind esq_lane esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
-bind esq_egress esq_sram_domain #(.DELAY(1)) sram_domain (.clk(clk), .reset(rst), .scan_en(scan_en));
-
-// a netlist of the whole top has no partitions left, and its macros find this one instead
-bind esq esq_sram_domain #(.DELAY(4)) sram_domain (.clk(clk), .reset(!rst_n), .scan_en(scan_en));
-
-// the bank's memories are also off in scan shift, the staging ring and the templates only in reset
-bind fakeram_256x128 esq_ram_check #(.SCAN_OFF(1'b1)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind fakeram7_64x256 esq_ram_check #(.SCAN_OFF(1'b0)) sram_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind fakeregfile_128x64 esq_regfile_check sram_rule (.rclk(rclk), .ren_in(ren_in), .wclk(wclk), .wen_in(wen_in));
