@@ -76,16 +76,34 @@ set_output_delay {*}$core -min $port_min_delay [get_ports scan_out]
 # the cells' and the partitions' views' setup checks on SI and scan_in carry no
 # SE condition. Setup into them is therefore false in this mode, and the
 # equivalence of every level's netlist with its RTL under scan_en = 0 shows that
-# no SI value reaches a register. Hold stays timed. At the top the partitions
-# are views, whose scan_in pins are the entries, and in flat timing their flops'
-# SI pins are.
+# no SI value reaches a register. Hold stays timed, and so does the bound of
+# the chains' crossings between the two clocks, so each false path runs only
+# from the entry's own clock. At the top the partitions are views, whose
+# scan_in pins are entries of the core clock, and in flat timing their flops'
+# SI pins are. Synthesis comes before the scan flops and reads the partitions
+# as black boxes, so it has no entries.
 set scan_entries [get_pins -quiet -hierarchical */SI]
-if {[llength [get_lib_cells -quiet {*/esq_lane */esq_egress}]] > 0} {
-    set scan_entries [concat $scan_entries [get_pins {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
-}
-# Synthesis comes before the scan flops and reads the partitions as black boxes, so it has none.
 if {[llength $scan_entries] > 0} {
-    set_false_path -setup -to $scan_entries
+    set core_registers [dict create]
+    foreach register [all_registers -clock [get_clocks clk] -edge_triggered] {
+        dict set core_registers [get_full_name $register] 1
+    }
+    set core_entries {}
+    set apb_entries {}
+    foreach pin $scan_entries {
+        if {[dict exists $core_registers [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend core_entries $pin
+        } else {
+            lappend apb_entries $pin
+        }
+    }
+    if {[llength [get_lib_cells -quiet {*/esq_lane */esq_egress}]] > 0} {
+        set core_entries [concat $core_entries [get_pins {u_lane*/scan_in[*] u_egress/scan_in[*]}]]
+    }
+    set_false_path -setup -from [get_clocks clk] -to $core_entries
+    if {[llength $apb_entries] > 0} {
+        set_false_path -setup -from [get_clocks apb_clk] -to $apb_entries
+    }
 }
 
 # scan exits
