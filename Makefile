@@ -119,8 +119,9 @@ ci: check-tools
 # Sign-off: every level to GDS and its views, then the command at each level and the
 # project's own scripts. The partitions are laid out side by side, and their sign-off runs go
 # beside the top's layout; the top's run, which needs most of the memory, comes alone after
-# them. SIGNOFF_ARGS_LEVEL adds options for one level, such as --release where a level is
-# expected to pass. Every step runs, and a failure of any fails the target.
+# them. SIGNOFF_ARGS_LEVEL adds options for one level. The command takes --release only in a
+# run without --record, so the release bars need a run of their own. Every step runs, and a
+# failure of any fails the target.
 SIGNOFF_SCRIPTS ?= checks checks-xfail routed-xfail signoff-scripts signoff-scripts-xfail check-budgets check-budgets-xfail
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTITION_JOBS ?= 5
