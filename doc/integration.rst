@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.0.
+ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.1 (commit dd771ec).
 
 Hand-off views
 --------------
@@ -58,7 +58,7 @@ The position of every pin of the top and of each partition is in the pin-order t
 Clocks
 ------
 
-``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the partitions' clock pins 236 to 246 ps after ``clk`` at the slow corner, and their registers 448 to 457 ps after it, or 271 to 279 ps at the fast corner (Partition port budgets). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
+``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the lanes' clock pins 255 to 259 ps after ``clk`` at the slow corner and the egress partition's 331 ps after it, behind two delay buffers that bring its registers to the top's mean, and their registers 511 to 542 ps after it, or 311 to 335 ps at the fast corner (Partition port budgets). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
 
 Resets
 ------
@@ -82,7 +82,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` through the partitions in the order lanes 2, 0, 1 and 3, then the egress partition, and then through the top's own flops to ``scan_out[i]``. They shift at 10 ns with ``scan_en`` high, and the block meets hold between the two clocks in shift mode. The chains invert, because the ASAP7 scan flop has only an inverted output. The chip's test controller must hold ``scan_en`` low in functional mode.
 
-The order makes each hop join neighbouring partitions: ``scan_in`` enters lane 2, whose scan pins are the nearest to the scan ports, the chain crosses the spine to lane 0, runs along it to lane 1, crosses back to lane 3 and goes on to the egress partition's west edge. The release run (commit 302e291) joined lanes 0 to 3 in turn, and the figures of its paths in this document are of that order.
+The order makes each hop join neighbouring partitions: ``scan_in`` enters lane 2, whose scan pins are the nearest to the scan ports, the chain crosses the spine to lane 0, runs along it to lane 1, crosses back to lane 3 and goes on to the egress partition's west edge. Release 1.0 (commit 302e291) joined lanes 0 to 3 in turn.
 
 Port budgets
 ------------
@@ -109,14 +109,14 @@ Port budgets
      - 370 ps for ``scan_en``; ``scan_out`` is not to be read and its setup is not timed
      - 5 ns for ``scan_out``, ``scan_en`` held at 1
 
-The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the release layouts the check of that rule fails on 4,486 bits, mostly station buses, the lane stream and the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed. Flat timing of the whole design meets hold everywhere and setup but for four func paths at the slow corner (flat-timing record). The partitions' constraints are not derived from that table, because a trial that did so left the routed partitions up to 126 ps short on their port paths (port-budgets record).
+The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the release layouts the check of that rule fails on 5,043 bits, mostly station buses, the lane stream and the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed. Flat timing of the whole design meets setup and hold in both modes at both corners (release-1.1 record). The partitions' constraints are not derived from that table, because a trial that did so left the routed partitions up to 126 ps short on their port paths (port-budgets record).
 
 Power
 -----
 
 The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, release run
+.. list-table:: static IR drop, release-1.1 run
    :header-rows: 1
 
    * - Level
@@ -126,18 +126,18 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
      - Status
    * - lane partition
      - 1.0%
-     - 0.79%
-     - 0.73%
+     - 0.92%
+     - 0.83%
      - met
    * - egress partition
      - 1.0%
-     - 0.24%
+     - 0.26%
      - 0.42%
      - met
    * - top, with the partitions' power
      - 1.5%
-     - 1.01%
-     - 0.63%
+     - 0.59%
+     - 0.64%
      - met
 
 Each figure comes from the level's own whole sign-off run, and the top's counts each partition's power from that partition's run. A rail's drops add across the levels, so the worst point of the block stays below the sum of the top's and a partition's figures.
@@ -145,22 +145,16 @@ Each figure comes from the level's own whole sign-off run, and the top's counts 
 Sign-off status
 ---------------
 
-In the release run the lane is signed off (SIGNOFF PASS), the egress partition passes every check but its die-area goal, and the top misses setup on two scan entries and the minimum period of the egress partition's clock pin (release record). The items listed open are these:
+In the release run of release 1.1 the lane is signed off (SIGNOFF PASS), the egress partition passes every check but its die-area goal, and the top passes every check of its own, slack, DRC and LVS among them, and stays open on levels and on its die-area goal (release-1.1 record). Flat timing of the whole design meets setup and hold in both modes at both corners. The items listed open are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - top setup in func
-     - -6.2 ps from ``scan_in`` into lane 0's scan flops, whose SI pins func never samples
-   * - minimum period of the egress partition's clock pin
-     - its view gives 744.7 ps against 741 ps
-   * - flat timing, func, slow corner
-     - -17.0 ps on four endpoints (two scan entries, two from ``out_ready``)
    * - egress partition utilization
-     - 47.5% against 64%, since it is 86.4 um wide to route
+     - 48.0% placed against 64%, since it is 86.4 um wide to route
    * - die area goals
      - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000
    * - partition port budgets
-     - the constraints of both partitions disagree with the routed top's budgets on 4,486 bits (make check-budgets)
+     - the constraints of both partitions disagree with the routed top's budgets on 5,043 bits (make check-budgets)

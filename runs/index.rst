@@ -384,3 +384,57 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 260 tracks, cleared
      - 0
      - 242,827 die
+   * - closure-1.1
+     - top, run 1 (scan order, scan entries false)
+     - routed, ECO with 553 router violations
+     - -44.2 (ECO)
+     - -
+     - +3.7
+     - -
+     - 553
+     - -
+   * - closure-1.1
+     - top, run 2 (port figures, broadcast bounds)
+     - routed, ECO, final
+     - -23.5
+     - -
+     - +10.5
+     - -
+     - 0
+     - -
+   * - closure-1.1
+     - top, run 6 (resets from the clock edge, egress clock pin delayed)
+     - routed, ECO, final, sign-off slack, flat timing
+     - +20.8 (flow), sign-off slack pass
+     - 0
+     - +10.6
+     - cleared
+     - 0
+     - 242,827 die
+   * - release-1.1
+     - lane
+     - routed, ECO, GDS, views, sign-off PASS
+     - +14.3 (flow), +13.8 (sign-off)
+     - 0
+     - +8.5 (flow), +8.5 (sign-off)
+     - 1,859 tracks, cleared
+     - 0
+     - 31,483 die, 64.5% placed, 67.0% (sign-off)
+   * - release-1.1
+     - egress at 86.4 um
+     - routed, ECO, GDS, views, sign-off OPEN (die-area goal)
+     - +10.8 (flow), +10.4 (sign-off)
+     - 0
+     - +9.7 (flow), +9.7 (sign-off)
+     - 25,481 tracks, cleared
+     - 0
+     - 36,446 die, 48.0% placed, 49.8% (sign-off)
+   * - release-1.1
+     - top
+     - routed, ECO, GDS, sign-off FAIL on levels (open with the lane's report)
+     - +2.9 (flow), +2.3 (sign-off)
+     - 0
+     - +9.2 (flow), +9.2 (sign-off)
+     - 635 tracks, cleared
+     - 0
+     - 242,827 die, 70.5% placed

@@ -237,4 +237,4 @@ Routed with the new figures
 
 The closure runs of release 1.1 routed both partitions under the new figures and the top with and without the bounds on its broadcast wire (closure-1.1 record). Both partitions closed to them (the lane at +14.3 ps, the egress partition at +10.8 ps in the final stage, and sign-off's slack check passed both). With the bounds the routed top was 23.5 ps short: the bounds missed by up to 11.9 ps on lane 1's header beat, and the top's tree and placement came out otherwise than without them. Without them it was 6.4 ps short, on ``out_ready`` alone, so the bounds were taken out again, and the top's layout is not held to the broadcast's figures. ``out_ready`` closed once the egress partition's clock pin was delayed toward the top's mean after the tree.
 
-On the layouts of run 6 ``make check-budgets`` fails on 3,724 bits, against 4,486 in release 1.0. Flat timing meets setup and hold in both modes at both corners on the same layouts. The budgets stay listed in ``signoff/pending``.
+On the layouts of run 6 ``make check-budgets`` failed on 3,724 bits, and on those of the release-1.1 run on 5,043 bits, against 4,486 in release 1.0. The count moves with the top's tree and repairs from run to run, because the table takes each bus's worst bit of the layout at hand. Flat timing meets setup and hold in both modes at both corners on the same layouts. The budgets stay listed in ``signoff/pending``.

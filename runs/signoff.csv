@@ -4,51 +4,51 @@ esq,bench_egress_mpps,675
 esq,bench_ingress_mpps,606.1
 esq,bench_latency_max_cycles,35
 esq,bench_latency_min_cycles,35
-esq,cell_area_um2,6471.58
+esq,cell_area_um2,6544.7
 esq,core_area_um2,238536
 esq,die_area_um2,242826
-esq,excepted_endpoints,194
-esq,exceptions,12
-esq,hold_slack_ns,0.007055
+esq,excepted_endpoints,7883
+esq,exceptions,15
+esq,hold_slack_ns,0.009221
 esq,latency_spread_cycles,0
 esq,max_delays_ns,10.741
 esq,period_ns,0.741
-esq,power_mw,436.073
-esq,setup_slack_ns,-0.006195
-esq,synth_cells,23700
-esq,timed_endpoints,41716
-esq,wire_length_um,1.49976e+06
+esq,power_mw,76.7552
+esq,setup_slack_ns,0.002257
+esq,synth_cells,23875
+esq,timed_endpoints,34027
+esq,wire_length_um,1.51427e+06
 esq_egress,bench_cycles,20268
 esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
 esq_egress,bench_latency_max_cycles,35
 esq_egress,bench_latency_min_cycles,35
-esq_egress,cell_area_um2,10988.1
+esq_egress,cell_area_um2,11257
 esq_egress,core_area_um2,35345.4
 esq_egress,die_area_um2,36445.6
 esq_egress,excepted_endpoints,0
 esq_egress,exceptions,2
-esq_egress,hold_slack_ns,0.010509
+esq_egress,hold_slack_ns,0.009712
 esq_egress,period_ns,0.741
-esq_egress,power_mw,55.8162
-esq_egress,setup_slack_ns,0.020907
-esq_egress,synth_cells,54792
+esq_egress,power_mw,55.8552
+esq_egress,setup_slack_ns,0.010379
+esq_egress,synth_cells,56418
 esq_egress,timed_endpoints,61216
-esq_egress,wire_length_um,900146
+esq_egress,wire_length_um,964721
 esq_lane,bench_cycles,20268
 esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10470.5
+esq_lane,cell_area_um2,10563.2
 esq_lane,core_area_um2,30688.8
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,0.008448
+esq_lane,hold_slack_ns,0.008507
 esq_lane,period_ns,0.741
-esq_lane,power_mw,89.8891
-esq_lane,setup_slack_ns,0.032231
-esq_lane,synth_cells,54450
+esq_lane,power_mw,90.7816
+esq_lane,setup_slack_ns,0.013772
+esq_lane,synth_cells,54302
 esq_lane,timed_endpoints,59124
-esq_lane,wire_length_um,982672
+esq_lane,wire_length_um,991963
