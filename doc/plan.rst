@@ -315,7 +315,7 @@ Clocks and modes
 
 The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Uncertainty is 22 ps for setup and 8 ps for hold in every mode. OCV derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Every figure that rests on the SRAM models is an estimate.
 
-Each partition's clock tree is built to one insertion-delay target at the slow corner, from its clock pin to its registers: 210 ps in a lane and 245 ps in the egress partition. The tree builder is not steered to these figures. They are what it reaches with BUFx12, BUFx8 and BUFx4 buffers and wires estimated on M5, as the partitions' timing views give them, and a partition whose views differ from them by more than about 20 ps changes the top's balance. Sign-off, which also counts the clock port's driving cell, reads 267 ps and 239 ps (release run). The top's tree is balanced to the partitions' clock pins from their timing views. Each view's minimum period at the clock pin is the partition's own least period over its register paths, reported in the session that writes the view, because the view generator's figure came out up to 39 ps above it with the tree propagated (timing-views record). After the tree, the egress partition's clock pin takes delay buffers until its registers are no longer before the top's mean arrival. Until that tree is built, the layout flow gives the core clock an ideal latency equal to the mean of the lane's and the egress partition's insertion delays, each read from the partition's slow timing view midway between its shortest and longest clock tree path at zero input slew. The release run's views give 208.9 ps for the lane and 208.7 ps for the egress partition, so the latency is 208.8 ps, and a partition rebuilt with another insertion delay moves it. SRAM clock pins hang on the register tree, not on a separate macro tree.
+Each partition's clock tree is built to one insertion-delay target at the slow corner, from its clock pin to its registers: 210 ps in a lane and 245 ps in the egress partition. The tree builder is not steered to these figures. They are what it reaches with BUFx12, BUFx8 and BUFx4 buffers and wires estimated on M5, as the partitions' timing views give them, and a partition whose views differ from them by more than about 20 ps changes the top's balance. Sign-off, which also counts the clock port's driving cell, reads 267 ps and 239 ps (release run). The top's tree is balanced to the partitions' clock pins from their timing views. Each view's minimum period at the clock pin is the partition's own least period over its register paths, reported in the session that writes the view, because the view generator's figure came out up to 39 ps above it with the tree propagated (timing-views record). Until that tree is built, the layout flow gives the core clock an ideal latency equal to the mean of the lane's and the egress partition's insertion delays, each read from the partition's slow timing view midway between its shortest and longest clock tree path at zero input slew. The release run's views give 208.9 ps for the lane and 208.7 ps for the egress partition, so the latency is 208.8 ps, and a partition rebuilt with another insertion delay moves it. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Resets
 ------
