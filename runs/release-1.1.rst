@@ -60,7 +60,7 @@ The top's::
    OPEN  goals        3 of 4 items passed, 0 s
    SIGNOFF FAIL esq (not signed off): 27 passed; failed: levels; open: goals
 
-The top's levels check found no lane report that judged the GDS, because the lane's run had been started again by hand and its folder was then being rewritten by the run with the release bars (below), which ended with FAIL. After the top's run, that run's folder was moved out of ``build/signoff``, and ``signoff run signoff/esq.toml --only levels`` then read::
+The top's levels check did not take the lane's PASS. The lane's run with the release bars (below) had ended with FAIL in ``build/signoff/esq_lane.release`` 19 minutes before, and a levels run afterwards read that report (``build/signoff/esq_lane.release/report.json says FAIL``), so it is taken to be the cause. After the top's run, that run's folder was moved out of ``build/signoff``, and ``signoff run signoff/esq.toml --only levels`` then read::
 
    OPEN  levels       1 of 2 items passed, 18 s
            fail esq_egress: build/signoff/esq_egress/report.json says OPEN [open: listed at the block's level]
