@@ -143,3 +143,5 @@ CI
 --
 
 The CI trial of commit dd771ec ran on a clean clone with an empty HOME beside the release run, which kept the machine loaded, and passed in 2,904 s: 20 checks passed, none failed, and ``check-floorplan-esq_egress`` failed as listed. Its groups took 44 s (lint), 105 s (constraint checks), 1,254 s (the three fast sign-off runs beside the partitions' placement), 13 s (four-state bench), 209 s and more (early sign-off), 422 s (the partitions' routing side by side), 79 s and 87 s (the top's placement and early sign-off) and 425 s (the top's routing). The 30 minute aim was not shown on a quiet machine.
+
+A second trial, of the landed main with the partitions' early sign-off also side by side, ran on an otherwise quiet machine and passed in 2,558 s (20 passed, 0 failed, ``check-floorplan-esq_egress`` pending). Its groups took 61 s, 112 s, 919 s (fast sign-off runs beside the partitions' placement), 16 s, 252 s (both early sign-off runs), then the routing and the top. The three fast sign-off runs, mostly their mutants checks, remain the largest share, and the 30 minute aim is not met.
