@@ -49,11 +49,14 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if { $name == "clk" || [[$block findBTerm $name] getSigType] in {POWER GROUND} } continue
   set timed {}
+  set slacks {}
   foreach kind {max min} {
     set slack [get_property $port slack_$kind]
-    lappend timed [expr { [string is double -strict $slack] && abs($slack) < 1e9 }]
+    set finite [expr { [string is double -strict $slack] && abs($slack) < 1e9 }]
+    lappend timed $finite
+    lappend slacks [expr { $finite ? [format %.3f $slack] : "-" }]
   }
-  puts $channel [join [list port $design $name [get_property $port direction] {*}$timed] "\t"]
+  puts $channel [join [list port $design $name [get_property $port direction] {*}$timed {*}$slacks] "\t"]
 }
 close $channel
 

@@ -15,7 +15,7 @@ budget_stamp = $(BUILD)/flow/$(1)/stamps/$(2)
 budget_cells = $(call corner_libs,$(if $(filter slow,$(1)),SS,FF))
 budget_views = $(foreach level,esq_lane esq_egress,$(BUILD)/views/$(level)/$(level)_$(1).lib)
 
-.PHONY: port-budgets check-budgets check-budgets-xfail doc-tables
+.PHONY: port-budgets budget-derive check-budgets check-budgets-xfail doc-tables
 
 # mean register arrival and the constraints as held, from each partition's own routed database
 define budget_partition
@@ -56,6 +56,13 @@ $(BUDGET_DOC): $(BUDGET_TABLE)
 $(BUDGET_TABLE): $(budget_sessions) scripts/port_budgets.py
 	$(PYTHON) scripts/port_budgets.py write --dir $(BUDGET_DIR) --build $(BUILD) \
 	  --layout $(call budget_results,esq)/6_final.odb --modes $(BUDGET_MODES) --rst $(BUDGET_DOC) --csv $(BUDGET_TABLE)
+
+# Per-bit budgets from a routed build, written into the partitions' constraints, where they are
+# committed. The partitions must then be closed again to them.
+BUDGET_ORIGIN ?= the routed layouts in $(BUILD)
+budget-derive: $(budget_sessions) scripts/port_budgets.py
+	$(PYTHON) scripts/port_budgets.py derive --dir $(BUDGET_DIR) --constraints constraints \
+	  --origin '$(BUDGET_ORIGIN)' --modes $(BUDGET_MODES) --log $(BUDGET_DIR)/derive.log
 
 budget_cases = $(foreach level,esq_lane esq_egress,$(foreach mode,$(BUDGET_MODES),\
   --case $(level) $(mode) $(BUDGET_DIR)/$(level).$(mode).slow.written.sdc $(BUDGET_DIR)/$(level).$(mode).slow.txt))

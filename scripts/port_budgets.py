@@ -95,8 +95,10 @@ def read_partition(path):
             fields = line.split("\t")
             if fields[0] == "clock" and len(fields) == 4:
                 means[(fields[1], fields[2])] = float(fields[3])
-            elif fields[0] == "port" and len(fields) == 6 and set(fields[4:]) <= {"0", "1"}:
-                timed[fields[2]] = dict(direction=fields[3], max=fields[4] == "1", min=fields[5] == "1")
+            elif fields[0] == "port" and len(fields) in (6, 8) and set(fields[4:6]) <= {"0", "1"}:
+                slacks = [None if value == "-" else float(value) for value in fields[6:8]] if len(fields) == 8 else [None, None]
+                timed[fields[2]] = dict(direction=fields[3], max=fields[4] == "1", min=fields[5] == "1",
+                                        max_slack=slacks[0], min_slack=slacks[1])
             else:
                 raise Unreadable(f"{path}: cannot read '{line}'")
     if not means or not timed:
@@ -322,14 +324,16 @@ def write(args):
         "An output budget is therefore the output delay at which the partition's own check asks exactly what the top's "
         "path asks, since both sides apply the same uncertainty. Maxima are rounded up and minima down to 0.1 ps.",
         "",
-        "A partition's constraint agrees with this table when, for every bit and mode on the budget's clock, its "
-        "maximum input or output delay is at least the budget's maximum and its minimum delay is at most the "
-        "budget's minimum. ``make check-budgets`` compares the constraints as the timer holds them, written back from "
+        "The budgets are the partitions' own input and output delays: the figures of the specification's Port "
+        "budgets section, raised or lowered bit by bit in the constraints' generated list where the routed top "
+        "needs more of the cycle. A partition's constraint agrees with the top when, for every bit and mode on the "
+        "budget's clock, its maximum input or output delay is at least the top's maximum and its minimum delay is at "
+        "most the top's minimum. ``make check-budgets`` compares the constraints as the timer holds them, written back from "
         "the partition's routed database, and fails on every bit that disagrees. A port that the partition's own "
         "constraints do not time in a mode (``scan_in`` and ``scan_en`` in ``func``, where ``scan_en`` is held at 0) "
         "is not compared, and a bit without a path in the top has no figure.",
         "",
-        "The Longest and Shortest columns name the worst bit and the far end of its path in the top: the startpoint "
+        "The last two columns name the worst bit of the whole bus and the far end of its path in the top: the startpoint "
         "for an input, the endpoint for an output.",
         "",
     ]
@@ -360,20 +364,27 @@ def write(args):
                     entry = delays.get((kind_word, port), {})
                     held.add(tuple(f"{entry[kind][1]:.0f}" if kind in entry else "none" for kind in ("max", "min")))
                 held_text = ", ".join(f"{maximum} / {minimum}" for maximum, minimum in sorted(held))
+                margins = []
+                for kind in ("max", "min"):
+                    values = [delays.get((kind_word, port), {}).get(kind) for port in expand(row["ports"])]
+                    if row[f"{kind}_ps"] and values and all(values):
+                        figure = float(row[f"{kind}_ps"])
+                        least = min((value - figure) if kind == "max" else (figure - value) for _, value in values)
+                        margins.append(f"{least:.1f}")
+                    else:
+                        margins.append("none")
                 lines.append([literal(row["ports"]), row["direction"], row["clock"], row["max_ps"] or "no path",
-                              row["min_ps"] or "no path", held_text,
+                              row["min_ps"] or "no path", held_text, " / ".join(margins),
                               far_end(row, "max"), far_end(row, "min")])
             text += rst_table(f"{level}, {mode} (ps)",
-                              ["Ports", "Direction", "Clock", "Budget maximum", "Budget minimum",
-                               "Constraint maximum / minimum", "Longest", "Shortest"], lines)
+                              ["Ports", "Direction", "Clock", "Top's maximum", "Top's minimum",
+                               "Budget maximum / minimum", "Top's margin", "Longest in the bus", "Shortest in the bus"], lines)
 
     text += ["Disagreements", "-------------", "",
-             "The partitions' port delays are still the figures of the specification's Port budgets section, set "
-             "before the top was routed, and none of them is derived from this table yet. The minimum of 30 ps on "
-             "``lane_in`` rests on the lane view's clock-to-output time and the top's OR gates, and the table "
-             "confirms it. Where a constraint disagrees, the routed top spends more of the cycle on that bus than "
-             "the partition was closed against, and the partition's slack on the bus must cover the difference "
-             "until its constraint is raised to the budget and the partition is closed again.", ""]
+             "A partition's constraints are its side of the contract, and its sign-off run shows that it meets them. "
+             "The top meets its side when, for every bit, its arrival stays at or below the partition's maximum input "
+             "delay and at or above its minimum, and its required time leaves the partition's output delays likewise. "
+             "A disagreement is a bit on which the routed top takes more than its share.", ""]
     if failures:
         text += [f"When this table was written, {len(failures)} bits disagreed with the partitions' constraints, "
                  "grouped here by bus:", ""]
@@ -414,6 +425,84 @@ def check(args):
     return 0
 
 
+BLOCK_START = "# port budgets"
+BLOCK_END = "# end of port budgets"
+TOP_MARGIN = 20.0
+TOP_MARGIN_LEAST = 5.0
+PARTITION_MARGIN = 10.0
+GRID = 5.0
+SHIFT_GRID = 100.0
+
+
+def budget(kind, held, top, reach, grid):
+    """A bit's budget: the held figure where the top keeps its margin, else moved toward the partition's reach."""
+    if kind == "max":
+        value = max(held, min(top + TOP_MARGIN, reach - PARTITION_MARGIN), top + TOP_MARGIN_LEAST)
+        return held if value == held else math.ceil(value / grid - 1e-9) * grid
+    value = min(held, max(top - TOP_MARGIN, reach + PARTITION_MARGIN), top - TOP_MARGIN_LEAST)
+    return held if value == held else math.floor(value / grid + 1e-9) * grid
+
+
+def derive(args):
+    """Per-bit budgets of both partitions from the routed top and partitions, written into their constraints."""
+    moved = defaultdict(lambda: defaultdict(list))
+    lines = []
+    for mode in args.modes:
+        top = {}
+        for corner, kind in (("slow", "max"), ("fast", "min")):
+            pins, _, _ = read_session(os.path.join(args.dir, f"esq.{mode}.{corner}.txt"))
+            for pin in pins:
+                value = pin[kind]
+                key = (pin["level"], pin["port"], kind)
+                if value is not None and (key not in top or (value > top[key] if kind == "max" else value < top[key])):
+                    top[key] = value
+        for level in PARTITIONS:
+            held = read_constraints(os.path.join(args.dir, f"{level}.{mode}.slow.written.sdc"))
+            _, slow = read_partition(os.path.join(args.dir, f"{level}.{mode}.slow.txt"))
+            _, fast = read_partition(os.path.join(args.dir, f"{level}.{mode}.fast.txt"))
+            for port, entry in slow.items():
+                word = "input" if entry["direction"] == "input" else "output"
+                for kind, timed in (("max", slow), ("min", fast)):
+                    slack = timed[port][f"{kind}_slack"]
+                    constraint = held.get((word, port), {}).get(kind)
+                    arrival = top.get((level, port, kind))
+                    if slack is None or constraint is None or arrival is None:
+                        continue
+                    value = constraint[1]
+                    reach = value + slack if kind == "max" else value - slack
+                    # the 10 ns shift clock leaves thousands of picoseconds at the maximum, so a coarse step keeps the list short
+                    grid = SHIFT_GRID if mode == "shift" and kind == "max" else GRID
+                    figure = budget(kind, value, arrival, reach, grid)
+                    if figure != value:
+                        moved[(level, mode)][(word, kind, bit_key(port)[0], figure)].append(port)
+                        lines.append(f"{level} {mode} {port} {kind}: top {arrival:.1f}, reach {reach:.1f}, held {value:.1f}, budget {figure:.0f}")
+    for level in PARTITIONS:
+        for mode in args.modes:
+            path = os.path.join(args.constraints, f"{level}.{mode}.sdc")
+            with open(path) as handle:
+                text = handle.read()
+            start = text.find(BLOCK_START + "\n")
+            head = text[:start].rstrip("\n") if start >= 0 else text.rstrip("\n")
+            groups = moved[(level, mode)]
+            block = [BLOCK_START,
+                     f"# generated by scripts/port_budgets.py (make budget-derive) from {args.origin}",
+                     "# bits whose routed top path leaves too little of the figures above",
+                     "set port_budgets {"]
+            for (word, kind, _, figure), ports in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][2], -item[0][3])):
+                ordered = sorted(ports, key=lambda port: bit_key(port)[1] or 0)
+                block.append(f"  {word} {kind} {figure:.0f} {{{' '.join(ordered)}}}")
+            block += ["}",
+                      "foreach {direction kind delay ports} $port_budgets {",
+                      "  set_${direction}_delay {*}$outside -$kind $delay [get_ports $ports]",
+                      "}",
+                      BLOCK_END]
+            with open(path, "w") as handle:
+                handle.write(head + "\n\n" + "\n".join(block) + "\n")
+    with open(args.log, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"budget derive: {len(lines)} bit figures moved, listed in {args.log}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -424,6 +513,12 @@ def main():
     writer.add_argument("--modes", nargs="+", default=["func", "shift"])
     writer.add_argument("--rst", required=True)
     writer.add_argument("--csv", required=True)
+    deriver = commands.add_parser("derive")
+    deriver.add_argument("--dir", required=True)
+    deriver.add_argument("--constraints", required=True)
+    deriver.add_argument("--origin", required=True)
+    deriver.add_argument("--log", required=True)
+    deriver.add_argument("--modes", nargs="+", default=["func", "shift"])
     checker = commands.add_parser("check")
     checker.add_argument("--table", required=True)
     checker.add_argument("--case", nargs=4, action="append", required=True, metavar=("LEVEL", "MODE", "SDC", "PORTS"))
@@ -431,6 +526,9 @@ def main():
     try:
         if args.command == "write":
             write(args)
+            return 0
+        if args.command == "derive":
+            derive(args)
             return 0
         return check(args)
     except (Unreadable, ValueError, KeyError) as error:
