@@ -481,13 +481,61 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - ``scan_in``, ``scan_out``
      - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs with no register of the top straight into lane 2, from the mouth of the channel between lanes 2 and 3 up to the lane's pins on the spine
 
-The figures that the routed top gives every partition port, and the rule by which a partition's constraint must agree with them, are in the generated document Partition port budgets.
+The table gives each bus's figure. A bit whose path in the routed top needs more of the cycle takes a figure of its own, listed at the end of the partition's constraints for each mode, and those lists are generated from a routed build (``make budget-derive``). The figures in the constraints are the contract between the levels. A partition that meets its constraints, which its sign-off run shows, leaves the top a share that the top must keep, and ``make check-budgets`` compares the routed top's arrivals and required times at every partition pin with that share (generated document Partition port budgets).
+
+A bit's figure is derived from two measurements on the routed layouts, each counted from the partition's mean register clock. The top's figure is its latest arrival at the pin over all instances at the slow corner (for an output, the output delay at which the partition's check asks what the top's path asks), and its earliest at the fast corner. The partition's reach is the largest input or output delay that its own routed paths from or to the pin still meet, that is the delay in its constraints plus the port's worst slack, and for the minimum the delay less the hold slack. The bus figure stands where it leaves the top at least 20 ps. Otherwise the maximum is raised to the top's figure plus 20 ps, but no nearer than 10 ps to the partition's reach and never to less than 5 ps above the top's figure, and then rounded up to 5 ps (100 ps in shift mode, whose 10 ns period leaves thousands). The minimum is lowered in the same way and rounded down. The figure thus moves only in the direction that makes the partition's own check stricter, and the table's figures of the sign-off configuration still hold. The 20 ps cover the change of the top's arrivals when its tree and routing are rebuilt around new partition layouts.
+
+.. list-table:: worked example, func mode, release 1.1 layouts (ps)
+   :header-rows: 1
+
+   * - Bit
+     - Kind
+     - Top's figure
+     - Partition's reach
+     - Bus figure
+     - Budget
+     - Top's margin
+     - Partition's margin
+   * - ``lane_in[96]`` (egress input)
+     - maximum
+     - 536.4 (``u_egress``)
+     - 611.2 (540 + 71.2)
+     - 540
+     - 560
+     - 23.6
+     - 51.2
+   * - ``lane_in[96]``
+     - minimum
+     - 74.7
+     - -3.5 (30 - 33.5)
+     - 30
+     - 30
+     - 44.7
+     - 33.5
+   * - ``lo_out[96]`` (lane output)
+     - maximum
+     - 498.2 (``u_lane0``)
+     - 594.5 (580 + 14.5)
+     - 580
+     - 580
+     - 81.8
+     - 14.5
+   * - ``lo_out[96]``
+     - minimum
+     - 77.8 (``u_lane3``)
+     - -17.5 (0 - 17.5)
+     - 0
+     - 0
+     - 77.8
+     - 17.5
+
+On the release 1.1 layouts the rule moved 3,543 bit figures of the two modes (log of ``make budget-derive``). Two bits had no room on both sides: the lane's ``cp_out[82]`` (top 476.3 ps, reach 472.8 ps) and the egress partition's ``out_ready`` (top 432.8 ps, reach 432.6 ps). Both take the top's figure plus 5 ps (485 and 440 ps), so the partitions must close those paths 12.2 and 7.4 ps tighter than they were.
 
 The lane output leaves its lane by 139 ps after the clock and must reach the egress partition's pins by 540 ps, which leaves the top about 400 ps for up to 300 um of spine and two OR gates.
 
-The broadcast's fields take different shares, derived from the release layouts. Timed with 400 ps outside, the lane's own paths from ``bc_in`` keep 26.7 ps on the control bits, 46.2 ps on the descriptor and 90.9 ps on the header beat. The dispatch registers that launch the broadcast stand beside the ingress at the west end of the spine, and the routed top reached the pins of lanes 1 and 3 up to 516 ps after the lanes' mean register clock, 431 ps on a control bit and 470 ps on a descriptor bit. The fields therefore take 400, 440 and 480 ps, which leaves the lane 26.7, 6.2 and 10.9 ps of its present slack. The launching registers sit behind the dispatch clock gate, and the tree reaches them 11 to 32 ps after the lanes' registers. The top's layout is not yet held to these figures (port-budgets record).
+The broadcast's fields take different shares, derived from the release layouts. Timed with 400 ps outside, the lane's own paths from ``bc_in`` keep 26.7 ps on the control bits, 46.2 ps on the descriptor and 90.9 ps on the header beat. The dispatch registers that launch the broadcast stand beside the ingress at the west end of the spine, and the routed top reached the pins of lanes 1 and 3 up to 516 ps after the lanes' mean register clock, 431 ps on a control bit and 470 ps on a descriptor bit. The fields therefore take 400, 440 and 480 ps as bus figures. The launching registers sit behind the dispatch clock gate, and the tree reaches them 11 to 32 ps after the lanes' registers, so 109 of the 592 bits take higher figures of their own (up to 515 ps).
 
-``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition therefore takes 400 ps, and its paths from ``out_ready``, which keep 42.0 ps at 350 ps, must gain 8 ps. The tree builder hangs the egress partition's clock pin on the lanes' macro tree, so its registers, whose insertion delay is shorter, can take the clock well before the top's mean. After the tree the top's flow delays the pin by whole buffers until they come within one buffer's delay of that mean.
+``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition's bus figure is therefore 400 ps, and release 1.1's top reached 432.8 ps, so the pin takes 440 ps of its own. The tree builder hangs the egress partition's clock pin on the lanes' macro tree, so its registers, whose insertion delay is shorter, can take the clock well before the top's mean. After the tree the top's flow delays the pin by whole buffers until they come within one buffer's delay of that mean.
 
 Scan
 ----
