@@ -82,7 +82,7 @@ CI_LOG_DIR := $(BUILD)/ci
 # joined by + run side by side, each with its log printed when the group ends: the three fast
 # sign-off runs beside the partitions' placement, the partitions' early sign-off, and their routing.
 CI_CHECKS ?= lint check-sdc \
-  $(subst $(space),+,$(addprefix signoff-fast-,$(LEVELS)) $(addprefix place-,$(PARTITIONS))) bench-poppy \
+  $(subst $(space),+,$(addprefix signoff-fast-,$(LEVELS)) $(addprefix place-,$(PARTITIONS))) bench-poppy sram-reset-xfail \
   $(subst $(space),+,$(addprefix early-,$(PARTITIONS))) $(subst $(space),+,$(addprefix routed-,$(PARTITIONS))) \
   place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail check-budgets-xfail routed-esq
 space := $(subst ,, )

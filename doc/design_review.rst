@@ -29,7 +29,7 @@ First round
      - A core reset while ``out_ready`` is low never reaches registers behind closed clock gates. After reset a stale second beat leaves with ``out_sop`` low, stale bucket writes follow, and at power-on the valid bits stay unknown.
      - serious
      - Clock gates are enabled during their partition's reset, SRAM enables are low during reset, and the minimum reset length covers synchronizer, tree and two cycles.
-     - ``freeze`` (core reset during a freeze), four-state simulation after reset with ``out_ready`` low, the testbench's check of every SRAM enable during its partition's reset (``reset_core``)
+     - ``freeze`` (core reset during a freeze), four-state simulation after reset with ``out_ready`` low, the SRAM wrappers' assertion that every enable is low in reset, in every run of the testbench (``reset_core`` reads every bucket memory in the first cycle of a reset)
    * - R4
      - A reset withdraws an APB request while the core is busy. The next transfer takes the old acknowledge, so a write is lost and a read returns old data.
      - serious

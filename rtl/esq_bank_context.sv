@@ -85,6 +85,7 @@ module esq_bank_context
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     esq_mem_context u_low (
       .clk         (memory_clk),
+      .rst         (rst),
       .chip_enable (chip_enable[pair]),
       .write_enable(write_enable & chip_enable[pair]),
       .address     (address),
@@ -94,6 +95,7 @@ module esq_bank_context
 
     esq_mem_context u_high (
       .clk         (memory_clk),
+      .rst         (rst),
       .chip_enable (chip_enable[pair]),
       .write_enable(write_enable & chip_enable[pair]),
       .address     (address),

@@ -222,6 +222,7 @@ module esq_bank_policer
   for (genvar bank = 0; bank < 4; bank++) begin : g_memory
     esq_mem_bucket u_bucket (
       .clk          (memory_clk),
+      .rst          (rst),
       .read_enable  (read_any & (read_bank == bank) & !memory_off),
       .read_address (read_address),
       .read_data    (memory_data[bank]),

@@ -74,6 +74,7 @@ module esq_egress_templates
 
     esq_mem_stage u_low (
       .clk         (memory_clk),
+      .rst         (rst),
       .chip_enable (enable & selected),
       .write_enable(write & selected),
       .address     (index[5:0]),
@@ -83,6 +84,7 @@ module esq_egress_templates
 
     esq_mem_stage u_high (
       .clk         (memory_clk),
+      .rst         (rst),
       .chip_enable (enable & selected),
       .write_enable(write & selected),
       .address     (index[5:0]),

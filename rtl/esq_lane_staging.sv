@@ -18,6 +18,7 @@ module esq_lane_staging (
 
   esq_mem_stage u_ring_a (
     .clk         (clk_pipe),
+    .rst         (rst),
     .chip_enable (chip_enable),
     .write_enable(write_enable),
     .address     (ring_address),
@@ -27,6 +28,7 @@ module esq_lane_staging (
 
   esq_mem_stage u_ring_b (
     .clk         (clk_pipe),
+    .rst         (rst),
     .chip_enable (chip_enable),
     .write_enable(write_enable),
     .address     (ring_address),

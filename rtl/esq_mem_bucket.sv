@@ -1,5 +1,6 @@
 module esq_mem_bucket (
   input  logic clk,
+  input  logic rst,
   input  logic read_enable,
   input  logic [6:0] read_address,
   output logic [63:0] read_data,
@@ -19,5 +20,10 @@ module esq_mem_bucket (
     .wdata_in (write_data),
     .wmask_in ({64{1'b1}})
   );
+
+  // a reset still unknown before its first assertion is not judged
+`ifndef SYNTHESIS
+  idle_in_reset: assert property (@(posedge clk) rst === 1'b1 |-> !read_enable && !write_enable);
+`endif
 
 endmodule

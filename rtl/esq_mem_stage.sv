@@ -1,5 +1,6 @@
 module esq_mem_stage (
   input  logic clk,
+  input  logic rst,
   input  logic chip_enable,
   input  logic write_enable,
   input  logic [5:0] address,
@@ -15,5 +16,10 @@ module esq_mem_stage (
     .wd_in  (write_data),
     .rd_out (read_data)
   );
+
+  // a reset still unknown before its first assertion is not judged
+`ifndef SYNTHESIS
+  idle_in_reset: assert property (@(posedge clk) rst === 1'b1 |-> !chip_enable && !write_enable);
+`endif
 
 endmodule

@@ -23,9 +23,9 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(CHECK_THREADS) -MAKEFLAGS OPT_FAST=-O0
 
 .PHONY: checks checks-xfail bank-latency bank-latency-poppy four-state latency-report slvt-share \
-  bank-latency-xfail four-state-xfail latency-report-xfail slvt-share-xfail
+  bank-latency-xfail four-state-xfail sram-reset-xfail latency-report-xfail slvt-share-xfail
 checks: bank-latency bank-latency-poppy four-state latency-report slvt-share
-checks-xfail: bank-latency-xfail four-state-xfail latency-report-xfail slvt-share-xfail
+checks-xfail: bank-latency-xfail four-state-xfail sram-reset-xfail latency-report-xfail slvt-share-xfail
 
 $(CHECKS_DIR)/esq.f: $(CHECK_FILE_LISTS)
 	mkdir -p $(@D)
@@ -42,6 +42,7 @@ $(CHECKS_DIR)/cases/$(1)/esq.f: $(CHECK_RTL) $(CHECK_FILE_LISTS) $(2)
 endef
 $(eval $(call patched_rtl,bank_latency,tests/cases/bank_latency_extra_register.patch))
 $(eval $(call patched_rtl,four_state,tests/cases/four_state_lane_valid_reset.patch))
+$(eval $(call patched_rtl,sram_reset,tests/cases/sram_enable_in_reset.patch))
 
 # a run that must fail: $(1) command, $(2) log, $(3) pattern that must appear, $(4) pattern that must not
 define expect_failure
@@ -112,6 +113,22 @@ FOUR_STATE_CASE_RUN = $(PYTHON) tests/four_state/run.py --log $(FOUR_STATE_CASE)
 
 four-state-xfail: $(CHECKS_DIR)/cases/four_state/esq.f
 	@$(call expect_failure,$(FOUR_STATE_CASE_RUN),$(FOUR_STATE_CASE)/check.log,u_lane[0-3].lo_out valid unknown,did not reach)
+
+# SRAM enables in reset
+# The case enables a memory of each wrapper in every reset cycle, and the wrappers' assertions
+# must name one of each in the shortest run of the testbench.
+SRAM_CASE := $(CHECKS_DIR)/cases/sram_reset
+
+sram-reset-xfail: THREADS = $(CHECK_THREADS)
+sram-reset-xfail: BENCH_DIR = $(SRAM_CASE)
+sram-reset-xfail: BENCH_TOP = esq_tb
+sram-reset-xfail: BENCH_FILES = -f $(SRAM_CASE)/esq.f $(CHECK_MODELS) $(WORKLOAD_SOURCES)
+sram-reset-xfail: $(SRAM_CASE)/esq.f
+	@$(call expect_script_failure,$(poppy_command) +test=framing +seed=7,$(SRAM_CASE)/framing.log,1,\
+	  'u_lane0\.u_bank\.u_policer\.g_memory.0.\.u_bucket\.idle_in_reset' \
+	  'u_lane0\.u_bank\.u_context\.g_pair.0.\.u_low\.idle_in_reset' \
+	  'u_lane0\.u_staging\.u_ring_a\.idle_in_reset' \
+	  'u_egress\.u_templates\.g_pair.0.\.u_low\.idle_in_reset')
 
 # end-to-end latency from the testbench's workload run
 WORKLOAD_DIR := $(CHECKS_DIR)/workload
