@@ -74,6 +74,11 @@ export ECO_SETUP_REACH = 60
 # which on the release layout left 0.7 ps between them on the worst path, so it
 # keeps 3 ps where it kept 15 (routed-eco run).
 export ECO_SETUP_MARGIN = 3
+# Hold as well is timed as sign-off times it, so 3 ps will do. At 8 ps the
+# stage repaired out_ready into the egress partition at +3.9 ps, where its
+# view's hold arc reads about 10 ps less than flat timing does, and the 663
+# buffers that the repair placed took the top's setup from +25.7 to +2.9 ps.
+export ECO_HOLD_MARGIN = 3
 
 # Sign-off's timing of the routed top read 12 ps less than the final report on
 # the paths from scan_in (-9.5 ps against +2.5 ps), so the repairs keep 15 ps
