@@ -90,3 +90,12 @@ Two causes account for the difference. First, the port delays count from the reg
 
 The ECO stage and the final stage now extract the layout with OpenROAD (``flow/common/extract.tcl``) and read the constraints again on the result, and the final stage writes that timing to ``reports/.../6_final_timing.rpt``, which ``make routed-LEVEL`` reads. Its SPEF replaces the router's as ``6_final.spef``, so the views and hand-off read it too. With both changes the release top read -6.88 ps against sign-off's -6.2 ps and +5.07 against +5.8 ps, about 0.7 ps apart, which was not traced further. The top's ECO therefore repairs setup up to 3 ps where it kept 15 ps. The partitions' ECO margins (2 ps for setup, 8 ps for hold) are unchanged.
 
+
+Hold repair on ``out_ready``
+----------------------------
+
+Release 1.1's top routed with +25.7 ps of setup and +3.9 ps of hold at the fast corner, the hold on ``u_egress/out_ready``. Against the stage's hold margin of 8 ps the repair ran 40 rounds on that pin and placed 663 buffers and resized 302 cells across the top, since laypnr's hold repair also pads ends that meet the margin narrowly (tool notes). Afterwards hold was +9.3 ps and setup +2.9 ps, and sign-off read +2.3 ps of setup on the same pin, whose fast-corner buffer costs about three times its delay at the slow corner.
+
+The pin's hold is tight because the top's ``out_ready`` may change at the top's mean clock (minimum input delay 0), reaches the egress partition through two buffers, and the egress partition's registers take the clock later, behind the two delay buffers on its clock pin (``flow/esq/cts_post.tcl``). The egress partition's timing view then lumps its registers' hold into one arc. Flat timing of the release layouts (both netlists and every SPEF, fast corner) read the pin's worst hold path, into ``u_output.queue_used_copy[13]``, at +19.6 ps after the repair, where the view-based top read +9.3 ps, so the view reads about 10 ps less than flat timing on that pin and the repair was not needed.
+
+The top's stage therefore repairs hold up to 3 ps (``flow/esq/config.mk``), which covers the 0.5 ps between the stage and sign-off. The partitions keep 8 ps, since flat timing reads hold inside a partition up to 6 ps worse than the partition alone (tool notes). Release 1.2 shows the result.
