@@ -96,6 +96,6 @@ Hold repair on ``out_ready``
 
 Release 1.1's top routed with +25.7 ps of setup and +3.9 ps of hold at the fast corner, the hold on ``u_egress/out_ready``. Against the stage's hold margin of 8 ps the repair ran 40 rounds on that pin and placed 663 buffers and resized 302 cells across the top, since laypnr's hold repair also pads ends that meet the margin narrowly (tool notes). Afterwards hold was +9.3 ps and setup +2.9 ps, and sign-off read +2.3 ps of setup on the same pin, whose fast-corner buffer costs about three times its delay at the slow corner.
 
-The pin's hold is tight because the top's ``out_ready`` may change at the top's mean clock (minimum input delay 0), reaches the egress partition through two buffers, and the egress partition's registers take the clock later, behind the two delay buffers on its clock pin (``flow/esq/cts_post.tcl``). The egress partition's timing view then lumps its registers' hold into one arc. Flat timing of the release layouts (both netlists and every SPEF, fast corner) read the pin's worst hold path, into ``u_output.queue_used_copy[13]``, at +19.6 ps after the repair, where the view-based top read +9.3 ps, so the view reads about 10 ps less than flat timing on that pin and the repair was not needed.
+The pin's hold is tight because the top's ``out_ready`` may change at the top's mean clock (minimum input delay 0), reaches the egress partition through the top's port buffer (and, after the repair, one hold buffer), and the egress partition's registers take the clock later, behind the two delay buffers on its clock pin (``flow/esq/cts_post.tcl``). The egress partition's timing view then lumps its registers' hold into one arc. Flat timing of the release layouts (both netlists and every SPEF, fast corner) read the pin's worst hold path, into ``u_output.queue_used_copy[13]``, at +19.6 ps after the repair, where the view-based top read +9.3 ps, so the view reads about 10 ps less than flat timing on that pin and the repair was not needed.
 
 The top's stage therefore repairs hold up to 3 ps (``flow/esq/config.mk``), which covers the 0.5 ps between the stage and sign-off. The partitions keep 8 ps, since flat timing reads hold inside a partition up to 6 ps worse than the partition alone (tool notes). Release 1.2 shows the result.
