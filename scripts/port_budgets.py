@@ -211,8 +211,8 @@ def short_sum(path):
     return digest.hexdigest()[:12]
 
 
-def group(pins_by_corner, far_by_corner, mode, constraints):
-    """Rows of the table: bits of one bus that share a clock, whether they are timed, and the partition's own delays."""
+def group(pins_by_corner, far_by_corner, mode, constraints, per_bit=False):
+    """Rows of the table: each bit, or the bits of one bus that share a clock and the partition's own delays."""
     bits = defaultdict(dict)
     for corner, kind in (("slow", "max"), ("fast", "min")):
         for pin in pins_by_corner[corner]:
@@ -233,18 +233,22 @@ def group(pins_by_corner, far_by_corner, mode, constraints):
         clock = ",".join(sorted(entry["clocks"])) or "none"
         held = constraints[(level, mode)].get((entry["direction"], port), {})
         delays = tuple(held[kind][1] if kind in held else None for kind in ("max", "min"))
-        buses[(level, base, entry["direction"], clock, delays)].append((bit, entry))
+        name = port if per_bit else base
+        buses[(level, name, entry["direction"], clock, delays)].append((bit, entry))
     rows = []
-    for (level, base, direction, clock, _), members in buses.items():
-        row = dict(level=level, mode=mode, ports=bus_name(base, [bit for bit, _ in members]),
-                   direction=direction, clock=clock)
+    for (level, name, direction, clock, _), members in buses.items():
+        base = bit_key(name)[0]
+        ports = name if per_bit else bus_name(base, [bit for bit, _ in members])
+        row = dict(level=level, mode=mode, ports=ports, direction=direction, clock=clock)
         for kind, corner in (("max", "slow"), ("min", "fast")):
             figures = [entry[kind] for _, entry in members if kind in entry]
             if figures:
                 value, instance = (max if kind == "max" else min)(figures, key=lambda item: item[0])
                 pin, end = far_by_corner[corner].get((instance, base, kind), ("", ""))
-                row.update({f"{kind}_ps": outward(value, kind), f"{kind}_instance": instance,
-                            f"{kind}_end": f"{pin} from {end}" if direction == "input" else f"{pin} to {end}"})
+                if per_bit and pin != name:
+                    pin, end = "", ""
+                far = (f"{pin} from {end}" if direction == "input" else f"{pin} to {end}") if pin else ""
+                row.update({f"{kind}_ps": outward(value, kind), f"{kind}_instance": instance, f"{kind}_end": far})
             else:
                 row.update({f"{kind}_ps": "", f"{kind}_instance": "", f"{kind}_end": ""})
         rows.append(row)
@@ -274,7 +278,7 @@ def far_end(row, kind):
 
 def write(args):
     modes = args.modes
-    rows, clocks, constraints, timed_ports, means = [], [], {}, {}, {}
+    rows, groups, clocks, constraints, timed_ports, means = [], [], [], {}, {}, {}
     for mode in modes:
         pins_by_corner, far_by_corner = {}, {}
         for corner in ("slow", "fast"):
@@ -287,7 +291,10 @@ def write(args):
                 timed_ports[(level, mode)] = timed
         for level in PARTITIONS:
             constraints[(level, mode)] = read_constraints(os.path.join(args.dir, f"{level}.{mode}.slow.written.sdc"))
-        rows += group(pins_by_corner, far_by_corner, mode, constraints)
+        rows += group(pins_by_corner, far_by_corner, mode, constraints, per_bit=True)
+        groups += group(pins_by_corner, far_by_corner, mode, constraints)
+    figures = {(row["level"], row["mode"], row["ports"], kind): float(row[f"{kind}_ps"])
+               for row in rows for kind in ("max", "min") if row[f"{kind}_ps"]}
 
     layout = os.path.relpath(args.layout, args.build)
     origin = f"from the routed top {layout} (sha256 {short_sum(args.layout)}) and the partitions' timing views"
@@ -333,6 +340,10 @@ def write(args):
         "constraints do not time in a mode (``scan_in`` and ``scan_en`` in ``func``, where ``scan_en`` is held at 0) "
         "is not compared, and a bit without a path in the top has no figure.",
         "",
+        "The table in ``port_budgets.csv`` holds one row for each bit, and the check compares each bit's own figure "
+        "with its own constraint. The tables below group the bits of a bus that share a constraint, with the top's "
+        "worst figure over the group and the least margin of any one bit.",
+        "",
         "The last two columns name the worst bit of the whole bus and the far end of its path in the top: the startpoint "
         "for an input, the endpoint for an output.",
         "",
@@ -357,7 +368,7 @@ def write(args):
             disagreements, _ = compare(rows, level, mode, delays, timed_ports[(level, mode)])
             failures += disagreements
             lines = []
-            for row in (row for row in rows if row["level"] == level and row["mode"] == mode):
+            for row in (row for row in groups if row["level"] == level and row["mode"] == mode):
                 kind_word = "input" if row["direction"] == "input" else "output"
                 held = set()
                 for port in expand(row["ports"]):
@@ -366,10 +377,11 @@ def write(args):
                 held_text = ", ".join(f"{maximum} / {minimum}" for maximum, minimum in sorted(held))
                 margins = []
                 for kind in ("max", "min"):
-                    values = [delays.get((kind_word, port), {}).get(kind) for port in expand(row["ports"])]
-                    if row[f"{kind}_ps"] and values and all(values):
-                        figure = float(row[f"{kind}_ps"])
-                        least = min((value - figure) if kind == "max" else (figure - value) for _, value in values)
+                    pairs = [(delays.get((kind_word, port), {}).get(kind), figures.get((level, mode, port, kind)))
+                             for port in expand(row["ports"])]
+                    pairs = [(held[1], figure) for held, figure in pairs if held and figure is not None]
+                    if pairs:
+                        least = min((held - figure) if kind == "max" else (figure - held) for held, figure in pairs)
                         margins.append(f"{least:.1f}")
                     else:
                         margins.append("none")
