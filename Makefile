@@ -272,6 +272,18 @@ clean-flow-$(1):
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
 
+# The top's flow times each partition with a budget view: its own view with every port's arcs
+# moved by that port's slack in the partition's routed database, so that each port asks for
+# exactly its budget and the top closes to its own share. Sign-off and flat timing read the
+# views themselves.
+BUDGET_VIEW_CORNERS := slow fast
+define budget_view
+$(VIEWS_DIR)/$(1)/$(1)_budget_$(2).lib: $(FLOW_DIR)/$(1)/stamps/views $(BUDGET_DIR)/$(1).func.$(2).txt scripts/budget_views.py
+	$(PYTHON) scripts/budget_views.py --view $(VIEWS_DIR)/$(1)/$(1)_$(2).lib --ports $(BUDGET_DIR)/$(1).func.$(2).txt --out $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_VIEW_CORNERS),$(eval $(call budget_view,$(level),$(corner)))))
+
 # The top takes the routed partitions' views. TOP_VIEWS = place takes views of the
 # placed partitions instead, which lets the top be placed before the partitions route.
 PLACE_VIEWS_DIR := $(BUILD)/views-place
@@ -289,7 +301,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call place_views,$(level))))
 top_views_dir = $(if $(filter final,$(TOP_VIEWS)),$(VIEWS_DIR),$(PLACE_VIEWS_DIR))
 top_views_stamp = $(if $(filter final,$(TOP_VIEWS)),views,placeviews)
 export PARTITION_VIEWS := $(abspath $(top_views_dir))
-block_views = $(addprefix $(top_views_dir)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+block_views = $(addprefix $(top_views_dir)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+  $(if $(filter final,$(TOP_VIEWS)),$(foreach corner,$(BUDGET_VIEW_CORNERS),_budget_$(corner).lib)))
+export PARTITION_BUDGET_VIEWS := $(if $(filter final,$(TOP_VIEWS)),1,0)
 $(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/$(top_views_stamp)),\
   $(foreach level,$(PARTITIONS),$(call block_views,$(level)))))
 

@@ -9,8 +9,16 @@ export ASAP7_USE_VT ?= LVT RVT
 # partitions as blocks, from their own flows' views
 PARTITION_VIEWS ?= $(abspath $(TOP_DIR)/../../build/views)
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/esq_lane/esq_lane.lef $(PARTITION_VIEWS)/esq_egress/esq_egress.lef
+# The routed partitions are timed by their budget views, whose ports ask for their
+# budgets rather than what the partitions' own paths leave, so that the top meets
+# its share of each port budget.
+ifeq ($(PARTITION_BUDGET_VIEWS),1)
+export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_budget_slow.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_budget_slow.lib
+export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_budget_fast.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_budget_fast.lib
+else
 export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_slow.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_slow.lib
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_fast.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_fast.lib
+endif
 export TYPICAL_BLOCK_LIBS = $(PARTITION_VIEWS)/esq_lane/esq_lane_typical.lib $(PARTITION_VIEWS)/esq_egress/esq_egress_typical.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/esq_lane/esq_lane.gds $(PARTITION_VIEWS)/esq_egress/esq_egress.gds
 

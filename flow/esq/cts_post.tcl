@@ -54,7 +54,7 @@ proc pin_arrival { pin } {
   }
   return [expr { ($early + $late) / 2.0 }]
 }
-set egress_view [lsearch -inline -glob $::env(SLOW_BLOCK_LIBS) */esq_egress_slow.lib]
+set egress_view [lsearch -inline -glob $::env(SLOW_BLOCK_LIBS) */esq_egress*_slow.lib]
 set channel [open $egress_view]
 set text [read $channel]
 close $channel
