@@ -304,7 +304,9 @@ export PARTITION_VIEWS := $(abspath $(top_views_dir))
 block_views = $(addprefix $(top_views_dir)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
   $(if $(filter final,$(TOP_VIEWS)),$(foreach corner,$(BUDGET_VIEW_CORNERS),_budget_$(corner).lib)))
 export PARTITION_BUDGET_VIEWS := $(if $(filter final,$(TOP_VIEWS)),1,0)
-$(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/$(top_views_stamp)),\
+top_budget_views = $(if $(filter final,$(TOP_VIEWS)),\
+  $(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_VIEW_CORNERS),$(VIEWS_DIR)/$(level)/$(level)_budget_$(corner).lib)))
+$(eval $(call flow_level,esq,$(foreach level,$(PARTITIONS),$(FLOW_DIR)/$(level)/stamps/$(top_views_stamp)) $(top_budget_views),\
   $(foreach level,$(PARTITIONS),$(call block_views,$(level)))))
 
 # lint and testbench
