@@ -499,15 +499,17 @@ package esq_model;
       end
 
       // covered ranges
-      if (l3_type == L3_IPV4) begin
-        if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
+      // A network header whose first byte was deleted is no longer updated. Whether the transport
+      // checksum still covers its addresses is not defined, so such a case stays open.
+      if (!l3_live && (l3_type == L3_IPV4 || l3_type == L3_IPV6)) begin
+        if (transport && offset < l4) mark_open("overwrite in front of l4 after the l3 header start was deleted");
+      end else if (l3_type == L3_IPV4) begin
         ipv4_end = l3 + 4 * int'(bytes[l3][3:0]);
         if (ipv4_end < l3 + 20 && placement(offset, size, l3, ipv4_end) != 0)
           mark_open("overwrite of an ipv4 header shorter than 20 bytes");
         address_first = l3 + 12;
         address_last = l3 + 20;
       end else if (l3_type == L3_IPV6) begin
-        if (!l3_live) mark_open("overwrite after the l3 header start was deleted");
         address_first = l3 + 8;
         address_last = l3 + 40;
       end
@@ -515,7 +517,7 @@ package esq_model;
       if (transport && l4 < address_last) mark_open("transport header inside the address range");
 
       // an overwrite that covers any byte of a checksum field leaves that checksum alone
-      ipv4_update = l3_type == L3_IPV4 && placement(offset, size, l3, ipv4_end) != 0 &&
+      ipv4_update = l3_type == L3_IPV4 && l3_live && placement(offset, size, l3, ipv4_end) != 0 &&
                     placement(offset, size, l3 + 10, l3 + 12) == 0;
       l4_update = transport && placement(offset, size, l4 + l4_checksum, l4 + l4_checksum + 2) == 0 &&
                   (placement(offset, size, l4, REGISTER_BYTES) != 0 ||

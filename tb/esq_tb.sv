@@ -2502,9 +2502,10 @@ module esq_tb;
                word_overwrite(vlan.l3 - 5 + 12, 1, 32'h21), word_nop(), word_nop()));
       directed.push_back(flow);
 
-      // a delete that takes the network header's first byte
+      // a delete that takes the network header's first byte, which the IPv4 checksum then no longer follows,
+      // and an overwrite of the transport header's ports behind it
       add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd17, 1, 0, 7'd0, word_overwrite(ipv4.l3 + 8, 1, 32'h2),
-               word_delete(10, 8), word_nop(), word_nop()));
+               word_delete(10, 8), word_overwrite(ipv4.l4 - 8, 4, 32'h5000bb01), word_nop()));
       directed.push_back(flow);
 
       // a header at an odd offset, and ipv4 options
