@@ -291,7 +291,189 @@ No floorplan of these runs at 95 um width or less, which would keep the top near
 
 The fifth floorplan's files stand in the history of this record (commit ea51544 and its successors on the branch of these runs), not in the committed flow.
 
+Wires across the goal's width
+-----------------------------
+
+The five floorplans left the placer to arrange the datapath. This count asks whether another arrangement of the committed RTL could fit the goal's strip of 66.96 by 421.824 um, with every byte of a beat in a column of its own across the width and every stage in a band of its own along the height. A shifter's moves then run across the strip on M2, M4 and M6, and every bus between stages crosses the horizontal cuts between its bands on M3 and M5. The template stacks, the stream's pins at the spine's height and the two output pin groups beside the stacks stay where ``flow/esq_egress/io.tcl`` and ``macros.tcl`` put them.
+
+The capacity is the router's own, on the empty floorplan at the goal's size. The floorplan stage ran on a new synthesis of the committed RTL (56,418 cells) with a copy of ``flow/`` outside the repository in which only ``egress_width`` in ``geometry.tcl`` (66.96) and ``DIE_AREA`` and ``CORE_AREA`` (``0 0 66.96 421.824`` and ``1.08 1.08 65.88 420.66``) differ, so the memories, taps, pins and supply grid come from the committed scripts. The platform's layer adjustment of 25% on M2 to M6, which the floorplan stage sets, is kept in the database. The run was:
+
+.. code-block:: text
+
+   make THREADS=4 FLOW_DIR=build/goal esq_egress_CONFIG=$COPY/esq_egress/config.mk floorplan-esq_egress cut-capacity-esq_egress
+
+with ``COPY`` the folder of the copy, and the committed strip's row comes from the same targets without the two variables. ``scripts/cut_capacity.tcl`` removes the signal nets and the unplaced cells, routes the empty die, and then routes a die cut down to a band of ten gcells (5.7 um) around each cut. It reports the tracks that cross the cut and the router's resources per gcell edge before and after the adjustment. The router prints its resources only for the whole die, and the gcell grid that it leaves in the database holds plain track counts (1,860 M3 tracks in every row, over the memories too), so neither gives a cut directly. In the bands the memories are replaced by their own obstructions. The die's totals are those of the egress-buses run (M3 738,682 and M5 628,257 after the adjustment), and a sweep of 74 such bands over the height gave the die's M5 total exactly.
+
+.. code-block:: text
+
+   layer M3 vertical, adjustment 0.25
+   cut across-spine at 210.876 from 0.000 to 66.960 um: M3 tracks 1860 free 1726 adjusted 1284, M5 tracks 1395 free 1155 adjusted 849; adjusted total 2133
+   cut across-stack at 25.000 from 0.000 to 66.960 um: M3 tracks 1860 free 874 adjusted 650, M5 tracks 1395 free 1155 adjusted 849; adjusted total 1499
+   cut along-between at 33.480 from 97.680 to 324.144 um: M2 tracks 5871 free 5039 adjusted 3581, M4 tracks 4718 free 4352 adjusted 3160, M6 tracks 3539 free 3260 adjusted 2196; adjusted total 8937
+
+.. list-table:: router capacity across cuts of the empty floorplan, per layer as tracks, tracks free of the memories and straps, and tracks after the adjustment
+   :header-rows: 1
+
+   * - Cut
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - Total after the adjustment
+   * - 66.96 um strip, across between the stacks (y = 210.9 um)
+     -
+     - 1,860, 1,726, 1,284
+     -
+     - 1,395, 1,155, 849
+     -
+     - 2,133
+   * - 66.96 um strip, across beside a stack (y = 25 um)
+     -
+     - 1,860, 874, 650
+     -
+     - 1,395, 1,155, 849
+     -
+     - 1,499
+   * - 66.96 um strip, along the middle between the stacks (x = 33.48 um, y = 97.7 to 324.1 um)
+     - 5,871, 5,039, 3,581
+     -
+     - 4,718, 4,352, 3,160
+     -
+     - 3,539, 3,260, 2,196
+     - 5,356 on M4 and M6, 8,937 with M2
+   * - 66.96 um strip, along the middle over the height
+     - 10,935, 5,786, 4,125
+     -
+     - 8,788, 4,953, 3,608
+     -
+     - 6,591, 6,075, 4,095
+     - 7,703 on M4 and M6
+   * - committed 86.4 um strip, across between the stacks
+     -
+     - 2,400, 2,220, 1,651
+     -
+     - 1,800, 1,480, 1,085
+     -
+     - 2,736
+
+The router counts the tracks of the whole die, 1,860 M3 and 1,395 M5 across it. The M5 straps take 240 M5 tracks, and their via stacks down to the rails take 134 M3 tracks. The adjustment is applied to each gcell and rounded down, so a gcell keeps 12 of its 16 M3 tracks, 9 of its 12 M5 tracks and 6 of its 9 M6 tracks, and fewer where a strap passes. The memories block M1 to M4, so beside a stack only the 30 um west of it carry M3, while M5 and M6 pass over it. The middle of the strip lies over the memories (x = 31.63 to 64.88 um), which is why M2 and M4 along the whole height add little to the cut between the stacks.
+
+Wires are counted from the RTL's bus widths. Bytes that are constant or that no output reaches are left out, as synthesis leaves them out, which gives the shifter levels below. ``u_ip_extract`` and ``u_tcp_extract`` shift by 128 first, so each of them reads all 192 bytes of the window.
+
+.. list-table:: bytes of each shifter level in the committed RTL
+   :header-rows: 1
+
+   * - Shifter
+     - Input bytes
+     - Bytes of the levels in order
+   * - ``u_window.u_encap_shift``
+     - 192
+     - 192 in each of the 7
+   * - ``u_window.u_ip_extract``
+     - 192
+     - 147, 83, 51, 35, 27, 23, 21, 20
+   * - ``u_window.u_tcp_extract``
+     - 192
+     - 141, 77, 45, 29, 21, 17, 15, 14
+   * - ``u_reset.u_place``
+     - 40, of which 25 are not constant
+     - 37, 41, 45, 53, 69, 101, 165, 192
+
+A horizontal cut is crossed once by every net that has bands on both sides of it, whatever the columns of its bits. The bands are the stream register, ``window_low``, every shifter level, the packet registers, the beat, fill and final stages, the encapsulation fields, the reset builder's header stages, the queue entries, the output register, the descriptor and the configuration words of each template half. Each shift control counts 12 copies a level. Some cuts are crossed in every order of the bands:
+
+- The far half of the template row (256 bits) crosses every cut on its way to the beat stage.
+- The output pin group beside the north stack (``out_data[767:384]``, ``out_valid``, ``out_sop``, 386 bits) or the one beside the south stack (445 bits) crosses every cut between the two groups.
+- The window (1,536 bits) feeds three first levels. Both of its halves cross every cut between the first and the last of ``window_low`` and these levels, and one of the two middle ones is a first level whose result leaves beside it, so one cut carries the window and at least 1,128 more bits. Where the IP and TCP levels share bands instead, their first results (1,176 and 1,128 bits) leave the shared band together.
+- The final stage joins the filled beat (833 bits) and the placed reset beat (768 bits) and writes the queue (830 bits), so one of its sides carries two of them, at least 1,598 bits.
+
+The best order was found by a search over every order of the bands that keeps the stacks at the ends and the pin groups in the floorplan's order, a depth-first search over the sets of bands below a cut, which agreed with a search of all orders on small cases. It ignores the bands' heights. The model that gave the lowest result has the stream register at its pins, the IP and TCP levels in shared bands, the queue entries with the output register in one band and, in the committed RTL, the placement shifter's last level with its beat select in another. With every unit in a band of its own the best order leaves 3,271 wires on a cut. The recast has every window shifter and the placement shifter work on one beat a cycle, as a rotator of 96 bytes with a register for the previous beat's result and a select per byte, and keeps the queue and the pins. The mid-width cut is counted with the beats' bytes in order across the 96 columns and the pins and template faces where the committed scripts put them. The count scripts stay outside the repository.
+
+.. list-table:: wires across the cuts with bytes across the width, against 2,133 tracks across the strip and 5,356 M4 and M6 tracks along its middle
+   :header-rows: 1
+
+   * - Cut
+     - Wires
+     - Share
+   * - every cut, far template half
+     - 256
+     - 12%
+   * - every cut between the output pin groups, one group
+     - 386 more
+     - 18% more
+   * - beside the window stage, every level in a band of its own
+     - at least 2,920 (1,536 + 1,128 + 256)
+     - 137%
+   * - beside the window stage, IP and TCP levels in shared bands
+     - at least 2,560 (1,176 + 1,128 + 256)
+     - 120%
+   * - inside the encapsulation shifter, between the pin groups
+     - at least 2,178 (1,536 + 256 + 386)
+     - 102%
+   * - between queue entries, between the pin groups
+     - at least 2,302 (830 written + 830 read + 256 + 386)
+     - 108%
+   * - inside the 192-byte level of ``u_place``, between the pin groups
+     - at least 2,178 (1,536 + 256 + 386)
+     - 102%
+   * - below it, after the 165-byte level
+     - at least 1,962 (1,320 + 256 + 386)
+     - 92%
+   * - worst cut of the best order
+     - 3,079
+     - 144%
+   * - recast, beside the final stage
+     - at least 1,854 (768 + 830 + 256), 2,240 between the pin groups
+     - 87%, 105%
+   * - recast, worst cut of the best order
+     - 2,315
+     - 109%
+   * - recast, along the middle between the stacks
+     - 5,089
+     - 95% (57% with M2)
+   * - committed RTL, along the middle between the stacks, beats folded onto the 96 columns
+     - 6,657
+     - 124%
+
+The worst cut of the best order is the one after the shared first IP and TCP band. It carries their results (1,176 and 1,128 bits), the far template half, the last extract levels on their way to the reset builder (288), the shift copies of the later levels and the configuration words. In the recast it lies beside the final stage, with the filled beat, the queue's write data, the template half and the extracted headers on their way to the reset builder (272). The recast's 5,089 wires along the middle are its rotators (1,520 encapsulation, 792 IP, 720 TCP and 976 placement), the stream's east half from the west pins and the output's west half to the east pins (384 each), ``out_desc`` (61), the template bytes 48 to 63 from the memories' west faces (128) and the encapsulation fields east of the middle (124). So in byte columns neither the committed RTL nor the recast fits the goal's strip, before any control, clock or scan net is counted. The committed RTL's floor of 2,560 wires holds for every order, while the recast's miss rests on the search. The committed RTL in byte columns would not fit the committed strip of 86.4 um either (2,736 tracks).
+
+.. list-table:: figures of the earlier count, checked
+   :header-rows: 1
+
+   * - Figure
+     - Count here
+     - Result
+   * - about 1,800 M3 and 1,350 M5 tracks across the strip
+     - 1,860 and 1,395
+     - corrected by 60 and 45, since the router counts the die's 66.96 um and not the core's 64.8 um
+   * - less about 240 under the M5 straps
+     - 240 M5 tracks, and 134 M3 tracks under their via stacks
+     - held for M5, and the M3 tracks were missing
+   * - about 2,180 at a 25% adjustment in the full-width band
+     - 2,133 (1,284 M3 and 849 M5)
+     - corrected by 47 (2%), because the router rounds each gcell down and M3 loses the via stacks
+   * - about 1,450 beside the template stacks
+     - 1,499 (650 M3 and 849 M5)
+     - held within 49 (3%)
+   * - ``u_ip_extract`` and ``u_tcp_extract`` take the whole 192-byte window, so the window stage still sends 1,536 bits
+     - 1,536
+     - held
+   * - the best order leaves one cut with about 2,370 wires
+     - 3,079, and no order below 2,560
+     - corrected by 709 (30%), because the TCP extract's first level (1,128) leaves beside the IP's, and the extract results on their way to the reset builder and the configuration words cross the same cut
+   * - the output queue and the 192-byte ``u_place`` level each add a cut over capacity
+     - 2,302 and 2,178
+     - held, but only with the output pin group across them, and the placement shifter by 2%
+   * - recast, worst horizontal cut about 1,860 wires (85%)
+     - 2,315 (109%)
+     - corrected by 455, since 1,860 is about the floor beside the final stage (1,854), which every order exceeds, the best one by the extracted headers (272) and the configuration words
+   * - recast, mid-width vertical cut about 5,150 wires (87% of M4 and M6)
+     - 5,089 (95%)
+     - the wires held within 61, the share was corrected, because M4 and M6 offer 5,356 tracks between the stacks and not about 5,920, the router keeping 6 of every 9 M6 tracks and the straps taking 279
+
 Gaps
 ----
 
 The fifth floorplan is not in the committed flow. The top was not placed or routed on it, and the egress partition's views were not written, so the top's timing across the new pins, its supply grid over the partition and its IR drop are unchecked. Of the first four floorplans only the fourth was routed, and it was not timed after routing. The trial of the stream in output order covered the partition alone, and its figures for the top's channels are estimates. Of sign-off, only the early checks on the placed partition and the slack and electrical checks on the routed one were run, not a whole sign-off run, so DRC, LVS, IR drop, equivalence and gate-level simulation of the new layout are unchecked. No RTL was changed, so the testbench was not run again.
+
+The count of wires across the goal's width rests on bus widths. No layout of byte columns was placed or routed, and it leaves out control, clock, scan, reset and advance nets, the wiring inside each band and the rows that each band needs. The cut along the strip's middle takes the crossing wires as spread over the 226 um between the stacks, while a rotator's crossings must stay near its band (the encapsulation rotator's 1,520 would take about 64 um of the strip at 23.6 M4 and M6 tracks per um). The router counts M2, most of which the cells' pins take once cells are placed. The capacities are those of the flow's router. OpenROAD's router, which read the same floorplan as DEF with the platform's adjustments, derates M3 to 728,688 and M5 to 585,345 over the die, 1% and 7% below it. The recast is a count of RTL that was not written.

@@ -357,6 +357,15 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 129 tracks, cleared
      - 0
      - 27,121 die, 63.0% placed
+   * - egress-area
+     - egress at 66.96 um, empty floorplan with the grid, wires across it counted
+     - floorplan, router capacity across cuts (2,133 tracks across the strip)
+     -
+     -
+     -
+     -
+     - not run
+     - 28,245 die
    * - release-1.0
      - lane
      - routed, ECO, GDS, views, sign-off PASS
