@@ -277,9 +277,12 @@ $(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
 # exactly its budget and the top closes to its own share. Sign-off and flat timing read the
 # views themselves.
 BUDGET_VIEW_CORNERS := slow fast
+# the output load of the partitions' constraints (fF)
+BUDGET_VIEW_LOAD := 10
 define budget_view
 $(VIEWS_DIR)/$(1)/$(1)_budget_$(2).lib: $(FLOW_DIR)/$(1)/stamps/views $(BUDGET_DIR)/$(1).func.$(2).txt scripts/budget_views.py
-	$(PYTHON) scripts/budget_views.py --view $(VIEWS_DIR)/$(1)/$(1)_$(2).lib --ports $(BUDGET_DIR)/$(1).func.$(2).txt --out $$@.new
+	$(PYTHON) scripts/budget_views.py --view $(VIEWS_DIR)/$(1)/$(1)_$(2).lib --ports $(BUDGET_DIR)/$(1).func.$(2).txt \
+	  --load $(BUDGET_VIEW_LOAD) --out $$@.new
 	mv $$@.new $$@
 endef
 $(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_VIEW_CORNERS),$(eval $(call budget_view,$(level),$(corner)))))

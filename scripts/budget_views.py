@@ -44,7 +44,73 @@ def shift(kind, timing_type, early, slack):
     return 0.0
 
 
-def convert(source, target, slacks):
+TEMPLATE = re.compile(r"\s*lu_table_template\((\w+)\)\s*\{\s*$")
+VARIABLE = re.compile(r"\s*variable_(\d)\s*:\s*(\w+)\s*;")
+INDEX = re.compile(r'\s*index_(\d)\("([^"]*)"\)')
+
+
+def read_templates(lines):
+    templates = {}
+    name = None
+    for line in lines:
+        match = TEMPLATE.match(line)
+        if match:
+            name = match.group(1)
+            templates[name] = {}
+            continue
+        if name is None:
+            continue
+        match = VARIABLE.match(line)
+        if match:
+            templates[name][f"variable_{match.group(1)}"] = match.group(2)
+        match = INDEX.match(line)
+        if match:
+            templates[name][f"index_{match.group(1)}"] = [float(value) for value in match.group(2).split(",")]
+        if "}" in line:
+            name = None
+    return templates
+
+
+def at(indices, row, load):
+    """A table row's value at one load, by the same linear interpolation as the timer."""
+    if load <= indices[0]:
+        return row[0]
+    for number in range(1, len(indices)):
+        if load <= indices[number] or number == len(indices) - 1:
+            low, high = indices[number - 1], indices[number]
+            return row[number - 1] + (row[number] - row[number - 1]) * (load - low) / (high - low)
+    return row[-1]
+
+
+def rewrite_table(lines, offset, template, early, load):
+    """A table's values lines with the offset added, and no credit for a load below the budget's own."""
+    text = "\n".join(lines)
+    rows = [[float(value) for value in NUMBER.findall(row)] for row in re.findall(r'"([^"]*)"', text)]
+    capacitance = None
+    for axis in ("1", "2"):
+        if template.get(f"variable_{axis}") == "total_output_net_capacitance":
+            capacitance = axis
+    if capacitance == "2":
+        indices = template["index_2"]
+        for row in rows:
+            nominal = at(indices, row, load)
+            for number, index in enumerate(indices):
+                if index < load:
+                    row[number] = min(row[number], nominal) if early else max(row[number], nominal)
+    elif capacitance == "1":
+        indices = template["index_1"]
+        columns = list(zip(*rows))
+        for column_number, column in enumerate(columns):
+            nominal = at(indices, list(column), load)
+            for number, index in enumerate(indices):
+                if index < load:
+                    value = rows[number][column_number]
+                    rows[number][column_number] = min(value, nominal) if early else max(value, nominal)
+    shifted = iter([value + offset for row in rows for value in row])
+    return [NUMBER.sub(lambda number: f"{next(shifted):.3f}", line) if '"' in line else line for line in lines]
+
+
+def convert(source, target, slacks, load):
     pin = None
     depth = 0
     pin_depth = None
@@ -57,8 +123,18 @@ def convert(source, target, slacks):
     shifted = set()
     with open(source) as handle:
         lines = handle.read().splitlines()
+    templates = read_templates(lines)
     out = []
+    held = None
+    template = None
     for line in lines:
+        if held is not None:
+            held.append(line)
+            if ");" in line:
+                out.extend(rewrite_table(held, offset, template, early, load))
+                held = None
+            depth += line.count("{") - line.count("}")
+            continue
         opened = line.count("{")
         closed = line.count("}")
         match = PIN.match(line)
@@ -75,13 +151,18 @@ def convert(source, target, slacks):
             early = True
         elif timing_depth is not None and TABLE.match(line):
             table = TABLE.match(line).group(1)
+            template = templates.get(TABLE.match(line).group(2), {})
             table_depth = depth
             entry = slacks.get(pin)
             offset = shift(table, timing_type, early, entry) if entry else 0.0
             if offset:
                 shifted.add(pin)
-        elif table is not None and offset and line.lstrip().startswith("values") or (table is not None and offset and line.lstrip().startswith('"')):
-            line = NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.3f}", line)
+        elif table is not None and offset and line.lstrip().startswith("values"):
+            if ");" in line:
+                line = rewrite_table([line], offset, template, early, load)[0]
+            else:
+                held = [line]
+                continue
         depth += opened - closed
         if table is not None and depth <= table_depth:
             table = None
@@ -103,10 +184,11 @@ def main():
     parser.add_argument("--view", required=True)
     parser.add_argument("--ports", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--load", type=float, required=True, help="the output load of the partition's constraints (fF)")
     args = parser.parse_args()
     try:
         slacks = read_slacks(args.ports)
-        shifted = convert(args.view, args.out, slacks)
+        shifted = convert(args.view, args.out, slacks, args.load)
     except (Unreadable, OSError, ValueError) as error:
         print(f"BUDGET VIEW ERROR: {error}")
         return 2
