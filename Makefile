@@ -279,10 +279,15 @@ $(foreach level,$(PARTITIONS),$(eval $(call flow_level,$(level))))
 BUDGET_VIEW_CORNERS := slow fast
 # the output load of the partitions' constraints (fF)
 BUDGET_VIEW_LOAD := 10
+# The budget check counts from the midpoint of a clock pin's early and late arrival,
+# while the top's timing credits the clock path that launch and capture share, so a
+# routed top that met the budget views by 7.8 ps still missed one bit's budget by
+# 0.6 ps. The views keep 5 ps of setup inside each budget for that.
+BUDGET_VIEW_MARGIN := 5
 define budget_view
 $(VIEWS_DIR)/$(1)/$(1)_budget_$(2).lib: $(FLOW_DIR)/$(1)/stamps/views $(BUDGET_DIR)/$(1).func.$(2).txt scripts/budget_views.py
 	$(PYTHON) scripts/budget_views.py --view $(VIEWS_DIR)/$(1)/$(1)_$(2).lib --ports $(BUDGET_DIR)/$(1).func.$(2).txt \
-	  --load $(BUDGET_VIEW_LOAD) --out $$@.new
+	  --load $(BUDGET_VIEW_LOAD) --margin $(BUDGET_VIEW_MARGIN) --out $$@.new
 	mv $$@.new $$@
 endef
 $(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_VIEW_CORNERS),$(eval $(call budget_view,$(level),$(corner)))))

@@ -31,16 +31,18 @@ def read_slacks(path):
     return slacks
 
 
-def shift(kind, timing_type, early, slack):
+def shift(kind, timing_type, early, slack, margin):
     """The amount added to one arc's table so that it gives the partition's budget rather than its own path."""
     if kind is None:
         return 0.0
-    if timing_type == "setup_rising":
-        return slack["max"] or 0.0
+    if timing_type == "setup_rising" and slack["max"] is not None:
+        return slack["max"] + margin
     if timing_type == "hold_rising":
         return slack["min"] or 0.0
     if timing_type == "rising_edge":
-        return -(slack["min"] or 0.0) if early else (slack["max"] or 0.0)
+        if early:
+            return -(slack["min"] or 0.0)
+        return slack["max"] + margin if slack["max"] is not None else 0.0
     return 0.0
 
 
@@ -110,7 +112,7 @@ def rewrite_table(lines, offset, template, early, load):
     return [NUMBER.sub(lambda number: f"{next(shifted):.3f}", line) if '"' in line else line for line in lines]
 
 
-def convert(source, target, slacks, load):
+def convert(source, target, slacks, load, margin):
     pin = None
     depth = 0
     pin_depth = None
@@ -154,7 +156,7 @@ def convert(source, target, slacks, load):
             template = templates.get(TABLE.match(line).group(2), {})
             table_depth = depth
             entry = slacks.get(pin)
-            offset = shift(table, timing_type, early, entry) if entry else 0.0
+            offset = shift(table, timing_type, early, entry, margin) if entry else 0.0
             if offset:
                 shifted.add(pin)
         elif table is not None and offset and line.lstrip().startswith("values"):
@@ -185,10 +187,11 @@ def main():
     parser.add_argument("--ports", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--load", type=float, required=True, help="the output load of the partition's constraints (fF)")
+    parser.add_argument("--margin", type=float, required=True, help="setup kept inside each budget (ps)")
     args = parser.parse_args()
     try:
         slacks = read_slacks(args.ports)
-        shifted = convert(args.view, args.out, slacks, args.load)
+        shifted = convert(args.view, args.out, slacks, args.load, args.margin)
     except (Unreadable, OSError, ValueError) as error:
         print(f"BUDGET VIEW ERROR: {error}")
         return 2

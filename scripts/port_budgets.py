@@ -441,15 +441,16 @@ BLOCK_START = "# port budgets"
 BLOCK_END = "# end of port budgets"
 TOP_MARGIN = 20.0
 TOP_MARGIN_LEAST = 5.0
+SHIFT_TOP_MARGIN = 1000.0
 PARTITION_MARGIN = 10.0
 GRID = 5.0
 SHIFT_GRID = 100.0
 
 
-def budget(kind, held, top, reach, grid):
+def budget(kind, held, top, reach, grid, margin=TOP_MARGIN):
     """A bit's budget: the held figure where the top keeps its margin, else moved toward the partition's reach."""
     if kind == "max":
-        value = max(held, min(top + TOP_MARGIN, reach - PARTITION_MARGIN), top + TOP_MARGIN_LEAST)
+        value = max(held, min(top + margin, reach - PARTITION_MARGIN), top + TOP_MARGIN_LEAST)
         return held if value == held else math.ceil(value / grid - 1e-9) * grid
     value = min(held, max(top - TOP_MARGIN, reach + PARTITION_MARGIN), top - TOP_MARGIN_LEAST)
     return held if value == held else math.floor(value / grid + 1e-9) * grid
@@ -482,9 +483,12 @@ def derive(args):
                         continue
                     value = constraint[1]
                     reach = value + slack if kind == "max" else value - slack
-                    # the 10 ns shift clock leaves thousands of picoseconds at the maximum, so a coarse step keeps the list short
-                    grid = SHIFT_GRID if mode == "shift" and kind == "max" else GRID
-                    figure = budget(kind, value, arrival, reach, grid)
+                    # The 10 ns shift clock leaves thousands of picoseconds at the maximum, so the top keeps
+                    # a wide margin there, which the top's flow does not hold in shift mode, and a coarse
+                    # step keeps the list short.
+                    shift_max = mode == "shift" and kind == "max"
+                    figure = budget(kind, value, arrival, reach, SHIFT_GRID if shift_max else GRID,
+                                    SHIFT_TOP_MARGIN if shift_max else TOP_MARGIN)
                     if figure != value:
                         moved[(level, mode)][(word, kind, bit_key(port)[0], figure)].append(port)
                         lines.append(f"{level} {mode} {port} {kind}: top {arrival:.1f}, reach {reach:.1f}, held {value:.1f}, budget {figure:.0f}")
