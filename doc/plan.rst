@@ -483,7 +483,9 @@ Partition port delays count from the mean clock arrival at the partition's regis
 
 The table gives each bus's figure. A bit whose path in the routed top needs more of the cycle takes a figure of its own, listed at the end of the partition's constraints for each mode, and those lists are generated from a routed build (``make budget-derive``). The figures in the constraints are the contract between the levels. A partition that meets its constraints, which its sign-off run shows, leaves the top a share that the top must keep, and ``make check-budgets`` compares the routed top's arrivals and required times at every partition pin with that share (generated document Partition port budgets).
 
-A bit's figure is derived from two measurements on the routed layouts, each counted from the partition's mean register clock. The top's figure is its latest arrival at the pin over all instances at the slow corner (for an output, the output delay at which the partition's check asks what the top's path asks), and its earliest at the fast corner. The partition's reach is the largest input or output delay that its own routed paths from or to the pin still meet, that is the delay in its constraints plus the port's worst slack, and for the minimum the delay less the hold slack. The bus figure stands where it leaves the top at least 20 ps. Otherwise the maximum is raised to the top's figure plus 20 ps, but no nearer than 10 ps to the partition's reach and never to less than 5 ps above the top's figure, and then rounded up to 5 ps (100 ps in shift mode, whose 10 ns period leaves thousands). The minimum is lowered in the same way and rounded down. The figure thus moves only in the direction that makes the partition's own check stricter, and the table's figures of the sign-off configuration still hold. The 20 ps cover the change of the top's arrivals when its tree and routing are rebuilt around new partition layouts.
+A bit's figure is derived from two measurements on the routed layouts, each counted from the partition's mean register clock. The top's figure is its latest arrival at the pin over all instances at the slow corner (for an output, the output delay at which the partition's check asks what the top's path asks), and its earliest at the fast corner. The partition's reach is the largest input or output delay that its own routed paths from or to the pin still meet, that is the delay in its constraints plus the port's worst slack, and for the minimum the delay less the hold slack. The bus figure stands where it leaves the top at least 20 ps. Otherwise the maximum is raised to the top's figure plus 20 ps, but no nearer than 10 ps to the partition's reach and never to less than 5 ps above the top's figure, and then rounded up to 5 ps. In shift mode, whose 10 ns period leaves the partitions thousands of picoseconds, the top keeps 1,000 ps and the step is 100 ps. The minimum is lowered in the same way and rounded down. The figure thus moves only in the direction that makes the partition's own check stricter, and the table's figures of the sign-off configuration still hold.
+
+The top's flow closes to its share of every budget. It times each routed partition with a budget view, the partition's own timing view in which every port's setup, hold and clock-to-output arcs are moved by that port's slack in the partition's routed database (``scripts/budget_views.py``), so that each port asks for exactly its budget. A clock-to-output arc takes no credit for a load below the 10 fF of the partitions' constraints, and setup arcs keep 5 ps inside the budget, because the budget check counts from the midpoint of a clock pin's early and late arrival while the top's timing credits the clock path that launch and capture share. Sign-off, flat timing and the hand-off read the real views. The top's arrivals then follow the budgets and not the partitions' present slack. Without budget views, two routed tops built around different partition layouts moved single bits' figures by up to 170 ps and whole buses' by up to 58 ps (port-budgets record).
 
 .. list-table:: worked example, func mode, release 1.1 layouts (ps)
    :header-rows: 1

@@ -238,3 +238,66 @@ Routed with the new figures
 The closure runs of release 1.1 routed both partitions under the new figures and the top with and without the bounds on its broadcast wire (closure-1.1 record). Both partitions closed to them (the lane at +14.3 ps, the egress partition at +10.8 ps in the final stage, and sign-off's slack check passed both). With the bounds the routed top was 23.5 ps short: the bounds missed by up to 11.9 ps on lane 1's header beat, and the top's tree and placement came out otherwise than without them. Without them it was 6.4 ps short, on ``out_ready`` alone, so the bounds were taken out again, and the top's layout is not held to the broadcast's figures. ``out_ready`` closed once the egress partition's clock pin was delayed toward the top's mean after the tree.
 
 On the layouts of run 6 ``make check-budgets`` failed on 3,724 bits, and on those of the release-1.1 run on 5,043 bits, against 4,486 in release 1.0. The count moves with the top's tree and repairs from run to run, because the table takes each bus's worst bit of the layout at hand. Flat timing meets setup and hold in both modes at both corners on the same layouts. The budgets stay listed in ``signoff/pending``.
+
+Budgets per bit
+---------------
+
+The table had compared each bus's worst top bit with every bit's constraint, so one bit's top wire met another bit's partition path. The sessions on the partitions now also write each port's worst slack, which gives the partition's reach on every bit: the delay in its constraints plus that slack (less the hold slack for the minimum). On the layouts of release 1.1 every bit had room on both sides but two (the lane's ``cp_out[82]``, top 476.3 ps against a reach of 472.8 ps, and the egress partition's ``out_ready``, 432.8 against 432.6 ps), while at the level of whole buses ``bc_in``, ``cp_out``, ``cfg_in``, ``cfg_rdata`` and ``out_data`` had none. ``make budget-derive`` then moved 3,543 bit figures of the two modes into generated lists at the end of the partitions' constraints (the rule is in the specification's Port budgets section), and the check now compares each bit's own top figure with its own constraint. On release 1.1's layouts the per-bit check passed with the new constraints, and the partitions' databases were short only on the two bits above (12.2 and 7.4 ps).
+
+Two tops
+--------
+
+A first release run of commit 1c531c9 closed both partitions to the new figures (final setup +10.5 and +10.9 ps, every port's slack positive in the budget sessions, sign-off's slack checks passed at both) and routed the top with +13.5 ps of setup and +7.8 ps of hold and no ECO. On that top the per-bit check failed on 197 bits, up to 128 ps on ``cp_out``, 65 ps on the lane's ``cfg_in`` and 42.8 ps on its ``cfg_rdata``.
+
+.. list-table:: two routed tops of the same top RTL and flow, around release 1.1's and 1c531c9's partitions (ps, slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 1c531c9
+   * - lanes' clock pins in the top
+     - 255.0 to 258.9
+     - 289.8 to 295.0
+   * - egress partition's clock pin (delay buffers)
+     - 330.9 (2)
+     - 346.3 (3)
+   * - ``cp_out``, worst bit
+     - 476.3
+     - 534.5
+   * - ``cxq_out``, worst bit
+     - 333.9
+     - 382.2
+   * - ``bc_in`` header beat, worst bit
+     - 494.4
+     - 472.3
+   * - bits compared in both
+     - 8,266
+     - 8,266
+   * - largest change of one bit
+     -
+     - 170
+
+Rebuilding the top of 1c531c9 in a folder of its own from the same partition layouts, at the same thread count, gave bit-identical placed, clock-tree, routed and final databases (the same sha256 for ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.def`` and ``6_final.v``), so a re-run of one commit gives one table. Around other partition layouts the top's tree and repairs come out otherwise, because the top was timed against the partitions' own paths, so it spent each partition's slack as it found it. No fixed margin covers that: the lanes' clock pins alone moved by 35 ps, whole buses by up to 58 ps and single bits by up to 170 ps.
+
+Budget views
+------------
+
+The top's flow now times the partitions with budget views (specification, Port budgets), in which every port asks for exactly its budget. Timed with them, the 1c531c9 top read -94.3 ps of setup on 146 endpoints and -6.1 ps of hold at the fast corner. Trial tops of the budget views, built in folders of their own from 1c531c9's partition layouts, gave:
+
+.. list-table:: trial tops with budget views (ps)
+   :header-rows: 1
+
+   * - Views
+     - Routed setup, hold (fast)
+     - After the ECO
+     - Bits short of their budget
+   * - arcs moved by each port's slack
+     - +5.1, +2.6
+     - +5.1, +9.0
+     - 351 (271 ``out_data``, up to 14.2)
+   * - and no credit below 10 fF
+     - +7.8, +5.2
+     - unchanged
+     - 2 (``out_data[...]`` 0.6, lane ``scan_in`` in shift mode 7.0)
+
+The first row's misses were lightly loaded ``out_data`` pins, whose views gave a faster edge than the 10 fF at which the budgets hold. The second row's ``out_data`` bit is the difference between the check, which counts from the mean of the clock pin's early and late arrival, and the top's timing, which credits the clock path shared by launch and capture; the views now keep 5 ps of setup inside each budget. In shift mode the top's flow does not close the budgets, so shift-mode maxima now leave the top 1,000 ps.
