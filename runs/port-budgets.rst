@@ -298,6 +298,6 @@ The top's flow now times the partitions with budget views (specification, Port b
    * - and no credit below 10 fF
      - +7.8, +5.2
      - unchanged
-     - 2 (``out_data[...]`` 0.6, lane ``scan_in`` in shift mode 7.0)
+     - 2 (``out_data[481]`` 0.6, lane ``scan_in`` in shift mode 7.0)
 
 The first row's misses were lightly loaded ``out_data`` pins, whose views gave a faster edge than the 10 fF at which the budgets hold. The second row's ``out_data`` bit is the difference between the check, which counts from the mean of the clock pin's early and late arrival, and the top's timing, which credits the clock path shared by launch and capture; the views now keep 5 ps of setup inside each budget. In shift mode the top's flow does not close the budgets, so shift-mode maxima now leave the top 1,000 ps.
