@@ -43,8 +43,8 @@ puts "apb clock: $delays delay buffers at its root, [format %.1f $gap] ps behind
 # enters 330 ps after that mean, missed its output registers by 6.5 ps. Its pin
 # gets delay buffers until its registers, midway between the shortest and
 # longest clock tree path of its slow view, are no longer before the top's
-# mean. With them 6.9 ps before it, flat timing, whose mean also counts the
-# lanes' later registers, still had out_ready 3.8 ps short.
+# mean, and each buffer stays only if it leaves them nearer to that mean than
+# they were, since the egress partition's outputs lose what its inputs gain.
 proc pin_arrival { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin]]
   set head "(clk ^) r "
@@ -71,21 +71,29 @@ set egress_clock [[$block findInst u_egress] findITerm clk]
 set pin_box [$egress_clock getBBox]
 set delays 0
 set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
-set added [expr { $gap > 0 ? 1 : 0 }]
-for { set round 0 } { $round < 6 && $added > 0 } { incr round } {
-  for { set count 0 } { $count < $added } { incr count } {
-    insert_buffer -load_pins [get_pins u_egress/clk] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name egress_clock_delay_$delays -net_name egress_clock_delay_net_$delays
-    set buffer [[[$egress_clock getNet] getFirstOutput] getInst]
-    $buffer setLocation [expr { [$pin_box xMin] - 3000 }] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    incr delays
-  }
+while { $gap > 0 && $delays < 8 } {
+  insert_buffer -load_pins [get_pins u_egress/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name egress_clock_delay_$delays -net_name egress_clock_delay_net_$delays
+  set buffer [[[$egress_clock getNet] getFirstOutput] getInst]
+  $buffer setLocation [expr { [$pin_box xMin] - 3000 }] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set last_gap $gap
   set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
-  set per_delay [expr { max(5.0, ($last_gap - $gap) / $added) }]
-  set added [expr { $gap > 0 ? int(ceil($gap / $per_delay)) : 0 }]
+
+  # a buffer that takes the registers further past the mean than they were before it is taken out
+  if { -$gap > $last_gap } {
+    set delayed_net [$egress_clock getNet]
+    set source_net [[$buffer findITerm A] getNet]
+    $egress_clock disconnect
+    $egress_clock connect $source_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed_net
+    estimate_parasitics -placement
+    set gap [expr { [mean_clock_arrival clk slow] - [pin_arrival u_egress/clk] - $egress_insertion }]
+    break
+  }
+  incr delays
 }
 puts "egress clock: $delays delay buffers at its pin, its registers [format %.1f [expr { -$gap }]] ps after the top's mean at the slow corner"
 detailed_placement
