@@ -479,7 +479,7 @@ Partition port delays count from the mean clock arrival at the partition's regis
      - 4 ns in and out on ``apb_clk``
    * - every level
      - ``scan_in``, ``scan_out``
-     - 5 ns in and out on the 10 ns shift clock, and half the core period in func, but a quarter for the top's ``scan_in``, which runs with no register of the top straight into lane 2, from the mouth of the channel between lanes 2 and 3 up to the lane's pins on the spine
+     - on the 10 ns shift clock 5 ns in and out at the top, and 7 ns outside at the partitions for every port, so that a path from one partition through the top into another leaves the top 4 ns; half the core period in func, but a quarter for the top's ``scan_in``, which runs with no register of the top straight into lane 2, from the mouth of the channel between lanes 2 and 3 up to the lane's pins on the spine
 
 The table gives each bus's figure. A bit whose path in the routed top needs more of the cycle takes a figure of its own, listed at the end of the partition's constraints for each mode, and those lists are generated from a routed build (``make budget-derive``). The figures in the constraints are the contract between the levels. A partition that meets its constraints, which its sign-off run shows, leaves the top a share that the top must keep, and ``make check-budgets`` compares the routed top's arrivals and required times at every partition pin with that share (generated document Partition port budgets).
 

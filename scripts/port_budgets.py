@@ -519,6 +519,38 @@ def derive(args):
     print(f"budget derive: {len(lines)} bit figures moved, listed in {args.log}")
 
 
+def timing(args):
+    """The top's share: every partition pin met in the routed top timed with budget views."""
+    misses, lines = [], []
+    for path in args.report:
+        if not os.path.isfile(path):
+            raise Unreadable(f"{path} is missing")
+        with open(path) as handle:
+            text = handle.read().splitlines()
+        if not text or text[-1] != "# end":
+            raise Unreadable(f"{path} does not end with its end line")
+        kinds = set()
+        for line in text[:-1]:
+            fields = line.split("\t")
+            if fields[0] == "miss" and len(fields) == 4:
+                misses.append(f"{os.path.basename(path)}: {fields[2]} {fields[1]} slack {float(fields[3]):.1f} ps")
+            elif fields[0] == "worst" and len(fields) == 4:
+                lines.append(f"{os.path.basename(path)}: worst {fields[1]} slack {float(fields[3]):.1f} ps at {fields[2]}")
+            elif fields[0] == "pins" and len(fields) == 4 and fields[1] in ("max", "min"):
+                kinds.add(fields[1])
+            else:
+                raise Unreadable(f"{path}: cannot read '{line}'")
+        if kinds != {"max", "min"}:
+            raise Unreadable(f"{path} does not hold both kinds")
+    for line in lines + misses:
+        print(line)
+    if misses:
+        print(f"BUDGET TIMING FAIL: {len(misses)} partition pins of the routed top miss their budgets")
+        return 1
+    print(f"BUDGET TIMING PASS: every partition pin meets its budget in {len(args.report)} sessions")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -535,6 +567,8 @@ def main():
     deriver.add_argument("--origin", required=True)
     deriver.add_argument("--log", required=True)
     deriver.add_argument("--modes", nargs="+", default=["func", "shift"])
+    timer = commands.add_parser("timing")
+    timer.add_argument("--report", nargs="+", required=True)
     checker = commands.add_parser("check")
     checker.add_argument("--table", required=True)
     checker.add_argument("--case", nargs=4, action="append", required=True, metavar=("LEVEL", "MODE", "SDC", "PORTS"))
@@ -546,6 +580,8 @@ def main():
         if args.command == "derive":
             derive(args)
             return 0
+        if args.command == "timing":
+            return timing(args)
         return check(args)
     except (Unreadable, ValueError, KeyError) as error:
         print(f"BUDGET CHECK ERROR: {error}")
