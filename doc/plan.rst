@@ -590,4 +590,4 @@ Direct accesses in a frozen pipeline change the bank's order, so both models mus
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1a48bdd, the last commit that changes ``rtl/``. The RTL was first frozen at commit 6fa56fa, and the layout and sign-off runs that followed it (closure run) called for constraint and layout changes only. Review cases S3 and S4 then called for RTL changes. S3 makes memory commands in a frozen pipeline directly at the memories (sections Configuration and APB crossing and Token-bucket update). S4 builds tunnel headers beyond 64 bytes and leaves window bytes to the traffic manager (section Tunnel encapsulation), which changes the lanes, the lane stream and the egress partition. Both were reviewed before their RTL was written (fifth round of the review table), and the token-bucket models were extended for S3 first. Every level is synthesized, laid out and signed off again on the new RTL in the release run. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason.
+The RTL is frozen at commit 1a48bdd, the last commit that changes ``rtl/``. The RTL was first frozen at commit 6fa56fa, and the layout and sign-off runs that followed it (closure run) called for constraint and layout changes only. Review cases S3 and S4 then called for RTL changes. S3 makes memory commands in a frozen pipeline directly at the memories (sections Configuration and APB crossing and Token-bucket update). S4 builds tunnel headers beyond 64 bytes and leaves window bytes to the traffic manager (section Tunnel encapsulation), which changes the lanes, the lane stream and the egress partition. Both were reviewed before their RTL was written (fifth round of the review table), and the token-bucket models were extended for S3 first. Every level is synthesized, laid out and signed off again on the new RTL in the release run. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. The SRAM wrappers have since taken an assertion of the reset rule of section Resets, for lane mutant 30 and top mutant 95 of release 1.1 (mutant-survivors record), with a reset input that only the assertion reads. Synthesis leaves the assertion out, so the lane and the egress partition synthesize to netlists byte for byte equal to those of the release-1.1 RTL (commit dd771ec).

@@ -251,7 +251,7 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 242,827 die
    * - mutant-survivors
      - lane, top, egress
-     - mutants check, five lane survivors with no effect at the ports
+     - mutants check, five lane survivors with no effect at the ports, then the SRAM assertions and a checksum case (lane 29 of 30)
      -
      -
      -

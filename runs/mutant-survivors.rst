@@ -230,7 +230,7 @@ The check was taken out again before the release run. Sign-off's design check fa
 
     fail bench/inside: 6 places where the bench reaches inside the design: tb/esq_tb.sv:3782 bind esq_lane, ...
 
-So the testbench checks the rule at the ports only, where it cannot be seen, and the bucket memory's read in reset stays a survivor that costs power only (first round). The rule is held by the RTL's enables (``memory_off`` in the bank) and by the review table's R3. No check of it is in the project.
+So the testbench checks the rule at the ports only, where it cannot be seen, and the bucket memory's read in reset stays a survivor that costs power only (first round). The rule is held by the RTL's enables (``memory_off`` in the bank) and by the review table's R3. It is now checked by assertions inside the SRAM wrappers (Survivors with the SRAM assertions, below).
 
 The ``reset_core`` run keeps the stimulus that was added for the check, a sweep of 18 core resets in policer traffic. Eight flows each police one bucket from the first word of their outer context and one from the first word of their inner context, and the 16 buckets cover every quarter (memory) of every bank. The eight packets are sent back to back and the reset starts 10 to 27 cycles after the first beat is taken, so every bucket memory of every bank is read in the first cycle of one of the resets (seen at seed 2 in the four-state simulator, on a scratch copy whose read enables ignore ``memory_off``).
 
@@ -418,5 +418,120 @@ Not run
 
 - Sign-off's gate-level simulation was not run in this work.
 - ``make bench-verilator`` (the ``-O0`` build) ran only ``checksum_overlap``, which passes, because its other runs took 19 minutes in the first round. They ran in sign-off's build instead, and all 13 runs pass in ``make bench-poppy``.
-- The mutants checks of the egress partition and the top were not run again after the template assembly words were added.
-- Lane survivor 28 has no test yet.
+- The mutants checks of the egress partition and the top were not run again after the template assembly words were added (they ran in the next round, below).
+- Lane survivor 28 had no test in this round.
+
+Survivors with the SRAM assertions
+----------------------------------
+
+The next round made two changes. Commit 2bb0d39 puts the plan's reset rule for SRAM enables into an assertion (``idle_in_reset``) in each SRAM wrapper, ``esq_mem_context``, ``esq_mem_bucket`` and ``esq_mem_stage``, and each wrapper now takes its partition's reset at every instance, read by the assertion alone. The assertion fails at a clock edge of the memory where the reset is 1 and an enable is not 0, and a reset that is still unknown before its first assertion is not judged. ``make sram-reset-xfail`` applies ``tests/cases/sram_enable_in_reset.patch``, which enables a bucket, a context, a staging and a template memory in every reset cycle, to a copy of the RTL, runs ``framing`` in the four-state simulator and expects the assertion of all four. It failed as expected, with 2,892 failed checks spread over all 44 macros. Sign-off's bench check of the lane (``signoff run signoff/esq_lane.toml --only bench``) on a scratch copy of the project with the same patch failed all 12 runs, the first with::
+
+    fail run/test=workload,seed=1: %Error: esq_mem_stage.sv:22: Assertion failed in esq_tb.dut.u_egress.u_templates.g_pair[0].u_low.idle_in_reset: 'assert' failed.
+
+Commit f966d32 adds the case for lane survivor 28 (Stimulus for lane survivor 28, below).
+
+The mutants check was run at each level, one level at a time, each into a folder of its own. The lane ran on both commits, the top before the new case and after it, and the egress partition once. Commit 05f7571 differs from f966d32 only in documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Command
+     - All modules
+     - Control logic
+     - Survivors
+     - Time
+   * - lane
+     - 2bb0d39
+     - ``signoff run signoff/esq_lane.toml --only bench,mutants -j 4 --out build/so-lane``
+     - 28 of 30 (2 more proved equivalent)
+     - 17 of 20
+     - 28, 30, 91, 96, 102
+     - 582 s
+   * - lane
+     - f966d32
+     - the same, ``--out build/so-lane-2``
+     - 29 of 30 (2 more proved equivalent)
+     - 17 of 20
+     - 30, 91, 96, 102
+     - 649 s
+   * - egress
+     - 05f7571
+     - ``signoff run signoff/esq_egress.toml --only bench,mutants -j 4 --out build/so-egress``
+     - 30 of 30 (1 more proved equivalent, 2 set aside by rule)
+     - 18 of 20 (1 set aside by rule)
+     - 91, 102
+     - 588 s
+   * - top
+     - 2bb0d39
+     - ``signoff run signoff/esq.toml --only bench,mutants -j 4 --out build/so-top``
+     - 30 of 30 (1 more proved equivalent)
+     - 17 of 20
+     - 95, 101, 107
+     - 1,057 s
+   * - top
+     - 05f7571
+     - the same, ``--out build/so-top-2``
+     - 30 of 30 (1 more proved equivalent)
+     - 17 of 20
+     - 95, 101, 107
+     - 1,009 s
+
+Every bench check of these runs passed all 12 runs. At 05f7571 the rest of CI's fast checks (``signoff run signoff/LEVEL.toml --only lock,design,coverage``) pass at every level, with the design check finding no place where the testbench reaches inside the design, and coverage as in the release record (lane 100% of lines and branches, egress 99.6% and 98.3%, top 99.6% and 98.9%). Against the release-1.1 record the lane gains mutant 28 (93.3% to 96.7% of all modules) and the top keeps 100% and 85%, with its mutant 25 caught by ``reset_core`` as the last round found. The egress partition is unchanged. The mutants keep their numbers from the release record. Top survivor 107 is now named after a wrapper's reset input (``u_lane3.u_bank.u_context.g_pair[0].u_high.rst``), because the flattened lane gives its reset net that name, and it is the same change as before.
+
+The SRAM assertions do not catch lane mutant 30 or top mutant 95. The mutants check applies its mutants to the RTL as Yosys reads it, without assertions (sign-off's help, function checks, section mutants), and simulates the mutated level as one flattened netlist. The runs' mutated netlists instantiate the macros directly, with no wrapper left to hold an assertion. In an RTL simulation the assertion does see the change. A scratch copy whose bucket memory 3 reads while ``memory_off`` is high, as mutant 30 makes it, fails ``reset_core``, ``policer`` and ``rewrite`` in the four-state simulator at the power-on reset, where the unknown ``b0_valid`` makes the read enable unknown while the reset is 1, on ``g_memory[3].u_bucket.idle_in_reset`` of every lane. The two mutants change no port and stay survivors that cost power only. A test that the check counts would have to see the enables at the ports or in the macro models, and the models have no reset to compare with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, survivor
+     - Change
+     - Why no test catches it
+   * - lane 30, top 95
+     - a bucket memory is read while its lane's reset is high
+     - power only at the ports, and the wrapper's assertion, which catches it in RTL simulation, is not in the mutated netlist
+   * - lane 91
+     - ``word_first`` is 1 during reset and in the cycle after it
+     - every packet loads the checksums again with its own first word (survivor 91 of the first round)
+   * - lane 96
+     - bit 3 of ``ring_slot`` inverts in every pipeline cycle outside reset
+     - only the slot numbers in ``cp_out`` change, which stay inside the top (survivor 95 of the first round)
+   * - lane 102
+     - a delete at or beyond the window length applies in the slice copies of the fit
+     - zeros are written over zeros (survivor 100 of the first round)
+   * - top 101
+     - bits 15 to 3 of the framing counter step instead of clearing in a reset cycle in which its low bits carry
+     - only the first reset cycle can carry, and the next one clears the counter
+   * - top 107
+     - lane 3's hold registers are not clocked during reset
+     - every packet loads them before the lane output reads them
+   * - egress 91
+     - bits of the output head take the incoming beat instead of holding, in a ready cycle in which nothing waits
+     - shows only in ``out_data`` while ``out_valid`` is low, which the interface manual leaves undefined
+   * - egress 102
+     - a template length write in the first cycle of a reset wins over the clear of entry 83
+     - cleared again in the second reset cycle, which every reset of the plan's minimum length has
+
+Stimulus for lane survivor 28
+-----------------------------
+
+Mutant 28 holds ``l3_live`` at 1 in the checksum unit's copy of the window state (``u_checksum.state[54]``). With it the checksum unit still takes a network header whose first byte a delete has removed for an IPv4 header at its old offset. No run overwrote anything after such a delete, because the model left every such overwrite open and the testbench sends only packets that the model can predict. The interface manual says that a header whose first byte is removed is no longer updated, so the model now gives the outcome: no IPv4 checksum update, and transport checksum updates as usual for an overwrite at or behind l4. It still leaves open an overwrite in front of l4 with a transport checksum, because the manual does not say whether that checksum still covers the addresses of the removed header.
+
+The ``rewrite`` run's flow that deletes bytes 10 to 17 of an IPv4 TCP packet, and with them the first four bytes of its IPv4 header, now overwrites the transport ports behind the delete. The mutated checksum unit finds that overwrite inside the header range that it keeps at the old offset, updates the IPv4 checksum, and the lane output writes it into the field, which the delete has moved to bytes 16 and 17. The lane's mutants check at f966d32 stops the run at the mutant with::
+
+    MISMATCH cycle 29915: packet seq 119: header byte 16 expected 47 seen 52
+
+Before this change the four-state simulator passed ``rewrite`` (seed 8) on a scratch copy with the mutant in every lane. The run grows from 45,964 to 46,125 cycles, and every other run keeps its cycle count.
+
+Equivalence
+-----------
+
+The assertion and its reset input change no logic. Sign-off's ``equiv`` and ``rtl`` checks need the routed layout (``files.def``) and were not run, since no layout was built in this round, and the project has no target of its own for the equivalence tool. ``make synth-esq_lane synth-esq_egress`` was run on commit f966d32, whose RTL is that of 2bb0d39, and, in a scratch checkout with its own build folder, on commit fa44515, whose RTL is that of release 1.1. The two lane netlists are byte for byte equal (54,302 cells), and so are the two egress netlists (56,418 cells).
+
+Not run in this round
+---------------------
+
+- Sign-off's ``equiv``, ``rtl`` and gate-level checks, which need the layout.
+- ``make bench-verilator`` (the ``-O0`` build). The runs passed in sign-off's build, and all 13 pass in ``make bench-poppy``.
+- No quiet core was found for the run times of the testbench notes, which were taken at a load average of 11 to 15.
