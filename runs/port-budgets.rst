@@ -299,6 +299,14 @@ The top's flow now times the partitions with budget views (specification, Port b
      - +7.8, +5.2
      - unchanged
      - 2 (``out_data[481]`` 0.6, lane ``scan_in`` in shift mode 7.0)
+   * - and 5 ps of setup kept
+     - -23.3, +6.3
+     - -23.0, +7.6
+     - not counted (the egress clock pin took a delay buffer, below)
+   * - and the egress clock pin's new rule
+     - -3.7, +6.3
+     - +7.3, +7.6
+     - 3 (``out_data`` up to 5.1, ``cfg_rdata`` 1.7); the timed check below passes
 
 The first row's misses were lightly loaded ``out_data`` pins, whose views gave a faster edge than the 10 fF at which the budgets hold. The second row's ``out_data`` bit is the difference between the check, which counts from the mean of the clock pin's early and late arrival, and the top's timing, which credits the clock path shared by launch and capture; the views now keep 5 ps of setup inside each budget. In shift mode the top's flow does not close the budgets, so shift-mode maxima now leave the top 1,000 ps.
 
@@ -307,4 +315,4 @@ The top's share, timed
 
 The per-bit table counts the top's arrival from the mean of the clock pin's early and late arrival, without the credit that timing gives a launch and capture whose clock paths share the top's tree, so it reads up to about 12 ps apart from the top's own timing on the egress partition's outputs to the top's ports. ``make check-budgets`` therefore times the routed top, in each mode at both corners, with budget views that keep no margin, and fails on any partition pin whose worst path misses (``scripts/budget_timing.tcl``). The table remains the hand-off report of each bit's figures.
 
-That timing found the shift-mode budgets inconsistent. Every partition port had 3 ns outside in shift mode, so a lane's output took up to 7 ns inside the lane and the egress partition's input assumed the data 3 ns after the clock: the top's budget views then missed by up to 4,673 ps on ``lane_in``. Every partition port now has 7 ns outside in shift mode, 3 ns inside, which leaves the top 4 ns on such a path. On the trial top built from 1c531c9's partitions with budget views (the run of the second row above, with the egress clock pin's new rule) the check then passed in both modes: func +12.4 ps of setup and +3.4 ps of hold, shift +1,271.7 and +3.4 ps. The egress partition's clock pin rule had given that trial one delay buffer that took its registers from just before the top's mean to 33.6 ps after it, and the egress partition's outputs to the top's ports then missed by 23 ps. A buffer now stays only if it leaves the registers nearer to the mean, and that trial kept none (5.3 ps before the mean).
+That timing found the shift-mode budgets inconsistent. Every partition port had 3 ns outside in shift mode, so a lane's output took up to 7 ns inside the lane and the egress partition's input assumed the data 3 ns after the clock: the top's budget views then missed by up to 4,673 ps on ``lane_in``. Every partition port now has 7 ns outside in shift mode, 3 ns inside, which leaves the top 4 ns on such a path. On the trial top built from 1c531c9's partitions with budget views (the last row above) the check then passed in both modes: func +12.4 ps of setup and +3.4 ps of hold, shift +1,271.7 and +3.4 ps. The egress partition's clock pin rule had given that trial one delay buffer that took its registers from just before the top's mean to 33.6 ps after it, and the egress partition's outputs to the top's ports then missed by 23 ps. A buffer now stays only if it leaves the registers nearer to the mean, and that trial kept none (5.3 ps before the mean).
