@@ -58,7 +58,7 @@ The position of every pin of the top and of each partition is in the pin-order t
 Clocks
 ------
 
-``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the lanes' clock pins 255 to 259 ps after ``clk`` at the slow corner and the egress partition's 331 ps after it, behind two delay buffers that bring its registers to the top's mean, and their registers 511 to 542 ps after it, or 311 to 335 ps at the fast corner (Partition port budgets). The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
+``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the lanes' clock pins 248 to 259 ps after ``clk`` at the slow corner and the egress partition's 289 ps after it, and their registers 492 to 505 ps after it, or 297 to 313 ps at the fast corner (Partition port budgets, release 1.2). The egress partition's clock pin takes a delay buffer only where that brings its registers nearer to the top's mean, and in release 1.2 it takes none. The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
 
 Resets
 ------
@@ -109,7 +109,7 @@ Port budgets
      - 370 ps for ``scan_en``; ``scan_out`` is not to be read and its setup is not timed
      - 5 ns for ``scan_out``, ``scan_en`` held at 1
 
-The budgets that the routed top gives each partition port, and the rule by which a partition's constraints must agree with them, are in Partition port budgets. On the release layouts the check of that rule fails on 5,043 bits, mostly station buses, the lane stream and the egress partition's outputs, where the top spends more of the cycle than the partitions' constraints assumed. Flat timing of the whole design meets setup and hold in both modes at both corners (release-1.1 record). The partitions' constraints are not derived from that table, because a trial that did so left the routed partitions up to 126 ps short on their port paths (port-budgets record).
+Inside the block every partition port has a budget in its partition's constraints: the bus figures of the specification's Port budgets section, and generated lists of the bits that take figures of their own, derived from release 1.1's layouts. In shift mode every partition port has 7 ns outside. The top's flow closes to its share of each budget with budget views of the partitions, and ``make check-budgets`` times the routed top with them in both modes at both corners. The figures of every bit, the top's side and its margin are in Partition port budgets. Flat timing of the whole design is the final check across the levels.
 
 Power
 -----
