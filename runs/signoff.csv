@@ -23,32 +23,32 @@ esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
 esq_egress,bench_latency_max_cycles,35
 esq_egress,bench_latency_min_cycles,35
-esq_egress,cell_area_um2,11257
+esq_egress,cell_area_um2,11179.3
 esq_egress,core_area_um2,35345.4
 esq_egress,die_area_um2,36445.6
 esq_egress,excepted_endpoints,0
 esq_egress,exceptions,2
-esq_egress,hold_slack_ns,0.009712
+esq_egress,hold_slack_ns,0.010696
 esq_egress,period_ns,0.741
-esq_egress,power_mw,55.8552
-esq_egress,setup_slack_ns,0.010379
-esq_egress,synth_cells,56418
+esq_egress,power_mw,56.5397
+esq_egress,setup_slack_ns,0.012591
+esq_egress,synth_cells,55401
 esq_egress,timed_endpoints,61216
-esq_egress,wire_length_um,964721
+esq_egress,wire_length_um,938881
 esq_lane,bench_cycles,20268
 esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10563.2
+esq_lane,cell_area_um2,10581.1
 esq_lane,core_area_um2,30688.8
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,0.008507
+esq_lane,hold_slack_ns,0.007817
 esq_lane,period_ns,0.741
-esq_lane,power_mw,90.7816
-esq_lane,setup_slack_ns,0.013772
-esq_lane,synth_cells,54302
+esq_lane,power_mw,90.1233
+esq_lane,setup_slack_ns,0.010245
+esq_lane,synth_cells,54547
 esq_lane,timed_endpoints,59124
-esq_lane,wire_length_um,991963
+esq_lane,wire_length_um,977914
