@@ -396,7 +396,10 @@ def write(args):
              "A partition's constraints are its side of the contract, and its sign-off run shows that it meets them. "
              "The top meets its side when, for every bit, its arrival stays at or below the partition's maximum input "
              "delay and at or above its minimum, and its required time leaves the partition's output delays likewise. "
-             "A disagreement is a bit on which the routed top takes more than its share.", ""]
+             "This table counts from the mean of the clock pin's early and late arrival and gives no credit for the "
+             "clock path that launch and capture share in the top, so a bit may disagree here by a few picoseconds and "
+             "still meet. ``make check-budgets`` judges the top's share by timing the routed top with the partitions' "
+             "budget views, in which every port asks for exactly its budget.", ""]
     if failures:
         text += [f"When this table was written, {len(failures)} bits disagreed with the partitions' constraints, "
                  "grouped here by bus:", ""]
