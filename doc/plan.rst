@@ -537,7 +537,7 @@ The lane output leaves its lane by 139 ps after the clock and must reach the egr
 
 The broadcast's fields take different shares, derived from the release layouts. Timed with 400 ps outside, the lane's own paths from ``bc_in`` keep 26.7 ps on the control bits, 46.2 ps on the descriptor and 90.9 ps on the header beat. The dispatch registers that launch the broadcast stand beside the ingress at the west end of the spine, and the routed top reached the pins of lanes 1 and 3 up to 516 ps after the lanes' mean register clock, 431 ps on a control bit and 470 ps on a descriptor bit. The fields therefore take 400, 440 and 480 ps as bus figures. The launching registers sit behind the dispatch clock gate, and the tree reaches them 11 to 32 ps after the lanes' registers, so 109 of the 592 bits take higher figures of their own (up to 515 ps).
 
-``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition's bus figure is therefore 400 ps, and release 1.1's top reached 432.8 ps, so the pin takes 440 ps of its own. The tree builder hangs the egress partition's clock pin on the lanes' macro tree, so its registers, whose insertion delay is shorter, can take the clock well before the top's mean. After the tree the top's flow delays the pin by whole buffers until they come within one buffer's delay of that mean.
+``out_ready`` takes 330 ps outside the block, counted from the mean clock of the top's registers. The top adds its port buffer and wire (31 ps) and the lead of the egress partition's registers' mean clock over its own (33 ps in the release layout), so the routed top reached the egress partition's pin 395 ps after that partition's mean. The egress partition's bus figure is therefore 400 ps, and release 1.1's top reached 432.8 ps, so the pin takes 440 ps of its own. The tree builder hangs the egress partition's clock pin on the lanes' macro tree, so its registers, whose insertion delay is shorter, can take the clock well before the top's mean. After the tree the top's flow delays the pin by whole buffers, each kept only if it brings the registers nearer to that mean, since the egress partition's outputs lose what its inputs gain. In release 1.2 the pin takes none, and its registers take the clock 5.3 ps before the top's mean at the slow corner.
 
 Scan
 ----
