@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.1 (commit dd771ec).
+ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.2 (commit 773eafc).
 
 Hand-off views
 --------------
@@ -116,7 +116,7 @@ Power
 
 The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, release-1.1 run
+.. list-table:: static IR drop, release-1.2 run
    :header-rows: 1
 
    * - Level
@@ -126,17 +126,17 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
      - Status
    * - lane partition
      - 1.0%
-     - 0.92%
-     - 0.83%
+     - 0.90%
+     - 0.72%
      - met
    * - egress partition
      - 1.0%
-     - 0.26%
+     - 0.27%
      - 0.42%
      - met
    * - top, with the partitions' power
      - 1.5%
-     - 0.59%
+     - 1.01%
      - 0.64%
      - met
 
@@ -145,7 +145,7 @@ Each figure comes from the level's own whole sign-off run, and the top's counts 
 Sign-off status
 ---------------
 
-In the release run of release 1.1 the lane is signed off (SIGNOFF PASS), the egress partition passes every check but its die-area goal, and the top passes every check of its own, slack, DRC and LVS among them, and stays open on levels and on its die-area goal (release-1.1 record). Flat timing of the whole design meets setup and hold in both modes at both corners. The items listed open are these:
+In the release run of release 1.2 the lane is signed off (SIGNOFF PASS), the egress partition passes every check but its die-area goal, and the top passes every check of its own, slack, DRC and LVS among them, and stays open on levels and on its die-area goal (release-1.2 record). Flat timing of the whole design meets setup and hold in both modes at both corners, and the routed top meets every partition port's budget. The items listed open are these:
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +153,6 @@ In the release run of release 1.1 the lane is signed off (SIGNOFF PASS), the egr
    * - Item
      - State
    * - egress partition utilization
-     - 48.0% placed against 64%, since it is 86.4 um wide to route
+     - 47.9% placed against 64%, since it is 86.4 um wide to route
    * - die area goals
      - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000
-   * - partition port budgets
-     - the constraints of both partitions disagree with the routed top's budgets on 5,043 bits (make check-budgets)

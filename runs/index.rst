@@ -447,3 +447,30 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - 635 tracks, cleared
      - 0
      - 242,827 die, 70.5% placed
+   * - release-1.2
+     - lane
+     - routed, ECO, GDS, views, sign-off PASS, release bars PASS
+     - +10.5 (flow), +10.2 (sign-off)
+     - 0
+     - +7.8 (flow), +7.8 (sign-off)
+     - cleared
+     - 0
+     - 31,483 die, 64.7% placed, 67.0% (sign-off)
+   * - release-1.2
+     - egress at 86.4 um
+     - routed, ECO, GDS, views, sign-off OPEN (die-area goal)
+     - +10.9 (flow), +12.6 (sign-off)
+     - 0
+     - +10.7 (flow), +10.7 (sign-off)
+     - cleared
+     - 0
+     - 36,446 die, 47.9% placed, 49.6% (sign-off)
+   * - release-1.2
+     - top
+     - routed, ECO, GDS, sign-off OPEN (levels from the egress partition, die-area goal)
+     - +7.3 against budget views (flow), +22.5 (sign-off)
+     - 0
+     - +4.0 (flow), +7.6 (sign-off)
+     - cleared
+     - 0
+     - 242,827 die, 70.5% placed

@@ -4,20 +4,20 @@ esq,bench_egress_mpps,675
 esq,bench_ingress_mpps,606.1
 esq,bench_latency_max_cycles,35
 esq,bench_latency_min_cycles,35
-esq,cell_area_um2,6544.7
+esq,cell_area_um2,7123.85
 esq,core_area_um2,238536
 esq,die_area_um2,242826
 esq,excepted_endpoints,7883
 esq,exceptions,15
-esq,hold_slack_ns,0.009221
+esq,hold_slack_ns,0.007596
 esq,latency_spread_cycles,0
 esq,max_delays_ns,10.741
 esq,period_ns,0.741
-esq,power_mw,76.7552
-esq,setup_slack_ns,0.002257
+esq,power_mw,438.521
+esq,setup_slack_ns,0.022516
 esq,synth_cells,23875
 esq,timed_endpoints,34027
-esq,wire_length_um,1.51427e+06
+esq,wire_length_um,1.51801e+06
 esq_egress,bench_cycles,20268
 esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
