@@ -535,3 +535,8 @@ Not run in this round
 - Sign-off's ``equiv``, ``rtl`` and gate-level checks, which need the layout.
 - ``make bench-verilator`` (the ``-O0`` build). The runs passed in sign-off's build, and all 13 pass in ``make bench-poppy``.
 - No quiet core was found for the run times of the testbench notes, which were taken at a load average of 11 to 15.
+
+Release 1.2
+-----------
+
+The release run of commit 773eafc ran the mutants check at every level with the tests above, and sign-off's ``equiv`` and ``rtl`` checks on the routed layouts of every level, which passed. The survivors were those of this round: lane 30, 91, 96 and 102 (29 of 30 caught, 17 of 20 in the control draw), egress 91 and 102 (all 30, 18 of 20), and top 95, 101 and 107 (all 30, 17 of 20), each with the reason in the table above (release-1.2 record).

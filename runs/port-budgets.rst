@@ -316,3 +316,8 @@ The top's share, timed
 The per-bit table counts the top's arrival from the mean of the clock pin's early and late arrival, without the credit that timing gives a launch and capture whose clock paths share the top's tree, so it reads up to about 12 ps apart from the top's own timing on the egress partition's outputs to the top's ports. ``make check-budgets`` therefore times the routed top, in each mode at both corners, with budget views that keep no margin, and fails on any partition pin whose worst path misses (``scripts/budget_timing.tcl``). The table remains the hand-off report of each bit's figures.
 
 That timing found the shift-mode budgets inconsistent. Every partition port had 3 ns outside in shift mode, so a lane's output took up to 7 ns inside the lane and the egress partition's input assumed the data 3 ns after the clock: the top's budget views then missed by up to 4,673 ps on ``lane_in``. Every partition port now has 7 ns outside in shift mode, 3 ns inside, which leaves the top 4 ns on such a path. On the trial top built from 1c531c9's partitions with budget views (the last row above) the check then passed in both modes: func +12.4 ps of setup and +3.4 ps of hold, shift +1,271.7 and +3.4 ps. The egress partition's clock pin rule had given that trial one delay buffer that took its registers from just before the top's mean to 33.6 ps after it, and the egress partition's outputs to the top's ports then missed by 23 ps. A buffer now stays only if it leaves the registers nearer to the mean, and that trial kept none (5.3 ps before the mean).
+
+Release 1.2
+-----------
+
+The release run of commit 773eafc routed both partitions to the per-bit budgets (every port positive in the budget sessions), built the top with the budget views (+7.3 ps of setup against them after the ECO, the egress partition's clock pin without delay buffers) and passed ``make check-budgets``: the top's worst partition pin kept +12.4 ps of setup and +3.4 ps of hold in func at the slow corner, +19.8 and +9.8 ps at the fast corner, and +1,271.7 and +3.4 ps in shift mode. Sign-off read the top's setup at +22.5 ps and its hold at +7.6 ps with the partitions' own views, and flat timing met in both modes at both corners (func +20.8 ps of setup at the slow corner). The table of that run is the committed Partition port budgets. The ``check-budgets`` row of ``signoff/pending`` is gone.

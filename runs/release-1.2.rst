@@ -59,7 +59,7 @@ The top's::
            fail die_area_um2: 2.4283e+05 (at most 2.35e+05) [open: ...]
    SIGNOFF OPEN esq (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The levels check read the lane's PASS. The top's setup rose from +2.3 ps in release 1.1 to +22.5 ps, since its ECO no longer repairs ``out_ready``'s hold against an 8 ps margin (routed-ECO record). Its IR drop on VDD rose from 0.59% to 1.01%, worst at a point over lane 3, within the top's 1.5% share. Its power figure rose from 76.8 to 438.5 mW, which is the top's own power with the egress partition's 56.5 mW and four times the lane's 90.1 mW. Release 1.1's figure (76.8 mW) was its own power and the egress partition's (55.9 mW) alone, so that run's top counted no lane power, most likely because the lane's report that it read had failed (release-1.1 record), and its IR drop of 0.59% left out the lanes' current. This was found in the records after the run, and release 1.1 was not run again.
+The levels check read the lane's PASS. The top's setup rose from +2.3 ps in release 1.1 to +22.5 ps, since its ECO no longer repairs ``out_ready``'s hold against an 8 ps margin (routed-ECO record). Its IR drop on VDD rose from 0.59% to 1.01%, worst at a point over lane 3, within the top's 1.5% share. Its power figure rose from 76.8 to 438.5 mW, which is the top's own power with the egress partition's 56.5 mW and four times the lane's 90.1 mW. Release 1.1's figure (76.8 mW) was its own power and the egress partition's (55.9 mW) alone, so that run's top counted no lane power, and its IR drop of 0.59% left out the lanes' current. The cause was not traced; that run's levels check had read a failed lane report (release-1.1 record). This was found in the records after the run, and release 1.1 was not run again.
 
 The flow's final reports gave +10.5 ps (lane) and +10.9 ps (egress) against sign-off's +10.2 and +12.6 ps. The egress partition's sign-off read 1.7 ps more than its flow, which was not traced. The top's flow times the partitions with their budget views, so its +7.3 ps of setup is against its share of the budgets, and sign-off's figure is against the partitions' own paths.
 
