@@ -125,6 +125,11 @@ The lane's figures of this run were committed as f742ad8, which changes only rec
 
 Its record check compared the run with the recorded figures and passed, and the clone was left unmodified.
 
+CI trial
+--------
+
+A clean clone of main at commit 90a5777, which differs from 773eafc only in records, documents, generated tables and pictures, ran ``.ci/run`` with an empty HOME beside the locked limits on an otherwise quiet machine and passed in 2,401 s: 21 checks passed, none failed, and ``check-floorplan-esq_egress`` failed as listed. The three fast sign-off runs beside the partitions' placement took 833 s, the partitions' routing 425 s and the top's 490 s, so the 30 minute aim is still missed.
+
 Open and unchecked
 ------------------
 
