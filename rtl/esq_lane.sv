@@ -82,6 +82,7 @@ module esq_lane
   logic [31:0] time_stamp;
   logic tcp_reset_s5;
   logic [3:0] ihl_s6;
+  logic [15:0] l3_length_s6;
   logic [15:0] ip_checksum_init;
   logic [15:0] l4_checksum_init;
   logic window_load;
@@ -117,6 +118,7 @@ module esq_lane
     .time_stamp        (time_stamp),
     .tcp_reset_s5      (tcp_reset_s5),
     .ihl_s6            (ihl_s6),
+    .l3_length_s6      (l3_length_s6),
     .ip_checksum_init  (ip_checksum_init),
     .l4_checksum_init  (l4_checksum_init),
     .window_load       (window_load),
@@ -190,6 +192,7 @@ module esq_lane
     .window_source      (window_source),
     .job_s6             (job_s6),
     .ihl_s6             (ihl_s6),
+    .l3_length_s6       (l3_length_s6),
     .ip_tracked_s6      (ip_tracked_s6),
     .l4_tracked_s6      (l4_tracked_s6),
     .hold               (hold),

@@ -28,25 +28,36 @@ module esq_lane_checksum
 
   // words of the overwrite that each checksum covers
   // Old bytes run from offset-1 to offset+4. Word w starts at offset-1+2w when
-  // the offset is odd from the header's first byte, else at offset+2w.
+  // the offset is odd from the header's first byte, else at offset+2w. The
+  // IPv4 header and the pseudo header's addresses count from l3, the segment
+  // from l4, so word w of the transport checksum takes whichever alignment
+  // covers it. Both can cover a word only where the segment overlaps the
+  // addresses.
   logic [8:0] from_l3;
   logic [8:0] from_l4;
   logic ip_odd;
   logic l4_odd;
-  logic in_l4_header;
   logic ip_on;
   logic l4_on;
   logic address_on;
   logic [2:0] ip_words;
   logic [2:0] l4_words;
+  logic [2:0] l4_word_odd;
+  logic [2:0] l4_word_half;
   touch_t [1:0] ip_touch;
   touch_t [1:0] l4_touch;
 
+  function automatic logic word_touched(input logic odd, input int word, input logic [2:0] size);
+    if (odd) begin
+      return (word == 0) | ((word == 1) & (size >= 3'd2)) | ((word == 2) & (size == 3'd4));
+    end
+    return (word == 0) | ((word == 1) & (size >= 3'd3));
+  endfunction
+
   assign from_l3 = {1'b0, issue.offset} - {1'b0, state.l3_offset};
   assign from_l4 = {1'b0, issue.offset} - {1'b0, state.l4_offset};
-  assign in_l4_header = ~from_l4[8];
   assign ip_odd = from_l3[0];
-  assign l4_odd = in_l4_header ? from_l4[0] : from_l3[0];
+  assign l4_odd = from_l4[0];
   assign ip_on = (state.l3_type == L3_IPV4) & state.l3_live;
   assign l4_on = ((state.l4_type == L4_TCP) | (state.l4_type == L4_UDP)) & state.l4_live;
   assign address_on = ((state.l3_type == L3_IPV4) | (state.l3_type == L3_IPV6)) & state.l3_live;
@@ -57,32 +68,35 @@ module esq_lane_checksum
       logic l4_touched;
       logic signed [9:0] ip_start;
       logic signed [9:0] l4_start;
-      logic signed [9:0] address_start;
+      logic signed [9:0] segment_start;
+      logic in_segment;
+      logic segment_half;
+      logic segment_hit;
       logic address_hit;
 
-      if (ip_odd) begin
-        ip_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd2)) | ((word == 2) & (issue.size == 3'd4));
-      end else begin
-        ip_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd3));
-      end
-      if (l4_odd) begin
-        l4_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd2)) | ((word == 2) & (issue.size == 3'd4));
-      end else begin
-        l4_touched = (word == 0) | ((word == 1) & (issue.size >= 3'd3));
-      end
+      ip_touched = word_touched(ip_odd, word, issue.size);
+      l4_touched = word_touched(l4_odd, word, issue.size);
 
       ip_start = $signed({from_l3[8], from_l3}) - 10'(ip_odd) + 10'(2 * word);
       l4_start = $signed({from_l4[8], from_l4}) - 10'(l4_odd) + 10'(2 * word);
-      address_start = $signed({from_l3[8], from_l3}) - 10'(l4_odd) + 10'(2 * word);
 
       if (state.l3_type == L3_IPV4) begin
-        address_hit = (address_start >= 10'sd12) & (address_start <= 10'sd18);
+        address_hit = (ip_start >= 10'sd12) & (ip_start <= 10'sd18);
       end else begin
-        address_hit = (address_start >= 10'sd8) & (address_start <= 10'sd38);
+        address_hit = (ip_start >= 10'sd8) & (ip_start <= 10'sd38);
       end
 
+      // A word whose second byte lies past the segment's end counts that byte
+      // as zero. Word 0 of an odd alignment changes only that byte.
+      segment_start = $signed({2'b00, issue.offset}) - 10'(l4_odd) + 10'(2 * word);
+      in_segment = ~state.segment_bound | (segment_start < $signed({2'b00, state.segment_end}));
+      segment_half = state.segment_bound & (segment_start + 10'sd1 == $signed({2'b00, state.segment_end}));
+      segment_hit = l4_touched & (l4_start >= 10'sd0) & in_segment & ~(segment_half & l4_odd & (word == 0));
+
       ip_words[word] = ip_on & ip_touched & (ip_start >= 10'sd0) & (ip_start < $signed({4'd0, state.ihl, 2'b00}));
-      l4_words[word] = l4_on & l4_touched & ((l4_start >= 10'sd0) | (address_on & address_hit));
+      l4_words[word] = l4_on & (segment_hit | (address_on & ip_touched & address_hit));
+      l4_word_odd[word] = segment_hit ? l4_odd : ip_odd;
+      l4_word_half[word] = segment_hit & segment_half;
     end
   end
 
@@ -109,7 +123,8 @@ module esq_lane_checksum
   logic [31:0] stage_data;
   logic [2:0] stage_size;
   logic stage_ip_odd;
-  logic stage_l4_odd;
+  logic [2:0] stage_l4_odd;
+  logic [2:0] stage_l4_half;
   logic [2:0] stage_ip_words;
   logic [2:0] stage_l4_words;
   touch_t [1:0] stage_ip_touch;
@@ -123,7 +138,8 @@ module esq_lane_checksum
     stage_data <= issue.data;
     stage_size <= issue.size;
     stage_ip_odd <= ip_odd;
-    stage_l4_odd <= l4_odd;
+    stage_l4_odd <= l4_word_odd;
+    stage_l4_half <= l4_word_half;
     stage_ip_words <= ip_words;
     stage_l4_words <= l4_words;
     stage_ip_touch <= ip_touch;
@@ -196,8 +212,9 @@ module esq_lane_checksum
   endfunction
 
   // RFC 1624 terms ~m + m' of the covered words, as two vectors
-  function automatic logic [31:0] word_terms(input logic [47:0] old_window, input logic [47:0] new_window, input logic odd,
-                                             input logic [2:0] words);
+  // A half word has its second byte taken as zero, old and new.
+  function automatic logic [31:0] word_terms(input logic [47:0] old_window, input logic [47:0] new_window,
+                                             input logic [2:0] odd, input logic [2:0] words, input logic [2:0] half);
     logic [15:0] terms [6];
     logic [31:0] level1;
     logic [31:0] level2;
@@ -205,7 +222,7 @@ module esq_lane_checksum
     for (int word = 0; word < 3; word++) begin
       logic [15:0] old_word;
       logic [15:0] new_word;
-      if (odd) begin
+      if (odd[word]) begin
         old_word = {old_window[16*word +: 8], old_window[16*word+8 +: 8]};
         new_word = {new_window[16*word +: 8], new_window[16*word+8 +: 8]};
       end else if (word < 2) begin
@@ -214,6 +231,10 @@ module esq_lane_checksum
       end else begin
         old_word = 16'd0;
         new_word = 16'd0;
+      end
+      if (half[word]) begin
+        old_word[7:0] = 8'd0;
+        new_word[7:0] = 8'd0;
       end
       terms[2*word] = words[word] ? ~old_word : 16'd0;
       terms[2*word+1] = words[word] ? new_word : 16'd0;
@@ -243,8 +264,8 @@ module esq_lane_checksum
   always_ff @(posedge clk_pipe) begin
     update_first <= stage_first;
     update_valid <= stage_valid;
-    update_ip_terms <= word_terms(stage_ip_old, stage_new, stage_ip_odd, stage_ip_words);
-    update_l4_terms <= word_terms(stage_old, stage_new, stage_l4_odd, stage_l4_words);
+    update_ip_terms <= word_terms(stage_ip_old, stage_new, {3{stage_ip_odd}}, stage_ip_words, 3'd0);
+    update_l4_terms <= word_terms(stage_old, stage_new, stage_l4_odd, stage_l4_words, stage_l4_half);
     update_ip_touch <= stage_ip_touch;
     update_l4_touch <= stage_l4_touch;
     update_fix_high <= stage_fix_high;

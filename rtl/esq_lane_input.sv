@@ -25,6 +25,7 @@ module esq_lane_input
   output logic [31:0] time_stamp,
   output logic tcp_reset_s5,
   output logic [3:0] ihl_s6,
+  output logic [15:0] l3_length_s6,
   output logic [15:0] ip_checksum_init,
   output logic [15:0] l4_checksum_init,
   output logic window_load,
@@ -271,23 +272,29 @@ module esq_lane_input
   // and each beat is rotated by them, so that a field sits at a fixed byte.
   logic [7:0] field_l3_offset;
   logic [7:0] field_l4_offset;
+  logic [7:0] field_length;
   logic field_tcp;
+  logic field_ipv6;
   logic [2*IN_BEAT_BITS-1:0] beat_twice;
   logic [95:0] l3_rotated;
   logic [143:0] l4_rotated;
   logic unused_rotation;
   logic [15:0] ip_pair;
   logic [15:0] l4_pair;
+  logic [15:0] l3_length_pair;
   logic [15:0] ip_field_buffer [ENTRIES];
   logic [15:0] l4_field_buffer [ENTRIES];
   logic [3:0] ihl_buffer [ENTRIES];
+  logic [15:0] l3_length_buffer [ENTRIES];
   logic [ENTRIES-1:0] tcp_reset_buffer;
 
   always_ff @(posedge clk_pipe) begin
     if (~bc.beat) begin
       field_l3_offset <= bc.info[DESC_L3_OFFSET +: 8];
       field_l4_offset <= bc.info[DESC_L4_OFFSET +: 8];
+      field_length <= (bc.info[DESC_LENGTH +: 16] > 16'd128) ? 8'd128 : bc.info[DESC_LENGTH +: 8];
       field_tcp <= bc.info[DESC_L4_TYPE +: 2] == L4_TCP;
+      field_ipv6 <= bc.info[DESC_L3_TYPE +: 2] == L3_IPV6;
     end
   end
 
@@ -299,40 +306,59 @@ module esq_lane_input
   assign unused_rotation = ^{l3_rotated[79:4], l4_rotated[127:107], l4_rotated[105:64], l4_rotated[47:0]};
 
   // bytes of the fields found in this beat, written a cycle later
-  // Beside the checksums, the IPv4 header length (byte l3) and the TCP flags
-  // (byte l4+13) of the received window are kept.
-  logic [1:0] ip_high_beat;
-  logic [1:0] ip_low_beat;
-  logic [1:0] l4_high_beat;
-  logic [1:0] l4_low_beat;
-  logic [1:0] flags_beat;
-  logic [5:0] field_take;
+  // Beside the checksums, the IPv4 header length (byte l3), the network
+  // header's length field and the TCP flags (byte l4+13) of the received
+  // window are kept. Like the window, each byte at or above the length reads
+  // as zero, and a byte beyond the window is taken with the second beat.
+  function automatic logic [8:0] field_byte(input logic [7:0] offset, input logic [7:0] distance);
+    return {1'b0, offset} + {1'b0, distance};
+  endfunction
+
+  function automatic logic taken(input logic [2:0] beat_index, input logic beat);
+    return beat ? (beat_index != 3'd0) : (beat_index == 3'd0);
+  endfunction
+
+  logic [8:0] field_position [8];
+  logic [7:0] field_here;
+  logic [7:0] field_kept;
+  logic [7:0] field_take;
+  logic [7:0] field_mask;
   logic [1:0] field_entry;
   logic [15:0] ip_found;
   logic [15:0] l4_found;
+  logic [15:0] l3_length_found;
   logic [3:0] ihl_found;
   logic tcp_reset_found;
 
-  assign ip_high_beat = 2'((field_l3_offset + 8'd10) >> 6);
-  assign ip_low_beat = 2'((field_l3_offset + 8'd11) >> 6);
-  assign l4_high_beat = 2'((field_l4_offset + (field_tcp ? 8'd16 : 8'd6)) >> 6);
-  assign l4_low_beat = 2'((field_l4_offset + (field_tcp ? 8'd17 : 8'd7)) >> 6);
-  assign flags_beat = 2'((field_l4_offset + 8'd13) >> 6);
+  assign field_position[7] = field_byte(field_l3_offset, field_ipv6 ? 8'd4 : 8'd2);
+  assign field_position[6] = field_byte(field_l3_offset, field_ipv6 ? 8'd5 : 8'd3);
+  assign field_position[5] = field_byte(field_l3_offset, 8'd0);
+  assign field_position[4] = field_byte(field_l4_offset, 8'd13);
+  assign field_position[3] = field_byte(field_l3_offset, 8'd10);
+  assign field_position[2] = field_byte(field_l3_offset, 8'd11);
+  assign field_position[1] = field_byte(field_l4_offset, field_tcp ? 8'd16 : 8'd6);
+  assign field_position[0] = field_byte(field_l4_offset, field_tcp ? 8'd17 : 8'd7);
+
+  assign l3_length_pair = 16'(beat_twice >> {field_position[7][5:0], 3'b000});
+
+  always_comb begin
+    for (int field = 0; field < 8; field++) begin
+      field_here[field] = taken(field_position[field][8:6], in_beat);
+      field_kept[field] = field_position[field] < {1'b0, field_length};
+    end
+  end
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       field_take <= '0;
     end else begin
-      field_take[5] <= in_packet & (field_l3_offset[7:6] == {1'b0, in_beat});
-      field_take[4] <= in_packet & (flags_beat == {1'b0, in_beat});
-      field_take[3] <= in_packet & (ip_high_beat == {1'b0, in_beat});
-      field_take[2] <= in_packet & (ip_low_beat == {1'b0, in_beat});
-      field_take[1] <= in_packet & (l4_high_beat == {1'b0, in_beat});
-      field_take[0] <= in_packet & (l4_low_beat == {1'b0, in_beat});
+      field_take <= {8{in_packet}} & field_here;
     end
+    field_mask <= field_kept;
     field_entry <= beat_entry;
     ip_found <= ip_pair;
     l4_found <= l4_pair;
+    l3_length_found <= l3_length_pair;
     ihl_found <= l3_rotated[3:0];
     tcp_reset_found <= l4_rotated[8*13+2];
   end
@@ -343,23 +369,29 @@ module esq_lane_input
     assign here = field_entry == 2'(entry);
 
     always_ff @(posedge clk_pipe) begin
+      if (here & field_take[7]) begin
+        l3_length_buffer[entry][15:8] <= l3_length_found[7:0] & {8{field_mask[7]}};
+      end
+      if (here & field_take[6]) begin
+        l3_length_buffer[entry][7:0] <= l3_length_found[15:8] & {8{field_mask[6]}};
+      end
       if (here & field_take[5]) begin
-        ihl_buffer[entry] <= ihl_found;
+        ihl_buffer[entry] <= ihl_found & {4{field_mask[5]}};
       end
       if (here & field_take[4]) begin
-        tcp_reset_buffer[entry] <= tcp_reset_found;
+        tcp_reset_buffer[entry] <= tcp_reset_found & field_mask[4];
       end
       if (here & field_take[3]) begin
-        ip_field_buffer[entry][15:8] <= ip_found[7:0];
+        ip_field_buffer[entry][15:8] <= ip_found[7:0] & {8{field_mask[3]}};
       end
       if (here & field_take[2]) begin
-        ip_field_buffer[entry][7:0] <= ip_found[15:8];
+        ip_field_buffer[entry][7:0] <= ip_found[15:8] & {8{field_mask[2]}};
       end
       if (here & field_take[1]) begin
-        l4_field_buffer[entry][15:8] <= l4_found[7:0];
+        l4_field_buffer[entry][15:8] <= l4_found[7:0] & {8{field_mask[1]}};
       end
       if (here & field_take[0]) begin
-        l4_field_buffer[entry][7:0] <= l4_found[15:8];
+        l4_field_buffer[entry][7:0] <= l4_found[15:8] & {8{field_mask[0]}};
       end
     end
   end
@@ -374,6 +406,7 @@ module esq_lane_input
     time_stamp = '0;
     tcp_reset_s5 = 1'b0;
     ihl_s6 = '0;
+    l3_length_s6 = '0;
     ip_checksum_init = '0;
     l4_checksum_init = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -385,6 +418,7 @@ module esq_lane_input
       end
       if (line_job[6].entry == 2'(entry)) begin
         ihl_s6 = ihl_buffer[entry];
+        l3_length_s6 = l3_length_buffer[entry];
       end
       if (line_job[7].entry == 2'(entry)) begin
         ip_checksum_init = ip_field_buffer[entry];

@@ -76,6 +76,8 @@ package esq_lane_pkg;
     logic [1:0] l3_type;
     logic [1:0] l4_type;
     logic [3:0] ihl;
+    logic segment_bound;
+    logic [7:0] segment_end;
     field_t ip_field;
     field_t l4_field;
     logic [7:0] changed_end;

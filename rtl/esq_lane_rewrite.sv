@@ -14,6 +14,7 @@ module esq_lane_rewrite
   input  logic [8*WINDOW_BYTES-1:0] window_source,
   input  job_t job_s6,
   input  logic [3:0] ihl_s6,
+  input  logic [15:0] l3_length_s6,
   input  logic ip_tracked_s6,
   input  logic l4_tracked_s6,
   input  logic hold,
@@ -112,6 +113,13 @@ module esq_lane_rewrite
   // An overwrite of byte l3 sets the header length that the IPv4 checksum covers.
   window_state_t state_applied;
   logic [7:0] ihl_distance;
+  logic segment_kept;
+  logic [7:0] segment_shifted;
+  logic unused_segment;
+
+  // a segment end inside deleted bytes keeps its position and bound
+  assign {segment_kept, segment_shifted} = moved(1'b1, state.segment_end);
+  assign unused_segment = segment_kept;
 
   assign ihl_distance = state.l3_offset - issue.offset;
 
@@ -130,6 +138,7 @@ module esq_lane_rewrite
     if (applies & ~issue.is_overwrite) begin
       {state_applied.l3_live, state_applied.l3_offset} = moved(state.l3_live, state.l3_offset);
       {state_applied.l4_live, state_applied.l4_offset} = moved(state.l4_live, state.l4_offset);
+      state_applied.segment_end = segment_shifted;
       {state_applied.ip_field.high_present, state_applied.ip_field.high_position} = moved(state.ip_field.high_present, state.ip_field.high_position);
       {state_applied.ip_field.low_present, state_applied.ip_field.low_position} = moved(state.ip_field.low_present, state.ip_field.low_position);
       {state_applied.l4_field.high_present, state_applied.l4_field.high_position} = moved(state.l4_field.high_present, state.l4_field.high_position);
@@ -138,10 +147,17 @@ module esq_lane_rewrite
   end
 
   // state of a new packet, loaded at T13
+  // The transport segment ends where the network header's length field says.
+  // Its end follows inserts and deletes like a header offset, and one that
+  // lies at or beyond byte 128 does not bound the segment.
   window_state_t state_start;
   logic [7:0] l4_field;
+  logic [16:0] segment_span;
+  logic [16:0] segment_end;
 
   assign l4_field = (job_s6.l4_type == L4_TCP) ? 8'd16 : 8'd6;
+  assign segment_span = (job_s6.l3_type == L3_IPV6) ? {1'b0, l3_length_s6} + 17'd40 : {1'b0, l3_length_s6};
+  assign segment_end = {9'd0, job_s6.l3_offset} + segment_span;
 
   always_comb begin
     state_start.length = (job_s6.length > 16'd128) ? 8'd128 : job_s6.length[7:0];
@@ -152,6 +168,8 @@ module esq_lane_rewrite
     state_start.l3_type = job_s6.l3_type;
     state_start.l4_type = job_s6.l4_type;
     state_start.ihl = ihl_s6;
+    state_start.segment_bound = ((job_s6.l3_type == L3_IPV4) | (job_s6.l3_type == L3_IPV6)) & (segment_end < 17'd128);
+    state_start.segment_end = segment_end[7:0];
     state_start.ip_field.high_present = ip_tracked_s6;
     state_start.ip_field.low_present = ip_tracked_s6;
     state_start.ip_field.high_position = job_s6.l3_offset + 8'd10;

@@ -3,6 +3,7 @@ package esq_model;
   // sizes
   localparam int WINDOW_BYTES = 128;
   localparam int REGISTER_BYTES = 160;
+  localparam int NO_BOUND = 1 << 20;
   localparam int OUTPUT_BYTES = 192;
   localparam int HEADER_LIMIT = 72;
   localparam int BANKS = 4;
@@ -272,6 +273,12 @@ package esq_model;
       return value;
     endfunction
 
+    // a byte as the window holds it, zero at and above the length
+    function bit [7:0] window_byte(int position);
+      if (position >= int'(length) || position >= WINDOW_BYTES) return 8'd0;
+      return data[position];
+    endfunction
+
     function bit [511:0] beat(int index);
       bit [511:0] value;
       for (int k = 0; k < 64; k++) begin
@@ -403,6 +410,7 @@ package esq_model;
     int l4_field;
     bit ipv4_field_live;
     bit l4_field_live;
+    int segment_end;
 
     function void load(esq_packet packet);
       length = (packet.length < WINDOW_BYTES) ? int'(packet.length) : WINDOW_BYTES;
@@ -423,6 +431,13 @@ package esq_model;
       l4_field = l4 + ((l4_type == L4_TCP) ? 16 : 6);
       ipv4_field_live = 1;
       l4_field_live = 1;
+
+      // the transport segment ends where the network header's length says, and an end at or past
+      // byte 128 sets no bound
+      if (l3_type == L3_IPV4) segment_end = l3 + int'({bytes[l3+2], bytes[l3+3]});
+      else if (l3_type == L3_IPV6) segment_end = l3 + 40 + int'({bytes[l3+4], bytes[l3+5]});
+      else segment_end = NO_BOUND;
+      if (segment_end >= WINDOW_BYTES) segment_end = NO_BOUND;
     endfunction
 
     function void mark_open(string text);
@@ -430,8 +445,8 @@ package esq_model;
       open_case = 1;
     endfunction
 
-    function bit [15:0] word_at(int position);
-      return {bytes[position], bytes[position+1]};
+    function bit [15:0] word_at(int position, int tail = NO_BOUND);
+      return {bytes[position], (position + 1 < tail) ? bytes[position+1] : 8'd0};
     endfunction
 
     // 1 inside, 0 outside, -1 straddling
@@ -450,12 +465,13 @@ package esq_model;
       return 0;
     endfunction
 
-    // words of the overwrite that lie inside [first, last), aligned from the header's first byte
-    function word_list_t collect(int offset, int size, int base, int first, int last);
+    // words of the overwrite that start inside [first, last), aligned from the header's first byte,
+    // with bytes at and after the tail taken as zero
+    function word_list_t collect(int offset, int size, int base, int first, int last, int tail = NO_BOUND);
       word_list_t words;
       int start = base + (((offset - base) >> 1) << 1);
       for (int position = start; position < offset + size; position += 2) begin
-        if (position >= first && position < last) words.push_back(word_at(position));
+        if (position >= first && position < last) words.push_back(word_at(position, tail));
       end
       return words;
     endfunction
@@ -487,6 +503,7 @@ package esq_model;
       int ipv4_end = 0;
       int address_first = 0;
       int address_last = 0;
+      int segment_last = (segment_end < REGISTER_BYTES) ? segment_end : REGISTER_BYTES;
       bit ipv4_update;
       bit l4_update;
       word_list_t ipv4_old;
@@ -520,12 +537,12 @@ package esq_model;
       ipv4_update = l3_type == L3_IPV4 && l3_live && placement(offset, size, l3, ipv4_end) != 0 &&
                     placement(offset, size, l3 + 10, l3 + 12) == 0;
       l4_update = transport && placement(offset, size, l4 + l4_checksum, l4 + l4_checksum + 2) == 0 &&
-                  (placement(offset, size, l4, REGISTER_BYTES) != 0 ||
+                  (placement(offset, size, l4, segment_last) != 0 ||
                    (address_last > 0 && placement(offset, size, address_first, address_last) != 0));
 
       if (ipv4_update) ipv4_old = collect(offset, size, l3, l3, ipv4_end);
       if (l4_update) begin
-        l4_old = collect(offset, size, l4, l4, REGISTER_BYTES);
+        l4_old = collect(offset, size, l4, l4, segment_last, segment_last);
         if (address_last > 0) address_old = collect(offset, size, l3, address_first, address_last);
       end
 
@@ -538,7 +555,7 @@ package esq_model;
         ipv4_updated = 1;
       if (l4_update) begin
         word_list_t old_words = l4_old;
-        word_list_t new_words = collect(offset, size, l4, l4, REGISTER_BYTES);
+        word_list_t new_words = collect(offset, size, l4, l4, segment_last, segment_last);
         word_list_t address_new;
         if (address_last > 0) address_new = collect(offset, size, l3, address_first, address_last);
         foreach (address_old[k]) old_words.push_back(address_old[k]);
@@ -570,6 +587,7 @@ package esq_model;
       if (offset <= l4) l4 += size;
       if (offset <= ipv4_field) ipv4_field += size;
       if (offset <= l4_field) l4_field += size;
+      if (offset <= segment_end) segment_end += size;
       changed_end = ((changed_end > offset) ? changed_end : offset) + size;
     endfunction
 
@@ -597,6 +615,7 @@ package esq_model;
       else if (ipv4_field + 2 > offset) ipv4_field_live = 0;
       if (l4_field >= offset + removed) l4_field -= removed;
       else if (l4_field + 2 > offset) l4_field_live = 0;
+      if (segment_end >= offset + removed) segment_end -= removed;
     endfunction
 
     function void apply(bit [47:0] word);
@@ -970,30 +989,30 @@ package esq_model;
       esq_output out = new();
       int l3 = packet.l3_offset;
       int l4 = packet.l4_offset;
-      bit [15:0] total = {packet.data[l3+2], packet.data[l3+3]};
+      bit [15:0] total = {packet.window_byte(l3+2), packet.window_byte(l3+3)};
       bit [31:0] sequence_number;
       bit [31:0] acknowledge;
       bit [31:0] payload_length;
-      bit [7:0] flags = packet.data[l4+13];
+      bit [7:0] flags = packet.window_byte(l4+13);
       byte_list_t header;
       bit [15:0] checksum;
-      if (l3 < 12 || l4 + 20 > int'(packet.length) || l3 + 40 > OUTPUT_BYTES || l3 + 20 > l4) begin
+      if (l3 < 12 || l3 + 40 > OUTPUT_BYTES || l3 + 20 > l4) begin
         result.open_case = 1;
-        result.reason = "tcp reset from headers outside the window";
+        result.reason = "tcp reset with its headers out of place";
         return out;
       end
       foreach (out.data[k]) out.data[k] = 8'd0;
 
       // link header with the addresses swapped
-      for (int k = 0; k < l3; k++) out.data[k] = packet.data[k];
+      for (int k = 0; k < l3; k++) out.data[k] = packet.window_byte(k);
       for (int k = 0; k < 6; k++) begin
-        out.data[k] = packet.data[6 + k];
-        out.data[6 + k] = packet.data[k];
+        out.data[k] = packet.window_byte(6 + k);
+        out.data[6 + k] = packet.window_byte(k);
       end
 
       // ipv4
       out.data[l3] = 8'h45;
-      out.data[l3+1] = packet.data[l3+1];
+      out.data[l3+1] = packet.window_byte(l3+1);
       out.data[l3+2] = 8'd0;
       out.data[l3+3] = 8'd40;
       out.data[l3+4] = 8'd0;
@@ -1003,8 +1022,8 @@ package esq_model;
       out.data[l3+8] = 8'd64;
       out.data[l3+9] = 8'd6;
       for (int k = 0; k < 4; k++) begin
-        out.data[l3+12+k] = packet.data[l3+16+k];
-        out.data[l3+16+k] = packet.data[l3+12+k];
+        out.data[l3+12+k] = packet.window_byte(l3+16+k);
+        out.data[l3+16+k] = packet.window_byte(l3+12+k);
       end
       for (int k = 0; k < 20; k++) header.push_back(out.data[l3+k]);
       checksum = ~ones_sum(header);
@@ -1012,13 +1031,13 @@ package esq_model;
       out.data[l3+11] = checksum[7:0];
 
       // tcp
-      sequence_number = {packet.data[l4+4], packet.data[l4+5], packet.data[l4+6], packet.data[l4+7]};
-      acknowledge = {packet.data[l4+8], packet.data[l4+9], packet.data[l4+10], packet.data[l4+11]};
-      payload_length = 32'(total) - 32'(4 * packet.data[l3][3:0]) - 32'(4 * packet.data[l4+12][7:4]);
-      out.data[l3+20] = packet.data[l4+2];
-      out.data[l3+21] = packet.data[l4+3];
-      out.data[l3+22] = packet.data[l4];
-      out.data[l3+23] = packet.data[l4+1];
+      sequence_number = {packet.window_byte(l4+4), packet.window_byte(l4+5), packet.window_byte(l4+6), packet.window_byte(l4+7)};
+      acknowledge = {packet.window_byte(l4+8), packet.window_byte(l4+9), packet.window_byte(l4+10), packet.window_byte(l4+11)};
+      payload_length = 32'(total) - 32'(4 * packet.window_byte(l3)[3:0]) - 32'(4 * packet.window_byte(l4+12)[7:4]);
+      out.data[l3+20] = packet.window_byte(l4+2);
+      out.data[l3+21] = packet.window_byte(l4+3);
+      out.data[l3+22] = packet.window_byte(l4);
+      out.data[l3+23] = packet.window_byte(l4+1);
       for (int k = 0; k < 4; k++) out.data[l3+24+k] = acknowledge[8*(3-k) +: 8];
       acknowledge = sequence_number + payload_length + 32'(flags[1]) + 32'(flags[0]);
       for (int k = 0; k < 4; k++) out.data[l3+28+k] = acknowledge[8*(3-k) +: 8];
@@ -1150,7 +1169,7 @@ package esq_model;
       result.reset_words = reset_words;
       if (reset_words > 0) begin
         if (packet.l3_type == L3_IPV4 && packet.l4_type == L4_TCP && packet.l4_offset + 20 <= WINDOW_BYTES &&
-            !packet.data[packet.l4_offset + 13][2]) begin
+            !packet.window_byte(packet.l4_offset + 13)[2]) begin
           result.outputs.push_back(reset_copy(packet, result));
         end else begin
           result.events[COUNT_RESET_BAD] = reset_words;

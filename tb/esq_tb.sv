@@ -2397,6 +2397,102 @@ module esq_tb;
       drain();
     endtask
 
+    // a packet of the flow's layout whose network header's length field ends the segment at the given byte
+    function esq_packet segment_packet(esq_flow flow, int length, int segment_end);
+      esq_layout layout = flow.layout;
+      esq_packet packet = make_packet(random, layout, length, 16'd0, flow.outer, flow.inner);
+      int l3 = layout.l3;
+      int l4 = layout.l4;
+      if (layout.l3_type == L3_IPV4) begin
+        byte_list_t header;
+        put16(packet, l3 + 2, 16'(segment_end - l3));
+        put16(packet, l3 + 10, 16'd0);
+        for (int k = 0; k < 4 * layout.ipv4_words; k++) header.push_back(packet.data[l3 + k]);
+        put16(packet, l3 + 10, ~ones_sum(header));
+      end else if (layout.l3_type == L3_IPV6) begin
+        put16(packet, l3 + 4, 16'(segment_end - l3 - 40));
+      end
+      if (layout.l4_type == L4_UDP) begin
+        put16(packet, l4 + 4, 16'(segment_end - l4));
+        if (packet.data[l4 + 6] == 8'd0 && packet.data[l4 + 7] == 8'd0) packet.data[l4 + 7] = 8'h01;
+      end
+      if (model.evaluate(packet).open_case) return null;
+      return packet;
+    endfunction
+
+    // The transport checksums cover the segment up to the end that the IPv4 total length or the IPv6
+    // payload length gives, so overwrites of the padding of short frames leave them alone. Single overwrites
+    // of 1 to 4 bytes from just before the transport header's end meet segment ends of both parities,
+    // wholly inside the segment, across its end and wholly in the padding.
+    task sweep_segment_ends();
+      int kinds[4] = '{LAYOUT_IPV4_TCP, LAYOUT_IPV4_UDP, LAYOUT_IPV6_TCP, LAYOUT_IPV6_UDP};
+      esq_flow padded[$];
+      int sent = 0;
+      foreach (kinds[index]) begin
+        esq_layout layout = new(kinds[index]);
+        int header_end = layout.header_end();
+        for (int offset = header_end - 1; offset <= header_end + 2; offset++) begin
+          for (int size = 1; size <= 4; size++) begin
+            esq_flow flow;
+            add_flow(flow, kinds[index], (offset + size) % 4, context_row(1, 8'(offset), 1, 0, 7'd0,
+                     word_overwrite(offset, size, random.next()), word_nop(), word_nop(), word_nop()));
+            padded.push_back(flow);
+          end
+        end
+      end
+      remember_template_lengths();
+      foreach (padded[k]) begin
+        int header_end = padded[k].layout.header_end();
+        int length = (header_end + 6 > 60) ? header_end + 6 : 60;
+        for (int segment_end = header_end; segment_end <= header_end + 3; segment_end++) begin
+          esq_packet packet = segment_packet(padded[k], length, segment_end);
+          if (packet == null) fail($sformatf("bench fault: padded packet to %0d left open", segment_end));
+          else begin
+            push_placed(packet);
+            sent++;
+          end
+        end
+        if (k % 16 == 15) drain();
+      end
+      drain();
+      $display("segment end sweep: %0d packets", sent);
+    endtask
+
+    // Overwrites that start in front of l4 and reach into the segment, with l4 an odd number of bytes
+    // behind l3. The segment's words count from l4 and the addresses' words from l3, in one overwrite where
+    // it covers both.
+    task straddle_alignments();
+      esq_flow flows[$];
+      esq_flow flow;
+      int shapes[4][5] = '{'{LAYOUT_MPLS, 0, 2'd0, 51, L4_TCP}, '{LAYOUT_MPLS, 18, 2'd3, 39, L4_UDP},
+                           '{LAYOUT_IPV4_TCP, 14, L3_IPV4, 35, L4_TCP}, '{LAYOUT_IPV6_UDP, 14, L3_IPV6, 55, L4_UDP}};
+      foreach (shapes[k]) begin
+        int l4 = shapes[k][3];
+        add_flow(flow, shapes[k][0], k, context_row(1, 8'(90 + k), 1, 0, 7'd0, word_overwrite(l4 - 1, 2, random.next()),
+                 word_overwrite(l4 - 2, 4, random.next()), word_overwrite(l4 - 1, 4, random.next()),
+                 word_overwrite(l4 - 3, 4, random.next())),
+                 (k + 1) % 4, context_row(1, 8'(94 + k), 0, 0, 7'd0, word_overwrite(l4 - 4, 4, random.next()),
+                 word_overwrite(l4 - 1, 1, random.next()), word_overwrite(l4 - 1, 3, random.next()), word_nop()));
+        flow.layout.l3 = shapes[k][1];
+        flow.layout.l3_type = 2'(shapes[k][2]);
+        flow.layout.l4 = l4;
+        flow.layout.l4_type = 2'(shapes[k][4]);
+        flows.push_back(flow);
+      end
+      remember_template_lengths();
+      foreach (flows[k]) begin
+        int header_end = flows[k].layout.header_end();
+        for (int packets = 0; packets < 8; packets++) begin
+          int length = (packets == 0) ? 121 : random.range(header_end + 2, 200);
+          int segment_end = (length < 128) ? length : 128 + packets;
+          esq_packet packet = segment_packet(flows[k], length, segment_end);
+          if (packet == null) fail("bench fault: straddling overwrite left open");
+          else push_placed(packet);
+        end
+      end
+      drain();
+    endtask
+
     task run_rewrite();
       esq_mix mix = new();
       esq_flow directed[$];
@@ -2549,6 +2645,8 @@ module esq_tb;
         send_flow(directed[k], 4);
       end
       for (int k = 0; k < 4; k++) send(directed[k], 0, 0, 60 + 4 * k);
+      sweep_segment_ends();
+      straddle_alignments();
       sweep_checksum_positions();
       sweep_delete_ends();
       sweep_shifts();
@@ -2885,6 +2983,32 @@ module esq_tb;
     endtask
 
 
+    // A reset is decided on the window, which holds zeros at and above the length, so a set RST bit in the
+    // bytes past a short packet's end must not withhold it. Lengths from l4 - 10 to l4 + 13 meet the flags
+    // byte with the bit set and clear behind the end.
+    task sweep_short_resets();
+      esq_flow flow;
+      int offsets[3] = '{34, 54, 90};
+      add_flow(flow, LAYOUT_IPV4_TCP, 1, context_row(1, 8'd30, 1, 0, 7'd0, word_reset(), word_nop(), word_nop(),
+               word_nop()));
+      remember_template_lengths();
+      foreach (offsets[index]) begin
+        int l4 = offsets[index];
+        for (int length = l4 - 10; length <= l4 + 13; length++) begin
+          for (int rst = 0; rst < 2; rst++) begin
+            esq_packet packet = placed_packet(flow, LAYOUT_IPV4_TCP, l4 - 20, l4, length);
+            if (packet == null) begin
+              fail($sformatf("bench fault: short reset packet of %0d bytes left open", length));
+              continue;
+            end
+            packet.data[l4 + 13][2] = rst[0];
+            push_placed(packet);
+          end
+        end
+        drain();
+      end
+    endtask
+
     task run_copies();
       esq_mix mix = new();
       esq_flow all_copies;
@@ -2939,6 +3063,7 @@ module esq_tb;
         if (l3 % 16 == 15) drain();
       end
       drain();
+      sweep_short_resets();
     endtask
 
     // a template of the kind with its link and ip bytes; the protocol byte picks udp or not
