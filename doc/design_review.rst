@@ -154,7 +154,7 @@ Third round
    * - C6
      - Checksums covered only the first 20 or 8 bytes of a header, so an overwrite of a TCP option, a VXLAN field or an IPv4 option left a wrong checksum.
      - serious
-     - Coverage runs to the IPv4 header length and to the end of the window, and inserts and deletes are allowed only in front of the network header.
+     - Coverage runs to the IPv4 header length and to the end of the transport segment that the network header's length gives, and inserts and deletes are allowed only in front of the network header.
      - ``rewrite``
    * - C7
      - The latency table added to 34 while the schedule gave 36.

@@ -130,7 +130,7 @@ Ingress
 
 A header window is 128 bytes (``WINDOW_BYTES``) and arrives as two beats. The first beat has ``in_sop`` high and carries ``in_desc``. The second has ``in_sop`` low. Beats of a window may be separated by idle cycles. The window is dispatched once both beats are in. A first beat where a second is expected starts a new window and the pending first beat is discarded. A second beat with no first beat pending is dropped. Both events increment the framing error counter. A window that starts where a second beat was expected can take one cycle more than the fixed latency, because its first beat may arrive in the second cycle of a slot.
 
-Slots are two cycles long and start on alternate cycles, so a first beat is accepted only in the first cycle of a slot: ``in_ready`` is low for a first beat in the other cycle, and a window whose first beat arrives then waits one cycle. A second beat is accepted in any cycle. ``in_ready`` is also low while the core is in reset and while the pipeline is frozen. A first beat is also refused while a configuration access, copy tokens or a copy report are waiting, because those take the next slots. ``in_ready`` does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
+Slots are two cycles long and start on alternate cycles, so a first beat is accepted only in the first cycle of a slot: ``in_ready`` is low for a first beat in the other cycle, and a window whose first beat arrives then waits one cycle. A second beat is accepted in any cycle. A beat that has not transferred may be withdrawn or replaced. ``in_ready`` is also low while the core is in reset and while the pipeline is frozen. A first beat is also refused while a configuration access, copy tokens or a copy report are waiting, because those take the next slots. ``in_ready`` does not depend on ``out_ready`` directly, because a traffic manager may wait for ``out_valid`` before it raises ``out_ready``.
 
 .. list-table:: ``in_desc``
    :header-rows: 1
@@ -152,10 +152,10 @@ Slots are two cycles long and start on alternate cycles, so a first beat is acce
      - packet length in bytes, without the FCS
    * - [61:54]
      - l3_offset
-     - first byte of the network header in the window
+     - first byte of the network header in the window, below 128
    * - [69:62]
      - l4_offset
-     - first byte of the transport header in the window
+     - first byte of the transport header in the window, below 128
    * - [71:70]
      - l3_type
      - 1 IPv4, 2 IPv6, otherwise none
@@ -273,7 +273,7 @@ An insert or delete at an offset above l3 is not allowed when the packet has a n
 
 A word that does not apply is ignored and increments the rewrite error counter, and the output carries the error flag.
 
-The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated.
+The network and transport header offsets follow the window. An insert at o moves an offset at or above o up by s. A delete moves an offset above the removed bytes down by c'. A header whose first byte is removed is no longer updated. After a delete that removes the network header's first byte, the output of a later insert or delete is not specified, and neither is the transport checksum after a later overwrite in front of l4.
 
 The rewrite also keeps the changed end x. Every window byte at a position p at or above x is byte p - g of the received packet, where g = n - min(length, 128) is the net change. This holds because inserts and deletes stay in front of the network header. The output uses x to leave unchanged bytes to the traffic manager (see Outputs). x starts at 0 and moves with each word that applies.
 
@@ -289,12 +289,12 @@ The rewrite also keeps the changed end x. Every window byte at a position p at o
    * - delete (o, c)
      - max(o, x - c')
 
-After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A checksum whose field ends beyond n is neither updated nor raises x (see Checksums). A window that no word changed has x = 0, and x never exceeds n.
+After the last word, x is raised to the end of each checksum field whose checksum an overwrite updated, at the field's final position (l3 + 12 for IPv4, l4 + 18 for TCP, l4 + 8 for UDP). An overwrite counts even when its data equals the old bytes, and a UDP checksum counts as updated even when it stays zero. A checksum whose field ends beyond n is neither updated nor raises x (see Checksums). When a later delete removes a byte of an updated checksum field, x is not specified. A window that no word changed has x = 0, and x never exceeds n.
 
 Checksums
 ---------
 
-Each overwrite updates the checksums that cover the bytes it changes, incrementally as in RFC 1624, over the 16-bit words that the overwrite touches. Word alignment counts from the header's first byte.
+Each overwrite updates the checksums that cover the bytes it changes, incrementally as in RFC 1624, over the 16-bit words that the overwrite touches. Word alignment counts from the first byte of the header that holds the word, l3 for the IPv4 header and the addresses and l4 for the segment.
 
 .. list-table::
    :header-rows: 1
@@ -307,12 +307,14 @@ Each overwrite updates the checksums that cover the bytes it changes, incrementa
      - bytes l3 to l3 + 4 x IHL - 1 (IPv4 only, IHL from byte l3)
    * - TCP
      - l4 + 16
-     - bytes l4 to the end of the window, and the IPv4 addresses (l3+12 to l3+19) or IPv6 addresses (l3+8 to l3+39)
+     - the segment, bytes l4 to e - 1, and the IPv4 addresses (l3+12 to l3+19) or IPv6 addresses (l3+8 to l3+39), and no addresses when l3_type is neither
    * - UDP
      - l4 + 6
-     - bytes l4 to the end of the window, and the addresses as for TCP
+     - the segment, bytes l4 to e - 1, and the addresses as for TCP
 
-An overwrite that straddles the edge of a covered range updates the checksum for the 16-bit words inside the range only. An overwrite of byte l3 changes the IPv4 header length that later words use, and the word itself is covered by the header length in force before it. An overwrite that covers any byte of a checksum field does not update that checksum. A checksum whose field ends beyond the window length n (l3 + 12, l4 + 18 or l4 + 8 above n) is never updated. Such a packet counts in no error counter and its output carries no error flag, but its checksum no longer covers the changed bytes, so a program should not change bytes that such a checksum covers. Inserts and deletes in front of the network header move the field and n together, so the test gives the same answer for every word. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field.
+The segment ends at e = l3 + total length for IPv4 and e = l3 + 40 + payload length for IPv6, with the length field taken from the received window. An overwrite of the length field does not move e. Bytes from e on, such as Ethernet padding, are covered by no checksum. A segment of odd length ends in a word whose second byte counts as zero (RFC 1071), whatever that byte holds. When e is 128 or more, or l3_type is neither IPv4 nor IPv6, the segment runs to the end of the window. Inserts and deletes move e as they move a header offset.
+
+An overwrite that straddles the edge of a covered range updates the checksum for the 16-bit words inside the range only, and at the segment's end for the bytes inside the segment only. An overwrite of byte l3 changes the IPv4 header length that later words use, and the word itself is covered by the header length in force before it. An overwrite that covers any byte of a checksum field does not update that checksum. A checksum whose field ends beyond the window length n (l3 + 12, l4 + 18 or l4 + 8 above n) is never updated. Such a packet counts in no error counter and its output carries no error flag, but its checksum no longer covers the changed bytes, so a program should not change bytes that such a checksum covers. Inserts and deletes in front of the network header move the field and n together, so the test gives the same answer for every word. A UDP checksum of zero stays zero, and an updated UDP checksum that comes out as zero is written as 0xFFFF. Inserts and deletes change no checksum and no length field. The IPv4 checksum's update is not specified for an IHL below 5, and the transport checksum's update when l4 lies inside the addresses (below l3 + 20 for IPv4, l3 + 40 for IPv6).
 
 Token buckets
 -------------
@@ -405,7 +407,7 @@ A packet output is the header (H bytes, 0 when the packet is not encapsulated, s
 
 Without encapsulation K is n, so ``replaced`` is min(length, 128). With a header, a window of more than 192 - H bytes is cut at K, and ``replaced`` is less than min(length, 128) by the bytes that the traffic manager supplies.
 
-A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40, ``payload`` is 0, ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus length, saturated at -128 and 127. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter.
+A TCP reset is built from the original window of an IPv4 TCP packet. The bytes before l3 are copied with the two MAC addresses (bytes 0 to 5 and 6 to 11) swapped. The IPv4 header becomes 20 bytes with the TOS copied, the addresses swapped, total length 40, identification 0, DF set, TTL 64, protocol 6 and a fresh checksum. The TCP header becomes 20 bytes with the ports swapped, sequence number equal to the original acknowledgement number, acknowledgement number equal to the original sequence number plus its payload length (IPv4 total length less 4 x IHL and 4 x data offset, modulo 2^32) plus SYN and FIN, data offset 5, flags RST and ACK, window 0, urgent pointer 0 and a fresh checksum over the pseudo header. ``header_length`` is l3 + 40, ``payload`` is 0, ``replaced`` is min(length, 128) and ``length_change`` is ``header_length`` minus length, saturated at -128 and 127. Window bytes at and above length read as zero in the reset, as they do for the RST flag. A reset is not sent in reply to a packet with RST set, nor when the TCP header does not lie wholly in the window (l4 + 20 > 128). A reset word on any packet that is not such an IPv4 TCP packet gives no copy and increments the reset counter. For an IPv4 TCP packet with l3 below 12 or l4 below l3 + 20, the reset's header bytes are not specified.
 
 Encapsulation
 -------------
@@ -448,7 +450,7 @@ The builder takes the kind of a template from its bytes.
      - none
      - 64
 
-Header byte k, for k below 64, is the generated field where the kind has one and T[k] elsewhere. Header byte k from 64 to H - 1 is the template byte at the carried position numbered k - 64 (counting from 0 in the order of the table), or 0 when the kind carries fewer. A template of an IP kind must reach past its last generated field (42 bytes for IPv4 UDP, 34 for IPv4, 62 for IPv6 UDP and 54 for IPv6), and the header bytes of a shorter one are not specified.
+Header byte k, for k below 64, is the generated field where the kind has one and T[k] elsewhere. Header byte k from 64 to H - 1 is the template byte at the carried position numbered k - 64 (counting from 0 in the order of the table), or 0 when the kind carries fewer. A template of an IP kind must reach past its last generated field (42 bytes for IPv4 UDP, 34 for IPv4, 62 for IPv6 UDP and 54 for IPv6), and the header bytes of a shorter one are not specified. The output of a template of an IP kind with a length of 0 is not specified.
 
 .. list-table:: generated fields (L is the output packet length, length + g for a packet and length for a mirror copy)
    :header-rows: 1
@@ -467,6 +469,8 @@ Header byte k, for k below 64, is the generated field where the kind has one and
      - H - 54 + L
    * - UDP checksum
      - 0
+
+Length fields are taken modulo 2^16.
 
 A zero UDP checksum over IPv6 is allowed for tunnels by RFC 6935 only where the decapsulating endpoint is configured to accept it, under the conditions of RFC 6936. Every endpoint that terminates IPv6 tunnels built from these templates must therefore be configured to accept UDP datagrams with a zero checksum, or it discards them.
 
@@ -508,7 +512,7 @@ Each overflowed output increments ENCAP_OVERFLOW, mirror copies included, whethe
 Copies
 ------
 
-A packet asks for up to three copies: a mirror copy for the outer context's mirror word, one for the inner's, and one TCP reset. They leave in that order, after their packet, and are independent of drop and of the policer verdict. Later packets can leave between a packet and its copies. The packet's output gives the number of copies that follow it, and each copy carries the packet's ``seq``, so the traffic manager can free a payload once its copies have left. Copies that are queued when a core reset starts are lost.
+A packet asks for up to three copies: a mirror copy for the outer context's mirror word, one for the inner's, and one TCP reset. They leave in that order, after their packet, and are independent of drop and of the policer verdict. Later packets can leave between a packet and its copies. Copies of different packets leave in the order of their packets. The packet's output gives the number of copies that follow it, and each copy carries the packet's ``seq``, so the traffic manager can free a payload once its copies have left. Copies that are queued when a core reset starts are lost.
 
 Register map
 ------------
@@ -533,7 +537,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00010
      - MEM_SELECT
      - RW
-     - [1:0] memory (0 context, 1 bucket, 2 template), [3:2] bank, [16:8] index
+     - [1:0] memory (0 context, 1 bucket, 2 template), [3:2] bank, [16:8] index. Memory 3 selects nothing: a command on it completes with ``apb_pslverr`` and has no effect. For templates, the bank and index bits [16:15] are ignored.
    * - 0x00014
      - MEM_COMMAND
      - WO
@@ -541,7 +545,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00100 + 4k
      - MEM_DATA k
      - RW
-     - word k of the selected memory's assembly register (context 0 to 7, bucket 0 to 1, template 0 to 15)
+     - word k of the assembly register of the memory and bank that MEM_SELECT names, one register for the templates (context 0 to 7, bucket 0 to 1, template 0 to 15). Words beyond them complete with ``apb_pslverr`` and read data 0.
    * - 0x00180
      - TEMPLATE_LENGTH
      - RW
@@ -557,7 +561,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00400
      - PACKETS_IN
      - RO
-     - packets accepted
+     - windows accepted whole
    * - 0x00404
      - OUTPUTS
      - RO
@@ -593,7 +597,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
    * - 0x00424
      - RESET_BAD
      - RO
-     - reset words on packets that are not IPv4 TCP
+     - reset words on packets that get no reset copy
    * - 0x00428
      - BAD_OPCODE
      - RO
@@ -607,7 +611,7 @@ APB addresses are byte addresses. Accesses are 32 bits wide. An unmapped address
      - RO
      - policer updates that exceeded
 
-Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3.
+Counters are 32 bits, wrap, and clear on a core reset. Word k of a context holds context bits [32k+31:32k], of a bucket bits [32k+31:32k], and of a template bytes 4k to 4k+3 (byte 4k in bits [7:0]). Bits without a field read as 0 and are ignored when written.
 
 A memory write is done in three steps: MEM_SELECT, the MEM_DATA words, then MEM_COMMAND 1. A read is MEM_SELECT, MEM_COMMAND 2, then the MEM_DATA words. The MEM_COMMAND transfer completes when the access has been made, in a configuration slot while the pipeline advances and directly at the memory while it is frozen (section Configuration during a freeze). A template's length is written separately in TEMPLATE_LENGTH. Bits [6:0] are stored as written, and a length above the limit of the template's kind makes every output that uses the template overflow. MEM_COMMAND values other than 1 and 2, writes to read-only registers and reads of MEM_COMMAND complete with ``apb_pslverr``. A core reset clears MEM_SELECT, the profiles and the template lengths. The assembly registers keep their contents, and a memory command that a core reset cuts may or may not have written its row.
 
@@ -640,7 +644,7 @@ Meeting requests
    * - a memory command while the pipeline is frozen
      - made at once without a slot, within the bound and with the visibility of section Configuration during a freeze
    * - an APB access during a core reset
-     - held with ``apb_pready`` low until the core is out of reset, then performed
+     - held with ``apb_pready`` low until the core is out of reset, then performed. A transfer whose setup phase begins three ``clk`` cycles and one ``apb_clk`` cycle or more after ``rst_n`` falls is held. One that begins earlier may be cut.
    * - an APB access whose core side was cut by a core reset
      - completes with ``apb_pslverr``, with no effect or its full effect
    * - an APB access during an APB reset
@@ -653,7 +657,7 @@ A memory command that finds the pipeline frozen, or whose slot a freeze catches 
 
 A job is a packet or a copy, and each has a slot. T0 is the cycle in which its slot starts, which is A + 3 for a packet whose first beat is accepted in cycle A. In an advancing pipeline the job is at offset Tk in cycle T0 + k, and its beats reach the output register at T32 and T33. The pipeline advances in every cycle in which it is not frozen, and each frozen cycle delays the later offsets of every job in flight by one cycle.
 
-A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle in which ``out_valid`` is low. A memory command made during the freeze takes up to 8 advancing cycles from the pipeline, so it delays the resume by up to 8 cycles. A pipeline that resumes while the core takes the command can advance for up to four cycles before it stops for them, and ``in_ready`` is low while it is stopped.
+A freeze is decided in an advancing cycle f in which ``out_ready`` is low and a beat is at the output (``out_valid`` high) or would reach the output register in one of the next three advancing cycles. The pipeline still advances in cycles f + 1 and f + 2 and is frozen from f + 3. Every job in flight then waits at one offset for the whole freeze, which is T(f + 3 - T0), or T(f - A) for a packet, when no freeze came between its T0 and f. The pipeline advances again from the third cycle after the first cycle after f in which ``out_valid`` is low. A memory command made during the freeze takes up to 8 advancing cycles from the pipeline, so it delays the resume by up to 8 cycles. A pipeline that resumes while the core takes the command can advance for up to four cycles before it stops for them, and ``in_ready`` is low while it is stopped.
 
 .. list-table:: memory command during a freeze
    :header-rows: 1

@@ -176,7 +176,7 @@ Microsequencer and rewrite
 
 Each lane takes every fourth packet, so it has eight cycles per packet. The microsequencer merges the eight action words of the outer and inner contexts into one list in class order (drop, reset, rate limit, rewrite, mirror) and issues it one word per cycle for eight cycles. The rate-limit word of each context goes to the policer plane at its context's offset, whatever its place in the list.
 
-The rewrite datapath holds a 160-byte window register. Each overwrite, insert or delete takes one cycle. The network and transport header offsets and the checksum fields' positions are kept beside the register and follow inserts and deletes. The IPv4, TCP and UDP checksums are updated incrementally two stages behind the window. The checksums are held beside the register, and the lane output writes them into their fields. When an overwrite has lengthened the IPv4 header over a transport checksum field, a later overwrite of that field updates the IPv4 checksum from the transport checksum as the words before it left it. That value is known only in the update stage, so the update stage adds it as a separate term. Only rewrite words change the window. The other classes act through the drop flag, the copy report and the policer requests, at fixed offsets.
+The rewrite datapath holds a 160-byte window register. Each overwrite, insert or delete takes one cycle. The network and transport header offsets, the transport segment's end and the checksum fields' positions are kept beside the register and follow inserts and deletes. The segment's end and the fields that the lane reads before the rewrite (the IPv4 header length, the network header's length field, the TCP flags and the checksums) come from the received window through its length mask. The IPv4, TCP and UDP checksums are updated incrementally two stages behind the window. The checksums are held beside the register, and the lane output writes them into their fields. When an overwrite has lengthened the IPv4 header over a transport checksum field, a later overwrite of that field updates the IPv4 checksum from the transport checksum as the words before it left it. That value is known only in the update stage, so the update stage adds it as a separate term. Only rewrite words change the window. The other classes act through the drop flag, the copy report and the policer requests, at fixed offsets.
 
 Copies and the staging ring
 ---------------------------
