@@ -113,13 +113,6 @@ module esq_lane_rewrite
   // An overwrite of byte l3 sets the header length that the IPv4 checksum covers.
   window_state_t state_applied;
   logic [7:0] ihl_distance;
-  logic segment_kept;
-  logic [7:0] segment_shifted;
-  logic unused_segment;
-
-  // a segment end inside deleted bytes keeps its position and bound
-  assign {segment_kept, segment_shifted} = moved(1'b1, state.segment_end);
-  assign unused_segment = segment_kept;
 
   assign ihl_distance = state.l3_offset - issue.offset;
 
@@ -138,7 +131,8 @@ module esq_lane_rewrite
     if (applies & ~issue.is_overwrite) begin
       {state_applied.l3_live, state_applied.l3_offset} = moved(state.l3_live, state.l3_offset);
       {state_applied.l4_live, state_applied.l4_offset} = moved(state.l4_live, state.l4_offset);
-      state_applied.segment_end = segment_shifted;
+      // a segment end inside deleted bytes keeps its position and bound
+      state_applied.segment_end = 8'(moved(1'b1, state.segment_end));
       {state_applied.ip_field.high_present, state_applied.ip_field.high_position} = moved(state.ip_field.high_present, state.ip_field.high_position);
       {state_applied.ip_field.low_present, state_applied.ip_field.low_position} = moved(state.ip_field.low_present, state.ip_field.low_position);
       {state_applied.l4_field.high_present, state_applied.l4_field.high_position} = moved(state.l4_field.high_present, state.l4_field.high_position);
