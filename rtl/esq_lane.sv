@@ -82,7 +82,7 @@ module esq_lane
   logic [31:0] time_stamp;
   logic tcp_reset_s5;
   logic [3:0] ihl_s6;
-  logic [15:0] l3_length_s6;
+  logic [8:0] l3_length_s6;
   logic [15:0] ip_checksum_init;
   logic [15:0] l4_checksum_init;
   logic window_load;

@@ -62,6 +62,11 @@ module esq_lane_checksum
   assign l4_on = ((state.l4_type == L4_TCP) | (state.l4_type == L4_UDP)) & state.l4_live;
   assign address_on = ((state.l3_type == L3_IPV4) | (state.l3_type == L3_IPV6)) & state.l3_live;
 
+  // bytes from the overwrite's offset to the segment's end
+  logic signed [9:0] segment_left;
+
+  assign segment_left = $signed({2'b00, state.segment_end}) - $signed({2'b00, issue.offset});
+
   always_comb begin
     for (int word = 0; word < 3; word++) begin
       logic ip_touched;
@@ -88,9 +93,9 @@ module esq_lane_checksum
 
       // A word whose second byte lies past the segment's end counts that byte
       // as zero. Word 0 of an odd alignment changes only that byte.
-      segment_start = $signed({2'b00, issue.offset}) - 10'(l4_odd) + 10'(2 * word);
-      in_segment = ~state.segment_bound | (segment_start < $signed({2'b00, state.segment_end}));
-      segment_half = state.segment_bound & (segment_start + 10'sd1 == $signed({2'b00, state.segment_end}));
+      segment_start = 10'(2 * word) - 10'(l4_odd);
+      in_segment = ~state.segment_bound | (segment_start < segment_left);
+      segment_half = state.segment_bound & (segment_start + 10'sd1 == segment_left);
       segment_hit = l4_touched & (l4_start >= 10'sd0) & in_segment & ~(segment_half & l4_odd & (word == 0));
 
       ip_words[word] = ip_on & ip_touched & (ip_start >= 10'sd0) & (ip_start < $signed({4'd0, state.ihl, 2'b00}));

@@ -25,7 +25,7 @@ module esq_lane_input
   output logic [31:0] time_stamp,
   output logic tcp_reset_s5,
   output logic [3:0] ihl_s6,
-  output logic [15:0] l3_length_s6,
+  output logic [8:0] l3_length_s6,
   output logic [15:0] ip_checksum_init,
   output logic [15:0] l4_checksum_init,
   output logic window_load,
@@ -270,9 +270,10 @@ module esq_lane_input
   // checksum fields as received
   // The offsets are taken from the broadcast with beat 0 and kept for beat 1,
   // and each beat is rotated by them, so that a field sits at a fixed byte.
+  // The beat is rotated as the window keeps it, so that the fields read zero
+  // at and above the length.
   logic [7:0] field_l3_offset;
   logic [7:0] field_l4_offset;
-  logic [7:0] field_length;
   logic field_tcp;
   logic field_ipv6;
   logic [2*IN_BEAT_BITS-1:0] beat_twice;
@@ -281,80 +282,77 @@ module esq_lane_input
   logic unused_rotation;
   logic [15:0] ip_pair;
   logic [15:0] l4_pair;
-  logic [15:0] l3_length_pair;
+  logic [8:0] l3_length_pair;
   logic [15:0] ip_field_buffer [ENTRIES];
   logic [15:0] l4_field_buffer [ENTRIES];
   logic [3:0] ihl_buffer [ENTRIES];
-  logic [15:0] l3_length_buffer [ENTRIES];
+  logic [8:0] l3_length_buffer [ENTRIES];
   logic [ENTRIES-1:0] tcp_reset_buffer;
 
   always_ff @(posedge clk_pipe) begin
     if (~bc.beat) begin
       field_l3_offset <= bc.info[DESC_L3_OFFSET +: 8];
       field_l4_offset <= bc.info[DESC_L4_OFFSET +: 8];
-      field_length <= (bc.info[DESC_LENGTH +: 16] > 16'd128) ? 8'd128 : bc.info[DESC_LENGTH +: 8];
       field_tcp <= bc.info[DESC_L4_TYPE +: 2] == L4_TCP;
       field_ipv6 <= bc.info[DESC_L3_TYPE +: 2] == L3_IPV6;
     end
   end
 
-  assign beat_twice = {in_data, in_data};
+  // The network header's length field, IPv4 total length at l3+2 or IPv6
+  // payload length at l3+4, bounds the transport segment only below byte 128,
+  // so its high byte is kept as nonzero alone.
+  assign beat_twice = {beat_kept, beat_kept};
   assign l3_rotated = 96'(beat_twice >> {field_l3_offset[5:0], 3'b000});
   assign l4_rotated = 144'(beat_twice >> {field_l4_offset[5:0], 3'b000});
   assign ip_pair = l3_rotated[80 +: 16];
   assign l4_pair = field_tcp ? l4_rotated[128 +: 16] : l4_rotated[48 +: 16];
-  assign unused_rotation = ^{l3_rotated[79:4], l4_rotated[127:107], l4_rotated[105:64], l4_rotated[47:0]};
+  assign l3_length_pair = field_ipv6 ? {|l3_rotated[32 +: 8], l3_rotated[40 +: 8]}
+                                     : {|l3_rotated[16 +: 8], l3_rotated[24 +: 8]};
+  assign unused_rotation = ^{l3_rotated[79:48], l3_rotated[15:4], l4_rotated[127:107], l4_rotated[105:64], l4_rotated[47:0]};
 
   // bytes of the fields found in this beat, written a cycle later
   // Beside the checksums, the IPv4 header length (byte l3), the network
   // header's length field and the TCP flags (byte l4+13) of the received
-  // window are kept. Like the window, each byte at or above the length reads
-  // as zero, and a byte beyond the window is taken with the second beat.
-  function automatic logic [8:0] field_byte(input logic [7:0] offset, input logic [7:0] distance);
-    return {1'b0, offset} + {1'b0, distance};
-  endfunction
-
-  function automatic logic taken(input logic [2:0] beat_index, input logic beat);
-    return beat ? (beat_index != 3'd0) : (beat_index == 3'd0);
-  endfunction
-
-  logic [8:0] field_position [8];
-  logic [7:0] field_here;
-  logic [7:0] field_kept;
+  // window are kept. A length byte past the window is taken with the second
+  // beat, as zero.
+  logic [1:0] ip_high_beat;
+  logic [1:0] ip_low_beat;
+  logic [1:0] l4_high_beat;
+  logic [1:0] l4_low_beat;
+  logic [1:0] flags_beat;
+  logic [2:0] length_high_beat;
+  logic [2:0] length_low_beat;
   logic [7:0] field_take;
-  logic [7:0] field_mask;
+  logic [1:0] length_beyond;
   logic [1:0] field_entry;
   logic [15:0] ip_found;
   logic [15:0] l4_found;
-  logic [15:0] l3_length_found;
+  logic [8:0] l3_length_found;
   logic [3:0] ihl_found;
   logic tcp_reset_found;
 
-  assign field_position[7] = field_byte(field_l3_offset, field_ipv6 ? 8'd4 : 8'd2);
-  assign field_position[6] = field_byte(field_l3_offset, field_ipv6 ? 8'd5 : 8'd3);
-  assign field_position[5] = field_byte(field_l3_offset, 8'd0);
-  assign field_position[4] = field_byte(field_l4_offset, 8'd13);
-  assign field_position[3] = field_byte(field_l3_offset, 8'd10);
-  assign field_position[2] = field_byte(field_l3_offset, 8'd11);
-  assign field_position[1] = field_byte(field_l4_offset, field_tcp ? 8'd16 : 8'd6);
-  assign field_position[0] = field_byte(field_l4_offset, field_tcp ? 8'd17 : 8'd7);
-
-  assign l3_length_pair = 16'(beat_twice >> {field_position[7][5:0], 3'b000});
-
-  always_comb begin
-    for (int field = 0; field < 8; field++) begin
-      field_here[field] = taken(field_position[field][8:6], in_beat);
-      field_kept[field] = field_position[field] < {1'b0, field_length};
-    end
-  end
+  assign ip_high_beat = 2'((field_l3_offset + 8'd10) >> 6);
+  assign ip_low_beat = 2'((field_l3_offset + 8'd11) >> 6);
+  assign l4_high_beat = 2'((field_l4_offset + (field_tcp ? 8'd16 : 8'd6)) >> 6);
+  assign l4_low_beat = 2'((field_l4_offset + (field_tcp ? 8'd17 : 8'd7)) >> 6);
+  assign flags_beat = 2'((field_l4_offset + 8'd13) >> 6);
+  assign length_high_beat = 3'(({1'b0, field_l3_offset} + (field_ipv6 ? 9'd4 : 9'd2)) >> 6);
+  assign length_low_beat = 3'(({1'b0, field_l3_offset} + (field_ipv6 ? 9'd5 : 9'd3)) >> 6);
 
   always_ff @(posedge clk_pipe) begin
     if (rst) begin
       field_take <= '0;
     end else begin
-      field_take <= {8{in_packet}} & field_here;
+      field_take[7] <= in_packet & (in_beat ? (length_high_beat != 3'd0) : (length_high_beat == 3'd0));
+      field_take[6] <= in_packet & (in_beat ? (length_low_beat != 3'd0) : (length_low_beat == 3'd0));
+      field_take[5] <= in_packet & (field_l3_offset[7:6] == {1'b0, in_beat});
+      field_take[4] <= in_packet & (flags_beat == {1'b0, in_beat});
+      field_take[3] <= in_packet & (ip_high_beat == {1'b0, in_beat});
+      field_take[2] <= in_packet & (ip_low_beat == {1'b0, in_beat});
+      field_take[1] <= in_packet & (l4_high_beat == {1'b0, in_beat});
+      field_take[0] <= in_packet & (l4_low_beat == {1'b0, in_beat});
     end
-    field_mask <= field_kept;
+    length_beyond <= {|length_high_beat[2:1], |length_low_beat[2:1]};
     field_entry <= beat_entry;
     ip_found <= ip_pair;
     l4_found <= l4_pair;
@@ -370,28 +368,28 @@ module esq_lane_input
 
     always_ff @(posedge clk_pipe) begin
       if (here & field_take[7]) begin
-        l3_length_buffer[entry][15:8] <= l3_length_found[7:0] & {8{field_mask[7]}};
+        l3_length_buffer[entry][8] <= l3_length_found[8] & ~length_beyond[1];
       end
       if (here & field_take[6]) begin
-        l3_length_buffer[entry][7:0] <= l3_length_found[15:8] & {8{field_mask[6]}};
+        l3_length_buffer[entry][7:0] <= l3_length_found[7:0] & {8{~length_beyond[0]}};
       end
       if (here & field_take[5]) begin
-        ihl_buffer[entry] <= ihl_found & {4{field_mask[5]}};
+        ihl_buffer[entry] <= ihl_found;
       end
       if (here & field_take[4]) begin
-        tcp_reset_buffer[entry] <= tcp_reset_found & field_mask[4];
+        tcp_reset_buffer[entry] <= tcp_reset_found;
       end
       if (here & field_take[3]) begin
-        ip_field_buffer[entry][15:8] <= ip_found[7:0] & {8{field_mask[3]}};
+        ip_field_buffer[entry][15:8] <= ip_found[7:0];
       end
       if (here & field_take[2]) begin
-        ip_field_buffer[entry][7:0] <= ip_found[15:8] & {8{field_mask[2]}};
+        ip_field_buffer[entry][7:0] <= ip_found[15:8];
       end
       if (here & field_take[1]) begin
-        l4_field_buffer[entry][15:8] <= l4_found[7:0] & {8{field_mask[1]}};
+        l4_field_buffer[entry][15:8] <= l4_found[7:0];
       end
       if (here & field_take[0]) begin
-        l4_field_buffer[entry][7:0] <= l4_found[15:8] & {8{field_mask[0]}};
+        l4_field_buffer[entry][7:0] <= l4_found[15:8];
       end
     end
   end

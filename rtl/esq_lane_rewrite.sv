@@ -14,7 +14,7 @@ module esq_lane_rewrite
   input  logic [8*WINDOW_BYTES-1:0] window_source,
   input  job_t job_s6,
   input  logic [3:0] ihl_s6,
-  input  logic [15:0] l3_length_s6,
+  input  logic [8:0] l3_length_s6,
   input  logic ip_tracked_s6,
   input  logic l4_tracked_s6,
   input  logic hold,
@@ -143,15 +143,16 @@ module esq_lane_rewrite
   // state of a new packet, loaded at T13
   // The transport segment ends where the network header's length field says.
   // Its end follows inserts and deletes like a header offset, and one that
-  // lies at or beyond byte 128 does not bound the segment.
+  // lies at or beyond byte 128 does not bound the segment. Bit 8 of the
+  // length stands for any nonzero high byte.
   window_state_t state_start;
   logic [7:0] l4_field;
-  logic [16:0] segment_span;
-  logic [16:0] segment_end;
+  logic [9:0] segment_span;
+  logic [9:0] segment_end;
 
   assign l4_field = (job_s6.l4_type == L4_TCP) ? 8'd16 : 8'd6;
-  assign segment_span = (job_s6.l3_type == L3_IPV6) ? {1'b0, l3_length_s6} + 17'd40 : {1'b0, l3_length_s6};
-  assign segment_end = {9'd0, job_s6.l3_offset} + segment_span;
+  assign segment_span = (job_s6.l3_type == L3_IPV6) ? {1'b0, l3_length_s6} + 10'd40 : {1'b0, l3_length_s6};
+  assign segment_end = {2'd0, job_s6.l3_offset} + segment_span;
 
   always_comb begin
     state_start.length = (job_s6.length > 16'd128) ? 8'd128 : job_s6.length[7:0];
@@ -162,7 +163,7 @@ module esq_lane_rewrite
     state_start.l3_type = job_s6.l3_type;
     state_start.l4_type = job_s6.l4_type;
     state_start.ihl = ihl_s6;
-    state_start.segment_bound = ((job_s6.l3_type == L3_IPV4) | (job_s6.l3_type == L3_IPV6)) & (segment_end < 17'd128);
+    state_start.segment_bound = ((job_s6.l3_type == L3_IPV4) | (job_s6.l3_type == L3_IPV6)) & (segment_end < 10'd128);
     state_start.segment_end = segment_end[7:0];
     state_start.ip_field.high_present = ip_tracked_s6;
     state_start.ip_field.low_present = ip_tracked_s6;
