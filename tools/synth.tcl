@@ -42,7 +42,9 @@ if {[llength $gates] > 0} {
 }
 puts "clock gates kept: [llength $gates]"
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # reports
 report_results > $out/$top.results.txt

@@ -67,3 +67,13 @@ openroad_script = $(LAYPNR) -threads $(THREADS) -exit
 
 # scan shift simulation of the file list in a work folder: $(1) folder
 scan_shift_simulator = $(POPPY) sim --threads $(THREADS) --seed $(SEED) --cache $(1)/cache --top scan_shift_tb -nospecify -f $(1)/files.f
+
+# equivalence of a level's netlist with its RTL, guided by the stages of its synthesis:
+# $(1) level, $(2) netlist, $(3) work folder, $(4) clocks, $(5) inputs held as PORT=VALUE,
+# $(6) outputs that only layout adds, $(7) libraries, $(8) wall-clock budget in seconds
+define equivalence_command
+GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equivalence.py --top $(1) --netlist $(2) --work $(3) \
+  --stages $(SYNTH_DIR)/$(1)/stages $(addprefix --file-list ,$($(1)_FILES)) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
+  $(addprefix --clock ,$(4)) $(addprefix --hold ,$(5)) $(addprefix --remove-port ,$(6)) $(addprefix --lib ,$(7)) \
+  --wall $(8) --threads $(THREADS)
+endef
