@@ -84,7 +84,8 @@ CI_LOG_DIR := $(BUILD)/ci
 CI_CHECKS ?= lint check-sdc \
   $(subst $(space),+,$(addprefix signoff-fast-,$(LEVELS)) $(addprefix place-,$(PARTITIONS))) bench-poppy sram-reset-xfail \
   $(subst $(space),+,$(addprefix early-,$(PARTITIONS))) $(subst $(space),+,$(addprefix routed-,$(PARTITIONS))) \
-  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) routed-xfail check-budgets-xfail routed-esq
+  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) $(addprefix check-utilization-,$(LEVELS)) \
+  routed-xfail check-budgets-xfail routed-esq
 space := $(subst ,, )
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.

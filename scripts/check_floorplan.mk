@@ -6,13 +6,18 @@ CHECK_DIR ?= $(BUILD)/check
 placed_def = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base/3_place.def
 kit_lefs = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-utilization
 check-floorplan: check-floorplan-esq_lane check-floorplan-esq_egress check-floorplan-esq check-floorplan-bad
+check-utilization: check-utilization-esq_lane check-utilization-esq_egress check-utilization-esq
 
+# utilization has a target of its own, and every other item of the check is judged without it
 define check_floorplan_level
-.PHONY: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1) check-utilization-$(1)
 check-floorplan-$(1): $(FLOW_DIR)/$(1)/stamps/place
 	tclsh scripts/check_floorplan.tcl $(1) $(call placed_def,$(1)) flow/$(1)/config.mk $(kit_lefs) $(2)
+
+check-utilization-$(1): $(FLOW_DIR)/$(1)/stamps/place
+	tclsh scripts/check_floorplan.tcl -utilization $(1) $(call placed_def,$(1)) flow/$(1)/config.mk $(kit_lefs) $(2)
 endef
 $(eval $(call check_floorplan_level,esq_lane))
 $(eval $(call check_floorplan_level,esq_egress))

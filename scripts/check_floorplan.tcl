@@ -1,8 +1,13 @@
 #!/usr/bin/env tclsh
-# usage: check_floorplan.tcl LEVEL PLACED.def CONFIG.mk [LEF ...]
+# usage: check_floorplan.tcl [-utilization] LEVEL PLACED.def CONFIG.mk [LEF ...]
 
+# utilization alone under -utilization, every other item without it
+set utilization_only [expr { [lindex $argv 0] == "-utilization" }]
+if { $utilization_only } {
+  set argv [lrange $argv 1 end]
+}
 if { [llength $argv] < 3 } {
-  puts stderr "usage: check_floorplan.tcl LEVEL PLACED.def CONFIG.mk \[LEF ...\]"
+  puts stderr "usage: check_floorplan.tcl \[-utilization\] LEVEL PLACED.def CONFIG.mk \[LEF ...\]"
   exit 2
 }
 lassign $argv level def_file config_file
@@ -262,11 +267,15 @@ dict for { name entry } $components {
 }
 set utilization [expr { 100.0 * $used / $core_area }]
 set target [dict get $utilization_target $level]
-if { $target > 0 } {
-  result [expr { abs($utilization - $target) <= $utilization_tolerance }] utilization \
-    [format "%.1f %% of %.0f um2, target %.0f %% within %.1f points" $utilization $core_area $target $utilization_tolerance]
-} else {
-  result 1 utilization [format "%.1f %% of %.0f um2, no target at this level" $utilization $core_area]
+if { $utilization_only } {
+  if { $target > 0 } {
+    result [expr { abs($utilization - $target) <= $utilization_tolerance }] utilization \
+      [format "%.1f %% of %.0f um2, target %.0f %% within %.1f points" $utilization $core_area $target $utilization_tolerance]
+  } else {
+    result 1 utilization [format "%.1f %% of %.0f um2, no target at this level" $utilization $core_area]
+  }
+  puts "$passed passed, $failed failed"
+  exit [expr { $failed > 0 }]
 }
 result [expr { $unplaced == 0 }] placed "$unplaced instances without a place"
 
