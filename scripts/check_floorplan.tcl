@@ -21,6 +21,8 @@ set utilization_target [dict create esq_lane 62.0 esq_egress 64.0 esq 0]
 set utilization_tolerance 3.0
 set chain_count 8
 set channel_limit 16.0
+set partition_masters {esq_lane esq_egress}
+set partition_channel_limit 12.0
 set legal_orientations {N S FN FS}
 set routing_layers [dict create esq_lane {M2 M6} esq_egress {M2 M6} esq {M2 M7}]
 set supply_top_layer [dict create esq_lane M6 esq_egress M6 esq M9]
@@ -294,7 +296,8 @@ foreach name $macros {
 }
 
 # keep-outs: rows clear of every macro's halo, and each channel between two
-# macros capped by a blockage or left without rows
+# macros capped by a blockage or left without rows; channels between
+# partitions no wider than the limit
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 foreach { name box } $macro_boxes {
@@ -310,7 +313,12 @@ foreach { name box } $macro_boxes {
   result [expr { $hits == 0 }] "macro halo" "$name, $hits rows inside $halo_x by $halo_y um"
 }
 
+proc is_partition { name } {
+  return [expr { [lindex [dict get $::components $name] 0] in $::partition_masters }]
+}
+
 set channels 0
+set partition_channels 0
 foreach { name box } $macro_boxes {
   foreach { other other_box } $macro_boxes {
     if { $name == $other } {
@@ -319,14 +327,22 @@ foreach { name box } $macro_boxes {
     lassign $box ax1 ay1 ax2 ay2
     lassign $other_box bx1 by1 bx2 by2
     set gap {}
-    if { $bx1 >= $ax2 && $bx1 - $ax2 <= $channel_limit && min($ay2, $by2) - max($ay1, $by1) > 0 } {
+    if { $bx1 >= $ax2 && min($ay2, $by2) - max($ay1, $by1) > 0 } {
       set gap [list $ax2 [expr { max($ay1, $by1) }] $bx1 [expr { min($ay2, $by2) }]]
       set width [expr { $bx1 - $ax2 }]
-    } elseif { $by1 >= $ay2 && $by1 - $ay2 <= $channel_limit && min($ax2, $bx2) - max($ax1, $bx1) > 0 } {
+      set length [expr { min($ay2, $by2) - max($ay1, $by1) }]
+    } elseif { $by1 >= $ay2 && min($ax2, $bx2) - max($ax1, $bx1) > 0 } {
       set gap [list [expr { max($ax1, $bx1) }] $ay2 [expr { min($ax2, $bx2) }] $by1]
       set width [expr { $by1 - $ay2 }]
+      set length [expr { min($ax2, $bx2) - max($ax1, $bx1) }]
     }
     if { $gap == {} } {
+      continue
+    }
+
+    # a gap between two partitions is a channel where it is narrower than half the length they share
+    set between_partitions [expr { [is_partition $name] && [is_partition $other] }]
+    if { $between_partitions ? $width >= $length / 2.0 : $width > $channel_limit } {
       continue
     }
 
@@ -357,10 +373,18 @@ foreach { name box } $macro_boxes {
     set ok [expr { $row_area < 0.05 * $area || $capped >= 0.5 * $row_area }]
     result $ok "channel keep-out" [format "%s to %s, %.1f um wide, %s" $name $other $width \
       [expr { $row_area < 0.05 * $area ? "no rows" : [format "%.0f %% of its rows capped" [expr { 100.0 * $capped / $row_area }]] }]]
+    if { $between_partitions } {
+      incr partition_channels
+      result [expr { $width <= $partition_channel_limit + 1e-6 }] "channel width" \
+        [format "%s to %s, %.3f um wide, limit %.1f um" $name $other $width $partition_channel_limit]
+    }
   }
 }
 if { $macros != {} && $channels == 0 } {
   result 0 "channel keep-out" "no channel found between the macros"
+}
+if { $level == "esq" && $partition_channels == 0 } {
+  result 0 "channel width" "no channel found between the partitions"
 }
 
 # pin sides
