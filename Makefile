@@ -80,12 +80,15 @@ CI_PENDING ?= signoff/pending
 CI_LOG_DIR := $(BUILD)/ci
 # The partitions route first, because the top is placed against their routed views. Checks
 # joined by + run side by side, each with its log printed when the group ends: the three fast
-# sign-off runs beside the partitions' placement, the partitions' early sign-off, and their routing.
+# sign-off runs beside the partitions' placement, the partitions' early sign-off, their routing,
+# the equivalence checks of the partitions and their bad cases beside the top's placement, and
+# the top's equivalence check beside its bad case.
 CI_CHECKS ?= lint check-sdc \
   $(subst $(space),+,$(addprefix signoff-fast-,$(LEVELS)) $(addprefix place-,$(PARTITIONS))) bench-poppy sram-reset-xfail \
   $(subst $(space),+,$(addprefix early-,$(PARTITIONS))) $(subst $(space),+,$(addprefix routed-,$(PARTITIONS))) \
-  place-esq early-esq $(addprefix check-floorplan-,$(LEVELS) bad) $(addprefix check-utilization-,$(LEVELS)) \
-  routed-xfail check-budgets-xfail routed-esq
+  $(subst $(space),+,place-esq $(addprefix equivalence-,$(PARTITIONS)) $(addprefix equivalence-xfail-,$(PARTITIONS))) \
+  early-esq $(addprefix check-floorplan-,$(LEVELS) bad) $(addprefix check-utilization-,$(LEVELS)) \
+  routed-xfail check-budgets-xfail routed-esq equivalence-esq+equivalence-xfail-esq
 space := $(subst ,, )
 
 # A check that fails lets the run pass only while the pending list names it in a row of its own.
