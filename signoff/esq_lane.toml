@@ -1,5 +1,8 @@
 include = "signoff/esq_lane.limits.toml"
 design = "designs/esq_lane.json"
+# The timing checks' audit of every port stopped at the default time-out of an hour in the
+# lane, with 1,075 of its 2,273 ports done, and took 35 minutes in the egress partition.
+patience = 6
 
 [files]
 synth = "build/synth/esq_lane/esq_lane.v"
