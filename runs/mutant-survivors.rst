@@ -540,3 +540,10 @@ Release 1.2
 -----------
 
 The release run of commit 773eafc ran the mutants check at every level with the tests above, and sign-off's ``equiv`` and ``rtl`` checks on the routed layouts of every level, which passed. The survivors were those of this round: lane 30, 91, 96 and 102 (29 of 30 caught, 17 of 20 in the control draw), egress 91 and 102 (all 30, 18 of 20), and top 95, 101 and 107 (all 30, 17 of 20), each with the reason in the table above (release-1.2 record).
+
+Survivors of release 1.3
+------------------------
+
+The mends of release 1.3 changed the lane's checksum, input and rewrite units, and the draw, which comes from each expression's text, kept its other mutants. The release run's lane caught 29 of 30 (3 proved equivalent) and 17 of 20 in control logic. Its survivors are those of release 1.2 under new numbers: 31 (the bucket memory read in reset, formerly 30), 91, 96 and 102.
+
+Mutant 15 changes ``ip_start >= 0`` of the checksum unit's word 2 into ``ip_start >= -1``, because the netlist holds the constant as one signed bit. Word 2 is touched only under the odd alignment, where the offset from l3 is odd and ``ip_start`` (that offset - 1 + 4) is even, so it is never -1 and no input can show the change. The release run proved it equivalent. A sign-off run of the same RTL earlier in the session (``--only lock,design,bench,mutants,coverage``, on a machine loaded with layout jobs) left its proof undecided and listed it as a survivor, with 28 of 30 caught. A scratch copy that makes the constant 1, so that words starting at l3 are never covered, fails four runs of the four-state simulator (``rewrite``, ``copies``, ``checksum_overlap`` and ``freeze_config``), so the reading does not rest on the testbench missing the word.
