@@ -474,3 +474,48 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - cleared
      - 0
      - 242,827 die, 70.5% placed
+   * - lane-mend (first form)
+     - lane
+     - routed, ECO, GDS in a working build
+     - +0.9 (flow)
+     -
+     - +4.9 (flow)
+     - not read
+     - not read
+     - 8,450.9 synthesized (55,929 cells), 65.3% placed
+   * - lane-mend (masks after the rotation)
+     - lane
+     - placed in a scratch build
+     -
+     -
+     -
+     -
+     -
+     - 8,394.0 synthesized, 65.21% placed
+   * - release-1.3
+     - lane
+     - routed, ECO, GDS, views, sign-off FAIL (time-out of the constraints' audit), run again
+     - +13.9 (flow), +4.2 (sign-off)
+     - 0
+     - +10.0 (flow), +9.9 (sign-off)
+     - cleared
+     - 0
+     - 31,483 die, 8,352.8 synthesized (54,860 cells), 65.04% placed
+   * - release-1.3
+     - egress at 86.4 um
+     - routed, ECO, GDS, views, sign-off OPEN (die-area goal)
+     - +12.5 (flow), +12.6 (sign-off)
+     - 0
+     - +9.4 (flow), +10.7 (sign-off)
+     - cleared
+     - 0
+     - 36,446 die, 47.9% placed
+   * - release-1.3
+     - top
+     - routed, ECO, GDS, sign-off stopped with 24 checks passed (routing, DRC and LVS not finished)
+     - +11.7 against budget views (flow), +42.6 (sign-off)
+     - 0
+     - -0.8 against budget views (flow), +8.4 (sign-off)
+     - cleared
+     - 0
+     - 242,826 die, 70.5% placed

@@ -40,15 +40,15 @@ esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10581.1
+esq_lane,cell_area_um2,10662.8
 esq_lane,core_area_um2,30688.8
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,0.007817
+esq_lane,hold_slack_ns,0.009894
 esq_lane,period_ns,0.741
-esq_lane,power_mw,90.1233
-esq_lane,setup_slack_ns,0.010245
-esq_lane,synth_cells,54547
-esq_lane,timed_endpoints,59124
-esq_lane,wire_length_um,977914
+esq_lane,power_mw,90.8962
+esq_lane,setup_slack_ns,0.004209
+esq_lane,synth_cells,54860
+esq_lane,timed_endpoints,59340
+esq_lane,wire_length_um,991237
