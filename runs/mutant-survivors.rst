@@ -546,4 +546,4 @@ Survivors of release 1.3
 
 The mends of release 1.3 changed the lane's checksum, input and rewrite units, and the draw, which comes from each expression's text, kept its other mutants. The release run's lane caught 29 of 30 (3 proved equivalent) and 17 of 20 in control logic. Its survivors are those of release 1.2 under new numbers: 31 (the bucket memory read in reset, formerly 30), 91, 96 and 102.
 
-Mutant 15 changes ``ip_start >= 0`` of the checksum unit's word 2 into ``ip_start >= -1``, because the netlist holds the constant as one signed bit. Word 2 is touched only under the odd alignment, where the offset from l3 is odd and ``ip_start`` (that offset - 1 + 4) is even, so it is never -1 and no input can show the change. The release run proved it equivalent. A sign-off run of the same RTL earlier in the session (``--only lock,design,bench,mutants,coverage``, on a machine loaded with layout jobs) left its proof undecided and listed it as a survivor, with 28 of 30 caught. A scratch copy that makes the constant 1, so that words starting at l3 are never covered, fails four runs of the four-state simulator (``rewrite``, ``copies``, ``checksum_overlap`` and ``freeze_config``), so the reading does not rest on the testbench missing the word.
+Mutant 15 changes ``ip_start >= 0`` of the checksum unit's word 2 into ``ip_start >= -1``, because the netlist holds the constant as one signed bit. Word 2 is touched only under the odd alignment, where the offset from l3 is odd and ``ip_start`` (that offset - 1 + 4) is even, so it is never -1 and no input can show the change. The release run proved it equivalent. An earlier sign-off run of the same RTL (``--only lock,design,bench,mutants,coverage``, on a machine loaded with layout jobs) left its proof undecided and listed it as a survivor, with 28 of 30 caught. A scratch copy that makes the constant 1, so that words starting at l3 are never covered, fails four runs of the four-state simulator (``rewrite``, ``copies``, ``checksum_overlap`` and ``freeze_config``), so the reading does not rest on the testbench missing the word.

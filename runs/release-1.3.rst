@@ -105,7 +105,7 @@ The egress partition's report ends::
 
    SIGNOFF OPEN esq_egress (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's sign-off run was stopped at 01:19, 1 hour 55 minutes in, after its checks of the constraints, slack, electrical limits, power, IR drop, equivalence, RTL match, gate simulation, mutants and coverage had passed (24 checks), with its routing check and the DRC of 491 windows under way and LVS not started. It was stopped so that the lane's second run and a trial of CI could finish in the session: with the top's run beside them, the machine's memory had run out twice, and each time the kernel ended a tool of a CI trial, which had been given the lowest priority. The top's slack and IR figures above are read from the reports that its slack and IR checks had written (the worst path of every group in ``timing/*/*/setup.rpt`` and ``hold.rpt``, and the extreme voltages in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), since the stopped run left no ``report.json``. Its mutants check caught 30 of 30 over all modules and 17 of 20 in control logic, with the survivors 95, 101 and 107 of release 1.2. Its levels check, not reached, would have read the lane's failed report of the release run.
+The top's sign-off run was stopped at 01:19, 1 hour 55 minutes in, after its checks of the constraints, slack, electrical limits, power, IR drop, equivalence, RTL match, gate simulation, mutants and coverage had passed (24 checks), with its routing check and the DRC of 491 windows under way and LVS not started. It was stopped so that the lane's second run and a trial of CI could finish that night: with the top's run beside them, the machine's memory had run out twice, and each time the kernel ended a tool of a CI trial, which had been given the lowest priority. The top's slack and IR figures above are read from the reports that its slack and IR checks had written (the worst path of every group in ``timing/*/*/setup.rpt`` and ``hold.rpt``, and the extreme voltages in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), since the stopped run left no ``report.json``. Its mutants check caught 30 of 30 over all modules and 17 of 20 in control logic, with the survivors 95, 101 and 107 of release 1.2. Its levels check, not reached, would have read the lane's failed report of the release run.
 
 The lane's sign-off in the release run passed 24 checks, slack, DRC, LVS, IR drop, equivalence, mutants and coverage among them, and ended in an error on four::
 
@@ -215,7 +215,7 @@ Open and unchecked
 ------------------
 
 - The lane's utilization (65.04% against 62% within 3 points), the egress partition's (47.9% against 64%) and the die-area goals of the egress partition and the top stay open (``signoff/pending``).
-- The lane's run with the release bars was not made for this release, since its second whole run ended late in the session. Release 1.2's lane passed them.
-- The bench's runs take longer than the sign-off command's 40 s aim (the bench check's notes give 109 to 148 s on the loaded machines of this session, where the testbench notes give 54 to 61 s measured one run at a time). No run was shortened.
+- The lane's run with the release bars was not made for this release, since its second whole run ended at 02:02. Release 1.2's lane passed them.
+- The bench's runs take longer than the sign-off command's 40 s aim (the bench check's notes give 109 to 148 s on the loaded machine of these runs, where the testbench notes give 54 to 61 s measured one run at a time). No run was shortened.
 - The SRAM enable rule is checked by the wrappers' assertions in the bench and in CI's expected-failure case, and not in sign-off's mutants check.
 - The flow's final report and the sign-off command read the egress partition's hold 1.3 ps apart (+9.4 and +10.7 ps), and release 1.2's flow report read +10.9 ps of setup where this one reads +12.5 ps for a partition whose sign-off figures are the same; neither was traced.
