@@ -23,7 +23,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # 210 by 150 um at 62 %, on the grids of the rows and of the M4 and M6 tracks
 export DIE_AREA = 0 0 209.952 149.952
-export CORE_AREA = 1.08 1.08 208.872 148.77
+# the grid has no ring, so the core comes within two rows of the die's edges
+export CORE_AREA = 0.54 0.54 209.412 149.31
 
 export FOOTPRINT_TCL = $(LANE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
