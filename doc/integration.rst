@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.3 (commit 3536a73).
+ESQ is handed to chip integration as one hard block, ``esq``, with the four lane partitions and the egress partition placed inside it. Four copies sit on the inspection ASIC, one for each 400GbE port. This manual lists what the chip must provide and what it receives. Figures that come from a layout name their run, most of them the release run of release 1.4 (commit df0276d).
 
 Hand-off views
 --------------
@@ -58,7 +58,7 @@ The position of every pin of the top and of each partition is in the pin-order t
 Clocks
 ------
 
-``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the lanes' clock pins 250 to 256 ps after ``clk`` at the slow corner and the egress partition's 291 ps after it, and their registers 503 to 509 ps after it, or 307 to 315 ps at the fast corner (Partition port budgets, release 1.3). The egress partition's clock pin takes a delay buffer only where that brings its registers nearer to the top's mean, and in release 1.3 it takes none. The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
+``clk`` runs at 1.35 GHz (741 ps) and ``apb_clk`` at 100 MHz, asynchronous to each other. In scan shift both run from the tester at 10 ns as one synchronous pair. The block's own tree reaches the lanes' clock pins 234 to 241 ps after ``clk`` at the slow corner and the egress partition's 282 ps after it, and their registers 485 to 499 ps after it, or 296 to 309 ps at the fast corner (Partition port budgets, release 1.4). The egress partition's clock pin takes a delay buffer only where that brings its registers nearer to the top's mean, and in release 1.4 it takes none. The chip's tree must deliver ``clk`` with the insertion delay of the block's Liberty view accounted for, since the port budgets below count from the mean arrival at the block's own registers.
 
 Resets
 ------
@@ -116,7 +116,7 @@ Power
 
 The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for each net and 25 um between the nets, which lie under the bump columns. The partitions take them on M6 pins from the top's M7 straps, with a bundle of M7 straps on each partition's centre line (specification, section Power). The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and 1.0% inside each partition, because the drops add. The top's budget assumes bumps on a 50 um pitch per rail over the block, which chip integration must confirm. The SRAMs are counted at 2.0 mW per ``fakeram_256x128`` and 1.2 mW per other macro.
 
-.. list-table:: static IR drop, release-1.3 run
+.. list-table:: static IR drop, release-1.4 run
    :header-rows: 1
 
    * - Level
@@ -126,8 +126,8 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
      - Status
    * - lane partition
      - 1.0%
-     - 0.90%
-     - 0.95%
+     - 0.92%
+     - 0.84%
      - met
    * - egress partition
      - 1.0%
@@ -137,15 +137,15 @@ The block takes ``VDD`` and ``VSS`` on M9 columns 22 um wide, 50 um apart for ea
    * - top, with the partitions' power
      - 1.5%
      - 1.02%
-     - 0.81%
+     - 0.66%
      - met
 
-Each partition's figure comes from its own whole sign-off run. The top's run was stopped before its end, and its figures are the extreme voltages that its IR check had written, counting each partition's power from that partition's run. A rail's drops add across the levels, so the worst point of the block stays below the sum of the top's and a partition's figures.
+Each level's figure comes from its own sign-off run, and the top's counts each partition's power from that partition's run. A rail's drops add across the levels, so the worst point of the block stays below the sum of the top's and a partition's figures.
 
 Sign-off status
 ---------------
 
-In release 1.3 the lane passed every check in the release run but four timing checks whose shared audit ran past its time-out, and was run again whole (release-1.3 record). The egress partition passes every check but its die-area goal. The top's sign-off run was stopped with 24 checks passed, slack and IR drop among them, and its routing, DRC and LVS checks were not finished, so the block as handed over has no DRC or LVS verdict of this release (release 1.2's top passed both). Flat timing of the whole design meets setup and hold in both modes at both corners, and the routed top meets every partition port's budget. The items listed open are these:
+In release 1.4 the lane gives SIGNOFF PASS. The egress partition passes every check but its die-area goal. The top passes every check, its routing, DRC and LVS checks among them, but its die-area goal and its levels check, which reads the egress partition's OPEN (release-1.4 record). Flat timing of the whole design meets setup and hold in both modes at both corners, and the routed top meets every partition port's budget. The items listed open are these:
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,5 @@ In release 1.3 the lane passed every check in the release run but four timing ch
      - State
    * - egress partition utilization
      - 47.9% placed against 64%, since it is 86.4 um wide to route
-   * - lane utilization
-     - 65.04% placed against 62% within 3 points, since the die-area goal holds the lane's outline
-   * - the top's DRC, LVS and routing checks
-     - not finished in release 1.3
    * - die area goals
      - egress partition 36,446 um2 against 28,300, top 242,826 um2 against 235,000

@@ -420,7 +420,7 @@ The die is 568.8 by 426.9 um (1.33:1). The lanes sit in two rows of two, the nor
 
 The spine's height is set by its wiring. A vertical cut through the spine beside lanes 0 and 2 crosses their crossbar, configuration and copy ports (about 1,700 nets), the 646-bit broadcast on its way to lanes 1 and 3, and the 854-bit stream of lanes 0 and 2 on its way to the egress partition, about 3,200 nets in all. A 122 um spine has 2,541 M4 and 1,906 M6 tracks, so these nets take about 72% of them before M2 is counted.
 
-The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2. A lane's macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so at 210 by 150 um (31,485 um2) it is at about 62%. The egress partition's four template memories take 6,224 um2, so at 67 by 422 um (28,257 um2) it would be at about 62%. At that width about 2,900 nets cross the middle of its strip, against the router's 2,133 vertical tracks there (Egress partition at its area target, section Wires across the goal's width), and its global routing overflowed by 126,538 tracks (egress-buses run). It is 86.4 um wide, where it routes, and places at 47.5%, which misses the utilization target. The placed figures are in the runs table.
+The first synthesis (runs table) gave 52,311 cells and 7,851 um2 of standard cells for a lane, and 59,808 cells and 8,894 um2 for the egress partition. Scan flops, clock tree, hold buffers and timing repair add about 22% to the area of the lane and 27% to the egress partition (partition-placement run), so the final standard-cell areas are about 9,580 um2 and 11,300 um2. A lane's macros take 9,854 um2 (4 x 16.72 x 84, 4 x 8.36 x 33.6 and 2 x 33.25 x 46.8), so at 210 by 150 um (31,485 um2) it is at about 62%. Its core keeps two rows (0.54 um) to the die's edges, since the grid has no ring, and is 31,074 um2. The egress partition's four template memories take 6,224 um2, so at 67 by 422 um (28,257 um2) it would be at about 62%. At that width about 2,900 nets cross the middle of its strip, against the router's 2,133 vertical tracks there (Egress partition at its area target, section Wires across the goal's width), and its global routing overflowed by 126,538 tracks (egress-buses run). It is 86.4 um wide, where it routes, and places at 47.5%, which misses the utilization target. The placed figures are in the runs table.
 
 The egress partition keeps this full-height strip. Five outlines were judged at global routing (egress-area run). The only one that places at 63.0% and routes clean is 116.64 by 232.5 um, and beside the lanes it widens the die to 599.1 by 426.9 um (1.40:1, 255,735 um2), against 568.8 by 426.9 um (1.33:1, 242,826 um2) with the strip. The die is held near 1.3:1 instead, so the egress partition's utilization (47.5% placed) and the die-area goals of the egress partition (36,446 um2 against 28,300) and of the top (242,826 um2 against 235,000) are missed after these attempts. The cause is the window's shifters. The encapsulation shifter's seven steps cross every horizontal cut of a 67 um strip with about 2,000 wires against 2,133 vertical tracks. With every byte in a column of its own across the width instead, the best order of the stages still leaves 3,079 wires on one cut, and 2,315 with per-beat rotators in place of the shifters (Egress partition at its area target, section Wires across the goal's width).
 

@@ -519,3 +519,30 @@ Each row is a run that decided something. Slack figures are at the slow corner (
      - cleared
      - 0
      - 242,826 die, 70.5% placed
+   * - release-1.4
+     - lane
+     - routed, ECO, GDS, views, sign-off PASS
+     - +4.2 (flow's final timing, +4.9 in the stock finish report), +3.7 (sign-off)
+     - 0
+     - +7.8 (flow's final timing), +8.4 (sign-off)
+     - cleared
+     - 0
+     - 31,483 die, 31,074 core, 8,352.8 synthesized (54,860 cells), 64.31% placed
+   * - release-1.4
+     - egress at 86.4 um
+     - routed, ECO, GDS, views (the layout of release 1.3), sign-off OPEN (die-area goal)
+     - +10.9 (flow's final timing, +12.5 in the stock finish report), +12.6 (sign-off)
+     - 0
+     - +10.7 (flow's final timing), +10.7 (sign-off)
+     - cleared
+     - 0
+     - 36,446 die, 47.9% placed
+   * - release-1.4
+     - top
+     - routed, ECO, GDS, sign-off OPEN (levels and die-area goal), DRC, LVS and routing checks pass
+     - +1.6 against budget views (flow's final timing, -2.4 in the stock finish report), +32.8 (sign-off)
+     - 0
+     - +8.9 against budget views (flow's final timing), +8.9 (sign-off)
+     - cleared
+     - 0
+     - 242,826 die, 70.5% placed

@@ -4,20 +4,20 @@ esq,bench_egress_mpps,675
 esq,bench_ingress_mpps,606.1
 esq,bench_latency_max_cycles,35
 esq,bench_latency_min_cycles,35
-esq,cell_area_um2,7123.85
+esq,cell_area_um2,6899.56
 esq,core_area_um2,238536
 esq,die_area_um2,242826
 esq,excepted_endpoints,7883
 esq,exceptions,15
-esq,hold_slack_ns,0.007596
+esq,hold_slack_ns,0.008873
 esq,latency_spread_cycles,0
 esq,max_delays_ns,10.741
 esq,period_ns,0.741
-esq,power_mw,438.521
-esq,setup_slack_ns,0.022516
+esq,power_mw,439.322
+esq,setup_slack_ns,0.032804
 esq,synth_cells,23875
 esq,timed_endpoints,34027
-esq,wire_length_um,1.51801e+06
+esq,wire_length_um,1.4983e+06
 esq_egress,bench_cycles,20268
 esq_egress,bench_egress_mpps,675
 esq_egress,bench_ingress_mpps,606.1
@@ -40,15 +40,15 @@ esq_lane,bench_egress_mpps,675
 esq_lane,bench_ingress_mpps,606.1
 esq_lane,bench_latency_max_cycles,35
 esq_lane,bench_latency_min_cycles,35
-esq_lane,cell_area_um2,10662.8
-esq_lane,core_area_um2,30688.8
+esq_lane,cell_area_um2,10697.7
+esq_lane,core_area_um2,31073.9
 esq_lane,die_area_um2,31482.7
 esq_lane,excepted_endpoints,0
 esq_lane,exceptions,2
-esq_lane,hold_slack_ns,0.009894
+esq_lane,hold_slack_ns,0.008378
 esq_lane,period_ns,0.741
-esq_lane,power_mw,90.8962
-esq_lane,setup_slack_ns,0.004209
+esq_lane,power_mw,90.4387
+esq_lane,setup_slack_ns,0.003682
 esq_lane,synth_cells,54860
 esq_lane,timed_endpoints,59340
-esq_lane,wire_length_um,991237
+esq_lane,wire_length_um,980653
