@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the design of commit df0276d. Its RTL, testbench and constraints are those of release 1.3, and it differs from it in the lane's floorplan alone: the lane's core comes within 0.54 um (two rows) of the die's edges, where it kept 1.08 um, so that the lane meets its utilization target. The egress partition's layout came out identical to release 1.3's (``6_final.v`` compared), and the top was laid out again on the new lane.
+Release 1.4 is the design of commit df0276d. Its RTL, testbench and constraints are those of release 1.3. It differs from release 1.3 in the checks, the sign-off configurations' time-outs and the records that followed that release, and in the lane's floorplan: the lane's core comes within 0.54 um (two rows) of the die's edges, where it kept 1.08 um, so that the lane meets its utilization target. The egress partition's layout came out identical to release 1.3's (``6_final.v`` compared), and the top was laid out again on the new lane.
 
 The release run took the commit from a clean clone, placed beside the locked limits as in CI's checkout, into an empty build folder, and ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 03:46: both partitions through routing, their ECO, GDS and views side by side, then the top's flow beside the partitions' sign-off runs, then the top's sign-off run, and the project's own scripts. It ended at 08:15, after 16,148 s, with exit status 0, and the scripts that write the generated tables and pictures then ran in the same clone.
 
@@ -32,7 +32,7 @@ Release 1.3's lane placed at 65.04% of its core against the target of 62% within
      - 19,983
      - 64.31%, passes
 
-The synthesized lane is the same (54,860 cells, 8,352.8 um2). The placed area grew by 24 um2, most of it end cells of the new rows beside the macros. The requirement's 62% is still missed by 2.3 points, inside the check's tolerance. The pending row of the lane's utilization is gone, and ``make check-utilization-esq_lane`` passes in the release run and in CI's trial.
+The synthesized lane is the same (54,860 cells, 8,352.8 um2). The placed area grew by 24 um2, most of it end cells of the new rows beside the macros. The requirement's 62% is still missed by 2.3 points, inside the check's tolerance. The pending row of the lane's utilization is gone, and ``make check-utilization-esq_lane`` passes on the release layouts and in CI's trial.
 
 The new placement shifted the lane's timing. The ECO stage read +22.3 ps of setup on the routed lane and +4.2 ps after it had added 1,785 hold buffers (+19.6 and +7.8 ps of hold at the slow and fast corners). Sign-off reads +3.7 ps of setup, on the input path from ``bc_in[290]`` to ``u_input.in_data[216]`` against its port budget, where release 1.3 read +4.2 ps on ``bc_in[452]``, and +8.4 ps of hold at the fast corner.
 
